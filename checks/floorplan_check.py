@@ -1,0 +1,346 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan_check.py    Placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+
+from defread import ParseError, read_def, read_lef
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, what, detail=""):
+        state = "pass" if ok else "FAIL"
+        print(f"{state:4}  {what:44} {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def cell_box(component, macro, units):
+    x = component.x / units
+    y = component.y / units
+    if component.orient in ("N", "S", "FN", "FS"):
+        return (x, y, x + macro.width, y + macro.height)
+    return (x, y, x + macro.height, y + macro.width)
+
+
+def side_of(pin, die, units):
+    x = pin.x / units
+    y = pin.y / units
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+# ----------------------------------------------------------------------------
+# Outline, utilization and keep-out
+# ----------------------------------------------------------------------------
+
+def check_outline(design, macros, targets, report):
+    units = design.units
+    die = tuple(v / units for v in design.die)
+    if not design.rows:
+        report.check(False, "core rows present", "no ROW in the DEF")
+        return None
+    core_x0 = min(r[1] for r in design.rows) / units
+    core_y0 = min(r[2] for r in design.rows) / units
+    core_x1 = max(r[1] + r[4] * r[6] for r in design.rows) / units
+    row_height = macros_site_height(design, macros)
+    core_y1 = max(r[2] for r in design.rows) / units + row_height
+    core = (core_x0, core_y0, core_x1, core_y1)
+    core_width = core_x1 - core_x0
+    core_height = core_y1 - core_y0
+
+    outline = targets["outline"]
+    aspect = core_height / core_width
+    report.check(abs(aspect - outline["aspect"]) <= outline["aspect_tolerance"],
+                 "core aspect ratio (height / width)", f"{aspect:.3f} against {outline['aspect']}")
+
+    keepout_side = (die[2] - die[0]) * outline["keepout_fraction"]
+    keepout = (die[2] - keepout_side, die[3] - keepout_side, die[2], die[3])
+    print(f"      die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core {core_width:.1f} x {core_height:.1f} um, "
+          f"keep-out {keepout_side:.1f} um square")
+
+    # keep-out blockages
+    placement_ok = any(_covers(rect, keepout, units) for rect in design.placement_blockages)
+    report.check(placement_ok, "placement blockage over the keep-out")
+    for layer in outline["keepout_layers"]:
+        covered = any(name == layer and _covers(rect, keepout, units) for name, rect in design.routing_blockages)
+        report.check(covered, f"routing blockage over the keep-out on {layer}")
+
+    # nothing placed in the keep-out
+    intruders = []
+    cell_area = 0.0
+    macro_area = 0.0
+    excluded = [re.compile(p) for p in targets["utilization"]["excluded_cells"]]
+    for component in design.components.values():
+        macro = macros.get(component.cell)
+        if macro is None:
+            raise ParseError(f"no LEF for cell {component.cell}")
+        box = cell_box(component, macro, units)
+        if overlap(box, keepout):
+            intruders.append(component.name)
+        if macro.cls.startswith("BLOCK"):
+            macro_area += macro.width * macro.height
+        elif not any(p.search(component.cell) for p in excluded):
+            cell_area += macro.width * macro.height
+    report.check(not intruders, "no cell or macro in the keep-out", ", ".join(intruders[:5]))
+
+    # utilization as the specification defines it
+    keepout_in_core = max(0.0, min(core[2], keepout[2]) - max(core[0], keepout[0])) * \
+        max(0.0, min(core[3], keepout[3]) - max(core[1], keepout[1]))
+    free = core_width * core_height - keepout_in_core
+    utilization = 100.0 * (cell_area + macro_area) / free
+    limits = targets["utilization"]
+    report.check(limits["min_pct"] <= utilization <= limits["max_pct"],
+                 "utilization (cells and SRAMs over core less keep-out)",
+                 f"{utilization:.1f}% in [{limits['min_pct']}, {limits['max_pct']}] "
+                 f"(cells {cell_area:.0f} um2, SRAM {macro_area:.0f} um2)")
+    return die, core, keepout
+
+
+def macros_site_height(design, macros):
+    site = design.rows[0][0]
+    for macro in macros.values():
+        if macro.name == site:
+            return macro.height
+    heights = sorted({round((b[2] - a[2]) / design.units, 3) for a, b in zip(design.rows, design.rows[1:]) if b[2] > a[2]})
+    return heights[0] if heights else 3.78
+
+
+def _covers(rect, box, units):
+    if len(rect) < 2:
+        return False
+    x0, y0 = rect[0][0] / units, rect[0][1] / units
+    x1, y1 = rect[1][0] / units, rect[1][1] / units
+    return x0 <= box[0] + 0.5 and y0 <= box[1] + 0.5 and x1 >= box[2] - 0.5 and y1 >= box[3] - 0.5
+
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+def check_pins(design, targets, outline, report):
+    die, core, keepout = outline
+    sides = targets["pins"]["sides"]
+    wrong = []
+    unmatched = []
+    for pin in design.pins.values():
+        if pin.net in ("VDD", "VSS") or pin.name in ("VDD", "VSS"):
+            continue
+        side = side_of(pin, design.die, design.units)
+        expected = None
+        for pattern, wanted in sides.items():
+            if fnmatch.fnmatchcase(pin.name, pattern):
+                expected = wanted
+                break
+        if expected is None:
+            unmatched.append(pin.name)
+        elif side != expected:
+            wrong.append(f"{pin.name} on {side}")
+    report.check(not unmatched, "every signal pin has a side target", ", ".join(unmatched[:5]))
+    report.check(not wrong, "pins on their sides", ", ".join(wrong[:5]))
+
+    # lane order along the east edge, under the keep-out
+    lane_y = {}
+    for pin in design.pins.values():
+        match = re.fullmatch(r"lane_word\[(\d+)\]", pin.name)
+        if match:
+            lane_y.setdefault(int(match.group(1)) // 20, []).append(pin.y / design.units)
+    order = [max(lane_y[n]) < min(lane_y[n + 1]) for n in sorted(lane_y)[:-1]]
+    report.check(bool(lane_y) and all(order), "lanes in order from the south",
+                 f"{len(lane_y)} lanes")
+    top = max((max(v) for v in lane_y.values()), default=0.0)
+    report.check(top <= keepout[1], "lane pins below the keep-out", f"highest {top:.1f} um, keep-out from {keepout[1]:.1f} um")
+
+
+# ----------------------------------------------------------------------------
+# SRAM column
+# ----------------------------------------------------------------------------
+
+def check_macros(design, macros, targets, report):
+    units = design.units
+    wanted = targets["macros"]
+    found = {}
+    for component in design.components.values():
+        macro = macros[component.cell]
+        if macro.cls.startswith("BLOCK"):
+            found[component.name] = component
+    report.check(len(found) == wanted["count"], "SRAM count", f"{len(found)}")
+    for pattern, orient in wanted["orientation"].items():
+        matched = [c for n, c in found.items() if re.search(pattern, n)]
+        bad = [f"{c.name} {c.orient}" for c in matched if c.orient != orient]
+        report.check(bool(matched) and not bad, f"orientation {orient} for /{pattern}/",
+                     f"{len(matched)} found " + ", ".join(bad[:3]))
+        fixed = [c.name for c in matched if c.status != "FIXED"]
+        report.check(not fixed, f"SRAMs /{pattern}/ fixed", ", ".join(fixed[:3]))
+    xs = {round(c.x / units, 2) for c in found.values()}
+    report.check(len(xs) == 1, "SRAMs in one column", f"x = {sorted(xs)}")
+
+    # facing pairs around a channel
+    pairs = wanted["pairs"]
+    for lower, upper in pairs:
+        low = [c for n, c in found.items() if re.search(lower, n)]
+        high = [c for n, c in found.items() if re.search(upper, n)]
+        if len(low) != 1 or len(high) != 1:
+            report.check(False, f"pair {lower} / {upper}", "not found once each")
+            continue
+        low_box = cell_box(low[0], macros[low[0].cell], units)
+        high_box = cell_box(high[0], macros[high[0].cell], units)
+        channel = high_box[1] - low_box[3]
+        report.check(wanted["channel_min_um"] <= channel <= wanted["channel_max_um"],
+                     f"channel between {lower} and {upper}", f"{channel:.1f} um")
+
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+def check_chains(design, macros, targets, report):
+    scan = targets["scan"]
+    flop_re = re.compile(scan["flop_cells"])
+    through_re = re.compile(scan["through_cells"])
+    clock_through = {cell: (inp, out) for cell, inp, out in scan["clock_through"]}
+
+    # net lookups
+    driver = {}
+    loads = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port = design.pins.get(pin)
+                if port and port.direction == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+                continue
+            component = design.components.get(inst)
+            if component is None:
+                continue
+            direction = macros[component.cell].pins.get(pin, {}).get("direction", "INPUT")
+            if direction == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    net_of = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    def clock_root(inst):
+        net = net_of.get((inst, scan["clock_pin"]))
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin
+            cell = design.components[source].cell
+            rule = next((v for k, v in clock_through.items() if re.fullmatch(k, cell)), None)
+            if rule is None:
+                return f"{cell}:{pin}"
+            net = net_of.get((source, rule[0]))
+        return None
+
+    flops = {n for n, c in design.components.items() if flop_re.fullmatch(c.cell)}
+    chained = set()
+    for index in range(scan["chains"]):
+        start = f"scan_in[{index}]"
+        end = f"scan_out[{index}]"
+        if start not in design.pins or end not in design.pins:
+            report.check(False, f"chain {index} ports", "missing")
+            continue
+        net = design.pins[start].net
+        chain = []
+        ended = False
+        for _ in range(len(flops) + 1000):
+            targets_here = loads.get(net, [])
+            next_flop = [(i, p) for i, p in targets_here if i in flops and p == scan["scan_in_pin"]]
+            buffers = [(i, p) for i, p in targets_here if i != "PIN" and through_re.fullmatch(design.components[i].cell)]
+            ports = [p for i, p in targets_here if i == "PIN"]
+            if end in ports:
+                ended = True
+                break
+            if next_flop:
+                inst = next_flop[0][0]
+                chain.append(inst)
+                net = net_of.get((inst, scan["data_out_pin"]))
+            elif buffers:
+                inst = buffers[0][0]
+                out = [p for p, info in macros[design.components[inst].cell].pins.items() if info.get("direction") == "OUTPUT"]
+                net = net_of.get((inst, out[0])) if out else None
+            else:
+                break
+            if net is None:
+                break
+        domains = {clock_root(f) for f in chain}
+        first_stage = [f for f in chain[-1:] if re.search(scan["first_stage_names"], f)]
+        report.check(ended and chain, f"chain {index} from {start} to {end}", f"{len(chain)} flops")
+        report.check(len(domains) == 1, f"chain {index} in one clock domain", ", ".join(sorted(str(d) for d in domains)))
+        report.check(not first_stage, f"chain {index} does not end on a synchronizer's first stage", ", ".join(first_stage))
+        repeated = chained.intersection(chain)
+        report.check(not repeated, f"chain {index} shares no flop", ", ".join(sorted(repeated)[:3]))
+        chained.update(chain)
+    missing = sorted(flops - chained)
+    report.check(not missing, "every scan flop is on a chain", f"{len(missing)} off: " + ", ".join(missing[:3]))
+
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+
+def check_settings(targets, report):
+    for item in targets["settings"]:
+        try:
+            with open(item["file"]) as handle:
+                text = handle.read()
+        except OSError as error:
+            report.check(False, item["what"], str(error))
+            continue
+        report.check(re.search(item["pattern"], text, re.MULTILINE) is not None, item["what"], item["file"])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--targets", required=True)
+    parser.add_argument("--no-chains", action="store_true")
+    args = parser.parse_args()
+
+    with open(args.targets, "rb") as handle:
+        targets = tomllib.load(handle)
+    report = Report()
+    try:
+        macros = read_lef(args.lef)
+        design = read_def(args.def_file)
+        outline = check_outline(design, macros, targets, report)
+        if outline:
+            check_pins(design, targets, outline, report)
+        check_macros(design, macros, targets, report)
+        if args.no_chains:
+            report.check(False, "scan chains", "not checked (--no-chains)")
+        else:
+            check_chains(design, macros, targets, report)
+        check_settings(targets, report)
+    except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
+        report.check(False, "reading the layout", f"{type(error).__name__}: {error}")
+    print(f"floorplan: {report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------
+# grt.tcl    Global routing and repair on its wires
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+read_stage cts
+
+set reports $build/grt
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $repair_dont_use
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $reports/placement.rpt
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_worst_slack -max > $reports/wns.rpt
+report_worst_slack -min >> $reports/wns.rpt
+report_tns > $reports/tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+
+write_stage grt
+write_guides $build/grt/$design.guide

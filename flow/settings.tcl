@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------
+# settings.tcl    Layout settings of slvsec_tx by stage
+# ----------------------------------------------------------------------
+
+set design   slvsec_tx
+set macro    RM_IHPSG13_2P_512x32_c2_bm_bist
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set build   [expr {[info exists env(FLOW_BUILD)] ? $env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists env(FLOW_NETLIST)] ? $env(FLOW_NETLIST) : "$build/synth/$design.v"}]
+set sdc     [expr {[info exists env(FLOW_SDC)] ? $env(FLOW_SDC) : "constraints/func.sdc"}]
+
+set tech_lef  $platform/lef/sg13g2_tech.lef
+set cell_lef  $platform/lef/sg13g2_stdcell.lef
+set sram_lef  $sram_dir/lef/$macro.lef
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $sram_dir/lib/${macro}_slow_1p08V_125C.lib]
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Core 1,334 um wide at a height of 1.6 times that, from 0.55 mm2 of
+# cells and 0.90 mm2 of SRAM at 52 %, and a margin of 10 um grown to
+# whole sites and rows
+set core_width    1334.0
+set core_aspect   1.6
+set core_margin   10.0
+set site_width    0.48
+set row_height    3.78
+
+# SRAM column: 140 um of west strip, three facing pairs
+set sram_west     140.0
+set sram_channel  120.0
+set sram_gap      60.0
+set sram_halo     5.0
+
+# Signal layers and the cells' own track grid
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_h   Metal3
+set pin_layer_v   Metal2
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set supply_nets   {VDD VSS}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains   8
+
+# First stages of the two-flop synchronizers and reset synchronizers
+set first_stage_pattern {(^|\.)(stage1|release_stage\[0\]|sample_stage\[0\])(\$|$)}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density 0.55
+set place_seed    1
+set routing_adjustment 0.3
+
+# Clock gates come only from the RTL, and the set-and-reset scan flop has
+# no plain twin
+set repair_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+    sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+}
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+
+# Hold into the SRAMs needs 0.1 ns in hand at the slow corner
+set setup_margin 0.0
+set hold_margin  0.1
+
+# ----------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------
+
+# Metal2 crowding slows detailed routing most, so it is reserved hardest
+set routing_layer_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+
+set antenna_diode    sg13g2_antennanp
+set antenna_margin   10
+set route_iterations 64
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+# Decap cells break Metal1 spacing next to some cells, so fill only
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------
+
+proc read_stage {stage} {
+    global build design slow_libs
+    read_db $build/$stage/$design.odb
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc write_stage {stage} {
+    global build design
+    file mkdir $build/$stage
+    write_db $build/$stage/$design.odb
+    write_def $build/$stage/$design.def
+}
