@@ -1,0 +1,206 @@
+==========================
+slvsec_tx Design Review
+==========================
+
+1 Scope
+=======
+
+The plan of the block was reviewed by reading, before the design work, against
+the requirements. Concrete cases were worked through it for ordinary operation,
+limits, errors and mode changes, and its budgets were recomputed. Findings R1 to
+R19 come from that review. A second pass over the fixed plan gave S1 to S5. Each
+finding is listed with its failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Testbench runs are named by their
+plusargs, and the protocol models by their files.
+
+2 Findings
+==========
+
+The findings and their fixes are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A line following with no gap had its first beats written into the
+       previous line's bank, since the bank came from a write pointer that had
+       not yet moved.
+     - serious
+     - A write-side bank register chooses the bank, and the free-bank test
+       counts the line still being committed. S2 changed how the register is
+       loaded.
+     - ``+test=workload``, ``+test=config`` (mirrored lines),
+       ``model/murphi/handoff.m``
+   * - R2
+     - With the commit four edges after the last beat, ``pix_clk`` stopping
+       just after ``pix_eof`` left the frame's last line uncommitted through
+       blanking, and a ``pix_rst_n`` then dropped it.
+     - serious
+     - Commit on the edge that writes the 512th word, and a run-out of 4
+       ``pix_clk`` edges after ``pix_eof`` at the interface.
+     - ``+test=stop_restart``, ``+test=resets``
+   * - R3
+     - A stop request blocked new packets at once, so a line committed while
+       the previous packet was in flight waited through blanking.
+     - serious
+     - Every committed line is still sent, and ``lnk_stop_ack`` rises only
+       when the pointers are equal and the lanes idle.
+     - ``+test=stop_restart``, ``model/murphi/handoff.m``
+   * - R4
+     - Copying the configuration by handshake at frame start took 90 to
+       150 ns, so the first beats of a line were written with the old mirror
+       and packet starts stalled past the drain limit. A stopped ring stalled
+       every packet.
+     - serious
+     - Each write is pushed in the background into a shadow in the domain that
+       uses it, and the working copy loads from the shadow in one cycle at
+       frame start. A ring reset touches neither.
+     - ``+test=config``
+   * - R5
+     - At 6 lanes a RAW12 line took about 626 cycles, more than a 5% lower line
+       rate allows, and below 8 lanes the lane FIFOs grew past the latency
+       limit.
+     - serious
+     - ``LANES`` is 8. Six lanes are unsupported, the line period for 7 lanes
+       is stated, and below 8 lanes the read side waits for lane credit.
+     - drain and latency figures of ``+test=workload``
+   * - R6
+     - Code blocks offset between the two codes gave 150 to 156 parity bytes
+       per lane instead of 12 per 64-byte block.
+     - serious
+     - Each 64-byte block is split by byte index, even bytes to code A and odd
+       to code B, and its 12 parity bytes are sent in two runs of six during
+       the next block.
+     - receiver model in every run, ``model/test_slvsec_ref.py``
+   * - R7
+     - The slot rule let code A gain on code B until both parity runs
+       overlapped and the latency passed 10 cycles.
+     - minor
+     - Codes are assigned by byte index and parity positions follow from the
+       byte count (R6).
+     - receiver model, latency figure of every run
+   * - R8
+     - Gathering bytes into full rows before the lanes gave 11 cycles of
+       latency in RAW10.
+     - minor
+     - The frame stage deals byte pairs straight into the lane FIFOs.
+     - latency figure of ``+test=config``
+   * - R9
+     - The drain table left out the packet start, the header and the pointer
+       advance.
+     - minor
+     - The table counts them, 533 cycles against 540.
+     - drain figure of ``+test=workload``
+   * - R10
+     - A clock gate on the lane word could freeze an end code, which the PHY
+       then repeated.
+     - minor
+     - The lane word register is never gated and rests on a disparity-neutral
+       idle pair.
+     - receiver model (repeated end codes, disparity)
+   * - R11
+     - A ``lnk_rst_n`` near the end code could let the PHY take the packet
+       while the pointer stayed, or advance the pointer while the PHY lost the
+       end code.
+     - serious
+     - The lane word registers take their reset on a clock edge, and the
+       pointer advance is decided from their content on the PHY's capture
+       edge.
+     - ``model/murphi/pointer_commit.m``, ``+test=resets``
+   * - R12
+     - A buffer reset made as the AND of two resets lost committed lines on
+       overlapping single resets, and a runt could clear one pointer only.
+     - serious
+     - The pointers and bank state are retained and cleared only by a
+       both-or-neither clear handshake after a combined reset (S5 set its
+       timing).
+     - ``model/murphi/handoff.m``, ``+test=clear``
+   * - R13
+     - After a ``pix_rst_n`` in mid-frame the line counter restarted at 0, so
+       the rest of the frame was misnumbered.
+     - serious
+     - Writing resumes at the next ``pix_sof`` line, and the rest of the frame
+       is refused and counted.
+     - ``+test=resets``
+   * - R14
+     - A ``lnk_rst_n`` in mid-packet at the full line rate delays the bank's
+       release past the start of line N+2, which is refused.
+     - serious
+     - None in hardware, because two banks with no back-pressure cannot absorb
+       a resent packet at full rate. The loss-free line period is specified as
+       7.5 us and the full-rate case is a stated limitation.
+     - ``+test=stop_restart`` at 7.5 us, ``+test=lnk_reset_full_rate``
+   * - R15
+     - A ``lnk_rst_n`` while ``lnk_clk`` was stopped dropped ``lnk_stop_ack``
+       with the request still high.
+     - minor
+     - Superseded by S3. The acknowledge is a retained register.
+     - ``+test=stop_restart``, ``+test=second_review``
+   * - R16
+     - The crossing constraints used an option that the timer rejects, which
+       would stop every timing run.
+     - serious
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - ``signoff run --early`` in CI, both modes
+   * - R17
+     - With budgets from the mean clock arrival the lane outputs missed hold by
+       0.03 ns at the fast corner.
+     - minor
+     - Budgets count from the clock pin, and the pixel inputs get hold delay of
+       about the ``pix_clk`` insertion delay.
+     - sign-off port budgets and hold at both corners
+   * - R18
+     - Utilization and the keep-out were computed on different outlines.
+     - minor
+     - The keep-out is a sixth of the die's width, and utilization subtracts
+       its part in the core.
+     - floorplan check in CI
+   * - R19
+     - Metal5 straps run parallel to the Metal1 rails and could not feed them.
+     - minor
+     - Every Metal1 rail joins each crossing TopMetal1 strap by a via stack.
+     - grid and IR checks of sign-off
+   * - S1
+     - A ``pix_rst_n`` in the setup window of the commit edge could commit a
+       damaged line whose checks were still valid.
+     - serious
+     - The write stage takes its reset synchronously from a sampled
+       ``pix_rst_n``, so the line is whole or refused.
+     - ``+test=second_review``, ``model/murphi/handoff.m``
+   * - S2
+     - An abandoned line left the toggled bank register out of step with the
+       pointers, so later lines went into a bank still being read.
+     - serious
+     - The bank register is loaded from the write pointer at each accepted
+       line.
+     - ``+test=second_review``, ``+test=markers``,
+       ``model/murphi/handoff.m``
+   * - S3
+     - A ``lnk_rst_n`` raised ``lnk_stop_ack`` before the committed lines were
+       sent, so the PHY could stop the clock on a full buffer.
+     - serious
+     - ``lnk_stop_ack`` is a retained register that a ``lnk_clk`` reset
+       neither raises nor drops.
+     - ``+test=second_review``, ``+test=stop_restart``
+   * - S4
+     - A single ``pix_rst_n`` or ``lnk_rst_n`` lost that domain's
+       configuration, so a line sent again could change format.
+     - serious
+     - Shadows and working copies are retained and cleared only by the buffer
+       clear, after which the ring pushes every field again.
+     - ``+test=second_review``, ``+test=config``
+   * - S5
+     - The buffer clear started only after the minimum combined reset had
+       ended, so the domains were not running within 4 cycles of release and
+       a stopped ``lnk_clk`` blocked the write side.
+     - serious
+     - The clear starts after 16 ``lnk_clk`` cycles of overlap and finishes
+       within the 600 ns minimum.
+     - ``+test=second_review``, ``+test=clear``,
+       ``model/murphi/handoff.m``

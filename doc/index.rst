@@ -1,0 +1,23 @@
+=========
+slvsec_tx
+=========
+
+slvsec_tx is the SLVS-EC transmitter of the sensor's readout die, a flat block
+in IHP SG13G2 that takes eight 12-bit pixels per ``pix_clk`` cycle, buffers each
+line in six two-port SRAMs and sends it as one packet over eight 8b/10b lanes.
+Its documents are the following:
+
+* the Transmitter Specification, with the data path, reset and clock control,
+  floorplan, power grid, budgets, verification plan and results,
+* the Interface Specification, with every port, register and protocol seen at
+  the block's edge,
+* the Integration Notes, with what the die needs from and gives to the block,
+* the Design Review, with the findings on the plan and their fixes.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

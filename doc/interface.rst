@@ -1,0 +1,548 @@
+===================================
+slvsec_tx Interface Specification
+===================================
+
+1 Conventions
+=============
+
+slvsec_tx has five interfaces: the pixel bus on the west edge, the lanes on the
+east edge, and the register ring, the clock stop handshake and the resets on the
+south edge, with the scan ports beside them. Every budget is counted from the
+clock edge at the block's own clock pin, because each partner times its data
+against the clock that it supplies. An edge numbered n after a reset is the n-th
+rising edge of that domain's clock after the reset input rises. The parameter
+``LANES`` is 8 unless stated.
+
+2 Ports
+=======
+
+The ports are listed below. Inputs are specified for a driver of the strength of
+``sg13g2_buf_4``. The lane outputs are specified into 20 fF and every other
+output into 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 6 12 37 8
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Budget at the pin
+     - Edge
+   * - ``pix_clk``
+     - 1
+     - in
+     - clock
+     - 100 MHz
+     - west
+   * - ``pix_data``
+     - 96
+     - in
+     - ``pix_clk``
+     - valid from 0.3 ns to 4.5 ns after the edge
+     - west
+   * - ``pix_valid``, ``pix_sol``, ``pix_sof``, ``pix_eof``
+     - 1 each
+     - in
+     - ``pix_clk``
+     - as ``pix_data``
+     - west
+   * - ``lnk_clk``
+     - 1
+     - in
+     - clock
+     - 115 MHz (8.6957 ns)
+     - east
+   * - ``lane_word``
+     - 20 x ``LANES``
+     - out
+     - ``lnk_clk``
+     - straight from the lane word registers, for 4.2 ns setup and 0.2 ns
+       hold at the PHY
+     - east
+   * - ``lnk_stop_req``
+     - 1
+     - in
+     - async
+     - synchronized by two ``lnk_clk`` flops
+     - south
+   * - ``lnk_stop_ack``
+     - 1
+     - out
+     - ``lnk_clk``
+     - register output, asynchronous to its receiver
+     - south
+   * - ``ring_clk``
+     - 1
+     - in
+     - clock
+     - 25 MHz
+     - south
+   * - ``ring_in_data``, ``ring_in_valid``
+     - 8, 1
+     - in
+     - ``ring_clk``
+     - input delay 16 ns
+     - south
+   * - ``ring_out_data``, ``ring_out_valid``
+     - 8, 1
+     - out
+     - ``ring_clk``
+     - register outputs, output delay 16 ns
+     - south
+   * - ``pix_rst_n``, ``lnk_rst_n``, ``ring_rst_n``
+     - 1 each
+     - in
+     - async
+     - active low, minimum lengths in section 7
+     - south
+   * - ``scan_clk``
+     - 1
+     - in
+     - clock
+     - 25 MHz, shift only
+     - south
+   * - ``scan_mode``, ``scan_en``
+     - 1 each
+     - in
+     - static
+     - 0 in ``func``, 1 in ``shift``
+     - south
+   * - ``scan_in``
+     - 8
+     - in
+     - ``scan_clk``
+     - input delay 16 ns
+     - south
+   * - ``scan_out``
+     - 8
+     - out
+     - ``scan_clk``
+     - output delay 16 ns
+     - south
+
+In ``shift`` every port has 16 ns of input or output delay against
+``scan_clk``. ``scan_out`` is driven low in the RTL and connected to the chains
+by the layout flow.
+
+3 Pixel bus
+===========
+
+3.1 Beats and markers
+---------------------
+
+A beat is a ``pix_clk`` cycle with ``pix_valid`` high. A line is 512 beats in
+the column order of the slvsec_tx Transmitter Specification, section 4.1. The
+markers are read only in beats:
+
+* ``pix_sol`` marks beat 0 of every line,
+* ``pix_sof`` is high together with ``pix_sol`` on beat 0 of the first line of
+  a frame,
+* ``pix_eof`` marks beat 511 of the last line of a frame.
+
+``pix_valid`` may be low between beats and between lines, and a line may follow
+the previous one with no gap. After the beat with ``pix_eof``, ``pix_clk`` must
+run for at least 4 more rising edges before it stops.
+
+3.2 Line acceptance and errors
+------------------------------
+
+Each case on the pixel bus has the outcome given in the table below. The line
+counter starts at 0 on a ``pix_sof`` line and counts every later ``pix_sol``,
+accepted or refused. A refused line is counted once in ``lines refused``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ``pix_sol`` with a free bank, outside a clear, and not waiting for a
+       frame start
+     - The line is accepted and written. It is committed on the edge that
+       writes beat 511, and ``lines committed`` counts it.
+   * - ``pix_sol`` while no bank is free
+     - The line is refused and counted. Its beats are ignored.
+   * - ``pix_sol`` on the commit edge of the previous line
+     - The commit on the same edge is counted when the bank is chosen, so the
+       new line goes to the other bank if it is free.
+   * - ``pix_sol`` before beat 511 of the current line
+     - The current line is refused and counted. The new ``pix_sol`` starts a
+       line that is judged on its own.
+   * - ``pix_eof`` on a beat other than 511
+     - The line is refused and counted. Its remaining beats up to beat 511 are
+       ignored.
+   * - Beats after beat 511 and before the next ``pix_sol``
+     - Ignored, and each is counted as a marker error.
+   * - ``pix_sof`` without ``pix_sol``
+     - The flag is ignored and counted as a marker error. The beat is taken as
+       if the flag were low.
+   * - ``pix_sol`` without ``pix_sof`` while waiting for a frame start
+     - The line is refused and counted. Its beats are ignored and are not
+       marker errors.
+   * - Markers in a cycle with ``pix_valid`` low
+     - Not read.
+
+A ``CONFIG`` write changes ``mirror`` and ``test_pattern`` only at an accepted
+``pix_sof`` line, so every line of a frame is written with the same setting.
+
+4 Lane words
+============
+
+4.1 Format
+----------
+
+Lane n occupies ``lane_word[20n+19:20n]``. Within a lane, slot 0 is bits
+[9:0] and is sent first, and slot 1 is bits [19:10]. A 10-bit symbol carries
+8b/10b bit ``a`` in bit 0 (order ``abcdei fghj``), and bit 0 is sent first.
+Each lane word is held for exactly one ``lnk_clk`` cycle, and the PHY takes it
+at the next rising edge.
+
+The packet, the header, the checks, the Reed-Solomon schedule and the coding are
+specified in the slvsec_tx Transmitter Specification, sections 4.5 to 4.9. In
+reset every lane holds the idle pair 0xA0D7C (K28.5- in slot 0, K28.5+ in slot
+1), and between packets the lanes send idle pairs. A lane whose
+``lane_enable`` bit is 0 sends idle pairs only.
+
+4.2 Packet timing
+-----------------
+
+The packet of a line starts at the edge p at which the read side sees the line
+ready and starts it. Every lane takes the start code at p+3 and the header at p+4
+to p+7. With 8 lanes the SRAM word a is read at p+2+a. The latency from that
+read to the lane words, and the time to the last end code, are bounded by the
+budgets of the slvsec_tx Transmitter Specification, sections 10.1 and 10.2.
+
+4.3 Abort by ``lnk_rst_n``
+--------------------------
+
+After ``lnk_rst_n`` falls, every lane sends the reset idle pair from the edge at
+which the sampled reset takes effect, at most 3 ``lnk_clk`` edges later. Before
+that edge a lane sends either the next words of its packet or idle pairs. The
+aborted packet has no end code. A receiver must treat a start code or an idle
+pair where a code word is due as an abort, and must take its running disparity
+again from the idle pairs. If the PHY took the last lane's end code before the
+reset took effect, the packet is complete and is not sent again. Otherwise the
+same line is sent again from its start, with the same configuration.
+
+5 Clock stop handshake
+======================
+
+The PHY stops ``lnk_clk`` only through a four-phase handshake. Its steps are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Step
+     - PHY
+     - Block
+   * - 1
+     - Raises ``lnk_stop_req`` in frame blanking.
+     - Sends every committed line. No packet starts once the acknowledge is
+       high.
+   * - 2
+     -
+     - Raises ``lnk_stop_ack`` when the synchronized pointers are equal, every
+       lane is idle and no packet is in flight, at most 4 edges after the last
+       end code is taken and the request has been seen.
+   * - 3
+     - Stops ``lnk_clk`` glitch-free, any time after it sees the acknowledge
+       high.
+     - Holds the idle pair on every lane.
+   * - 4
+     - Restarts ``lnk_clk``, then lowers ``lnk_stop_req``.
+     -
+   * - 5
+     -
+     - Lowers ``lnk_stop_ack`` within 3 ``lnk_clk`` edges of the request
+       falling. A waiting line starts at the next edge.
+
+The PHY must hold ``lnk_stop_req`` high until ``lnk_stop_ack`` is high, and low
+until ``lnk_stop_ack`` is low. Lines that the ``pix_clk`` side commits while the
+acknowledge is high wait in the buffer. ``lnk_stop_ack`` is a retained register.
+A ``lnk_clk`` domain reset neither raises nor drops it, and only the buffer clear
+sets it to 0.
+
+6 Register ring
+===============
+
+6.1 Frames
+----------
+
+The ring carries one byte and a valid flag per ``ring_clk`` cycle. A frame is 6
+consecutive bytes with ``ring_in_valid`` high, after at least one cycle with it
+low. Its bytes are given below.
+
+=====  ===================================================
+Byte   Content
+=====  ===================================================
+b0     {write, node[6:0]}, write = 1 for a write
+b1     register address
+b2     data[7:0]
+b3     data[15:8]
+b4     data[23:16]
+b5     data[31:24]
+=====  ===================================================
+
+This node's address is 0x10 (parameter ``RING_NODE``). The node registers
+``ring_in`` and drives ``ring_out`` from registers, so ``ring_out`` at edge k+1
+carries what ``ring_in`` had at edge k. That holds for every cycle, for frames
+to other nodes and for idle cycles, with the exceptions below.
+
+* A read addressed to this node has b2 to b5 replaced by the register's value.
+  The value is sampled once, at the edge that takes b1, so the four bytes belong
+  to one value.
+* A write addressed to this node is forwarded unchanged. The register is written
+  at the edge that forwards b5, so a read whose b1 follows at least 2 edges
+  later returns the new value.
+* Bytes after b5 until ``ring_in_valid`` falls are forwarded and ignored.
+* A frame shorter than 6 bytes is forwarded and does nothing. If it is a read
+  addressed here, the data bytes that arrive are replaced.
+* Writes to a read-only address or to an address with no register are ignored,
+  and reads of an address with no register return 0.
+
+6.2 Registers
+-------------
+
+The registers are listed below. Unlisted bits read 0 and ignore writes. The
+status counters wrap at 16 bits and are cleared by the reset of the domain that
+keeps them, not by ``ring_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 10 24 9 31
+
+   * - Address
+     - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+   * - 0x00
+     - ``ID``
+     - [7:0]
+     - lane count
+     - RO
+     - ``LANES``
+   * -
+     -
+     - [15:8]
+     - version
+     - RO
+     - 0x01
+   * -
+     -
+     - [31:16]
+     - block code
+     - RO
+     - 0x5EC0
+   * - 0x04
+     - ``CONFIG``
+     - [0]
+     - ``raw10``
+     - RW
+     - 0 (RAW12)
+   * -
+     -
+     - [1]
+     - ``mirror``
+     - RW
+     - 0
+   * -
+     -
+     - [2]
+     - ``test_pattern``
+     - RW
+     - 0
+   * -
+     -
+     - [15:8]
+     - ``lane_enable``
+     - RW
+     - 1 for each lane below ``LANES``, bits at or above ``LANES`` read 0
+   * - 0x08
+     - ``PIX_STATUS``
+     - [15:0]
+     - lines refused
+     - RO
+     - 0, by ``pix_rst_n``
+   * -
+     -
+     - [31:16]
+     - lines committed
+     - RO
+     - 0, by ``pix_rst_n``
+   * - 0x0C
+     - ``LNK_STATUS``
+     - [15:0]
+     - packets sent
+     - RO
+     - 0, by ``lnk_rst_n``
+   * -
+     -
+     - [31:16]
+     - frames sent
+     - RO
+     - 0, by ``lnk_rst_n``
+   * - 0x10
+     - ``MARKER_ERRORS``
+     - [15:0]
+     - marker errors
+     - RO
+     - 0, by ``pix_rst_n``
+
+``ID`` reads 0x5EC00108 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00. A
+packet is counted in ``packets sent`` when the PHY has taken its end code on
+every lane, and in ``frames sent`` as well when it carries the frame-end flag.
+Marker errors are the ignored beats and the ``pix_sof`` flags without ``pix_sol``
+of section 3.2.
+
+6.3 Configuration push
+----------------------
+
+Each ``CONFIG`` write marks its ``pix_clk`` fields (``mirror``,
+``test_pattern``) and its ``lnk_clk`` fields (``raw10``, ``lane_enable``) for a
+push. A push loads a ring-domain push register and raises a request. The
+destination synchronizes the request, loads its shadow from the push register
+and raises an acknowledge, then the ring drops the request and the destination
+drops the acknowledge. A push takes at most 6 edges of the destination clock and
+6 of ``ring_clk``, and the two destinations are pushed independently.
+
+The ``pix_clk`` domain loads its working copy from its shadow at each accepted
+``pix_sof`` line. The ``lnk_clk`` domain loads its copy at the start of each
+packet with the frame-start flag. A write therefore takes effect from the first
+frame that starts after its push has ended, in each domain. To change fields of
+both domains for the same frame, the write must come at least 0.4 us before that
+frame's first ``pix_sol``.
+
+6.4 Status snapshots
+--------------------
+
+Each source domain keeps its counters and hands them to the ring through a
+continuous snapshot handshake. The ring toggles a request, the source captures
+all its counters into a hold register on one edge and toggles an acknowledge,
+and the ring loads the hold register. The fields of one register therefore come
+from one edge of their source. While the source clock runs, a value read is at
+most 12 ``ring_clk`` cycles old. A stopped source clock leaves the last
+snapshot.
+
+7 Resets
+========
+
+7.1 Minimum lengths and start
+-----------------------------
+
+Each reset must be held for the minimum length given in the slvsec_tx
+Transmitter Specification, section 6.3, with its domain's clock running, and a
+domain runs from edge 3 after its reset rises. ``pix_rst_n`` and ``lnk_rst_n``
+held low together clear the buffer as specified in section 6.4 of that
+document. At power-up the registers of the retained class are unknown, so the
+first combined reset must be at least 600 ns long, with both clocks running.
+
+7.2 First access after a reset
+------------------------------
+
+The first access that each domain accepts after its reset rises is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - First access
+   * - ``pix_rst_n``
+     - A ``pix_sof`` line whose ``pix_sol`` comes at edge 3 or later is
+       accepted if a bank is free. A ``pix_sol`` at edge 1 or 2 is not seen,
+       and that line is neither accepted nor counted. Lines without ``pix_sof``
+       are refused and counted until the next ``pix_sof`` line.
+   * - ``lnk_rst_n``
+     - The read side can start a ready line at edge 3, so its start code comes
+       at edge 6 at the earliest. Until then every lane sends the idle pair.
+   * - ``ring_rst_n``
+     - A frame is decoded and forwarded when its b0 comes at edge 3 or later
+       after a cycle with ``ring_in_valid`` low. A frame whose b0 comes at edge
+       1 or 2 is dropped whole, with its later bytes. During the reset
+       ``ring_out_valid`` is low and frames passing through are lost.
+   * - Buffer clear
+     - If a clear is still running when the resets end, both sides wait for
+       it, up to about 150 ns, before they accept a line or start a packet.
+
+8 Meeting requests
+==================
+
+Where two requests can meet on one register or resource, the outcome is given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - ``CONFIG`` write while a push to a domain is in progress
+     - The write marks another push, which starts when the current one ends
+       and carries the latest ``CONFIG``. Several writes during one push give
+       one more push. The destination sees only values that were written, in
+       the order written, ending with the last.
+   * - Push ending on the edge that loads a working copy
+     - The working copy takes the old shadow, and the new value applies from
+       the next frame.
+   * - ``CONFIG`` write during a frame
+     - The frame in progress keeps its setting in both domains. The new value
+       applies from the next frame that starts after the push.
+   * - ``CONFIG`` write with ``pix_clk`` (or ``lnk_clk``) stopped
+     - The push to that domain waits and completes within 6 edges after the
+       clock restarts. The other domain's push is not delayed. A ``pix_sof``
+       line in those 6 edges can still use the old value.
+   * - ``CONFIG`` write while the ring is in reset
+     - Not seen, and the frame is not forwarded.
+   * - ``ring_rst_n`` during a push
+     - The request is dropped. The destination's shadow holds its old value or
+       the pushed one, both of which were written. ``CONFIG`` returns to its
+       reset value and is not pushed, so the domains keep their copies until
+       the next write. Software should write ``CONFIG`` after a ring reset.
+   * - ``pix_rst_n`` or ``lnk_rst_n`` during a push
+     - The push completes, because the shadow and its receive flops are
+       retained. The working copies are kept.
+   * - ``pix_rst_n`` around the commit edge
+     - The line is either committed whole, with the pointer advanced, or
+       refused. A damaged line is never committed.
+   * - ``lnk_rst_n`` around the end code
+     - Either the PHY takes the last end code and the read pointer advances on
+       that edge, or neither happens and the line is sent again.
+   * - Pointer value in a synchronizer when either domain is reset
+     - The pointers and their synchronizers are retained, so the transfer
+       completes unchanged.
+   * - Source domain reset during a snapshot
+     - One snapshot can mix old and cleared bits. The next snapshot is exact.
+   * - ``ring_rst_n`` during a snapshot
+     - The ring's status copies read 0 until the first snapshot after the
+       ring runs, within 12 ``ring_clk`` cycles.
+   * - Combined reset shorter than the clear, or a reset ending during the clear
+     - The clear, once started, completes. Both pointers are cleared or
+       neither.
+   * - Combined reset with ``pix_clk`` stopped
+     - The ``lnk_clk`` side starts the clear and waits, sending nothing, until
+       ``pix_clk`` runs and the handshake completes.
+   * - Combined reset with ``lnk_clk`` stopped
+     - No clear. Each domain takes a single reset.
+   * - Buffer clear, then the ring
+     - The ring pushes every ``CONFIG`` field again. If the ring is in reset
+       at the time, its ``CONFIG`` holds the reset values, which are also what
+       the clear loaded.
+   * - ``lnk_rst_n`` with ``lnk_stop_req`` high and ``lnk_stop_ack`` low
+     - The packet in flight is aborted and sent again. The acknowledge rises
+       only after every committed line has been sent.
+   * - ``lnk_rst_n`` with ``lnk_stop_ack`` high
+     - The acknowledge stays high and no packet starts, also when
+       ``lnk_clk`` is stopped.
+   * - Buffer clear with ``lnk_stop_req`` high
+     - The clear sets ``lnk_stop_ack`` to 0. It rises again once the
+       ``lnk_clk`` domain runs, since the buffer is then empty.
+   * - ``lnk_stop_req`` rising on the edge at which a packet starts
+     - The packet is sent in full before the acknowledge rises.
+   * - Status read while a counter changes
+     - The read returns the last snapshot, whose fields are consistent.
