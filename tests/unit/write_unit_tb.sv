@@ -60,6 +60,7 @@ module write_unit_tb;
     logic [1:0]  wr_ptr;
     logic        clear_req;
     logic        clear_ack;
+    logic        clear_taken;
     logic        pix_clear;
     logic        lnk_clear;
     logic        clear_epoch;
@@ -99,6 +100,7 @@ module write_unit_tb;
         .rd_ptr              (rd_ptr),
         .clear_req           (clear_req),
         .clear_ack           (clear_ack),
+        .clear_taken         (clear_taken),
         .clear               (pix_clear),
         .wr_ptr              (wr_ptr),
         .meta_bank0          (meta_bank0),
@@ -132,6 +134,7 @@ module write_unit_tb;
         .meta_bank0  (meta_bank0),
         .meta_bank1  (meta_bank1),
         .clear_ack   (clear_ack),
+        .clear_taken (clear_taken),
         .stop_req    (stop_req),
         .pkt_done    (pkt_done),
         .idle        (reader_idle),
@@ -416,8 +419,8 @@ module write_unit_tb;
         pix_rst_n = 1'b0;
         lnk_rst_n = 1'b0;
         #700;
-        if (wr_ptr !== 2'b00 || rd_ptr !== 2'b00 || clear_req !== 1'b0 || clear_ack !== 1'b0) begin
-            fail($sformatf("combined reset left wr_ptr %b rd_ptr %b req %b ack %b", wr_ptr, rd_ptr, clear_req, clear_ack));
+        if (wr_ptr !== 2'b00 || rd_ptr !== 2'b00) begin
+            fail($sformatf("combined reset left wr_ptr %b rd_ptr %b", wr_ptr, rd_ptr));
         end
         pix_rst_n = 1'b1;
         lnk_rst_n = 1'b1;
@@ -561,7 +564,7 @@ module write_unit_tb;
     endtask
 
     // Both resets overlapping: short overlaps keep the unread line, long ones
-    // clear both pointers before release, and in between it is both or neither.
+    // clear both pointers, and in between it is both or neither.
     task automatic test_clear();
         real overlaps [$] = '{20.0, 60.0, 95.0, 100.0, 120.0, 125.0, 128.0, 131.0, 134.0, 137.0, 140.0,
                               145.0, 150.0, 160.0, 180.0, 200.0, 250.0, 300.0, 400.0, 500.0, 550.0,
@@ -585,10 +588,14 @@ module write_unit_tb;
                 fork
                     both_resets(overlaps[k], lead, 3.0 * phase);
                     begin
-                        // nothing may move while a clear runs past a release
-                        @(posedge pix_rst_n or posedge lnk_rst_n);
-                        if (overlaps[k] >= 600.0 && (clear_req || u_read_handoff.clear_drop || u_write_unit.clear_busy)) begin
-                            fail($sformatf("clear still running at release after %0.1f ns", overlaps[k]));
+                        // the write side is never held by a clear once released
+                        @(posedge pix_rst_n);
+                        repeat (3) @(posedge pix_clk);
+                        repeat (60) begin
+                            @(posedge pix_clk);
+                            if (u_write_unit.clear_busy === 1'b1) begin
+                                fail($sformatf("write side cleared after its release, overlap %0.1f ns", overlaps[k]));
+                            end
                         end
                     end
                 join
