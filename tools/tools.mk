@@ -22,3 +22,9 @@ LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 SIMULATE    = poppy sim
 EQUIVALENCE = eqcheck
+
+# ----------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------
+
+CHECK_EQUIVALENCE = THREADS=$(THREADS) tools/equivalence.sh
