@@ -7,13 +7,15 @@ include tools/tools.mk
 DESIGN  := slvsec_tx
 BUILD   := build/flow
 SDC     := constraints/func.sdc
+SHIFT   := constraints/shift.sdc
 RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SHOW    := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_SDC   := $(SDC)
+export FLOW_SHIFT_SDC := $(SHIFT)
 
-.PHONY: all synth floorplan place cts grt route gds picture ci-flow signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route gds picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture
@@ -44,11 +46,11 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC) flow/place.tcl $(SETTINGS))
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC) flow/cts.tcl $(SETTINGS))
+	$(call stamp,$< $(SDC) $(SHIFT) flow/cts.tcl $(SETTINGS))
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC) flow/grt.tcl $(SETTINGS))
+	$(call stamp,$< $(SDC) $(SHIFT) flow/grt.tcl $(SETTINGS))
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC) flow/route.tcl $(SETTINGS))
+	$(call stamp,$< $(SDC) $(SHIFT) flow/route.tcl $(SETTINGS))
 $(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py $(SETTINGS))
 
@@ -117,6 +119,12 @@ picture:   $(BUILD)/$(DESIGN).place.png
 # open supply pin.
 ci-flow: place picture
 
+# Clock trees and reset timing in every scene, and no TopMetal2
+check-layout: gds
+	$(LAYOUT) checks/clock_tree.tcl
+	$(LAYOUT) checks/reset_timing.tcl
+	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/final/$(DESIGN).gds
+
 signoff: gds
 	signoff run signoff/$(DESIGN).toml
 
@@ -124,10 +132,46 @@ signoff: gds
 # Integration targets
 # ----------------------------------------------------------------------
 
-# test:
-# model:
-# lint:
-# bench:
+# Unit testbenches, the reference model's own tests and its comparison
+# with the RTL
+test:
+	tests/unit/run_units.sh
+	cd model && python3 -m unittest -q test_slvsec_ref
+	python3 tests/model_check/model_check.py
+
+# Protocol models, outside CI (needs the rumur package)
+model:
+	model/run_models.sh --planted
+
+# The top-level testbench as the sign-off command runs it
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
+
+.PHONY: test model bench
+
+# ----------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------
+
+NETCHECK := build/netcheck
+
+.PHONY: equivalence scan-shift xstate
+
+$(NETCHECK)/placed/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb checks/placed_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) checks/placed_netlist.tcl > $(NETCHECK)/placed/netlist.log 2>&1 \
+	    || { tail -20 $(NETCHECK)/placed/netlist.log; exit 1; }
+
+# the last netlist of the CI flow against the RTL
+equivalence: $(NETCHECK)/placed/$(DESIGN).v
+	$(CHECK_EQUIVALENCE) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
+
+scan-shift: $(NETCHECK)/placed/$(DESIGN).v
+	THREADS=$(THREADS) python3 checks/scan_shift.py --netlist $< --chains $(BUILD)/place/scan_chains.rpt \
+	    --work $(NETCHECK)/scan
+
+xstate:
+	THREADS=$(THREADS) python3 checks/xstate.py --work $(NETCHECK)/xstate
 
 clean:
 	rm -rf $(BUILD)

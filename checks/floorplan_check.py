@@ -39,6 +39,7 @@ def cell_box(component, macro, units):
 
 
 def side_of(pin, die, units):
+    # die in um
     x = pin.x / units
     y = pin.y / units
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
@@ -141,7 +142,7 @@ def check_pins(design, targets, outline, report):
     for pin in design.pins.values():
         if pin.net in ("VDD", "VSS") or pin.name in ("VDD", "VSS"):
             continue
-        side = side_of(pin, design.die, design.units)
+        side = side_of(pin, die, design.units)
         expected = None
         for pattern, wanted in sides.items():
             if fnmatch.fnmatchcase(pin.name, pattern):
@@ -256,6 +257,37 @@ def check_chains(design, macros, targets, report):
         return None
 
     flops = {n for n, c in design.components.items() if flop_re.fullmatch(c.cell)}
+
+    # scan inputs and ports that a net reaches, through buffers, inverter
+    # pairs and lockup latches; a hop through an odd number of inverters is
+    # kept apart, since it would invert the chain
+    invert_re = re.compile(scan["invert_cells"])
+
+    def scan_hops(net):
+        hops = []
+        ports = []
+        inverted = []
+        todo = [(net, 0)]
+        seen = set()
+        while todo:
+            current, parity = todo.pop()
+            if (current, parity) in seen:
+                continue
+            seen.add((current, parity))
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    (inverted if parity else ports).append(pin)
+                elif inst in flops and pin == scan["scan_in_pin"]:
+                    (inverted if parity else hops).append(inst)
+                else:
+                    cell_name = design.components[inst].cell
+                    flip = invert_re.fullmatch(cell_name) is not None
+                    if flip or through_re.fullmatch(cell_name):
+                        cell = macros[cell_name]
+                        outputs = [p for p, info in cell.pins.items() if info.get("direction") == "OUTPUT"]
+                        todo.extend((net_of[(inst, p)], parity ^ flip) for p in outputs if (inst, p) in net_of)
+        return hops, ports, inverted
+
     chained = set()
     for index in range(scan["chains"]):
         start = f"scan_in[{index}]"
@@ -265,30 +297,25 @@ def check_chains(design, macros, targets, report):
             continue
         net = design.pins[start].net
         chain = []
+        inverted_here = []
         ended = False
-        for _ in range(len(flops) + 1000):
-            targets_here = loads.get(net, [])
-            next_flop = [(i, p) for i, p in targets_here if i in flops and p == scan["scan_in_pin"]]
-            buffers = [(i, p) for i, p in targets_here if i != "PIN" and through_re.fullmatch(design.components[i].cell)]
-            ports = [p for i, p in targets_here if i == "PIN"]
+        for _ in range(len(flops) + 1):
+            hops, ports, inverted = scan_hops(net)
+            hops = [inst for inst in hops if inst not in chain]
+            inverted_here.extend(inverted)
             if end in ports:
                 ended = True
                 break
-            if next_flop:
-                inst = next_flop[0][0]
-                chain.append(inst)
-                net = net_of.get((inst, scan["data_out_pin"]))
-            elif buffers:
-                inst = buffers[0][0]
-                out = [p for p, info in macros[design.components[inst].cell].pins.items() if info.get("direction") == "OUTPUT"]
-                net = net_of.get((inst, out[0])) if out else None
-            else:
+            if len(hops) != 1:
                 break
+            chain.append(hops[0])
+            net = net_of.get((hops[0], scan["data_out_pin"]))
             if net is None:
                 break
         domains = {clock_root(f) for f in chain}
         first_stage = [f for f in chain[-1:] if re.search(scan["first_stage_names"], f)]
         report.check(ended and chain, f"chain {index} from {start} to {end}", f"{len(chain)} flops")
+        report.check(not inverted_here, f"chain {index} not inverted on the way", ", ".join(inverted_here[:3]))
         report.check(len(domains) == 1, f"chain {index} in one clock domain", ", ".join(sorted(str(d) for d in domains)))
         report.check(not first_stage, f"chain {index} does not end on a synchronizer's first stage", ", ".join(first_stage))
         repeated = chained.intersection(chain)

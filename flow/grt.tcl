@@ -4,14 +4,12 @@
 
 source flow/settings.tcl
 read_stage cts
+set ::clock_tree_built 1
+read_scenes
 
 set reports $build/grt
 file mkdir $reports
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set_dont_use $repair_dont_use
 
 # ----------------------------------------------------------------------
@@ -44,11 +42,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_final.
 # ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+report_scenes $reports
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
-report_worst_slack -max > $reports/wns.rpt
-report_worst_slack -min >> $reports/wns.rpt
-report_tns > $reports/tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 
 write_stage grt

@@ -4,14 +4,12 @@
 
 source flow/settings.tcl
 read_stage grt
+set ::clock_tree_built 1
+read_scenes
 
 set reports $build/route
 file mkdir $reports
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 read_guides $build/grt/$design.guide
 
@@ -48,7 +46,6 @@ define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/route/$design.spef
 read_spef $build/route/$design.spef
+report_scenes $reports
 report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
-report_worst_slack -max > $reports/wns.rpt
-report_worst_slack -min >> $reports/wns.rpt

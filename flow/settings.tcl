@@ -10,12 +10,15 @@ set sram_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build   [expr {[info exists env(FLOW_BUILD)] ? $env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists env(FLOW_NETLIST)] ? $env(FLOW_NETLIST) : "$build/synth/$design.v"}]
 set sdc     [expr {[info exists env(FLOW_SDC)] ? $env(FLOW_SDC) : "constraints/func.sdc"}]
+set shift_sdc [expr {[info exists env(FLOW_SHIFT_SDC)] ? $env(FLOW_SHIFT_SDC) : "constraints/shift.sdc"}]
 
 set tech_lef  $platform/lef/sg13g2_tech.lef
 set cell_lef  $platform/lef/sg13g2_stdcell.lef
 set sram_lef  $sram_dir/lef/$macro.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $sram_dir/lib/${macro}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $sram_dir/lib/${macro}_fast_1p32V_m55C.lib]
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -82,6 +85,19 @@ set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 
+# Without a skew bound the tree builder clocks SRAMs early to help hold
+# into them, by up to 0.7 ns on pix_clk
+set cts_max_skew         0.4
+
+# SRAM clock pins may lead the earliest register of their clock by this
+# much and no more; a longer lead gets delay buffers on the pin
+set sram_clock_lead      0.2
+set sram_clock_buffer    sg13g2_buf_2
+
+# Limits of every domain at every corner
+set clock_skew_limit     0.6
+set clock_latency_limit  2.7
+
 # Hold into the SRAMs needs 0.1 ns in hand at the slow corner
 set setup_margin 0.0
 set hold_margin  0.1
@@ -123,6 +139,62 @@ proc read_stage {stage} {
     foreach lib $slow_libs {
         read_liberty $lib
     }
+}
+
+# Both modes at both corners.  The first scene, func_slow, is the one
+# that commands without -scenes report.
+proc read_scenes {} {
+    global sdc shift_sdc slow_libs fast_libs platform
+    foreach lib $fast_libs {
+        read_liberty $lib
+    }
+    read_sdc -mode func $sdc
+    read_sdc -mode shift $shift_sdc
+    define_scene func_slow  -mode func  -liberty $slow_libs
+    define_scene func_fast  -mode func  -liberty $fast_libs
+    define_scene shift_slow -mode shift -liberty $slow_libs
+    define_scene shift_fast -mode shift -liberty $fast_libs
+    source $platform/setRC.tcl
+}
+
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+# Worst slack and negative total of one scene, from the endpoint lists
+proc scene_slack {scene delay} {
+    set worst ""
+    set total 0.0
+    foreach count {1 100000} {
+        sta::with_output_to_variable text {
+            report_checks -scenes $scene -path_delay $delay -format end \
+                -group_path_count $count -endpoint_path_count 1 \
+                {*}[expr {$count > 1 ? "-slack_max 0" : ""}]
+        }
+        foreach line [split $text \n] {
+            if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+                continue
+            }
+            if {$count == 1 && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+            if {$count > 1 && $slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+        }
+    }
+    return [list $worst $total]
+}
+
+proc report_scenes {dir} {
+    global scenes
+    set file [open $dir/scenes.rpt w]
+    puts $file [format "%-12s %9s %10s %9s %10s" scene setup "setup TNS" hold "hold TNS"]
+    foreach scene $scenes {
+        lassign [scene_slack $scene max] setup setup_total
+        lassign [scene_slack $scene min] hold hold_total
+        puts $file [format "%-12s %9s %10.3f %9s %10.3f" $scene $setup $setup_total $hold $hold_total]
+    }
+    close $file
+    puts [read [open $dir/scenes.rpt]]
 }
 
 proc write_stage {stage} {

@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------
+# clock_tree.tcl    Skew, insertion delay and slew of every clock tree
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set layout [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$build/final/$design.def"}]
+set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/route/$design.spef"}]
+
+# ----------------------------------------------------------------------
+# Every scene, each in a session of its own
+# ----------------------------------------------------------------------
+
+# Pin properties hold the worst over all scenes of a session, so one
+# scene is loaded at a time and this script runs itself once per scene.
+if {![info exists env(CHECK_SCENE)]} {
+    set passed 0
+    set failed 0
+    foreach scene $scenes {
+        set env(CHECK_SCENE) $scene
+        catch {exec [info nameofexecutable] -no_init -exit [info script] 2>@1} output
+        puts $output
+        if {[regexp -line {^(\d+) passed, (\d+) failed$} $output -> p f]} {
+            incr passed $p
+            incr failed $f
+        } else {
+            puts "FAIL $scene: no result"
+            incr failed
+        }
+    }
+    puts "\nall scenes"
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed > 0}]
+}
+
+set scene $env(CHECK_SCENE)
+lassign [split $scene _] mode corner
+set passed 0
+set failed 0
+
+proc result {ok text} {
+    global passed failed scene
+    if {$ok} {
+        incr passed
+        puts "pass $scene: $text"
+    } else {
+        incr failed
+        puts "FAIL $scene: $text"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Layout and timing
+# ----------------------------------------------------------------------
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $layout
+foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "func" ? $sdc : $shift_sdc}]
+source $platform/setRC.tcl
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    puts "note: no $spef, wires estimated from the placement"
+    estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Sinks by tree
+# ----------------------------------------------------------------------
+
+# A sink belongs to the tree of the root mux that its clock passes, so
+# that the shift mode, where scan_clk drives all three, is split the same
+# way as the functional one.
+array set root_of {}
+proc tree_root {net} {
+    global root_of
+    set name [$net getName]
+    if {[info exists root_of($name)]} {
+        return $root_of($name)
+    }
+    set root ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^u_(\w+)_clock_mux\.} [$inst getName] -> domain]} {
+            set root $domain
+        } else {
+            foreach input [$inst getITerms] {
+                set pin [[$input getMTerm] getName]
+                if {[$input isInputSignal] && $pin in {A CLK} && [$input getNet] ne "NULL"} {
+                    set root [tree_root [$input getNet]]
+                }
+            }
+        }
+    }
+    set root_of($name) $root
+    return $root
+}
+
+set arrivals {}
+set lost 0
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match *lgcp* [get_property $cell ref_name]]} {
+        continue
+    }
+    set net [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+    set root [tree_root [$net getNet]]
+    if {$root eq ""} {
+        incr lost
+        puts "no root mux behind [get_full_name $pin]"
+        continue
+    }
+    dict lappend arrivals $root [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+result [expr {$lost == 0}] "every clock sink lies behind a root mux ($lost do not)"
+
+# ----------------------------------------------------------------------
+# Skew and insertion delay
+# ----------------------------------------------------------------------
+
+# Skew is the spread of the rising arrivals at the sinks, all read on the
+# late side, so that the derates do not count as skew.
+foreach root {pix lnk ring} {
+    if {![dict exists $arrivals $root]} {
+        result 0 "$root tree has no sinks"
+        continue
+    }
+    set sinks  [lsort -real -index 0 [dict get $arrivals $root]]
+    set first  [lindex $sinks 0]
+    set last   [lindex $sinks end]
+    set skew   [expr {[lindex $last 0] - [lindex $first 0]}]
+    set srams  [llength [lsearch -all -glob [dict get $arrivals $root] {* u_buffer.u_bank*}]]
+    puts [format "%-5s %5d sinks (%d SRAM pins)  %.3f to %.3f ns  skew %.3f ns" $root \
+        [llength $sinks] $srams [lindex $first 0] [lindex $last 0] $skew]
+    puts "      earliest [lindex $first 1], latest [lindex $last 1]"
+    result [expr {$skew <= $clock_skew_limit}] [format "%s skew %.3f ns, limit %.1f" $root $skew $clock_skew_limit]
+    result [expr {[lindex $last 0] <= $clock_latency_limit}] \
+        [format "%s insertion delay %.3f ns, limit %.1f" $root [lindex $last 0] $clock_latency_limit]
+    if {$root in {pix lnk}} {
+        result [expr {$srams == 6}] "$root tree reaches all six SRAM clock pins ($srams)"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------
+
+set limited 0
+foreach file [list $sdc $shift_sdc] {
+    set text [read [open $file]]
+    if {[regexp -line {^\s*set_max_transition\s.*-clock_path} $text]} {
+        set limited 1
+    }
+}
+if {$limited} {
+    set text [sta::with_output_to_variable report {
+        report_check_types -max_slew -violators
+    }]
+    set over [regexp -all -line {VIOLATED} $report]
+    result [expr {$over == 0}] "slew within the limits at every pin, clock tree included ($over over)"
+} else {
+    puts "note: the constraints set no slew limit on clock paths, so clock slew is not checked"
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# xstate.py    Four-state simulation of the RTL through reset
+# ----------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import sys
+
+from simulation import MODELS, ROOT, run
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl-root", default=ROOT)
+    parser.add_argument("--reset-ns", type=float, default=600.0)
+    parser.add_argument("--work", default="build/netcheck/xstate")
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+
+    with open(os.path.join(ROOT, "design.json")) as design:
+        files = json.load(design)["files"]
+    rtl_root = os.path.abspath(args.rtl_root)
+
+    sources = MODELS + [os.path.join(rtl_root, path) for path in files]
+    sources.append(os.path.join(ROOT, "tests", "xstate", "xstate_tb.sv"))
+    plusargs = [f"+reset_ns={args.reset_ns}"]
+    return run("xstate", "xstate_tb", sources, plusargs, args.work, args.timeout,
+               ["lnk_stop_ack", "ring_out", "lane_word", "scan_out"])
+
+
+if __name__ == "__main__":
+    sys.exit(main())

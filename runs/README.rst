@@ -1,0 +1,28 @@
+..
+   ----------------------------------------------------------------------
+   README.rst    Table of layout runs
+   ----------------------------------------------------------------------
+
+Layout runs
+===========
+
+Each run that decided something has a record of its own in this folder.
+The table gives the last stage that each reached and its figures at the
+slow corner in the functional mode (worst setup and hold slack in ns,
+total negative setup slack in ns, global routing overflow in tracks,
+router violations, and cell area without SRAMs). A dash marks a figure
+that the run did not reach or did not record.
+
+=====  ============================  ============  ======  =====  =====  ========  =====  ==========
+Run    Subject                       Stage         WNS     TNS    Hold   Overflow  DRC    Area (um2)
+=====  ============================  ============  ======  =====  =====  ========  =====  ==========
+001    Metal5 straps in the core     grid          \-      \-     \-     \-        \-     \-
+002    clock tree depth              clock tree    \-      \-     \-     \-        \-     \-
+003    first real placement          GDS           1.40    0      0.07   8         0      450,623
+004    SRAM clock pins               GDS           1.25    0      0.06   2         0      451,392
+005    Metal5 over own rails         grid          \-      \-     \-     \-        \-     \-
+006    both modes, both corners      GDS           1.25    0      0.06   2         0      451,392
+=====  ============================  ============  ======  =====  =====  ========  =====  ==========
+
+Runs 004 and 006 are the same run, on a build-only copy of the
+functional constraints that bounds the new ``clear_taken`` crossing.

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_units.sh    Build and run every unit testbench
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out=${UNIT_BUILD:-build/unit}
+threads=${THREADS:-4}
+mkdir -p "$out"
+passed=0
+failed=0
+
+# bench, file list, plusargs of each run
+runs=(
+    "encoder_8b10b_tb encoder_8b10b -"
+    "rs_encoder_tb rs_encoder -"
+    "crc16_parallel_tb crc16_parallel -"
+    "crc32_parallel_tb crc32_parallel -"
+    "lane_tb lane -"
+    "lnk_datapath_tb lnk_datapath -"
+    "ring_ctrl_tb ring_ctrl +seed=1"
+    "ring_ctrl_tb ring_ctrl +seed=2"
+    "write_unit_tb write_unit +test=back_to_back"
+    "write_unit_tb write_unit +test=refused"
+    "write_unit_tb write_unit +test=abandoned"
+    "write_unit_tb write_unit +test=markers"
+    "write_unit_tb write_unit +test=stop"
+    "write_unit_tb write_unit +test=first_edges"
+    "write_unit_tb write_unit +test=reset_at_commit"
+    "write_unit_tb write_unit +test=clear"
+    "write_unit_tb write_unit +test=power_up"
+)
+
+declare -A built
+for run in "${runs[@]}"; do
+    read -r bench list plusarg <<< "$run"
+    if [[ -z "${built[$bench]:-}" ]]; then
+        if verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL \
+                -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j "$threads" \
+                --top-module "$bench" -Mdir "$out/$bench" -o "$bench" \
+                -f "tests/unit/$list.f" > "$out/$bench.build.log" 2>&1; then
+            built[$bench]=ok
+        else
+            built[$bench]=failed
+        fi
+    fi
+    name="$bench${plusarg/#-/}"
+    if [[ "${built[$bench]}" != ok ]]; then
+        echo "FAIL  $name (build, see $out/$bench.build.log)"
+        failed=$((failed + 1))
+        continue
+    fi
+    args=()
+    [[ "$plusarg" != "-" ]] && args+=("$plusarg")
+    if "$out/$bench/$bench" "${args[@]}" +verilator+error+limit+20 > "$out/$name.log" 2>&1; then
+        echo "pass  $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name (see $out/$name.log)"
+        failed=$((failed + 1))
+    fi
+done
+
+echo "units: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
