@@ -15,10 +15,14 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC   := $(SDC)
 export FLOW_SHIFT_SDC := $(SHIFT)
 
-.PHONY: all synth floorplan place cts grt route gds picture ci-flow check-layout signoff clean FORCE
+# Sign-off's extraction folder for the ECO stage, empty for the flow's own
+ECO_PARASITICS ?=
+export FLOW_ECO_PARASITICS := $(ECO_PARASITICS)
+
+.PHONY: all synth floorplan place cts grt route eco gds picture route-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds picture
+all: gds picture route-picture
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -51,7 +55,9 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/grt.tcl $(SETTINGS))
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/route.tcl $(SETTINGS))
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl $(SETTINGS) $(wildcard $(ECO_PARASITICS)/*.spef))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py $(SETTINGS))
 
 # ----------------------------------------------------------------------
@@ -93,22 +99,33 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
 	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
 
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	cat $(BUILD)/eco/summary.rpt
+
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/finish.log; exit 1; }
 
 $(BUILD)/$(DESIGN).place.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
-	FLOW_STAGE=place $(SHOW) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	FLOW_STAGE=place FLOW_IMAGE=$@ $(SHOW) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
 
-synth:     $(BUILD)/synth/$(DESIGN).v
-floorplan: $(BUILD)/pdn/$(DESIGN).odb
-place:     $(BUILD)/place/$(DESIGN).odb
-cts:       $(BUILD)/cts/$(DESIGN).odb
-grt:       $(BUILD)/grt/$(DESIGN).odb
-route:     $(BUILD)/route/$(DESIGN).odb
-gds:       $(BUILD)/final/$(DESIGN).gds
-picture:   $(BUILD)/$(DESIGN).place.png
+$(BUILD)/$(DESIGN).route.png: $(BUILD)/final/$(DESIGN).gds flow/picture.tcl
+	FLOW_STAGE=final FLOW_IMAGE=$@ $(SHOW) flow/picture.tcl > $(BUILD)/route_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/route_picture.log; exit 1; }
+
+synth:         $(BUILD)/synth/$(DESIGN).v
+floorplan:     $(BUILD)/pdn/$(DESIGN).odb
+place:         $(BUILD)/place/$(DESIGN).odb
+cts:           $(BUILD)/cts/$(DESIGN).odb
+grt:           $(BUILD)/grt/$(DESIGN).odb
+route:         $(BUILD)/route/$(DESIGN).odb
+eco:           $(BUILD)/eco/$(DESIGN).odb
+gds:           $(BUILD)/final/$(DESIGN).gds
+picture:       $(BUILD)/$(DESIGN).place.png
+route-picture: $(BUILD)/$(DESIGN).route.png
 
 # ----------------------------------------------------------------------
 # Checks
@@ -139,6 +156,10 @@ test:
 	cd model && python3 -m unittest -q test_slvsec_ref
 	python3 tests/model_check/model_check.py
 
+# Everything that CI runs, closing on 'N passed, N failed'
+ci:
+	checks/ci.sh
+
 # Protocol models, outside CI (needs the rumur package)
 model:
 	model/run_models.sh --planted
@@ -147,7 +168,7 @@ model:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
 
-.PHONY: test model bench
+.PHONY: test model bench ci
 
 # ----------------------------------------------------------------------
 # Netlist checks

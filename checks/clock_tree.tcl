@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set layout [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$build/final/$design.def"}]
-set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/route/$design.spef"}]
+set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/eco/$design.spef"}]
 
 # ----------------------------------------------------------------------
 # Every scene, each in a session of its own
@@ -63,12 +63,12 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $sdc : $shift_sdc}]
 source $platform/setRC.tcl
-if {[file exists $spef]} {
-    read_spef $spef
-} else {
-    puts "note: no $spef, wires estimated from the placement"
-    estimate_parasitics -placement
+if {![file exists $spef]} {
+    result 0 "extracted wires in $spef"
+    puts "$passed passed, $failed failed"
+    exit 1
 }
+read_spef $spef
 
 set block [ord::get_db_block]
 

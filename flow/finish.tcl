@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-read_stage route
+read_stage eco
 
 set reports $build/final
 file mkdir $reports

@@ -24,10 +24,17 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Core 1,334 um wide at a height of 1.6 times that, from 0.55 mm2 of
-# cells and 0.90 mm2 of SRAM at 52 %, and a margin of 10 um grown to
-# whole sites and rows
-set core_width    1334.0
+# Core width at RTL freeze, from the routed area of the 1,334 um outline.
+# The keep-out side is (W + 20.16) / 6, less the margins inside the core.
+#
+#   routed cells, no fill or diodes           479,898 um2
+#   six SRAMs                                 903,901 um2
+#   free core at 52 %                       2,661,152 um2
+#   keep-out in the core (209.9 x 208.7)       43,802 um2
+#   1.6 W^2 = 2,661,152 + 43,802           W = 1,300.2 um
+#
+# The margin of 10 um grows to whole sites and rows (10.08 and 11.34 um).
+set core_width    1300.0
 set core_aspect   1.6
 set core_margin   10.0
 set site_width    0.48
@@ -123,6 +130,17 @@ set antenna_margin   10
 set route_iterations 64
 
 # ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# The route stage extracts one set of wires for both corners, and sign-off
+# reads hold at the fast corner on minimum wires, 0.03 to 0.05 ns worse.
+# Hold under 0.05 ns therefore counts as missed on the flow's own wires.
+set eco_setup_margin 0.0
+set eco_hold_margin  0.05
+set eco_rounds       3
+
+# ----------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------
 
@@ -165,7 +183,7 @@ proc scene_slack {scene delay} {
     set total 0.0
     foreach count {1 100000} {
         sta::with_output_to_variable text {
-            report_checks -scenes $scene -path_delay $delay -format end \
+            report_checks -scenes $scene -path_delay $delay -format end -digits 3 \
                 -group_path_count $count -endpoint_path_count 1 \
                 {*}[expr {$count > 1 ? "-slack_max 0" : ""}]
         }

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan_selftest.py    The floorplan check against damaged layouts
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+# Each damage must make the floorplan check fail with the named item.
+DAMAGES = [
+    ("SRAM turned", r"(- \S*bank0_slice1\S* RM_IHPSG13\S* \+ FIXED \( \d+ \d+ \) )FS", r"\1N",
+     "orientation FS"),
+    ("lane pin moved west", r"(- lane_word\[5\] .*?\+ FIXED \( )\d+", r"\g<1>0", "pins on their sides"),
+    ("chain cut", r"\( (\S+) SCD \)", r"", "chain"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--targets", required=True)
+    args = parser.parse_args()
+
+    text = Path(args.def_file).read_text()
+    check = Path(__file__).with_name("floorplan_check.py")
+    passed = failed = 0
+    for name, pattern, replacement, item in DAMAGES:
+        damaged, count = re.subn(pattern, replacement, text, count=1, flags=re.DOTALL)
+        if count != 1:
+            print(f"FAIL  {name}: the damage did not apply")
+            failed += 1
+            continue
+        with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as handle:
+            handle.write(damaged)
+        command = [sys.executable, str(check), "--def", handle.name, "--targets", args.targets]
+        for lef in args.lef:
+            command += ["--lef", lef]
+        result = subprocess.run(command, capture_output=True, text=True)
+        Path(handle.name).unlink()
+        caught = result.returncode != 0 and any(
+            line.startswith("FAIL") and item in line for line in result.stdout.splitlines())
+        print(f"{'pass' if caught else 'FAIL'}  {name}: {'caught' if caught else 'not caught'}")
+        passed += caught
+        failed += not caught
+    print(f"floorplan self-test: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

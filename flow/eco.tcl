@@ -1,0 +1,225 @@
+# ----------------------------------------------------------------------
+# eco.tcl    Timing, limit and routing repair on the routed block
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+read_stage route
+set ::clock_tree_built 1
+read_scenes
+
+set reports $build/eco
+file mkdir $reports
+
+set_routing_layers -signal $signal_layers
+set_dont_use $repair_dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# A folder of sign-off extractions (CORNER.spef) replaces the route
+# stage's own, one file for each corner
+set parasitics [expr {[info exists env(FLOW_ECO_PARASITICS)] ? $env(FLOW_ECO_PARASITICS) : ""}]
+if {$parasitics eq ""} {
+    read_spef $build/route/$design.spef
+} else {
+    foreach scene $scenes {
+        set corner [lindex [split $scene _] 1]
+        set files [glob -nocomplain $parasitics/${corner}_*.spef]
+        if {[llength $files] != 1} {
+            error "expected one ${corner}_*.spef in $parasitics, found [llength $files]"
+        }
+        read_spef -corner $scene [lindex $files 0]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------
+
+proc find_violations {route_report} {
+    global scenes eco_setup_margin eco_hold_margin
+    set found {}
+    foreach {kind delay margin} [list setup max $eco_setup_margin hold min $eco_hold_margin] {
+        set short {}
+        foreach scene $scenes {
+            lassign [scene_slack $scene $delay] slack
+            if {$slack ne "" && $slack < $margin} {
+                lappend short "$scene $slack"
+            }
+        }
+        if {[llength $short] > 0} {
+            dict set found $kind "[join $short {, }] ns, margin $margin ns"
+        }
+    }
+    sta::with_output_to_variable limits {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    set over [regexp -all {VIOLATED} $limits]
+    if {$over > 0} {
+        dict set found limits "$over pins over slew, capacitance or fanout"
+    }
+    set markers 0
+    if {[file exists $route_report]} {
+        set markers [regexp -all -line {^\s*violation type:} [read [open $route_report]]]
+    }
+    if {$markers > 0} {
+        dict set found router "$markers markers in $route_report"
+    }
+    set antennas [check_antennas]
+    if {$antennas > 0} {
+        dict set found antenna "$antennas nets"
+    }
+    return $found
+}
+
+set violations [find_violations $build/route/drc.rpt]
+set summary [open $reports/summary.rpt w]
+puts $summary "before"
+dict for {kind text} $violations {
+    puts $summary [format "  %-8s %s" $kind $text]
+}
+puts [read [open $reports/summary.rpt]]
+
+# A clean layout passes through unchanged, with the route stage's wires
+if {[dict size $violations] == 0} {
+    puts $summary "  nothing to repair"
+    close $summary
+    write_stage eco
+    file copy -force $build/route/$design.spef $build/eco/$design.spef
+    report_scenes $reports
+    exit 0
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connections {}
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set connections [$net getName] [lsort $pins]
+}
+
+global_route -start_incremental
+
+if {[dict exists $violations limits]} {
+    repair_design
+}
+if {[dict exists $violations setup]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[dict exists $violations hold]} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Cells that the repair left where they were stay put, so that only new,
+# resized and moved cells are placed again
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+        continue
+    }
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/placement.rpt
+global_connect
+
+# Wires of every net whose pins changed or moved are routed again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        dict set changed $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+        if {[dict exists $changed $inst_name]} {
+            set touched 1
+        }
+    }
+    set name [$net getName]
+    if {$touched || ![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "[dict size $changed] cells new, resized or moved, $rerouted nets to route again"
+puts $summary "  [dict size $changed] cells new, resized or moved, $rerouted nets routed again"
+
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+
+# Rerouted nets can break antenna rules again, so diodes and routing are
+# repeated until the checker is clean
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    detailed_route \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -output_drc $reports/drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+    if {[check_antennas -report_file $reports/antenna.rpt] == 0} {
+        break
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    global_connect
+}
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+# As in the route stage, the database goes out ahead of extraction
+write_stage eco
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/eco/$design.spef
+read_spef $build/eco/$design.spef
+
+set remaining [find_violations $reports/drc.rpt]
+puts $summary "after"
+dict for {kind text} $remaining {
+    puts $summary [format "  %-8s %s" $kind $text]
+}
+if {[dict size $remaining] == 0} {
+    puts $summary "  nothing left"
+}
+close $summary
+puts [read [open $reports/summary.rpt]]
+
+report_scenes $reports
+report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
