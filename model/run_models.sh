@@ -79,9 +79,11 @@ done
 # ---------------------------------------------------------------------------
 
 if [ "${1:-}" = "--planted" ]; then
-    for entry in handoff:BUG_TOGGLE_BANK handoff:BUG_CLEAR_HOLD \
-                 handoff:BUG_READ_IN_CLEAR readout:BUG_ASYNC_LANE_CLEAR \
-                 readout:BUG_ACK_IN_RESET readout:BUG_KEEP_ENDED; do
+    for entry in handoff:BUG_TOGGLE_BANK handoff:BUG_READ_IN_CLEAR \
+                 handoff:BUG_READ_CLEARS_FIRST handoff:BUG_IGNORE_TAKEN \
+                 handoff:BUG_LATE_WRITE_CLEAR handoff:BUG_DONE_HOLD \
+                 readout:BUG_ASYNC_LANE_CLEAR readout:BUG_ACK_IN_RESET \
+                 readout:BUG_KEEP_ENDED; do
         model=${entry%%:*}
         option=${entry#*:}
         variant=$build_dir/${model}_$option.m

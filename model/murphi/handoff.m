@@ -3,25 +3,35 @@
 -- ----------------------------------------------------------------------------
 
 -- Not modelled: pixel data and beat addresses (a line is two beats, accept and
--- commit), frame-end flags, marker counters, configuration shadows, the stop
--- handshake and the lane pipeline (see readout.m). Time is not modelled, so
--- clock stops and every ratio of clock rates are covered, but the 600 ns and
--- 100 ns reset lengths are not. A shift register of SHIFT_LENGTH samples stands
--- for the 16-bit one. Registers outside every functional reset start from
--- arbitrary values with both resets held, and the resets are released only
--- after a clear in which both sides took part.
+-- commit, with the commit register folded into the edge of the last beat),
+-- frame-end flags, marker counters, metadata, configuration shadows,
+-- clear_epoch, the stop handshake and the lane pipeline (see readout.m). Time
+-- is not modelled, so clock stops and every ratio of clock rates are covered,
+-- but the 600 ns and 100 ns overlap lengths are not. An overlap register of
+-- SHIFT_LENGTH samples stands for the 16-bit one.
+
+-- Every flop of the clear handshake, its synchronizers and the overlap
+-- register powers up with any value, and so do the pointers and the bank
+-- register. To keep the count of states down, each pointer synchronizer
+-- starts equal to its pointer and the reset samplers start as held. Both
+-- resets stay held from power-up until a clear that started from a settled
+-- handshake has cleared both sides, which stands for the 600 ns minimum.
+-- After that either reset may fall and rise at any point.
 
 -- ============================================================================
 -- Options
 -- ============================================================================
 
 const
-  SHIFT_LENGTH      : 2;
+  SHIFT_LENGTH          : 2;
 
   -- 1 selects the faulty variants
-  BUG_TOGGLE_BANK   : 0;     -- bank register toggled at each accepted line
-  BUG_CLEAR_HOLD    : 0;     -- clear controller holds until both_in_reset falls
-  BUG_READ_IN_CLEAR : 0;     -- read start not blocked on the clear's first edge
+  BUG_TOGGLE_BANK       : 0;     -- bank register toggled at each accepted line
+  BUG_READ_IN_CLEAR     : 0;     -- read start not blocked on the clear's first edge
+  BUG_READ_CLEARS_FIRST : 0;     -- read side clears as it raises the request
+  BUG_IGNORE_TAKEN      : 0;     -- read side clears on any acknowledge
+  BUG_LATE_WRITE_CLEAR  : 0;     -- write side clears after its reset is released
+  BUG_DONE_HOLD         : 0;     -- clear_done holds while both resets are held
 
 -- ============================================================================
 -- Types and state
@@ -33,12 +43,11 @@ type
   bank_t    : 0..1;
   line_t    : 0..2;
   queue_t   : 0..2;
-  shift_t   : 0..SHIFT_LENGTH;
-  mask_t    : 0..2;
+  mask_t    : 0..3;
   input_t   : enum { IN_NONE, IN_SOL, IN_SOF, IN_BEAT, IN_LAST_SOL, IN_LAST_SOF };
   writer_t  : enum { W_FRAME, W_IDLE, W_LINE };
   reader_t  : enum { R_IDLE, R_READ };
-  clear_t   : enum { C_IDLE, C_REQ, C_ACKWAIT, C_HOLD };
+  overlap_t : array [1..SHIFT_LENGTH] of boolean;
 
 var
   -- pix domain
@@ -55,6 +64,7 @@ var
   req_s1         : boolean;
   req_s2         : boolean;
   clear_ack      : boolean;
+  clear_taken    : boolean;
 
   -- lnk domain
   lnk_rst        : boolean;
@@ -70,22 +80,22 @@ var
   ack_s2         : boolean;
   both_s1        : boolean;
   both_s2        : boolean;
-  shift          : shift_t;
-  clear_state    : clear_t;
+  overlap        : overlap_t;
+  clear_req      : boolean;
+  clear_drop     : boolean;
+  clear_done     : boolean;
 
   -- observer
   known          : boolean;
-  doomed         : boolean;
-  quiet_start    : boolean;
-  pix_cleared    : boolean;
+  settled_start  : boolean;
+  wr_cleared     : boolean;
+  rd_cleared     : boolean;
+  held_cleared   : boolean;
   queue_count    : queue_t;
   queue_line     : array [0..1] of line_t;
   queue_bank     : array [0..1] of bank_t;
   bank_line      : array [bank_t] of line_t;
   bank_whole     : array [bank_t] of boolean;
-
--- clear_req is decoded from clear_state. A separate flop could power up low
--- in C_REQ and wait for an acknowledge that never comes.
 
 -- ============================================================================
 -- Gray code helpers
@@ -121,16 +131,20 @@ begin
   return (from_gray(newer) + 4 - from_gray(older)) % 4;
 end;
 
--- A synchronizer edge that coincides with a change of two bits may resolve
--- each bit either way. Mask 1 or 2 keeps the old value of that one bit. The
--- old value equals the pointer once the far side has sampled it.
+-- A synchronizer edge that meets a clear's pointer change may take each
+-- changed bit old or new. Mask bit 0 keeps the low bit old, mask bit 1 the
+-- high bit. A commit or a read changes one bit, and an old sample of it only
+-- delays the far side by an edge, so they leave the previous value equal to
+-- the pointer.
 function mix_allowed(old : gray_t; new : gray_t; m : mask_t) : boolean;
 begin
-  if m = 0 then
-    return true;
-  endif;
-  return (old = 0 & new = 3) | (old = 3 & new = 0) |
-         (old = 1 & new = 2) | (old = 2 & new = 1);
+  return (m % 2 = 0 | old % 2 != new % 2) &
+         (m / 2 = 0 | old / 2 != new / 2);
+end;
+
+function two_bits(old : gray_t; new : gray_t) : boolean;
+begin
+  return old % 2 != new % 2 & old / 2 != new / 2;
 end;
 
 function sample(old : gray_t; new : gray_t; m : mask_t) : gray_t;
@@ -138,9 +152,33 @@ var low : 0..1; high : 0..1;
 begin
   low  := new % 2;
   high := new / 2;
-  if m = 1 then low  := old % 2; endif;
-  if m = 2 then high := old / 2; endif;
+  if m % 2 = 1 then low  := old % 2; endif;
+  if m / 2 = 1 then high := old / 2; endif;
   return high * 2 + low;
+end;
+
+-- ============================================================================
+-- Overlap register
+-- ============================================================================
+
+function overlap_full() : boolean;
+begin
+  for i : 1..SHIFT_LENGTH do
+    if !overlap[i] then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function overlap_empty() : boolean;
+begin
+  for i : 1..SHIFT_LENGTH do
+    if overlap[i] then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 -- ============================================================================
@@ -161,7 +199,7 @@ end;
 
 procedure write_bank(b : bank_t; id : line_t; whole : boolean);
 begin
-  if known & !doomed then
+  if known then
     for i : 0..1 do
       if i < queue_count then
         assert queue_bank[i] != b "writer overwrites a committed unread line";
@@ -174,7 +212,7 @@ end;
 
 procedure push_line(b : bank_t; id : line_t);
 begin
-  if known & !doomed then
+  if known then
     assert queue_count < 2 "commit with both banks full";
   endif;
   if queue_count < 2 then
@@ -184,8 +222,17 @@ begin
   endif;
 end;
 
+-- Once a bank holds nothing that will be read, its content is dropped from the
+-- state, which keeps the count of states down and still fails a later read.
+procedure drop_bank(b : bank_t);
+begin
+  undefine bank_line[b];
+  bank_whole[b] := false;
+end;
+
 procedure pop_line();
 begin
+  drop_bank(queue_bank[0]);
   if queue_count = 2 then
     queue_line[0] := queue_line[1];
     queue_bank[0] := queue_bank[1];
@@ -203,9 +250,8 @@ begin
   queue_count := 0;
   undefine queue_line;
   undefine queue_bank;
-  undefine bank_line;
   for b : bank_t do
-    bank_whole[b] := false;
+    drop_bank(b);
   endfor;
 end;
 
@@ -224,7 +270,8 @@ rule "pix_rst_n rises"
   pix_rst & known
 ==>
 begin
-  pix_rst := false;
+  pix_rst      := false;
+  held_cleared := false;
 end;
 
 rule "lnk_rst_n falls"
@@ -238,7 +285,8 @@ rule "lnk_rst_n rises"
   lnk_rst & known
 ==>
 begin
-  lnk_rst := false;
+  lnk_rst      := false;
+  held_cleared := false;
 end;
 
 -- ============================================================================
@@ -253,50 +301,67 @@ rule "pix_clk edge"
 var
   in_reset   : boolean;
   req_seen   : boolean;
-  rd_seen    : gray_t;
   ack_was    : boolean;
-  unread     : count_t;
+  take       : boolean;
+  wr_clear   : boolean;
   committing : boolean;
   judge      : boolean;
   sof        : boolean;
+  rd_seen    : gray_t;
+  wr_before  : gray_t;
   wr_next    : gray_t;
+  unread     : count_t;
   b          : bank_t;
 begin
-  in_reset := pix_rst_s2;
-  req_seen := req_s2;
-  rd_seen  := rd_s2;
-  ack_was  := clear_ack;
+  in_reset   := pix_rst_s2;
+  req_seen   := req_s2;
+  rd_seen    := rd_s2;
+  ack_was    := clear_ack;
+  wr_before  := wr_ptr;
+  committing := false;
 
-  -- synchronized pointer outside a clear
-  if known & !doomed & !req_seen & !ack_was then
-    assert distance(rd_ptr, rd_s2) <= distance(wr_ptr, rd_s2) &
-           distance(wr_ptr, rd_s2) <= 2
+  -- synchronized read pointer between handshakes
+  if known & !req_seen & !ack_was then
+    assert distance(rd_ptr, rd_seen) <= distance(wr_ptr, rd_seen) &
+           distance(wr_ptr, rd_seen) <= 2
       "pix side sees a read pointer that was never sent";
   endif;
 
-  -- clear handshake, pix side
-  if req_seen & !ack_was then
-    wr_prev  := wr_ptr;
-    wr_ptr   := 0;
-    bank_reg := 0;
-    writer   := W_FRAME;
-    undefine writer_line;
-    clear_ack   := true;
-    pix_cleared := doomed & clear_state = C_REQ;
-    doomed      := false;
+  -- clear handshake, write side
+  take := req_seen & !ack_was;
+  if BUG_LATE_WRITE_CLEAR = 1 then
+    wr_clear := take;
+  else
+    wr_clear := take & in_reset;
+  endif;
+  clear_ack := req_seen;
+  if take then
+    cover known & !in_reset "request declined by a running write side";
+    clear_taken := wr_clear;
+  endif;
+  if wr_clear then
+    if wr_ptr != 0 then
+      wr_prev := wr_ptr;
+      wr_ptr  := 0;
+    endif;
+    bank_reg   := 0;
+    wr_cleared := true;
     forget_lines();
-  elsif !req_seen & ack_was then
-    clear_ack := false;
   endif;
 
   -- write unit
-  if req_seen | ack_was then
-    writer := W_FRAME;
-    undefine writer_line;
-  elsif in_reset then
+  if in_reset then
     cover known & writer = W_LINE "pix reset in the middle of a line";
+    if writer = W_LINE then
+      drop_bank(bank_reg);
+    endif;
     writer := W_FRAME;
     undefine writer_line;
+  elsif wr_clear then
+    if writer = W_LINE then
+      writer := W_IDLE;
+      undefine writer_line;
+    endif;
   else
     committing := writer = W_LINE & (input = IN_BEAT | input = IN_LAST_SOL | input = IN_LAST_SOF);
     judge      := input = IN_SOL | input = IN_SOF | input = IN_LAST_SOL | input = IN_LAST_SOF;
@@ -305,10 +370,11 @@ begin
 
     -- commit on the last beat
     if committing then
+      cover known & wr_cleared & !rd_cleared "commit between the two clears";
       write_bank(bank_reg, writer_line, true);
       push_line(bank_reg, writer_line);
       wr_next  := to_gray((from_gray(wr_ptr) + 1) % 4);
-      wr_prev  := wr_ptr;
+      wr_prev  := wr_next;
       wr_ptr   := wr_next;
       writer   := W_IDLE;
       undefine writer_line;
@@ -317,7 +383,8 @@ begin
     -- new line at pix_sol
     if judge then
       if writer = W_LINE then
-        cover known & !doomed "line ended early";
+        cover known "line ended early";
+        drop_bank(bank_reg);
         writer := W_IDLE;
         undefine writer_line;
       endif;
@@ -329,6 +396,7 @@ begin
           b := parity(wr_next);
         endif;
         cover known & committing "commit and accept on one edge";
+        cover known & (req_seen | ack_was) "line accepted during a clear handshake";
         bank_reg    := b;
         writer      := W_LINE;
         writer_line := new_line_id();
@@ -337,12 +405,18 @@ begin
     endif;
   endif;
 
+  -- running write side keeps its pointer
+  if known & !in_reset then
+    assert wr_ptr = wr_before | committing
+      "write pointer of a running write side moved without a commit";
+  endif;
+
   -- synchronizers and reset sampling
   rd_s2      := rd_s1;
   rd_s1      := sample(rd_prev, rd_ptr, m);
   rd_prev    := rd_ptr;
   req_s2     := req_s1;
-  req_s1     := clear_state = C_REQ;
+  req_s1     := clear_req;
   pix_rst_s2 := pix_rst_s1;
   pix_rst_s1 := pix_rst;
 end;
@@ -360,87 +434,106 @@ rule "lnk_clk edge"
 var
   in_reset   : boolean;
   ack_seen   : boolean;
-  wr_seen    : gray_t;
   both       : boolean;
   detect     : boolean;
+  trusted    : boolean;
   start      : boolean;
-  clearing   : boolean;
-  rearm      : boolean;
+  busy       : boolean;
+  blocked    : boolean;
+  rd_clear   : boolean;
+  ending     : boolean;
+  req_next   : boolean;
+  drop_next  : boolean;
+  done_next  : boolean;
+  wr_seen    : gray_t;
+  rd_next    : gray_t;
+  quiet      : boolean;
 begin
   in_reset := lnk_rst_s2;
   ack_seen := ack_s2;
   wr_seen  := wr_s2;
   both     := both_s2;
-  detect   := shift = SHIFT_LENGTH;
-  start    := detect & clear_state = C_IDLE;
-  clearing := clear_state = C_REQ | clear_state = C_ACKWAIT;
-  rearm    := false;
+  detect   := overlap_full();
+  trusted  := (clear_req | clear_drop | clear_done) & overlap_empty();
+  start    := !trusted & detect;
+  busy     := start | clear_req | clear_drop;
+  quiet    := !clear_ack & !ack_s1 & !ack_s2 & !req_s1 & !req_s2;
+  rd_next  := rd_ptr;
 
-  -- synchronized pointer outside a clear
-  if known & !clearing & !start & !doomed then
-    assert distance(wr_s2, rd_ptr) <= distance(wr_ptr, rd_ptr)
+  -- synchronized write pointer outside a handshake
+  if known & !busy then
+    assert distance(wr_seen, rd_ptr) <= distance(wr_ptr, rd_ptr)
       "lnk side sees a write pointer that was never sent";
   endif;
 
-  -- clear handshake, lnk side
-  switch clear_state
-    case C_IDLE:
-      if known then
-        assert !ack_seen | start "clear_ack seen with no clear";
-      endif;
-      if start then
-        assert reader = R_IDLE "clear starts with a packet in flight";
-        cover known & queue_count > 0 "clear with lines in the buffer";
-        cover known & writer = W_LINE "clear during a line";
-        quiet_start := !clear_ack & !ack_s1 & !ack_s2 & !req_s1 & !req_s2;
-        if known then
-          assert quiet_start "clear starts before the last one has settled";
-        endif;
-        rd_prev     := rd_ptr;
-        rd_ptr      := 0;
-        clear_state := C_REQ;
-        doomed      := true;
-        pix_cleared := false;
-      endif;
-    case C_REQ:
-      if ack_seen then
-        clear_state := C_ACKWAIT;
-      endif;
-    case C_ACKWAIT:
-      if !ack_seen then
-        if known then
-          assert pix_cleared "clear ends without the pix side";
-        endif;
-        if pix_cleared & quiet_start then
-          known := true;
-        endif;
-        pix_cleared := false;
-        quiet_start := false;
-        -- Re-arm through an empty shift register rather than hold until
-        -- both_in_reset falls, because a hold state that powers up with both
-        -- resets held looks exactly like a finished clear.
-        if BUG_CLEAR_HOLD = 1 then
-          clear_state := C_HOLD;
-        else
-          clear_state := C_IDLE;
-          rearm       := true;
-        endif;
-      endif;
-    case C_HOLD:
-      if !both | BUG_CLEAR_HOLD = 0 then
-        clear_state := C_IDLE;
-      endif;
-  endswitch;
+  -- clear handshake, read side
+  if known & !clear_req & !clear_drop then
+    assert !ack_seen "clear_ack seen with no request";
+  endif;
+  rd_clear := false;
+  if BUG_READ_CLEARS_FIRST = 1 then
+    rd_clear := start;
+  elsif trusted & clear_req & ack_seen then
+    rd_clear := BUG_IGNORE_TAKEN = 1 | clear_taken;
+  endif;
+  ending := trusted & !clear_req & clear_drop & !ack_seen;
+
+  if trusted then
+    req_next  := clear_req & !ack_seen;
+    drop_next := (clear_req | clear_drop) & ack_seen;
+    done_next := !clear_req & clear_drop & !ack_seen;
+    if BUG_DONE_HOLD = 1 then
+      done_next := done_next | (clear_done & both);
+    endif;
+  else
+    req_next  := detect;
+    drop_next := false;
+    done_next := false;
+  endif;
+
+  if start then
+    if known then
+      assert reader = R_IDLE "clear starts with a packet in flight";
+      assert quiet "clear starts before the last one has settled";
+    endif;
+    cover known & queue_count > 0 "clear with lines in the buffer";
+    cover known & writer = W_LINE "clear during a line";
+    settled_start := quiet & !known;
+    wr_cleared    := false;
+    rd_cleared    := false;
+  endif;
+
+  if rd_clear then
+    cover known & !lnk_rst "read side clears after the lnk release";
+    cover known & held_cleared & pix_rst & lnk_rst "clear repeated while both resets are held";
+    held_cleared := pix_rst & lnk_rst;
+    rd_cleared   := true;
+  endif;
+
+  -- end of handshake, both pointers or neither
+  if ending then
+    if known then
+      assert wr_cleared = rd_cleared "clear ends with one pointer cleared";
+    endif;
+    if settled_start & wr_cleared & rd_cleared then
+      known := true;
+    endif;
+    settled_start := false;
+    wr_cleared    := false;
+    rd_cleared    := false;
+  endif;
 
   -- read controller
-  -- A read must not start on the edge that starts a clear, because the read
-  -- side can leave reset on that same edge.
+  blocked := clear_req | clear_drop;
+  if BUG_READ_IN_CLEAR = 0 then
+    blocked := blocked | start;
+  endif;
   if in_reset then
     cover known & reader = R_READ "packet cut by a lnk reset";
     reader := R_IDLE;
     undefine reader_bank;
   elsif reader = R_IDLE then
-    if rd_ptr != wr_seen & !clearing & (!start | BUG_READ_IN_CLEAR = 1) then
+    if rd_ptr != wr_seen & !blocked then
       if known then
         assert queue_count > 0 "read of a line that was never committed";
       endif;
@@ -449,7 +542,6 @@ begin
     endif;
   elsif finish then
     if known then
-      assert !doomed "packet read during a clear";
       assert queue_count > 0 "read of a line that was never committed";
       assert reader_bank = queue_bank[0] "line read out of order";
       assert !isundefined(bank_line[reader_bank]) & bank_whole[reader_bank]
@@ -459,21 +551,39 @@ begin
     if queue_count > 0 then
       pop_line();
     endif;
-    rd_prev  := rd_ptr;
-    rd_ptr   := to_gray((from_gray(rd_ptr) + 1) % 4);
-    reader   := R_IDLE;
+    rd_next := to_gray((from_gray(rd_ptr) + 1) % 4);
+    reader  := R_IDLE;
     undefine reader_bank;
   endif;
 
-  -- both_in_reset detect
-  cover known & m != 0 "pointer sampled while two bits change";
-  if rearm | !both then
-    shift := 0;
-  elsif shift < SHIFT_LENGTH then
-    shift := shift + 1;
+  -- read pointer, the clear taking priority
+  if rd_clear then
+    if rd_ptr != 0 then
+      rd_prev := rd_ptr;
+      rd_ptr  := 0;
+    endif;
+  elsif rd_next != rd_ptr then
+    rd_prev := rd_next;
+    rd_ptr  := rd_next;
   endif;
 
+  -- overlap register and handshake flops
+  if trusted | detect then
+    for i : 1..SHIFT_LENGTH do
+      overlap[i] := false;
+    endfor;
+  else
+    for i := SHIFT_LENGTH to 2 by -1 do
+      overlap[i] := overlap[i - 1];
+    endfor;
+    overlap[1] := both;
+  endif;
+  clear_req  := req_next;
+  clear_drop := drop_next;
+  clear_done := done_next;
+
   -- synchronizers and reset sampling
+  cover known & m != 0 & two_bits(wr_prev, wr_ptr) "write pointer sampled while two bits change";
   wr_s2      := wr_s1;
   wr_s1      := sample(wr_prev, wr_ptr, m);
   wr_prev    := wr_ptr;
@@ -490,47 +600,56 @@ endruleset;
 -- Power-up
 -- ============================================================================
 
--- Retained registers take every value. Synchronizer stages start equal to
--- each other, since a differing pair is reached from an equal one in an edge.
-ruleset wr0 : gray_t; rd0 : gray_t; wrs0 : gray_t; rds0 : gray_t;
-        cs0 : clear_t; ack0 : boolean;
-        reqs0 : boolean; acks0 : boolean; bank0 : bank_t; shift0 : shift_t do
+ruleset wr0 : gray_t; rd0 : gray_t; bank0 : bank_t;
+        ack0 : boolean; taken0 : boolean; req1 : boolean; req2 : boolean;
+        ack1 : boolean; ack2 : boolean; both1 : boolean; both2 : boolean;
+        over0 : 0..(1 << SHIFT_LENGTH) - 1; req0 : boolean; drop0 : boolean;
+        done0 : boolean do
 startstate "power-up"
+var bits : 0..(1 << SHIFT_LENGTH) - 1;
 begin
-  pix_rst    := true;
-  pix_rst_s1 := true;
-  pix_rst_s2 := true;
-  writer     := W_FRAME;
+  pix_rst     := true;
+  pix_rst_s1  := true;
+  pix_rst_s2  := true;
+  writer      := W_FRAME;
   undefine writer_line;
-  bank_reg   := bank0;
-  wr_ptr     := wr0;
-  wr_prev    := wr0;
-  rd_s1      := rds0;
-  rd_s2      := rds0;
-  req_s1     := reqs0;
-  req_s2     := reqs0;
-  clear_ack  := ack0;
+  bank_reg    := bank0;
+  wr_ptr      := wr0;
+  wr_prev     := wr0;
+  rd_s1       := rd0;
+  rd_s2       := rd0;
+  req_s1      := req1;
+  req_s2      := req2;
+  clear_ack   := ack0;
+  clear_taken := taken0;
 
-  lnk_rst    := true;
-  lnk_rst_s1 := true;
-  lnk_rst_s2 := true;
-  reader     := R_IDLE;
+  lnk_rst     := true;
+  lnk_rst_s1  := true;
+  lnk_rst_s2  := true;
+  reader      := R_IDLE;
   undefine reader_bank;
-  rd_ptr     := rd0;
-  rd_prev    := rd0;
-  wr_s1      := wrs0;
-  wr_s2      := wrs0;
-  ack_s1     := acks0;
-  ack_s2     := acks0;
-  both_s1    := true;
-  both_s2    := true;
-  shift      := shift0;
-  clear_state := cs0;
+  rd_ptr      := rd0;
+  rd_prev     := rd0;
+  wr_s1       := wr0;
+  wr_s2       := wr0;
+  ack_s1      := ack1;
+  ack_s2      := ack2;
+  both_s1     := both1;
+  both_s2     := both2;
+  bits        := over0;
+  for i : 1..SHIFT_LENGTH do
+    overlap[i] := bits % 2 = 1;
+    bits       := bits / 2;
+  endfor;
+  clear_req   := req0;
+  clear_drop  := drop0;
+  clear_done  := done0;
 
-  known       := false;
-  doomed      := false;
-  quiet_start := false;
-  pix_cleared := false;
+  known         := false;
+  settled_start := false;
+  wr_cleared    := false;
+  rd_cleared    := false;
+  held_cleared  := false;
   forget_lines();
 end;
 endruleset;
@@ -540,12 +659,7 @@ endruleset;
 -- ============================================================================
 
 invariant "pointer difference matches the committed lines"
-  (known & !doomed & !clear_ack & !req_s1 & !req_s2 &
-   (clear_state = C_IDLE | clear_state = C_HOLD))
-  -> distance(wr_ptr, rd_ptr) = queue_count;
-
-invariant "at most two committed lines"
-  (known & !doomed) -> distance(wr_ptr, rd_ptr) <= 2;
+  (known & wr_cleared = rd_cleared) -> distance(wr_ptr, rd_ptr) = queue_count;
 
 invariant "reader reads a committed line"
   (known & reader = R_READ) -> (queue_count > 0 & reader_bank = queue_bank[0]);
@@ -556,10 +670,7 @@ cover "both banks full"
 liveness "power-up clear completes"
   known;
 
-liveness "buffer drains"
-  known & queue_count = 0 & reader = R_IDLE & writer != W_LINE &
-  clear_state != C_REQ & clear_state != C_ACKWAIT & !clear_ack;
-
-liveness "writer can take a line"
-  known & !pix_rst & !pix_rst_s2 & writer = W_IDLE & distance(wr_ptr, rd_s2) = 0 &
-  !req_s2 & !clear_ack;
+liveness "buffer drains and the writer can take a line"
+  known & queue_count = 0 & reader = R_IDLE & !clear_req & !clear_drop &
+  !clear_ack & !pix_rst & !pix_rst_s2 & writer = W_IDLE &
+  distance(wr_ptr, rd_s2) = 0;
