@@ -39,17 +39,24 @@ if {$parasitics eq ""} {
 # Violations
 # ----------------------------------------------------------------------
 
+# Scenes whose worst slack lies under the margin
+proc shortfall {delay margin} {
+    global scenes
+    set short {}
+    foreach scene $scenes {
+        lassign [scene_slack $scene $delay] slack
+        if {$slack ne "" && $slack < $margin} {
+            lappend short "$scene $slack"
+        }
+    }
+    return $short
+}
+
 proc find_violations {route_report} {
-    global scenes eco_setup_margin eco_hold_margin
+    global eco_setup_margin eco_hold_margin
     set found {}
     foreach {kind delay margin} [list setup max $eco_setup_margin hold min $eco_hold_margin] {
-        set short {}
-        foreach scene $scenes {
-            lassign [scene_slack $scene $delay] slack
-            if {$slack ne "" && $slack < $margin} {
-                lappend short "$scene $slack"
-            }
-        }
+        set short [shortfall $delay $margin]
         if {[llength $short] > 0} {
             dict set found $kind "[join $short {, }] ns, margin $margin ns"
         }
@@ -112,13 +119,14 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Buffering for the limits can cost setup, so slack is read again after it
 if {[dict exists $violations limits]} {
     repair_design
 }
-if {[dict exists $violations setup]} {
+if {[llength [shortfall max $eco_setup_margin]] > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {[dict exists $violations hold]} {
+if {[llength [shortfall min $eco_hold_margin]] > 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 
@@ -171,8 +179,17 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "[dict size $changed] cells new, resized or moved, $rerouted nets to route again"
-puts $summary "  [dict size $changed] cells new, resized or moved, $rerouted nets routed again"
+# The repair itself also strips the wires of the nets that it edits
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+set text "[dict size $changed] cells new, resized or moved, $unrouted nets to route ($rerouted unwired here)"
+puts $text
+puts $summary "  $text"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 

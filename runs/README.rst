@@ -22,7 +22,14 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 004    SRAM clock pins               GDS           1.25    0      0.06   2         0      451,392
 005    Metal5 over own rails         grid          \-      \-     \-     \-        \-     \-
 006    both modes, both corners      GDS           1.25    0      0.06   2         0      451,392
+007    outline at RTL freeze         GDS           1.29    0      0.13   52        0      450,185
+008    ECO stage after routing       GDS           1.29    0      0.13   52        0      450,185
+009    first whole sign-off          sign-off      1.21    0      0.10   \-        0      451,684
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
 functional constraints that bounds the new ``clear_taken`` crossing.
+
+Runs 007 and 008 are the committed flow, in which the ECO stage found
+nothing to repair. Run 009 judged the first layout of run 007, built on
+the build-only copy, and its figures are sign-off's own.
