@@ -128,6 +128,28 @@ picture:       $(BUILD)/$(DESIGN).place.png
 route-picture: $(BUILD)/$(DESIGN).route.png
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# GDS, abstract LEF, netlists, parasitics, one Liberty view a corner in a
+# session of its own, and the SDC of both modes
+HANDOFF := $(BUILD)/handoff
+
+handoff: gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/layout.log 2>&1 || { tail -20 $(HANDOFF)/layout.log; exit 1; }
+	for corner in slow typ fast; do \
+	    HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/
+	cp $(SDC) $(HANDOFF)/func.sdc
+	cp $(SHIFT) $(HANDOFF)/shift.sdc
+	ls -l $(HANDOFF)
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -142,8 +164,25 @@ check-layout: gds
 	$(LAYOUT) checks/reset_timing.tcl
 	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/final/$(DESIGN).gds
 
+# The sign-off command, then the project's own checks of what it does not
+# measure; every part runs, and any failure fails the target.
 signoff: gds
-	signoff run signoff/$(DESIGN).toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+        --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+        --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+own-checks: gds
+	status=0; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	python3 checks/floorplan_check.py --def $(BUILD)/final/$(DESIGN).def $(LEFS) --targets checks/floorplan.toml || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
+	$(MAKE) --no-print-directory xstate || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Integration targets
@@ -176,18 +215,27 @@ bench:
 
 NETCHECK := build/netcheck
 
-.PHONY: equivalence scan-shift xstate
+.PHONY: equivalence scan-shift xstate own-checks
 
 $(NETCHECK)/placed/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb checks/placed_netlist.tcl
 	@mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) checks/placed_netlist.tcl > $(NETCHECK)/placed/netlist.log 2>&1 \
 	    || { tail -20 $(NETCHECK)/placed/netlist.log; exit 1; }
 
+$(NETCHECK)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb checks/placed_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) checks/placed_netlist.tcl > $(NETCHECK)/final/netlist.log 2>&1 \
+	    || { tail -20 $(NETCHECK)/final/netlist.log; exit 1; }
+
 # the last netlist of the CI flow against the RTL
 equivalence: $(NETCHECK)/placed/$(DESIGN).v
 	$(CHECK_EQUIVALENCE) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
 
-scan-shift: $(NETCHECK)/placed/$(DESIGN).v
+# scan shift on the placed netlist in CI, on the final one at sign-off
+SCAN_DB ?= $(BUILD)/place/$(DESIGN).odb
+SCAN_NETLIST = $(NETCHECK)/$(if $(findstring /final/,$(SCAN_DB)),final,placed)/$(DESIGN).v
+
+scan-shift: $(SCAN_NETLIST)
 	THREADS=$(THREADS) python3 checks/scan_shift.py --netlist $< --chains $(BUILD)/place/scan_chains.rpt \
 	    --work $(NETCHECK)/scan
 

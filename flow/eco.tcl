@@ -88,6 +88,7 @@ puts $summary "before"
 dict for {kind text} $violations {
     puts $summary [format "  %-8s %s" $kind $text]
 }
+flush $summary
 puts [read [open $reports/summary.rpt]]
 
 # A clean layout passes through unchanged, with the route stage's wires
@@ -179,6 +180,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
+
 # The repair itself also strips the wires of the nets that it edits
 set unrouted 0
 foreach net [$block getNets] {

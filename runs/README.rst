@@ -25,6 +25,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 007    outline at RTL freeze         GDS           1.29    0      0.13   52        0      450,185
 008    ECO stage after routing       GDS           1.29    0      0.13   52        0      450,185
 009    first whole sign-off          sign-off      1.21    0      0.10   \-        0      451,684
+010    committed flow signed off     sign-off      1.26    0      0.17   \-        0      450,185
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
@@ -32,4 +33,5 @@ functional constraints that bounds the new ``clear_taken`` crossing.
 
 Runs 007 and 008 are the committed flow, in which the ECO stage found
 nothing to repair. Run 009 judged the first layout of run 007, built on
-the build-only copy, and its figures are sign-off's own.
+the build-only copy, and run 010 the committed flow's layout. Their
+figures are sign-off's own, and run 010's stand in ``signoff.csv``.
