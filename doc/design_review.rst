@@ -8,10 +8,11 @@ slvsec_tx Design Review
 The plan of the block was reviewed by reading, before the design work, against
 the requirements. Concrete cases were worked through it for ordinary operation,
 limits, errors and mode changes, and its budgets were recomputed. Findings R1 to
-R19 come from that review. A second pass over the fixed plan gave S1 to S5. Each
-finding is listed with its failing case, its severity, the fix or the reason for
-none, and the test or run that covers it. Testbench runs are named by their
-plusargs, and the protocol models by their files.
+R19 come from that review. A second pass over the fixed plan gave S1 to S5, and
+the handoff protocol model gave S6. Each finding is listed with its failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. Testbench runs are named by their plusargs, and the protocol models
+by their files.
 
 2 Findings
 ==========
@@ -35,7 +36,7 @@ The findings and their fixes are given in the table below.
      - A write-side bank register chooses the bank, and the free-bank test
        counts the line still being committed. S2 changed how the register is
        loaded.
-     - ``+test=workload``, ``+test=config`` (mirrored lines),
+     - ``+test=workload``, ``+test=modes`` (mirrored lines),
        ``model/murphi/handoff.m``
    * - R2
      - With the commit four edges after the last beat, ``pix_clk`` stopping
@@ -44,14 +45,14 @@ The findings and their fixes are given in the table below.
      - serious
      - Commit on the edge that writes the 512th word, and a run-out of 4
        ``pix_clk`` edges after ``pix_eof`` at the interface.
-     - ``+test=stop_restart``, ``+test=resets``
+     - ``+test=stop_restart``, ``+test=review``
    * - R3
      - A stop request blocked new packets at once, so a line committed while
        the previous packet was in flight waited through blanking.
      - serious
      - Every committed line is still sent, and ``lnk_stop_ack`` rises only
        when the pointers are equal and the lanes idle.
-     - ``+test=stop_restart``, ``model/murphi/handoff.m``
+     - ``+test=stop_restart``, ``model/murphi/readout.m``
    * - R4
      - Copying the configuration by handshake at frame start took 90 to
        150 ns, so the first beats of a line were written with the old mirror
@@ -61,7 +62,7 @@ The findings and their fixes are given in the table below.
      - Each write is pushed in the background into a shadow in the domain that
        uses it, and the working copy loads from the shadow in one cycle at
        frame start. A ring reset touches neither.
-     - ``+test=config``
+     - ``+test=modes``
    * - R5
      - At 6 lanes a RAW12 line took about 626 cycles, more than a 5% lower line
        rate allows, and below 8 lanes the lane FIFOs grew past the latency
@@ -90,7 +91,7 @@ The findings and their fixes are given in the table below.
        latency in RAW10.
      - minor
      - The frame stage deals byte pairs straight into the lane FIFOs.
-     - latency figure of ``+test=config``
+     - latency figure of ``+test=modes``
    * - R9
      - The drain table left out the packet start, the header and the pointer
        advance.
@@ -112,14 +113,14 @@ The findings and their fixes are given in the table below.
      - The lane word registers take their reset on a clock edge, and the
        pointer advance is decided from their content on the PHY's capture
        edge.
-     - ``model/murphi/pointer_commit.m``, ``+test=resets``
+     - ``model/murphi/readout.m``, ``+test=resets``
    * - R12
      - A buffer reset made as the AND of two resets lost committed lines on
        overlapping single resets, and a runt could clear one pointer only.
      - serious
      - The pointers and bank state are retained and cleared only by a
        both-or-neither clear handshake after a combined reset (S5 set its
-       timing).
+       timing, S6 made it repeat).
      - ``model/murphi/handoff.m``, ``+test=clear``
    * - R13
      - After a ``pix_rst_n`` in mid-frame the line counter restarted at 0, so
@@ -141,7 +142,7 @@ The findings and their fixes are given in the table below.
        with the request still high.
      - minor
      - Superseded by S3. The acknowledge is a retained register.
-     - ``+test=stop_restart``, ``+test=second_review``
+     - ``+test=stop_restart``, ``+test=review``
    * - R16
      - The crossing constraints used an option that the timer rejects, which
        would stop every timing run.
@@ -172,14 +173,14 @@ The findings and their fixes are given in the table below.
      - serious
      - The write stage takes its reset synchronously from a sampled
        ``pix_rst_n``, so the line is whole or refused.
-     - ``+test=second_review``, ``model/murphi/handoff.m``
+     - ``+test=review``, ``model/murphi/handoff.m``
    * - S2
      - An abandoned line left the toggled bank register out of step with the
        pointers, so later lines went into a bank still being read.
      - serious
      - The bank register is loaded from the write pointer at each accepted
        line.
-     - ``+test=second_review``, ``+test=markers``,
+     - ``+test=review``, ``+test=markers``,
        ``model/murphi/handoff.m``
    * - S3
      - A ``lnk_rst_n`` raised ``lnk_stop_ack`` before the committed lines were
@@ -187,14 +188,15 @@ The findings and their fixes are given in the table below.
      - serious
      - ``lnk_stop_ack`` is a retained register that a ``lnk_clk`` reset
        neither raises nor drops.
-     - ``+test=second_review``, ``+test=stop_restart``
+     - ``+test=review``, ``+test=stop_restart``,
+       ``model/murphi/readout.m``
    * - S4
      - A single ``pix_rst_n`` or ``lnk_rst_n`` lost that domain's
        configuration, so a line sent again could change format.
      - serious
      - Shadows and working copies are retained and cleared only by the buffer
        clear, after which the ring pushes every field again.
-     - ``+test=second_review``, ``+test=config``
+     - ``+test=resets``, ``+test=review``
    * - S5
      - The buffer clear started only after the minimum combined reset had
        ended, so the domains were not running within 4 cycles of release and
@@ -202,5 +204,16 @@ The findings and their fixes are given in the table below.
      - serious
      - The clear starts after 16 ``lnk_clk`` cycles of overlap and finishes
        within the 600 ns minimum.
-     - ``+test=second_review``, ``+test=clear``,
+     - ``+test=review``, ``+test=clear``,
        ``model/murphi/handoff.m``
+   * - S6
+     - A power-up state of the clear controller that looked like a finished
+       clear held it there while both resets stayed low, so the power-up clear
+       was skipped and the pointers kept their unknown values.
+     - serious
+     - The controller samples the combined reset again after every clear, so
+       resets held together clear repeatedly. The write side clears first and
+       only while its own reset is held, and the read side clears only when the
+       write side reports that it did.
+     - ``model/murphi/handoff.m`` (the planted ``BUG_DONE_HOLD`` deadlocks),
+       ``+test=clear``, ``+test=review``

@@ -10,8 +10,10 @@ east edge, and the register ring, the clock stop handshake and the resets on the
 south edge, with the scan ports beside them. Every budget is counted from the
 clock edge at the block's own clock pin, because each partner times its data
 against the clock that it supplies. An edge numbered n after a reset is the n-th
-rising edge of that domain's clock after the reset input rises. The parameter
-``LANES`` is 8 unless stated.
+rising edge of that domain's clock after the reset input rises. A reset that
+rises within the setup time of edge 1 can be taken one edge later, which moves
+every edge number of section 7 by one. The parameter ``LANES`` is 8 unless
+stated.
 
 2 Ports
 =======
@@ -158,8 +160,7 @@ accepted or refused. A refused line is counted once in ``lines refused``.
 
    * - Case
      - Outcome
-   * - ``pix_sol`` with a free bank, outside a clear, and not waiting for a
-       frame start
+   * - ``pix_sol`` with a free bank, not waiting for a frame start
      - The line is accepted and written. It is committed on the edge that
        writes beat 511, and ``lines committed`` counts it.
    * - ``pix_sol`` while no bank is free
@@ -181,11 +182,18 @@ accepted or refused. A refused line is counted once in ``lines refused``.
    * - ``pix_sol`` without ``pix_sof`` while waiting for a frame start
      - The line is refused and counted. Its beats are ignored and are not
        marker errors.
+   * - ``pix_sol`` with ``pix_sof`` that is refused (no free bank, or
+       ``pix_eof`` on beat 0)
+     - The line is refused and counted, and the wait for a frame start ends
+       all the same. The later lines of the frame are numbered from it and are
+       accepted when a bank is free, with the ``mirror`` and ``test_pattern``
+       of the last accepted ``pix_sof`` line.
    * - Markers in a cycle with ``pix_valid`` low
      - Not read.
 
 A ``CONFIG`` write changes ``mirror`` and ``test_pattern`` only at an accepted
 ``pix_sof`` line, so every line of a frame is written with the same setting.
+The first lines after ``pix_rst_n`` are given in section 7.3.
 
 4 Lane words
 ============
@@ -263,8 +271,8 @@ given in the table below.
 The PHY must hold ``lnk_stop_req`` high until ``lnk_stop_ack`` is high, and low
 until ``lnk_stop_ack`` is low. Lines that the ``pix_clk`` side commits while the
 acknowledge is high wait in the buffer. ``lnk_stop_ack`` is a retained register.
-A ``lnk_clk`` domain reset neither raises nor drops it, and only the buffer clear
-sets it to 0.
+A ``lnk_clk`` domain reset neither raises nor drops it. Only a falling request
+or a buffer clear that the write side has taken sets it to 0.
 
 6 Register ring
 ===============
@@ -437,15 +445,38 @@ snapshot.
 
 Each reset must be held for the minimum length given in the slvsec_tx
 Transmitter Specification, section 6.3, with its domain's clock running, and a
-domain runs from edge 3 after its reset rises. ``pix_rst_n`` and ``lnk_rst_n``
-held low together clear the buffer as specified in section 6.4 of that
-document. At power-up the registers of the retained class are unknown, so the
-first combined reset must be at least 600 ns long, with both clocks running.
+domain runs from edge 3 after its reset rises. The status counters of a domain
+read 0 after its reset.
 
-7.2 First access after a reset
+7.2 Buffer clear
+----------------
+
+``pix_rst_n`` and ``lnk_rst_n`` held low together, with both clocks running,
+empty the line buffer and reset the registers that no single reset touches
+(slvsec_tx Transmitter Specification, section 6.4). Seen at the ports, the clear
+behaves as follows:
+
+* an overlap of both resets shorter than 100 ns never clears,
+* an overlap of 600 ns or more always clears, from any power-up state,
+* an overlap in between may clear or not, but clears both line pointers or
+  neither, so the buffer is either emptied or kept whole,
+* the write side clears only while ``pix_rst_n`` is still held, so a write side
+  released before the clear request reaches it is never held or cut, and the
+  lines in the buffer are then kept and sent,
+* while both resets stay low the clear repeats about every 0.3 us, and a clear
+  of an empty buffer changes nothing,
+* ``lnk_clk`` must run for a clear to start, and a clear that has started
+  waits for ``pix_clk`` (section 8).
+
+At power-up the retained registers are unknown, so the first combined reset
+must be at least 600 ns long, with both clocks running. A clear sets
+``lnk_stop_ack`` to 0, and the ring pushes every ``CONFIG`` field again once the
+clear has ended.
+
+7.3 First access after a reset
 ------------------------------
 
-The first access that each domain accepts after its reset rises is given below.
+The first access that each domain takes after its reset rises is given below.
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +485,13 @@ The first access that each domain accepts after its reset rises is given below.
    * - Reset
      - First access
    * - ``pix_rst_n``
-     - A ``pix_sof`` line whose ``pix_sol`` comes at edge 3 or later is
-       accepted if a bank is free. A ``pix_sol`` at edge 1 or 2 is not seen,
-       and that line is neither accepted nor counted. Lines without ``pix_sof``
-       are refused and counted until the next ``pix_sof`` line.
+     - A ``pix_sof`` line whose first beat is sampled on edge 3 or later is
+       accepted if a bank is free. A line whose first beat is sampled on edge 1
+       or 2 is refused and not counted, and its beats are ignored and are not
+       marker errors. The wait for a frame start then goes on, so the later
+       lines of that frame are refused and counted, and writing resumes at the
+       next frame. Lines without ``pix_sof`` are refused and counted until the
+       first ``pix_sof`` line that is seen (section 3.2).
    * - ``lnk_rst_n``
      - The read side can start a ready line at edge 3, so its start code comes
        at edge 6 at the earliest. Until then every lane sends the idle pair.
@@ -466,9 +500,14 @@ The first access that each domain accepts after its reset rises is given below.
        after a cycle with ``ring_in_valid`` low. A frame whose b0 comes at edge
        1 or 2 is dropped whole, with its later bytes. During the reset
        ``ring_out_valid`` is low and frames passing through are lost.
-   * - Buffer clear
-     - If a clear is still running when the resets end, both sides wait for
-       it, up to about 150 ns, before they accept a line or start a packet.
+   * - Both, with a buffer clear
+     - The write side takes lines as after ``pix_rst_n`` alone. When a clear
+       runs at the very end of the reset, a ``pix_sof`` line in the first
+       90 ns after ``pix_rst_n`` rises can still be refused for want of a free
+       bank, because the write side compares its cleared pointer with the old
+       read pointer until the cleared one has crossed. The read side starts no
+       packet until the clear handshake ends, up to about 150 ns after
+       ``lnk_rst_n`` rises.
 
 8 Meeting requests
 ==================
@@ -521,12 +560,20 @@ the table below.
    * - ``ring_rst_n`` during a snapshot
      - The ring's status copies read 0 until the first snapshot after the
        ring runs, within 12 ``ring_clk`` cycles.
-   * - Combined reset shorter than the clear, or a reset ending during the clear
-     - The clear, once started, completes. Both pointers are cleared or
+   * - ``pix_rst_n`` rising before the clear request reaches the write side
+     - The write side declines the clear and acknowledges with
+       ``clear_taken`` low. Neither pointer is cleared, and the lines in the
+       buffer are sent once the handshake has ended.
+   * - Either reset ending during a clear handshake
+     - The handshake, once started, completes. Both pointers are cleared or
        neither.
+   * - Both resets held for a long time
+     - A new clear runs about every 0.3 us. Each clears an empty buffer and
+       changes nothing, and each makes the ring push ``CONFIG`` again.
    * - Combined reset with ``pix_clk`` stopped
      - The ``lnk_clk`` side starts the clear and waits, sending nothing, until
-       ``pix_clk`` runs and the handshake completes.
+       ``pix_clk`` runs. The write side then clears if ``pix_rst_n`` is still
+       low, and the handshake completes.
    * - Combined reset with ``lnk_clk`` stopped
      - No clear. Each domain takes a single reset.
    * - Buffer clear, then the ring

@@ -61,7 +61,10 @@ handshake of section 6.5, and ``pix_clk`` stops between frames.
 The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0
 and each domain runs on its own clock. In ``shift`` both are 1, a clock mux at
 the root of each functional tree selects ``scan_clk``, every synchronized reset
-is held inactive and every clock gate is open.
+is held inactive and every clock gate is open. ``scan_mode`` also masks each
+raw reset input ahead of its synchronizer, so the synchronizer's clear pins and
+sampling flops are constant in shift and carry no removal or hold check against
+``scan_clk``.
 
 Timing, power and IR drop are analyzed at the corners in the following table.
 OCV is 5% early and late on cells and nets.
@@ -137,10 +140,16 @@ the following hold:
 
 * it is not waiting for a frame start (after a ``pix_clk`` domain reset it
   waits for a beat with ``pix_sol`` and ``pix_sof`` high),
-* no buffer clear is in progress,
+* the beat does not also carry ``pix_eof``,
 * a bank is free, that is, the committed lines not yet read (write pointer
   less synchronized read pointer, modulo 4) plus the line still being
   committed number fewer than 2.
+
+The wait for a frame start ends at the first ``pix_sof`` line that the write
+unit sees, whether that line is accepted or refused, and the later lines of the
+frame are then judged as usual. The buffer clear takes the write side only in a
+cycle of its own reset, in which no beat is taken, so a clear never meets a
+line.
 
 An accepted line goes to the bank given by the parity of the number of
 committed lines, counting a commit on the same edge. The bank register is
@@ -170,7 +179,9 @@ one.
 
 The working copy of the ``pix_clk`` configuration (``mirror``,
 ``test_pattern``) is loaded from its shadow in one cycle at each accepted
-``pix_sof`` line and applies from beat 0 of that line.
+``pix_sof`` line and applies from beat 0 of that line. A refused ``pix_sof``
+line leaves the working copy as it was, so the later lines of that frame are
+written with the setting of the last accepted frame start.
 
 4.3 Buffer and line handoff
 ---------------------------
@@ -413,8 +424,11 @@ unchanged. ``lane_enable`` is meant for bring-up.
 Each domain's reset is asserted asynchronously and released through its own
 two-flop synchronizer into a buffered reset tree, which is timed for recovery
 and removal. A domain runs from the third edge after its reset rises, two edges
-in the synchronizer and one into the tree. In ``scan_mode`` the synchronized
-resets are held inactive.
+in the synchronizer and one into the tree. Beside the synchronizer, two plain
+flops with no reset of their own sample the same input and give the domain's
+sampled reset (``pix_rst_sampled``, ``lnk_rst_sampled``), which changes only on
+a clock edge. In ``scan_mode`` the raw reset is masked ahead of both, the
+synchronized reset is held inactive and the sampled reset is held low.
 
 Two groups of registers take no asynchronous reset. The lane word registers and
 the logic that decides the read-pointer advance take theirs on a clock edge from
@@ -434,9 +448,10 @@ The effect of each reset and of the stop request is given in the table below.
    * - Event
      - Effect
    * - ``pix_rst_n`` alone
-     - The line being written and the rest of its frame are refused and
-       counted. Committed lines are still sent. Writing resumes at the next
-       ``pix_sof`` line.
+     - The line being written is dropped. The status counters of the domain
+       restart from 0, and the rest of the frame is refused and counted.
+       Committed lines are still sent. Writing resumes with the next
+       ``pix_sof`` line that the write unit sees (section 4.2).
    * - ``lnk_rst_n`` alone
      - The packet in flight stops with no end code and the lanes send idle
        pairs. The same line is then sent again from its start, in the format
@@ -474,60 +489,83 @@ Reset             Minimum length               Time
 Combined clear    both low together            600 ns
 ================  ===========================  =================
 
-After release every domain is running within 4 of its own cycles. A ring frame
-whose first byte comes in the first two edges after ``ring_rst_n`` rises is not
-forwarded, and a ``pix_sof`` line that starts there is refused.
+After release every domain is running within 4 of its own cycles. The first
+access that each domain takes after its reset is given in the slvsec_tx
+Interface Specification, section 7.3.
 
 6.4 Combined reset and buffer clear
 -----------------------------------
 
 The buffer clear is the only way to empty the buffer and reset the retained
-class. In the ``lnk_clk`` domain, the level (``pix_rst_n`` low and
-``lnk_rst_n`` low) is synchronized by two flops and shifted into a 16-bit
-register. When it holds 16 ones and the clear controller is idle, the clear
-runs as a four-phase handshake:
+class. It is a four-phase handshake, in which the ``lnk_clk`` side detects the
+combined reset and requests the clear and the ``pix_clk`` side clears first. In
+the ``lnk_clk`` domain the level ``both_in_reset`` (``pix_rst_n`` and
+``lnk_rst_n`` both low) is synchronized by two flops and shifted into a 16-bit
+register. When the register holds 16 ones and no handshake is running, the
+clear proceeds as follows:
 
-1. The ``lnk_clk`` side clears the read pointer, its metadata view, its
-   configuration shadow and working copy, sets ``lnk_stop_ack`` to 0 and raises
-   ``clear_req``.
-2. The ``pix_clk`` side sees the synchronized request, clears the write
-   pointer, the bank register, the metadata and its configuration shadow and
-   working copy, and raises ``clear_ack``.
-3. The ``lnk_clk`` side sees ``clear_ack`` and drops ``clear_req``.
-4. The ``pix_clk`` side sees the request low and drops ``clear_ack``. The clear
-   is done when the ``lnk_clk`` side sees the acknowledge low.
+1. The ``lnk_clk`` side empties the shift register, raises ``clear_req`` and
+   starts no packet until the handshake ends.
+2. The ``pix_clk`` side sees the synchronized request. In its first cycle with
+   the request high and ``clear_ack`` low it clears the write pointer, the bank
+   register, the metadata and its configuration shadow and working copy, but
+   only if ``pix_rst_sampled`` is still asserted. On the same edge it raises
+   ``clear_ack`` and loads ``clear_taken``, which says whether it cleared and
+   stays stable while ``clear_ack`` is high.
+3. The ``lnk_clk`` side sees ``clear_ack``. If ``clear_taken`` is set it clears
+   the read pointer, its configuration shadow and working copy and
+   ``lnk_stop_ack``, and on the same edge it drops ``clear_req``.
+4. The ``pix_clk`` side sees the request low and drops ``clear_ack``. The
+   handshake ends when the ``lnk_clk`` side sees the acknowledge low, and the
+   shift register then samples again from empty.
 
-The controller then waits for the combined reset to end before it can clear
-again. Neither side writes or reads while the clear is in progress. The clear
-logic has no functional reset, and its shift register and state machine reach a
-known state from any start while both resets are held. After a clear the
-``lnk_clk`` side toggles ``clear_epoch``, and the ring pushes every
-configuration field again.
+A request that reaches the write side after ``pix_rst_n`` has risen is declined,
+so a running write side is never held or cut. The read side clears only when
+the write side did, so both pointers clear or neither does. While both resets
+stay low, a new clear runs about every 0.3 us (at most 26 ``lnk_clk`` and 8
+``pix_clk`` edges apart), and a clear of an empty buffer changes nothing.
 
-The length of the clear is derived below for the worst phases of the
-synchronizers.
+The clear logic has no functional reset. A handshake state is trusted only while
+the shift register is empty, which every handshake ensures, so other power-up
+contents drop back to sampling at once. A power-up state that looks like a
+running or finished handshake runs to its end, and because the controller
+samples again after every handshake, the real clear follows while the resets
+are held.
 
-===============================================  ==================  ===========
-Step                                             Edges               Time (ns)
-===============================================  ==================  ===========
-Overlap seen through the synchronizer            3 ``lnk_clk``       26
-16 samples of the shift register                 16 ``lnk_clk``      139
-Request raised                                   1 ``lnk_clk``       9
-Request synchronized and acknowledged            3 + 1 ``pix_clk``   40
-Acknowledge synchronized, request dropped        3 + 1 ``lnk_clk``   35
-Request low synchronized, acknowledge dropped    3 + 1 ``pix_clk``   40
-Acknowledge low synchronized                     3 ``lnk_clk``       26
-Total                                                                315
-===============================================  ==================  ===========
+The write side is busy only in its clearing cycle, which lies inside its own
+reset. The read side starts no packet from the request to the end of the
+handshake, about 150 ns at most, so a packet can start that much later when
+``lnk_rst_n`` rises during a handshake. At the end of every handshake the
+``lnk_clk`` side pulses ``clear_epoch``, which is synchronized into
+``ring_clk``, and the ring then pushes every configuration field again.
 
-A combined reset of at least 600 ns with both clocks running therefore always
-clears the buffer and finishes the handshake before release, with 285 ns to
-spare. The clear needs 16 consecutive samples, which span at least 15
-``lnk_clk`` periods less one for the synchronizer's uncertainty, or 122 ns. An
-overlap shorter than 100 ns therefore never clears. An overlap between 100 ns
-and 600 ns may clear or not, but always clears both pointers or neither. If such
-a clear is still running when the resets end, both domains wait for it, which
-can add up to about 150 ns to their start.
+The time to a clear of both sides is derived below for the worst power-up state
+and the worst phases of the synchronizers. The power-up state holds a request
+that the write side has already acknowledged with ``clear_taken`` low, so its
+handshake clears nothing and must end first.
+
+=================================================  ==================  ===========
+Step                                               Edges               Time (ns)
+=================================================  ==================  ===========
+Request held or raised by the power-up state       1 ``lnk_clk``       8.7
+Acknowledge synchronized, request dropped          3 + 1 ``lnk_clk``   34.8
+Request low synchronized, acknowledge dropped      3 + 1 ``pix_clk``   40.0
+Acknowledge low synchronized, handshake ended      3 + 1 ``lnk_clk``   34.8
+Shift register emptied                             1 ``lnk_clk``       8.7
+16 samples of the combined reset                   16 ``lnk_clk``      139.1
+Request raised                                     1 ``lnk_clk``       8.7
+Request synchronized, write side cleared           3 + 1 ``pix_clk``   40.0
+Acknowledge synchronized, read side cleared        3 + 1 ``lnk_clk``   34.8
+Total                                                                  349.6
+=================================================  ==================  ===========
+
+A combined reset of at least 600 ns with both clocks running therefore clears
+both sides from any power-up state, with 250 ns to spare. The overlap reaches
+the shift register through its synchronizer while the first handshake runs.
+The clear needs 16 consecutive samples, which span at least 15 ``lnk_clk``
+periods less one for the synchronizer's uncertainty, or 122 ns. An overlap
+shorter than 100 ns therefore never clears. An overlap between 100 ns and
+600 ns may clear or not, but always clears both pointers or neither.
 
 6.5 Clock stops
 ---------------
@@ -597,31 +635,44 @@ becomes 7.39 us, so 7.5 us still holds.
 7.1 Outline
 -----------
 
-The outline is derived from the first estimate of the cell area. Utilization is
-the area of the placed standard cells (without filler and decap) plus the SRAM
-area, over the core area less the part of the keep-out inside the core. The
-height is 1.6 times the width, and the margin between core and die is 10 um.
-The keep-out is a square a sixth of the die's width on a side. The derivation
-is given below.
+The outline was fixed at RTL freeze from the routed cell area. Utilization is
+the area of the placed standard cells, without filler, decap and antenna cells,
+plus the SRAM area, over the core area less the part of the keep-out inside the
+core, and its target is 52%. The core is 1.6 times as high as it is wide, the
+margin between core and die is 10 um, and the keep-out is a square a sixth of
+the die's width on a side. The core width is derived below from the routed
+layout of the first outline, whose core was 1,334 um wide.
 
-=====================================  ======================================
-Item                                   Value
-=====================================  ======================================
-Standard cells (first estimate)        0.550 mm2
-SRAM, 6 x 685.49 x 219.77 um           0.904 mm2
-Target utilization                     52%
-Area needed, (0.550 + 0.904) / 0.52    2.796 mm2
-Core, W x 1.6 W                        1,334 x 2,134 um, 2.847 mm2
-Die, core plus 10 um each side         1,354 x 2,154 um
-Keep-out, die width / 6                226 um square, 216 um inside the core
-Core less keep-out                     2.801 mm2
-Utilization                            51.9%
-=====================================  ======================================
+=========================================  ==================
+Item                                       Value
+=========================================  ==================
+Routed standard cells                      479,898 um2
+SRAM, 6 x 685.49 x 219.77 um               903,901 um2
+Core outside the keep-out, at 52%          2,661,152 um2
+Keep-out inside the core, 209.9 x 208.7    43,802 um2
+Core, 1.6 W^2                              2,704,954 um2
+Core width W                               1,300.2 um
+=========================================  ==================
 
-The width solves 1.6 W^2 - ((W + 20) / 6 - 10)^2 = 2.796 mm2, which gives
-1,333 um, rounded up to 1,334 um. The layout snaps the core to whole sites and
-rows. The outline is recomputed from the synthesized cell area at RTL freeze and
-then fixed.
+The keep-out's part in the core is its side, (W + 20.16 um) / 6, less the
+margins on each axis. The width is set to 1,300 um, and the layout then snaps
+the core to whole sites and rows, the margin to 10.08 um and 11.34 um, and the
+keep-out to whole sites and rows from the die's north-east corner. The outline
+as built is given in the following table.
+
+=========================================  =============================================
+Item                                       Value
+=========================================  =============================================
+Core                                       1,299.84 x 2,079.00 um, 2,708 sites by 550 rows
+Core origin                                (10.08, 11.34) um
+Die                                        1,320.00 x 2,101.68 um
+Keep-out                                   (1,099.68, 1,878.66) um to the die's corner,
+                                           220.3 x 223.0 um
+Keep-out inside the core                   210.2 x 211.7 um, 44,504 um2
+Core less keep-out                         2,657,863 um2
+=========================================  =============================================
+
+The utilization of the routed layout is given in section 12.
 
 7.2 Placement of the SRAMs and regions
 --------------------------------------
@@ -650,24 +701,33 @@ The regions of the core are as follows:
   test control.
 
 The keep-out sits in the north-east corner of the die and blocks cells, wiring
-and the grid on every layer up to TopMetal1. Signals route on Metal1 to Metal5.
+and the grid on every layer up to TopMetal1. Signals route on Metal2 to Metal5.
 
 8 Power grid
 ============
 
-The grid has three levels. Metal1 rails run along the cell rows. TopMetal1
-straps run vertically over the whole core and are the block's supply pins.
-Metal5 straps run horizontally over the SRAM column and cross the SRAMs' Metal4
-supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, all three joined to the
-block's ``VDD`` and ``VSS``). Metal1 and Metal5 both run horizontally, so every
-Metal1 rail is joined by a via stack to each TopMetal1 strap of its net that
-crosses it, and each Metal5 strap joins TopMetal1 at its crossings. Nothing is
-drawn on TopMetal2, which belongs to the die, or in the keep-out.
+The grid has Metal1 rails along the cell rows and TopMetal1 straps over the
+whole core, and a third level of Metal5 straps over the SRAM column. The
+TopMetal1 straps run vertically, 2.2 um wide, with a ``VDD`` and a ``VSS`` strap
+every 75.6 um (20 rows) and the two nets 37.8 um apart. They are the block's
+supply pins, 17 of each net. Every Metal1 rail is joined by a via stack to each
+TopMetal1 strap of its net that crosses it. Over each SRAM, six horizontal
+Metal5 straps of each net, 2.0 um wide and 37.8 um apart, cross the SRAM's
+upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, joined to the
+block's ``VDD`` and ``VSS``) and join the TopMetal1 straps above. The five
+straps in the keep-out's column end at its south edge. Nothing is drawn on
+TopMetal2, which belongs to the die, or in the keep-out.
+
+There are no Metal5 straps over the cells. With Metal5 straps over the whole
+core the grid generator left the rails unjoined to TopMetal1 in bands along
+those straps, both when they were laid on a plain pitch (run 001) and when each
+lay over a rail of its own net (run 005). The rails therefore join TopMetal1
+directly.
 
 The grid is sized from the power estimate below, at the typical corner. The SRAM
 figures are the kit's energy per access. The cell figures are an estimate from
-about 4,500 registers and 26,500 other cells, to be replaced by the workload's
-measured power.
+about 4,500 registers and 26,500 other cells. The measured power of the
+workload is given in section 12.
 
 ================================================  ===========
 Item (estimate)                                   Power (mW)
@@ -681,10 +741,12 @@ Total                                             60
 
 The grid is sized for 80 mW, a third above the estimate, or 67 mA at 1.2 V. Of
 this the SRAMs take 33 mW, or 4.6 mA a macro, and the cells 47 mW. Over the
-1.9 mm2 of core outside the SRAMs and the keep-out the cell current averages
-20.6 nA/um2, and it is taken at twice that (41 nA/um2) to cover the dense lane
-column. The static drop allowed on each rail is 3% of 1.2 V, 36 mV. The drop of
-each level is derived below for the chosen widths and pitches.
+1.75 mm2 of core outside the SRAMs and the keep-out the cell current averages
+22.3 nA/um2, and it is taken at twice that (44.7 nA/um2) to cover the dense lane
+column. A TopMetal1 strap then carries 3.38 uA per um of its length and a
+Metal1 rail, which serves two rows, 0.34 uA per um. The static drop allowed is
+3% of 1.2 V, 36 mV. The drop of each level is derived below with each strap fed
+at both ends only, which is the pessimistic case.
 
 .. list-table::
    :header-rows: 1
@@ -693,45 +755,59 @@ each level is derived below for the chosen widths and pitches.
    * - Level
      - Size
      - Drop (mV)
-   * - TopMetal1 straps (0.021 ohm/sq), fed only at both ends, 2,134 um
-     - 10 um wide, a VDD and a VSS strap every 100 um
-     - 4.9
-   * - TopMetal1 straps below the keep-out, fed at the south end only,
-       1,918 um
+   * - TopMetal1 strap (0.021 ohm/sq), 2,079 um, fed at both ends
+     - 2.2 um wide, 9.5 mohm/um
+     - 17.4
+   * - TopMetal1 strap below the keep-out, 1,866 um, fed at both ends
      - as above
-     - 15.8
-   * - Metal1 rails (0.44 um, 0.307 ohm/um) between straps 100 um apart
-     - rail current 0.31 uA/um
+     - 14.0
+   * - Metal1 rail (0.44 um, 0.307 ohm/um) between straps of its net 75.6 um
+       apart
+     - 0.34 uA/um
      - 0.1
    * - Via stack from Metal1 to TopMetal1
-     - about 4.4 ohm, 31 uA
-     - 0.1
-   * - Metal5 straps over an SRAM (0.103 ohm/sq), 4.6 mA on one strap
-     - 5 um wide, 3 VDD and 3 VSS a macro
-     - 0.2
-   * - Worst path, from a strap below the keep-out to a cell
+     - about 22 ohm, 26 uA
+     - 0.6
+   * - Metal5 strap over an SRAM (0.103 ohm/sq), 0.77 mA along 685 um,
+       fed every 75.6 um
+     - 2.0 um wide
+     - 0.04
+   * - Worst path, from the middle of a full-height strap to a cell
      -
-     - 16.0
+     - 18.1
 
-The worst path is 1.3% of the supply, against 3%. The feed at the ends only is
-the pessimistic case. The die's TopMetal2 grid feeds the straps along their
-length, and sign-off feeds the net over its whole pins. The drop would allow a
-wider pitch, which is kept at 100 um so that every rail meets a via stack of
-each net at least every 100 um.
+The worst path is 1.5% of the supply, against 3%. The die must feed every strap
+at both of its ends at least. A strap below the keep-out fed at its south end
+alone would drop 56 mV at this current, so those five straps also need a feed at
+their north end, just below the keep-out. The die's TopMetal2 grid, which runs
+over the whole block, feeds the straps along their length and lowers the strap
+term well below the figure above. The measured static drop is given in
+section 12.
 
 9 Clock trees
 =============
 
 Each functional clock has its own tree, with a mux at its root that selects
-``scan_clk`` in shift. The skew within each domain is at most 0.6 ns and the
-insertion delay at most 2.7 ns, at every corner.
+``scan_clk`` in shift. The skew within each domain must be at most 0.6 ns and
+the insertion delay at most 2.7 ns, at every corner in both modes.
 
 The ``lnk_clk`` tree is the largest. It reaches the SRAM read clocks and capture
 registers in the three channels, the read pipeline and the lanes along the east
 edge. The ``pix_clk`` tree reaches the west strip and the SRAM write clocks, and
-the ``ring_clk`` tree the south strip. The SRAM read clocks may be scheduled
-early within the skew limit, to give the 6.56 ns clock-to-output of the SRAM
-(slow corner) its margin into the capture registers.
+the ``ring_clk`` tree the south strip. The trees are built with a skew bound of
+0.4 ns, clusters of at most eight sinks within 60 um, and buffers from
+``sg13g2_buf_2`` to ``sg13g2_buf_16``.
+
+The tree builder balances the SRAM clock pins on a branch of their own and
+without a skew bound clocked the middle pair's write clocks up to 0.7 ns ahead
+of the write registers behind the write clock gate (run 004). After the tree,
+each SRAM clock pin that arrives more than 0.2 ns before the earliest register
+of its clock at the slow corner therefore gets ``sg13g2_buf_2`` delay buffers
+on its own pin. In the current layout the write clocks of the middle pair have
+two such buffers each. The read clocks are treated the same way and may arrive
+up to 0.2 ns before the earliest ``lnk_clk`` register, which adds to the margin
+of the SRAM's 6.56 ns clock-to-output (slow corner) into the capture registers.
+The measured skew and insertion delay are given in section 12.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` as the
 test enable. They gate each lane's encoders between packets, the write unit
@@ -820,34 +896,46 @@ all clocks running. The runs are selected by plusargs, as listed below.
    * - Run
      - Content
    * - ``+test=workload``
-     - Sustained RAW12 lines with no gap over several frames. Prints the drain
-       and latency figures and gives the activity for power.
-   * - ``+test=config``
-     - RAW10, mirror, test pattern, and configuration writes at random times,
-       also with ``pix_clk`` stopped and with the ring in reset.
+     - Three frames of four RAW12 lines with no gap, ``pix_clk`` stopped
+       between frames and ``mirror`` written during the second frame. Prints
+       the drain and latency figures and gives the activity for power.
+   * - ``+test=modes``
+     - Register ring checks (read-only and unused addresses, other nodes'
+       frames, short and long frames), nine frames over the settings of
+       ``raw10``, ``mirror`` and ``test_pattern`` with ``CONFIG`` written at
+       random times, with ``pix_clk`` stopped, just before a ring reset and
+       during one, and a frame with one lane disabled.
    * - ``+test=stop_restart``
-     - At least 40 events in 50,000 ``lnk_clk`` cycles at random phases:
-       ``lnk_clk`` stops through the handshake, ``pix_clk`` stops between
-       frames and single-domain resets at their minimum lengths, at the line
-       period of 7.5 us. Prints the restart figure.
-   * - ``+test=lnk_reset_full_rate``
-     - ``lnk_rst_n`` at the full line rate. The refused line is counted and
-       every line sent is whole and sent once.
+     - At least 40 events in 50,000 ``lnk_clk`` cycles at random phases, at
+       the line period of 7.5 us: single-domain resets at their minimum
+       lengths inside frames, and in blanking ``lnk_clk`` stops through the
+       handshake, ``pix_clk`` stops and ``pix_rst_n`` followed by a frame start
+       on one of the first six edges. Frame starts on each of the first five
+       edges after ``pix_rst_n`` follow. Prints the restart figure.
+   * - ``+test=link_reset_full_rate``
+     - ``lnk_rst_n`` of 8 to 12 edges at random points of three frames of five
+       lines at the full line rate. The refused lines are counted and every
+       line sent is whole and sent once.
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, an access in the first cycle after each
-       reset ends, every reset at its minimum length, and resets in each cycle
-       of a pointer transfer, a push and a snapshot.
+     - Each reset alone in mid-traffic, a write on the first edge after a ring
+       reset, every reset at its minimum length together, ``lnk_rst_n`` on each
+       of eight edges around the end code, and resets of each domain during a
+       push and during a status snapshot.
    * - ``+test=clear``
-     - Overlapping resets shorter than 100 ns, between 100 and 600 ns, and
-       longer than 600 ns.
+     - Twelve overlapping resets in random order, three shorter than 100 ns,
+       six between 110 and 590 ns and three between 610 and 910 ns, each with a
+       line waiting in the buffer and the resets released in either order.
    * - ``+test=markers``
      - Short and long lines, ``pix_sof`` in mid-line, ``pix_eof`` on a wrong
-       beat, lines with no free bank, and the status counters.
-   * - ``+test=second_review``
-     - ``pix_rst_n`` in each cycle around the commit edge, an abandoned line
-       followed by a line after about 3 us, a ``lnk_rst_n`` with the stop
-       request high and a packet in flight, a ``lnk_rst_n`` in a RAW10 frame,
-       and the combined reset at exactly 600 ns.
+       beat, gaps within lines, lines with no free bank while ``lnk_clk`` is
+       stopped or the link is in reset, and the status counters.
+   * - ``+test=review``
+     - ``pix_rst_n`` in each of ten cycles around the commit edge, a
+       ``pix_rst_n`` while ``pix_clk`` is stopped after ``pix_eof``, an
+       abandoned line followed by lines to the bank register, a ``lnk_rst_n``
+       with the stop request high and a packet in flight, a ``lnk_rst_n`` in a
+       RAW10 frame, and a combined reset of exactly 600 ns followed by a frame
+       start on the fourth edge.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
 code and running disparity, finds the start code, header, payload, parity,
@@ -860,7 +948,7 @@ those that section 4.2 names.
 The runs print ``FIGURE drain_cycles``, ``FIGURE latency_cycles`` and ``FIGURE
 restart_cycles``. The restart figure is the most edges of its own clock that a
 domain needs after its clock restarts or its reset is released before it runs.
-The same runs are repeated on the netlists from random start states.
+Sign-off repeats the runs on the synthesized and final netlists.
 
 11.2 Reference model
 --------------------
@@ -875,26 +963,45 @@ driver compares it with the RTL's lane words.
 11.3 Protocol models
 --------------------
 
-The line handoff is checked in two Murphi models at two banks, the smallest
-size at which a write and a read can meet on a bank. ``model/murphi/handoff.m``
-models the write and read sides with the Gray pointers and
-their synchronizers, single and overlapping resets of each side, the buffer
-clear and clock stops of either side. A message that a state does not expect is
-an error, and the model checks ownership (no write into a bank that holds an
-unread committed line), data, order and freedom from deadlock.
-``model/murphi/pointer_commit.m`` models the read controller and the lane
-pipeline's commit of the read pointer cycle by cycle, with the lane word
-register's clock-edge reset and the PHY's capture. A ``lnk_rst_n`` in any cycle
-around the end code must give neither a lost nor a repeated line. Each model is
-also shown to fail on a planted fault, and each counterexample becomes a
-testbench case.
+Two Murphi models check the protocols that no run can cover at every phase,
+and ``model/run_models.sh`` checks both. Each model is also run with planted
+faults, six in the handoff model and three in the read-out model, and every
+planted fault must give an error trace.
+
+``model/murphi/handoff.m`` models the line handoff and the buffer clear at two
+banks, the smallest size at which a write and a read can meet on a bank. It
+holds the write and read sides with the Gray pointers and their synchronizers,
+the bank register, the clear handshake with ``clear_taken``, and resets of
+either side that fall and rise at any point. Every flop of the clear handshake,
+its synchronizers, the overlap register, the pointers and the bank register
+power up with any value, and both resets are held from power-up until a clear
+has cleared both sides. The model checks ownership (no write into a bank that
+holds an unread committed line), that the line read is the line written, order,
+that a clear ends with both pointers cleared or neither, and freedom from
+deadlock. It leaves out pixel data and beat addresses (a line is an accept and
+a commit), frame-end flags, marker counters, metadata, configuration shadows,
+``clear_epoch``, the stop handshake and the lane pipeline. Time is not modelled,
+so every ratio of the clock rates and every clock stop is covered but the
+100 ns and 600 ns overlap lengths are not, and an overlap register of two
+samples stands for the 16-bit one.
+
+``model/murphi/readout.m`` models the read controller, the lane pipeline's
+commit of the read pointer, the lane word register's clock-edge reset, the PHY's
+capture and ``lnk_stop_ack``, cycle by cycle, with two lanes and packets of two
+payload words. The PHY and the block sample a lane word at separate instants
+before each edge, in either order, and a reset may fall between them. A
+``lnk_rst_n`` in any cycle must give neither a lost nor a repeated line, and
+the acknowledge must rise only under a request with nothing left to send. The
+model leaves out the buffer clear and the ``pix_clk`` side (ready lines appear
+through the synchronized write pointer), byte content, 8b/10b and Reed-Solomon,
+and lane credit below eight lanes.
 
 11.4 Sign-off
 -------------
 
 Sign-off runs the testbench on the RTL and the netlists with coverage and
-mutants, equivalence, clock-domain crossings, timing in both modes at both
-corners with extracted parasitics, port budgets, electrical limits, placement,
+mutants, equivalence, clock-domain crossings, timing in both modes at the
+slow, typical and fast corners with extracted parasitics, port budgets, electrical limits, placement,
 routing, antennas, the power grid, static IR drop, DRC and LVS. It is configured
 for this block with the specification's limits. The project's own scripts cover
 the scan shift through every chain, a short four-state simulation in which no
@@ -903,58 +1010,106 @@ control output is unknown after reset, and the floorplan targets.
 12 Results
 ==========
 
-The figures that only runs can give are collected in the table below. Those not
-yet measured are marked.
+The results of the final layout and of the verification are collected in the
+table below. Run 010 is the whole sign-off of the layout that the committed
+flow builds, and the clock tree figures come from the project's clock tree
+check on that layout, with the flow's extracted wires. The bench figures are
+the most that any run printed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 27 17 32 24
 
    * - Figure
      - Target
      - Measured
+     - Run
    * - Placed standard cells
      - about 31,000
-     - to be measured
-   * - Utilization
+     - 28,564 (22,986 after synthesis)
+     - run 010, sign-off
+   * - Utilization (section 7.1)
      - 52%
-     - to be measured
-   * - Setup WNS, each clock, slow corner
+     - 51.9%, from 476,750 um2 of cells
+     - run 010, sign-off
+   * - Setup WNS, slow corner
      - >= 0 ns
-     - to be measured
-   * - Hold WNS, slow and fast corners
+     - 1.259 ns in ``func``, 18.29 ns in ``shift``
+     - run 010, sign-off
+   * - Hold WNS
      - >= 0 ns
-     - to be measured
-   * - Recovery and removal, every domain
+     - 0.173 ns at the slow corner, 0.049 ns at the fast corner
+     - run 010, sign-off
+   * - Recovery and removal
      - >= 0 ns
-     - to be measured
+     - recovery 3.285 ns, removal 0.274 ns (fast corner)
+     - run 010, sign-off
    * - Clock skew, each domain
      - <= 0.6 ns
-     - to be measured
+     - ``lnk_clk`` 0.389 ns, ``pix_clk`` 0.164 ns, ``ring_clk`` 0.051 ns
+       (slow corner)
+     - run 010 layout, clock tree check
    * - Insertion delay, each domain
      - <= 2.7 ns
-     - to be measured
+     - 2.037 ns at most (``lnk_clk`` tree in ``shift``, slow corner)
+     - run 010 layout, clock tree check
    * - Power, workload, typical corner
      - none, 60 mW estimated
-     - to be measured
+     - 39.8 mW, of which SRAMs 7.9, clock 7.4, registers 17.6 and logic 6.8
+     - run 010, sign-off, ``+test=workload``
    * - Static IR drop, each rail
      - <= 3%
-     - to be measured
+     - ``VDD`` 1.01 mV (0.084%), ``VSS`` 0.86 mV (0.072%)
+     - run 010, sign-off
    * - Drain, workload (``lnk_clk`` cycles)
      - <= 540
-     - to be measured
-   * - Read to lane word latency, all runs
+     - 534
+     - bench ``+test=workload``
+   * - Read to lane word latency (``lnk_clk`` cycles)
      - <= 10
-     - to be measured
-   * - Restart, all runs (own cycles)
+     - 9
+     - bench, all eight runs
+   * - Restart (own cycles)
      - <= 4
-     - to be measured
+     - 3
+     - bench, all eight runs
    * - Stop and restart run
      - no lost, repeated or corrupted line
-     - to be measured
+     - none, 48 events in 22,769 ``lnk_clk`` cycles
+     - bench ``+test=stop_restart``
+   * - Netlists in the testbench
+     - every run passes
+     - all eight runs pass on the synthesized and final netlists from four
+       start states
+     - run 010, sign-off
+   * - Code coverage
+     - >= 90%
+     - lines 99.6%, branches 98.8%
+     - run 010, sign-off
+   * - Mutants caught
+     - >= 85%
+     - 86.7% (26 of 30), control mutants 90% (18 of 20)
+     - run 010, sign-off
+   * - Equivalence with the RTL
+     - proved
+     - final netlist proved equal to the synthesized one. Synthesized netlist
+       proved equal to the RTL except 32 of 13,445 compare points of the CRC-32
+       register, which rest on 64 random runs of 20,000 cycles
+     - run 010, sign-off
    * - Protocol models
      - no error, no deadlock
-     - to be measured
+     - ``handoff.m`` 1,309,888 states, ``readout.m`` 92,400 states, no error,
+       all nine planted faults found
+     - ``model/run_models.sh --planted``
    * - DRC and LVS
      - clean
-     - to be measured
+     - 0 DRC markers, LVS clean, antenna and router checks clean
+     - run 010, sign-off
+
+The static drop is taken with ideal supplies over the 17 TopMetal1 pins of each
+net, which stands for a die grid that feeds the straps along their length, so
+it leaves out the strap term of section 8. DRC ran without the density rules,
+and neither DRC nor LVS looks inside the SRAM, which is the kit's. Equivalence
+is proved with ``scan_en`` and ``scan_mode`` at 0, and the scan outputs are not
+compared. The fast-corner hold of 0.049 ns, on an SRAM data input, is the
+thinnest margin of the layout.

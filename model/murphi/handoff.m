@@ -98,7 +98,7 @@ var
   bank_whole     : array [bank_t] of boolean;
 
 -- ============================================================================
--- Gray code helpers
+-- Gray code functions
 -- ============================================================================
 
 function to_gray(n : count_t) : gray_t;
