@@ -127,6 +127,12 @@ gds:           $(BUILD)/final/$(DESIGN).gds
 picture:       $(BUILD)/$(DESIGN).place.png
 route-picture: $(BUILD)/$(DESIGN).route.png
 
+# The README's picture, generated from the routed layout and committed
+doc-picture: $(BUILD)/$(DESIGN).route.png
+	cp $< doc/layout.png
+
+.PHONY: doc-picture
+
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
