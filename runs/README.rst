@@ -26,6 +26,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 008    ECO stage after routing       GDS           1.29    0      0.13   52        0      450,185
 009    first whole sign-off          sign-off      1.21    0      0.10   \-        0      451,684
 010    committed flow signed off     sign-off      1.26    0      0.17   \-        0      450,185
+011    lane count                    synthesis     \-      \-     \-     \-        \-     \-
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
