@@ -32,7 +32,7 @@ placed=build/flow/place/slvsec_tx.def
 
 # lock, design rules, testbench, mutants and coverage
 step signoff-function signoff run signoff/slvsec_tx.toml --only lock,design,bench,mutants,coverage \
-    -j "$THREADS" --out build/signoff_ci
+    -j "${SIGNOFF_JOBS:-8}" --out build/signoff_ci
 
 # unit testbenches and the reference model
 step units tests/unit/run_units.sh
