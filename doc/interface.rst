@@ -433,9 +433,11 @@ Each source domain keeps its counters and hands them to the ring through a
 continuous snapshot handshake. The ring toggles a request, the source captures
 all its counters into a hold register on one edge and toggles an acknowledge,
 and the ring loads the hold register. The fields of one register therefore come
-from one edge of their source. While the source clock runs, a value read is at
-most 12 ``ring_clk`` cycles old. A stopped source clock leaves the last
-snapshot.
+from one edge of their source. While the source domain runs (its clock
+running and its reset released), a value read is at most 12 ``ring_clk``
+cycles old. A stopped source clock, or a source held in reset, leaves the last
+snapshot, so the counters read over the ring show their values from before
+the reset until the domain runs again.
 
 7 Resets
 ========
