@@ -1088,8 +1088,8 @@ the most that any run printed.
      - run 010, sign-off
    * - Mutants caught
      - >= 85%
-     - 86.7% (26 of 30), control mutants 90% (18 of 20)
-     - run 010, sign-off
+     - 90% (27 of 30), control mutants 90% (18 of 20)
+     - run 012, sign-off
    * - Equivalence with the RTL
      - proved
      - final netlist proved equal to the synthesized one. Synthesized netlist
