@@ -127,9 +127,10 @@ gds:           $(BUILD)/final/$(DESIGN).gds
 picture:       $(BUILD)/$(DESIGN).place.png
 route-picture: $(BUILD)/$(DESIGN).route.png
 
-# The README's picture, generated from the routed layout and committed
-doc-picture: $(BUILD)/$(DESIGN).route.png
-	cp $< doc/layout.png
+# The pictures of doc/, generated from the placed and routed layouts and committed
+doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png
+	cp $(BUILD)/$(DESIGN).route.png doc/layout.png
+	cp $(BUILD)/$(DESIGN).place.png doc/placement.png
 
 .PHONY: doc-picture
 
