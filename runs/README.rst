@@ -28,6 +28,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 010    committed flow signed off     sign-off      1.26    0      0.17   \-        0      450,185
 011    lane count                    synthesis     \-      \-     \-     \-        \-     \-
 012    make signoff, final bench     sign-off      1.26    0      0.17   \-        0      450,185
+013    channel mouth overflow        global route  1.26    0      0.10   1         \-     \-
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
