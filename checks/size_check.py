@@ -7,8 +7,8 @@ import argparse
 import re
 import sys
 
-# The requirements plan about 31,000 placed cells; synthesis may hold 1.5 times
-# that, buffers and ties aside, as the sign-off size rule counts them.
+# A tighter bar than the locked ceiling of 62,000: synthesis may hold 1.5
+# times the first estimate of 31,000 placed cells, buffers and ties aside.
 PLANNED_CELLS = 31000
 RATIO = 1.5
 

@@ -1025,7 +1025,7 @@ the most that any run printed.
      - Measured
      - Run
    * - Placed standard cells
-     - about 31,000
+     - planned 28,564 at ``LANES`` = 8 as measured (first estimate about 31,000), ceiling 62,000
      - 28,564 (22,986 after synthesis)
      - run 010, sign-off
    * - Utilization (section 7.1)
