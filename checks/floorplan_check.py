@@ -207,6 +207,88 @@ def check_macros(design, macros, targets, report):
 
 
 # ----------------------------------------------------------------------------
+# Pin order and regions
+# ----------------------------------------------------------------------------
+
+def expand(names):
+    pins = []
+    for name in names:
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+        if match:
+            base, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+            pins += [f"{base}[{bit}]" for bit in range(first, last + 1)]
+        else:
+            pins.append(name)
+    return pins
+
+
+def check_pin_order(design, targets, outline, report):
+    die = outline[0]
+    for item in targets.get("pin_order", []):
+        wanted = expand(item["sequence"])
+        missing = [name for name in wanted if name not in design.pins]
+        if missing:
+            report.check(False, item["what"], "missing " + ", ".join(missing[:3]))
+            continue
+        edge = item["edge"]
+        others = [p.name for p in design.pins.values()
+                  if p.name not in wanted and p.name not in ("VDD", "VSS")
+                  and side_of(p, die, design.units) == edge]
+        along = [design.pins[name].y if edge in ("west", "east") else design.pins[name].x for name in wanted]
+        wrong = [wanted[i + 1] for i in range(len(along) - 1) if along[i + 1] <= along[i]]
+        detail = f"{len(wanted)} pins"
+        if wrong:
+            detail += ", out of order at " + ", ".join(wrong[:3])
+        if others:
+            detail += ", also on the edge: " + ", ".join(others[:3])
+        report.check(not wrong and not others, item["what"], detail)
+
+
+def check_regions(design, macros, targets, report):
+    units = design.units
+    srams = {c.name: cell_box(c, macros[c.cell], units) for c in design.components.values()
+             if macros[c.cell].cls.startswith("BLOCK")}
+    if not srams:
+        report.check(False, "regions", "no SRAM column to measure them from")
+        return
+    column_west = min(box[0] for box in srams.values())
+    column_east = max(box[2] for box in srams.values())
+
+    def channel(slice_index):
+        low = [b for n, b in srams.items() if re.search(f"bank0_slice{slice_index}", n)]
+        high = [b for n, b in srams.items() if re.search(f"bank1_slice{slice_index}", n)]
+        if len(low) != 1 or len(high) != 1:
+            return None
+        return (column_west, low[0][3], column_east, high[0][1])
+
+    for item in targets.get("regions", []):
+        pattern = re.compile(item["cells"])
+        found = 0
+        outside = []
+        for component in design.components.values():
+            match = pattern.search(component.name)
+            if not match:
+                continue
+            found += 1
+            box = cell_box(component, macros[component.cell], units)
+            if item["place"] == "west":
+                inside = box[2] <= column_west
+            elif item["place"] == "east":
+                inside = box[0] >= column_east
+            elif item["place"] == "channel":
+                area = channel(match.group(1))
+                reach = item.get("mouth_um", 0.0)
+                inside = area is not None and box[0] >= area[0] - reach and box[2] <= area[2] + reach \
+                    and box[1] >= area[1] and box[3] <= area[3]
+            else:
+                raise ValueError(f"unknown place {item['place']}")
+            if not inside:
+                outside.append(f"{component.name} at ({box[0]:.1f}, {box[1]:.1f})")
+        report.check(found >= item["min_count"] and not outside, item["what"],
+                     f"{found} cells, {len(outside)} outside " + ", ".join(outside[:2]))
+
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -357,7 +439,9 @@ def main():
         outline = check_outline(design, macros, targets, report)
         if outline:
             check_pins(design, targets, outline, report)
+            check_pin_order(design, targets, outline, report)
         check_macros(design, macros, targets, report)
+        check_regions(design, macros, targets, report)
         if args.no_chains:
             report.check(False, "scan chains", "not checked (--no-chains)")
         else:

@@ -16,6 +16,10 @@ DAMAGES = [
      "orientation FS"),
     ("lane pin moved west", r"(- lane_word\[5\] .*?\+ FIXED \( )\d+", r"\g<1>0", "pins on their sides"),
     ("chain cut", r"\( (\S+) SCD \)", r"", "chain"),
+    ("pixel register moved east", r"(- u_write_unit\.in_data\\\[5\\\]\S* \S+ \+ PLACED \( )\d+", r"\g<1>1000000",
+     "pixel input registers in the west strip"),
+    ("pixel pin moved south", r"(- pix_data\[3\] .*?\+ FIXED \( \d+ )\d+", r"\g<1>160000",
+     "pixel bus in bit order"),
 ]
 
 

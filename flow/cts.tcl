@@ -69,31 +69,85 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
-# The tree builder balances the SRAM clock pins on a branch of their own,
-# and at the column's middle pair that branch came out 0.7 ns short of the
-# write registers behind the write gate. Each pin that leads its clock's
-# earliest flop by more than the allowed lead gets buffers in front of it.
+# The SRAM's clock-to-output takes most of the lnk_clk period, so each
+# SRAM clock pin should lead the earliest register of its clock by a
+# little, which its address inputs, with nanoseconds to spare, can give.
+# The tree builder balances the pins with the registers instead, or on a
+# branch of their own up to 0.7 ns early (run 004). A pin that lags the
+# window is moved to the nearest tree net that is early enough, and one
+# that leads it gets delay buffers on its own pin.
+set tree_drivers {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        lappend tree_drivers $inst
+    }
+}
+
 set sram_report {}
 foreach pin $macro_pins {
     set clock  [get_name [get_property $pin clocks]]
-    set target [expr {[dict get $earliest $clock] - $sram_clock_lead}]
+    lassign [dict get $sram_clock_lead $clock] least most
+    set late   [expr {[dict get $earliest $clock] - $least}]
+    set early  [expr {[dict get $earliest $clock] - $most}]
     set before [get_property $pin arrival_max_rise]
     set name   [get_full_name $pin]
     regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    lassign [pin_center $inst_name $pin_name] pin_x pin_y
+    set moved ""
+
+    if {$before > $late} {
+        set candidates {}
+        foreach driver $tree_drivers {
+            set output [get_pins [$driver getName]/X]
+            set clocks [get_property $output clocks]
+            if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} {
+                continue
+            }
+            set net [[$driver findITerm X] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} {
+                continue
+            }
+            if {[get_property $output arrival_max_rise] > $late - $sram_clock_wire} {
+                continue
+            }
+            set box [$driver getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x)
+                                + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+            lappend candidates [list $distance $net]
+        }
+
+        # Nearest first; a net whose wire to the pin makes it late again
+        # is given up for the next
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_tries - 1}]] {
+            lassign $candidate distance net
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+            if {[get_property $pin arrival_max_rise] <= $late} {
+                set moved [format "moved to %s, %.0f um" [$net getName] $distance]
+                break
+            }
+        }
+        if {$moved eq ""} {
+            error "$name lags $clock by [format %.3f [expr {$before - $late}]] ns on every tree net tried"
+        }
+    }
+
     set added 0
-    while {[get_property $pin arrival_max_rise] < $target} {
+    while {[get_property $pin arrival_max_rise] < $early} {
         if {$added == 6} {
-            error "$name still leads $clock by more than $sram_clock_lead ns after $added buffers"
+            error "$name still leads $clock by more than $most ns after $added buffers"
         }
         set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
-            -location [pin_center $inst_name $pin_name] \
+            -location [list $pin_x $pin_y] \
             -buffer_name sram_clock_delay -net_name sram_clock_delay]
         set_dont_touch $buffer
         estimate_parasitics -placement
         incr added
     }
-    lappend sram_report [format "%-40s %-8s %6.3f %6.3f %6.3f  %d buffers" $name $clock \
-        [dict get $earliest $clock] $before [get_property $pin arrival_max_rise] $added]
+    lappend sram_report [format "%-40s %-8s %6.3f %6.3f %6.3f  %d buffers  %s" $name $clock \
+        [dict get $earliest $clock] $before [get_property $pin arrival_max_rise] $added $moved]
 }
 set sram_file [open $reports/sram_clocks.rpt w]
 puts $sram_file [format "%-40s %-8s %6s %6s %6s" pin clock flops before after]

@@ -141,6 +141,123 @@ foreach row [$block getRows] {
 }
 
 # ----------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------
+
+# A unit is its named cells plus the logic that feeds only them. The
+# netlist is flat, so the logic is found by walking back from the named
+# cells: a gate joins once every load of every output is in the unit.
+proc unit_cells {patterns} {
+    global block
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set members $inst 1
+                break
+            }
+        }
+    }
+    set frontier [dict keys $members]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach source [$net getITerms] {
+                    if {![$source isOutputSignal]} {
+                        continue
+                    }
+                    set driver [$source getInst]
+                    set master [$driver getMaster]
+                    if {[dict exists $members $driver] || [$master isSequential] || [$master isBlock]} {
+                        continue
+                    }
+                    set owned 1
+                    foreach output [$driver getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                            continue
+                        }
+                        if {[llength [[$output getNet] getBTerms]] > 0} {
+                            set owned 0
+                        }
+                        foreach load [[$output getNet] getITerms] {
+                            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                                set owned 0
+                            }
+                        }
+                    }
+                    if {$owned} {
+                        dict set members $driver 1
+                        lappend next $driver
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $members]
+}
+
+proc make_region {name boxes patterns} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    set room 0.0
+    foreach box $boxes {
+        lassign $box lx ly ux uy
+        odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+            [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+        set room [expr {$room + ($ux - $lx) * ($uy - $ly)}]
+    }
+    set cells [unit_cells $patterns]
+    set area 0.0
+    foreach inst $cells {
+        $region addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+    puts [format "region %-6s %5d cells  %8.0f um2 in %8.0f um2  %4.1f %%" \
+        $name [llength $cells] $area $room [expr {100.0 * $area / $room}]]
+}
+
+# The placer keeps every other cell out of a region. The west strip holds
+# the write unit and the channels hold the capture registers, so that the
+# read pipeline, which is free like the lanes, stays east of the column.
+# The regions last until the end of placement.
+set column_ux [expr {$column_x + $sram_w}]
+make_region west [list [list $core_lx $core_ly [expr {$column_x - $sram_halo}] $core_uy]] {
+    u_write_unit.*
+}
+
+set channels {}
+for {set slice 0} {$slice < 3} {incr slice} {
+    set pair_y [expr {$column_y + $slice * $pair_pitch}]
+    lappend channels [list $column_x [expr {$pair_y + $sram_h + $sram_halo}] \
+        $column_ux [expr {$pair_y + $pair_h - $sram_h - $sram_halo}]]
+}
+make_region column $channels {
+    u_buffer.*
+}
+
+# The gaps between the pairs belong to no unit. Soft blockages keep the
+# placer's units out of them and leave them to the trees and repairs.
+for {set slice 0} {$slice < 2} {incr slice} {
+    set gap_ly [expr {$column_y + $slice * $pair_pitch + $pair_h}]
+    set gap [odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] [expr {round($gap_ly * $dbu)}] \
+        [expr {round($column_ux * $dbu)}] [expr {round(($gap_ly + $pair_pitch - $pair_h) * $dbu)}]]
+    $gap setSoft
+}
+
+# ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 
@@ -166,17 +283,51 @@ for {set bit 0} {$bit < 20 * $lanes} {incr bit} {
     incr slot
 }
 
-set west_ports {}
-foreach port [get_ports {pix_clk pix_data* pix_valid pix_sol pix_sof pix_eof}] {
-    lappend west_ports [get_name $port]
+proc bits {name first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
 }
-set south_ports {}
-foreach port [get_ports {pix_rst_n lnk_rst_n lnk_stop_* ring_* scan_*}] {
-    lappend south_ports [get_name $port]
+
+# Pixel bus in bit order up the west edge over the column's height, with
+# pix_clk in the middle and the line and frame markers beside it
+set west_pins [list {*}[bits pix_data 0 47] pix_valid pix_sol pix_clk pix_sof pix_eof {*}[bits pix_data 48 95]]
+set west_x  0.5
+set step    [expr {$column_h / ([llength $west_pins] - 1)}]
+set slot    0
+foreach pin $west_pins {
+    place_pin -pin_name $pin -layer $pin_layer_h -force_to_die_boundary \
+        -location [list $west_x [snap [expr {$column_y + $slot * $step}] $track_pitch_y]]
+    incr slot
 }
-set_io_pin_constraint -pin_names $west_ports -region left:[format %.2f $column_y]-[format %.2f [expr {$column_y + $column_h}]]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+
+# South pins from west to east in groups by interface and domain: the
+# pixel reset under the west strip, then from the column's east edge the
+# link stop and reset, the ring and the scan ports
+set south_y     0.5
+set south_pitch 8.0
+set group_gap   24.0
+place_pin -pin_name pix_rst_n -layer $pin_layer_v -force_to_die_boundary \
+    -location [list [snap [expr {($core_lx + $column_x) / 2}] $site_width] $south_y]
+
+set south_groups [list \
+    {lnk_rst_n lnk_stop_req lnk_stop_ack} \
+    [list ring_clk ring_rst_n ring_in_valid {*}[bits ring_in_data 0 7] ring_out_valid {*}[bits ring_out_data 0 7]] \
+    [list scan_clk scan_mode scan_en {*}[bits scan_in 0 7] {*}[bits scan_out 0 7]]]
+set south_x [expr {$column_ux + $group_gap}]
+foreach group $south_groups {
+    foreach pin $group {
+        place_pin -pin_name $pin -layer $pin_layer_v -force_to_die_boundary \
+            -location [list [snap $south_x $site_width] $south_y]
+        set south_x [expr {$south_x + $south_pitch}]
+    }
+    set south_x [expr {$south_x - $south_pitch + $group_gap}]
+}
+if {$south_x - $group_gap > $core_ux} {
+    error "south pins run past the core's east edge"
+}
 
 # ----------------------------------------------------------------------
 # Checks and results

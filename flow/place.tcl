@@ -47,10 +47,98 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_dont_use $repair_dont_use
 
 # ----------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------
+
+# Cells that repair adds belong to no region, and the placer keeps them
+# out of every region. A cell whose loads all lie in one region joins it,
+# and so does one that drives only ports from a region. An SRAM pin
+# counts for the region that it faces, so that the ties of the SRAMs'
+# spare inputs stay in the channels.
+proc pin_region {iterm} {
+    global block sram_halo dbu
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        set region [$inst getRegion]
+        return [expr {$region eq "NULL" ? "" : $region}]
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach [expr {round(2 * $sram_halo * $dbu)}]
+    foreach region [$block getRegions] {
+        foreach area [$region getBoundaries] {
+            if {$x >= [$area xMin] - $reach && $x <= [$area xMax] + $reach
+                    && $y >= [$area yMin] - $reach && $y <= [$area yMax] + $reach} {
+                return $region
+            }
+        }
+    }
+    return ""
+}
+
+proc common_region {iterms} {
+    set region ""
+    foreach iterm $iterms {
+        set home [pin_region $iterm]
+        if {$home eq ""} {
+            return ""
+        }
+        if {$region eq ""} {
+            set region $home
+        } elseif {[$home getName] ne [$region getName]} {
+            return ""
+        }
+    }
+    return $region
+}
+
+proc join_regions {} {
+    global block
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$inst getRegion] ne "NULL" || [$master getType] ne "CORE" || [$inst isFixed]} {
+                continue
+            }
+            set loads {}
+            set sources {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} {
+                        continue
+                    }
+                    if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+                        lappend loads $other
+                    } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+                        lappend sources $other
+                    }
+                }
+            }
+            set region [common_region [expr {[llength $loads] > 0 ? $loads : $sources}]]
+            if {$region ne ""} {
+                $region addInst $inst
+                incr joined
+                set changed 1
+            }
+        }
+    }
+    puts "join_regions: $joined cells joined a region"
+}
+
+# ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target \
+    -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------
 # Scan chains
@@ -250,8 +338,15 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_ports
 
+join_regions
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement.rpt
+
+# The regions have placed the units. The clock trees and later repairs
+# place their buffers by their loads, which a region would keep out.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 global_connect
 
@@ -329,6 +424,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set keepout_area 0.0
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
     set box [$blockage getBBox]
     set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
     set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]

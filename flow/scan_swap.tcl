@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
     }
     set location [$inst getLocation]
     set orient   [$inst getOrient]
+    set region   [$inst getRegion]
     odb::dbInst_destroy $inst
 
     set new [odb::dbInst_create $block [$db findMaster [dict get $twins $old_master]] $name]
@@ -52,6 +53,9 @@ foreach inst [$block getInsts] {
         [$new findITerm $pin] connect $net
     }
     [$new findITerm SCE] connect $scan_enable
+    if {$region ne "NULL"} {
+        $region addInst $new
+    }
     incr swapped
 }
 puts "scan twins: $swapped flip-flops swapped"

@@ -73,6 +73,10 @@ set first_stage_pattern {(^|\.)(stage1|release_stage\[0\]|sample_stage\[0\])(\$|
 # ----------------------------------------------------------------------
 
 set place_density 0.55
+
+# Routing demand that placement aims at, as a share of capacity: the
+# trees and the repairs after placement still add wires
+set place_routing_target 1.0
 set place_seed    1
 set routing_adjustment 0.3
 
@@ -96,9 +100,17 @@ set cts_cluster_diameter 60
 # into them, by up to 0.7 ns on pix_clk
 set cts_max_skew         0.4
 
-# SRAM clock pins may lead the earliest register of their clock by this
-# much and no more; a longer lead gets delay buffers on the pin
-set sram_clock_lead      0.2
+# Lead of each SRAM clock pin before the earliest register of its clock,
+# least and most. The read clocks lead the capture registers, into which
+# the SRAM's clock-to-output takes most of the period. A later pin moves to
+# the nearest tree net that is early by the wire's allowance, and an
+# earlier one gets delay buffers.
+set sram_clock_lead {
+    lnk_clk  {0.30 0.45}
+    pix_clk  {0.00 0.20}
+}
+set sram_clock_wire      0.05
+set sram_clock_tries     10
 set sram_clock_buffer    sg13g2_buf_2
 
 # Limits of every domain at every corner
