@@ -23,6 +23,10 @@ LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 SIMULATE    = poppy sim
 EQUIVALENCE = eqcheck
 
+# A netlist starts from random register values, as at power-up: the
+# buffer clear has no reset and stays unknown from an all-X start
+SIMULATE_POWER_UP = -initreg random:1
+
 # ----------------------------------------------------------------------
 # Netlist checks
 # ----------------------------------------------------------------------
