@@ -138,23 +138,96 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# GDS, abstract LEF, netlists, parasitics, one Liberty view a corner in a
-# session of its own, and the SDC of both modes
-HANDOFF := $(BUILD)/handoff
+# Views of the final layout for the die, each file listed in the summary
+# with its size and the command that made it
+HANDOFF ?= $(BUILD)/handoff
+FINAL   := $(BUILD)/final/$(DESIGN)
 
-handoff: gds flow/handoff.tcl
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SCENES  := func_slow func_fast shift_slow shift_fast
+
+LAYOUT_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _power.v $(HANDOFF_CORNERS:%=_%.spef))
+MODEL_VIEWS  := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
+TIMING_VIEWS := $(HANDOFF_SCENES:%=$(HANDOFF)/timing/%.rpt)
+PIN_VIEWS    := $(HANDOFF)/pin_order.csv $(HANDOFF)/pin_order.rst
+COPY_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+BENCH_VIEWS  := $(HANDOFF)/stop_restart.rpt
+
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
+LAYOUT_STEP = HANDOFF_STEP=layout $(HANDOFF_RUN)
+MODEL_STEP  = HANDOFF_STEP=model HANDOFF_CORNER=$(1) $(HANDOFF_RUN)
+TIMING_STEP = HANDOFF_STEP=timing HANDOFF_SCENE=$(1) $(HANDOFF_RUN)
+LEF_CHECK   = python3 checks/abstract_lef.py --lef $(HANDOFF)/$(DESIGN).lef --def $(FINAL).def
+PIN_STEP    = python3 flow/pin_order.py --def $(FINAL).def --csv $(HANDOFF)/pin_order.csv \
+                  --rst $(HANDOFF)/pin_order.rst --command "make handoff"
+BENCH_STEP  = THREADS=$(THREADS) python3 checks/stop_restart.py --netlist $(HANDOFF)/$(DESIGN).v \
+                  --netlist-options "$(SIMULATE_POWER_UP)" --work $(HANDOFF)/stop_restart --report $(BENCH_VIEWS)
+SDC_HEADER  = \# %s of $(DESIGN) as the die applies it at the block, whose clock trees are built
+
+# Abstract, netlists and parasitics
+
+$(LAYOUT_VIEWS) &: $(FINAL).gds flow/handoff.tcl flow/settings.tcl checks/abstract_lef.py checks/defread.py
 	@mkdir -p $(HANDOFF)
-	$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/layout.log 2>&1 || { tail -20 $(HANDOFF)/layout.log; exit 1; }
-	for corner in slow typ fast; do \
-	    HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/final/$(DESIGN).gds $(HANDOFF)/
-	cp $(SDC) $(HANDOFF)/func.sdc
-	cp $(SHIFT) $(HANDOFF)/shift.sdc
-	ls -l $(HANDOFF)
+	$(LAYOUT_STEP) > $(HANDOFF)/layout.log 2>&1 || { tail -20 $(HANDOFF)/layout.log; exit 1; }
+	$(LEF_CHECK) > $(HANDOFF)/lef_check.rpt || { cat $(HANDOFF)/lef_check.rpt; exit 1; }
+	tail -1 $(HANDOFF)/lef_check.rpt
 
-.PHONY: handoff
+# One Liberty view a corner, each in a session of its own
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(SDC)
+	$(call MODEL_STEP,$*) > $(HANDOFF)/model_$*.log 2>&1 || { tail -20 $(HANDOFF)/model_$*.log; exit 1; }
+
+# Worst paths, recovery and removal of one mode and corner a session
+
+$(HANDOFF)/timing/%.rpt: $(LAYOUT_VIEWS) $(SDC) $(SHIFT)
+	@mkdir -p $(dir $@)
+	$(call TIMING_STEP,$*) > $(HANDOFF)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
+
+$(PIN_VIEWS) &: $(FINAL).gds flow/pin_order.py checks/defread.py
+	@mkdir -p $(HANDOFF)
+	$(PIN_STEP)
+
+$(BENCH_VIEWS): $(HANDOFF)/$(DESIGN).v checks/stop_restart.py checks/simulation.py tools/simulate.sh \
+                design.json $(RTL) $(wildcard tb/*.sv tb/*.svh)
+	$(BENCH_STEP)
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(HANDOFF)
+	{ printf '$(SDC_HEADER)\n' $(<F); printf 'set ::clock_tree_built 1\n\n'; cat $<; } > $@
+
+# Summary
+
+view_line = printf '%-40s %12s  %s\n' '$(patsubst $(HANDOFF)/%,%,$(1))' "$$(stat -c %s $(1))" '$(2)';
+
+HANDOFF_VIEWS := $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(TIMING_VIEWS) $(PIN_VIEWS) $(COPY_VIEWS) $(BENCH_VIEWS)
+
+$(HANDOFF)/summary.txt: $(HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "missing or empty: $$view"; exit 1; }; done
+	@{ printf 'Hand-off views of $(DESIGN) from $(FINAL).def, sha256 %s\n\n' "$$(sha256sum < $(FINAL).def | cut -c1-12)"; \
+	   printf '%-40s %12s  %s\n' view bytes command; \
+	   $(foreach view,$(LAYOUT_VIEWS),$(call view_line,$(view),$(LAYOUT_STEP))) \
+	   $(call view_line,$(HANDOFF)/lef_check.rpt,$(LEF_CHECK)) \
+	   $(foreach corner,$(HANDOFF_CORNERS),$(call view_line,$(HANDOFF)/$(DESIGN)_$(corner).lib,$(call MODEL_STEP,$(corner)))) \
+	   $(foreach scene,$(HANDOFF_SCENES),$(foreach view,$(sort $(wildcard $(HANDOFF)/timing/$(scene)*.rpt)),$(call view_line,$(view),$(call TIMING_STEP,$(scene))))) \
+	   $(foreach view,$(PIN_VIEWS),$(call view_line,$(view),$(PIN_STEP))) \
+	   $(call view_line,$(HANDOFF)/$(DESIGN).gds,cp $(FINAL).gds $(HANDOFF)/) \
+	   $(foreach mode,func shift,$(call view_line,$(HANDOFF)/$(mode).sdc,header line and constraints/$(mode).sdc)) \
+	   $(call view_line,$(BENCH_VIEWS),$(BENCH_STEP)) \
+	   printf '\nNotes\n\n'; cat $(HANDOFF)/work/notes.txt; } > $@.new
+	@mv $@.new $@
+
+handoff: $(HANDOFF)/summary.txt
+	@cat $<
+
+# The pin table of doc/, generated from the final layout and committed
+doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
+	python3 flow/pin_order.py --def $(FINAL).def --rst doc/pin_order.rst
+
+.PHONY: handoff doc-pins
 
 # ----------------------------------------------------------------------
 # Checks

@@ -4,22 +4,138 @@
 
 source flow/settings.tcl
 
-set views  $build/handoff
-set corner [expr {[info exists env(HANDOFF_CORNER)] ? $env(HANDOFF_CORNER) : "layout"}]
-file mkdir $views
+set views [expr {[info exists env(HANDOFF_DIR)] ? $env(HANDOFF_DIR) : "$build/handoff"}]
+set step  [expr {[info exists env(HANDOFF_STEP)] ? $env(HANDOFF_STEP) : "layout"}]
+set work  $views/work
+file mkdir $views $work
+
+set corners {slow typ fast}
+set libs [dict create \
+    slow $slow_libs \
+    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${macro}_typ_1p20V_25C.lib] \
+    fast $fast_libs]
+
+proc given {name} {
+    global env
+    if {![info exists env($name)] || $env($name) eq ""} {
+        error "$name is not set"
+    }
+    return $env($name)
+}
+
+# Boxes of a rectangle left over when a second one is cut out of it
+proc cut_box {box hole} {
+    lassign $box lx ly ux uy
+    lassign $hole hx1 hy1 hx2 hy2
+    if {$hx1 >= $ux || $hx2 <= $lx || $hy1 >= $uy || $hy2 <= $ly} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$hy1 > $ly} { lappend pieces [list $lx $ly $ux $hy1] }
+    if {$hy2 < $uy} { lappend pieces [list $lx $hy2 $ux $uy] }
+    set bottom [expr {max($ly, $hy1)}]
+    set top    [expr {min($uy, $hy2)}]
+    if {$hx1 > $lx} { lappend pieces [list $lx $bottom $hx1 $top] }
+    if {$hx2 < $ux} { lappend pieces [list $hx2 $bottom $ux $top] }
+    return $pieces
+}
 
 # ----------------------------------------------------------------------
 # Layout views
 # ----------------------------------------------------------------------
 
-if {$corner eq "layout"} {
+if {$step eq "layout"} {
     read_db $build/final/$design.odb
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog $views/$design.v
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    # Abstract
+
+    # The abstract blocks every used layer over the whole die, the
+    # keep-out too, where the die places its own monitor. The keep-out is
+    # therefore cut out of every obstruction of the written file.
+    set keepout {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {$value / double($dbu)}
+        }]
+    }
+    if {[llength $keepout] != 4} {
+        error "no keep-out blockage in $build/final/$design.odb"
+    }
+
+    write_abstract_lef -bloat_occupied_layers $work/$design.abstract.lef
+
+    set source [open $work/$design.abstract.lef]
+    set sink   [open $views/$design.lef w]
+    set in_obs 0
+    set cut    0
+    foreach line [split [string trimright [read $source] \n] \n] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        }
+        if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent lx ly ux uy]} {
+            foreach piece [cut_box [list $lx $ly $ux $uy] $keepout] {
+                puts $sink "${indent}RECT  [join [lmap value $piece {format %.3f $value}]] ;"
+            }
+            incr cut
+            continue
+        }
+        puts $sink $line
+    }
+    close $source
+    close $sink
+    puts [format "keep-out (%.3f, %.3f) to (%.3f, %.3f) cut out of %d obstructions" {*}$keepout $cut]
+
+    # Netlists
+
+    set physical {}
+    foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+        set type [[[ord::get_db] findMaster $master] getType]
+        if {$type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+            lappend physical $master
+        }
+    }
+    puts "physical-only cells: [join $physical {, }]"
+    write_verilog -remove_cells $physical $views/$design.v
+    write_verilog $views/${design}_physical.v
     write_verilog -include_pwr_gnd $views/${design}_power.v
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $views/$design.spef
+
+    # Parasitics
+
+    # The rules hold a single model, so each timing corner gets the same
+    # extraction under its own name.
+    set rules  $platform/IHP_rcx_patterns.rules
+    set models [regexp -all -line {^DensityModel\s} [read [set handle [open $rules]]]]
+    close $handle
+    if {$models != 1} {
+        error "$rules holds $models models, so each corner needs its own"
+    }
+    foreach corner $corners {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rules
+        write_spef $views/${design}_$corner.spef
+    }
+
+    set notes [open $work/notes.txt w]
+    puts $notes [format "Abstract: every used layer is blocked over the die except the keep-out,\
+        (%.2f, %.2f) to (%.2f, %.2f) um, which was cut out of the %d obstructions\
+        of the abstract as first written." {*}$keepout $cut]
+    puts $notes "Netlists: $design.v leaves out the physical-only cells\
+        ([join $physical {, }]); ${design}_physical.v holds every cell and\
+        ${design}_power.v every cell with its supply pins."
+    puts $notes "Parasitics: [file tail $rules] holds one RC model. It is the one the\
+        flow extracts with, and it is written once for each timing corner\
+        ([join $corners {, }]), so the three SPEF files hold the same extraction."
+    set others [glob -nocomplain -directory $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx *.magic.rules]
+    if {[llength $others] > 0} {
+        puts $notes "The kit also ships [join [lsort [lmap file $others {file tail $file}]] {, }],\
+            made with open tools, which its own configuration leaves unused, and so does this flow."
+    }
+    close $notes
     exit
 }
 
@@ -30,27 +146,118 @@ if {$corner eq "layout"} {
 # One corner a session: with several loaded, the fast view takes the slow
 # clock-to-output. The SDC is read without its driving cell, which names
 # the slow library and would count into every arc.
-set libs [dict get [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${macro}_slow_1p08V_125C.lib] \
-    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib  $sram_dir/lib/${macro}_typ_1p20V_25C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${macro}_fast_1p32V_m55C.lib]] $corner]
-foreach lib $libs {
+if {$step eq "model"} {
+    set corner [given HANDOFF_CORNER]
+    foreach lib [dict get $libs $corner] {
+        read_liberty $lib
+    }
+    read_db $build/final/$design.odb
+    read_spef $views/${design}_$corner.spef
+
+    set source [open $sdc]
+    set view_sdc $work/func_$corner.sdc
+    set sink [open $view_sdc w]
+    foreach line [split [read $source] \n] {
+        if {![string match "set_driving_cell*" [string trim $line]]} {
+            puts $sink $line
+        }
+    }
+    close $source
+    close $sink
+
+    set ::clock_tree_built 1
+    read_sdc $view_sdc
+    write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Timing reports of one scene
+# ----------------------------------------------------------------------
+
+if {$step ne "timing"} {
+    error "unknown step $step"
+}
+
+set scene [given HANDOFF_SCENE]
+lassign [split $scene _] mode corner
+set reports $views/timing
+file mkdir $reports
+
+foreach lib [dict get $libs $corner] {
     read_liberty $lib
 }
 read_db $build/final/$design.odb
-read_spef $views/$design.spef
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "func" ? $sdc : $shift_sdc}]
+source $platform/setRC.tcl
+read_spef $views/${design}_$corner.spef
 
-set source [open $sdc]
-set view_sdc $views/func_$corner.sdc
-set sink [open $view_sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-        puts $sink $line
+proc worst_slack {file} {
+    set worst ""
+    foreach line [split [read [set handle [open $file]]] \n] {
+        if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    close $handle
+    return $worst
+}
+
+set summary [open $reports/$scene.rpt.new w]
+puts $summary [format "%-10s %-9s %-9s %10s  %s" scene check clock slack report]
+set missing {}
+
+# Setup and hold, the worst path of each group
+
+foreach {check delay} {setup max hold min} {
+    set file $reports/${scene}_$check.rpt
+    report_checks -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 3 > $file
+    set worst [worst_slack $file]
+    if {$worst eq ""} {
+        lappend missing "$check: no path timed"
+        set worst none
+    }
+    puts $summary [format "%-10s %-9s %-9s %10s  %s" $scene $check all $worst [file tail $file]]
+}
+
+# Recovery and removal by clock
+
+# In shift, scan_mode holds every synchronized reset inactive, so no
+# reset pin has a check there, and scan_clk clocks nothing in func.
+foreach clock {lnk_clk pix_clk ring_clk scan_clk} {
+    set pins [all_registers -async_pins -clock [get_clocks $clock]]
+    foreach {check delay} {recovery max removal min} {
+        if {[llength $pins] == 0} {
+            if {$mode eq "func" && $clock ne "scan_clk"} {
+                lappend missing "$clock $check: no reset pin"
+            }
+            puts $summary [format "%-10s %-9s %-9s %10s  %s" $scene $check $clock none "no reset pin on this clock"]
+            continue
+        }
+        set file $reports/${scene}_${clock}_$check.rpt
+        report_checks -path_delay $delay -to $pins -group_path_count 1 -endpoint_path_count 1 \
+            -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 3 > $file
+        set worst [worst_slack $file]
+        set detail "[file tail $file], [llength $pins] reset pins"
+        if {$worst eq ""} {
+            set worst none
+            if {$mode eq "func"} {
+                lappend missing "$clock $check: [llength $pins] reset pins, no path timed"
+            } else {
+                append detail ", none timed while scan_mode holds the resets"
+            }
+        }
+        puts $summary [format "%-10s %-9s %-9s %10s  %s" $scene $check $clock $worst $detail]
     }
 }
-close $source
-close $sink
+close $summary
 
-set ::clock_tree_built 1
-read_sdc $view_sdc
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+if {[llength $missing] > 0} {
+    error "$scene: [join $missing {; }]"
+}
+file rename -force $reports/$scene.rpt.new $reports/$scene.rpt
+puts [read [open $reports/$scene.rpt]]
