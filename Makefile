@@ -262,7 +262,20 @@ own-checks: gds
 	python3 checks/floorplan_check.py --def $(BUILD)/final/$(DESIGN).def $(LEFS) --targets checks/floorplan.toml || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
+	$(MAKE) --no-print-directory ir-feed || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
+
+# Static drop with every supply strap fed at its two ends only, from the
+# cell powers of the sign-off run's workload, which must be of this layout
+ir-feed: gds
+	$(LAYOUT) checks/ir_feed.tcl
+
+# The kit's antenna rules, counting a diode only from the layer that joins it
+antenna-strict: gds
+	python3 checks/antenna_strict.py $(BUILD)/final/$(DESIGN).gds
+
+.PHONY: ir-feed antenna-strict
 
 # ----------------------------------------------------------------------
 # Integration targets
