@@ -20,6 +20,28 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Trees
 # ----------------------------------------------------------------------
 
+# The tree builder balances the SRAM clock pins against the registers, or
+# on a branch of their own up to 0.7 ns early (run 004), and deepened the
+# whole lnk_clk tree to do it. The read clocks, which sit among the capture
+# registers, stay off the tree while it is built and join it afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin_name {A_CLK B_CLK} {
+        set pin [get_pins [$inst getName]/$pin_name]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            error "[get_full_name $pin] has clocks {[get_name $clocks]}"
+        }
+        lappend sram_clocks [list [$inst getName] $pin_name [get_name $clocks]]
+        if {[get_name $clocks] in $sram_clocks_after_tree} {
+            [$inst findITerm $pin_name] disconnect
+        }
+    }
+}
+
 # The Liberty fanout limit of 8 holds on clock nets too, so clusters of
 # eight sinks at most
 clock_tree_synthesis \
@@ -54,7 +76,6 @@ proc pin_center {inst_name pin_name} {
 # Pin properties take the worst over all scenes, so the arrivals are
 # read while the session holds only the functional mode at the slow corner
 set earliest {}
-set macro_pins {}
 foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [is_clock_gate $pin]} {
@@ -62,20 +83,17 @@ foreach pin [all_registers -clock_pins] {
     }
     set clock [get_name $clocks]
     set arrival [get_property $pin arrival_max_rise]
-    if {[string match *u_sram* [get_full_name $pin]]} {
-        lappend macro_pins $pin
-    } elseif {![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock]} {
+    if {![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock]} {
         dict set earliest $clock $arrival
     }
 }
 
-# The SRAM's clock-to-output takes most of the lnk_clk period, so each
-# SRAM clock pin should lead the earliest register of its clock by a
-# little, which its address inputs, with nanoseconds to spare, can give.
-# The tree builder balances the pins with the registers instead, or on a
-# branch of their own up to 0.7 ns early (run 004). A pin that lags the
-# window is moved to the nearest tree net that is early enough, and one
-# that leads it gets delay buffers on its own pin.
+# The SRAM's clock-to-output takes most of the lnk_clk period and its
+# address inputs have nanoseconds to spare, so each read clock leads the
+# registers a little. Each SRAM clock pin that is off the tree or late
+# joins the latest tree net within reach that is early enough for its
+# window, and one that then leads the window gets delay buffers on its
+# own pin.
 set tree_drivers {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]]} {
@@ -84,60 +102,66 @@ foreach inst [$block getInsts] {
 }
 
 set sram_report {}
-foreach pin $macro_pins {
-    set clock  [get_name [get_property $pin clocks]]
+foreach sram_clock $sram_clocks {
+    lassign $sram_clock inst_name pin_name clock
     lassign [dict get $sram_clock_lead $clock] least most
-    set late   [expr {[dict get $earliest $clock] - $least}]
-    set early  [expr {[dict get $earliest $clock] - $most}]
-    set before [get_property $pin arrival_max_rise]
-    set name   [get_full_name $pin]
-    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set late  [expr {[dict get $earliest $clock] - $least}]
+    set early [expr {[dict get $earliest $clock] - $most}]
     lassign [pin_center $inst_name $pin_name] pin_x pin_y
-    set moved ""
 
-    if {$before > $late} {
+    set candidates {}
+    foreach driver $tree_drivers {
+        set output [get_pins [$driver getName]/X]
+        set clocks [get_property $output clocks]
+        if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} {
+            continue
+        }
+        set net [[$driver findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} {
+            continue
+        }
+        if {[get_property $output arrival_max_rise] > $late - $sram_clock_wire} {
+            continue
+        }
+        set box [$driver getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x)
+                            + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+        set arrival [get_property $output arrival_max_rise]
+        lappend candidates [list [expr {$distance <= $sram_clock_reach ? -$arrival : $distance}] \
+            [expr {$distance > $sram_clock_reach}] $distance $net]
+    }
+
+    # Within reach the latest net first, then the nearest beyond; a net
+    # whose wire to the pin makes it late is given up for the next
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set pin [get_pins $inst_name/$pin_name]
+    set joined ""
+    if {[$iterm getNet] ne "NULL" && [get_property $pin arrival_max_rise] <= $late} {
+        set joined "its own branch"
         set candidates {}
-        foreach driver $tree_drivers {
-            set output [get_pins [$driver getName]/X]
-            set clocks [get_property $output clocks]
-            if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} {
-                continue
-            }
-            set net [[$driver findITerm X] getNet]
-            if {$net eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} {
-                continue
-            }
-            if {[get_property $output arrival_max_rise] > $late - $sram_clock_wire} {
-                continue
-            }
-            set box [$driver getBBox]
-            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x)
-                                + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
-            lappend candidates [list $distance $net]
-        }
-
-        # Nearest first; a net whose wire to the pin makes it late again
-        # is given up for the next
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_tries - 1}]] {
-            lassign $candidate distance net
+    }
+    set order [lsort -integer -index 1 [lsort -real -index 0 $candidates]]
+    foreach candidate [lrange $order 0 [expr {$sram_clock_tries - 1}]] {
+        lassign $candidate key beyond distance net
+        if {[$iterm getNet] ne "NULL"} {
             $iterm disconnect
-            $iterm connect $net
-            estimate_parasitics -placement
-            if {[get_property $pin arrival_max_rise] <= $late} {
-                set moved [format "moved to %s, %.0f um" [$net getName] $distance]
-                break
-            }
         }
-        if {$moved eq ""} {
-            error "$name lags $clock by [format %.3f [expr {$before - $late}]] ns on every tree net tried"
+        $iterm connect $net
+        estimate_parasitics -placement
+        if {[get_property $pin arrival_max_rise] <= $late} {
+            set joined [format "%s, %.0f um" [$net getName] $distance]
+            break
         }
     }
+    if {$joined eq ""} {
+        error "$inst_name/$pin_name finds no tree net of $clock early enough for its window"
+    }
+    set hung [get_property $pin arrival_max_rise]
 
     set added 0
     while {[get_property $pin arrival_max_rise] < $early} {
         if {$added == 6} {
-            error "$name still leads $clock by more than $most ns after $added buffers"
+            error "$inst_name/$pin_name still leads $clock by more than $most ns after $added buffers (hung at [format %.3f $hung] on $joined, window [format %.3f $early] to [format %.3f $late])"
         }
         set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
             -location [list $pin_x $pin_y] \
@@ -146,11 +170,11 @@ foreach pin $macro_pins {
         estimate_parasitics -placement
         incr added
     }
-    lappend sram_report [format "%-40s %-8s %6.3f %6.3f %6.3f  %d buffers  %s" $name $clock \
-        [dict get $earliest $clock] $before [get_property $pin arrival_max_rise] $added $moved]
+    lappend sram_report [format "%-40s %-8s %6.3f %6.3f %6.3f  %d buffers  on %s" $inst_name/$pin_name $clock \
+        [dict get $earliest $clock] $hung [get_property $pin arrival_max_rise] $added $joined]
 }
 set sram_file [open $reports/sram_clocks.rpt w]
-puts $sram_file [format "%-40s %-8s %6s %6s %6s" pin clock flops before after]
+puts $sram_file [format "%-40s %-8s %6s %6s %6s" pin clock flops hung after]
 puts $sram_file [join $sram_report \n]
 close $sram_file
 puts [join $sram_report \n]

@@ -137,8 +137,7 @@ proc join_regions {} {
 # Global placement
 # ----------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target \
-    -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------
 # Scan chains

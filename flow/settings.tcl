@@ -73,10 +73,6 @@ set first_stage_pattern {(^|\.)(stage1|release_stage\[0\]|sample_stage\[0\])(\$|
 # ----------------------------------------------------------------------
 
 set place_density 0.55
-
-# Routing demand that placement aims at, as a share of capacity: the
-# trees and the repairs after placement still add wires
-set place_routing_target 1.0
 set place_seed    1
 set routing_adjustment 0.3
 
@@ -101,15 +97,18 @@ set cts_cluster_diameter 60
 set cts_max_skew         0.4
 
 # Lead of each SRAM clock pin before the earliest register of its clock,
-# least and most. The read clocks lead the capture registers, into which
-# the SRAM's clock-to-output takes most of the period. A later pin moves to
-# the nearest tree net that is early by the wire's allowance, and an
-# earlier one gets delay buffers.
+# least and most, a negative lead being a lag. The read clocks lead the
+# capture registers, into which the SRAM's clock-to-output takes most of
+# the period. The read clock pins join the tree after it is built, and a
+# pin that is late moves, each to the latest net within reach that is
+# early by the wire's allowance. Delay buffers make up the rest.
 set sram_clock_lead {
-    lnk_clk  {0.30 0.45}
-    pix_clk  {0.00 0.20}
+    lnk_clk  {0.15 0.30}
+    pix_clk  {-0.20 0.20}
 }
+set sram_clocks_after_tree {lnk_clk}
 set sram_clock_wire      0.05
+set sram_clock_reach     300.0
 set sram_clock_tries     10
 set sram_clock_buffer    sg13g2_buf_2
 
