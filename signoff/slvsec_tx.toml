@@ -5,10 +5,14 @@
 include = "signoff/slvsec_tx.limits.toml"
 design  = "design.json"
 
+# The layout flow's build folder; -D flow=FOLDER judges another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/slvsec_tx.v"
-def   = "build/flow/final/slvsec_tx.def"
-gds   = "build/flow/final/slvsec_tx.gds"
+synth = "$flow/synth/slvsec_tx.v"
+def   = "$flow/final/slvsec_tx.def"
+gds   = "$flow/final/slvsec_tx.gds"
 
 # ----------------------------------------------------------------------
 # Modes
