@@ -686,19 +686,47 @@ both capture registers and the bank select sit together in the channel. Slice 0
 is the southern pair. A pair is 559.5 um high and the pairs are 60 um apart, so
 the column is 1,799 um high and is centred in the core.
 
-The regions of the core are as follows:
+The core is divided into regions that follow the data flow. Pixels enter and
+are registered in the west, each slice is written from the west end of its
+channel and read from its east end, and the read pipeline runs east to the
+lanes. The regions are listed in the following table.
 
-* the west strip, 140 um wide, holds the pixel input registers and the write
-  unit,
-* the channels hold the write-data registers, the capture registers and the
-  bank select of each slice,
-* the east region holds the read pipeline flowing east (read controller,
-  packer, framer with its CRCs and the dealing of pairs),
-* the lanes form a column along the east edge, lane 0 at the south and the last
-  lane just below the keep-out, each lane's output register within 50 um of
-  its pins,
-* the south strip holds the ring node, the clock and reset control and the
-  test control.
+=====================  ==========================================  =========================================
+Region                 Contents                                    How it is held
+=====================  ==========================================  =========================================
+West strip, 140 um     pixel input registers, write unit with      placement region of the write unit's
+                       its write-data registers and bank select    cells and the logic that feeds only them
+Channels               capture registers of each slice, SRAM       placement region of the capture
+                       ties                                        registers and their logic
+Gaps between pairs     clock and repair buffers only               soft placement blockage
+East region            read controller, packer, framer with its    free, east of the column by the regions
+                       CRCs, lanes along the east edge             and blockages on the column
+South strip            ring node, clock and reset control,         free
+                       test control
+=====================  ==========================================  =========================================
+
+The write-data registers stand in the west strip with the write unit, not in
+the channels. The permutation into line order takes each input slot to two
+slices (one in normal order and one mirrored), so registering the words where
+the pixels arrive leaves one net a bit into each channel, the same count as
+with the registers in the channels, and keeps the permutation logic in one
+place. The channels then carry the capture registers and the SRAMs' tie cells.
+
+The placer keeps every cell that is not a member out of a region, so the
+regions hold whole units and are removed once placement has ended. The clock
+trees and the later repairs then place their buffers by their loads. Cells that
+repair adds during placement join a region when all their loads lie in it, and
+an SRAM pin counts for the channel that it faces. Placement is driven by
+routability as well as timing.
+
+Every signal pin is placed by script in a fixed order, given in the slvsec_tx
+Integration Notes, section 2. The pixel bus runs in bit order up the west edge
+over the height of the SRAM column, with ``pix_clk`` in the middle between
+``pix_data[47]`` and ``pix_data[48]``, ``pix_valid`` and ``pix_sol`` just south
+of it and ``pix_sof`` and ``pix_eof`` just north. The lane words run in bit
+order up the east edge, with ``lnk_clk`` between the two halves of the lanes.
+On the south edge ``pix_rst_n`` sits under the west strip, and the link stop and
+reset, the ring and the scan ports follow in groups from the column's east edge.
 
 The keep-out sits in the north-east corner of the die and blocks cells, wiring
 and the grid on every layer up to TopMetal1. Signals route on Metal2 to Metal5.
@@ -798,16 +826,22 @@ the ``ring_clk`` tree the south strip. The trees are built with a skew bound of
 0.4 ns, clusters of at most eight sinks within 60 um, and buffers from
 ``sg13g2_buf_2`` to ``sg13g2_buf_16``.
 
-The tree builder balances the SRAM clock pins on a branch of their own and
-without a skew bound clocked the middle pair's write clocks up to 0.7 ns ahead
-of the write registers behind the write clock gate (run 004). After the tree,
-each SRAM clock pin that arrives more than 0.2 ns before the earliest register
-of its clock at the slow corner therefore gets ``sg13g2_buf_2`` delay buffers
-on its own pin. In the current layout the write clocks of the middle pair have
-two such buffers each. The read clocks are treated the same way and may arrive
-up to 0.2 ns before the earliest ``lnk_clk`` register, which adds to the margin
-of the SRAM's 6.56 ns clock-to-output (slow corner) into the capture registers.
-The measured skew and insertion delay are given in section 12.
+Each SRAM clock pin is set against the earliest register of its clock at the
+slow corner. The SRAM's read clock-to-output (6.56 ns at the slow corner) takes
+most of the ``lnk_clk`` period, while its address inputs have nanoseconds to
+spare, so each read clock leads the earliest ``lnk_clk`` register by 0.15 to
+0.3 ns. The tree builder balances SRAM clock pins against the registers, and
+with the read clocks among its sinks it built the ``lnk_clk`` tree about 0.4 ns
+deeper. The read clock pins are therefore left off the tree while it is built,
+and each then joins the latest tree net within 300 um that is early enough.
+The write clocks are built with the tree and may arrive within 0.2 ns either
+side of the earliest ``pix_clk`` register. A pin that leads its window gets
+``sg13g2_buf_2`` delay buffers on its own pin, since without a bound the tree
+builder once clocked the middle pair's write clocks 0.7 ns ahead of the write
+registers behind the write clock gate (run 004). Each pin, with the net that it
+joined and its buffers, is listed in the clock tree stage's report of SRAM
+clocks. The measured skew and insertion delay, SRAM pins included, are given in
+section 12.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` as the
 test enable. They gate each lane's encoders between packets, the write unit
