@@ -34,7 +34,7 @@
     {"port": "lnk_clk",  "period_ns": 8.6957, "target_ns": 8.6957},
     {"port": "pix_clk",  "period_ns": 10.0,   "target_ns": 10.0},
     {"port": "ring_clk", "period_ns": 40.0,   "target_ns": 40.0},
-    {"port": "scan_clk", "period_ns": null,   "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0,   "target_ns": 40.0}
   ],
   "reset": {"port": "lnk_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -56,7 +56,8 @@
       "+test=resets +seed=1",
       "+test=clear +seed=1",
       "+test=markers +seed=1",
-      "+test=review +seed=1"
+      "+test=review +seed=1",
+      "+test=scan_capture +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

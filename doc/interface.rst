@@ -128,6 +128,18 @@ In ``shift`` every port has 16 ns of input or output delay against
 ``scan_clk``. ``scan_out`` is driven low in the RTL and connected to the chains
 by the layout flow.
 
+With ``scan_mode`` at 1 and ``scan_en`` at 0 (capture), the root muxes select
+``scan_clk`` and the raw resets are masked as in ``shift``, while the clock gates
+follow their functional enables. Every register then loads its functional next
+state on the rising edge of ``scan_clk``, so the outputs change only on that edge
+and each interface keeps its protocol with ``scan_clk`` in place of its own
+clock. The three domains then share one clock, and each two-flop synchronizer
+takes exactly two edges. A line that finds the read side idle is therefore
+committed on edge 2 after the edge that takes beat 511, and the lane word
+register takes its start code on edge 8. The root muxes are plain muxes, so
+``scan_mode`` must change only while ``scan_clk`` and the functional clocks are
+low.
+
 3 Pixel bus
 ===========
 
