@@ -52,7 +52,7 @@ Clock         Source                  Frequency  Period (ns)  Setup unc.  Edge
 ``lnk_clk``   PHY PLL                 115 MHz    8.6957       0.261 ns    east
 ``pix_clk``   column sequencer        100 MHz    10.000       0.300 ns    west
 ``ring_clk``  sensor controller       25 MHz     40.000       1.200 ns    south
-``scan_clk``  tester, shift only      25 MHz     40.000       1.200 ns    south
+``scan_clk``  tester, scan modes       25 MHz     40.000       1.200 ns    south
 ============  ======================  =========  ===========  ==========  ======
 
 The PHY stops ``lnk_clk`` glitch-free in frame blanking after the stop
@@ -65,6 +65,12 @@ is held inactive and every clock gate is open. ``scan_mode`` also masks each
 raw reset input ahead of its synchronizer, so the synchronizer's clear pins and
 sampling flops are constant in shift and carry no removal or hold check against
 ``scan_clk``.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0 (capture) the root muxes still
+select ``scan_clk`` and the resets stay masked, while the clock gates follow
+their enables, so the block runs its function on ``scan_clk`` alone. Only
+``func`` and ``shift`` are timed. What capture does at the ports is given in
+the slvsec_tx Interface Specification, section 2.
 
 Timing, power and IR drop are analyzed at the corners in the following table.
 OCV is 5% early and late on cells and nets.
@@ -970,6 +976,14 @@ all clocks running. The runs are selected by plusargs, as listed below.
        with the stop request high and a packet in flight, a ``lnk_rst_n`` in a
        RAW10 frame, and a combined reset of exactly 600 ns followed by a frame
        start on the fourth edge.
+   * - ``+test=scan_capture``
+     - A frame in ``func``, then capture with every domain on ``scan_clk`` at
+       40 ns: ring reads, a forwarded frame, a ``CONFIG`` push to both
+       domains, the stop acknowledge falling on ``scan_clk``, and one mirrored
+       RAW10 line with masked pulses of ``pix_rst_n`` and ``lnk_rst_n``.
+       Outputs may change only on a rising edge of ``scan_clk``, and the start
+       code is taken on the ninth edge after the last beat. Frames in ``func``
+       follow.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
 code and running disparity, finds the start code, header, payload, parity,
@@ -1102,18 +1116,18 @@ the most that any run printed.
    * - Read to lane word latency (``lnk_clk`` cycles)
      - <= 10
      - 9
-     - bench, all eight runs
+     - bench, all nine runs
    * - Restart (own cycles)
      - <= 4
      - 3
-     - bench, all eight runs
+     - bench, all nine runs
    * - Stop and restart run
      - no lost, repeated or corrupted line
      - none, 48 events in 22,769 ``lnk_clk`` cycles
      - bench ``+test=stop_restart``
    * - Netlists in the testbench
      - every run passes
-     - all eight runs pass on the synthesized and final netlists from four
+     - all nine runs pass on the synthesized and final netlists from four
        start states
      - run 010, sign-off
    * - Code coverage
