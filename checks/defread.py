@@ -48,6 +48,7 @@ class Design:
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)
     placement_blockages: list = field(default_factory=list)
+    soft_blockages: list = field(default_factory=list)
     routing_blockages: list = field(default_factory=list)
     wire_layers: dict = field(default_factory=dict)
 
@@ -185,7 +186,9 @@ def read_def(path):
                     design.wire_layers.setdefault(layer, set()).add(name)
         elif section == "BLOCKAGES" and words[0] == "-":
             rect = _points(words)
-            if words[1] == "PLACEMENT":
+            if words[1] == "PLACEMENT" and "SOFT" in words:
+                design.soft_blockages.append(rect)
+            elif words[1] == "PLACEMENT":
                 design.placement_blockages.append(rect)
             elif words[1] == "LAYER":
                 design.routing_blockages.append((words[2], rect))

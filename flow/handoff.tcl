@@ -55,14 +55,19 @@ if {$step eq "layout"} {
     # keep-out too, where the die places its own monitor. The keep-out is
     # therefore cut out of every obstruction of the written file.
     set keepout {}
+    set hard 0
     foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        incr hard
         set box [$blockage getBBox]
         set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
             expr {$value / double($dbu)}
         }]
     }
-    if {[llength $keepout] != 4} {
-        error "no keep-out blockage in $build/final/$design.odb"
+    if {$hard != 1} {
+        error "$hard hard placement blockages, not one keep-out, in $build/final/$design.odb"
     }
 
     write_abstract_lef -bloat_occupied_layers $work/$design.abstract.lef
