@@ -9,7 +9,9 @@ The plan of the block was reviewed by reading, before the design work, against
 the requirements. Concrete cases were worked through it for ordinary operation,
 limits, errors and mode changes, and its budgets were recomputed. Findings R1 to
 R19 come from that review. A second pass over the fixed plan gave S1 to S5, and
-the handoff protocol model gave S6. Each finding is listed with its failing
+the handoff protocol model gave S6. F1 to F3 come from working the changed
+floorplan (placement regions and a fixed pin order) through global routing and
+the clock tree check in run 014. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -217,3 +219,29 @@ The findings and their fixes are given in the table below.
        write side reports that it did.
      - ``model/murphi/handoff.m`` (the planted ``BUG_DONE_HOLD`` deadlocks),
        ``+test=clear``, ``+test=review``
+   * - F1
+     - A placement region keeps every cell that is not a member out of its
+       boxes. A region over the whole link data path east of the column
+       pushed the ring, the status crossings and the tree and repair buffers
+       into the SRAM column, and the ``lnk_clk`` tree grew to 3.05 ns of
+       insertion with 0.85 ns of skew, over both limits.
+     - serious
+     - Regions hold only the write unit (west strip) and the capture registers
+       (channels), and end with placement. The read pipeline stays east of the
+       column because the column has no room left for it.
+     - run 014, floorplan check (regions), clock tree check
+   * - F2
+     - With the read pipeline east of the column the read clocks arrived
+       0.22 ns after the capture registers, and the read path into them,
+       with the SRAM's 6.56 ns clock-to-output, fell from 1.27 to 1.03 ns at
+       global routing.
+     - moderate
+     - The read clock pins stay off the tree while it is built and join a net
+       that leads the earliest ``lnk_clk`` register by 0.15 to 0.3 ns.
+     - run 014, clock tree stage's SRAM clock report
+   * - F3
+     - A read clock lead of 0.3 to 0.45 ns gave 0.621 ns of ``lnk_clk`` skew
+       with the SRAM pins after routing, over the 0.6 ns limit.
+     - serious
+     - The lead window is 0.15 to 0.3 ns, which left 0.455 ns of skew.
+     - clock tree check (skew with SRAM pins), run 014
