@@ -9,9 +9,10 @@ The plan of the block was reviewed by reading, before the design work, against
 the requirements. Concrete cases were worked through it for ordinary operation,
 limits, errors and mode changes, and its budgets were recomputed. Findings R1 to
 R19 come from that review. A second pass over the fixed plan gave S1 to S5, and
-the handoff protocol model gave S6. F1 to F3 come from working the changed
+the handoff protocol model gave S6. F1 to F4 come from working the changed
 floorplan (placement regions and a fixed pin order) through global routing and
-the clock tree check in run 014. Each finding is listed with its failing
+the clock tree check in run 014, and from sign-off's equivalence check in
+run 015. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -245,3 +246,13 @@ The findings and their fixes are given in the table below.
      - serious
      - The lead window is 0.15 to 0.3 ns, which left 0.455 ns of skew.
      - clock tree check (skew with SRAM pins), run 014
+   * - F4
+     - A clock gate's output carries the same clock as its input, so the
+       search for an early net hung one read clock on a gated ``lnk_clk``
+       branch, and that SRAM would have lost its clock whenever the gate was
+       off. Sign-off's equivalence check found the SRAM's ``B_CLK`` driven
+       otherwise than in the synthesized netlist.
+     - critical
+     - A net qualifies only if buffers alone lead from it up to the pin's own
+       root net.
+     - sign-off equivalence (macro inputs), run 015

@@ -35,9 +35,10 @@ foreach inst [$block getInsts] {
         if {[llength $clocks] != 1} {
             error "[get_full_name $pin] has clocks {[get_name $clocks]}"
         }
-        lappend sram_clocks [list [$inst getName] $pin_name [get_name $clocks]]
+        set iterm [$inst findITerm $pin_name]
+        lappend sram_clocks [list [$inst getName] $pin_name [get_name $clocks] [[$iterm getNet] getName]]
         if {[get_name $clocks] in $sram_clocks_after_tree} {
-            [$inst findITerm $pin_name] disconnect
+            $iterm disconnect
         }
     }
 }
@@ -94,6 +95,23 @@ foreach pin [all_registers -clock_pins] {
 # joins the latest tree net within reach that is early enough for its
 # window, and one that then leads the window gets delay buffers on its
 # own pin.
+# A clock gate's output carries the same clock, so a net counts only if
+# buffers alone lead up to the pin's own root net
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 set tree_drivers {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]]} {
@@ -103,7 +121,7 @@ foreach inst [$block getInsts] {
 
 set sram_report {}
 foreach sram_clock $sram_clocks {
-    lassign $sram_clock inst_name pin_name clock
+    lassign $sram_clock inst_name pin_name clock root
     lassign [dict get $sram_clock_lead $clock] least most
     set late  [expr {[dict get $earliest $clock] - $least}]
     set early [expr {[dict get $earliest $clock] - $most}]
@@ -117,7 +135,7 @@ foreach sram_clock $sram_clocks {
             continue
         }
         set net [[$driver findITerm X] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size} {
+        if {$net eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size || [tree_root $net] ne $root} {
             continue
         }
         if {[get_property $output arrival_max_rise] > $late - $sram_clock_wire} {
