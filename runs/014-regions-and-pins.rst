@@ -57,23 +57,24 @@ in the following table.
 Figure at global routing                    run 010 flow     this run
 ==========================================  ===============  ===============
 overflow (tracks)                           52               0
-setup, func, slow corner (ns)               1.272            1.317
-setup, func, fast corner (ns)               3.080            3.077
-hold, func and shift, slow corner (ns)      0.195            0.199
-hold, func and shift, fast corner (ns)      0.100            0.101
-wire length (um)                            2,228,341        2,272,126
+setup, func, slow corner (ns)               1.272            1.312
+setup, func, fast corner (ns)               3.080            3.080
+hold, func and shift, slow corner (ns)      0.195            0.208
+hold, func and shift, fast corner (ns)      0.100            0.100
+wire length (um)                            2,228,341        2,272,659
 placed cells before the trees               26,984           27,067
 ``lnk_clk`` tree latency at the tree (ns)   1.72 to 2.00     1.85 to 1.93
 ==========================================  ===============  ===============
 
-Setup at the fast corner is the lane words' output budget, which the
-clock tree's latency sets, and it stays 3 ps short of run 010 at
-global routing. After routing it is 3.203 ns against 3.183 ns. Sign-off's
-slack check on this layout, run alone with its own output folder, gave
-setup 1.315 ns (run 010: 1.259 ns) and hold 0.078 ns (run 010:
-0.049 ns)::
+The figures are those of the flow as committed after run 015 found a
+read clock hung on a gated branch (design review F4); the table of this
+run before that fix read 1.317, 3.077, 0.199 and 0.101 ns. Setup at the
+fast corner is the lane words' output budget, which the clock tree's
+latency sets. Sign-off's slack check on the fixed layout, run alone with
+its own output folder, gave setup 1.297 ns (run 010: 1.259 ns) and hold
+0.079 ns (run 010: 0.049 ns)::
 
-    figures: period_ns=8.6957 setup_slack_ns=1.3153 hold_slack_ns=0.077535
+    figures: period_ns=8.6957 setup_slack_ns=1.2969 hold_slack_ns=0.079183
 
 The floorplan check now holds the regions and the pin order. On the
 layout of run 010 it fails six items (pixel bus out of order, south
@@ -92,3 +93,4 @@ The placement before and after, from ``make picture``:
    :width: 45%
 
 The whole sign-off of this layout is run 015.
+

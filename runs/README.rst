@@ -29,10 +29,15 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 011    lane count                    synthesis     \-      \-     \-     \-        \-     \-
 012    make signoff, final bench     sign-off      1.26    0      0.17   \-        0      450,185
 013    channel mouth overflow        global route  1.26    0      0.10   1         \-     \-
+014    regions and pin order         global route  1.31    0      0.23   0         \-     \-
+015    sign-off of run 014 layout    sign-off      1.30    0      0.30   0         0      476,681
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
 functional constraints that bounds the new ``clear_taken`` crossing.
+
+Run 014 changed the floorplan, and run 015 judged its layout. Its
+figures stand in ``signoff.csv`` from then on.
 
 Runs 007 and 008 are the committed flow, in which the ECO stage found
 nothing to repair. Run 009 judged the first layout of run 007, built on
