@@ -5,11 +5,12 @@ slvsec_tx Integration Notes
 1 Block
 =======
 
-slvsec_tx is placed on the readout die as one hard block with its pixel bus to
+slvsec_tx is placed on the readout die as one hard block, with its pixel bus to
 the west, facing the column sequencer, and its lanes to the east, facing the
-PHY. Its outline was fixed at RTL freeze and is derived in the slvsec_tx
-Transmitter Specification, section 7.1. The figures that the die needs are
-given in the following table, with the origin at the block's south-west corner.
+PHY. It has one supply domain at 1.2 V. The outline was fixed at RTL freeze in
+run 007 and is derived in the Transmitter Specification, section 7.1. The
+figures that the die needs are given in the following table, with the origin at
+the block's south-west corner.
 
 ==========================  ====================================================
 Item                        Value
@@ -17,226 +18,459 @@ Item                        Value
 Die                         1,320.00 x 2,101.68 um
 Core                        (10.08, 11.34) to (1,309.92, 2,090.34) um
 Keep-out                    (1,099.68, 1,878.66) to (1,320.00, 2,101.68) um
-Signal layers               Metal2 to Metal5
-Supply pins                 TopMetal1
+Signal routing              Metal2 to Metal5
+Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
+SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+Standard cells              28,616 placed, without fill (run 015)
 ==========================  ====================================================
 
 2 Pins
 ======
 
-Every signal pin lies on the edge of its interface, as placed in the floorplan.
-The west and east pins are on Metal3 and the south pins on Metal2. The pins of
-each edge are given below, from south to north on the west and east edges and
-from west to east on the south edge.
+Every signal pin lies on the edge of its interface. The west and east pins are
+on Metal3 and the south pins on Metal2. The floorplan places them in the
+following order:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
+* West edge. The pixel bus runs in bit order from south to north over the
+  height of the SRAM column, about 18.0 um apart, from ``pix_data[0]`` at
+  y = 151.2 um to ``pix_data[95]`` at y = 1,950.5 um. ``pix_clk`` lies in the
+  middle, at y = 1,050.8 um between ``pix_data[47]`` and ``pix_data[48]``, with
+  ``pix_valid`` and ``pix_sol`` below it and ``pix_sof`` and ``pix_eof`` above
+  it.
+* East edge. ``lane_word[0]`` to ``lane_word[159]`` run in bit order from south
+  to north, about 10.7 um apart, from y = 151.2 um (lane 0) up to
+  y = 1,858.5 um, 20 um below the keep-out. ``lnk_clk`` lies between the two
+  halves of the lanes, between ``lane_word[79]`` and ``lane_word[80]``.
+* South edge. The pins are grouped by interface and domain from west to east,
+  8 um apart within a group and 24 um apart between groups. ``pix_rst_n`` lies
+  alone under the west strip, at x = 80.2 um. The other groups start 24 um
+  east of the SRAM column, at x = 859.7 um, and end at x = 1,219.7 um. They
+  are the link stop and reset (``lnk_rst_n``, ``lnk_stop_req``,
+  ``lnk_stop_ack``), the ring (``ring_clk``, ``ring_rst_n``,
+  ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``)
+  and the scan ports (``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+  ``scan_out``), in that order and with every bus in bit order from bit 0.
 
-   * - Edge
-     - Pins and order
-   * - West
-     - ``pix_clk``, ``pix_data``, ``pix_valid``, ``pix_sol``, ``pix_sof`` and
-       ``pix_eof``, within the height of the SRAM column (y = 151.2 um to
-       1,950.5 um). The order is left to the pin placer, which puts each pin
-       near its input register. In the current layout they lie between
-       y = 235.2 um and 1,078.6 um.
-   * - East
-     - ``lane_word[0]`` to ``lane_word[20*LANES-1]`` in bit order, about
-       10.7 um apart, from y = 151.2 um (lane 0) up to 1,858.5 um, 20 um below
-       the keep-out, with ``lnk_clk`` between the two halves of the lanes
-       (between ``lane_word[79]`` and ``lane_word[80]`` with 8 lanes).
-   * - South
-     - ``pix_rst_n``, ``lnk_rst_n``, ``lnk_stop_req``, ``lnk_stop_ack``,
-       ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
-       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
-       The order is left to the pin placer. In the current layout the resets,
-       the ring, the stop handshake and the scan controls lie between
-       x = 842.9 um and 986.9 um, and the scan data pins are spread along the
-       edge.
+The position of every signal pin is given in the following table, which is
+generated from the final layout of the hand-off (section 11).
 
-The exact position of every pin is in the hand-off DEF. The budgets of the
-slvsec_tx Interface Specification, section 2, are counted at the block's pins,
-so the die's wiring between the block and its partners falls in the partners'
-share.
+.. include:: pin_order.rst
 
 3 Supplies
 ==========
 
-The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide and
-running the full height of the core. A ``VDD`` and a ``VSS`` strap lie every
-75.6 um, 17 of each net, with the first ``VSS`` strap centred at x = 29.0 um
-and the first ``VDD`` strap at x = 66.8 um. The five straps in the keep-out's column
-stop at y = 1,877.0 um, just below it. The SRAM supply pins ``VDD!`` and
-``VDDARRAY!`` are joined to ``VDD`` inside the block.
+3.1 Supply pins
+---------------
 
-The die must feed every strap at both of its ends at least, which includes the
-north ends of the five short straps. It normally connects its TopMetal2 grid to
-the straps along their length with TopVia2. TopMetal2 belongs to the die, and
-the die may route over the whole block on it, keeping 5 um between TopMetal2
-lines where one is wider than 5 um and they run side by side for over 50 um.
-The block's static drop is derived from the straps inward (slvsec_tx
-Transmitter Specification, section 8), so any drop in the die's grid adds to
-it. The block's power in the workload is given in section 12 of that document.
+The supply pins are the TopMetal1 straps of the block's grid. They run
+vertically over the full height of the core, 2.2 um wide, with a ``VDD`` and a
+``VSS`` strap every 75.6 um and the two nets 37.8 um apart. The five straps in
+the keep-out's column stop at y = 1,877.0 um, just below it. The SRAM supply
+pins ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``, and ``VSS!`` to ``VSS``,
+inside the block. The straps as built in run 015 are given in the table below.
 
-4 Keep-out
-==========
+======  ======  =====================  ==========  ========================================
+Net     Straps  First strap (centre)   Pitch       Straps ending at y = 1,877.0 um
+======  ======  =====================  ==========  ========================================
+VSS     17      x = 28.98 um           75.6 um     x = 1,162.98 and 1,238.58 um
+VDD     17      x = 66.78 um           75.6 um     x = 1,125.18, 1,200.78 and 1,276.38 um
+======  ======  =====================  ==========  ========================================
+
+The die must feed every strap at both of its ends at least, and that includes
+the north ends of the five short straps, below the keep-out. It normally joins
+its TopMetal2 grid to the straps along their length with TopVia2. The block
+drew 39.7 mW in the workload at the typical corner (run 015), about 33 mA.
+
+3.2 Drop budget
+---------------
+
+The specification allows a static drop of 3% of the supply on each rail,
+36 mV at 1.2 V. The die and the block share this budget, because the drop of
+the die's grid up to the straps adds to the block's own drop from the straps
+inward. The die's grid may therefore drop 36 mV less the block's figure for the
+feed that the die provides.
+
+The block's own drop is given in the following table for two feeds. Each figure
+is the static drop at the typical corner with the workload activity, from ideal
+supplies at the fed parts of the straps.
+
+=========================================  ====================  ====================  ==============
+Feed of the TopMetal1 straps               ``VDD``               ``VSS``               Run
+=========================================  ====================  ====================  ==============
+every strap along its whole length         1.13 mV (0.094%)      0.85 mV (0.071%)      run 015
+every strap at both ends only              8.06 mV (0.672%)      8.84 mV (0.737%)      run 015
+=========================================  ====================  ====================  ==============
+
+The drop with a feed at both ends only is estimated at 18.1 mV on the worst
+path, at 80 mW, in the Transmitter Specification, section 8.
+
+4 Keep-out and TopMetal2
+========================
+
+4.1 Keep-out
+------------
 
 The north-east corner of the block is a keep-out, a square of a sixth of the
 die's width on a side, 220.3 um by 223.0 um after snapping to whole sites and
-rows. The block places no cell, wire, via or grid in it on any layer up to
-TopMetal1. It is reserved for the die's process monitor and temperature diode,
-which must sit next to the PHY to track it. Their wiring can leave the keep-out
-to the north or east, on any layer, or over the block on TopMetal2.
+rows. It is reserved for the die's process monitor and temperature diode,
+which must sit next to the PHY to track it. The block places no cell, wire, via
+or grid shape in it on any layer up to TopMetal1, and the die may use it on
+every layer.
 
-5 Clocks and resets
-===================
+The monitor's wiring can leave the keep-out to the north or the east on any
+layer, or run over the block on TopMetal2. Nothing of the die may cross the
+block outside the keep-out on Metal1 to TopMetal1.
 
-The clocks and resets must meet the requirements below.
+4.2 TopMetal2
+-------------
+
+The block draws nothing on TopMetal2, which the project's own check confirmed
+on the final GDS (run 015). TopMetal2 belongs to the die, which may route over
+the whole block on it, power straps and rings included. Where one TopMetal2
+line is wider than 5 um and runs beside another for over 50 um, the two must
+be at least 5 um apart (the kit's rule TM2.bR). The block's DRC does not see
+the die's TopMetal2, so the rule must be checked at die level.
+
+5 Clocks
+========
+
+The four clocks are mutually asynchronous. The block bounds every crossing
+between them itself, so the die need not keep any phase relation between
+them. The clocks are listed in the table below.
+
+============  =========  ===========  ==================  ======  ==========================================
+Clock         Frequency  Period (ns)  Source              Edge    Stopping
+============  =========  ===========  ==================  ======  ==========================================
+``lnk_clk``   115 MHz    8.6957       PHY PLL             east    only through the stop handshake of
+                                                                  section 8
+``pix_clk``   100 MHz    10.000       column sequencer    west    between frames, at least 4 rising edges
+                                                                  after the beat with ``pix_eof``
+``ring_clk``  25 MHz     40.000       sensor controller   south   runs freely
+``scan_clk``  25 MHz     40.000       tester              south   used in shift only, may be held low in
+                                                                  ``func``
+============  =========  ===========  ==================  ======  ==========================================
+
+A stopped clock holds the state of its domain. A ``CONFIG`` write over the ring
+while ``pix_clk`` or ``lnk_clk`` is stopped reaches that domain within 6 edges
+after its clock restarts (Interface Specification, section 8).
+
+6 Port budgets
+==============
+
+Every budget is counted from the clock edge at the block's own clock pin, so
+the die's wiring between the block and a partner counts in the partner's share
+(Interface Specification, section 1). The inputs are specified for a driver of
+the strength of ``sg13g2_buf_4``. The lane outputs are specified into 20 fF and
+every other output into 10 fF.
+
+The budgets of the ``func`` mode, as the constraints apply them, are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 13 32 25
 
-   * - Signal
-     - Requirement
-   * - ``lnk_clk``
-     - 115 MHz from the PHY PLL. It may be stopped and restarted glitch-free,
-       only while ``lnk_stop_ack`` is high.
-   * - ``pix_clk``
-     - 100 MHz from the column sequencer. It may stop between frames, at least
-       4 edges after the beat with ``pix_eof``.
-   * - ``ring_clk``
-     - 25 MHz from the sensor controller, free running.
-   * - ``scan_clk``
-     - 25 MHz from the tester, used in shift only. It may be held low in
-       ``func``.
+   * - Ports
+     - Clock
+     - Constraint at the pin
+     - Meaning
+   * - ``pix_data[95:0]``, ``pix_valid``, ``pix_sol``, ``pix_sof``,
+       ``pix_eof``
+     - ``pix_clk``
+     - input delay 4.5 ns max, 0.3 ns min
+     - valid from 0.3 ns to 4.5 ns after the edge
+   * - ``lane_word[159:0]``
+     - ``lnk_clk``
+     - output delay 4.2 ns max, -0.2 ns min
+     - 4.2 ns of setup and 0.2 ns of hold at the PHY
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - ``ring_clk``
+     - input delay 16.0 ns max, 0.0 ns min
+     - arrives at most 16 ns after the edge
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - ``ring_clk``
+     - output delay 16.0 ns max, 0.0 ns min
+     - 16 ns for the wire and setup at the next node
+   * - ``lnk_stop_ack``
+     - ``lnk_clk``
+     - 8.6957 ns max from its register, no output delay
+     - synchronized by the PHY itself
+   * - ``lnk_stop_req``
+     - asynchronous
+     - 8.6957 ns max into its synchronizer, no hold check
+     - synchronized by two ``lnk_clk`` flops
    * - ``pix_rst_n``, ``lnk_rst_n``, ``ring_rst_n``
-     - Asynchronous, active low, each at least 8 edges of its own clock with
-       that clock running. Each may be applied alone at any time.
-   * - Power-up
-     - All three resets low, with all clocks running, and ``pix_rst_n`` and
-       ``lnk_rst_n`` low together for at least 600 ns. This clears the line
-       buffer and the registers that no single reset touches. Configuration is
-       written over the ring after ``ring_rst_n`` rises.
-   * - Stop handshake
-     - The PHY raises ``lnk_stop_req`` in frame blanking, stops ``lnk_clk``
-       only after ``lnk_stop_ack`` is high, restarts it and then lowers the
-       request. It synchronizes ``lnk_stop_ack`` itself.
+     - asynchronous
+     - one period of the domain's clock into its reset synchronizer, and
+       8.6957 ns for ``pix_rst_n`` and ``lnk_rst_n`` into the overlap detector
+       of the buffer clear, no hold check
+     - lengths in section 7
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - asynchronous
+     - 16.0 ns max, no hold check
+     - at rest in ``func``
+   * - ``scan_mode``, ``scan_en``
+     - none
+     - constant 0
+     - static in a mode (section 10)
 
-Outside power-up the resets are meant to be applied one domain at a time. A
-combined reset between 100 ns and 600 ns may or may not clear the buffer
-(slvsec_tx Interface Specification, section 7.2). A ``lnk_rst_n`` in a packet
-makes the line be sent again, which at the full line rate can cost a later line
-(slvsec_tx Transmitter Specification, section 6.6).
+In ``shift`` every input other than the clocks has an input delay of 16.0 ns
+max and 0.0 ns min against ``scan_clk``, and every output an output delay of
+16.0 ns max and 0.0 ns min.
 
-6 Scan
-======
+The worst slack of each interface, at sign-off's own extraction, is given in
+the table below. Setup is taken at the slow corner and hold at the fast corner.
+
+============================  ==================================  ==================================  =========
+Interface                     Setup slack (ns)                    Hold slack (ns)                     Run
+============================  ==================================  ==================================  =========
+Pixel bus                     2.733 (``pix_data[89]``)            0.717 (``pix_data[92]``)            run 015
+Lane words                    1.707 (``lane_word[2]``)            0.658 (``lane_word[151]``)          run 015
+Ring inputs                   20.017 (``ring_in_valid``)          0.734 (``ring_in_valid``)           run 015
+Ring outputs                  20.727 (``ring_out_valid``)         0.671 (``ring_out_data[3]``)        run 015
+``lnk_stop_ack``              5.918                               not checked                         run 015
+``lnk_stop_req``              5.271                               not checked                         run 015
+Every port in ``shift``       17.792 (``scan_out[5]``)            0.296 (``scan_in[5]``)              run 015
+============================  ==================================  ==================================  =========
+
+7 Resets
+========
+
+7.1 Minimum lengths
+-------------------
+
+The three resets are asynchronous and active low. Each can be applied alone at
+any time, and must be held for the minimum length in the following table with
+its domain's clock running (Transmitter Specification, section 6.3).
+
+=================================  ======================================  ========  ===========================
+Reset                              Minimum length                          Time      Clocks running
+=================================  ======================================  ========  ===========================
+``pix_rst_n``                      8 ``pix_clk`` edges                     80 ns     ``pix_clk``
+``lnk_rst_n``                      8 ``lnk_clk`` edges                     70 ns     ``lnk_clk``
+``ring_rst_n``                     8 ``ring_clk`` edges                    320 ns    ``ring_clk``
+``pix_rst_n`` and ``lnk_rst_n``    both low together, for a buffer clear   600 ns    ``pix_clk`` and ``lnk_clk``
+=================================  ======================================  ========  ===========================
+
+A domain runs from the third edge of its clock after its reset rises. The first
+access that each domain takes after its reset is given in the Interface
+Specification, section 7.3.
+
+7.2 Power-up
+------------
+
+At power-up the line pointers and the other registers outside every functional
+reset are unknown. The die must hold all three resets low with every
+functional clock running, and hold ``pix_rst_n`` and ``lnk_rst_n`` low together
+for at least 600 ns. This empties the line buffer and clears the registers that
+no single reset touches. Configuration is written over the ring after
+``ring_rst_n`` rises.
+
+7.3 Combined reset and buffer clear
+-----------------------------------
+
+Outside power-up the resets are meant to be applied one domain at a time. When
+``pix_rst_n`` and ``lnk_rst_n`` overlap, the outcome depends on the length of
+the overlap, as given below (Transmitter Specification, section 6.4).
+
+==========================  ======================================================
+Overlap of both resets      Outcome
+==========================  ======================================================
+under 100 ns                no clear, two single resets
+100 ns to 600 ns            a clear or none, both line pointers cleared or neither
+600 ns or more              a clear, from any state
+==========================  ======================================================
+
+A clear starts only while ``lnk_clk`` runs, and a clear that has started waits
+for ``pix_clk``. While both resets stay low the clear repeats about every
+0.3 us, and the ring pushes every ``CONFIG`` field again after each clear. In
+the band from 100 ns to 600 ns, a ``pix_sof`` line in the first 90 ns after
+``pix_rst_n`` rises can be refused, and a waiting packet can start up to 150 ns
+after ``lnk_rst_n`` rises.
+
+A ``ring_rst_n`` returns ``CONFIG`` to its reset value in the ring only, and the
+other domains keep their copies until the next write. Software should write
+``CONFIG`` again after a ring reset.
+
+8 Clock stop handshake
+======================
+
+The PHY stops ``lnk_clk`` only through the four-phase handshake in the
+following table (Interface Specification, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - PHY
+     - Block
+   * - 1
+     - Raises ``lnk_stop_req`` in frame blanking and holds it high until
+       ``lnk_stop_ack`` is high.
+     - Sends every committed line.
+   * - 2
+     -
+     - Raises ``lnk_stop_ack`` at most 4 ``lnk_clk`` edges after the last end
+       code is taken and the request has been seen. No packet starts while the
+       acknowledge is high.
+   * - 3
+     - Stops ``lnk_clk`` glitch-free at any time after it sees the acknowledge
+       high.
+     - Holds the idle pair on every lane.
+   * - 4
+     - Restarts ``lnk_clk``, then lowers ``lnk_stop_req`` and holds it low
+       until ``lnk_stop_ack`` is low.
+     -
+   * - 5
+     -
+     - Lowers ``lnk_stop_ack`` within 3 ``lnk_clk`` edges of the request
+       falling. A waiting line starts at the next edge.
+
+Lines that the pixel side commits while the acknowledge is high wait in the
+buffer, and a line that finds both banks full is refused and counted.
+
+A ``lnk_rst_n`` neither raises nor drops ``lnk_stop_ack``. With the acknowledge
+high no packet starts after the reset, also while ``lnk_clk`` is stopped. A
+``lnk_rst_n`` with the request high and the acknowledge still low aborts the
+packet in flight, which is sent again before the acknowledge rises. A buffer
+clear sets ``lnk_stop_ack`` to 0, and it rises again once the ``lnk_clk``
+domain runs if the request is still high.
+
+9 Line period
+=============
+
+With no ``lnk_rst_n`` in traffic, the block takes lines back to back every 512
+``pix_clk`` cycles (5.12 us) and drains each in at most 540 ``lnk_clk`` cycles
+(4.70 us), so no line is lost. A ``lnk_rst_n`` in a packet makes the line be
+sent again from its start, and its bank stays busy for up to one packet time
+more. The shortest line period at which no line is lost is given in the table
+below for 8 lanes (Transmitter Specification, section 6.6).
+
+====================================================================  ===========
+Link resets during traffic                                            Line period
+====================================================================  ===========
+none                                                                  5.12 us
+one ``lnk_rst_n`` of 8 to 46 edges in any two consecutive packets     7.5 us
+====================================================================  ===========
+
+At the full line rate a ``lnk_rst_n`` more than about 40 cycles into a packet
+makes the second line after it find no free bank. That line is refused and
+counted in ``PIX_STATUS``, and every line that is sent is whole and sent once.
+Two link resets in consecutive packets can cost a line at 7.5 us too.
+
+10 Scan
+=======
 
 The block holds eight scan chains, which the layout flow stitches by location
-after placement. Each chain lies in one clock domain and starts at ``scan_in[i]``
-and ends at ``scan_out[i]``. No chain ends on the first stage of a synchronizer.
-The modes are given below.
+after placement. Chain i starts at ``scan_in[i]`` and ends at ``scan_out[i]``,
+each chain lies in one clock domain, and no chain ends on the first stage of a
+synchronizer. The modes are given below.
 
-==============  =============  ===========  ==========================================
-Mode            ``scan_mode``  ``scan_en``  Behaviour
-==============  =============  ===========  ==========================================
-``func``        0              0            each domain on its own clock
-``shift``       1              1            every register on ``scan_clk``, resets
-                                            held inactive, clock gates open
-==============  =============  ===========  ==========================================
+==========  =============  ===========  ====================================================
+Mode        ``scan_mode``  ``scan_en``  Behaviour
+==========  =============  ===========  ====================================================
+``func``    0              0            each domain on its own clock
+``shift``   1              1            every register on ``scan_clk`` through the root
+                                        mux of its tree, resets held inactive, clock
+                                        gates open
+capture     1              0            every register on ``scan_clk``, resets held
+                                        inactive, clock gates on their enables; not
+                                        timed (Interface Specification, section 2)
+==========  =============  ===========  ====================================================
 
-Both pins must be static within a mode. Only these two modes are timed, and
-capture is left to the die's test plan. The chain order and lengths are in the
-hand-off netlist, and equivalence of the netlist with the RTL is proved with
-``scan_en`` at 0.
+Both pins must be static within a mode, and ``scan_mode`` may change only
+while every clock is low, since the root muxes are plain muxes. The chains are
+shifted at 25 MHz on ``scan_clk``, with the port budgets of section 6. Only
+``func`` and ``shift`` are timed. Capture is simulated by the testbench run
+``+test=scan_capture`` at 25 MHz, and its timing is left to the die's test
+plan.
 
-7 Hand-off views and builds
-===========================
+The chains of the layout of run 015 are listed in the following table, from
+the placement stage's chain report. The longest chain takes 542 shift cycles,
+21.7 us at 25 MHz. The chain order of the hand-off is in its netlist.
 
-The layout flow is driven by make from a clean checkout, and the tools that run
-each step are listed in ``tools/README.rst``. ``make handoff`` runs synthesis,
-floorplan, scan flops, power grid, placement with the chains, clock trees,
-routing, the ECO stage and fill, and writes the views below into
-``build/flow/handoff/``.
+=====  ==============  =========
+Chain  Domain          Flops
+=====  ==============  =========
+0      ``lnk_clk``     542
+1      ``lnk_clk``     537
+2      ``lnk_clk``     537
+3      ``lnk_clk``     537
+4      ``lnk_clk``     537
+5      ``lnk_clk``     536
+6      ``pix_clk``     397
+7      ``ring_clk``    178
+Total                  3,801
+=====  ==============  =========
+
+A shift through all eight chains was simulated on the final netlist of run 015
+and passed.
+
+11 Hand-off views
+=================
+
+``make handoff`` builds the hand-off views into ``build/flow/handoff/`` from a
+clean checkout, and rebuilds the layout first wherever its inputs have changed.
+The folder also holds a summary that lists every file with its size and the
+command that made it. The views of this release were built from the final
+layout of run 016, from a clean checkout. They are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 50
+   :widths: 18 60 22
 
    * - View
-     - File
      - Content
+     - Command
    * - GDS
-     - ``slvsec_tx.gds``
-     - The routed block with fill, merged with the cell and SRAM layouts.
-   * - LEF
-     - ``slvsec_tx.lef``
-     - The abstract of the block: outline, pins, and each used layer blocked
-       over the die.
-   * - Netlist
-     - ``slvsec_tx.v``, ``slvsec_tx_power.v``
-     - The routed Verilog netlist with the scan chains, without and with the
-       supply connections.
-   * - SPEF
-     - ``slvsec_tx.spef``
-     - The parasitics of the routed layout, extracted with the kit's nominal
-       rules.
+     - The routed block with fill, merged with the cell and SRAM layouts
+       (``slvsec_tx.gds``).
+     - ``make handoff``
+   * - Abstract LEF
+     - The outline, every signal pin on its layer and edge, the TopMetal1
+       straps as supply pins, and obstructions on Metal1 to TopMetal1 outside
+       the keep-out (``slvsec_tx.lef``).
+     - ``make handoff``
    * - Liberty
-     - ``slvsec_tx_slow.lib``, ``slvsec_tx_typ.lib``, ``slvsec_tx_fast.lib``
-     - One timing view a corner, each written in a session of its own from the
-       functional constraints without their driving cell.
+     - One timing model a corner (slow, typical, fast), each written in a
+       session of its own from the ``func`` constraints without their driving
+       cell.
+     - ``make handoff``
+   * - Verilog
+     - The routed netlist with the scan chains, with and without the
+       physical-only cells, and with the supply connections.
+     - ``make handoff``
+   * - SPEF
+     - The parasitics of the routed layout, one file a timing corner. The
+       kit's extraction rules hold a single RC model, so the three files
+       carry the same extraction.
+     - ``make handoff``
    * - SDC
-     - ``func.sdc``, ``shift.sdc``
-     - The constraints of the ``func`` and ``shift`` modes, with the clocks,
-       port budgets and the bounds of every crossing.
+     - The constraints of the ``func`` and ``shift`` modes as the die applies
+       them at the block (``func.sdc``, ``shift.sdc``).
+     - ``make handoff``
+   * - Pin order
+     - Every signal pin with its edge, order, name, layer and position, as
+       CSV and as the table of section 2.
+     - ``make handoff``
+   * - Timing reports
+     - The worst setup and hold paths of each mode at the slow and fast
+       corners.
+     - ``make handoff``
+   * - Reset reports
+     - Recovery and removal of every domain at the slow and fast corners.
+     - ``make handoff``
+   * - Stop and restart results
+     - The testbench's stop and restart run on the RTL and on the final
+       netlist, with its events, cycles, lines and verdict.
+     - ``make handoff``
 
-The timing views leave out path exceptions that name ``-through`` or ``-to``
-points inside the block, so they are pessimistic on the bounded crossings.
-Sign-off extracts the parasitics of each corner on its own, and its reports
-(``build/signoff/slvsec_tx/``) and the recovery and removal reports of every
-domain (``build/flow/checks/reset/``) are handed over with the views. The
-results of the stop and restart run are printed by ``make bench``
-(``+test=stop_restart``).
-
-The make targets are listed below. A stage runs again only when the content of
-its inputs changes. ``THREADS`` sets the thread count of each tool (4 unless
-set).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Target
-     - Result
-   * - ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``,
-       ``eco``, ``gds``
-     - The flow up to that stage, under ``build/flow/``. ``floorplan`` runs
-       through the scan flops and the power grid.
-   * - ``handoff``
-     - The hand-off views above, under ``build/flow/handoff/``.
-   * - ``picture``, ``route-picture``
-     - Pictures of the placed and the final layout.
-   * - ``ci-flow``
-     - Synthesis through placement, which fails on an unconstrained endpoint,
-       an unmatched constraint, an illegal macro or an open supply pin.
-   * - ``check-layout``
-     - The clock tree limits and reset timing in every scene, and no shape on
-       TopMetal2.
-   * - ``signoff``
-     - The whole sign-off of the final layout.
-   * - ``bench``
-     - The top-level testbench as sign-off runs it.
-   * - ``test``
-     - The unit testbenches, the reference model's own tests and its
-       comparison with the RTL.
-   * - ``model``
-     - The protocol models with their planted faults.
-   * - ``equivalence``, ``scan-shift``, ``xstate``
-     - Equivalence of the placed netlist with the RTL, the scan shift through
-       every chain, and the four-state start of the block.
-   * - ``ci``
-     - Everything that CI runs.
-   * - ``clean``
-     - Removes ``build/flow/``.
+The Liberty views carry timing arcs against the functional clocks for the
+three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
+so the die should apply the bounds of section 6 to them and not time them on
+those arcs. The sign-off figures in these notes come from sign-off's own
+extraction of each corner, not from the hand-off SPEF, and ``make signoff``
+writes its reports on the judged layout into ``build/signoff/slvsec_tx/``.
