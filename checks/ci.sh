@@ -7,47 +7,94 @@ cd "$(dirname "$0")/.."
 
 export THREADS=${THREADS:-4}
 log=build/ci
+rm -rf "$log"
 mkdir -p "$log"
-passed=0
-failed=0
 
+# Steps run in parallel lanes, so each one writes its result line to a
+# status file, and the lines are counted once every lane has ended.
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    if "$@" > "$log/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass  $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  $name ($((SECONDS - start)) s)"
-        tail -25 "$log/$name.log" | sed 's/^/      /'
-    fi
+    local result=FAIL
+    "$@" > "$log/$name.log" 2>&1 && result=pass
+    echo "$result  $name ($((SECONDS - start)) s)" | tee "$log/$name.status"
 }
+
+declare -A lanes
+start=$SECONDS
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+# Each of these runs spends most of its time compiling one large file of
+# the bench on one core, so the three go side by side. Mutants get the
+# most jobs because they repeat the bench runs for about fifty mutants,
+# and the jobs and the flow lane's threads add up to the machine's 15 cores.
+config=signoff/slvsec_tx.toml
+
+step signoff-bench signoff run "$config" --only lock,design,bench -j 3 --out build/signoff_ci/bench &
+lanes[$!]=signoff-bench
+
+step signoff-coverage signoff run "$config" --only coverage -j 3 --out build/signoff_ci/coverage &
+lanes[$!]=signoff-coverage
+
+step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
+lanes[$!]=signoff-mutants
+
+# ----------------------------------------------------------------------------
+# Unit benches, model and flow
+# ----------------------------------------------------------------------------
 
 lefs=(--lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
       --lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
       --lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef")
 placed=build/flow/place/slvsec_tx.def
 
-# lock, design rules, testbench, mutants and coverage
-step signoff-function signoff run signoff/slvsec_tx.toml --only lock,design,bench,mutants,coverage \
-    -j "${SIGNOFF_JOBS:-8}" --out build/signoff_ci
+{
+    # unit testbenches and the reference model
+    step units tests/unit/run_units.sh
+    step model-tests bash -c "cd model && python3 -m unittest -q test_slvsec_ref"
+    step model-compare python3 tests/model_check/model_check.py --threads "$THREADS"
 
-# unit testbenches and the reference model
-step units tests/unit/run_units.sh
-step model-tests bash -c "cd model && python3 -m unittest -q test_slvsec_ref"
-step model-compare python3 tests/model_check/model_check.py
+    # flow through global placement, with its own checks of constraints, macros and supplies
+    step flow make ci-flow THREADS="$THREADS"
+    step size python3 checks/size_check.py build/flow/synth/slvsec_tx.v
+    step equivalence make equivalence THREADS="$THREADS"
+    step early signoff run "$config" --early "$placed" -j "$THREADS" --out build/signoff_early
+    step floorplan python3 checks/floorplan_check.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
+    step floorplan-bad-input python3 checks/floorplan_selftest.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
+    step scan-shift make scan-shift THREADS="$THREADS"
+    step xstate make xstate THREADS="$THREADS"
+} &
+lanes[$!]=units-and-flow
 
-# flow through global placement, with its own checks of constraints, macros and supplies
-step flow make ci-flow THREADS="$THREADS"
-step size python3 checks/size_check.py build/flow/synth/slvsec_tx.v
-step equivalence make equivalence THREADS="$THREADS"
-step early signoff run signoff/slvsec_tx.toml --early "$placed" -j "$THREADS" --out build/signoff_early
-step floorplan python3 checks/floorplan_check.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
-step floorplan-bad-input python3 checks/floorplan_selftest.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
-step scan-shift make scan-shift THREADS="$THREADS"
-step xstate make xstate THREADS="$THREADS"
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
 
+# A lane that ends early leaves its later steps without a status, so it
+# counts as a failure of its own.
+lost=0
+for pid in "${!lanes[@]}"; do
+    if ! wait "$pid"; then
+        echo "FAIL  lane ${lanes[$pid]} ended early"
+        lost=$((lost + 1))
+    fi
+done
+
+passed=$(cat "$log"/*.status 2>/dev/null | grep -c '^pass')
+failed=$(cat "$log"/*.status 2>/dev/null | grep -c '^FAIL')
+failed=$((failed + lost))
+
+for status in "$log"/*.status; do
+    grep -q '^FAIL' "$status" || continue
+    name=$(basename "$status" .status)
+    echo "end of $log/$name.log:"
+    tail -25 "$log/$name.log" | sed 's/^/      /'
+done
+
+echo "wall time $((SECONDS - start)) s"
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
