@@ -12,7 +12,8 @@ Its documents are the following:
 * the Interface Specification, with every port, register and protocol seen at
   the block's edge,
 * the Integration Notes, with what the die needs from and gives to the block,
-* the Design Review, with the findings on the plan and their fixes.
+* the Design Review, with the findings on the plan and their fixes,
+* the Release 1.0 Notes, with the views, figures and open items of the release.
 
 .. toctree::
    :maxdepth: 2
@@ -21,3 +22,4 @@ Its documents are the following:
    interface
    integration
    design_review
+   release

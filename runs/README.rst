@@ -31,6 +31,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 013    channel mouth overflow        global route  1.26    0      0.10   1         \-     \-
 014    regions and pin order         global route  1.31    0      0.23   0         \-     \-
 015    sign-off of run 014 layout    sign-off      1.30    0      0.30   0         0      476,681
+016    clean checkout and release    sign-off      1.30    0      0.30   \-        0      476,681
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
