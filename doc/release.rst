@@ -9,7 +9,7 @@ Release 1.0 hands slvsec_tx to chip integration from the layout that the
 committed flow builds at commit a9383dd, judged in full by run 015 and again
 from a clean checkout in run 016. The sign-off command gave SIGNOFF PASS on
 that layout in both runs, and its release bars passed (run 016). The commits
-after a9383dd change only documents.
+after a9383dd change only documents and the CI script.
 
 2 Views
 =======
