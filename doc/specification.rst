@@ -1059,10 +1059,11 @@ control output is unknown after reset, and the floorplan targets.
 ==========
 
 The results of the final layout and of the verification are collected in the
-table below. Run 010 is the whole sign-off of the layout that the committed
-flow builds, and the clock tree figures come from the project's clock tree
-check on that layout, with the flow's extracted wires. The bench figures are
-the most that any run printed.
+table below. Run 015 is the whole sign-off of the layout that the committed
+flow builds, repeated from a clean checkout and with the release bars in
+run 016, and the clock tree figures come from the project's clock tree check
+on that layout, SRAM pins included, with the flow's extracted wires. The bench
+figures are the most that any run printed.
 
 .. list-table::
    :header-rows: 1
@@ -1074,41 +1075,47 @@ the most that any run printed.
      - Run
    * - Placed standard cells
      - planned 28,564 at ``LANES`` = 8 as measured (first estimate about 31,000), ceiling 62,000
-     - 28,564 (22,986 after synthesis)
-     - run 010, sign-off
+     - 28,616 without fill (22,986 after synthesis)
+     - run 015, sign-off
    * - Utilization (section 7.1)
      - 52%
-     - 51.9%, from 476,750 um2 of cells
-     - run 010, sign-off
+     - 51.9%, from 476,681 um2 of cells
+     - run 015, floorplan check
+   * - Global route overflow
+     - none
+     - 0 tracks, confirmed by a second route of a copy
+     - run 014
    * - Setup WNS, slow corner
      - >= 0 ns
-     - 1.259 ns in ``func``, 18.29 ns in ``shift``
-     - run 010, sign-off
+     - 1.297 ns in ``func``, 17.79 ns in ``shift``
+     - run 015, sign-off
    * - Hold WNS
      - >= 0 ns
-     - 0.173 ns at the slow corner, 0.049 ns at the fast corner
-     - run 010, sign-off
+     - 0.300 ns at the slow corner, 0.079 ns at the fast corner
+     - run 015, sign-off
    * - Recovery and removal
      - >= 0 ns
-     - recovery 3.285 ns, removal 0.274 ns (fast corner)
-     - run 010, sign-off
+     - recovery 1.880 ns (slow corner), removal 0.270 ns (fast corner)
+     - run 015, sign-off
    * - Clock skew, each domain
      - <= 0.6 ns
-     - ``lnk_clk`` 0.389 ns, ``pix_clk`` 0.164 ns, ``ring_clk`` 0.051 ns
+     - ``lnk_clk`` 0.455 ns, ``pix_clk`` 0.401 ns, ``ring_clk`` 0.031 ns
        (slow corner)
-     - run 010 layout, clock tree check
+     - run 015 layout, clock tree check
    * - Insertion delay, each domain
      - <= 2.7 ns
-     - 2.037 ns at most (``lnk_clk`` tree in ``shift``, slow corner)
-     - run 010 layout, clock tree check
+     - 1.997 ns at most (``ring_clk`` tree in ``shift``, slow corner)
+     - run 015 layout, clock tree check
    * - Power, workload, typical corner
      - none, 60 mW estimated
-     - 39.8 mW, of which SRAMs 7.9, clock 7.4, registers 17.6 and logic 6.8
-     - run 010, sign-off, ``+test=workload``
+     - 39.7 mW
+     - run 015, sign-off, ``+test=workload``
    * - Static IR drop, each rail
      - <= 3%
-     - ``VDD`` 1.01 mV (0.084%), ``VSS`` 0.86 mV (0.072%)
-     - run 010, sign-off
+     - fed along the straps ``VDD`` 1.13 mV (0.094%), ``VSS`` 0.85 mV
+       (0.071%); fed at the strap ends only ``VDD`` 8.06 mV (0.672%),
+       ``VSS`` 8.84 mV (0.737%)
+     - run 015, sign-off and the drop check
    * - Drain, workload (``lnk_clk`` cycles)
      - <= 540
      - 534
@@ -1123,27 +1130,28 @@ the most that any run printed.
      - bench, all nine runs
    * - Stop and restart run
      - no lost, repeated or corrupted line
-     - none, 48 events in 22,769 ``lnk_clk`` cycles
-     - bench ``+test=stop_restart``
+     - none, 48 events in 22,769 ``lnk_clk`` cycles in sign-off's simulator,
+       23,293 in the project's on the RTL and the final netlist
+     - bench ``+test=stop_restart``, run 016 hand-off
    * - Netlists in the testbench
      - every run passes
      - all nine runs pass on the synthesized and final netlists from four
        start states
-     - run 010, sign-off
+     - run 015, sign-off
    * - Code coverage
      - >= 90%
      - lines 99.6%, branches 98.8%
-     - run 010, sign-off
+     - run 015, sign-off
    * - Mutants caught
-     - >= 85%
-     - 90% (27 of 30), control mutants 90% (18 of 20)
-     - run 012, sign-off
+     - 26 of 30 and 14 of 20
+     - 28 of 30, control mutants 18 of 20
+     - run 015, sign-off
    * - Equivalence with the RTL
      - proved
      - final netlist proved equal to the synthesized one. Synthesized netlist
        proved equal to the RTL except 32 of 13,445 compare points of the CRC-32
-       register, which rest on 64 random runs of 20,000 cycles
-     - run 010, sign-off
+       register, which rest on random runs of 20,000 cycles
+     - run 015, sign-off
    * - Protocol models
      - no error, no deadlock
      - ``handoff.m`` 1,309,888 states, ``readout.m`` 92,400 states, no error,
@@ -1151,13 +1159,16 @@ the most that any run printed.
      - ``model/run_models.sh --planted``
    * - DRC and LVS
      - clean
-     - 0 DRC markers, LVS clean, antenna and router checks clean
-     - run 010, sign-off
+     - 0 DRC markers, LVS clean, antenna and router checks clean, no marker
+       of the strict antenna deck
+     - run 015, sign-off and the strict antenna check
 
-The static drop is taken with ideal supplies over the 17 TopMetal1 pins of each
-net, which stands for a die grid that feeds the straps along their length, so
-it leaves out the strap term of section 8. DRC ran without the density rules,
-and neither DRC nor LVS looks inside the SRAM, which is the kit's. Equivalence
-is proved with ``scan_en`` and ``scan_mode`` at 0, and the scan outputs are not
-compared. The fast-corner hold of 0.049 ns, on an SRAM data input, is the
-thinnest margin of the layout.
+The static drop of sign-off is taken with ideal supplies over the 17 TopMetal1
+pins of each net, which stands for a die grid that feeds the straps along their
+length. The project's drop check feeds each strap at its two ends only, the
+least that the Integration Notes allow the die. DRC ran without the density
+rules, the release run left out the kit's extra rules, and neither DRC nor LVS
+looks inside the SRAM, which is the kit's. Equivalence is proved with
+``scan_en`` and ``scan_mode`` at 0, and the scan outputs are not compared. The
+fast-corner hold of 0.079 ns, on an SRAM read address input, is the thinnest
+margin of the layout.
