@@ -245,11 +245,14 @@ check-layout: gds
 	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/final/$(DESIGN).gds
 
 # The sign-off command, then the project's own checks of what it does not
-# measure; every part runs, and any failure fails the target.
+# measure, on 1.0 and then on the ECO, which starts from 1.0's sign-off
+# extraction; every part runs, and any failure fails the target.
 signoff: gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -339,3 +342,9 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+include eco/eco.mk
