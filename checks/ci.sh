@@ -29,9 +29,10 @@ start=$SECONDS
 # ----------------------------------------------------------------------------
 
 # Each of these runs spends most of its time compiling one large file of
-# the bench on one core, so the three go side by side. Mutants get the
-# most jobs because they repeat the bench runs for about fifty mutants,
-# and the jobs and the flow lane's threads add up to the machine's 15 cores.
+# the bench on one core, so they go side by side. Mutants get the most
+# jobs because they repeat the bench runs for about fifty mutants. With the
+# ECO's bench and the flow lane's threads the jobs come to 18 on the
+# machine's 15 cores, and the compiles leave most of them idle.
 config=signoff/slvsec_tx.toml
 
 step signoff-bench signoff run "$config" --only lock,design,bench -j 3 --out build/signoff_ci/bench &
@@ -42,6 +43,16 @@ lanes[$!]=signoff-coverage
 
 step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
 lanes[$!]=signoff-mutants
+
+# The lane inversion ECO: its patch applied to a copy of the sources, and
+# its own configuration's lock, design and bench on that copy
+eco_config=signoff/slvsec_tx-lane_invert.toml
+
+{
+    step eco-patch make eco-src
+    step eco-bench signoff run "$eco_config" --only lock,design,bench -j 3 --out build/signoff_ci/eco_bench
+} &
+lanes[$!]=eco
 
 # ----------------------------------------------------------------------------
 # Unit benches, model and flow

@@ -134,66 +134,90 @@ foreach inst_name $patch_remove {
     odb::dbInst_destroy $inst
 }
 
-# A cell's place is the mean of its fixed neighbours and of the new cells
-# it shares nets with. Cut nets with several candidates join once a
-# first place is known, each use taking the candidate driven nearest.
+# A cell goes next to its loads: the endpoint registers that it drives, or
+# the new cells that read its output. A cell whose loads are not placed
+# yet goes to the mean of its inputs instead, the drivers of its start nets
+# and the new cells that drive it. Cut nets with several candidates join
+# once a first place is known, each use taking the candidate driven nearest.
 set position {}
-set fixed {}
+set load_points {}
+set input_points {}
+set readers {}
+set drivers {}
+set out_idents {}
+set in_idents {}
 foreach name [dict keys $cell_pins] {
-    set points {}
+    set inst [$block findInst $name]
+    set loads {}
+    set inputs {}
     foreach {pin ident} [dict get $cell_pins $name] {
+        if {$ident eq "clock"} {
+            continue
+        }
+        if {[[$inst findITerm $pin] isOutputSignal]} {
+            dict lappend drivers $ident $name
+            dict lappend out_idents $name $ident
+            if {[dict exists $anchors $ident]} {
+                lappend loads {*}[dict get $anchors $ident]
+            }
+            continue
+        }
+        dict lappend readers $ident $name
+        dict lappend in_idents $name $ident
         if {[string match old:* $ident]} {
             set point [driver_center [find_net [string range $ident 4 end]]]
-            if {$point ne ""} {
-                lappend points $point
-            }
         } elseif {[dict exists $cuts $ident] && [llength [dict get $cuts $ident]] == 1} {
             set point [driver_center [find_net [lindex [dict get $cuts $ident] 0]]]
-            if {$point ne ""} {
-                lappend points $point
-            }
-        } elseif {[dict exists $anchors $ident]} {
-            lappend points {*}[dict get $anchors $ident]
+        } else {
+            set point ""
+        }
+        if {$point ne ""} {
+            lappend inputs $point
         }
     }
-    dict set fixed $name $points
+    dict set load_points $name $loads
+    dict set input_points $name $inputs
 }
 
-# nets shared between new cells
-set shared {}
-foreach name [dict keys $cell_pins] {
-    foreach {pin ident} [dict get $cell_pins $name] {
-        if {[string match eco_net_* $ident]} {
-            dict lappend shared $ident $name
+proc mean {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc neighbours {map idents name} {
+    global position
+    set points {}
+    foreach ident $idents {
+        if {![dict exists $map $ident]} {
+            continue
+        }
+        foreach other [dict get $map $ident] {
+            if {$other ne $name && [dict exists $position $other]} {
+                lappend points [dict get $position $other]
+            }
         }
     }
+    return $points
 }
 
 proc settle {rounds} {
-    global position fixed cell_pins shared
+    global position load_points input_points cell_pins readers drivers out_idents in_idents
     for {set round 0} {$round < $rounds} {incr round} {
         foreach name [dict keys $cell_pins] {
-            set points [dict get $fixed $name]
-            foreach {pin ident} [dict get $cell_pins $name] {
-                if {![dict exists $shared $ident]} {
-                    continue
-                }
-                foreach other [dict get $shared $ident] {
-                    if {$other ne $name && [dict exists $position $other]} {
-                        lappend points [dict get $position $other]
-                    }
-                }
+            set outs [expr {[dict exists $out_idents $name] ? [dict get $out_idents $name] : {}}]
+            set ins [expr {[dict exists $in_idents $name] ? [dict get $in_idents $name] : {}}]
+            set loads [concat [dict get $load_points $name] [neighbours $readers $outs $name]]
+            set inputs [concat [dict get $input_points $name] [neighbours $drivers $ins $name]]
+            if {[llength $loads] > 0} {
+                dict set position $name [mean $loads]
+            } elseif {[llength $inputs] > 0} {
+                dict set position $name [mean $inputs]
             }
-            if {[llength $points] == 0} {
-                continue
-            }
-            set x 0.0
-            set y 0.0
-            foreach point $points {
-                set x [expr {$x + [lindex $point 0]}]
-                set y [expr {$y + [lindex $point 1]}]
-            }
-            dict set position $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
         }
     }
 }
@@ -240,21 +264,20 @@ proc nearest_candidate {candidates point} {
     return $best
 }
 
-# Each cell's cut pins join their nearest candidate
+# A cell that reads cut nets of several candidates is placed by the
+# nearest of them, where it has no loads to go by
 foreach name [dict keys $cell_pins] {
     if {![dict exists $position $name]} {
         error "$name has no neighbour to place it by"
     }
     set point [dict get $position $name]
-    set points [dict get $fixed $name]
+    set points [dict get $input_points $name]
     foreach {pin ident} [dict get $cell_pins $name] {
         if {[dict exists $cuts $ident] && [llength [dict get $cuts $ident]] > 1} {
-            set net [nearest_candidate [dict get $cuts $ident] $point]
-            dict set chosen $name/$pin $net
-            lappend points [driver_center $net]
+            lappend points [driver_center [nearest_candidate [dict get $cuts $ident] $point]]
         }
     }
-    dict set fixed $name $points
+    dict set input_points $name $points
 }
 settle 30
 
