@@ -138,39 +138,76 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of the final layout for the die, each file listed in the summary
-# with its size and the command that made it
-HANDOFF ?= $(BUILD)/handoff
-FINAL   := $(BUILD)/final/$(DESIGN)
+# Views of a release's final layout for the die, each file listed in the
+# summary with its size and the command that made it. Release 1.1 is the
+# lane inversion ECO of the 1.0 layout, whose build the ECO makes itself.
+RELEASE ?= 1.1
+
+ifeq ($(RELEASE),1.0)
+HANDOFF_BUILD   := $(BUILD)
+HANDOFF_DESIGN  := design.json
+HANDOFF_CONFIG  := $(DESIGN)
+HANDOFF_COMMAND := make handoff-1.0
+else ifeq ($(RELEASE),1.1)
+HANDOFF_BUILD   := build/lane_invert
+HANDOFF_DESIGN  := eco/design.json
+HANDOFF_CONFIG  := $(DESIGN)-lane_invert
+HANDOFF_COMMAND := make handoff
+else
+$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
+endif
+
+HANDOFF ?= $(HANDOFF_BUILD)/handoff
+FINAL   := $(HANDOFF_BUILD)/final/$(DESIGN)
+
+# The sign-off run of the release's own configuration, in its default folder
+HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_CONFIG)
+
+# RTL, bench and include folders of the release's design file
+design_list = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1)))
+HANDOFF_SOURCES := $(call design_list,$(HANDOFF_DESIGN),design["files"] + design["bench"]["files"])
+HANDOFF_INCLUDE := $(call design_list,$(HANDOFF_DESIGN),design["bench"]["inc"])
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SCENES  := func_slow func_fast shift_slow shift_fast
 
-LAYOUT_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _power.v $(HANDOFF_CORNERS:%=_%.spef))
+LAYOUT_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _power.v)
+SPEF_VIEWS   := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
 MODEL_VIEWS  := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 TIMING_VIEWS := $(HANDOFF_SCENES:%=$(HANDOFF)/timing/%.rpt)
 PIN_VIEWS    := $(HANDOFF)/pin_order.csv $(HANDOFF)/pin_order.rst
 COPY_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 BENCH_VIEWS  := $(HANDOFF)/stop_restart.rpt
 
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) FLOW_BUILD=$(HANDOFF_BUILD) $(LAYOUT) flow/handoff.tcl
 LAYOUT_STEP = HANDOFF_STEP=layout $(HANDOFF_RUN)
+SPEF_STEP   = HANDOFF_STEP=parasitics HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(HANDOFF_RUN)
 MODEL_STEP  = HANDOFF_STEP=model HANDOFF_CORNER=$(1) $(HANDOFF_RUN)
 TIMING_STEP = HANDOFF_STEP=timing HANDOFF_SCENE=$(1) $(HANDOFF_RUN)
 LEF_CHECK   = python3 checks/abstract_lef.py --lef $(HANDOFF)/$(DESIGN).lef --def $(FINAL).def
 PIN_STEP    = python3 flow/pin_order.py --def $(FINAL).def --csv $(HANDOFF)/pin_order.csv \
-                  --rst $(HANDOFF)/pin_order.rst --command "make handoff"
-BENCH_STEP  = THREADS=$(THREADS) python3 checks/stop_restart.py --netlist $(HANDOFF)/$(DESIGN).v \
-                  --netlist-options "$(SIMULATE_POWER_UP)" --work $(HANDOFF)/stop_restart --report $(BENCH_VIEWS)
+                  --rst $(HANDOFF)/pin_order.rst --command "$(HANDOFF_COMMAND)"
+BENCH_STEP  = THREADS=$(THREADS) python3 checks/stop_restart.py --design $(HANDOFF_DESIGN) \
+                  --netlist $(HANDOFF)/$(DESIGN).v --netlist-options "$(SIMULATE_POWER_UP)" \
+                  --work $(HANDOFF)/stop_restart --report $(BENCH_VIEWS)
 SDC_HEADER  = \# %s of $(DESIGN) as the die applies it at the block, whose clock trees are built
 
-# Abstract, netlists and parasitics
+# Abstract and netlists
 
 $(LAYOUT_VIEWS) &: $(FINAL).gds flow/handoff.tcl flow/settings.tcl checks/abstract_lef.py checks/defread.py
 	@mkdir -p $(HANDOFF)
 	$(LAYOUT_STEP) > $(HANDOFF)/layout.log 2>&1 || { tail -20 $(HANDOFF)/layout.log; exit 1; }
 	$(LEF_CHECK) > $(HANDOFF)/lef_check.rpt || { cat $(HANDOFF)/lef_check.rpt; exit 1; }
 	tail -1 $(HANDOFF)/lef_check.rpt
+
+# Sign-off's own extraction of each corner. The step fails while the
+# sign-off folder lacks a file or judged another DEF, so its files are
+# prerequisites only where they exist.
+
+$(SPEF_VIEWS) &: $(FINAL).gds flow/handoff.tcl \
+                 $(wildcard $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/parasitics/*.spef)
+	@mkdir -p $(HANDOFF)
+	$(SPEF_STEP) > $(HANDOFF)/parasitics.log 2>&1 || { tail -5 $(HANDOFF)/parasitics.log; exit 1; }
 
 # One Liberty view a corner, each in a session of its own
 
@@ -179,7 +216,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(SDC)
 
 # Worst paths, recovery and removal of one mode and corner a session
 
-$(HANDOFF)/timing/%.rpt: $(LAYOUT_VIEWS) $(SDC) $(SHIFT)
+$(HANDOFF)/timing/%.rpt: $(LAYOUT_VIEWS) $(SPEF_VIEWS) $(SDC) $(SHIFT)
 	@mkdir -p $(dir $@)
 	$(call TIMING_STEP,$*) > $(HANDOFF)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF)/timing_$*.log; exit 1; }
 
@@ -187,8 +224,10 @@ $(PIN_VIEWS) &: $(FINAL).gds flow/pin_order.py checks/defread.py
 	@mkdir -p $(HANDOFF)
 	$(PIN_STEP)
 
+# Stop and restart on the release's own RTL and bench
+
 $(BENCH_VIEWS): $(HANDOFF)/$(DESIGN).v checks/stop_restart.py checks/simulation.py tools/simulate.sh \
-                design.json $(RTL) $(wildcard tb/*.sv tb/*.svh)
+                $(HANDOFF_DESIGN) $(HANDOFF_SOURCES) $(wildcard $(HANDOFF_INCLUDE:%=%/*.sv) $(HANDOFF_INCLUDE:%=%/*.svh))
 	$(BENCH_STEP)
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
@@ -203,31 +242,37 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 
 view_line = printf '%-40s %12s  %s\n' '$(patsubst $(HANDOFF)/%,%,$(1))' "$$(stat -c %s $(1))" '$(2)';
 
-HANDOFF_VIEWS := $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(TIMING_VIEWS) $(PIN_VIEWS) $(COPY_VIEWS) $(BENCH_VIEWS)
+HANDOFF_VIEWS := $(LAYOUT_VIEWS) $(SPEF_VIEWS) $(MODEL_VIEWS) $(TIMING_VIEWS) $(PIN_VIEWS) $(COPY_VIEWS) $(BENCH_VIEWS)
 
 $(HANDOFF)/summary.txt: $(HANDOFF_VIEWS)
 	@for view in $^; do test -s $$view || { echo "missing or empty: $$view"; exit 1; }; done
-	@{ printf 'Hand-off views of $(DESIGN) from $(FINAL).def, sha256 %s\n\n' "$$(sha256sum < $(FINAL).def | cut -c1-12)"; \
+	@{ printf 'Hand-off views of $(DESIGN) release $(RELEASE) from $(FINAL).def, sha256 %s\n\n' \
+	       "$$(sha256sum < $(FINAL).def | cut -c1-12)"; \
 	   printf '%-40s %12s  %s\n' view bytes command; \
 	   $(foreach view,$(LAYOUT_VIEWS),$(call view_line,$(view),$(LAYOUT_STEP))) \
 	   $(call view_line,$(HANDOFF)/lef_check.rpt,$(LEF_CHECK)) \
+	   $(foreach view,$(SPEF_VIEWS),$(call view_line,$(view),$(SPEF_STEP))) \
 	   $(foreach corner,$(HANDOFF_CORNERS),$(call view_line,$(HANDOFF)/$(DESIGN)_$(corner).lib,$(call MODEL_STEP,$(corner)))) \
 	   $(foreach scene,$(HANDOFF_SCENES),$(foreach view,$(sort $(wildcard $(HANDOFF)/timing/$(scene)*.rpt)),$(call view_line,$(view),$(call TIMING_STEP,$(scene))))) \
 	   $(foreach view,$(PIN_VIEWS),$(call view_line,$(view),$(PIN_STEP))) \
 	   $(call view_line,$(HANDOFF)/$(DESIGN).gds,cp $(FINAL).gds $(HANDOFF)/) \
 	   $(foreach mode,func shift,$(call view_line,$(HANDOFF)/$(mode).sdc,header line and constraints/$(mode).sdc)) \
 	   $(call view_line,$(BENCH_VIEWS),$(BENCH_STEP)) \
-	   printf '\nNotes\n\n'; cat $(HANDOFF)/work/notes.txt; } > $@.new
+	   printf '\nNotes\n\n'; cat $(HANDOFF)/work/notes.txt $(HANDOFF)/work/parasitics.txt; } > $@.new
 	@mv $@.new $@
 
 handoff: $(HANDOFF)/summary.txt
 	@cat $<
 
-# The pin table of doc/, generated from the final layout and committed
+# Release 1.0 from the flow's own layout, into its own folder
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff RELEASE=1.0
+
+# The pin table of doc/, generated from the hand-off's final layout and committed
 doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 	python3 flow/pin_order.py --def $(FINAL).def --rst doc/pin_order.rst
 
-.PHONY: handoff doc-pins
+.PHONY: handoff handoff-1.0 doc-pins
 
 # ----------------------------------------------------------------------
 # Checks

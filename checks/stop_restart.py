@@ -22,13 +22,11 @@ REQUIRED = (r"stop and restart: \d+ events in \d+ lnk_clk cycles",
             r"lines checked \d+, faults \d+")
 
 
-def bench_run(name, design_files, options, work, timeout):
+def bench_run(name, bench, design_files, options, work, timeout):
     """Run the bench's stop and restart test; return its outcome and lines."""
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        bench = json.load(handle)["bench"]
     plusargs = [entry.split() for entry in bench["plusargs"] if TEST in entry.split()[0]]
     if len(plusargs) != 1:
-        return False, [f"{name}: design.json lists {len(plusargs)} runs of +{TEST}"]
+        return False, [f"{name}: the design file lists {len(plusargs)} runs of +{TEST}"]
 
     sources = MODELS + [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
     sources += design_files + [os.path.join(ROOT, path) for path in bench["files"]]
@@ -71,6 +69,8 @@ def bench_run(name, design_files, options, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json",
+                        help="design file of the release, which names its RTL and bench")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--netlist-options", default="",
                         help="simulator options of the netlist run, such as its start state")
@@ -79,17 +79,19 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        rtl = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
+    with open(os.path.join(ROOT, args.design)) as handle:
+        design = json.load(handle)
+    rtl = [os.path.join(ROOT, path) for path in design["files"]]
     runs = [("rtl", rtl, []),
             ("netlist", [os.path.abspath(args.netlist)], shlex.split(args.netlist_options))]
 
     failed = 0
     text = []
     for name, files, options in runs:
-        passed, lines = bench_run(name, files, options, os.path.abspath(args.work), args.timeout)
+        passed, lines = bench_run(name, design["bench"], files, options, os.path.abspath(args.work), args.timeout)
         failed += not passed
         text += [f"{name}: {'pass' if passed else 'FAIL'}"] + [f"    {line}" for line in lines] + [""]
+    text.insert(0, f"design file {args.design}, bench {', '.join(design['bench']['files'])}\n")
     text.append(f"{len(runs) - failed} passed, {failed} failed")
 
     with open(args.report, "w") as out:

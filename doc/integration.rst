@@ -411,66 +411,90 @@ and passed.
 11 Hand-off views
 =================
 
-``make handoff`` builds the hand-off views into ``build/flow/handoff/`` from a
-clean checkout, and rebuilds the layout first wherever its inputs have changed.
-The folder also holds a summary that lists every file with its size and the
-command that made it. The views of this release were built from the final
-layout of run 016, from a clean checkout. They are listed in the following
+The hand-off views of a release are built from its final layout into a folder
+of their own, which also holds a summary that lists every file with its size
+and the command that made it. The two releases are given in the following
 table.
+
+=======  ==================================  ===============================  ======================
+Release  Final layout                        Views                            Command
+=======  ==================================  ===============================  ======================
+1.0      ``build/flow/final/``, run 016      ``build/flow/handoff/``          ``make handoff-1.0``
+1.1      ``build/lane_invert/final/``, the   ``build/lane_invert/handoff/``   ``make handoff``
+         lane inversion ECO of 1.0
+=======  ==================================  ===============================  ======================
+
+Either command first rebuilds the layout of its release wherever its inputs
+have changed, that of release 1.1 through the steps of the ECO. The SPEF views
+are copied from the sign-off run of the same layout, in
+``build/signoff/slvsec_tx/`` for 1.0 and ``build/signoff/slvsec_tx-lane_invert/``
+for 1.1, so that run must come first. The build stops when one of its files is
+missing, or when its report is of another configuration or names a DEF other
+than the hand-off's own. The views are listed in the following table, and
+every one of them is built by the command of its release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 60 22
+   :widths: 22 78
 
    * - View
      - Content
-     - Command
    * - GDS
      - The routed block with fill, merged with the cell and SRAM layouts
        (``slvsec_tx.gds``).
-     - ``make handoff``
    * - Abstract LEF
      - The outline, every signal pin on its layer and edge, the TopMetal1
        straps as supply pins, and obstructions on Metal1 to TopMetal1 outside
        the keep-out (``slvsec_tx.lef``).
-     - ``make handoff``
    * - Liberty
      - One timing model a corner (slow, typical, fast), each written in a
        session of its own from the ``func`` constraints without their driving
-       cell.
-     - ``make handoff``
+       cell, on the SPEF view of its corner.
    * - Verilog
      - The routed netlist with the scan chains, with and without the
        physical-only cells, and with the supply connections.
-     - ``make handoff``
    * - SPEF
-     - The parasitics of the routed layout, one file a timing corner. The
-       kit's extraction rules hold a single RC model, so the three files
-       carry the same extraction.
-     - ``make handoff``
+     - The parasitics that sign-off timed at each corner
+       (``slvsec_tx_slow.spef``, ``slvsec_tx_typ.spef``,
+       ``slvsec_tx_fast.spef``), as described below.
    * - SDC
      - The constraints of the ``func`` and ``shift`` modes as the die applies
        them at the block (``func.sdc``, ``shift.sdc``).
-     - ``make handoff``
    * - Pin order
      - Every signal pin with its edge, order, name, layer and position, as
        CSV and as the table of section 2.
-     - ``make handoff``
    * - Timing reports
      - The worst setup and hold paths of each mode at the slow and fast
        corners.
-     - ``make handoff``
    * - Reset reports
      - Recovery and removal of every domain at the slow and fast corners.
-     - ``make handoff``
    * - Stop and restart results
-     - The testbench's stop and restart run on the RTL and on the final
-       netlist, with its events, cycles, lines and verdict.
-     - ``make handoff``
+     - The testbench's stop and restart run on the release's own RTL and
+       testbench, the ECO's patched copies for 1.1, and on the final netlist,
+       with its events, cycles, lines and verdict.
+
+The kit's extraction rules hold a single RC model, so sign-off extracts the
+layout once and scales it to each corner. Before the extraction it sets the
+via resistances to 22 ohm a cut on Cont, 20 ohm on Via1 to Via4, 4 ohm on
+TopVia1 and 2.2 ohm on TopVia2. The three SPEF files therefore hold the same
+values and differ only in their capacitance unit, which scales every
+capacitance in the file as given in the following table (run 015).
+
+=========  ===================  ==============================
+Corner     Sign-off's name      Capacitance unit (``*C_UNIT``)
+=========  ===================  ==============================
+slow       ``slow_1p08V_125C``  1.12 pF
+typical    ``typ_1p20V_25C``    1.00 pF
+fast       ``fast_1p32V_m40C``  0.88 pF
+=========  ===================  ==============================
+
+A timer that reads the unit line applies the scaling by itself. The Liberty
+views and the timing reports of the hand-off are made from these files, so
+their slacks are those of sign-off, 1.297 ns of setup at the slow corner and
+0.079 ns of hold at the fast corner in ``func`` (run 015).
 
 The Liberty views carry timing arcs against the functional clocks for the
 three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
 so the die should apply the bounds of section 6 to them and not time them on
-those arcs. The sign-off figures in these notes come from sign-off's own
-extraction of each corner, not from the hand-off SPEF, and ``make signoff``
-writes its reports on the judged layout into ``build/signoff/slvsec_tx/``.
+those arcs. ``make signoff`` writes sign-off's reports on the judged layout
+into ``build/signoff/slvsec_tx/``.

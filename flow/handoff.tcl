@@ -9,7 +9,6 @@ set step  [expr {[info exists env(HANDOFF_STEP)] ? $env(HANDOFF_STEP) : "layout"
 set work  $views/work
 file mkdir $views $work
 
-set corners {slow typ fast}
 set libs [dict create \
     slow $slow_libs \
     typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${macro}_typ_1p20V_25C.lib] \
@@ -109,22 +108,6 @@ if {$step eq "layout"} {
     write_verilog $views/${design}_physical.v
     write_verilog -include_pwr_gnd $views/${design}_power.v
 
-    # Parasitics
-
-    # The rules hold a single model, so each timing corner gets the same
-    # extraction under its own name.
-    set rules  $platform/IHP_rcx_patterns.rules
-    set models [regexp -all -line {^DensityModel\s} [read [set handle [open $rules]]]]
-    close $handle
-    if {$models != 1} {
-        error "$rules holds $models models, so each corner needs its own"
-    }
-    foreach corner $corners {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $rules
-        write_spef $views/${design}_$corner.spef
-    }
-
     set notes [open $work/notes.txt w]
     puts $notes [format "Abstract: every used layer is blocked over the die except the keep-out,\
         (%.2f, %.2f) to (%.2f, %.2f) um, which was cut out of the %d obstructions\
@@ -132,14 +115,82 @@ if {$step eq "layout"} {
     puts $notes "Netlists: $design.v leaves out the physical-only cells\
         ([join $physical {, }]); ${design}_physical.v holds every cell and\
         ${design}_power.v every cell with its supply pins."
-    puts $notes "Parasitics: [file tail $rules] holds one RC model. It is the one the\
-        flow extracts with, and it is written once for each timing corner\
-        ([join $corners {, }]), so the three SPEF files hold the same extraction."
-    set others [glob -nocomplain -directory $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx *.magic.rules]
-    if {[llength $others] > 0} {
-        puts $notes "The kit also ships [join [lsort [lmap file $others {file tail $file}]] {, }],\
-            made with open tools, which its own configuration leaves unused, and so does this flow."
+    close $notes
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# The views carry the extraction that sign-off timed at each corner, so a
+# sign-off run of exactly this DEF must come first. Its report lists the
+# sha256 of every input, and an ECO's lists the DEF it started from too,
+# so the report must also be of the release's own configuration.
+if {$step eq "parasitics"} {
+    set signoff [given HANDOFF_SIGNOFF]
+    set config  [given HANDOFF_CONFIG]
+    set def     $build/final/$design.def
+    set report  $signoff/report.json
+    set extracted {
+        slow slow_1p08V_125C
+        typ  typ_1p20V_25C
+        fast fast_1p32V_m40C
     }
+
+    if {![file exists $report]} {
+        error "no sign-off report $report: run the sign-off of $def first"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp {"inputs"\s*:\s*\{([^\}]*)\}} $text -> inputs]} {
+        error "$report lists no inputs"
+    }
+    regexp {"name"\s*:\s*"([^"]*)"} $text -> name
+    if {![info exists name] || $name ne $config} {
+        error "$report is of configuration [expr {[info exists name] ? $name : {none}}], not $config"
+    }
+    set digest [lindex [exec sha256sum $def] 0]
+    set judged {}
+    foreach {-> path sum} [regexp -all -inline {"([^"]+\.def)"\s*:\s*"([0-9a-f]{64})"} $inputs] {
+        lappend judged "$path (sha256 [string range $sum 0 11])"
+        if {$sum eq $digest} {
+            set match $path
+        }
+    }
+    if {![info exists match]} {
+        error "sign-off in $signoff judged [expr {[llength $judged] ? [join $judged {, }] : {no DEF}}],\
+            not $def (sha256 [string range $digest 0 11]): run the sign-off of this layout first"
+    }
+    set absent {}
+    foreach {corner name} $extracted {
+        if {![file exists $signoff/parasitics/$name.spef]} {
+            lappend absent $signoff/parasitics/$name.spef
+        }
+    }
+    if {[llength $absent] > 0} {
+        error "sign-off in $signoff holds no [join $absent {, }]"
+    }
+    regexp {"verdict"\s*:\s*"([^"]*)"} $text -> verdict
+
+    set scales {}
+    foreach {corner name} $extracted {
+        file copy -force $signoff/parasitics/$name.spef $views/${design}_$corner.spef
+        set handle [open $views/${design}_$corner.spef]
+        set unit ""
+        while {[gets $handle line] >= 0 && $unit eq ""} {
+            regexp {^\*C_UNIT\s+(\S+\s+\S+)} $line -> unit
+        }
+        close $handle
+        lappend scales "${design}_$corner.spef is $name.spef (C_UNIT $unit)"
+        puts "${design}_$corner.spef from $signoff/parasitics/$name.spef, C_UNIT $unit"
+    }
+
+    set notes [open $work/parasitics.txt w]
+    puts $notes "Parasitics: sign-off's own extraction of each corner, copied from\
+        $signoff/parasitics, whose run judged $match (sha256 [string range $digest 0 11],\
+        verdict [expr {[info exists verdict] ? $verdict : "not given"}]): [join $scales {, }]."
     close $notes
     exit
 }

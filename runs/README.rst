@@ -10,28 +10,34 @@ Each run that decided something has a record of its own in this folder.
 The table gives the last stage that each reached and its figures at the
 slow corner in the functional mode (worst setup and hold slack in ns,
 total negative setup slack in ns, global routing overflow in tracks,
-router violations, and cell area without SRAMs). A dash marks a figure
-that the run did not reach or did not record.
+router violations, and cell area). The cell area is the figure
+``cell_area_um2`` of sign-off's placement check, as in ``signoff.csv``.
+It counts every standard cell of the final layout that has a signal pin,
+so the logic, the clock trees, the repair and hold buffers, the tie cells
+and the antenna diodes, and leaves out the fill cells and the SRAMs. A
+dash marks a figure that the run did not reach or did not record, or an
+area whose layout is no longer kept.
 
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 Run    Subject                       Stage         WNS     TNS    Hold   Overflow  DRC    Area (um2)
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 001    Metal5 straps in the core     grid          \-      \-     \-     \-        \-     \-
 002    clock tree depth              clock tree    \-      \-     \-     \-        \-     \-
-003    first real placement          GDS           1.40    0      0.07   8         0      450,623
-004    SRAM clock pins               GDS           1.25    0      0.06   2         0      451,392
+003    first real placement          GDS           1.40    0      0.07   8         0      \-
+004    SRAM clock pins               GDS           1.25    0      0.06   2         0      479,909
 005    Metal5 over own rails         grid          \-      \-     \-     \-        \-     \-
-006    both modes, both corners      GDS           1.25    0      0.06   2         0      451,392
-007    outline at RTL freeze         GDS           1.29    0      0.13   52        0      450,185
-008    ECO stage after routing       GDS           1.29    0      0.13   52        0      450,185
-009    first whole sign-off          sign-off      1.21    0      0.10   \-        0      451,684
-010    committed flow signed off     sign-off      1.26    0      0.17   \-        0      450,185
+006    both modes, both corners      GDS           1.25    0      0.06   2         0      479,909
+007    outline at RTL freeze         GDS           1.29    0      0.13   52        0      476,750
+008    ECO stage after routing       GDS           1.29    0      0.13   52        0      476,750
+009    first whole sign-off          sign-off      1.21    0      0.10   \-        0      478,318
+010    committed flow signed off     sign-off      1.26    0      0.17   \-        0      476,750
 011    lane count                    synthesis     \-      \-     \-     \-        \-     \-
-012    make signoff, final bench     sign-off      1.26    0      0.17   \-        0      450,185
+012    make signoff, final bench     sign-off      1.26    0      0.17   \-        0      476,750
 013    channel mouth overflow        global route  1.26    0      0.10   1         \-     \-
 014    regions and pin order         global route  1.31    0      0.23   0         \-     \-
 015    sign-off of run 014 layout    sign-off      1.30    0      0.30   0         0      476,681
 016    clean checkout and release    sign-off      1.30    0      0.30   \-        0      476,681
+017    recovery on lnk_clk resets    timing        \-      \-     \-     \-        \-     \-
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
@@ -44,3 +50,11 @@ Runs 007 and 008 are the committed flow, in which the ECO stage found
 nothing to repair. Run 009 judged the first layout of run 007, built on
 the build-only copy, and run 010 the committed flow's layout. Their
 figures are sign-off's own, and run 010's stand in ``signoff.csv``.
+
+The areas of runs 004 to 012 were taken again from the layouts that the
+build folder still holds: sign-off's reports of runs 009 and 010, and a
+placement check of sign-off on the layout of runs 004 and 006. Runs 007,
+008, 010 and 012 share one layout. The layout of run 003 is gone.
+
+Run 017 built no layout. It timed the layouts of runs 010 and 015 again,
+and the global routing stage of run 015 in a scratch build.
