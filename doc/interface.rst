@@ -225,6 +225,13 @@ reset every lane holds the idle pair 0xA0D7C (K28.5- in slot 0, K28.5+ in slot
 1), and between packets the lanes send idle pairs. A lane whose
 ``lane_enable`` bit is 0 sends idle pairs only.
 
+A lane whose ``lane_invert`` bit is 1 sends every bit of its lane word
+inverted, because the bit stands for a P and N wire pair that the package
+swaps. This covers the idle pairs between packets, the idle pairs of a
+disabled lane and the reset idle pair (then 0x5F283). The polarity changes
+only while the link is idle, so a packet is always sent in one polarity on
+every lane (section 6.3).
+
 4.2 Packet timing
 -----------------
 
@@ -352,7 +359,7 @@ keeps them, not by ``ring_rst_n``.
      - [15:8]
      - version
      - RO
-     - 0x01
+     - 0x02
    * -
      -
      - [31:16]
@@ -383,6 +390,12 @@ keeps them, not by ``ring_rst_n``.
      - ``lane_enable``
      - RW
      - 1 for each lane below ``LANES``, bits at or above ``LANES`` read 0
+   * -
+     -
+     - [23:16]
+     - ``lane_invert``
+     - RW
+     - 0, bits at or above ``LANES`` read 0
    * - 0x08
      - ``PIX_STATUS``
      - [15:0]
@@ -414,7 +427,9 @@ keeps them, not by ``ring_rst_n``.
      - RO
      - 0, by ``pix_rst_n``
 
-``ID`` reads 0x5EC00108 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00. A
+``ID`` reads 0x5EC00208 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
+Release 1.0 reads version 0x01 and has no ``lane_invert``, whose bits read 0
+there and ignore writes. A
 packet is counted in ``packets sent`` when the PHY has taken its end code on
 every lane, and in ``frames sent`` as well when it carries the frame-end flag.
 Marker errors are the ignored beats and the ``pix_sof`` flags without ``pix_sol``
@@ -424,19 +439,34 @@ of section 3.2.
 ----------------------
 
 Each ``CONFIG`` write marks its ``pix_clk`` fields (``mirror``,
-``test_pattern``) and its ``lnk_clk`` fields (``raw10``, ``lane_enable``) for a
-push. A push loads a ring-domain push register and raises a request. The
+``test_pattern``) and its ``lnk_clk`` fields (``raw10``, ``lane_enable``,
+``lane_invert``) for a push. A push loads a ring-domain push register and raises a request. The
 destination synchronizes the request, loads its shadow from the push register
 and raises an acknowledge, then the ring drops the request and the destination
 drops the acknowledge. A push takes at most 6 edges of the destination clock and
 6 of ``ring_clk``, and the two destinations are pushed independently.
 
 The ``pix_clk`` domain loads its working copy from its shadow at each accepted
-``pix_sof`` line. The ``lnk_clk`` domain loads its copy at the start of each
-packet with the frame-start flag. A write therefore takes effect from the first
-frame that starts after its push has ended, in each domain. To change fields of
-both domains for the same frame, the write must come at least 0.4 us before that
-frame's first ``pix_sol``.
+``pix_sof`` line. The ``lnk_clk`` domain loads its copy of ``raw10`` and
+``lane_enable`` at the start of each packet with the frame-start flag. A write
+therefore takes effect from the first frame that starts after its push has
+ended, in each domain. To change fields of both domains for the same frame, the
+write must come at least 0.4 us before that frame's first ``pix_sol``.
+
+``lane_invert`` takes effect without waiting for a frame, because it is set
+during bring-up, before the first frame or between trial lines. The
+``lnk_clk`` domain loads its copy of ``lane_invert`` from the shadow on
+every edge at which the link is idle, which is when no packet is in flight and
+every lane is quiet (not in a packet and no end code in its lane word). The
+lane words take the new polarity from the next edge. On an idle link a write
+therefore shows at the lanes at most 2 ``lnk_clk`` edges after its push has
+ended, so within 6 ``ring_clk`` and 8 ``lnk_clk`` edges of the write's last
+byte. While a packet is in flight the new value waits for the first idle edge
+after its last end code, and a packet never changes polarity part way. An
+inverted K28.5 is the K28.5 of the other disparity, so idle pairs and start and
+end codes decode in either polarity. The polarity shows in the data bytes and
+in the reset idle pair, and a change on an idle link costs a receiver one
+running disparity error.
 
 6.4 Status snapshots
 --------------------
@@ -478,7 +508,9 @@ behaves as follows:
   released before the clear request reaches it is never held or cut, and the
   lines in the buffer are then kept and sent,
 * while both resets stay low the clear repeats about every 0.3 us, and a clear
-  of an empty buffer changes nothing,
+  of an empty buffer changes nothing but ``lane_invert`` in the ``lnk_clk``
+  domain, which is plain until the ring's push after the clear ends
+  (section 8),
 * ``lnk_clk`` must run for a clear to start, and a clear that has started
   waits for ``pix_clk`` (section 8).
 
@@ -545,11 +577,20 @@ the table below.
        the next frame.
    * - ``CONFIG`` write during a frame
      - The frame in progress keeps its setting in both domains. The new value
-       applies from the next frame that starts after the push.
+       applies from the next frame that starts after the push, except
+       ``lane_invert``, which applies from the first idle edge after the push.
+   * - ``lane_invert`` write during a packet
+     - The packet keeps its polarity on every lane to its last end code. The
+       idle pairs after it change polarity from the edge after the first idle
+       edge that follows the push, so one or more idle pairs after the packet
+       can still show the old polarity.
    * - ``CONFIG`` write with ``pix_clk`` (or ``lnk_clk``) stopped
      - The push to that domain waits and completes within 6 edges after the
        clock restarts. The other domain's push is not delayed. A ``pix_sof``
-       line in those 6 edges can still use the old value.
+       line in those 6 edges can still use the old value. A stopped link has
+       drained its lanes to idle pairs, so ``lane_invert`` shows within 8
+       ``lnk_clk`` edges after the restart, unless a packet starts first, which
+       is then sent whole in the old polarity.
    * - ``CONFIG`` write while the ring is in reset
      - Not seen, and the frame is not forwarded.
    * - ``ring_rst_n`` during a push
@@ -560,6 +601,12 @@ the table below.
    * - ``pix_rst_n`` or ``lnk_rst_n`` during a push
      - The push completes, because the shadow and its receive flops are
        retained. The working copies are kept.
+   * - ``lnk_rst_n`` and ``lane_invert``
+     - The reset idle pairs are sent in the polarity of the working copy,
+       which ``lnk_rst_n`` keeps. The link is idle in reset, so a push that
+       ends during the reset changes the polarity of the reset idle pairs at
+       once. An aborted packet's idle pairs keep its polarity until the lanes
+       are quiet.
    * - ``pix_rst_n`` around the commit edge
      - The line is either committed whole, with the pointer advanced, or
        refused. A damaged line is never committed.
@@ -583,7 +630,9 @@ the table below.
        neither.
    * - Both resets held for a long time
      - A new clear runs about every 0.3 us. Each clears an empty buffer and
-       changes nothing, and each makes the ring push ``CONFIG`` again.
+       makes the ring push ``CONFIG`` again. Each sets ``lane_invert`` to 0
+       in the ``lnk_clk`` domain until that push ends, so an inverted lane
+       sends plain reset idle pairs for up to about 0.2 us after every clear.
    * - Combined reset with ``pix_clk`` stopped
      - The ``lnk_clk`` side starts the clear and waits, sending nothing, until
        ``pix_clk`` runs. The write side then clears if ``pix_rst_n`` is still
@@ -593,7 +642,14 @@ the table below.
    * - Buffer clear, then the ring
      - The ring pushes every ``CONFIG`` field again. If the ring is in reset
        at the time, its ``CONFIG`` holds the reset values, which are also what
-       the clear loaded.
+       the clear loaded. The clear sets ``lane_invert``'s shadow and working
+       copy to 0, so the lanes send idle pairs in the plain polarity from the
+       clear until the push of the ring's value ends, up to about 0.2 us. A
+       clear near the end of the overlap can leave them plain for that long
+       after both resets have risen, and each change of polarity costs a
+       receiver one running disparity error.
+   * - ``lane_invert`` set on a disabled lane
+     - The lane sends inverted idle pairs.
    * - ``lnk_rst_n`` with ``lnk_stop_req`` high and ``lnk_stop_ack`` low
      - The packet in flight is aborted and sent again. The acknowledge rises
        only after every committed line has been sent.

@@ -388,6 +388,14 @@ disparity, K28.5- in slot 0 (0x17C) and K28.5+ in slot 1 (0x283), so each lane
 reads 0xA0D7C, and the running disparity is negative. The lane word register is
 never clock-gated. A receiver takes its running disparity from the idle pairs.
 
+From release 1.1 an exclusive-OR stage ahead of the lane word register inverts
+all 20 bits of lane n when its ``lane_invert`` bit is set, so that a package
+that swaps the P and N wires of a lane can be corrected from the register ring.
+The reset idle pair goes through the same stage and reads 0x5F283 on an
+inverted lane. The running disparity and the encoders are those of the plain
+word, so the receiver sees an ordinary 8b/10b stream once the package has
+swapped the pair back.
+
 5 Register ring
 ===============
 
@@ -400,8 +408,8 @@ section 6. The registers are summarized below.
 ========  =================  ======  ======================================================
 Address   Name               Access  Content
 ========  =================  ======  ======================================================
-0x00      ``ID``             RO      0x5EC0, version 0x01, ``LANES``
-0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``
+0x00      ``ID``             RO      0x5EC0, version 0x02, ``LANES``
+0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``, ``lane_invert``
 0x08      ``PIX_STATUS``     RO      lines refused, lines committed
 0x0C      ``LNK_STATUS``     RO      packets sent, frames sent
 0x10      ``MARKER_ERRORS``  RO      pixel-bus marker errors
@@ -410,11 +418,29 @@ Address   Name               Access  Content
 Each ``CONFIG`` write is pushed in the background into a shadow register in the
 domain that uses the field, through a request and acknowledge handshake, and is
 never waited for. ``mirror`` and ``test_pattern`` go to the ``pix_clk`` domain,
-and ``raw10`` and ``lane_enable`` to the ``lnk_clk`` domain. The ``pix_clk``
-domain loads its working copy at each accepted ``pix_sof`` line and the
-``lnk_clk`` domain at the start of each packet with the frame-start flag. The
-timing of a push and the outcome of every write that meets a push or a reset are
-specified in the slvsec_tx Interface Specification, sections 6.3 and 8.
+and ``raw10``, ``lane_enable`` and ``lane_invert`` to the ``lnk_clk`` domain, in
+one push register of 2 x ``LANES`` + 1 bits. The ``pix_clk`` domain loads its
+working copy at each accepted ``pix_sof`` line and the ``lnk_clk`` domain its
+copy of ``raw10`` and ``lane_enable`` at the start of each packet with the
+frame-start flag.
+
+``lane_invert`` has a working copy of its own, loaded from the shadow on every
+``lnk_clk`` edge at which the link is idle (no packet in flight, every lane
+quiet). The polarity is set during bring-up, often before any frame or while
+frames are still being tried lane by lane, so it takes effect at the next gap
+between packets rather than at the next frame. It must never change inside a
+packet, whose lanes the receiver aligns and decodes together. An inverted
+K28.5 is the K28.5 of the other disparity, so the idle pairs and the start and
+end codes decode in either polarity, and the polarity shows only in the data
+bytes, as running disparity errors, and in the reset idle pair, whose
+disparity is fixed.
+The idle signal is the one that the clock stop handshake already uses, so a
+stopped or reset link, which is idle, takes the new polarity as soon as its
+push ends. Like the other ``lnk_clk`` configuration, the shadow and the working
+copy are retained through ``lnk_rst_n`` and cleared only by the buffer clear,
+after which the ring pushes every field again. The timing of a push and the
+outcome of every write that meets a packet, a push, a clock stop or a reset
+are specified in the slvsec_tx Interface Specification, sections 6.3 and 8.
 
 The status counters live in their own domains and reach the ring through a
 continuous snapshot handshake for each source domain. A disabled lane sends idle
@@ -529,7 +555,9 @@ A request that reaches the write side after ``pix_rst_n`` has risen is declined,
 so a running write side is never held or cut. The read side clears only when
 the write side did, so both pointers clear or neither does. While both resets
 stay low, a new clear runs about every 0.3 us (at most 26 ``lnk_clk`` and 8
-``pix_clk`` edges apart), and a clear of an empty buffer changes nothing.
+``pix_clk`` edges apart), and a clear of an empty buffer changes nothing but
+the ``lane_invert`` copies of the ``lnk_clk`` domain, which read 0 until the
+ring's push after the clear ends (section 5).
 
 The clear logic has no functional reset. A handshake state is trusted only while
 the shift register is empty, which every handshake ensures, so other power-up
@@ -1172,3 +1200,104 @@ looks inside the SRAM, which is the kit's. Equivalence is proved with
 ``scan_en`` and ``scan_mode`` at 0, and the scan outputs are not compared. The
 fast-corner hold of 0.079 ns, on an SRAM read address input, is the thinnest
 margin of the layout.
+
+13 Release 1.1 lane inversion ECO
+=================================
+
+Release 1.1 adds ``lane_invert`` (sections 4.9 and 5) to the signed-off 1.0
+layout as an ECO. The 1.0 sources, constraints, testbench and stage scripts
+stay as they are and still build the 1.0 database. The RTL and testbench
+change is a patch that make applies to a copy of the sources.
+
+13.1 Logic
+----------
+
+The patch adds 32 registers and the logic around them. The table below lists
+them by domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Registers
+     - Count
+     - Clock
+     - Initialized by
+   * - ``CONFIG`` bits [23:16]
+     - 8
+     - ``ring_clk``, gated with ``CONFIG``
+     - ``ring_rst_n``
+   * - Push register bits [16:9]
+     - 8
+     - ``ring_clk``
+     - each push
+   * - Shadow bits [16:9]
+     - 8
+     - ``lnk_clk``
+     - the buffer clear
+   * - Working copy
+     - 8
+     - ``lnk_clk``
+     - the buffer clear
+
+The inversion itself is one exclusive-OR per lane word bit, 160 in all, ahead
+of the lane word registers. The read multiplexer of ``CONFIG`` bits [23:16] and
+the ``ID`` version bits change as well.
+
+13.2 Netlist patch
+------------------
+
+No tool computes a functional patch, so the project derives one. The patched
+copy is synthesized with the 1.0 synthesis script. The resynthesized netlist and
+the routed 1.0 netlist are simulated together from the same random values at
+every register output, port and SRAM output, matched by name, with a uniform
+part and blocks of biased values so that wide gates also switch. Each register
+input, SRAM input, clock gate enable or output whose value differs is an
+endpoint of the patch. Its new fan-in cone is copied from the resynthesized
+netlist down to nets that equal a net of the routed netlist, and each such cut
+is proved by an SMT solver before it is used. Where the new value is the old
+one exclusive-ORed with a cheaper signal, one XOR on the old net replaces the
+copy, which is the form that all 160 lane word bits and the two ``ID`` version
+bits take. Cells that the rewiring leaves without a load are removed. Sign-off's
+equivalence check then proves the final netlist equal to the resynthesized one
+and to the patched RTL.
+
+13.3 Layout
+-----------
+
+The patch stage reads the 1.0 routed database with sign-off's extraction of it
+for each corner, removes the fill, adds the new cells and connections, and
+reads the constraints again, because they find the new registers by name. Each
+new cell is put at the mean of its loads, so each XOR lands beside its lane
+word register, where the lane word registers are made along the east edge below
+the keep-out. The start cells are locked while the new cells are legalized, so
+no 1.0 cell moves. A new net with more loads than the fanout limit of 8 is
+split into groups of neighbouring loads behind buffers, and the loads that the
+patch adds to a 1.0 net go behind buffers of their own where the net is full.
+A new register is clocked from the nearest leaf of its own clock's tree that
+has a sink to spare, traced to the clock's source through buffers alone. The
+changed nets are routed again incrementally. The flow's own repair and finish
+stages then run unchanged on the result.
+
+The new registers are not on the scan chains. Joining them would rewire the
+scan inputs of 1.0 registers across the die and lengthen the chains, for 32 of
+3,833 registers (0.8%). Their clocks run in test and their enables come from
+chain registers, so they change during shift and are not controlled by a
+scan pattern. To keep them from masking the lane words in capture, the
+inversion is forced off while ``scan_mode`` is 1 (an AND with the inverted
+``scan_mode`` on each lane's polarity), and the lane word registers capture
+the same values as in 1.0. The ring node's capture of read data differs from
+1.0 in ``ID`` bits [9:8] and ``CONFIG`` bits [23:16], the latter coming from
+registers off the chains, so patterns from 1.0 must be generated again or
+masked at those bits. The scan shift simulation runs on the ECO's layout and
+flushes the 1.0 chains unchanged.
+
+13.4 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, a variant of ``slvsec_tx`` with the
+same limits. Its frozen table takes the 1.0 routed layout as the start and
+keeps the ports, the pin shapes and order, the outline and the placement of
+every 1.0 cell, except the 24 cells of the old ``CONFIG`` read multiplexer for
+bits [23:16] that the patch removes. Its own goals bound the cells added and
+the nets rerouted from the patch's estimate.

@@ -32,10 +32,18 @@ index 3668b46..70b074c 100644
              word_end  <= code_end;
          end
 diff --git a/rtl/lnk_datapath.sv b/rtl/lnk_datapath.sv
-index c9f8a68..0b9f16a 100644
+index c9f8a68..3f74747 100644
 --- a/rtl/lnk_datapath.sv
 +++ b/rtl/lnk_datapath.sv
-@@ -26,6 +26,7 @@ module lnk_datapath
+@@ -11,6 +11,7 @@ module lnk_datapath
+     input  logic                rst_n,
+     input  logic                rst_sampled,
+     input  logic                scan_en,
++    input  logic                scan_mode,
+     input  logic                line_ready,
+     input  logic                rd_bank,
+     input  logic [15:0]         meta_line,
+@@ -26,6 +27,7 @@ module lnk_datapath
      input  logic                cfg_clear,
      input  logic                cfg_raw10,
      input  logic [LANES-1:0]    cfg_lane_enable,
@@ -43,7 +51,7 @@ index c9f8a68..0b9f16a 100644
      output logic [15:0]         packets_sent,
      output logic [15:0]         frames_sent,
      output logic [20*LANES-1:0] lane_word
-@@ -53,6 +54,19 @@ module lnk_datapath
+@@ -53,6 +55,24 @@ module lnk_datapath
          end
      end
  
@@ -51,6 +59,7 @@ index c9f8a68..0b9f16a 100644
 +    // is quiet, so a link that is still idle takes a new setting at once and
 +    // a packet never changes polarity part way.
 +    logic [LANES-1:0] lane_invert;
++    logic [LANES-1:0] lane_polarity;
 +
 +    always_ff @(posedge clk) begin
 +        if (cfg_clear) begin
@@ -60,14 +69,18 @@ index c9f8a68..0b9f16a 100644
 +        end
 +    end
 +
++    // The working copy is off the scan chains, so in test the lane words
++    // are captured without it, as in release 1.0.
++    assign lane_polarity = lane_invert & ~{LANES{scan_mode}};
++
      // ------------------------------------------------------------------------
      // Read controller
      // ------------------------------------------------------------------------
-@@ -170,6 +184,7 @@ module lnk_datapath
+@@ -170,6 +190,7 @@ module lnk_datapath
              .scan_en     (scan_en),
              .start       (lane_start),
              .enable      (lane_enable[n]),
-+            .invert      (lane_invert[n]),
++            .invert      (lane_polarity[n]),
              .pair_valid  (pair_valid[n]),
              .pair_data   (pair_data[n]),
              .pair_last   (pair_last[n]),
@@ -204,7 +217,7 @@ index 0aad18f..00dde2e 100644
      always_comb begin
          case (address)
 diff --git a/rtl/slvsec_tx.sv b/rtl/slvsec_tx.sv
-index 62a61b6..545b0ae 100644
+index 62a61b6..cb4b309 100644
 --- a/rtl/slvsec_tx.sv
 +++ b/rtl/slvsec_tx.sv
 @@ -209,10 +209,11 @@ module slvsec_tx #(
@@ -220,7 +233,15 @@ index 62a61b6..545b0ae 100644
      logic             lnk_snap_req;
      logic             lnk_snap_ack;
      logic [31:0]      lnk_snap_data;
-@@ -266,21 +267,22 @@ module slvsec_tx #(
+@@ -251,6 +252,7 @@ module slvsec_tx #(
+         .rst_n           (lnk_reset_n),
+         .rst_sampled     (lnk_rst_sampled),
+         .scan_en         (scan_en),
++        .scan_mode       (scan_mode),
+         .line_ready      (line_ready),
+         .rd_bank         (rd_bank),
+         .meta_line       (meta_line),
+@@ -266,21 +268,22 @@ module slvsec_tx #(
          .cfg_clear       (lnk_clear),
          .cfg_raw10       (cfg_raw10),
          .cfg_lane_enable (cfg_lane_enable),

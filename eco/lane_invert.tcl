@@ -28,8 +28,10 @@ set dbu   [$block getDefUnits]
 remove_fillers
 
 set start_status {}
+set start_masters {}
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -586,9 +588,70 @@ dict for {name loads} $patch_loads {
     lappend split_report [format "%-48s %3d loads, %d buffers" $name [llength $all] [llength $groups]]
 }
 legalize
-set resized {}
 foreach inst $buffers {
     lappend new_cells $inst
+}
+
+# ----------------------------------------------------------------------
+# Timing of the new logic
+# ----------------------------------------------------------------------
+
+# The new cells are sized and their nets buffered on wires estimated from
+# the placement, with a margin, because the new link idle logic gathers
+# all eight lanes over 1.6 mm. Start cells and the start nets that the
+# patch leaves alone are untouchable, so only new logic changes.
+set patch_setup_margin 0.5
+set new_names {}
+foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+}
+set patch_nets_touched {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set patch_nets_touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $patch_nets_touched [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $patch_setup_margin
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+legalize
+
+# Every cell that the start lacks is new, whichever step made it
+set timing_cells {}
+set new_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_status $name]} {
+        lappend new_cells $inst
+        if {![dict exists $new_names $name]} {
+            lappend timing_cells $name
+        }
+    }
+}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    }
 }
 check_placement -verbose -report_file_name $reports/placement.rpt
 
@@ -596,6 +659,10 @@ set placed_report {}
 foreach cell $patch_cells {
     set name [lindex $cell 0]
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend placed_report [format "%-56s removed by the timing repair" $name]
+        continue
+    }
     set at [center $inst]
     lappend placed_report [format "%-56s %-18s %8.1f %8.1f  %6.1f um from its aim" $name [[$inst getMaster] getName] \
         {*}$at [distance $at [dict get $position $name]]]
@@ -665,6 +732,7 @@ puts $file "cells added    [llength $new_cells]"
 puts $file "cells removed  [llength $removed]"
 puts $file "cells resized  [llength $resized]"
 puts $file "fanout buffers [llength $buffers]"
+puts $file "timing cells   [llength $timing_cells]"
 puts $file "nets rerouted  $rerouted"
 puts $file "\nRemoved cells"
 foreach item $removed {

@@ -35,19 +35,20 @@ reason = "the 24 cells of the 1.0 read multiplexer for CONFIG bits [23:16] (shif
 # Patch size
 # ----------------------------------------------------------------------
 
-# The patch's own figures before layout: 329 cells from the cone copy
-# (160 lane XORs, 32 registers, 24 ties, 113 others), four fanout buffers
-# for each of the eight 21-load lane polarity nets, and up to eight more
-# for start nets that reach their fanout limit.
+# The patch's own figures before layout: 341 cells from the cone copy
+# (160 lane XORs, 32 registers, 24 ties, 8 scan masks, 117 others), four
+# fanout buffers for each of the eight 21-load lane polarity nets and a few
+# for start nets at their fanout limit (37 in the patch stage), and up to
+# 100 for the margin repair of the link idle logic (58 in the patch stage)
 [[goal]]
 figure = "cells_added"
-max    = 400
+max    = 480
 
-# Every net on a pin of a new cell or of a rewired endpoint, 627 in the
-# patch stage's count, and the router's touch-ups of neighbours
+# Every net on a pin of a new cell or of a rewired endpoint (686 in the
+# patch stage's count), and the router's touch-ups of neighbours
 [[goal]]
 figure = "nets_rerouted"
-max    = 800
+max    = 900
 
 # ----------------------------------------------------------------------
 # Modes
