@@ -3,8 +3,9 @@
 # lane_room.py    Free sites beside each lane's word registers
 # ----------------------------------------------------------------------
 """For each lane, the area of the 1.0 layout's fill cells within a margin
-of its 20 lane word registers, against the area of the lane's XOR cells,
-and how far each XOR landed from its register (x plus y)."""
+of its 20 lane word registers, against the area of the cells that drive
+their inputs anew (an XOR each, or a gate of the copied cone), and how far
+each landed from its register (x plus y)."""
 
 import argparse
 import json
@@ -35,8 +36,9 @@ def main():
     # each lane word register's XOR, by the net that the patch rewires to it
     driver = {}
     for cell in patch["cells"]:
-        if cell["master"].startswith("sg13g2_xor2"):
-            driver[cell["pins"]["X"]] = cell["name"]
+        for pin in ("X", "Y"):
+            if pin in cell["pins"]:
+                driver[cell["pins"][pin]] = cell["name"]
     xor_of = {item["inst"]: driver[item["net"]] for item in patch["rewire"]
               if "lane_word" in item["inst"] and item["net"] in driver}
 
@@ -46,7 +48,7 @@ def main():
         y = component.y / units
         return x, y, x + macro.width, y + macro.height
 
-    print("%-5s %-28s %9s %5s %6s %7s %9s" % ("lane", "word registers (um)", "free um2", "XORs", "um2", "share", "farthest"))
+    print("%-5s %-28s %9s %5s %6s %7s %9s" % ("lane", "word registers (um)", "free um2", "cells", "um2", "share", "farthest"))
     for lane in range(args.lanes):
         pattern = re.compile(r"^u_lnk_datapath\.g_lane\\\[%d\\\]\.u_lane\.lane_word\\\[\d+\\\]" % lane)
         words = [box(c) for name, c in start.components.items() if pattern.match(name)]
@@ -62,7 +64,7 @@ def main():
 
         free = sum((b[2] - b[0]) * (b[3] - b[1]) for b in map(box, (c for c in start.components.values()
                                                                     if c.cell.startswith("sg13g2_fill"))) if inside(b))
-        # the XOR of each word register, by the net it drives into it
+        # the new driver of each word register's input
         lane_cells = []
         farthest = 0.0
         for register, xor in xor_of.items():
