@@ -89,7 +89,8 @@
       "+test=clear +seed=1",
       "+test=markers +seed=1",
       "+test=review +seed=1",
-      "+test=scan_capture +seed=1"
+      "+test=scan_capture +seed=1",
+      "+test=lane_invert +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

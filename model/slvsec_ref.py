@@ -24,6 +24,8 @@ TAIL_WORDS = 6
 
 SUPPORTED_LANES = (7, 8)
 
+WORD_MASK = 0xFFFFF
+
 
 # ============================================================================
 # Configuration and lines
@@ -36,11 +38,15 @@ class Config:
     mirror: bool = False
     test_pattern: bool = False
     lane_enable: int = -1
+    lane_invert: int = 0
 
     def enabled(self, lane):
         if self.lane_enable < 0:
             return True
         return bool((self.lane_enable >> lane) & 1)
+
+    def inverted(self, lane):
+        return bool((self.lane_invert >> lane) & 1)
 
 
 @dataclass
@@ -390,7 +396,8 @@ def lane_streams(lines, config):
     """Each lane's code words of a run of packets, with the disparity after each.
 
     Idle pairs are left out. Every lane starts from the reset disparity, and a
-    disabled lane has no code words.
+    disabled lane has no code words. An inverted lane has all 20 bits of each
+    word inverted, while the disparity given is still the encoder's.
     """
     encoders = [LaneEncoder() for _ in range(config.lanes)]
     out = [[] for _ in range(config.lanes)]
@@ -398,9 +405,10 @@ def lane_streams(lines, config):
         for lane, words in enumerate(packet_symbols(line, config)):
             if not config.enabled(lane):
                 continue
+            mask = WORD_MASK if config.inverted(lane) else 0
             for (s0, k0), (s1, k1) in words:
                 word = encoders[lane].word(s0, s1, k0, k1)
-                out[lane].append((word, encoders[lane].rd))
+                out[lane].append((word ^ mask, encoders[lane].rd))
     return out
 
 
@@ -409,7 +417,9 @@ def transmit(lines, config):
     return [[word for word, _ in lane] for lane in lane_streams(lines, config)]
 
 
-def idle_word(rd):
+def idle_word(rd, inverted=False):
+    """Idle pair sent at disparity rd. Inverted, it reads as the pair of the other disparity."""
     encoder = LaneEncoder()
     encoder.rd = rd
-    return encoder.word(K28_5, K28_5, True, True)
+    word = encoder.word(K28_5, K28_5, True, True)
+    return word ^ WORD_MASK if inverted else word

@@ -306,5 +306,50 @@ class PacketTest(unittest.TestCase):
         self.assertEqual(len(both[3]), 928)
 
 
+# ============================================================================
+# Lane inversion
+# ============================================================================
+
+class InversionTest(unittest.TestCase):
+
+    def test_off_by_default(self):
+        lines = [random_line(11, number=0, frame_start=True, frame_end=True)]
+        plain = ref.transmit(lines, ref.Config())
+        self.assertEqual(ref.Config().lane_invert, 0)
+        self.assertEqual(ref.transmit(lines, ref.Config(lane_invert=0)), plain)
+
+    def test_inverted_lanes_carry_complements(self):
+        lines = [random_line(12, n, n == 0, n == 1) for n in range(2)]
+        plain = ref.lane_streams(lines, ref.Config())
+        inverted = ref.lane_streams(lines, ref.Config(lane_invert=0x25))
+        for lane in range(8):
+            for (word, rd), (other, other_rd) in zip(plain[lane], inverted[lane]):
+                self.assertEqual(other_rd, rd)
+                self.assertEqual(other, word ^ 0xFFFFF if lane in (0, 2, 5) else word)
+
+    def test_inverted_stream_decodes_after_inversion(self):
+        table = decode_table()
+        line = random_line(13, number=3, frame_start=True)
+        config = ref.Config(lane_invert=0x80)
+        words = ref.transmit([line], config)[7]
+        symbols = []
+        for word in words:
+            word ^= 0xFFFFF
+            symbols += [next(iter(table[word & 0x3FF])), next(iter(table[word >> 10]))]
+        expected = [symbol for pair in ref.packet_symbols(line, config)[7] for symbol in pair]
+        self.assertEqual(symbols, expected)
+
+    def test_inverted_idle_pair(self):
+        for rd in (-1, 1):
+            self.assertEqual(ref.idle_word(rd, inverted=True), ref.idle_word(-rd))
+        self.assertEqual(ref.idle_word(-1), 0xA0D7C)
+        self.assertEqual(ref.idle_word(-1, inverted=True), 0x5F283)
+
+    def test_disabled_lane_has_no_words_when_inverted(self):
+        lines = [random_line(14, number=0, frame_start=True)]
+        out = ref.transmit(lines, ref.Config(lane_enable=0xF7, lane_invert=0x08))
+        self.assertEqual(out[3], [])
+
+
 if __name__ == "__main__":
     unittest.main()
