@@ -8,6 +8,10 @@ set start     $env(PATCH_START)
 set patch     $env(PATCH_FILE)
 set reports   $build/route
 set max_loads $cts_cluster_size
+
+# A new register's clock wire from its leaf buffer, longest, as the tree's
+# clusters are 60 um across
+set clock_reach 100.0
 file mkdir $reports
 
 read_db $start
@@ -181,6 +185,96 @@ foreach name [dict keys $cell_pins] {
     dict set input_points $name $inputs
 }
 
+# Clock tree leaves: nets driven by tree buffers, traced up to the
+# source through buffers alone, so that a gated branch never clocks a
+# register of its ungated source
+proc tree_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            if {$driver eq ""} {
+                return "port:[$net getName]"
+            }
+            return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# the nearest leaf with a sink to spare
+proc nearest_leaf {names point} {
+    set best ""
+    set best_distance ""
+    foreach name $names {
+        set net [find_net $name]
+        if {[load_count $net] >= $::max_loads} {
+            continue
+        }
+        set d [distance [driver_center $net] $point]
+        if {$best eq "" || $d < $best_distance} {
+            set best $net
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        dict lappend leaves [tree_source $net] [$net getName]
+    }
+}
+
+# A new bit of a register that 1.0 already has goes beside the old bits,
+# in the same domain and under the same clock tree
+set sibling_points {}
+foreach cell $patch_cells {
+    lassign $cell name master pins clock
+    if {$clock eq ""} {
+        continue
+    }
+    set base [lindex [split $name "\\"] 0]
+    set points {}
+    foreach inst [$block getInsts] {
+        set other [$inst getName]
+        if {[dict exists $start_status $other] && [string first "$base\\\[" $other] == 0} {
+            lappend points [center $inst]
+        }
+    }
+    # a register of a clock gate of its own goes beside that gate's registers
+    if {[llength $points] == 0 && [string match *_gate.* $clock] && [dict exists $leaves $clock]} {
+        foreach leaf [dict get $leaves $clock] {
+            foreach iterm [[find_net $leaf] getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend points [center [$iterm getInst]]
+                }
+            }
+        }
+    }
+    if {[llength $points] > 0} {
+        dict set sibling_points $name $points
+    }
+}
+
 proc mean {points} {
     set x 0.0
     set y 0.0
@@ -208,14 +302,16 @@ proc neighbours {map idents name} {
 }
 
 proc settle {rounds} {
-    global position load_points input_points cell_pins readers drivers out_idents in_idents
+    global position load_points input_points cell_pins readers drivers out_idents in_idents sibling_points
     for {set round 0} {$round < $rounds} {incr round} {
         foreach name [dict keys $cell_pins] {
             set outs [expr {[dict exists $out_idents $name] ? [dict get $out_idents $name] : {}}]
             set ins [expr {[dict exists $in_idents $name] ? [dict get $in_idents $name] : {}}]
             set loads [concat [dict get $load_points $name] [neighbours $readers $outs $name]]
             set inputs [concat [dict get $input_points $name] [neighbours $drivers $ins $name]]
-            if {[llength $loads] > 0} {
+            if {[dict exists $sibling_points $name]} {
+                dict set position $name [mean [dict get $sibling_points $name]]
+            } elseif {[llength $loads] > 0} {
                 dict set position $name [mean $loads]
             } elseif {[llength $inputs] > 0} {
                 dict set position $name [mean $inputs]
@@ -286,65 +382,6 @@ settle 30
 # ----------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------
-
-# Clock tree leaves: nets driven by tree buffers, traced up to the
-# source through buffers alone, so that a gated branch never clocks a
-# register of its ungated source
-proc tree_source {net} {
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
-            if {$driver eq ""} {
-                return "port:[$net getName]"
-            }
-            return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-# the nearest leaf with a sink to spare
-proc nearest_leaf {names point} {
-    set best ""
-    set best_distance ""
-    foreach name $names {
-        set net [find_net $name]
-        if {[load_count $net] >= $::max_loads} {
-            continue
-        }
-        set d [distance [driver_center $net] $point]
-        if {$best eq "" || $d < $best_distance} {
-            set best $net
-            set best_distance $d
-        }
-    }
-    return $best
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            incr sinks
-        }
-    }
-    if {$sinks > 0} {
-        dict lappend leaves [tree_source $net] [$net getName]
-    }
-}
 
 # A cut pin joins the nearest candidate with a load to spare. Where every
 # candidate is full, an inverter on the nearest net of the opposite value
@@ -421,6 +458,7 @@ proc cut_net {ident point} {
 set clone_report {}
 
 set clock_report {}
+set clock_pins {}
 foreach cell $patch_cells {
     lassign $cell name master pins clock
     set inst [$block findInst $name]
@@ -431,11 +469,8 @@ foreach cell $patch_cells {
             if {![dict exists $leaves $clock]} {
                 error "no clock tree leaf comes from $clock for $name"
             }
-            set net [nearest_leaf [dict get $leaves $clock] $point]
-            if {$net eq ""} {
-                error "every leaf of $clock is full for $name"
-            }
-            lappend clock_report [format "%-48s %-40s %6.1f um" $name [$net getName] [distance [driver_center $net] $point]]
+            lappend clock_pins [list $name $pin $clock]
+            continue
         } elseif {$ident eq "1'b0" || $ident eq "1'b1"} {
             error "$name/$pin is tied in the patch, and the patch gives no tie cell"
         } elseif {[string match old:* $ident]} {
@@ -493,6 +528,24 @@ proc legalize {} {
     }
 }
 legalize
+
+# Each new register joins the nearest leaf of its clock's tree that has a
+# sink to spare, from the place where it was legalized
+foreach item $clock_pins {
+    lassign $item name pin clock
+    set inst [$block findInst $name]
+    set point [center $inst]
+    set net [nearest_leaf [dict get $leaves $clock] $point]
+    if {$net eq ""} {
+        error "every leaf of $clock is full for $name"
+    }
+    set reach [distance [driver_center $net] $point]
+    if {$reach > $clock_reach} {
+        error "$name lies $reach um from the nearest free leaf of $clock, over $clock_reach um"
+    }
+    [$inst findITerm $pin] connect $net
+    lappend clock_report [format "%-48s %-40s %6.1f um" $name [$net getName] $reach]
+}
 
 # ----------------------------------------------------------------------
 # Repair

@@ -39,12 +39,12 @@ reason = "the 24 cells of the 1.0 read multiplexer for CONFIG bits [23:16] (shif
 # (160 lane XORs, 32 registers, 24 ties, 8 scan masks, 117 others), four
 # fanout buffers for each of the eight 21-load lane polarity nets and a few
 # for start nets at their fanout limit (37 in the patch stage), and up to
-# 100 for the margin repair of the link idle logic (58 in the patch stage)
+# 100 for the margin repair of the link idle logic (18 in the patch stage)
 [[goal]]
 figure = "cells_added"
 max    = 480
 
-# Every net on a pin of a new cell or of a rewired endpoint (686 in the
+# Every net on a pin of a new cell or of a rewired endpoint (661 in the
 # patch stage's count), and the router's touch-ups of neighbours
 [[goal]]
 figure = "nets_rerouted"
