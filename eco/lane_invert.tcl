@@ -747,7 +747,20 @@ dict for {name net} $touched {
     incr rerouted
 }
 
+# The router writes a congestion report only where there is overflow, so
+# an old report goes first
+file delete -force $reports/congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+    set report [open $reports/congestion.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+    close $report
+}
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     detailed_route \
@@ -787,6 +800,7 @@ puts $file "cells resized  [llength $resized]"
 puts $file "fanout buffers [llength $buffers]"
 puts $file "timing cells   [llength $timing_cells]"
 puts $file "nets rerouted  $rerouted"
+puts $file "overflow       $overflow tracks, incremental global route"
 puts $file "\nRemoved cells"
 foreach item $removed {
     puts $file [format "  %-56s %s" {*}$item]
