@@ -15,3 +15,20 @@ slvsec_tx,setup_slack_ns,1.29691
 slvsec_tx,synth_cells,22986
 slvsec_tx,timed_endpoints,16820
 slvsec_tx,wire_length_um,1.68514e+06
+slvsec_tx-lane_invert,bench_drain_cycles,534
+slvsec_tx-lane_invert,bench_invert_cycles,16
+slvsec_tx-lane_invert,bench_latency_cycles,9
+slvsec_tx-lane_invert,bench_restart_cycles,3
+slvsec_tx-lane_invert,cell_area_um2,482090
+slvsec_tx-lane_invert,core_area_um2,2.70237e+06
+slvsec_tx-lane_invert,die_area_um2,2.77422e+06
+slvsec_tx-lane_invert,excepted_endpoints,467
+slvsec_tx-lane_invert,exceptions,58
+slvsec_tx-lane_invert,hold_slack_ns,0.081919
+slvsec_tx-lane_invert,max_delays_ns,74.6957
+slvsec_tx-lane_invert,period_ns,8.6957
+slvsec_tx-lane_invert,power_mw,39.8869
+slvsec_tx-lane_invert,setup_slack_ns,1.2972
+slvsec_tx-lane_invert,synth_cells,23226
+slvsec_tx-lane_invert,timed_endpoints,16892
+slvsec_tx-lane_invert,wire_length_um,1.74955e+06
