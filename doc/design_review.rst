@@ -12,7 +12,10 @@ R19 come from that review. A second pass over the fixed plan gave S1 to S5, and
 the handoff protocol model gave S6. F1 to F4 come from working the changed
 floorplan (placement regions and a fixed pin order) through global routing and
 the clock tree check in run 014, and from sign-off's equivalence check in
-run 015. Each finding is listed with its failing
+run 015. L1 to L4 come from the review of the release 1.1 lane inversion,
+read against the requirements, the specification and the patch by a reviewer
+who had no part in the change, with concrete cases worked through the RTL in
+short simulations of its own. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -256,3 +259,49 @@ The findings and their fixes are given in the table below.
      - A net qualifies only if buffers alone lead from it up to the pin's own
        root net.
      - sign-off equivalence (macro inputs), run 015
+   * - L1
+     - The new registers are off the scan chains and change during shift, so
+       in capture the working copy of ``lane_invert`` is unknown and every
+       lane word capture with it. That hid 1,636 of the 18,230 observable 1.0
+       logic cells (9.0%, mostly the 8b/10b encoders) from every scan
+       pattern, and the 1.0 patterns would fail a good die.
+     - moderate
+     - The inversion is off while ``scan_mode`` is 1, so lane words capture as
+       in 1.0. The ring node's capture of ``ID`` bits [9:8] and ``CONFIG``
+       bits [23:16] still differs, and the specification (section 13.3) and
+       the integration notes (section 10) say that 1.0 patterns must be made
+       again or masked there.
+     - ``+test=scan_capture`` on the RTL and both netlists, with
+       ``lane_invert`` at 0. A capture with ``lane_invert`` set is not
+       simulated.
+   * - L2
+     - While both resets are held, every buffer clear sets ``lane_invert`` to
+       0 in the link domain until the ring's push of it ends, so an inverted
+       lane sent plain reset idle pairs for 17 to 183 ns after each clear,
+       and for up to 166 ns after both resets had risen. The documents said a
+       clear of an empty buffer changes nothing.
+     - minor
+     - Documented in the specification (section 6.4) and the Interface
+       Specification (sections 7.2 and 8). Keeping the copies out of the
+       clear would leave them unknown after power-up while ``ring_rst_n`` is
+       held, since the ring pushes nothing in reset.
+     - ``+test=lane_invert`` (buffer clear: 0 during the clear, then the
+       ring's value)
+   * - L3
+     - The patched bench never wrote ``CONFIG`` bits [23:16] with anything but
+       0, so every run passed whether the inversion worked or not.
+     - moderate
+     - ``+test=lane_invert`` and its checker, active in every run.
+     - ``+test=lane_invert``, which fails on four planted faults (run 018);
+       no mutant of the draw fell in the new logic
+   * - L4
+     - The documents gave a receiver training on idle pairs as the reason for
+       loading the polarity at idle, but an inverted K28.5 is the K28.5 of the
+       other disparity, so idle pairs and start and end codes decode in
+       either polarity.
+     - document
+     - The reason is now bring-up before and between frames, and the
+       documents say that the polarity shows in data bytes and the reset idle
+       pair, and that a change on an idle link costs one disparity error.
+     - ``+test=lane_invert``, whose receiver reads the polarity from the
+       running disparity between packets and from each start code

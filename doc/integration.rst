@@ -22,8 +22,17 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              28,616 placed, without fill (run 015)
+Standard cells              28,616 placed in 1.0 (run 015), 28,989 in 1.1
+                            (run 018), without fill
 ==========================  ====================================================
+
+Release 1.1 is an ECO of the 1.0 layout and keeps its outline, pins, pin
+order and supply grid, and every 1.0 cell in its place. It adds the field
+``lane_invert`` (``CONFIG`` bits [23:16]), which inverts all 20 bits of a
+lane's word for a package that swaps that lane's P and N wires, and the
+``ID`` register reads version 0x02 (0x01 in 1.0). Software reads the version
+to know whether the field exists. The field and when it takes effect are
+given in the Interface Specification, sections 4.1, 6.2 and 6.3.
 
 2 Pins
 ======
@@ -381,7 +390,11 @@ capture     1              0            every register on ``scan_clk``, resets h
 ==========  =============  ===========  ====================================================
 
 Both pins must be static within a mode, and ``scan_mode`` may change only
-while every clock is low, since the root muxes are plain muxes. The chains are
+while every clock is low, since the root muxes are plain muxes. In release
+1.1 the 32 registers of ``lane_invert`` are on no chain, and the inversion is
+off while ``scan_mode`` is 1, so lane words capture as in 1.0. The ring
+node's capture of ``ID`` bits [9:8] and ``CONFIG`` bits [23:16] differs from
+1.0, so 1.0 patterns must be generated again or masked at those bits. The chains are
 shifted at 25 MHz on ``scan_clk``, with the port budgets of section 6. Only
 ``func`` and ``shift`` are timed. Capture is simulated by the testbench run
 ``+test=scan_capture`` at 25 MHz, and its timing is left to the die's test

@@ -1012,6 +1012,14 @@ all clocks running. The runs are selected by plusargs, as listed below.
        Outputs may change only on a rising edge of ``scan_clk``, and the start
        code is taken on the ninth edge after the last beat. Frames in ``func``
        follow.
+   * - ``+test=lane_invert``
+     - Release 1.1 only. ``CONFIG`` and ``ID`` read back, ``lane_invert``
+       written at random times while lines flow, during packets, right behind
+       another push, twice with ``lnk_clk`` stopped, just before, during and
+       just after ``lnk_rst_n``, through a reset that cuts a packet, and aimed
+       at packet starts, an inverted disabled lane, and a buffer clear of 650
+       to 950 ns. The run fails unless each case happened. Prints the
+       inversion latency figure.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
 code and running disparity, finds the start code, header, payload, parity,
@@ -1021,8 +1029,21 @@ code, and reassembles the line with its format and mirroring. Every accepted
 line must arrive exactly once, whole and in order, and the refused lines must be
 those that section 4.2 names.
 
+In release 1.1 the receiver also takes each lane's polarity. Between packets
+it knows the running disparity, so an idle pair or a start code shows the
+polarity, and inside a packet it undoes the polarity of the start code, so a
+change part way shows as a code, disparity or CRC fault. A checker in every run
+holds the polarity to section 5: a lane shows only the current value or a
+later written one, never changes inside a packet or in the two words after an
+end code or before a start code, shows a new value on an idle link within 2
+``ring_clk`` and then 7 ``lnk_clk`` edges when the push is free (9 and 15 with
+a push in flight), and shows 0 during a buffer clear until the ring's value is
+pushed again.
+
 The runs print ``FIGURE drain_cycles``, ``FIGURE latency_cycles`` and ``FIGURE
-restart_cycles``. The restart figure is the most edges of its own clock that a
+restart_cycles``, and release 1.1 ``FIGURE invert_cycles``, the ``lnk_clk``
+cycles from a write's last byte to the first word of the new polarity on an
+idle link. The restart figure is the most edges of its own clock that a
 domain needs after its clock restarts or its reset is released before it runs.
 Sign-off repeats the runs on the synthesized and final netlists.
 

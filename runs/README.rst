@@ -38,6 +38,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 015    sign-off of run 014 layout    sign-off      1.30    0      0.30   0         0      476,681
 016    clean checkout and release    sign-off      1.30    0      0.30   \-        0      476,681
 017    recovery on lnk_clk resets    timing        \-      \-     \-     \-        \-     \-
+018    lane inversion ECO            sign-off      1.30    0      0.30   0         0      482,090
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
@@ -58,3 +59,8 @@ placement check of sign-off on the layout of runs 004 and 006. Runs 007,
 
 Run 017 built no layout. It timed the layouts of runs 010 and 015 again,
 and the global routing stage of run 015 in a scratch build.
+
+Run 018 is the release 1.1 ECO, judged by its own configuration,
+``signoff/slvsec_tx-lane_invert.toml``, whose figures stand in
+``signoff.csv`` under its own name. Its overflow is that of its
+incremental global route.
