@@ -13,7 +13,8 @@ Its documents are the following:
   the block's edge,
 * the Integration Notes, with what the die needs from and gives to the block,
 * the Design Review, with the findings on the plan and their fixes,
-* the Release 1.0 Notes, with the views, figures and open items of the release.
+* the Release 1.1 Notes and the Release 1.0 Notes, with the views, figures
+  and open items of each release.
 
 .. toctree::
    :maxdepth: 2
@@ -22,4 +23,5 @@ Its documents are the following:
    interface
    integration
    design_review
+   release_1_1
    release

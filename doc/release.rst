@@ -14,8 +14,9 @@ after a9383dd change only documents and the CI script.
 2 Views
 =======
 
-``make handoff`` builds every view into ``build/flow/handoff/`` from the same
-final database that sign-off judged. Nothing built is committed. The views are
+``make handoff-1.0`` builds every view into ``build/flow/handoff/`` from the
+same final database that sign-off judged (``make handoff`` builds those of
+release 1.1). Nothing built is committed. The views are
 listed in the following table and described in the slvsec_tx Integration
 Notes, section 11.
 
@@ -86,5 +87,7 @@ The following items stay open in release 1.0:
   states.
 * Four mutants survive within the bars, none of which can show at the ports
   (run 012).
-* The three SPEF files carry one extraction, since the kit's rules hold a single
-  RC model. Sign-off scales it for its corners, and the hand-off files do not.
+* The three SPEF files of the views built in run 016 carried one extraction,
+  unscaled, under three corner names. The hand-off now copies sign-off's own
+  extraction of each corner, whose capacitance is scaled 1.12, 1.00 and 0.88
+  (Integration Notes, section 11), and views built again carry those.
