@@ -21,6 +21,12 @@ cell in its place, adds 397 cells and removes 24, and reroutes 756 nets
 gave SIGNOFF PASS with 30 checks passed on the layout that the committed ECO
 builds (run 018).
 
+.. image:: eco_layout.png
+   :width: 300
+
+The picture shows the 1.1 layout with the cells that the ECO added marked
+(run 018).
+
 2 Views
 =======
 
