@@ -1322,3 +1322,28 @@ keeps the ports, the pin shapes and order, the outline and the placement of
 every 1.0 cell, except the 24 cells of the old ``CONFIG`` read multiplexer for
 bits [23:16] that the patch removes. Its own goals bound the cells added and
 the nets rerouted from the patch's estimate.
+
+13.5 Results
+------------
+
+The ECO's sign-off and the project's own checks on its layout passed in run
+018. Its main figures against release 1.0 are given in the following table,
+and the run record has the rest.
+
+==================================  ====================  ====================
+Figure                              Release 1.0           Release 1.1
+==================================  ====================  ====================
+Cells added, removed, moved         \-                    397, 24, 0
+Nets rerouted                       \-                    756
+Setup, ``func``, slow corner        1.297 ns              1.297 ns
+Hold, ``func``, fast corner         0.079 ns              0.082 ns
+Recovery, ``lnk_clk``, slow corner  1.98 ns               1.94 ns
+Clock skew, ``lnk_clk``             0.455 ns              0.455 ns
+Power, workload                     39.7 mW               39.9 mW
+Inversion latency, idle link        \-                    16 ``lnk_clk`` cycles
+==================================  ====================  ====================
+
+The recovery figures are the project's reset check on the flow's
+extraction for both layouts. The lane word cells lie within 18 um of their
+registers, and each lane's share of the free area around its registers is
+3 to 8%, so no neighbour had to move.
