@@ -460,8 +460,10 @@ every edge at which the link is idle, which is when no packet is in flight and
 every lane is quiet (not in a packet and no end code in its lane word). The
 lane words take the new polarity from the next edge. On an idle link a write
 therefore shows at the lanes at most 2 ``lnk_clk`` edges after its push has
-ended, so within 6 ``ring_clk`` and 8 ``lnk_clk`` edges of the write's last
-byte. While a packet is in flight the new value waits for the first idle edge
+ended: counted from the ``ring_clk`` edge that takes the write's last byte,
+within 2 ``ring_clk`` and then 7 ``lnk_clk`` edges when no push is in
+progress (about 140 ns with both clocks running), and within 9 ``ring_clk``
+and 15 ``lnk_clk`` edges behind a push in progress (about 490 ns). While a packet is in flight the new value waits for the first idle edge
 after its last end code, and a packet never changes polarity part way. An
 inverted K28.5 is the K28.5 of the other disparity, so idle pairs and start and
 end codes decode in either polarity. The polarity shows in the data bytes and
