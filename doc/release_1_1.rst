@@ -19,7 +19,10 @@ keeps the outline, the pins and their order, the supply grid and every 1.0
 cell in its place, adds 397 cells and removes 24, and reroutes 756 nets
 (run 018). Its own sign-off configuration, ``signoff/slvsec_tx-lane_invert.toml``,
 gave SIGNOFF PASS with 30 checks passed on the layout that the committed ECO
-builds (run 018).
+builds (run 018). ``make signoff`` from a clean checkout of commit
+``14a4742`` rebuilt both layouts, the 1.0 DEF byte for byte, and gave SIGNOFF
+PASS for both configurations with every own check passing, and the ECO's
+release bars passed (run 019).
 
 .. image:: eco_layout.png
    :width: 300

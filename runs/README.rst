@@ -39,6 +39,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 016    clean checkout and release    sign-off      1.30    0      0.30   \-        0      476,681
 017    recovery on lnk_clk resets    timing        \-      \-     \-     \-        \-     \-
 018    lane inversion ECO            sign-off      1.30    0      0.30   0         0      482,090
+019    clean make signoff, 1.0, 1.1  sign-off      1.30    0      0.30   \-        0      482,090
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
@@ -64,3 +65,6 @@ Run 018 is the release 1.1 ECO, judged by its own configuration,
 ``signoff/slvsec_tx-lane_invert.toml``, whose figures stand in
 ``signoff.csv`` under its own name. Its overflow is that of its
 incremental global route.
+
+Run 019 rebuilt both releases from a clean checkout of commit ``14a4742``;
+its row gives the ECO's figures, and 1.0's are those of run 015.
