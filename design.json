@@ -6,6 +6,7 @@
     "rtl/clock_mux.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_release.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/crc16_parallel.sv",
     "rtl/crc32_parallel.sv",
@@ -57,7 +58,8 @@
       "+test=clear +seed=1",
       "+test=markers +seed=1",
       "+test=review +seed=1",
-      "+test=scan_capture +seed=1"
+      "+test=scan_capture +seed=1",
+      "+test=lane_invert +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
