@@ -42,6 +42,7 @@ static bool read_case(const char* path, Case& run) {
     std::string text;
     int raw10 = 0, mirror = 0, pattern = 0;
     unsigned lane_enable = 0;
+    unsigned lane_invert = 0;
     bool have_config = false;
     while (std::getline(in, text)) {
         if (text.empty() || text[0] == '#') continue;
@@ -56,6 +57,7 @@ static bool read_case(const char* path, Case& run) {
                 else if (name == "mirror") fields >> mirror;
                 else if (name == "test_pattern") fields >> pattern;
                 else if (name == "lane_enable") fields >> std::hex >> lane_enable >> std::dec;
+                else if (name == "lane_invert") fields >> std::hex >> lane_invert >> std::dec;
             }
             have_config = true;
         } else if (key == "line") {
@@ -83,7 +85,8 @@ static bool read_case(const char* path, Case& run) {
             return false;
         }
     }
-    run.config = (raw10 & 1) | (mirror & 1) << 1 | (pattern & 1) << 2 | (lane_enable & 0xFF) << 8;
+    run.config = (raw10 & 1) | (mirror & 1) << 1 | (pattern & 1) << 2 | (lane_enable & 0xFF) << 8 |
+                 (lane_invert & 0xFF) << 16;
     return have_config && !run.lines.empty();
 }
 
@@ -311,6 +314,7 @@ int Bench::execute() {
     top->lnk_rst_n = 1;
     top->ring_rst_n = 1;
     context->assertOn(true);
+    printf("RELEASE %llu\n", static_cast<unsigned long long>(lnk_cycle));
     run_until(now + 500000);
 
     // configuration, then a read back

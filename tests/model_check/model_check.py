@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(root, "model"))
 
 import slvsec_ref as ref  # noqa: E402
 
-RING_NODE_ID = 0x5EC00100
+RING_NODE_ID = 0x5EC00300
 MAX_REPORTED = 8
 
 # lane words are defined from the third lnk_clk edge after reset assertion
@@ -41,7 +41,8 @@ def read_case(path):
                                     raw10=values["raw10"] == "1",
                                     mirror=values["mirror"] == "1",
                                     test_pattern=values["test_pattern"] == "1",
-                                    lane_enable=int(values["lane_enable"], 16))
+                                    lane_enable=int(values["lane_enable"], 16),
+                                    lane_invert=int(values.get("lane_invert", "0"), 16))
             elif fields[0] == "line":
                 values = dict(zip(fields[1::2], map(int, fields[2::2])))
                 number = 0 if values["sof"] else number + 1
@@ -58,6 +59,7 @@ def read_dump(path, lanes):
     status = {}
     finished = None
     reset_cycle = None
+    release_cycle = 0
     with open(path) as source:
         for text in source:
             fields = text.split()
@@ -65,6 +67,8 @@ def read_dump(path, lanes):
                 continue
             if fields[0] == "RESET":
                 reset_cycle = int(fields[1])
+            elif fields[0] == "RELEASE":
+                release_cycle = int(fields[1])
             elif fields[0] == "W":
                 cycle = int(fields[1])
                 if reset_cycle is None or cycle <= reset_cycle + RESET_GRACE:
@@ -75,7 +79,7 @@ def read_dump(path, lanes):
                 status[fields[1]] = int(fields[2], 16)
             elif fields[0] == "END":
                 finished = fields[1]
-    return words, status, finished
+    return words, status, finished, release_cycle
 
 
 # ============================================================================
@@ -91,21 +95,31 @@ def describe(index, lengths):
     return "packet %d word %d" % (packet, index)
 
 
-def compare(config, lines, words, status, finished):
+def compare(config, lines, words, status, finished, release_cycle):
     errors = []
     streams = ref.lane_streams(lines, config)
-    idle = {ref.idle_word(-1): -1, ref.idle_word(1): 1}
     lengths = [len(ref.packet_symbols(line, config)[0]) for line in lines]
 
+    # The polarity copies start at random and are cleared by the buffer clear
+    # inside the reset, so an idle pair in reset may come in either polarity.
+    # After the release every lane is plain until the CONFIG write is pushed,
+    # and an inverted lane turns once, before its first packet.
     for lane in range(config.lanes):
         expected = streams[lane]
         rd = -1
+        inverted = False
         index = 0
         reported = 0
         for cycle, word in words[lane]:
-            if word in idle:
-                if config.enabled(lane) and idle[word] != rd:
-                    errors.append("lane %d cycle %d: idle pair with the wrong disparity" % (lane, cycle))
+            if word in ref.idle_words():
+                if not config.enabled(lane) or cycle <= release_cycle:
+                    continue
+                if word == ref.idle_word(rd, inverted):
+                    pass
+                elif index == 0 and config.inverted(lane) and not inverted and word == ref.idle_word(rd, True):
+                    inverted = True
+                else:
+                    errors.append("lane %d cycle %d: idle pair with the wrong disparity or polarity" % (lane, cycle))
                     reported += 1
                 if reported >= MAX_REPORTED:
                     break
@@ -129,7 +143,7 @@ def compare(config, lines, words, status, finished):
     lane_mask = (1 << config.lanes) - 1
     checks = [
         ("CONFIG", int(config.raw10) | int(config.mirror) << 1 | int(config.test_pattern) << 2
-         | (config.lane_enable & lane_mask) << 8),
+         | (config.lane_enable & lane_mask) << 8 | (config.lane_invert & lane_mask) << 16),
         ("PIX_STATUS", len(lines) << 16),
         ("LNK_STATUS", len(lines) | sum(line.frame_end for line in lines) << 16),
         ("MARKER_ERRORS", 0),
@@ -245,13 +259,13 @@ def main():
                                                          config.lanes, args.threads)
                 dump = os.path.join(args.build_dir, name + ".dump")
                 run_driver(drivers[config.lanes], case, dump, args.seed, args.time_limit)
-            words, status, finished = read_dump(dump, config.lanes)
-            errors = compare(config, lines, words, status, finished)
+            words, status, finished, release_cycle = read_dump(dump, config.lanes)
+            errors = compare(config, lines, words, status, finished, release_cycle)
 
             # the comparison must notice a single changed bit
             if not errors:
                 changed = flip_one_bit(words)
-                if changed is None or not compare(config, lines, changed, status, finished):
+                if changed is None or not compare(config, lines, changed, status, finished, release_cycle):
                     errors.append("comparison did not notice a changed bit")
         except (RuntimeError, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as problem:
             errors = [str(problem)]

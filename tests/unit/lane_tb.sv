@@ -19,6 +19,9 @@ module lane_tb;
     logic        rst_sampled;
     logic        start = 1'b0;
     logic        enable = 1'b1;
+    logic        invert_clear = 1'b1;
+    logic        invert_load = 1'b0;
+    logic        cfg_invert = 1'b0;
     logic        pair_valid = 1'b0;
     logic [15:0] pair_data = '0;
     logic        pair_last = 1'b0;
@@ -26,13 +29,16 @@ module lane_tb;
     logic [31:0] footer = '0;
     logic        room;
     logic        quiet;
+    logic        quiet_held;
     logic        word_end;
     logic [19:0] lane_word;
+    logic [19:0] idle_word;
 
     int errors   = 0;
     int packets  = 0;
     int aborted  = 0;
     int disabled = 0;
+    int inverted = 0;
 
     always #5 clk = ~clk;
 
@@ -48,27 +54,66 @@ module lane_tb;
         .FIFO_ADDRESS_BITS (3),
         .CREDIT_BYTES      (6)
     ) dut (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .rst_sampled (rst_sampled),
-        .scan_en     (1'b0),
-        .start       (start),
-        .enable      (enable),
-        .pair_valid  (pair_valid),
-        .pair_data   (pair_data),
-        .pair_last   (pair_last),
-        .header      (header),
-        .footer      (footer),
-        .room        (room),
-        .quiet       (quiet),
-        .word_end    (word_end),
-        .lane_word   (lane_word)
+        .clk          (clk),
+        .rst_in_n     (rst_n),
+        .rst_sampled  (rst_sampled),
+        .scan_en      (1'b0),
+        .scan_mode    (1'b0),
+        .start        (start),
+        .enable       (enable),
+        .invert_clear (invert_clear),
+        .invert_load  (invert_load),
+        .cfg_invert   (cfg_invert),
+        .pair_valid   (pair_valid),
+        .pair_data    (pair_data),
+        .pair_last    (pair_last),
+        .header       (header),
+        .footer       (footer),
+        .room         (room),
+        .quiet        (quiet),
+        .quiet_held   (quiet_held),
+        .word_end     (word_end),
+        .lane_word    (lane_word)
     );
 
     function automatic void fail(string message);
         $error("%0t: %s (packet %0d, length %0d, byte %0d)", $time, message, packets, expected.size(), received);
         errors++;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Polarity, reset release and quiet flag
+    // ------------------------------------------------------------------------
+
+    // The working copy loads on the edge after invert_load and the lane word
+    // register takes it on the edge after that.
+    bit polarity_copy = 1'b0;
+    bit polarity      = 1'b0;
+    bit rst_n_before  = 1'b0;
+    bit quiet_before  = 1'b0;
+
+    always @(posedge clk) begin
+        polarity <= polarity_copy;
+        if (invert_clear) begin
+            polarity_copy <= 1'b0;
+        end else if (invert_load) begin
+            polarity_copy <= cfg_invert;
+        end
+        rst_n_before <= rst_n;
+        quiet_before <= quiet;
+    end
+
+    always @(negedge clk) begin
+        if (dut.invert !== polarity_copy) begin
+            fail($sformatf("polarity copy %b, expected %b", dut.invert, polarity_copy));
+        end
+        if (dut.rst_n !== (rst_n_before & rst_n)) begin
+            fail($sformatf("lane reset copy %b, one edge after %b then %b", dut.rst_n, rst_n_before, rst_n));
+        end
+        if (quiet_held !== quiet_before) begin
+            fail("quiet_held is not the quiet flag of the edge before");
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Receiver
@@ -220,16 +265,18 @@ module lane_tb;
     always @(negedge clk) begin
         logic [8:0] slot0;
         logic [8:0] slot1;
+        logic [19:0] plain;
+        plain = lane_word ^ {20{polarity}};
         if (rst_n && !listening) begin
-            slot0 = decoder.decode(lane_word[9:0]);
-            slot1 = decoder.decode(lane_word[19:10]);
+            slot0 = decoder.decode(plain[9:0]);
+            slot1 = decoder.decode(plain[19:10]);
             if (slot0 != IDLE || slot1 != IDLE) begin
                 fail("disabled lane sent a code word");
             end
         end
         if (rst_n && listening) begin
-            slot0 = decoder.decode(lane_word[9:0]);
-            slot1 = decoder.decode(lane_word[19:10]);
+            slot0 = decoder.decode(plain[9:0]);
+            slot1 = decoder.decode(plain[19:10]);
             if (word_end !== (slot0 == END0 && slot1 == END1) && enable) begin
                 fail("end flag out of step with the lane word");
             end
@@ -283,6 +330,25 @@ module lane_tb;
         pair_valid = 1'b0;
     endtask
 
+    // idle pair sent from the receiver's running disparity
+    function automatic logic [19:0] idle_pair();
+        return {encode(1'b1, 8'hBC, !decoder.rd)[9:0], encode(1'b1, 8'hBC, decoder.rd)[9:0]};
+    endfunction
+
+    // loads one value, then changes the input with the load low
+    task automatic load_polarity(bit value);
+        @(negedge clk);
+        cfg_invert  = value;
+        invert_load = 1'b1;
+        @(negedge clk);
+        invert_load = 1'b0;
+        cfg_invert  = !value;
+        repeat (3) @(negedge clk);
+        if (lane_word !== (idle_pair() ^ {20{value}})) begin
+            fail($sformatf("idle word %h after loading polarity %b", lane_word, value));
+        end
+    endtask
+
     task automatic wait_end();
         int timeout = 0;
         while (!word_end) begin
@@ -296,13 +362,13 @@ module lane_tb;
     endtask
 
     initial begin
-        int         lengths [6] = '{768, 640, 878, 876, 732, 730};
-        logic [19:0] idle_word;
+        int lengths [6] = '{768, 640, 878, 876, 732, 730};
         build_field();
         decoder   = new();
         idle_word = {encode(1'b1, 8'hBC, 1'b1)[9:0], encode(1'b1, 8'hBC, 1'b0)[9:0]};
         repeat (3) @(negedge clk);
-        rst_in_n = 1'b1;
+        rst_in_n     = 1'b1;
+        invert_clear = 1'b0;
         repeat (4) @(negedge clk);
         if (lane_word !== idle_word) begin
             fail($sformatf("reset word %h", lane_word));
@@ -328,12 +394,42 @@ module lane_tb;
         repeat (2) @(negedge clk);
         listening = 1'b1;
 
-        // reset in mid packet, then a whole packet
+        // inverted lane, and a disabled one
+        load_polarity(1'b1);
         for (int n = 0; n < 4; n++) begin
+            send_packet(pick_length(), -1);
+            wait_end();
+            inverted++;
+        end
+        enable    = 1'b0;
+        listening = 1'b0;
+        send_packet(640, -1);
+        wait_end();
+        disabled++;
+        enable    = 1'b1;
+        repeat (2) @(negedge clk);
+        listening = 1'b1;
+
+        // the clear wins over a load
+        @(negedge clk);
+        invert_clear = 1'b1;
+        invert_load  = 1'b1;
+        cfg_invert   = 1'b1;
+        @(negedge clk);
+        invert_clear = 1'b0;
+        invert_load  = 1'b0;
+        repeat (3) @(negedge clk);
+        if (lane_word !== idle_pair()) fail($sformatf("idle word %h after a clear", lane_word));
+        send_packet(pick_length(), -1);
+        wait_end();
+
+        // reset in mid packet in either polarity, then a whole packet
+        for (int n = 0; n < 4; n++) begin
+            load_polarity(n[0]);
             send_packet(768, $urandom_range(10, 300));
             #3 rst_in_n = 1'b0;
             repeat (10) @(negedge clk);
-            if (lane_word !== idle_word || !quiet || word_end) begin
+            if (lane_word !== (idle_word ^ {20{polarity}}) || !quiet || word_end) begin
                 fail($sformatf("lane not idle in reset: %h", lane_word));
             end
             stage = WAIT_START;
@@ -347,11 +443,12 @@ module lane_tb;
         if (decoder.code_errors != 0 || decoder.disparity_errors != 0) begin
             fail($sformatf("%0d code and %0d disparity errors", decoder.code_errors, decoder.disparity_errors));
         end
-        if (packets != 50) begin
-            fail($sformatf("%0d packets received, expected 50", packets));
+        if (packets != 55) begin
+            fail($sformatf("%0d packets received, expected 55", packets));
         end
         if (errors == 0) begin
-            $display("lane_tb PASS, %0d packets, %0d aborted, %0d disabled", packets, aborted, disabled);
+            $display("lane_tb PASS, %0d packets, %0d inverted, %0d aborted, %0d disabled",
+                     packets, inverted, aborted, disabled);
         end else begin
             $fatal(1, "lane_tb FAIL, %0d errors", errors);
         end

@@ -38,6 +38,7 @@ module lnk_datapath_tb;
     logic                cfg_clear = 1'b0;
     logic                cfg_raw10 = 1'b0;
     logic [LANES-1:0]    cfg_lane_enable = '1;
+    logic [LANES-1:0]    cfg_lane_invert = '0;
     logic [15:0]         packets_sent;
     logic [15:0]         frames_sent;
     logic [20*LANES-1:0] lane_word;
@@ -56,9 +57,10 @@ module lnk_datapath_tb;
         .LANES (LANES)
     ) dut (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_in_n        (rst_n),
         .rst_sampled     (rst_sampled),
         .scan_en         (1'b0),
+        .scan_mode       (1'b0),
         .line_ready      (line_ready),
         .rd_bank         (rd_bank),
         .meta_line       (meta_line),
@@ -74,6 +76,7 @@ module lnk_datapath_tb;
         .cfg_clear       (cfg_clear),
         .cfg_raw10       (cfg_raw10),
         .cfg_lane_enable (cfg_lane_enable),
+        .cfg_lane_invert (cfg_lane_invert),
         .packets_sent    (packets_sent),
         .frames_sent     (frames_sent),
         .lane_word       (lane_word)
@@ -154,6 +157,13 @@ module lnk_datapath_tb;
         return ~crc;
     endfunction
 
+    // two K symbols as the lane sends them from disparity rd, slot 0 in the low bits
+    function automatic logic [19:0] control_pair(logic [7:0] first, logic [7:0] second, logic rd);
+        logic [10:0] code0 = encode(1'b1, first, rd);
+        logic [10:0] code1 = encode(1'b1, second, code0[10]);
+        return {code1[9:0], code0[9:0]};
+    endfunction
+
     function automatic int lane_bytes(int lane, bit raw10);
         int pairs = raw10 ? 2560 : 3072;
         return 2 * (pairs / LANES + ((lane < pairs % LANES) ? 1 : 0));
@@ -181,7 +191,9 @@ module lnk_datapath_tb;
         byte     payload [$];
         int      payload_edge [$];
         int      start_edge;
-        int      end_edge;
+        int      end_edge = -100;
+        bit      polarity = 1'b0;
+        int      polarity_edge = -100;
 
         function new(int lane_number);
             lane    = lane_number;
@@ -189,8 +201,32 @@ module lnk_datapath_tb;
             stage   = WAIT_START;
         endfunction
 
+        // the reset idle pair is sent from negative disparity
         function void abandon();
-            stage = WAIT_START;
+            stage      = WAIT_START;
+            decoder.rd = 1'b0;
+        endfunction
+
+        // Between packets the disparity is known, so an idle pair or a start
+        // code shows the polarity. It may change only clear of the end code.
+        function void take_polarity(logic [19:0] word, int edge_number);
+            logic [19:0] idle  = control_pair(8'hBC, 8'hBC, decoder.rd);
+            logic [19:0] start = control_pair(8'h5C, 8'hFB, decoder.rd);
+            for (int p = 0; p < 2; p++) begin
+                if ((word ^ {20{p[0]}}) != idle && (word ^ {20{p[0]}}) != start) continue;
+                if (p[0] != polarity) begin
+                    if ((word ^ {20{p[0]}}) == start) begin
+                        fail($sformatf("lane %0d: start code in the other polarity than the idle pair before it", lane));
+                    end
+                    if (edge_number - end_edge <= 2) begin
+                        fail($sformatf("lane %0d: polarity changed %0d words after the end code", lane,
+                                       edge_number - end_edge));
+                    end
+                    polarity      = p[0];
+                    polarity_edge = edge_number;
+                end
+                return;
+            end
         endfunction
 
         function void close_block();
@@ -439,6 +475,7 @@ module lnk_datapath_tb;
     endfunction
 
     always @(negedge clk) begin
+        logic [19:0] word;
         logic [8:0] slot0;
         logic [8:0] slot1;
         bit         all_done;
@@ -466,8 +503,13 @@ module lnk_datapath_tb;
         all_done = 1'b1;
         now_done = 1'b0;
         foreach (lanes[n]) begin
-            slot0 = lanes[n].decoder.decode(lane_word[20*n +: 10]);
-            slot1 = lanes[n].decoder.decode(lane_word[20*n + 10 +: 10]);
+            word = lane_word[20*n +: 20];
+            if (rst_n && (lanes[n].stage == WAIT_START || lanes[n].stage == DONE)) begin
+                lanes[n].take_polarity(word, edge_number);
+            end
+            word ^= {20{lanes[n].polarity}};
+            slot0 = lanes[n].decoder.decode(word[9:0]);
+            slot1 = lanes[n].decoder.decode(word[19:10]);
             if (n == 0 && slot0 == START0 && slot1 == START1) begin
                 sending    = committed[0];
                 read_count = 0;
@@ -538,6 +580,24 @@ module lnk_datapath_tb;
         end
     endtask
 
+    function automatic logic [LANES-1:0] shown_polarity();
+        logic [LANES-1:0] value;
+        foreach (lanes[n]) value[n] = lanes[n].polarity;
+        return value;
+    endfunction
+
+    // On a link idle since the quiet flags were registered, the lanes show a
+    // new value two edges after it is set.
+    task automatic idle_polarity(logic [LANES-1:0] value);
+        repeat (3) @(negedge clk);
+        cfg_lane_invert = value;
+        repeat (2) @(negedge clk);
+        #1;
+        if (shown_polarity() !== value) begin
+            fail($sformatf("idle link shows polarity %b, %b set two edges before", shown_polarity(), value));
+        end
+    endtask
+
     task automatic drain(int limit);
         int cycles = 0;
         while (pending.size() > 0 || committed.size() > 0 || !idle) begin
@@ -588,6 +648,51 @@ module lnk_datapath_tb;
         drain(20000);
         expected_packets += 2;
 
+        // polarity on an idle link, then set while a packet is in flight,
+        // which shows from the fifth word after the last end code
+        for (int n = 0; n < 4; n++) begin
+            idle_polarity(LANES'($urandom));
+        end
+        for (int n = 0; n < 3; n++) begin
+            int last_end;
+            frame(1, n[0], '1);
+            wait (sending != null);
+            repeat ($urandom_range(20, 300)) @(negedge clk);
+            if (sending == null) fail("the packet ended before the polarity was set");
+            cfg_lane_invert = ~cfg_lane_invert;
+            drain(20000);
+            repeat (8) @(negedge clk);
+            #1;
+            if (shown_polarity() !== cfg_lane_invert) begin
+                fail($sformatf("polarity %b after the packet, %b set during it", shown_polarity(), cfg_lane_invert));
+            end
+            last_end = lanes[0].end_edge;
+            foreach (lanes[l]) if (lanes[l].end_edge > last_end) last_end = lanes[l].end_edge;
+            foreach (lanes[l]) begin
+                if (lanes[l].polarity_edge - last_end != 5) begin
+                    fail($sformatf("lane %0d: polarity changed %0d words after the last end code, expected 5", l,
+                                   lanes[l].polarity_edge - last_end));
+                end
+            end
+        end
+        expected_packets += 3;
+
+        // the buffer clear takes every lane to the plain polarity
+        idle_polarity('1);
+        @(negedge clk);
+        cfg_clear = 1'b1;
+        repeat (2) @(negedge clk);
+        #1;
+        if (shown_polarity() !== '0) fail($sformatf("polarity %b during a clear", shown_polarity()));
+        cfg_clear = 1'b0;
+        repeat (2) @(negedge clk);
+        #1;
+        if (shown_polarity() !== '1) fail($sformatf("polarity %b after a clear", shown_polarity()));
+        frame(2, 1'b0, '1);
+        drain(20000);
+        expected_packets += 2;
+        idle_polarity('0);
+
         if (packets_sent != 16'(expected_packets) || frames_sent != 16'(frames_checked)) begin
             fail($sformatf("counters %0d packets, %0d frames", packets_sent, frames_sent));
         end
@@ -615,6 +720,12 @@ module lnk_datapath_tb;
 
         if (lines_checked != expected_packets + 3) begin
             fail($sformatf("%0d lines checked", lines_checked));
+        end
+        foreach (lanes[n]) begin
+            if (lanes[n].decoder.code_errors != 0 || lanes[n].decoder.disparity_errors != 0) begin
+                fail($sformatf("lane %0d: %0d code and %0d disparity errors", n, lanes[n].decoder.code_errors,
+                               lanes[n].decoder.disparity_errors));
+            end
         end
         $display("lnk_datapath_tb LANES %0d: %0d lines, %0d resent, worst latency %0d, worst drain %0d",
                  LANES, lines_checked, resent, worst_latency, worst_drain);

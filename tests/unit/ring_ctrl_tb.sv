@@ -13,10 +13,10 @@ module ring_ctrl_tb #(
     localparam real        PIX_PERIOD      = 10.0;
     localparam real        LNK_PERIOD      = 8.6957;
 
-    localparam logic [31:0]    ID_VALUE    = {16'h5EC0, 8'h01, 8'(LANES)};
-    localparam logic [31:0]    CONFIG_INIT = {16'h0000, 8'(LANES'('1)), 8'h00};
-    localparam logic [1:0]     PIX_INIT    = 2'b00;
-    localparam logic [LANES:0] LNK_INIT    = {{LANES{1'b1}}, 1'b0};
+    localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h03, 8'(LANES)};
+    localparam logic [31:0]      CONFIG_INIT = {16'h0000, 8'(LANES'('1)), 8'h00};
+    localparam logic [1:0]       PIX_INIT    = 2'b00;
+    localparam logic [2*LANES:0] LNK_INIT    = {{LANES{1'b0}}, {LANES{1'b1}}, 1'b0};
 
     int errors = 0;
 
@@ -66,7 +66,7 @@ module ring_ctrl_tb #(
     logic [1:0]       pix_push_data;
     logic             pix_push_ack;
     logic             lnk_push_req;
-    logic [LANES:0]   lnk_push_data;
+    logic [2*LANES:0] lnk_push_data;
     logic             lnk_push_ack;
     logic             clear_epoch = 1'b0;
     logic             pix_snap_req;
@@ -78,7 +78,7 @@ module ring_ctrl_tb #(
     logic             pix_clear = 1'b0;
     logic             lnk_clear = 1'b0;
     logic [1:0]       pix_shadow;
-    logic [LANES:0]   lnk_shadow;
+    logic [2*LANES:0] lnk_shadow;
     logic [15:0]      pix_count;
     logic [15:0]      lnk_count;
     bit               counters_run = 1'b1;
@@ -122,7 +122,7 @@ module ring_ctrl_tb #(
     );
 
     cfg_push_rx #(
-        .WIDTH       (LANES + 1),
+        .WIDTH       (2 * LANES + 1),
         .RESET_VALUE (LNK_INIT)
     ) u_lnk_rx (
         .clk    (lnk_clk),
@@ -291,7 +291,7 @@ module ring_ctrl_tb #(
         end
         last_queued_valid = length > 0;
         if (parsed && write && node == NODE && address == 8'h04 && length >= 6) begin
-            config_model = {16'h0000, 8'(data[8 +: LANES]), 5'b00000, data[2:0]};
+            config_model = {8'h00, 8'(data[16 +: LANES]), 8'(data[8 +: LANES]), 5'b00000, data[2:0]};
         end
         return frame;
     endfunction
@@ -336,8 +336,8 @@ module ring_ctrl_tb #(
         return {config_value[2], config_value[1]};
     endfunction
 
-    function automatic logic [LANES:0] lnk_fields(input logic [31:0] config_value);
-        return {config_value[8 +: LANES], config_value[0]};
+    function automatic logic [2*LANES:0] lnk_fields(input logic [31:0] config_value);
+        return {config_value[16 +: LANES], config_value[8 +: LANES], config_value[0]};
     endfunction
 
     task automatic wait_pushes_idle(input real limit);
@@ -362,10 +362,10 @@ module ring_ctrl_tb #(
 
     // Every value a shadow takes must have been written or come from a clear
     logic [1:0]     pix_allowed[$];
-    logic [LANES:0] lnk_allowed[$];
+    logic [2*LANES:0] lnk_allowed[$];
 
     logic [1:0]     pix_seen;
-    logic [LANES:0] lnk_seen;
+    logic [2*LANES:0] lnk_seen;
     int             pix_changes = 0;
     bit             watching    = 1'b0;
     int             lnk_changes = 0;
@@ -484,8 +484,8 @@ module ring_ctrl_tb #(
     int          seed;
     int          previous_length = 0;
 
-    localparam logic [31:0] OLD_CONFIG = 32'h0000_3C03;
-    localparam logic [31:0] NEW_CONFIG = 32'h0000_C304;
+    localparam logic [31:0] OLD_CONFIG = 32'h005A_3C03;
+    localparam logic [31:0] NEW_CONFIG = 32'h00A5_C304;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -525,11 +525,11 @@ module ring_ctrl_tb #(
 
         // ---- write, read back, push
         $display("%0t test: CONFIG write and push", $realtime);
-        allow(32'h0000_A507);
+        allow(32'h00FF_A507);
         write_config(32'hFFFF_A5FF);
         expect_register(8'h04, config_model);
         wait_pushes_idle(2000.0);
-        expect_shadows(32'h0000_A507);
+        expect_shadows(32'h00FF_A507);
         check_push_time(PIX_PERIOD, LNK_PERIOD);
 
         // ---- writes that must do nothing
@@ -575,7 +575,7 @@ module ring_ctrl_tb #(
             address = ($urandom % 4 == 0) ? 8'($urandom) : 8'(4 * ($urandom % 6));
             data    = $urandom;
             length  = ($urandom % 4 == 0) ? 1 + $urandom % 10 : 6;
-            if (write && node == NODE && address == 8'h04) allow({16'h0, data[15:8], 5'b0, data[2:0]});
+            if (write && node == NODE && address == 8'h04) allow({8'h0, data[23:16], data[15:8], 5'b0, data[2:0]});
             // a run-on follows only a complete frame, so that it is plain extra bytes
             gap = (previous_length >= 6 && $urandom % 5 == 0) ? 0 : 1 + $urandom % 3;
             void'(queue_frame(write, node, address, data, length, gap));
@@ -639,12 +639,12 @@ module ring_ctrl_tb #(
 
         $display("%0t test: stopped destination", $realtime);
         pix_run = 1'b0;
-        allow(32'h0000_1101);
+        allow(32'h0011_1101);
         allow(32'h0000_2206);
-        write_config(32'h0000_1101);
+        write_config(32'h0011_1101);
         wait_pushes_idle(1000.0);
         if (!pix_push_req) fail("pix request dropped with pix_clk stopped");
-        if (lnk_shadow !== lnk_fields(32'h0000_1101)) fail("lnk push held up by stopped pix_clk");
+        if (lnk_shadow !== lnk_fields(32'h0011_1101)) fail("lnk push held up by stopped pix_clk");
         write_config(32'h0000_2206);
         repeat (50) @(posedge ring_clk);
         pix_run = 1'b1;
@@ -705,30 +705,30 @@ module ring_ctrl_tb #(
         // ---- buffer clear pushes every field again
         $display("%0t test: clear epoch", $realtime);
         allow(CONFIG_INIT);
-        allow(32'h0000_7707);
-        write_config(32'h0000_7707);
+        allow(32'h0033_7707);
+        write_config(32'h0033_7707);
         wait_pushes_idle(2000.0);
         pulse_clear();
         if (pix_shadow !== PIX_INIT || lnk_shadow !== LNK_INIT) fail("clear did not reset the shadows");
         #3 clear_epoch = ~clear_epoch;
         repeat (6) @(posedge ring_clk);
         wait_pushes_idle(2000.0);
-        expect_shadows(32'h0000_7707);
+        expect_shadows(32'h0033_7707);
         for (int delay = 0; delay < 40; delay++) begin
-            void'(queue_frame(1'b1, NODE, 8'h04, 32'h0000_7707, 6, 1));
+            void'(queue_frame(1'b1, NODE, 8'h04, 32'h0033_7707, 6, 1));
             @(posedge dut.config_written);
             #(1.0 + delay * 4.1);
             pulse_clear();
             #3 clear_epoch = ~clear_epoch;
             drain();
             wait_pushes_idle(4000.0);
-            expect_shadows(32'h0000_7707);
+            expect_shadows(32'h0033_7707);
         end
 
         // a clear that lands while the request is still high is taken again
-        allow(32'h0000_3305);
+        allow(32'h00C0_3305);
         for (int n = 0; n < 4; n++) begin
-            void'(queue_frame(1'b1, NODE, 8'h04, (n % 2 == 1) ? 32'h0000_3305 : 32'h0000_7707, 6, 1));
+            void'(queue_frame(1'b1, NODE, 8'h04, (n % 2 == 1) ? 32'h00C0_3305 : 32'h0033_7707, 6, 1));
             @(posedge pix_push_ack);
             repeat (n % 2 + 1) @(posedge pix_clk);
             #1 pix_clear = 1'b1;
@@ -738,14 +738,14 @@ module ring_ctrl_tb #(
             if (!pix_push_req) fail("request already gone, clear came too late to test");
             drain();
             wait_pushes_idle(4000.0);
-            expect_shadows((n % 2 == 1) ? 32'h0000_3305 : 32'h0000_7707);
+            expect_shadows((n % 2 == 1) ? 32'h00C0_3305 : 32'h0033_7707);
         end
 
         // ---- frame cut by a ring reset and frames right after release
         $display("%0t test: frames around a ring reset", $realtime);
         // A run that starts on the first edge after release is a frame. One
         // that started inside the reset is neither parsed nor forwarded.
-        allow(32'h0000_0400);
+        allow(32'h0090_0400);
         for (int offset = 0; offset < 5; offset++) begin
             int out_count;
             checking = 1'b0;
@@ -764,7 +764,7 @@ module ring_ctrl_tb #(
                 @(posedge ring_clk);
                 #2 if (out_valid) out_count++;
             end
-            config_model = offset == 0 ? 32'h0000_0400 : CONFIG_INIT;
+            config_model = offset == 0 ? 32'h0090_0400 : CONFIG_INIT;
             if (out_count != (offset == 0 ? 16 : 0)) fail($sformatf("offset %0d: %0d bytes forwarded", offset, out_count));
             last_queued_valid = 1'b0;
             idle(2);
