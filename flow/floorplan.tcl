@@ -238,14 +238,13 @@ make_region west [list [list $core_lx $core_ly [expr {$column_x - $sram_halo}] $
     u_write_unit.*
 }
 
-set channels {}
+# One region a channel, so that a slice's capture registers cannot be
+# placed in another slice's channel
 for {set slice 0} {$slice < 3} {incr slice} {
     set pair_y [expr {$column_y + $slice * $pair_pitch}]
-    lappend channels [list $column_x [expr {$pair_y + $sram_h + $sram_halo}] \
+    set channel [list $column_x [expr {$pair_y + $sram_h + $sram_halo}] \
         $column_ux [expr {$pair_y + $pair_h - $sram_h - $sram_halo}]]
-}
-make_region column $channels {
-    u_buffer.*
+    make_region channel$slice [list $channel] [list "u_buffer.capture_bank*_slice$slice*"]
 }
 
 # The gaps between the pairs belong to no unit. Soft blockages keep the

@@ -148,8 +148,9 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spare flops stay off the chains, with their inputs tied
 proc is_scan_flop {inst} {
-    return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc output_net {inst} {
@@ -206,43 +207,32 @@ foreach inst [$block getInsts] {
     dict set leading [[lindex $followers 0] getName] $inst
 }
 
-# Chains shared out to the domains by flop count, one at least
-set shares {}
+# Chains of equal length. Each domain is ordered in bands by y of one
+# chain's length, with a serpentine over 30 um strips in each band, and the
+# domains follow one another, largest first, so that a chain can run on from
+# the end of one domain into the next. In shift every domain runs on
+# scan_clk, and the seams get their hold repair in the shift scene.
+set total 0
+set sizes {}
 dict for {clock flops} $domains {
-    dict set shares $clock 1
+    incr total [llength $flops]
+    lappend sizes [list $clock [llength $flops]]
 }
-set given [dict size $shares]
-if {$given > $scan_chains} {
-    lappend failures "$given clock domains for $scan_chains chains"
-}
-while {$given < $scan_chains} {
-    set best ""
-    dict for {clock flops} $domains {
-        set load [expr {[llength $flops] / double([dict get $shares $clock])}]
-        if {$best eq "" || $load > $best_load} {
-            set best $clock
-            set best_load $load
-        }
-    }
-    dict incr shares $best
-    incr given
-}
-
-# Within a domain: bands by y, one a chain, and a serpentine over 30 um strips
+set per_chain [expr {int(ceil($total / double($scan_chains)))}]
 set strip [expr {30 * $dbu}]
-set chain_index 0
-set chain_report {}
-dict for {clock flops} $domains {
+
+set sequence {}
+foreach entry [lsort -integer -decreasing -index 1 $sizes] {
+    set clock [lindex $entry 0]
     set units {}
-    foreach inst $flops {
+    foreach inst [dict get $domains $clock] {
         if {[dict exists $leading [$inst getName]] || ![is_first_stage $inst]} {
             lappend units [list {*}[location $inst] $inst]
         }
     }
     set units [lsort -integer -index 1 $units]
-    set count [dict get $shares $clock]
-    set per_chain [expr {int(ceil([llength $units] / double($count)))}]
-    for {set c 0} {$c < $count} {incr c} {
+    set bands [expr {int(ceil([llength $units] / double($per_chain)))}]
+    for {set c 0} {$c < $bands} {incr c} {
         set band [lrange $units [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]
         set keyed {}
         foreach unit $band {
@@ -250,48 +240,91 @@ dict for {clock flops} $domains {
             set row [expr {$y / $strip}]
             lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
         }
-        set order {}
         foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
             set inst [lindex $unit 2]
             if {[dict exists $leading [$inst getName]]} {
-                lappend order [dict get $leading [$inst getName]]
+                lappend sequence [list [dict get $leading [$inst getName]] $inst]
+            } else {
+                lappend sequence [list $inst]
             }
-            lappend order $inst
         }
-
-        set port [$block findBTerm "scan_in\[$chain_index\]"]
-        if {$port eq "NULL"} {
-            error "no port scan_in\[$chain_index\]"
-        }
-        set previous [$port getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_in_$chain_index"]
-            $port connect $previous
-        }
-        foreach inst $order {
-            [$inst findITerm SCD] connect $previous
-            set previous [output_net $inst]
-        }
-
-        # The scan output leaves its tie-off for the chain's last flop
-        set port [$block findBTerm "scan_out\[$chain_index\]"]
-        set old_net [$port getNet]
-        $port disconnect
-        if {$old_net ne "NULL"} {
-            foreach iterm [$old_net getITerms] {
-                set driver [$iterm getInst]
-                if {[$iterm isOutputSignal] && [[$driver getMaster] getType] eq "CORE"} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-            odb::dbNet_destroy $old_net
-        }
-        $port connect $previous
-
-        lappend chain_report [format "chain %d  %-10s %5d flops  %s .. %s" $chain_index $clock \
-            [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
-        incr chain_index
     }
+}
+
+# Cut into chains, never between a first stage and the flop that it feeds
+set chains {{}}
+foreach unit $sequence {
+    set current [lindex $chains end]
+    if {[llength $current] + [llength $unit] > $per_chain && [llength $chains] < $scan_chains} {
+        lappend chains {}
+        set current {}
+    }
+    lset chains end [concat $current $unit]
+}
+if {[llength $chains] != $scan_chains} {
+    lappend failures "[llength $chains] chains cut for $scan_chains"
+}
+
+# Where a chain runs on into another domain, the link passes an AND with
+# scan_mode, so that in functional mode, where the scan input is never
+# selected, no path joins the two clocks
+set db [ord::get_db]
+set scan_mode_net [$block findNet scan_mode]
+set seams 0
+set chain_index 0
+set chain_report {}
+foreach order $chains {
+    set clocks {}
+    foreach inst $order {
+        if {$domain_of([$inst getName]) ni $clocks} {
+            lappend clocks $domain_of([$inst getName])
+        }
+    }
+
+    set port [$block findBTerm "scan_in\[$chain_index\]"]
+    if {$port eq "NULL"} {
+        error "no port scan_in\[$chain_index\]"
+    }
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain_in_$chain_index"]
+        $port connect $previous
+    }
+    set domain ""
+    foreach inst $order {
+        if {$domain ne "" && $domain_of([$inst getName]) ne $domain} {
+            set seam [odb::dbInst_create $block [$db findMaster $scan_seam_cell] "scan_seam_$seams"]
+            $seam setLocation {*}[$inst getLocation]
+            $seam setPlacementStatus PLACED
+            [$seam findITerm A] connect $previous
+            [$seam findITerm B] connect $scan_mode_net
+            set previous [odb::dbNet_create $block "scan_seam_$seams"]
+            [$seam findITerm X] connect $previous
+            incr seams
+        }
+        set domain $domain_of([$inst getName])
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+    }
+
+    # The scan output leaves its tie-off for the chain's last flop
+    set port [$block findBTerm "scan_out\[$chain_index\]"]
+    set old_net [$port getNet]
+    $port disconnect
+    if {$old_net ne "NULL"} {
+        foreach iterm [$old_net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [[$driver getMaster] getType] eq "CORE"} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $old_net
+    }
+    $port connect $previous
+
+    lappend chain_report [format "chain %d  %-18s %5d flops  %s .. %s" $chain_index [join $clocks +] \
+        [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+    incr chain_index
 }
 
 # Tie cells left with nothing to drive
@@ -324,6 +357,202 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
+# Reset release trees
+# ----------------------------------------------------------------------
+
+# Each reset net that fans out past the limit gets its tree here: the loads
+# are halved along the longer side into groups of at most the fanout, a
+# buffer goes to each group's centre, and the same is done above until the
+# driver is within the limit. Its depth and wires are then known before
+# repair, which sees no reason to grow one against coupling.
+proc split_groups {items groups} {
+    if {$groups <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set first [expr {$groups / 2}]
+    set cut [expr {round([llength $items] * double($first) / $groups)}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                   [split_groups [lrange $sorted $cut end] [expr {$groups - $first}]]]
+}
+
+# The timing-driven placer has already buffered some of these nets. Its
+# buffers are taken out, down to the reset pins, before the tree is built.
+proc is_repeater {inst} {
+    return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                  && ![string match spare_* [$inst getName]] && ![string match reset_tree_* [$inst getName]]}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc root_of {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# The first driver above a net that is neither a buffer nor an inverter
+proc source_of {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Loads below a net through buffers, and the buffers passed
+proc leaves_of {net} {
+    set leaves {}
+    set repeaters {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+            lassign [leaves_of [$output getNet]] below passed
+            lappend repeaters $inst {*}$passed
+            lappend leaves {*}$below
+        } else {
+            lappend leaves $iterm
+        }
+    }
+    return [list $leaves $repeaters]
+}
+
+set reset_nets {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set source [source_of [$iterm getNet]]
+    if {$source eq "" || [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+        continue
+    }
+    set root [root_of [$iterm getNet]]
+    if {[$root getName] ni $reset_nets} {
+        lappend reset_nets [$root getName]
+    }
+}
+
+set unbuffered 0
+foreach net_name $reset_nets {
+    set root [$block findNet $net_name]
+    lassign [leaves_of $root] leaves repeaters
+    if {[llength $repeaters] == 0} {
+        continue
+    }
+    foreach iterm $leaves {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    foreach inst $repeaters {
+        set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+        incr unbuffered
+    }
+}
+puts "reset trees: [llength $reset_nets] reset nets, $unbuffered placement buffers taken out"
+
+# Each tree starts with a strong buffer beside its driver and is held from
+# repair (dont_touch), which would otherwise string buffers along it against
+# coupling and take the recovery margin.
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^reset_(tree|root)_} [$inst getName]]} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend nets {*}[tree_nets [$other getNet]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set tree_report {}
+set tree_index 0
+foreach net_name $reset_nets {
+    set net [$block findNet $net_name]
+    set first_loads [expr {[llength [$net getITerms]] - 1}]
+    set level 0
+    set added 0
+    while {1} {
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                    [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            }
+        }
+        if {[llength $items] <= $reset_fanout} {
+            break
+        }
+        incr level
+        set groups [expr {int(ceil([llength $items] / double($reset_fanout)))}]
+        foreach group [split_groups $items $groups] {
+            set x 0.0
+            set y 0.0
+            foreach item $group {
+                set x [expr {$x + [lindex $item 0]}]
+                set y [expr {$y + [lindex $item 1]}]
+            }
+            set centre [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+            insert_buffer -buffer_cell $reset_buffer -load_pins [lmap item $group {lindex $item 2}] \
+                -location $centre -buffer_name reset_tree_${tree_index}_$added -net_name reset_tree_${tree_index}_$added
+            incr added
+        }
+    }
+    # root buffer beside the driver, then the whole tree held
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lassign [location [[driver_of $net] getInst]] x y
+    insert_buffer -buffer_cell $reset_root_buffer -load_pins $loads -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name reset_root_$tree_index -net_name reset_root_$tree_index
+    incr level
+    incr added
+    foreach tree_net [tree_nets $net] {
+        set_dont_touch [get_nets [$tree_net getName]]
+    }
+    lappend tree_report [format "%-14s %4d loads  %d levels  %3d buffers" $net_name $first_loads $level $added]
+    incr tree_index
+}
+set tree_file [open $reports/reset_trees.rpt w]
+puts $tree_file [join $tree_report \n]
+close $tree_file
+puts [join $tree_report \n]
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
@@ -338,6 +567,149 @@ repair_design
 set_case_analysis 0 $test_ports
 
 join_regions
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+proc is_logic_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getType] eq "CORE" && ![string match sg13g2_tie* [$master getName]]}]
+}
+
+# Sites from the legalized logic, port and repair buffers included, so
+# that the clusters sit among the cells that a fix would change. A second
+# legalization then moves only the spares and their neighbours.
+set cell_file [open $reports/spare_cells.txt w]
+set logic_cells {}
+foreach inst [$block getInsts] {
+    if {[is_logic_cell $inst]} {
+        lassign [location $inst] x y
+        puts $cell_file [format "%.2f %.2f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        lappend logic_cells [list $x $y $inst]
+    }
+}
+close $cell_file
+puts [exec python3 flow/spare_sites.py --cells $reports/spare_cells.txt --radius $spare_radius \
+    --out $reports/spare_sites.txt]
+
+# Root clock net of each domain, after its clock mux
+set clock_roots {}
+foreach mux [get_cells u_*_clock_mux.u_cell] {
+    set clocks [get_property [get_pins [get_full_name $mux]/X] clocks]
+    set net [[[$block findInst [get_full_name $mux]] findITerm X] getNet]
+    dict set clock_roots [get_name $clocks] $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend flops [list {*}[location $inst] $inst]
+    }
+}
+
+set db [ord::get_db]
+set site_file [open $reports/spare_sites.txt]
+set sites [split [string trim [read $site_file]] \n]
+close $site_file
+set spare_report {}
+set cluster 0
+foreach site $sites {
+    lassign $site site_x site_y
+    set x [expr {round($site_x * $dbu)}]
+    set y [expr {round($site_y * $dbu)}]
+
+    # The flop takes the ungated root of the nearest register's domain, so
+    # that the tree is built with it and a fix leaves the tree alone
+    set nearest ""
+    foreach flop $flops {
+        lassign $flop flop_x flop_y inst
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    set domain [get_name [get_property [get_pins [$nearest getName]/CLK] clocks]]
+
+    # The cluster joins the region that holds its site, or else that of the
+    # cell nearest it, or the legalizer moves it out of the region. Port
+    # buffers at the edge belong to no region, so the test allows 10 um.
+    set home ""
+    set reach [expr {round(10.0 * $dbu)}]
+    foreach region [$block getRegions] {
+        foreach area [$region getBoundaries] {
+            if {$x >= [$area xMin] - $reach && $x <= [$area xMax] + $reach
+                    && $y >= [$area yMin] - $reach && $y <= [$area yMax] + $reach} {
+                set home $region
+            }
+        }
+    }
+    set nearest_cell ""
+    foreach cell $logic_cells {
+        lassign $cell cell_x cell_y inst
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$nearest_cell eq "" || $distance < $nearest_cell_distance} {
+            set nearest_cell $inst
+            set nearest_cell_distance $distance
+        }
+    }
+    if {$home eq "" && [$nearest_cell getRegion] ne "NULL"} {
+        set home [$nearest_cell getRegion]
+    }
+
+    set tie_net ""
+    set tie_loads $spare_tie_fanout
+    set ties 0
+    set cells {}
+    foreach {kind master_name} $spare_kinds {
+        set inst [odb::dbInst_create $block [$db findMaster $master_name] "spare_${cluster}_${kind}_0"]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {$home ne ""} {
+            $home addInst $inst
+        }
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set iterm [$inst findITerm [$mterm getName]]
+            if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+                $iterm connect [dict get $clock_roots $domain]
+                continue
+            }
+            if {$tie_loads == $spare_tie_fanout} {
+                set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "spare_${cluster}_tie_$ties"]
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                if {$home ne ""} {
+                    $home addInst $tie
+                }
+                set tie_net [odb::dbNet_create $block "spare_${cluster}_tie_$ties"]
+                [$tie findITerm L_LO] connect $tie_net
+                set_dont_touch [get_cells [$tie getName]]
+                incr ties
+                set tie_loads 0
+            }
+            $iterm connect $tie_net
+            incr tie_loads
+        }
+        if {$kind ne "flop"} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+        lappend cells $kind
+    }
+    lappend spare_report [format "cluster %2d  %8.1f %8.1f  %-8s %d ties  %s" $cluster $site_x $site_y \
+        $domain $ties [join $cells]]
+    incr cluster
+}
+set spare_file [open $reports/spare_cells.rpt w]
+puts $spare_file [join $spare_report \n]
+close $spare_file
+puts "spare cells: $cluster clusters of [expr {[llength $spare_kinds] / 2}] kinds"
+
+
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement.rpt
 

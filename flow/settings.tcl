@@ -64,6 +64,7 @@ set supply_nets   {VDD VSS}
 # ----------------------------------------------------------------------
 
 set scan_chains   8
+set scan_seam_cell sg13g2_and2_1
 
 # First stages of the two-flop synchronizers and reset synchronizers
 set first_stage_pattern {(^|\.)(stage1|release_stage\[0\]|sample_stage\[0\])(\$|$)}
@@ -75,6 +76,30 @@ set first_stage_pattern {(^|\.)(stage1|release_stage\[0\]|sample_stage\[0\])(\$|
 set place_density 0.55
 set place_seed    1
 set routing_adjustment 0.3
+
+# Spare cells for metal-only changes, one of each kind a cluster. Every
+# standard cell must lie within the pitch of each kind (Manhattan), and the
+# sites are chosen to a smaller radius, which leaves the legalizer 25 um.
+set spare_kinds {
+    nand2 sg13g2_nand2_1
+    nor2  sg13g2_nor2_1
+    inv   sg13g2_inv_1
+    xor2  sg13g2_xor2_1
+    mux2  sg13g2_mux2_1
+    aoi21 sg13g2_a21oi_1
+    oai21 sg13g2_o21ai_1
+    buf   sg13g2_buf_1
+    flop  sg13g2_sdfrbpq_1
+}
+set spare_pitch      200.0
+set spare_radius     175.0
+set spare_tie        sg13g2_tielo
+set spare_tie_fanout 8
+
+# Release trees of the reset nets, built by location before repair
+set reset_buffer     sg13g2_buf_4
+set reset_root_buffer sg13g2_buf_8
+set reset_fanout     8
 
 # Clock gates come only from the RTL, and the set-and-reset scan flop has
 # no plain twin
