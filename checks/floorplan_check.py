@@ -338,7 +338,11 @@ def check_chains(design, macros, targets, report):
             net = net_of.get((source, rule[0]))
         return None
 
+    # spare flops stay off the chains, with their inputs tied
+    spare_prefix = targets["spares"]["prefix"]
     flops = {n for n, c in design.components.items() if flop_re.fullmatch(c.cell)}
+    spare_flops = {n for n in flops if n.startswith(spare_prefix)}
+    flops -= spare_flops
 
     # scan inputs and ports that a net reaches, through buffers, inverter
     # pairs and lockup latches; a hop through an odd number of inverters is
@@ -371,11 +375,13 @@ def check_chains(design, macros, targets, report):
         return hops, ports, inverted
 
     chained = set()
+    lengths = []
     for index in range(scan["chains"]):
         start = f"scan_in[{index}]"
         end = f"scan_out[{index}]"
         if start not in design.pins or end not in design.pins:
             report.check(False, f"chain {index} ports", "missing")
+            lengths.append(0)
             continue
         net = design.pins[start].net
         chain = []
@@ -394,17 +400,27 @@ def check_chains(design, macros, targets, report):
             net = net_of.get((hops[0], scan["data_out_pin"]))
             if net is None:
                 break
-        domains = {clock_root(f) for f in chain}
+        roots = {f: clock_root(f) for f in chain}
+        domains = sorted({root for root in roots.values() if root in design.pins})
+        unclocked = [f"{f} ({root})" for f, root in roots.items() if root not in design.pins]
         first_stage = [f for f in chain[-1:] if re.search(scan["first_stage_names"], f)]
+        lengths.append(len(chain))
         report.check(ended and chain, f"chain {index} from {start} to {end}", f"{len(chain)} flops")
         report.check(not inverted_here, f"chain {index} not inverted on the way", ", ".join(inverted_here[:3]))
-        report.check(len(domains) == 1, f"chain {index} in one clock domain", ", ".join(sorted(str(d) for d in domains)))
+        others = f", {len(unclocked)} not: " + ", ".join(unclocked[:2]) if unclocked else ""
+        report.check(chain and not unclocked, f"chain {index} clocked from clock ports", ", ".join(domains) + others)
         report.check(not first_stage, f"chain {index} does not end on a synchronizer's first stage", ", ".join(first_stage))
         repeated = chained.intersection(chain)
         report.check(not repeated, f"chain {index} shares no flop", ", ".join(sorted(repeated)[:3]))
         chained.update(chain)
+    spread = max(lengths) - min(lengths)
+    limit = scan["max_length_spread"]
+    report.check(spread <= limit, "scan chain length spread",
+                 f"{spread} flops (longest {max(lengths)}, shortest {min(lengths)}), at most {limit}")
     missing = sorted(flops - chained)
-    report.check(not missing, "every scan flop is on a chain", f"{len(missing)} off: " + ", ".join(missing[:3]))
+    report.check(not missing, "every scan flop is on a chain",
+                 (f"{len(missing)} off: " + ", ".join(missing[:3]) + ", " if missing else "")
+                 + f"{len(spare_flops)} spare flops left out")
 
 
 # ----------------------------------------------------------------------------

@@ -107,5 +107,124 @@ foreach clock {lnk_clk pix_clk ring_clk} {
     }
 }
 
+# ----------------------------------------------------------------------
+# Release trees
+# ----------------------------------------------------------------------
+
+# Each tree from the register or gate that releases it, through buffers,
+# to its reset pins: the buffers that the flow built (reset_root_*,
+# reset_tree_*) and any that a repair added, its depth, and the release
+# edge's delay from the driver to the farthest pin.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc pin_of {iterm} {
+    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc walk_tree {net depth} {
+    global tree_buffers tree_depth tree_leaves
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend tree_buffers [$inst getName]
+            walk_tree [[driver_of_inst $inst] getNet] [expr {$depth + 1}]
+        } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            lappend tree_leaves $iterm
+            set tree_depth [expr {max($tree_depth, $depth)}]
+        }
+    }
+}
+
+proc driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+if {$scene eq "func_slow"} {
+    set block [ord::get_db_block]
+    set roots {}
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        while {$driver ne "" && [is_buffer [$driver getInst]]} {
+            set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+        }
+        set source $driver
+        while {$source ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$source getInst] getMaster] getName]]} {
+            set source [driver_of [[[$source getInst] findITerm A] getNet]]
+        }
+        if {$source eq "" || [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+            continue
+        }
+        dict set roots [[$driver getInst] getName] $driver
+    }
+
+    set lines {}
+    set repair_buffers 0
+    dict for {name driver} $roots {
+        set tree_buffers {}
+        set tree_depth 0
+        set tree_leaves {}
+        walk_tree [$driver getNet] 0
+        set built [llength [lsearch -all -regexp $tree_buffers {^reset_(root|tree)_}]]
+        set added [expr {[llength $tree_buffers] - $built}]
+        incr repair_buffers $added
+        # a tree from an input port has no clocked arrival at its driver
+        set start [get_property [pin_of $driver] arrival_max_rise]
+        set delay "-"
+        if {[string is double -strict $start] && abs($start) < 1e6} {
+            set latest $start
+            foreach leaf $tree_leaves {
+                set arrival [get_property [pin_of $leaf] arrival_max_rise]
+                if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                    set latest [expr {max($latest, $arrival)}]
+                }
+            }
+            set delay [format "%.3f" [expr {$latest - $start}]]
+        }
+        # named by the register behind the releasing gate, where there is one
+        set label $name
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set feed [driver_of [$input getNet]]
+                while {$feed ne "" && [is_buffer [$feed getInst]]} {
+                    set feed [driver_of [[[$feed getInst] findITerm A] getNet]]
+                }
+                if {$feed ne "" && [string match sg13g2_sdf* [[[$feed getInst] getMaster] getName]]} {
+                    set label [[$feed getInst] getName]
+                }
+            }
+        }
+        regsub {\$_DFF\w*$} [string map {\\ {}} $label] {} label
+        lappend lines [format "%-58s %4d pins  depth %d  built %3d  other %3d  delay %6s ns" \
+            $label [llength $tree_leaves] $tree_depth $built $added $delay]
+    }
+    set file [open $reports/trees_func_slow.rpt w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+    puts "release trees: [dict size $roots] drivers, $repair_buffers buffers not built by the flow"
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

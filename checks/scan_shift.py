@@ -11,6 +11,7 @@ import sys
 from simulation import MODELS, ROOT, run
 
 CHAINS = 8
+SPARE_PREFIX = "spare_"
 
 
 def chain_lengths(report):
@@ -38,8 +39,12 @@ def main():
             sys.exit(f"scan_shift: missing {path}")
     lengths = chain_lengths(args.chains)
 
+    # spare flops are on no chain
     with open(args.netlist) as netlist:
-        scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist.read(), re.M))
+        names = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", netlist.read(), re.M)
+    spares = sum(1 for name in names if name.startswith(SPARE_PREFIX))
+    scan_flops = len(names) - spares
+    print(f"scan_shift: {spares} spare flops left out")
     if scan_flops != sum(lengths.values()):
         print(f"scan_shift: the netlist has {scan_flops} scan flops, the chains {sum(lengths.values())}")
         print("0 passed, 1 failed")

@@ -1,0 +1,435 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# fold_points.py    Register pairing and points of the fold check
+# ----------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import sys
+import tomllib
+
+INSTANCE = re.compile(r"^  ([A-Za-z_]\w*) (\\\S+ |[A-Za-z_][\w$]*) ?\(\n(.*?)^  \);\n", re.M | re.S)
+CELL_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_(?=:|$)")
+CUT_PINS = {"data": "D", "clear": "RESET_B"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def load_table(path):
+    with open(path, "rb") as source:
+        table = tomllib.load(source)
+    for key in ("baseline", "added", "renamed", "differs"):
+        if key not in table:
+            raise CheckError(f"{path} has no [{key}]")
+    return table
+
+
+def plain_name(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return CELL_SUFFIX.sub("", name)
+
+
+def leaf_name(name):
+    name = plain_name(name)
+    return name[:-2] if name.endswith(":q") else name
+
+
+# ----------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, path, top):
+        with open(path) as source:
+            self.text = source.read()
+        self.top = top
+        self.ports = []
+        if not re.search(r"^module %s\(" % re.escape(top), self.text, re.M):
+            raise CheckError(f"{path}: no module {top}")
+
+    def holds(self, net):
+        return net in self.text
+
+    def add_input(self, net):
+        self.ports.append(net)
+
+    def edit(self, change):
+        def replace(match):
+            result = change(match.group(2).strip().lstrip("\\"), match)
+            return match.group(0) if result is None else result
+        self.text = INSTANCE.sub(replace, self.text)
+
+    def write(self, path):
+        text = self.text
+        if self.ports:
+            head = re.search(r"^module %s\(" % re.escape(self.top), text, re.M)
+            text = text[:head.end()] + "".join(f"{net}, " for net in self.ports) + text[head.end():]
+            body = text.find(");\n", head.end()) + 3
+            declared = "".join(f"  input {net};\n" for net in self.ports if f"  wire {net};\n" not in text)
+            for net in self.ports:
+                text = text.replace(f"  wire {net};\n", f"  input {net};\n", 1)
+            text = text[:body] + declared + text[body:]
+        with open(path, "w") as target:
+            target.write(text)
+
+
+def connection(body, pin):
+    found = re.search(r"\.%s\(([^()]*)\)" % pin, body)
+    return found.group(1) if found else None
+
+
+# ----------------------------------------------------------------------
+# Register records
+# ----------------------------------------------------------------------
+
+def read_registers(path):
+    kept = {}
+    with open(path) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 5:
+                raise CheckError(f"{path}: unparsed line: {line.strip()}")
+            if fields[1] == "kept":
+                kept[fields[0]] = fields[2]
+    if not kept:
+        raise CheckError(f"{path}: no kept registers")
+    return kept
+
+
+def pair_registers(table, golden, candidate):
+    golden_only = sorted(set(golden) - set(candidate))
+    candidate_only = set(candidate) - set(golden)
+    renames = {}
+    cuts = []
+    problems = []
+    lines = []
+
+    for entry in table["renamed"]:
+        found = 0
+        for name in golden_only:
+            match = re.fullmatch(entry["golden"], name)
+            if not match or name in renames:
+                continue
+            target = match.expand(entry["candidate"])
+            if target not in candidate_only:
+                problems.append(f"renamed register {name} has no {target} in 1.2")
+                continue
+            renames[name] = target
+            candidate_only.discard(target)
+            lines.append(f"renamed   {name} -> {target}")
+            found += 1
+        if found != entry["count"]:
+            problems.append(f"renamed '{entry['golden']}': {found} registers, {entry['count']} listed")
+
+    for entry in table["added"]:
+        found = [name for name in sorted(candidate_only) if re.fullmatch(entry["register"], name)]
+        for name in found:
+            cuts.append(name)
+            candidate_only.discard(name)
+            lines.append(f"added     {name}")
+        if len(found) != entry["count"]:
+            problems.append(f"added '{entry['register']}': {len(found)} registers, {entry['count']} listed")
+
+    for name in golden_only:
+        if name not in renames:
+            problems.append(f"unlisted register of 1.1 alone: {name}")
+    for name in sorted(candidate_only):
+        problems.append(f"unlisted register of 1.2 alone: {name}")
+    return renames, cuts, lines, problems
+
+
+def prepare(args):
+    table = load_table(args.table)
+    golden_records = read_registers(args.golden_registers)
+    candidate_records = read_registers(args.candidate_registers)
+    renames, cuts, lines, problems = pair_registers(table, golden_records, candidate_records)
+
+    golden = Netlist(args.golden, args.top)
+    candidate = Netlist(args.candidate, args.top)
+
+    # renamed registers take their 1.2 instance name
+    instance_names = {golden_records[old]: candidate_records[new] for old, new in renames.items()}
+    for new_name in instance_names.values():
+        if golden.holds("\\" + new_name + " "):
+            raise CheckError(f"golden netlist already holds {new_name}")
+    renamed = set()
+
+    def rename(name, match):
+        if name not in instance_names:
+            return None
+        renamed.add(name)
+        return match.group(0).replace(match.group(2), "\\" + instance_names[name] + " ", 1)
+
+    golden.edit(rename)
+    if renamed != set(instance_names):
+        raise CheckError(f"renamed instances not found: {sorted(set(instance_names) - renamed)}")
+
+    # registers of 1.2 alone become inputs of both designs
+    cut_instances = {candidate_records[name] for name in cuts}
+    cut_nets = []
+
+    def cut(name, match):
+        if name not in cut_instances:
+            return None
+        body = match.group(3)
+        net = connection(body, "Q")
+        if not net or connection(body, "Q_N"):
+            raise CheckError(f"{name}: no single Q output to cut")
+        if f"  wire {net};\n" not in candidate.text:
+            raise CheckError(f"{name}: output {net.strip()} is no plain wire")
+        if golden.holds(net):
+            raise CheckError(f"golden netlist already holds {net.strip()}")
+        cut_nets.append(net)
+        return ""
+
+    candidate.edit(cut)
+    if len(cut_nets) != len(cut_instances):
+        raise CheckError("cut registers not found in the 1.2 netlist")
+    for net in cut_nets:
+        golden.add_input(net)
+        candidate.add_input(net)
+
+    os.makedirs(args.out, exist_ok=True)
+    golden.write(os.path.join(args.out, "golden.v"))
+    candidate.write(os.path.join(args.out, "candidate.v"))
+    legend = [f"# {entry.get('register', entry.get('golden'))}: {entry['reason']}"
+              for entry in table["added"] + table["renamed"]]
+    with open(args.report, "w") as report:
+        report.write("\n".join(legend + lines + [f"PROBLEM   {line}" for line in problems]) + "\n")
+
+    print(f"registers: {len(golden_records)} in 1.1, {len(candidate_records)} in 1.2, "
+          f"{len(renames)} renamed, {len(cuts)} of 1.2 alone")
+    for line in problems:
+        print(f"FAIL {line}")
+    return 1 if problems else 0
+
+
+# ----------------------------------------------------------------------
+# Points of the sweep
+# ----------------------------------------------------------------------
+
+def read_report(path):
+    if not os.path.exists(path):
+        raise CheckError(f"no report {path}")
+    with open(path) as source:
+        report = json.load(source)
+    for key in ("verdict", "exit_code", "designs"):
+        if key not in report:
+            raise CheckError(f"{path} has no {key}")
+    return report
+
+
+def bench_tests(design_path):
+    with open(design_path) as source:
+        plusargs = json.load(source)["bench"]["plusargs"]
+    names = set()
+    for line in plusargs:
+        names.update(word.split("=", 1)[1] for word in line.split() if word.startswith("+test="))
+    return names
+
+
+def match_point(table, point, leaves):
+    for entry in table["differs"]:
+        match = re.fullmatch(entry["point"], point)
+        if match and all(match.expand(name) in leaves for name in entry.get("through", [])):
+            return entry
+    return None
+
+
+def judge(args):
+    table = load_table(args.table)
+    report = read_report(args.report)
+    problems = []
+
+    known = bench_tests(args.design)
+    for kind in ("added", "renamed", "differs"):
+        for entry in table[kind]:
+            for test in entry.get("tests", []):
+                if test not in known:
+                    problems.append(f"{kind} entry names bench test {test}, which the bench does not run")
+
+    if report["verdict"] == "EQUIVALENT":
+        failing, undecided, unmatched, open_points = [], 0, [], []
+    else:
+        if "diagnosis" not in report:
+            raise CheckError(f"{args.report}: {report['verdict']} with no diagnosis")
+        diagnosis = report["diagnosis"]
+        failing = diagnosis["failing"]
+        undecided = diagnosis["undecided"]
+        unmatched = diagnosis["unmatched"]
+        open_points = diagnosis["open"]
+        if diagnosis["failing_found"] != len(failing):
+            problems.append(f"{diagnosis['failing_found']} points differ, {len(failing)} of them reported")
+
+    compared = report["designs"][0]["compare_points"]["common"]
+    for design in report["designs"]:
+        counts = design["compare_points"]
+        if counts["one_sided"] or counts["open"] or counts["broken"] or counts["common"] != compared:
+            problems.append(f"{design['role']} has points that the other lacks: {counts}")
+    found = {entry["name"]: [] for entry in table["differs"]}
+    lines = []
+    cuts = []
+    for point in failing:
+        golden = plain_name(point["golden"])
+        candidate = plain_name(point["candidate"])
+        leaves = {leaf_name(name) for name in point.get("leaves", {})}
+        entry = match_point(table, golden, leaves) if golden == candidate else None
+        if entry is None:
+            problems.append(f"unlisted difference {golden} (1.2 {candidate}), values {point.get('values')}, "
+                            f"leaves {sorted(leaves)}")
+            lines.append(f"UNLISTED  {golden}")
+            continue
+        found[entry["name"]].append(golden)
+        lines.append(f"differs   {golden:60s} {entry['name']}")
+        cuts.append((point["golden"], point["candidate"]))
+
+    if undecided:
+        problems.append(f"{undecided} points undecided")
+    for point in open_points:
+        problems.append(f"open point {point}")
+    for register in unmatched:
+        problems.append(f"register without partner: {register}")
+    for entry in table["differs"]:
+        if not found[entry["name"]]:
+            problems.append(f"stale entry {entry['name']}: no point of '{entry['point']}' differs")
+
+    legend = [f"# {entry['name']}: {entry['reason']}" for entry in table["differs"]]
+    with open(args.points, "w") as target:
+        target.write("\n".join(legend + lines + [f"PROBLEM   {line}" for line in problems]) + "\n")
+
+    differing = len(failing)
+    print(f"points: {compared} compared, {compared - differing - undecided} equal, "
+          f"{differing} differ, {undecided} undecided")
+    for entry in table["differs"]:
+        print(f"  {len(found[entry['name']]):5d}  {entry['name']:18s} {entry['reason']}")
+    for line in problems:
+        print(f"FAIL {line}")
+    if problems:
+        return 1
+
+    # listed points are cut to common inputs for the proof of the rest
+    write_cut_netlists(args, cuts)
+    return 0
+
+
+def write_cut_netlists(args, cuts):
+    golden = Netlist(os.path.join(args.netlists, "golden.v"), args.top)
+    candidate = Netlist(os.path.join(args.netlists, "candidate.v"), args.top)
+    if golden.holds("fold_cut_") or candidate.holds("fold_cut_"):
+        raise CheckError("netlists already hold fold_cut_ names")
+
+    for design, side in ((golden, 0), (candidate, 1)):
+        pins = {}
+        for number, pair in enumerate(cuts):
+            instance, kind = pair[side].rsplit(":", 1)
+            if kind not in CUT_PINS:
+                raise CheckError(f"no pin to cut for point {pair[side]}")
+            pins.setdefault(instance, []).append((CUT_PINS[kind], f"fold_cut_{number}"))
+        done = set()
+
+        def cut_pins(name, match, pins=pins, done=done):
+            if name not in pins:
+                return None
+            body = match.group(3)
+            for pin, net in pins[name]:
+                body, count = re.subn(r"\.%s\([^()]*\)" % pin, f".{pin}({net})", body, count=1)
+                if count != 1:
+                    raise CheckError(f"{name} has no pin {pin}")
+            done.add(name)
+            return match.group(0).replace(match.group(3), body, 1)
+
+        design.edit(cut_pins)
+        if done != set(pins):
+            raise CheckError(f"instances not found for cut points: {sorted(set(pins) - done)[:5]}")
+        for number in range(len(cuts)):
+            design.add_input(f"fold_cut_{number}")
+
+    os.makedirs(args.out, exist_ok=True)
+    golden.write(os.path.join(args.out, "golden.v"))
+    candidate.write(os.path.join(args.out, "candidate.v"))
+
+
+# ----------------------------------------------------------------------
+# Proof of the remaining points
+# ----------------------------------------------------------------------
+
+def confirm(args):
+    report = read_report(args.report)
+    registers = report.get("registers")
+    comparison = report.get("comparison", {})
+    problems = []
+    if report["verdict"] != "EQUIVALENT" or report["exit_code"] != 0:
+        problems.append(f"proof of the remaining points: {report['verdict']} ({report.get('why', '')})")
+    elif registers is None:
+        problems.append("report has no register pairing")
+    else:
+        if registers["unpaired"] != [0, 0] or registers["clones"] or registers["turned_count"] \
+                or registers["renamed_count"]:
+            problems.append(f"registers not paired one to one by name: {registers}")
+        if comparison.get("compare_points_compared") != comparison.get("compare_points_comparable"):
+            problems.append(f"compare points left out: {comparison}")
+    if not problems:
+        print(f"proof: {comparison['compare_points_compared']} compare points equal with the listed points cut, "
+              f"{registers['paired']} registers paired by name")
+    for line in problems:
+        print(f"FAIL {line}")
+    return 1 if problems else 0
+
+
+def baseline(args):
+    table = load_table(args.table)
+    print(table["baseline"]["commit"], table["baseline"]["patch"])
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("baseline")
+    command.add_argument("--table", required=True)
+    command.set_defaults(run=baseline)
+
+    command = commands.add_parser("prepare")
+    command.add_argument("--table", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--golden", required=True)
+    command.add_argument("--candidate", required=True)
+    command.add_argument("--golden-registers", required=True)
+    command.add_argument("--candidate-registers", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--report", required=True)
+    command.set_defaults(run=prepare)
+
+    command = commands.add_parser("judge")
+    command.add_argument("--table", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--design", required=True)
+    command.add_argument("--report", required=True)
+    command.add_argument("--netlists", required=True)
+    command.add_argument("--points", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=judge)
+
+    command = commands.add_parser("confirm")
+    command.add_argument("--report", required=True)
+    command.set_defaults(run=confirm)
+
+    args = parser.parse_args()
+    try:
+        return args.run(args)
+    except (CheckError, KeyError, TypeError, ValueError, OSError) as error:
+        print(f"FAIL fold points: {type(error).__name__}: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,763 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# scan_capture.py    Scan capture with lane polarity inversion
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import re
+import sys
+import time
+
+from simulation import MODELS, ROOT, run
+
+CHAINS = 8
+LANES = 8
+WORD_BITS = 20
+MAX_CYCLES = 4096
+SPARE_PREFIX = "spare_"
+
+LANE_WORD = re.compile(r"^u_lnk_datapath\.g_lane\[(\d+)\]\.u_lane\.lane_word\[(\d+)\]\$")
+INVERT = re.compile(r"^u_lnk_datapath\.g_lane\[(\d+)\]\.u_lane\.invert\$")
+INVERT_LOAD = re.compile(r"^u_lnk_datapath\.invert_load\$")
+# the link shadow holds {lane_invert, lane_enable, raw10}
+SHADOW = re.compile(r"^u_lnk_config\.shadow\[(\d+)\]\$")
+SHADOW_INVERT_BASE = 1 + LANES
+
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+MACRO = re.compile(r"^RM_IHPSG13_")
+XOR = re.compile(r"^sg13g2_x(n?)or2_\d+$")
+
+# Register kinds as the bench reads them
+NONE, UNCHANGED, COMPLEMENT, SRAM_FED, INVERT_REGISTER = range(5)
+
+DEFAULT_LANE_SETS = ["0,3,5,7", "1,2,4,6"]
+
+
+class TraceError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Netlist reading
+# ----------------------------------------------------------------------
+
+TOKEN = re.compile(r"""
+    \s+
+  | //[^\n]*
+  | /\*.*?\*/
+  | (?P<escaped>\\\S+)
+  | (?P<number>\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)
+  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
+  | (?P<symbol>[(){}\[\],;.:=\#])
+""", re.X | re.S)
+
+
+def tokens(text):
+    position = 0
+    result = []
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise TraceError(f"unreadable netlist text at line {line}: {text[position:position + 40]!r}")
+        position = match.end()
+        kind = match.lastgroup
+        if kind == "escaped":
+            result.append(("name", match.group(kind)[1:]))
+        elif kind:
+            result.append((kind, match.group(kind)))
+    return result
+
+
+def cell_outputs(paths):
+    """Output pins of every cell and macro model"""
+    outputs = {}
+    for path in paths:
+        with open(path) as source:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", source.read(), flags=re.S)
+        for module in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            pins = set()
+            for declaration in re.finditer(r"\boutput\b(?:\s*\[[^\]]*\])?([^;]*);", module.group(2)):
+                pins.update(pin.strip() for pin in declaration.group(1).split(",") if pin.strip())
+            outputs.setdefault(module.group(1), pins)
+    return outputs
+
+
+class Netlist:
+    def __init__(self, path, outputs):
+        with open(path) as source:
+            self.text = source.read()
+        self.outputs = outputs
+        self.ports = {}
+        self.ranges = {}
+        self.instances = {}
+        self.driver = {}
+        self.loads = {}
+        self.parse(tokens(self.text))
+
+    def parse(self, items):
+        index = 0
+
+        def peek(offset=0):
+            return items[index + offset] if index + offset < len(items) else ("end", "")
+
+        def take(expected=None):
+            nonlocal index
+            item = peek()
+            if expected is not None and item[1] != expected:
+                raise TraceError(f"netlist: expected {expected!r}, found {item[1]!r}")
+            index += 1
+            return item[1]
+
+        def span():
+            if peek()[1] != "[":
+                return None
+            take("[")
+            high = int(take())
+            low = high
+            if peek()[1] == ":":
+                take(":")
+                low = int(take())
+            take("]")
+            return high, low
+
+        def expand(name, bits):
+            bits = bits or self.ranges.get(name)
+            if bits is None:
+                return [name]
+            high, low = bits
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+
+        def expression():
+            item = peek()
+            if item[1] == "{":
+                take("{")
+                nets = []
+                while peek()[1] != "}":
+                    nets += expression()
+                    if peek()[1] == ",":
+                        take(",")
+                take("}")
+                return nets
+            if item[0] == "number":
+                take()
+                width, quote, value = item[1].partition("'")
+                digits = re.sub(r"[^01xXzZ]", "", value[1:]) if value[:1] in ("b", "B") else "0"
+                return [f"constant:{digit}" for digit in digits.rjust(int(width) if quote else 1, "0")]
+            if item[0] == "name":
+                return expand(take(), span())
+            return []
+
+        while peek()[0] != "end":
+            word = take()
+            if word == "module":
+                if self.instances or self.ports:
+                    raise TraceError("netlist: more than one module")
+                take()
+                while take() != ";":
+                    pass
+            elif word in ("input", "output", "inout", "wire"):
+                bits = span()
+                while True:
+                    name = take()
+                    if bits is not None:
+                        self.ranges[name] = bits
+                    if word != "wire":
+                        for net in expand(name, bits):
+                            self.ports[net] = word
+                            if word == "input":
+                                self.driver[net] = ("port", net)
+                    if take() == ";":
+                        break
+            elif word == "assign":
+                left = expression()
+                take("=")
+                right = expression()
+                take(";")
+                if len(left) != len(right):
+                    raise TraceError("netlist: an assignment joins buses of unequal width")
+                for target, source in zip(left, right):
+                    name = f"assign:{target}"
+                    self.add(name, "assign", {"A": [source], "X": [target]})
+            elif word == "endmodule":
+                continue
+            else:
+                master = word
+                if peek()[1] == "#":
+                    raise TraceError(f"netlist: parameters on an instance of {master}")
+                name = take()
+                take("(")
+                pins = {}
+                while peek()[1] != ")":
+                    take(".")
+                    pin = take()
+                    take("(")
+                    pins[pin] = expression()
+                    take(")")
+                    if peek()[1] == ",":
+                        take(",")
+                take(")")
+                take(";")
+                self.add(name, master, pins)
+
+    def add(self, name, master, pins):
+        if master != "assign" and master not in self.outputs:
+            raise TraceError(f"netlist: no model for {master} ({name})")
+        outputs = {"X"} if master == "assign" else self.outputs[master]
+        self.instances[name] = (master, pins)
+        for pin, nets in pins.items():
+            for net in nets:
+                if net.startswith("constant:"):
+                    continue
+                if pin in outputs:
+                    if net in self.driver:
+                        raise TraceError(f"netlist: {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def net(self, instance, pin):
+        nets = self.instances[instance][1].get(pin, [])
+        if len(nets) != 1:
+            raise TraceError(f"{instance} pin {pin} is not one net")
+        return nets[0]
+
+    def spelling(self, net):
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", net)
+        if re.fullmatch(r"[A-Za-z_]\w*", net) or (match and match.group(1) in self.ranges):
+            return net
+        return "\\" + net + " "
+
+    def instance_text(self, name):
+        match = re.search(r"^\s*\S+\s+" + re.escape(self.spelling(name).rstrip()) + r"\s*\(.*?\);",
+                          self.text, re.M | re.S)
+        if not match:
+            raise TraceError(f"instance {name} not found in the netlist text")
+        return match.start(), match.end()
+
+    def trace_back(self, net):
+        """The flop or port that drives net through buffers and inverters,
+        with the number of inversions on the way"""
+        inversions = 0
+        for _ in range(1000):
+            if net.startswith("constant:"):
+                raise TraceError(f"tied to {net.partition(':')[2]}")
+            source = self.driver.get(net)
+            if source is None:
+                raise TraceError(f"{net} is undriven")
+            name, pin = source
+            if name == "port":
+                return ("port", net, inversions)
+            master = self.instances[name][0]
+            if BUFFER.match(master) or master == "assign":
+                net = self.net(name, "A")
+            elif INVERTER.match(master):
+                inversions ^= 1
+                net = self.net(name, "A")
+            elif master.startswith("sg13g2_and2_") and name.startswith("scan_seam_"):
+                # a chain's seam between two domains, gated by scan_mode on B
+                net = self.net(name, "A")
+            elif REGISTER.match(master) and pin in ("Q", "Q_N"):
+                return ("flop", name, inversions ^ (pin == "Q_N"))
+            else:
+                raise TraceError(f"{net} is driven by {master} {name}")
+        raise TraceError(f"{net} runs through a loop of buffers")
+
+
+# ----------------------------------------------------------------------
+# Chains and register kinds
+# ----------------------------------------------------------------------
+
+def trace_chains(netlist):
+    """Each chain from scan_in to scan_out as (flop, inversions into SCD)
+    pairs, with the inversions from the last flop to scan_out"""
+    chains = []
+    owner = {}
+    for chain in range(CHAINS):
+        port = f"scan_out[{chain}]"
+        if netlist.ports.get(port) != "output":
+            raise TraceError(f"chain {chain}: no output port {port}")
+        try:
+            kind, name, out_inversions = netlist.trace_back(port)
+            if kind != "flop":
+                raise TraceError(f"{port} comes from port {name}")
+            flops = []
+            while True:
+                if name in owner:
+                    raise TraceError(f"{name} is reached again (already on chain {owner[name]})")
+                if not SCAN_FLOP.match(netlist.instances[name][0]):
+                    raise TraceError(f"{name} is no scan flop")
+                owner[name] = chain
+                kind, source, inversions = netlist.trace_back(netlist.net(name, "SCD"))
+                flops.append((name, inversions))
+                if kind == "port":
+                    if source != f"scan_in[{chain}]":
+                        raise TraceError(f"{name} shifts from port {source}")
+                    break
+                name = source
+        except TraceError as error:
+            raise TraceError(f"chain {chain} can't be traced: {error}") from None
+        flops.reverse()
+        chains.append((flops, out_inversions))
+
+    registers = [name for name, (master, _) in netlist.instances.items() if REGISTER.match(master)]
+    spares = [name for name in registers if name.startswith(SPARE_PREFIX)]
+    off_chain = sorted(name for name in registers if name not in owner and not name.startswith(SPARE_PREFIX))
+    return chains, spares, off_chain
+
+
+def cone_forward(netlist, nets):
+    """Registers whose D input is reached from nets through logic"""
+    reached = set()
+    seen = set()
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in netlist.loads.get(net, []):
+            master, pins = netlist.instances[name]
+            if REGISTER.match(master):
+                if pin == "D":
+                    reached.add(name)
+            elif not MACRO.match(master):
+                outputs = {"X"} if master == "assign" else netlist.outputs[master]
+                for output in outputs:
+                    pending += [n for n in pins.get(output, []) if not n.startswith("constant:")]
+    return reached
+
+
+def cone_backward(netlist, nets):
+    """Registers that reach nets through logic"""
+    reached = set()
+    seen = set()
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if net in seen or net.startswith("constant:"):
+            continue
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "port":
+            continue
+        name, _ = source
+        master, pins = netlist.instances[name]
+        if REGISTER.match(master):
+            reached.add(name)
+        elif not MACRO.match(master):
+            outputs = {"X"} if master == "assign" else netlist.outputs[master]
+            for pin, pin_nets in pins.items():
+                if pin not in outputs:
+                    pending += pin_nets
+    return reached
+
+
+def find_registers(chains):
+    """Lane word, polarity, polarity shadow and load registers by name"""
+    found = {}
+    for flops, _ in chains:
+        for name, _ in flops:
+            for kind, pattern in (("lane_word", LANE_WORD), ("invert", INVERT), ("shadow", SHADOW),
+                                  ("invert_load", INVERT_LOAD)):
+                match = pattern.match(name)
+                if match:
+                    key = (kind,) + tuple(int(group) for group in match.groups())
+                    if key in found:
+                        raise TraceError(f"{found[key]} and {name} are both {kind}")
+                    found[key] = name
+    wanted = [("lane_word", lane, bit) for lane in range(LANES) for bit in range(WORD_BITS)]
+    wanted += [("invert", lane) for lane in range(LANES)]
+    wanted += [("shadow", SHADOW_INVERT_BASE + lane) for lane in range(LANES)]
+    wanted += [("invert_load",)]
+    missing = [" ".join(map(str, key)) for key in wanted if key not in found]
+    if missing:
+        raise TraceError(f"no chain register for {', '.join(missing[:8])}"
+                         + (f" and {len(missing) - 8} more" if len(missing) > 8 else ""))
+    return ({(lane, bit): found[("lane_word", lane, bit)] for lane in range(LANES) for bit in range(WORD_BITS)},
+            {lane: found[("invert", lane)] for lane in range(LANES)},
+            {lane: found[("shadow", SHADOW_INVERT_BASE + lane)] for lane in range(LANES)},
+            found[("invert_load",)])
+
+
+def sram_registers(netlist):
+    outputs, inputs = [], []
+    for name, (master, pins) in netlist.instances.items():
+        if MACRO.match(master):
+            for pin, nets in pins.items():
+                (outputs if pin in netlist.outputs[master] else inputs).extend(nets)
+    return cone_forward(netlist, outputs), cone_backward(netlist, inputs)
+
+
+def compress(names):
+    """Bus bits as name[high:low] runs"""
+    groups = {}
+    singles = []
+    for name in names:
+        match = re.fullmatch(r"(.*)\[(\d+)\](\$.*)?", name)
+        if match:
+            groups.setdefault(match.group(1), []).append(int(match.group(2)))
+        else:
+            singles.append(name)
+    result = []
+    for base, bits in sorted(groups.items()):
+        bits.sort()
+        start = previous = bits[0]
+        for bit in bits[1:] + [None]:
+            if bit is not None and bit == previous + 1:
+                previous = bit
+                continue
+            result.append(f"{base}[{previous}:{start}]" if previous != start else f"{base}[{start}]")
+            if bit is not None:
+                start = previous = bit
+    return result + sorted(singles)
+
+
+# ----------------------------------------------------------------------
+# One capture on two copies of the netlist
+# ----------------------------------------------------------------------
+
+def capture(design, lanes, seed, work, timeout, path):
+    """Shift one random state into both copies, with the polarity bits of
+    lanes set in the inverted copy only, capture once and compare. Returns
+    the passed and failed checks and the registers that missed."""
+    chains = design["chains"]
+    lane_words, inverts = design["lane_words"], design["inverts"]
+    sram_fed = design["sram_fed"]
+    cycles = max(len(flops) for flops, _ in chains)
+    generator = random.Random(seed)
+    label = f"lanes {' '.join(map(str, lanes))}"
+
+    # Register kinds and the shifted-in states
+    kinds = {}
+    for flops, _ in chains:
+        for name, _ in flops:
+            kinds[name] = SRAM_FED if name in sram_fed else UNCHANGED
+    for lane in lanes:
+        for bit in range(WORD_BITS):
+            kinds[lane_words[(lane, bit)]] = COMPLEMENT
+        kinds[inverts[lane]] = INVERT_REGISTER
+    state = {name: generator.getrandbits(1) for name in kinds}
+    for lane in range(LANES):
+        state[inverts[lane]] = 0
+
+    # Stream files, one line a cycle with chain 7 on the left
+    os.makedirs(work, exist_ok=True)
+    streams = {"inverted": [[0] * CHAINS for _ in range(cycles)],
+               "plain": [[0] * CHAINS for _ in range(cycles)]}
+    kind_lines = [[NONE] * CHAINS for _ in range(cycles)]
+    samples = {}
+    for chain, (flops, out_inversions) in enumerate(chains):
+        length = len(flops)
+        parity = 0
+        parities = []
+        for name, inversions in flops:
+            parity ^= inversions
+            parities.append(parity)
+        for position, (name, _) in enumerate(flops):
+            cycle = cycles - 1 - position
+            streams["plain"][cycle][chain] = state[name] ^ parities[position]
+            inverted = 1 if kinds[name] == INVERT_REGISTER else state[name]
+            streams["inverted"][cycle][chain] = inverted ^ parities[position]
+            sample = length - 1 - position
+            kind_lines[sample][chain] = kinds[name]
+            samples[(chain, sample)] = (name, parities[-1] ^ parities[position] ^ out_inversions)
+
+    files = {}
+    for copy, lines in streams.items():
+        files[copy] = os.path.join(work, f"stream_{copy}.mem")
+        with open(files[copy], "w") as stream:
+            stream.writelines("".join(str(bit) for bit in reversed(line)) + "\n" for line in lines)
+    files["kinds"] = os.path.join(work, "kinds.mem")
+    with open(files["kinds"], "w") as stream:
+        stream.writelines("".join(f"{kind:x}" for kind in reversed(line)) + "\n" for line in kind_lines)
+    files["dump"] = os.path.join(work, "captured.txt")
+    if os.path.exists(files["dump"]):
+        os.remove(files["dump"])
+
+    # Simulation
+    sources = MODELS + [os.path.abspath(path), os.path.join(ROOT, "tests", "scan", "scan_capture_tb.sv")]
+    plusargs = [f"+cycles={cycles}"] + [f"+{key}={os.path.abspath(value)}" for key, value in files.items()]
+    print(f"{label}: simulation")
+    status = run("scan_capture", "scan_capture_tb", sources, plusargs, work, timeout, ["chain ", "capture "])
+
+    # Captured states by register
+    results = [status == 0]
+    misses = set()
+    try:
+        with open(files["dump"]) as dump:
+            lines = dump.read().split()
+    except OSError:
+        lines = []
+    if len(lines) != 2 * cycles or any(not re.fullmatch(r"[01xz]{%d}" % CHAINS, line) for line in lines):
+        print(f"{label}: the bench wrote no complete capture dump ({files['dump']})  FAIL")
+        return results.count(True), results.count(False) + 1, misses
+    captured = {"inverted": {}, "plain": {}}
+    for sample in range(cycles):
+        for copy, text in zip(("inverted", "plain"), lines[2 * sample:2 * sample + 2]):
+            for chain in range(CHAINS):
+                if (chain, sample) in samples:
+                    name, polarity = samples[(chain, sample)]
+                    value = text[CHAINS - 1 - chain]
+                    captured[copy][name] = str(int(value) ^ polarity) if value in "01" else value
+
+    # The SRAM model starts unknown and reads a word never written as
+    # unknown, so an SRAM-fed register is left out only where it is unknown.
+    complemented = unchanged = 0
+    unknown = []
+    sram_unknown = []
+    for name, kind in kinds.items():
+        one, zero = captured["inverted"][name], captured["plain"][name]
+        known = one in "01" and zero in "01"
+        if kind == SRAM_FED and not known:
+            sram_unknown.append(name)
+        elif not known:
+            unknown.append(name)
+            misses.add(name)
+        elif kind == COMPLEMENT:
+            if one != zero:
+                complemented += 1
+            else:
+                misses.add(name)
+        elif kind in (UNCHANGED, SRAM_FED):
+            if one == zero:
+                unchanged += 1
+            else:
+                misses.add(name)
+    expected_complemented = WORD_BITS * len(lanes)
+    expected_unchanged = sum(1 for kind in kinds.values() if kind in (UNCHANGED, SRAM_FED)) - len(sram_unknown)
+    wrong = sorted(name for name in misses if name not in unknown)
+
+    print(f"{label}: complemented  {complemented} of {expected_complemented} lane word bits  "
+          f"{'pass' if complemented == expected_complemented else 'FAIL'}")
+    print(f"{label}: unchanged     {unchanged} of {expected_unchanged} registers  "
+          f"{'pass' if unchanged == expected_unchanged else 'FAIL'}")
+    print(f"{label}: unknown       {len(unknown)} registers outside the SRAM-fed ones  "
+          f"{'pass' if not unknown else 'FAIL'}")
+    results += [complemented == expected_complemented, unchanged == expected_unchanged, not unknown]
+    for name in wrong[:20]:
+        print(f"    miss  {name}  inverted copy {captured['inverted'][name]}, plain copy {captured['plain'][name]}")
+    if len(wrong) > 20:
+        print(f"    ... {len(wrong) - 20} more misses")
+    for name in compress(sorted(unknown))[:20]:
+        print(f"    unknown  {name}")
+    print(f"{label}: {len(sram_unknown)} of {len(sram_fed)} SRAM-fed registers unknown, left out")
+    with open(os.path.join(work, "sram_unknown.txt"), "w") as listing:
+        listing.writelines(name + "\n" for name in sorted(sram_unknown))
+    for name in compress(sorted(sram_unknown)):
+        print(f"    left out  {name}")
+
+    # Polarity registers: hold, load from the shadow or clear, alike in both copies
+    outcomes = {"held": 0, "loaded": 0, "cleared": 0, "inconsistent": 0}
+    for lane in lanes:
+        name = inverts[lane]
+        one, zero = captured["inverted"][name], captured["plain"][name]
+        shadow = str(state[design["shadows"][lane]])
+        if (one, zero) == ("1", "0"):
+            outcome = "held"
+        elif one == zero == shadow:
+            outcome = "loaded"
+        elif one == zero == "0":
+            outcome = "cleared"
+        else:
+            outcome = "inconsistent"
+            misses.add(name)
+        outcomes[outcome] += 1
+        print(f"    invert lane {lane}  inverted copy {one}, plain copy {zero}, shadow {shadow}  {outcome}")
+    print(f"{label}: invert        {outcomes['held']} held, {outcomes['loaded']} loaded, "
+          f"{outcomes['cleared']} cleared, {outcomes['inconsistent']} inconsistent, "
+          f"invert_load shifted in as {state[design['invert_load']]}  "
+          f"{'pass' if not outcomes['inconsistent'] else 'FAIL'}")
+    results.append(not outcomes["inconsistent"])
+    return results.count(True), results.count(False), misses
+
+
+def prepare(path):
+    """Chains, register kinds and the SRAM cones of a netlist"""
+    netlist = Netlist(path, cell_outputs([model for model in MODELS if model.endswith(".v")]))
+    chains, spares, off_chain = trace_chains(netlist)
+    lane_words, inverts, shadows, invert_load = find_registers(chains)
+    sram_fed, sram_feeding = sram_registers(netlist)
+    return netlist, {"chains": chains, "spares": spares, "off_chain": off_chain,
+                     "lane_words": lane_words, "inverts": inverts, "shadows": shadows,
+                     "invert_load": invert_load, "sram_fed": sram_fed, "sram_feeding": sram_feeding}
+
+
+def check(path, lane_sets, seed, work, timeout):
+    """Every capture on one netlist; returns (passed, failed, misses)"""
+    try:
+        netlist, design = prepare(path)
+    except (TraceError, OSError, ValueError) as error:
+        print(f"scan_capture: {error}  FAIL")
+        return 0, 1, {"trace"}
+
+    chains = design["chains"]
+    flops = sum(len(chain) for chain, _ in chains)
+    for chain, (chain_flops, _) in enumerate(chains):
+        print(f"chain {chain}  {len(chain_flops):4d} flops  {chain_flops[0][0]} .. {chain_flops[-1][0]}")
+        if len(chain_flops) > MAX_CYCLES:
+            print(f"chain {chain}: longer than {MAX_CYCLES} flops  FAIL")
+            return 0, 1, {"trace"}
+    print(f"netlist: {flops} flops on {CHAINS} chains, {len(design['off_chain'])} registers off chain, "
+          f"{len(design['spares'])} spare flops left out")
+    if design["off_chain"]:
+        for name in design["off_chain"][:20]:
+            print(f"    on no chain  {name}")
+        print("netlist: registers on no chain  FAIL")
+        return 0, 1, {"trace"}
+
+    overlap = design["sram_fed"] & (set(design["lane_words"].values()) | set(design["inverts"].values()))
+    if overlap:
+        print(f"netlist: lane registers fed from the SRAM: {', '.join(sorted(overlap))}  FAIL")
+        return 0, 1, {"trace"}
+
+    # A polarity bit on its way in passes every flop before it on its chain.
+    # Where one of them drives an SRAM input, the two copies can write or
+    # read the SRAM apart during the shift, and SRAM-fed registers may then
+    # differ without a fault, so these flops are counted.
+    upstream = set()
+    for chain_flops, _ in chains:
+        names = [name for name, _ in chain_flops]
+        for lane in range(LANES):
+            if design["inverts"][lane] in names:
+                upstream |= set(names[:names.index(design["inverts"][lane])]) & design["sram_feeding"]
+    print(f"netlist: {len(design['sram_fed'])} registers fed from SRAM outputs, "
+          f"{len(design['sram_feeding'])} feed SRAM inputs, {len(upstream)} of them ahead of a polarity bit")
+
+    passed = 1
+    failed = 0
+    misses = set()
+    for index, lanes in enumerate(lane_sets):
+        more_passed, more_failed, missed = capture(
+            design, lanes, seed + index, os.path.join(work, "lanes_" + "".join(map(str, lanes))), timeout, path)
+        passed += more_passed
+        failed += more_failed
+        misses |= missed
+    return passed, failed, misses
+
+
+# ----------------------------------------------------------------------
+# Self-test on edited copies of the netlist
+# ----------------------------------------------------------------------
+
+def bypass_xor(netlist, design, lanes):
+    """Connect one lane word flop's D past the XOR with its polarity bit"""
+    for lane in lanes:
+        invert = design["inverts"][lane]
+        for bit in range(WORD_BITS):
+            flop = design["lane_words"][(lane, bit)]
+            source = netlist.driver.get(netlist.net(flop, "D"))
+            if not source or source[0] == "port" or not XOR.match(netlist.instances[source[0]][0]):
+                continue
+            gate = source[0]
+            inputs = {pin: netlist.net(gate, pin) for pin in ("A", "B")}
+            for pin, other in (("A", "B"), ("B", "A")):
+                try:
+                    if netlist.trace_back(inputs[pin])[1] == invert:
+                        return flop, inputs[other]
+                except TraceError:
+                    continue
+    raise TraceError("no lane word flop with an XOR of its polarity bit at D")
+
+
+def edit(netlist, flop, pin, net, path, added=""):
+    """Copy of the netlist with one pin of flop moved to net and added
+    text put in front of the flop"""
+    start, end = netlist.instance_text(flop)
+    text = netlist.text[start:end]
+    pattern = r"\." + pin + r"\s*\(\s*" + re.escape(netlist.spelling(netlist.net(flop, pin)).rstrip()) + r"\s*\)"
+    replacement = f".{pin}({netlist.spelling(net)})"
+    edited, count = re.subn(pattern, lambda _: replacement, text)
+    if count != 1:
+        raise TraceError(f"pin {pin} of {flop} not found in its instance text")
+    with open(path, "w") as copy:
+        copy.write(netlist.text[:start] + "\n" + added + edited + netlist.text[end:])
+
+
+def self_test(path, lane_sets, seed, work, timeout):
+    netlist, design = prepare(path)
+    os.makedirs(work, exist_ok=True)
+    lanes = lane_sets[:1]
+    results = []
+
+    # XOR with the polarity bit bypassed at one lane word flop
+    flop, net = bypass_xor(netlist, design, lanes[0])
+    copy = os.path.join(work, "xor_bypassed.v")
+    edit(netlist, flop, "D", net, copy)
+    print(f"self-test: {flop} D moved to {net}")
+    _, failures, misses = check(copy, lanes, seed, os.path.join(work, "xor_bypassed"), timeout)
+    results.append(("XOR bypassed", failures > 0 and misses == {flop}))
+
+    # Chain cut by feeding one flop's scan input from its own output
+    flops, _ = design["chains"][CHAINS // 2]
+    flop = flops[len(flops) // 2][0]
+    copy = os.path.join(work, "chain_cut.v")
+    edit(netlist, flop, "SCD", netlist.net(flop, "Q"), copy)
+    print(f"self-test: {flop} SCD moved to its own Q")
+    _, failures, misses = check(copy, lanes, seed, os.path.join(work, "chain_cut"), timeout)
+    results.append(("chain cut", failures > 0 and misses == {"trace"}))
+
+    # An inverter in the link into a polarity flop, which the stream must
+    # follow, so this copy has to pass
+    flop = design["inverts"][lanes[0][0]]
+    source = netlist.net(flop, "SCD")
+    added = (f" wire link_inverted;\n sg13g2_inv_1 link_inverter (.A({netlist.spelling(source)}),\n"
+             f"    .Y(link_inverted));\n")
+    copy = os.path.join(work, "inverted_link.v")
+    edit(netlist, flop, "SCD", "link_inverted", copy, added)
+    print(f"self-test: inverter put into the SCD link of {flop}")
+    _, failures, misses = check(copy, lanes, seed, os.path.join(work, "inverted_link"), timeout)
+    results.append(("inverted link", failures == 0 and not misses))
+
+    for name, expected in results:
+        print(f"self-test: {name}  {'as expected' if expected else 'NOT as expected'}")
+    passed = sum(expected for _, expected in results)
+    print(f"scan_capture self-test: {passed} passed, {len(results) - passed} failed")
+    return 0 if passed == len(results) else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", default="build/netcheck/final/slvsec_tx.v")
+    parser.add_argument("--work", default="build/netcheck/scan_capture")
+    parser.add_argument("--lanes", action="append",
+                        help=f"inverted lanes of one capture, comma-separated (default {' and '.join(DEFAULT_LANE_SETS)})")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--self-test", action="store_true", help="run on edited copies of the netlist instead")
+    args = parser.parse_args()
+
+    lane_sets = []
+    for text in args.lanes or DEFAULT_LANE_SETS:
+        lanes = sorted({int(lane) for lane in text.split(",") if lane.strip()})
+        if not lanes or lanes[0] < 0 or lanes[-1] >= LANES:
+            parser.error(f"lanes {text!r}: give lane numbers from 0 to {LANES - 1}")
+        lane_sets.append(lanes)
+    if not os.path.isfile(args.netlist):
+        print(f"scan_capture: missing {args.netlist}")
+        return 1
+
+    started = time.monotonic()
+    if args.self_test:
+        try:
+            status = self_test(args.netlist, lane_sets, args.seed, args.work, args.timeout)
+        except TraceError as error:
+            print(f"scan_capture self-test: {error}  FAIL")
+            status = 1
+        print(f"scan_capture self-test: {time.monotonic() - started:.1f} s")
+        return status
+
+    passed, failed, _ = check(args.netlist, lane_sets, args.seed, args.work, args.timeout)
+    print(f"scan_capture: {time.monotonic() - started:.1f} s")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# spare_distance.py    Spare cells against their pitch and unit counts
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import re
+import sys
+import tomllib
+from dataclasses import dataclass
+
+import numpy
+
+from defread import ParseError, read_def, read_lef
+from floorplan_check import Report, cell_box
+
+
+@dataclass
+class Cell:
+    name: str
+    cell: str
+    box: tuple
+    x: float
+    y: float
+
+
+@dataclass
+class Spare(Cell):
+    cluster: str
+    kind: str
+    placed: bool
+
+
+def as_cell(component, macro, units):
+    box = cell_box(component, macro, units)
+    return Cell(component.name, component.cell, box, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def unescaped(name):
+    return name.replace("\\", "")
+
+
+# ----------------------------------------------------------------------------
+# Cells of the layout
+# ----------------------------------------------------------------------------
+
+def sort_cells(design, macros, spares):
+    excluded = [re.compile(pattern) for pattern in spares["excluded_cells"]]
+    tie_re = re.compile(spares["tie_cells"])
+    name_re = re.compile(re.escape(spares["prefix"]) + r"(.+)_([a-z0-9]+)_(\d+)")
+    found = {"cells": [], "spares": [], "ties": [], "bad_names": [], "placed": 0}
+    for component in design.components.values():
+        macro = macros.get(component.cell)
+        if macro is None:
+            raise ParseError(f"no LEF for cell {component.cell}")
+        if not macro.cls.startswith("CORE") or any(p.search(component.cell) for p in excluded):
+            continue
+        placed = component.status in ("PLACED", "FIXED")
+        found["placed"] += placed
+        cell = as_cell(component, macro, design.units)
+        if not component.name.startswith(spares["prefix"]):
+            if placed and not tie_re.search(component.cell):
+                found["cells"].append(cell)
+            continue
+        match = name_re.fullmatch(component.name)
+        if not match or (match.group(2) != "tie" and match.group(2) not in spares["kinds"]):
+            found["bad_names"].append(component.name)
+            continue
+        spare = Spare(cell.name, cell.cell, cell.box, cell.x, cell.y, match.group(1), match.group(2), placed)
+        found["ties" if spare.kind == "tie" else "spares"].append(spare)
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Distances
+# ----------------------------------------------------------------------------
+
+def nearest(cells, spares):
+    points = numpy.array([(c.x, c.y) for c in cells])
+    targets = numpy.array([(s.x, s.y) for s in spares])
+    best = numpy.empty(len(points))
+    for start in range(0, len(points), 4096):
+        chunk = points[start:start + 4096]
+        distance = numpy.abs(chunk[:, None, 0] - targets[None, :, 0]) \
+            + numpy.abs(chunk[:, None, 1] - targets[None, :, 1])
+        best[start:start + 4096] = distance.min(axis=1)
+    return best
+
+
+def check_distances(found, spares, report):
+    pitch = spares["pitch_um"]
+    cells = found["cells"]
+    for kind in spares["kinds"]:
+        of_kind = [s for s in found["spares"] if s.kind == kind and s.placed]
+        what = f"distance to the nearest {kind} spare"
+        if not of_kind or not cells:
+            report.check(False, what, f"{len(of_kind)} spares, {len(cells)} cells")
+            continue
+        distance = nearest(cells, of_kind)
+        worst = int(distance.argmax())
+        ranked = numpy.sort(distance)
+        percentile = ranked[math.ceil(0.99 * len(ranked)) - 1]
+        report.check(distance[worst] <= pitch, what,
+                     f"worst {distance[worst]:.1f} um ({unescaped(cells[worst].name)}), 99th percentile "
+                     f"{percentile:.1f} um, {len(of_kind)} spares, at most {pitch} um")
+
+
+def box_distance(spare, box):
+    dx = max(box[0] - spare.x, 0.0, spare.x - box[2])
+    dy = max(box[1] - spare.y, 0.0, spare.y - box[3])
+    return dx + dy
+
+
+def check_units(found, spares, report):
+    pitch = spares["pitch_um"]
+    flop_kinds = set(spares["flop_kinds"])
+    for unit in spares["units"]:
+        pattern = re.compile(unit["cells"])
+        members = [c for c in found["cells"] if pattern.search(unescaped(c.name))]
+        what = f"spares near {unit['name']}"
+        if not members:
+            report.check(False, what, f"no cell matches {unit['cells']}")
+            continue
+        box = (min(c.box[0] for c in members), min(c.box[1] for c in members),
+               max(c.box[2] for c in members), max(c.box[3] for c in members))
+        near = [s for s in found["spares"] if s.placed and box_distance(s, box) <= pitch]
+        flops = sum(s.kind in flop_kinds for s in near)
+        gates = len(near) - flops
+        report.check(gates >= unit["min_gates"] and flops >= unit["min_flops"], what,
+                     f"{gates} gates, {flops} flops (at least {unit['min_gates']} and {unit['min_flops']}), "
+                     f"box ({box[0]:.0f}, {box[1]:.0f}) to ({box[2]:.0f}, {box[3]:.0f}) of {len(members)} cells")
+
+
+# ----------------------------------------------------------------------------
+# Names, fraction and placement
+# ----------------------------------------------------------------------------
+
+def check_population(found, spares, report):
+    kinds = spares["kinds"]
+    tie_re = re.compile(spares["tie_cells"])
+    flop_kinds = set(spares["flop_kinds"])
+    spare_list = found["spares"]
+    counts = {kind: sum(s.kind == kind for s in spare_list) for kind in kinds}
+    clusters = {s.cluster for s in spare_list + found["ties"]}
+    print(f"      {len(spare_list)} spares in {len(clusters)} clusters ("
+          + ", ".join(f"{kind} {count}" for kind, count in counts.items())
+          + f"), {len(found['ties'])} tie cells")
+
+    report.check(bool(spare_list), "spares present", f"{len(spare_list)} spares")
+    none = "" if spare_list else "no spares"
+    bad = found["bad_names"]
+    report.check(not bad, f"spare names {spares['prefix']}<cluster>_<kind>_<n>",
+                 f"{len(bad)} not: " + ", ".join(bad[:3]) if bad else "")
+    wrong = [f"{s.name} is {s.cell}" for s in spare_list if s.cell != kinds[s.kind]]
+    wrong += [f"{s.name} is {s.cell}" for s in found["ties"] if not tie_re.search(s.cell)]
+    report.check(bool(spare_list) and not wrong, "spare cells match their kind", ", ".join(wrong[:3]) or none)
+    unplaced = [s.name for s in spare_list + found["ties"] if not s.placed]
+    report.check(bool(spare_list) and not unplaced, "spares placed", ", ".join(unplaced[:3]) or none)
+
+    flops = sum(s.kind in flop_kinds for s in spare_list)
+    fraction = 100.0 * len(spare_list) / found["placed"] if found["placed"] else 0.0
+    low, high = spares["min_fraction_pct"], spares["max_fraction_pct"]
+    report.check(low <= fraction <= high, "spare fraction of placed standard cells",
+                 f"{fraction:.2f}% in [{low}, {high}] ({len(spare_list) - flops} gates and {flops} flops "
+                 f"over {found['placed']} cells, {len(found['ties'])} ties apart)")
+
+
+# ----------------------------------------------------------------------------
+# Tied inputs and unloaded outputs
+# ----------------------------------------------------------------------------
+
+def check_connections(design, macros, found, targets, report):
+    spares = targets["spares"]
+    scan = targets["scan"]
+    tie_re = re.compile(spares["tie_cells"])
+    flop_kinds = set(spares["flop_kinds"])
+    clock_ports = set(spares["clock_ports"])
+    clock_through = [(re.compile(cell), inp) for cell, inp, _ in scan["clock_through"]]
+
+    driver = {}
+    net_of = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                port = design.pins.get(pin)
+                if port and port.direction == "INPUT":
+                    driver[net] = ("PIN", pin)
+                continue
+            component = design.components.get(inst)
+            if component and macros[component.cell].pins.get(pin, {}).get("direction") == "OUTPUT":
+                driver[net] = (inst, pin)
+
+    def tied(net):
+        source = driver.get(net)
+        return source is not None and source[0] != "PIN" and tie_re.search(design.components[source[0]].cell)
+
+    def clock_port(net):
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1] if source[1] in clock_ports else None
+            cell = design.components[source[0]].cell
+            rule = next((inp for pattern, inp in clock_through if pattern.fullmatch(cell)), None)
+            if rule is None:
+                return None
+            net = net_of.get((source[0], rule))
+        return None
+
+    floating = []
+    loaded = []
+    for spare in found["spares"]:
+        for pin, info in macros[spare.cell].pins.items():
+            if info.get("use") in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((spare.name, pin))
+            if info.get("direction") == "INPUT":
+                if net is not None and tied(net):
+                    continue
+                if spare.kind in flop_kinds and pin == scan["clock_pin"] and net and clock_port(net):
+                    continue
+                floating.append(f"{spare.name}/{pin}")
+            elif info.get("direction") == "OUTPUT" and net is not None:
+                if any(connection != (spare.name, pin) for connection in design.nets[net]):
+                    loaded.append(f"{spare.name}/{pin} on {net}")
+    have = bool(found["spares"])
+    none = "" if have else "no spares"
+    report.check(have and not floating, "spare inputs tied, flop clocks tied or clocked",
+                 f"{len(floating)} not: " + ", ".join(floating[:3]) if floating else none)
+    report.check(have and not loaded, "spare outputs unloaded",
+                 f"{len(loaded)} loaded: " + ", ".join(loaded[:3]) if loaded else none)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--targets", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        with open(args.targets, "rb") as handle:
+            targets = tomllib.load(handle)
+        macros = read_lef(args.lef)
+        design = read_def(args.def_file)
+        found = sort_cells(design, macros, targets["spares"])
+        check_population(found, targets["spares"], report)
+        check_distances(found, targets["spares"], report)
+        check_units(found, targets["spares"], report)
+        check_connections(design, macros, found, targets, report)
+    except (OSError, ParseError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
+        report.check(False, "reading the layout", f"{type(error).__name__}: {error}")
+    print(f"spares: {report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,285 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# spare_selftest.py    The spare check against damaged spare sets
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import re
+import subprocess
+import sys
+import tempfile
+import tomllib
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from defread import read_def, read_lef
+from spare_distance import box_distance, sort_cells, unescaped
+
+
+@dataclass
+class Planted:
+    name: str
+    cell: str
+    kind: str
+    x: float
+    y: float
+    pins: dict = field(default_factory=dict)
+
+
+# ----------------------------------------------------------------------------
+# Planted spares
+# ----------------------------------------------------------------------------
+
+# Clusters are the squares of a grid in rotated coordinates (x + y, x - y),
+# where each square is the set of points within a Manhattan radius of its
+# centre. The squares are laid in strips, each strip covering its own cells
+# from the first uncovered one on, which needs fewer clusters than a fixed
+# grid and keeps the planted set under the fraction ceiling.
+def cluster_centres(cells, radius):
+    side = 2 * radius
+    best = None
+    for step in range(24):
+        offset = side * step / 24
+        strips = {}
+        for cell in cells:
+            strips.setdefault(math.floor((cell.x - cell.y - offset) / side), []).append(cell.x + cell.y)
+        centres = []
+        for strip, along in strips.items():
+            along.sort()
+            index = 0
+            while index < len(along):
+                start = along[index]
+                u, v = start + radius, offset + side * strip + radius
+                centres.append(((u + v) / 2, (u - v) / 2))
+                while index < len(along) and along[index] <= start + side:
+                    index += 1
+        if best is None or len(centres) < len(best):
+            best = centres
+    return best
+
+
+def plant(found, spares, macros, clock_net):
+    radius = spares["pitch_um"] - 1.0
+    flop_kinds = set(spares["flop_kinds"])
+    planted = []
+
+    def add_cluster(cluster, x, y, kinds):
+        low, high = f"{spares['prefix']}{cluster}_lo", f"{spares['prefix']}{cluster}_hi"
+        planted.append(Planted(f"{spares['prefix']}{cluster}_tie_0", "sg13g2_tielo", "tie", x, y, {"L_LO": low}))
+        planted.append(Planted(f"{spares['prefix']}{cluster}_tie_1", "sg13g2_tiehi", "tie", x, y, {"L_HI": high}))
+        for kind, count in kinds.items():
+            cell = spares["kinds"][kind]
+            inputs = [p for p, info in macros[cell].pins.items() if info.get("direction") == "INPUT"]
+            for number in range(count):
+                pins = {pin: (high if pin == "RESET_B" else low) for pin in inputs}
+                planted.append(Planted(f"{spares['prefix']}{cluster}_{kind}_{number}", cell, kind, x, y, pins))
+
+    one_each = {kind: 1 for kind in spares["kinds"]}
+    for index, (x, y) in enumerate(cluster_centres(found["cells"], radius)):
+        add_cluster(f"c{index}", x, y, one_each)
+
+    # A unit short of spares gets clusters at the centre of its box
+    for number, unit in enumerate(spares["units"]):
+        pattern = re.compile(unit["cells"])
+        members = [c for c in found["cells"] if pattern.search(unescaped(c.name))]
+        if not members:
+            continue
+        box = (min(c.box[0] for c in members), min(c.box[1] for c in members),
+               max(c.box[2] for c in members), max(c.box[3] for c in members))
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        extra = 0
+        while True:
+            near = [p for p in planted if p.kind != "tie" and box_distance(p, box) <= spares["pitch_um"]]
+            flops = sum(p.kind in flop_kinds for p in near)
+            gates = len(near) - flops
+            if gates >= unit["min_gates"] and flops >= unit["min_flops"]:
+                break
+            kinds = one_each if gates < unit["min_gates"] else {kind: 1 for kind in flop_kinds}
+            add_cluster(f"u{number}x{extra}", *centre, kinds)
+            extra += 1
+
+    # One spare flop clocked from a clock port, which the check allows
+    flop = next(p for p in planted if p.kind in flop_kinds)
+    flop.pins["CLK"] = clock_net
+    return planted
+
+
+# ----------------------------------------------------------------------------
+# DEF copies
+# ----------------------------------------------------------------------------
+
+def strip_spares(text, prefix):
+    name = re.escape(prefix)
+    text = re.sub(rf"\n\s*- {name}\S* .*?;", "", text, flags=re.DOTALL)
+    return re.sub(rf"\( {name}\S* \S+ \) ", "", text)
+
+
+def render(text, planted, macros, units, existing_nets):
+    components = []
+    nets = {}
+    joins = {}
+    for spare in planted:
+        macro = macros[spare.cell]
+        x = round((spare.x - macro.width / 2) * units)
+        y = round((spare.y - macro.height / 2) * units)
+        components.append(f"    - {spare.name} {spare.cell} + PLACED ( {x} {y} ) N ;\n")
+        for pin, net in spare.pins.items():
+            (joins if net in existing_nets else nets).setdefault(net, []).append(f"( {spare.name} {pin} )")
+    net_lines = [f"    - {net} {' '.join(pins)} + USE SIGNAL ;\n" for net, pins in nets.items()]
+
+    def count(section, extra):
+        return lambda match: f"{section} {int(match.group(1)) + extra} ;"
+
+    text = re.sub(r"^COMPONENTS (\d+) ;", count("COMPONENTS", len(components)), text, count=1, flags=re.MULTILINE)
+    text = re.sub(r"^NETS (\d+) ;", count("NETS", len(net_lines)), text, count=1, flags=re.MULTILINE)
+    text = text.replace("\nEND COMPONENTS", "\n" + "".join(components) + "END COMPONENTS", 1)
+    text = text.replace("\nEND NETS", "\n" + "".join(net_lines) + "END NETS", 1)
+
+    # joins to nets of the layout, in the NETS section only, since a cell
+    # may have the name of a net
+    head, nets_start, tail = text.partition("\nNETS ")
+    for net, pins in joins.items():
+        tail, done = re.subn(rf"(\n\s*- {re.escape(net)} )", lambda m: m.group(1) + " ".join(pins) + " ", tail, count=1)
+        if done != 1:
+            raise ValueError(f"net {net} not found in the DEF")
+    return head + nets_start + tail
+
+
+# ----------------------------------------------------------------------------
+# Damages
+# ----------------------------------------------------------------------------
+
+def damages(planted, spares, design, cells, signal_nets):
+    flop_kinds = set(spares["flop_kinds"])
+    width, height = design.die[2] / design.units, design.die[3] / design.units
+    ring = next(u for u in spares["units"] if u["name"] == "ring")
+    ring_re = re.compile(ring["cells"])
+
+    def copy():
+        return [Planted(p.name, p.cell, p.kind, p.x, p.y, dict(p.pins)) for p in planted]
+
+    def first(spares_list, kind):
+        return next(p for p in spares_list if p.kind == kind)
+
+    def quarter_without_nand2():
+        return [p for p in copy() if not (p.kind == "nand2" and p.x < width / 2 and p.y < height / 2)]
+
+    def ring_without_flops():
+        members = [c for c in cells if ring_re.search(unescaped(c.name))]
+        box = (min(c.box[0] for c in members), min(c.box[1] for c in members),
+               max(c.box[2] for c in members), max(c.box[3] for c in members))
+        return [p for p in copy() if not (p.kind in flop_kinds and box_distance(p, box) <= spares["pitch_um"])]
+
+    def input_on_signal():
+        result = copy()
+        first(result, "nand2").pins["A"] = signal_nets[0]
+        return result
+
+    def output_loaded():
+        result = copy()
+        first(result, "inv").pins["Y"] = signal_nets[1]
+        return result
+
+    def doubled():
+        result = copy()
+        result += [Planted(p.name[:-2] + "_1", p.cell, p.kind, p.x, p.y, dict(p.pins))
+                   for p in result if p.kind != "tie"]
+        return result
+
+    def wrong_cell():
+        result = copy()
+        first(result, "nor2").cell = spares["kinds"]["nand2"]
+        return result
+
+    def unknown_kind():
+        result = copy()
+        spare = first(result, "xor2")
+        spare.name = spare.name.replace("_xor2_", "_xnor3_")
+        return result
+
+    return [
+        ("nand2 spares removed in the south-west quarter", quarter_without_nand2,
+         "distance to the nearest nand2 spare"),
+        ("flop spares removed around the ring", ring_without_flops, "spares near ring"),
+        ("spare input on a signal net", input_on_signal, "spare inputs tied"),
+        ("spare output on a loaded net", output_loaded, "spare outputs unloaded"),
+        ("every spare doubled", doubled, "spare fraction"),
+        ("nor2 spare built from a nand2 cell", wrong_cell, "spare cells match their kind"),
+        ("spare of an unknown kind", unknown_kind, "spare names"),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--targets", required=True)
+    parser.add_argument("--work", help="folder for the damaged copies")
+    args = parser.parse_args()
+
+    with open(args.targets, "rb") as handle:
+        targets = tomllib.load(handle)
+    spares = targets["spares"]
+    macros = read_lef(args.lef)
+    text = strip_spares(Path(args.def_file).read_text(), spares["prefix"])
+
+    # the layout without its own spares, as the planted spares' base
+    if args.work:
+        Path(args.work).mkdir(parents=True, exist_ok=True)
+    with tempfile.TemporaryDirectory(dir=args.work) as folder:
+        copy = Path(folder) / "copy.def"
+        copy.write_text(text)
+        design = read_def(copy)
+        found = sort_cells(design, macros, spares)
+
+        clock_net = next(port for port in spares["clock_ports"]
+                         if ("PIN", port) in design.nets.get(port, []))
+        tie_re = re.compile(spares["tie_cells"])
+        signal_nets = []
+        for net, connections in design.nets.items():
+            cells = [design.components.get(inst) for inst, _ in connections]
+            if len(connections) >= 3 and all(c is not None and not tie_re.search(c.cell) for c in cells):
+                signal_nets.append(net)
+            if len(signal_nets) == 2:
+                break
+        planted = plant(found, spares, macros, clock_net)
+        existing = set(design.nets)
+        check = Path(__file__).with_name("spare_distance.py")
+
+        def run(spare_set):
+            copy.write_text(render(text, spare_set, macros, design.units, existing))
+            command = [sys.executable, str(check), "--def", str(copy), "--targets", args.targets]
+            for lef in args.lef:
+                command += ["--lef", lef]
+            result = subprocess.run(command, capture_output=True, text=True)
+            lines = result.stdout.splitlines()
+            return result.returncode, lines, [line for line in lines if line.startswith("FAIL")]
+
+        returncode, lines, undamaged = run(planted)
+        ties = sum(p.kind == "tie" for p in planted)
+        print(f"      planted {len(planted) - ties} spares and {ties} ties on the layout less its own spares")
+        for line in lines[1:]:
+            if line.startswith("pass  spare fraction") or line.startswith("pass  distance"):
+                print("      " + line[6:].rstrip())
+        passed = int(returncode == 0)
+        failed = 1 - passed
+        print(f"{'pass' if returncode == 0 else 'FAIL'}  planted spares pass the check: "
+              f"{len(undamaged)} items failed" + (": " + "; ".join(undamaged) if undamaged else ""))
+
+        for name, damage, item in damages(planted, spares, design, found["cells"], signal_nets):
+            if any(item in line for line in undamaged):
+                print(f"FAIL  {name}: '{item}' fails on the undamaged copy too")
+                failed += 1
+                continue
+            returncode, _, lines = run(damage())
+            caught = returncode != 0 and any(item in line for line in lines)
+            print(f"{'pass' if caught else 'FAIL'}  {name}: {'caught by' if caught else 'not caught by'} '{item}'")
+            passed += caught
+            failed += not caught
+    print(f"spare self-test: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
