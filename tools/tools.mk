@@ -32,3 +32,6 @@ SIMULATE_POWER_UP = -initreg random:1
 # ----------------------------------------------------------------------
 
 CHECK_EQUIVALENCE = THREADS=$(THREADS) tools/equivalence.sh
+
+# The RTL against release 1.1's patched RTL, register by register
+CHECK_FOLD = THREADS=$(THREADS) tools/fold_equivalence.sh

@@ -1,0 +1,214 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# fold_equivalence.sh    Release 1.2 RTL against the 1.1 ECO RTL
+# ----------------------------------------------------------------------
+set -euo pipefail
+
+usage="usage: tools/fold_equivalence.sh --work DIR [--rtl-root DIR] [--budget S] [--self-test]"
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl_root=$root
+budget=1800
+threads=${THREADS:-4}
+work=""
+self_test=0
+while [[ $# -gt 0 ]]; do
+    case $1 in
+        --work)      work=$2; shift 2 ;;
+        --rtl-root)  rtl_root=$(realpath "$2"); shift 2 ;;
+        --budget)    budget=$2; shift 2 ;;
+        --self-test) self_test=1; shift ;;
+        *)           echo "$usage" >&2; exit 2 ;;
+    esac
+done
+if [[ -z $work ]]; then
+    echo "$usage" >&2
+    exit 2
+fi
+
+table=$root/checks/fold_differences.toml
+points=$root/checks/fold_points.py
+
+# eqcheck refuses a path through a symbolic link, so the work folder is
+# taken by its resolved path.
+mkdir -p "$work"
+work=$(cd "$work" && pwd -P)
+
+fail() {
+    echo "fold equivalence: FAIL ($*)"
+    exit 1
+}
+
+# ----------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------
+
+# Each case is the working tree's RTL with one edit, on which the check
+# has to fail for the expected reason.
+if [[ $self_test -eq 1 ]]; then
+    cases=(
+        "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
+        "stale|rtl/ring_regs.sv|s/8'h03, 8'(LANES)/8'h02, 8'(LANES)/|stale entry id_version"
+    )
+    verdict=0
+    for entry in "${cases[@]}"; do
+        IFS='|' read -r name file edit expected <<< "$entry"
+        copy=$work/self_test/$name
+        rm -rf "$copy"
+        mkdir -p "$copy"
+        cp -r "$rtl_root/rtl" "$copy/rtl"
+        sed -i "$edit" "$copy/$file"
+        if cmp -s "$rtl_root/$file" "$copy/$file"; then
+            echo "self-test $name: the edit changed nothing in $file"
+            verdict=1
+            continue
+        fi
+        status=0
+        THREADS=$threads "$0" --work "$copy/run" --rtl-root "$copy" --budget "$budget" > "$copy/check.out" 2>&1 || status=$?
+        if [[ $status -eq 1 ]] && grep -qF "FAIL $expected" "$copy/check.out"; then
+            echo "self-test $name: check failed as expected ($expected)"
+        else
+            echo "self-test $name: check did not fail as expected (exit $status, log $copy/check.out)"
+            tail -5 "$copy/check.out"
+            verdict=1
+        fi
+    done
+    if [[ $verdict -ne 0 ]]; then
+        echo "fold equivalence self-test: FAIL"
+        exit 1
+    fi
+    echo "fold equivalence self-test: PASS"
+    exit 0
+fi
+
+# ----------------------------------------------------------------------
+# Design and libraries
+# ----------------------------------------------------------------------
+
+design=$root/design.json
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+clocks=$(python3 -c 'import json, sys; print(", ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
+
+cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+liberty="'$cells', '$sram'"
+
+for tool in gatesyn eqcheck git patch; do
+    command -v "$tool" > /dev/null || fail "no $tool on PATH"
+done
+
+rm -rf "$work/src" "$work/synth" "$work/link" "$work/fold"
+mkdir -p "$work/src" "$work/synth" "$work/link" "$work/fold"
+
+# ----------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------
+
+read -r commit eco_patch < <(python3 "$points" baseline --table "$table")
+baseline=$work/src/1.1
+mkdir -p "$baseline"
+git -C "$root" archive "$commit" rtl tb design.json "$eco_patch" | tar -x -C "$baseline" \
+    || fail "cannot extract commit $commit"
+patch -s -p1 -d "$baseline" < "$baseline/$eco_patch" || fail "$eco_patch does not apply to $commit"
+
+declare -A source_root=([1.1]=$baseline [1.2]=$rtl_root)
+declare -A file_list=([1.1]=$baseline/design.json [1.2]=$design)
+
+run_job() {
+    local folder=$1
+    (cd "$folder" && timeout $((budget + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1)
+}
+
+# ----------------------------------------------------------------------
+# Netlists and their proofs against the RTL
+# ----------------------------------------------------------------------
+
+# Paired registers need netlists on both sides, because synthesis stores
+# preset registers inverted and eqcheck takes a complement only with plain
+# clocks, which the scan clock muxes are not. Each netlist is first proved
+# against its own RTL.
+for release in 1.1 1.2; do
+    out=$work/synth/$release
+    link=$work/link/$release
+    mkdir -p "$out" "$link/in"
+    python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+        "${file_list[$release]}" "${source_root[$release]}" > "$out/rtl.f"
+    mapfile -t rtl < "$out/rtl.f"
+
+    (cd "$root" && gatesyn tools/synth.tcl -files "$out/rtl.f" -sdc constraints/func.sdc -out "$out" -threads "$threads") \
+        > "$out/synth.log" 2>&1 || { tail -20 "$out/synth.log"; fail "synthesis of $release"; }
+
+    gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out \
+        --threads "$threads" --findings "$link/in/findings.txt" \
+        -o "$link/in/reference.v" "${rtl[@]}" > "$link/reference.log" 2>&1 \
+        || { tail -20 "$link/reference.log"; fail "reference of $release"; }
+
+    python3 "$root/checks/drop_ports.py" "$out/$top.v" "$link/in/netlist.v" --top "$top" --port scan_out
+    cp -r "$out/stages" "$link/in/stages"
+    sed -e "s|@TOP@|$top|" \
+        -e "s|@LIBERTY@|$liberty|" \
+        -e "s|@CLOCKS@|$clocks|" \
+        -e "s|@THREADS@|$threads|" \
+        -e "s|@BUDGET@|$budget|" \
+        "$root/tools/equivalence.yaml" > "$link/job.yaml"
+
+    status=0
+    run_job "$link" || status=$?
+    grep -h "Verdict:" "$link/eqcheck.out" || tail -5 "$link/eqcheck.out"
+    [[ $status -eq 0 ]] || fail "netlist of $release against its RTL: eqcheck exit $status, log $link/eqcheck.out"
+done
+
+# ----------------------------------------------------------------------
+# Register pairing
+# ----------------------------------------------------------------------
+
+fold=$work/fold
+python3 "$points" prepare --table "$table" --top "$top" \
+    --golden "$work/link/1.1/in/netlist.v" --candidate "$work/link/1.2/in/netlist.v" \
+    --golden-registers "$work/synth/1.1/registers.tsv" --candidate-registers "$work/synth/1.2/registers.tsv" \
+    --out "$fold/sweep/in" --report "$fold/registers.rpt" \
+    || fail "registers of one release only, see $fold/registers.rpt"
+
+fold_job() {
+    sed -e "s|@TOP@|$top|" \
+        -e "s|@LIBERTY@|$liberty|" \
+        -e "s|@CLOCKS@|$clocks|" \
+        -e "s|@SEARCH@|$2|" \
+        -e "s|@THREADS@|$threads|" \
+        -e "s|@BUDGET@|$budget|" \
+        "$root/tools/fold_equivalence.yaml" > "$1/job.yaml"
+}
+
+# ----------------------------------------------------------------------
+# Sweep of all points
+# ----------------------------------------------------------------------
+
+# The sweep pairs registers by name alone and decides every point. It
+# ends with exit 2 while points differ, so its report is judged instead.
+fold_job "$fold/sweep" points
+status=0
+run_job "$fold/sweep" || status=$?
+grep -h "Verdict:" "$fold/sweep/eqcheck.out" || tail -5 "$fold/sweep/eqcheck.out"
+if [[ $status -gt 2 ]] || { [[ $status -eq 2 ]] && ! grep -q "INCONCLUSIVE (exit 2): points-left" "$fold/sweep/eqcheck.out"; }; then
+    fail "sweep: eqcheck exit $status, log $fold/sweep/eqcheck.out"
+fi
+
+python3 "$points" judge --table "$table" --top "$top" --design "$design" \
+    --report "$fold/sweep/report.json" --netlists "$fold/sweep/in" \
+    --points "$fold/points.rpt" --out "$fold/proof/in" \
+    || fail "points of the sweep, see $fold/points.rpt"
+
+# ----------------------------------------------------------------------
+# Proof of the other points
+# ----------------------------------------------------------------------
+
+# Each listed point is cut to one input shared by both netlists, and the
+# rest must then pass with exit 0 and a checked certificate.
+fold_job "$fold/proof" all
+status=0
+run_job "$fold/proof" || status=$?
+grep -h "Verdict:" "$fold/proof/eqcheck.out" || tail -5 "$fold/proof/eqcheck.out"
+python3 "$points" confirm --report "$fold/proof/report.json" \
+    || fail "proof of the other points: eqcheck exit $status, log $fold/proof/eqcheck.out"
+[[ $status -eq 0 ]] || fail "proof of the other points: eqcheck exit $status"
+
+echo "fold equivalence: PASS"
