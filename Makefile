@@ -2,6 +2,38 @@
 # Makefile    Build, layout and sign-off of slvsec_tx
 # ----------------------------------------------------------------------
 
+# ----------------------------------------------------------------------
+# One make at a time
+# ----------------------------------------------------------------------
+
+# Two makes in one build folder race on its stamp files. The outermost make
+# therefore takes a lock in the resolved build folder, without waiting, and
+# runs the goals in a second make that holds it. That make and every make
+# that a recipe starts in this checkout find BUILD_LOCKED naming this lock
+# and go straight to the rules, as a dry run does, which takes no lock.
+ifeq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+BUILD_LOCK := $(shell mkdir -p build && cd build && pwd -P)/make.lock
+else
+BUILD_LOCK := $(BUILD_LOCKED)
+endif
+
+ifneq ($(BUILD_LOCK),$(BUILD_LOCKED))
+
+.PHONY: locked $(MAKECMDGOALS)
+
+locked:
+	@flock -n -E 75 $(BUILD_LOCK) env BUILD_LOCKED=$(BUILD_LOCK) $(MAKE) --no-print-directory $(MAKECMDGOALS); \
+	status=$$?; \
+	if [ $$status -eq 75 ]; then \
+	    echo "make: another make holds $(BUILD_LOCK), so nothing was run; try again when it has ended" >&2; \
+	fi; \
+	exit $$status
+
+$(filter-out locked,$(MAKECMDGOALS)): locked
+	@:
+
+else
+
 include tools/tools.mk
 
 DESIGN  := slvsec_tx
@@ -138,24 +170,13 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of a release's final layout for the die, each file listed in the
-# summary with its size and the command that made it. Release 1.1 is the
-# lane inversion ECO of the 1.0 layout, whose build the ECO makes itself.
-RELEASE ?= 1.1
-
-ifeq ($(RELEASE),1.0)
+# Views of release 1.2's final layout for the die, each file listed in the
+# summary with its size and the command that made it
+RELEASE         := 1.2
 HANDOFF_BUILD   := $(BUILD)
 HANDOFF_DESIGN  := design.json
 HANDOFF_CONFIG  := $(DESIGN)
-HANDOFF_COMMAND := make handoff-1.0
-else ifeq ($(RELEASE),1.1)
-HANDOFF_BUILD   := build/lane_invert
-HANDOFF_DESIGN  := eco/design.json
-HANDOFF_CONFIG  := $(DESIGN)-lane_invert
 HANDOFF_COMMAND := make handoff
-else
-$(error RELEASE must be 1.0 or 1.1, not $(RELEASE))
-endif
 
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 FINAL   := $(HANDOFF_BUILD)/final/$(DESIGN)
@@ -264,15 +285,45 @@ $(HANDOFF)/summary.txt: $(HANDOFF_VIEWS)
 handoff: $(HANDOFF)/summary.txt
 	@cat $<
 
-# Release 1.0 from the flow's own layout, into its own folder
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff RELEASE=1.0
-
 # The pin table of doc/, generated from the hand-off's final layout and committed
 doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 	python3 flow/pin_order.py --def $(FINAL).def --rst doc/pin_order.rst
 
-.PHONY: handoff handoff-1.0 doc-pins
+.PHONY: handoff doc-pins
+
+# ----------------------------------------------------------------------
+# Releases 1.0 and 1.1
+# ----------------------------------------------------------------------
+
+# Each release is built from its own commit, in a worktree under
+# build/releases, by that commit's own make. Release 1.1 is the lane
+# inversion ECO of the 1.0 layout and starts from sign-off's extraction of
+# it. The 1.1 hand-off takes sign-off's extraction of the ECO's layout,
+# while the 1.0 hand-off of its own commit extracts the layout itself.
+RELEASE_1_0   := a9383dd
+RELEASE_1_1   := 14a4742
+RELEASE_BUILD  = THREADS=$(THREADS) flow/release_build.sh
+
+release-1.0:
+	$(RELEASE_BUILD) 1.0 $(RELEASE_1_0) gds
+
+release-1.1:
+	$(RELEASE_BUILD) 1.1 $(RELEASE_1_1) gds parasitics eco
+
+handoff-1.0: release-1.0
+	$(RELEASE_BUILD) 1.0 $(RELEASE_1_0) handoff
+
+handoff-1.1: release-1.1
+	$(RELEASE_BUILD) 1.1 $(RELEASE_1_1) eco-parasitics handoff
+
+# The pin table of release 1.0 in checks/, generated from its final layout and committed
+PIN_REFERENCE := checks/pins_1_0.csv
+
+pin-reference: release-1.0
+	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
+	    --release "1.0 (commit $(RELEASE_1_0))"
+
+.PHONY: release-1.0 release-1.1 handoff-1.0 handoff-1.1 pin-reference
 
 # ----------------------------------------------------------------------
 # Checks
@@ -290,14 +341,11 @@ check-layout: gds
 	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/final/$(DESIGN).gds
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, on 1.0 and then on the ECO, which starts from 1.0's sign-off
-# extraction; every part runs, and any failure fails the target.
+# measure. Every part runs, and any failure fails the target.
 signoff: gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -308,7 +356,11 @@ own-checks: gds
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	python3 checks/floorplan_check.py --def $(BUILD)/final/$(DESIGN).def $(LEFS) --targets checks/floorplan.toml || status=1; \
+	$(MAKE) --no-print-directory pin-compare || status=1; \
+	$(MAKE) --no-print-directory spare-distance || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
+	$(MAKE) --no-print-directory scan-capture || status=1; \
+	$(MAKE) --no-print-directory fold-equivalence || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
 	$(MAKE) --no-print-directory ir-feed || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
@@ -323,7 +375,23 @@ ir-feed: gds
 antenna-strict: gds
 	python3 checks/antenna_strict.py $(BUILD)/final/$(DESIGN).gds
 
-.PHONY: ir-feed antenna-strict
+# Every pin of the final layout against the pin table of release 1.0
+pin-compare: gds
+	python3 checks/pin_compare.py --def $(BUILD)/final/$(DESIGN).def --reference $(PIN_REFERENCE)
+
+# Spare cells against their pitch, their share and each unit's count
+spare-distance: gds
+	python3 checks/spare_distance.py --def $(BUILD)/final/$(DESIGN).def $(LEFS) --targets checks/floorplan.toml
+
+# Both checks against damaged copies of the placed layout
+pin-compare-selftest: place
+	python3 checks/pin_compare.py --def $(BUILD)/place/$(DESIGN).def --self-test --work $(NETCHECK)/pin_selftest
+
+spare-distance-selftest: place
+	python3 checks/spare_selftest.py --def $(BUILD)/place/$(DESIGN).def $(LEFS) --targets checks/floorplan.toml \
+	    --work $(NETCHECK)/spare_selftest
+
+.PHONY: ir-feed antenna-strict pin-compare spare-distance pin-compare-selftest spare-distance-selftest
 
 # ----------------------------------------------------------------------
 # Integration targets
@@ -356,7 +424,7 @@ bench:
 
 NETCHECK := build/netcheck
 
-.PHONY: equivalence scan-shift xstate own-checks
+.PHONY: equivalence fold-equivalence fold-equivalence-selftest scan-capture scan-capture-selftest scan-shift xstate own-checks
 
 $(NETCHECK)/placed/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb checks/placed_netlist.tcl
 	@mkdir -p $(dir $@)
@@ -371,6 +439,22 @@ $(NETCHECK)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb checks/placed_netlis
 # the last netlist of the CI flow against the RTL
 equivalence: $(NETCHECK)/placed/$(DESIGN).v
 	$(CHECK_EQUIVALENCE) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
+
+# The 1.2 RTL against release 1.1's patched RTL, register by register in
+# functional mode. The command comes from tools/tools.mk, and the target
+# fails while it is not set there.
+fold-equivalence:
+	$(or $(CHECK_FOLD),$(error CHECK_FOLD is not set in tools/tools.mk)) --work build/fold
+
+fold-equivalence-selftest:
+	$(or $(CHECK_FOLD),$(error CHECK_FOLD is not set in tools/tools.mk)) --work build/fold --self-test
+
+# scan capture with lane polarity set, on the final netlist
+scan-capture: $(NETCHECK)/final/$(DESIGN).v
+	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture
+
+scan-capture-selftest: $(NETCHECK)/placed/$(DESIGN).v
+	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture_selftest --self-test
 
 # scan shift on the placed netlist in CI, on the final one at sign-off
 SCAN_DB ?= $(BUILD)/place/$(DESIGN).odb
@@ -388,8 +472,4 @@ clean:
 
 FORCE:
 
-# ----------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------
-
-include eco/eco.mk
+endif

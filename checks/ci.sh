@@ -31,8 +31,8 @@ start=$SECONDS
 # Each of these runs spends most of its time compiling one large file of
 # the bench on one core, so they go side by side. Mutants get the most
 # jobs because they repeat the bench runs for about fifty mutants. With the
-# ECO's bench and the flow lane's threads the jobs come to 18 on the
-# machine's 15 cores, and the compiles leave most of them idle.
+# flow lane's threads the jobs come to the machine's 15 cores, and the
+# compiles leave most of them idle.
 config=signoff/slvsec_tx.toml
 
 step signoff-bench signoff run "$config" --only lock,design,bench -j 3 --out build/signoff_ci/bench &
@@ -44,15 +44,9 @@ lanes[$!]=signoff-coverage
 step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
 lanes[$!]=signoff-mutants
 
-# The lane inversion ECO: its patch applied to a copy of the sources, and
-# its own configuration's lock, design and bench on that copy
-eco_config=signoff/slvsec_tx-lane_invert.toml
-
-{
-    step eco-patch make eco-src
-    step eco-bench signoff run "$eco_config" --only lock,design,bench -j 3 --out build/signoff_ci/eco_bench
-} &
-lanes[$!]=eco
+# The RTL against release 1.1's patched RTL, register by register
+step fold-equivalence make fold-equivalence THREADS=2 &
+lanes[$!]=fold-equivalence
 
 # ----------------------------------------------------------------------------
 # Unit benches, model and flow
@@ -76,7 +70,14 @@ placed=build/flow/place/slvsec_tx.def
     step early signoff run "$config" --early "$placed" -j "$THREADS" --out build/signoff_early
     step floorplan python3 checks/floorplan_check.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
     step floorplan-bad-input python3 checks/floorplan_selftest.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
+
+    # pins are fixed at the floorplan, so the placed layout's are final
+    step pin-compare python3 checks/pin_compare.py --def "$placed" --reference checks/pins_1_0.csv
+    step pin-compare-bad-input python3 checks/pin_compare.py --def "$placed" --self-test --work build/netcheck/pin_selftest
+    step spare-distance-bad-input python3 checks/spare_selftest.py --def "$placed" "${lefs[@]}" \
+        --targets checks/floorplan.toml --work build/netcheck/spare_selftest
     step scan-shift make scan-shift THREADS="$THREADS"
+    step scan-capture-bad-input make scan-capture-selftest THREADS="$THREADS"
     step xstate make xstate THREADS="$THREADS"
 } &
 lanes[$!]=units-and-flow

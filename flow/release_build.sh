@@ -1,0 +1,70 @@
+#!/bin/sh
+# ----------------------------------------------------------------------
+# release_build.sh    Build a released design from its own commit
+# ----------------------------------------------------------------------
+#
+# Usage: flow/release_build.sh NAME COMMIT STEP...
+#
+# Checks out COMMIT as a clean worktree in build/releases/NAME (once) and
+# runs each STEP there with that commit's own Makefile and scripts:
+#
+#   gds          make gds, the flow's layout of that commit
+#   parasitics   the sign-off command's extraction of that layout alone,
+#                which the 1.1 ECO starts from
+#   eco          make eco, the 1.1 ECO's layout
+#   eco-parasitics
+#                the sign-off command's extraction of the ECO's layout
+#                alone, which the 1.1 hand-off takes
+#   handoff      make handoff at that commit
+#   handoff-1.0  make handoff-1.0 at that commit
+#
+# and closes with the sha256 of each final DEF that the worktree holds.
+# It stops on the first failure, or when the worktree is not at COMMIT or
+# holds changes.
+
+set -eu
+
+if [ $# -lt 3 ]; then
+    echo "usage: $0 NAME COMMIT STEP..." >&2
+    exit 2
+fi
+name=$1
+commit=$(git rev-parse --verify "$2^{commit}")
+shift 2
+dir=build/releases/$name
+threads=${THREADS:-4}
+
+mkdir -p build/releases
+if [ ! -e "$dir/.git" ]; then
+    git worktree add --detach "$dir" "$commit"
+fi
+head=$(git -C "$dir" rev-parse HEAD)
+if [ "$head" != "$commit" ]; then
+    echo "FAIL: $dir is at $head, not $commit" >&2
+    exit 1
+fi
+if [ -n "$(git -C "$dir" status --porcelain --untracked-files=no)" ]; then
+    echo "FAIL: $dir holds changes to tracked files" >&2
+    exit 1
+fi
+
+for step in "$@"; do
+    echo "== $name at $commit: $step"
+    case $step in
+        gds|eco|handoff|handoff-1.0)
+            make -C "$dir" --no-print-directory THREADS="$threads" "$step" ;;
+        parasitics)
+            (cd "$dir" && signoff run signoff/slvsec_tx.toml --only parasitics -j "$threads") ;;
+        eco-parasitics)
+            (cd "$dir" && signoff run signoff/slvsec_tx-lane_invert.toml --only parasitics -j "$threads") ;;
+        *)
+            echo "unknown step: $step" >&2
+            exit 2 ;;
+    esac
+done
+
+for def in "$dir"/build/flow/final/slvsec_tx.def "$dir"/build/lane_invert/final/slvsec_tx.def; do
+    if [ -f "$def" ]; then
+        printf '%s  %s\n' "$(sha256sum < "$def" | cut -d' ' -f1)" "${def#"$dir"/}"
+    fi
+done
