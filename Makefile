@@ -361,6 +361,7 @@ own-checks: gds
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
 	$(MAKE) --no-print-directory fold-equivalence || status=1; \
+	$(MAKE) --no-print-directory bench-rtl-checks || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
 	$(MAKE) --no-print-directory ir-feed || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
@@ -415,6 +416,16 @@ model:
 # The top-level testbench as the sign-off command runs it
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
+
+# The top-level bench on the RTL with the checks bound into its lanes and
+# link reset release copies, which the sign-off bench may not reach
+bench-rtl-checks:
+	THREADS=$(THREADS) python3 checks/bench_rtl_checks.py --work $(NETCHECK)/bench_rtl_checks
+
+bench-rtl-checks-selftest:
+	THREADS=$(THREADS) python3 checks/bench_rtl_checks.py --self-test --work $(NETCHECK)/bench_rtl_checks_selftest
+
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest
 
 .PHONY: test model bench ci
 

@@ -62,6 +62,8 @@ placed=build/flow/place/slvsec_tx.def
     step units tests/unit/run_units.sh
     step model-tests bash -c "cd model && python3 -m unittest -q test_slvsec_ref"
     step model-compare python3 tests/model_check/model_check.py --threads "$THREADS"
+    step bench-rtl-checks python3 checks/bench_rtl_checks.py --work build/netcheck/bench_rtl_checks
+    step bench-rtl-checks-bad-input python3 checks/bench_rtl_checks.py --self-test --work build/netcheck/bench_rtl_checks_selftest
 
     # flow through global placement, with its own checks of constraints, macros and supplies
     step flow make ci-flow THREADS="$THREADS"

@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# bench_rtl_checks.py    Top-level bench with the RTL's bound checks
+# ----------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+from simulation import MODELS, ROOT, missing
+
+DEFINE = "+define+RTL_CHECKS"
+SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
+
+COUNTS = re.compile(r"RTL checks: (\d+) polarity copy changes, (\d+) link reset releases")
+RESULT = re.compile(r"lines checked (\d+), faults (\d+)")
+ERROR = re.compile(r"^\s*(ERROR|Error|FATAL|Fatal)")
+
+
+# ----------------------------------------------------------------------
+# One bench run
+# ----------------------------------------------------------------------
+
+def run_name(entry):
+    return "_".join(word.lstrip("+").replace("=", "-") for word in entry.split())
+
+
+def bench_run(design, rtl_root, entry, work, timeout, threads, checks=True):
+    """Run the bench once; the result holds its outcome, figures and notes"""
+    bench = design["bench"]
+    name = run_name(entry)
+    result = {"name": name, "entry": entry, "passed": False, "seconds": 0.0, "bench": [],
+              "counts": None, "faults": [], "notes": []}
+
+    sources = MODELS + ([DEFINE] if checks else [])
+    sources += [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
+    sources += [os.path.join(rtl_root, path) for path in design["files"]]
+    sources += [os.path.join(ROOT, path) for path in bench["files"]]
+    absent = missing([path for path in sources if not path.startswith("+")] + [SIMULATE])
+    if absent:
+        more = f" and {len(absent) - 3} more" if len(absent) > 3 else ""
+        result["notes"].append(f"missing {', '.join(absent[:3])}{more}")
+        return result
+
+    folder = os.path.join(work, name)
+    os.makedirs(folder, exist_ok=True)
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(sources) + "\n")
+    log = os.path.join(folder, "bench.log")
+    if os.path.exists(log):
+        os.remove(log)
+    command = [SIMULATE, bench["top"], log, "-f", file_list] + entry.split()
+
+    # The simulator runs in a session of its own, so that a time-out ends
+    # it and not only the wrapper script.
+    started = time.monotonic()
+    process = subprocess.Popen(command, cwd=folder, env=dict(os.environ, THREADS=str(threads)),
+                               stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, start_new_session=True)
+    try:
+        status = process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+        process.wait()
+        result["seconds"] = time.monotonic() - started
+        result["notes"].append(f"ran past {timeout} s, log {log}")
+        return result
+    result["seconds"] = time.monotonic() - started
+    if not os.path.isfile(log):
+        result["notes"].append(f"no log from the simulator (exit {status})")
+        return result
+    with open(log, errors="replace") as text:
+        lines = text.read().splitlines()
+
+    # Result lines
+    outcome = [line.strip() for line in lines if line.startswith("BENCH ")]
+    result["bench"] = outcome
+    totals = [RESULT.fullmatch(line.strip()) for line in lines]
+    totals = [match for match in totals if match]
+    counts = [COUNTS.fullmatch(line.strip()) for line in lines]
+    counts = [match for match in counts if match]
+    errors = [line for line in lines if ERROR.match(line)]
+    result["faults"] = [line.strip() for line in lines if "  FAULT  " in line]
+
+    notes = result["notes"]
+    if status != 0:
+        notes.append(f"simulator exit {status}")
+    if outcome != ["BENCH PASS"]:
+        notes.append(f"bench result {' / '.join(outcome) or 'missing'}")
+    if len(totals) != 1:
+        notes.append(f"{len(totals)} lines of checked lines and faults")
+    elif int(totals[0].group(2)) != 0 or int(totals[0].group(1)) == 0:
+        notes.append(totals[0].group(0))
+    if len(counts) != 1:
+        notes.append(f"{len(counts)} lines of RTL check counts, so the checks were not seen active")
+    else:
+        result["counts"] = (int(counts[0].group(1)), int(counts[0].group(2)))
+    notes += errors[:10]
+    if notes:
+        notes.append(f"log {log}")
+    result["passed"] = not notes
+    return result
+
+
+def run_all(jobs, threads):
+    """Run (design, rtl_root, entry, work, timeout, checks) jobs side by
+    side within threads"""
+    if not jobs:
+        return []
+
+    # A run given one thread still keeps close to two cores busy, so half
+    # as many runs as threads go side by side.
+    lanes = max(1, min(len(jobs), threads // 2))
+    with ThreadPoolExecutor(max_workers=lanes) as pool:
+        futures = [pool.submit(bench_run, design, rtl_root, entry, work, timeout, 1, checks)
+                   for design, rtl_root, entry, work, timeout, checks in jobs]
+        return [future.result() for future in futures]
+
+
+# The polarity check counts only where a copy changes, which some tests
+# never do, so at least one run of a set must show a change.
+UNEXERCISED = "no run changed a polarity copy, so the polarity check was never exercised"
+
+
+def exercised(results):
+    return any(result["counts"] and result["counts"][0] > 0 for result in results)
+
+
+def show(result, label=None):
+    counts = result["counts"]
+    figures = f"{counts[0]:8d} {counts[1]:8d}" if counts else f"{'-':>8} {'-':>8}"
+    print(f"{label or result['name']:34s} {'pass' if result['passed'] else 'FAIL':6s} "
+          f"{result['seconds']:7.1f}  {figures} {len(result['faults']):6d}")
+    for line in result["faults"][:10] + result["notes"]:
+        print(f"    {line}")
+
+
+def heading(first):
+    print(f"{first:34s} {'result':6s} {'seconds':>7s}  {'polarity':>8s} {'releases':>8s} {'faults':>6s}")
+
+
+# ----------------------------------------------------------------------
+# Self-test on edited copies of the RTL
+# ----------------------------------------------------------------------
+
+LOAD_TERM = "invert_load <= !in_flight && !start && (&lane_quiet_held);"
+LANE_LOOP = "    for (genvar n = 0; n < LANES; n++) begin : g_lane\n"
+LANE_RESET = ".rst_in_n     (rst_in_n),"
+LATE_RELEASE = """    logic lane_release_late_n;
+
+    always_ff @(posedge clk or negedge rst_in_n) begin
+        if (!rst_in_n) begin
+            lane_release_late_n <= 1'b0;
+        end else begin
+            lane_release_late_n <= 1'b1;
+        end
+    end
+
+"""
+
+# name, test, edits of rtl/lnk_datapath.sv, checks defined, fault expected
+PROBES = [
+    ("polarity load always on", "lane_invert",
+     [(LOAD_TERM, "invert_load <= 1'b1;")], True,
+     r"polarity copy changed to [01] on an edge with the lane not quiet"),
+    ("last lane's release late", "resets",
+     [(LANE_LOOP, LATE_RELEASE + LANE_LOOP),
+      (LANE_RESET, ".rst_in_n     (n == LANES - 1 ? lane_release_late_n : rst_in_n),")], True,
+     r"link reset release copies differ: [01]+ \(status, read, lanes \d+ to 0\)"),
+    ("checks left out", "lane_invert", [], False, None),
+]
+
+
+class EditError(Exception):
+    pass
+
+
+def rtl_copy(design, rtl_root, folder, edits):
+    """Copy of the design's sources under folder, with lnk_datapath.sv edited"""
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    for path in design["files"]:
+        os.makedirs(os.path.dirname(os.path.join(folder, path)), exist_ok=True)
+        shutil.copyfile(os.path.join(rtl_root, path), os.path.join(folder, path))
+    target = os.path.join(folder, "rtl", "lnk_datapath.sv")
+    with open(target) as source:
+        text = source.read()
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise EditError(f"{old.strip()!r} found {text.count(old)} times in rtl/lnk_datapath.sv")
+        text = text.replace(old, new)
+    with open(target, "w") as copy:
+        copy.write(text)
+
+
+def entry_of(design, test):
+    entries = [entry for entry in design["bench"]["plusargs"] if entry.split()[0] == f"+test={test}"]
+    if len(entries) != 1:
+        raise EditError(f"the design file lists {len(entries)} runs of +test={test}")
+    return entries[0]
+
+
+def self_test(design, rtl_root, work, timeout, threads):
+    tests = sorted({probe[1] for probe in PROBES})
+    jobs = [(design, rtl_root, entry_of(design, test), os.path.join(work, "rtl"), timeout, True) for test in tests]
+    cases = [(f"RTL, +test={test}", None) for test in tests]
+    for index, (name, test, edits, checks, fault) in enumerate(PROBES):
+        folder = os.path.join(work, f"probe_{index}")
+        rtl_copy(design, rtl_root, os.path.join(folder, "src"), edits)
+        jobs.append((design, os.path.join(folder, "src"), entry_of(design, test), folder, timeout, checks))
+        cases.append((name, fault if checks else "checks off"))
+    results = run_all(jobs, threads)
+
+    heading("self-test run")
+    outcomes = []
+    for (label, fault), result in zip(cases, results):
+        if fault is None:
+            ok = result["passed"]
+        elif fault == "checks off":
+            # the bench passes, but the missing count line fails the run
+            ok = not result["passed"] and result["bench"] == ["BENCH PASS"] and result["counts"] is None
+        else:
+            ok = not result["passed"] and any(re.search(fault, line) for line in result["faults"])
+        outcomes.append(ok)
+        show(result, label)
+        print(f"    {'as expected' if ok else 'NOT as expected'}")
+
+    # The resets run changes no polarity copy, so as a set of its own it
+    # must fail for that.
+    alone = [results[tests.index("resets")]]
+    ok = alone[0]["passed"] and not exercised(alone)
+    outcomes.append(ok)
+    print(f"{'RTL, +test=resets as the only run':34s} {'pass' if exercised(alone) else 'FAIL':6s}")
+    print(f"    {UNEXERCISED if not exercised(alone) else 'a polarity copy changed'}")
+    print(f"    {'as expected' if ok else 'NOT as expected'}")
+
+    good = sum(outcomes)
+    print(f"bench_rtl_checks self-test: {good} passed, {len(outcomes) - good} failed")
+    return 0 if good == len(outcomes) else 1
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl-root", default=ROOT, help="folder holding the design file's sources")
+    parser.add_argument("--work", default="build/netcheck/bench_rtl_checks")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
+    parser.add_argument("--self-test", action="store_true", help="run on edited copies of the RTL instead")
+    args = parser.parse_args()
+
+    threads = int(os.environ.get("THREADS", "4"))
+    work = os.path.abspath(args.work)
+    rtl_root = os.path.abspath(args.rtl_root)
+    try:
+        with open(os.path.join(ROOT, args.design)) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"bench_rtl_checks: {error}  FAIL")
+        return 1
+
+    started = time.monotonic()
+    if args.self_test:
+        try:
+            status = self_test(design, rtl_root, work, args.timeout, threads)
+        except (EditError, OSError) as error:
+            print(f"bench_rtl_checks self-test: {error}  FAIL")
+            status = 1
+        print(f"bench_rtl_checks self-test: {time.monotonic() - started:.1f} s")
+        return status
+
+    entries = design["bench"]["plusargs"]
+    if not entries:
+        print("bench_rtl_checks: the design file lists no bench runs  FAIL")
+        return 1
+    names = [run_name(entry) for entry in entries]
+    if len(set(names)) != len(names):
+        print("bench_rtl_checks: two bench runs share one set of plusargs  FAIL")
+        return 1
+    jobs = [(design, rtl_root, entry, work, args.timeout, True) for entry in entries]
+    results = run_all(jobs, threads)
+
+    heading("run")
+    for result in results:
+        show(result)
+    passed = sum(result["passed"] for result in results)
+    failed = len(results) - passed
+    if passed == len(results) and not exercised(results):
+        print(f"{UNEXERCISED}  FAIL")
+        failed += 1
+    print(f"bench_rtl_checks: {time.monotonic() - started:.1f} s, "
+          f"{sum(result['seconds'] for result in results):.1f} s in runs, {threads} threads")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
