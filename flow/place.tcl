@@ -298,7 +298,7 @@ foreach order $chains {
             $seam setPlacementStatus PLACED
             [$seam findITerm A] connect $previous
             [$seam findITerm B] connect $scan_mode_net
-            set previous [odb::dbNet_create $block "scan_seam_$seams"]
+            set previous [odb::dbNet_create $block "scan_seam_${seams}_out"]
             [$seam findITerm X] connect $previous
             incr seams
         }
@@ -686,7 +686,7 @@ foreach site $sites {
                 if {$home ne ""} {
                     $home addInst $tie
                 }
-                set tie_net [odb::dbNet_create $block "spare_${cluster}_tie_$ties"]
+                set tie_net [odb::dbNet_create $block "spare_${cluster}_tie_${ties}_low"]
                 [$tie findITerm L_LO] connect $tie_net
                 set_dont_touch [get_cells [$tie getName]]
                 incr ties
