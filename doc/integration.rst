@@ -22,17 +22,23 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              28,616 placed in 1.0 (run 015), 28,989 in 1.1
+Standard cells              29,819 placed in 1.2 (run 020), spares included,
+                            against 28,616 in 1.0 (run 015) and 28,989 in 1.1
                             (run 018), without fill
 ==========================  ====================================================
 
-Release 1.1 is an ECO of the 1.0 layout and keeps its outline, pins, pin
-order and supply grid, and every 1.0 cell in its place. It adds the field
-``lane_invert`` (``CONFIG`` bits [23:16]), which inverts all 20 bits of a
-lane's word for a package that swaps that lane's P and N wires, and the
-``ID`` register reads version 0x02 (0x01 in 1.0). Software reads the version
-to know whether the field exists. The field and when it takes effect are
-given in the Interface Specification, sections 4.1, 6.2 and 6.3.
+Release 1.2 is a rebuild of the block from RTL. It holds the field
+``lane_invert`` (``CONFIG`` bits [23:16]), which release 1.1 added to the 1.0
+layout as an ECO and which inverts all 20 bits of a lane's word for a package
+that swaps that lane's P and N wires. The ``ID`` register reads version 0x03
+(0x02 in 1.1 and 0x01 in 1.0), and software reads the version to know whether
+the field exists. The field and when it takes effect are given in the
+Interface Specification, sections 4.1, 6.2 and 6.3.
+
+Release 1.2 keeps the outline, the keep-out and every pin's place, layer and
+order of release 1.0, which the project checks against a table made from the
+1.0 layout, and its supply grid is drawn by the same steps as in 1.0. Its
+cells are placed anew, with spare cells for metal-only changes (section 12).
 
 2 Pins
 ======
@@ -77,7 +83,8 @@ vertically over the full height of the core, 2.2 um wide, with a ``VDD`` and a
 ``VSS`` strap every 75.6 um and the two nets 37.8 um apart. The five straps in
 the keep-out's column stop at y = 1,877.0 um, just below it. The SRAM supply
 pins ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``, and ``VSS!`` to ``VSS``,
-inside the block. The straps as built in run 015 are given in the table below.
+inside the block. The straps as built in release 1.0 (run 015) are given in
+the table below.
 
 ======  ======  =====================  ==========  ========================================
 Net     Straps  First strap (centre)   Pitch       Straps ending at y = 1,877.0 um
@@ -89,7 +96,8 @@ VDD     17      x = 66.78 um           75.6 um     x = 1,125.18, 1,200.78 and 1,
 The die must feed every strap at both of its ends at least, and that includes
 the north ends of the five short straps, below the keep-out. It normally joins
 its TopMetal2 grid to the straps along their length with TopVia2. The block
-drew 39.7 mW in the workload at the typical corner (run 015), about 33 mA.
+of release 1.0 drew 39.7 mW in the workload at the typical corner (run 015),
+about 33 mA.
 
 3.2 Drop budget
 ---------------
@@ -100,9 +108,9 @@ the die's grid up to the straps adds to the block's own drop from the straps
 inward. The die's grid may therefore drop 36 mV less the block's figure for the
 feed that the die provides.
 
-The block's own drop is given in the following table for two feeds. Each figure
-is the static drop at the typical corner with the workload activity, from ideal
-supplies at the fed parts of the straps.
+The block's own drop in release 1.0 is given in the following table for two
+feeds. Each figure is the static drop at the typical corner with the workload
+activity, from ideal supplies at the fed parts of the straps.
 
 =========================================  ====================  ====================  ==============
 Feed of the TopMetal1 straps               ``VDD``               ``VSS``               Run
@@ -134,9 +142,10 @@ block outside the keep-out on Metal1 to TopMetal1.
 4.2 TopMetal2
 -------------
 
-The block draws nothing on TopMetal2, which the project's own check confirmed
-on the final GDS (run 015). TopMetal2 belongs to the die, which may route over
-the whole block on it, power straps and rings included. Where one TopMetal2
+The block draws nothing on TopMetal2. The project's own check looks for it on
+every final GDS and confirmed it on that of release 1.0 (run 015). TopMetal2
+belongs to the die, which may route over the whole block on it, power straps
+and rings included. Where one TopMetal2
 line is wider than 5 um and runs beside another for over 50 um, the two must
 be at least 5 um apart (the kit's rule TM2.bR). The block's DRC does not see
 the die's TopMetal2, so the rule must be checked at die level.
@@ -228,8 +237,9 @@ In ``shift`` every input other than the clocks has an input delay of 16.0 ns
 max and 0.0 ns min against ``scan_clk``, and every output an output delay of
 16.0 ns max and 0.0 ns min.
 
-The worst slack of each interface, at sign-off's own extraction, is given in
-the table below. Setup is taken at the slow corner and hold at the fast corner.
+The worst slack of each interface in release 1.0, at sign-off's own
+extraction, is given in the table below. Setup is taken at the slow corner and
+hold at the fast corner.
 
 ============================  ==================================  ==================================  =========
 Interface                     Setup slack (ns)                    Hold slack (ns)                     Run
@@ -262,7 +272,8 @@ Reset                              Minimum length                          Time 
 ``pix_rst_n`` and ``lnk_rst_n``    both low together, for a buffer clear   600 ns    ``pix_clk`` and ``lnk_clk``
 =================================  ======================================  ========  ===========================
 
-A domain runs from the third edge of its clock after its reset rises. The first
+The ``pix_clk`` and ``ring_clk`` domains run from the third edge of their clock
+after their reset rises, and the ``lnk_clk`` domain from the fourth. The first
 access that each domain takes after its reset is given in the Interface
 Specification, section 7.3.
 
@@ -373,9 +384,8 @@ Two link resets in consecutive packets can cost a line at 7.5 us too.
 =======
 
 The block holds eight scan chains, which the layout flow stitches by location
-after placement. Chain i starts at ``scan_in[i]`` and ends at ``scan_out[i]``,
-each chain lies in one clock domain, and no chain ends on the first stage of a
-synchronizer. The modes are given below.
+after placement, and every register is on one of them. Chain i starts at
+``scan_in[i]`` and ends at ``scan_out[i]``. The modes are given below.
 
 ==========  =============  ===========  ====================================================
 Mode        ``scan_mode``  ``scan_en``  Behaviour
@@ -385,66 +395,100 @@ Mode        ``scan_mode``  ``scan_en``  Behaviour
                                         mux of its tree, resets held inactive, clock
                                         gates open
 capture     1              0            every register on ``scan_clk``, resets held
-                                        inactive, clock gates on their enables; not
-                                        timed (Interface Specification, section 2)
+                                        inactive, clock gates on their enables, lane
+                                        inversion as in ``func``; not timed (Interface
+                                        Specification, section 2)
 ==========  =============  ===========  ====================================================
 
 Both pins must be static within a mode, and ``scan_mode`` may change only
-while every clock is low, since the root muxes are plain muxes. In release
-1.1 the 32 registers of ``lane_invert`` are on no chain, and the inversion is
-off while ``scan_mode`` is 1, so lane words capture as in 1.0. The ring
-node's capture of ``ID`` bits [9:8] and ``CONFIG`` bits [23:16] differs from
-1.0, so 1.0 patterns must be generated again or masked at those bits. The chains are
+while every clock is low, since the root muxes are plain muxes. The chains are
 shifted at 25 MHz on ``scan_clk``, with the port budgets of section 6. Only
 ``func`` and ``shift`` are timed. Capture is simulated by the testbench run
 ``+test=scan_capture`` at 25 MHz, and its timing is left to the die's test
 plan.
 
-The chains of the layout of run 015 are listed in the following table, from
-the placement stage's chain report. The longest chain takes 542 shift cycles,
-21.7 us at 25 MHz. The chain order of the hand-off is in its netlist.
+In shift every domain runs on ``scan_clk``, so the chains are cut to equal
+lengths across the domains, and a chain can pass from one domain into the
+next. At each such seam the link passes an AND with ``scan_mode``
+(``sg13g2_and2_1``, instances ``scan_seam_0`` and ``scan_seam_1``), which holds
+it low in ``func``. The chains of the layout of run 020 are listed in the
+following table, from the placement stage's chain report. The longest chain
+takes 482 shift cycles, 19.3 us at 25 MHz. The chain order of the hand-off is
+in its netlist.
 
-=====  ==============  =========
-Chain  Domain          Flops
-=====  ==============  =========
-0      ``lnk_clk``     542
-1      ``lnk_clk``     537
-2      ``lnk_clk``     537
-3      ``lnk_clk``     537
-4      ``lnk_clk``     537
-5      ``lnk_clk``     536
-6      ``pix_clk``     397
-7      ``ring_clk``    178
-Total                  3,801
-=====  ==============  =========
+======  ===================================  =========
+Chain   Domains                              Flops
+======  ===================================  =========
+0 to 5  ``lnk_clk``                          482 each
+6       ``lnk_clk``, then ``pix_clk``        482
+7       ``pix_clk``, then ``ring_clk``       478
+Total                                        3,852
+======  ===================================  =========
 
-A shift through all eight chains was simulated on the final netlist of run 015
-and passed.
+A shift through all eight chains and two captures with lanes inverted were
+simulated on the final netlist of run 020 and passed (Transmitter
+Specification, sections 7.4 and 11.4).
+
+Patterns generated for release 1.0 do not fit release 1.2 and must be
+generated again. The differences that pattern generation meets are the
+following:
+
+* the composition and length of every chain change, where 1.0 had one domain
+  a chain and chains of 178 to 542 flops (3,801 in all),
+* 51 registers are added: the 8 ``lane_invert`` bits of ``CONFIG`` in the
+  ring, 8 bits of push data, 8 of shadow, the 8 lanes' polarity copies, 8
+  ``quiet_held`` flags, ``invert_load`` and the 10 ``lnk_clk`` reset release
+  registers,
+* ``ID`` reads 0x5EC00308 with 8 lanes, and ``CONFIG`` bits [23:16] read back
+  ``lane_invert``,
+* the inversion is not forced off in capture, so a lane word captures in the
+  polarity of its lane's copy,
+* the ring node captures as in 1.0's scheme, and every register that it reads
+  is on a chain, so no capture is unknown,
+* the two seam ANDs lie on the chains where they cross domains,
+* the spare flops of section 12 are on no chain.
 
 11 Hand-off views
 =================
 
 The hand-off views of a release are built from its final layout into a folder
 of their own, which also holds a summary that lists every file with its size
-and the command that made it. The two releases are given in the following
-table.
+and the command that made it. Releases 1.0 and 1.1 are built from their own
+commits, each checked out as a clean worktree under ``build/releases/`` and
+built there by that commit's own make. The three releases are given in the
+following table.
 
-=======  ==================================  ===============================  ======================
-Release  Final layout                        Views                            Command
-=======  ==================================  ===============================  ======================
-1.0      ``build/flow/final/``, run 016      ``build/flow/handoff/``          ``make handoff-1.0``
-1.1      ``build/lane_invert/final/``, the   ``build/lane_invert/handoff/``   ``make handoff``
-         lane inversion ECO of 1.0
-=======  ==================================  ===============================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 36 24
 
-Either command first rebuilds the layout of its release wherever its inputs
-have changed, that of release 1.1 through the steps of the ECO. The SPEF views
-are copied from the sign-off run of the same layout, in
-``build/signoff/slvsec_tx/`` for 1.0 and ``build/signoff/slvsec_tx-lane_invert/``
-for 1.1, so that run must come first. The build stops when one of its files is
-missing, or when its report is of another configuration or names a DEF other
-than the hand-off's own. The views are listed in the following table, and
-every one of them is built by the command of its release.
+   * - Release
+     - Final layout
+     - Views
+     - Command
+   * - 1.2
+     - ``build/flow/final/``
+     - ``build/flow/handoff/``
+     - ``make handoff``
+   * - 1.0
+     - ``build/releases/1.0/build/flow/final/``, commit a9383dd
+     - ``build/releases/1.0/build/flow/handoff/``
+     - ``make handoff-1.0``
+   * - 1.1
+     - ``build/releases/1.1/build/lane_invert/final/``, the lane inversion
+       ECO of 1.0 at commit 14a4742
+     - ``build/releases/1.1/build/lane_invert/handoff/``
+     - ``make handoff-1.1``
+
+Each command first rebuilds the layout of its release wherever its inputs have
+changed. The SPEF views of release 1.2 are copied from the sign-off run of the
+same layout, in ``build/signoff/slvsec_tx/``, so that run must come first. The
+build stops when one of its files is missing, or when its report is of another
+configuration or names a DEF other than the hand-off's own. The views of
+release 1.1 take sign-off's extraction of the ECO's layout in its worktree,
+and those of release 1.0 are extracted by the hand-off step of the 1.0 commit
+itself. The views are listed in the following table, and every one of them is
+built by the command of its release.
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +508,13 @@ every one of them is built by the command of its release.
        session of its own from the ``func`` constraints without their driving
        cell, on the SPEF view of its corner.
    * - Verilog
-     - The routed netlist with the scan chains, with and without the
-       physical-only cells, and with the supply connections.
+     - The routed netlist with the scan chains and, from release 1.2, the
+       spare cells, with and without the physical-only cells, and with the
+       supply connections.
    * - SPEF
-     - The parasitics that sign-off timed at each corner
-       (``slvsec_tx_slow.spef``, ``slvsec_tx_typ.spef``,
-       ``slvsec_tx_fast.spef``), as described below.
+     - The parasitics of each corner (``slvsec_tx_slow.spef``,
+       ``slvsec_tx_typ.spef``, ``slvsec_tx_fast.spef``), for releases 1.2 and
+       1.1 those that sign-off timed, as described below.
    * - SDC
      - The constraints of the ``func`` and ``shift`` modes as the die applies
        them at the block (``func.sdc``, ``shift.sdc``).
@@ -483,15 +528,16 @@ every one of them is built by the command of its release.
      - Recovery and removal of every domain at the slow and fast corners.
    * - Stop and restart results
      - The testbench's stop and restart run on the release's own RTL and
-       testbench, the ECO's patched copies for 1.1, and on the final netlist,
-       with its events, cycles, lines and verdict.
+       testbench and on its final netlist, with its events, cycles, lines and
+       verdict.
 
 The kit's extraction rules hold a single RC model, so sign-off extracts the
 layout once and scales it to each corner. Before the extraction it sets the
 via resistances to 22 ohm a cut on Cont, 20 ohm on Via1 to Via4, 4 ohm on
 TopVia1 and 2.2 ohm on TopVia2. The three SPEF files therefore hold the same
 values and differ only in their capacitance unit, which scales every
-capacitance in the file as given in the following table (run 015).
+capacitance in the file as given in the following table (as seen in
+run 015).
 
 =========  ===================  ==============================
 Corner     Sign-off's name      Capacitance unit (``*C_UNIT``)
@@ -503,11 +549,143 @@ fast       ``fast_1p32V_m40C``  0.88 pF
 
 A timer that reads the unit line applies the scaling by itself. The Liberty
 views and the timing reports of the hand-off are made from these files, so
-their slacks are those of sign-off, 1.297 ns of setup at the slow corner and
-0.079 ns of hold at the fast corner in ``func`` (run 015).
+their slacks are those of sign-off. Release 1.0's sign-off gave 1.297 ns of
+setup at the slow corner and 0.079 ns of hold at the fast corner in ``func``
+(run 015).
 
 The Liberty views carry timing arcs against the functional clocks for the
 three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
 so the die should apply the bounds of section 6 to them and not time them on
 those arcs. ``make signoff`` writes sign-off's reports on the judged layout
 into ``build/signoff/slvsec_tx/``.
+
+12 Spare cells
+==============
+
+The layout of release 1.2 holds 60 clusters of spare cells for the next
+metal-only change. Every cluster holds one cell of each kind in the following
+table, three ``sg13g2_tielo`` cells that tie its inputs low, and nothing on its
+outputs (Transmitter Specification, section 7.3).
+
+=========  ====================  ================================================
+Kind       Cell                  State as placed
+=========  ====================  ================================================
+``nand2``  ``sg13g2_nand2_1``    inputs tied low, ``dont_touch``
+``nor2``   ``sg13g2_nor2_1``     inputs tied low, ``dont_touch``
+``inv``    ``sg13g2_inv_1``      input tied low, ``dont_touch``
+``xor2``   ``sg13g2_xor2_1``     inputs tied low, ``dont_touch``
+``mux2``   ``sg13g2_mux2_1``     inputs tied low, ``dont_touch``
+``aoi21``  ``sg13g2_a21oi_1``    inputs tied low, ``dont_touch``
+``oai21``  ``sg13g2_o21ai_1``    inputs tied low, ``dont_touch``
+``buf``    ``sg13g2_buf_1``      input tied low, ``dont_touch``
+``flop``   ``sg13g2_sdfrbpq_1``  ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low,
+                                 clock on its domain's root clock, on no chain
+=========  ====================  ================================================
+
+The 60 clusters hold 540 spares, 1.81% of the placed standard cells, and 180
+tie cells. Every standard cell lies within 200 um (Manhattan) of a spare of
+each kind, and on the layout of run 020 the worst distance is 188.5 um.
+
+A fix finds its spares by name and by site. A spare is named
+``spare_<cluster>_<kind>_0`` and a tie ``spare_<cluster>_tie_<n>``, so the
+cells of a cluster share the prefix ``spare_<cluster>_``, and they are placed
+within about 25 um of the cluster's site. The fix takes the cluster nearest the
+cells that it changes and moves the inputs that it needs from the ties to its
+own nets. A spare flop's clock pin is already on the ungated root clock of the
+domain given below, so a fix that uses it leaves the clock tree as it is, and
+it rewires the flop's reset and inputs. A flop for another domain is taken
+from a cluster of that domain.
+
+The clusters are assigned to the regions of the floorplan by their sites in
+the following table. A site with x below 150 um belongs to the west strip, and
+the others with y below 160 um to the south strip. The rest belong to the SRAM
+column for x below 830 um and to the east region from there on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 10 22
+
+   * - Region
+     - Clusters
+     - Count
+     - Flop domain
+   * - West strip (write unit)
+     - 10, 19, 21, 22, 33, 34, 45, 49, 50, 52, 53, 54
+     - 12
+     - ``pix_clk``, except ``lnk_clk`` in 33 and 54
+   * - SRAM column and channels
+     - 24, 25, 26, 27, 28, 31, 32, 37, 41, 42, 43, 46, 47, 55, 56, 57
+     - 16
+     - ``lnk_clk``
+   * - South strip (ring)
+     - 13, 18, 35, 36, 38, 59
+     - 6
+     - ``ring_clk`` in 36, 38 and 59, ``pix_clk`` in 18 and 35, ``lnk_clk``
+       in 13
+   * - East region (read pipeline and lanes)
+     - 0 to 9, 11, 12, 14 to 17, 20, 23, 29, 30, 39, 40, 44, 48, 51, 58
+     - 26
+     - ``lnk_clk``
+
+Each region therefore holds as many spares of each kind as it holds clusters.
+The lanes' cells overlap across the east region, so its clusters are given
+with their sites in the following table, from south to north, and a fix in a
+lane takes the clusters nearest the cells that it changes.
+
+=======  ========  ========
+Cluster  x (um)    y (um)
+=======  ========  ========
+39       1,280     270
+23       1,170     280
+6        980       330
+9        1,250     410
+1        1,080     530
+14       1,280     680
+58       940       680
+48       1,300     690
+8        920       720
+4        1,130     840
+17       860       920
+16       1,300     1,020
+0        1,010     1,070
+7        1,220     1,210
+44       900       1,230
+15       890       1,250
+51       1,150     1,300
+3        1,070     1,410
+12       1,300     1,480
+40       850       1,560
+11       900       1,590
+2        1,150     1,680
+29       1,210     1,730
+5        960       1,800
+20       1,160     1,840
+30       920       1,930
+=======  ========  ========
+
+Every unit has at least 20 spare gates and 4 spare flops within 200 um of the
+bounding box of its cells, so a fix of about 20 gates and 4 flops finds its
+cells in reach anywhere. The counts of the final layout of run 020 are given
+in the following table, from the project's spare check. A cluster can count
+for several units, because the boxes overlap.
+
+=================  ===============================  =====  =====
+Unit               Bounding box of its cells (um)   Gates  Flops
+=================  ===============================  =====  =====
+Write unit         (10, 34) to (147, 1232)          93     11
+SRAM channels      (148, 378) to (836, 1724)        258    32
+Read pipeline      (841, 752) to (1134, 1274)       96     12
+Lane 0             (841, 272) to (1310, 794)        104    13
+Lane 1             (1020, 367) to (1310, 786)       80     10
+Lane 2             (878, 219) to (1310, 786)        105    13
+Lane 3             (977, 726) to (1310, 1115)       96     12
+Lane 4             (939, 813) to (1310, 1504)       136    17
+Lane 5             (1030, 809) to (1310, 1848)      159    20
+Lane 6             (839, 809) to (1310, 1761)       184    23
+Lane 7             (842, 518) to (1310, 1947)       217    28
+Ring               (451, 11) to (907, 147)          48     6
+=================  ===============================  =====  =====
+
+The site of every cluster, with its domain, is listed in the placement stage's
+report of spare cells, and the hand-off netlist holds every spare under its
+name.

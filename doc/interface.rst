@@ -136,7 +136,10 @@ and each interface keeps its protocol with ``scan_clk`` in place of its own
 clock. The three domains then share one clock, and each two-flop synchronizer
 takes exactly two edges. A line that finds the read side idle is therefore
 committed on edge 2 after the edge that takes beat 511, and the lane word
-register takes its start code on edge 8. The root muxes are plain muxes, so
+register takes its start code on edge 8. Every register is on a scan chain,
+and the lane inversion is not forced off, so the lane words keep the polarity
+of their lanes' ``lane_invert`` copies in capture, and a ``CONFIG`` push in
+capture changes it as in ``func``. The root muxes are plain muxes, so
 ``scan_mode`` must change only while ``scan_clk`` and the functional clocks are
 low.
 
@@ -359,7 +362,7 @@ keeps them, not by ``ring_rst_n``.
      - [15:8]
      - version
      - RO
-     - 0x02
+     - 0x03
    * -
      -
      - [31:16]
@@ -427,10 +430,10 @@ keeps them, not by ``ring_rst_n``.
      - RO
      - 0, by ``pix_rst_n``
 
-``ID`` reads 0x5EC00208 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
-Release 1.0 reads version 0x01 and has no ``lane_invert``, whose bits read 0
-there and ignore writes. A
-packet is counted in ``packets sent`` when the PHY has taken its end code on
+``ID`` reads 0x5EC00308 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
+Release 1.1 reads version 0x02 and has ``lane_invert`` as here. Release 1.0
+reads version 0x01 and has no ``lane_invert``, whose bits read 0 there and
+ignore writes. A packet is counted in ``packets sent`` when the PHY has taken its end code on
 every lane, and in ``frames sent`` as well when it carries the frame-end flag.
 Marker errors are the ignored beats and the ``pix_sof`` flags without ``pix_sol``
 of section 3.2.
@@ -454,21 +457,27 @@ ended, in each domain. To change fields of both domains for the same frame, the
 write must come at least 0.4 us before that frame's first ``pix_sol``.
 
 ``lane_invert`` takes effect without waiting for a frame, because it is set
-during bring-up, before the first frame or between trial lines. The
-``lnk_clk`` domain loads its copy of ``lane_invert`` from the shadow on
-every edge at which the link is idle, which is when no packet is in flight and
-every lane is quiet (not in a packet and no end code in its lane word). The
-lane words take the new polarity from the next edge. On an idle link a write
-therefore shows at the lanes at most 2 ``lnk_clk`` edges after its push has
-ended: counted from the ``ring_clk`` edge that takes the write's last byte,
-within 2 ``ring_clk`` and then 7 ``lnk_clk`` edges when no push is in
-progress (about 140 ns with both clocks running), and within 9 ``ring_clk``
-and 15 ``lnk_clk`` edges behind a push in progress (about 490 ns). While a packet is in flight the new value waits for the first idle edge
-after its last end code, and a packet never changes polarity part way. An
-inverted K28.5 is the K28.5 of the other disparity, so idle pairs and start and
-end codes decode in either polarity. The polarity shows in the data bytes and
-in the reset idle pair, and a change on an idle link costs a receiver one
-running disparity error.
+during bring-up, before the first frame or between trial lines. Each lane
+loads its copy of its ``lane_invert`` bit from the shadow on every edge at
+which the load term is high. The load term is a register, set from no packet
+in flight or starting and from every lane's quiet flag (not in a packet and no
+end code in its lane word), which each lane registers first. It is therefore
+high throughout an idle link and follows the lanes by two edges. The lane words
+take the new polarity from the edge after the load.
+
+On an idle link a write therefore shows at the lanes at most 2 ``lnk_clk``
+edges after its push has ended. Counted from the ``ring_clk`` edge that takes
+the write's last byte, it shows within 2 ``ring_clk`` and then 7 ``lnk_clk``
+edges when no push is in progress (about 140 ns with both clocks running), and
+within 9 ``ring_clk`` and 15 ``lnk_clk`` edges behind a push in progress
+(about 490 ns). A value that arrives while a packet is in flight is held back
+and shows from the fifth lane word after the packet's last end code. The last
+load before a packet comes on the edge at which the packet starts, so the
+polarity changes at least two words before a start code, and a packet never
+changes polarity part way. An inverted K28.5 is the K28.5 of the other
+disparity, so idle pairs and start and end codes decode in either polarity.
+The polarity shows in the data bytes and in the reset idle pair, and a change
+on an idle link costs a receiver one running disparity error.
 
 6.4 Status snapshots
 --------------------
@@ -490,9 +499,11 @@ the reset until the domain runs again.
 -----------------------------
 
 Each reset must be held for the minimum length given in the slvsec_tx
-Transmitter Specification, section 6.3, with its domain's clock running, and a
-domain runs from edge 3 after its reset rises. The status counters of a domain
-read 0 after its reset.
+Transmitter Specification, section 6.3, with its domain's clock running. The
+``pix_clk`` and ``ring_clk`` domains run from edge 3 after their reset rises,
+and the ``lnk_clk`` domain from edge 4, because its units take their reset
+through release registers one edge behind the synchronizer. The status
+counters of a domain read 0 after its reset.
 
 7.2 Buffer clear
 ----------------
@@ -541,8 +552,8 @@ The first access that each domain takes after its reset rises is given below.
        next frame. Lines without ``pix_sof`` are refused and counted until the
        first ``pix_sof`` line that is seen (section 3.2).
    * - ``lnk_rst_n``
-     - The read side can start a ready line at edge 3, so its start code comes
-       at edge 6 at the earliest. Until then every lane sends the idle pair.
+     - The read side can start a ready line at edge 4, so its start code comes
+       at edge 7 at the earliest. Until then every lane sends the idle pair.
    * - ``ring_rst_n``
      - A frame is decoded and forwarded when its b0 comes at edge 3 or later
        after a cycle with ``ring_in_valid`` low. A frame whose b0 comes at edge
@@ -580,12 +591,13 @@ the table below.
    * - ``CONFIG`` write during a frame
      - The frame in progress keeps its setting in both domains. The new value
        applies from the next frame that starts after the push, except
-       ``lane_invert``, which applies from the first idle edge after the push.
+       ``lane_invert``, which applies in the first gap between packets after
+       the push (section 6.3).
    * - ``lane_invert`` write during a packet
      - The packet keeps its polarity on every lane to its last end code. The
-       idle pairs after it change polarity from the edge after the first idle
-       edge that follows the push, so one or more idle pairs after the packet
-       can still show the old polarity.
+       idle pairs after it take the new polarity from the fifth lane word
+       after the last end code at the earliest, so the first four lane words
+       after the packet show the old polarity.
    * - ``CONFIG`` write with ``pix_clk`` (or ``lnk_clk``) stopped
      - The push to that domain waits and completes within 6 edges after the
        clock restarts. The other domain's push is not delayed. A ``pix_sof``
@@ -604,11 +616,11 @@ the table below.
      - The push completes, because the shadow and its receive flops are
        retained. The working copies are kept.
    * - ``lnk_rst_n`` and ``lane_invert``
-     - The reset idle pairs are sent in the polarity of the working copy,
+     - The reset idle pairs are sent in the polarity of the working copies,
        which ``lnk_rst_n`` keeps. The link is idle in reset, so a push that
-       ends during the reset changes the polarity of the reset idle pairs at
-       once. An aborted packet's idle pairs keep its polarity until the lanes
-       are quiet.
+       ends during the reset changes the polarity of the reset idle pairs as
+       on any idle link (section 6.3). An aborted packet's idle pairs keep its
+       polarity until the lanes are quiet and the load term has followed.
    * - ``pix_rst_n`` around the commit edge
      - The line is either committed whole, with the pointer advanced, or
        refused. A damaged line is never committed.

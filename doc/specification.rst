@@ -39,6 +39,10 @@ Restart after clock or reset           within 4 cycles of each domain
 Six lanes are not supported, because the last Reed-Solomon block of a RAW10
 lane would then be too short for the parity schedule of section 4.8.
 
+This specification describes release 1.2, which is built from RTL and holds
+the lane inversion that release 1.1 added to the 1.0 layout as an ECO
+(section 13).
+
 2 Clocks, modes and corners
 ===========================
 
@@ -388,13 +392,14 @@ disparity, K28.5- in slot 0 (0x17C) and K28.5+ in slot 1 (0x283), so each lane
 reads 0xA0D7C, and the running disparity is negative. The lane word register is
 never clock-gated. A receiver takes its running disparity from the idle pairs.
 
-From release 1.1 an exclusive-OR stage ahead of the lane word register inverts
-all 20 bits of lane n when its ``lane_invert`` bit is set, so that a package
+An exclusive-OR stage ahead of the lane word register inverts all 20 bits of
+lane n while the lane's polarity copy (section 5) is set, so that a package
 that swaps the P and N wires of a lane can be corrected from the register ring.
 The reset idle pair goes through the same stage and reads 0x5F283 on an
 inverted lane. The running disparity and the encoders are those of the plain
 word, so the receiver sees an ordinary 8b/10b stream once the package has
-swapped the pair back.
+swapped the pair back. The stage has no ``scan_mode`` term, so in capture the
+lane words also take the polarity of the copy (section 7.4).
 
 5 Register ring
 ===============
@@ -408,7 +413,7 @@ section 6. The registers are summarized below.
 ========  =================  ======  ======================================================
 Address   Name               Access  Content
 ========  =================  ======  ======================================================
-0x00      ``ID``             RO      0x5EC0, version 0x02, ``LANES``
+0x00      ``ID``             RO      0x5EC0, version 0x03, ``LANES``
 0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``, ``lane_invert``
 0x08      ``PIX_STATUS``     RO      lines refused, lines committed
 0x0C      ``LNK_STATUS``     RO      packets sent, frames sent
@@ -424,23 +429,42 @@ working copy at each accepted ``pix_sof`` line and the ``lnk_clk`` domain its
 copy of ``raw10`` and ``lane_enable`` at the start of each packet with the
 frame-start flag.
 
-``lane_invert`` has a working copy of its own, loaded from the shadow on every
-``lnk_clk`` edge at which the link is idle (no packet in flight, every lane
-quiet). The polarity is set during bring-up, often before any frame or while
-frames are still being tried lane by lane, so it takes effect at the next gap
-between packets rather than at the next frame. It must never change inside a
-packet, whose lanes the receiver aligns and decodes together. An inverted
-K28.5 is the K28.5 of the other disparity, so the idle pairs and the start and
-end codes decode in either polarity, and the polarity shows only in the data
-bytes, as running disparity errors, and in the reset idle pair, whose
-disparity is fixed.
-The idle signal is the one that the clock stop handshake already uses, so a
-stopped or reset link, which is idle, takes the new polarity as soon as its
-push ends. Like the other ``lnk_clk`` configuration, the shadow and the working
-copy are retained through ``lnk_rst_n`` and cleared only by the buffer clear,
-after which the ring pushes every field again. The timing of a push and the
-outcome of every write that meets a packet, a push, a clock stop or a reset
-are specified in the slvsec_tx Interface Specification, sections 6.3 and 8.
+Release 1.1 reads version 0x02 and release 1.0 reads 0x01, so software can
+tell from the version whether ``lane_invert`` exists.
+
+Each lane holds its own working copy of its ``lane_invert`` bit
+(``u_lnk_datapath.g_lane[n].u_lane.invert``), which is loaded from the shadow
+on every ``lnk_clk`` edge at which the load term ``invert_load`` is high. The
+polarity is set during bring-up, often before any frame or while frames are
+still being tried lane by lane, so it takes effect at the next gap between
+packets rather than at the next frame. It must never change inside a packet,
+whose lanes the receiver aligns and decodes together. An inverted K28.5 is the
+K28.5 of the other disparity, so the idle pairs and the start and end codes
+decode in either polarity, and the polarity shows only in the data bytes, as
+running disparity errors, and in the reset idle pair, whose disparity is
+fixed.
+
+The load term is a single register in the read pipeline,
+``invert_load <= !in_flight && !start && &quiet_held``, where ``start`` is the
+read controller's packet start and ``quiet_held`` is the quiet flag that each
+lane registers for itself. In release 1.1 the term gathered the quiet flags of
+all eight lanes without a register and reached every lane across 1.6 mm in the
+same cycle, which was the ECO's worst new path, with 0.5 ns of margin. The
+registered term leaves the timing on an idle link as it was in 1.1. The last
+load before a packet still comes on the packet's start edge, so the polarity
+changes at least two words before a start code. After a packet the term rises
+two edges later than in 1.1, and a value held back by the packet shows from the
+fifth lane word after the last end code. A packet never changes polarity part
+way.
+
+The term is the registered form of the idle condition that the clock stop
+handshake uses, so a stopped or reset link, which is idle, takes the new
+polarity once its push ends. Like the other ``lnk_clk`` configuration, the
+shadow and the working copies are retained through ``lnk_rst_n`` and cleared
+only by the buffer clear, after which the ring pushes every field again. The
+timing of a push and the outcome of every write that meets a packet, a push, a
+clock stop or a reset are specified in the slvsec_tx Interface Specification,
+sections 6.3 and 8.
 
 The status counters live in their own domains and reach the ring through a
 continuous snapshot handshake for each source domain. A disabled lane sends idle
@@ -454,19 +478,76 @@ unchanged. ``lane_enable`` is meant for bring-up.
 -------------------
 
 Each domain's reset is asserted asynchronously and released through its own
-two-flop synchronizer into a buffered reset tree, which is timed for recovery
-and removal. A domain runs from the third edge after its reset rises, two edges
-in the synchronizer and one into the tree. Beside the synchronizer, two plain
-flops with no reset of their own sample the same input and give the domain's
-sampled reset (``pix_rst_sampled``, ``lnk_rst_sampled``), which changes only on
-a clock edge. In ``scan_mode`` the raw reset is masked ahead of both, the
-synchronized reset is held inactive and the sampled reset is held low.
+two-flop synchronizer into buffered reset trees, which are timed for recovery
+and removal. Beside the synchronizer, two plain flops with no reset of their
+own sample the same input and give the domain's sampled reset
+(``pix_rst_sampled``, ``lnk_rst_sampled``), which changes only on a clock edge.
+In ``scan_mode`` the raw reset is masked ahead of both, the synchronized reset
+is held inactive and the sampled reset is held low.
+
+In the ``pix_clk`` and ``ring_clk`` domains the synchronizer drives the
+domain's reset tree itself, and the domain runs from the third edge after its
+reset rises, two edges in the synchronizer and one into the tree. In the
+``lnk_clk`` domain the synchronizer drives ten release registers
+(``reset_release``), one for the read pipeline, one in each lane and one for
+the status snapshot, and each of them drives the tree of its own unit. A
+release register is cleared asynchronously by the synchronized reset and
+released on the edge after it, and its output is ORed with ``scan_mode`` so
+that it is held inactive in scan like the synchronizer. Every asynchronously
+reset ``lnk_clk`` register therefore leaves reset one edge later than in
+release 1.1, and the ``lnk_clk`` domain runs from the fourth edge after its
+reset rises. All ten copies release on the same edge, which the testbench
+asserts (section 11.1). The synchronizer then drives ten clear pins instead of
+the 422 of the units, and each unit's tree starts from a register of its own.
+The sampled reset is unchanged.
 
 Two groups of registers take no asynchronous reset. The lane word registers and
 the logic that decides the read-pointer advance take theirs on a clock edge from
 ``lnk_rst_sampled``, and the write-side registers of section 4.2 take theirs
 from ``pix_rst_sampled``. The retained class of section 4.3 has no functional
 reset at all.
+
+The layout builds every reset tree during placement, by location. It first
+takes out the buffers that timing-driven global placement has put on the reset
+nets (111 on the layout of run 020). The loads of each net are then halved
+along the longer side of their spread until every group holds at most 8, a
+``sg13g2_buf_4`` is placed at the centre of each group, and the same is
+repeated one level up until the driver has at most 8 loads. A ``sg13g2_buf_8``
+beside the driver closes the tree. The whole tree is then held from repair
+(``dont_touch``), because repair otherwise strings buffers along the reset nets
+against coupling. In release 1.0 that cost 1.25 ns of recovery (run 017), and a
+first layout of release 1.2 without the hold put 28 buffers on the read
+pipeline's tree and 19 on the synchronizer's feed, for a recovery of 3.93 ns
+and then 4.53 ns. No buffer that the flow did not build is on any reset tree of
+the final layout.
+
+The reset trees are listed in the following table, as the project's reset
+check measures them on the layout of run 020 at the slow corner. The delay is
+that of the release edge from the driver to the farthest pin.
+
+======================  ===============================================  ====  =====  =======  ============
+Tree                    Driver                                           Pins  Depth  Buffers  Delay (ns)
+======================  ===============================================  ====  =====  =======  ============
+``lnk_clk`` copies      ``u_lnk_reset_sync``                             10    2      3        0.56
+Read pipeline           ``u_lnk_datapath.u_release``                     75    3      13       0.92
+Each lane               ``u_lnk_datapath.g_lane[n].u_lane.u_release``    43    2      7        0.52 to 0.74
+Status snapshot         ``u_lnk_status_release``                         3     1      1        0.22
+``pix_clk`` domain      ``u_pix_reset_sync``                             51    2      8        0.78
+``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21       0.94
+======================  ===============================================  ====  =====  =======  ============
+
+The recovery and removal of each domain are given below, from the project's
+reset check with the flow's extraction of the layout of run 020. The
+``lnk_clk`` recovery is held to a target of at least 3.2 ns at the slow corner.
+Release 1.0's sign-off figures are given in section 12.
+
+============  ==========================  =========================
+Domain        Recovery, slow corner (ns)  Removal, fast corner (ns)
+============  ==========================  =========================
+``lnk_clk``   6.61                        0.30
+``pix_clk``   8.06                        0.45
+``ring_clk``  36.97                       0.49
+============  ==========================  =========================
 
 6.2 Reset and stop events
 -------------------------
@@ -521,9 +602,11 @@ Reset             Minimum length               Time
 Combined clear    both low together            600 ns
 ================  ===========================  =================
 
-After release every domain is running within 4 of its own cycles. The first
-access that each domain takes after its reset is given in the slvsec_tx
-Interface Specification, section 7.3.
+After release every domain is running within 4 of its own cycles. The
+``lnk_clk`` domain needs all 4, one more than in release 1.1 because of its
+release registers (section 6.1), so its margin is zero. The first access that
+each domain takes after its reset is given in the slvsec_tx Interface
+Specification, section 7.3.
 
 6.4 Combined reset and buffer clear
 -----------------------------------
@@ -706,7 +789,9 @@ Keep-out inside the core                   210.2 x 211.7 um, 44,504 um2
 Core less keep-out                         2,657,863 um2
 =========================================  =============================================
 
-The utilization of the routed layout is given in section 12.
+Release 1.2 keeps this outline. Its utilization at the floorplan check of the
+layout of run 020 is 52.6%, spare cells (section 7.3) included, and that of
+release 1.0 is given in section 12.
 
 7.2 Placement of the SRAMs and regions
 --------------------------------------
@@ -730,8 +815,9 @@ Region                 Contents                                    How it is hel
 =====================  ==========================================  =========================================
 West strip, 140 um     pixel input registers, write unit with      placement region of the write unit's
                        its write-data registers and bank select    cells and the logic that feeds only them
-Channels               capture registers of each slice, SRAM       placement region of the capture
-                       ties                                        registers and their logic
+Channels               capture registers of each slice             one placement region a channel, with
+                                                                   its slice's 64 capture registers and
+                                                                   the logic that feeds only them
 Gaps between pairs     clock and repair buffers only               soft placement blockage
 East region            read controller, packer, framer with its    free, east of the column by the regions
                        CRCs, lanes along the east edge             and blockages on the column
@@ -744,7 +830,13 @@ the channels. The permutation into line order takes each input slot to two
 slices (one in normal order and one mirrored), so registering the words where
 the pixels arrive leaves one net a bit into each channel, the same count as
 with the registers in the channels, and keeps the permutation logic in one
-place. The channels then carry the capture registers and the SRAMs' tie cells.
+place. The channels then carry the capture registers.
+
+Each channel is a region of its own. With one region of three boxes, two
+capture registers of slice 1 were placed in slice 2's channel, which cut the
+slack of the SRAM read path to 0.41 ns at placement and stopped the hook-up of
+the SRAM read clocks in the clock tree stage (section 9). The floorplan is
+otherwise that of release 1.0.
 
 The placer keeps every cell that is not a member out of a region, so the
 regions hold whole units and are removed once placement has ended. The clock
@@ -761,9 +853,99 @@ of it and ``pix_sof`` and ``pix_eof`` just north. The lane words run in bit
 order up the east edge, with ``lnk_clk`` between the two halves of the lanes.
 On the south edge ``pix_rst_n`` sits under the west strip, and the link stop and
 reset, the ring and the scan ports follow in groups from the column's east edge.
+The outline, the keep-out and every pin's place, layer and order are those of
+release 1.0, which the pin compare check holds against a table made from the
+1.0 layout (section 11.4).
 
 The keep-out sits in the north-east corner of the die and blocks cells, wiring
 and the grid on every layer up to TopMetal1. Signals route on Metal2 to Metal5.
+
+7.3 Spare cells
+---------------
+
+The layout holds spare cells for metal-only changes in 60 clusters. Every
+cluster has one cell of each kind in the following table and three
+``sg13g2_tielo`` cells, each of which ties at most 8 inputs.
+
+=========  ====================  ==========================================
+Kind       Cell                  Use
+=========  ====================  ==========================================
+``nand2``  ``sg13g2_nand2_1``    two-input NAND
+``nor2``   ``sg13g2_nor2_1``     two-input NOR
+``inv``    ``sg13g2_inv_1``      inverter
+``xor2``   ``sg13g2_xor2_1``     exclusive-OR
+``mux2``   ``sg13g2_mux2_1``     two-input multiplexer
+``aoi21``  ``sg13g2_a21oi_1``    AND-OR-invert
+``oai21``  ``sg13g2_o21ai_1``    OR-AND-invert
+``buf``    ``sg13g2_buf_1``      buffer
+``flop``   ``sg13g2_sdfrbpq_1``  scan flop with asynchronous reset
+=========  ====================  ==========================================
+
+The clusters hold 480 gates and 60 flops, 540 spares in all, which is 1.81% of
+the 29,819 placed standard cells of run 020, and 180 tie cells. A spare is
+named ``spare_<cluster>_<kind>_0`` and a tie ``spare_<cluster>_tie_<n>``. Every
+input of a spare is tied low, so a spare flop is held in reset with
+``RESET_B``, ``D``, ``SCD`` and ``SCE`` low, and every output is unloaded. The
+gates and the ties are ``dont_touch``. The flops are not, because a
+``dont_touch`` flop stops the clock tree builder. A spare flop's clock pin is on
+its domain's root clock (section 9), and a fix rewires its reset and inputs.
+The spare flops are on no scan chain.
+
+The sites are chosen after legalization, by a greedy cover of the placed logic,
+port and repair buffers included, with sites within 175 um (Manhattan) of every
+cell. A site whose cells all lie within reach of other sites is dropped, and a
+second legalization then places the spares. The stated pitch requires every
+standard cell to lie within 200 um (Manhattan) of a spare of each kind, and the
+25 um between the site radius and the pitch is the legalizer's allowance. On the
+final layout of run 020 the worst distance is 180 to 189 um by kind (188.5 um
+for the flop), and the 99th percentile is about 170 um.
+
+Each unit (the write unit, the SRAM channels, the read pipeline, each lane and
+the ring) has at least 20 spare gates and 4 spare flops within the pitch of
+the bounding box of its cells. A fix of about 20 gates and 4 flops therefore
+finds its cells within 200 um in every region. The clusters are listed by
+region in the slvsec_tx Integration Notes, section 12.
+
+7.4 Scan chains
+---------------
+
+Every one of the 3,852 registers of the block is on one of the eight scan
+chains, which the layout flow stitches after placement, and chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. In shift every domain runs on ``scan_clk``
+through its root clock mux, so a chain may run from one domain into the next,
+and the chains are cut to equal length across the domains. The domains follow
+one another, largest first. Each domain is ordered in bands by y of one
+chain's length, with a serpentine over 30 um strips in each band. The first
+stage of a synchronizer always stays right before its second stage, so no cut
+falls between them. The chains of run 020 are listed in the following table.
+
+======  ===================================  =========
+Chain   Domains                              Flops
+======  ===================================  =========
+0 to 5  ``lnk_clk``                          482 each
+6       ``lnk_clk``, then ``pix_clk``        482
+7       ``pix_clk``, then ``ring_clk``       478
+======  ===================================  =========
+
+The chains differ in length by 4 flops, within the bound of the floorplan
+check (section 11.4). In release 1.0 each chain lay in one domain, and the
+chains held from 178 to 542 flops.
+
+Where a chain runs on into another domain, the link passes an AND with
+``scan_mode`` (``sg13g2_and2_1``, instances ``scan_seam_0`` and
+``scan_seam_1``). The AND holds the link low in ``func``, where the scan input
+is never selected, so that no path joins two clocks there. The two seams get
+their hold repair in the shift scene.
+
+In capture every register loads its functional next state on ``scan_clk``
+(section 2), and every register that a capture reads is on a chain. The lane
+inversion applies in capture, so a lane word captures in the polarity of its
+lane's working copy. Release 1.1 forced the inversion off while ``scan_mode``
+was 1, because its new registers were on no chain and not set by a
+pattern. In release 1.2 every register is scanned, so a capture with
+``lane_invert`` set is deterministic, and a force-off would leave the polarity
+input of each lane's exclusive-OR untestable in capture. The force-off is
+therefore dropped.
 
 8 Power grid
 ============
@@ -876,6 +1058,11 @@ registers behind the write clock gate (run 004). Each pin, with the net that it
 joined and its buffers, is listed in the clock tree stage's report of SRAM
 clocks. The measured skew and insertion delay, SRAM pins included, are given in
 section 12.
+
+The clock pin of each spare flop (section 7.3) is on the ungated root clock of
+the domain of its nearest register, behind the root mux. The tree is then
+built and balanced with the spare flops among its sinks, so a fix that uses
+one leaves the tree as it is.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` as the
 test enable. They gate each lane's encoders between packets, the write unit
@@ -1005,15 +1192,16 @@ all clocks running. The runs are selected by plusargs, as listed below.
        RAW10 frame, and a combined reset of exactly 600 ns followed by a frame
        start on the fourth edge.
    * - ``+test=scan_capture``
-     - A frame in ``func``, then capture with every domain on ``scan_clk`` at
-       40 ns: ring reads, a forwarded frame, a ``CONFIG`` push to both
-       domains, the stop acknowledge falling on ``scan_clk``, and one mirrored
-       RAW10 line with masked pulses of ``pix_rst_n`` and ``lnk_rst_n``.
-       Outputs may change only on a rising edge of ``scan_clk``, and the start
-       code is taken on the ninth edge after the last beat. Frames in ``func``
-       follow.
+     - A frame in ``func`` with some lanes inverted, then capture with every
+       domain on ``scan_clk`` at 40 ns: the lanes keeping their polarity, ring
+       reads, a forwarded frame, a ``CONFIG`` push to both domains that
+       changes the polarity, the stop acknowledge falling on ``scan_clk``, and
+       one mirrored RAW10 line with masked pulses of ``pix_rst_n`` and
+       ``lnk_rst_n``. Outputs may change only on a rising edge of
+       ``scan_clk``, and the start code is taken on the ninth edge after the
+       last beat. Frames in ``func`` follow in the polarity of the last push.
    * - ``+test=lane_invert``
-     - Release 1.1 only. ``CONFIG`` and ``ID`` read back, ``lane_invert``
+     - ``CONFIG`` and ``ID`` read back, ``lane_invert``
        written at random times while lines flow, during packets, right behind
        another push, twice with ``lnk_clk`` stopped, just before, during and
        just after ``lnk_rst_n``, through a reset that cuts a packet, and aimed
@@ -1029,23 +1217,32 @@ code, and reassembles the line with its format and mirroring. Every accepted
 line must arrive exactly once, whole and in order, and the refused lines must be
 those that section 4.2 names.
 
-In release 1.1 the receiver also takes each lane's polarity. Between packets
-it knows the running disparity, so an idle pair or a start code shows the
-polarity, and inside a packet it undoes the polarity of the start code, so a
-change part way shows as a code, disparity or CRC fault. A checker in every run
-holds the polarity to section 5: a lane shows only the current value or a
-later written one, never changes inside a packet or in the two words after an
-end code or before a start code, shows a new value on an idle link within 2
-``ring_clk`` and then 7 ``lnk_clk`` edges when the push is free (9 and 15 with
-a push in flight), and shows 0 during a buffer clear until the ring's value is
-pushed again.
+The receiver also takes each lane's polarity. Between packets it knows the
+running disparity, so an idle pair or a start code shows the polarity, and
+inside a packet it undoes the polarity of the start code, so a change part way
+shows as a code, disparity or CRC fault. A checker in every run holds the
+polarity to section 5. A lane shows only the current value or a later written
+one, and never changes inside a packet, in the two words after an end code or
+in the two words before a start code. It shows a new value on an idle link
+within 2 ``ring_clk`` and then 7 ``lnk_clk`` edges when the push is free (9 and
+15 with a push in flight), a value held back by a packet from the fifth word
+after the last end code (``POLARITY_AFTER_END``), and 0 during a buffer clear
+until the ring's value is pushed again.
 
-The runs print ``FIGURE drain_cycles``, ``FIGURE latency_cycles`` and ``FIGURE
-restart_cycles``, and release 1.1 ``FIGURE invert_cycles``, the ``lnk_clk``
+The runs print ``FIGURE drain_cycles``, ``FIGURE latency_cycles``, ``FIGURE
+restart_cycles`` and ``FIGURE invert_cycles``, the last being the ``lnk_clk``
 cycles from a write's last byte to the first word of the new polarity on an
-idle link. The restart figure is the most edges of its own clock that a
+idle link. Release 1.2 prints the same inversion figure as release 1.1
+(section 13.1). The restart figure is the most edges of its own clock that a
 domain needs after its clock restarts or its reset is released before it runs.
 Sign-off repeats the runs on the synthesized and final netlists.
+
+With ``RTL_CHECKS`` defined, the testbench binds two checks into the RTL. Each
+lane's polarity copy may change only on an edge before which the lane was
+quiet, and the ten ``lnk_clk`` release registers of section 6.1 must all
+release on the same edge, exactly one edge after the synchronizer's output.
+The checks read internal names that a netlist does not have, so they run on
+the RTL only, as an own check of section 11.4.
 
 11.2 Reference model
 --------------------
@@ -1098,21 +1295,116 @@ and lane credit below eight lanes.
 
 Sign-off runs the testbench on the RTL and the netlists with coverage and
 mutants, equivalence, clock-domain crossings, timing in both modes at the
-slow, typical and fast corners with extracted parasitics, port budgets, electrical limits, placement,
-routing, antennas, the power grid, static IR drop, DRC and LVS. It is configured
-for this block with the specification's limits. The project's own scripts cover
-the scan shift through every chain, a short four-state simulation in which no
-control output is unknown after reset, and the floorplan targets.
+slow, typical and fast corners with extracted parasitics, port budgets,
+electrical limits, placement, routing, antennas, the power grid, static IR
+drop, DRC and LVS. It is configured for this block with the specification's
+limits. The project's own checks follow it in ``make signoff`` and cover what
+it does not measure. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Check
+     - Command
+     - Requirement
+   * - Clock trees, resets, TopMetal2
+     - ``make check-layout``
+     - Skew and insertion delay of section 9 in every scene, recovery and
+       removal of every domain with the depth, buffers and delay of each
+       reset tree (section 6.1), and no shape on TopMetal2.
+   * - Floorplan
+     - part of ``make own-checks``
+     - The floorplan targets of section 7, and chains that differ in length
+       by at most 40 flops.
+   * - Pin compare
+     - ``make pin-compare``
+     - The outline, the keep-out and every pin's place, layer and order equal
+       to a committed table made from the 1.0 layout.
+   * - Spare distance
+     - ``make spare-distance``
+     - The pitch and the count near each unit of section 7.3, spares between
+       1.0% and 2.0% of the placed cells, every spare input tied or clocked
+       and every spare output unloaded.
+   * - Scan shift
+     - ``make scan-shift``
+     - A shift through all eight chains on the final netlist, with the spare
+       flops left out.
+   * - Scan capture
+     - ``make scan-capture``
+     - On the final netlist, one capture with lanes 0, 3, 5 and 7 inverted and
+       one with lanes 1, 2, 4 and 6 inverted, each against a copy with no lane
+       inverted. Exactly the inverted lanes' 20 lane word bits must be
+       complemented, and every other register must be equal.
+   * - Fold equivalence
+     - ``make fold-equivalence``
+     - The RTL of release 1.2 against that of release 1.1, register by
+       register in ``func``. Every point must be equal or a listed difference
+       with its reason (``checks/fold_differences.toml``), and an unlisted,
+       undecided or stale point fails.
+   * - Bench RTL checks
+     - ``make bench-rtl-checks``
+     - Every testbench run on the RTL with ``RTL_CHECKS`` (section 11.1)
+       passes, with the bound checks seen active.
+   * - Four-state simulation
+     - ``make xstate``
+     - A short simulation in which no control output is unknown after reset.
+   * - Drop at the strap ends
+     - ``make ir-feed``
+     - The static drop with every supply strap fed at its two ends only
+       (section 8).
+   * - Strict antenna deck
+     - ``make antenna-strict``
+     - No marker of the kit's strict antenna deck.
+
+The pin compare, spare, scan capture, fold and bench RTL checks each have a
+self-test that must fail on a damaged input. On the layout of run 020 the pin
+compare passed 7 items, the spare check 28 with none failed, the scan shift
+all eight chains and the scan capture 11 items.
+
+The fold equivalence proves that release 1.2 differs from release 1.1 only by
+the intended changes. Its outcome is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Points
+     - Count
+   * - Compare points
+     - 13,580
+   * - Equal
+     - 13,149
+   * - Listed differences, in all
+     - 431
+   * - ``ID`` bit 8 into the ring node's shift register
+     - 1
+   * - Polarity copies' data through ``invert_load``
+     - 8
+   * - Lane registers cleared from their lane's release register
+     - 344
+   * - Read pipeline registers cleared from its release register
+     - 75
+   * - Status snapshot registers cleared from its release register
+     - 3
+   * - Undecided
+     - 0
+   * - Registers of release 1.2 alone (the 10 release registers, 8
+       ``quiet_held`` and ``invert_load``)
+     - 19
+   * - Registers renamed (``lane_invert[n]`` to ``g_lane[n].u_lane.invert``)
+     - 8
 
 12 Results
 ==========
 
-The results of the final layout and of the verification are collected in the
-table below. Run 015 is the whole sign-off of the layout that the committed
-flow builds, repeated from a clean checkout and with the release bars in
-run 016, and the clock tree figures come from the project's clock tree check
-on that layout, SRAM pins included, with the flow's extracted wires. The bench
-figures are the most that any run printed.
+The results of release 1.0 are collected in the table below. Run 015 is the
+whole sign-off of the layout that the flow of the 1.0 commit builds, repeated
+from a clean checkout and with the release bars in run 016, and the clock tree
+figures come from the project's clock tree check on that layout, SRAM pins
+included, with the flow's extracted wires. The bench figures are the most that
+any run of the 1.0 testbench printed. The figures of release 1.2 measured so
+far are given in the sections that they belong to, from the layout of run 020.
 
 .. list-table::
    :header-rows: 1
@@ -1220,115 +1512,44 @@ rules, the release run left out the kit's extra rules, and neither DRC nor LVS
 looks inside the SRAM, which is the kit's. Equivalence is proved with
 ``scan_en`` and ``scan_mode`` at 0, and the scan outputs are not compared. The
 fast-corner hold of 0.079 ns, on an SRAM read address input, is the thinnest
-margin of the layout.
+margin of the 1.0 layout.
 
-13 Release 1.1 lane inversion ECO
-=================================
+13 Earlier releases
+===================
 
-Release 1.1 adds ``lane_invert`` (sections 4.9 and 5) to the signed-off 1.0
-layout as an ECO. The 1.0 sources, constraints, testbench and stage scripts
-stay as they are and still build the 1.0 database. The RTL and testbench
-change is a patch that make applies to a copy of the sources.
+Release 1.0 and release 1.1 are each built from their own commit, 1.0 from
+a9383dd and 1.1 from 14a4742. ``make release-1.0`` and ``make release-1.1``
+check the commit out as a clean worktree and run that commit's own make in
+it, and the hand-off views are built the same way (slvsec_tx Integration
+Notes, section 11).
 
-13.1 Logic
-----------
+13.1 Release 1.1 lane inversion ECO
+-----------------------------------
 
-The patch adds 32 registers and the logic around them. The table below lists
-them by domain.
+Release 1.1 added ``lane_invert`` to the signed-off 1.0 layout as an ECO. A
+patch, which make applied to a copy of the sources, added 32 registers
+(``CONFIG`` bits [23:16], push register and shadow bits [16:9] and an 8-bit
+working copy), one exclusive-OR per lane word bit (160 in all) and a new read
+multiplexer for ``CONFIG`` bits [23:16]. No tool
+computes a functional patch, so the project derived the netlist patch by
+simulating the resynthesized netlist against the routed 1.0 netlist, copying
+the new fan-in cone of every endpoint that differed down to nets proved equal
+by an SMT solver, and using a single XOR on the old net where that sufficed.
+Each new cell was placed at the mean of its loads with every 1.0 cell locked,
+and the changed nets were routed again incrementally. The ECO kept the
+outline, the pins and their order, the supply grid and the place of every 1.0
+cell.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 30 30
+The 32 new registers were on no scan chain, because joining them would have
+rewired the scan inputs of 1.0 registers across the die, and the inversion
+was forced off while ``scan_mode`` was 1 so that they could not mask the lane
+words in capture. Release 1.2 drops both (section 7.4).
 
-   * - Registers
-     - Count
-     - Clock
-     - Initialized by
-   * - ``CONFIG`` bits [23:16]
-     - 8
-     - ``ring_clk``, gated with ``CONFIG``
-     - ``ring_rst_n``
-   * - Push register bits [16:9]
-     - 8
-     - ``ring_clk``
-     - each push
-   * - Shadow bits [16:9]
-     - 8
-     - ``lnk_clk``
-     - the buffer clear
-   * - Working copy
-     - 8
-     - ``lnk_clk``
-     - the buffer clear
-
-The inversion itself is one exclusive-OR per lane word bit, 160 in all, ahead
-of the lane word registers. The read multiplexer of ``CONFIG`` bits [23:16] and
-the ``ID`` version bits change as well.
-
-13.2 Netlist patch
-------------------
-
-No tool computes a functional patch, so the project derives one. The patched
-copy is synthesized with the 1.0 synthesis script. The resynthesized netlist and
-the routed 1.0 netlist are simulated together from the same random values at
-every register output, port and SRAM output, matched by name, with a uniform
-part and blocks of biased values so that wide gates also switch. Each register
-input, SRAM input, clock gate enable or output whose value differs is an
-endpoint of the patch. Its new fan-in cone is copied from the resynthesized
-netlist down to nets that equal a net of the routed netlist, and each such cut
-is proved by an SMT solver before it is used. Where the new value is the old
-one exclusive-ORed with a cheaper signal, one XOR on the old net replaces the
-copy, which is the form that all 160 lane word bits and the two ``ID`` version
-bits take. Cells that the rewiring leaves without a load are removed. Sign-off's
-equivalence check then proves the final netlist equal to the resynthesized one
-and to the patched RTL.
-
-13.3 Layout
------------
-
-The patch stage reads the 1.0 routed database with sign-off's extraction of it
-for each corner, removes the fill, adds the new cells and connections, and
-reads the constraints again, because they find the new registers by name. Each
-new cell is put at the mean of its loads, so each XOR lands beside its lane
-word register, where the lane word registers are made along the east edge below
-the keep-out. The start cells are locked while the new cells are legalized, so
-no 1.0 cell moves. A new net with more loads than the fanout limit of 8 is
-split into groups of neighbouring loads behind buffers, and the loads that the
-patch adds to a 1.0 net go behind buffers of their own where the net is full.
-A new register is clocked from the nearest leaf of its own clock's tree that
-has a sink to spare, traced to the clock's source through buffers alone. The
-changed nets are routed again incrementally. The flow's own repair and finish
-stages then run unchanged on the result.
-
-The new registers are not on the scan chains. Joining them would rewire the
-scan inputs of 1.0 registers across the die and lengthen the chains, for 32 of
-3,833 registers (0.8%). Their clocks run in test and their enables come from
-chain registers, so they change during shift and are not controlled by a
-scan pattern. To keep them from masking the lane words in capture, the
-inversion is forced off while ``scan_mode`` is 1 (an AND with the inverted
-``scan_mode`` on each lane's polarity), and the lane word registers capture
-the same values as in 1.0. The ring node's capture of read data differs from
-1.0 in ``ID`` bits [9:8] and ``CONFIG`` bits [23:16], the latter coming from
-registers off the chains, so patterns from 1.0 must be generated again or
-masked at those bits. The scan shift simulation runs on the ECO's layout and
-flushes the 1.0 chains unchanged.
-
-13.4 Sign-off
--------------
-
-The ECO has its own sign-off configuration, a variant of ``slvsec_tx`` with the
-same limits. Its frozen table takes the 1.0 routed layout as the start and
-keeps the ports, the pin shapes and order, the outline and the placement of
-every 1.0 cell, except the 24 cells of the old ``CONFIG`` read multiplexer for
-bits [23:16] that the patch removes. Its own goals bound the cells added and
-the nets rerouted from the patch's estimate.
-
-13.5 Results
-------------
-
-The ECO's sign-off and the project's own checks on its layout passed in run
-018. Its main figures against release 1.0 are given in the following table,
-and the run record has the rest.
+The ECO's own sign-off configuration, a variant of ``slvsec_tx`` with the same
+limits, and the project's own checks on its layout passed in run 018. Its main
+figures against release 1.0 are given in the following table. The recovery
+figures are the project's reset check on the flow's extraction of both
+layouts.
 
 ==================================  ====================  ====================
 Figure                              Release 1.0           Release 1.1
@@ -1338,12 +1559,6 @@ Nets rerouted                       \-                    756
 Setup, ``func``, slow corner        1.297 ns              1.297 ns
 Hold, ``func``, fast corner         0.079 ns              0.082 ns
 Recovery, ``lnk_clk``, slow corner  1.98 ns               1.94 ns
-Clock skew, ``lnk_clk``             0.455 ns              0.455 ns
 Power, workload                     39.7 mW               39.9 mW
 Inversion latency, idle link        \-                    16 ``lnk_clk`` cycles
 ==================================  ====================  ====================
-
-The recovery figures are the project's reset check on the flow's
-extraction for both layouts. The lane word cells lie within 18 um of their
-registers, and each lane's share of the free area around its registers is
-3 to 8%, so no neighbour had to move.
