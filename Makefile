@@ -51,10 +51,10 @@ export FLOW_SHIFT_SDC := $(SHIFT)
 ECO_PARASITICS ?=
 export FLOW_ECO_PARASITICS := $(ECO_PARASITICS)
 
-.PHONY: all synth floorplan place cts grt route eco gds picture route-picture ci-flow check-layout signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route eco gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds picture route-picture
+all: gds picture route-picture spare-picture
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -148,6 +148,12 @@ $(BUILD)/$(DESIGN).route.png: $(BUILD)/final/$(DESIGN).gds flow/picture.tcl
 	FLOW_STAGE=final FLOW_IMAGE=$@ $(SHOW) flow/picture.tcl > $(BUILD)/route_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/route_picture.log; exit 1; }
 
+# The final layout with the spare cells marked
+$(BUILD)/$(DESIGN).spares.png: $(BUILD)/final/$(DESIGN).gds flow/spare_picture.py checks/defread.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spare_picture.py -rd gds=$(BUILD)/final/$(DESIGN).gds \
+	    -rd def_file=$(BUILD)/final/$(DESIGN).def -rd image=$@ > $(BUILD)/spare_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/spare_picture.log; exit 1; }
+
 synth:         $(BUILD)/synth/$(DESIGN).v
 floorplan:     $(BUILD)/pdn/$(DESIGN).odb
 place:         $(BUILD)/place/$(DESIGN).odb
@@ -158,11 +164,13 @@ eco:           $(BUILD)/eco/$(DESIGN).odb
 gds:           $(BUILD)/final/$(DESIGN).gds
 picture:       $(BUILD)/$(DESIGN).place.png
 route-picture: $(BUILD)/$(DESIGN).route.png
+spare-picture: $(BUILD)/$(DESIGN).spares.png
 
 # The pictures of doc/, generated from the placed and routed layouts and committed
-doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png
+doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/$(DESIGN).spares.png
 	cp $(BUILD)/$(DESIGN).route.png doc/layout.png
 	cp $(BUILD)/$(DESIGN).place.png doc/placement.png
+	cp $(BUILD)/$(DESIGN).spares.png doc/spares.png
 
 .PHONY: doc-picture
 
