@@ -13,8 +13,8 @@ Its documents are the following:
   the block's edge,
 * the Integration Notes, with what the die needs from and gives to the block,
 * the Design Review, with the findings on the plan and their fixes,
-* the Release 1.1 Notes and the Release 1.0 Notes, with the views, figures
-  and open items of each release.
+* the Release 1.2, 1.1 and 1.0 Notes, with the views, figures and open
+  items of each release.
 
 .. toctree::
    :maxdepth: 2
@@ -23,5 +23,6 @@ Its documents are the following:
    interface
    integration
    design_review
+   release_1_2
    release_1_1
    release

@@ -14,9 +14,9 @@ after a9383dd change only documents and the CI script.
 2 Views
 =======
 
-``make handoff-1.0`` builds every view into ``build/flow/handoff/`` from the
-same final database that sign-off judged (``make handoff`` builds those of
-release 1.1). Nothing built is committed. The views are
+``make handoff-1.0`` builds every view in a worktree of commit a9383dd under
+``build/releases/1.0``, by that commit's own make, from the same final
+database that sign-off judged. Nothing built is committed. The views are
 listed in the following table and described in the slvsec_tx Integration
 Notes, section 11.
 

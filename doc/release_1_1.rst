@@ -14,7 +14,8 @@ stop and each reset are given in the Interface Specification, sections 4.1,
 6.2, 6.3 and 8.
 
 The change was made as an ECO on the signed-off 1.0 layout, which stays
-buildable and unchanged (Transmitter Specification, section 13). The ECO
+buildable and unchanged (Transmitter Specification, section 13). Release 1.2
+carries the same function in the RTL. The ECO
 keeps the outline, the pins and their order, the supply grid and every 1.0
 cell in its place, adds 397 cells and removes 24, and reroutes 756 nets
 (run 018). Its own sign-off configuration, ``signoff/slvsec_tx-lane_invert.toml``,
@@ -33,12 +34,13 @@ The picture shows the 1.1 layout with the cells that the ECO added marked
 2 Views
 =======
 
-``make handoff`` builds the views of release 1.1 into
+``make handoff-1.1`` builds the views of release 1.1 in a worktree of commit
+14a4742 under ``build/releases/1.1``, by that commit's own make, into its
 ``build/lane_invert/handoff/`` from the ECO's final layout, the same set of
 files as release 1.0 (Release 1.0 Notes, section 2). The SPEF view of each
 corner is sign-off's own extraction of that layout, and the stop and restart
-run uses the patched RTL and testbench. ``make handoff-1.0`` still builds the
-views of release 1.0.
+run uses the patched RTL and testbench. Before release 1.2 this was ``make
+handoff`` at the main branch.
 
 3 Figures
 =========
