@@ -153,7 +153,7 @@ def heading(first):
 # Self-test on edited copies of the RTL
 # ----------------------------------------------------------------------
 
-LOAD_TERM = "invert_load <= !in_flight && !start && (&lane_quiet_held);"
+LOAD_TERM = "invert_load <= !in_flight && !(start && rst_n) && (&lane_quiet_held);"
 LANE_LOOP = "    for (genvar n = 0; n < LANES; n++) begin : g_lane\n"
 LANE_RESET = ".rst_in_n     (rst_in_n),"
 LATE_RELEASE = """    logic lane_release_late_n;
