@@ -178,7 +178,7 @@ foreach sram_clock $sram_clocks {
 
     set added 0
     while {[get_property $pin arrival_max_rise] < $early} {
-        if {$added == 6} {
+        if {$added == $sram_clock_max_buffers} {
             error "$inst_name/$pin_name still leads $clock by more than $most ns after $added buffers (hung at [format %.3f $hung] on $joined, window [format %.3f $early] to [format %.3f $late])"
         }
         set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \

@@ -477,9 +477,13 @@ foreach net_name $reset_nets {
 }
 puts "reset trees: [llength $reset_nets] reset nets, $unbuffered placement buffers taken out"
 
-# Each tree starts with a strong buffer beside its driver and is held from
-# repair (dont_touch), which would otherwise string buffers along it against
-# coupling and take the recovery margin.
+# Each tree starts with a strong buffer beside its driver, and the nets of
+# a tree into a unit's registers are held from repair (dont_touch, nets and
+# buffers), which would otherwise string buffers along them against
+# coupling and take the recovery margin. A net that spans more than the
+# hold span, and the feed from a synchronizer to its release copies, stay
+# free: repair buffers those long wires against coupling that could
+# release or reset a whole unit.
 proc tree_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -495,11 +499,30 @@ proc tree_nets {net} {
     return $nets
 }
 
+# Half perimeter of the box around a net's pins
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set tree_report {}
 set tree_index 0
 foreach net_name $reset_nets {
     set net [$block findNet $net_name]
     set first_loads [expr {[llength [$net getITerms]] - 1}]
+    set held 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *release_copy* [[$iterm getInst] getName]]} {
+            set held 1
+        }
+    }
     set level 0
     set added 0
     while {1} {
@@ -541,10 +564,20 @@ foreach net_name $reset_nets {
         [expr {$y / double($dbu)}]] -buffer_name reset_root_$tree_index -net_name reset_root_$tree_index
     incr level
     incr added
-    foreach tree_net [tree_nets $net] {
-        set_dont_touch [get_nets [$tree_net getName]]
+    if {$held} {
+        foreach tree_net [tree_nets $net] {
+            if {[net_span $tree_net] > $reset_hold_span * $dbu} {
+                continue
+            }
+            set_dont_touch [get_nets [$tree_net getName]]
+            set driver [[driver_of $tree_net] getInst]
+            if {[regexp {^reset_(tree|root)_} [$driver getName]]} {
+                set_dont_touch [get_cells [$driver getName]]
+            }
+        }
     }
-    lappend tree_report [format "%-14s %4d loads  %d levels  %3d buffers" $net_name $first_loads $level $added]
+    lappend tree_report [format "%-14s %4d loads  %d levels  %3d buffers  %s" $net_name $first_loads $level $added \
+        [expr {$held ? "held" : "free"}]]
     incr tree_index
 }
 set tree_file [open $reports/reset_trees.rpt w]
@@ -590,6 +623,20 @@ foreach inst [$block getInsts] {
         lappend logic_cells [list $x $y $inst]
     }
 }
+
+# The gaps between the SRAM pairs are left to the trees and repairs, whose
+# buffers come later, so points along each gap's middle join the cover
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    set gap_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    for {set gap_x [expr {[$box xMin] / double($dbu)}]} {$gap_x <= [$box xMax] / double($dbu)} \
+            {set gap_x [expr {$gap_x + 20.0}]} {
+        puts $cell_file [format "%.2f %.2f" $gap_x $gap_y]
+    }
+}
 close $cell_file
 puts [exec python3 flow/spare_sites.py --cells $reports/spare_cells.txt --radius $spare_radius \
     --out $reports/spare_sites.txt]
@@ -609,61 +656,43 @@ foreach inst [$block getInsts] {
     }
 }
 
-set db [ord::get_db]
-set site_file [open $reports/spare_sites.txt]
-set sites [split [string trim [read $site_file]] \n]
-close $site_file
-set spare_report {}
-set cluster 0
-foreach site $sites {
-    lassign $site site_x site_y
-    set x [expr {round($site_x * $dbu)}]
-    set y [expr {round($site_y * $dbu)}]
-
-    # The flop takes the ungated root of the nearest register's domain, so
-    # that the tree is built with it and a fix leaves the tree alone
-    set nearest ""
-    foreach flop $flops {
-        lassign $flop flop_x flop_y inst
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance $distance
-        }
-    }
-    set domain [get_name [get_property [get_pins [$nearest getName]/CLK] clocks]]
-
-    # The cluster joins the region that holds its site, or else that of the
-    # cell nearest it, or the legalizer moves it out of the region. Port
-    # buffers at the edge belong to no region, so the test allows 10 um.
-    set home ""
+# The cluster joins the region that holds its site, or else that of the
+# cell nearest it, or the legalizer moves it out of the region. Port
+# buffers at the edge belong to no region, so the test allows 10 um.
+proc site_region {x y} {
+    global block dbu logic_cells
     set reach [expr {round(10.0 * $dbu)}]
     foreach region [$block getRegions] {
         foreach area [$region getBoundaries] {
             if {$x >= [$area xMin] - $reach && $x <= [$area xMax] + $reach
                     && $y >= [$area yMin] - $reach && $y <= [$area yMax] + $reach} {
-                set home $region
+                return $region
             }
         }
     }
-    set nearest_cell ""
+    set nearest ""
     foreach cell $logic_cells {
         lassign $cell cell_x cell_y inst
         set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-        if {$nearest_cell eq "" || $distance < $nearest_cell_distance} {
-            set nearest_cell $inst
-            set nearest_cell_distance $distance
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
         }
     }
-    if {$home eq "" && [$nearest_cell getRegion] ne "NULL"} {
-        set home [$nearest_cell getRegion]
-    }
+    set region [$nearest getRegion]
+    return [expr {$region eq "NULL" ? "" : $region}]
+}
 
+# Cells of the given kinds at one site, inputs tied low in groups of at
+# most the tie's fanout; a flop's clock pin on the domain's root net
+proc add_cluster {x y domain kinds} {
+    global block db spare_kinds spare_tie spare_tie_fanout clock_roots cluster spare_report dbu
+    set home [site_region $x $y]
     set tie_net ""
     set tie_loads $spare_tie_fanout
     set ties 0
-    set cells {}
-    foreach {kind master_name} $spare_kinds {
+    foreach kind $kinds {
+        set master_name [dict get $spare_kinds $kind]
         set inst [odb::dbInst_create $block [$db findMaster $master_name] "spare_${cluster}_${kind}_0"]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -698,16 +727,111 @@ foreach site $sites {
         if {$kind ne "flop"} {
             set_dont_touch [get_cells [$inst getName]]
         }
-        lappend cells $kind
     }
-    lappend spare_report [format "cluster %2d  %8.1f %8.1f  %-8s %d ties  %s" $cluster $site_x $site_y \
-        $domain $ties [join $cells]]
+    lappend spare_report [format "cluster %2d  %8.1f %8.1f  %-8s %d ties  %s" $cluster \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $domain $ties [join $kinds]]
     incr cluster
+}
+
+set db [ord::get_db]
+set site_file [open $reports/spare_sites.txt]
+set sites [split [string trim [read $site_file]] \n]
+close $site_file
+set spare_report {}
+set cluster 0
+set all_kinds [dict keys $spare_kinds]
+set placed_spares {}
+foreach site $sites {
+    lassign $site site_x site_y
+    set x [expr {round($site_x * $dbu)}]
+    set y [expr {round($site_y * $dbu)}]
+
+    # The flop takes the ungated root of the nearest register's domain, so
+    # that the tree is built with it and a fix leaves the tree alone
+    set nearest ""
+    foreach flop $flops {
+        lassign $flop flop_x flop_y inst
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    set domain [get_name [get_property [get_pins [$nearest getName]/CLK] clocks]]
+    add_cluster $x $y $domain $all_kinds
+    lappend placed_spares [list $x $y $domain [llength $all_kinds]]
+}
+set cover_clusters $cluster
+
+# Each unit then gets, within the site radius of its median cell, at least
+# the gates and flops of a small fix, the flops on the unit's own clock:
+# a whole cluster while gates are short, then lone flops.
+set radius [expr {round($spare_radius * $dbu)}]
+foreach {unit pattern domain} $spare_units {
+    set xs {}
+    set ys {}
+    foreach cell $logic_cells {
+        lassign $cell cell_x cell_y inst
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend xs $cell_x
+            lappend ys $cell_y
+        }
+    }
+    if {[llength $xs] == 0} {
+        lappend failures "spare unit $unit matches no cell"
+        continue
+    }
+    set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+
+    # the unit's cell nearest its median, as the site of what is added
+    set site ""
+    foreach cell $logic_cells {
+        lassign $cell cell_x cell_y inst
+        if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        set distance [expr {abs($cell_x - $median_x) + abs($cell_y - $median_y)}]
+        if {$site eq "" || $distance < $site_distance} {
+            set site [list $cell_x $cell_y]
+            set site_distance $distance
+        }
+    }
+    lassign $site site_x site_y
+
+    while {1} {
+        set gates 0
+        set own_flops 0
+        foreach spare $placed_spares {
+            lassign $spare x y flop_domain count
+            if {abs($x - $median_x) + abs($y - $median_y) > $radius} {
+                continue
+            }
+            if {$count > 1} {
+                incr gates [expr {$count - 1}]
+            }
+            if {$flop_domain eq $domain} {
+                incr own_flops
+            }
+        }
+        if {$gates < $spare_unit_gates} {
+            add_cluster $site_x $site_y $domain $all_kinds
+            lappend placed_spares [list $site_x $site_y $domain [llength $all_kinds]]
+        } elseif {$own_flops < $spare_unit_flops} {
+            add_cluster $site_x $site_y $domain {flop}
+            lappend placed_spares [list $site_x $site_y $domain 1]
+        } else {
+            lappend spare_report [format "unit %-14s %3d gates  %d %s flops within %.0f um of (%.1f, %.1f)" \
+                $unit $gates $own_flops $domain $spare_radius [expr {$median_x / double($dbu)}] \
+                [expr {$median_y / double($dbu)}]]
+            break
+        }
+    }
 }
 set spare_file [open $reports/spare_cells.rpt w]
 puts $spare_file [join $spare_report \n]
 close $spare_file
-puts "spare cells: $cluster clusters of [expr {[llength $spare_kinds] / 2}] kinds"
+puts "spare cells: $cover_clusters clusters of [llength $all_kinds] kinds for the cover, [expr {$cluster - $cover_clusters}] added for the units"
 
 
 detailed_placement

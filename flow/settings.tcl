@@ -67,7 +67,8 @@ set scan_chains   8
 set scan_seam_cell sg13g2_and2_1
 
 # First stages of the two-flop synchronizers and reset synchronizers
-set first_stage_pattern {(^|\.)(stage1|release_stage\[0\]|sample_stage\[0\])(\$|$)}
+# Names as the database holds them, with escaped brackets and bus bits
+set first_stage_pattern {(^|\.)(stage1|release_stage\\?\[0\\?\]|sample_stage\\?\[0\\?\])(\\?\[[0-9]+\\?\])?(\$|$)}
 
 # ----------------------------------------------------------------------
 # Placement
@@ -79,7 +80,8 @@ set routing_adjustment 0.3
 
 # Spare cells for metal-only changes, one of each kind a cluster. Every
 # standard cell must lie within the pitch of each kind (Manhattan), and the
-# sites are chosen to a smaller radius, which leaves the legalizer 25 um.
+# sites are chosen to a smaller radius, which leaves 40 um to the legalizer
+# and to the buffers that later stages add where no logic was.
 set spare_kinds {
     nand2 sg13g2_nand2_1
     nor2  sg13g2_nor2_1
@@ -91,14 +93,35 @@ set spare_kinds {
     buf   sg13g2_buf_1
     flop  sg13g2_sdfrbpq_1
 }
-set spare_pitch      200.0
-set spare_radius     175.0
+set spare_pitch      250.0
+set spare_radius     210.0
+
+# A fix of about 20 gates and 4 flops in a unit finds them within the
+# pitch of the unit's median cell, the flops on the unit's clock. Patterns
+# are regular expressions on the names without the database's escapes.
+set spare_unit_gates 20
+set spare_unit_flops 4
+set spare_units {
+    write_unit    {^u_write_unit\.}                          pix_clk
+    channels      {^u_buffer\.}                              lnk_clk
+    read_pipeline {^u_lnk_datapath\.u_(read|pack|frame)\.}   lnk_clk
+    lane_0        {^u_lnk_datapath\.g_lane\[0\]\.}           lnk_clk
+    lane_1        {^u_lnk_datapath\.g_lane\[1\]\.}           lnk_clk
+    lane_2        {^u_lnk_datapath\.g_lane\[2\]\.}           lnk_clk
+    lane_3        {^u_lnk_datapath\.g_lane\[3\]\.}           lnk_clk
+    lane_4        {^u_lnk_datapath\.g_lane\[4\]\.}           lnk_clk
+    lane_5        {^u_lnk_datapath\.g_lane\[5\]\.}           lnk_clk
+    lane_6        {^u_lnk_datapath\.g_lane\[6\]\.}           lnk_clk
+    lane_7        {^u_lnk_datapath\.g_lane\[7\]\.}           lnk_clk
+    ring          {^u_ring_ctrl\.}                           ring_clk
+}
 set spare_tie        sg13g2_tielo
 set spare_tie_fanout 8
 
 # Release trees of the reset nets, built by location before repair
-set reset_buffer     sg13g2_buf_4
+set reset_buffer     sg13g2_buf_8
 set reset_root_buffer sg13g2_buf_8
+set reset_hold_span  300.0
 set reset_fanout     8
 
 # Clock gates come only from the RTL, and the set-and-reset scan flop has
@@ -126,16 +149,20 @@ set cts_max_skew         0.4
 # capture registers, into which the SRAM's clock-to-output takes most of
 # the period. The read clock pins join the tree after it is built, and a
 # pin that is late moves, each to the latest net within reach that is
-# early by the wire's allowance. Delay buffers make up the rest.
+# early by the wire's allowance. Delay buffers make up the rest. The write
+# clocks may trail the write unit's registers by the tree's own skew bound,
+# so that they keep their own branches: a write clock hung on a net 973 um
+# away came out 0.24 ns earlier than estimated and broke the skew limit.
 set sram_clock_lead {
     lnk_clk  {0.15 0.30}
-    pix_clk  {-0.20 0.20}
+    pix_clk  {-0.40 0.20}
 }
 set sram_clocks_after_tree {lnk_clk}
 set sram_clock_wire      0.05
 set sram_clock_reach     300.0
 set sram_clock_tries     10
 set sram_clock_buffer    sg13g2_buf_2
+set sram_clock_max_buffers 10
 
 # Limits of every domain at every corner
 set clock_skew_limit     0.6
