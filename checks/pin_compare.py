@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# pin_compare.py    Layout pins against the release 1.0 pin table
+# pin_compare.py    Layout pins, outline and keep-out against release 1.0
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -17,6 +17,7 @@ from pathlib import Path
 from defread import ParseError
 
 COLUMNS = ["pin", "net", "direction", "use", "port", "x", "y", "orient", "layer", "x0", "y0", "x1", "y1"]
+OUTLINE_COLUMNS = ["shape", "layer", "x0", "y0", "x1", "y1"]
 SUPPLY_USES = ("POWER", "GROUND")
 EDGES = ("west", "east", "south", "north")
 
@@ -54,16 +55,19 @@ def um(value, units):
 # DEF pins
 # ----------------------------------------------------------------------------
 
-def read_def_pins(path):
+def read_def(path):
+    """Units, die area, pins and keep-out shapes of a DEF"""
     text = Path(path).read_text()
     text = re.sub(r"#[^\n]*", "", text)
     units_match = re.search(r"\bUNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
     die_match = re.search(r"\bDIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text)
     section = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.MULTILINE | re.DOTALL)
-    if not units_match or not die_match or not section:
-        raise ParseError(f"{path}: no UNITS, DIEAREA or PINS section")
+    blockages = re.search(r"^BLOCKAGES\s+(\d+)\s*;(.*?)^END BLOCKAGES", text, re.MULTILINE | re.DOTALL)
+    if not units_match or not die_match or not section or not blockages:
+        raise ParseError(f"{path}: no UNITS, DIEAREA, PINS or BLOCKAGES section")
     units = int(units_match.group(1))
     die = tuple(um(float(value), units) for value in die_match.groups())
+    keepout = read_blockages(blockages.group(2), int(blockages.group(1)), units)
 
     pins = []
     for statement in section.group(2).split(";"):
@@ -75,7 +79,7 @@ def read_def_pins(path):
         pins.append(parse_pin(words, units))
     if len(pins) != int(section.group(1)):
         raise ParseError(f"PINS holds {len(pins)} pins, its header says {section.group(1)}")
-    return units, die, pins
+    return units, die, pins, keepout
 
 
 def parse_pin(words, units):
@@ -128,6 +132,61 @@ def parse_pin(words, units):
 
 
 # ----------------------------------------------------------------------------
+# DEF blockages
+# ----------------------------------------------------------------------------
+
+def read_blockages(body, count, units):
+    """Keep-out shapes as (PLACEMENT or LAYER, layer, x0, y0, x1, y1), from
+    the hard placement blockages and the routing blockages. Soft and partial
+    placement blockages only steer the placer and are left out."""
+    shapes = []
+    statements = [statement.split() for statement in body.split(";") if statement.split()]
+    if len(statements) != count:
+        raise ParseError(f"BLOCKAGES holds {len(statements)} blockages, its header says {count}")
+    for words in statements:
+        if words[0] != "-" or len(words) < 2 or words[1] not in ("LAYER", "PLACEMENT"):
+            raise ParseError(f"unread BLOCKAGES statement: {' '.join(words[:6])}")
+        kind = words[1]
+        layer = ""
+        index = 2
+        if kind == "LAYER":
+            if len(words) < 3:
+                raise ParseError("routing blockage without a layer")
+            layer = words[2]
+            index = 3
+        hard = True
+        while index < len(words) and words[index] == "+":
+            option = words[index + 1] if index + 1 < len(words) else ""
+            if kind == "PLACEMENT" and option == "SOFT":
+                hard = False
+                index += 2
+            elif kind == "PLACEMENT" and option == "PARTIAL":
+                hard = False
+                index += 3
+            else:
+                raise ParseError(f"{kind} blockage: '+ {option}' is not read by this check")
+        rectangles = 0
+        while index < len(words):
+            corners = words[index:index + 9]
+            if (len(corners) != 9 or corners[0] != "RECT" or corners[1] != "(" or corners[4] != ")"
+                    or corners[5] != "(" or corners[8] != ")"):
+                raise ParseError(f"{kind} blockage: unread shape at '{' '.join(words[index:index + 4])}'")
+            if hard:
+                x0, y0, x1, y1 = (um(float(corners[offset]), units) for offset in (2, 3, 6, 7))
+                shapes.append((kind, layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            rectangles += 1
+            index += 9
+        if not rectangles:
+            raise ParseError(f"{kind} blockage without a shape")
+    return shapes
+
+
+def describe(shape):
+    kind, layer, *corners = shape
+    return f"{kind} {layer + ' ' if layer else ''}({' '.join(f'{value:g}' for value in corners)})"
+
+
+# ----------------------------------------------------------------------------
 # Pin table
 # ----------------------------------------------------------------------------
 
@@ -139,16 +198,23 @@ def table_rows(pins):
                        layer, x0, y0, x1, y1]
 
 
-def write_table(path, pins, source, release, command):
+def write_table(path, pins, die, keepout, source, release, command):
+    def cells(row):
+        return [repr(value) if isinstance(value, float) else value for value in row]
+
     with open(path, "w", newline="") as handle:
-        handle.write("# Pins of slvsec_tx, one row a shape, coordinates in um\n")
+        handle.write("# Pins, die area and keep-out of slvsec_tx, one row a shape, coordinates in um\n")
         handle.write(f"# release: {release}\n")
         handle.write(f"# generated by: {command}\n")
         handle.write(f"# source DEF sha256: {digest(source)}\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(COLUMNS)
         for row in table_rows(pins):
-            writer.writerow([repr(value) if isinstance(value, float) else value for value in row])
+            writer.writerow(cells(row))
+        writer.writerow(OUTLINE_COLUMNS)
+        writer.writerow(cells(["DIEAREA", "", *die]))
+        for shape in sorted(keepout):
+            writer.writerow(cells(shape))
 
 
 def read_table(path):
@@ -169,7 +235,11 @@ def read_table(path):
 
     pins = {}
     order = []
+    outline = None
     for number, row in enumerate(reader, 2):
+        if row == OUTLINE_COLUMNS:
+            outline = number
+            break
         if len(row) != len(COLUMNS):
             raise ParseError(f"{path}: row {number} has {len(row)} fields")
         name, net, direction, use, port, x, y, orient, layer, x0, y0, x1, y1 = row
@@ -187,7 +257,27 @@ def read_table(path):
         elif port != len(pin.ports) - 1:
             raise ParseError(f"{path}: row {number}: port {port} of {name} out of sequence")
         pin.ports[port].shapes.append((layer, x0, y0, x1, y1))
-    return header, [pins[name] for name in order]
+    if outline is None:
+        raise ParseError(f"{path}: no die area and keep-out rows after the line {','.join(OUTLINE_COLUMNS)}")
+
+    dies = []
+    keepout = []
+    for number, row in enumerate(reader, outline + 1):
+        if len(row) != len(OUTLINE_COLUMNS) or row[0] not in ("DIEAREA", "PLACEMENT", "LAYER"):
+            raise ParseError(f"{path}: row {number} is no die area or keep-out shape")
+        try:
+            corners = tuple(float(value) for value in row[2:])
+        except ValueError as error:
+            raise ParseError(f"{path}: row {number}: {error}") from error
+        if row[0] == "DIEAREA":
+            dies.append(corners)
+        else:
+            keepout.append((row[0], row[1], *corners))
+    if len(dies) != 1 or not any(shape[0] == "PLACEMENT" for shape in keepout):
+        raise ParseError(f"{path}: {len(dies)} die areas and "
+                         f"{sum(shape[0] == 'PLACEMENT' for shape in keepout)} placement keep-out shapes, "
+                         f"one and at least one expected")
+    return header, [pins[name] for name in order], dies[0], keepout
 
 
 # ----------------------------------------------------------------------------
@@ -209,6 +299,25 @@ def edge_sequences(pins, die, names):
         along = port.y if edge in ("west", "east") else port.x
         sequences[edge].append((along, pin.name))
     return {edge: [name for _, name in sorted(entries)] for edge, entries in sequences.items()}
+
+
+def compare_outline(die, keepout, reference_die, reference_keepout):
+    results = []
+
+    def shapes_apart(kind):
+        ours = sorted(shape for shape in keepout if shape[0] == kind)
+        theirs = sorted(shape for shape in reference_keepout if shape[0] == kind)
+        return ([f"{describe(shape)} only in the layout" for shape in ours if shape not in theirs]
+                + [f"{describe(shape)} only in 1.0" for shape in theirs if shape not in ours])
+
+    results.append((die == reference_die, "same die area",
+                    [] if die == reference_die else [f"({' '.join(f'{value:g}' for value in die)}) against "
+                                                     f"({' '.join(f'{value:g}' for value in reference_die)})"]))
+    offenders = shapes_apart("PLACEMENT")
+    results.append((not offenders, "same hard placement blockages", offenders))
+    offenders = shapes_apart("LAYER")
+    results.append((not offenders, "same routing blockages", offenders))
+    return results
 
 
 def compare(layout, reference, die):
@@ -252,15 +361,16 @@ def compare(layout, reference, die):
 
 
 def run_compare(def_path, table_path, quiet=False):
-    units, die, layout = read_def_pins(def_path)
-    header, reference = read_table(table_path)
-    results = compare(layout, reference, die)
+    _, die, layout, keepout = read_def(def_path)
+    header, reference, reference_die, reference_keepout = read_table(table_path)
+    results = compare(layout, reference, die) + compare_outline(die, keepout, reference_die, reference_keepout)
     failed = 0
     if not quiet:
         print(f"reference  {table_path}, release {header.get('release', 'not given')}, "
               f"DEF sha256 {header['source DEF sha256'][:12]}")
         print(f"layout     {def_path}, sha256 {digest(def_path)[:12]}")
         print(f"pins       {len(layout)} in the layout, {len(reference)} in the reference")
+        print(f"keep-out   {len(keepout)} shapes in the layout, {len(reference_keepout)} in the reference")
     for ok, what, offenders in results:
         failed += not ok
         if not quiet:
@@ -273,64 +383,103 @@ def run_compare(def_path, table_path, quiet=False):
 # Self-test
 # ----------------------------------------------------------------------------
 
-# Each damage to one pin of a copy must fail the named item, which the
-# undamaged copy passes. The last field is the change in the pin count.
+# Each damage to one part of a copy (header, pins or blockages) must fail
+# the named item, which the undamaged copy passes, and a damage with no item
+# named must pass. A damage applies to the first match, or to every match
+# where marked. The last field is the change in the part's count.
 DAMAGES = [
-    ("lane_word[5] moved 0.48 um north", r"(- lane_word\[5\] .*?\+ FIXED \( \d+ )(\d+)",
-     lambda m: m.group(1) + str(int(m.group(2)) + 480), "no pin moved", 0),
-    ("scan_en on another layer", r"(- scan_en .*?\+ LAYER )Metal(\d)",
-     lambda m: m.group(1) + ("Metal5" if m.group(2) == "4" else "Metal4"), "same layers", 0),
-    ("pix_valid removed", r"\n\s*- pix_valid .*?;", lambda m: "", "no pin of 1.0 missing", -1),
-    ("pin added", r"(\n\s*- pix_valid )(.*?;)",
+    ("lane_word[5] moved 0.48 um north", "pins", r"(- lane_word\[5\] .*?\+ FIXED \( \d+ )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) + 480), False, "no pin moved", 0),
+    ("scan_en on another layer", "pins", r"(- scan_en .*?\+ LAYER )Metal(\d)",
+     lambda m: m.group(1) + ("Metal5" if m.group(2) == "4" else "Metal4"), False, "same layers", 0),
+    ("pix_valid removed", "pins", r"\n\s*- pix_valid .*?;", lambda m: "", False, "no pin of 1.0 missing", -1),
+    ("pin added", "pins", r"(\n\s*- pix_valid )(.*?;)",
      lambda m: m.group(0) + m.group(1).replace("pix_valid", "pix_spare") + m.group(2).replace("pix_valid", "pix_spare"),
-     "no pin added", 1),
-    ("lnk_stop_ack made an input", r"(- lnk_stop_ack .*?DIRECTION )OUTPUT", lambda m: m.group(1) + "INPUT",
-     "same net, direction and use", 0),
-    ("scan_in[0] pin widened", r"(- scan_in\[0\] .*?\+ LAYER \S+ \( )(-?\d+)",
-     lambda m: m.group(1) + str(int(m.group(2)) - 200), "same shapes and orientation", 0),
-    ("lane_word[0] and lane_word[1] swapped",
+     False, "no pin added", 1),
+    ("lnk_stop_ack made an input", "pins", r"(- lnk_stop_ack .*?DIRECTION )OUTPUT", lambda m: m.group(1) + "INPUT",
+     False, "same net, direction and use", 0),
+    ("scan_in[0] pin widened", "pins", r"(- scan_in\[0\] .*?\+ LAYER \S+ \( )(-?\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) - 200), False, "same shapes and orientation", 0),
+    ("lane_word[0] and lane_word[1] swapped", "pins",
      r"(- lane_word\[0\] .*?\+ FIXED )(\( \d+ \d+ \))(.*?- lane_word\[1\] .*?\+ FIXED )(\( \d+ \d+ \))",
-     lambda m: m.group(1) + m.group(4) + m.group(3) + m.group(2), "same order along each edge", 0),
+     lambda m: m.group(1) + m.group(4) + m.group(3) + m.group(2), False, "same order along each edge", 0),
+    ("die area 0.48 um wider", "header", r"(DIEAREA \( -?\d+ -?\d+ \) \( )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) + 480), False, "same die area", 0),
+    ("keep-out moved 0.48 um west", "blockages", r"(- (?:LAYER \S+|PLACEMENT) RECT \( )(\d+)( \d+ \) \( )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) - 480) + m.group(3) + str(int(m.group(4)) - 480), True,
+     "same hard placement blockages", 0),
+    ("keep-out gone from Metal3", "blockages", r"\n\s*- LAYER Metal3 RECT [^;]*;", lambda m: "", False,
+     "same routing blockages", -1),
+    ("soft placement blockage moved", "blockages", r"(- PLACEMENT \+ SOFT RECT \( )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) + 480), False, None, 0),
 ]
+
+COUNT_LINES = {"pins": r"^PINS (\d+)", "blockages": r"^BLOCKAGES (\d+)"}
 
 
 def self_test(def_path, work):
     text = Path(def_path).read_text()
-    header = text[:text.index("\nCOMPONENTS") + 1] if "\nCOMPONENTS" in text else ""
-    section = re.search(r"^PINS\s+\d+\s*;.*?^END PINS\n", text, re.MULTILINE | re.DOTALL)
-    if not header or not section:
-        print(f"FAIL  {def_path} has no header or PINS section")
+    parts = {"header": text[:text.index("\nCOMPONENTS") + 1] if "\nCOMPONENTS" in text else ""}
+    for part, keyword in (("pins", "PINS"), ("blockages", "BLOCKAGES")):
+        section = re.search(rf"^{keyword}\s+\d+\s*;.*?^END {keyword}\n", text, re.MULTILINE | re.DOTALL)
+        parts[part] = section.group(0) if section else ""
+    if not all(parts.values()):
+        print(f"FAIL  {def_path} has no header, PINS or BLOCKAGES section")
         return 1
-    pins_text = section.group(0)
+
+    def write_copy(path, edited):
+        path.write_text(edited["header"] + edited["pins"] + edited["blockages"] + "END DESIGN\n")
+
     if work:
         Path(work).mkdir(parents=True, exist_ok=True)
     passed = failed = 0
     with tempfile.TemporaryDirectory(dir=work) as folder:
         copy = Path(folder) / "copy.def"
         table = Path(folder) / "pins.csv"
-        copy.write_text(header + pins_text + "END DESIGN\n")
-        write_table(table, read_def_pins(copy)[2], copy, "under test", "pin_compare.py --self-test")
+        write_copy(copy, parts)
+        _, die, pins, keepout = read_def(copy)
+        write_table(table, pins, die, keepout, copy, "under test", "pin_compare.py --self-test")
         _, base_failed = run_compare(copy, table, quiet=True)
         print(f"{'pass' if not base_failed else 'FAIL'}  undamaged copy against its own table: "
               f"{base_failed} items failed")
         passed += not base_failed
         failed += bool(base_failed)
 
-        for name, pattern, replacement, wanted, added in DAMAGES:
-            damaged, count = re.subn(pattern, replacement, pins_text, count=1, flags=re.DOTALL)
-            if count != 1:
+        for name, part, pattern, replacement, every, wanted, added in DAMAGES:
+            damaged, count = re.subn(pattern, replacement, parts[part], count=0 if every else 1, flags=re.DOTALL)
+            if count == 0:
                 print(f"FAIL  {name}: the damage did not apply")
                 failed += 1
                 continue
-            damaged = re.sub(r"^PINS (\d+)", lambda m: f"PINS {int(m.group(1)) + added}", damaged, count=1)
-            copy.write_text(header + damaged + "END DESIGN\n")
+            if part in COUNT_LINES:
+                damaged = re.sub(COUNT_LINES[part], lambda m: f"{m.group(0).split()[0]} {int(m.group(1)) + added}",
+                                 damaged, count=1)
+            write_copy(copy, dict(parts, **{part: damaged}))
             results, _ = run_compare(copy, table, quiet=True)
             failing = [what for ok, what, _ in results if not ok]
-            caught = any(what.startswith(wanted) for what in failing)
-            print(f"{'pass' if caught else 'FAIL'}  {name}: {'caught by' if caught else 'not caught by'} "
-                  f"'{wanted}' (failing: {', '.join(failing) or 'none'})")
-            passed += caught
-            failed += not caught
+            if wanted is None:
+                ok = not failing
+                verdict = "passes, as it must" if ok else "fails"
+            else:
+                ok = any(what.startswith(wanted) for what in failing)
+                verdict = f"{'caught by' if ok else 'not caught by'} '{wanted}'"
+            print(f"{'pass' if ok else 'FAIL'}  {name}: {verdict} (failing: {', '.join(failing) or 'none'})")
+            passed += ok
+            failed += not ok
+
+        # a table that lacks the die area and keep-out rows can't be read
+        write_copy(copy, parts)
+        rows = table.read_text()
+        table.write_text(rows[:rows.index(",".join(OUTLINE_COLUMNS))])
+        try:
+            run_compare(copy, table, quiet=True)
+            ok = False
+        except ParseError:
+            ok = True
+        print(f"{'pass' if ok else 'FAIL'}  table without its die area and keep-out rows: "
+              f"{'refused' if ok else 'read'}")
+        passed += ok
+        failed += not ok
     print(f"pin compare self-test: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
@@ -339,8 +488,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     mode = parser.add_mutually_exclusive_group(required=True)
-    mode.add_argument("--reference", help="pin table to compare with")
-    mode.add_argument("--write", help="pin table to write from the DEF")
+    mode.add_argument("--reference", help="table of pins, die area and keep-out to compare with")
+    mode.add_argument("--write", help="table to write from the DEF")
     mode.add_argument("--self-test", action="store_true")
     parser.add_argument("--release", default="1.0", help="release named in a written table")
     parser.add_argument("--work", help="folder for the self-test's copies")
@@ -351,13 +500,14 @@ def main():
             return self_test(args.def_file, args.work)
         if args.write:
             command = "python3 checks/pin_compare.py " + shlex.join(sys.argv[1:])
-            pins = read_def_pins(args.def_file)[2]
-            write_table(args.write, pins, args.def_file, args.release, command)
-            print(f"wrote {args.write}: {len(pins)} pins from {args.def_file}")
+            _, die, pins, keepout = read_def(args.def_file)
+            write_table(args.write, pins, die, keepout, args.def_file, args.release, command)
+            print(f"wrote {args.write}: {len(pins)} pins, the die area and {len(keepout)} keep-out shapes "
+                  f"from {args.def_file}")
             return 0
         results, failed = run_compare(args.def_file, args.reference)
     except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
-        print(f"FAIL  reading the pins: {type(error).__name__}: {error}")
+        print(f"FAIL  reading the layout or table: {type(error).__name__}: {error}")
         print("pin compare: 0 passed, 1 failed")
         return 1
     print(f"pin compare: {len(results) - failed} passed, {failed} failed")

@@ -35,7 +35,10 @@ XOR = re.compile(r"^sg13g2_x(n?)or2_\d+$")
 # Register kinds as the bench reads them
 NONE, UNCHANGED, COMPLEMENT, SRAM_FED, INVERT_REGISTER = range(5)
 
-DEFAULT_LANE_SETS = ["0,3,5,7", "1,2,4,6"]
+# Set b inverts the lanes whose number has bit b set, and the last set the
+# even lanes, so that every lane is inverted in some set and every two lanes
+# are apart in one. A lane wired to another lane's copy then fails.
+DEFAULT_LANE_SETS = ["1,3,5,7", "2,3,6,7", "4,5,6,7", "0,2,4,6"]
 
 
 class TraceError(Exception):
@@ -633,6 +636,11 @@ def check(path, lane_sets, seed, work, timeout):
     passed = 1
     failed = 0
     misses = set()
+    if apart(lane_sets):
+        passed += 1
+    else:
+        failed += 1
+        misses.add("lane sets")
     for index, lanes in enumerate(lane_sets):
         more_passed, more_failed, missed = capture(
             design, lanes, seed + index, os.path.join(work, "lanes_" + "".join(map(str, lanes))), timeout, path)
@@ -640,6 +648,21 @@ def check(path, lane_sets, seed, work, timeout):
         failed += more_failed
         misses |= missed
     return passed, failed, misses
+
+
+def apart(lane_sets):
+    """Whether every lane is inverted in some set and every two lanes are
+    apart in one"""
+    never = [lane for lane in range(LANES) if not any(lane in lanes for lanes in lane_sets)]
+    together = [(first, second) for first in range(LANES) for second in range(first + 1, LANES)
+                if all((first in lanes) == (second in lanes) for lanes in lane_sets)]
+    print(f"lane sets: {len(never)} lanes never inverted, {len(together)} pairs of lanes never apart  "
+          f"{'pass' if not never and not together else 'FAIL'}")
+    for lane in never:
+        print(f"    never inverted  lane {lane}")
+    for first, second in together[:8]:
+        print(f"    never apart     lanes {first} and {second}")
+    return not never and not together
 
 
 # ----------------------------------------------------------------------
@@ -666,16 +689,34 @@ def bypass_xor(netlist, design, lanes):
     raise TraceError("no lane word flop with an XOR of its polarity bit at D")
 
 
-def edit(netlist, flop, pin, net, path, added=""):
-    """Copy of the netlist with one pin of flop moved to net and added
-    text put in front of the flop"""
-    start, end = netlist.instance_text(flop)
+def polarity_gate(netlist, design, lane, bit):
+    """The XOR at one lane word flop's D, its input from the lane's own
+    polarity bit and the inversions on the way"""
+    flop = design["lane_words"][(lane, bit)]
+    source = netlist.driver.get(netlist.net(flop, "D"))
+    if not source or source[0] == "port" or not XOR.match(netlist.instances[source[0]][0]):
+        raise TraceError(f"no XOR at D of {flop}")
+    gate = source[0]
+    for pin in ("A", "B"):
+        try:
+            _, name, inversions = netlist.trace_back(netlist.net(gate, pin))
+        except TraceError:
+            continue
+        if name == design["inverts"][lane]:
+            return flop, gate, pin, inversions
+    raise TraceError(f"the XOR {gate} at D of {flop} has no input from its lane's polarity bit")
+
+
+def edit(netlist, instance, pin, net, path, added=""):
+    """Copy of the netlist with one pin of an instance moved to net and
+    added text put in front of the instance"""
+    start, end = netlist.instance_text(instance)
     text = netlist.text[start:end]
-    pattern = r"\." + pin + r"\s*\(\s*" + re.escape(netlist.spelling(netlist.net(flop, pin)).rstrip()) + r"\s*\)"
+    pattern = r"\." + pin + r"\s*\(\s*" + re.escape(netlist.spelling(netlist.net(instance, pin)).rstrip()) + r"\s*\)"
     replacement = f".{pin}({netlist.spelling(net)})"
     edited, count = re.subn(pattern, lambda _: replacement, text)
     if count != 1:
-        raise TraceError(f"pin {pin} of {flop} not found in its instance text")
+        raise TraceError(f"pin {pin} of {instance} not found in its instance text")
     with open(path, "w") as copy:
         copy.write(netlist.text[:start] + "\n" + added + edited + netlist.text[end:])
 
@@ -683,15 +724,14 @@ def edit(netlist, flop, pin, net, path, added=""):
 def self_test(path, lane_sets, seed, work, timeout):
     netlist, design = prepare(path)
     os.makedirs(work, exist_ok=True)
-    lanes = lane_sets[:1]
     results = []
 
     # XOR with the polarity bit bypassed at one lane word flop
-    flop, net = bypass_xor(netlist, design, lanes[0])
+    flop, net = bypass_xor(netlist, design, lane_sets[0])
     copy = os.path.join(work, "xor_bypassed.v")
     edit(netlist, flop, "D", net, copy)
     print(f"self-test: {flop} D moved to {net}")
-    _, failures, misses = check(copy, lanes, seed, os.path.join(work, "xor_bypassed"), timeout)
+    _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "xor_bypassed"), timeout)
     results.append(("XOR bypassed", failures > 0 and misses == {flop}))
 
     # Chain cut by feeding one flop's scan input from its own output
@@ -700,20 +740,36 @@ def self_test(path, lane_sets, seed, work, timeout):
     copy = os.path.join(work, "chain_cut.v")
     edit(netlist, flop, "SCD", netlist.net(flop, "Q"), copy)
     print(f"self-test: {flop} SCD moved to its own Q")
-    _, failures, misses = check(copy, lanes, seed, os.path.join(work, "chain_cut"), timeout)
+    _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "chain_cut"), timeout)
     results.append(("chain cut", failures > 0 and misses == {"trace"}))
 
     # An inverter in the link into a polarity flop, which the stream must
     # follow, so this copy has to pass
-    flop = design["inverts"][lanes[0][0]]
+    flop = design["inverts"][lane_sets[0][0]]
     source = netlist.net(flop, "SCD")
     added = (f" wire link_inverted;\n sg13g2_inv_1 link_inverter (.A({netlist.spelling(source)}),\n"
              f"    .Y(link_inverted));\n")
     copy = os.path.join(work, "inverted_link.v")
     edit(netlist, flop, "SCD", "link_inverted", copy, added)
     print(f"self-test: inverter put into the SCD link of {flop}")
-    _, failures, misses = check(copy, lanes, seed, os.path.join(work, "inverted_link"), timeout)
+    _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "inverted_link"), timeout)
     results.append(("inverted link", failures == 0 and not misses))
+
+    # Lane 0's word bit 0 XORed with lane 3's polarity copy, with an inverter
+    # where the own copy came through one, so the copies differ only where
+    # the two lanes are apart
+    flop, gate, pin, inversions = polarity_gate(netlist, design, 0, 0)
+    other = netlist.net(design["inverts"][3], "Q")
+    added = ""
+    if inversions:
+        added = (f" wire cross_lane_copy;\n sg13g2_inv_1 cross_lane_inverter (.A({netlist.spelling(other)}),\n"
+                 f"    .Y(cross_lane_copy));\n")
+        other = "cross_lane_copy"
+    copy = os.path.join(work, "cross_lane.v")
+    edit(netlist, gate, pin, other, copy, added)
+    print(f"self-test: {gate} {pin} at D of {flop} moved to lane 3's polarity copy")
+    _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "cross_lane"), timeout)
+    results.append(("cross-lane polarity", failures > 0 and misses == {flop}))
 
     for name, expected in results:
         print(f"self-test: {name}  {'as expected' if expected else 'NOT as expected'}")
@@ -727,7 +783,7 @@ def main():
     parser.add_argument("--netlist", default="build/netcheck/final/slvsec_tx.v")
     parser.add_argument("--work", default="build/netcheck/scan_capture")
     parser.add_argument("--lanes", action="append",
-                        help=f"inverted lanes of one capture, comma-separated (default {' and '.join(DEFAULT_LANE_SETS)})")
+                        help=f"inverted lanes of one capture, comma-separated (default {'; '.join(DEFAULT_LANE_SETS)})")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--self-test", action="store_true", help="run on edited copies of the netlist instead")

@@ -73,6 +73,45 @@ def sort_cells(design, macros, spares):
 
 
 # ----------------------------------------------------------------------------
+# Drivers and clock domains
+# ----------------------------------------------------------------------------
+
+class Nets:
+    def __init__(self, design, macros, targets):
+        self.design = design
+        self.clock_ports = set(targets["spares"]["clock_ports"])
+        self.clock_through = [(re.compile(cell), inp) for cell, inp, _ in targets["scan"]["clock_through"]]
+        self.driver = {}
+        self.net_of = {}
+        for net, connections in design.nets.items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    port = design.pins.get(pin)
+                    if port and port.direction == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    continue
+                component = design.components.get(inst)
+                if component and macros[component.cell].pins.get(pin, {}).get("direction") == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+
+    # clock port behind a net
+    def clock_port(self, net):
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1] if source[1] in self.clock_ports else None
+            cell = self.design.components[source[0]].cell
+            rule = next((inp for pattern, inp in self.clock_through if pattern.fullmatch(cell)), None)
+            if rule is None:
+                return None
+            net = self.net_of.get((source[0], rule))
+        return None
+
+
+# ----------------------------------------------------------------------------
 # Distances
 # ----------------------------------------------------------------------------
 
@@ -106,30 +145,38 @@ def check_distances(found, spares, report):
                      f"{percentile:.1f} um, {len(of_kind)} spares, at most {pitch} um")
 
 
-def box_distance(spare, box):
-    dx = max(box[0] - spare.x, 0.0, spare.x - box[2])
-    dy = max(box[1] - spare.y, 0.0, spare.y - box[3])
-    return dx + dy
+# Take the upper of the two middle values for an even count, as the layout
+# flow does. Their mean can fall in a gap between two groups of the unit's
+# cells (the SRAM channels), far from either.
+def median_point(cells):
+    xs = sorted(c.x for c in cells)
+    ys = sorted(c.y for c in cells)
+    return xs[len(xs) // 2], ys[len(ys) // 2]
 
 
-def check_units(found, spares, report):
+def check_units(found, spares, clock_pin, nets, report):
     pitch = spares["pitch_um"]
     flop_kinds = set(spares["flop_kinds"])
     for unit in spares["units"]:
         pattern = re.compile(unit["cells"])
         members = [c for c in found["cells"] if pattern.search(unescaped(c.name))]
+        clock = unit["clock"]
         what = f"spares near {unit['name']}"
         if not members:
             report.check(False, what, f"no cell matches {unit['cells']}")
             continue
-        box = (min(c.box[0] for c in members), min(c.box[1] for c in members),
-               max(c.box[2] for c in members), max(c.box[3] for c in members))
-        near = [s for s in found["spares"] if s.placed and box_distance(s, box) <= pitch]
-        flops = sum(s.kind in flop_kinds for s in near)
-        gates = len(near) - flops
+        if clock not in spares["clock_ports"]:
+            report.check(False, what, f"clock {clock} is not one of {', '.join(spares['clock_ports'])}")
+            continue
+        x, y = median_point(members)
+        near = [s for s in found["spares"] if s.placed and abs(s.x - x) + abs(s.y - y) <= pitch]
+        gates = sum(s.kind not in flop_kinds for s in near)
+        flops = sum(s.kind in flop_kinds and nets.clock_port(nets.net_of.get((s.name, clock_pin))) == clock
+                    for s in near)
         report.check(gates >= unit["min_gates"] and flops >= unit["min_flops"], what,
-                     f"{gates} gates, {flops} flops (at least {unit['min_gates']} and {unit['min_flops']}), "
-                     f"box ({box[0]:.0f}, {box[1]:.0f}) to ({box[2]:.0f}, {box[3]:.0f}) of {len(members)} cells")
+                     f"{gates} gates, {flops} {clock} flops (at least {unit['min_gates']} and "
+                     f"{unit['min_flops']}) within {pitch} um of the median ({x:.1f}, {y:.1f}) "
+                     f"of {len(members)} cells")
 
 
 # ----------------------------------------------------------------------------
@@ -170,45 +217,18 @@ def check_population(found, spares, report):
 # Tied inputs and unloaded outputs
 # ----------------------------------------------------------------------------
 
-def check_connections(design, macros, found, targets, report):
+def check_connections(design, macros, found, targets, nets, report):
     spares = targets["spares"]
     scan = targets["scan"]
     tie_re = re.compile(spares["tie_cells"])
     flop_kinds = set(spares["flop_kinds"])
-    clock_ports = set(spares["clock_ports"])
-    clock_through = [(re.compile(cell), inp) for cell, inp, _ in scan["clock_through"]]
-
-    driver = {}
-    net_of = {}
-    for net, connections in design.nets.items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
-            if inst == "PIN":
-                port = design.pins.get(pin)
-                if port and port.direction == "INPUT":
-                    driver[net] = ("PIN", pin)
-                continue
-            component = design.components.get(inst)
-            if component and macros[component.cell].pins.get(pin, {}).get("direction") == "OUTPUT":
-                driver[net] = (inst, pin)
+    driver = nets.driver
+    net_of = nets.net_of
+    clock_port = nets.clock_port
 
     def tied(net):
         source = driver.get(net)
         return source is not None and source[0] != "PIN" and tie_re.search(design.components[source[0]].cell)
-
-    def clock_port(net):
-        for _ in range(64):
-            source = driver.get(net)
-            if source is None:
-                return None
-            if source[0] == "PIN":
-                return source[1] if source[1] in clock_ports else None
-            cell = design.components[source[0]].cell
-            rule = next((inp for pattern, inp in clock_through if pattern.fullmatch(cell)), None)
-            if rule is None:
-                return None
-            net = net_of.get((source[0], rule))
-        return None
 
     floating = []
     loaded = []
@@ -250,8 +270,9 @@ def main():
         found = sort_cells(design, macros, targets["spares"])
         check_population(found, targets["spares"], report)
         check_distances(found, targets["spares"], report)
-        check_units(found, targets["spares"], report)
-        check_connections(design, macros, found, targets, report)
+        nets = Nets(design, macros, targets)
+        check_units(found, targets["spares"], targets["scan"]["clock_pin"], nets, report)
+        check_connections(design, macros, found, targets, nets, report)
     except (OSError, ParseError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         report.check(False, "reading the layout", f"{type(error).__name__}: {error}")
     print(f"spares: {report.passed} passed, {report.failed} failed")

@@ -14,7 +14,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from defread import read_def, read_lef
-from spare_distance import box_distance, sort_cells, unescaped
+from spare_distance import Nets, median_point, sort_cells, unescaped
 
 
 @dataclass
@@ -59,12 +59,40 @@ def cluster_centres(cells, radius):
     return best
 
 
-def plant(found, spares, macros, clock_net):
+def unit_cells(found, unit):
+    pattern = re.compile(unit["cells"])
+    return [c for c in found["cells"] if pattern.search(unescaped(c.name))]
+
+
+def near_point(spare_list, point, pitch):
+    return [p for p in spare_list if p.kind != "tie" and abs(p.x - point[0]) + abs(p.y - point[1]) <= pitch]
+
+
+# A unit's spare flops take the clock net of the functional flop of the
+# unit's domain nearest its median, which puts them on that domain's tree.
+def unit_clock_nets(found, targets, nets):
+    scan = targets["scan"]
+    flop_re = re.compile(scan["flop_cells"])
+    flops = [(c, nets.net_of.get((c.name, scan["clock_pin"]))) for c in found["cells"] if flop_re.fullmatch(c.cell)]
+    chosen = {}
+    for unit in targets["spares"]["units"]:
+        members = unit_cells(found, unit)
+        if not members:
+            continue
+        x, y = median_point(members)
+        own = [(abs(c.x - x) + abs(c.y - y), net) for c, net in flops if net and nets.clock_port(net) == unit["clock"]]
+        if not own:
+            raise ValueError(f"no {unit['clock']} flop for {unit['name']}")
+        chosen[unit["name"]] = min(own)[1]
+    return chosen
+
+
+def plant(found, spares, macros, clock_pin, clock_net, unit_nets, domain):
     radius = spares["pitch_um"] - 1.0
     flop_kinds = set(spares["flop_kinds"])
     planted = []
 
-    def add_cluster(cluster, x, y, kinds):
+    def add_cluster(cluster, x, y, kinds, clock=None):
         low, high = f"{spares['prefix']}{cluster}_lo", f"{spares['prefix']}{cluster}_hi"
         planted.append(Planted(f"{spares['prefix']}{cluster}_tie_0", "sg13g2_tielo", "tie", x, y, {"L_LO": low}))
         planted.append(Planted(f"{spares['prefix']}{cluster}_tie_1", "sg13g2_tiehi", "tie", x, y, {"L_HI": high}))
@@ -73,35 +101,34 @@ def plant(found, spares, macros, clock_net):
             inputs = [p for p, info in macros[cell].pins.items() if info.get("direction") == "INPUT"]
             for number in range(count):
                 pins = {pin: (high if pin == "RESET_B" else low) for pin in inputs}
+                if clock and kind in flop_kinds:
+                    pins[clock_pin] = clock
                 planted.append(Planted(f"{spares['prefix']}{cluster}_{kind}_{number}", cell, kind, x, y, pins))
 
     one_each = {kind: 1 for kind in spares["kinds"]}
     for index, (x, y) in enumerate(cluster_centres(found["cells"], radius)):
         add_cluster(f"c{index}", x, y, one_each)
 
-    # A unit short of spares gets clusters at the centre of its box
+    # A unit short of spares gets clusters at its median, flops on its clock
     for number, unit in enumerate(spares["units"]):
-        pattern = re.compile(unit["cells"])
-        members = [c for c in found["cells"] if pattern.search(unescaped(c.name))]
+        members = unit_cells(found, unit)
         if not members:
             continue
-        box = (min(c.box[0] for c in members), min(c.box[1] for c in members),
-               max(c.box[2] for c in members), max(c.box[3] for c in members))
-        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        median = median_point(members)
         extra = 0
         while True:
-            near = [p for p in planted if p.kind != "tie" and box_distance(p, box) <= spares["pitch_um"]]
-            flops = sum(p.kind in flop_kinds for p in near)
-            gates = len(near) - flops
+            near = near_point(planted, median, spares["pitch_um"])
+            flops = sum(p.kind in flop_kinds and domain(p.pins.get(clock_pin)) == unit["clock"] for p in near)
+            gates = sum(p.kind not in flop_kinds for p in near)
             if gates >= unit["min_gates"] and flops >= unit["min_flops"]:
                 break
             kinds = one_each if gates < unit["min_gates"] else {kind: 1 for kind in flop_kinds}
-            add_cluster(f"u{number}x{extra}", *centre, kinds)
+            add_cluster(f"u{number}x{extra}", *median, kinds, unit_nets[unit["name"]])
             extra += 1
 
     # One spare flop clocked from a clock port, which the check allows
     flop = next(p for p in planted if p.kind in flop_kinds)
-    flop.pins["CLK"] = clock_net
+    flop.pins[clock_pin] = clock_net
     return planted
 
 
@@ -150,11 +177,15 @@ def render(text, planted, macros, units, existing_nets):
 # Damages
 # ----------------------------------------------------------------------------
 
-def damages(planted, spares, design, cells, signal_nets):
+def damages(planted, targets, design, found, signal_nets, unit_nets, domain):
+    spares = targets["spares"]
+    clock_pin = targets["scan"]["clock_pin"]
     flop_kinds = set(spares["flop_kinds"])
     width, height = design.die[2] / design.units, design.die[3] / design.units
-    ring = next(u for u in spares["units"] if u["name"] == "ring")
-    ring_re = re.compile(ring["cells"])
+    units = {u["name"]: u for u in spares["units"]}
+    ring = median_point(unit_cells(found, units["ring"]))
+    lane = median_point(unit_cells(found, units["lane 7"]))
+    link_net = next(net for name, net in unit_nets.items() if units[name]["clock"] == "lnk_clk")
 
     def copy():
         return [Planted(p.name, p.cell, p.kind, p.x, p.y, dict(p.pins)) for p in planted]
@@ -166,10 +197,21 @@ def damages(planted, spares, design, cells, signal_nets):
         return [p for p in copy() if not (p.kind == "nand2" and p.x < width / 2 and p.y < height / 2)]
 
     def ring_without_flops():
-        members = [c for c in cells if ring_re.search(unescaped(c.name))]
-        box = (min(c.box[0] for c in members), min(c.box[1] for c in members),
-               max(c.box[2] for c in members), max(c.box[3] for c in members))
-        return [p for p in copy() if not (p.kind in flop_kinds and box_distance(p, box) <= spares["pitch_um"])]
+        result = copy()
+        near = {p.name for p in near_point(result, ring, spares["pitch_um"]) if p.kind in flop_kinds}
+        return [p for p in result if p.name not in near]
+
+    def ring_flops_on_link_clock():
+        result = copy()
+        for spare in near_point(result, ring, spares["pitch_um"]):
+            if spare.kind in flop_kinds and domain(spare.pins.get(clock_pin)) == "ring_clk":
+                spare.pins[clock_pin] = link_net
+        return result
+
+    def lane_without_gates():
+        result = copy()
+        near = {p.name for p in near_point(result, lane, spares["pitch_um"]) if p.kind not in flop_kinds}
+        return [p for p in result if p.name not in near]
 
     def input_on_signal():
         result = copy()
@@ -201,7 +243,9 @@ def damages(planted, spares, design, cells, signal_nets):
     return [
         ("nand2 spares removed in the south-west quarter", quarter_without_nand2,
          "distance to the nearest nand2 spare"),
-        ("flop spares removed around the ring", ring_without_flops, "spares near ring"),
+        ("flop spares removed around the ring's median", ring_without_flops, "spares near ring"),
+        ("ring's spare flops moved to the link clock", ring_flops_on_link_clock, "spares near ring"),
+        ("spare gates removed around lane 7's median", lane_without_gates, "spares near lane 7"),
         ("spare input on a signal net", input_on_signal, "spare inputs tied"),
         ("spare output on a loaded net", output_loaded, "spare outputs unloaded"),
         ("every spare doubled", doubled, "spare fraction"),
@@ -243,7 +287,9 @@ def main():
                 signal_nets.append(net)
             if len(signal_nets) == 2:
                 break
-        planted = plant(found, spares, macros, clock_net)
+        nets = Nets(design, macros, targets)
+        unit_nets = unit_clock_nets(found, targets, nets)
+        planted = plant(found, spares, macros, targets["scan"]["clock_pin"], clock_net, unit_nets, nets.clock_port)
         existing = set(design.nets)
         check = Path(__file__).with_name("spare_distance.py")
 
@@ -260,14 +306,14 @@ def main():
         ties = sum(p.kind == "tie" for p in planted)
         print(f"      planted {len(planted) - ties} spares and {ties} ties on the layout less its own spares")
         for line in lines[1:]:
-            if line.startswith("pass  spare fraction") or line.startswith("pass  distance"):
+            if line.startswith(("pass  spare fraction", "pass  distance", "pass  spares near")):
                 print("      " + line[6:].rstrip())
         passed = int(returncode == 0)
         failed = 1 - passed
         print(f"{'pass' if returncode == 0 else 'FAIL'}  planted spares pass the check: "
               f"{len(undamaged)} items failed" + (": " + "; ".join(undamaged) if undamaged else ""))
 
-        for name, damage, item in damages(planted, spares, design, found["cells"], signal_nets):
+        for name, damage, item in damages(planted, targets, design, found, signal_nets, unit_nets, nets.clock_port):
             if any(item in line for line in undamaged):
                 print(f"FAIL  {name}: '{item}' fails on the undamaged copy too")
                 failed += 1
