@@ -15,7 +15,11 @@ the clock tree check in run 014, and from sign-off's equivalence check in
 run 015. L1 to L4 come from the review of the release 1.1 lane inversion,
 read against the requirements, the specification and the patch by a reviewer
 who had no part in the change, with concrete cases worked through the RTL in
-short simulations of its own. Each finding is listed with its failing
+short simulations of its own. P1 to P15 come from the review of the
+release 1.2 respin (the fold, scan, spares and reset distribution), read
+against the requirements and the specification by a reviewer who had no
+part in it, with concrete cases worked through the RTL, the layout and its
+reports in short simulations and scripts of its own. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -268,9 +272,10 @@ The findings and their fixes are given in the table below.
      - moderate
      - The inversion is off while ``scan_mode`` is 1, so lane words capture as
        in 1.0. The ring node's capture of ``ID`` bits [9:8] and ``CONFIG``
-       bits [23:16] still differs, and the specification (section 13.3) and
-       the integration notes (section 10) say that 1.0 patterns must be made
-       again or masked there.
+       bits [23:16] still differs, and the specification of release 1.1
+       (section 13.3) and the integration notes (section 10) said that 1.0
+       patterns must be made again or masked there. Release 1.2 scans every
+       register and drops the force-off (specification, section 7.4).
      - ``+test=scan_capture`` on the RTL and both netlists, with
        ``lane_invert`` at 0. A capture with ``lane_invert`` set is not
        simulated.
@@ -305,3 +310,127 @@ The findings and their fixes are given in the table below.
        pair, and that a change on an idle link costs one disparity error.
      - ``+test=lane_invert``, whose receiver reads the polarity from the
        running disparity between packets and from each start code
+   * - P1
+     - A ``lane_invert`` push that ended during a ``lnk_rst_n`` that cut a
+       packet, with the line still waiting, was held back for a whole packet:
+       the read controller's ``start`` stays high through the reset, so the
+       registered load term stayed 0 and the resent packet went out in the
+       old polarity. Release 1.1 took the value at once.
+     - serious
+     - The load term ignores ``start`` while the read pipeline is in reset
+       (``!(start && rst_n)``), as the reviewer's trial showed.
+     - ``+test=lane_invert`` (push ending inside a 30-edge reset that cut a
+       packet; fails on the old term), run 021
+   * - P2
+     - The ``lnk_clk`` domain runs on the fourth edge after its reset
+       rises, the requirement's limit, and a release inside the
+       synchronizer's setup window of an edge is taken an edge later.
+     - serious
+     - Not changed. The release copies are the registered fan-out of equal
+       depth that gives every lane the same release edge. Making them the
+       synchronizer's second stage would give the first stage ten loads, so
+       that a late resolution could release lanes on different edges, and a
+       single tree without the stage loses the per-unit trees. The bench's
+       figure is 4 in every run, and the README lists the zero margin.
+     - ``+test=stop_restart``, ``+test=resets`` (``restart_cycles`` 4)
+   * - P3
+     - A value held back by a packet, when the next packet starts within
+       four words of the last end code, waits until after that packet, since
+       the load comes two edges later than in 1.1.
+     - minor
+     - Documented in the Interface Specification (sections 6.3 and 8); a
+       packet never changes polarity part way.
+     - ``+test=lane_invert`` (back-to-back case, checks the value after the
+       second packet), run 021
+   * - P4
+     - The fold equivalence cuts the 19 registers of 1.2 alone into free
+       inputs, so a fault in the load term (``!in_flight`` removed) passed it.
+     - minor
+     - The specification (section 11.4) says that these registers and their
+       logic rest on the bench and its RTL assertions, which catch that
+       fault.
+     - ``make bench-rtl-checks``, ``+test=lane_invert``
+   * - P5
+     - The first-stage pattern of the chain stitching missed names with
+       escaped brackets and bus bits, so 9 of 22 synchronizer first stages fed
+       another flop's scan input.
+     - moderate
+     - The pattern takes the database's escapes and bus bits, and every
+       first stage now sits right before its second stage.
+     - placement stage's chain check and the floorplan check, run 021
+   * - P6
+     - The ring had one ``ring_clk`` spare flop within the pitch of its logic
+       (clusters took the domain of the nearest register), so a ring fix with
+       4 flops could not be made in metal.
+     - moderate
+     - Placement adds clusters or lone flops at each unit's median cell until
+       20 gates and 4 flops on the unit's own clock lie within the site
+       radius, and the spare check counts them so.
+     - ``make spare-distance`` (units by median and clock), run 021
+   * - P7
+     - Lane 7's output stage had 10 spare gates and 2 flops within 200 um;
+       the check's unit box, stretched by one stray register, counted 217
+       gates.
+     - moderate
+     - As P6: the rule is now per unit at its median cell, and the pitch is
+       250 um.
+     - ``make spare-distance``, run 021
+   * - P8
+     - Repair resized the held reset tree buffers (73 of 89 to
+       ``sg13g2_buf_1``), since ``dont_touch`` was set on the nets only.
+     - moderate
+     - The held trees' buffers are ``dont_touch`` too, and the group buffers
+       are ``sg13g2_buf_8``.
+     - reset check's tree report, run 021
+   * - P9
+     - The layout tool's repair warned that coupling could disturb the held
+       net that fed the ten release copies, which would reset the whole
+       ``lnk_clk`` domain.
+     - moderate
+     - The feed to the copies and every held net longer than 300 um are left
+       to repair, which buffers them against coupling; the warning no longer
+       appears on a reset net.
+     - placement and tree stage logs, run 021
+   * - P10
+     - The line period derivation counted 3 edges to the start after a
+       ``lnk_rst_n``, 4 in 1.2, so the longest reset without a lost line is
+       45 edges, not 46.
+     - minor
+     - Corrected in the specification (section 6.6) and the integration
+       notes (section 9).
+     - document
+   * - P11
+     - The scan capture check's two lane sets were complements, so a lane
+       wired to another lane's polarity passed.
+     - minor
+     - Three binary-coded lane sets separate every pair, and a self-test
+       case wires lane 0 to lane 3's copy.
+     - ``make scan-capture``, ``make scan-capture-selftest``
+   * - P12
+     - "Every register is on a chain" was not true of the 60 spare flops, and
+       the documents did not say what a fix with a spare flop must rewire.
+     - minor
+     - The documents say every functional register, and the integration
+       notes (section 12) list the connections a fix with a spare flop
+       makes.
+     - document
+   * - P13
+     - The pin compare checked pins only, while the specification said it
+       also held the outline and the keep-out.
+     - minor
+     - The check compares the die area and the keep-out with 1.0's too.
+     - ``make pin-compare``, ``make pin-compare-selftest``
+   * - P14
+     - Documents cited run 020 before its record was committed.
+     - document
+     - Run 020's record is in ``runs/``.
+     - document
+   * - P15
+     - The lanes' ``quiet_held`` and polarity copies are placed together near
+       the load term, not in their lanes, so the specification's "each lane
+       registers for itself" overstated the layout.
+     - document
+     - The specification says that the registers belong to the lanes in the
+       RTL and that placement puts them by their loads; the paths have over
+       4.7 ns of slack.
+     - document
