@@ -403,7 +403,7 @@ The findings and their fixes are given in the table below.
      - The scan capture check's two lane sets were complements, so a lane
        wired to another lane's polarity passed.
      - minor
-     - Three binary-coded lane sets separate every pair, and a self-test
+     - Four lane sets separate every pair of lanes, and a self-test
        case wires lane 0 to lane 3's copy.
      - ``make scan-capture``, ``make scan-capture-selftest``
    * - P12

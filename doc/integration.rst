@@ -22,7 +22,7 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              29,819 placed in 1.2 (run 020), spares included,
+Standard cells              29,757 placed in 1.2 (run 021), spares included,
                             against 28,616 in 1.0 (run 015) and 28,989 in 1.1
                             (run 018), without fill
 ==========================  ====================================================
@@ -372,7 +372,7 @@ below for 8 lanes (Transmitter Specification, section 6.6).
 Link resets during traffic                                            Line period
 ====================================================================  ===========
 none                                                                  5.12 us
-one ``lnk_rst_n`` of 8 to 46 edges in any two consecutive packets     7.5 us
+one ``lnk_rst_n`` of 8 to 45 edges in any two consecutive packets     7.5 us
 ====================================================================  ===========
 
 At the full line rate a ``lnk_rst_n`` more than about 40 cycles into a packet
@@ -384,8 +384,9 @@ Two link resets in consecutive packets can cost a line at 7.5 us too.
 =======
 
 The block holds eight scan chains, which the layout flow stitches by location
-after placement, and every register is on one of them. Chain i starts at
-``scan_in[i]`` and ends at ``scan_out[i]``. The modes are given below.
+after placement, and every functional register is on one of them. The spare
+flops are not (section 12). Chain i starts at ``scan_in[i]`` and ends at
+``scan_out[i]``. The modes are given below.
 
 ==========  =============  ===========  ====================================================
 Mode        ``scan_mode``  ``scan_en``  Behaviour
@@ -411,8 +412,8 @@ In shift every domain runs on ``scan_clk``, so the chains are cut to equal
 lengths across the domains, and a chain can pass from one domain into the
 next. At each such seam the link passes an AND with ``scan_mode``
 (``sg13g2_and2_1``, instances ``scan_seam_0`` and ``scan_seam_1``), which holds
-it low in ``func``. The chains of the layout of run 020 are listed in the
-following table, from the placement stage's chain report. The longest chain
+it low in ``func``. The chains of the final layout (run 021) are listed in
+the following table, from the placement stage's chain report. The longest chain
 takes 482 shift cycles, 19.3 us at 25 MHz. The chain order of the hand-off is
 in its netlist.
 
@@ -425,9 +426,10 @@ Chain   Domains                              Flops
 Total                                        3,852
 ======  ===================================  =========
 
-A shift through all eight chains and two captures with lanes inverted were
-simulated on the final netlist of run 020 and passed (Transmitter
-Specification, sections 7.4 and 11.4).
+Four captures with lanes inverted, in sets that separate every pair of
+lanes, were simulated on the final netlist of run 021 and passed. A shift
+through all eight chains passed on the final netlist of run 020
+(Transmitter Specification, sections 7.4 and 11.4).
 
 Patterns generated for release 1.0 do not fit release 1.2 and must be
 generated again. The differences that pattern generation meets are the
@@ -562,10 +564,11 @@ into ``build/signoff/slvsec_tx/``.
 12 Spare cells
 ==============
 
-The layout of release 1.2 holds 60 clusters of spare cells for the next
-metal-only change. Every cluster holds one cell of each kind in the following
-table, three ``sg13g2_tielo`` cells that tie its inputs low, and nothing on its
-outputs (Transmitter Specification, section 7.3).
+The layout of release 1.2 holds spare cells for the next metal-only change in
+70 clusters, 58 whole clusters and 12 lone flops (Transmitter Specification,
+section 7.3). A whole cluster holds one cell of each kind in the following
+table and three ``sg13g2_tielo`` cells that tie its inputs low, and a lone
+flop has one tie of its own. Nothing is connected to their outputs.
 
 =========  ====================  ================================================
 Kind       Cell                  State as placed
@@ -582,109 +585,156 @@ Kind       Cell                  State as placed
                                  clock on its domain's root clock, on no chain
 =========  ====================  ================================================
 
-The 60 clusters hold 540 spares, 1.81% of the placed standard cells, and 180
-tie cells. Every standard cell lies within 200 um (Manhattan) of a spare of
-each kind, and on the layout of run 020 the worst distance is 188.5 um.
+The final layout holds 464 spare gates and 70 spare flops, 534 spares in all,
+which are 1.79% of the placed standard cells, and 186 tie cells (run 021).
+Every standard cell lies within 250 um (Manhattan) of a spare of each kind,
+and the worst distance on the final layout is 247.2 um, to a spare flop.
+
+12.1 Using a spare
+------------------
 
 A fix finds its spares by name and by site. A spare is named
 ``spare_<cluster>_<kind>_0`` and a tie ``spare_<cluster>_tie_<n>``, so the
-cells of a cluster share the prefix ``spare_<cluster>_``, and they are placed
-within about 25 um of the cluster's site. The fix takes the cluster nearest the
-cells that it changes and moves the inputs that it needs from the ties to its
-own nets. A spare flop's clock pin is already on the ungated root clock of the
-domain given below, so a fix that uses it leaves the clock tree as it is, and
-it rewires the flop's reset and inputs. A flop for another domain is taken
-from a cluster of that domain.
+cells of a cluster share the prefix ``spare_<cluster>_``, and the legalizer
+has placed them close to the cluster's site. The clusters placed for a unit
+share one site, the unit's cell nearest its median. The fix takes the cluster
+nearest the cells that it changes and moves the inputs that it needs from the
+ties to its own nets.
+
+Every functional register is on a chain, and the spare flops are not. A
+spare flop's clock pin already sits on the ungated root clock of its
+cluster's domain, on that domain's tree, so a fix that uses it leaves the
+tree as it is. A flop for another domain is taken from a cluster of that
+domain. The fix makes the following connections:
+
+* ``D`` from the new logic, off its tie,
+* ``RESET_B`` from the reset net of the unit whose registers the flop joins,
+  or high through a spare inverter fed from a tie, because the clusters hold
+  only low ties,
+* ``Q`` to the loads of the new register,
+* ``SCE`` and ``SCD`` left on their tie, so that the flop takes ``D`` in every
+  mode.
+
+A spare flop used in a fix is therefore expected to stay an unscanned
+register, which pattern generation must treat as such. Where a capture must
+control the flop, it is stitched into the chain nearest it instead. Its
+``SCE`` then goes to ``scan_en``, its ``SCD`` to the ``Q`` of the flop before
+it on that chain, and the ``SCD`` of the flop after it to the spare's ``Q``,
+so that chain grows by one flop.
+
+12.2 Spares by region
+---------------------
 
 The clusters are assigned to the regions of the floorplan by their sites in
 the following table. A site with x below 150 um belongs to the west strip, and
 the others with y below 160 um to the south strip. The rest belong to the SRAM
-column for x below 830 um and to the east region from there on.
+column, with its channels and the gaps between its pairs, for x below 830 um,
+and to the east region from there on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 10 22
+   :widths: 20 40 10 10 20
 
    * - Region
      - Clusters
-     - Count
+     - Whole
+     - Lone flops
      - Flop domain
    * - West strip (write unit)
-     - 10, 19, 21, 22, 33, 34, 45, 49, 50, 52, 53, 54
-     - 12
-     - ``pix_clk``, except ``lnk_clk`` in 33 and 54
+     - 8, 20, 27, 31, 32, 39, 41, 43, 45, lone flop 46
+     - 9
+     - 1
+     - ``pix_clk``, except ``lnk_clk`` in 27 and 43
    * - SRAM column and channels
-     - 24, 25, 26, 27, 28, 31, 32, 37, 41, 42, 43, 46, 47, 55, 56, 57
+     - 13, 16, 18, 19, 21, 22, 23, 24, 25, 33, 36, 37, 42, 44, 47, 48, lone
+       flop 49
      - 16
+     - 1
      - ``lnk_clk``
    * - South strip (ring)
-     - 13, 18, 35, 36, 38, 59
-     - 6
-     - ``ring_clk`` in 36, 38 and 59, ``pix_clk`` in 18 and 35, ``lnk_clk``
-       in 13
+     - 9, 14, 15, 29, 34, 67, 68, lone flop 69
+     - 7
+     - 1
+     - ``ring_clk``, except ``lnk_clk`` in 14 and 29
    * - East region (read pipeline and lanes)
-     - 0 to 9, 11, 12, 14 to 17, 20, 23, 29, 30, 39, 40, 44, 48, 51, 58
+     - 0 to 7, 10 to 12, 17, 26, 28, 30, 35, 38, 40, 50, 52, 55, 57, 59, 61,
+       63, 65, lone flops 51, 53, 54, 56, 58, 60, 62, 64 and 66
      - 26
+     - 9
      - ``lnk_clk``
 
-Each region therefore holds as many spares of each kind as it holds clusters.
-The lanes' cells overlap across the east region, so its clusters are given
-with their sites in the following table, from south to north, and a fix in a
-lane takes the clusters nearest the cells that it changes.
+Each region therefore holds as many spare gates of each kind as it holds whole
+clusters. The lanes' cells overlap across the east region, so its clusters are
+given with their sites in the following table, from south to north, with the
+unit that each was placed for or the cover. A fix in a lane takes the clusters
+nearest the cells that it changes.
 
-=======  ========  ========
-Cluster  x (um)    y (um)
-=======  ========  ========
-39       1,280     270
-23       1,170     280
-6        980       330
-9        1,250     410
-1        1,080     530
-14       1,280     680
-58       940       680
-48       1,300     690
-8        920       720
-4        1,130     840
-17       860       920
-16       1,300     1,020
-0        1,010     1,070
-7        1,220     1,210
-44       900       1,230
-15       890       1,250
-51       1,150     1,300
-3        1,070     1,410
-12       1,300     1,480
-40       850       1,560
-11       900       1,590
-2        1,150     1,680
-29       1,210     1,730
-5        960       1,800
-20       1,160     1,840
-30       920       1,930
-=======  ========  ========
+=======  ========  ========  =====  =============
+Cluster  x (um)    y (um)    Holds  Placed for
+=======  ========  ========  =====  =============
+28       1,140.0   220.0     whole  cover
+40       1,170.0   220.0     whole  cover
+52       1,073.0   315.6     whole  lane 0
+53       1,073.0   315.6     flop   lane 0
+10       870.0     360.0     whole  cover
+12       1,280.0   450.0     whole  cover
+54       1,191.1   553.8     flop   lane 1
+1        1,100.0   560.0     whole  cover
+63       958.8     587.8     whole  lane 6
+64       958.8     587.8     flop   lane 6
+35       1,110.0   640.0     whole  cover
+7        890.0     780.0     whole  cover
+4        1,230.0   860.0     whole  cover
+26       1,310.0   870.0     whole  cover
+57       1,166.2   894.0     whole  lane 3
+58       1,166.2   894.0     flop   lane 3
+38       1,060.0   1,060.0   whole  cover
+2        1,020.0   1,080.0   whole  cover
+50       925.2     1,113.2   whole  read pipeline
+51       925.2     1,113.2   flop   read pipeline
+6        1,270.0   1,260.0   whole  cover
+11       850.0     1,280.0   whole  cover
+55       1,167.1   1,317.3   whole  lane 2
+56       1,167.1   1,317.3   flop   lane 2
+0        1,080.0   1,480.0   whole  cover
+30       1,150.0   1,480.0   whole  cover
+59       1,149.4   1,585.7   whole  lane 4
+60       1,149.4   1,585.7   flop   lane 4
+61       922.8     1,627.3   whole  lane 5
+62       922.8     1,627.3   flop   lane 5
+5        1,260.0   1,700.0   whole  cover
+65       1,028.9   1,744.5   whole  lane 7
+66       1,028.9   1,744.5   flop   lane 7
+3        970.0     1,780.0   whole  cover
+17       990.0     1,860.0   whole  cover
+=======  ========  ========  =====  =============
 
-Every unit has at least 20 spare gates and 4 spare flops within 200 um of the
-bounding box of its cells, so a fix of about 20 gates and 4 flops finds its
-cells in reach anywhere. The counts of the final layout of run 020 are given
-in the following table, from the project's spare check. A cluster can count
-for several units, because the boxes overlap.
+12.3 Spares near each unit
+--------------------------
 
-=================  ===============================  =====  =====
-Unit               Bounding box of its cells (um)   Gates  Flops
-=================  ===============================  =====  =====
-Write unit         (10, 34) to (147, 1232)          93     11
-SRAM channels      (148, 378) to (836, 1724)        258    32
-Read pipeline      (841, 752) to (1134, 1274)       96     12
-Lane 0             (841, 272) to (1310, 794)        104    13
-Lane 1             (1020, 367) to (1310, 786)       80     10
-Lane 2             (878, 219) to (1310, 786)        105    13
-Lane 3             (977, 726) to (1310, 1115)       96     12
-Lane 4             (939, 813) to (1310, 1504)       136    17
-Lane 5             (1030, 809) to (1310, 1848)      159    20
-Lane 6             (839, 809) to (1310, 1761)       184    23
-Lane 7             (842, 518) to (1310, 1947)       217    28
-Ring               (451, 11) to (907, 147)          48     6
-=================  ===============================  =====  =====
+Every unit has at least 20 spare gates and 4 spare flops on its own clock
+within 250 um of its median, so a fix of about 20 gates and 4 flops finds its
+cells in reach in every unit. The project's spare check takes the median as
+the upper median of the x and of the y of the unit's cells. Its counts on the
+final layout (run 021) are given in the following table. A cluster can count
+for several units.
+
+=================  ===================  =====  ===============
+Unit               Median (um)          Gates  Flops (clock)
+=================  ===================  =====  ===============
+Write unit         (86.6, 920.4)        24     4 ``pix_clk``
+SRAM channels      (573.8, 1,090.5)     32     5 ``lnk_clk``
+Read pipeline      (924.7, 1,109.4)     29     5 ``lnk_clk``
+Lane 0             (1,070.6, 319.4)     31     5 ``lnk_clk``
+Lane 1             (1,184.9, 553.8)     25     5 ``lnk_clk``
+Lane 2             (1,172.4, 1,321.1)   27     5 ``lnk_clk``
+Lane 3             (1,161.4, 894.0)     24     4 ``lnk_clk``
+Lane 4             (1,155.1, 1,597.1)   32     5 ``lnk_clk``
+Lane 5             (930.0, 1,634.8)     32     6 ``lnk_clk``
+Lane 6             (962.6, 584.0)       24     4 ``lnk_clk``
+Lane 7             (1,048.6, 1,748.2)   31     6 ``lnk_clk``
+Ring               (688.6, 92.6)        24     4 ``ring_clk``
+=================  ===================  =====  ===============
 
 The site of every cluster, with its domain, is listed in the placement stage's
 report of spare cells, and the hand-off netlist holds every spare under its

@@ -136,10 +136,11 @@ and each interface keeps its protocol with ``scan_clk`` in place of its own
 clock. The three domains then share one clock, and each two-flop synchronizer
 takes exactly two edges. A line that finds the read side idle is therefore
 committed on edge 2 after the edge that takes beat 511, and the lane word
-register takes its start code on edge 8. Every register is on a scan chain,
-and the lane inversion is not forced off, so the lane words keep the polarity
-of their lanes' ``lane_invert`` copies in capture, and a ``CONFIG`` push in
-capture changes it as in ``func``. The root muxes are plain muxes, so
+register takes its start code on edge 8. Every functional register is on a
+scan chain (the spare flops are not), and the lane inversion is not forced
+off, so the lane words keep the polarity of their lanes' ``lane_invert``
+copies in capture, and a ``CONFIG`` push in capture changes it as in
+``func``. The root muxes are plain muxes, so
 ``scan_mode`` must change only while ``scan_clk`` and the functional clocks are
 low.
 
@@ -460,10 +461,12 @@ write must come at least 0.4 us before that frame's first ``pix_sol``.
 during bring-up, before the first frame or between trial lines. Each lane
 loads its copy of its ``lane_invert`` bit from the shadow on every edge at
 which the load term is high. The load term is a register, set from no packet
-in flight or starting and from every lane's quiet flag (not in a packet and no
-end code in its lane word), which each lane registers first. It is therefore
-high throughout an idle link and follows the lanes by two edges. The lane words
-take the new polarity from the edge after the load.
+in flight, no packet starting and every lane's quiet flag (not in a packet and
+no end code in its lane word), which each lane registers first. It is
+therefore high throughout an idle link and follows the lanes by two edges. A
+packet start counts only outside the link reset, because a line that a
+``lnk_rst_n`` cut stays waiting through the reset. The lane words take the new
+polarity from the edge after the load.
 
 On an idle link a write therefore shows at the lanes at most 2 ``lnk_clk``
 edges after its push has ended. Counted from the ``ring_clk`` edge that takes
@@ -471,11 +474,15 @@ the write's last byte, it shows within 2 ``ring_clk`` and then 7 ``lnk_clk``
 edges when no push is in progress (about 140 ns with both clocks running), and
 within 9 ``ring_clk`` and 15 ``lnk_clk`` edges behind a push in progress
 (about 490 ns). A value that arrives while a packet is in flight is held back
-and shows from the fifth lane word after the packet's last end code. The last
-load before a packet comes on the edge at which the packet starts, so the
-polarity changes at least two words before a start code, and a packet never
-changes polarity part way. An inverted K28.5 is the K28.5 of the other
-disparity, so idle pairs and start and end codes decode in either polarity.
+and shows from the fifth lane word after the packet's last end code. If a line
+is waiting and the next packet starts at once, its start code comes within
+those words, and the value is then held until after that packet and shows
+from the fifth lane word after its last end code. The last load before a
+packet comes on the edge at which the packet starts, so the polarity changes
+at least two words before a start code, and a packet never changes polarity
+part way. The testbench run ``+test=lane_invert`` checks both cases. An
+inverted K28.5 is the K28.5 of the other disparity, so idle pairs and start
+and end codes decode in either polarity.
 The polarity shows in the data bytes and in the reset idle pair, and a change
 on an idle link costs a receiver one running disparity error.
 
@@ -502,8 +509,10 @@ Each reset must be held for the minimum length given in the slvsec_tx
 Transmitter Specification, section 6.3, with its domain's clock running. The
 ``pix_clk`` and ``ring_clk`` domains run from edge 3 after their reset rises,
 and the ``lnk_clk`` domain from edge 4, because its units take their reset
-through release registers one edge behind the synchronizer. The status
-counters of a domain read 0 after its reset.
+through release registers one edge behind the synchronizer. Edge 4 is the
+limit of 4 cycles, so the ``lnk_clk`` domain has no margin, and a reset that
+rises within the setup time of edge 1 moves it to edge 5 (section 1). The
+status counters of a domain read 0 after its reset.
 
 7.2 Buffer clear
 ----------------
@@ -598,6 +607,11 @@ the table below.
        idle pairs after it take the new polarity from the fifth lane word
        after the last end code at the earliest, so the first four lane words
        after the packet show the old polarity.
+   * - ``lane_invert`` write during a packet that the next packet follows at
+       once
+     - The next packet, whose line was waiting, starts before the value
+       shows and is sent whole in the old polarity. The value shows from the
+       fifth lane word after that packet's last end code.
    * - ``CONFIG`` write with ``pix_clk`` (or ``lnk_clk``) stopped
      - The push to that domain waits and completes within 6 edges after the
        clock restarts. The other domain's push is not delayed. A ``pix_sof``
@@ -619,8 +633,10 @@ the table below.
      - The reset idle pairs are sent in the polarity of the working copies,
        which ``lnk_rst_n`` keeps. The link is idle in reset, so a push that
        ends during the reset changes the polarity of the reset idle pairs as
-       on any idle link (section 6.3). An aborted packet's idle pairs keep its
-       polarity until the lanes are quiet and the load term has followed.
+       on any idle link (section 6.3). This holds also when the reset cut a
+       packet and its line is waiting, and the line is then sent again in
+       the new polarity. An aborted packet's idle pairs keep its polarity
+       until the lanes are quiet and the load term has followed.
    * - ``pix_rst_n`` around the commit edge
      - The line is either committed whole, with the pointer advanced, or
        refused. A damaged line is never committed.

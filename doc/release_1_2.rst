@@ -23,22 +23,26 @@ Inversion not forced off in scan    the lane words take the copy's polarity in  
 Reset release copies                ten ``lnk_clk`` copies, one edge after the      6.1
                                     synchronizer, all on the same edge
 Reset trees                         built by placement, at most eight loads a       6.1
-                                    buffer, held from repair
-Spare cells                         60 clusters of nine kinds, 540 spares at a      7.3
-                                    200 um pitch
+                                    buffer, local nets held from repair
+Spare cells                         58 clusters of nine kinds and 12 lone flops,    7.3
+                                    534 spares at a 250 um pitch
 Scan chains                         all 3,852 registers on eight chains of 478      7.4
                                     or 482 flops
 SRAM channels                       one placement region each                       7.2
 ==================================  ==============================================  ========
 
 ``signoff run --record`` on the layout of the committed flow gave SIGNOFF
-PASS with 29 checks passed, and every own check passed on it (run 020).
+PASS with 29 checks passed (run 021). ``make signoff`` from a clean clone of
+commit 3990117 rebuilt the same layout and gave SIGNOFF PASS with 30 checks
+passed and every own check passing, and the release bars passed (run 021).
+The first 1.2 layout (run 020) was changed after the design review of the
+respin (Design Review, findings P1 to P15).
 
 .. image:: spares.png
    :width: 300
 
-The picture shows the final layout with the 540 spare cells marked (run
-020). The spare set by region, for the next metal-only change, is listed in
+The picture shows the final layout with the 534 spare cells marked (run
+021). The spare set by region, for the next metal-only change, is listed in
 the Integration Notes, section 12.
 
 2 Views
@@ -56,24 +60,24 @@ own commits.
 
 The main figures of the release are given below, from sign-off (timing,
 drop, power) and the project's checks (recovery by domain, skew, spares),
-all of run 020. The same figures of releases 1.0 and 1.1 stand beside them
-in run 020's record.
+all of run 021. The same figures of releases 1.0 and 1.1 stand beside those
+of the first 1.2 layout in run 020's record.
 
 ==========================================  ====================  ======================================
 Figure                                      Target                Release 1.2
 ==========================================  ====================  ======================================
-Setup, slow corner, ``func`` / ``shift``     >= 0 ns               1.316 ns / 18.014 ns
-Hold, slow / fast corner                    >= 0 ns               0.167 ns / 0.045 ns
-Recovery, slow corner, ``lnk_clk``          >= 3.2 ns             6.550 ns (1.0: 1.880 ns)
-Removal, fast corner                        >= 0 ns               0.290 ns
-Clock skew, ``lnk`` / ``pix`` / ``ring``    <= 0.6 ns             0.547 / 0.381 / 0.040 ns
-Insertion delay, worst domain and scene     <= 2.7 ns             2.209 ns ``lnk_clk`` in shift
+Setup, slow corner, ``func`` / ``shift``     >= 0 ns               1.282 ns / 18.156 ns
+Hold, slow / fast corner                    >= 0 ns               0.299 ns / 0.089 ns
+Recovery, slow corner, ``lnk_clk``          >= 3.2 ns             4.200 ns (1.0: 1.880 ns)
+Removal, fast corner                        >= 0 ns               0.257 ns
+Clock skew, ``lnk`` / ``pix`` / ``ring``    <= 0.6 ns             0.429 / 0.366 / 0.035 ns
+Insertion delay, worst domain and scene     <= 2.7 ns             2.087 ns ``lnk_clk`` in shift
 Utilization                                 52%                   52.6% (floorplan check)
-Spares, share of placed cells               1 to 2%               540 (1.8%), and 180 tie cells
-Spare distance, worst kind                  <= 200 um             188.5 um (flop)
+Spares, share of placed cells               1 to 2%               534 (1.8%), and 186 tie cells
+Spare distance, worst kind                  <= 250 um             247.2 um (flop)
 Chain lengths                               balanced              478 to 482 flops
-Static drop, fed at the strap ends only     <= 3%                 0.695% VDD, 0.775% VSS
-Power, workload, typical corner             none                  40.1 mW
+Static drop, fed at the strap ends only     <= 3%                 0.713% VDD, 0.803% VSS
+Power, workload, typical corner             none                  40.2 mW
 Restart after reset release, ``lnk_clk``     <= 4 cycles           4
 ==========================================  ====================  ======================================
 
@@ -81,8 +85,10 @@ Restart after reset release, ``lnk_clk``     <= 4 cycles           4
 ============
 
 The ``lnk_clk`` domain runs 4 cycles after its reset releases, at the limit,
-because the release copies add a stage. Repair resized most of the reset
-tree buffers at the clock tree stage, though it added none. The bench's
+because the release copies add a stage (Design Review, P2). A value held
+back by a packet waits past a packet that follows within four words (P3).
+Repair buffers the long reset nets against coupling, which costs recovery
+(6.55 ns held, 4.20 ns now) but leaves no coupling warning. The bench's
 assertions on the polarity copy and the release copies run in the project's
 own check (``make bench-rtl-checks``), not in sign-off's bench. The open
 items of 1.0 that the README lists still stand.

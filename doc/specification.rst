@@ -445,26 +445,38 @@ running disparity errors, and in the reset idle pair, whose disparity is
 fixed.
 
 The load term is a single register in the read pipeline,
-``invert_load <= !in_flight && !start && &quiet_held``, where ``start`` is the
-read controller's packet start and ``quiet_held`` is the quiet flag that each
-lane registers for itself. In release 1.1 the term gathered the quiet flags of
-all eight lanes without a register and reached every lane across 1.6 mm in the
-same cycle, which was the ECO's worst new path, with 0.5 ns of margin. The
-registered term leaves the timing on an idle link as it was in 1.1. The last
-load before a packet still comes on the packet's start edge, so the polarity
-changes at least two words before a start code. After a packet the term rises
-two edges later than in 1.1, and a value held back by the packet shows from the
-fifth lane word after the last end code. A packet never changes polarity part
-way.
+``invert_load <= !in_flight && !(start && rst_n) && &quiet_held``. Here
+``start`` is the read controller's packet start, ``rst_n`` is the read
+pipeline's release register (section 6.1) and ``quiet_held`` holds each
+lane's quiet flag, registered. In release 1.1 the term gathered the quiet
+flags of all eight lanes without a register and reached every lane across
+1.6 mm in the same cycle, which was the ECO's worst new path, with 0.5 ns of
+margin. The registered term leaves the timing on an idle link as it was in
+1.1. The ``quiet_held`` registers and the polarity copies belong to the lanes
+in the RTL, while placement puts them by their loads, near the load term, and
+their paths have over 4.7 ns of slack.
+
+The last load before a packet still comes on the packet's start edge, so the
+polarity changes at least two words before a start code. After a packet the
+term rises two edges later than in 1.1, and a value held back by the packet
+shows from the fifth lane word after the last end code. When a line is waiting
+and the next packet starts at once, its start code comes within those words
+and holds the term low, so the value waits until after that packet and shows
+from the fifth lane word after its last end code. A packet never changes
+polarity part way.
 
 The term is the registered form of the idle condition that the clock stop
 handshake uses, so a stopped or reset link, which is idle, takes the new
-polarity once its push ends. Like the other ``lnk_clk`` configuration, the
-shadow and the working copies are retained through ``lnk_rst_n`` and cleared
-only by the buffer clear, after which the ring pushes every field again. The
-timing of a push and the outcome of every write that meets a packet, a push, a
-clock stop or a reset are specified in the slvsec_tx Interface Specification,
-sections 6.3 and 8.
+polarity once its push ends. The start term counts only outside the read
+pipeline's reset, because a ``lnk_rst_n`` that cuts a packet leaves its line
+waiting, and the waiting line holds ``start`` high through the reset. A push
+that ends in such a reset therefore changes the reset idle pairs at once, as
+in release 1.1, and the line is sent again in the new polarity. Like the other
+``lnk_clk`` configuration, the shadow and the working copies are retained
+through ``lnk_rst_n`` and cleared only by the buffer clear, after which the
+ring pushes every field again. The timing of a push and the outcome of every
+write that meets a packet, a push, a clock stop or a reset are specified in
+the slvsec_tx Interface Specification, sections 6.3 and 8.
 
 The status counters live in their own domains and reach the ring through a
 continuous snapshot handshake for each source domain. A disabled lane sends idle
@@ -509,44 +521,61 @@ reset at all.
 
 The layout builds every reset tree during placement, by location. It first
 takes out the buffers that timing-driven global placement has put on the reset
-nets (111 on the layout of run 020). The loads of each net are then halved
-along the longer side of their spread until every group holds at most 8, a
-``sg13g2_buf_4`` is placed at the centre of each group, and the same is
-repeated one level up until the driver has at most 8 loads. A ``sg13g2_buf_8``
-beside the driver closes the tree. The whole tree is then held from repair
-(``dont_touch``), because repair otherwise strings buffers along the reset nets
-against coupling. In release 1.0 that cost 1.25 ns of recovery (run 017), and a
-first layout of release 1.2 without the hold put 28 buffers on the read
-pipeline's tree and 19 on the synchronizer's feed, for a recovery of 3.93 ns
-and then 4.53 ns. No buffer that the flow did not build is on any reset tree of
-the final layout.
+nets (111 on the first layout of release 1.2, run 020). The loads of each net
+are then halved along the longer side of their spread until every group holds
+at most 8, a ``sg13g2_buf_8`` is placed at the centre of each group, and the
+same is repeated one level up until the driver has at most 8 loads. A
+``sg13g2_buf_8`` beside the driver closes the tree.
+
+A tree that drives a unit's registers is then held from repair, with
+``dont_touch`` on its nets and on its buffers, so repair neither adds buffers
+there nor resizes them. Every net of a tree whose pins span more than
+300 um (half perimeter of their box) is left free, and so is the feed from
+the ``lnk_clk`` synchronizer to the ten release registers. The layout
+tool's repair warned that coupling could disturb such a long held net, and a
+glitch there could release or reset a whole unit, so repair buffers these
+wires like any other long net.
+
+Repair that strings buffers along the reset nets costs recovery. In release
+1.0 it cost 1.25 ns (run 017), and the first attempts at release 1.2 without a
+hold reached 3.93 ns and then 4.53 ns. The first layout of release 1.2 held
+every tree and reached 6.61 ns, but repair resized most of its held buffers
+and warned that coupling could disturb the held feed to the release registers
+(run 020). The final layout gives part of that margin to the buffers on the
+long nets.
 
 The reset trees are listed in the following table, as the project's reset
-check measures them on the layout of run 020 at the slow corner. The delay is
-that of the release edge from the driver to the farthest pin.
+check measures them on the final layout (run 021) at the slow corner. The
+delay is that of the release edge from the driver to the farthest pin. The
+buffers are counted as those that placement built and those that repair added.
 
-======================  ===============================================  ====  =====  =======  ============
-Tree                    Driver                                           Pins  Depth  Buffers  Delay (ns)
-======================  ===============================================  ====  =====  =======  ============
-``lnk_clk`` copies      ``u_lnk_reset_sync``                             10    2      3        0.56
-Read pipeline           ``u_lnk_datapath.u_release``                     75    3      13       0.92
-Each lane               ``u_lnk_datapath.g_lane[n].u_lane.u_release``    43    2      7        0.52 to 0.74
-Status snapshot         ``u_lnk_status_release``                         3     1      1        0.22
-``pix_clk`` domain      ``u_pix_reset_sync``                             51    2      8        0.78
-``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21       0.94
-======================  ===============================================  ====  =====  =======  ============
+======================  ===============================================  ====  =====  ==============  ============
+Tree                    Driver                                           Pins  Depth  Buffers         Delay (ns)
+======================  ===============================================  ====  =====  ==============  ============
+``lnk_clk`` copies      ``u_lnk_reset_sync``                             10    22     3 + 22 repair   3.42
+Read pipeline           ``u_lnk_datapath.u_release``                     75    16     11 + 23 repair  2.62
+Each lane               ``u_lnk_datapath.g_lane[n].u_lane.u_release``    43    2      7               0.33 to 0.89
+Status snapshot         ``u_lnk_status_release``                         3     1      1               0.14
+``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
+``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
+======================  ===============================================  ====  =====  ==============  ============
+
+The check also finds three reset drivers of two pins each (``rebuffer1739``,
+``rebuffer1740`` and ``_39209_``), each with one built buffer and at most
+0.15 ns. Of the buffers on the reset trees, 46 were not built by the flow.
 
 The recovery and removal of each domain are given below, from the project's
-reset check with the flow's extraction of the layout of run 020. The
-``lnk_clk`` recovery is held to a target of at least 3.2 ns at the slow corner.
-Release 1.0's sign-off figures are given in section 12.
+reset check with the flow's extraction of the final layout (run 021). The
+``lnk_clk`` recovery is held to a target of at least 3.2 ns at the slow
+corner, which it meets. Release 1.0's sign-off figures are given in
+section 12.
 
 ============  ==========================  =========================
 Domain        Recovery, slow corner (ns)  Removal, fast corner (ns)
 ============  ==========================  =========================
-``lnk_clk``   6.61                        0.30
-``pix_clk``   8.06                        0.45
-``ring_clk``  36.97                       0.49
+``lnk_clk``   4.31                        0.26
+``pix_clk``   8.20                        0.32
+``ring_clk``  37.38                       0.41
 ============  ==========================  =========================
 
 6.2 Reset and stop events
@@ -604,9 +633,19 @@ Combined clear    both low together            600 ns
 
 After release every domain is running within 4 of its own cycles. The
 ``lnk_clk`` domain needs all 4, one more than in release 1.1 because of its
-release registers (section 6.1), so its margin is zero. The first access that
-each domain takes after its reset is given in the slvsec_tx Interface
-Specification, section 7.3.
+release registers (section 6.1), so it runs from the fourth edge, the limit
+of the requirement, with no margin. A release inside the synchronizer's setup
+window of an edge is taken one edge later, as in every domain.
+
+The release registers are kept despite the zero margin. They are the registered fan-out
+of equal depth that gives every lane the same release edge. Making them the
+synchronizer's second stage would give the first stage ten loads, so that a
+late resolution could release the lanes on different edges, and a single tree
+without them would lose the trees of the units. The testbench's restart
+figure is 4 in every run.
+
+The first access that each domain takes after its reset is given in the
+slvsec_tx Interface Specification, section 7.3.
 
 6.4 Combined reset and buffer clear
 -----------------------------------
@@ -716,17 +755,17 @@ Step                                               Edges            Time (us)
 =================================================  ===============  ===========
 Write pointer synchronized into ``lnk_clk``        3 ``lnk_clk``    0.026
 First packet, aborted at its end                   540 ``lnk_clk``  4.696
-Reset of minimum length and start                  8 + 3            0.096
+Reset of minimum length and start                  8 + 4            0.104
 Packet sent again                                  540 ``lnk_clk``  4.696
 Read pointer synchronized into ``pix_clk``         3 ``pix_clk``    0.030
-Total                                                               9.544
+Total                                                               9.552
 =================================================  ===============  ===========
 
-The condition 2T - 5.12 us >= 9.544 us gives T >= 7.33 us, and the line period
-specified for this case is 7.5 us. The 0.34 us left over allows a ``lnk_rst_n``
-of up to 46 edges. The period holds for one such reset in any two consecutive
-packets. Two resets in consecutive packets delay the second line's bank by
-another packet time, and a line can then be refused.
+The condition 2T - 5.12 us >= 9.552 us gives T >= 7.336 us, and the line
+period specified for this case is 7.5 us. The 0.33 us left over allows a
+``lnk_rst_n`` of up to 45 edges. The period holds for one such reset in any
+two consecutive packets. Two resets in consecutive packets delay the second
+line's bank by another packet time, and a line can then be refused.
 
 At the full line rate of 5.12 us a ``lnk_rst_n`` more than about 40 cycles into
 a packet makes line N+2 find no free bank. That line is refused and counted, and
@@ -790,8 +829,8 @@ Core less keep-out                         2,657,863 um2
 =========================================  =============================================
 
 Release 1.2 keeps this outline. Its utilization at the floorplan check of the
-layout of run 020 is 52.6%, spare cells (section 7.3) included, and that of
-release 1.0 is given in section 12.
+final layout is 52.6% (run 021), from 495,707 um2 of cells with the spare
+cells of section 7.3, and that of release 1.0 is given in section 12.
 
 7.2 Placement of the SRAMs and regions
 --------------------------------------
@@ -863,9 +902,10 @@ and the grid on every layer up to TopMetal1. Signals route on Metal2 to Metal5.
 7.3 Spare cells
 ---------------
 
-The layout holds spare cells for metal-only changes in 60 clusters. Every
+The layout holds spare cells for metal-only changes in 70 clusters. A whole
 cluster has one cell of each kind in the following table and three
-``sg13g2_tielo`` cells, each of which ties at most 8 inputs.
+``sg13g2_tielo`` cells, each of which ties at most 8 inputs. A cluster that
+holds a lone flop has one tie.
 
 =========  ====================  ==========================================
 Kind       Cell                  Use
@@ -881,43 +921,90 @@ Kind       Cell                  Use
 ``flop``   ``sg13g2_sdfrbpq_1``  scan flop with asynchronous reset
 =========  ====================  ==========================================
 
-The clusters hold 480 gates and 60 flops, 540 spares in all, which is 1.81% of
-the 29,819 placed standard cells of run 020, and 180 tie cells. A spare is
-named ``spare_<cluster>_<kind>_0`` and a tie ``spare_<cluster>_tie_<n>``. Every
+The final layout holds 58 whole clusters and 12 lone flops, so 464 gates and
+70 flops, 534 spares in all. They are 1.79% of the 29,757 placed standard
+cells, and they take 186 tie cells (run 021). A spare is named
+``spare_<cluster>_<kind>_0`` and a tie ``spare_<cluster>_tie_<n>``. Every
 input of a spare is tied low, so a spare flop is held in reset with
 ``RESET_B``, ``D``, ``SCD`` and ``SCE`` low, and every output is unloaded. The
 gates and the ties are ``dont_touch``. The flops are not, because a
-``dont_touch`` flop stops the clock tree builder. A spare flop's clock pin is on
-its domain's root clock (section 9), and a fix rewires its reset and inputs.
-The spare flops are on no scan chain.
+``dont_touch`` flop stops the clock tree builder. A spare flop's clock pin is
+on the root clock of its cluster's domain (section 9), and a fix rewires its
+reset and inputs. The spare flops are on no scan chain (section 7.4).
 
-The sites are chosen after legalization, by a greedy cover of the placed logic,
-port and repair buffers included, with sites within 175 um (Manhattan) of every
-cell. A site whose cells all lie within reach of other sites is dropped, and a
-second legalization then places the spares. The stated pitch requires every
-standard cell to lie within 200 um (Manhattan) of a spare of each kind, and the
-25 um between the site radius and the pitch is the legalizer's allowance. On the
-final layout of run 020 the worst distance is 180 to 189 um by kind (188.5 um
-for the flop), and the 99th percentile is about 170 um.
+The stated pitch requires every standard cell to lie within 250 um
+(Manhattan) of a spare of each kind. The sites are chosen after legalization,
+by a greedy cover with a radius of 210 um. The cover takes the placed logic,
+port and repair buffers included, and points every 20 um along the middle of
+each gap between SRAM pairs, because the gaps are left to the clock tree and
+repair buffers, which come later. A site whose cells all lie within reach of
+other sites is dropped, and the cover of the final layout has 45 clusters.
+The 40 um between the radius and the pitch is left to the legalizer and to
+the buffers that later stages add where no logic was.
 
-Each unit (the write unit, the SRAM channels, the read pipeline, each lane and
-the ring) has at least 20 spare gates and 4 spare flops within the pitch of
-the bounding box of its cells. A fix of about 20 gates and 4 flops therefore
-finds its cells within 200 um in every region. The clusters are listed by
-region in the slvsec_tx Integration Notes, section 12.
+Each unit then gets spares of its own. The units and their clocks are given
+in the following table, with the instances that make up each unit.
+
+=================  =====================================================  ============
+Unit               Instances                                              Clock
+=================  =====================================================  ============
+Write unit         ``u_write_unit``                                       ``pix_clk``
+SRAM channels      ``u_buffer``                                           ``lnk_clk``
+Read pipeline      ``u_lnk_datapath.u_read``, ``u_pack`` and ``u_frame``  ``lnk_clk``
+Lane n             ``u_lnk_datapath.g_lane[n]``                           ``lnk_clk``
+Ring               ``u_ring_ctrl``                                        ``ring_clk``
+=================  =====================================================  ============
+
+The median of a unit is the upper median of the x and of the y of its cells.
+While fewer than 20 spare gates lie within 210 um of it, placement adds a
+whole cluster at the unit's cell nearest the median, with its flop on the
+unit's clock. While fewer than 4 spare flops on the unit's clock lie there,
+it adds a lone flop. On the final layout this added 13 whole clusters and 12
+lone flops (run 021), and a second legalization then placed every spare. A
+fix of about 20 gates and 4 flops in a unit therefore finds them within the
+pitch of the unit's median, the flops on the unit's clock.
+
+The project's spare check measures, for each kind, the distance from every
+standard cell to the nearest spare of that kind, and counts each unit's gates
+and own-clock flops within the pitch of its median. The distances of the final
+layout are given in the following table (run 021). The worst cell of every
+kind is the same repair buffer (``rebuffer7068``).
+
+=========  ===================  ====================  ======
+Kind       Worst distance (um)  99th percentile (um)  Spares
+=========  ===================  ====================  ======
+``nand2``  232.1                201.1                 58
+``nor2``   234.1                199.8                 58
+``inv``    224.6                201.1                 58
+``xor2``   238.7                197.5                 58
+``mux2``   232.6                200.6                 58
+``aoi21``  226.6                199.3                 58
+``oai21``  229.0                200.0                 58
+``buf``    233.9                199.3                 58
+``flop``   247.2                199.8                 70
+=========  ===================  ====================  ======
+
+Every unit has at least 20 gates and 4 flops on its clock within the pitch of
+its median. The count of each unit and the clusters of each region are given
+in the slvsec_tx Integration Notes, section 12.
 
 7.4 Scan chains
 ---------------
 
-Every one of the 3,852 registers of the block is on one of the eight scan
-chains, which the layout flow stitches after placement, and chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. In shift every domain runs on ``scan_clk``
-through its root clock mux, so a chain may run from one domain into the next,
-and the chains are cut to equal length across the domains. The domains follow
-one another, largest first. Each domain is ordered in bands by y of one
-chain's length, with a serpentine over 30 um strips in each band. The first
-stage of a synchronizer always stays right before its second stage, so no cut
-falls between them. The chains of run 020 are listed in the following table.
+Every one of the 3,852 functional registers of the block is on one of the
+eight scan chains, which the layout flow stitches after placement, and chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. The spare flops of section 7.3
+are on no chain. In shift every domain runs on ``scan_clk`` through its root
+clock mux, so a chain may run from one domain into the next, and the chains
+are cut to equal length across the domains. The domains follow one another,
+largest first. Each domain is ordered in bands by y of one chain's length,
+with a serpentine over 30 um strips in each band.
+
+The first stage of a synchronizer always stays right before its second stage,
+so no cut falls between them. The stitching finds the first stages by their
+names as the database holds them, with escaped brackets and bus bits, and on
+the final layout every first stage sits right before its second stage. The
+chains of the final layout (run 021) are listed in the following table.
 
 ======  ===================================  =========
 Chain   Domains                              Flops
@@ -942,10 +1029,10 @@ In capture every register loads its functional next state on ``scan_clk``
 inversion applies in capture, so a lane word captures in the polarity of its
 lane's working copy. Release 1.1 forced the inversion off while ``scan_mode``
 was 1, because its new registers were on no chain and not set by a
-pattern. In release 1.2 every register is scanned, so a capture with
-``lane_invert`` set is deterministic, and a force-off would leave the polarity
-input of each lane's exclusive-OR untestable in capture. The force-off is
-therefore dropped.
+pattern. In release 1.2 every functional register is scanned, so a capture
+with ``lane_invert`` set is deterministic, and a force-off would leave the
+polarity input of each lane's exclusive-OR untestable in capture. The
+force-off is therefore dropped.
 
 8 Power grid
 ============
@@ -1050,19 +1137,38 @@ spare, so each read clock leads the earliest ``lnk_clk`` register by 0.15 to
 with the read clocks among its sinks it built the ``lnk_clk`` tree about 0.4 ns
 deeper. The read clock pins are therefore left off the tree while it is built,
 and each then joins the latest tree net within 300 um that is early enough.
-The write clocks are built with the tree and may arrive within 0.2 ns either
-side of the earliest ``pix_clk`` register. A pin that leads its window gets
-``sg13g2_buf_2`` delay buffers on its own pin, since without a bound the tree
-builder once clocked the middle pair's write clocks 0.7 ns ahead of the write
-registers behind the write clock gate (run 004). Each pin, with the net that it
-joined and its buffers, is listed in the clock tree stage's report of SRAM
-clocks. The measured skew and insertion delay, SRAM pins included, are given in
-section 12.
+The write clocks are built with the tree and may arrive from 0.2 ns before
+to 0.4 ns after the earliest ``pix_clk`` register. The late bound is the
+tree's own skew bound, so that every write clock keeps its own branch. A write
+clock that was hung on a net 973 um away came out 0.24 ns earlier after
+extraction than estimated and broke the 0.6 ns skew limit. A pin that leads
+its window gets ``sg13g2_buf_2`` delay buffers on its own pin, at most 10 a
+pin, since without a bound the tree builder once clocked the middle pair's
+write clocks 0.7 ns ahead of the write registers behind the write clock gate
+(run 004). Each pin, with the net that it joined and its buffers, is listed in
+the clock tree stage's report of SRAM clocks. On the final layout every write
+clock stays on its own branch, up to 0.2 ns after the earliest ``pix_clk``
+register, and every read clock leads the earliest ``lnk_clk`` register by 0.19
+to 0.30 ns with at most one delay buffer, as that report estimates them
+(run 021).
+
+The skew and insertion delay of the final layout, SRAM pins included, are
+given in the following table, from the project's clock tree check with the
+flow's extraction (run 021). Those of release 1.0 are given in section 12.
+
+============  =====================  ===================================
+Clock         Skew, slow corner      Insertion delay, worst scene
+============  =====================  ===================================
+``lnk_clk``   0.429 ns               2.087 ns (``shift``, slow corner)
+``pix_clk``   0.366 ns               1.969 ns (``shift``, slow corner)
+``ring_clk``  0.035 ns               1.952 ns (``shift``, slow corner)
+============  =====================  ===================================
 
 The clock pin of each spare flop (section 7.3) is on the ungated root clock of
-the domain of its nearest register, behind the root mux. The tree is then
-built and balanced with the spare flops among its sinks, so a fix that uses
-one leaves the tree as it is.
+its cluster's domain, behind the root mux. A cluster of the cover takes the
+domain of the register nearest its site, and a cluster added for a unit takes
+the unit's clock. The tree is then built and balanced with the spare flops
+among its sinks, so a fix that uses one leaves the tree as it is.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` as the
 test enable. They gate each lane's encoders between packets, the write unit
@@ -1206,7 +1312,9 @@ all clocks running. The runs are selected by plusargs, as listed below.
        another push, twice with ``lnk_clk`` stopped, just before, during and
        just after ``lnk_rst_n``, through a reset that cuts a packet, and aimed
        at packet starts, an inverted disabled lane, and a buffer clear of 650
-       to 950 ns. The run fails unless each case happened. Prints the
+       to 950 ns. A push ends inside a reset of at least 30 edges that cut a
+       packet, and a write is held back by a packet that the next packet
+       follows at once. The run fails unless each case happened. Prints the
        inversion latency figure.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
@@ -1227,7 +1335,11 @@ in the two words before a start code. It shows a new value on an idle link
 within 2 ``ring_clk`` and then 7 ``lnk_clk`` edges when the push is free (9 and
 15 with a push in flight), a value held back by a packet from the fifth word
 after the last end code (``POLARITY_AFTER_END``), and 0 during a buffer clear
-until the ring's value is pushed again.
+until the ring's value is pushed again. In ``+test=lane_invert`` a push that
+ends in a reset that cut a packet must also show in the reset idle pairs and
+in the packet sent again, and a value held back by a packet that the next
+packet follows at once must show from the fifth word after that next packet's
+last end code.
 
 The runs print ``FIGURE drain_cycles``, ``FIGURE latency_cycles``, ``FIGURE
 restart_cycles`` and ``FIGURE invert_cycles``, the last being the ``lnk_clk``
@@ -1315,12 +1427,14 @@ it does not measure. They are listed in the following table.
        reset tree (section 6.1), and no shape on TopMetal2.
    * - Floorplan
      - part of ``make own-checks``
-     - The floorplan targets of section 7, and chains that differ in length
-       by at most 40 flops.
+     - The floorplan targets of section 7, chains that differ in length by
+       at most 40 flops, and no chain that ends on a synchronizer's first
+       stage.
    * - Pin compare
      - ``make pin-compare``
-     - The outline, the keep-out and every pin's place, layer and order equal
-       to a committed table made from the 1.0 layout.
+     - The die area, the keep-out (its placement and routing blockages) and
+       every pin's place, layer and order equal to a committed table made
+       from the 1.0 layout.
    * - Spare distance
      - ``make spare-distance``
      - The pitch and the count near each unit of section 7.3, spares between
@@ -1332,10 +1446,13 @@ it does not measure. They are listed in the following table.
        flops left out.
    * - Scan capture
      - ``make scan-capture``
-     - On the final netlist, one capture with lanes 0, 3, 5 and 7 inverted and
-       one with lanes 1, 2, 4 and 6 inverted, each against a copy with no lane
-       inverted. Exactly the inverted lanes' 20 lane word bits must be
-       complemented, and every other register must be equal.
+     - On the final netlist, four captures with lanes {1, 3, 5, 7},
+       {2, 3, 6, 7}, {4, 5, 6, 7} and {0, 2, 4, 6} inverted, each against a
+       copy with no lane inverted. The sets separate every pair of lanes.
+       Exactly the inverted lanes' 20 lane word bits must be complemented,
+       every other register must be equal, and each polarity copy must hold,
+       load from the shadow or clear consistently. A register fed from an
+       SRAM output is left out where the SRAM model leaves it unknown.
    * - Fold equivalence
      - ``make fold-equivalence``
      - The RTL of release 1.2 against that of release 1.1, register by
@@ -1358,9 +1475,11 @@ it does not measure. They are listed in the following table.
      - No marker of the kit's strict antenna deck.
 
 The pin compare, spare, scan capture, fold and bench RTL checks each have a
-self-test that must fail on a damaged input. On the layout of run 020 the pin
-compare passed 7 items, the spare check 28 with none failed, the scan shift
-all eight chains and the scan capture 11 items.
+self-test that must fail on a damaged input. The scan capture's self-test
+includes a lane word wired to another lane's polarity copy. On the final
+layout (run 021) the floorplan check passed 75 items, the pin compare 10, the
+spare check 28 and the scan capture 22, with none failed. The scan shift
+passed through all eight chains on the layout of run 020.
 
 The fold equivalence proves that release 1.2 differs from release 1.1 only by
 the intended changes. Its outcome is given in the following table.
@@ -1395,6 +1514,12 @@ the intended changes. Its outcome is given in the following table.
    * - Registers renamed (``lane_invert[n]`` to ``g_lane[n].u_lane.invert``)
      - 8
 
+The fold cuts the 19 registers of release 1.2 alone into free inputs, so it
+does not compare their own logic. That logic rests on the testbench and its
+RTL assertions (``make bench-rtl-checks``), which catch a load term without
+``!in_flight``. The outcome above is that of the RTL of the final layout
+(run 021).
+
 12 Results
 ==========
 
@@ -1403,8 +1528,9 @@ whole sign-off of the layout that the flow of the 1.0 commit builds, repeated
 from a clean checkout and with the release bars in run 016, and the clock tree
 figures come from the project's clock tree check on that layout, SRAM pins
 included, with the flow's extracted wires. The bench figures are the most that
-any run of the 1.0 testbench printed. The figures of release 1.2 measured so
-far are given in the sections that they belong to, from the layout of run 020.
+any run of the 1.0 testbench printed. The figures of release 1.2 from the
+project's own checks are given in the sections that they belong to, from the
+final layout (run 021).
 
 .. list-table::
    :header-rows: 1

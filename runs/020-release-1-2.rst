@@ -8,6 +8,8 @@ Run 020: release 1.2 built from RTL and signed off
 
 Release 1.2 is built again from RTL with release 1.1's lane inversion in
 the RTL, every register on a scan chain, spare cells and built reset trees.
+This run is its first layout; the design review of the respin changed it,
+and run 021 judged the final one.
 The layout of the committed flow at commit ``ece3f04`` (final DEF sha256
 ``4198bd2d913d9904``, the same from two builds in separate folders) was
 judged in full and its figures written to ``runs/signoff.csv``::

@@ -41,6 +41,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 018    lane inversion ECO            sign-off      1.30    0      0.30   0         0      482,090
 019    clean make signoff, 1.0, 1.1  sign-off      1.30    0      0.30   \-        0      482,090
 020    release 1.2 from RTL          sign-off      1.32    0      0.17   0         0      494,281
+021    review fixes of 1.2           sign-off      1.28    0      0.30   0         0      495,712
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
@@ -70,6 +71,8 @@ incremental global route.
 Run 019 rebuilt both releases from a clean checkout of commit ``14a4742``;
 its row gives the ECO's figures, and 1.0's are those of run 015.
 
-Run 020 is release 1.2, built again from RTL with the inversion, the
-spares and the reset trees; its figures replace 1.0's under the name
-``slvsec_tx`` in ``signoff.csv``, and 1.1's rows stay under their own name.
+Run 020 is the first layout of release 1.2, built again from RTL with the
+inversion, the spares and the reset trees; its figures replaced 1.0's
+under the name ``slvsec_tx`` in ``signoff.csv``, and 1.1's rows stay under
+their own name. Run 021 is the final 1.2 layout after the review of the
+respin, and its figures replace run 020's.
