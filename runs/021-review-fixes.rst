@@ -69,28 +69,60 @@ recovery path is that feed, into lane 3's copy. The target of at least
 net remains in any stage. The lanes' trees stay held, 0.33 to 0.89 ns
 from copy to farthest pin.
 
-Figures of the final layout
----------------------------
+Figures of the three releases
+-----------------------------
 
-======================================================  =========================
-Figure                                                  1.2, this run
-======================================================  =========================
-placed standard cells, spares, tie cells of spares      29,758, 464 + 70, 186
-registers, all on chains, chain lengths                 3,852, 478 to 482
-utilization, cells and SRAMs over core less keep-out    52.6%
-setup ``func`` slow, typ, fast (ns)                     1.282, 2.637, 3.187
-setup ``shift`` slow, typ, fast (ns)                    18.156, 19.935, 20.906
-hold ``func`` and ``shift`` slow, typ, fast (ns)        0.299, 0.159, 0.089
-recovery slow, ``lnk`` / ``pix`` / ``ring`` (ns)        4.31 / 8.20 / 37.38
-removal fast, ``lnk`` / ``pix`` / ``ring`` (ns)         0.26 / 0.32 / 0.41
-skew slow, ``lnk`` / ``pix`` / ``ring`` (ns)            0.429 / 0.366 / 0.035
-insertion, worst scene (ns)                             2.087 ``lnk_clk`` in shift
-global route overflow, router and DRC markers, LVS      0, 0, 0, clean
-static drop, fed along the straps; at their ends        0.105%; 0.713%, 0.803%
-power, workload, typical corner (mW)                    40.2
-cell area (um2)                                         495,712
-worst spare distance, flop / NAND2 (um)                 247.2 / 232.1
-======================================================  =========================
+The following table gives the main figures of 1.0, 1.1 and the final 1.2
+layout. Timing, drop, power and DRC are sign-off's, at its extraction with
+5% OCV (1.0 run 015, 1.1 run 018, 1.2 this run). Recovery and removal by
+domain, skew, insertion and the spare distance come from the project's
+checks on the flow's extraction, run on all three layouts (1.0 and 1.1 in
+run 020, from their rebuilt DEFs).
+
+======================================================  ======================  ======================  ======================
+Figure                                                  1.0                     1.1                     1.2
+======================================================  ======================  ======================  ======================
+placed standard cells, with spares                      28,616                  28,989                  29,758
+spares (gates + flops), tie cells of spares             \-                      \-                      464 + 70, 186
+registers, on scan chains                               3,801, 3,801            3,833, 3,801            3,852, 3,852
+chain lengths (flops)                                   178 to 542              178 to 542              478 to 482
+utilization, cells and SRAMs over core less keep-out    51.9%                   \-                      52.6%
+setup ``func`` slow, typ, fast (ns)                     1.297, 2.626, 3.149     1.297, 2.576, 3.124     1.282, 2.637, 3.187
+setup ``shift`` slow, typ, fast (ns)                    17.792, 19.814, 20.917  17.781, 19.809, 20.915  18.156, 19.935, 20.906
+hold ``func`` slow, typ, fast (ns)                      0.300, 0.166, 0.079     0.300, 0.166, 0.082     0.299, 0.159, 0.089
+hold ``shift`` slow, typ, fast (ns)                     0.301, 0.166, 0.079     0.301, 0.166, 0.082     0.299, 0.159, 0.089
+recovery slow, ``lnk`` / ``pix`` / ``ring`` (ns)        1.98 / 7.64 / 36.29     1.94 / 7.64 / 36.29     4.31 / 8.20 / 37.38
+removal fast, ``lnk`` / ``pix`` / ``ring`` (ns)         0.30 / 0.28 / 0.33      0.32 / 0.28 / 0.33      0.26 / 0.32 / 0.41
+skew slow, ``lnk`` / ``pix`` / ``ring`` (ns)            0.455 / 0.401 / 0.031   0.455 / 0.401 / 0.038   0.429 / 0.366 / 0.035
+insertion, worst scene, ``lnk`` / ``pix`` / ``ring``    1.837 / 1.862 / 1.997   1.838 / 1.862 / 2.005   2.087 / 1.969 / 1.952
+global route overflow (tracks)                          0                       0                       0
+router markers, DRC markers, LVS                        0, 0, clean             0, 0, clean             0, 0, clean
+static drop, fed along the straps                       0.094%                  0.094%                  0.105%
+static drop VDD, VSS, fed at the strap ends             0.672%, 0.737%          0.676%, 0.743%          0.713%, 0.803%
+power, workload, typical corner (mW)                    39.7                    39.9                    40.2
+cell area (um2)                                         476,681                 482,090                 495,712
+worst spare distance, flop / NAND2 (um)                 \-                      \-                      247.2 / 232.1
+======================================================  ======================  ======================  ======================
+
+The worst recovery path of 1.2 at the slow corner, from the project's
+check, is the feed from the synchronizer to a lane's release copy, which
+repair buffered along its 1.2 mm::
+
+    u_lnk_reset_sync.release_stage[1]$_DFF_PP0_/Q                  1.95
+    _39277_/X (sg13g2_or2_1)                                       2.07
+    reset_root_24701/X (sg13g2_buf_2)                              2.20
+    load_slew6760/X ... reset_tree_2_14700/X ... (25 buffers)
+    u_lnk_datapath.g_lane[3].u_lane.u_release.release_copy/RESET_B 5.49
+    slack (MET)                                                    4.31
+
+Release 1.0's worst path is given in run 020 (1.98 ns, 29 buffers on a
+tree of 422 pins).
+
+.. image:: ../doc/spares.png
+   :width: 300
+
+The picture shows the final layout with the 534 spares marked (``make
+doc-picture``, ``flow/spare_picture.py``).
 
 Sign-off's own recovery and removal are 4.200 ns at the slow corner and
 0.257 ns at the fast corner. Coverage stays 99.6% of lines and 98.9% of
