@@ -6,7 +6,6 @@
     "rtl/clock_mux.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/reset_release.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/crc16_parallel.sv",
     "rtl/crc32_parallel.sv",
