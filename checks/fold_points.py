@@ -19,13 +19,27 @@ class CheckError(Exception):
     pass
 
 
+KINDS = ("added", "removed", "renamed", "differs")
+
+
 def load_table(path):
     with open(path, "rb") as source:
         table = tomllib.load(source)
-    for key in ("baseline", "added", "renamed", "differs"):
-        if key not in table:
-            raise CheckError(f"{path} has no [{key}]")
+    for key in ("baseline", "candidate"):
+        if "release" not in table.get(key, {}):
+            raise CheckError(f"{path} has no release in [{key}]")
+    if "commit" not in table["baseline"]:
+        raise CheckError(f"{path} has no commit in [baseline]")
+    unknown = set(table) - {"baseline", "candidate", *KINDS}
+    if unknown:
+        raise CheckError(f"{path}: unknown sections {sorted(unknown)}")
+    for kind in KINDS:
+        table.setdefault(kind, [])
     return table
+
+
+def releases(table):
+    return table["baseline"]["release"], table["candidate"]["release"]
 
 
 def plain_name(name):
@@ -105,10 +119,12 @@ def read_registers(path):
 
 
 def pair_registers(table, golden, candidate):
+    old, new = releases(table)
     golden_only = sorted(set(golden) - set(candidate))
     candidate_only = set(candidate) - set(golden)
     renames = {}
     cuts = []
+    dropped = []
     problems = []
     lines = []
 
@@ -120,7 +136,7 @@ def pair_registers(table, golden, candidate):
                 continue
             target = match.expand(entry["candidate"])
             if target not in candidate_only:
-                problems.append(f"renamed register {name} has no {target} in 1.2")
+                problems.append(f"renamed register {name} has no {target} in {new}")
                 continue
             renames[name] = target
             candidate_only.discard(target)
@@ -138,28 +154,61 @@ def pair_registers(table, golden, candidate):
         if len(found) != entry["count"]:
             problems.append(f"added '{entry['register']}': {len(found)} registers, {entry['count']} listed")
 
-    for name in golden_only:
-        if name not in renames:
-            problems.append(f"unlisted register of 1.1 alone: {name}")
+    golden_left = [name for name in golden_only if name not in renames]
+    for entry in table["removed"]:
+        found = [name for name in golden_left if re.fullmatch(entry["register"], name)]
+        for name in found:
+            dropped.append(name)
+            golden_left.remove(name)
+            lines.append(f"removed   {name}")
+        if len(found) != entry["count"]:
+            problems.append(f"removed '{entry['register']}': {len(found)} registers, {entry['count']} listed")
+
+    for name in golden_left:
+        problems.append(f"unlisted register of {old} alone: {name}")
     for name in sorted(candidate_only):
-        problems.append(f"unlisted register of 1.2 alone: {name}")
-    return renames, cuts, lines, problems
+        problems.append(f"unlisted register of {new} alone: {name}")
+    return renames, cuts, dropped, lines, problems
+
+
+def cut_registers(design, other, instances):
+    nets = []
+
+    def cut(name, match):
+        if name not in instances:
+            return None
+        body = match.group(3)
+        net = connection(body, "Q")
+        if not net or connection(body, "Q_N"):
+            raise CheckError(f"{name}: no single Q output to cut")
+        if f"  wire {net};\n" not in design.text:
+            raise CheckError(f"{name}: output {net.strip()} is no plain wire")
+        if other.holds(net):
+            raise CheckError(f"the other netlist already holds {net.strip()}")
+        nets.append(net)
+        return ""
+
+    design.edit(cut)
+    if len(nets) != len(instances):
+        raise CheckError(f"cut registers not found: {len(nets)} of {len(instances)}")
+    return nets
 
 
 def prepare(args):
     table = load_table(args.table)
+    old, new = releases(table)
     golden_records = read_registers(args.golden_registers)
     candidate_records = read_registers(args.candidate_registers)
-    renames, cuts, lines, problems = pair_registers(table, golden_records, candidate_records)
+    renames, cuts, dropped, lines, problems = pair_registers(table, golden_records, candidate_records)
 
     golden = Netlist(args.golden, args.top)
     candidate = Netlist(args.candidate, args.top)
 
-    # renamed registers take their 1.2 instance name
-    instance_names = {golden_records[old]: candidate_records[new] for old, new in renames.items()}
-    for new_name in instance_names.values():
-        if golden.holds("\\" + new_name + " "):
-            raise CheckError(f"golden netlist already holds {new_name}")
+    # renamed registers take their new instance name
+    instance_names = {golden_records[name]: candidate_records[target] for name, target in renames.items()}
+    for instance in instance_names.values():
+        if golden.holds("\\" + instance + " "):
+            raise CheckError(f"golden netlist already holds {instance}")
     renamed = set()
 
     def rename(name, match):
@@ -172,28 +221,10 @@ def prepare(args):
     if renamed != set(instance_names):
         raise CheckError(f"renamed instances not found: {sorted(set(instance_names) - renamed)}")
 
-    # registers of 1.2 alone become inputs of both designs
-    cut_instances = {candidate_records[name] for name in cuts}
-    cut_nets = []
-
-    def cut(name, match):
-        if name not in cut_instances:
-            return None
-        body = match.group(3)
-        net = connection(body, "Q")
-        if not net or connection(body, "Q_N"):
-            raise CheckError(f"{name}: no single Q output to cut")
-        if f"  wire {net};\n" not in candidate.text:
-            raise CheckError(f"{name}: output {net.strip()} is no plain wire")
-        if golden.holds(net):
-            raise CheckError(f"golden netlist already holds {net.strip()}")
-        cut_nets.append(net)
-        return ""
-
-    candidate.edit(cut)
-    if len(cut_nets) != len(cut_instances):
-        raise CheckError("cut registers not found in the 1.2 netlist")
-    for net in cut_nets:
+    # registers of one release alone become inputs of both designs
+    nets = cut_registers(candidate, golden, {candidate_records[name] for name in cuts})
+    nets += cut_registers(golden, candidate, {golden_records[name] for name in dropped})
+    for net in nets:
         golden.add_input(net)
         candidate.add_input(net)
 
@@ -201,12 +232,12 @@ def prepare(args):
     golden.write(os.path.join(args.out, "golden.v"))
     candidate.write(os.path.join(args.out, "candidate.v"))
     legend = [f"# {entry.get('register', entry.get('golden'))}: {entry['reason']}"
-              for entry in table["added"] + table["renamed"]]
+              for entry in table["added"] + table["removed"] + table["renamed"]]
     with open(args.report, "w") as report:
         report.write("\n".join(legend + lines + [f"PROBLEM   {line}" for line in problems]) + "\n")
 
-    print(f"registers: {len(golden_records)} in 1.1, {len(candidate_records)} in 1.2, "
-          f"{len(renames)} renamed, {len(cuts)} of 1.2 alone")
+    print(f"registers: {len(golden_records)} in {old}, {len(candidate_records)} in {new}, "
+          f"{len(renames)} renamed, {len(cuts)} of {new} alone, {len(dropped)} of {old} alone")
     for line in problems:
         print(f"FAIL {line}")
     return 1 if problems else 0
@@ -247,10 +278,11 @@ def match_point(table, point, leaves):
 def judge(args):
     table = load_table(args.table)
     report = read_report(args.report)
+    new = releases(table)[1]
     problems = []
 
     known = bench_tests(args.design)
-    for kind in ("added", "renamed", "differs"):
+    for kind in KINDS:
         for entry in table[kind]:
             for test in entry.get("tests", []):
                 if test not in known:
@@ -283,7 +315,7 @@ def judge(args):
         leaves = {leaf_name(name) for name in point.get("leaves", {})}
         entry = match_point(table, golden, leaves) if golden == candidate else None
         if entry is None:
-            problems.append(f"unlisted difference {golden} (1.2 {candidate}), values {point.get('values')}, "
+            problems.append(f"unlisted difference {golden} ({new} {candidate}), values {point.get('values')}, "
                             f"leaves {sorted(leaves)}")
             lines.append(f"UNLISTED  {golden}")
             continue
@@ -386,7 +418,7 @@ def confirm(args):
 
 def baseline(args):
     table = load_table(args.table)
-    print(table["baseline"]["commit"], table["baseline"]["patch"])
+    print(table["baseline"]["commit"], *releases(table))
     return 0
 
 
