@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# fold_equivalence.sh    Release 1.2 RTL against the 1.1 ECO RTL
+# fold_equivalence.sh    Release 1.3 RTL against release 1.2's
 # ----------------------------------------------------------------------
 set -euo pipefail
 
@@ -47,7 +47,8 @@ fail() {
 if [[ $self_test -eq 1 ]]; then
     cases=(
         "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
-        "stale|rtl/ring_regs.sv|s/8'h03, 8'(LANES)/8'h02, 8'(LANES)/|stale entry id_version"
+        "stale|rtl/ring_regs.sv|s/8'h04, 8'(LANES)/8'h03, 8'(LANES)/|stale entry id_version"
+        "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 1.2 alone: u_lnk_datapath.raw10"
     )
     verdict=0
     for entry in "${cases[@]}"; do
@@ -92,7 +93,7 @@ cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 liberty="'$cells', '$sram'"
 
-for tool in gatesyn eqcheck git patch; do
+for tool in gatesyn eqcheck git; do
     command -v "$tool" > /dev/null || fail "no $tool on PATH"
 done
 
@@ -100,18 +101,18 @@ rm -rf "$work/src" "$work/synth" "$work/link" "$work/fold"
 mkdir -p "$work/src" "$work/synth" "$work/link" "$work/fold"
 
 # ----------------------------------------------------------------------
-# Release 1.1 sources
+# Baseline sources
 # ----------------------------------------------------------------------
 
-read -r commit eco_patch < <(python3 "$points" baseline --table "$table")
-baseline=$work/src/1.1
+releases=$(python3 "$points" baseline --table "$table") || fail "$releases"
+read -r commit old new <<< "$releases"
+baseline=$work/src/$old
 mkdir -p "$baseline"
-git -C "$root" archive "$commit" rtl tb design.json "$eco_patch" | tar -x -C "$baseline" \
+git -C "$root" archive "$commit" rtl design.json | tar -x -C "$baseline" \
     || fail "cannot extract commit $commit"
-patch -s -p1 -d "$baseline" < "$baseline/$eco_patch" || fail "$eco_patch does not apply to $commit"
 
-declare -A source_root=([1.1]=$baseline [1.2]=$rtl_root)
-declare -A file_list=([1.1]=$baseline/design.json [1.2]=$design)
+declare -A source_root=([$old]=$baseline [$new]=$rtl_root)
+declare -A file_list=([$old]=$baseline/design.json [$new]=$design)
 
 run_job() {
     local folder=$1
@@ -126,7 +127,7 @@ run_job() {
 # preset registers inverted and eqcheck takes a complement only with plain
 # clocks, which the scan clock muxes are not. Each netlist is first proved
 # against its own RTL.
-for release in 1.1 1.2; do
+for release in "$old" "$new"; do
     out=$work/synth/$release
     link=$work/link/$release
     mkdir -p "$out" "$link/in"
@@ -163,8 +164,8 @@ done
 
 fold=$work/fold
 python3 "$points" prepare --table "$table" --top "$top" \
-    --golden "$work/link/1.1/in/netlist.v" --candidate "$work/link/1.2/in/netlist.v" \
-    --golden-registers "$work/synth/1.1/registers.tsv" --candidate-registers "$work/synth/1.2/registers.tsv" \
+    --golden "$work/link/$old/in/netlist.v" --candidate "$work/link/$new/in/netlist.v" \
+    --golden-registers "$work/synth/$old/registers.tsv" --candidate-registers "$work/synth/$new/registers.tsv" \
     --out "$fold/sweep/in" --report "$fold/registers.rpt" \
     || fail "registers of one release only, see $fold/registers.rpt"
 
