@@ -54,7 +54,9 @@ export FLOW_ECO_PARASITICS := $(ECO_PARASITICS)
 .PHONY: all synth floorplan place cts grt route eco gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds picture route-picture spare-picture
+# The released layout: release 1.3, the metal change of eco/metal.mk on
+# the 1.2 layout of its own commit
+all: metal
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -300,7 +302,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 .PHONY: handoff doc-pins
 
 # ----------------------------------------------------------------------
-# Releases 1.0 and 1.1
+# Releases 1.0, 1.1 and 1.2
 # ----------------------------------------------------------------------
 
 # Each release is built from its own commit, in a worktree under
@@ -310,6 +312,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # while the 1.0 hand-off of its own commit extracts the layout itself.
 RELEASE_1_0   := a9383dd
 RELEASE_1_1   := 14a4742
+RELEASE_1_2   := 3990117
 RELEASE_BUILD  = THREADS=$(THREADS) flow/release_build.sh
 
 release-1.0:
@@ -324,6 +327,12 @@ handoff-1.0: release-1.0
 handoff-1.1: release-1.1
 	$(RELEASE_BUILD) 1.1 $(RELEASE_1_1) eco-parasitics handoff
 
+release-1.2:
+	$(RELEASE_BUILD) 1.2 $(RELEASE_1_2) gds
+
+handoff-1.2: release-1.2
+	$(RELEASE_BUILD) 1.2 $(RELEASE_1_2) parasitics handoff
+
 # The pin table of release 1.0 in checks/, generated from its final layout and committed
 PIN_REFERENCE := checks/pins_1_0.csv
 
@@ -331,7 +340,13 @@ pin-reference: release-1.0
 	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
-.PHONY: release-1.0 release-1.1 handoff-1.0 handoff-1.1 pin-reference
+.PHONY: release-1.0 release-1.1 release-1.2 handoff-1.0 handoff-1.1 handoff-1.2 pin-reference
+
+# ----------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------
+
+include eco/metal.mk
 
 # ----------------------------------------------------------------------
 # Checks
@@ -342,17 +357,26 @@ pin-reference: release-1.0
 # open supply pin.
 ci-flow: place picture
 
-# Clock trees and reset timing in every scene, and no TopMetal2
-check-layout: gds
-	$(LAYOUT) checks/clock_tree.tcl
-	$(LAYOUT) checks/reset_timing.tcl
-	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/final/$(DESIGN).gds
+# The own checks judge the released layout, that of release 1.3, whose
+# scan chains are those of its 1.2 base
+CHECK_BUILD  := $(METAL_BUILD)
+CHECK_FINAL  := $(CHECK_BUILD)/final/$(DESIGN)
+CHECK_CHAINS := $(BASE_BUILD)/place/scan_chains.rpt
+CHECK_CONFIG := $(METAL_CONFIG)
+CHECK_POWER  := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/power/instances.tsv
 
-# The sign-off command, then the project's own checks of what it does not
-# measure. Every part runs, and any failure fails the target.
-signoff: gds
+# Clock trees and reset timing in every scene, and no TopMetal2
+check-layout: $(CHECK_FINAL).gds
+	FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/clock_tree.tcl
+	FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/reset_timing.tcl
+	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_FINAL).gds
+
+# The sign-off command on release 1.3, then the project's own checks of
+# what it does not measure. Every part runs, and any failure fails the
+# target. The configuration's synthesis is that of this checkout's RTL.
+signoff: metal synth
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	signoff run $(METAL_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -360,13 +384,13 @@ LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
         --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
         --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-own-checks: gds
+own-checks: $(CHECK_FINAL).gds
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	python3 checks/floorplan_check.py --def $(BUILD)/final/$(DESIGN).def $(LEFS) --targets checks/floorplan.toml || status=1; \
+	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets checks/floorplan.toml || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory spare-distance || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHECK_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
 	$(MAKE) --no-print-directory fold-equivalence || status=1; \
 	$(MAKE) --no-print-directory bench-rtl-checks || status=1; \
@@ -377,20 +401,20 @@ own-checks: gds
 
 # Static drop with every supply strap fed at its two ends only, from the
 # cell powers of the sign-off run's workload, which must be of this layout
-ir-feed: gds
-	$(LAYOUT) checks/ir_feed.tcl
+ir-feed: $(CHECK_FINAL).gds
+	FLOW_BUILD=$(CHECK_BUILD) CHECK_POWER=$(CHECK_POWER) $(LAYOUT) checks/ir_feed.tcl
 
 # The kit's antenna rules, counting a diode only from the layer that joins it
-antenna-strict: gds
-	python3 checks/antenna_strict.py $(BUILD)/final/$(DESIGN).gds
+antenna-strict: $(CHECK_FINAL).gds
+	CHECK_REPORTS=$(CHECK_BUILD)/checks/antenna_strict python3 checks/antenna_strict.py $(CHECK_FINAL).gds
 
 # Every pin of the final layout against the pin table of release 1.0
-pin-compare: gds
-	python3 checks/pin_compare.py --def $(BUILD)/final/$(DESIGN).def --reference $(PIN_REFERENCE)
+pin-compare: $(CHECK_FINAL).gds
+	python3 checks/pin_compare.py --def $(CHECK_FINAL).def --reference $(PIN_REFERENCE)
 
 # Spare cells against their pitch, their share and each unit's count
-spare-distance: gds
-	python3 checks/spare_distance.py --def $(BUILD)/final/$(DESIGN).def $(LEFS) --targets checks/floorplan.toml
+spare-distance: $(CHECK_FINAL).gds
+	python3 checks/spare_distance.py --def $(CHECK_FINAL).def $(LEFS) --targets checks/floorplan.toml
 
 # Both checks against damaged copies of the placed layout
 pin-compare-selftest: place
@@ -450,7 +474,7 @@ $(NETCHECK)/placed/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb checks/placed_netli
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) checks/placed_netlist.tcl > $(NETCHECK)/placed/netlist.log 2>&1 \
 	    || { tail -20 $(NETCHECK)/placed/netlist.log; exit 1; }
 
-$(NETCHECK)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb checks/placed_netlist.tcl
+$(NETCHECK)/final/$(DESIGN).v: $(CHECK_FINAL).odb checks/placed_netlist.tcl
 	@mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) checks/placed_netlist.tcl > $(NETCHECK)/final/netlist.log 2>&1 \
 	    || { tail -20 $(NETCHECK)/final/netlist.log; exit 1; }
@@ -459,7 +483,7 @@ $(NETCHECK)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb checks/placed_netlis
 equivalence: $(NETCHECK)/placed/$(DESIGN).v
 	$(CHECK_EQUIVALENCE) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
 
-# The 1.2 RTL against release 1.1's patched RTL, register by register in
+# The 1.3 RTL against release 1.2's RTL, register by register in
 # functional mode. The command comes from tools/tools.mk, and the target
 # fails while it is not set there.
 fold-equivalence:
@@ -479,8 +503,10 @@ scan-capture-selftest: $(NETCHECK)/placed/$(DESIGN).v
 SCAN_DB ?= $(BUILD)/place/$(DESIGN).odb
 SCAN_NETLIST = $(NETCHECK)/$(if $(findstring /final/,$(SCAN_DB)),final,placed)/$(DESIGN).v
 
+SCAN_CHAINS = $(if $(findstring /final/,$(SCAN_DB)),$(CHECK_CHAINS),$(BUILD)/place/scan_chains.rpt)
+
 scan-shift: $(SCAN_NETLIST)
-	THREADS=$(THREADS) python3 checks/scan_shift.py --netlist $< --chains $(BUILD)/place/scan_chains.rpt \
+	THREADS=$(THREADS) python3 checks/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
 	    --work $(NETCHECK)/scan
 
 xstate:
