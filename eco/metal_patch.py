@@ -439,13 +439,21 @@ def shared_gate(netlist, patch, spares, cell, pin, net, level, kept, report):
         if not items:
             continue
         target = source if not inverted else complement(netlist, source)
-        if target is None:
-            raise PatchError(f"{cell}: needs the complement of {source}")
-        if patch.fanout(target) + len(items) > MAX_FANOUT:
+        other = complement(netlist, target) if target is not None else source
+        if target is not None and patch.fanout(target) + len(items) <= MAX_FANOUT:
+            pass
+        else:
+            # a spare repeats the level: an inverter from the other level, or a buffer
             point = centre([patch.places[load] for load, _, _ in items])
-            buffer = spares.nearest("buf", point)
-            patch.move(buffer, "A", target, change + ", spare buffer")
-            target = patch.spare_output(buffer, "buf", change)
+            if other is not None and patch.fanout(other) + 1 <= MAX_FANOUT:
+                kind, start = "inv", other
+            elif target is not None and patch.fanout(target) + 1 <= MAX_FANOUT:
+                kind, start = "buf", target
+            else:
+                raise PatchError(f"{cell}: no net of either level has room for a spare")
+            spare = spares.nearest(kind, point)
+            patch.move(spare, "A", start, change + f", spare {'inverter' if kind == 'inv' else 'buffer'}")
+            target = patch.spare_output(spare, kind, change)
         for load, load_pin, net in items:
             patch.move(load, load_pin, target, change)
             report.append(f"clear  {load} ({netlist.master(load)}) {load_pin}: {net} -> {target}")
