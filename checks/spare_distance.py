@@ -45,11 +45,15 @@ def unescaped(name):
 # Cells of the layout
 # ----------------------------------------------------------------------------
 
+# A spare with its output on a net was taken by a metal change. It is then
+# a functional cell, so it joins the cells that need spares and leaves the
+# spare counts.
 def sort_cells(design, macros, spares):
     excluded = [re.compile(pattern) for pattern in spares["excluded_cells"]]
     tie_re = re.compile(spares["tie_cells"])
     name_re = re.compile(re.escape(spares["prefix"]) + r"(.+)_([a-z0-9]+)_(\d+)")
-    found = {"cells": [], "spares": [], "ties": [], "bad_names": [], "placed": 0}
+    connected = {connection for connections in design.nets.values() for connection in connections}
+    found = {"cells": [], "spares": [], "used": [], "ties": [], "bad_names": [], "placed": 0}
     for component in design.components.values():
         macro = macros.get(component.cell)
         if macro is None:
@@ -68,7 +72,15 @@ def sort_cells(design, macros, spares):
             found["bad_names"].append(component.name)
             continue
         spare = Spare(cell.name, cell.cell, cell.box, cell.x, cell.y, match.group(1), match.group(2), placed)
-        found["ties" if spare.kind == "tie" else "spares"].append(spare)
+        if spare.kind == "tie":
+            found["ties"].append(spare)
+        elif any(info.get("direction") == "OUTPUT" and (component.name, pin) in connected
+                 for pin, info in macro.pins.items()):
+            found["used"].append(spare)
+            if placed:
+                found["cells"].append(cell)
+        else:
+            found["spares"].append(spare)
     return found
 
 
@@ -188,33 +200,39 @@ def check_population(found, spares, report):
     tie_re = re.compile(spares["tie_cells"])
     flop_kinds = set(spares["flop_kinds"])
     spare_list = found["spares"]
+    used = found["used"]
+    every = spare_list + used
     counts = {kind: sum(s.kind == kind for s in spare_list) for kind in kinds}
-    clusters = {s.cluster for s in spare_list + found["ties"]}
+    used_counts = {kind: sum(s.kind == kind for s in used) for kind in kinds}
+    clusters = {s.cluster for s in every + found["ties"]}
     print(f"      {len(spare_list)} spares in {len(clusters)} clusters ("
           + ", ".join(f"{kind} {count}" for kind, count in counts.items())
           + f"), {len(found['ties'])} tie cells")
+    print(f"      {len(used)} spares used ("
+          + ", ".join(f"{kind} {count}" for kind, count in used_counts.items())
+          + ")" + (": " + ", ".join(s.name for s in used) if used else ""))
 
     report.check(bool(spare_list), "spares present", f"{len(spare_list)} spares")
-    none = "" if spare_list else "no spares"
+    none = "" if every else "no spares"
     bad = found["bad_names"]
     report.check(not bad, f"spare names {spares['prefix']}<cluster>_<kind>_<n>",
                  f"{len(bad)} not: " + ", ".join(bad[:3]) if bad else "")
-    wrong = [f"{s.name} is {s.cell}" for s in spare_list if s.cell != kinds[s.kind]]
+    wrong = [f"{s.name} is {s.cell}" for s in every if s.cell != kinds[s.kind]]
     wrong += [f"{s.name} is {s.cell}" for s in found["ties"] if not tie_re.search(s.cell)]
-    report.check(bool(spare_list) and not wrong, "spare cells match their kind", ", ".join(wrong[:3]) or none)
-    unplaced = [s.name for s in spare_list + found["ties"] if not s.placed]
-    report.check(bool(spare_list) and not unplaced, "spares placed", ", ".join(unplaced[:3]) or none)
+    report.check(bool(every) and not wrong, "spare cells match their kind", ", ".join(wrong[:3]) or none)
+    unplaced = [s.name for s in every + found["ties"] if not s.placed]
+    report.check(bool(every) and not unplaced, "spares placed", ", ".join(unplaced[:3]) or none)
 
     flops = sum(s.kind in flop_kinds for s in spare_list)
     fraction = 100.0 * len(spare_list) / found["placed"] if found["placed"] else 0.0
     low, high = spares["min_fraction_pct"], spares["max_fraction_pct"]
     report.check(low <= fraction <= high, "spare fraction of placed standard cells",
                  f"{fraction:.2f}% in [{low}, {high}] ({len(spare_list) - flops} gates and {flops} flops "
-                 f"over {found['placed']} cells, {len(found['ties'])} ties apart)")
+                 f"over {found['placed']} cells, {len(used)} used and {len(found['ties'])} ties apart)")
 
 
 # ----------------------------------------------------------------------------
-# Tied inputs and unloaded outputs
+# Tied inputs and used outputs
 # ----------------------------------------------------------------------------
 
 def check_connections(design, macros, found, targets, nets, report):
@@ -230,28 +248,44 @@ def check_connections(design, macros, found, targets, nets, report):
         source = driver.get(net)
         return source is not None and source[0] != "PIN" and tie_re.search(design.components[source[0]].cell)
 
+    def drives(inst, pin):
+        if inst == "PIN":
+            port = design.pins.get(pin)
+            return port is not None and port.direction == "INPUT"
+        component = design.components.get(inst)
+        return component is not None and macros[component.cell].pins.get(pin, {}).get("direction") == "OUTPUT"
+
     floating = []
-    loaded = []
     for spare in found["spares"]:
         for pin, info in macros[spare.cell].pins.items():
-            if info.get("use") in ("POWER", "GROUND"):
+            if info.get("use") in ("POWER", "GROUND") or info.get("direction") != "INPUT":
                 continue
             net = net_of.get((spare.name, pin))
-            if info.get("direction") == "INPUT":
-                if net is not None and tied(net):
-                    continue
-                if spare.kind in flop_kinds and pin == scan["clock_pin"] and net and clock_port(net):
-                    continue
-                floating.append(f"{spare.name}/{pin}")
-            elif info.get("direction") == "OUTPUT" and net is not None:
-                if any(connection != (spare.name, pin) for connection in design.nets[net]):
-                    loaded.append(f"{spare.name}/{pin} on {net}")
-    have = bool(found["spares"])
-    none = "" if have else "no spares"
-    report.check(have and not floating, "spare inputs tied, flop clocks tied or clocked",
+            if net is not None and tied(net):
+                continue
+            if spare.kind in flop_kinds and pin == scan["clock_pin"] and net and clock_port(net):
+                continue
+            floating.append(f"{spare.name}/{pin}")
+
+    # A used spare's inputs belong to the change, but its output must be the
+    # only driver of its net.
+    shared = []
+    for spare in found["used"]:
+        for pin, info in macros[spare.cell].pins.items():
+            net = net_of.get((spare.name, pin))
+            if info.get("direction") != "OUTPUT" or net is None:
+                continue
+            others = [f"{inst}/{other}" for inst, other in design.nets[net]
+                      if (inst, other) != (spare.name, pin) and drives(inst, other)]
+            if others:
+                shared.append(f"{spare.name}/{pin} with {others[0]} on {net}")
+
+    none = "" if found["spares"] else "no spares"
+    report.check(bool(found["spares"]) and not floating, "spare inputs tied, flop clocks tied or clocked",
                  f"{len(floating)} not: " + ", ".join(floating[:3]) if floating else none)
-    report.check(have and not loaded, "spare outputs unloaded",
-                 f"{len(loaded)} loaded: " + ", ".join(loaded[:3]) if loaded else none)
+    report.check(not shared, "used spares drive their nets alone",
+                 f"{len(shared)} share: " + ", ".join(shared[:3]) if shared else
+                 f"{len(found['used'])} used" if found["used"] else "no spare used")
 
 
 def main():

@@ -177,7 +177,7 @@ def render(text, planted, macros, units, existing_nets):
 # Damages
 # ----------------------------------------------------------------------------
 
-def damages(planted, targets, design, found, signal_nets, unit_nets, domain):
+def damages(planted, targets, design, found, macros, signal_nets, unit_nets, domain):
     spares = targets["spares"]
     clock_pin = targets["scan"]["clock_pin"]
     flop_kinds = set(spares["flop_kinds"])
@@ -195,6 +195,16 @@ def damages(planted, targets, design, found, signal_nets, unit_nets, domain):
 
     def quarter_without_nand2():
         return [p for p in copy() if not (p.kind == "nand2" and p.x < width / 2 and p.y < height / 2)]
+
+    # Each taken xor2 drives a net of its own, as a metal change leaves it
+    def quarter_xor2_used():
+        result = copy()
+        cell = spares["kinds"]["xor2"]
+        output = next(pin for pin, info in macros[cell].pins.items() if info.get("direction") == "OUTPUT")
+        for spare in result:
+            if spare.kind == "xor2" and spare.x > width / 2 and spare.y > height / 2:
+                spare.pins[output] = f"eco_{spare.name}"
+        return result
 
     def ring_without_flops():
         result = copy()
@@ -243,11 +253,13 @@ def damages(planted, targets, design, found, signal_nets, unit_nets, domain):
     return [
         ("nand2 spares removed in the south-west quarter", quarter_without_nand2,
          "distance to the nearest nand2 spare"),
+        ("xor2 spares used in the north-east quarter", quarter_xor2_used,
+         "distance to the nearest xor2 spare"),
         ("flop spares removed around the ring's median", ring_without_flops, "spares near ring"),
         ("ring's spare flops moved to the link clock", ring_flops_on_link_clock, "spares near ring"),
         ("spare gates removed around lane 7's median", lane_without_gates, "spares near lane 7"),
         ("spare input on a signal net", input_on_signal, "spare inputs tied"),
-        ("spare output on a loaded net", output_loaded, "spare outputs unloaded"),
+        ("spare output on a driven net", output_loaded, "used spares drive their nets alone"),
         ("every spare doubled", doubled, "spare fraction"),
         ("nor2 spare built from a nand2 cell", wrong_cell, "spare cells match their kind"),
         ("spare of an unknown kind", unknown_kind, "spare names"),
@@ -313,7 +325,8 @@ def main():
         print(f"{'pass' if returncode == 0 else 'FAIL'}  planted spares pass the check: "
               f"{len(undamaged)} items failed" + (": " + "; ".join(undamaged) if undamaged else ""))
 
-        for name, damage, item in damages(planted, targets, design, found, signal_nets, unit_nets, nets.clock_port):
+        for name, damage, item in damages(planted, targets, design, found, macros, signal_nets, unit_nets,
+                                          nets.clock_port):
             if any(item in line for line in undamaged):
                 print(f"FAIL  {name}: '{item}' fails on the undamaged copy too")
                 failed += 1

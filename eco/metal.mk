@@ -20,7 +20,7 @@ ID_1_3 := 0x5EC00408
 
 TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: metal metal-base metal-picture metal-doc-picture
+.PHONY: metal metal-base metal-picture metal-doc-picture metal-doc-tables
 
 # ----------------------------------------------------------------------
 # Base
@@ -86,3 +86,9 @@ metal-picture: $(METAL_BUILD)/$(DESIGN).metal.png
 # The picture of doc/, generated from the final layout and committed
 metal-doc-picture: $(METAL_BUILD)/$(DESIGN).metal.png
 	cp $< doc/metal_change.png
+
+# The tables of the change's cells and the spares left, generated from the
+# final layout and committed
+metal-doc-tables: $(METAL_FINAL).gds $(METAL_BUILD)/patch/patch.tcl eco/spare_table.py checks/spare_distance.py checks/defread.py
+	python3 eco/spare_table.py --patch $(METAL_BUILD)/patch/patch.json --def $(METAL_FINAL).def $(LEFS) \
+	    --targets checks/floorplan.toml --sites $(BASE_BUILD)/place/spare_cells.rpt --rst doc/metal_change_tables.rst

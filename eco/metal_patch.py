@@ -11,12 +11,20 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 sys.path.insert(0, __file__.rsplit("/", 2)[0] + "/checks")
 from defread import read_def  # noqa: E402
 
 MAX_FANOUT = 8
 GROUP_REACH = 150.0
 TAP_REACH = 50.0
+
+# Spare pitch of the floorplan, less the gap between the cells' origins that
+# are compared here and the centres that the spare check measures
+SPARE_PITCH = 250.0
+SPARE_MARGIN = 8.0
+SKIP_CELLS = re.compile(r"^sg13g2_(fill_|decap_|antennanp|tie)")
 SAMPLES = 256
 MASK = (1 << SAMPLES) - 1
 
@@ -186,12 +194,22 @@ def region(x, y):
     return "east region"
 
 
+# Spare kinds that give each function with their other inputs left on the
+# tie (low), and the input that takes the signal
+FUNCTIONS = {
+    "one":      [("inv", None), ("nand2", None), ("nor2", None), ("aoi21", None), ("oai21", None)],
+    "buffer":   [("buf", "A"), ("xor2", "A"), ("mux2", "A0")],
+    "inverter": [("inv", "A"), ("nor2", "A")],
+}
+
+
 class Spares:
     """Unused spare gates and the room on spare tie nets"""
 
-    def __init__(self, netlist, places):
+    def __init__(self, netlist, places, cells):
         self.netlist = netlist
         self.places = places
+        self.cells = numpy.array(cells)
         self.free = defaultdict(list)
         for cell, (master, pins) in netlist.cells.items():
             match = re.match(r"spare_(\d+)_(\w+?)_0$", cell)
@@ -200,12 +218,40 @@ class Spares:
         self.ties = [net for net in netlist.loads if re.match(r"spare_\d+_tie_\d+_low$", net)]
         self.tie_loads = {net: netlist.fanout(net) for net in self.ties}
 
+    def reach(self, spares):
+        """Farthest distance from a standard cell to the nearest of these spares"""
+        points = numpy.array([self.places[name] for name in spares])
+        gaps = numpy.abs(self.cells[:, None, :] - points[None, :, :]).sum(axis=2)
+        return float(gaps.min(axis=1).max())
+
     def nearest(self, kind, point):
-        if not self.free[kind]:
-            raise PatchError(f"no spare {kind} left")
-        cell = min(self.free[kind], key=lambda name: distance(self.places[name], point))
-        self.free[kind].remove(cell)
-        return cell
+        """The nearest spare whose use leaves every cell within the pitch of another"""
+        ranked = sorted(self.free[kind], key=lambda name: distance(self.places[name], point))
+        for cell in ranked:
+            if distance(self.places[cell], point) > SPARE_PITCH:
+                break
+            others = [name for name in self.free[kind] if name != cell]
+            if others and self.reach(others) <= SPARE_PITCH - SPARE_MARGIN:
+                self.free[kind].remove(cell)
+                return cell
+        raise PatchError(f"no {kind} spare within {SPARE_PITCH} um of {point} can go without "
+                         f"leaving a cell beyond the pitch")
+
+    def for_function(self, function, point):
+        """The nearest spare of any kind that gives the function, and its input pin"""
+        ranked = []
+        for kind, pin in FUNCTIONS[function]:
+            for cell in self.free[kind]:
+                ranked.append((distance(self.places[cell], point), cell, kind, pin))
+        for gap, cell, kind, pin in sorted(ranked):
+            if gap > SPARE_PITCH:
+                break
+            others = [name for name in self.free[kind] if name != cell]
+            if others and self.reach(others) <= SPARE_PITCH - SPARE_MARGIN:
+                self.free[kind].remove(cell)
+                return cell, kind, pin
+        raise PatchError(f"no spare within {SPARE_PITCH} um of {point} gives {function} without "
+                         f"leaving a cell beyond the pitch of its kind")
 
     def tie(self, point, count):
         usable = [net for net in self.ties if self.tie_loads[net] + count <= MAX_FANOUT]
@@ -269,8 +315,8 @@ def constant_pins(patch, spares, pins, level, change):
         if level == 0:
             net = spares.tie(point, len(group))
         else:
-            inverter = spares.nearest("inv", point)
-            net = patch.spare_output(inverter, "inv", change + ", constant high")
+            spare, kind, _ = spares.for_function("one", point)
+            net = patch.spare_output(spare, kind, change + ", constant high")
         for cell, pin, _ in group:
             patch.move(cell, pin, net, change)
 
@@ -446,13 +492,13 @@ def shared_gate(netlist, patch, spares, cell, pin, net, level, kept, report):
             # a spare repeats the level: an inverter from the other level, or a buffer
             point = centre([patch.places[load] for load, _, _ in items])
             if other is not None and patch.fanout(other) + 1 <= MAX_FANOUT:
-                kind, start = "inv", other
+                function, start = "inverter", other
             elif target is not None and patch.fanout(target) + 1 <= MAX_FANOUT:
-                kind, start = "buf", target
+                function, start = "buffer", target
             else:
                 raise PatchError(f"{cell}: no net of either level has room for a spare")
-            spare = spares.nearest(kind, point)
-            patch.move(spare, "A", start, change + f", spare {'inverter' if kind == 'inv' else 'buffer'}")
+            spare, kind, pin = spares.for_function(function, point)
+            patch.move(spare, pin, start, change + f", spare {kind} as {function}")
             target = patch.spare_output(spare, kind, change)
         for load, load_pin, net in items:
             patch.move(load, load_pin, target, change)
@@ -601,8 +647,11 @@ def main():
     for cell in netlist.cells:
         if cell not in places:
             places[cell] = places.get(cell.replace("\\", ""), (0.0, 0.0))
+    cells = [places[clean(name).replace("\\", "")] for name, component in design.components.items()
+             if component.cell.startswith("sg13g2_") and not SKIP_CELLS.match(component.cell)
+             and not name.startswith("spare_")]
     patch = Patch(netlist, places)
-    spares = Spares(netlist, places)
+    spares = Spares(netlist, places, cells)
     report = []
     try:
         reset_change(netlist, patch, report)
