@@ -177,15 +177,21 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/
 .PHONY: doc-picture
 
 # ----------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------
+
+include eco/metal.mk
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of release 1.2's final layout for the die, each file listed in the
+# Views of release 1.3's final layout for the die, each file listed in the
 # summary with its size and the command that made it
-RELEASE         := 1.2
-HANDOFF_BUILD   := $(BUILD)
+RELEASE         := 1.3
+HANDOFF_BUILD   := $(METAL_BUILD)
 HANDOFF_DESIGN  := design.json
-HANDOFF_CONFIG  := $(DESIGN)
+HANDOFF_CONFIG  := $(DESIGN)-metal
 HANDOFF_COMMAND := make handoff
 
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
@@ -343,12 +349,6 @@ pin-reference: release-1.0
 .PHONY: release-1.0 release-1.1 release-1.2 handoff-1.0 handoff-1.1 handoff-1.2 pin-reference
 
 # ----------------------------------------------------------------------
-# Release 1.3
-# ----------------------------------------------------------------------
-
-include eco/metal.mk
-
-# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -450,14 +450,19 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
 
 # The top-level bench on the RTL with the checks bound into its lanes and
-# link reset release copies, which the sign-off bench may not reach
+# read pipeline, which the sign-off bench may not reach
 bench-rtl-checks:
 	THREADS=$(THREADS) python3 checks/bench_rtl_checks.py --work $(NETCHECK)/bench_rtl_checks
 
 bench-rtl-checks-selftest:
 	THREADS=$(THREADS) python3 checks/bench_rtl_checks.py --self-test --work $(NETCHECK)/bench_rtl_checks_selftest
 
-.PHONY: bench-rtl-checks bench-rtl-checks-selftest
+# The bench's late link reset release and inversion through the buffer
+# clear, on release 1.2's RTL from its commit and on this RTL
+bench-baseline:
+	THREADS=$(THREADS) python3 checks/bench_baseline.py --commit $(RELEASE_1_2) --work $(NETCHECK)/bench_baseline
+
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline
 
 .PHONY: test model bench ci
 
@@ -467,7 +472,7 @@ bench-rtl-checks-selftest:
 
 NETCHECK := build/netcheck
 
-.PHONY: equivalence fold-equivalence fold-equivalence-selftest scan-capture scan-capture-selftest scan-shift xstate own-checks
+.PHONY: equivalence fold-equivalence fold-equivalence-selftest scan-capture scan-capture-selftest scan-shift xstate xstate-selftest own-checks
 
 $(NETCHECK)/placed/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb checks/placed_netlist.tcl
 	@mkdir -p $(dir $@)
@@ -511,6 +516,18 @@ scan-shift: $(SCAN_NETLIST)
 
 xstate:
 	THREADS=$(THREADS) python3 checks/xstate.py --work $(NETCHECK)/xstate
+
+# The same simulation with every reset released at once, against the
+# power-up order, which leaves the lanes' polarity and so lane_word unknown
+xstate-selftest:
+	@mkdir -p $(NETCHECK)
+	@THREADS=$(THREADS) python3 checks/xstate.py --ring-lead-ns 0 --work $(NETCHECK)/xstate_selftest \
+	    > $(NETCHECK)/xstate_selftest.log 2>&1; status=$$?; cat $(NETCHECK)/xstate_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q '^lane_word known .*FAIL' $(NETCHECK)/xstate_selftest.log; then \
+	    echo "xstate self-test: PASS, the check fails on lane_word with every reset released at once"; \
+	else \
+	    echo "xstate self-test: FAIL, the check did not fail on lane_word"; exit 1; \
+	fi
 
 clean:
 	rm -rf $(BUILD)

@@ -19,7 +19,7 @@ from simulation import MODELS, ROOT, missing
 DEFINE = "+define+RTL_CHECKS"
 SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
 
-COUNTS = re.compile(r"RTL checks: (\d+) polarity copy changes, (\d+) link reset releases")
+COUNTS = re.compile(r"RTL checks: (\d+) polarity copy changes, (\d+) buffer clears, (\d+) with a push in flight")
 RESULT = re.compile(r"lines checked (\d+), faults (\d+)")
 ERROR = re.compile(r"^\s*(ERROR|Error|FATAL|Fatal)")
 
@@ -104,7 +104,7 @@ def bench_run(design, rtl_root, entry, work, timeout, threads, checks=True):
     if len(counts) != 1:
         notes.append(f"{len(counts)} lines of RTL check counts, so the checks were not seen active")
     else:
-        result["counts"] = (int(counts[0].group(1)), int(counts[0].group(2)))
+        result["counts"] = tuple(int(value) for value in counts[0].groups())
     notes += errors[:10]
     if notes:
         notes.append(f"log {log}")
@@ -127,18 +127,23 @@ def run_all(jobs, threads):
         return [future.result() for future in futures]
 
 
-# The polarity check counts only where a copy changes, which some tests
-# never do, so at least one run of a set must show a change.
-UNEXERCISED = "no run changed a polarity copy, so the polarity check was never exercised"
+# The polarity check acts only where a copy changes and the clear check's
+# load only where a clear meets a push, which some tests never reach, so at
+# least one run of a set must show each.
+UNEXERCISED = {
+    0: "no run changed a polarity copy, so the polarity check was never exercised",
+    2: "no clear met a push in flight, so the shadow's load in a clear was never checked",
+}
 
 
-def exercised(results):
-    return any(result["counts"] and result["counts"][0] > 0 for result in results)
+def unexercised(results):
+    return [text for index, text in UNEXERCISED.items()
+            if not any(result["counts"] and result["counts"][index] > 0 for result in results)]
 
 
 def show(result, label=None):
     counts = result["counts"]
-    figures = f"{counts[0]:8d} {counts[1]:8d}" if counts else f"{'-':>8} {'-':>8}"
+    figures = " ".join(f"{count:8d}" for count in counts) if counts else " ".join([f"{'-':>8}"] * 3)
     print(f"{label or result['name']:34s} {'pass' if result['passed'] else 'FAIL':6s} "
           f"{result['seconds']:7.1f}  {figures} {len(result['faults']):6d}")
     for line in result["faults"][:10] + result["notes"]:
@@ -146,39 +151,43 @@ def show(result, label=None):
 
 
 def heading(first):
-    print(f"{first:34s} {'result':6s} {'seconds':>7s}  {'polarity':>8s} {'releases':>8s} {'faults':>6s}")
+    print(f"{first:34s} {'result':6s} {'seconds':>7s}  {'polarity':>8s} {'clears':>8s} {'pushes':>8s} "
+          f"{'faults':>6s}")
 
 
 # ----------------------------------------------------------------------
 # Self-test on edited copies of the RTL
 # ----------------------------------------------------------------------
 
+LANE = "rtl/lane.sv"
+DATAPATH = "rtl/lnk_datapath.sv"
+TOP = "rtl/slvsec_tx.sv"
+COPY_LOAD = "if (invert_load) begin"
 LOAD_TERM = "invert_load <= !in_flight && !(start && rst_n) && (&lane_quiet_held);"
-LANE_LOOP = "    for (genvar n = 0; n < LANES; n++) begin : g_lane\n"
-LANE_RESET = ".rst_in_n     (rst_in_n),"
-LATE_RELEASE = """    logic lane_release_late_n;
+LANE_LOAD = ".invert_load  (invert_load),"
+LANE_OFFER = ".cfg_invert   (cfg_lane_invert[n]),"
+SHADOW_KEEP = ".KEEP        ({{LANES{1'b1}}, {LANES{1'b0}}, 1'b0})"
 
-    always_ff @(posedge clk or negedge rst_in_n) begin
-        if (!rst_in_n) begin
-            lane_release_late_n <= 1'b0;
-        end else begin
-            lane_release_late_n <= 1'b1;
-        end
-    end
-
-"""
-
-# name, test, edits of rtl/lnk_datapath.sv, checks defined, fault expected
+# name, test, edits (file, old, new), checks defined, fault expected
 PROBES = [
     ("polarity load always on", "lane_invert",
-     [(LOAD_TERM, "invert_load <= 1'b1;")], True,
+     [(DATAPATH, LOAD_TERM, "invert_load <= 1'b1;")], True,
      r"polarity copy changed to [01] on an edge with the lane not quiet"),
-    ("last lane's release late", "resets",
-     [(LANE_LOOP, LATE_RELEASE + LANE_LOOP),
-      (LANE_RESET, ".rst_in_n     (n == LANES - 1 ? lane_release_late_n : rst_in_n),")], True,
-     r"link reset release copies differ: [01]+ \(status, read, lanes \d+ to 0\)"),
+    ("copy loads with payload", "lane_invert",
+     [(LANE, COPY_LOAD, "if (invert_load || pair_valid) begin")], True,
+     r"polarity copy changed to [01] with no load of it"),
+    ("clear loads the copies with 0", "lane_invert",
+     [(DATAPATH, LANE_LOAD, ".invert_load  (invert_load | cfg_clear),"),
+      (DATAPATH, LANE_OFFER, ".cfg_invert   (cfg_lane_invert[n] & !cfg_clear),")], True,
+     r"lane polarity copies [01]+ after a buffer clear edge, expected [01]+"),
+    ("clear resets the shadow", "lane_invert",
+     [(TOP, SHADOW_KEEP, ".KEEP        ('0)")], True,
+     r"lane_invert shadow [01x]+ after a buffer clear edge, expected [01x]+"),
     ("checks left out", "lane_invert", [], False, None),
 ]
+
+# a run that exercises neither check
+ALONE = "resets"
 
 
 class EditError(Exception):
@@ -186,21 +195,20 @@ class EditError(Exception):
 
 
 def rtl_copy(design, rtl_root, folder, edits):
-    """Copy of the design's sources under folder, with lnk_datapath.sv edited"""
+    """Copy of the design's sources under folder, with the edits made"""
     if os.path.isdir(folder):
         shutil.rmtree(folder)
     for path in design["files"]:
         os.makedirs(os.path.dirname(os.path.join(folder, path)), exist_ok=True)
         shutil.copyfile(os.path.join(rtl_root, path), os.path.join(folder, path))
-    target = os.path.join(folder, "rtl", "lnk_datapath.sv")
-    with open(target) as source:
-        text = source.read()
-    for old, new in edits:
+    for path, old, new in edits:
+        target = os.path.join(folder, path)
+        with open(target) as source:
+            text = source.read()
         if text.count(old) != 1:
-            raise EditError(f"{old.strip()!r} found {text.count(old)} times in rtl/lnk_datapath.sv")
-        text = text.replace(old, new)
-    with open(target, "w") as copy:
-        copy.write(text)
+            raise EditError(f"{old.strip()!r} found {text.count(old)} times in {path}")
+        with open(target, "w") as copy:
+            copy.write(text.replace(old, new))
 
 
 def entry_of(design, test):
@@ -211,7 +219,7 @@ def entry_of(design, test):
 
 
 def self_test(design, rtl_root, work, timeout, threads):
-    tests = sorted({probe[1] for probe in PROBES})
+    tests = sorted({probe[1] for probe in PROBES} | {ALONE})
     jobs = [(design, rtl_root, entry_of(design, test), os.path.join(work, "rtl"), timeout, True) for test in tests]
     cases = [(f"RTL, +test={test}", None) for test in tests]
     for index, (name, test, edits, checks, fault) in enumerate(PROBES):
@@ -235,13 +243,15 @@ def self_test(design, rtl_root, work, timeout, threads):
         show(result, label)
         print(f"    {'as expected' if ok else 'NOT as expected'}")
 
-    # The resets run changes no polarity copy, so as a set of its own it
-    # must fail for that.
-    alone = [results[tests.index("resets")]]
-    ok = alone[0]["passed"] and not exercised(alone)
+    # The resets run changes no polarity copy and meets no push with a
+    # clear, so as a set of its own it must fail for both.
+    alone = [results[tests.index(ALONE)]]
+    missing_checks = unexercised(alone)
+    ok = alone[0]["passed"] and missing_checks == list(UNEXERCISED.values())
     outcomes.append(ok)
-    print(f"{'RTL, +test=resets as the only run':34s} {'pass' if exercised(alone) else 'FAIL':6s}")
-    print(f"    {UNEXERCISED if not exercised(alone) else 'a polarity copy changed'}")
+    print(f"{'RTL, +test=' + ALONE + ' as the only run':34s} {'FAIL' if missing_checks else 'pass':6s}")
+    for text in missing_checks or ["every check was exercised"]:
+        print(f"    {text}")
     print(f"    {'as expected' if ok else 'NOT as expected'}")
 
     good = sum(outcomes)
@@ -298,9 +308,10 @@ def main():
         show(result)
     passed = sum(result["passed"] for result in results)
     failed = len(results) - passed
-    if passed == len(results) and not exercised(results):
-        print(f"{UNEXERCISED}  FAIL")
-        failed += 1
+    if passed == len(results):
+        for text in unexercised(results):
+            print(f"{text}  FAIL")
+            failed += 1
     print(f"bench_rtl_checks: {time.monotonic() - started:.1f} s, "
           f"{sum(result['seconds'] for result in results):.1f} s in runs, {threads} threads")
     print(f"{passed} passed, {failed} failed")

@@ -12,91 +12,120 @@
 // Lane polarity working copy
 // ----------------------------------------------------------------------------
 
-// Each lane's working copy may change only on an edge before which the lane
-// was quiet. The values are read at the edge, ahead of the lane's own
-// registers, so a difference from the edge before is a load on that edge.
+// Each lane's working copy may change only by a load, to the value offered,
+// and only on an edge before which the lane was quiet. Nothing else, the
+// buffer clear included, touches it. The values are read at the edge, ahead
+// of the lane's own registers, so a difference from the edge before is a
+// change on that edge.
 module lane_polarity_check (
     input logic clk,
     input logic quiet,
+    input logic invert_load,
+    input logic cfg_invert,
     input logic invert
 );
 
     logic quiet_before  = 1'b1;
+    logic load_before   = 1'b0;
+    logic offer_before  = 1'b0;
     logic invert_before = 1'b0;
+    bit   armed         = 1'b0;
 
     always @(posedge clk) begin
-        if (slvsec_tx_tb.receive_enable && invert !== invert_before) begin
-            slvsec_tx_tb.polarity_copy_changes++;
-            if (quiet_before !== 1'b1) begin
+        if (armed && invert !== invert_before) begin
+            if (slvsec_tx_tb.receive_enable) slvsec_tx_tb.polarity_copy_changes++;
+            if (load_before !== 1'b1 || invert !== offer_before) begin
+                slvsec_tx_tb.fail($sformatf("%m: polarity copy changed to %b with no load of it", invert));
+            end else if (slvsec_tx_tb.receive_enable && quiet_before !== 1'b1) begin
                 slvsec_tx_tb.fail($sformatf("%m: polarity copy changed to %b on an edge with the lane not quiet",
                                             invert));
             end
         end
         quiet_before  = quiet;
+        load_before   = invert_load;
+        offer_before  = cfg_invert;
         invert_before = invert;
+        armed         = 1'b1;
     end
 
 endmodule
 
 // ----------------------------------------------------------------------------
-// Link reset release copies
+// lane_invert through the buffer clear
 // ----------------------------------------------------------------------------
 
-// Every lane, the read pipeline and the status snapshot hold a copy of the
-// link reset. All copies must release on the same edge, exactly one edge
-// after the synchronizer's output, which scan_mode holds released as it does
-// the copies' clear.
-module release_copy_check (
+// On every edge with the clear high, the lane_invert bits of the link
+// domain's shadow keep their value or take a push that loads on that edge,
+// and every lane's working copy keeps its value or takes the shadow on its
+// own load. The check also counts the clears that met a push in flight.
+module clear_keep_check (
     input logic clk,
-    input logic scan_mode
+    input logic clear,
+    input logic copy_load
 );
 
     import slvsec_tb_pkg::LANES;
 
-    localparam int COPIES = LANES + 2;
+    logic [LANES-1:0] shadow;
+    logic [LANES-1:0] offer;
+    logic             load;
+    logic             request;
+    logic [LANES-1:0] copies;
 
-    logic              stage;
-    logic              stage_before = 1'b0;
-    logic [COPIES-1:0] copies;
-    logic [COPIES-1:0] copies_before = '0;
-    logic              expected;
-    bit                armed = 1'b0;
+    logic [LANES-1:0] shadow_before    = '0;
+    logic [LANES-1:0] offer_before     = '0;
+    logic             load_before      = 1'b0;
+    logic [LANES-1:0] copies_before    = '0;
+    logic             copy_load_before = 1'b0;
+    logic             clear_before     = 1'b0;
+    logic [LANES-1:0] expected;
+    bit               armed            = 1'b0;
 
-    assign stage = slvsec_tx_tb.dut.u_lnk_reset_sync.release_stage[1] | scan_mode;
+    assign shadow  = slvsec_tx_tb.dut.u_lnk_config.shadow[2*LANES:LANES+1];
+    assign offer   = slvsec_tx_tb.dut.u_lnk_config.data[2*LANES:LANES+1];
+    assign load    = slvsec_tx_tb.dut.u_lnk_config.load;
+    assign request = slvsec_tx_tb.dut.u_lnk_config.req_sync;
 
     for (genvar n = 0; n < LANES; n++) begin : g_lane
-        assign copies[n] = slvsec_tx_tb.dut.u_lnk_datapath.g_lane[n].u_lane.u_release.release_copy;
+        assign copies[n] = slvsec_tx_tb.dut.u_lnk_datapath.g_lane[n].u_lane.invert;
     end
-    assign copies[LANES]     = slvsec_tx_tb.dut.u_lnk_datapath.u_release.release_copy;
-    assign copies[LANES + 1] = slvsec_tx_tb.dut.u_lnk_status_release.release_copy;
 
-    // armed once the synchronizer has been seen in reset
     always @(posedge clk) begin
-        expected = stage_before & stage;
-        if (armed) begin
-            if (copies !== {COPIES{copies[0]}}) begin
-                slvsec_tx_tb.fail($sformatf("link reset release copies differ: %b (status, read, lanes %0d to 0)",
-                                            copies, LANES - 1));
-            end else if (copies[0] !== expected) begin
-                slvsec_tx_tb.fail($sformatf("link reset release copies read %b, synchronizer output %b then %b",
-                                            copies[0], stage_before, stage));
+        if (armed && clear_before === 1'b1) begin
+            expected = load_before === 1'b1 ? offer_before : shadow_before;
+            if (shadow !== expected) begin
+                slvsec_tx_tb.fail($sformatf("lane_invert shadow %b after a buffer clear edge, expected %b",
+                                            shadow, expected));
             end
-            if (copies_before === '0 && copies === '1) slvsec_tx_tb.release_edges++;
+            expected = copy_load_before === 1'b1 ? shadow_before : copies_before;
+            if (copies !== expected) begin
+                slvsec_tx_tb.fail($sformatf("lane polarity copies %b after a buffer clear edge, expected %b",
+                                            copies, expected));
+            end
+            slvsec_tx_tb.clear_edges++;
         end
-        armed         = armed || stage === 1'b0;
-        stage_before  = stage;
-        copies_before = copies;
+        if (armed && clear === 1'b1 && request === 1'b1) slvsec_tx_tb.clear_pushes++;
+        shadow_before    = shadow;
+        offer_before     = offer;
+        load_before      = load;
+        copies_before    = copies;
+        copy_load_before = copy_load;
+        clear_before     = clear;
+        armed            = 1'b1;
     end
 
 endmodule
 
 bind lane lane_polarity_check u_polarity_check (
-    .clk    (clk),
-    .quiet  (quiet),
-    .invert (invert)
+    .clk         (clk),
+    .quiet       (quiet),
+    .invert_load (invert_load),
+    .cfg_invert  (cfg_invert),
+    .invert      (invert)
 );
 
-bind lnk_datapath release_copy_check u_release_check (
+bind lnk_datapath clear_keep_check u_clear_check (
     .clk       (clk),
-    .scan_mode (scan_mode)
+    .clear     (cfg_clear),
+    .copy_load (invert_load)
 );

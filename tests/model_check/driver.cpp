@@ -308,11 +308,15 @@ int Bench::execute() {
     top->eval();
     printf("RESET %llu\n", static_cast<unsigned long long>(lnk_cycle));
 
-    // combined reset, longer than the 600 ns that clears the buffer
+    // Power-up order of the Integration Notes: the ring leaves reset first,
+    // and the combined reset, longer than the 600 ns that clears the buffer,
+    // goes on for 1 us so that the ring's push after a clear sets the lane
+    // polarity, which the clear keeps.
     run_until(1000100);
+    top->ring_rst_n = 1;
+    run_until(now + 1000000);
     top->pix_rst_n = 1;
     top->lnk_rst_n = 1;
-    top->ring_rst_n = 1;
     context->assertOn(true);
     printf("RELEASE %llu\n", static_cast<unsigned long long>(lnk_cycle));
     run_until(now + 500000);

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(root, "model"))
 
 import slvsec_ref as ref  # noqa: E402
 
-RING_NODE_ID = 0x5EC00300
+RING_NODE_ID = 0x5EC00400
 MAX_REPORTED = 8
 
 # lane words are defined from the third lnk_clk edge after reset assertion
@@ -100,10 +100,11 @@ def compare(config, lines, words, status, finished, release_cycle):
     streams = ref.lane_streams(lines, config)
     lengths = [len(ref.packet_symbols(line, config)[0]) for line in lines]
 
-    # The polarity copies start at random and are cleared by the buffer clear
-    # inside the reset, so an idle pair in reset may come in either polarity.
-    # After the release every lane is plain until the CONFIG write is pushed,
-    # and an inverted lane turns once, before its first packet.
+    # The polarity copies start at random, and the ring's push after a clear
+    # in the power-up reset sets them, so an idle pair in reset may come in
+    # either polarity. After the release every lane is plain until the
+    # CONFIG write is pushed, and an inverted lane turns once, before its
+    # first packet.
     for lane in range(config.lanes):
         expected = streams[lane]
         rd = -1

@@ -11,7 +11,6 @@ rtl/framer.sv
 rtl/lnk_datapath.sv
 rtl/clock_gate.sv
 rtl/reset_sync.sv
-rtl/reset_release.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 tests/unit/encoder_8b10b_reference.sv

@@ -19,8 +19,7 @@ module lane_tb;
     logic        rst_sampled;
     logic        start = 1'b0;
     logic        enable = 1'b1;
-    logic        invert_clear = 1'b1;
-    logic        invert_load = 1'b0;
+    logic        invert_load = 1'b1;
     logic        cfg_invert = 1'b0;
     logic        pair_valid = 1'b0;
     logic [15:0] pair_data = '0;
@@ -58,10 +57,8 @@ module lane_tb;
         .rst_in_n     (rst_n),
         .rst_sampled  (rst_sampled),
         .scan_en      (1'b0),
-        .scan_mode    (1'b0),
         .start        (start),
         .enable       (enable),
-        .invert_clear (invert_clear),
         .invert_load  (invert_load),
         .cfg_invert   (cfg_invert),
         .pair_valid   (pair_valid),
@@ -82,24 +79,21 @@ module lane_tb;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Polarity, reset release and quiet flag
+    // Polarity, reset and quiet flag
     // ------------------------------------------------------------------------
 
-    // The working copy loads on the edge after invert_load and the lane word
-    // register takes it on the edge after that.
+    // The working copy has no initialization and loads only on the edge after
+    // invert_load, and the lane word register takes it on the edge after that.
+    // The first edge loads it from the initial invert_load.
     bit polarity_copy = 1'b0;
     bit polarity      = 1'b0;
-    bit rst_n_before  = 1'b0;
     bit quiet_before  = 1'b0;
 
     always @(posedge clk) begin
         polarity <= polarity_copy;
-        if (invert_clear) begin
-            polarity_copy <= 1'b0;
-        end else if (invert_load) begin
+        if (invert_load) begin
             polarity_copy <= cfg_invert;
         end
-        rst_n_before <= rst_n;
         quiet_before <= quiet;
     end
 
@@ -107,8 +101,8 @@ module lane_tb;
         if (dut.invert !== polarity_copy) begin
             fail($sformatf("polarity copy %b, expected %b", dut.invert, polarity_copy));
         end
-        if (dut.rst_n !== (rst_n_before & rst_n)) begin
-            fail($sformatf("lane reset copy %b, one edge after %b then %b", dut.rst_n, rst_n_before, rst_n));
+        if (dut.rst_n !== rst_n) begin
+            fail($sformatf("lane reset %b, synchronizer output %b", dut.rst_n, rst_n));
         end
         if (quiet_held !== quiet_before) begin
             fail("quiet_held is not the quiet flag of the edge before");
@@ -367,8 +361,8 @@ module lane_tb;
         decoder   = new();
         idle_word = {encode(1'b1, 8'hBC, 1'b1)[9:0], encode(1'b1, 8'hBC, 1'b0)[9:0]};
         repeat (3) @(negedge clk);
-        rst_in_n     = 1'b1;
-        invert_clear = 1'b0;
+        rst_in_n    = 1'b1;
+        invert_load = 1'b0;
         repeat (4) @(negedge clk);
         if (lane_word !== idle_word) begin
             fail($sformatf("reset word %h", lane_word));
@@ -410,18 +404,17 @@ module lane_tb;
         repeat (2) @(negedge clk);
         listening = 1'b1;
 
-        // the clear wins over a load
+        // held with the load low, through a reset too
         @(negedge clk);
-        invert_clear = 1'b1;
-        invert_load  = 1'b1;
-        cfg_invert   = 1'b1;
-        @(negedge clk);
-        invert_clear = 1'b0;
-        invert_load  = 1'b0;
-        repeat (3) @(negedge clk);
-        if (lane_word !== idle_pair()) fail($sformatf("idle word %h after a clear", lane_word));
+        cfg_invert = 1'b0;
+        #3 rst_in_n = 1'b0;
+        repeat (10) @(negedge clk);
+        if (lane_word !== ~idle_word) fail($sformatf("idle word %h in reset with the load low", lane_word));
+        rst_in_n = 1'b1;
+        repeat (4) @(negedge clk);
         send_packet(pick_length(), -1);
         wait_end();
+        load_polarity(1'b0);
 
         // reset in mid packet in either polarity, then a whole packet
         for (int n = 0; n < 4; n++) begin

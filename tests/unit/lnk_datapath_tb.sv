@@ -60,7 +60,6 @@ module lnk_datapath_tb;
         .rst_in_n        (rst_n),
         .rst_sampled     (rst_sampled),
         .scan_en         (1'b0),
-        .scan_mode       (1'b0),
         .line_ready      (line_ready),
         .rd_bank         (rd_bank),
         .meta_line       (meta_line),
@@ -677,13 +676,13 @@ module lnk_datapath_tb;
         end
         expected_packets += 3;
 
-        // the buffer clear takes every lane to the plain polarity
+        // the buffer clear leaves every lane's polarity as it was
         idle_polarity('1);
         @(negedge clk);
         cfg_clear = 1'b1;
         repeat (2) @(negedge clk);
         #1;
-        if (shown_polarity() !== '0) fail($sformatf("polarity %b during a clear", shown_polarity()));
+        if (shown_polarity() !== '1) fail($sformatf("polarity %b during a clear", shown_polarity()));
         cfg_clear = 1'b0;
         repeat (2) @(negedge clk);
         #1;

@@ -13,7 +13,7 @@ module ring_ctrl_tb #(
     localparam real        PIX_PERIOD      = 10.0;
     localparam real        LNK_PERIOD      = 8.6957;
 
-    localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h03, 8'(LANES)};
+    localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h04, 8'(LANES)};
     localparam logic [31:0]      CONFIG_INIT = {16'h0000, 8'(LANES'('1)), 8'h00};
     localparam logic [1:0]       PIX_INIT    = 2'b00;
     localparam logic [2*LANES:0] LNK_INIT    = {{LANES{1'b0}}, {LANES{1'b1}}, 1'b0};

@@ -68,15 +68,20 @@ module xstate_tb;
     // Reset
     // ------------------------------------------------------------------------
 
-    real reset_ns = 600.0;
-    bit  watching = 1'b0;
+    // The ring leaves reset first, so that its push after a clear gives the
+    // link domain its lane polarity, which no clear or reset initializes.
+    real reset_ns     = 600.0;
+    real ring_lead_ns = 1000.0;
+    bit  watching     = 1'b0;
 
     initial begin
         void'($value$plusargs("reset_ns=%f", reset_ns));
+        void'($value$plusargs("ring_lead_ns=%f", ring_lead_ns));
         #(reset_ns);
+        ring_rst_n = 1'b1;
+        #(ring_lead_ns);
         pix_rst_n  = 1'b1;
         lnk_rst_n  = 1'b1;
-        ring_rst_n = 1'b1;
         watching   = 1'b1;
         #(WATCH_NS);
         watching   = 1'b0;
