@@ -44,9 +44,23 @@ lanes[$!]=signoff-coverage
 step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
 lanes[$!]=signoff-mutants
 
-# The RTL against release 1.1's patched RTL, register by register
+# The RTL against release 1.2's RTL, register by register
 step fold-equivalence make fold-equivalence THREADS=2 &
 lanes[$!]=fold-equivalence
+
+# ----------------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------------
+
+# The 1.2 base from its commit, the metal change on it, and sign-off's
+# frozen, equivalence and structure checks of the result. Equivalence
+# takes the flow lane's synthesis, which is done long before the base.
+{
+    step metal make metal THREADS="$THREADS"
+    step metal-signoff signoff run signoff/slvsec_tx-metal.toml --only frozen,equiv,structure -j 2 \
+        --out build/signoff_ci/metal
+} &
+lanes[$!]=metal
 
 # ----------------------------------------------------------------------------
 # Unit benches, model and flow
@@ -64,6 +78,7 @@ placed=build/flow/place/slvsec_tx.def
     step model-compare python3 tests/model_check/model_check.py --threads "$THREADS"
     step bench-rtl-checks python3 checks/bench_rtl_checks.py --work build/netcheck/bench_rtl_checks
     step bench-rtl-checks-bad-input python3 checks/bench_rtl_checks.py --self-test --work build/netcheck/bench_rtl_checks_selftest
+    step bench-baseline make bench-baseline THREADS="$THREADS"
 
     # flow through global placement, with its own checks of constraints, macros and supplies
     step flow make ci-flow THREADS="$THREADS"
@@ -81,6 +96,7 @@ placed=build/flow/place/slvsec_tx.def
     step scan-shift make scan-shift THREADS="$THREADS"
     step scan-capture-bad-input make scan-capture-selftest THREADS="$THREADS"
     step xstate make xstate THREADS="$THREADS"
+    step xstate-bad-input make xstate-selftest THREADS="$THREADS"
 } &
 lanes[$!]=units-and-flow
 
