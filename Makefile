@@ -462,7 +462,12 @@ bench-rtl-checks-selftest:
 bench-baseline:
 	THREADS=$(THREADS) python3 checks/bench_baseline.py --commit $(RELEASE_1_2) --work $(NETCHECK)/bench_baseline
 
-.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline
+# Sign-off's surviving mutant 8 (access_valid never reset) proved to change
+# no output in functional mode
+mutant-proof:
+	tests/mutants/access_valid_proof.sh $(NETCHECK)/access_valid_proof
+
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof
 
 .PHONY: test model bench ci
 

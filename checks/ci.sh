@@ -79,6 +79,7 @@ placed=build/flow/place/slvsec_tx.def
     step bench-rtl-checks python3 checks/bench_rtl_checks.py --work build/netcheck/bench_rtl_checks
     step bench-rtl-checks-bad-input python3 checks/bench_rtl_checks.py --self-test --work build/netcheck/bench_rtl_checks_selftest
     step bench-baseline make bench-baseline THREADS="$THREADS"
+    step mutant-proof make mutant-proof
 
     # flow through global placement, with its own checks of constraints, macros and supplies
     step flow make ci-flow THREADS="$THREADS"
