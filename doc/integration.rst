@@ -22,18 +22,28 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              29,757 placed in 1.2 (run 021), spares included,
-                            against 28,616 in 1.0 (run 015) and 28,989 in 1.1
-                            (run 018), without fill
+Standard cells              29,757 placed in 1.2 and 1.3 (runs 021 and 022),
+                            spares included, against 28,616 in 1.0 (run 015)
+                            and 28,989 in 1.1 (run 018), without fill
 ==========================  ====================================================
 
-Release 1.2 is a rebuild of the block from RTL. It holds the field
-``lane_invert`` (``CONFIG`` bits [23:16]), which release 1.1 added to the 1.0
-layout as an ECO and which inverts all 20 bits of a lane's word for a package
-that swaps that lane's P and N wires. The ``ID`` register reads version 0x03
-(0x02 in 1.1 and 0x01 in 1.0), and software reads the version to know whether
-the field exists. The field and when it takes effect are given in the
-Interface Specification, sections 4.1, 6.2 and 6.3.
+Release 1.3 is a metal change on the layout of release 1.2. Every cell, SRAM,
+pin, supply shape and fill cell stays as 1.2 placed it, and only the wires and
+vias of Metal1 to Metal5 differ. The abstract, the pins and the supply straps
+are those of 1.2, and the die sees the change in the GDS, the netlist and the
+timing views. The change makes the ``lnk_clk`` units take their reset straight
+from the domain's synchronizer, so the domain runs one edge earlier
+(section 7.1), and keeps ``lane_invert`` through a buffer clear. It also
+changes the power-up order of the resets (section 7.2). The ``ID`` register
+reads version 0x04 (0x03 in 1.2, 0x02 in 1.1 and 0x01 in 1.0), and software
+reads the version to know which release it drives. The metal change and its
+spare cells are given in section 12.4.
+
+The field ``lane_invert`` (``CONFIG`` bits [23:16]) inverts all 20 bits of a
+lane's word for a package that swaps that lane's P and N wires. Release 1.1
+added it to the 1.0 layout as an ECO, and release 1.2 rebuilt the block from
+RTL with it. The field and when it takes effect are given in the Interface
+Specification, sections 4.1, 6.2 and 6.3.
 
 Release 1.2 keeps the outline, the keep-out and every pin's place, layer and
 order of release 1.0, which the project checks against a table made from the
@@ -272,20 +282,45 @@ Reset                              Minimum length                          Time 
 ``pix_rst_n`` and ``lnk_rst_n``    both low together, for a buffer clear   600 ns    ``pix_clk`` and ``lnk_clk``
 =================================  ======================================  ========  ===========================
 
-The ``pix_clk`` and ``ring_clk`` domains run from the third edge of their clock
-after their reset rises, and the ``lnk_clk`` domain from the fourth. The first
-access that each domain takes after its reset is given in the Interface
-Specification, section 7.3.
+Every domain runs from the third edge of its clock after its reset rises, and
+from the fourth when the reset rises inside the setup window of the first
+edge. In release 1.2 the ``lnk_clk`` domain ran from the fourth edge, and from
+the fifth after such a late release. The first access that each domain takes
+after its reset is given in the Interface Specification, section 7.3.
 
 7.2 Power-up
 ------------
 
 At power-up the line pointers and the other registers outside every functional
-reset are unknown. The die must hold all three resets low with every
-functional clock running, and hold ``pix_rst_n`` and ``lnk_rst_n`` low together
-for at least 600 ns. This empties the line buffer and clears the registers that
-no single reset touches. Configuration is written over the ring after
-``ring_rst_n`` rises.
+reset are unknown, and so is ``lane_invert`` in the ``lnk_clk`` domain, which
+no reset and no buffer clear initializes in release 1.3. The die must release
+the resets in the order of the following table, with every functional clock
+running from the start.
+
+=====  ============================================  =============================================
+Step   Resets                                        Time
+=====  ============================================  =============================================
+1      all three low                                 from power-up
+2      ``ring_rst_n`` rises                          after its minimum length (section 7.1)
+3      ``pix_rst_n`` and ``lnk_rst_n`` rise          at least 1 us after ``ring_rst_n`` rises, and
+                                                     at least 600 ns after both are low
+=====  ============================================  =============================================
+
+While ``pix_rst_n`` and ``lnk_rst_n`` are low together, the buffer clear
+empties the line buffer, clears the registers that no single reset touches
+and repeats about every 0.3 us. After each clear the ring pushes every
+``CONFIG`` field, and with the ring already running that push sets the
+``lnk_clk`` domain's ``lane_invert`` to ``CONFIG``'s reset value, so every lane
+starts in the plain polarity. The project's four-state simulation of power-up
+(``make xstate``) found a lead of 300 ns enough and 200 ns too short, so the
+1 us holds more than three times the need. If the three resets are released
+together, or ``ring_rst_n`` after the others, no push reaches the link domain,
+and the polarity of every lane is undefined (random in silicon) until
+``CONFIG`` is written or the push after a later clear lands. In that
+simulation ``lane_word`` then stays unknown up to the first ``CONFIG`` write.
+
+The order is new in release 1.3, and the earlier releases work with it too.
+Configuration is written over the ring after ``ring_rst_n`` rises.
 
 7.3 Combined reset and buffer clear
 -----------------------------------
@@ -304,13 +339,17 @@ under 100 ns                no clear, two single resets
 
 A clear starts only while ``lnk_clk`` runs, and a clear that has started waits
 for ``pix_clk``. While both resets stay low the clear repeats about every
-0.3 us, and the ring pushes every ``CONFIG`` field again after each clear. In
-the band from 100 ns to 600 ns, a ``pix_sof`` line in the first 90 ns after
-``pix_rst_n`` rises can be refused, and a waiting packet can start up to 150 ns
-after ``lnk_rst_n`` rises.
+0.3 us, and the ring pushes every ``CONFIG`` field again after each clear. A
+clear keeps ``lane_invert`` in the ``lnk_clk`` domain, and the push after it
+rewrites the same value, so an inverted lane stays inverted through the clear
+and a receiver sees no disparity error. In the band from 100 ns to 600 ns, a
+``pix_sof`` line in the first 90 ns after ``pix_rst_n`` rises can be refused,
+and a waiting packet can start up to 150 ns after ``lnk_rst_n`` rises.
 
-A ``ring_rst_n`` returns ``CONFIG`` to its reset value in the ring only, and the
-other domains keep their copies until the next write. Software should write
+A ``ring_rst_n`` returns ``CONFIG`` to its reset value in the ring only, and
+the other domains keep their copies until the next push. That push comes with
+the next write or after the next buffer clear, and a clear's push then carries
+the reset value and turns every inverted lane plain. Software should write
 ``CONFIG`` again after a ring reset.
 
 8 Clock stop handshake
@@ -412,10 +451,11 @@ In shift every domain runs on ``scan_clk``, so the chains are cut to equal
 lengths across the domains, and a chain can pass from one domain into the
 next. At each such seam the link passes an AND with ``scan_mode``
 (``sg13g2_and2_1``, instances ``scan_seam_0`` and ``scan_seam_1``), which holds
-it low in ``func``. The chains of the final layout (run 021) are listed in
-the following table, from the placement stage's chain report. The longest chain
-takes 482 shift cycles, 19.3 us at 25 MHz. The chain order of the hand-off is
-in its netlist.
+it low in ``func``. The metal change of release 1.3 leaves every scan
+connection of 1.2 in place, so both releases have the chains listed in the
+following table, from the placement stage's chain report of the 1.2 layout
+(run 021). The longest chain takes 482 shift cycles, 19.3 us at 25 MHz. The
+chain order of the hand-off is in its netlist.
 
 ======  ===================================  =========
 Chain   Domains                              Flops
@@ -426,10 +466,26 @@ Chain   Domains                              Flops
 Total                                        3,852
 ======  ===================================  =========
 
+The ten ``lnk_clk`` reset release registers of release 1.2 stay in the 1.3
+layout and on their chains, where each ``Q`` drives only the scan input of the
+next flop. They have no functional load, because the units' reset trees now
+start from the registers' feed (section 12.4). Each one keeps its clear pin on
+the feed and loads a constant 1, so its capture shows only the level of the
+feed, which ``scan_mode`` holds inactive. The lanes' ``lane_invert`` copies
+stay on the chains as in 1.2, and the inversion is still not forced off in
+capture, so a lane word captures in the polarity of its lane's copy.
+
 Four captures with lanes inverted, in sets that separate every pair of
 lanes, were simulated on the final netlist of run 021 and passed. A shift
 through all eight chains passed on the final netlist of run 020
-(Transmitter Specification, sections 7.4 and 11.4).
+(Transmitter Specification, sections 7.4 and 11.4). Both run on the final
+netlist of release 1.3 in the project's own checks of ``make signoff``.
+
+Patterns of release 1.2 keep their chains and chain order in 1.3, but their
+expected captures must be generated again from the 1.3 netlist. The logic
+between the registers differs at the ``ID`` bits 8 to 10 of the ring node, at
+the clear terms of the shadow's ``lane_invert`` bits and of the lanes'
+copies, and at the roots of the ten ``lnk_clk`` reset trees (section 12.4).
 
 Patterns generated for release 1.0 do not fit release 1.2 and must be
 generated again. The differences that pattern generation meets are the
@@ -455,10 +511,11 @@ following:
 
 The hand-off views of a release are built from its final layout into a folder
 of their own, which also holds a summary that lists every file with its size
-and the command that made it. Releases 1.0 and 1.1 are built from their own
-commits, each checked out as a clean worktree under ``build/releases/`` and
-built there by that commit's own make. The three releases are given in the
-following table.
+and the command that made it. Release 1.3 is built at this checkout from the
+final layout of its metal change. Releases 1.0, 1.1 and 1.2 are built from
+their own commits, each checked out as a clean worktree under
+``build/releases/`` and built there by that commit's own make. The four
+releases are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +525,14 @@ following table.
      - Final layout
      - Views
      - Command
-   * - 1.2
-     - ``build/flow/final/``
-     - ``build/flow/handoff/``
+   * - 1.3
+     - ``build/metal/final/``, the metal change of the 1.2 layout
+     - ``build/metal/handoff/``
      - ``make handoff``
+   * - 1.2
+     - ``build/releases/1.2/build/flow/final/``, commit 3990117
+     - ``build/releases/1.2/build/flow/handoff/``
+     - ``make handoff-1.2``
    * - 1.0
      - ``build/releases/1.0/build/flow/final/``, commit a9383dd
      - ``build/releases/1.0/build/flow/handoff/``
@@ -483,14 +544,14 @@ following table.
      - ``make handoff-1.1``
 
 Each command first rebuilds the layout of its release wherever its inputs have
-changed. The SPEF views of release 1.2 are copied from the sign-off run of the
-same layout, in ``build/signoff/slvsec_tx/``, so that run must come first. The
-build stops when one of its files is missing, or when its report is of another
-configuration or names a DEF other than the hand-off's own. The views of
-release 1.1 take sign-off's extraction of the ECO's layout in its worktree,
-and those of release 1.0 are extracted by the hand-off step of the 1.0 commit
-itself. The views are listed in the following table, and every one of them is
-built by the command of its release.
+changed. The SPEF views of release 1.3 are copied from the sign-off run of the
+same layout, in ``build/signoff/slvsec_tx-metal/``, so ``make signoff`` must
+come first. The build stops when one of its files is missing, or when its
+report is of another configuration or names a DEF other than the hand-off's
+own. The views of releases 1.2 and 1.1 take sign-off's extraction of their
+layouts in their worktrees, and those of release 1.0 are extracted by the
+hand-off step of the 1.0 commit itself. The views are listed in the following
+table, and every one of them is built by the command of its release.
 
 .. list-table::
    :header-rows: 1
@@ -515,8 +576,8 @@ built by the command of its release.
        supply connections.
    * - SPEF
      - The parasitics of each corner (``slvsec_tx_slow.spef``,
-       ``slvsec_tx_typ.spef``, ``slvsec_tx_fast.spef``), for releases 1.2 and
-       1.1 those that sign-off timed, as described below.
+       ``slvsec_tx_typ.spef``, ``slvsec_tx_fast.spef``), for releases 1.1 to
+       1.3 those that sign-off timed, as described below.
    * - SDC
      - The constraints of the ``func`` and ``shift`` modes as the die applies
        them at the block (``func.sdc``, ``shift.sdc``).
@@ -551,24 +612,25 @@ fast       ``fast_1p32V_m40C``  0.88 pF
 
 A timer that reads the unit line applies the scaling by itself. The Liberty
 views and the timing reports of the hand-off are made from these files, so
-their slacks are those of sign-off. Release 1.0's sign-off gave 1.297 ns of
-setup at the slow corner and 0.079 ns of hold at the fast corner in ``func``
-(run 015).
+their slacks are those of sign-off. Release 1.3's sign-off gave 1.282 ns of
+setup at the slow corner and 0.089 ns of hold at the fast corner in ``func``
+(run 022), against 1.297 ns and 0.079 ns for release 1.0 (run 015).
 
 The Liberty views carry timing arcs against the functional clocks for the
 three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
 so the die should apply the bounds of section 6 to them and not time them on
 those arcs. ``make signoff`` writes sign-off's reports on the judged layout
-into ``build/signoff/slvsec_tx/``.
+of release 1.3 into ``build/signoff/slvsec_tx-metal/``.
 
 12 Spare cells
 ==============
 
-The layout of release 1.2 holds spare cells for the next metal-only change in
-70 clusters, 58 whole clusters and 12 lone flops (Transmitter Specification,
-section 7.3). A whole cluster holds one cell of each kind in the following
-table and three ``sg13g2_tielo`` cells that tie its inputs low, and a lone
-flop has one tie of its own. Nothing is connected to their outputs.
+The layout of release 1.2 holds spare cells for metal-only changes in 70
+clusters, 58 whole clusters and 12 lone flops (Transmitter Specification,
+section 7.3). Release 1.3 is the first such change and used six of them
+(section 12.4). A whole cluster holds one cell of each kind in the following
+table and three ``sg13g2_tielo`` cells that tie its inputs low, and a lone flop
+has one tie of its own. Nothing is connected to the output of an unused spare.
 
 =========  ====================  ================================================
 Kind       Cell                  State as placed
@@ -585,10 +647,12 @@ Kind       Cell                  State as placed
                                  clock on its domain's root clock, on no chain
 =========  ====================  ================================================
 
-The final layout holds 464 spare gates and 70 spare flops, 534 spares in all,
-which are 1.79% of the placed standard cells, and 186 tie cells (run 021).
-Every standard cell lies within 250 um (Manhattan) of a spare of each kind,
-and the worst distance on the final layout is 247.2 um, to a spare flop.
+Before release 1.3 the final layout held 464 spare gates and 70 spare flops,
+534 spares in all, which are 1.79% of the placed standard cells, and 186 tie
+cells (run 021). Release 1.3 leaves 458 spare gates and 70 spare flops, 528
+spares in all, 1.77% of the placed standard cells (run 022). In both, every
+standard cell lies within 250 um (Manhattan) of a spare of each kind, and the
+worst distance is 247.2 um, to a spare flop.
 
 12.1 Using a spare
 ------------------
@@ -663,11 +727,13 @@ and to the east region from there on.
      - 9
      - ``lnk_clk``
 
-Each region therefore holds as many spare gates of each kind as it holds whole
-clusters. The lanes' cells overlap across the east region, so its clusters are
-given with their sites in the following table, from south to north, with the
-unit that each was placed for or the cover. A fix in a lane takes the clusters
-nearest the cells that it changes.
+Before release 1.3 each region therefore held as many spare gates of each kind
+as it holds whole clusters. Release 1.3 took five gates in the south strip and
+one in the east region, and the spares left in each region are given in
+section 12.4. The lanes' cells overlap across the east region, so its clusters
+are given with their sites in the following table, from south to north, with
+the unit that each was placed for or the cover. A fix in a lane takes the
+clusters nearest the cells that it changes.
 
 =======  ========  ========  =====  =============
 Cluster  x (um)    y (um)    Holds  Placed for
@@ -715,27 +781,77 @@ Cluster  x (um)    y (um)    Holds  Placed for
 Every unit has at least 20 spare gates and 4 spare flops on its own clock
 within 250 um of its median, so a fix of about 20 gates and 4 flops finds its
 cells in reach in every unit. The project's spare check takes the median as
-the upper median of the x and of the y of the unit's cells. Its counts on the
-final layout (run 021) are given in the following table. A cluster can count
-for several units.
+the upper median of the x and of the y of the unit's cells and counts only
+unused spares. Its counts on the final layouts before release 1.3 (run 021)
+and of release 1.3 (run 022) are given in the following table. A cluster can
+count for several units.
 
-=================  ===================  =====  ===============
-Unit               Median (um)          Gates  Flops (clock)
-=================  ===================  =====  ===============
-Write unit         (86.6, 920.4)        24     4 ``pix_clk``
-SRAM channels      (573.8, 1,090.5)     32     5 ``lnk_clk``
-Read pipeline      (924.7, 1,109.4)     29     5 ``lnk_clk``
-Lane 0             (1,070.6, 319.4)     31     5 ``lnk_clk``
-Lane 1             (1,184.9, 553.8)     25     5 ``lnk_clk``
-Lane 2             (1,172.4, 1,321.1)   27     5 ``lnk_clk``
-Lane 3             (1,161.4, 894.0)     24     4 ``lnk_clk``
-Lane 4             (1,155.1, 1,597.1)   32     5 ``lnk_clk``
-Lane 5             (930.0, 1,634.8)     32     6 ``lnk_clk``
-Lane 6             (962.6, 584.0)       24     4 ``lnk_clk``
-Lane 7             (1,048.6, 1,748.2)   31     6 ``lnk_clk``
-Ring               (688.6, 92.6)        24     4 ``ring_clk``
-=================  ===================  =====  ===============
+=================  ===================  ===========  ===========  ===============
+Unit               Median (um)          Gates, 1.2   Gates, 1.3   Flops (clock)
+=================  ===================  ===========  ===========  ===============
+Write unit         (86.6, 920.4)        24           24           4 ``pix_clk``
+SRAM channels      (573.8, 1,090.5)     32           32           5 ``lnk_clk``
+Read pipeline      (924.7, 1,109.4)     29           29           5 ``lnk_clk``
+Lane 0             (1,070.6, 319.4)     31           30           5 ``lnk_clk``
+Lane 1             (1,184.9, 553.8)     25           25           5 ``lnk_clk``
+Lane 2             (1,172.4, 1,321.1)   27           27           5 ``lnk_clk``
+Lane 3             (1,161.4, 894.0)     24           24           4 ``lnk_clk``
+Lane 4             (1,155.1, 1,597.1)   32           32           5 ``lnk_clk``
+Lane 5             (930.0, 1,634.8)     32           32           6 ``lnk_clk``
+Lane 6             (962.6, 584.0)       24           24           4 ``lnk_clk``
+Lane 7             (1,048.6, 1,748.2)   31           31           6 ``lnk_clk``
+Ring               (688.6, 92.6)        24           22           4 ``ring_clk``
+=================  ===================  ===========  ===========  ===============
+
+The flop counts are the same in both releases, since release 1.3 used no
+spare flop.
 
 The site of every cluster, with its domain, is listed in the placement stage's
 report of spare cells, and the hand-off netlist holds every spare under its
 name.
+
+12.4 Release 1.3
+----------------
+
+The metal change of release 1.3 reconnects 52 cells and adds no cell. Six of
+them are spares, and the other 46 are cells of the 1.2 netlist whose pins move
+to other nets or are freed. The change falls in two regions:
+
+* East region. The ten reset tree roots of the ``lnk_clk`` units move from the
+  outputs of their ORs with ``scan_mode`` to the feed of the unit's release
+  register, or to an earlier buffer of the same feed within 50 um of the root
+  (lanes 2 and 3, the read pipeline and the status snapshot), and the ten ORs
+  are left unloaded. The clear inputs of the gates that feed only the
+  shadow's ``lane_invert`` bits and the lanes' copies go to constants, 11 of
+  them high from spare ``spare_52_nor2_0`` and ``spare_15_oai21_0`` with
+  their inputs tied, and 6 low from spare ties. Where a gate also serves
+  other registers (the shadow's hold term ``_26300_`` and its inverse), the
+  kept registers take the load term without the clear through
+  ``spare_15_xor2_0`` as a buffer and ``spare_15_nor2_0`` as an inverter.
+* South strip. ``ID`` bits 8 and 9 of the ring node's shift register lose
+  the ``ID`` select at their NAND4, whose pin is held high by
+  ``spare_68_inv_0``, and bit 10 takes it through ``spare_9_mux2_0``, which
+  passes the old data or, with the select high, a 1.
+
+The spares used are given in the following table, with the site of each.
+
+====================  ===================  ============  ==================  ==================
+Spare                 Cell                 Region        Site (um)           Use
+====================  ===================  ============  ==================  ==================
+``spare_15_nor2_0``   ``sg13g2_nor2_1``    south strip   (874.6, 11.3)       inverter
+``spare_15_oai21_0``  ``sg13g2_o21ai_1``   south strip   (882.7, 11.3)       constant high
+``spare_15_xor2_0``   ``sg13g2_xor2_1``    south strip   (882.7, 18.9)       buffer
+``spare_9_mux2_0``    ``sg13g2_mux2_1``    south strip   (632.6, 86.9)       ``ID`` bit 10
+``spare_68_inv_0``    ``sg13g2_inv_1``     south strip   (675.4, 83.2)       constant high
+``spare_52_nor2_0``   ``sg13g2_nor2_1``    east region   (1,074.2, 317.5)    constant high
+====================  ===================  ============  ==================  ==================
+
+The spares of cluster 15 lie in the south strip, about 200 um below the
+shadow's gates, which sit just inside the east region. The west strip and the
+SRAM column keep all of their 82 and 145 spares, the south strip keeps 59 of
+its 64 and the east region 242 of its 243, 528 in all. Every standard cell
+still lies within 250 um of a spare of each kind (section 12). The tables
+below are generated from the final layout of release 1.3 and the change.
+
+.. include:: metal_change_tables.rst
+

@@ -363,7 +363,7 @@ keeps them, not by ``ring_rst_n``.
      - [15:8]
      - version
      - RO
-     - 0x03
+     - 0x04
    * -
      -
      - [31:16]
@@ -431,9 +431,11 @@ keeps them, not by ``ring_rst_n``.
      - RO
      - 0, by ``pix_rst_n``
 
-``ID`` reads 0x5EC00308 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
-Release 1.1 reads version 0x02 and has ``lane_invert`` as here. Release 1.0
-reads version 0x01 and has no ``lane_invert``, whose bits read 0 there and
+``ID`` reads 0x5EC00408 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
+Releases 1.2 and 1.1 read versions 0x03 and 0x02 and have ``lane_invert`` as
+here, except that a buffer clear sets it to 0 in their ``lnk_clk`` domain
+until the ring's push after the clear has ended, up to about 0.2 us. Release
+1.0 reads version 0x01 and has no ``lane_invert``, whose bits read 0 there and
 ignore writes. A packet is counted in ``packets sent`` when the PHY has taken its end code on
 every lane, and in ``frames sent`` as well when it carries the frame-end flag.
 Marker errors are the ignored beats and the ``pix_sof`` flags without ``pix_sol``
@@ -467,6 +469,14 @@ therefore high throughout an idle link and follows the lanes by two edges. A
 packet start counts only outside the link reset, because a line that a
 ``lnk_rst_n`` cut stays waiting through the reset. The lane words take the new
 polarity from the edge after the load.
+
+A buffer clear leaves ``lane_invert`` as it is in the ``lnk_clk`` domain. The
+shadow's ``lane_invert`` bits load on every push load, also while the clear is
+high, and hold otherwise, and the lanes' copies have no clear at all. The clear
+sets the shadow's ``raw10`` and ``lane_enable`` to their reset values, and the
+ring's push after the clear loads them again. No reset initializes
+``lane_invert`` in the ``lnk_clk`` domain, so its first value after power-up
+comes from a push (section 7.2).
 
 On an idle link a write therefore shows at the lanes at most 2 ``lnk_clk``
 edges after its push has ended. Counted from the ``ring_clk`` edge that takes
@@ -506,13 +516,14 @@ the reset until the domain runs again.
 -----------------------------
 
 Each reset must be held for the minimum length given in the slvsec_tx
-Transmitter Specification, section 6.3, with its domain's clock running. The
-``pix_clk`` and ``ring_clk`` domains run from edge 3 after their reset rises,
-and the ``lnk_clk`` domain from edge 4, because its units take their reset
-through release registers one edge behind the synchronizer. Edge 4 is the
-limit of 4 cycles, so the ``lnk_clk`` domain has no margin, and a reset that
-rises within the setup time of edge 1 moves it to edge 5 (section 1). The
-status counters of a domain read 0 after its reset.
+Transmitter Specification, section 6.3, with its domain's clock running. Every
+domain runs from edge 3 after its reset rises, which is one edge inside the
+limit of 4 cycles. A reset that rises within the setup time of edge 1 is taken
+an edge later and moves the start to edge 4 (section 1). The ``lnk_clk`` units
+take their reset straight from the domain's synchronizer, so every
+asynchronously reset register of the domain leaves reset on the same edge.
+Release 1.2 ran the ``lnk_clk`` domain from edge 4, and from edge 5 after a
+late release. The status counters of a domain read 0 after its reset.
 
 7.2 Buffer clear
 ----------------
@@ -530,16 +541,28 @@ behaves as follows:
   released before the clear request reaches it is never held or cut, and the
   lines in the buffer are then kept and sent,
 * while both resets stay low the clear repeats about every 0.3 us, and a clear
-  of an empty buffer changes nothing but ``lane_invert`` in the ``lnk_clk``
-  domain, which is plain until the ring's push after the clear ends
-  (section 8),
+  of an empty buffer changes nothing at the lanes, since ``lane_invert`` keeps
+  its value through the clear (section 6.3),
 * ``lnk_clk`` must run for a clear to start, and a clear that has started
   waits for ``pix_clk`` (section 8).
 
-At power-up the retained registers are unknown, so the first combined reset
-must be at least 600 ns long, with both clocks running. A clear sets
-``lnk_stop_ack`` to 0, and the ring pushes every ``CONFIG`` field again once the
-clear has ended.
+A clear sets ``lnk_stop_ack`` to 0, and the ring pushes every ``CONFIG`` field
+again once the clear has ended.
+
+At power-up the retained registers are unknown, and no reset or clear sets
+``lane_invert`` in the ``lnk_clk`` domain. The die must therefore keep the
+following order, with every functional clock running:
+
+* ``ring_rst_n`` rises first,
+* ``pix_rst_n`` and ``lnk_rst_n`` stay low together for at least 1 us after
+  ``ring_rst_n`` rises, and for at least 600 ns in all.
+
+The clear repeats while both resets are low, and once the ring runs, its push
+after a clear sets the ``lnk_clk`` domain's ``lane_invert`` to ``CONFIG``'s
+reset value, so every lane starts in the plain polarity. The 1 us leaves room
+for at least one whole clear and push after the ring's release. If the order
+is not kept, the polarity of each lane is undefined (random in silicon) until
+``CONFIG`` is written or the push after a later clear lands.
 
 7.3 First access after a reset
 ------------------------------
@@ -561,8 +584,8 @@ The first access that each domain takes after its reset rises is given below.
        next frame. Lines without ``pix_sof`` are refused and counted until the
        first ``pix_sof`` line that is seen (section 3.2).
    * - ``lnk_rst_n``
-     - The read side can start a ready line at edge 4, so its start code comes
-       at edge 7 at the earliest. Until then every lane sends the idle pair.
+     - The read side can start a ready line at edge 3, so its start code comes
+       at edge 6 at the earliest. Until then every lane sends the idle pair.
    * - ``ring_rst_n``
      - A frame is decoded and forwarded when its b0 comes at edge 3 or later
        after a cycle with ``ring_in_valid`` low. A frame whose b0 comes at edge
@@ -626,17 +649,24 @@ the table below.
        the pushed one, both of which were written. ``CONFIG`` returns to its
        reset value and is not pushed, so the domains keep their copies until
        the next write. Software should write ``CONFIG`` after a ring reset.
+   * - ``ring_rst_n`` and ``lane_invert``
+     - ``CONFIG`` returns to 0 in the ring only. The ``lnk_clk`` domain's
+       shadow and the lanes' copies keep their value until the next push,
+       which follows the next ``CONFIG`` write or the next buffer clear and
+       carries the ring's value. Without a write in between, the push after a
+       clear therefore turns every inverted lane plain.
    * - ``pix_rst_n`` or ``lnk_rst_n`` during a push
      - The push completes, because the shadow and its receive flops are
        retained. The working copies are kept.
    * - ``lnk_rst_n`` and ``lane_invert``
-     - The reset idle pairs are sent in the polarity of the working copies,
-       which ``lnk_rst_n`` keeps. The link is idle in reset, so a push that
-       ends during the reset changes the polarity of the reset idle pairs as
-       on any idle link (section 6.3). This holds also when the reset cut a
-       packet and its line is waiting, and the line is then sent again in
-       the new polarity. An aborted packet's idle pairs keep its polarity
-       until the lanes are quiet and the load term has followed.
+     - ``lnk_rst_n`` alone touches neither the shadow nor the working copies,
+       and the reset idle pairs are sent in the polarity of the copies. The
+       link is idle in reset, so a push that ends during the reset changes
+       the polarity of the reset idle pairs as on any idle link (section
+       6.3). This holds also when the reset cut a packet and its line is
+       waiting, and the line is then sent again in the new polarity. An
+       aborted packet's idle pairs keep its polarity until the lanes are
+       quiet and the load term has followed.
    * - ``pix_rst_n`` around the commit edge
      - The line is either committed whole, with the pointer advanced, or
        refused. A damaged line is never committed.
@@ -660,24 +690,43 @@ the table below.
        neither.
    * - Both resets held for a long time
      - A new clear runs about every 0.3 us. Each clears an empty buffer and
-       makes the ring push ``CONFIG`` again. Each sets ``lane_invert`` to 0
-       in the ``lnk_clk`` domain until that push ends, so an inverted lane
-       sends plain reset idle pairs for up to about 0.2 us after every clear.
+       makes the ring push ``CONFIG`` again. The push rewrites the
+       ``lane_invert`` value that the ``lnk_clk`` domain already holds, so
+       the reset idle pairs keep their polarity and a receiver sees no
+       disparity error.
    * - Combined reset with ``pix_clk`` stopped
      - The ``lnk_clk`` side starts the clear and waits, sending nothing, until
        ``pix_clk`` runs. The write side then clears if ``pix_rst_n`` is still
        low, and the handshake completes.
    * - Combined reset with ``lnk_clk`` stopped
      - No clear. Each domain takes a single reset.
+   * - Buffer clear and ``lane_invert``
+     - Kept. The shadow's ``lane_invert`` bits and the lanes' copies hold
+       their value through the clear, so an inverted lane stays inverted.
    * - Buffer clear, then the ring
-     - The ring pushes every ``CONFIG`` field again. If the ring is in reset
-       at the time, its ``CONFIG`` holds the reset values, which are also what
-       the clear loaded. The clear sets ``lane_invert``'s shadow and working
-       copy to 0, so the lanes send idle pairs in the plain polarity from the
-       clear until the push of the ring's value ends, up to about 0.2 us. A
-       clear near the end of the overlap can leave them plain for that long
-       after both resets have risen, and each change of polarity costs a
-       receiver one running disparity error.
+     - The ring pushes every ``CONFIG`` field again with its own ``CONFIG``
+       value, and ``raw10`` and ``lane_enable`` take it again after the
+       clear loaded their reset values. ``lane_invert`` takes the same value
+       that it held unless the ring was reset since the last write (see
+       ``ring_rst_n`` above). A clear that ends while the ring is in reset is
+       followed by no push, and the ``lnk_clk`` domain keeps its
+       ``lane_invert`` and the reset values of the other fields until the
+       next write.
+   * - Push in progress across a buffer clear
+     - The shadow's ``lane_invert`` bits take the pushed value when the
+       synchronized request loads, also while the clear is high. The other
+       shadow bits are cleared and take the value again with the ring's push
+       after the clear. The clear drops the acknowledge, so a request that is
+       still high is taken again. The lanes' copies load from the shadow on
+       the load term as on any idle link.
+   * - ``lane_invert`` at power-up
+     - With ``ring_rst_n`` released first and the combined reset held long
+       enough after it (section 7.2), the ring's push after a clear sets
+       every lane's copy to ``CONFIG``'s reset value, so every lane starts
+       plain. If the resets are released together, or the ring after the
+       combined reset, nothing sets the copies, and each lane's polarity is
+       undefined until ``CONFIG`` is written or the push after a later clear
+       lands.
    * - ``lane_invert`` set on a disabled lane
      - The lane sends inverted idle pairs.
    * - ``lnk_rst_n`` with ``lnk_stop_req`` high and ``lnk_stop_ack`` low

@@ -39,9 +39,12 @@ Restart after clock or reset           within 4 cycles of each domain
 Six lanes are not supported, because the last Reed-Solomon block of a RAW10
 lane would then be too short for the parity schedule of section 4.8.
 
-This specification describes release 1.2, which is built from RTL and holds
-the lane inversion that release 1.1 added to the 1.0 layout as an ECO
-(section 13).
+This specification describes release 1.3, which is the layout of release 1.2
+changed in metal and vias only. In release 1.3 the units of the ``lnk_clk``
+domain take their reset directly from the synchronizer, a buffer clear keeps
+``lane_invert``, and ``ID`` reads version 0x04. Release 1.2 was built from RTL
+and holds the lane inversion that release 1.1 added to the 1.0 layout as an
+ECO (section 13).
 
 2 Clocks, modes and corners
 ===========================
@@ -232,6 +235,10 @@ section 6.4:
   ``lnk_clk`` domains, with their push receive flops,
 * the ``lnk_stop_ack`` register.
 
+The ``lane_invert`` bits of the ``lnk_clk`` shadow and the lanes' polarity
+copies belong to the class but ignore the buffer clear too, so no reset or
+clear initializes them (section 5).
+
 4.4 Read pipeline
 -----------------
 
@@ -413,7 +420,7 @@ section 6. The registers are summarized below.
 ========  =================  ======  ======================================================
 Address   Name               Access  Content
 ========  =================  ======  ======================================================
-0x00      ``ID``             RO      0x5EC0, version 0x03, ``LANES``
+0x00      ``ID``             RO      0x5EC0, version 0x04, ``LANES``
 0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``, ``lane_invert``
 0x08      ``PIX_STATUS``     RO      lines refused, lines committed
 0x0C      ``LNK_STATUS``     RO      packets sent, frames sent
@@ -429,8 +436,9 @@ working copy at each accepted ``pix_sof`` line and the ``lnk_clk`` domain its
 copy of ``raw10`` and ``lane_enable`` at the start of each packet with the
 frame-start flag.
 
-Release 1.1 reads version 0x02 and release 1.0 reads 0x01, so software can
-tell from the version whether ``lane_invert`` exists.
+With 8 lanes ``ID`` reads 0x5EC00408. Release 1.2 reads version 0x03, release
+1.1 0x02 and release 1.0 0x01, so software can tell the release from the
+version, and with it whether ``lane_invert`` exists.
 
 Each lane holds its own working copy of its ``lane_invert`` bit
 (``u_lnk_datapath.g_lane[n].u_lane.invert``), which is loaded from the shadow
@@ -447,12 +455,12 @@ fixed.
 The load term is a single register in the read pipeline,
 ``invert_load <= !in_flight && !(start && rst_n) && &quiet_held``. Here
 ``start`` is the read controller's packet start, ``rst_n`` is the read
-pipeline's release register (section 6.1) and ``quiet_held`` holds each
-lane's quiet flag, registered. In release 1.1 the term gathered the quiet
-flags of all eight lanes without a register and reached every lane across
-1.6 mm in the same cycle, which was the ECO's worst new path, with 0.5 ns of
-margin. The registered term leaves the timing on an idle link as it was in
-1.1. The ``quiet_held`` registers and the polarity copies belong to the lanes
+pipeline's reset, which is the synchronizer's output (section 6.1), and
+``quiet_held`` holds each lane's quiet flag, registered. In release 1.1 the
+term gathered the quiet flags of all eight lanes without a register and
+reached every lane across 1.6 mm in the same cycle, which was the ECO's worst
+new path, with 0.5 ns of margin. The registered term leaves the timing on an
+idle link as it was in 1.1. The ``quiet_held`` registers and the polarity copies belong to the lanes
 in the RTL, while placement puts them by their loads, near the load term, and
 their paths have over 4.7 ns of slack.
 
@@ -471,12 +479,53 @@ polarity once its push ends. The start term counts only outside the read
 pipeline's reset, because a ``lnk_rst_n`` that cuts a packet leaves its line
 waiting, and the waiting line holds ``start`` high through the reset. A push
 that ends in such a reset therefore changes the reset idle pairs at once, as
-in release 1.1, and the line is sent again in the new polarity. Like the other
-``lnk_clk`` configuration, the shadow and the working copies are retained
-through ``lnk_rst_n`` and cleared only by the buffer clear, after which the
-ring pushes every field again. The timing of a push and the outcome of every
-write that meets a packet, a push, a clock stop or a reset are specified in
-the slvsec_tx Interface Specification, sections 6.3 and 8.
+in release 1.1, and the line is sent again in the new polarity. The timing of
+a push and the outcome of every write that meets a packet, a push, a clock
+stop or a reset are specified in the slvsec_tx Interface Specification,
+sections 6.3 and 8.
+
+The ``lane_invert`` bits of the ``lnk_clk`` shadow
+(``u_lnk_config.shadow[16:9]``) and the working copies are retained through
+``lnk_rst_n``, and in release 1.3 they are kept through the buffer clear as
+well. The shadow's bits ignore the clear (parameter ``KEEP`` of
+``cfg_push_rx``). They load on every push load, during a clear too, and hold
+otherwise. A working copy has no clear and loads the shadow only on
+``invert_load``. The other ``lnk_clk`` fields, ``raw10`` and
+``lane_enable``, are still cleared. The ring marks every ``CONFIG`` field for a
+push at each edge of ``clear_epoch``, so after a clear it pushes its ``CONFIG``
+value again, which rewrites the same polarity and changes no lane. In release
+1.2 a clear set the shadow and the copies to 0, so an inverted lane sent plain
+idle pairs for up to about 0.2 us after every clear, and a receiver saw a
+running disparity error at each change.
+
+The outcome of each event for ``lane_invert`` in the ``lnk_clk`` domain is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Shadow bits and working copies
+   * - Buffer clear
+     - Both keep their value. The ring's push after the clear carries the
+       same value, so no lane changes polarity.
+   * - Push in flight across a clear
+     - The shadow's ``lane_invert`` bits take the pushed value when the
+       synchronized request loads, during the clear too. The other shadow
+       bits are cleared and take the value again when the ring pushes after
+       the clear. The copies load from the shadow on ``invert_load``.
+   * - ``ring_rst_n`` alone
+     - ``CONFIG`` returns to its reset value, with ``lane_invert`` 0, in the
+       ring only. The shadow and the copies keep their value until the next
+       push, as in release 1.2.
+   * - ``lnk_rst_n`` alone
+     - Not touched, since both are in the retained class. The copies load
+       from the shadow on ``invert_load`` as before.
+
+Because neither a reset nor a clear initializes these bits, they power up
+unknown and take a value only from a push. The power-up order of section 6.4
+makes sure that the ring pushes ``CONFIG`` once before the link runs.
 
 The status counters live in their own domains and reach the ring through a
 continuous snapshot handshake for each source domain. A disabled lane sends idle
@@ -497,21 +546,19 @@ own sample the same input and give the domain's sampled reset
 In ``scan_mode`` the raw reset is masked ahead of both, the synchronized reset
 is held inactive and the sampled reset is held low.
 
-In the ``pix_clk`` and ``ring_clk`` domains the synchronizer drives the
-domain's reset tree itself, and the domain runs from the third edge after its
-reset rises, two edges in the synchronizer and one into the tree. In the
-``lnk_clk`` domain the synchronizer drives ten release registers
-(``reset_release``), one for the read pipeline, one in each lane and one for
-the status snapshot, and each of them drives the tree of its own unit. A
-release register is cleared asynchronously by the synchronized reset and
-released on the edge after it, and its output is ORed with ``scan_mode`` so
-that it is held inactive in scan like the synchronizer. Every asynchronously
-reset ``lnk_clk`` register therefore leaves reset one edge later than in
-release 1.1, and the ``lnk_clk`` domain runs from the fourth edge after its
-reset rises. All ten copies release on the same edge, which the testbench
-asserts (section 11.1). The synchronizer then drives ten clear pins instead of
-the 422 of the units, and each unit's tree starts from a register of its own.
-The sampled reset is unchanged.
+In every domain the synchronizer's output, ORed with ``scan_mode`` so that it
+is held inactive in scan, drives the domain's reset tree. The domain runs from
+the third edge after its reset rises, two edges in the synchronizer and one
+into the tree. In the ``lnk_clk`` domain one tree from
+``u_lnk_reset_sync.release_stage[1]`` reaches every unit, the read pipeline,
+each lane and the status snapshot, so every asynchronously reset ``lnk_clk``
+register leaves reset on the same edge.
+
+Release 1.2 had a release register (``reset_release``) between the
+synchronizer and each of these ten units, so the ``lnk_clk`` domain ran from
+the fourth edge, the limit of section 6.3, and from the fifth with a late
+release. Release 1.3 removes them in the RTL to win back an edge of restart
+margin. The sampled reset is unchanged.
 
 Two groups of registers take no asynchronous reset. The lane word registers and
 the logic that decides the read-pointer advance take theirs on a clock edge from
@@ -519,12 +566,24 @@ the logic that decides the read-pointer advance take theirs on a clock edge from
 from ``pix_rst_sampled``. The retained class of section 4.3 has no functional
 reset at all.
 
-The layout builds every reset tree during placement, by location. It first
-takes out the buffers that timing-driven global placement has put on the reset
-nets (111 on the first layout of release 1.2, run 020). The loads of each net
-are then halved along the longer side of their spread until every group holds
-at most 8, a ``sg13g2_buf_8`` is placed at the centre of each group, and the
-same is repeated one level up until the driver has at most 8 loads. A
+The metal change keeps every cell of the 1.2 layout in its place. The ten
+release registers and their ORs with ``scan_mode`` therefore remain in the
+layout, with no functional load. They stay on their scan chains, where each Q
+drives the next flop's scan input, and their clear pins stay on the feed from
+the synchronizer. The root of each unit's tree (``reset_root_*``) is moved from
+its OR's output to the feed net of its release register, or to an earlier net
+of the feed's buffer chain within 50 um of the root. The roots of lanes 2 and
+3 tap the feed earlier, that of the read pipeline one stage earlier and that of
+the status snapshot several stages earlier. The feed and the ten unit trees
+thus form one tree.
+
+The trees were built during the placement of release 1.2, by location, and the
+metal change keeps their buffers. Placement first takes out the buffers that
+timing-driven global placement has put on the reset nets (111 on the first
+layout of release 1.2, run 020). The loads of each net are then halved along
+the longer side of their spread until every group holds at most 8, a
+``sg13g2_buf_8`` is placed at the centre of each group, and the same is
+repeated one level up until the driver has at most 8 loads. A
 ``sg13g2_buf_8`` beside the driver closes the tree.
 
 A tree that drives a unit's registers is then held from repair, with
@@ -541,42 +600,57 @@ Repair that strings buffers along the reset nets costs recovery. In release
 hold reached 3.93 ns and then 4.53 ns. The first layout of release 1.2 held
 every tree and reached 6.61 ns, but repair resized most of its held buffers
 and warned that coupling could disturb the held feed to the release registers
-(run 020). The final layout gives part of that margin to the buffers on the
-long nets.
+(run 020). The final 1.2 layout gives part of that margin to the buffers on
+the long nets.
 
-The reset trees are listed in the following table, as the project's reset
-check measures them on the final layout (run 021) at the slow corner. The
-delay is that of the release edge from the driver to the farthest pin. The
-buffers are counted as those that placement built and those that repair added.
+The reset trees of release 1.3 are listed in the following table, as the
+project's reset check measures them on the final 1.3 layout (run 022) at the
+slow corner, with those of release 1.2 (run 021) below them. The delay is that
+of the release edge from the driver to the farthest pin. The buffers are
+counted as those that placement built and those that repair added.
 
-======================  ===============================================  ====  =====  ==============  ============
-Tree                    Driver                                           Pins  Depth  Buffers         Delay (ns)
-======================  ===============================================  ====  =====  ==============  ============
-``lnk_clk`` copies      ``u_lnk_reset_sync``                             10    22     3 + 22 repair   3.42
-Read pipeline           ``u_lnk_datapath.u_release``                     75    16     11 + 23 repair  2.62
-Each lane               ``u_lnk_datapath.g_lane[n].u_lane.u_release``    43    2      7               0.33 to 0.89
-Status snapshot         ``u_lnk_status_release``                         3     1      1               0.14
-``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
-``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
-======================  ===============================================  ====  =====  ==============  ============
+=======  ======================  ===============================================  ====  =====  ==============  ============
+Release  Tree                    Driver                                           Pins  Depth  Buffers         Delay (ns)
+=======  ======================  ===============================================  ====  =====  ==============  ============
+1.3      ``lnk_clk`` domain      ``u_lnk_reset_sync``                             432   22     71 + 45 repair  3.73
+1.3      ``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
+1.3      ``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
+1.2      ``lnk_clk`` copies      ``u_lnk_reset_sync``                             10    22     3 + 22 repair   3.42
+1.2      Read pipeline           ``u_lnk_datapath.u_release``                     75    16     11 + 23 repair  2.62
+1.2      Each lane               ``u_lnk_datapath.g_lane[n].u_lane.u_release``    43    2      7               0.33 to 0.89
+1.2      Status snapshot         ``u_lnk_status_release``                         3     1      1               0.14
+1.2      ``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
+1.2      ``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
+=======  ======================  ===============================================  ====  =====  ==============  ============
 
-The check also finds three reset drivers of two pins each (``rebuffer1739``,
-``rebuffer1740`` and ``_39209_``), each with one built buffer and at most
-0.15 ns. Of the buffers on the reset trees, 46 were not built by the flow.
+The ``lnk_clk`` tree of release 1.3 holds the buffers and pins of the ten 1.2
+trees. It is 22 buffers deep and takes the release edge from the synchronizer
+to its farthest pin in 3.73 ns, and every pin meets recovery with at least
+4.01 ns to spare, so the whole domain leaves reset on the same edge, the third.
+Its 432 pins are the 422 of the units and the clear pins of the ten unloaded
+release registers. The check also finds three reset drivers of two
+pins each (``rebuffer1739``, ``rebuffer1740`` and ``_39209_``), each with one
+built buffer and at most 0.15 ns. Of the buffers on the reset trees, 46 were
+not built by the flow, in both releases.
 
 The recovery and removal of each domain are given below, from the project's
-reset check with the flow's extraction of the final layout (run 021). The
-``lnk_clk`` recovery is held to a target of at least 3.2 ns at the slow
-corner, which it meets. Release 1.0's sign-off figures are given in
-section 12.
+reset check with the flow's extraction of the final 1.3 layout (run 022),
+beside those of release 1.2 (run 021). The ``lnk_clk`` recovery is held to a
+target of at least 3.2 ns at the slow corner, which it meets. Sign-off's own
+figures of release 1.3 are given in section 12.
 
-============  ==========================  =========================
-Domain        Recovery, slow corner (ns)  Removal, fast corner (ns)
-============  ==========================  =========================
-``lnk_clk``   4.31                        0.26
-``pix_clk``   8.20                        0.32
-``ring_clk``  37.38                       0.41
-============  ==========================  =========================
+============  ==========================  ==========================  =========================  =========================
+Domain        Recovery, slow corner, 1.3  Recovery, slow corner, 1.2  Removal, fast corner, 1.3  Removal, fast corner, 1.2
+============  ==========================  ==========================  =========================  =========================
+``lnk_clk``   4.01 ns                     4.31 ns                     0.29 ns                    0.26 ns
+``pix_clk``   8.20 ns                     8.20 ns                     0.32 ns                    0.32 ns
+``ring_clk``  37.38 ns                    37.38 ns                    0.41 ns                    0.41 ns
+============  ==========================  ==========================  =========================  =========================
+
+The worst ``lnk_clk`` recovery path of release 1.3 runs along the feed, as in
+release 1.2, and ends at the unloaded release register of lane 3, whose clear
+pin stays at the end of the feed. The release edge reaches that pin at
+5.79 ns, against 5.49 ns in release 1.2.
 
 6.2 Reset and stop events
 -------------------------
@@ -631,18 +705,17 @@ Reset             Minimum length               Time
 Combined clear    both low together            600 ns
 ================  ===========================  =================
 
-After release every domain is running within 4 of its own cycles. The
-``lnk_clk`` domain needs all 4, one more than in release 1.1 because of its
-release registers (section 6.1), so it runs from the fourth edge, the limit
-of the requirement, with no margin. A release inside the synchronizer's setup
-window of an edge is taken one edge later, as in every domain.
+After release every domain must run within 4 of its own cycles. Every domain,
+``lnk_clk`` included, runs from the third edge after its reset rises
+(section 6.1). A release inside the synchronizer's setup window of an edge is
+taken one edge later, so the domain then runs from the fourth edge, still
+within the limit. Release 1.1 also ran from the third edge. In release 1.2 the
+release registers put the ``lnk_clk`` domain on the fourth edge, and a late
+release on the fifth, one over the limit.
 
-The release registers are kept despite the zero margin. They are the registered fan-out
-of equal depth that gives every lane the same release edge. Making them the
-synchronizer's second stage would give the first stage ten loads, so that a
-late resolution could release the lanes on different edges, and a single tree
-without them would lose the trees of the units. The testbench's restart
-figure is 4 in every run.
+The testbench counts the late release on its own (section 11.1). On the 1.3
+RTL the ``lnk_clk`` domain runs 3 edges after a release clear of the setup
+window and 4 after one inside it, and on the 1.2 RTL 4 and 5.
 
 The first access that each domain takes after its reset is given in the
 slvsec_tx Interface Specification, section 7.3.
@@ -667,8 +740,9 @@ clear proceeds as follows:
    ``clear_ack`` and loads ``clear_taken``, which says whether it cleared and
    stays stable while ``clear_ack`` is high.
 3. The ``lnk_clk`` side sees ``clear_ack``. If ``clear_taken`` is set it clears
-   the read pointer, its configuration shadow and working copy and
-   ``lnk_stop_ack``, and on the same edge it drops ``clear_req``.
+   the read pointer, ``lnk_stop_ack`` and its configuration shadow and working
+   copy except ``lane_invert``, which the shadow and the lanes' polarity copies
+   keep (section 5). On the same edge it drops ``clear_req``.
 4. The ``pix_clk`` side sees the request low and drops ``clear_ack``. The
    handshake ends when the ``lnk_clk`` side sees the acknowledge low, and the
    shift register then samples again from empty.
@@ -677,9 +751,8 @@ A request that reaches the write side after ``pix_rst_n`` has risen is declined,
 so a running write side is never held or cut. The read side clears only when
 the write side did, so both pointers clear or neither does. While both resets
 stay low, a new clear runs about every 0.3 us (at most 26 ``lnk_clk`` and 8
-``pix_clk`` edges apart), and a clear of an empty buffer changes nothing but
-the ``lane_invert`` copies of the ``lnk_clk`` domain, which read 0 until the
-ring's push after the clear ends (section 5).
+``pix_clk`` edges apart), and a clear of an empty buffer changes nothing that
+the lanes show, since the polarity is kept.
 
 The clear logic has no functional reset. A handshake state is trusted only while
 the shift register is empty, which every handshake ensures, so other power-up
@@ -722,6 +795,25 @@ The clear needs 16 consecutive samples, which span at least 15 ``lnk_clk``
 periods less one for the synchronizer's uncertainty, or 122 ns. An overlap
 shorter than 100 ns therefore never clears. An overlap between 100 ns and
 600 ns may clear or not, but always clears both pointers or neither.
+
+No reset or clear initializes ``lane_invert`` in the ``lnk_clk`` domain, so at
+power-up the lanes' polarity takes its first value from the ring's push after
+a clear, and the ring pushes only while it runs. The die must therefore keep
+the following power-up order (slvsec_tx Integration Notes, section 7.2):
+
+1. All three resets are held low with every functional clock running.
+2. ``ring_rst_n`` is released first, after its own minimum length.
+3. ``pix_rst_n`` and ``lnk_rst_n`` are held low together for at least 1 us
+   after ``ring_rst_n`` rises, and for at least 600 ns in all.
+
+The ring's push after a clear in that time sets the polarity of every lane to
+the reset value of ``CONFIG``, which is plain. In the four-state simulation of
+section 11.4, run with a shorter lead (``checks/xstate.py --ring-lead-ns``), a
+lead of 300 ns was enough and one of 200 ns was not, so 1 us leaves more than
+three times the lead needed. Released all at once, the lane words stay unknown
+until the first ``CONFIG`` write, which the check's self-test shows. In silicon
+the polarity of the lanes is then random until ``CONFIG`` is written or the
+push after the next clear lands.
 
 6.5 Clock stops
 ---------------
@@ -828,9 +920,10 @@ Keep-out inside the core                   210.2 x 211.7 um, 44,504 um2
 Core less keep-out                         2,657,863 um2
 =========================================  =============================================
 
-Release 1.2 keeps this outline. Its utilization at the floorplan check of the
-final layout is 52.6% (run 021), from 495,707 um2 of cells with the spare
-cells of section 7.3, and that of release 1.0 is given in section 12.
+Releases 1.2 and 1.3 keep this outline. The utilization of the 1.2 layout at
+the floorplan check is 52.6% (run 021), from 495,707 um2 of cells with the
+spare cells of section 7.3, and the metal change of release 1.3 adds, removes
+and moves no cell. That of release 1.0 is given in section 13.3.
 
 7.2 Placement of the SRAMs and regions
 --------------------------------------
@@ -921,9 +1014,9 @@ Kind       Cell                  Use
 ``flop``   ``sg13g2_sdfrbpq_1``  scan flop with asynchronous reset
 =========  ====================  ==========================================
 
-The final layout holds 58 whole clusters and 12 lone flops, so 464 gates and
-70 flops, 534 spares in all. They are 1.79% of the 29,757 placed standard
-cells, and they take 186 tie cells (run 021). A spare is named
+The layout of release 1.2 holds 58 whole clusters and 12 lone flops, so 464
+gates and 70 flops, 534 spares in all. They are 1.79% of the 29,757 placed
+standard cells, and they take 186 tie cells (run 021). A spare is named
 ``spare_<cluster>_<kind>_0`` and a tie ``spare_<cluster>_tie_<n>``. Every
 input of a spare is tied low, so a spare flop is held in reset with
 ``RESET_B``, ``D``, ``SCD`` and ``SCE`` low, and every output is unloaded. The
@@ -938,7 +1031,7 @@ by a greedy cover with a radius of 210 um. The cover takes the placed logic,
 port and repair buffers included, and points every 20 um along the middle of
 each gap between SRAM pairs, because the gaps are left to the clock tree and
 repair buffers, which come later. A site whose cells all lie within reach of
-other sites is dropped, and the cover of the final layout has 45 clusters.
+other sites is dropped, and the cover of the 1.2 layout has 45 clusters.
 The 40 um between the radius and the pitch is left to the legalizer and to
 the buffers that later stages add where no logic was.
 
@@ -959,42 +1052,67 @@ The median of a unit is the upper median of the x and of the y of its cells.
 While fewer than 20 spare gates lie within 210 um of it, placement adds a
 whole cluster at the unit's cell nearest the median, with its flop on the
 unit's clock. While fewer than 4 spare flops on the unit's clock lie there,
-it adds a lone flop. On the final layout this added 13 whole clusters and 12
+it adds a lone flop. On the 1.2 layout this added 13 whole clusters and 12
 lone flops (run 021), and a second legalization then placed every spare. A
 fix of about 20 gates and 4 flops in a unit therefore finds them within the
 pitch of the unit's median, the flops on the unit's clock.
 
-The project's spare check measures, for each kind, the distance from every
-standard cell to the nearest spare of that kind, and counts each unit's gates
-and own-clock flops within the pitch of its median. The distances of the final
-layout are given in the following table (run 021). The worst cell of every
-kind is the same repair buffer (``rebuffer7068``).
+The metal change of release 1.3 uses six spare gates, and 528 spares are left,
+458 gates and 70 flops, or 1.77% of the placed standard cells. The spares used
+are given in the following table.
 
-=========  ===================  ====================  ======
-Kind       Worst distance (um)  99th percentile (um)  Spares
-=========  ===================  ====================  ======
-``nand2``  232.1                201.1                 58
-``nor2``   234.1                199.8                 58
-``inv``    224.6                201.1                 58
-``xor2``   238.7                197.5                 58
-``mux2``   232.6                200.6                 58
-``aoi21``  226.6                199.3                 58
-``oai21``  229.0                200.0                 58
-``buf``    233.9                199.3                 58
-``flop``   247.2                199.8                 70
-=========  ===================  ====================  ======
+====================  =========  ============  ==========================================================
+Spare                 Kind       Region        Use in release 1.3
+====================  =========  ============  ==========================================================
+``spare_15_nor2_0``   ``nor2``   south strip   inverse of the shadow's hold term without the clear
+``spare_15_oai21_0``  ``oai21``  south strip   constant high in place of the clear of the kept registers
+``spare_15_xor2_0``   ``xor2``   south strip   shadow's hold term without the clear, as a buffer
+``spare_52_nor2_0``   ``nor2``   east region   constant high in place of the clear of the kept registers
+``spare_68_inv_0``    ``inv``    south strip   constant high in place of the ``ID`` select of bits 8 and 9
+``spare_9_mux2_0``    ``mux2``   south strip   ``ID`` select into bit 10
+====================  =========  ============  ==========================================================
 
-Every unit has at least 20 gates and 4 flops on its clock within the pitch of
-its median. The count of each unit and the clusters of each region are given
-in the slvsec_tx Integration Notes, section 12.
+The spares were chosen so that every cell stays within the 250 um pitch of a
+spare of each kind. The project's spare check measures, for each kind, the
+distance from every standard cell to the nearest unused spare of that kind,
+and counts each unit's gates and own-clock flops within the pitch of its
+median. The distances of the 1.3 layout (run 022) are given in the following
+table, beside the worst distances of the 1.2 layout (run 021). The worst cell
+of the ``nor2``, ``xor2`` and ``oai21`` kinds is now a push register of the ring
+(``u_ring_ctrl.u_lnk_push.data[9]`` and ``data[10]``), since the change used
+those kinds of cluster 15, and that of every other kind is the
+repair buffer ``rebuffer7068``, as in release 1.2.
+
+=========  ===================  ====================  ======  ==================
+Kind       Worst distance (um)  99th percentile (um)  Spares  Worst in 1.2 (um)
+=========  ===================  ====================  ======  ==================
+``nand2``  232.1                201.0                 58      232.1
+``nor2``   241.6                204.5                 56      234.1
+``inv``    224.6                201.1                 57      224.6
+``xor2``   241.6                199.9                 57      238.7
+``mux2``   232.6                201.1                 57      232.6
+``aoi21``  226.6                199.3                 58      226.6
+``oai21``  241.9                202.9                 57      229.0
+``buf``    233.9                199.3                 58      233.9
+``flop``   247.2                199.7                 70      247.2
+=========  ===================  ====================  ======  ==================
+
+Every unit still has at least 20 gates and 4 flops on its clock within the
+pitch of its median, the ring the fewest with 22 gates and 4 flops, and the
+spare check passed all 28 of its items on the 1.3 layout (run 022). The cells
+that the change reconnects, the count of each unit and the spares left in each
+region are given in the slvsec_tx Integration Notes, section 12.
 
 7.4 Scan chains
 ---------------
 
-Every one of the 3,852 functional registers of the block is on one of the
+Every one of the 3,852 functional registers of release 1.2 is on one of the
 eight scan chains, which the layout flow stitches after placement, and chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. The spare flops of section 7.3
-are on no chain. In shift every domain runs on ``scan_clk`` through its root
+are on no chain. In release 1.3 the ten release registers among them have no
+functional load but stay on their chains (section 6.1), so the chains are
+those of release 1.2 and hold the 3,842 functional registers of release 1.3
+with the ten unloaded ones. In shift every domain runs on ``scan_clk`` through its root
 clock mux, so a chain may run from one domain into the next, and the chains
 are cut to equal length across the domains. The domains follow one another,
 largest first. Each domain is ordered in bands by y of one chain's length,
@@ -1003,8 +1121,8 @@ with a serpentine over 30 um strips in each band.
 The first stage of a synchronizer always stays right before its second stage,
 so no cut falls between them. The stitching finds the first stages by their
 names as the database holds them, with escaped brackets and bus bits, and on
-the final layout every first stage sits right before its second stage. The
-chains of the final layout (run 021) are listed in the following table.
+the 1.2 layout every first stage sits right before its second stage. The
+chains of that layout (run 021) are listed in the following table.
 
 ======  ===================================  =========
 Chain   Domains                              Flops
@@ -1146,15 +1264,17 @@ its window gets ``sg13g2_buf_2`` delay buffers on its own pin, at most 10 a
 pin, since without a bound the tree builder once clocked the middle pair's
 write clocks 0.7 ns ahead of the write registers behind the write clock gate
 (run 004). Each pin, with the net that it joined and its buffers, is listed in
-the clock tree stage's report of SRAM clocks. On the final layout every write
+the clock tree stage's report of SRAM clocks. On the 1.2 layout every write
 clock stays on its own branch, up to 0.2 ns after the earliest ``pix_clk``
 register, and every read clock leads the earliest ``lnk_clk`` register by 0.19
 to 0.30 ns with at most one delay buffer, as that report estimates them
 (run 021).
 
-The skew and insertion delay of the final layout, SRAM pins included, are
+The skew and insertion delay of the 1.2 layout, SRAM pins included, are
 given in the following table, from the project's clock tree check with the
-flow's extraction (run 021). Those of release 1.0 are given in section 12.
+flow's extraction (run 021). The metal change of release 1.3 moves no cell,
+and sign-off's clock figures of release 1.3 are given in section 12. Those of
+release 1.0 are given in section 13.3.
 
 ============  =====================  ===================================
 Clock         Skew, slow corner      Insertion delay, worst scene
@@ -1247,8 +1367,10 @@ arrival. An early SRAM clock adds to that margin.
 The self-checking testbench drives the block at its ports only. A pixel source
 models the column sequencer, a PHY model takes the lane words and controls the
 stop handshake and ``lnk_clk``, and a ring driver writes and reads registers and
-checks the forwarded bytes. Every run starts with a combined reset of 600 ns with
-all clocks running. The runs are selected by plusargs, as listed below.
+checks the forwarded bytes. Every run starts in the power-up order of
+section 6.4, with every reset low for 600 ns and all clocks running, then
+``ring_rst_n`` released, and ``pix_rst_n`` and ``lnk_rst_n`` 1 us later. The runs
+are selected by plusargs, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1281,7 +1403,11 @@ all clocks running. The runs are selected by plusargs, as listed below.
      - Each reset alone in mid-traffic, a write on the first edge after a ring
        reset, every reset at its minimum length together, ``lnk_rst_n`` on each
        of eight edges around the end code, and resets of each domain during a
-       push and during a status snapshot.
+       push and during a status snapshot. Four link resets with a line
+       waiting follow, two of them released just inside the synchronizer's
+       setup window, so that the release is taken an edge later. The run
+       counts the restart of each kind on its own and fails unless both
+       late releases found a line waiting.
    * - ``+test=clear``
      - Twelve overlapping resets in random order, three shorter than 100 ns,
        six between 110 and 590 ns and three between 610 and 910 ns, each with a
@@ -1311,11 +1437,15 @@ all clocks running. The runs are selected by plusargs, as listed below.
        written at random times while lines flow, during packets, right behind
        another push, twice with ``lnk_clk`` stopped, just before, during and
        just after ``lnk_rst_n``, through a reset that cuts a packet, and aimed
-       at packet starts, an inverted disabled lane, and a buffer clear of 650
-       to 950 ns. A push ends inside a reset of at least 30 edges that cut a
-       packet, and a write is held back by a packet that the next packet
-       follows at once. The run fails unless each case happened. Prints the
-       inversion latency figure.
+       at packet starts, and an inverted disabled lane. Two combined resets
+       of 650 to 950 ns follow, the first with every lane inverted and a line
+       waiting, the second with a write that lands among the clears. Through
+       both, every lane that the write leaves as it was must keep its
+       polarity, and ``CONFIG`` must then read the last value written. A push
+       ends inside a reset of at least 30 edges that cut a packet, and a
+       write is held back by a packet that the next packet follows at once.
+       The run fails unless each case happened. Prints the inversion latency
+       figure.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
 code and running disparity, finds the start code, header, payload, parity,
@@ -1334,27 +1464,43 @@ one, and never changes inside a packet, in the two words after an end code or
 in the two words before a start code. It shows a new value on an idle link
 within 2 ``ring_clk`` and then 7 ``lnk_clk`` edges when the push is free (9 and
 15 with a push in flight), a value held back by a packet from the fifth word
-after the last end code (``POLARITY_AFTER_END``), and 0 during a buffer clear
-until the ring's value is pushed again. In ``+test=lane_invert`` a push that
-ends in a reset that cut a packet must also show in the reset idle pairs and
-in the packet sent again, and a value held back by a packet that the next
-packet follows at once must show from the fifth word after that next packet's
-last end code.
+after the last end code (``POLARITY_AFTER_END``), and through a buffer clear
+the value that it showed before or one written since. In ``+test=lane_invert``
+a push that ends in a reset that cut a packet must also show in the reset idle
+pairs and in the packet sent again, and a value held back by a packet that the
+next packet follows at once must show from the fifth word after that next
+packet's last end code.
 
 The runs print ``FIGURE drain_cycles``, ``FIGURE latency_cycles``, ``FIGURE
 restart_cycles`` and ``FIGURE invert_cycles``, the last being the ``lnk_clk``
 cycles from a write's last byte to the first word of the new polarity on an
-idle link. Release 1.2 prints the same inversion figure as release 1.1
-(section 13.1). The restart figure is the most edges of its own clock that a
-domain needs after its clock restarts or its reset is released before it runs.
-Sign-off repeats the runs on the synthesized and final netlists.
+idle link. Release 1.3 prints the same inversion figure as releases 1.1 and
+1.2 (section 13). The restart figure is the most edges of its own clock that a
+domain needs after its clock restarts or its reset is released before it runs,
+and a run fails when a domain needs more than the 4 of section 6.3.
+``+test=resets`` also prints the ``lnk_clk`` restarts after a release clear of
+the setup window and after one inside it. Sign-off repeats the runs on the
+synthesized and final netlists.
+
+``make bench-baseline`` runs ``+test=resets`` and ``+test=lane_invert`` on the
+1.3 RTL and on the RTL of release 1.2 from its commit (3990117), to show that
+the new cases see what release 1.3 changes. On the 1.3 RTL the ``lnk_clk``
+domain runs 3 edges after a release clear of the setup window and 4 after one
+inside it, and the polarity is kept through the clears, so both runs pass. On
+the 1.2 RTL it needs 4 and 5 edges, over the limit, and the inverted lanes
+turn plain in the clears, so both runs fail. The target passed its 12 items.
 
 With ``RTL_CHECKS`` defined, the testbench binds two checks into the RTL. Each
-lane's polarity copy may change only on an edge before which the lane was
-quiet, and the ten ``lnk_clk`` release registers of section 6.1 must all
-release on the same edge, exactly one edge after the synchronizer's output.
-The checks read internal names that a netlist does not have, so they run on
-the RTL only, as an own check of section 11.4.
+lane's polarity copy may change only on a load, to the value offered, and only
+on an edge before which the lane was quiet. On every edge with the buffer
+clear high, the ``lane_invert`` bits of the ``lnk_clk`` shadow must keep their
+value or take a push that loads on that edge, and each polarity copy must keep
+its value or take the shadow on its own load. The second check also counts the
+clears that met a push in flight. The checks read internal names that a
+netlist does not have, so they run on the RTL only, as an own check of
+section 11.4. All 10 runs passed them, and in ``+test=lane_invert`` they saw
+117 changes of a polarity copy and 16 buffer clears, 6 of them with a push in
+flight.
 
 11.2 Reference model
 --------------------
@@ -1410,8 +1556,22 @@ mutants, equivalence, clock-domain crossings, timing in both modes at the
 slow, typical and fast corners with extracted parasitics, port budgets,
 electrical limits, placement, routing, antennas, the power grid, static IR
 drop, DRC and LVS. It is configured for this block with the specification's
-limits. The project's own checks follow it in ``make signoff`` and cover what
-it does not measure. They are listed in the following table.
+limits.
+
+Release 1.3 is judged by a configuration of its own,
+``signoff/slvsec_tx-metal.toml``, with the same limits. Its frozen start is the
+routed layout of release 1.2, rebuilt from commit 3990117. The build of the
+change refuses a start whose DEF does not have the sha256 of the layout that
+1.2's sign-off judged. Sign-off holds the base layers, the ports, the pins,
+their order and the outline of that start, and keeps TopVia1, TopMetal1,
+TopVia2 and TopMetal2 as 1.2 drew them, so the change may differ from 1.2 in
+Metal1 to Metal5 and Via1 to Via4 only. Its goals allow no cell to be added,
+removed, resized or moved, and at most 60 nets to be rerouted. The change is
+compared for equivalence with the synthesized 1.3 RTL.
+
+The project's own checks follow sign-off in ``make signoff``, on the 1.3
+layout, and cover what it does not measure. They are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -1438,8 +1598,9 @@ it does not measure. They are listed in the following table.
    * - Spare distance
      - ``make spare-distance``
      - The pitch and the count near each unit of section 7.3, spares between
-       1.0% and 2.0% of the placed cells, every spare input tied or clocked
-       and every spare output unloaded.
+       1.0% and 2.0% of the placed cells, every spare input tied or clocked,
+       every unused spare output unloaded and every used spare the only
+       driver of its net.
    * - Scan shift
      - ``make scan-shift``
      - A shift through all eight chains on the final netlist, with the spare
@@ -1455,17 +1616,20 @@ it does not measure. They are listed in the following table.
        SRAM output is left out where the SRAM model leaves it unknown.
    * - Fold equivalence
      - ``make fold-equivalence``
-     - The RTL of release 1.2 against that of release 1.1, register by
-       register in ``func``. Every point must be equal or a listed difference
-       with its reason (``checks/fold_differences.toml``), and an unlisted,
-       undecided or stale point fails.
+     - The RTL of release 1.3 against that of release 1.2 at its commit
+       (3990117), register by register in ``func``. Every point must be equal
+       or a listed difference with its reason
+       (``checks/fold_differences.toml``), and every register of one release
+       alone must be listed. An unlisted, undecided or stale point fails.
    * - Bench RTL checks
      - ``make bench-rtl-checks``
      - Every testbench run on the RTL with ``RTL_CHECKS`` (section 11.1)
        passes, with the bound checks seen active.
    * - Four-state simulation
      - ``make xstate``
-     - A short simulation in which no control output is unknown after reset.
+     - A short simulation in the power-up order of section 6.4 in which no
+       control output is unknown after reset and every lane sends the idle
+       pair.
    * - Drop at the strap ends
      - ``make ir-feed``
      - The static drop with every supply strap fed at its two ends only
@@ -1474,15 +1638,296 @@ it does not measure. They are listed in the following table.
      - ``make antenna-strict``
      - No marker of the kit's strict antenna deck.
 
-The pin compare, spare, scan capture, fold and bench RTL checks each have a
-self-test that must fail on a damaged input. The scan capture's self-test
-includes a lane word wired to another lane's polarity copy. On the final
-layout (run 021) the floorplan check passed 75 items, the pin compare 10, the
-spare check 28 and the scan capture 22, with none failed. The scan shift
-passed through all eight chains on the layout of run 020.
+The pin compare, spare, scan capture, fold, bench RTL and four-state checks
+each have a self-test that must fail on a damaged input. The scan capture's
+self-test includes a lane word wired to another lane's polarity copy. The
+fold's self-test must fail on an unlisted difference, a stale entry and an
+unpaired register. The four-state self-test releases every reset at once,
+against the power-up order, and must fail on the lane words.
 
-The fold equivalence proves that release 1.2 differs from release 1.1 only by
+On the 1.3 layout (run 022) the reset check passed all 18 of its items and
+the spare check all 28. On the 1.2 layout (run 021) the floorplan check passed
+75 items, the pin compare 10, the spare check 28 and the scan capture 22, with
+none failed, and the scan shift passed through all eight chains on the layout
+of run 020.
+
+The fold equivalence proves that release 1.3 differs from release 1.2 only by
 the intended changes. Its outcome is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Points
+     - Count
+   * - Compare points
+     - 13,607
+   * - Equal
+     - 13,165
+   * - Listed differences, in all
+     - 442
+   * - ``ID`` bits 8 to 10 into the ring node's shift register
+       (``id_version``)
+     - 3
+   * - ``lane_invert`` bits of the ``lnk_clk`` shadow, which ignore the clear
+       (``invert_shadow``)
+     - 8
+   * - Polarity copies, which the clear no longer touches (``invert_copy``)
+     - 8
+   * - ``invert_load``, whose start term follows the read pipeline's reset
+       one edge earlier (``invert_load``)
+     - 1
+   * - Lane registers cleared from the synchronizer (``lane_reset``)
+     - 344
+   * - Read pipeline registers cleared from the synchronizer
+       (``read_reset``)
+     - 75
+   * - Status snapshot registers cleared from the synchronizer
+       (``status_reset``)
+     - 3
+   * - Undecided
+     - 0
+   * - Registers of release 1.2 alone (the 10 release registers)
+     - 10
+
+The fold cuts the 10 registers of release 1.2 alone into free inputs wherever
+they are read. A point takes a listed difference only when the names that the
+entry gives appear in its counterexample, so that it differs for the stated
+cause. The outcome above is that of the 1.3 RTL (run 022). The outcome of
+release 1.2 against release 1.1 is given in section 13.1.
+
+12 Results
+==========
+
+The results of release 1.3 are collected in the table below. Run 022 is the
+whole sign-off of the 1.3 layout, the metal change on the 1.2 layout of commit
+3990117, with the configuration of section 11.4. Its final DEF has the sha256
+``e8ed7990c1063463``. The reset trees, the recovery and removal of each domain
+and the spares come from the project's checks on that layout, with the
+extraction of the change's own routing. The bench figures are the most that
+any run of the 1.3 testbench printed.
+
+Sign-off passed 30 checks in run 022, and three did not apply (rebuilt views,
+hardened levels and faults). Its record check failed, because the metal
+configuration had no recorded run yet, so run 022 is not a sign-off of release
+1.3 until a recorded run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 17 32 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Run
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - 0, 0, 0, 0
+     - run 022, sign-off
+   * - Nets rerouted
+     - <= 60
+     - 37
+     - run 022, sign-off
+   * - Frozen start (section 11.4)
+     - no change
+     - 0 changes to the base layers, ports, pins, pin order, outline,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2
+     - run 022, sign-off
+   * - Placed standard cells
+     - ceiling 62,000
+     - 29,758, from 495,712 um2 of cells, as in release 1.2
+     - run 022, sign-off
+   * - Setup WNS, slow corner
+     - >= 0 ns
+     - 1.282 ns in ``func``, 18.155 ns in ``shift``
+     - run 022, sign-off
+   * - Hold WNS
+     - >= 0 ns
+     - 0.299 ns at the slow corner, 0.089 ns at the fast corner
+     - run 022, sign-off
+   * - Recovery and removal
+     - >= 0 ns, ``lnk_clk`` recovery >= 3.2 ns
+     - recovery 3.877 ns (slow corner), removal 0.288 ns (fast corner)
+     - run 022, sign-off
+   * - Recovery by domain, slow corner
+     - ``lnk_clk`` >= 3.2 ns
+     - ``lnk_clk`` 4.01 ns, ``pix_clk`` 8.20 ns, ``ring_clk`` 37.38 ns
+     - run 022, reset check
+   * - Removal by domain, fast corner
+     - >= 0 ns
+     - ``lnk_clk`` 0.29 ns, ``pix_clk`` 0.32 ns, ``ring_clk`` 0.41 ns
+     - run 022, reset check
+   * - Clock skew and insertion delay
+     - <= 0.6 ns and <= 2.7 ns
+     - skew 0.274 ns, insertion delay 2.013 ns at most (``scan_clk`` in
+       ``shift``, slow corner)
+     - run 022, sign-off
+   * - Power, workload, typical corner
+     - none
+     - 39.8 mW
+     - run 022, sign-off, ``+test=workload``
+   * - Static IR drop, each rail
+     - <= 3%
+     - fed along the straps ``VDD`` 1.25 mV (0.104%), ``VSS`` 0.84 mV
+       (0.070%)
+     - run 022, sign-off
+   * - Drain, workload (``lnk_clk`` cycles)
+     - <= 540
+     - 534
+     - run 022, bench ``+test=workload``
+   * - Read to lane word latency (``lnk_clk`` cycles)
+     - <= 10
+     - 9
+     - run 022, bench, all ten runs
+   * - Restart (own cycles)
+     - <= 4
+     - 3, and 4 after a ``lnk_rst_n`` released in the synchronizer's setup
+       window
+     - run 022, bench, all ten runs
+   * - Inversion latency, idle link (``lnk_clk`` cycles)
+     - none
+     - 16
+     - run 022, bench ``+test=lane_invert``
+   * - Netlists in the testbench
+     - every run passes
+     - all ten runs pass on the synthesized and final netlists from four
+       start states
+     - run 022, sign-off
+   * - Code coverage
+     - >= 90%
+     - lines 99.6%, branches 98.8%
+     - run 022, sign-off
+   * - Mutants caught
+     - 26 of 30 and 14 of 20
+     - 28 of 30, control mutants 18 of 20
+     - run 022, sign-off
+   * - Equivalence with the RTL
+     - proved
+     - final netlist proved equal to the synthesized one, all 3,842
+       registers and 170 outputs. Synthesized netlist proved equal to the
+       RTL except 32 of 13,568 compare points of the CRC-32 register, which
+       rest on 64 random runs of 20,000 cycles
+     - run 022, sign-off
+   * - Fold equivalence against release 1.2
+     - every point equal or listed
+     - 13,165 equal, 442 listed differences, 0 undecided, 10 registers of
+       release 1.2 alone
+     - run 022, fold equivalence
+   * - Bench RTL checks and baseline
+     - every run passes
+     - 10 of 10 runs with the RTL checks, 12 of 12 items of the baseline on
+       the 1.2 and 1.3 RTL
+     - run 022, ``make bench-rtl-checks``, ``make bench-baseline``
+   * - Four-state simulation
+     - no unknown output
+     - 6 of 6 items in the power-up order, lane words unknown when released
+       all at once (self-test)
+     - run 022, ``make xstate``
+   * - Spares
+     - 1.0% to 2.0%, pitch 250 um
+     - 528 left (1.77%), 6 used, worst distance 247.2 um (flop)
+     - run 022, spare check
+   * - Clock-domain crossings
+     - every crossing listed
+     - 433, none unlisted
+     - run 022, sign-off
+   * - DRC and LVS
+     - clean
+     - 0 DRC markers, LVS clean, antenna and router checks clean
+     - run 022, sign-off
+
+The static drop of sign-off is taken with ideal supplies over the 17 TopMetal1
+pins of each net, which stands for a die grid that feeds the straps along their
+length. DRC ran without the density rules, and neither DRC nor LVS looks
+inside the SRAM, which is the kit's. Equivalence is proved with ``scan_en`` and
+``scan_mode`` at 0, and the scan outputs are not compared. Sign-off's worst
+recovery path, like the reset check's, ends at the unloaded release register
+of lane 3 (section 6.1). The fast-corner hold of 0.089 ns, on an SRAM write
+data input, is the thinnest margin of the 1.3 layout.
+The project's clock tree, floorplan, pin compare, scan and strap-end drop
+checks of the 1.3 layout are not given in this table. The figures of the 1.2
+layout are given in section 13.1.
+
+13 Earlier releases
+===================
+
+Releases 1.0, 1.1 and 1.2 are each built from their own commit, 1.0 from
+a9383dd, 1.1 from 14a4742 and 1.2 from 3990117. ``make release-1.0``, ``make
+release-1.1`` and ``make release-1.2`` check the commit out as a clean worktree
+and run that commit's own make in it, and the hand-off views are built the same
+way (slvsec_tx Integration Notes, section 11). Each rebuilt layout is the one
+that its sign-off judged, which the sha256 of its final DEF in the following
+table shows.
+
+=======  ========  ==========================================  ================================
+Release  Commit    Final DEF, sha256 (first 16 digits)         Layout
+=======  ========  ==========================================  ================================
+1.0      a9383dd   ``bbb0d8897885eca4``                        built from RTL
+1.1      14a4742   ``b29fe6511767de7a``                        ECO on the 1.0 layout
+1.2      3990117   ``a3f16d0331f83e82``                        built from RTL, base of 1.3
+=======  ========  ==========================================  ================================
+
+13.1 Release 1.2
+----------------
+
+Release 1.2 was built again from RTL for a full-mask respin of the readout
+die. It put the lane inversion into the RTL, scanned every functional
+register, placed the spare cells of section 7.3 and built the reset trees by
+placement, with a release register for each ``lnk_clk`` unit (section 6.1).
+Its sign-off passed 29 checks on the final layout (run 021), and a clean clone
+of commit 3990117 rebuilt the same layout and passed 30 with the release bars.
+Its main figures are given in the following table, all of run 021. Timing,
+drop, power and the checks of the layout are sign-off's, and recovery by
+domain, skew, insertion delay and the spares come from the project's checks
+on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Release 1.2 (run 021)
+   * - Setup, ``func``, slow / typical / fast corner
+     - 1.282 / 2.637 / 3.187 ns
+   * - Setup, ``shift``, slow / typical / fast corner
+     - 18.156 / 19.935 / 20.906 ns
+   * - Hold, ``func``, slow / typical / fast corner
+     - 0.299 / 0.159 / 0.089 ns
+   * - Recovery and removal, sign-off
+     - 4.200 ns (slow corner), 0.257 ns (fast corner)
+   * - Recovery, slow corner, ``lnk`` / ``pix`` / ``ring``
+     - 4.31 / 8.20 / 37.38 ns
+   * - Removal, fast corner, ``lnk`` / ``pix`` / ``ring``
+     - 0.26 / 0.32 / 0.41 ns
+   * - Clock skew, slow corner, ``lnk`` / ``pix`` / ``ring``
+     - 0.429 / 0.366 / 0.035 ns
+   * - Insertion delay, worst scene, ``lnk`` / ``pix`` / ``ring``
+     - 2.087 / 1.969 / 1.952 ns
+   * - Cell area, utilization
+     - 495,712 um2, 52.6% at the floorplan check
+   * - Spares
+     - 534 (1.79% of the placed cells) and 186 tie cells, worst distance
+       247.2 um (flop)
+   * - Scan chains
+     - 3,852 registers on eight chains of 478 to 482 flops
+   * - Global route overflow, router and DRC markers, LVS
+     - 0 tracks, 0, 0, clean
+   * - Static drop, fed along the straps / at the strap ends
+     - 0.105% / ``VDD`` 0.713%, ``VSS`` 0.803%
+   * - Power, workload, typical corner
+     - 40.2 mW
+   * - Bench, latency / drain / restart / inversion (``lnk_clk`` cycles)
+     - 9 / 534 / 4 / 16
+   * - Code coverage, mutants caught
+     - lines 99.6%, branches 98.9%, mutants 28 of 30, control mutants 18
+       of 20
+   * - Stop and restart run
+     - 48 events in 23,294 ``lnk_clk`` cycles on the RTL and the final
+       netlist, no lost, repeated or corrupted line
+
+The fold equivalence of release 1.2 compared its RTL with that of release
+1.1, register by register in ``func``. Its outcome is given in the following
+table (run 021).
 
 .. list-table::
    :header-rows: 1
@@ -1514,23 +1959,60 @@ the intended changes. Its outcome is given in the following table.
    * - Registers renamed (``lane_invert[n]`` to ``g_lane[n].u_lane.invert``)
      - 8
 
-The fold cuts the 19 registers of release 1.2 alone into free inputs, so it
-does not compare their own logic. That logic rests on the testbench and its
-RTL assertions (``make bench-rtl-checks``), which catch a load term without
-``!in_flight``. The outcome above is that of the RTL of the final layout
-(run 021).
+The fold cut the 19 registers of release 1.2 alone into free inputs, so it did
+not compare their own logic. That logic rests on the testbench and its RTL
+assertions (``make bench-rtl-checks``), which catch a load term without
+``!in_flight``.
 
-12 Results
-==========
+13.2 Release 1.1 lane inversion ECO
+-----------------------------------
+
+Release 1.1 added ``lane_invert`` to the signed-off 1.0 layout as an ECO. A
+patch, which make applied to a copy of the sources, added 32 registers
+(``CONFIG`` bits [23:16], push register and shadow bits [16:9] and an 8-bit
+working copy), one exclusive-OR per lane word bit (160 in all) and a new read
+multiplexer for ``CONFIG`` bits [23:16]. No tool
+computes a functional patch, so the project derived the netlist patch by
+simulating the resynthesized netlist against the routed 1.0 netlist, copying
+the new fan-in cone of every endpoint that differed down to nets proved equal
+by an SMT solver, and using a single XOR on the old net where that sufficed.
+Each new cell was placed at the mean of its loads with every 1.0 cell locked,
+and the changed nets were routed again incrementally. The ECO kept the
+outline, the pins and their order, the supply grid and the place of every 1.0
+cell.
+
+The 32 new registers were on no scan chain, because joining them would have
+rewired the scan inputs of 1.0 registers across the die, and the inversion
+was forced off while ``scan_mode`` was 1 so that they could not mask the lane
+words in capture. Release 1.2 dropped both (section 7.4).
+
+The ECO's own sign-off configuration, a variant of ``slvsec_tx`` with the same
+limits, and the project's own checks on its layout passed in run 018. Its main
+figures against release 1.0 are given in the following table. The recovery
+figures are the project's reset check on the flow's extraction of both
+layouts.
+
+==================================  ====================  ====================
+Figure                              Release 1.0           Release 1.1
+==================================  ====================  ====================
+Cells added, removed, moved         \-                    397, 24, 0
+Nets rerouted                       \-                    756
+Setup, ``func``, slow corner        1.297 ns              1.297 ns
+Hold, ``func``, fast corner         0.079 ns              0.082 ns
+Recovery, ``lnk_clk``, slow corner  1.98 ns               1.94 ns
+Power, workload                     39.7 mW               39.9 mW
+Inversion latency, idle link        \-                    16 ``lnk_clk`` cycles
+==================================  ====================  ====================
+
+13.3 Release 1.0
+----------------
 
 The results of release 1.0 are collected in the table below. Run 015 is the
 whole sign-off of the layout that the flow of the 1.0 commit builds, repeated
 from a clean checkout and with the release bars in run 016, and the clock tree
 figures come from the project's clock tree check on that layout, SRAM pins
 included, with the flow's extracted wires. The bench figures are the most that
-any run of the 1.0 testbench printed. The figures of release 1.2 from the
-project's own checks are given in the sections that they belong to, from the
-final layout (run 021).
+any run of the 1.0 testbench printed.
 
 .. list-table::
    :header-rows: 1
@@ -1639,52 +2121,3 @@ looks inside the SRAM, which is the kit's. Equivalence is proved with
 ``scan_en`` and ``scan_mode`` at 0, and the scan outputs are not compared. The
 fast-corner hold of 0.079 ns, on an SRAM read address input, is the thinnest
 margin of the 1.0 layout.
-
-13 Earlier releases
-===================
-
-Release 1.0 and release 1.1 are each built from their own commit, 1.0 from
-a9383dd and 1.1 from 14a4742. ``make release-1.0`` and ``make release-1.1``
-check the commit out as a clean worktree and run that commit's own make in
-it, and the hand-off views are built the same way (slvsec_tx Integration
-Notes, section 11).
-
-13.1 Release 1.1 lane inversion ECO
------------------------------------
-
-Release 1.1 added ``lane_invert`` to the signed-off 1.0 layout as an ECO. A
-patch, which make applied to a copy of the sources, added 32 registers
-(``CONFIG`` bits [23:16], push register and shadow bits [16:9] and an 8-bit
-working copy), one exclusive-OR per lane word bit (160 in all) and a new read
-multiplexer for ``CONFIG`` bits [23:16]. No tool
-computes a functional patch, so the project derived the netlist patch by
-simulating the resynthesized netlist against the routed 1.0 netlist, copying
-the new fan-in cone of every endpoint that differed down to nets proved equal
-by an SMT solver, and using a single XOR on the old net where that sufficed.
-Each new cell was placed at the mean of its loads with every 1.0 cell locked,
-and the changed nets were routed again incrementally. The ECO kept the
-outline, the pins and their order, the supply grid and the place of every 1.0
-cell.
-
-The 32 new registers were on no scan chain, because joining them would have
-rewired the scan inputs of 1.0 registers across the die, and the inversion
-was forced off while ``scan_mode`` was 1 so that they could not mask the lane
-words in capture. Release 1.2 drops both (section 7.4).
-
-The ECO's own sign-off configuration, a variant of ``slvsec_tx`` with the same
-limits, and the project's own checks on its layout passed in run 018. Its main
-figures against release 1.0 are given in the following table. The recovery
-figures are the project's reset check on the flow's extraction of both
-layouts.
-
-==================================  ====================  ====================
-Figure                              Release 1.0           Release 1.1
-==================================  ====================  ====================
-Cells added, removed, moved         \-                    397, 24, 0
-Nets rerouted                       \-                    756
-Setup, ``func``, slow corner        1.297 ns              1.297 ns
-Hold, ``func``, fast corner         0.079 ns              0.082 ns
-Recovery, ``lnk_clk``, slow corner  1.98 ns               1.94 ns
-Power, workload                     39.7 mW               39.9 mW
-Inversion latency, idle link        \-                    16 ``lnk_clk`` cycles
-==================================  ====================  ====================
