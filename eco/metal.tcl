@@ -220,6 +220,19 @@ report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 
+# Worst paths through the changed nets, each scene
+set changed [get_nets [lmap name $rerouted {string map {[ \\[ ] \\]} $name}]]
+set file [open $reports/changed_paths.rpt w]
+foreach scene $scenes {
+    foreach delay {max min} {
+        sta::with_output_to_variable text {
+            report_checks -scenes $scene -path_delay $delay -through $changed -format end -digits 3
+        }
+        puts $file "$scene $delay\n$text"
+    }
+}
+close $file
+
 if {$overflow > 0 || $antennas > 0} {
     error "overflow $overflow, antenna nets $antennas"
 }
