@@ -79,13 +79,19 @@ $(METAL_BUILD)/$(DESIGN).metal.png: $(METAL_FINAL).gds $(METAL_BUILD)/patch/patc
 	    -rd patch=$(METAL_BUILD)/patch/patch.json -rd image=$@ > $(METAL_BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(METAL_BUILD)/picture.log; exit 1; }
 
-metal: $(METAL_FINAL).gds $(METAL_BUILD)/$(DESIGN).metal.png
+# The routed block as the flow draws it
+$(METAL_BUILD)/$(DESIGN).route.png: $(METAL_FINAL).gds flow/picture.tcl
+	FLOW_BUILD=$(METAL_BUILD) FLOW_STAGE=final FLOW_IMAGE=$@ $(SHOW) flow/picture.tcl > $(METAL_BUILD)/route_picture.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/route_picture.log; exit 1; }
+
+metal: $(METAL_FINAL).gds $(METAL_BUILD)/$(DESIGN).metal.png $(METAL_BUILD)/$(DESIGN).route.png
 
 metal-picture: $(METAL_BUILD)/$(DESIGN).metal.png
 
-# The picture of doc/, generated from the final layout and committed
-metal-doc-picture: $(METAL_BUILD)/$(DESIGN).metal.png
-	cp $< doc/metal_change.png
+# The pictures of doc/, generated from the final layout and committed
+metal-doc-picture: $(METAL_BUILD)/$(DESIGN).metal.png $(METAL_BUILD)/$(DESIGN).route.png
+	cp $(METAL_BUILD)/$(DESIGN).metal.png doc/metal_change.png
+	cp $(METAL_BUILD)/$(DESIGN).route.png doc/layout.png
 
 # The tables of the change's cells and the spares left, generated from the
 # final layout and committed
