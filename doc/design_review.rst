@@ -19,7 +19,11 @@ short simulations of its own. P1 to P15 come from the review of the
 release 1.2 respin (the fold, scan, spares and reset distribution), read
 against the requirements and the specification by a reviewer who had no
 part in it, with concrete cases worked through the RTL, the layout and its
-reports in short simulations and scripts of its own. Each finding is listed with its failing
+reports in short simulations and scripts of its own. M1 to M4 come from
+reading each of sign-off's four surviving mutants of release 1.2 against the
+RTL and the specification, and Q1 onwards from the review of the release 1.3
+metal change by a reviewer who had no part in it, with concrete cases worked
+through the RTL, the changed netlist and the layout's reports. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -332,7 +336,10 @@ The findings and their fixes are given in the table below.
        that a late resolution could release lanes on different edges, and a
        single tree without the stage loses the per-unit trees. The bench's
        figure is 4 in every run, and the README lists the zero margin.
-     - ``+test=stop_restart``, ``+test=resets`` (``restart_cycles`` 4)
+     - ``+test=stop_restart``, ``+test=resets`` (``restart_cycles`` 4).
+       Release 1.3 takes the stage out: the units' trees start at the
+       synchronizer, the domain runs from the third edge and the bench counts
+       the late release as 4 (``make bench-baseline``, run 022)
    * - P3
      - A value held back by a packet, when the next packet starts within
        four words of the last end code, waits until after that packet, since
@@ -434,3 +441,42 @@ The findings and their fixes are given in the table below.
        RTL and that placement puts them by their loads; the paths have over
        4.7 ns of slack.
      - document
+   * - M1
+     - No run read ``LNK_STATUS`` while the link was held in reset, and a
+       hold register that followed the counters instead of loading on the
+       handshake (sign-off's mutant 10 of release 1.2) read 0 there and
+       passed every run.
+     - moderate
+     - Six link resets spread over the snapshot handshake, each with the
+       count from before the reset expected while it is held.
+     - ``+test=review`` (link status held in a link reset), which fails on
+       the mutant in five of the six resets
+   * - M2
+     - ``access_valid`` without its reset (mutant 8) differs only between a
+       link reset and the next ``lnk_clk`` edge, while ``capture_valid`` is
+       held in reset, and that edge loads the cleared ``sram_read``.
+     - none
+     - No change. It shows only if ``scan_mode`` rises inside the reset
+       before an edge, which cuts the reset short of its minimum length, so
+       it stays a survivor of the draw.
+     - ``make mutant-proof``: equal with ``scan_mode`` low, a counterexample
+       with it free
+   * - M3
+     - The last-pair flag of lane 7 written on every storage edge (mutant 95
+       of 1.2, 94 of 1.3) writes only the write pointer's slot, which holds no
+       unread byte while the FIFO holds 6 bytes or fewer.
+     - none
+     - No change. With 8 lanes every packet of a format fills the FIFOs on
+       one schedule, which peaks at 6 of 8 bytes.
+     - Reasoning, with the level measured over every bench run in both
+       formats; not proved
+   * - M4
+     - ``header_flags`` loaded on every edge (mutant 104 of 1.2, 103 of 1.3)
+       differs only if the bank metadata changes within three edges of
+       ``header_load``.
+     - none
+     - No change. The read pointer moves at ``pkt_done`` or a clear, and the
+       metadata of the bank being read changes only at a clear, which holds
+       the read pipeline in reset.
+     - Reasoning, with the metadata watched over every packet of every bench
+       run; not proved

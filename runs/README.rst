@@ -42,6 +42,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 019    clean make signoff, 1.0, 1.1  sign-off      1.30    0      0.30   \-        0      482,090
 020    release 1.2 from RTL          sign-off      1.32    0      0.17   0         0      494,281
 021    review fixes of 1.2           sign-off      1.28    0      0.30   0         0      495,712
+022    release 1.3 metal change      sign-off      1.28    0      0.30   0         0      495,712
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 004 and 006 are the same run, on a build-only copy of the
@@ -76,3 +77,9 @@ inversion, the spares and the reset trees; its figures replaced 1.0's
 under the name ``slvsec_tx`` in ``signoff.csv``, and 1.1's rows stay under
 their own name. Run 021 is the final 1.2 layout after the review of the
 respin, and its figures replace run 020's.
+
+Run 022 is release 1.3, the metal change on the 1.2 layout of run 021,
+judged by its own configuration, ``signoff/slvsec_tx-metal.toml``, whose
+figures stand in ``signoff.csv`` under its own name. Its overflow is that
+of its incremental global route, and its area is 1.2's, since no cell
+changed.

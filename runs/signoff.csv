@@ -33,3 +33,20 @@ slvsec_tx-lane_invert,setup_slack_ns,1.2972
 slvsec_tx-lane_invert,synth_cells,23226
 slvsec_tx-lane_invert,timed_endpoints,16892
 slvsec_tx-lane_invert,wire_length_um,1.74955e+06
+slvsec_tx-metal,bench_drain_cycles,534
+slvsec_tx-metal,bench_invert_cycles,16
+slvsec_tx-metal,bench_latency_cycles,9
+slvsec_tx-metal,bench_restart_cycles,3
+slvsec_tx-metal,cell_area_um2,495712
+slvsec_tx-metal,core_area_um2,2.70237e+06
+slvsec_tx-metal,die_area_um2,2.77422e+06
+slvsec_tx-metal,excepted_endpoints,437
+slvsec_tx-metal,exceptions,58
+slvsec_tx-metal,hold_slack_ns,0.088687
+slvsec_tx-metal,max_delays_ns,74.6957
+slvsec_tx-metal,period_ns,8.6957
+slvsec_tx-metal,power_mw,39.7614
+slvsec_tx-metal,setup_slack_ns,1.28191
+slvsec_tx-metal,synth_cells,23467
+slvsec_tx-metal,timed_endpoints,17021
+slvsec_tx-metal,wire_length_um,1.74301e+06
