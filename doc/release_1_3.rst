@@ -129,10 +129,9 @@ registers, with none undecided. The bench on 1.2's RTL from its commit
 restarts at 4 and 5 cycles and loses the inversion through a clear, and on
 the 1.3 RTL at 3 and 4 with the inversion kept (``make bench-baseline``).
 
-Run 022 of the sign-off command on the layout that ``make signoff`` builds
-passed 30 checks. Its record check failed, because the figures of the 1.3
-configuration have not yet been recorded, so run 022 does not sign the
-release off.
+The sign-off command gave SIGNOFF PASS on the layout that ``make signoff``
+builds, with 30 checks passed, in the run that recorded its figures
+(run 022).
 
 6 Closed and open items
 =======================

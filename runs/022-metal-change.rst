@@ -40,7 +40,18 @@ since the 1.3 configuration had no rows in ``runs/signoff.csv`` yet::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL slvsec_tx-metal (not signed off): 30 passed; failed: record
 
-RECORD_RESULT
+The run that recorded the figures then passed::
+
+    signoff run signoff/slvsec_tx-metal.toml --record -j 8
+    PASS  frozen       9 of 9 items passed, 107 s
+    PASS  slack        36 of 36 items passed, 197 s
+    PASS  mutants      2 of 2 items passed, 872 s
+    PASS  drc          3 of 3 items passed, 1275 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS slvsec_tx-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It wrote 17 rows under ``slvsec_tx-metal`` in ``runs/signoff.csv``, beside
+the rows of 1.2 and 1.1.
 
 Sign-off's frozen check compared the layout with the 1.2 DEF: the base
 layers (the same cells in the same places, fill included), ports, pins, pin
@@ -134,33 +145,33 @@ and the reset trees come from the project's checks with the flow's
 extraction, and restart cycles from the bench, where a late release is one
 inside the synchronizer's setup window.
 
-=================================  ====================  ====================
-Figure                             1.2 (run 021)         1.3 (run 022)
-=================================  ====================  ====================
-setup func slow / typ / fast (ns)  1.282 / 2.637 / 3.187 1.282 / 2.637 / 3.187
-setup shift slow (ns)              18.156                18.155
-hold slow / typ / fast (ns)        0.299 / 0.159 / 0.089 0.299 / 0.159 / 0.089
-recovery, slow (ns)                4.200                 3.877
-removal, fast (ns)                 0.257                 0.288
-own recovery lnk / pix / ring      4.31 / 8.20 / 37.38   4.01 / 8.20 / 37.38
-own removal lnk / pix / ring       0.26 / 0.32 / 0.41    0.29 / 0.32 / 0.41
-skew lnk / pix / ring (ns)         0.429 / 0.366 / 0.035 0.429 / 0.366 / 0.035
-insertion, worst (ns)              2.087                 2.087
-``lnk_clk`` reset tree             ten release           one tree, 432 pins,
-                                   registers, then a     depth 22, 3.73 ns
-                                   tree each             to the farthest pin
-restart lnk, clean / late          4 / 5                 3 / 4
-restart pix / ring                 3 / 3                 3 / 3
-overflow, DRC, LVS, antenna        0, 0, clean, 0        0, 0, clean, 0
-strict antenna deck                clean                 clean
-drop along the straps              0.105%                0.104%
-power (mW)                         40.2                  39.8
-placed cells, cell area (um2)      29,758, 495,712       29,758, 495,712
-spares, share                      534, 1.79%            528, 1.77%
-wire length (um)                   1,742,267             1,743,014
-coverage lines / branches          99.6 / 98.9%          99.6 / 98.8%
-mutants all / control              28/30, 18/20          28/30, 18/20
-=================================  ====================  ====================
+=================================  =======================  =======================
+Figure                             1.2 (run 021)            1.3 (run 022)
+=================================  =======================  =======================
+setup func slow / typ / fast (ns)  1.282 / 2.637 / 3.187    1.282 / 2.637 / 3.187
+setup shift slow (ns)              18.156                   18.155
+hold slow / typ / fast (ns)        0.299 / 0.159 / 0.089    0.299 / 0.159 / 0.089
+recovery, slow (ns)                4.200                    3.877
+removal, fast (ns)                 0.257                    0.288
+own recovery lnk / pix / ring      4.31 / 8.20 / 37.38      4.01 / 8.20 / 37.38
+own removal lnk / pix / ring       0.26 / 0.32 / 0.41       0.29 / 0.32 / 0.41
+skew lnk / pix / ring (ns)         0.429 / 0.366 / 0.035    0.429 / 0.366 / 0.035
+insertion, worst (ns)              2.087                    2.087
+``lnk_clk`` reset tree             ten release              one tree, 432 pins,
+                                   registers, then a        depth 22, 3.73 ns
+                                   tree each                to the farthest pin
+restart lnk, clean / late          4 / 5                    3 / 4
+restart pix / ring                 3 / 3                    3 / 3
+overflow, DRC, LVS, antenna        0, 0, clean, 0           0, 0, clean, 0
+strict antenna deck                clean                    clean
+drop along the straps              0.105%                   0.104%
+power (mW)                         40.2                     39.8
+placed cells, cell area (um2)      29,758, 495,712          29,758, 495,712
+spares, share                      534, 1.79%               528, 1.77%
+wire length (um)                   1,742,267                1,743,014
+coverage lines / branches          99.6 / 98.9%             99.6 / 98.8%
+mutants all / control              28/30, 18/20             28/30, 18/20
+=================================  =======================  =======================
 
 Power fell by 0.47 mW because the workload run is 1 us longer, with the
 power-up order, and the run's average has more idle time. The 1.2 restart
@@ -176,21 +187,21 @@ following table gives them, from sign-off's timing reports of runs 021 and
 022 (``checks/worst_paths.py``), with the places of start and end in um and
 their regions of the floorplan.
 
-=====  ======  =====  =============  ==========================================  ==========================================
-Mode   Corner  Check  Slack (ns)     Start                                       End
-=====  ======  =====  =============  ==========================================  ==========================================
-func   slow    setup  1.282, 1.282   SRAM ``u_buffer.u_bank0_slice2``            ``u_buffer.capture_bank0_slice2[31]``
-                                     (150, 1391, SRAM column)                    (817, 1625, SRAM column)
-func   typ     setup  2.637, 2.637   ``g_lane[6].u_lane.lane_word[9]``           port ``lane_word[129]``
-                                     (1229, 1194, east region)                   (1320, 1538, east region)
-func   fast    setup  3.187, 3.187   ``g_lane[6].u_lane.lane_word[9]``           port ``lane_word[129]``
-shift  slow    setup  18.155, 18.155 port ``ring_in_valid``                      ``u_ring_ctrl.u_node.position[1]``
-                                     (916, 0, south strip)                       (759, 30, south strip)
-shift  typ     setup  19.935, 19.934 port ``ring_in_valid``                      ``u_ring_ctrl.u_node.position[1]``
-shift  fast    setup  20.907, 20.907 port ``ring_in_valid``                      ``u_ring_ctrl.u_node.position[1]``
-both   every   hold   0.299, 0.159,  ``u_write_unit.sram_data[58]``              SRAM ``u_buffer.u_bank1_slice1``
-                      0.089          (86, 1089, west strip)                      (150, 1111, SRAM column)
-=====  ======  =====  =============  ==========================================  ==========================================
+=====  ======  =====  ================  ==========================================  ==========================================
+Mode   Corner  Check  Slack (ns)        Start                                       End
+=====  ======  =====  ================  ==========================================  ==========================================
+func   slow    setup  1.282, 1.282      SRAM ``u_buffer.u_bank0_slice2``            ``u_buffer.capture_bank0_slice2[31]``
+                                        (150, 1391, SRAM column)                    (817, 1625, SRAM column)
+func   typ     setup  2.637, 2.637      ``g_lane[6].u_lane.lane_word[9]``           port ``lane_word[129]``
+                                        (1229, 1194, east region)                   (1320, 1538, east region)
+func   fast    setup  3.187, 3.187      ``g_lane[6].u_lane.lane_word[9]``           port ``lane_word[129]``
+shift  slow    setup  18.155, 18.155    port ``ring_in_valid``                      ``u_ring_ctrl.u_node.position[1]``
+                                        (916, 0, south strip)                       (759, 30, south strip)
+shift  typ     setup  19.935, 19.934    port ``ring_in_valid``                      ``u_ring_ctrl.u_node.position[1]``
+shift  fast    setup  20.907, 20.907    port ``ring_in_valid``                      ``u_ring_ctrl.u_node.position[1]``
+both   every   hold   0.299, 0.159,     ``u_write_unit.sram_data[58]``              SRAM ``u_buffer.u_bank1_slice1``
+                      0.089             (86, 1089, west strip)                      (150, 1111, SRAM column)
+=====  ======  =====  ================  ==========================================  ==========================================
 
 The worst paths through the changed nets are 3.30 ns of setup at the slow
 corner (into ``u_lnk_datapath.lane_enable[4]``, through the clear's tree)
