@@ -54,11 +54,13 @@ lanes[$!]=fold-equivalence
 
 # The 1.2 base from its commit, the metal change on it, and sign-off's
 # frozen, equivalence and structure checks of the result. Equivalence
-# takes the flow lane's synthesis, which is done long before the base.
+# needs the RTL's synthesis, which this lane makes in a folder of its own,
+# since the flow lane synthesizes into build/flow at the same time.
 {
     step metal make metal THREADS="$THREADS"
-    step metal-signoff signoff run signoff/slvsec_tx-metal.toml --only frozen,equiv,structure -j 2 \
-        --out build/signoff_ci/metal
+    step metal-synth make synth BUILD=build/signoff_ci/synth THREADS="$THREADS"
+    step metal-signoff signoff run signoff/slvsec_tx-metal.toml -D flow=build/signoff_ci/synth \
+        --only frozen,equiv,structure -j 2 --out build/signoff_ci/metal
 } &
 lanes[$!]=metal
 

@@ -104,7 +104,10 @@ module clear_keep_check (
             end
             slvsec_tx_tb.clear_edges++;
         end
-        if (armed && clear === 1'b1 && request === 1'b1) slvsec_tx_tb.clear_pushes++;
+        // the pushes of the power-up order's clears are left out of the count
+        if (armed && clear === 1'b1 && request === 1'b1 && slvsec_tx_tb.receive_enable) begin
+            slvsec_tx_tb.clear_pushes++;
+        end
         shadow_before    = shadow;
         offer_before     = offer;
         load_before      = load;
