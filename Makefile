@@ -507,7 +507,8 @@ scan-capture: $(NETCHECK)/final/$(DESIGN).v
 	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture
 
 scan-capture-selftest: $(NETCHECK)/placed/$(DESIGN).v
-	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture_selftest --self-test
+	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --base $(BASE).v \
+	    --work $(NETCHECK)/scan_capture_selftest --self-test
 
 # scan shift on the placed netlist in CI, on the final one at sign-off
 SCAN_DB ?= $(BUILD)/place/$(DESIGN).odb

@@ -97,7 +97,6 @@ placed=build/flow/place/slvsec_tx.def
     step spare-distance-bad-input python3 checks/spare_selftest.py --def "$placed" "${lefs[@]}" \
         --targets checks/floorplan.toml --work build/netcheck/spare_selftest
     step scan-shift make scan-shift THREADS="$THREADS"
-    step scan-capture-bad-input make scan-capture-selftest THREADS="$THREADS"
     step xstate make xstate THREADS="$THREADS"
     step xstate-bad-input make xstate-selftest THREADS="$THREADS"
 } &
@@ -116,6 +115,10 @@ for pid in "${!lanes[@]}"; do
         lost=$((lost + 1))
     fi
 done
+
+# The scan capture's bad input is the 1.2 netlist of the metal lane, and it
+# runs on the flow lane's placed netlist, so it waits for both
+step scan-capture-bad-input make scan-capture-selftest THREADS="$THREADS"
 
 passed=$(cat "$log"/*.status 2>/dev/null | grep -c '^pass')
 failed=$(cat "$log"/*.status 2>/dev/null | grep -c '^FAIL')

@@ -25,7 +25,48 @@ INVERT_LOAD = re.compile(r"^u_lnk_datapath\.invert_load\$")
 SHADOW = re.compile(r"^u_lnk_config\.shadow\[(\d+)\]\$")
 SHADOW_INVERT_BASE = 1 + LANES
 
+SHADOW_BITS = 2 * LANES + 1
+SHADOW_ENABLE_BASE = 1
+
+# Buffer clear, push handshake and ring node registers by their RTL names
+OVERLAP = [f"u_read_handoff.overlap[{bit}]" for bit in range(16)]
+CLEAR_REQ = "u_read_handoff.clear_req"
+CLEAR_ACK_SYNC = "u_read_handoff.u_clear_ack_sync.stage2"
+CLEAR_TAKEN = "u_write_unit.clear_taken"
+PUSH_REQ_SYNC = "u_lnk_config.u_req_sync.stage2"
+PUSH_ACK = "u_lnk_config.ack"
+PUSH_DATA = [f"u_ring_ctrl.u_lnk_push.data[{bit}]" for bit in range(SHADOW_BITS)]
+SHADOW_NAMES = [f"u_lnk_config.shadow[{bit}]" for bit in range(SHADOW_BITS)]
+NODE_POSITION = [f"u_ring_ctrl.u_node.position[{bit}]" for bit in range(3)]
+NODE_READ = "u_ring_ctrl.u_node.read_frame"
+NODE_WRITE = "u_ring_ctrl.u_node.write_frame"
+NODE_BYTE = [f"u_ring_ctrl.u_node.in_data_q[{bit}]" for bit in range(8)]
+NODE_SHIFT = [f"u_ring_ctrl.u_node.shift[{bit}]" for bit in range(32)]
+NAMED = (OVERLAP + [CLEAR_REQ, CLEAR_ACK_SYNC, CLEAR_TAKEN, PUSH_REQ_SYNC, PUSH_ACK] + PUSH_DATA
+         + SHADOW_NAMES + NODE_POSITION + [NODE_READ, NODE_WRITE] + NODE_BYTE + NODE_SHIFT)
+
+# A clear sets lane_enable to ones and raw10 to zero and leaves lane_invert
+# to the push.
+SHADOW_CLEARED = {bit: int(SHADOW_ENABLE_BASE <= bit < SHADOW_INVERT_BASE)
+                  for bit in range(SHADOW_INVERT_BASE)}
+SHADOW_FIELDS = (["raw10"] + [f"lane_enable lane {lane}" for lane in range(LANES)]
+                 + [f"lane_invert lane {lane}" for lane in range(LANES)])
+
+ADDRESS_BYTE = 1
+ID_ADDRESS = 0x00
+ID_VALUE = 0x5EC00408
+
+# Captures with the buffer clear active and a push loading the shadow, the
+# push data and the shadow's lane_invert bits apart in every lane. The first
+# holds the polarity copies and reads ID at the ring node's address byte,
+# the second loads the copies from the shadow.
+DIRECTED = [
+    {"label": "clear held", "push": 0x55, "invert_load": 0, "read_id": True},
+    {"label": "clear loaded", "push": 0xAA, "invert_load": 1, "read_id": False},
+]
+
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SET_FLOP = re.compile(r"\$_DFFE?_[NP][NP]1[NP]?_")
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
@@ -389,6 +430,39 @@ def find_registers(chains):
             found[("invert_load",)])
 
 
+def named_registers(netlist, chains):
+    """Chain registers of the clear, the push and the ring node by RTL name,
+    and the names of those whose flop holds the complement"""
+    wanted = set(NAMED)
+    found = {}
+    for flops, _ in chains:
+        for name, _ in flops:
+            base = name.split("$")[0]
+            if base in wanted:
+                if base in found:
+                    raise TraceError(f"{found[base]} and {name} are both {base}")
+                found[base] = name
+    missing = [base for base in NAMED if base not in found]
+    if missing:
+        raise TraceError(f"no chain register for {', '.join(missing[:8])}"
+                         + (f" and {len(missing) - 8} more" if len(missing) > 8 else ""))
+
+    # A register that resets to one is mapped to a flop that resets to zero
+    # between two inverters. Where no net carries the register's own name,
+    # its kind in the instance name tells the polarity.
+    inverted = set()
+    for base, name in found.items():
+        if base in netlist.driver:
+            _, source, inversions = netlist.trace_back(base)
+            if source != name:
+                raise TraceError(f"net {base} comes from {source}, not {name}")
+        else:
+            inversions = bool(SET_FLOP.search(name))
+        if inversions:
+            inverted.add(base)
+    return found, inverted
+
+
 def sram_registers(netlist):
     outputs, inputs = [], []
     for name, (master, pins) in netlist.instances.items():
@@ -426,16 +500,17 @@ def compress(names):
 # One capture on two copies of the netlist
 # ----------------------------------------------------------------------
 
-def capture(design, lanes, seed, work, timeout, path):
-    """Shift one random state into both copies, with the polarity bits of
-    lanes set in the inverted copy only, capture once and compare. Returns
-    the passed and failed checks and the registers that missed."""
+def capture(design, lanes, seed, work, timeout, path, preset=None, label=None):
+    """Shift one random state, with preset registers in place, into both
+    copies, with the polarity bits of lanes set in the inverted copy only,
+    capture once and compare. Returns the passed and failed checks and the
+    registers that missed."""
     chains = design["chains"]
     lane_words, inverts = design["lane_words"], design["inverts"]
     sram_fed = design["sram_fed"]
     cycles = max(len(flops) for flops, _ in chains)
     generator = random.Random(seed)
-    label = f"lanes {' '.join(map(str, lanes))}"
+    label = label or f"lanes {' '.join(map(str, lanes))}"
 
     # Register kinds and the shifted-in states
     kinds = {}
@@ -447,6 +522,7 @@ def capture(design, lanes, seed, work, timeout, path):
             kinds[lane_words[(lane, bit)]] = COMPLEMENT
         kinds[inverts[lane]] = INVERT_REGISTER
     state = {name: generator.getrandbits(1) for name in kinds}
+    state.update(preset or {})
     for lane in range(LANES):
         state[inverts[lane]] = 0
 
@@ -556,28 +632,81 @@ def capture(design, lanes, seed, work, timeout, path):
     for name in compress(sorted(sram_unknown)):
         print(f"    left out  {name}")
 
-    # Polarity registers: hold, load from the shadow or clear, alike in both copies
+    # Shadow against the push and the clear as shifted in
+    named = design["named"]
+    value = {base: state[name] ^ (base in design["inverted"]) for base, name in named.items()}
+
+    def logical(copy, base):
+        bit = captured[copy][named[base]]
+        return str(int(bit) ^ (base in design["inverted"])) if bit in "01" else bit
+
+    clear = (not any(value[name] for name in OVERLAP) and value[CLEAR_REQ] and value[CLEAR_ACK_SYNC]
+             and value[CLEAR_TAKEN])
+    load = value[PUSH_REQ_SYNC] and not value[PUSH_ACK]
+    as_expected = 0
+    for bit in range(SHADOW_BITS):
+        name = named[SHADOW_NAMES[bit]]
+        if clear and bit in SHADOW_CLEARED:
+            expected, reason = SHADOW_CLEARED[bit], "cleared"
+        elif load:
+            expected, reason = value[PUSH_DATA[bit]], "loaded"
+        else:
+            expected, reason = value[SHADOW_NAMES[bit]], "held"
+        one, zero = logical("inverted", SHADOW_NAMES[bit]), logical("plain", SHADOW_NAMES[bit])
+        if one == zero == str(expected):
+            as_expected += 1
+        else:
+            misses.add(name)
+            print(f"    miss  {name} ({SHADOW_FIELDS[bit]})  inverted copy {one}, plain copy {zero}, "
+                  f"{reason} {expected} expected")
+    print(f"{label}: shadow        {as_expected} of {SHADOW_BITS} bits as the push leaves them "
+          f"(clear {'active' if clear else 'inactive'}, {'load' if load else 'no load'})  "
+          f"{'pass' if as_expected == SHADOW_BITS else 'FAIL'}")
+    results.append(as_expected == SHADOW_BITS)
+
+    # Polarity copies: loaded from the shadow with invert_load, held otherwise,
+    # and never cleared
+    invert_load = state[design["invert_load"]]
+    wanted = "loaded" if invert_load else "held"
     outcomes = {"held": 0, "loaded": 0, "cleared": 0, "inconsistent": 0}
     for lane in lanes:
         name = inverts[lane]
         one, zero = captured["inverted"][name], captured["plain"][name]
-        shadow = str(state[design["shadows"][lane]])
+        shadow = str(value[SHADOW_NAMES[SHADOW_INVERT_BASE + lane]])
         if (one, zero) == ("1", "0"):
             outcome = "held"
-        elif one == zero == shadow:
+        elif one == zero == shadow and (shadow == "1" or wanted == "loaded"):
             outcome = "loaded"
         elif one == zero == "0":
             outcome = "cleared"
         else:
             outcome = "inconsistent"
+        if outcome != wanted:
             misses.add(name)
         outcomes[outcome] += 1
         print(f"    invert lane {lane}  inverted copy {one}, plain copy {zero}, shadow {shadow}  {outcome}")
+    right = outcomes[wanted] == len(lanes)
     print(f"{label}: invert        {outcomes['held']} held, {outcomes['loaded']} loaded, "
           f"{outcomes['cleared']} cleared, {outcomes['inconsistent']} inconsistent, "
-          f"invert_load shifted in as {state[design['invert_load']]}  "
-          f"{'pass' if not outcomes['inconsistent'] else 'FAIL'}")
-    results.append(not outcomes["inconsistent"])
+          f"invert_load shifted in as {invert_load} so {len(lanes)} {wanted} expected  "
+          f"{'pass' if right else 'FAIL'}")
+    results.append(right)
+
+    # ID taken into the ring node's shift register at the address byte
+    position = sum(value[name] << bit for bit, name in enumerate(NODE_POSITION))
+    address = sum(value[name] << bit for bit, name in enumerate(NODE_BYTE))
+    if position == ADDRESS_BYTE and (value[NODE_READ] or value[NODE_WRITE]) and address == ID_ADDRESS:
+        bits = {copy: "".join(logical(copy, name) for name in reversed(NODE_SHIFT)) for copy in captured}
+        wrong = [bit for bit in range(32)
+                 if not bits["inverted"][31 - bit] == bits["plain"][31 - bit] == str(ID_VALUE >> bit & 1)]
+        misses |= {named[NODE_SHIFT[bit]] for bit in wrong}
+        read = {copy: f"0x{int(digits, 2):08X}" if re.fullmatch("[01]+", digits) else digits
+                for copy, digits in bits.items()}
+        print(f"{label}: ID            read {read['inverted']} (plain copy {read['plain']}), "
+              f"0x{ID_VALUE:08X} expected  {'pass' if not wrong else 'FAIL'}")
+        if wrong:
+            print(f"    miss  shift bits {' '.join(map(str, sorted(wrong, reverse=True)))}")
+        results.append(not wrong)
     return results.count(True), results.count(False), misses
 
 
@@ -586,10 +715,12 @@ def prepare(path):
     netlist = Netlist(path, cell_outputs([model for model in MODELS if model.endswith(".v")]))
     chains, spares, off_chain = trace_chains(netlist)
     lane_words, inverts, shadows, invert_load = find_registers(chains)
+    named, inverted = named_registers(netlist, chains)
     sram_fed, sram_feeding = sram_registers(netlist)
     return netlist, {"chains": chains, "spares": spares, "off_chain": off_chain,
                      "lane_words": lane_words, "inverts": inverts, "shadows": shadows,
-                     "invert_load": invert_load, "sram_fed": sram_fed, "sram_feeding": sram_feeding}
+                     "invert_load": invert_load, "named": named, "inverted": inverted,
+                     "sram_fed": sram_fed, "sram_feeding": sram_feeding}
 
 
 def check(path, lane_sets, seed, work, timeout):
@@ -647,7 +778,44 @@ def check(path, lane_sets, seed, work, timeout):
         passed += more_passed
         failed += more_failed
         misses |= missed
+
+    every_lane = list(range(LANES))
+    for index, case in enumerate(DIRECTED):
+        more_passed, more_failed, missed = capture(
+            design, every_lane, seed + len(lane_sets) + index, os.path.join(work, case["label"].replace(" ", "_")),
+            timeout, path, directed_state(design, case), case["label"])
+        passed += more_passed
+        failed += more_failed
+        misses |= missed
     return passed, failed, misses
+
+
+def directed_state(design, case):
+    """Preset registers of one directed capture, as the flops hold them"""
+    values = {name: 0 for name in OVERLAP}
+    values.update({CLEAR_REQ: 1, CLEAR_ACK_SYNC: 1, CLEAR_TAKEN: 1, PUSH_REQ_SYNC: 1, PUSH_ACK: 0})
+
+    # The enable and raw10 bits stay apart from their clear values, which
+    # shows that the clear was active.
+    for bit in range(SHADOW_BITS):
+        if bit >= SHADOW_INVERT_BASE:
+            pushed = case["push"] >> (bit - SHADOW_INVERT_BASE) & 1
+            old = 1 - pushed
+        else:
+            pushed = old = 1 - SHADOW_CLEARED[bit]
+        values[PUSH_DATA[bit]] = pushed
+        values[SHADOW_NAMES[bit]] = old
+
+    if case["read_id"]:
+        for bit, name in enumerate(NODE_POSITION):
+            values[name] = ADDRESS_BYTE >> bit & 1
+        for bit, name in enumerate(NODE_BYTE):
+            values[name] = ID_ADDRESS >> bit & 1
+        values.update({NODE_READ: 1, NODE_WRITE: 0})
+
+    state = {design["named"][name]: value ^ (name in design["inverted"]) for name, value in values.items()}
+    state[design["invert_load"]] = case["invert_load"]
+    return state
 
 
 def apart(lane_sets):
@@ -721,10 +889,26 @@ def edit(netlist, instance, pin, net, path, added=""):
         copy.write(netlist.text[:start] + "\n" + added + edited + netlist.text[end:])
 
 
-def self_test(path, lane_sets, seed, work, timeout):
+def self_test(path, base, lane_sets, seed, work, timeout):
     netlist, design = prepare(path)
     os.makedirs(work, exist_ok=True)
     results = []
+
+    # Release 1.2, whose clear sets lane_invert and the polarity copies to
+    # zero and whose ID carries version 0x03
+    _, base_design = prepare(base)
+    groups = {"shadow lane_invert bits": set(base_design["shadows"].values()),
+              "polarity copies": set(base_design["inverts"].values()),
+              "ID shift bits": {base_design["named"][name] for name in NODE_SHIFT}}
+    print(f"self-test: base netlist {base}")
+    _, failures, misses = check(base, lane_sets, seed, os.path.join(work, "base"), timeout)
+    found = {group: len(misses & names) for group, names in groups.items()}
+    others = misses - set().union(*groups.values())
+    print(f"self-test: base netlist missed {', '.join(f'{count} {group}' for group, count in found.items())}, "
+          f"{len(others)} other registers")
+    for name in sorted(others)[:20]:
+        print(f"    other miss  {name}")
+    results.append(("release 1.2 base", failures > 0 and all(found.values()) and not others))
 
     # XOR with the polarity bit bypassed at one lane word flop
     flop, net = bypass_xor(netlist, design, lane_sets[0])
@@ -786,7 +970,9 @@ def main():
                         help=f"inverted lanes of one capture, comma-separated (default {'; '.join(DEFAULT_LANE_SETS)})")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--self-test", action="store_true", help="run on edited copies of the netlist instead")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run on edited copies of the netlist and on the base netlist instead")
+    parser.add_argument("--base", help="final netlist of the base release, which the self-test must fail")
     args = parser.parse_args()
 
     lane_sets = []
@@ -795,14 +981,17 @@ def main():
         if not lanes or lanes[0] < 0 or lanes[-1] >= LANES:
             parser.error(f"lanes {text!r}: give lane numbers from 0 to {LANES - 1}")
         lane_sets.append(lanes)
-    if not os.path.isfile(args.netlist):
-        print(f"scan_capture: missing {args.netlist}")
-        return 1
+    if args.self_test and not args.base:
+        parser.error("the self-test needs the base release's netlist (--base)")
+    for netlist in [args.netlist] + ([args.base] if args.self_test else []):
+        if not os.path.isfile(netlist):
+            print(f"scan_capture: missing {netlist}")
+            return 1
 
     started = time.monotonic()
     if args.self_test:
         try:
-            status = self_test(args.netlist, lane_sets, args.seed, args.work, args.timeout)
+            status = self_test(args.netlist, args.base, lane_sets, args.seed, args.work, args.timeout)
         except TraceError as error:
             print(f"scan_capture self-test: {error}  FAIL")
             status = 1

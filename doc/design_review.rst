@@ -480,3 +480,66 @@ The findings and their fixes are given in the table below.
        the read pipeline in reset.
      - Reasoning, with the metadata watched over every packet of every bench
        run; not proved
+   * - Q1
+     - A reset of all three domains outside power-up, released together with
+       ``lane_invert`` at 0xFF, left the lanes inverted for holds of 1.28 to
+       1.38 us and 1.52 to 1.60 us and plain for the others, while ``CONFIG``
+       read 0, since the ring pushes only after a clear that ends while it
+       runs. Release 1.2 always ended plain.
+     - moderate
+     - Documented: such a reset follows the power-up order, or software
+       writes ``CONFIG`` after it, which is now a rule after every ring
+       reset (Integration Notes, section 7.3; Interface Specification,
+       section 8).
+     - Q1_TEST
+   * - Q2
+     - A die built to release 1.2's power-up rule (all three resets low for
+       600 ns, any release order) comes up with random lane polarity until
+       ``CONFIG`` is written, and the new order arrives in a release that
+       changes only metal.
+     - moderate
+     - The order is listed as an interface change of release 1.3 (slvsec_tx
+       Release 1.3 Notes, section 3), and ``CONFIG`` must be written before
+       the link carries data where the order cannot be kept.
+     - ``make xstate`` and ``make xstate-selftest``; a four-state run
+       released at once and followed by a ``CONFIG`` write was not made
+   * - Q3
+     - The documents gave 300 ns as the lead of ``ring_rst_n`` that suffices,
+       but a 300 ns lead fails when ``ring_rst_n`` rises 745 to 830 ns after
+       power-up, and 380 ns still fails in a narrower band.
+     - minor
+     - The sweep over one clear period needed at most 390 ns with the clocks
+       at fixed phases, and the documents give that figure and keep 1 us.
+     - ``checks/xstate.py --ring-lead-ns --reset-ns`` sweep (review, not in
+       CI)
+   * - Q4
+     - The scan capture check gave 22 passed on the 1.2 netlist as on 1.3, so
+       it could not fail on the change: it accepted a cleared polarity copy,
+       and no capture made the clear active or selected ``ID``.
+     - minor
+     - The check adds two captures with every lane inverted, the clear
+       active during a push load and ``ID`` selected, judges all 17 shadow
+       bits and the copies by the 1.3 rule, in which a cleared copy no longer
+       passes, and reads ``ID`` from the captured shift register. Its
+       self-test takes the 1.2 netlist as the bad input, which fails 5 items
+       for those reasons.
+     - ``make scan-capture`` (39 passed on the 1.3 final netlist), ``make
+       scan-capture-selftest``
+   * - Q5
+     - The synchronizer and the sampled reset's flops sit on different clock
+       leaves, so a release 0.42 to 0.61 ns after an edge (slow corner) is
+       taken by the synchronizer on that edge and by the sampler one edge
+       later, a split that the bench's late release never makes.
+     - minor
+     - No change. The lane words leave reset one edge after the units, and
+       the first start code reaches them on the sixth edge. The Transmitter
+       Specification (section 6.3) states it.
+     - Analysis of the final layout's delays (review); no bench case
+   * - Q6
+     - The load term net of the link shadow went from 6 to 8 loads, the
+       limit, with 0.72 ns of slew at the slow corner, and both new loads are
+       spares about 190 um away.
+     - minor
+     - No change (5.95 ns of setup slack). A later metal change takes the
+       load term from its spare XOR2 rather than from this net.
+     - sign-off's fanout check, run 022

@@ -312,15 +312,17 @@ and repeats about every 0.3 us. After each clear the ring pushes every
 ``CONFIG`` field, and with the ring already running that push sets the
 ``lnk_clk`` domain's ``lane_invert`` to ``CONFIG``'s reset value, so every lane
 starts in the plain polarity. The project's four-state simulation of power-up
-(``make xstate``) found a lead of 300 ns enough and 200 ns too short, so the
-1 us holds more than three times the need. If the three resets are released
+(``make xstate``), swept over one clear period with the clocks at fixed phases,
+needed a lead of up to 390 ns, so the 1 us holds about 2.5 times that. If the
+three resets are released
 together, or ``ring_rst_n`` after the others, no push reaches the link domain,
 and the polarity of every lane is undefined (random in silicon) until
 ``CONFIG`` is written or the push after a later clear lands. In that
 simulation ``lane_word`` then stays unknown up to the first ``CONFIG`` write.
 
 The order is new in release 1.3, and the earlier releases work with it too.
-Configuration is written over the ring after ``ring_rst_n`` rises.
+Configuration is written over the ring after ``ring_rst_n`` rises, and must be
+written before the link carries data if the order could not be kept.
 
 7.3 Combined reset and buffer clear
 -----------------------------------
@@ -349,8 +351,16 @@ and a waiting packet can start up to 150 ns after ``lnk_rst_n`` rises.
 A ``ring_rst_n`` returns ``CONFIG`` to its reset value in the ring only, and
 the other domains keep their copies until the next push. That push comes with
 the next write or after the next buffer clear, and a clear's push then carries
-the reset value and turns every inverted lane plain. Software should write
-``CONFIG`` again after a ring reset.
+the reset value and turns every inverted lane plain. Software must write
+``CONFIG`` again after every ring reset before it relies on the lanes'
+polarity.
+
+A reset of all three domains outside power-up follows the power-up order of
+section 7.2, and the lanes are then plain. Released together, the lanes keep
+the polarity that they had before the reset or turn plain, all lanes alike,
+by where the release falls in the repeating clear, since the ring pushes
+only after a clear that ends while it runs. ``CONFIG`` reads its reset value
+in both cases, and the write after the ring reset sets the polarity again.
 
 8 Clock stop handshake
 ======================

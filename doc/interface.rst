@@ -648,13 +648,20 @@ the table below.
      - The request is dropped. The destination's shadow holds its old value or
        the pushed one, both of which were written. ``CONFIG`` returns to its
        reset value and is not pushed, so the domains keep their copies until
-       the next write. Software should write ``CONFIG`` after a ring reset.
+       the next write. Software must write ``CONFIG`` after a ring reset
+       before it relies on the lanes' polarity.
    * - ``ring_rst_n`` and ``lane_invert``
      - ``CONFIG`` returns to 0 in the ring only. The ``lnk_clk`` domain's
        shadow and the lanes' copies keep their value until the next push,
        which follows the next ``CONFIG`` write or the next buffer clear and
        carries the ring's value. Without a write in between, the push after a
        clear therefore turns every inverted lane plain.
+   * - All three resets together, released together
+     - ``CONFIG`` reads its reset value. Every lane keeps the polarity that it
+       had before the reset or turns plain, all lanes alike, by where the
+       release falls in the repeating clear: the ring pushes only after a
+       clear that ends while it runs. With ``ring_rst_n`` released 1 us
+       before the other two, as at power-up, every lane is plain.
    * - ``pix_rst_n`` or ``lnk_rst_n`` during a push
      - The push completes, because the shadow and its receive flops are
        retained. The working copies are kept.

@@ -717,6 +717,16 @@ The testbench counts the late release on its own (section 11.1). On the 1.3
 RTL the ``lnk_clk`` domain runs 3 edges after a release clear of the setup
 window and 4 after one inside it, and on the 1.2 RTL 4 and 5.
 
+The synchronizer and the two flops of the sampled reset sit on different
+clock leaves and see ``lnk_rst_n`` at slightly different times, so a release
+in a narrow band after an edge (0.42 to 0.61 ns at the slow corner and 0.23 to
+0.30 ns at the fast corner, on the final layout) is taken by the synchronizer
+on that edge and by the sampler one edge later. The lane word registers then
+leave reset one edge after the units with an asynchronous reset. This is
+harmless, since the first start code reaches the lane words on the sixth edge
+after the release (design review, Q5), and the testbench does not split the
+two in its late release case.
+
 The first access that each domain takes after its reset is given in the
 slvsec_tx Interface Specification, section 7.3.
 
@@ -808,9 +818,10 @@ the following power-up order (slvsec_tx Integration Notes, section 7.2):
 
 The ring's push after a clear in that time sets the polarity of every lane to
 the reset value of ``CONFIG``, which is plain. In the four-state simulation of
-section 11.4, run with a shorter lead (``checks/xstate.py --ring-lead-ns``), a
-lead of 300 ns was enough and one of 200 ns was not, so 1 us leaves more than
-three times the lead needed. Released all at once, the lane words stay unknown
+section 11.4, swept over one clear period with the clocks at fixed phases
+(``checks/xstate.py --ring-lead-ns`` and ``--reset-ns``), the lead needed was
+at most 390 ns, so 1 us leaves about 2.5 times that (design review, Q3).
+Released all at once, the lane words stay unknown
 until the first ``CONFIG`` write, which the check's self-test shows. In silicon
 the polarity of the lanes is then random until ``CONFIG`` is written or the
 push after the next clear lands.
@@ -1640,16 +1651,18 @@ table.
 
 The pin compare, spare, scan capture, fold, bench RTL and four-state checks
 each have a self-test that must fail on a damaged input. The scan capture's
-self-test includes a lane word wired to another lane's polarity copy. The
+self-test includes a lane word wired to another lane's polarity copy, and
+takes the 1.2 netlist as a bad input, on which the captures with the clear
+active during a push load and with ``ID`` selected must fail. The
 fold's self-test must fail on an unlisted difference, a stale entry and an
 unpaired register. The four-state self-test releases every reset at once,
 against the power-up order, and must fail on the lane words.
 
-On the 1.3 layout (run 022) the reset check passed all 18 of its items and
-the spare check all 28. On the 1.2 layout (run 021) the floorplan check passed
-75 items, the pin compare 10, the spare check 28 and the scan capture 22, with
-none failed, and the scan shift passed through all eight chains on the layout
-of run 020.
+On the 1.3 layout (run 022) the reset check passed all 18 of its items, the
+clock tree check 36, the floorplan check 75, the pin compare 10, the spare
+check 28 and the scan capture 39, with none failed, and the scan shift passed
+through all eight chains. On the 1.2 netlist the scan capture fails 5 of its
+39 items, on the kept polarity bits and copies and on ``ID``.
 
 The fold equivalence proves that release 1.3 differs from release 1.2 only by
 the intended changes. Its outcome is given in the following table.
@@ -1835,6 +1848,35 @@ A first whole run before that record had failed only its record check.
      - clean
      - 0 DRC markers, LVS clean, antenna and router checks clean
      - run 022, sign-off
+   * - Clock trees, project's check
+     - skew <= 0.6 ns, insertion <= 2.7 ns
+     - skew ``lnk_clk`` 0.429 ns, ``pix_clk`` 0.366 ns, ``ring_clk``
+       0.035 ns, SRAM pins included; insertion 2.087 ns at most
+       (``lnk_clk`` in ``shift``), 36 of 36 items
+     - run 022, clock tree check
+   * - Floorplan and scan targets, pins against 1.0
+     - every item
+     - 75 of 75, and 10 of 10 in the pin compare
+     - run 022, floorplan check, pin compare
+   * - Scan shift and capture, final netlist
+     - every chain and lane set
+     - 8 of 8 chains, capture 39 of 39 items (four random lane sets, and
+       the clear during a push load with ``ID`` selected)
+     - run 022, ``make scan-shift``, ``make scan-capture``
+   * - Stop, restart and reset events, final netlist
+     - >= 40 in 50,000 cycles
+     - 48 events in 23,294 ``lnk_clk`` cycles, 23 lines, no fault, on the
+       RTL and the final netlist; restart ``lnk_clk``, ``pix_clk`` and
+       ``ring_clk`` 3 edges
+     - run 022, ``make handoff``
+   * - Static drop, straps fed at their ends only
+     - <= 3%
+     - ``VDD`` 0.706%, ``VSS`` 0.796%
+     - run 022, ``make ir-feed``
+   * - Strict antenna deck
+     - no marker
+     - no marker
+     - run 022, ``make antenna-strict``
 
 The static drop of sign-off is taken with ideal supplies over the 17 TopMetal1
 pins of each net, which stands for a die grid that feeds the straps along their
@@ -1844,9 +1886,7 @@ inside the SRAM, which is the kit's. Equivalence is proved with ``scan_en`` and
 recovery path, like the reset check's, ends at the unloaded release register
 of lane 3 (section 6.1). The fast-corner hold of 0.089 ns, on an SRAM write
 data input, is the thinnest margin of the 1.3 layout.
-The project's clock tree, floorplan, pin compare, scan and strap-end drop
-checks of the 1.3 layout are not given in this table. The figures of the 1.2
-layout are given in section 13.1.
+The figures of the 1.2 layout are given in section 13.1.
 
 13 Earlier releases
 ===================
