@@ -491,7 +491,11 @@ The findings and their fixes are given in the table below.
        writes ``CONFIG`` after it, which is now a rule after every ring
        reset (Integration Notes, section 7.3; Interface Specification,
        section 8).
-     - Q1_TEST
+     - ``+test=clear`` (reset of all three domains: ten holds swept over 1.2
+       to 1.6 us with 0xFF and 0xA5, each ending kept or plain on every lane
+       and followed by a ``CONFIG`` write, 5 kept and 5 plain, and the
+       power-up order ending plain); it fails when only one outcome is
+       accepted
    * - Q2
      - A die built to release 1.2's power-up rule (all three resets low for
        600 ns, any release order) comes up with random lane polarity until
