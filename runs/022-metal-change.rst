@@ -51,7 +51,31 @@ The run that recorded the figures then passed::
     SIGNOFF PASS slvsec_tx-metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
 It wrote 17 rows under ``slvsec_tx-metal`` in ``runs/signoff.csv``, beside
-the rows of 1.2 and 1.1.
+the rows of 1.2 and 1.1. After the review of the change had added a bench
+case and sharpened the scan capture check (design review, Q1 and Q4), the
+layout unchanged, the release bars and a clean clone of commit ``dc48d33``
+placed beside the project, so that the lock check binds, passed::
+
+    signoff run signoff/slvsec_tx-metal.toml --release -j 6
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS slvsec_tx-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+    make signoff, clean clone of dc48d33
+    == 1.2 at 39901173c9538f9929f377575ec7fa8a7ecddffc: gds
+    a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658  build/flow/final/slvsec_tx.def
+    SIGNOFF PASS slvsec_tx-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The clean clone built the 1.2 base to its DEF and the change to the same 1.3
+DEF (``e8ed7990c1063463``), and every own check passed, in 28 minutes with
+exit 0: clock trees (36), reset timing (18), no TopMetal2, floorplan and scan
+targets (75), pin compare (10), spares (28), scan shift through all eight
+chains, scan capture (39), the fold equivalence against 1.2, the bench's RTL
+checks (10), the four-state simulation in the power-up order (6), the drop
+with the straps fed at their ends (``VDD`` 0.706%, ``VSS`` 0.796%) and the
+strict antenna deck. ``make handoff`` built the 1.3 views, with the stop and
+restart run (48 events in 23,294 ``lnk_clk`` cycles, no fault) on the RTL and
+the final netlist. CI (``.ci/run``) from a fresh clone of ``dc48d33`` with an
+empty HOME passed 27 of 27 steps in 304 s.
 
 Sign-off's frozen check compared the layout with the 1.2 DEF: the base
 layers (the same cells in the same places, fill included), ports, pins, pin
