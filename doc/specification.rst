@@ -1493,6 +1493,16 @@ and a run fails when a domain needs more than the 4 of section 6.3.
 the setup window and after one inside it. Sign-off repeats the runs on the
 synthesized and final netlists.
 
+``+test=clear`` holds all three resets low together for ten lengths spread
+over one and a half clear periods, with ``lane_invert`` at 0xFF and 0xA5, and
+accepts after each release either the polarity from before the reset or plain,
+on every lane alike, then writes ``CONFIG`` again and checks that the lanes
+follow it. Once more with ``ring_rst_n`` released 1 us first, the lanes must
+end plain (Integration Notes, section 7.3). ``+test=review`` holds a link reset
+in each of the six ``ring_clk`` cycles of the status snapshot's handshake and
+reads ``LNK_STATUS`` during it, which must keep the counts from before the
+reset.
+
 ``make bench-baseline`` runs ``+test=resets`` and ``+test=lane_invert`` on the
 1.3 RTL and on the RTL of release 1.2 from its commit (3990117), to show that
 the new cases see what release 1.3 changes. On the 1.3 RTL the ``lnk_clk``
@@ -1510,8 +1520,9 @@ its value or take the shadow on its own load. The second check also counts the
 clears that met a push in flight. The checks read internal names that a
 netlist does not have, so they run on the RTL only, as an own check of
 section 11.4. All 10 runs passed them, and in ``+test=lane_invert`` they saw
-117 changes of a polarity copy and 16 buffer clears, 6 of them with a push in
-flight.
+117 changes of a polarity copy and 16 buffer clears, 5 of them with a push in
+flight after power-up, and in ``+test=clear`` 120 changes, 86 clears and 11
+with a push in flight.
 
 11.2 Reference model
 --------------------
