@@ -6,7 +6,11 @@
 # Clocks
 # ----------------------------------------------------------------------
 
-set lnk_period  8.6957
+# The link clock is that of the 2.8 Gb/s grade unless LNK_PERIOD and
+# LNK_UNCERTAINTY give another: 8.6957 and 0.261 for the 2.3 Gb/s grade.
+set lnk_period      [expr {[info exists ::env(LNK_PERIOD)] ? $::env(LNK_PERIOD) : 7.1428}]
+set lnk_uncertainty [expr {[info exists ::env(LNK_UNCERTAINTY)] ? $::env(LNK_UNCERTAINTY) : 0.215}]
+
 set pix_period  10.0
 set ring_period 40.0
 set scan_period 40.0
@@ -16,7 +20,7 @@ create_clock -name pix_clk  -period $pix_period  [get_ports pix_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
-set_clock_uncertainty -setup 0.261 [get_clocks lnk_clk]
+set_clock_uncertainty -setup $lnk_uncertainty [get_clocks lnk_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks pix_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks ring_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]

@@ -6,12 +6,17 @@
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name lnk_clk  -period 8.6957 [get_ports lnk_clk]
+# The link clock is that of the 2.8 Gb/s grade unless LNK_PERIOD and
+# LNK_UNCERTAINTY give another, as in functional mode.
+set lnk_period      [expr {[info exists ::env(LNK_PERIOD)] ? $::env(LNK_PERIOD) : 7.1428}]
+set lnk_uncertainty [expr {[info exists ::env(LNK_UNCERTAINTY)] ? $::env(LNK_UNCERTAINTY) : 0.215}]
+
+create_clock -name lnk_clk  -period $lnk_period [get_ports lnk_clk]
 create_clock -name pix_clk  -period 10.0   [get_ports pix_clk]
 create_clock -name ring_clk -period 40.0   [get_ports ring_clk]
 create_clock -name scan_clk -period 40.0   [get_ports scan_clk]
 
-set_clock_uncertainty -setup 0.261 [get_clocks lnk_clk]
+set_clock_uncertainty -setup $lnk_uncertainty [get_clocks lnk_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks pix_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks ring_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]

@@ -2,7 +2,7 @@
 # slvsec_tx-metal.toml    Sign-off of release 1.3, the metal change
 # ----------------------------------------------------------------------
 
-include = "signoff/slvsec_tx.limits.toml"
+include = ["signoff/slvsec_tx.limits.toml", "signoff/slvsec_tx.design.toml"]
 design  = "design.json"
 name    = "slvsec_tx-metal"
 
@@ -69,101 +69,9 @@ max    = 60
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { LNK_PERIOD = "8.6957", LNK_UNCERTAINTY = "0.261" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops and stitched into eight chains after the floorplan, and scan_out is tied low in the RTL until then"
-
-# ----------------------------------------------------------------------
-# Resets and asynchronous inputs
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["pix_rst_n", "lnk_rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "each reset is asserted at once and released through the two-flop synchronizer of its domain, and pix_rst_n and lnk_rst_n are also sampled together on lnk_clk for the buffer clear"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["lnk_stop_req"]
-modes  = ["func"]
-reason = "clock stop request from outside, taken into lnk_clk by a two-flop synchronizer"
-
-# ----------------------------------------------------------------------
-# Line buffer handoff, pix_clk and lnk_clk
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_write_unit.wr_ptr*", "u_read_handoff.rd_ptr*"]
-reason = "two-bit Gray line pointers, one bit changes a line"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_read_handoff.clear_req*", "u_write_unit.clear_ack*"]
-reason = "request and acknowledge levels of the buffer clear"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_write_unit.meta_bank*"]
-reason = "bank metadata is loaded at the commit with the write pointer and read only while the synchronized pointer shows its line ready"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_write_unit.clear_taken*"]
-reason = "loaded with the clear acknowledge and read only while the synchronized acknowledge is high"
-
-# ----------------------------------------------------------------------
-# Register ring to the pixel and link domains
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_ctrl.u_pix_push.req*", "u_ring_ctrl.u_lnk_push.req*", "u_pix_config.ack*", "u_lnk_config.ack*"]
-reason = "request and acknowledge levels of the configuration push"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_ctrl.u_pix_push.data*", "u_ring_ctrl.u_lnk_push.data*"]
-reason = "push register, held from before the request until the acknowledge is seen, and loaded into the shadow by the synchronized request"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_ctrl.u_pix_snapshot.req*", "u_ring_ctrl.u_lnk_snapshot.req*", "u_pix_status.ack*", "u_lnk_status.ack*"]
-reason = "request and acknowledge toggles of the status snapshot"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_pix_status.hold*", "u_lnk_status.hold*"]
-reason = "snapshot hold register, loaded before the acknowledge toggles and copied into the ring by the synchronized acknowledge"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_read_handoff.clear_epoch*"]
-reason = "level that is high while a buffer clear runs in the link domain, and the ring marks every field for a push at each of its edges"
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-mode     = "func"
+vars = { LNK_PERIOD = "8.6957", LNK_UNCERTAINTY = "0.261" }

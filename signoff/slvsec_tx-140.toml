@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------
+# slvsec_tx-140.toml    Sign-off of the 2.8 Gb/s grade, lnk_clk at 140 MHz
+# ----------------------------------------------------------------------
+
+include = ["signoff/slvsec_tx-140.limits.toml", "signoff/slvsec_tx.design.toml"]
+design  = "design-140.json"
+
+# The layout flow's build folder; -D flow=FOLDER judges another build
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/slvsec_tx.v"
+def   = "$flow/final/slvsec_tx.def"
+gds   = "$flow/final/slvsec_tx.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
