@@ -268,9 +268,13 @@ def bench_tests(design_path):
 
 
 def match_point(table, point, leaves):
+    def found(match, names):
+        names = names if isinstance(names, list) else [names]
+        return any(match.expand(name) in leaves for name in names)
+
     for entry in table["differs"]:
         match = re.fullmatch(entry["point"], point)
-        if match and all(match.expand(name) in leaves for name in entry.get("through", [])):
+        if match and all(found(match, names) for names in entry.get("through", [])):
             return entry
     return None
 
