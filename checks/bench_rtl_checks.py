@@ -22,6 +22,32 @@ SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
 COUNTS = re.compile(r"RTL checks: (\d+) polarity copy changes, (\d+) buffer clears, (\d+) with a push in flight")
 RESULT = re.compile(r"lines checked (\d+), faults (\d+)")
 ERROR = re.compile(r"^\s*(ERROR|Error|FATAL|Fatal)")
+PERIOD = re.compile(r"slvsec_tx_tb: test \S+, seed \d+, lnk_clk period ([\d.]+) ns")
+
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+def link_period(design):
+    """lnk_clk period of the design file's grade, in ns"""
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "lnk_clk"]
+    if len(periods) != 1:
+        raise ValueError(f"the design file gives {len(periods)} lnk_clk periods")
+    return float(periods[0])
+
+
+def grade_plusargs(words, period):
+    """The run's plusargs at the grade's period. A +period_ns of the design
+    file must name the grade's own period, and a run without one gets it."""
+    given = [word for word in words if word.startswith("+period_ns=")]
+    if len(given) > 1:
+        raise ValueError(f"{len(given)} +period_ns plusargs in one run")
+    if given:
+        if abs(float(given[0].split("=", 1)[1]) - period) > 1e-6:
+            raise ValueError(f"{given[0]} differs from the lnk_clk period {period} ns of the design file")
+        return words
+    return words + [f"+period_ns={period}"]
 
 
 # ----------------------------------------------------------------------
@@ -38,6 +64,12 @@ def bench_run(design, rtl_root, entry, work, timeout, threads, checks=True):
     name = run_name(entry)
     result = {"name": name, "entry": entry, "passed": False, "seconds": 0.0, "bench": [],
               "counts": None, "faults": [], "notes": []}
+    try:
+        period = link_period(design)
+        plusargs = grade_plusargs(entry.split(), period)
+    except (KeyError, ValueError) as error:
+        result["notes"].append(str(error))
+        return result
 
     sources = MODELS + ([DEFINE] if checks else [])
     sources += [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
@@ -57,7 +89,7 @@ def bench_run(design, rtl_root, entry, work, timeout, threads, checks=True):
     log = os.path.join(folder, "bench.log")
     if os.path.exists(log):
         os.remove(log)
-    command = [SIMULATE, bench["top"], log, "-f", file_list] + entry.split()
+    command = [SIMULATE, bench["top"], log, "-f", file_list] + plusargs
 
     # The simulator runs in a session of its own, so that a time-out ends
     # it and not only the wrapper script.
@@ -93,6 +125,9 @@ def bench_run(design, rtl_root, entry, work, timeout, threads, checks=True):
     result["faults"] = [line.strip() for line in lines if "  FAULT  " in line]
 
     notes = result["notes"]
+    periods = [float(match.group(1)) for match in map(PERIOD.fullmatch, lines) if match]
+    if len(periods) != 1 or abs(periods[0] - period) > 5e-5:
+        notes.append(f"the bench ran at lnk_clk periods {periods} ns, the grade is {period} ns")
     if status != 0:
         notes.append(f"simulator exit {status}")
     if outcome != ["BENCH PASS"]:
