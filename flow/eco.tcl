@@ -83,6 +83,71 @@ proc find_violations {route_report} {
 }
 
 set violations [find_violations $build/route/drc.rpt]
+
+# ----------------------------------------------------------------------
+# SRAM read clocks
+# ----------------------------------------------------------------------
+
+# The tree stage's estimates read long clock wires up to 0.25 ns slow, so
+# each read clock pin that joined the tree afterwards is brought into its
+# window again on the routed wires. Pin properties hold the worst of every
+# scene of a session, and the shift mode's scan_clk reaches the trees by
+# another root, so the arrivals are read in a session of the functional
+# mode at the slow corner alone.
+if {[catch {exec [info nameofexecutable] -threads 4 -no_init -exit flow/sram_trim.tcl 2>@1} output]} {
+    error "SRAM clock trim: $output"
+}
+set clock_trims {}
+foreach line [split [read [open $reports/sram_clocks.rpt]] \n] {
+    if {[regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+([-+][0-9]+)$} $line -> inst_name pin_name arrival target steps]} {
+        lappend clock_trims [list $inst_name $pin_name [expr {$steps}]]
+    }
+}
+if {[llength $clock_trims] != [llength $sram_clocks_after_tree] * 6} {
+    error "SRAM clock trim: [llength $clock_trims] pins read from $reports/sram_clocks.rpt"
+}
+set trim_count 0
+foreach trim $clock_trims {
+    if {[lindex $trim end] != 0} {
+        incr trim_count
+    }
+}
+
+# Capture registers that the routed tree clocks early, by leaf net
+set capture_groups {}
+foreach line [lrange [split [string trim [read [open $reports/capture_clocks.rpt]]] \n] 1 end] {
+    lappend capture_groups [lrange $line 1 end]
+}
+if {[llength $capture_groups] > 0} {
+    dict set violations capture_clocks "[llength $capture_groups] groups of capture registers early"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Delay buffers right at a pin, nearest the pin first
+proc pin_delay_buffers {iterm} {
+    global sram_clock_buffer
+    set buffers {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sram_clock_* [$driver getName]]
+                || [[$driver getMaster] getName] ne $sram_clock_buffer
+                || [llength [$net getITerms]] != 2} {
+            return $buffers
+        }
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+if {$trim_count > 0} {
+    dict set violations sram_clocks "$trim_count read clock pins outside their window"
+}
 set summary [open $reports/summary.rpt w]
 puts $summary "before"
 dict for {kind text} $violations {
@@ -119,6 +184,44 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+foreach group $capture_groups {
+    set steps [lindex $group 0]
+    set names [lrange $group 1 end]
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+        set box [[[$block findInst $name] findITerm CLK] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $names]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $names]}]
+    }
+    for {set n 0} {$n < $steps} {incr n} {
+        set buffer [insert_buffer -buffer_cell $capture_clock_buffer -load_pins [lmap name $names {sta::find_pin $name/CLK}] \
+            -location [list $x $y] -buffer_name capture_clock_delay -net_name capture_clock_delay]
+        set_dont_touch $buffer
+    }
+}
+
+foreach trim $clock_trims {
+    lassign $trim inst_name pin_name steps
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set n 0} {$n < $steps} {incr n} {
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $inst_name/$pin_name] \
+            -location $location -buffer_name sram_clock_trim -net_name sram_clock_trim]
+        set_dont_touch $buffer
+    }
+    foreach driver [lrange [pin_delay_buffers $iterm] 0 [expr {-$steps - 1}]] {
+        set output [$iterm getNet]
+        set input [[$driver findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $input
+        $driver setDoNotTouch 0
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $output
+    }
+}
 
 # Buffering for the limits can cost setup, so slack is read again after it
 if {[dict exists $violations limits]} {

@@ -236,7 +236,14 @@ if {$step ne "timing"} {
 }
 
 set scene [given HANDOFF_SCENE]
-lassign [split $scene _] mode corner
+lassign [split $scene _] mode corner grade
+
+# Link clock of the scene's speed grade, as the constraints take it
+set grades {140 {7.1428 0.215} 115 {8.6957 0.261}}
+if {![dict exists $grades $grade]} {
+    error "scene $scene names no speed grade of [dict keys $grades]"
+}
+lassign [dict get $grades $grade] ::env(LNK_PERIOD) ::env(LNK_UNCERTAINTY)
 set reports $views/timing
 file mkdir $reports
 

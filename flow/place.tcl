@@ -137,7 +137,32 @@ proc join_regions {} {
 # Global placement
 # ----------------------------------------------------------------------
 
+# A synchronizer's first stage drives its second directly. Timing-driven
+# placement buffered one such net at 140 MHz, which breaks the chain order
+# below and lengthens the settling path, so these nets are held through
+# global placement.
+proc is_first_stage {inst} {
+    global first_stage_pattern
+    return [regexp $first_stage_pattern [$inst getName]]
+}
+
+set settling_nets {}
+foreach inst [$block getInsts] {
+    set q [$inst findITerm Q]
+    if {$q ne "NULL" && [$q getNet] ne "NULL" && [is_first_stage $inst]} {
+        lappend settling_nets [$q getNet]
+    }
+}
+foreach net $settling_nets {
+    $net setDoNotTouch 1
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+foreach net $settling_nets {
+    $net setDoNotTouch 0
+}
+puts "settling nets held through global placement: [llength $settling_nets]"
 
 # ----------------------------------------------------------------------
 # Scan chains
@@ -184,10 +209,6 @@ foreach inst [$block getInsts] {
 
 # A synchronizer's first stage goes right before the flop that it feeds,
 # so that its output never reaches another flop or a scan output
-proc is_first_stage {inst} {
-    global first_stage_pattern
-    return [regexp $first_stage_pattern [$inst getName]]
-}
 
 set leading {}
 foreach inst [$block getInsts] {

@@ -15,6 +15,11 @@
 #   eco-parasitics
 #                the sign-off command's extraction of the ECO's layout
 #                alone, which the 1.1 hand-off takes
+#   metal        make metal, the 1.3 metal change, which builds its 1.2
+#                base in a worktree of its own inside this one
+#   metal-parasitics
+#                the sign-off command's extraction of the metal change's
+#                layout alone, which the 1.3 hand-off takes
 #   handoff      make handoff at that commit
 #   handoff-1.0  make handoff-1.0 at that commit
 #
@@ -51,19 +56,23 @@ fi
 for step in "$@"; do
     echo "== $name at $commit: $step"
     case $step in
-        gds|eco|handoff|handoff-1.0)
+        gds|eco|metal|handoff|handoff-1.0)
             make -C "$dir" --no-print-directory THREADS="$threads" "$step" ;;
         parasitics)
             (cd "$dir" && signoff run signoff/slvsec_tx.toml --only parasitics -j "$threads") ;;
         eco-parasitics)
             (cd "$dir" && signoff run signoff/slvsec_tx-lane_invert.toml --only parasitics -j "$threads") ;;
+        metal-parasitics)
+            (cd "$dir" && signoff run signoff/slvsec_tx-metal.toml --only parasitics \
+                --out build/signoff/slvsec_tx-metal -j "$threads") ;;
         *)
             echo "unknown step: $step" >&2
             exit 2 ;;
     esac
 done
 
-for def in "$dir"/build/flow/final/slvsec_tx.def "$dir"/build/lane_invert/final/slvsec_tx.def; do
+for def in "$dir"/build/flow/final/slvsec_tx.def "$dir"/build/lane_invert/final/slvsec_tx.def \
+           "$dir"/build/metal/final/slvsec_tx.def; do
     if [ -f "$def" ]; then
         printf '%s  %s\n' "$(sha256sum < "$def" | cut -d' ' -f1)" "${def#"$dir"/}"
     fi

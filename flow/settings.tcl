@@ -144,25 +144,47 @@ set cts_cluster_diameter 60
 # into them, by up to 0.7 ns on pix_clk
 set cts_max_skew         0.4
 
-# Lead of each SRAM clock pin before the earliest register of its clock,
-# least and most, a negative lead being a lag. The read clocks lead the
-# capture registers, into which the SRAM's clock-to-output takes most of
-# the period. The read clock pins join the tree after it is built, and a
-# pin that is late moves, each to the latest net within reach that is
-# early by the wire's allowance. Delay buffers make up the rest. The write
-# clocks may trail the write unit's registers by the tree's own skew bound,
-# so that they keep their own branches: a write clock hung on a net 973 um
-# away came out 0.24 ns earlier than estimated and broke the skew limit.
+# Lead of each SRAM clock pin before the earliest or the latest register
+# of its clock, least and most, a negative lead being a lag, as the tree
+# stage estimates it. The read clocks lead the capture registers, into
+# which the SRAM's clock-to-output of 6.9 ns takes most of the 7.14 ns
+# period, by as much as the skew limit allows: from the latest register,
+# since skew is the spread of every sink and the SRAM pins are the
+# earliest. The read clock pins join the tree after it is built, and a pin
+# that is late moves, each to the latest net within reach that is early by
+# the wire's allowance, with a strong buffer beside a net beyond the
+# isolation distance. Delay buffers make up the rest. The write clocks may
+# trail the write unit's registers by the tree's own skew bound, so that
+# they keep their own branches: a write clock hung on a net 973 um away
+# came out 0.24 ns earlier than estimated and broke the skew limit.
 set sram_clock_lead {
-    lnk_clk  {0.15 0.30}
-    pix_clk  {-0.40 0.20}
+    lnk_clk  {latest   0.50 0.56}
+    pix_clk  {earliest -0.40 0.20}
 }
 set sram_clocks_after_tree {lnk_clk}
-set sram_clock_wire      0.05
-set sram_clock_reach     300.0
-set sram_clock_tries     10
-set sram_clock_buffer    sg13g2_buf_2
+set sram_clock_wire        0.05
+set sram_clock_reach       300.0
+set sram_clock_isolation   100.0
+set sram_clock_tries       10
+set sram_clock_buffer      sg13g2_buf_2
+set sram_clock_tap_buffer  sg13g2_buf_8
 set sram_clock_max_buffers 10
+
+# Capture registers of the SRAM read path, clocked at the late end of the
+# lnk_clk band
+set capture_pattern      {^u_buffer\.capture_bank}
+set capture_trail_margin 0.08
+set capture_clock_buffer sg13g2_buf_2
+
+# The tree stage reads long clock wires up to 0.25 ns slow, so the ECO
+# stage sets both again on the routed wires. Each read clock then leads
+# the latest lnk_clk register by the read lead or up to one step less, the
+# skew limit less 5 ps, and each capture register trails its SRAM's clock
+# by the capture lead, where the skew limit lets it.
+set sram_read_lead     0.595
+set sram_clock_step    0.10
+set capture_lead       0.47
+set capture_clock_step 0.10
 
 # Limits of every domain at every corner
 set clock_skew_limit     0.6
