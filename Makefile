@@ -54,9 +54,9 @@ export FLOW_ECO_PARASITICS := $(ECO_PARASITICS)
 .PHONY: all synth floorplan place cts grt route eco gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-# The released layout: release 1.3, the metal change of eco/metal.mk on
-# the 1.2 layout of its own commit
-all: metal
+# The released layout: release 2.0, the flow's layout of this checkout,
+# signed off at both speed grades
+all: gds picture route-picture spare-picture
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -90,7 +90,7 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/route.tcl $(SETTINGS))
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl $(SETTINGS) $(wildcard $(ECO_PARASITICS)/*.spef))
+	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(wildcard $(ECO_PARASITICS)/*.spef))
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py $(SETTINGS))
 
@@ -177,21 +177,16 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/
 .PHONY: doc-picture
 
 # ----------------------------------------------------------------------
-# Release 1.3
-# ----------------------------------------------------------------------
-
-include eco/metal.mk
-
-# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of release 1.3's final layout for the die, each file listed in the
-# summary with its size and the command that made it
-RELEASE         := 1.3
-HANDOFF_BUILD   := $(METAL_BUILD)
+# Views of release 2.0's final layout for the die, each file listed in the
+# summary with its size and the command that made it. Timing reports and
+# constraints come for both speed grades.
+RELEASE         := 2.0
+HANDOFF_BUILD   := $(BUILD)
 HANDOFF_DESIGN  := design.json
-HANDOFF_CONFIG  := $(DESIGN)-metal
+HANDOFF_CONFIG  := $(DESIGN)-140
 HANDOFF_COMMAND := make handoff
 
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
@@ -206,14 +201,20 @@ HANDOFF_SOURCES := $(call design_list,$(HANDOFF_DESIGN),design["files"] + design
 HANDOFF_INCLUDE := $(call design_list,$(HANDOFF_DESIGN),design["bench"]["inc"])
 
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_SCENES  := func_slow func_fast shift_slow shift_fast
+HANDOFF_GRADES  := 140 115
+HANDOFF_SCENES  := $(foreach grade,$(HANDOFF_GRADES),$(addsuffix _$(grade),func_slow func_fast shift_slow shift_fast))
+
+# Link clock period and setup uncertainty of each speed grade
+GRADE_140 := 7.1428 0.215
+GRADE_115 := 8.6957 0.261
 
 LAYOUT_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _physical.v _power.v)
 SPEF_VIEWS   := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.spef)
 MODEL_VIEWS  := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib)
 TIMING_VIEWS := $(HANDOFF_SCENES:%=$(HANDOFF)/timing/%.rpt)
 PIN_VIEWS    := $(HANDOFF)/pin_order.csv $(HANDOFF)/pin_order.rst
-COPY_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+SDC_VIEWS    := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/func_$(grade).sdc $(HANDOFF)/shift_$(grade).sdc)
+COPY_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(SDC_VIEWS)
 BENCH_VIEWS  := $(HANDOFF)/stop_restart.rpt
 
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) FLOW_BUILD=$(HANDOFF_BUILD) $(LAYOUT) flow/handoff.tcl
@@ -227,7 +228,7 @@ PIN_STEP    = python3 flow/pin_order.py --def $(FINAL).def --csv $(HANDOFF)/pin_
 BENCH_STEP  = THREADS=$(THREADS) python3 checks/stop_restart.py --design $(HANDOFF_DESIGN) \
                   --netlist $(HANDOFF)/$(DESIGN).v --netlist-options "$(SIMULATE_POWER_UP)" \
                   --work $(HANDOFF)/stop_restart --report $(BENCH_VIEWS)
-SDC_HEADER  = \# %s of $(DESIGN) as the die applies it at the block, whose clock trees are built
+SDC_HEADER  = \# %s of $(DESIGN) at the %s MHz grade, as the die applies it at the block, whose clock trees are built
 
 # Abstract and netlists
 
@@ -271,9 +272,17 @@ $(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+# Each grade's copy holds its link clock in place of the choice by variable
+define grade_sdc
+$(HANDOFF)/%_$(1).sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF)
-	{ printf '$(SDC_HEADER)\n' $(<F); printf 'set ::clock_tree_built 1\n\n'; cat $<; } > $@
+	{ printf '$(SDC_HEADER)\n' $$(<F) $(1); printf 'set ::clock_tree_built 1\n\n'; \
+	  sed -e 's/^set lnk_period .*/set lnk_period      $(word 1,$(GRADE_$(1)))/' \
+	      -e 's/^set lnk_uncertainty .*/set lnk_uncertainty $(word 2,$(GRADE_$(1)))/' $$<; } > $$@
+	@test "$$$$(grep -c '^set lnk_\(period\|uncertainty\) *[0-9.]*$$$$' $$@)" = 2 \
+	    || { echo "$$@: the link clock lines were not replaced"; rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call grade_sdc,$(grade))))
 
 # Summary
 
@@ -293,7 +302,7 @@ $(HANDOFF)/summary.txt: $(HANDOFF_VIEWS)
 	   $(foreach scene,$(HANDOFF_SCENES),$(foreach view,$(sort $(wildcard $(HANDOFF)/timing/$(scene)*.rpt)),$(call view_line,$(view),$(call TIMING_STEP,$(scene))))) \
 	   $(foreach view,$(PIN_VIEWS),$(call view_line,$(view),$(PIN_STEP))) \
 	   $(call view_line,$(HANDOFF)/$(DESIGN).gds,cp $(FINAL).gds $(HANDOFF)/) \
-	   $(foreach mode,func shift,$(call view_line,$(HANDOFF)/$(mode).sdc,header line and constraints/$(mode).sdc)) \
+	   $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(call view_line,$(HANDOFF)/$(mode)_$(grade).sdc,header and grade lines on constraints/$(mode).sdc))) \
 	   $(call view_line,$(BENCH_VIEWS),$(BENCH_STEP)) \
 	   printf '\nNotes\n\n'; cat $(HANDOFF)/work/notes.txt $(HANDOFF)/work/parasitics.txt; } > $@.new
 	@mv $@.new $@
@@ -308,7 +317,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 .PHONY: handoff doc-pins
 
 # ----------------------------------------------------------------------
-# Releases 1.0, 1.1 and 1.2
+# Releases 1.0 to 1.3
 # ----------------------------------------------------------------------
 
 # Each release is built from its own commit, in a worktree under
@@ -316,16 +325,35 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # inversion ECO of the 1.0 layout and starts from sign-off's extraction of
 # it. The 1.1 hand-off takes sign-off's extraction of the ECO's layout,
 # while the 1.0 hand-off of its own commit extracts the layout itself.
+# Release 1.3 is the metal change of the 1.2 layout, whose commit builds
+# 1.2 again in a worktree inside its own, and its hand-off takes sign-off's
+# extraction of the changed layout.
 RELEASE_1_0   := a9383dd
 RELEASE_1_1   := 14a4742
 RELEASE_1_2   := 3990117
+RELEASE_1_3   := dc48d33
 RELEASE_BUILD  = THREADS=$(THREADS) flow/release_build.sh
+
+# Final DEF of each release and the sha256 that its sign-off judged
+RELEASE_1_0_DEF    := build/releases/1.0/build/flow/final/$(DESIGN).def
+RELEASE_1_1_DEF    := build/releases/1.1/build/lane_invert/final/$(DESIGN).def
+RELEASE_1_2_DEF    := build/releases/1.2/build/flow/final/$(DESIGN).def
+RELEASE_1_3_DEF    := build/releases/1.3/build/metal/final/$(DESIGN).def
+RELEASE_1_0_SHA256 := bbb0d8897885eca41cfb9af7a8b047bec73774b6c0eaeed86c7779bf49e1e991
+RELEASE_1_1_SHA256 := b29fe6511767de7a955125004daa737ac2e8541c4640c71ca6602e2b0a7955c0
+RELEASE_1_2_SHA256 := a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658
+RELEASE_1_3_SHA256 := e8ed7990c1063463fd830b33848a74571f35be75c6180100991fbdb1aa979b05
+
+release_check = @test "$$(sha256sum < $(RELEASE_$(1)_DEF) | cut -d' ' -f1)" = $(RELEASE_$(1)_SHA256) \
+    || { echo "$(RELEASE_$(1)_DEF) is not the layout that the sign-off of release $(subst _,.,$(1)) judged"; exit 1; }
 
 release-1.0:
 	$(RELEASE_BUILD) 1.0 $(RELEASE_1_0) gds
+	$(call release_check,1_0)
 
 release-1.1:
 	$(RELEASE_BUILD) 1.1 $(RELEASE_1_1) gds parasitics eco
+	$(call release_check,1_1)
 
 handoff-1.0: release-1.0
 	$(RELEASE_BUILD) 1.0 $(RELEASE_1_0) handoff
@@ -335,9 +363,17 @@ handoff-1.1: release-1.1
 
 release-1.2:
 	$(RELEASE_BUILD) 1.2 $(RELEASE_1_2) gds
+	$(call release_check,1_2)
 
 handoff-1.2: release-1.2
 	$(RELEASE_BUILD) 1.2 $(RELEASE_1_2) parasitics handoff
+
+release-1.3:
+	$(RELEASE_BUILD) 1.3 $(RELEASE_1_3) metal
+	$(call release_check,1_3)
+
+handoff-1.3: release-1.3
+	$(RELEASE_BUILD) 1.3 $(RELEASE_1_3) metal-parasitics handoff
 
 # The pin table of release 1.0 in checks/, generated from its final layout and committed
 PIN_REFERENCE := checks/pins_1_0.csv
@@ -346,7 +382,7 @@ pin-reference: release-1.0
 	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
-.PHONY: release-1.0 release-1.1 release-1.2 handoff-1.0 handoff-1.1 handoff-1.2 pin-reference
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 pin-reference
 
 # ----------------------------------------------------------------------
 # Checks
@@ -357,12 +393,12 @@ pin-reference: release-1.0
 # open supply pin.
 ci-flow: place picture
 
-# The own checks judge the released layout, that of release 1.3, whose
-# scan chains are those of its 1.2 base
-CHECK_BUILD  := $(METAL_BUILD)
+# The own checks judge the released layout, that of release 2.0, with the
+# drop from the cell powers of the 140 MHz grade
+CHECK_BUILD  := $(BUILD)
 CHECK_FINAL  := $(CHECK_BUILD)/final/$(DESIGN)
-CHECK_CHAINS := $(BASE_BUILD)/place/scan_chains.rpt
-CHECK_CONFIG := $(METAL_CONFIG)
+CHECK_CHAINS := $(BUILD)/place/scan_chains.rpt
+CHECK_CONFIG := signoff/$(DESIGN)-140.toml
 CHECK_POWER  := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/power/instances.tsv
 
 # Clock trees and reset timing in every scene, and no TopMetal2
@@ -371,12 +407,14 @@ check-layout: $(CHECK_FINAL).gds
 	FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/reset_timing.tcl
 	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_FINAL).gds
 
-# The sign-off command on release 1.3, then the project's own checks of
-# what it does not measure. Every part runs, and any failure fails the
-# target. The configuration's synthesis is that of this checkout's RTL.
-signoff: metal synth
+# The sign-off command on release 2.0 at both grades, one run after the
+# other, then the project's own checks of what it does not measure. Every
+# part runs, and any failure fails the target.
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-140.toml
+
+signoff: gds
 	status=0; \
-	signoff run $(METAL_CONFIG) -j 8 || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j 8 || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -493,7 +531,7 @@ $(NETCHECK)/final/$(DESIGN).v: $(CHECK_FINAL).odb checks/placed_netlist.tcl
 equivalence: $(NETCHECK)/placed/$(DESIGN).v
 	$(CHECK_EQUIVALENCE) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
 
-# The 1.3 RTL against release 1.2's RTL, register by register in
+# The 2.0 RTL against release 1.3's RTL, register by register in
 # functional mode. The command comes from tools/tools.mk, and the target
 # fails while it is not set there.
 fold-equivalence:
@@ -506,8 +544,13 @@ fold-equivalence-selftest:
 scan-capture: $(NETCHECK)/final/$(DESIGN).v
 	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture
 
+# The bad input is release 1.2's final netlist, built from its commit,
+# whose clear and ID differ from 1.3's and so from 2.0's
+SCAN_CAPTURE_BASE := build/releases/1.2/build/flow/final/$(DESIGN).v
+
 scan-capture-selftest: $(NETCHECK)/placed/$(DESIGN).v
-	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --base $(BASE).v \
+	@test -f $(SCAN_CAPTURE_BASE) || { echo "scan capture self-test: $(SCAN_CAPTURE_BASE) is missing, run make release-1.2"; exit 1; }
+	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --base $(SCAN_CAPTURE_BASE) \
 	    --work $(NETCHECK)/scan_capture_selftest --self-test
 
 # scan shift on the placed netlist in CI, on the final one at sign-off

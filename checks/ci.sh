@@ -32,11 +32,15 @@ start=$SECONDS
 # the bench on one core, so they go side by side. Mutants get the most
 # jobs because they repeat the bench runs for about fifty mutants. With the
 # flow lane's threads the jobs come to the machine's 15 cores, and the
-# compiles leave most of them idle.
-config=signoff/slvsec_tx.toml
+# compiles leave most of them idle. The bench runs at both speed grades,
+# coverage and mutants at the 140 MHz grade.
+config=signoff/slvsec_tx-140.toml
 
-step signoff-bench signoff run "$config" --only lock,design,bench -j 3 --out build/signoff_ci/bench &
+step signoff-bench signoff run "$config" --only lock,design,bench -j 2 --out build/signoff_ci/bench &
 lanes[$!]=signoff-bench
+
+step signoff-bench-115 signoff run signoff/slvsec_tx.toml --only lock,design,bench -j 2 --out build/signoff_ci/bench_115 &
+lanes[$!]=signoff-bench-115
 
 step signoff-coverage signoff run "$config" --only coverage -j 3 --out build/signoff_ci/coverage &
 lanes[$!]=signoff-coverage
@@ -44,25 +48,18 @@ lanes[$!]=signoff-coverage
 step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
 lanes[$!]=signoff-mutants
 
-# The RTL against release 1.2's RTL, register by register
+# The RTL against release 1.3's RTL, register by register
 step fold-equivalence make fold-equivalence THREADS=2 &
 lanes[$!]=fold-equivalence
 
 # ----------------------------------------------------------------------------
-# Release 1.3
+# Release 1.2
 # ----------------------------------------------------------------------------
 
-# The 1.2 base from its commit, the metal change on it, and sign-off's
-# frozen, equivalence and structure checks of the result. Equivalence
-# needs the RTL's synthesis, which this lane makes in a folder of its own,
-# since the flow lane synthesizes into build/flow at the same time.
-{
-    step metal make metal THREADS="$THREADS"
-    step metal-synth make synth BUILD=build/signoff_ci/synth THREADS="$THREADS"
-    step metal-signoff signoff run signoff/slvsec_tx-metal.toml -D flow=build/signoff_ci/synth \
-        --only frozen,equiv,structure -j 2 --out build/signoff_ci/metal
-} &
-lanes[$!]=metal
+# Release 1.2's layout from its commit, whose final netlist is the scan
+# capture check's bad input
+step release-1.2 make release-1.2 THREADS=2 &
+lanes[$!]=release-1.2
 
 # ----------------------------------------------------------------------------
 # Unit benches, model and flow
@@ -116,8 +113,8 @@ for pid in "${!lanes[@]}"; do
     fi
 done
 
-# The scan capture's bad input is the 1.2 netlist of the metal lane, and it
-# runs on the flow lane's placed netlist, so it waits for both
+# The scan capture's bad input is the 1.2 netlist of the release lane, and
+# it runs on the flow lane's placed netlist, so it waits for both
 step scan-capture-bad-input make scan-capture-selftest THREADS="$THREADS"
 
 passed=$(cat "$log"/*.status 2>/dev/null | grep -c '^pass')
