@@ -4,17 +4,21 @@
 
 THREADS ?= 4
 
+# The layout's own thread count, pinned, since multi-threaded placement and
+# routing need not give the same result on another count
+FLOW_THREADS := 8
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
-SYNTHESIZE = gatesyn tools/synth.tcl -threads $(THREADS)
+SYNTHESIZE = gatesyn tools/synth.tcl -threads $(FLOW_THREADS)
 
 # ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 
-LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
+LAYOUT = laypnr -threads $(FLOW_THREADS) -no_init -no_splash -exit
 
 # ----------------------------------------------------------------------
 # Simulation and equivalence
