@@ -215,7 +215,10 @@ TIMING_VIEWS := $(HANDOFF_SCENES:%=$(HANDOFF)/timing/%.rpt)
 PIN_VIEWS    := $(HANDOFF)/pin_order.csv $(HANDOFF)/pin_order.rst
 SDC_VIEWS    := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/func_$(grade).sdc $(HANDOFF)/shift_$(grade).sdc)
 COPY_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(SDC_VIEWS)
-BENCH_VIEWS  := $(HANDOFF)/stop_restart.rpt
+# The design file of each grade's bench
+GRADE_DESIGN_140 := design-140.json
+GRADE_DESIGN_115 := design.json
+BENCH_VIEWS  := $(HANDOFF_GRADES:%=$(HANDOFF)/stop_restart_%.rpt)
 
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) FLOW_BUILD=$(HANDOFF_BUILD) $(LAYOUT) flow/handoff.tcl
 LAYOUT_STEP = HANDOFF_STEP=layout $(HANDOFF_RUN)
@@ -225,9 +228,9 @@ TIMING_STEP = HANDOFF_STEP=timing HANDOFF_SCENE=$(1) $(HANDOFF_RUN)
 LEF_CHECK   = python3 checks/abstract_lef.py --lef $(HANDOFF)/$(DESIGN).lef --def $(FINAL).def
 PIN_STEP    = python3 flow/pin_order.py --def $(FINAL).def --csv $(HANDOFF)/pin_order.csv \
                   --rst $(HANDOFF)/pin_order.rst --command "$(HANDOFF_COMMAND)"
-BENCH_STEP  = THREADS=$(THREADS) python3 checks/stop_restart.py --design $(HANDOFF_DESIGN) \
+BENCH_STEP  = THREADS=$(THREADS) python3 checks/stop_restart.py --design $(GRADE_DESIGN_$(1)) \
                   --netlist $(HANDOFF)/$(DESIGN).v --netlist-options "$(SIMULATE_POWER_UP)" \
-                  --work $(HANDOFF)/stop_restart --report $(BENCH_VIEWS)
+                  --work $(HANDOFF)/stop_restart_$(1) --report $(HANDOFF)/stop_restart_$(1).rpt
 SDC_HEADER  = \# %s of $(DESIGN) at the %s MHz grade, as the die applies it at the block, whose clock trees are built
 
 # Abstract and netlists
@@ -264,9 +267,9 @@ $(PIN_VIEWS) &: $(FINAL).gds flow/pin_order.py checks/defread.py
 
 # Stop and restart on the release's own RTL and bench
 
-$(BENCH_VIEWS): $(HANDOFF)/$(DESIGN).v checks/stop_restart.py checks/simulation.py tools/simulate.sh \
-                $(HANDOFF_DESIGN) $(HANDOFF_SOURCES) $(wildcard $(HANDOFF_INCLUDE:%=%/*.sv) $(HANDOFF_INCLUDE:%=%/*.svh))
-	$(BENCH_STEP)
+$(HANDOFF)/stop_restart_%.rpt: $(HANDOFF)/$(DESIGN).v checks/stop_restart.py checks/simulation.py tools/simulate.sh \
+                $(HANDOFF_DESIGN) design-140.json $(HANDOFF_SOURCES) $(wildcard $(HANDOFF_INCLUDE:%=%/*.sv) $(HANDOFF_INCLUDE:%=%/*.svh))
+	$(call BENCH_STEP,$*)
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
 	@mkdir -p $(HANDOFF)
@@ -303,7 +306,7 @@ $(HANDOFF)/summary.txt: $(HANDOFF_VIEWS)
 	   $(foreach view,$(PIN_VIEWS),$(call view_line,$(view),$(PIN_STEP))) \
 	   $(call view_line,$(HANDOFF)/$(DESIGN).gds,cp $(FINAL).gds $(HANDOFF)/) \
 	   $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(call view_line,$(HANDOFF)/$(mode)_$(grade).sdc,header and grade lines on constraints/$(mode).sdc))) \
-	   $(call view_line,$(BENCH_VIEWS),$(BENCH_STEP)) \
+	   $(foreach grade,$(HANDOFF_GRADES),$(call view_line,$(HANDOFF)/stop_restart_$(grade).rpt,$(call BENCH_STEP,$(grade)))) \
 	   printf '\nNotes\n\n'; cat $(HANDOFF)/work/notes.txt $(HANDOFF)/work/parasitics.txt; } > $@.new
 	@mv $@.new $@
 

@@ -27,3 +27,11 @@ vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload,period_ns=7.1428"
+mode     = "func"

@@ -5,14 +5,13 @@
 include = ["signoff/slvsec_tx-140.limits.toml", "signoff/slvsec_tx.design.toml"]
 design  = "design-140.json"
 name    = "slvsec_tx-budget-140"
-# Release 1.3's layout, the metal change of the 1.2 layout, with the
-# synthesis of its RTL
+# Release 1.3's layout as make release-1.3 builds it from its commit, the
+# metal change of the 1.2 layout, with its final netlist
 [vars]
-eco  = "build/metal"
-flow = "build/flow"
+eco = "build/releases/1.3/build/metal"
 
 [files]
-synth = "$eco/synth/slvsec_tx.v"
+synth = "$eco/final/slvsec_tx.v"
 def   = "$eco/final/slvsec_tx.def"
 gds   = "$eco/final/slvsec_tx.gds"
 
@@ -29,3 +28,11 @@ vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload,period_ns=7.1428"
+mode     = "func"

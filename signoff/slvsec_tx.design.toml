@@ -87,11 +87,3 @@ reason = "snapshot hold register, loaded before the acknowledge toggles and copi
 scheme = "synchroniser"
 from   = ["u_read_handoff.clear_epoch*"]
 reason = "level that is high while a buffer clear runs in the link domain, and the ring marks every field for a push at each of its edges"
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-mode     = "func"

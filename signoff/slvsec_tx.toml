@@ -27,3 +27,11 @@ vars = { LNK_PERIOD = "8.6957", LNK_UNCERTAINTY = "0.261" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { LNK_PERIOD = "8.6957", LNK_UNCERTAINTY = "0.261" }
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
