@@ -23,7 +23,13 @@ reports in short simulations and scripts of its own. M1 to M4 come from
 reading each of sign-off's four surviving mutants of release 1.2 against the
 RTL and the specification, and Q1 onwards from the review of the release 1.3
 metal change by a reviewer who had no part in it, with concrete cases worked
-through the RTL, the changed netlist and the layout's reports. Each finding is listed with its failing
+through the RTL, the changed netlist and the layout's reports. T1 to T4 come
+from the review of the release 2.0 respin at 140 MHz, read against the
+requirements, the specifications and the respin by a reviewer who had no
+part in it, with cases worked through the RTL in simulations of its own
+(among them a copy of the bench that stops ``lnk_clk`` in every frame
+blanking), its own timing sessions on the routed database and sign-off's
+reports of run 024. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -547,3 +553,57 @@ The findings and their fixes are given in the table below.
      - No change (5.95 ns of setup slack). A later metal change takes the
        load term from its spare XOR2 rather than from this net.
      - sign-off's fanout check, run 022
+   * - T1
+     - A stop request that arrives within about one ``lnk_clk`` edge of a
+       line's commit is acknowledged before the synchronized write pointer
+       shows that line, so the clock stops with the line still in its bank.
+       With a stop in every frame blanking, seed 7 at 140 MHz gave request at
+       edge 3410, commit 3411, acknowledge 3413 and a drain of 542 cycles
+       (seeds 7 and 10, 542; at 115 MHz 543 and 542), over the limit of 540.
+       The fault is release 1.3's and 1.0's handshake, not new in 2.0.
+     - moderate
+     - Open. The fix changes the function, which release 2.0 holds to 1.3's:
+       the acknowledge must also wait for the write pointer's synchronizer
+       and the line it brings. The locked bench does not stop the clock at a
+       commit, and sign-off takes the drain from the workload run, which has
+       no stop. Listed in the README.
+     - Review simulation with the bench's copy (not in the project); a bench
+       case that raises ``lnk_stop_req`` within two edges of a commit and
+       asserts no acknowledge while a committed line is unsent is still to
+       be written
+   * - T2
+     - The SRAM read path reaches 0.088 ns of setup slack at 140 MHz at
+       sign-off (run 024), short of the aim of 0.14 ns. With the SRAM's
+       clock-to-``B_DOUT`` of 6.58 ns (6.91 ns derated) and the scan flop's
+       setup of 0.32 ns, 0.14 ns needs every capture register 0.534 ns
+       behind its own read clock, and the skew limit allows 0.600 ns, a
+       window of 66 ps. The trim's 0.1 ns step leaves one read clock 0.06 ns
+       late, and the one ceiling for all capture registers gives that
+       slice's registers no delay step.
+     - minor
+     - Listed with its cause in the README and run 024; the period is met.
+       A finer trim step (a delay cell of 0.03 to 0.05 ns) and a ceiling for
+       each slice would give about 0.05 ns more.
+     - Sign-off setup, run 024; ``build/flow/eco/sram_clocks.rpt`` and
+       ``capture_clocks.rpt``
+   * - T3
+     - The Transmitter Specification, the Interface Specification and the
+       Integration Notes gave one 115 MHz grade, and their bounds in
+       8.6957 ns did not match the 140 MHz hand-off constraints; the
+       115 MHz hand-off copies kept the comment on the choice by variable.
+     - minor
+     - The documents give both grades with their bounds and figures. Each
+       hand-off copy names its grade in its header line, and its fixed
+       period lines stand under the comment on the choice by variable, which
+       is left as it is.
+     - Reading of the documents against ``func_140.sdc`` and
+       ``func_115.sdc`` of ``make handoff``
+   * - T4
+     - Hold at the fast corner is 0.018 ns at sign-off on
+       ``u_write_unit.sram_data[3]`` into ``A_DIN[3]`` of
+       ``u_bank1_slice0``, under the flow's own margin of 0.05 ns, which
+       the flow's wires read as 0.052 ns (release 1.3 had 0.089 ns).
+     - minor
+     - No change; the check passes. The flow's ECO can repair on sign-off's
+       extraction (``ECO_PARASITICS``) in a next layout.
+     - Sign-off hold, run 024

@@ -27,17 +27,19 @@ Standard cells              29,757 placed in 1.2 and 1.3 (runs 021 and 022),
                             and 28,989 in 1.1 (run 018), without fill
 ==========================  ====================================================
 
-Release 1.3 is a metal change on the layout of release 1.2. Every cell, SRAM,
-pin, supply shape and fill cell stays as 1.2 placed it, and only the wires and
-vias of Metal1 to Metal5 differ. The abstract, the pins and the supply straps
-are those of 1.2, and the die sees the change in the GDS, the netlist and the
-timing views. The change makes the ``lnk_clk`` units take their reset straight
+Release 2.0 is built again from RTL on the outline, pins, pin order and
+keep-out of release 1.3, for a second speed grade, and one layout is signed
+off at 2.3 Gb/s and at 2.8 Gb/s (section 5). Its function is that of release
+1.3, ``ID`` included. The die sees a new GDS, netlist and timing views, and a
+set of constraints and timing reports for each grade (section 11).
+
+Release 1.3 was a metal change on the layout of release 1.2. The change made the ``lnk_clk`` units take their reset straight
 from the domain's synchronizer, so the domain runs one edge earlier
 (section 7.1), and keeps ``lane_invert`` through a buffer clear. It also
 changes the power-up order of the resets (section 7.2). The ``ID`` register
 reads version 0x04 (0x03 in 1.2, 0x02 in 1.1 and 0x01 in 1.0), and software
-reads the version to know which release it drives. The metal change and its
-spare cells are given in section 12.4.
+reads the version to know which release it drives. Release 2.0 reads 0x04 as
+well. The metal change and its spare cells are given in section 12.4.
 
 The field ``lane_invert`` (``CONFIG`` bits [23:16]) inverts all 20 bits of a
 lane's word for a package that swaps that lane's P and N wires. Release 1.1
@@ -165,13 +167,16 @@ the die's TopMetal2, so the rule must be checked at die level.
 
 The four clocks are mutually asynchronous. The block bounds every crossing
 between them itself, so the die need not keep any phase relation between
-them. The clocks are listed in the table below.
+them. The clocks are listed in the table below, with ``lnk_clk`` at each
+speed grade. Setup uncertainty is 3% of each period, 0.215 ns at 2.8 Gb/s and
+0.261 ns at 2.3 Gb/s for ``lnk_clk``.
 
 ============  =========  ===========  ==================  ======  ==========================================
 Clock         Frequency  Period (ns)  Source              Edge    Stopping
 ============  =========  ===========  ==================  ======  ==========================================
-``lnk_clk``   115 MHz    8.6957       PHY PLL             east    only through the stop handshake of
+``lnk_clk``   140 MHz    7.1428       PHY PLL, 2.8 Gb/s   east    only through the stop handshake of
                                                                   section 8
+``lnk_clk``   115 MHz    8.6957       PHY PLL, 2.3 Gb/s   east    as above
 ``pix_clk``   100 MHz    10.000       column sequencer    west    between frames, at least 4 rising edges
                                                                   after the beat with ``pix_eof``
 ``ring_clk``  25 MHz     40.000       sensor controller   south   runs freely
@@ -222,16 +227,17 @@ the following table.
      - 16 ns for the wire and setup at the next node
    * - ``lnk_stop_ack``
      - ``lnk_clk``
-     - 8.6957 ns max from its register, no output delay
+     - one ``lnk_clk`` period max from its register, no output delay
      - synchronized by the PHY itself
    * - ``lnk_stop_req``
      - asynchronous
-     - 8.6957 ns max into its synchronizer, no hold check
+     - one ``lnk_clk`` period max into its synchronizer, no hold check
      - synchronized by two ``lnk_clk`` flops
    * - ``pix_rst_n``, ``lnk_rst_n``, ``ring_rst_n``
      - asynchronous
      - one period of the domain's clock into its reset synchronizer, and
-       8.6957 ns for ``pix_rst_n`` and ``lnk_rst_n`` into the overlap detector
+       one ``lnk_clk`` period for ``pix_rst_n`` and ``lnk_rst_n`` into the
+       overlap detector
        of the buffer clear, no hold check
      - lengths in section 7
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -247,21 +253,65 @@ In ``shift`` every input other than the clocks has an input delay of 16.0 ns
 max and 0.0 ns min against ``scan_clk``, and every output an output delay of
 16.0 ns max and 0.0 ns min.
 
-The worst slack of each interface in release 1.0, at sign-off's own
-extraction, is given in the table below. Setup is taken at the slow corner and
-hold at the fast corner.
+The constraints take the 2.8 Gb/s grade unless ``LNK_PERIOD`` and
+``LNK_UNCERTAINTY`` give another. Every bound that they write as one
+``lnk_clk`` period takes the value of the grade in the following table. Inside
+the block these are the Gray pointers, the clear acknowledge, the bank
+metadata, ``clear_taken``, the link push request and data and the link
+snapshot request.
 
-============================  ==================================  ==================================  =========
-Interface                     Setup slack (ns)                    Hold slack (ns)                     Run
-============================  ==================================  ==================================  =========
-Pixel bus                     2.733 (``pix_data[89]``)            0.717 (``pix_data[92]``)            run 015
-Lane words                    1.707 (``lane_word[2]``)            0.658 (``lane_word[151]``)          run 015
-Ring inputs                   20.017 (``ring_in_valid``)          0.734 (``ring_in_valid``)           run 015
-Ring outputs                  20.727 (``ring_out_valid``)         0.671 (``ring_out_data[3]``)        run 015
-``lnk_stop_ack``              5.918                               not checked                         run 015
-``lnk_stop_req``              5.271                               not checked                         run 015
-Every port in ``shift``       17.792 (``scan_out[5]``)            0.296 (``scan_in[5]``)              run 015
-============================  ==================================  ==================================  =========
+==========  ========  ===========  =============================================
+Grade       Clock     One period   Bounds at the ports
+==========  ========  ===========  =============================================
+2.8 Gb/s    140 MHz   7.1428 ns    ``lnk_stop_ack`` to its port, ``lnk_stop_req``
+                                   and ``lnk_rst_n`` into their synchronizers,
+                                   both raw resets into the overlap detector
+2.3 Gb/s    115 MHz   8.6957 ns    as above
+==========  ========  ===========  =============================================
+
+The worst slacks of release 2.0 at the ports, at sign-off's own extraction
+with 5% OCV (run 024), are given in the following table. Setup is taken at the
+slow corner and hold at the fast corner, and hold does not depend on the
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.8 Gb/s
+     - 2.3 Gb/s
+     - Run
+   * - Lane words, setup
+     - 0.204 ns
+     - 1.711 ns
+     - run 024
+   * - Lane words, hold
+     - 0.623 ns
+     - 0.623 ns
+     - run 024
+   * - ``lnk_clk`` recovery, slow corner
+     - 3.392 ns
+     - 4.899 ns
+     - run 024
+   * - ``lnk_clk`` removal, fast corner
+     - 0.525 ns
+     - not reported
+     - run 024
+   * - ``pix_clk`` recovery and removal
+     - 7.836 ns, 0.363 ns
+     - not reported
+     - run 024
+   * - ``ring_clk`` recovery and removal
+     - 37.243 ns, 0.369 ns
+     - not reported
+     - run 024
+
+The inputs of the pixel bus and the ring were not reported on their own in
+run 024. They lie within the worst slacks of the ``func`` mode, at least
+0.088 ns of setup at 2.8 Gb/s and 0.018 ns of hold, and their clocks do not
+change with the grade. The figures of release 1.0 (run 015) are given in the
+Integration Notes of release 1.0 (commit a9383dd), section 6.
 
 7 Resets
 ========
@@ -277,7 +327,7 @@ its domain's clock running (Transmitter Specification, section 6.3).
 Reset                              Minimum length                          Time      Clocks running
 =================================  ======================================  ========  ===========================
 ``pix_rst_n``                      8 ``pix_clk`` edges                     80 ns     ``pix_clk``
-``lnk_rst_n``                      8 ``lnk_clk`` edges                     70 ns     ``lnk_clk``
+``lnk_rst_n``                      8 ``lnk_clk`` edges                     70 ns     ``lnk_clk``, 57 ns at 2.8 Gb/s
 ``ring_rst_n``                     8 ``ring_clk`` edges                    320 ns    ``ring_clk``
 ``pix_rst_n`` and ``lnk_rst_n``    both low together, for a buffer clear   600 ns    ``pix_clk`` and ``lnk_clk``
 =================================  ======================================  ========  ===========================
@@ -293,7 +343,7 @@ after its reset is given in the Interface Specification, section 7.3.
 
 At power-up the line pointers and the other registers outside every functional
 reset are unknown, and so is ``lane_invert`` in the ``lnk_clk`` domain, which
-no reset and no buffer clear initializes in release 1.3. The die must release
+no reset and no buffer clear initializes from release 1.3 on. The die must release
 the resets in the order of the following table, with every functional clock
 running from the start.
 
@@ -412,7 +462,9 @@ domain runs if the request is still high.
 
 With no ``lnk_rst_n`` in traffic, the block takes lines back to back every 512
 ``pix_clk`` cycles (5.12 us) and drains each in at most 540 ``lnk_clk`` cycles
-(4.70 us), so no line is lost. A ``lnk_rst_n`` in a packet makes the line be
+(4.70 us at 2.3 Gb/s, 3.86 us at 2.8 Gb/s), so no line is lost. A stop
+request that meets a line's commit is an exception (Transmitter
+Specification, section 6.5). A ``lnk_rst_n`` in a packet makes the line be
 sent again from its start, and its bank stays busy for up to one packet time
 more. The shortest line period at which no line is lost is given in the table
 below for 8 lanes (Transmitter Specification, section 6.6).
@@ -461,41 +513,29 @@ In shift every domain runs on ``scan_clk``, so the chains are cut to equal
 lengths across the domains, and a chain can pass from one domain into the
 next. At each such seam the link passes an AND with ``scan_mode``
 (``sg13g2_and2_1``, instances ``scan_seam_0`` and ``scan_seam_1``), which holds
-it low in ``func``. The metal change of release 1.3 leaves every scan
-connection of 1.2 in place, so both releases have the chains listed in the
-following table, from the placement stage's chain report of the 1.2 layout
-(run 021). The longest chain takes 482 shift cycles, 19.3 us at 25 MHz. The
-chain order of the hand-off is in its netlist.
+it low in ``func``. The chains of release 2.0 (run 024) are listed in the
+following table. The longest chain takes 481 shift cycles, 19.2 us at 25 MHz.
+The chain order of the hand-off is in its netlist.
 
-======  ===================================  =========
-Chain   Domains                              Flops
-======  ===================================  =========
-0 to 5  ``lnk_clk``                          482 each
-6       ``lnk_clk``, then ``pix_clk``        482
-7       ``pix_clk``, then ``ring_clk``       478
-Total                                        3,852
-======  ===================================  =========
+==========  =========
+Chains      Flops
+==========  =========
+6           481 each
+1           480
+1           479
+Total       3,845
+==========  =========
 
-The ten ``lnk_clk`` reset release registers of release 1.2 stay in the 1.3
-layout and on their chains, where each ``Q`` drives only the scan input of the
-next flop. They have no functional load, because the units' reset trees now
-start from the registers' feed (section 12.4). Each one keeps its clear pin on
-the feed and loads a constant 1, so its capture shows only the level of the
-feed, which ``scan_mode`` holds inactive. The lanes' ``lane_invert`` copies
-stay on the chains as in 1.2, and the inversion is still not forced off in
-capture, so a lane word captures in the polarity of its lane's copy.
+The scan shift and the four captures with lanes inverted run on the final
+netlist in the project's own checks of ``make signoff`` (Transmitter
+Specification, section 11.4). The lanes' ``lane_invert`` copies are on the
+chains, and the inversion is not forced off in capture, so a lane word
+captures in the polarity of its lane's copy.
 
-Four captures with lanes inverted, in sets that separate every pair of
-lanes, were simulated on the final netlist of run 021 and passed. A shift
-through all eight chains passed on the final netlist of run 020
-(Transmitter Specification, sections 7.4 and 11.4). Both run on the final
-netlist of release 1.3 in the project's own checks of ``make signoff``.
-
-Patterns of release 1.2 keep their chains and chain order in 1.3, but their
-expected captures must be generated again from the 1.3 netlist. The logic
-between the registers differs at the ``ID`` bits 8 to 10 of the ring node, at
-the clear terms of the shadow's ``lane_invert`` bits and of the lanes'
-copies, and at the roots of the ten ``lnk_clk`` reset trees (section 12.4).
+Release 2.0 is stitched anew, so patterns of releases 1.2 and 1.3 do not fit
+it and must be generated again from the 2.0 netlist. It has no reset release
+registers, and it adds the three bank select copies
+``u_lnk_datapath.u_read.slice_bank[2:0]``.
 
 Patterns generated for release 1.0 do not fit release 1.2 and must be
 generated again. The differences that pattern generation meets are the
@@ -521,10 +561,10 @@ following:
 
 The hand-off views of a release are built from its final layout into a folder
 of their own, which also holds a summary that lists every file with its size
-and the command that made it. Release 1.3 is built at this checkout from the
-final layout of its metal change. Releases 1.0, 1.1 and 1.2 are built from
-their own commits, each checked out as a clean worktree under
-``build/releases/`` and built there by that commit's own make. The four
+and the command that made it. Release 2.0 is built at this checkout from the
+final layout of the flow. Releases 1.0 to 1.3 are built from their own
+commits, each checked out as a clean worktree under
+``build/releases/`` and built there by that commit's own make. The five
 releases are given in the following table.
 
 .. list-table::
@@ -535,10 +575,15 @@ releases are given in the following table.
      - Final layout
      - Views
      - Command
-   * - 1.3
-     - ``build/metal/final/``, the metal change of the 1.2 layout
-     - ``build/metal/handoff/``
+   * - 2.0
+     - ``build/flow/final/``
+     - ``build/flow/handoff/``
      - ``make handoff``
+   * - 1.3
+     - ``build/releases/1.3/build/metal/final/``, the metal change of the 1.2
+       layout at commit dc48d33
+     - ``build/releases/1.3/build/metal/handoff/``
+     - ``make handoff-1.3``
    * - 1.2
      - ``build/releases/1.2/build/flow/final/``, commit 3990117
      - ``build/releases/1.2/build/flow/handoff/``
@@ -554,9 +599,9 @@ releases are given in the following table.
      - ``make handoff-1.1``
 
 Each command first rebuilds the layout of its release wherever its inputs have
-changed. The SPEF views of release 1.3 are copied from the sign-off run of the
-same layout, in ``build/signoff/slvsec_tx-metal/``, so ``make signoff`` must
-come first. The build stops when one of its files is missing, or when its
+changed. The SPEF views of release 2.0 are copied from the 2.8 Gb/s sign-off
+run of the same layout, in ``build/signoff/slvsec_tx-140/``, so ``make
+signoff`` must come first. The build stops when one of its files is missing, or when its
 report is of another configuration or names a DEF other than the hand-off's
 own. The views of releases 1.2 and 1.1 take sign-off's extraction of their
 layouts in their worktrees, and those of release 1.0 are extracted by the
@@ -579,30 +624,35 @@ table, and every one of them is built by the command of its release.
    * - Liberty
      - One timing model a corner (slow, typical, fast), each written in a
        session of its own from the ``func`` constraints without their driving
-       cell, on the SPEF view of its corner.
+       cell, on the SPEF view of its corner. Release 2.0 makes them at the
+       2.8 Gb/s grade.
    * - Verilog
      - The routed netlist with the scan chains and, from release 1.2, the
        spare cells, with and without the physical-only cells, and with the
        supply connections.
    * - SPEF
      - The parasitics of each corner (``slvsec_tx_slow.spef``,
-       ``slvsec_tx_typ.spef``, ``slvsec_tx_fast.spef``), for releases 1.1 to
-       1.3 those that sign-off timed, as described below.
+       ``slvsec_tx_typ.spef``, ``slvsec_tx_fast.spef``), from release 1.1 on
+       those that sign-off timed, as described below.
    * - SDC
      - The constraints of the ``func`` and ``shift`` modes as the die applies
-       them at the block (``func.sdc``, ``shift.sdc``).
+       them at the block. Release 2.0 writes them for each grade with its
+       values fixed (``func_140.sdc``, ``shift_140.sdc``, ``func_115.sdc``,
+       ``shift_115.sdc``).
    * - Pin order
      - Every signal pin with its edge, order, name, layer and position, as
        CSV and as the table of section 2.
    * - Timing reports
      - The worst setup and hold paths of each mode at the slow and fast
-       corners.
+       corners, in release 2.0 for each grade (``timing/func_slow_140.rpt``
+       and so on).
    * - Reset reports
      - Recovery and removal of every domain at the slow and fast corners.
    * - Stop and restart results
      - The testbench's stop and restart run on the release's own RTL and
        testbench and on its final netlist, with its events, cycles, lines and
-       verdict.
+       verdict. Release 2.0 runs it on the final netlist at each grade
+       (``stop_restart_140.rpt``, ``stop_restart_115.rpt``).
 
 The kit's extraction rules hold a single RC model, so sign-off extracts the
 layout once and scales it to each corner. Before the extraction it sets the
@@ -622,23 +672,27 @@ fast       ``fast_1p32V_m40C``  0.88 pF
 
 A timer that reads the unit line applies the scaling by itself. The Liberty
 views and the timing reports of the hand-off are made from these files, so
-their slacks are those of sign-off. Release 1.3's sign-off gave 1.282 ns of
-setup at the slow corner and 0.089 ns of hold at the fast corner in ``func``
-(run 022), against 1.297 ns and 0.079 ns for release 1.0 (run 015).
+their slacks are those of sign-off. Release 2.0's sign-off gave 0.088 ns of
+setup at the slow corner at 2.8 Gb/s, 1.595 ns at 2.3 Gb/s, and 0.018 ns of
+hold at the fast corner in ``func`` (run 024), against 1.282 ns and 0.089 ns
+for release 1.3 (run 022).
 
 The Liberty views carry timing arcs against the functional clocks for the
 three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
 so the die should apply the bounds of section 6 to them and not time them on
 those arcs. ``make signoff`` writes sign-off's reports on the judged layout
-of release 1.3 into ``build/signoff/slvsec_tx-metal/``.
+of release 2.0 into ``build/signoff/slvsec_tx/`` and
+``build/signoff/slvsec_tx-140/``.
 
 12 Spare cells
 ==============
 
-The layout of release 1.2 holds spare cells for metal-only changes in 70
-clusters, 58 whole clusters and 12 lone flops (Transmitter Specification,
-section 7.3). Release 1.3 is the first such change and used six of them
-(section 12.4). A whole cluster holds one cell of each kind in the following
+The layout holds spare cells for metal-only changes (Transmitter
+Specification, section 7.3). In release 2.0 the flow places them again, 528
+cells at their mix of kinds and the 250 um pitch, and the spare check passed
+all 28 of its items (run 024). The sites and counts of sections 12.2 and 12.3
+are those of the 1.2 layout, in which release 1.3 used six spares. The sites
+of the 2.0 layout are in the placement stage's report of spare cells. A whole cluster holds one cell of each kind in the following
 table and three ``sg13g2_tielo`` cells that tie its inputs low, and a lone flop
 has one tie of its own. Nothing is connected to the output of an unused spare.
 
@@ -823,45 +877,6 @@ name.
 12.4 Release 1.3
 ----------------
 
-The metal change of release 1.3 reconnects 52 cells and adds no cell. Six of
-them are spares, and the other 46 are cells of the 1.2 netlist whose pins move
-to other nets or are freed. The change falls in two regions:
-
-* East region. The ten reset tree roots of the ``lnk_clk`` units move from the
-  outputs of their ORs with ``scan_mode`` to the feed of the unit's release
-  register, or to an earlier buffer of the same feed within 50 um of the root
-  (lanes 2 and 3, the read pipeline and the status snapshot), and the ten ORs
-  are left unloaded. The clear inputs of the gates that feed only the
-  shadow's ``lane_invert`` bits and the lanes' copies go to constants, 11 of
-  them high from spare ``spare_52_nor2_0`` and ``spare_15_oai21_0`` with
-  their inputs tied, and 6 low from spare ties. Where a gate also serves
-  other registers (the shadow's hold term ``_26300_`` and its inverse), the
-  kept registers take the load term without the clear through
-  ``spare_15_xor2_0`` as a buffer and ``spare_15_nor2_0`` as an inverter.
-* South strip. ``ID`` bits 8 and 9 of the ring node's shift register lose
-  the ``ID`` select at their NAND4, whose pin is held high by
-  ``spare_68_inv_0``, and bit 10 takes it through ``spare_9_mux2_0``, which
-  passes the old data or, with the select high, a 1.
-
-The spares used are given in the following table, with the site of each.
-
-====================  ===================  ============  ==================  ==================
-Spare                 Cell                 Region        Site (um)           Use
-====================  ===================  ============  ==================  ==================
-``spare_15_nor2_0``   ``sg13g2_nor2_1``    south strip   (874.6, 11.3)       inverter
-``spare_15_oai21_0``  ``sg13g2_o21ai_1``   south strip   (882.7, 11.3)       constant high
-``spare_15_xor2_0``   ``sg13g2_xor2_1``    south strip   (882.7, 18.9)       buffer
-``spare_9_mux2_0``    ``sg13g2_mux2_1``    south strip   (632.6, 86.9)       ``ID`` bit 10
-``spare_68_inv_0``    ``sg13g2_inv_1``     south strip   (675.4, 83.2)       constant high
-``spare_52_nor2_0``   ``sg13g2_nor2_1``    east region   (1,074.2, 317.5)    constant high
-====================  ===================  ============  ==================  ==================
-
-The spares of cluster 15 lie in the south strip, about 200 um below the
-shadow's gates, which sit just inside the east region. The west strip and the
-SRAM column keep all of their 82 and 145 spares, the south strip keeps 59 of
-its 64 and the east region 242 of its 243, 528 in all. Every standard cell
-still lies within 250 um of a spare of each kind (section 12). The tables
-below are generated from the final layout of release 1.3 and the change.
-
-.. include:: metal_change_tables.rst
-
+The metal change of release 1.3 reconnected 52 cells of the 1.2 layout and
+used six of its spares. Its tables stay with release 1.3 and are given in the
+Integration Notes of release 1.3 (commit dc48d33), section 12.4.

@@ -54,7 +54,7 @@ output into 10 fF.
      - 1
      - in
      - clock
-     - 115 MHz (8.6957 ns)
+     - 140 MHz (7.1428 ns) at 2.8 Gb/s, 115 MHz (8.6957 ns) at 2.3 Gb/s
      - east
    * - ``lane_word``
      - 20 x ``LANES``
@@ -481,9 +481,9 @@ comes from a push (section 7.2).
 On an idle link a write therefore shows at the lanes at most 2 ``lnk_clk``
 edges after its push has ended. Counted from the ``ring_clk`` edge that takes
 the write's last byte, it shows within 2 ``ring_clk`` and then 7 ``lnk_clk``
-edges when no push is in progress (about 140 ns with both clocks running), and
-within 9 ``ring_clk`` and 15 ``lnk_clk`` edges behind a push in progress
-(about 490 ns). A value that arrives while a packet is in flight is held back
+edges when no push is in progress (about 140 ns at 2.3 Gb/s and 130 ns at
+2.8 Gb/s, with both clocks running), and within 9 ``ring_clk`` and 15
+``lnk_clk`` edges behind a push in progress (about 490 ns and 470 ns). A value that arrives while a packet is in flight is held back
 and shows from the fifth lane word after the packet's last end code. If a line
 is waiting and the next packet starts at once, its start code comes within
 those words, and the value is then held until after that packet and shows
@@ -540,7 +540,8 @@ behaves as follows:
 * the write side clears only while ``pix_rst_n`` is still held, so a write side
   released before the clear request reaches it is never held or cut, and the
   lines in the buffer are then kept and sent,
-* while both resets stay low the clear repeats about every 0.3 us, and a clear
+* while both resets stay low the clear repeats about every 0.3 us (0.27 us at
+  2.8 Gb/s), and a clear
   of an empty buffer changes nothing at the lanes, since ``lane_invert`` keeps
   its value through the clear (section 6.3),
 * ``lnk_clk`` must run for a clear to start, and a clear that has started
@@ -598,7 +599,7 @@ The first access that each domain takes after its reset rises is given below.
        bank, because the write side compares its cleared pointer with the old
        read pointer until the cleared one has crossed. The read side starts no
        packet until the clear handshake ends, up to about 150 ns after
-       ``lnk_rst_n`` rises.
+       ``lnk_rst_n`` rises at 2.3 Gb/s and 140 ns at 2.8 Gb/s.
 
 8 Meeting requests
 ==================
@@ -696,7 +697,7 @@ the table below.
      - The handshake, once started, completes. Both pointers are cleared or
        neither.
    * - Both resets held for a long time
-     - A new clear runs about every 0.3 us. Each clears an empty buffer and
+     - A new clear runs about every 0.3 us (0.27 us at 2.8 Gb/s). Each clears an empty buffer and
        makes the ring push ``CONFIG`` again. The push rewrites the
        ``lane_invert`` value that the ``lnk_clk`` domain already holds, so
        the reset idle pairs keep their polarity and a receiver sees no

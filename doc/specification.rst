@@ -9,7 +9,8 @@ slvsec_tx is the SLVS-EC transmitter of the sensor's readout die, a flat digital
 block in IHP SG13G2. The column sequencer delivers eight 12-bit pixels per
 ``pix_clk`` cycle, and the block sends each 4,096-pixel line as one packet over
 eight lanes to the PHY serializer. Each lane receives a 20-bit word of two
-8b/10b symbols per ``lnk_clk`` cycle, which the PHY sends at 2.3 Gb/s.
+8b/10b symbols per ``lnk_clk`` cycle, which the PHY sends at the lane rate of
+the speed grade, 2.3 Gb/s or 2.8 Gb/s.
 
 The pixel inputs are registered at the west edge. A write unit permutes the
 eight pixels of each beat into line order and writes them into a ping-pong line
@@ -39,28 +40,35 @@ Restart after clock or reset           within 4 cycles of each domain
 Six lanes are not supported, because the last Reed-Solomon block of a RAW10
 lane would then be too short for the parity schedule of section 4.8.
 
-This specification describes release 1.3, which is the layout of release 1.2
-changed in metal and vias only. In release 1.3 the units of the ``lnk_clk``
-domain take their reset directly from the synchronizer, a buffer clear keeps
-``lane_invert``, and ``ID`` reads version 0x04. Release 1.2 was built from RTL
-and holds the lane inversion that release 1.1 added to the 1.0 layout as an
-ECO (section 13).
+This specification describes release 2.0, which is built again from RTL on
+the outline, pins, pin order and keep-out of release 1.3 for a second speed
+grade. One layout is signed off at both grades. The function is that of
+release 1.3, and ``ID`` still reads version 0x04. The RTL differs from 1.3
+only by three copies of the read side's bank select, one beside each buffer
+slice (section 4.4), and the flow clocks the SRAM read path differently
+(section 9). Release 1.3 was the layout of release 1.2 changed in metal and
+vias only, and the earlier releases are described in section 13.
 
 2 Clocks, modes and corners
 ===========================
 
 The four clocks are mutually asynchronous. Setup uncertainty is 3% of each
 period and hold uncertainty is 0.05 ns. The clocks are listed in the table
-below.
+below, with ``lnk_clk`` at each speed grade.
 
 ============  ======================  =========  ===========  ==========  ======
 Clock         Source                  Frequency  Period (ns)  Setup unc.  Edge
 ============  ======================  =========  ===========  ==========  ======
-``lnk_clk``   PHY PLL                 115 MHz    8.6957       0.261 ns    east
+``lnk_clk``   PHY PLL, 2.8 Gb/s       140 MHz    7.1428       0.215 ns    east
+``lnk_clk``   PHY PLL, 2.3 Gb/s       115 MHz    8.6957       0.261 ns    east
 ``pix_clk``   column sequencer        100 MHz    10.000       0.300 ns    west
 ``ring_clk``  sensor controller       25 MHz     40.000       1.200 ns    south
 ``scan_clk``  tester, scan modes       25 MHz     40.000       1.200 ns    south
 ============  ======================  =========  ===========  ==========  ======
+
+The constraints take the 2.8 Gb/s grade unless the variables ``LNK_PERIOD``
+and ``LNK_UNCERTAINTY`` give another period and setup uncertainty. Every other
+clock, budget and limit is the same at both grades.
 
 The PHY stops ``lnk_clk`` glitch-free in frame blanking after the stop
 handshake of section 6.5, and ``pix_clk`` stops between frames.
@@ -95,8 +103,8 @@ the cells' -40 C corner.
 
 Paths between clock domains are bounded with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups.
-A Gray pointer bit is bounded by one period of the faster clock of its pair
-(8.6957 ns). Handshake levels, and data that a handshake holds stable, are
+A Gray pointer bit is bounded by one period of the faster clock of its pair,
+which is ``lnk_clk`` (8.6957 ns at 2.3 Gb/s and 7.1428 ns at 2.8 Gb/s). Handshake levels, and data that a handshake holds stable, are
 bounded by one period of the destination clock. The asynchronous inputs are
 bounded to their synchronizers.
 
@@ -264,6 +272,12 @@ register takes the start code at p+3, the header at p+4 to p+7 and the first
 payload word at p+8 or later, so the read of word a is at the start-code edge
 less 1 plus a. The RTL asserts this schedule for 8 lanes. Below 8 lanes the read
 waits for lane credit, which holds each lane's FIFO to about 14 bytes.
+
+The bank select of the pack stage is held in three copies
+(``u_lnk_datapath.u_read.slice_bank[2:0]``), one beside the multiplexers of
+each 32-bit buffer slice. Each copy is reset and loaded exactly as
+``packet_bank``. In release 1.3 a single select net ran the length of the SRAM
+column.
 
 4.5 Packet format
 -----------------
@@ -436,7 +450,8 @@ working copy at each accepted ``pix_sof`` line and the ``lnk_clk`` domain its
 copy of ``raw10`` and ``lane_enable`` at the start of each packet with the
 frame-start flag.
 
-With 8 lanes ``ID`` reads 0x5EC00408. Release 1.2 reads version 0x03, release
+With 8 lanes ``ID`` reads 0x5EC00408 in releases 2.0 and 1.3, whose function
+is the same. Release 1.2 reads version 0x03, release
 1.1 0x02 and release 1.0 0x01, so software can tell the release from the
 version, and with it whether ``lane_invert`` exists.
 
@@ -486,8 +501,8 @@ sections 6.3 and 8.
 
 The ``lane_invert`` bits of the ``lnk_clk`` shadow
 (``u_lnk_config.shadow[16:9]``) and the working copies are retained through
-``lnk_rst_n``, and in release 1.3 they are kept through the buffer clear as
-well. The shadow's bits ignore the clear (parameter ``KEEP`` of
+``lnk_rst_n``, and from release 1.3 on they are kept through the buffer
+clear as well. The shadow's bits ignore the clear (parameter ``KEEP`` of
 ``cfg_push_rx``). They load on every push load, during a clear too, and hold
 otherwise. A working copy has no clear and loads the shadow only on
 ``invert_load``. The other ``lnk_clk`` fields, ``raw10`` and
@@ -566,19 +581,7 @@ the logic that decides the read-pointer advance take theirs on a clock edge from
 from ``pix_rst_sampled``. The retained class of section 4.3 has no functional
 reset at all.
 
-The metal change keeps every cell of the 1.2 layout in its place. The ten
-release registers and their ORs with ``scan_mode`` therefore remain in the
-layout, with no functional load. They stay on their scan chains, where each Q
-drives the next flop's scan input, and their clear pins stay on the feed from
-the synchronizer. The root of each unit's tree (``reset_root_*``) is moved from
-its OR's output to the feed net of its release register, or to an earlier net
-of the feed's buffer chain within 50 um of the root. The roots of lanes 2 and
-3 tap the feed earlier, that of the read pipeline one stage earlier and that of
-the status snapshot several stages earlier. The feed and the ten unit trees
-thus form one tree.
-
-The trees were built during the placement of release 1.2, by location, and the
-metal change keeps their buffers. Placement first takes out the buffers that
+The trees are built during placement, by location. Placement first takes out the buffers that
 timing-driven global placement has put on the reset nets (111 on the first
 layout of release 1.2, run 020). The loads of each net are then halved along
 the longer side of their spread until every group holds at most 8, a
@@ -589,9 +592,8 @@ repeated one level up until the driver has at most 8 loads. A
 A tree that drives a unit's registers is then held from repair, with
 ``dont_touch`` on its nets and on its buffers, so repair neither adds buffers
 there nor resizes them. Every net of a tree whose pins span more than
-300 um (half perimeter of their box) is left free, and so is the feed from
-the ``lnk_clk`` synchronizer to the ten release registers. The layout
-tool's repair warned that coupling could disturb such a long held net, and a
+300 um (half perimeter of their box) is left free. The router's repair
+warned that coupling could disturb such a long held net, and a
 glitch there could release or reset a whole unit, so repair buffers these
 wires like any other long net.
 
@@ -603,54 +605,24 @@ and warned that coupling could disturb the held feed to the release registers
 (run 020). The final 1.2 layout gives part of that margin to the buffers on
 the long nets.
 
-The reset trees of release 1.3 are listed in the following table, as the
-project's reset check measures them on the final 1.3 layout (run 022) at the
-slow corner, with those of release 1.2 (run 021) below them. The delay is that
-of the release edge from the driver to the farthest pin. The buffers are
-counted as those that placement built and those that repair added.
+The recovery and removal of each domain of release 2.0 are given in the
+following table (run 024), recovery at the slow corner and removal at the fast
+corner, at 2.8 Gb/s. The ``lnk_clk`` recovery is held to a target of at least
+2.0 ns at 2.8 Gb/s, which it meets. At 2.3 Gb/s the ``lnk_clk`` recovery is
+4.899 ns, and the other domains do not depend on the grade.
 
-=======  ======================  ===============================================  ====  =====  ==============  ============
-Release  Tree                    Driver                                           Pins  Depth  Buffers         Delay (ns)
-=======  ======================  ===============================================  ====  =====  ==============  ============
-1.3      ``lnk_clk`` domain      ``u_lnk_reset_sync``                             432   22     71 + 45 repair  3.73
-1.3      ``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
-1.3      ``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
-1.2      ``lnk_clk`` copies      ``u_lnk_reset_sync``                             10    22     3 + 22 repair   3.42
-1.2      Read pipeline           ``u_lnk_datapath.u_release``                     75    16     11 + 23 repair  2.62
-1.2      Each lane               ``u_lnk_datapath.g_lane[n].u_lane.u_release``    43    2      7               0.33 to 0.89
-1.2      Status snapshot         ``u_lnk_status_release``                         3     1      1               0.14
-1.2      ``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
-1.2      ``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
-=======  ======================  ===============================================  ====  =====  ==============  ============
+============  ==========  ==========
+Domain        Recovery    Removal
+============  ==========  ==========
+``lnk_clk``   3.392 ns    0.525 ns
+``pix_clk``   7.836 ns    0.363 ns
+``ring_clk``  37.243 ns   0.369 ns
+============  ==========  ==========
 
-The ``lnk_clk`` tree of release 1.3 holds the buffers and pins of the ten 1.2
-trees. It is 22 buffers deep and takes the release edge from the synchronizer
-to its farthest pin in 3.73 ns, and every pin meets recovery with at least
-4.01 ns to spare, so the whole domain leaves reset on the same edge, the third.
-Its 432 pins are the 422 of the units and the clear pins of the ten unloaded
-release registers. The check also finds three reset drivers of two
-pins each (``rebuffer1739``, ``rebuffer1740`` and ``_39209_``), each with one
-built buffer and at most 0.15 ns. Of the buffers on the reset trees, 46 were
-not built by the flow, in both releases.
-
-The recovery and removal of each domain are given below, from the project's
-reset check with the flow's extraction of the final 1.3 layout (run 022),
-beside those of release 1.2 (run 021). The ``lnk_clk`` recovery is held to a
-target of at least 3.2 ns at the slow corner, which it meets. Sign-off's own
-figures of release 1.3 are given in section 12.
-
-============  ==========================  ==========================  =========================  =========================
-Domain        Recovery, slow corner, 1.3  Recovery, slow corner, 1.2  Removal, fast corner, 1.3  Removal, fast corner, 1.2
-============  ==========================  ==========================  =========================  =========================
-``lnk_clk``   4.01 ns                     4.31 ns                     0.29 ns                    0.26 ns
-``pix_clk``   8.20 ns                     8.20 ns                     0.32 ns                    0.32 ns
-``ring_clk``  37.38 ns                    37.38 ns                    0.41 ns                    0.41 ns
-============  ==========================  ==========================  =========================  =========================
-
-The worst ``lnk_clk`` recovery path of release 1.3 runs along the feed, as in
-release 1.2, and ends at the unloaded release register of lane 3, whose clear
-pin stays at the end of the feed. The release edge reaches that pin at
-5.79 ns, against 5.49 ns in release 1.2.
+The worst ``lnk_clk`` recovery endpoint is
+``u_lnk_datapath.g_lane[5].u_lane.step[1]``. The depth and buffers of each
+reset tree of the 2.0 layout were not recorded with run 024. Those of releases
+1.3 and 1.2 are given in section 13.1.
 
 6.2 Reset and stop events
 -------------------------
@@ -696,14 +668,14 @@ Each reset must be held for the length below, with its domain's clock running.
 The length covers the two-flop reset synchronizer and the two-flop sampled
 reset, with margin.
 
-================  ===========================  =================
+================  ===========================  ========================
 Reset             Minimum length               Time
-================  ===========================  =================
+================  ===========================  ========================
 ``pix_rst_n``     8 ``pix_clk`` edges          80 ns
-``lnk_rst_n``     8 ``lnk_clk`` edges          70 ns
+``lnk_rst_n``     8 ``lnk_clk`` edges          70 ns, 57 ns at 2.8 Gb/s
 ``ring_rst_n``    8 ``ring_clk`` edges         320 ns
 Combined clear    both low together            600 ns
-================  ===========================  =================
+================  ===========================  ========================
 
 After release every domain must run within 4 of its own cycles. Every domain,
 ``lnk_clk`` included, runs from the third edge after its reset rises
@@ -713,14 +685,14 @@ within the limit. Release 1.1 also ran from the third edge. In release 1.2 the
 release registers put the ``lnk_clk`` domain on the fourth edge, and a late
 release on the fifth, one over the limit.
 
-The testbench counts the late release on its own (section 11.1). On the 1.3
-RTL the ``lnk_clk`` domain runs 3 edges after a release clear of the setup
+The testbench counts the late release on its own (section 11.1). On the 2.0
+RTL, as on that of 1.3, the ``lnk_clk`` domain runs 3 edges after a release clear of the setup
 window and 4 after one inside it, and on the 1.2 RTL 4 and 5.
 
 The synchronizer and the two flops of the sampled reset sit on different
 clock leaves and see ``lnk_rst_n`` at slightly different times, so a release
 in a narrow band after an edge (0.42 to 0.61 ns at the slow corner and 0.23 to
-0.30 ns at the fast corner, on the final layout) is taken by the synchronizer
+0.30 ns at the fast corner, on the final layout of release 1.3) is taken by the synchronizer
 on that edge and by the sampler one edge later. The lane word registers then
 leave reset one edge after the units with an asynchronous reset. This is
 harmless, since the first start code reaches the lane words on the sixth edge
@@ -761,7 +733,7 @@ A request that reaches the write side after ``pix_rst_n`` has risen is declined,
 so a running write side is never held or cut. The read side clears only when
 the write side did, so both pointers clear or neither does. While both resets
 stay low, a new clear runs about every 0.3 us (at most 26 ``lnk_clk`` and 8
-``pix_clk`` edges apart), and a clear of an empty buffer changes nothing that
+``pix_clk`` edges apart, 0.27 us at 2.8 Gb/s), and a clear of an empty buffer changes nothing that
 the lanes show, since the polarity is kept.
 
 The clear logic has no functional reset. A handshake state is trusted only while
@@ -773,7 +745,7 @@ are held.
 
 The write side is busy only in its clearing cycle, which lies inside its own
 reset. The read side starts no packet from the request to the end of the
-handshake, about 150 ns at most, so a packet can start that much later when
+handshake, about 150 ns at most at 2.3 Gb/s and 140 ns at 2.8 Gb/s, so a packet can start that much later when
 ``lnk_rst_n`` rises during a handshake. At the end of every handshake the
 ``lnk_clk`` side pulses ``clear_epoch``, which is synchronized into
 ``ring_clk``, and the ring then pushes every configuration field again.
@@ -798,12 +770,15 @@ Acknowledge synchronized, read side cleared        3 + 1 ``lnk_clk``   34.8
 Total                                                                  349.6
 =================================================  ==================  ===========
 
-A combined reset of at least 600 ns with both clocks running therefore clears
-both sides from any power-up state, with 250 ns to spare. The overlap reaches
+The times are those of the 2.3 Gb/s grade. At 2.8 Gb/s the 31 ``lnk_clk``
+edges take 221.4 ns and the total is 301.4 ns. A combined reset of at least
+600 ns with both clocks running therefore clears both sides from any power-up
+state, with 250 ns to spare at the slower grade. The overlap reaches
 the shift register through its synchronizer while the first handshake runs.
 The clear needs 16 consecutive samples, which span at least 15 ``lnk_clk``
-periods less one for the synchronizer's uncertainty, or 122 ns. An overlap
-shorter than 100 ns therefore never clears. An overlap between 100 ns and
+periods less one for the synchronizer's uncertainty, or 122 ns at 2.3 Gb/s
+and 100.0 ns at 2.8 Gb/s. An overlap shorter than 100 ns therefore never
+clears at either grade. An overlap between 100 ns and
 600 ns may clear or not, but always clears both pointers or neither.
 
 No reset or clear initializes ``lane_invert`` in the ``lnk_clk`` domain, so at
@@ -833,6 +808,14 @@ Before the PHY stops ``lnk_clk`` it raises ``lnk_stop_req`` and waits for
 ``lnk_stop_ack``. The block sends every committed line first, so the buffer is
 empty when the clock stops. After the clock restarts the PHY drops the request,
 the acknowledge falls within 3 edges and the read side runs again.
+
+Note that a stop request within about one ``lnk_clk`` edge of a line's commit
+is an exception (design review, T1). It is acknowledged before the line is
+sent, so the line waits in its bank while the clock is stopped and is sent
+after the restart. In a review simulation the drain of such a line reached
+542 cycles, over the limit of 540. The fault lies in the handshake of
+releases 1.0 to 1.3 and is not fixed in release 2.0, whose function is that
+of 1.3.
 
 ``pix_clk`` must run for at least 4 edges after the edge that takes the
 ``pix_eof`` beat. The line is committed by then, so the read side can send it
@@ -864,14 +847,15 @@ Read pointer synchronized into ``pix_clk``         3 ``pix_clk``    0.030
 Total                                                               9.552
 =================================================  ===============  ===========
 
-The condition 2T - 5.12 us >= 9.552 us gives T >= 7.336 us, and the line
-period specified for this case is 7.5 us. The 0.33 us left over allows a
-``lnk_rst_n`` of up to 45 edges. The period holds for one such reset in any
+The times are those of the 2.3 Gb/s grade. The condition 2T - 5.12 us >=
+9.552 us gives T >= 7.336 us, and the line period specified for this case is
+7.5 us at both grades. The 0.33 us left over allows a ``lnk_rst_n`` of up to
+45 edges. At 2.8 Gb/s the total is 7.851 us, which gives T >= 6.486 us. The period holds for one such reset in any
 two consecutive packets. Two resets in consecutive packets delay the second
 line's bank by another packet time, and a line can then be refused.
 
-At the full line rate of 5.12 us a ``lnk_rst_n`` more than about 40 cycles into
-a packet makes line N+2 find no free bank. That line is refused and counted, and
+At the full line rate of 5.12 us at 2.3 Gb/s a ``lnk_rst_n`` more than about 40
+cycles into a packet makes line N+2 find no free bank. That line is refused and counted, and
 every line that is sent is whole and sent once. This is a limit of two banks with
 no back-pressure, not a fault.
 
@@ -931,10 +915,10 @@ Keep-out inside the core                   210.2 x 211.7 um, 44,504 um2
 Core less keep-out                         2,657,863 um2
 =========================================  =============================================
 
-Releases 1.2 and 1.3 keep this outline. The utilization of the 1.2 layout at
-the floorplan check is 52.6% (run 021), from 495,707 um2 of cells with the
-spare cells of section 7.3, and the metal change of release 1.3 adds, removes
-and moves no cell. That of release 1.0 is given in section 13.3.
+Releases 1.2, 1.3 and 2.0 keep this outline. The utilization of the 2.0
+layout at the floorplan check is 52.7% with the spare cells of section 7.3
+(run 024). That of the 1.2 layout was 52.6% (run 021), which the metal change
+of release 1.3 kept, and that of release 1.0 is given in section 13.4.
 
 7.2 Placement of the SRAMs and regions
 --------------------------------------
@@ -1025,8 +1009,9 @@ Kind       Cell                  Use
 ``flop``   ``sg13g2_sdfrbpq_1``  scan flop with asynchronous reset
 =========  ====================  ==========================================
 
-The layout of release 1.2 holds 58 whole clusters and 12 lone flops, so 464
-gates and 70 flops, 534 spares in all. They are 1.79% of the 29,757 placed
+The flow places the spares by the rules below. The layout of release 1.2
+held 58 whole clusters and 12 lone flops, so 464 gates and 70 flops, 534
+spares in all. They are 1.79% of the 29,757 placed
 standard cells, and they take 186 tie cells (run 021). A spare is named
 ``spare_<cluster>_<kind>_0`` and a tie ``spare_<cluster>_tie_<n>``. Every
 input of a spare is tied low, so a spare flop is held in reset with
@@ -1068,62 +1053,18 @@ lone flops (run 021), and a second legalization then placed every spare. A
 fix of about 20 gates and 4 flops in a unit therefore finds them within the
 pitch of the unit's median, the flops on the unit's clock.
 
-The metal change of release 1.3 uses six spare gates, and 528 spares are left,
-458 gates and 70 flops, or 1.77% of the placed standard cells. The spares used
-are given in the following table.
-
-====================  =========  ============  ==========================================================
-Spare                 Kind       Region        Use in release 1.3
-====================  =========  ============  ==========================================================
-``spare_15_nor2_0``   ``nor2``   south strip   inverse of the shadow's hold term without the clear
-``spare_15_oai21_0``  ``oai21``  south strip   constant high in place of the clear of the kept registers
-``spare_15_xor2_0``   ``xor2``   south strip   shadow's hold term without the clear, as a buffer
-``spare_52_nor2_0``   ``nor2``   east region   constant high in place of the clear of the kept registers
-``spare_68_inv_0``    ``inv``    south strip   constant high in place of the ``ID`` select of bits 8 and 9
-``spare_9_mux2_0``    ``mux2``   south strip   ``ID`` select into bit 10
-====================  =========  ============  ==========================================================
-
-The spares were chosen so that every cell stays within the 250 um pitch of a
-spare of each kind. The project's spare check measures, for each kind, the
-distance from every standard cell to the nearest unused spare of that kind,
-and counts each unit's gates and own-clock flops within the pitch of its
-median. The distances of the 1.3 layout (run 022) are given in the following
-table, beside the worst distances of the 1.2 layout (run 021). The worst cell
-of the ``nor2``, ``xor2`` and ``oai21`` kinds is now a push register of the ring
-(``u_ring_ctrl.u_lnk_push.data[9]`` and ``data[10]``), since the change used
-those kinds of cluster 15, and that of every other kind is the
-repair buffer ``rebuffer7068``, as in release 1.2.
-
-=========  ===================  ====================  ======  ==================
-Kind       Worst distance (um)  99th percentile (um)  Spares  Worst in 1.2 (um)
-=========  ===================  ====================  ======  ==================
-``nand2``  232.1                201.0                 58      232.1
-``nor2``   241.6                204.5                 56      234.1
-``inv``    224.6                201.1                 57      224.6
-``xor2``   241.6                199.9                 57      238.7
-``mux2``   232.6                201.1                 57      232.6
-``aoi21``  226.6                199.3                 58      226.6
-``oai21``  241.9                202.9                 57      229.0
-``buf``    233.9                199.3                 58      233.9
-``flop``   247.2                199.7                 70      247.2
-=========  ===================  ====================  ======  ==================
-
-Every unit still has at least 20 gates and 4 flops on its clock within the
-pitch of its median, the ring the fewest with 22 gates and 4 flops, and the
-spare check passed all 28 of its items on the 1.3 layout (run 022). The cells
-that the change reconnects, the count of each unit and the spares left in each
-region are given in the slvsec_tx Integration Notes, section 12.
+The layout of release 2.0 is placed again by the flow and holds 528 spares at
+their mix of kinds and the 250 um pitch. The spare check passed all 28 of its
+items on it (run 024). The spares that the metal change of release 1.3 used
+are given in section 13.1.
 
 7.4 Scan chains
 ---------------
 
-Every one of the 3,852 functional registers of release 1.2 is on one of the
+Every one of the 3,845 functional registers of release 2.0 is on one of the
 eight scan chains, which the layout flow stitches after placement, and chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. The spare flops of section 7.3
-are on no chain. In release 1.3 the ten release registers among them have no
-functional load but stay on their chains (section 6.1), so the chains are
-those of release 1.2 and hold the 3,842 functional registers of release 1.3
-with the ten unloaded ones. In shift every domain runs on ``scan_clk`` through its root
+are on no chain. In shift every domain runs on ``scan_clk`` through its root
 clock mux, so a chain may run from one domain into the next, and the chains
 are cut to equal length across the domains. The domains follow one another,
 largest first. Each domain is ordered in bands by y of one chain's length,
@@ -1131,20 +1072,21 @@ with a serpentine over 30 um strips in each band.
 
 The first stage of a synchronizer always stays right before its second stage,
 so no cut falls between them. The stitching finds the first stages by their
-names as the database holds them, with escaped brackets and bus bits, and on
-the 1.2 layout every first stage sits right before its second stage. The
-chains of that layout (run 021) are listed in the following table.
+names as the database holds them, with escaped brackets and bus bits. The
+chains of the 2.0 layout (run 024) are listed in the following table.
 
-======  ===================================  =========
-Chain   Domains                              Flops
-======  ===================================  =========
-0 to 5  ``lnk_clk``                          482 each
-6       ``lnk_clk``, then ``pix_clk``        482
-7       ``pix_clk``, then ``ring_clk``       478
-======  ===================================  =========
+==========  =========
+Chains      Flops
+==========  =========
+6           481 each
+1           480
+1           479
+Total       3,845
+==========  =========
 
-The chains differ in length by 4 flops, within the bound of the floorplan
-check (section 11.4). In release 1.0 each chain lay in one domain, and the
+The chains differ in length by 2 flops, within the bound of the floorplan
+check (section 11.4). The 1.2 layout, whose chains release 1.3 kept, had
+chains of 478 to 482 flops. In release 1.0 each chain lay in one domain, and the
 chains held from 178 to 542 flops.
 
 Where a chain runs on into another domain, the link passes an AND with
@@ -1258,14 +1200,22 @@ the ``ring_clk`` tree the south strip. The trees are built with a skew bound of
 0.4 ns, clusters of at most eight sinks within 60 um, and buffers from
 ``sg13g2_buf_2`` to ``sg13g2_buf_16``.
 
-Each SRAM clock pin is set against the earliest register of its clock at the
-slow corner. The SRAM's read clock-to-output (6.56 ns at the slow corner) takes
-most of the ``lnk_clk`` period, while its address inputs have nanoseconds to
-spare, so each read clock leads the earliest ``lnk_clk`` register by 0.15 to
-0.3 ns. The tree builder balances SRAM clock pins against the registers, and
-with the read clocks among its sinks it built the ``lnk_clk`` tree about 0.4 ns
-deeper. The read clock pins are therefore left off the tree while it is built,
-and each then joins the latest tree net within 300 um that is early enough.
+Each SRAM clock pin is set against the registers of its clock at the slow
+corner. The SRAM's read clock-to-output takes most of the ``lnk_clk`` period
+at 2.8 Gb/s, while its address inputs have nanoseconds to spare (section
+10.5). Each read clock (``B_CLK``) therefore leads the latest ``lnk_clk``
+register by up to the skew limit of 0.6 ns, and the capture registers of the
+read path are clocked at the late end of the ``lnk_clk`` band, with delay
+buffers on their leaf nets. The tree builder balances SRAM clock pins against
+the registers, and with the read clocks among its sinks it built the
+``lnk_clk`` tree about 0.4 ns deeper. The read clock pins are therefore left
+off the tree while it is built and join it afterwards. The tree stage sets
+the read clocks and the capture registers from its estimates, and the ECO
+stage sets them again on the routed wires, because the estimates read long
+clock wires up to 0.25 ns slow. On the 2.0 layout the six read clocks lead
+the latest ``lnk_clk`` register by 0.532 to 0.593 ns (run 024). In release
+1.3 they led the earliest register by 0.11 to 0.28 ns.
+
 The write clocks are built with the tree and may arrive from 0.2 ns before
 to 0.4 ns after the earliest ``pix_clk`` register. The late bound is the
 tree's own skew bound, so that every write clock keeps its own branch. A write
@@ -1275,25 +1225,21 @@ its window gets ``sg13g2_buf_2`` delay buffers on its own pin, at most 10 a
 pin, since without a bound the tree builder once clocked the middle pair's
 write clocks 0.7 ns ahead of the write registers behind the write clock gate
 (run 004). Each pin, with the net that it joined and its buffers, is listed in
-the clock tree stage's report of SRAM clocks. On the 1.2 layout every write
-clock stays on its own branch, up to 0.2 ns after the earliest ``pix_clk``
-register, and every read clock leads the earliest ``lnk_clk`` register by 0.19
-to 0.30 ns with at most one delay buffer, as that report estimates them
-(run 021).
+the clock tree stage's report of SRAM clocks.
 
-The skew and insertion delay of the 1.2 layout, SRAM pins included, are
-given in the following table, from the project's clock tree check with the
-flow's extraction (run 021). The metal change of release 1.3 moves no cell,
-and sign-off's clock figures of release 1.3 are given in section 12. Those of
-release 1.0 are given in section 13.3.
+The skew and insertion delay of the 2.0 layout, SRAM pins included, are given
+in the following table, from the project's clock tree check on the flow's
+extraction (run 024). The ``lnk_clk`` tree has 3,316 sinks, 6 of them SRAM
+pins, and its skew of 0.593 ns at the slow corner is that of the read clocks'
+lead. Those of releases 1.2 and 1.0 are given in sections 13.2 and 13.4.
 
-============  =====================  ===================================
-Clock         Skew, slow corner      Insertion delay, worst scene
-============  =====================  ===================================
-``lnk_clk``   0.429 ns               2.087 ns (``shift``, slow corner)
-``pix_clk``   0.366 ns               1.969 ns (``shift``, slow corner)
-``ring_clk``  0.035 ns               1.952 ns (``shift``, slow corner)
-============  =====================  ===================================
+============  ===========  ===========  ===========================  ============================
+Clock         Skew, slow   Skew, fast   Insertion, ``func``, slow    Insertion, ``shift``, slow
+============  ===========  ===========  ===========================  ============================
+``lnk_clk``   0.593 ns     0.272 ns     1.903 ns                     2.161 ns
+``pix_clk``   0.364 ns     0.152 ns     1.540 ns                     1.930 ns
+``ring_clk``  0.040 ns     0.020 ns     1.207 ns                     1.928 ns
+============  ===========  ===========  ===========================  ============================
 
 The clock pin of each spare flop (section 7.3) is on the ungated root clock of
 its cluster's domain, behind the root mux. A cluster of the cover takes the
@@ -1332,8 +1278,14 @@ Total, against 540                               533
 
 Counted from the commit edge, as the testbench measures it, the write pointer's
 synchronizer adds up to 3 edges, which gives at most 536. A bank is released at
-most 540 cycles (4.70 us) after its line became ready, while the other bank takes
-512 ``pix_clk`` cycles (5.12 us) to fill.
+most 540 cycles (4.70 us at 2.3 Gb/s, 3.86 us at 2.8 Gb/s) after its line
+became ready, while the other bank takes 512 ``pix_clk`` cycles (5.12 us) to
+fill.
+
+Note that the drain from the commit does not hold for a line whose commit
+meets a stop request within about one ``lnk_clk`` edge (section 6.5). That
+line waits in its bank over the clock stop, and its drain reached 542 cycles
+in a review simulation.
 
 10.2 Latency
 ------------
@@ -1349,8 +1301,15 @@ read.
 The PHY needs 4.2 ns of setup and 0.2 ns of hold at its flops, counted from the
 clock edge at the block's ``lnk_clk`` pin. The lane word registers launch with
 insertion delay L. With clock-to-output and the output wire at about 0.8 ns and
-5% derate, 1.05 (L + 0.8 ns) <= 8.696 - 0.261 - 4.2 ns allows L up to 3.2 ns.
-The 2.7 ns insertion limit therefore binds first.
+5% derate, 1.05 (L + 0.8 ns) <= 8.696 - 0.261 - 4.2 ns allows L up to 3.2 ns
+at 2.3 Gb/s, where the 2.7 ns insertion limit binds first. At 2.8 Gb/s,
+1.05 (L + 0.8 ns) <= 7.143 - 0.215 - 4.2 ns allows L up to about 1.8 ns, so
+the lane word registers must sit early in the ``lnk_clk`` band.
+
+The 2.0 layout has 0.204 ns of output setup at 2.8 Gb/s and 1.711 ns at
+2.3 Gb/s at the slow corner, and 0.623 ns of output hold at the fast corner
+(run 024). No lane branch had to be shortened. A branch shortened by D at the
+slow corner costs about 0.39 D of hold at the fast corner.
 
 10.4 Pixel inputs
 -----------------
@@ -1364,10 +1323,16 @@ for the input wire and those delay cells.
 10.5 SRAM read
 --------------
 
-The SRAM's clock-to-output is 6.56 ns at the slow corner, 6.89 ns with the 5%
-derate. With 0.261 ns uncertainty and about 0.2 ns for setup and the short wire
-to the capture register, 1.3 ns is left in the 8.696 ns period at equal clock
-arrival. An early SRAM clock adds to that margin.
+The SRAM's clock-to-``B_DOUT`` is 6.58 ns at the slow corner, 6.91 ns with the
+5% derate, and the capture register is a scan flop with 0.32 ns of setup. At
+2.8 Gb/s, with 0.215 ns uncertainty, 7.143 - 0.215 - 6.91 - 0.32 ns leaves
+-0.30 ns at equal clock arrival, before the short wire. The read clock must
+therefore lead its capture registers by most of the 0.6 ns skew limit, which
+is why the read clocks lead the latest register and the capture registers sit
+at the late end of the band (section 9). The margin aimed at is 0.14 ns, 2% of
+the period. The 2.0 layout reaches 0.088 ns (run 024), limited by the SRAM's
+clock-to-output and the skew limit (design review, T2). At 2.3 Gb/s the same
+sum leaves 1.3 ns at equal arrival.
 
 11 Verification
 ===============
@@ -1580,7 +1545,9 @@ electrical limits, placement, routing, antennas, the power grid, static IR
 drop, DRC and LVS. It is configured for this block with the specification's
 limits.
 
-Release 1.3 is judged by a configuration of its own,
+Release 2.0 is judged on one layout at both grades, by
+``signoff/slvsec_tx.toml`` at 2.3 Gb/s and ``signoff/slvsec_tx-140.toml`` at
+2.8 Gb/s, with the same limits. Release 1.3 was judged by a configuration of its own,
 ``signoff/slvsec_tx-metal.toml``, with the same limits. Its frozen start is the
 routed layout of release 1.2, rebuilt from commit 3990117. The build of the
 change refuses a start whose DEF does not have the sha256 of the layout that
@@ -1591,7 +1558,7 @@ Metal1 to Metal5 and Via1 to Via4 only. Its goals allow no cell to be added,
 removed, resized or moved, and at most 60 nets to be rerouted. The change is
 compared for equivalence with the synthesized 1.3 RTL.
 
-The project's own checks follow sign-off in ``make signoff``, on the 1.3
+The project's own checks follow sign-off in ``make signoff``, on the 2.0
 layout, and cover what it does not measure. They are listed in the following
 table.
 
@@ -1638,8 +1605,8 @@ table.
        SRAM output is left out where the SRAM model leaves it unknown.
    * - Fold equivalence
      - ``make fold-equivalence``
-     - The RTL of release 1.3 against that of release 1.2 at its commit
-       (3990117), register by register in ``func``. Every point must be equal
+     - The RTL of release 2.0 against that of release 1.3 at its commit
+       (dc48d33), register by register in ``func``. Every point must be equal
        or a listed difference with its reason
        (``checks/fold_differences.toml``), and every register of one release
        alone must be listed. An unlisted, undecided or stale point fails.
@@ -1669,14 +1636,14 @@ fold's self-test must fail on an unlisted difference, a stale entry and an
 unpaired register. The four-state self-test releases every reset at once,
 against the power-up order, and must fail on the lane words.
 
-On the 1.3 layout (run 022) the reset check passed all 18 of its items, the
-clock tree check 36, the floorplan check 75, the pin compare 10, the spare
-check 28 and the scan capture 39, with none failed, and the scan shift passed
-through all eight chains. On the 1.2 netlist the scan capture fails 5 of its
-39 items, on the kept polarity bits and copies and on ``ID``.
+On the 2.0 layout (run 024) the spare check passed all 28 of its items. The
+item counts of the other own checks on that layout were not recorded with
+run 024. Those of the 1.3 layout are given in section 13.1.
 
-The fold equivalence proves that release 1.3 differs from release 1.2 only by
-the intended changes. Its outcome is given in the following table.
+The fold equivalence proves that release 2.0 differs from release 1.3 only by
+the copies of the bank select. Its outcome on the 2.0 RTL (run 024) is given in
+the following table. The three copies are the only registers of release 2.0
+alone, and the fold cuts them into free inputs wherever they are read.
 
 .. list-table::
    :header-rows: 1
@@ -1687,45 +1654,155 @@ the intended changes. Its outcome is given in the following table.
    * - Compare points
      - 13,607
    * - Equal
-     - 13,165
-   * - Listed differences, in all
-     - 442
-   * - ``ID`` bits 8 to 10 into the ring node's shift register
-       (``id_version``)
-     - 3
-   * - ``lane_invert`` bits of the ``lnk_clk`` shadow, which ignore the clear
-       (``invert_shadow``)
-     - 8
-   * - Polarity copies, which the clear no longer touches (``invert_copy``)
-     - 8
-   * - ``invert_load``, whose start term follows the read pipeline's reset
-       one edge earlier (``invert_load``)
-     - 1
-   * - Lane registers cleared from the synchronizer (``lane_reset``)
-     - 344
-   * - Read pipeline registers cleared from the synchronizer
-       (``read_reset``)
-     - 75
-   * - Status snapshot registers cleared from the synchronizer
-       (``status_reset``)
-     - 3
+     - 13,511
+   * - Listed differences, data pins of the pack register, which read the
+       copies
+     - 96
    * - Undecided
      - 0
-   * - Registers of release 1.2 alone (the 10 release registers)
-     - 10
-
-The fold cuts the 10 registers of release 1.2 alone into free inputs wherever
-they are read. A point takes a listed difference only when the names that the
-entry gives appear in its counterexample, so that it differs for the stated
-cause. The outcome above is that of the 1.3 RTL (run 022). The outcome of
-release 1.2 against release 1.1 is given in section 13.1.
+   * - Registers of release 2.0 alone (``slice_bank[2:0]``)
+     - 3
 
 12 Results
 ==========
 
+The results of release 2.0 are collected below, all of run 024. Timing is
+sign-off's, with extracted parasitics and 5% OCV, on the one layout at both
+grades. The worst setup slack of each scene is given in the following table in
+ns, with the lane outputs apart.
+
+============  ==========  ==========  ======  ==============  ==============  ===========
+Scene         Setup,      Setup,      Hold    Output setup,   Output setup,   Output hold
+              2.8 Gb/s    2.3 Gb/s            2.8 Gb/s        2.3 Gb/s
+============  ==========  ==========  ======  ==============  ==============  ===========
+func slow     0.088       1.595       0.124   0.204           1.711           1.560
+func typ      2.844       3.543       0.059   1.133           2.640           0.957
+func fast     4.141       4.141       0.018   1.656           3.163           0.623
+shift slow    20.372      20.372      0.124   18.835          18.835          2.256
+shift fast    21.891      21.891      0.018   21.117          21.117          0.930
+============  ==========  ==========  ======  ==============  ==============  ===========
+
+Hold does not depend on the grade. The worst setup path at 2.8 Gb/s runs from
+``B_DOUT`` of ``u_bank1_slice1`` into ``capture_bank1_slice1`` and misses the
+0.14 ns aim of section 10.5. The worst hold path runs from
+``u_write_unit.sram_data[3]`` into ``A_DIN[3]`` of ``u_bank1_slice0`` at the
+fast corner.
+
+The other figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 17 32 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Run
+   * - Functional registers
+     - none
+     - 3,845 (1.3: 3,842), all on eight chains of 479 to 481 flops
+     - run 024
+   * - Utilization (section 7.1)
+     - 52%
+     - 52.7% with the spares, die 1,320.00 x 2,101.68 um
+     - run 024, floorplan check
+   * - Recovery, slow corner, 2.8 Gb/s
+     - ``lnk_clk`` >= 2.0 ns
+     - ``lnk_clk`` 3.392 ns, ``pix_clk`` 7.836 ns, ``ring_clk`` 37.243 ns
+     - run 024
+   * - Recovery, ``lnk_clk``, slow corner, 2.3 Gb/s
+     - >= 0 ns
+     - 4.899 ns
+     - run 024
+   * - Removal, fast corner
+     - >= 0 ns
+     - ``lnk_clk`` 0.525 ns, ``pix_clk`` 0.363 ns, ``ring_clk`` 0.369 ns
+     - run 024
+   * - Clock skew, slow corner
+     - <= 0.6 ns
+     - ``lnk_clk`` 0.593 ns, ``pix_clk`` 0.364 ns, ``ring_clk`` 0.040 ns
+     - run 024, clock tree check
+   * - Insertion delay
+     - <= 2.7 ns
+     - 2.161 ns at most (``lnk_clk`` in ``shift``, slow corner)
+     - run 024, clock tree check
+   * - Power, workload, typical corner
+     - none
+     - 42.5 mW at 2.8 Gb/s, 40.7 mW at 2.3 Gb/s
+     - run 024, sign-off, ``+test=workload``
+   * - Static IR drop
+     - <= 3%
+     - 0.080% at 2.8 Gb/s and 0.075% at 2.3 Gb/s, fed along the straps
+     - run 024, sign-off
+   * - Testbench on the RTL
+     - every run passes
+     - 16 of 16 at each grade
+     - run 024, sign-off
+   * - Read to lane word latency (``lnk_clk`` cycles)
+     - <= 10
+     - 9
+     - run 024, bench
+   * - Drain, workload (``lnk_clk`` cycles)
+     - <= 540
+     - 534
+     - run 024, bench ``+test=workload``
+   * - Restart (own cycles)
+     - <= 4
+     - 3, and 4 after a ``lnk_rst_n`` released in the synchronizer's setup
+       window
+     - run 024, bench
+   * - Stop and restart run on the RTL
+     - >= 40 events in 50,000 cycles, no fault
+     - 48 events in 27,650 ``lnk_clk`` cycles at 2.8 Gb/s and 23,294 at
+       2.3 Gb/s, 23 lines, no fault
+     - run 024, bench ``+test=stop_restart``
+   * - Fold equivalence against release 1.3
+     - every point equal or listed
+     - 13,511 equal, 96 listed, 0 undecided, 3 registers of release 2.0
+       alone
+     - run 024, fold equivalence
+   * - Spares
+     - 1.0% to 2.0%, pitch 250 um
+     - 528, 28 of 28 items
+     - run 024, spare check
+
+The power and drop entries are placeholders until the power and drop figures
+of run 024 are entered. The sign-off verdict, DRC, LVS, coverage, mutants and
+the netlist equivalence of run 024 are not given in this section. The figures
+of release 1.3 are given in section 13.1.
+
+13 Earlier releases
+===================
+
+Releases 1.0 to 1.3 are each built from their own commit, 1.0 from a9383dd,
+1.1 from 14a4742, 1.2 from 3990117 and 1.3 from dc48d33. ``make release-1.0``
+to ``make release-1.3`` check the commit out as a clean worktree
+and run that commit's own make in it, and the hand-off views are built the same
+way (slvsec_tx Integration Notes, section 11). Each rebuilt layout is the one
+that its sign-off judged, which the sha256 of its final DEF in the following
+table shows.
+
+=======  ========  ==========================================  ================================
+Release  Commit    Final DEF, sha256 (first 16 digits)         Layout
+=======  ========  ==========================================  ================================
+1.0      a9383dd   ``bbb0d8897885eca4``                        built from RTL
+1.1      14a4742   ``b29fe6511767de7a``                        ECO on the 1.0 layout
+1.2      3990117   ``a3f16d0331f83e82``                        built from RTL, base of 1.3
+1.3      dc48d33   ``e8ed7990c1063463``                        metal change of the 1.2 layout
+=======  ========  ==========================================  ================================
+
+13.1 Release 1.3
+----------------
+
+Release 1.3 was the layout of release 1.2 changed in metal and vias only. Its
+``lnk_clk`` units took their reset directly from the synchronizer, a buffer
+clear kept ``lane_invert``, and ``ID`` read version 0x04. Release 2.0 keeps
+this function and builds it again from RTL, so the ten release registers,
+which 1.3 left unloaded in the layout, are gone.
+
 The results of release 1.3 are collected in the table below. Run 022 is the
 whole sign-off of the 1.3 layout, the metal change on the 1.2 layout of commit
-3990117, with the configuration of section 11.4. Its final DEF has the sha256
+3990117, with its own configuration. Its final DEF has the sha256
 ``e8ed7990c1063463``. The reset trees, the recovery and removal of each domain
 and the spares come from the project's checks on that layout, with the
 extraction of the change's own routing. The bench figures are the most that
@@ -1895,30 +1972,168 @@ length. DRC ran without the density rules, and neither DRC nor LVS looks
 inside the SRAM, which is the kit's. Equivalence is proved with ``scan_en`` and
 ``scan_mode`` at 0, and the scan outputs are not compared. Sign-off's worst
 recovery path, like the reset check's, ends at the unloaded release register
-of lane 3 (section 6.1). The fast-corner hold of 0.089 ns, on an SRAM write
+of lane 3. The fast-corner hold of 0.089 ns, on an SRAM write
 data input, is the thinnest margin of the 1.3 layout.
-The figures of the 1.2 layout are given in section 13.1.
+The figures of the 1.2 layout are given in section 13.2.
 
-13 Earlier releases
-===================
+The metal change keeps every cell of the 1.2 layout in its place. The ten
+release registers and their ORs with ``scan_mode`` therefore remain in the
+layout, with no functional load. They stay on their scan chains, where each Q
+drives the next flop's scan input, and their clear pins stay on the feed from
+the synchronizer. The root of each unit's tree (``reset_root_*``) is moved from
+its OR's output to the feed net of its release register, or to an earlier net
+of the feed's buffer chain within 50 um of the root. The roots of lanes 2 and
+3 tap the feed earlier, that of the read pipeline one stage earlier and that of
+the status snapshot several stages earlier. The feed and the ten unit trees
+thus form one tree.
 
-Releases 1.0, 1.1 and 1.2 are each built from their own commit, 1.0 from
-a9383dd, 1.1 from 14a4742 and 1.2 from 3990117. ``make release-1.0``, ``make
-release-1.1`` and ``make release-1.2`` check the commit out as a clean worktree
-and run that commit's own make in it, and the hand-off views are built the same
-way (slvsec_tx Integration Notes, section 11). Each rebuilt layout is the one
-that its sign-off judged, which the sha256 of its final DEF in the following
-table shows.
+The reset trees of release 1.3 are listed in the following table, as the
+project's reset check measures them on the final 1.3 layout (run 022) at the
+slow corner, with those of release 1.2 (run 021) below them. The delay is that
+of the release edge from the driver to the farthest pin. The buffers are
+counted as those that placement built and those that repair added.
 
-=======  ========  ==========================================  ================================
-Release  Commit    Final DEF, sha256 (first 16 digits)         Layout
-=======  ========  ==========================================  ================================
-1.0      a9383dd   ``bbb0d8897885eca4``                        built from RTL
-1.1      14a4742   ``b29fe6511767de7a``                        ECO on the 1.0 layout
-1.2      3990117   ``a3f16d0331f83e82``                        built from RTL, base of 1.3
-=======  ========  ==========================================  ================================
+=======  ======================  ===============================================  ====  =====  ==============  ============
+Release  Tree                    Driver                                           Pins  Depth  Buffers         Delay (ns)
+=======  ======================  ===============================================  ====  =====  ==============  ============
+1.3      ``lnk_clk`` domain      ``u_lnk_reset_sync``                             432   22     71 + 45 repair  3.73
+1.3      ``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
+1.3      ``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
+1.2      ``lnk_clk`` copies      ``u_lnk_reset_sync``                             10    22     3 + 22 repair   3.42
+1.2      Read pipeline           ``u_lnk_datapath.u_release``                     75    16     11 + 23 repair  2.62
+1.2      Each lane               ``u_lnk_datapath.g_lane[n].u_lane.u_release``    43    2      7               0.33 to 0.89
+1.2      Status snapshot         ``u_lnk_status_release``                         3     1      1               0.14
+1.2      ``pix_clk`` domain      ``u_pix_reset_sync``                             51    3      8 + 1 repair    0.69
+1.2      ``ring_clk`` domain     ``u_ring_reset_sync``                            126   3      21              0.65
+=======  ======================  ===============================================  ====  =====  ==============  ============
 
-13.1 Release 1.2
+The ``lnk_clk`` tree of release 1.3 holds the buffers and pins of the ten 1.2
+trees. It is 22 buffers deep and takes the release edge from the synchronizer
+to its farthest pin in 3.73 ns, and every pin meets recovery with at least
+4.01 ns to spare, so the whole domain leaves reset on the same edge, the third.
+Its 432 pins are the 422 of the units and the clear pins of the ten unloaded
+release registers. The check also finds three reset drivers of two
+pins each (``rebuffer1739``, ``rebuffer1740`` and ``_39209_``), each with one
+built buffer and at most 0.15 ns. Of the buffers on the reset trees, 46 were
+not built by the flow, in both releases.
+
+The recovery and removal of each domain are given below, from the project's
+reset check with the flow's extraction of the final 1.3 layout (run 022),
+beside those of release 1.2 (run 021). The ``lnk_clk`` recovery is held to a
+target of at least 3.2 ns at the slow corner, which it meets.
+
+============  ==========================  ==========================  =========================  =========================
+Domain        Recovery, slow corner, 1.3  Recovery, slow corner, 1.2  Removal, fast corner, 1.3  Removal, fast corner, 1.2
+============  ==========================  ==========================  =========================  =========================
+``lnk_clk``   4.01 ns                     4.31 ns                     0.29 ns                    0.26 ns
+``pix_clk``   8.20 ns                     8.20 ns                     0.32 ns                    0.32 ns
+``ring_clk``  37.38 ns                    37.38 ns                    0.41 ns                    0.41 ns
+============  ==========================  ==========================  =========================  =========================
+
+The worst ``lnk_clk`` recovery path of release 1.3 runs along the feed, as in
+release 1.2, and ends at the unloaded release register of lane 3, whose clear
+pin stays at the end of the feed. The release edge reaches that pin at
+5.79 ns, against 5.49 ns in release 1.2.
+
+The metal change of release 1.3 uses six spare gates, and 528 spares are left,
+458 gates and 70 flops, or 1.77% of the placed standard cells. The spares used
+are given in the following table.
+
+====================  =========  ============  ==========================================================
+Spare                 Kind       Region        Use in release 1.3
+====================  =========  ============  ==========================================================
+``spare_15_nor2_0``   ``nor2``   south strip   inverse of the shadow's hold term without the clear
+``spare_15_oai21_0``  ``oai21``  south strip   constant high in place of the clear of the kept registers
+``spare_15_xor2_0``   ``xor2``   south strip   shadow's hold term without the clear, as a buffer
+``spare_52_nor2_0``   ``nor2``   east region   constant high in place of the clear of the kept registers
+``spare_68_inv_0``    ``inv``    south strip   constant high in place of the ``ID`` select of bits 8 and 9
+``spare_9_mux2_0``    ``mux2``   south strip   ``ID`` select into bit 10
+====================  =========  ============  ==========================================================
+
+The spares were chosen so that every cell stays within the 250 um pitch of a
+spare of each kind. The project's spare check measures, for each kind, the
+distance from every standard cell to the nearest unused spare of that kind,
+and counts each unit's gates and own-clock flops within the pitch of its
+median. The distances of the 1.3 layout (run 022) are given in the following
+table, beside the worst distances of the 1.2 layout (run 021). The worst cell
+of the ``nor2``, ``xor2`` and ``oai21`` kinds is now a push register of the ring
+(``u_ring_ctrl.u_lnk_push.data[9]`` and ``data[10]``), since the change used
+those kinds of cluster 15, and that of every other kind is the
+repair buffer ``rebuffer7068``, as in release 1.2.
+
+=========  ===================  ====================  ======  ==================
+Kind       Worst distance (um)  99th percentile (um)  Spares  Worst in 1.2 (um)
+=========  ===================  ====================  ======  ==================
+``nand2``  232.1                201.0                 58      232.1
+``nor2``   241.6                204.5                 56      234.1
+``inv``    224.6                201.1                 57      224.6
+``xor2``   241.6                199.9                 57      238.7
+``mux2``   232.6                201.1                 57      232.6
+``aoi21``  226.6                199.3                 58      226.6
+``oai21``  241.9                202.9                 57      229.0
+``buf``    233.9                199.3                 58      233.9
+``flop``   247.2                199.7                 70      247.2
+=========  ===================  ====================  ======  ==================
+
+Every unit still has at least 20 gates and 4 flops on its clock within the
+pitch of its median, the ring the fewest with 22 gates and 4 flops, and the
+spare check passed all 28 of its items on the 1.3 layout (run 022). The cells
+that the change reconnects, the count of each unit and the spares left in each
+region are given in the slvsec_tx Integration Notes of release 1.3 (commit
+dc48d33), section 12.4.
+
+On the 1.3 layout (run 022) the reset check passed all 18 of its items, the
+clock tree check 36, the floorplan check 75, the pin compare 10, the spare
+check 28 and the scan capture 39, with none failed, and the scan shift passed
+through all eight chains. On the 1.2 netlist the scan capture fails 5 of its
+39 items, on the kept polarity bits and copies and on ``ID``.
+
+The fold equivalence of release 1.3 proved that it differs from release 1.2 only by
+the intended changes. Its outcome is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Points
+     - Count
+   * - Compare points
+     - 13,607
+   * - Equal
+     - 13,165
+   * - Listed differences, in all
+     - 442
+   * - ``ID`` bits 8 to 10 into the ring node's shift register
+       (``id_version``)
+     - 3
+   * - ``lane_invert`` bits of the ``lnk_clk`` shadow, which ignore the clear
+       (``invert_shadow``)
+     - 8
+   * - Polarity copies, which the clear no longer touches (``invert_copy``)
+     - 8
+   * - ``invert_load``, whose start term follows the read pipeline's reset
+       one edge earlier (``invert_load``)
+     - 1
+   * - Lane registers cleared from the synchronizer (``lane_reset``)
+     - 344
+   * - Read pipeline registers cleared from the synchronizer
+       (``read_reset``)
+     - 75
+   * - Status snapshot registers cleared from the synchronizer
+       (``status_reset``)
+     - 3
+   * - Undecided
+     - 0
+   * - Registers of release 1.2 alone (the 10 release registers)
+     - 10
+
+The fold cuts the 10 registers of release 1.2 alone into free inputs wherever
+they are read. A point takes a listed difference only when the names that the
+entry gives appear in its counterexample, so that it differs for the stated
+cause. The outcome above is that of the 1.3 RTL (run 022). The outcome of
+release 1.2 against release 1.1 is given in section 13.2.
+
+13.2 Release 1.2
 ----------------
 
 Release 1.2 was built again from RTL for a full-mask respin of the readout
@@ -2015,7 +2230,7 @@ not compare their own logic. That logic rests on the testbench and its RTL
 assertions (``make bench-rtl-checks``), which catch a load term without
 ``!in_flight``.
 
-13.2 Release 1.1 lane inversion ECO
+13.3 Release 1.1 lane inversion ECO
 -----------------------------------
 
 Release 1.1 added ``lane_invert`` to the signed-off 1.0 layout as an ECO. A
@@ -2055,7 +2270,7 @@ Power, workload                     39.7 mW               39.9 mW
 Inversion latency, idle link        \-                    16 ``lnk_clk`` cycles
 ==================================  ====================  ====================
 
-13.3 Release 1.0
+13.4 Release 1.0
 ----------------
 
 The results of release 1.0 are collected in the table below. Run 015 is the

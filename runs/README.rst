@@ -43,7 +43,12 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 020    release 1.2 from RTL          sign-off      1.32    0      0.17   0         0      494,281
 021    review fixes of 1.2           sign-off      1.28    0      0.30   0         0      495,712
 022    release 1.3 metal change      sign-off      1.28    0      0.30   0         0      495,712
+023    release 1.3 at 140 MHz        timing        -0.23   -18.5  0.30   \-        \-     495,712
+024    release 2.0 at 140 MHz        sign-off      0.09    0      0.12   0         0      497,499
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
+
+Runs 023 and 024 give ``lnk_clk`` at 140 MHz; run 024's layout gives
+1.60 ns of setup slack at 115 MHz.
 
 Runs 004 and 006 are the same run, on a build-only copy of the
 functional constraints that bounds the new ``clear_taken`` crossing.
