@@ -508,7 +508,12 @@ bench-baseline:
 mutant-proof:
 	tests/mutants/access_valid_proof.sh $(NETCHECK)/access_valid_proof
 
-.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof
+# The bench with a link clock stop in every frame blanking (a listed miss, not
+# in CI or sign-off), failing while a stop at a line's commit holds the line over it
+stop-at-commit:
+	THREADS=$(THREADS) python3 tests/stop_at_commit.py --work $(NETCHECK)/stop_at_commit
+
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit
 
 .PHONY: test model bench ci
 
