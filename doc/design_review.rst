@@ -567,10 +567,10 @@ The findings and their fixes are given in the table below.
        and the line it brings. The locked bench does not stop the clock at a
        commit, and sign-off takes the drain from the workload run, which has
        no stop. Listed in the README.
-     - Review simulation with the bench's copy (not in the project); a bench
-       case that raises ``lnk_stop_req`` within two edges of a commit and
-       asserts no acknowledge while a committed line is unsent is still to
-       be written
+     - ``make stop-at-commit``, the bench with a clock stop in every frame
+       blanking, which fails on seeds 7 and 10 (542 cycles) and passes on
+       seeds 1 to 3, a listed miss; it is in neither CI nor ``make
+       signoff``
    * - T2
      - The SRAM read path reaches 0.088 ns of setup slack at 140 MHz at
        sign-off (run 024), short of the aim of 0.14 ns. With the SRAM's

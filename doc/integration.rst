@@ -287,8 +287,8 @@ grade.
      - 1.711 ns
      - run 024
    * - Lane words, hold
-     - 0.623 ns
-     - 0.623 ns
+     - 0.656 ns
+     - 0.656 ns
      - run 024
    * - ``lnk_clk`` recovery, slow corner
      - 3.392 ns
@@ -296,22 +296,32 @@ grade.
      - run 024
    * - ``lnk_clk`` removal, fast corner
      - 0.525 ns
-     - not reported
+     - 0.525 ns
      - run 024
    * - ``pix_clk`` recovery and removal
      - 7.836 ns, 0.363 ns
-     - not reported
+     - 7.836 ns, 0.363 ns
      - run 024
    * - ``ring_clk`` recovery and removal
      - 37.243 ns, 0.369 ns
-     - not reported
+     - 37.243 ns, 0.369 ns
+     - run 024
+   * - Pixel bus, setup and hold
+     - 2.414 ns, 0.780 ns
+     - 2.414 ns, 0.780 ns
+     - run 024
+   * - Ring inputs, setup and hold
+     - 19.919 ns, 0.805 ns
+     - 19.919 ns, 0.805 ns
+     - run 024
+   * - Ring outputs, setup and hold
+     - 20.887 ns, 0.623 ns
+     - 20.887 ns, 0.623 ns
      - run 024
 
-The inputs of the pixel bus and the ring were not reported on their own in
-run 024. They lie within the worst slacks of the ``func`` mode, at least
-0.088 ns of setup at 2.8 Gb/s and 0.018 ns of hold, and their clocks do not
-change with the grade. The figures of release 1.0 (run 015) are given in the
-Integration Notes of release 1.0 (commit a9383dd), section 6.
+Only the lane words' setup and the ``lnk_clk`` recovery change with the
+grade. The figures of release 1.0 (run 015) are given in the Integration
+Notes of release 1.0 (commit a9383dd), section 6.
 
 7 Resets
 ========

@@ -65,7 +65,7 @@ Figure                                        Target             2.8 Gb/s (run 0
 ============================================  =================  ===============================  ===============================
 Setup, slow corner, ``func`` / ``shift``      >= 0 ns            0.088 / 18.835 ns                1.595 / 18.835 ns
 Hold, slow / fast corner                      >= 0 ns            0.124 / 0.018 ns                 0.124 / 0.018 ns
-Lane word setup / hold at the PHY             >= 0 ns            0.204 / 0.623 ns                 1.711 / 0.623 ns
+Lane word setup / hold at the PHY             >= 0 ns            0.204 / 0.656 ns                 1.711 / 0.656 ns
 Recovery, slow corner, ``lnk_clk``            >= 2.0 ns          3.392 ns                         4.899 ns
 Removal, fast corner                          >= 0 ns            0.363 ns                         0.363 ns
 Clock skew, ``lnk`` / ``pix`` / ``ring``      <= 0.6 ns          0.593 / 0.364 / 0.040 ns         same layout
@@ -84,7 +84,7 @@ The setup aim of 0.14 ns at 140 MHz is missed on the SRAM read path, which
 the SRAM's clock-to-output and the skew limit bound (slvsec_tx Design
 Review, finding T2). A stop request at a line's commit can hold the line
 over the clock stop, past the drain limit, as in every earlier release
-(finding T1).
+(finding T1); ``make stop-at-commit`` shows it and fails.
 
 4 Build and views
 =================

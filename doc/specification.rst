@@ -1307,7 +1307,7 @@ at 2.3 Gb/s, where the 2.7 ns insertion limit binds first. At 2.8 Gb/s,
 the lane word registers must sit early in the ``lnk_clk`` band.
 
 The 2.0 layout has 0.204 ns of output setup at 2.8 Gb/s and 1.711 ns at
-2.3 Gb/s at the slow corner, and 0.623 ns of output hold at the fast corner
+2.3 Gb/s at the slow corner, and 0.656 ns of output hold at the fast corner
 (run 024). No lane branch had to be shortened. A branch shortened by D at the
 slow corner costs about 0.39 D of hold at the fast corner.
 
@@ -1669,7 +1669,7 @@ alone, and the fold cuts them into free inputs wherever they are read.
 The results of release 2.0 are collected below, all of run 024. Timing is
 sign-off's, with extracted parasitics and 5% OCV, on the one layout at both
 grades. The worst setup slack of each scene is given in the following table in
-ns, with the lane outputs apart.
+ns, with the output ports apart.
 
 ============  ==========  ==========  ======  ==============  ==============  ===========
 Scene         Setup,      Setup,      Hold    Output setup,   Output setup,   Output hold
