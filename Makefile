@@ -54,9 +54,10 @@ export FLOW_ECO_PARASITICS := $(ECO_PARASITICS)
 .PHONY: all synth floorplan place cts grt route eco gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-# The released layout: release 2.0, the flow's layout of this checkout,
-# signed off at both speed grades
-all: gds picture route-picture spare-picture
+# The released layout: release 2.1, the metal change of eco/metal.mk on
+# the 2.0 layout, signed off at both speed grades. The flow's own layout of
+# this checkout's RTL (make gds) is built only as far as CI takes it.
+all: metal
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -180,13 +181,13 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of release 2.0's final layout for the die, each file listed in the
+# Views of release 2.1's final layout for the die, each file listed in the
 # summary with its size and the command that made it. Timing reports and
 # constraints come for both speed grades.
-RELEASE         := 2.0
-HANDOFF_BUILD   := $(BUILD)
+RELEASE         := 2.1
+HANDOFF_BUILD   := build/metal
 HANDOFF_DESIGN  := design.json
-HANDOFF_CONFIG  := $(DESIGN)-140
+HANDOFF_CONFIG  := $(DESIGN)-metal-140
 HANDOFF_COMMAND := make handoff
 
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
@@ -320,7 +321,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 .PHONY: handoff doc-pins
 
 # ----------------------------------------------------------------------
-# Releases 1.0 to 1.3
+# Releases 1.0 to 2.0
 # ----------------------------------------------------------------------
 
 # Each release is built from its own commit, in a worktree under
@@ -330,11 +331,13 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # while the 1.0 hand-off of its own commit extracts the layout itself.
 # Release 1.3 is the metal change of the 1.2 layout, whose commit builds
 # 1.2 again in a worktree inside its own, and its hand-off takes sign-off's
-# extraction of the changed layout.
+# extraction of the changed layout. Release 2.0 is the flow's layout of its
+# commit, and its hand-off takes sign-off's extraction at 140 MHz.
 RELEASE_1_0   := a9383dd
 RELEASE_1_1   := 14a4742
 RELEASE_1_2   := 3990117
 RELEASE_1_3   := dc48d33
+RELEASE_2_0   := 68f7bf7
 RELEASE_BUILD  = THREADS=$(THREADS) flow/release_build.sh
 
 # Final DEF of each release and the sha256 that its sign-off judged
@@ -342,10 +345,12 @@ RELEASE_1_0_DEF    := build/releases/1.0/build/flow/final/$(DESIGN).def
 RELEASE_1_1_DEF    := build/releases/1.1/build/lane_invert/final/$(DESIGN).def
 RELEASE_1_2_DEF    := build/releases/1.2/build/flow/final/$(DESIGN).def
 RELEASE_1_3_DEF    := build/releases/1.3/build/metal/final/$(DESIGN).def
+RELEASE_2_0_DEF    := build/releases/2.0/build/flow/final/$(DESIGN).def
 RELEASE_1_0_SHA256 := bbb0d8897885eca41cfb9af7a8b047bec73774b6c0eaeed86c7779bf49e1e991
 RELEASE_1_1_SHA256 := b29fe6511767de7a955125004daa737ac2e8541c4640c71ca6602e2b0a7955c0
 RELEASE_1_2_SHA256 := a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658
 RELEASE_1_3_SHA256 := e8ed7990c1063463fd830b33848a74571f35be75c6180100991fbdb1aa979b05
+RELEASE_2_0_SHA256 := ec5d29d56d24513ca0cb4342541d5a8591021c520a9db316bc8fcd8f3540b5e0
 
 release_check = @test "$$(sha256sum < $(RELEASE_$(1)_DEF) | cut -d' ' -f1)" = $(RELEASE_$(1)_SHA256) \
     || { echo "$(RELEASE_$(1)_DEF) is not the layout that the sign-off of release $(subst _,.,$(1)) judged"; exit 1; }
@@ -378,6 +383,13 @@ release-1.3:
 handoff-1.3: release-1.3
 	$(RELEASE_BUILD) 1.3 $(RELEASE_1_3) metal-parasitics handoff
 
+release-2.0:
+	$(RELEASE_BUILD) 2.0 $(RELEASE_2_0) gds
+	$(call release_check,2_0)
+
+handoff-2.0: release-2.0
+	$(RELEASE_BUILD) 2.0 $(RELEASE_2_0) parasitics-140 handoff
+
 # The pin table of release 1.0 in checks/, generated from its final layout and committed
 PIN_REFERENCE := checks/pins_1_0.csv
 
@@ -385,7 +397,14 @@ pin-reference: release-1.0
 	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 pin-reference
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 \
+        handoff-2.0 pin-reference
+
+# ----------------------------------------------------------------------
+# Release 2.1, the metal change on the 2.0 layout
+# ----------------------------------------------------------------------
+
+include eco/metal.mk
 
 # ----------------------------------------------------------------------
 # Checks
@@ -396,12 +415,13 @@ pin-reference: release-1.0
 # open supply pin.
 ci-flow: place picture
 
-# The own checks judge the released layout, that of release 2.0, with the
-# drop from the cell powers of the 140 MHz grade
-CHECK_BUILD  := $(BUILD)
+# The own checks judge the released layout, that of release 2.1, with the
+# drop from the cell powers of the 140 MHz grade. Its scan chains are those
+# that the 2.0 base stitched.
+CHECK_BUILD  := $(METAL_BUILD)
 CHECK_FINAL  := $(CHECK_BUILD)/final/$(DESIGN)
-CHECK_CHAINS := $(BUILD)/place/scan_chains.rpt
-CHECK_CONFIG := signoff/$(DESIGN)-140.toml
+CHECK_CHAINS := $(BASE_BUILD)/place/scan_chains.rpt
+CHECK_CONFIG := signoff/$(DESIGN)-metal-140.toml
 CHECK_POWER  := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/power/instances.tsv
 
 # Clock trees and reset timing in every scene, and no TopMetal2
@@ -410,12 +430,12 @@ check-layout: $(CHECK_FINAL).gds
 	FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/reset_timing.tcl
 	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_FINAL).gds
 
-# The sign-off command on release 2.0 at both grades, one run after the
+# The sign-off command on release 2.1 at both grades, one run after the
 # other, then the project's own checks of what it does not measure. Every
 # part runs, and any failure fails the target.
-SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)-140.toml
+SIGNOFF_CONFIGS := signoff/$(DESIGN)-metal-140.toml signoff/$(DESIGN)-metal.toml
 
-signoff: gds
+signoff: metal synth
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j 8 || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

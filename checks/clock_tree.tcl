@@ -150,6 +150,18 @@ foreach root {pix lnk ring} {
     if {$root in {pix lnk}} {
         result [expr {$srams == 6}] "$root tree reaches all six SRAM clock pins ($srams)"
     }
+
+    # Spare flops are sinks like any other. Those that a metal change took
+    # are named, so that the window above is seen to hold them.
+    foreach sink $sinks {
+        lassign $sink arrival pin
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+        if {![string match spare_* [$inst getName]] || [[$inst findITerm Q] getNet] eq "NULL"} {
+            continue
+        }
+        puts [format "      used spare flop %s at %.3f ns, %.3f after the earliest and %.3f before the latest" \
+            [$inst getName] $arrival [expr {$arrival - [lindex $first 0]}] [expr {[lindex $last 0] - $arrival}]]
+    }
 }
 
 # ----------------------------------------------------------------------

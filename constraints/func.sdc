@@ -145,8 +145,11 @@ set_false_path -hold                           -from [get_ports lnk_stop_req] -t
 
 # Gray line pointers change one bit a line. Their bits must reach the far
 # synchronizer within one period of the faster clock of the pair, so that
-# no two successive codes can be seen mixed.
-set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_write_unit.wr_ptr*]   -to [get_cells u_read_handoff.u_wr_ptr_sync.stage1*]
+# no two successive codes can be seen mixed. The write pointer is held to
+# 3.5 ns, because the clock stop acknowledge counts on seeing it move
+# before the delayed writing level falls, which takes under 2 lnk_clk
+# periods less one pix_clk period (4.28 ns at 140 MHz).
+set_max_delay 3.5         -ignore_clock_latency -from [get_cells u_write_unit.wr_ptr*]   -to [get_cells u_read_handoff.u_wr_ptr_sync.stage1*]
 set_false_path -hold                           -from [get_cells u_write_unit.wr_ptr*]   -to [get_cells u_read_handoff.u_wr_ptr_sync.stage1*]
 set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_read_handoff.rd_ptr*] -to [get_cells u_write_unit.u_rd_ptr_sync.stage1*]
 set_false_path -hold                           -from [get_cells u_read_handoff.rd_ptr*] -to [get_cells u_write_unit.u_rd_ptr_sync.stage1*]
@@ -157,6 +160,12 @@ set_max_delay $pix_period -ignore_clock_latency -from [get_cells u_read_handoff.
 set_false_path -hold                           -from [get_cells u_read_handoff.clear_req*] -to [get_cells u_write_unit.u_clear_req_sync.stage1*]
 set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_write_unit.clear_ack*]   -to [get_cells u_read_handoff.u_clear_ack_sync.stage1*]
 set_false_path -hold                           -from [get_cells u_write_unit.clear_ack*]   -to [get_cells u_read_handoff.u_clear_ack_sync.stage1*]
+
+# The writing level is high for a whole line and falls before the write
+# pointer moves, so it is bounded to one lnk_clk period like a level.
+set writing_stage1 [get_cells -of_objects [get_pins -of_objects [get_nets u_read_handoff.u_line_writing_sync.stage1] -filter "direction == output"]]
+set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_write_unit.line_writing*] -to $writing_stage1
+set_false_path -hold                           -from [get_cells u_write_unit.line_writing*] -to $writing_stage1
 
 # Bank metadata is loaded on the commit edge with the write pointer, and
 # the link side reads it only after the pointer has passed its two-flop

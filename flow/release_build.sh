@@ -11,6 +11,8 @@
 #   gds          make gds, the flow's layout of that commit
 #   parasitics   the sign-off command's extraction of that layout alone,
 #                which the 1.1 ECO starts from
+#   parasitics-140
+#                the same at 140 MHz, which the 2.0 hand-off takes
 #   eco          make eco, the 1.1 ECO's layout
 #   eco-parasitics
 #                the sign-off command's extraction of the ECO's layout
@@ -60,6 +62,8 @@ for step in "$@"; do
             make -C "$dir" --no-print-directory THREADS="$threads" "$step" ;;
         parasitics)
             (cd "$dir" && signoff run signoff/slvsec_tx.toml --only parasitics -j "$threads") ;;
+        parasitics-140)
+            (cd "$dir" && signoff run signoff/slvsec_tx-140.toml --only parasitics -j "$threads") ;;
         eco-parasitics)
             (cd "$dir" && signoff run signoff/slvsec_tx-lane_invert.toml --only parasitics -j "$threads") ;;
         metal-parasitics)

@@ -50,6 +50,11 @@ from   = ["u_read_handoff.clear_req*", "u_write_unit.clear_ack*"]
 reason = "request and acknowledge levels of the buffer clear"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_write_unit.line_writing"]
+reason = "level that is high while a line is being written, taken by the clock stop acknowledge through a two-flop synchronizer and two delay registers"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_write_unit.meta_bank*"]
 reason = "bank metadata is loaded at the commit with the write pointer and read only while the synchronized pointer shows its line ready"
