@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# fold_equivalence.sh    Release 2.0 RTL against release 1.3's
+# fold_equivalence.sh    Release 2.1 RTL against release 2.0's
 # ----------------------------------------------------------------------
 set -euo pipefail
 
@@ -47,8 +47,8 @@ fail() {
 if [[ $self_test -eq 1 ]]; then
     cases=(
         "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
-        "stale|rtl/lnk_datapath.sv|s/\.bank          (slice_bank)/.bank          ({3{packet_bank}})/|added 'u_lnk_datapath\.u_read\.slice_bank\[[0-2]\]': 0 registers, 3 listed"
-        "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 1.3 alone: u_lnk_datapath.raw10"
+        "stale|rtl/ring_regs.sv|s/16'h5EC0, 8'h05,/16'h5EC0, 8'h04,/|stale entry id_version: no point of"
+        "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.0 alone: u_lnk_datapath.raw10"
     )
     verdict=0
     for entry in "${cases[@]}"; do
