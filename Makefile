@@ -559,7 +559,7 @@ $(NETCHECK)/final/$(DESIGN).v: $(CHECK_FINAL).odb checks/placed_netlist.tcl
 equivalence: $(NETCHECK)/placed/$(DESIGN).v
 	$(CHECK_EQUIVALENCE) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
 
-# The 2.0 RTL against release 1.3's RTL, register by register in
+# The 2.1 RTL against release 2.0's RTL, register by register in
 # functional mode. The command comes from tools/tools.mk, and the target
 # fails while it is not set there.
 fold-equivalence:
@@ -591,17 +591,27 @@ scan-shift: $(SCAN_NETLIST)
 	THREADS=$(THREADS) python3 checks/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
 	    --work $(NETCHECK)/scan
 
-xstate:
-	THREADS=$(THREADS) python3 checks/xstate.py --work $(NETCHECK)/xstate
+# The four-state simulation with the ring released 1 us before the other
+# two resets, together with them, and 1 us after them
+XSTATE_LEADS := 1000 0 -1000
 
-# The same simulation with every reset released at once, against the
-# power-up order, which leaves the lanes' polarity and so lane_word unknown
-xstate-selftest:
+xstate:
+	status=0; \
+	for lead in $(XSTATE_LEADS); do \
+	    echo "== ring_rst_n released $$lead ns ahead of pix_rst_n and lnk_rst_n"; \
+	    THREADS=$(THREADS) python3 checks/xstate.py --ring-lead-ns $$lead --work $(NETCHECK)/xstate_$$lead || status=1; \
+	done; \
+	exit $$status
+
+# The same simulation of release 2.0's RTL, built from its commit, with
+# every reset released at once, which leaves the lanes' polarity and so
+# lane_word unknown there
+xstate-selftest: metal-base
 	@mkdir -p $(NETCHECK)
-	@THREADS=$(THREADS) python3 checks/xstate.py --ring-lead-ns 0 --work $(NETCHECK)/xstate_selftest \
+	@THREADS=$(THREADS) python3 checks/xstate.py --rtl-root build/releases/2.0 --work $(NETCHECK)/xstate_selftest \
 	    > $(NETCHECK)/xstate_selftest.log 2>&1; status=$$?; cat $(NETCHECK)/xstate_selftest.log; \
 	if [ $$status -ne 0 ] && grep -q '^lane_word known .*FAIL' $(NETCHECK)/xstate_selftest.log; then \
-	    echo "xstate self-test: PASS, the check fails on lane_word with every reset released at once"; \
+	    echo "xstate self-test: PASS, the check fails on lane_word of release 2.0 with every reset released at once"; \
 	else \
 	    echo "xstate self-test: FAIL, the check did not fail on lane_word"; exit 1; \
 	fi

@@ -267,6 +267,23 @@ def bench_tests(design_path):
     return names
 
 
+def named_points(report):
+    reasons = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+    if len(reasons) != 1:
+        raise CheckError(f"the sweep gives {len(reasons)} lists of points left, not one")
+    objects = reasons[0]["objects"]
+    if reasons[0]["objects_count"] != len(objects):
+        raise CheckError(f"the sweep lists {len(objects)} of its {reasons[0]['objects_count']} points left")
+    names, unparsed = set(), []
+    for item in objects:
+        kind, _, point = item.partition(" ")
+        if kind == "differs" and point:
+            names.add(plain_name(point))
+        else:
+            unparsed.append(item)
+    return names, unparsed
+
+
 def match_point(table, point, leaves):
     def found(match, names):
         names = names if isinstance(names, list) else [names]
@@ -294,6 +311,7 @@ def judge(args):
 
     if report["verdict"] == "EQUIVALENT":
         failing, undecided, unmatched, open_points = [], 0, [], []
+        named, unparsed = set(), []
     else:
         if "diagnosis" not in report:
             raise CheckError(f"{args.report}: {report['verdict']} with no diagnosis")
@@ -304,6 +322,18 @@ def judge(args):
         open_points = diagnosis["open"]
         if diagnosis["failing_found"] != len(failing):
             problems.append(f"{diagnosis['failing_found']} points differ, {len(failing)} of them reported")
+        named, unparsed = named_points(report)
+
+    # The diagnosis pairs registers by behaviour as well as by name, and it
+    # was seen to leave out a point that differs under the names alone.
+    diagnosed = {plain_name(point["golden"]) for point in failing}
+    uncaused = named - diagnosed
+    for item in unparsed:
+        problems.append(f"unparsed point of the sweep: {item}")
+    for name in sorted(uncaused):
+        problems.append(f"{name} differs under the pairs of names, with no counterexample in the diagnosis")
+    for name in sorted(diagnosed - named):
+        problems.append(f"{name} differs in the diagnosis alone, not under the pairs of names")
 
     compared = report["designs"][0]["compare_points"]["common"]
     for design in report["designs"]:
@@ -334,7 +364,7 @@ def judge(args):
     for register in unmatched:
         problems.append(f"register without partner: {register}")
     for entry in table["differs"]:
-        if not found[entry["name"]]:
+        if not found[entry["name"]] and not any(re.fullmatch(entry["point"], name) for name in uncaused):
             problems.append(f"stale entry {entry['name']}: no point of '{entry['point']}' differs")
 
     legend = [f"# {entry['name']}: {entry['reason']}" for entry in table["differs"]]

@@ -68,23 +68,39 @@ module xstate_tb;
     // Reset
     // ------------------------------------------------------------------------
 
-    // The ring leaves reset first, so that its push after a clear gives the
-    // link domain its lane polarity, which no clear or reset initializes.
-    real reset_ns     = 600.0;
-    real ring_lead_ns = 1000.0;
-    bit  watching     = 1'b0;
+    // ring_lead_ns releases the ring that long before the other two, or
+    // after them when negative. The lane words are watched only from the
+    // polarity bound after the last release, since no reset or clear
+    // initializes the link domain's polarity and the ring's first push
+    // sets it.
+    real reset_ns       = 600.0;
+    real ring_lead_ns   = 0.0;
+    real polarity_ns    = 600.0;
+    bit  watching       = 1'b0;
+    bit  watching_lanes = 1'b0;
 
     initial begin
         void'($value$plusargs("reset_ns=%f", reset_ns));
         void'($value$plusargs("ring_lead_ns=%f", ring_lead_ns));
+        void'($value$plusargs("polarity_ns=%f", polarity_ns));
         #(reset_ns);
-        ring_rst_n = 1'b1;
-        #(ring_lead_ns);
-        pix_rst_n  = 1'b1;
-        lnk_rst_n  = 1'b1;
-        watching   = 1'b1;
+        if (ring_lead_ns >= 0.0) begin
+            ring_rst_n = 1'b1;
+            #(ring_lead_ns);
+            pix_rst_n  = 1'b1;
+            lnk_rst_n  = 1'b1;
+        end else begin
+            pix_rst_n  = 1'b1;
+            lnk_rst_n  = 1'b1;
+            #(-ring_lead_ns);
+            ring_rst_n = 1'b1;
+        end
+        watching = 1'b1;
+        #(polarity_ns);
+        watching_lanes = 1'b1;
         #(WATCH_NS);
-        watching   = 1'b0;
+        watching       = 1'b0;
+        watching_lanes = 1'b0;
         report();
         $finish;
     end
@@ -115,6 +131,8 @@ module xstate_tb;
     always @(negedge lnk_clk) begin
         if (watching) begin
             note(STOP_ACK, !$isunknown(lnk_stop_ack), $sformatf("lnk_stop_ack = %b", lnk_stop_ack));
+        end
+        if (watching_lanes) begin
             note(LANE_WORD, !$isunknown(lane_word), "lane_word holds x or z");
             for (int lane = 0; lane < LANES; lane++) begin
                 logic [19:0] word;
