@@ -58,7 +58,9 @@
       "+test=markers +seed=1",
       "+test=review +seed=1",
       "+test=scan_capture +seed=1",
-      "+test=lane_invert +seed=1"
+      "+test=lane_invert +seed=1",
+      "+test=stop_at_commit +seed=7",
+      "+test=reset_order +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
