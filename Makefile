@@ -455,6 +455,10 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory scan-capture || status=1; \
 	$(MAKE) --no-print-directory fold-equivalence || status=1; \
 	$(MAKE) --no-print-directory bench-rtl-checks || status=1; \
+	$(MAKE) --no-print-directory stop-at-commit || status=1; \
+	$(MAKE) --no-print-directory reset-order || status=1; \
+	$(MAKE) --no-print-directory bench-netlists || status=1; \
+	$(MAKE) --no-print-directory mutant-catch || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
 	$(MAKE) --no-print-directory ir-feed || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
@@ -528,12 +532,38 @@ bench-baseline:
 mutant-proof:
 	tests/mutants/access_valid_proof.sh $(NETCHECK)/access_valid_proof
 
-# The bench with a link clock stop in every frame blanking (a listed miss, not
-# in CI or sign-off), failing while a stop at a line's commit holds the line over it
+# The bench with a clock stop in every frame blanking and the request at
+# each lnk_clk offset from 8 edges before a line's commit to 8 after, and
+# the bench through every order of the three reset releases with lanes
+# inverted, each at both grades on the RTL; the same on the synthesized
+# netlist and on the metal change's final netlist
 stop-at-commit:
 	THREADS=$(THREADS) python3 tests/stop_at_commit.py --work $(NETCHECK)/stop_at_commit
 
-.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit
+reset-order:
+	THREADS=$(THREADS) python3 tests/reset_order.py --work $(NETCHECK)/reset_order
+
+NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
+
+bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
+	status=0; \
+	for run in $(NETLIST_RUNS); do \
+	    netlist=$${run%%:*}; name=$${run##*:}; \
+	    for test in stop_at_commit reset_order; do \
+	        echo "== $$test on $$netlist"; \
+	        THREADS=$(THREADS) python3 tests/$$test.py --netlist $$netlist --netlist-options "$(SIMULATE_POWER_UP)" \
+	            --work $(NETCHECK)/$${test}_$$name || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# The mutants of the acknowledge's writing term and of the push after a
+# ring reset, each of which its test must catch
+mutant-catch:
+	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
+
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit reset-order \
+        bench-netlists mutant-catch
 
 .PHONY: test model bench ci
 
@@ -603,12 +633,13 @@ xstate:
 	done; \
 	exit $$status
 
-# The same simulation of release 2.0's RTL, built from its commit, with
-# every reset released at once, which leaves the lanes' polarity and so
+# The same simulation of release 2.0's RTL, from its commit, with every
+# reset released at once, which leaves the lanes' polarity and so
 # lane_word unknown there
-xstate-selftest: metal-base
-	@mkdir -p $(NETCHECK)
-	@THREADS=$(THREADS) python3 checks/xstate.py --rtl-root build/releases/2.0 --work $(NETCHECK)/xstate_selftest \
+xstate-selftest:
+	@rm -rf $(NETCHECK)/rtl_2_0 && mkdir -p $(NETCHECK)/rtl_2_0
+	git archive $(RELEASE_2_0) rtl | tar -x -C $(NETCHECK)/rtl_2_0
+	@THREADS=$(THREADS) python3 checks/xstate.py --rtl-root $(NETCHECK)/rtl_2_0 --work $(NETCHECK)/xstate_selftest \
 	    > $(NETCHECK)/xstate_selftest.log 2>&1; status=$$?; cat $(NETCHECK)/xstate_selftest.log; \
 	if [ $$status -ne 0 ] && grep -q '^lane_word known .*FAIL' $(NETCHECK)/xstate_selftest.log; then \
 	    echo "xstate self-test: PASS, the check fails on lane_word of release 2.0 with every reset released at once"; \

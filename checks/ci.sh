@@ -48,7 +48,7 @@ lanes[$!]=signoff-coverage
 step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
 lanes[$!]=signoff-mutants
 
-# The RTL against release 1.3's RTL, register by register
+# The RTL against release 2.0's RTL, register by register
 step fold-equivalence make fold-equivalence THREADS=2 &
 lanes[$!]=fold-equivalence
 
@@ -79,6 +79,9 @@ placed=build/flow/place/slvsec_tx.def
     step bench-rtl-checks-bad-input python3 checks/bench_rtl_checks.py --self-test --work build/netcheck/bench_rtl_checks_selftest
     step bench-baseline make bench-baseline THREADS="$THREADS"
     step mutant-proof make mutant-proof
+    step stop-at-commit make stop-at-commit THREADS="$THREADS"
+    step reset-order make reset-order THREADS="$THREADS"
+    step mutant-catch make mutant-catch THREADS="$THREADS"
 
     # flow through global placement, with its own checks of constraints, macros and supplies
     step flow make ci-flow THREADS="$THREADS"
