@@ -428,20 +428,21 @@ def writing_change(netlist, patch, spares, report):
     if length > REPEAT_LENGTH:
         middle = centre([source, first])
         repeater, kind, pin = spares.take(BUFFERS, middle, reach=250.0)
-        patch.move(repeater, pin, chain, change + f", spare {kind} as repeater")
-        chain = patch.spare_output(repeater, kind, change + ", repeater of the crossing")
+        patch.move(repeater, pin, chain, change + f", spare {kind} repeating line_writing")
+        chain = patch.spare_output(repeater, kind, change + f", spare {kind} repeating line_writing")
         report.append(f"ack    {repeater} ({kind}) repeats {writing} over {length:.0f} um")
     report.append(f"ack    the crossing takes {chain}, {length:.0f} um from the first stage")
     for stage, name in zip(stages, WRITING_SYNC):
-        patch.move(stage, "D", chain, change + ", synchronizer and delay")
-        patch.move(stage, "RESET_B", tie_high(netlist, patch, spares.point(stage)), change + ", no reset")
-        chain = patch.spare_output(stage, "flop", change + ", synchronizer and delay", name)
+        text = f"{change}, spare flop as {name.split('.', 1)[1]} (reset pin tied high)"
+        patch.move(stage, "D", chain, text)
+        patch.move(stage, "RESET_B", tie_high(netlist, patch, spares.point(stage)), text)
+        chain = patch.spare_output(stage, "flop", text, name)
         report.append(f"ack    {stage} holds {name}")
 
     mux, _, _ = spares.take([("mux2", "S")], target)
     patch.move(mux, "S", chain, change + ", spare multiplexer as AND")
     patch.move(mux, "A0", set_term, change + ", spare multiplexer as AND")
-    gated = patch.spare_output(mux, "mux2", change)
+    gated = patch.spare_output(mux, "mux2", change + ", spare multiplexer as AND")
     patch.move(hold, set_pin, gated, change)
     report.append(f"ack    {hold}/{set_pin} from {set_term} to {gated}: {mux} passes it while {chain} is low")
 
@@ -469,7 +470,7 @@ def ring_change(netlist, patch, spares, report):
     mux, _, _ = spares.take([("mux2", "S")], patch.places[aoi])
     patch.move(mux, "S", armed, change + ", spare multiplexer as AND")
     patch.move(mux, "A1", mark_n, change + ", spare multiplexer as AND")
-    gated = patch.spare_output(mux, "mux2", change)
+    gated = patch.spare_output(mux, "mux2", change + ", spare multiplexer as AND")
     for gate in gates:
         pin = [p for p, net in netlist.pins(gate).items() if net == mark_n][0]
         patch.move(gate, pin, gated, change)
@@ -535,7 +536,7 @@ def id_change(netlist, patch, spares, report, old, new):
         patch.move(mux, "A0", data, change + ", spare multiplexer")
         patch.move(mux, "A1", net, change + ", spare multiplexer")
         patch.move(mux, "S", net, change + ", spare multiplexer")
-        output = patch.spare_output(mux, "mux2", change)
+        output = patch.spare_output(mux, "mux2", change + ", spare multiplexer")
         patch.move(register, "D", output, change)
         report.append(f"id     bit {bit}: {mux} passes {data} or, with {net} high, a one to {register}/D")
 
@@ -603,13 +604,13 @@ def hold_change(netlist, patch, spares, report, holds, limit):
             for inverter, kind in ((first, first_kind), (second, second_kind)):
                 for input_pin in INVERTERS[kind]:
                     patch.move(inverter, input_pin, stage, change + f", spare {kind} as inverter")
-                stage = patch.spare_output(inverter, kind, change)
+                stage = patch.spare_output(inverter, kind, change + f", spare {kind} as inverter")
             patch.move(cell, pin, stage, change)
             report.append(f"hold   {pin_name} ({slack:.3f} ns) through {first} ({first_kind}) and {second} "
                           f"({second_kind}), {distance(spares.point(first), point):.0f} um from its driver")
             continue
         patch.move(spare, spare_pin, net, change + f", spare {kind} as delay")
-        delayed = patch.spare_output(spare, kind, change)
+        delayed = patch.spare_output(spare, kind, change + f", spare {kind} as delay")
         patch.move(cell, pin, delayed, change)
         report.append(f"hold   {pin_name} ({slack:.3f} ns) through {spare} ({kind}) "
                       f"{distance(spares.point(spare), point):.0f} um from its driver")
