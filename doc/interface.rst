@@ -272,13 +272,13 @@ given in the table below.
      - Block
    * - 1
      - Raises ``lnk_stop_req`` in frame blanking.
-     - Sends every committed line. No packet starts once the acknowledge is
-       high.
+     - Sends every committed line, and every line that is being written,
+       once it is committed. No packet starts once the acknowledge is high.
    * - 2
      -
-     - Raises ``lnk_stop_ack`` when the synchronized pointers are equal, every
-       lane is idle and no packet is in flight, at most 4 edges after the last
-       end code is taken and the request has been seen.
+     - Raises ``lnk_stop_ack`` when the synchronized pointers are equal, no
+       line is being written or committing, every lane is idle and no packet
+       is in flight.
    * - 3
      - Stops ``lnk_clk`` glitch-free, any time after it sees the acknowledge
        high.
@@ -292,10 +292,55 @@ given in the table below.
        falling. A waiting line starts at the next edge.
 
 The PHY must hold ``lnk_stop_req`` high until ``lnk_stop_ack`` is high, and low
-until ``lnk_stop_ack`` is low. Lines that the ``pix_clk`` side commits while the
-acknowledge is high wait in the buffer. ``lnk_stop_ack`` is a retained register.
-A ``lnk_clk`` domain reset neither raises nor drops it. Only a falling request
+until ``lnk_stop_ack`` is low. ``lnk_stop_ack`` is a retained register. A
+``lnk_clk`` domain reset neither raises nor drops it. Only a falling request
 or a buffer clear that the write side has taken sets it to 0.
+
+The write side keeps a writing level from the edge after it accepts a line
+to the edge that writes beat 511, and its write pointer moves one ``pix_clk``
+edge later for the commit. The ``lnk_clk`` side takes the level through a
+two-flop synchronizer and two more registers, and raises the acknowledge
+only while the last of them shows it low and the synchronized write pointer
+equals the read pointer. The two registers delay the fall by two ``lnk_clk``
+periods, which covers the ``pix_clk`` period between the level's fall and
+the pointer's move and a pointer crossing of up to 4.28 ns at 2.8 Gb/s (7.39
+ns at 2.3 Gb/s). The constraints bound the pointer's crossing to 3.5 ns, so
+the argument holds for a ``pix_clk`` period of up to 10.78 ns at 2.8 Gb/s and
+13.89 ns at 2.3 Gb/s, against the 10 ns of ``pix_clk``. The pointer of a committed line is therefore always seen before the delayed
+level has fallen, and a line whose commit comes before the acknowledge is
+never left in the buffer when the clock stops. The acknowledge latency is
+given in the table below, in ``lnk_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case at the request
+     - ``lnk_stop_ack`` rises
+   * - Buffer empty, no line being written, lanes idle
+     - on edge 3 after the request, or edge 4 if the request falls inside a
+       setup window
+   * - A committed line, or a packet in flight
+     - at most 4 edges after the last end code of the last committed line is
+       taken, and never before edge 3 after the request
+   * - A line being written
+     - after that line is committed and sent, at most 4 edges after its last
+       end code, about 5.1 us plus 534 edges after the request at the
+       latest when the line has just started
+   * - A line committed within the last edges before the request
+     - after that line is sent, as for a committed line
+
+Each line whose commit comes before the acknowledge is sent before the clock
+stops, within 540 ``lnk_clk`` edges of its commit. A line is held over a stop
+only if it is accepted while the acknowledge is high or about to rise (at
+most 5 ``lnk_clk`` edges before). Its commit then comes at least 5 us after
+the acknowledge, and it waits in the buffer until the handshake ends. Its
+start code leaves on the first edge after ``lnk_stop_ack`` falls, so its
+drain counts the edges that the clock runs between its commit and the stop,
+and those from the restart to the fall of the acknowledge. The testbench's
+PHY stops the clock within 3 edges of seeing the acknowledge and lowers the
+request within 4 edges of the restart, and every line of its runs drains
+within the limit.
 
 6 Register ring
 ===============
@@ -363,7 +408,7 @@ keeps them, not by ``ring_rst_n``.
      - [15:8]
      - version
      - RO
-     - 0x04
+     - 0x05
    * -
      -
      - [31:16]
@@ -431,9 +476,10 @@ keeps them, not by ``ring_rst_n``.
      - RO
      - 0, by ``pix_rst_n``
 
-``ID`` reads 0x5EC00408 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
-Releases 1.2 and 1.1 read versions 0x03 and 0x02 and have ``lane_invert`` as
-here, except that a buffer clear sets it to 0 in their ``lnk_clk`` domain
+``ID`` reads 0x5EC00508 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
+Releases 1.3 and 2.0 read version 0x04 and push no ``CONFIG`` after a ring
+reset (section 7.2). Releases 1.2 and 1.1 read versions 0x03 and 0x02 and
+have ``lane_invert`` as here, except that a buffer clear sets it to 0 in their ``lnk_clk`` domain
 until the ring's push after the clear has ended, up to about 0.2 us. Release
 1.0 reads version 0x01 and has no ``lane_invert``, whose bits read 0 there and
 ignore writes. A packet is counted in ``packets sent`` when the PHY has taken its end code on
@@ -476,7 +522,10 @@ high, and hold otherwise, and the lanes' copies have no clear at all. The clear
 sets the shadow's ``raw10`` and ``lane_enable`` to their reset values, and the
 ring's push after the clear loads them again. No reset initializes
 ``lane_invert`` in the ``lnk_clk`` domain, so its first value after power-up
-comes from a push (section 7.2).
+comes from a push. The ring marks every ``CONFIG`` field for a push on the
+first ``ring_clk`` edge after its reset ends, so each domain takes
+``CONFIG``'s reset value after every ring reset, whatever the other domains
+do (section 7.2).
 
 On an idle link a write therefore shows at the lanes at most 2 ``lnk_clk``
 edges after its push has ended. Counted from the ``ring_clk`` edge that takes
@@ -551,19 +600,24 @@ A clear sets ``lnk_stop_ack`` to 0, and the ring pushes every ``CONFIG`` field
 again once the clear has ended.
 
 At power-up the retained registers are unknown, and no reset or clear sets
-``lane_invert`` in the ``lnk_clk`` domain. The die must therefore keep the
-following order, with every functional clock running:
+``lane_invert`` in the ``lnk_clk`` domain. The ring pushes every ``CONFIG``
+field once it leaves reset, and again after each clear that ends while it
+runs, so the three resets may be released in any order. Each lane's polarity
+equals ``CONFIG``'s ``lane_invert`` from the bound below on, counted from the
+last release of a reset that touches it:
 
-* ``ring_rst_n`` rises first,
-* ``pix_rst_n`` and ``lnk_rst_n`` stay low together for at least 1 us after
-  ``ring_rst_n`` rises, and for at least 600 ns in all.
+* after a ``ring_rst_n`` release, within 8 ``ring_clk`` edges and then 8
+  ``lnk_clk`` edges with both clocks running (about 0.4 us), or, if a packet
+  is in flight, from the fifth lane word after its last end code,
+* after a buffer clear, within the same bound counted from the clear's end,
+* a ``pix_rst_n`` or ``lnk_rst_n`` alone changes no polarity.
 
-The clear repeats while both resets are low, and once the ring runs, its push
-after a clear sets the ``lnk_clk`` domain's ``lane_invert`` to ``CONFIG``'s
-reset value, so every lane starts in the plain polarity. The 1 us leaves room
-for at least one whole clear and push after the ring's release. If the order
-is not kept, the polarity of each lane is undefined (random in silicon) until
-``CONFIG`` is written or the push after a later clear lands.
+A packet that starts inside the bound is sent whole in the polarity that its
+lanes had at its start (the held-back case of section 6.3). While
+``ring_rst_n`` is low no push runs, so the link keeps the polarity of the
+last push, and after power-up the lanes' polarity is undefined until the
+ring has left reset and its first push has landed. Lines sent before then
+have no defined polarity.
 
 7.3 First access after a reset
 ------------------------------
@@ -648,21 +702,18 @@ the table below.
    * - ``ring_rst_n`` during a push
      - The request is dropped. The destination's shadow holds its old value or
        the pushed one, both of which were written. ``CONFIG`` returns to its
-       reset value and is not pushed, so the domains keep their copies until
-       the next write. Software must write ``CONFIG`` after a ring reset
-       before it relies on the lanes' polarity.
+       reset value, and the push after the release carries it to both
+       domains.
    * - ``ring_rst_n`` and ``lane_invert``
-     - ``CONFIG`` returns to 0 in the ring only. The ``lnk_clk`` domain's
-       shadow and the lanes' copies keep their value until the next push,
-       which follows the next ``CONFIG`` write or the next buffer clear and
-       carries the ring's value. Without a write in between, the push after a
-       clear therefore turns every inverted lane plain.
-   * - All three resets together, released together
-     - ``CONFIG`` reads its reset value. Every lane keeps the polarity that it
-       had before the reset or turns plain, all lanes alike, by where the
-       release falls in the repeating clear: the ring pushes only after a
-       clear that ends while it runs. With ``ring_rst_n`` released 1 us
-       before the other two, as at power-up, every lane is plain.
+     - ``CONFIG`` returns to 0. While the ring is in reset the ``lnk_clk``
+       domain's shadow and the lanes' copies keep their value. The push on
+       the first edge after the release turns every inverted lane plain
+       within the bound of section 7.2.
+   * - All three resets, in any order of release or together
+     - ``CONFIG`` reads its reset value, and every lane is plain from the
+       bound of section 7.2 after the last release on. The push after the
+       ring's release sets the shadows whatever the clear and the other
+       releases do.
    * - ``pix_rst_n`` or ``lnk_rst_n`` during a push
      - The push completes, because the shadow and its receive flops are
        retained. The working copies are kept.
@@ -717,9 +768,8 @@ the table below.
        clear loaded their reset values. ``lane_invert`` takes the same value
        that it held unless the ring was reset since the last write (see
        ``ring_rst_n`` above). A clear that ends while the ring is in reset is
-       followed by no push, and the ``lnk_clk`` domain keeps its
-       ``lane_invert`` and the reset values of the other fields until the
-       next write.
+       followed by no push of its own. The push on the ring's release then
+       sets every field.
    * - Push in progress across a buffer clear
      - The shadow's ``lane_invert`` bits take the pushed value when the
        synchronized request loads, also while the clear is high. The other
@@ -728,18 +778,22 @@ the table below.
        still high is taken again. The lanes' copies load from the shadow on
        the load term as on any idle link.
    * - ``lane_invert`` at power-up
-     - With ``ring_rst_n`` released first and the combined reset held long
-       enough after it (section 7.2), the ring's push after a clear sets
-       every lane's copy to ``CONFIG``'s reset value, so every lane starts
-       plain. If the resets are released together, or the ring after the
-       combined reset, nothing sets the copies, and each lane's polarity is
-       undefined until ``CONFIG`` is written or the push after a later clear
-       lands.
+     - The push on the ring's release sets every lane's copy to ``CONFIG``'s
+       reset value, so every lane is plain within the bound of section 7.2
+       after the last release, in any order of release. Before the ring's
+       first push the polarity is undefined.
    * - ``lane_invert`` set on a disabled lane
      - The lane sends inverted idle pairs.
    * - ``lnk_rst_n`` with ``lnk_stop_req`` high and ``lnk_stop_ack`` low
      - The packet in flight is aborted and sent again. The acknowledge rises
        only after every committed line has been sent.
+   * - ``lnk_stop_req`` rising within a few edges of a line's commit
+     - The line is sent before the acknowledge rises, since the write
+       side's busy level is still seen high until its pointer has crossed
+       (section 5).
+   * - ``lnk_stop_req`` high while a line is being written
+     - The acknowledge waits until the line is committed and sent. A PHY
+       that raises the request in frame blanking sees no such wait.
    * - ``lnk_rst_n`` with ``lnk_stop_ack`` high
      - The acknowledge stays high and no packet starts, also when
        ``lnk_clk`` is stopped.
