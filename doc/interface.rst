@@ -304,9 +304,10 @@ only while the last of them shows it low and the synchronized write pointer
 equals the read pointer. The two registers delay the fall by two ``lnk_clk``
 periods, which covers the ``pix_clk`` period between the level's fall and
 the pointer's move and a pointer crossing of up to 4.28 ns at 2.8 Gb/s (7.39
-ns at 2.3 Gb/s). The constraints bound the pointer's crossing to 3.5 ns, so
-the argument holds for a ``pix_clk`` period of up to 10.78 ns at 2.8 Gb/s and
-13.89 ns at 2.3 Gb/s, against the 10 ns of ``pix_clk``. The pointer of a committed line is therefore always seen before the delayed
+ns at 2.3 Gb/s), less the first stage's setup time of about 0.34 ns. The
+constraints bound the pointer's crossing to 3.5 ns, so the argument holds
+for a ``pix_clk`` period of up to about 10.4 ns at 2.8 Gb/s and 13.5 ns at
+2.3 Gb/s, against the 10 ns of ``pix_clk``. The pointer of a committed line is therefore always seen before the delayed
 level has fallen, and a line whose commit comes before the acknowledge is
 never left in the buffer when the clock stops. The acknowledge latency is
 given in the table below, in ``lnk_clk`` edges.
