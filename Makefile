@@ -459,10 +459,32 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory reset-order || status=1; \
 	$(MAKE) --no-print-directory bench-netlists || status=1; \
 	$(MAKE) --no-print-directory mutant-catch || status=1; \
+	$(MAKE) --no-print-directory stop-ordering || status=1; \
+	$(MAKE) --no-print-directory stop-ordering-selftest || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
 	$(MAKE) --no-print-directory ir-feed || status=1; \
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
+
+# The write pointer settled at its first stage before the clock stop
+# acknowledge reads it, by the final layout's delays at both grades, and
+# the same check failing with the pix_clk period stretched to 14 ns
+stop-ordering: $(CHECK_FINAL).gds
+	status=0; \
+	for period in $(foreach grade,$(HANDOFF_GRADES),$(word 1,$(GRADE_$(grade)))); do \
+	    echo "== lnk_clk period $$period ns"; \
+	    LNK_PERIOD=$$period FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/stop_ordering.tcl || status=1; \
+	done; \
+	exit $$status
+
+stop-ordering-selftest: $(CHECK_FINAL).gds
+	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PIX_PERIOD=14.0 $(LAYOUT) checks/stop_ordering.tcl > $(CHECK_BUILD)/checks/stop_ordering_selftest.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL)' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL func_.*pointer settled' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; then \
+	    echo "stop ordering self-test: PASS, the check fails with a 14 ns pix_clk period"; \
+	else \
+	    echo "stop ordering self-test: FAIL, the check did not fail on the ordering"; exit 1; \
+	fi
 
 # Static drop with every supply strap fed at its two ends only, from the
 # cell powers of the sign-off run's workload, which must be of this layout
@@ -563,7 +585,7 @@ mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit reset-order \
-        bench-netlists mutant-catch
+        bench-netlists mutant-catch stop-ordering stop-ordering-selftest
 
 .PHONY: test model bench ci
 

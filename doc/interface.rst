@@ -325,23 +325,26 @@ given in the table below, in ``lnk_clk`` edges.
      - at most 4 edges after the last end code of the last committed line is
        taken, and never before edge 3 after the request
    * - A line being written
-     - after that line is committed and sent, at most 4 edges after its last
-       end code, about 5.1 us plus 534 edges after the request at the
-       latest when the line has just started
+     - once no line is being written and every committed line is sent, at
+       most 4 edges after the last end code. With lines that follow each
+       other, that is after the last line of the frame.
    * - A line committed within the last edges before the request
      - after that line is sent, as for a committed line
 
-Each line whose commit comes before the acknowledge is sent before the clock
-stops, within 540 ``lnk_clk`` edges of its commit. A line is held over a stop
-only if it is accepted while the acknowledge is high or about to rise (at
-most 5 ``lnk_clk`` edges before). Its commit then comes at least 5 us after
-the acknowledge, and it waits in the buffer until the handshake ends. Its
-start code leaves on the first edge after ``lnk_stop_ack`` falls, so its
-drain counts the edges that the clock runs between its commit and the stop,
-and those from the restart to the fall of the acknowledge. The testbench's
-PHY stops the clock within 3 edges of seeing the acknowledge and lowers the
-request within 4 edges of the restart, and every line of its runs drains
-within the limit.
+Each line takes its last end code at most 540 ``lnk_clk`` edges after the
+latest of its commit, the first edge after ``lnk_stop_ack`` falls and the
+last end code of the packet before it, counted in the edges that the clock
+runs. A line whose commit comes before the acknowledge is sent before the
+clock stops. A line is held over a stop only if it is accepted while the
+acknowledge is high or about to rise (at most 5 ``lnk_clk`` edges before),
+and waits in the buffer until the handshake ends. Its start code leaves on
+the first edge after ``lnk_stop_ack`` falls, and a line committed behind it
+waits for its last end code. With the stop in frame blanking, as step 1
+requires, no line is held or waits behind another, so every line is sent
+within 540 edges of its commit. A PHY that stops the clock while lines are
+being written holds them, and their drain from the commit then grows with
+the stop. The testbench runs both cases (``+test=stop_at_commit`` and
+``+test=stop_during_lines``).
 
 6 Register ring
 ===============
@@ -793,8 +796,10 @@ the table below.
        side's busy level is still seen high until its pointer has crossed
        (section 5).
    * - ``lnk_stop_req`` high while a line is being written
-     - The acknowledge waits until the line is committed and sent. A PHY
-       that raises the request in frame blanking sees no such wait.
+     - The acknowledge waits until no line is being written and every
+       committed line is sent, so during a frame it waits for the frame's
+       last line. A PHY that raises the request in frame blanking sees no
+       such wait.
    * - ``lnk_rst_n`` with ``lnk_stop_ack`` high
      - The acknowledge stays high and no packet starts, also when
        ``lnk_clk`` is stopped.
