@@ -448,7 +448,8 @@ LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 own-checks: $(CHECK_FINAL).gds
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets checks/floorplan.toml || status=1; \
+	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets checks/floorplan.toml \
+	    --off-chain eco/off_chain.toml || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory spare-distance || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHECK_FINAL).odb || status=1; \
@@ -622,7 +623,8 @@ fold-equivalence-selftest:
 
 # scan capture with lane polarity set, on the final netlist
 scan-capture: $(NETCHECK)/final/$(DESIGN).v
-	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture
+	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture \
+	    --off-chain eco/off_chain.toml
 
 # The bad input is release 1.2's final netlist, built from its commit,
 # whose clear and ID differ from 1.3's and so from 2.0's

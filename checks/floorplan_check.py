@@ -292,7 +292,7 @@ def check_regions(design, macros, targets, report):
 # Scan chains
 # ----------------------------------------------------------------------------
 
-def check_chains(design, macros, targets, report):
+def check_chains(design, macros, targets, report, off_chain):
     scan = targets["scan"]
     flop_re = re.compile(scan["flop_cells"])
     through_re = re.compile(scan["through_cells"])
@@ -338,11 +338,17 @@ def check_chains(design, macros, targets, report):
             net = net_of.get((source, rule[0]))
         return None
 
-    # spare flops stay off the chains, with their inputs tied
+    # Spare flops stay off the chains, with their inputs tied. One that a
+    # metal change took drives a net from its Q, and is then a functional
+    # register off the chains, which the targets must name with a reason.
     spare_prefix = targets["spares"]["prefix"]
     flops = {n for n, c in design.components.items() if flop_re.fullmatch(c.cell)}
     spare_flops = {n for n in flops if n.startswith(spare_prefix)}
     flops -= spare_flops
+    used_spares = {n for n in spare_flops if (n, scan["data_out_pin"]) in
+                   {connection for connections in design.nets.values() for connection in connections}}
+    spare_flops -= used_spares
+    listed = {name for entry in off_chain for name in entry["names"]}
 
     # scan inputs and ports that a net reaches, through buffers, inverter
     # pairs and lockup latches; a hop through an odd number of inverters is
@@ -421,6 +427,12 @@ def check_chains(design, macros, targets, report):
     report.check(not missing, "every scan flop is on a chain",
                  (f"{len(missing)} off: " + ", ".join(missing[:3]) + ", " if missing else "")
                  + f"{len(spare_flops)} spare flops left out")
+    unlisted = sorted((used_spares - chained) - listed)
+    stale = sorted(listed - (used_spares - chained))
+    report.check(not unlisted and not stale, "functional spare flops off the chains as listed",
+                 f"{len(used_spares - chained)} off: " + ", ".join(sorted(used_spares - chained))
+                 + (f"; not listed: {', '.join(unlisted)}" if unlisted else "")
+                 + (f"; listed but not off a chain as used spares: {', '.join(stale)}" if stale else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -444,10 +456,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--targets", required=True)
     parser.add_argument("--no-chains", action="store_true")
+    parser.add_argument("--off-chain", help="functional spare flops that a metal change leaves off the chains")
     args = parser.parse_args()
 
     with open(args.targets, "rb") as handle:
         targets = tomllib.load(handle)
+    off_chain = []
+    if args.off_chain:
+        with open(args.off_chain, "rb") as handle:
+            off_chain = tomllib.load(handle)["off_chain"]
     report = Report()
     try:
         macros = read_lef(args.lef)
@@ -461,7 +478,7 @@ def main():
         if args.no_chains:
             report.check(False, "scan chains", "not checked (--no-chains)")
         else:
-            check_chains(design, macros, targets, report)
+            check_chains(design, macros, targets, report, off_chain)
         check_settings(targets, report)
     except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
         report.check(False, "reading the layout", f"{type(error).__name__}: {error}")

@@ -9,6 +9,7 @@ import random
 import re
 import sys
 import time
+import tomllib
 
 from simulation import MODELS, ROOT, run
 
@@ -350,9 +351,14 @@ def trace_chains(netlist):
         flops.reverse()
         chains.append((flops, out_inversions))
 
+    # A spare flop whose Q has a load was taken by a metal change and is a
+    # functional register off the chains, listed with the others
     registers = [name for name, (master, _) in netlist.instances.items() if REGISTER.match(master)]
-    spares = [name for name in registers if name.startswith(SPARE_PREFIX)]
-    off_chain = sorted(name for name in registers if name not in owner and not name.startswith(SPARE_PREFIX))
+    used = {name for name in registers if name.startswith(SPARE_PREFIX)
+            and any(netlist.loads.get(net) for net in netlist.instances[name][1].get("Q", []))}
+    spares = [name for name in registers if name.startswith(SPARE_PREFIX) and name not in used]
+    off_chain = sorted(name for name in registers if name not in owner and
+                       (not name.startswith(SPARE_PREFIX) or name in used))
     return chains, spares, off_chain
 
 
@@ -723,7 +729,7 @@ def prepare(path):
                      "sram_fed": sram_fed, "sram_feeding": sram_feeding}
 
 
-def check(path, lane_sets, seed, work, timeout):
+def check(path, lane_sets, seed, work, timeout, listed=frozenset()):
     """Every capture on one netlist; returns (passed, failed, misses)"""
     try:
         netlist, design = prepare(path)
@@ -740,9 +746,14 @@ def check(path, lane_sets, seed, work, timeout):
             return 0, 1, {"trace"}
     print(f"netlist: {flops} flops on {CHAINS} chains, {len(design['off_chain'])} registers off chain, "
           f"{len(design['spares'])} spare flops left out")
-    if design["off_chain"]:
-        for name in design["off_chain"][:20]:
-            print(f"    on no chain  {name}")
+    # Registers that a metal change took off the chains must be those listed
+    unlisted = [name for name in design["off_chain"] if name not in listed]
+    stale = sorted(set(listed) - set(design["off_chain"]))
+    for name in design["off_chain"][:20]:
+        print(f"    on no chain  {name}{'' if name in listed else ', not listed'}")
+    if unlisted or stale:
+        if stale:
+            print(f"netlist: listed off the chains but not found there: {', '.join(stale)}")
         print("netlist: registers on no chain  FAIL")
         return 0, 1, {"trace"}
 
@@ -973,6 +984,7 @@ def main():
     parser.add_argument("--self-test", action="store_true",
                         help="run on edited copies of the netlist and on the base netlist instead")
     parser.add_argument("--base", help="final netlist of the base release, which the self-test must fail")
+    parser.add_argument("--off-chain", help="functional spare flops that a metal change leaves off the chains")
     args = parser.parse_args()
 
     lane_sets = []
@@ -998,7 +1010,11 @@ def main():
         print(f"scan_capture self-test: {time.monotonic() - started:.1f} s")
         return status
 
-    passed, failed, _ = check(args.netlist, lane_sets, args.seed, args.work, args.timeout)
+    listed = set()
+    if args.off_chain:
+        with open(args.off_chain, "rb") as handle:
+            listed = {name for entry in tomllib.load(handle)["off_chain"] for name in entry["names"]}
+    passed, failed, _ = check(args.netlist, lane_sets, args.seed, args.work, args.timeout, listed)
     print(f"scan_capture: {time.monotonic() - started:.1f} s")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
