@@ -212,10 +212,10 @@ def stop_run(design, sources, seed, folder, timeout, options=()):
     return result
 
 
-def fault_kinds(faults):
+def fault_kinds(faults, kinds=KINDS):
     counts = {}
     for fault in faults:
-        kind = next((name for name, pattern in KINDS if pattern.search(fault)), "other")
+        kind = next((name for name, pattern in kinds if pattern.search(fault)), "other")
         counts[kind] = counts.get(kind, 0) + 1
     return counts
 
