@@ -458,6 +458,7 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory bench-rtl-checks || status=1; \
 	$(MAKE) --no-print-directory stop-at-commit || status=1; \
 	$(MAKE) --no-print-directory reset-order || status=1; \
+	$(MAKE) --no-print-directory stop-cases || status=1; \
 	$(MAKE) --no-print-directory bench-netlists || status=1; \
 	$(MAKE) --no-print-directory mutant-catch || status=1; \
 	$(MAKE) --no-print-directory stop-ordering || status=1; \
@@ -566,6 +567,12 @@ stop-at-commit:
 reset-order:
 	THREADS=$(THREADS) python3 tests/reset_order.py --work $(NETCHECK)/reset_order
 
+# The clock stop cases: a PHY that stops lnk_clk late or keeps it stopped
+# while lines are written, a request inside a frame, and lnk_rst_n pulses
+# around a commit, each at both grades on the RTL
+stop-cases:
+	THREADS=$(THREADS) python3 tests/stop_cases.py --work $(NETCHECK)/stop_cases
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
@@ -586,7 +593,7 @@ mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit reset-order \
-        bench-netlists mutant-catch stop-ordering stop-ordering-selftest
+        bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases
 
 .PHONY: test model bench ci
 

@@ -297,7 +297,8 @@ until ``lnk_stop_ack`` is low. ``lnk_stop_ack`` is a retained register. A
 or a buffer clear that the write side has taken sets it to 0.
 
 The write side keeps a writing level from the edge after it accepts a line
-to the edge that writes beat 511, and its write pointer moves one ``pix_clk``
+to the edge at which its write stage takes beat 511, and its write pointer
+moves one ``pix_clk``
 edge later for the commit. The ``lnk_clk`` side takes the level through a
 two-flop synchronizer and two more registers, and raises the acknowledge
 only while the last of them shows it low and the synchronized write pointer
@@ -332,9 +333,11 @@ given in the table below, in ``lnk_clk`` edges.
      - after that line is sent, as for a committed line
 
 Each line takes its last end code at most 540 ``lnk_clk`` edges after the
-latest of its commit, the first edge after ``lnk_stop_ack`` falls and the
-last end code of the packet before it, counted in the edges that the clock
-runs. A line whose commit comes before the acknowledge is sent before the
+latest of its commit, the first edge after ``lnk_stop_ack`` falls, the last
+end code of the packet before it and the first edge after ``lnk_rst_n``
+rises, counted in the edges that the clock runs. The last point is there
+because a link reset aborts the packet in flight and its line is sent again
+from its start (section 4.3). A line whose commit comes before the acknowledge is sent before the
 clock stops. A line is held over a stop only if it is accepted while the
 acknowledge is high or about to rise (at most 5 ``lnk_clk`` edges before),
 and waits in the buffer until the handshake ends. Its start code leaves on
@@ -343,8 +346,9 @@ waits for its last end code. With the stop in frame blanking, as step 1
 requires, no line is held or waits behind another, so every line is sent
 within 540 edges of its commit. A PHY that stops the clock while lines are
 being written holds them, and their drain from the commit then grows with
-the stop. The testbench runs both cases (``+test=stop_at_commit`` and
-``+test=stop_during_lines``).
+the stop. The testbench runs these cases (``+test=stop_at_commit``,
+``+test=stop_late_phy``, ``+test=stop_during_lines``, ``+test=stop_mid_frame``
+and ``+test=stop_reset_window``).
 
 6 Register ring
 ===============
@@ -793,7 +797,7 @@ the table below.
        only after every committed line has been sent.
    * - ``lnk_stop_req`` rising within a few edges of a line's commit
      - The line is sent before the acknowledge rises, since the write
-       side's busy level is still seen high until its pointer has crossed
+       side's writing level is still seen high until its pointer has crossed
        (section 5).
    * - ``lnk_stop_req`` high while a line is being written
      - The acknowledge waits until no line is being written and every
