@@ -29,7 +29,11 @@ requirements, the specifications and the respin by a reviewer who had no
 part in it, with cases worked through the RTL in simulations of its own
 (among them a copy of the bench that stops ``lnk_clk`` in every frame
 blanking), its own timing sessions on the routed database and sign-off's
-reports of run 024. Each finding is listed with its failing
+reports of run 024. U1 to U8 come from the review of the release 2.1 metal
+change by a reviewer who had no part in it, with cases worked through the
+RTL and the changed layout in a copy of the bench with cases of its own,
+the layout's timing and the clock tree check, and from the expectations of
+the bench that the change of function moved. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -562,15 +566,18 @@ The findings and their fixes are given in the table below.
        (seeds 7 and 10, 542; at 115 MHz 543 and 542), over the limit of 540.
        The fault is release 1.3's and 1.0's handshake, not new in 2.0.
      - moderate
-     - Open. The fix changes the function, which release 2.0 holds to 1.3's:
-       the acknowledge must also wait for the write pointer's synchronizer
-       and the line it brings. The locked bench does not stop the clock at a
-       commit, and sign-off takes the drain from the workload run, which has
-       no stop. Listed in the README.
-     - ``make stop-at-commit``, the bench with a clock stop in every frame
-       blanking, which fails on seeds 7 and 10 (542 cycles) and passes on
-       seeds 1 to 3, a listed miss; it is in neither CI nor ``make
-       signoff``
+     - Open in release 2.0, whose function is 1.3's. Fixed in release 2.1:
+       the acknowledge waits while the write side's line_writing level,
+       through a synchronizer and two delay registers, shows a line being
+       written, and the write pointer's crossing is bounded so that the
+       pointer is always seen before the delayed level falls (Interface
+       Specification, section 5).
+     - ``+test=stop_at_commit`` (request at each offset from 8 edges before
+       a commit to 8 after, 12 seeds at both grades): fails on the 2.0 RTL
+       (drain 537 to 543, acknowledges with a line being written or unsent)
+       and passes on the 2.1 RTL, its synthesized netlist and the final
+       netlist (drain 534), ``make stop-at-commit``, ``make
+       bench-netlists``, run 025
    * - T2
      - The SRAM read path reaches 0.088 ns of setup slack at 140 MHz at
        sign-off (run 024), short of the aim of 0.14 ns. With the SRAM's
@@ -604,6 +611,97 @@ The findings and their fixes are given in the table below.
        ``u_bank1_slice0``, under the flow's own margin of 0.05 ns, which
        the flow's wires read as 0.052 ns (release 1.3 had 0.089 ns).
      - minor
-     - No change; the check passes. The flow's ECO can repair on sign-off's
-       extraction (``ECO_PARASITICS``) in a next layout.
-     - Sign-off hold, run 024
+     - No change in 2.0. Release 2.1 moves ``A_DIN[3]`` of
+       ``u_bank1_slice0`` to the later copy of its signal (0.174 ns by
+       sign-off's wires of 2.0) and delays two more pins through spares.
+       Six pins of slice 2 at 0.033 to 0.044 ns stay as they are, since no
+       spare in reach can be taken without breaking the 250 um spare pitch
+       of its kind. Listed with the new worst figure.
+     - Sign-off hold, runs 024 and 025 (0.033 ns on ``A_DIN[13]`` of
+       ``u_bank1_slice2``)
+   * - U1
+     - The drain bound of 540 edges from the commit does not hold for every
+       PHY that the handshake allows. A PHY that stops the clock 6.5 us
+       after the acknowledge while a frame starts gave a drain of 730 cycles
+       at 140 MHz (693 at 115 MHz), and a prompt PHY with an 8 us stop while
+       lines are written gave 754 and 811 cycles, since a line committed
+       after the restart waits behind the line held over the stop.
+     - moderate
+     - The Interface Specification (section 5) counts each line's 540 edges
+       from the latest of its commit, the acknowledge's fall and the
+       previous packet's last end code, and states that a stop in frame
+       blanking, as step 1 requires, holds no line. The bench checks that
+       bound in these cases.
+     - ``+test=stop_late_phy`` and ``+test=stop_during_lines``, run 025
+   * - U2
+     - The acknowledge latency table said a line being written holds the
+       acknowledge for about 5.1 us plus 534 edges. With lines that follow
+       each other the acknowledge waits for the whole frame: a request 200 ns
+       into the first of six back-to-back lines was acknowledged 34.3 us
+       later at 140 MHz.
+     - minor
+     - The table and the meeting-request row state that the acknowledge
+       waits until no line is being written and every committed line is
+       sent, after the frame's last line when lines follow each other.
+     - ``+test=stop_mid_frame``, run 025
+   * - U3
+     - The Transmitter Specification, the Integration Notes, the README and
+       this table still described release 2.0 (the power-up order, a ring
+       reset that pushes nothing, ``ID`` version 0x04, T1 open).
+     - moderate
+     - The documents describe release 2.1, with 2.0 as an earlier release.
+     - Reading of the documents against the RTL at the release commit
+   * - U4
+     - The four spare flops that the change takes are functional registers
+       on no scan chain, while the Interface Specification said that every
+       functional register is on one, and the floorplan and scan capture
+       checks left out every flop named as a spare, so neither could see
+       it. The acknowledge's capture then depends on unscanned state.
+     - minor
+     - The flops stay off the chains, since the change keeps the base's
+       chains. ``eco/off_chain.toml`` names them with the reason, and both
+       checks count a spare flop with a loaded output as functional and fail
+       on one that the list lacks or a listed one not found. The
+       specifications say so, and test patterns treat the four as
+       uncontrolled.
+     - ``make own-checks`` floorplan and scan capture, each failing on a bad
+       input (run 025)
+   * - U5
+     - The 3.5 ns bound on the write pointer's crossing ignores clock
+       latency, so the constraints alone do not show the ordering: the two
+       domains' trees may add up to 1.2 ns within their skew limits, against
+       0.78 ns of margin at 140 MHz. The layout's own delays leave 4.1 ns.
+     - minor
+     - ``checks/stop_ordering.tcl`` measures the ordering on the final
+       layout from the arrivals at both first stages and their clock pins,
+       and fails under 0.2 ns of margin: 3.128 ns at 140 MHz and 6.234 ns
+       at 115 MHz (slow corner). Its self-test fails with a 14 ns
+       ``pix_clk`` period.
+     - ``make stop-ordering``, ``make stop-ordering-selftest``, run 025
+   * - U6
+     - The move of ``A_DIN[3]`` of ``u_bank1_slice0`` leaves its old delay
+       cell ``hold8086`` (``sg13g2_dlygate4sd1_1``) with no load, a cell
+       that serves no function in 2.1.
+     - minor
+     - No change; a metal change cannot remove a cell. The cell is named in
+       the run record and the release note, and a later change may load it.
+     - Run 025, ``build/metal/patch/patch.rpt``
+   * - U7
+     - After every ring reset both domains now take ``CONFIG``'s reset
+       value, where 2.0 kept the old shadow values until the next write.
+       The bench's model of the ring kept them too, so ``+test=stop_restart``
+       and ``+test=resets`` failed on 2.1 (21 and 14 faults) and
+       ``+test=modes`` cases 2 and 3 expected the old values.
+     - minor
+     - The bench models the push after every ring release. This is a
+       change of function, and the old expectation is replaced, not
+       dropped.
+     - ``+test=stop_restart``, ``+test=resets``, ``+test=modes``, run 025
+   * - U8
+     - A reset of all three domains released together ended kept or plain
+       in 2.0, by the phase of the repeating clear. In 2.1 every lane turns
+       plain.
+     - minor
+     - The bench expects plain lanes after such a reset, where the
+       expectation of ``+test=clear`` accepted either outcome.
+     - ``+test=reset_order`` case together, ``+test=clear``, run 025

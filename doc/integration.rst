@@ -22,24 +22,47 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              29,757 placed in 1.2 and 1.3 (runs 021 and 022),
-                            spares included, against 28,616 in 1.0 (run 015)
-                            and 28,989 in 1.1 (run 018), without fill
+Standard cells              29,869 placed in 2.0 and 2.1 (run 024), spares
+                            included, against 29,757 in 1.2 and 1.3 (runs 021
+                            and 022), 28,616 in 1.0 (run 015) and 28,989 in
+                            1.1 (run 018), without fill
 ==========================  ====================================================
 
-Release 2.0 is built again from RTL on the outline, pins, pin order and
-keep-out of release 1.3, for a second speed grade, and one layout is signed
-off at 2.3 Gb/s and at 2.8 Gb/s (section 5). Its function is that of release
-1.3, ``ID`` included. The die sees a new GDS, netlist and timing views, and a
-set of constraints and timing reports for each grade (section 11).
+Release 2.1 is the layout of release 2.0 changed in metal and vias only, and
+it is signed off at 2.3 Gb/s and at 2.8 Gb/s. The outline, pins, supply grid,
+clock trees, reset trees and scan chains are those of release 2.0. The clock
+stop acknowledge now waits while a line is being written, so a line committed
+before it is never held over a stop (section 8). The ring pushes every
+``CONFIG`` field on its first edge after its own reset, so the resets may be
+released in any order and the power-up order of release 1.3 is withdrawn
+(section 7.2). ``ID`` reads version 0x05. The change uses ten spare cells
+(section 12.4), and the die sees a new GDS, netlist and timing views
+(section 11).
 
-Release 1.3 was a metal change on the layout of release 1.2. The change made the ``lnk_clk`` units take their reset straight
-from the domain's synchronizer, so the domain runs one edge earlier
-(section 7.1), and keeps ``lane_invert`` through a buffer clear. It also
-changes the power-up order of the resets (section 7.2). The ``ID`` register
-reads version 0x04 (0x03 in 1.2, 0x02 in 1.1 and 0x01 in 1.0), and software
-reads the version to know which release it drives. Release 2.0 reads 0x04 as
-well. The metal change and its spare cells are given in section 12.4.
+The masks of release 2.1 against those of release 2.0 are given in the
+following table (Transmitter Specification, section 11.4).
+
+=============================================  ==================================================
+Layers                                         Release 2.1
+=============================================  ==================================================
+Metal1 to Metal5, Via1 to Via4                 changed
+TopVia1, TopMetal1, TopVia2, TopMetal2         unchanged
+Activ, GatPoly, Cont and every base layer      unchanged, every cell in its 2.0 place
+=============================================  ==================================================
+
+Release 2.0 was built again from RTL on the outline, pins, pin order and
+keep-out of release 1.3, for a second speed grade, and one layout was signed
+off at both grades (section 5). Its function was that of release 1.3, ``ID``
+included.
+
+Release 1.3 was a metal change on the layout of release 1.2. The change made
+the ``lnk_clk`` units take their reset straight from the domain's
+synchronizer, so the domain runs one edge earlier (section 7.1), and keeps
+``lane_invert`` through a buffer clear. It also brought a power-up order of
+the resets, which release 2.1 withdraws. The ``ID`` register reads version
+0x05 in 2.1, 0x04 in 2.0 and 1.3, 0x03 in 1.2, 0x02 in 1.1 and 0x01 in 1.0,
+and software reads the version to know which release it drives. The metal
+change of release 1.3 and its spare cells are given in section 12.5.
 
 The field ``lane_invert`` (``CONFIG`` bits [23:16]) inverts all 20 bits of a
 lane's word for a package that swaps that lane's P and N wires. Release 1.1
@@ -188,6 +211,12 @@ A stopped clock holds the state of its domain. A ``CONFIG`` write over the ring
 while ``pix_clk`` or ``lnk_clk`` is stopped reaches that domain within 6 edges
 after its clock restarts (Interface Specification, section 8).
 
+While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
+2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop
+acknowledge of release 2.1 counts on the write pointer moving one ``pix_clk``
+period after the writing level falls (Transmitter Specification, section
+6.5).
+
 6 Port budgets
 ==============
 
@@ -256,9 +285,10 @@ max and 0.0 ns min against ``scan_clk``, and every output an output delay of
 The constraints take the 2.8 Gb/s grade unless ``LNK_PERIOD`` and
 ``LNK_UNCERTAINTY`` give another. Every bound that they write as one
 ``lnk_clk`` period takes the value of the grade in the following table. Inside
-the block these are the Gray pointers, the clear acknowledge, the bank
-metadata, ``clear_taken``, the link push request and data and the link
-snapshot request.
+the block these are the read pointer, the clear acknowledge, the writing
+level, the bank metadata, ``clear_taken``, the link push request and data and
+the link snapshot request. The write pointer is held to 3.5 ns at both
+grades.
 
 ==========  ========  ===========  =============================================
 Grade       Clock     One period   Bounds at the ports
@@ -269,8 +299,8 @@ Grade       Clock     One period   Bounds at the ports
 2.3 Gb/s    115 MHz   8.6957 ns    as above
 ==========  ========  ===========  =============================================
 
-The worst slacks of release 2.0 at the ports, at sign-off's own extraction
-with 5% OCV (run 024), are given in the following table. Setup is taken at the
+The worst slacks of release 2.1 at the ports, at sign-off's own extraction
+with 5% OCV (run 025), are given in the following table. Setup is taken at the
 slow corner and hold at the fast corner, and hold does not depend on the
 grade.
 
@@ -285,42 +315,44 @@ grade.
    * - Lane words, setup
      - 0.204 ns
      - 1.711 ns
-     - run 024
+     - run 025
    * - Lane words, hold
      - 0.656 ns
      - 0.656 ns
-     - run 024
+     - run 025
    * - ``lnk_clk`` recovery, slow corner
-     - 3.392 ns
-     - 4.899 ns
-     - run 024
+     - 3.384 ns
+     - 4.891 ns
+     - run 025
    * - ``lnk_clk`` removal, fast corner
-     - 0.525 ns
-     - 0.525 ns
-     - run 024
+     - 0.526 ns
+     - 0.526 ns
+     - run 025
    * - ``pix_clk`` recovery and removal
      - 7.836 ns, 0.363 ns
      - 7.836 ns, 0.363 ns
-     - run 024
+     - run 025
    * - ``ring_clk`` recovery and removal
      - 37.243 ns, 0.369 ns
      - 37.243 ns, 0.369 ns
-     - run 024
+     - run 025
    * - Pixel bus, setup and hold
      - 2.414 ns, 0.780 ns
      - 2.414 ns, 0.780 ns
-     - run 024
+     - run 025
    * - Ring inputs, setup and hold
-     - 19.919 ns, 0.805 ns
-     - 19.919 ns, 0.805 ns
-     - run 024
+     - 19.918 ns, 0.631 ns
+     - 19.918 ns, 0.631 ns
+     - run 025
    * - Ring outputs, setup and hold
-     - 20.887 ns, 0.623 ns
-     - 20.887 ns, 0.623 ns
-     - run 024
+     - 20.886 ns, 0.623 ns
+     - 20.886 ns, 0.623 ns
+     - run 025
 
 Only the lane words' setup and the ``lnk_clk`` recovery change with the
-grade. The figures of release 1.0 (run 015) are given in the Integration
+grade. The metal change reroutes no net of a port. The figures of release 2.0
+(run 024) are given in the Integration Notes of release 2.0 (commit
+68f7bf7), section 6, and those of release 1.0 (run 015) in the Integration
 Notes of release 1.0 (commit a9383dd), section 6.
 
 7 Resets
@@ -353,36 +385,40 @@ after its reset is given in the Interface Specification, section 7.3.
 
 At power-up the line pointers and the other registers outside every functional
 reset are unknown, and so is ``lane_invert`` in the ``lnk_clk`` domain, which
-no reset and no buffer clear initializes from release 1.3 on. The die must release
-the resets in the order of the following table, with every functional clock
-running from the start.
+no reset and no buffer clear initializes. The ring pushes every ``CONFIG``
+field on its first edge after its own reset, so from release 2.1 on the three
+resets may be released in any order. What the die must still do at power-up
+is given in the following table.
 
-=====  ============================================  =============================================
-Step   Resets                                        Time
-=====  ============================================  =============================================
-1      all three low                                 from power-up
-2      ``ring_rst_n`` rises                          after its minimum length (section 7.1)
-3      ``pix_rst_n`` and ``lnk_rst_n`` rise          at least 1 us after ``ring_rst_n`` rises, and
-                                                     at least 600 ns after both are low
-=====  ============================================  =============================================
+=================================  ===============================================  ==========================
+Reset                              Requirement                                      Clocks running
+=================================  ===============================================  ==========================
+``pix_rst_n`` and ``lnk_rst_n``    low together for at least 600 ns, once, so       ``pix_clk`` and
+                                   that the buffer clear empties the line buffer    ``lnk_clk``
+                                   and the retained registers
+``ring_rst_n``                     low for at least its minimum length              ``ring_clk``
+                                   (section 7.1)
+All three                          released in any order, each after its own        every functional clock
+                                   minimum length
+=================================  ===============================================  ==========================
 
-While ``pix_rst_n`` and ``lnk_rst_n`` are low together, the buffer clear
-empties the line buffer, clears the registers that no single reset touches
-and repeats about every 0.3 us. After each clear the ring pushes every
-``CONFIG`` field, and with the ring already running that push sets the
-``lnk_clk`` domain's ``lane_invert`` to ``CONFIG``'s reset value, so every lane
-starts in the plain polarity. The project's four-state simulation of power-up
-(``make xstate``), swept over one clear period with the clocks at fixed phases,
-needed a lead of up to 390 ns, so the 1 us holds about 2.5 times that. If the
-three resets are released
-together, or ``ring_rst_n`` after the others, no push reaches the link domain,
-and the polarity of every lane is undefined (random in silicon) until
-``CONFIG`` is written or the push after a later clear lands. In that
-simulation ``lane_word`` then stays unknown up to the first ``CONFIG`` write.
+Every lane is plain, the reset value of ``CONFIG``, within 8 ``ring_clk``
+edges and then 8 ``lnk_clk`` edges of the last release (about 0.4 us), with
+both clocks running, or of the end of a buffer clear that ends later. Until the ring has left reset and its first push has
+landed the polarity of each lane is undefined, and a packet that starts
+within the bound is sent whole in the polarity that its lanes had at its
+start (Interface Specification, section 7.2). Configuration is written over
+the ring after ``ring_rst_n`` rises, and a ``lane_invert`` that the package
+needs is written before the link carries data. The project's four-state
+simulation of power-up (``make xstate``) releases ``ring_rst_n`` 1 us before
+the other two resets, together with them and 1 us after them, and in each
+case every lane sends the idle pair from the bound on.
 
-The order is new in release 1.3, and the earlier releases work with it too.
-Configuration is written over the ring after ``ring_rst_n`` rises, and must be
-written before the link carries data if the order could not be kept.
+Releases 1.3 and 2.0 pushed ``CONFIG`` only after a clear that ended while
+the ring ran, so they need ``ring_rst_n`` released first and ``pix_rst_n``
+and ``lnk_rst_n`` at least 1 us later (Integration Notes of releases 1.3 and
+2.0, commits dc48d33 and 68f7bf7, section 7.2). A die sequenced for them
+works with release 2.1 as well.
 
 7.3 Combined reset and buffer clear
 -----------------------------------
@@ -408,19 +444,18 @@ and a receiver sees no disparity error. In the band from 100 ns to 600 ns, a
 ``pix_sof`` line in the first 90 ns after ``pix_rst_n`` rises can be refused,
 and a waiting packet can start up to 150 ns after ``lnk_rst_n`` rises.
 
-A ``ring_rst_n`` returns ``CONFIG`` to its reset value in the ring only, and
-the other domains keep their copies until the next push. That push comes with
-the next write or after the next buffer clear, and a clear's push then carries
-the reset value and turns every inverted lane plain. Software must write
-``CONFIG`` again after every ring reset before it relies on the lanes'
-polarity.
+A ``ring_rst_n`` returns ``CONFIG`` to its reset value, and the ring pushes
+it to both domains on its first edge after the release, so every inverted
+lane turns plain within the bound of section 7.2. A packet in flight is sent
+whole in its polarity, and the idle pairs after it turn plain from the fifth
+lane word after its last end code. Software writes ``CONFIG`` again after
+every ring reset to invert lanes again.
 
-A reset of all three domains outside power-up follows the power-up order of
-section 7.2, and the lanes are then plain. Released together, the lanes keep
-the polarity that they had before the reset or turn plain, all lanes alike,
-by where the release falls in the repeating clear, since the ring pushes
-only after a clear that ends while it runs. ``CONFIG`` reads its reset value
-in both cases, and the write after the ring reset sets the polarity again.
+A reset of all three domains outside power-up may be released in any order,
+as at power-up. ``CONFIG`` then reads its reset value and every lane is plain
+from the bound of section 7.2 after the last release. In releases 1.3 and 2.0
+a release together left the lanes in their old polarity or plain, by where it
+fell in the repeating clear.
 
 8 Clock stop handshake
 ======================
@@ -438,12 +473,13 @@ following table (Interface Specification, section 5).
    * - 1
      - Raises ``lnk_stop_req`` in frame blanking and holds it high until
        ``lnk_stop_ack`` is high.
-     - Sends every committed line.
+     - Sends every committed line, and every line that is being written once
+       it is committed.
    * - 2
      -
      - Raises ``lnk_stop_ack`` at most 4 ``lnk_clk`` edges after the last end
-       code is taken and the request has been seen. No packet starts while the
-       acknowledge is high.
+       code is taken, once the request has been seen and no line is being
+       written. No packet starts while the acknowledge is high.
    * - 3
      - Stops ``lnk_clk`` glitch-free at any time after it sees the acknowledge
        high.
@@ -457,8 +493,26 @@ following table (Interface Specification, section 5).
      - Lowers ``lnk_stop_ack`` within 3 ``lnk_clk`` edges of the request
        falling. A waiting line starts at the next edge.
 
-Lines that the pixel side commits while the acknowledge is high wait in the
-buffer, and a line that finds both banks full is refused and counted.
+With the buffer empty and the lanes idle the acknowledge rises on the third
+``lnk_clk`` edge after the request, or the fourth when the request meets a
+setup window. A request during a frame waits until no line is being written
+and every committed line is sent, which with lines back to back is after the
+last line of the frame. The latency in each case is given in the Interface
+Specification, section 5.
+
+A line committed before the acknowledge is always sent before it rises, and
+``+test=stop_at_commit`` places the request at every ``lnk_clk`` offset from
+8 edges before a commit to 8 after at both grades. Its worst drain was 534
+cycles, and the acknowledge came 3 edges after a request with the buffer
+empty and up to 542 edges (2.3 Gb/s) and 543 edges (2.8 Gb/s) after a
+request 8 edges before a commit. Releases 1.0 to 2.0 could acknowledge a
+request within about one edge of a commit before that line was sent, and
+the line then waited over the stop (Transmitter Specification, section 6.5).
+
+A line that the write side accepts while the acknowledge is high, or at most
+5 edges before it rises, waits in the buffer and starts on the first edge
+after the acknowledge falls. A line that finds both banks full is refused and
+counted.
 
 A ``lnk_rst_n`` neither raises nor drops ``lnk_stop_ack``. With the acknowledge
 high no packet starts after the reset, also while ``lnk_clk`` is stopped. A
@@ -472,12 +526,13 @@ domain runs if the request is still high.
 
 With no ``lnk_rst_n`` in traffic, the block takes lines back to back every 512
 ``pix_clk`` cycles (5.12 us) and drains each in at most 540 ``lnk_clk`` cycles
-(4.70 us at 2.3 Gb/s, 3.86 us at 2.8 Gb/s), so no line is lost. A stop
-request that meets a line's commit is an exception (Transmitter
-Specification, section 6.5). A ``lnk_rst_n`` in a packet makes the line be
-sent again from its start, and its bank stays busy for up to one packet time
-more. The shortest line period at which no line is lost is given in the table
-below for 8 lanes (Transmitter Specification, section 6.6).
+(4.70 us at 2.3 Gb/s, 3.86 us at 2.8 Gb/s), so no line is lost. From release
+2.1 on this holds with a stop request in frame blanking, also one that meets
+the commit of the frame's last line (Transmitter Specification, section 10.1).
+A ``lnk_rst_n`` in a packet makes the line be sent again from its start, and
+its bank stays busy for up to one packet time more. The shortest line period at
+which no line is lost is given in the table below for 8 lanes (Transmitter
+Specification, section 6.6).
 
 ====================================================================  ===========
 Link resets during traffic                                            Line period
@@ -495,8 +550,9 @@ Two link resets in consecutive packets can cost a line at 7.5 us too.
 =======
 
 The block holds eight scan chains, which the layout flow stitches by location
-after placement, and every functional register is on one of them. The spare
-flops are not (section 12). Chain i starts at ``scan_in[i]`` and ends at
+after placement. Every functional register of release 2.0 is on one of them,
+and the spare flops are not (section 12), including the four that release
+2.1 uses as functional registers. Chain i starts at ``scan_in[i]`` and ends at
 ``scan_out[i]``. The modes are given below.
 
 ==========  =============  ===========  ====================================================
@@ -520,10 +576,10 @@ shifted at 25 MHz on ``scan_clk``, with the port budgets of section 6. Only
 plan.
 
 In shift every domain runs on ``scan_clk``, so the chains are cut to equal
-lengths across the domains, and a chain can pass from one domain into the
-next. At each such seam the link passes an AND with ``scan_mode``
-(``sg13g2_and2_1``, instances ``scan_seam_0`` and ``scan_seam_1``), which holds
-it low in ``func``. The chains of release 2.0 (run 024) are listed in the
+lengths across the domains, and a chain can pass from one domain into the next.
+At each such seam the link passes an AND with ``scan_mode`` (``sg13g2_and2_1``,
+instances ``scan_seam_0`` and ``scan_seam_1``), which holds it low in ``func``.
+The chains of release 2.0 (run 024), which release 2.1 keeps, are listed in the
 following table. The longest chain takes 481 shift cycles, 19.2 us at 25 MHz.
 The chain order of the hand-off is in its netlist.
 
@@ -542,10 +598,23 @@ Specification, section 11.4). The lanes' ``lane_invert`` copies are on the
 chains, and the inversion is not forced off in capture, so a lane word
 captures in the polarity of its lane's copy.
 
-Release 2.0 is stitched anew, so patterns of releases 1.2 and 1.3 do not fit
-it and must be generated again from the 2.0 netlist. It has no reset release
-registers, and it adds the three bank select copies
-``u_lnk_datapath.u_read.slice_bank[2:0]``.
+Patterns of release 2.0 must be generated again from the 2.1 netlist,
+though the chains are the same. The differences that pattern generation
+meets are the following:
+
+* four unscanned registers with no reset,
+  ``u_read_handoff.u_line_writing_sync.stage1`` and ``stage2`` and
+  ``u_read_handoff.line_writing_delay[0]`` and ``[1]``, which take the
+  scanned ``u_write_unit.line_writing`` one stage an edge of ``scan_clk`` in
+  shift and capture alike, and feed the stop acknowledge (they are the spare
+  flops listed in ``eco/off_chain.toml``),
+* ``ID`` reads 0x5EC00508 with 8 lanes,
+* the push requesters of the ring are marked in the first cycle after a ring
+  reset, while ``u_ring_ctrl.epoch_armed`` is low.
+
+Release 2.0 was stitched anew, so patterns of releases 1.2 and 1.3 do not fit
+it. It has no reset release registers, and it adds the three bank select
+copies ``u_lnk_datapath.u_read.slice_bank[2:0]``.
 
 Patterns generated for release 1.0 do not fit release 1.2 and must be
 generated again. The differences that pattern generation meets are the
@@ -571,11 +640,11 @@ following:
 
 The hand-off views of a release are built from its final layout into a folder
 of their own, which also holds a summary that lists every file with its size
-and the command that made it. Release 2.0 is built at this checkout from the
-final layout of the flow. Releases 1.0 to 1.3 are built from their own
-commits, each checked out as a clean worktree under
-``build/releases/`` and built there by that commit's own make. The five
-releases are given in the following table.
+and the command that made it. Release 2.1 is built at this checkout from the
+final layout of the metal change. Releases 1.0 to 2.0 are built from their own
+commits, each checked out as a clean worktree under ``build/releases/`` and
+built there by that commit's own make. The six releases are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +654,14 @@ releases are given in the following table.
      - Final layout
      - Views
      - Command
-   * - 2.0
-     - ``build/flow/final/``
-     - ``build/flow/handoff/``
+   * - 2.1
+     - ``build/metal/final/``, the metal change of the 2.0 layout
+     - ``build/metal/handoff/``
      - ``make handoff``
+   * - 2.0
+     - ``build/releases/2.0/build/flow/final/``, commit 68f7bf7
+     - ``build/releases/2.0/build/flow/handoff/``
+     - ``make handoff-2.0``
    * - 1.3
      - ``build/releases/1.3/build/metal/final/``, the metal change of the 1.2
        layout at commit dc48d33
@@ -609,14 +682,16 @@ releases are given in the following table.
      - ``make handoff-1.1``
 
 Each command first rebuilds the layout of its release wherever its inputs have
-changed. The SPEF views of release 2.0 are copied from the 2.8 Gb/s sign-off
-run of the same layout, in ``build/signoff/slvsec_tx-140/``, so ``make
-signoff`` must come first. The build stops when one of its files is missing, or when its
-report is of another configuration or names a DEF other than the hand-off's
-own. The views of releases 1.2 and 1.1 take sign-off's extraction of their
-layouts in their worktrees, and those of release 1.0 are extracted by the
-hand-off step of the 1.0 commit itself. The views are listed in the following
-table, and every one of them is built by the command of its release.
+changed. The SPEF views of release 2.1 are copied from the 2.8 Gb/s sign-off
+run of the same layout, in ``build/signoff/slvsec_tx-metal-140/``, so ``make
+signoff`` must come first. The build stops when one of its files is missing, or
+when its report is of another configuration or names a DEF other than the
+hand-off's own. The views of release 2.0 take the 2.8 Gb/s extraction of its
+own sign-off configuration in its worktree, those of releases 1.3, 1.2 and 1.1
+take sign-off's extraction of their layouts in their worktrees, and those of
+release 1.0 are extracted by the hand-off step of the 1.0 commit itself. The
+views are listed in the following table, and every one of them is built by the
+command of its release.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +709,8 @@ table, and every one of them is built by the command of its release.
    * - Liberty
      - One timing model a corner (slow, typical, fast), each written in a
        session of its own from the ``func`` constraints without their driving
-       cell, on the SPEF view of its corner. Release 2.0 makes them at the
-       2.8 Gb/s grade.
+       cell, on the SPEF view of its corner. Releases 2.0 and 2.1 make them
+       at the 2.8 Gb/s grade.
    * - Verilog
      - The routed netlist with the scan chains and, from release 1.2, the
        spare cells, with and without the physical-only cells, and with the
@@ -646,23 +721,23 @@ table, and every one of them is built by the command of its release.
        those that sign-off timed, as described below.
    * - SDC
      - The constraints of the ``func`` and ``shift`` modes as the die applies
-       them at the block. Release 2.0 writes them for each grade with its
-       values fixed (``func_140.sdc``, ``shift_140.sdc``, ``func_115.sdc``,
-       ``shift_115.sdc``).
+       them at the block. From release 2.0 on they are written for each
+       grade with its values fixed (``func_140.sdc``, ``shift_140.sdc``,
+       ``func_115.sdc``, ``shift_115.sdc``).
    * - Pin order
      - Every signal pin with its edge, order, name, layer and position, as
        CSV and as the table of section 2.
    * - Timing reports
      - The worst setup and hold paths of each mode at the slow and fast
-       corners, in release 2.0 for each grade (``timing/func_slow_140.rpt``
-       and so on).
+       corners, from release 2.0 on for each grade
+       (``timing/func_slow_140.rpt`` and so on).
    * - Reset reports
      - Recovery and removal of every domain at the slow and fast corners.
    * - Stop and restart results
      - The testbench's stop and restart run on the release's own RTL and
        testbench and on its final netlist, with its events, cycles, lines and
-       verdict. Release 2.0 runs it on the final netlist at each grade
-       (``stop_restart_140.rpt``, ``stop_restart_115.rpt``).
+       verdict. From release 2.0 on it runs on the final netlist at each
+       grade (``stop_restart_140.rpt``, ``stop_restart_115.rpt``).
 
 The kit's extraction rules hold a single RC model, so sign-off extracts the
 layout once and scales it to each corner. Before the extraction it sets the
@@ -682,27 +757,31 @@ fast       ``fast_1p32V_m40C``  0.88 pF
 
 A timer that reads the unit line applies the scaling by itself. The Liberty
 views and the timing reports of the hand-off are made from these files, so
-their slacks are those of sign-off. Release 2.0's sign-off gave 0.088 ns of
-setup at the slow corner at 2.8 Gb/s, 1.595 ns at 2.3 Gb/s, and 0.018 ns of
-hold at the fast corner in ``func`` (run 024), against 1.282 ns and 0.089 ns
-for release 1.3 (run 022).
+their slacks are those of sign-off. Release 2.1's sign-off gave
+0.088 ns of setup at the slow corner at 2.8 Gb/s,
+1.595 ns at 2.3 Gb/s, and 0.033 ns of
+hold at the fast corner in ``func`` (run 025), against 0.088 ns, 1.595 ns and
+0.018 ns for release 2.0 (run 024).
 
 The Liberty views carry timing arcs against the functional clocks for the
 three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
 so the die should apply the bounds of section 6 to them and not time them on
 those arcs. ``make signoff`` writes sign-off's reports on the judged layout
-of release 2.0 into ``build/signoff/slvsec_tx/`` and
-``build/signoff/slvsec_tx-140/``.
+of release 2.1 into ``build/signoff/slvsec_tx-metal/`` and
+``build/signoff/slvsec_tx-metal-140/``.
 
 12 Spare cells
 ==============
 
 The layout holds spare cells for metal-only changes (Transmitter
-Specification, section 7.3). In release 2.0 the flow places them again, 528
+Specification, section 7.3). In release 2.0 the flow placed them again, 534
 cells at their mix of kinds and the 250 um pitch, and the spare check passed
-all 28 of its items (run 024). The sites and counts of sections 12.2 and 12.3
-are those of the 1.2 layout, in which release 1.3 used six spares. The sites
-of the 2.0 layout are in the placement stage's report of spare cells. A whole cluster holds one cell of each kind in the following
+all 28 of its items (run 024). Release 2.1 uses ten of them and leaves 524
+(section 12.4). The sites and counts of sections 12.2 and 12.3 are those of
+the 1.2 layout, in which release 1.3 used six spares. The sites of the 2.0
+layout are in the placement stage's report of spare cells, and the spares
+that release 2.1 leaves in each region and near each unit are given in
+section 12.4. A whole cluster holds one cell of each kind in the following
 table and three ``sg13g2_tielo`` cells that tie its inputs low, and a lone flop
 has one tie of its own. Nothing is connected to the output of an unused spare.
 
@@ -747,8 +826,9 @@ domain. The fix makes the following connections:
 
 * ``D`` from the new logic, off its tie,
 * ``RESET_B`` from the reset net of the unit whose registers the flop joins,
-  or high through a spare inverter fed from a tie, because the clusters hold
-  only low ties,
+  or high, either from a tie-high net of the design nearby with room for one
+  more pin, as release 2.1 does, or through a spare inverter fed from a tie,
+  because the clusters hold only low ties,
 * ``Q`` to the loads of the new register,
 * ``SCE`` and ``SCD`` left on their tie, so that the flop takes ``D`` in every
   mode.
@@ -804,7 +884,7 @@ and to the east region from there on.
 Before release 1.3 each region therefore held as many spare gates of each kind
 as it holds whole clusters. Release 1.3 took five gates in the south strip and
 one in the east region, and the spares left in each region are given in
-section 12.4. The lanes' cells overlap across the east region, so its clusters
+section 12.5. The lanes' cells overlap across the east region, so its clusters
 are given with their sites in the following table, from south to north, with
 the unit that each was placed for or the cover. A fix in a lane takes the
 clusters nearest the cells that it changes.
@@ -884,7 +964,70 @@ The site of every cluster, with its domain, is listed in the placement stage's
 report of spare cells, and the hand-off netlist holds every spare under its
 name.
 
-12.4 Release 1.3
+12.4 Release 2.1
+----------------
+
+The metal change of release 2.1 reconnects 15 cells of the 2.0 layout and
+adds no cell. Ten of them are spares, and the other five are cells of the
+2.0 netlist whose pins move to other nets. The change falls in three regions,
+and the west strip keeps every spare:
+
+* SRAM column. ``spare_27_buf_0`` repeats ``u_write_unit.line_writing`` over
+  534 um to ``spare_42_flop_0`` and ``spare_17_flop_0``, which form the
+  level's two-flop synchronizer. ``spare_45_mux2_0`` sets ``ID`` bit 8 of the
+  ring node's shift register while ``ID`` is selected. ``A_DIN[3]`` of
+  ``u_buffer.u_bank1_slice0.u_sram`` moves to the later copy of its signal,
+  the output of the delay cell that feeds the same bit of ``u_bank0_slice0``,
+  and ``A_DIN[13]`` and ``A_DIN[14]`` of that SRAM pass through
+  ``spare_39_xor2_0`` and ``spare_39_buf_0`` for hold.
+* East region. ``spare_62_flop_0`` and ``spare_57_flop_0`` form the two delay
+  registers, and ``spare_61_mux2_0`` passes the acknowledge's set term to
+  ``_27488_`` only while the delayed level is low.
+* South strip. ``spare_40_mux2_0`` ANDs the ring's push mark term with
+  ``u_ring_ctrl.epoch_armed`` into ``_39289_`` and ``_39285_``, so both push
+  requesters are marked in the first cycle after a ring reset. The D pin of
+  ``ID`` bit 8 (``u_ring_ctrl.u_node.shift[8]``) takes the output of
+  ``spare_45_mux2_0``.
+
+The four spare flops are ``lnk_clk`` flops, clocked inside the ``lnk_clk``
+band (Transmitter Specification, section 9), and their ``RESET_B`` pins are on
+tie-high nets of the design, so they have no reset. They stay off the scan
+chains (section 10). Six write-data pins of the slice 2 SRAMs keep their
+0.033 to 0.044 ns of hold, because no spare within reach of them can be taken
+without breaking the 250 um pitch of its kind. The tables below are
+generated from the final layout of release 2.1 and the change.
+
+.. include:: metal_change_tables.rst
+
+The spares left within 250 um of each unit's median are given in the
+following table, from the project's spare check on the 2.0 and 2.1 layouts.
+Every unit keeps at least 20 gates and 4 flops on its own clock. The change
+took one gate from the reach of lane 3 and of the ring and one flop from the
+reach of lanes 1, 3 and 4.
+
+=================  ===================  ===========  ===========  ===============  ===============
+Unit               Median (um)          Gates, 2.0   Gates, 2.1   Flops, 2.0       Flops, 2.1
+=================  ===================  ===========  ===========  ===============  ===============
+Write unit         (86.2, 935.5)        24           24           4 ``pix_clk``    4 ``pix_clk``
+SRAM channels      (567.6, 1,090.5)     24           24           4 ``lnk_clk``    4 ``lnk_clk``
+Read pipeline      (919.0, 1,098.1)     24           24           4 ``lnk_clk``    4 ``lnk_clk``
+Lane 0             (1,024.6, 327.0)     24           24           4 ``lnk_clk``    4 ``lnk_clk``
+Lane 1             (1,193.0, 659.6)     32           32           5 ``lnk_clk``    4 ``lnk_clk``
+Lane 2             (1,171.0, 1,665.1)   24           24           4 ``lnk_clk``    4 ``lnk_clk``
+Lane 3             (951.6, 595.4)       32           31           5 ``lnk_clk``    4 ``lnk_clk``
+Lane 4             (1,158.0, 504.6)     32           32           6 ``lnk_clk``    5 ``lnk_clk``
+Lane 5             (956.4, 1,559.2)     24           24           4 ``lnk_clk``    4 ``lnk_clk``
+Lane 6             (1,023.1, 1,801.2)   31           31           4 ``lnk_clk``    4 ``lnk_clk``
+Lane 7             (1,190.2, 1,230.4)   24           24           4 ``lnk_clk``    4 ``lnk_clk``
+Ring               (692.4, 92.6)        24           23           4 ``ring_clk``   4 ``ring_clk``
+=================  ===================  ===========  ===========  ===============  ===============
+
+Lanes 1 and 3 now hold exactly 4 spare flops within reach, the least that
+the target allows, since the change took the flops of the clusters placed
+for them (57 and 62). Every standard cell still lies within 250 um of a
+spare of each kind, and the ``buf`` kind comes closest, at 249.7 um.
+
+12.5 Release 1.3
 ----------------
 
 The metal change of release 1.3 reconnected 52 cells of the 1.2 layout and

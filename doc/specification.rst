@@ -40,14 +40,17 @@ Restart after clock or reset           within 4 cycles of each domain
 Six lanes are not supported, because the last Reed-Solomon block of a RAW10
 lane would then be too short for the parity schedule of section 4.8.
 
-This specification describes release 2.0, which is built again from RTL on
-the outline, pins, pin order and keep-out of release 1.3 for a second speed
-grade. One layout is signed off at both grades. The function is that of
-release 1.3, and ``ID`` still reads version 0x04. The RTL differs from 1.3
-only by three copies of the read side's bank select, one beside each buffer
-slice (section 4.4), and the flow clocks the SRAM read path differently
-(section 9). Release 1.3 was the layout of release 1.2 changed in metal and
-vias only, and the earlier releases are described in section 13.
+This specification describes release 2.1, which is the layout of release 2.0
+changed in metal and vias only and is signed off at both speed grades. The
+clock stop acknowledge waits while a line is being written, so a line
+committed before the acknowledge is never held over a stop (section 6.5).
+The ring pushes every ``CONFIG`` field on its first edge after reset, so
+the lanes' polarity follows ``CONFIG`` in any order of the resets' releases,
+and the power-up order of release 1.3 is withdrawn (section 6.4). ``ID``
+reads version 0x05. The change uses ten spare cells and moves the worst SRAM
+write-data holds of 2.0 (section 7.3). Release 2.0 was built again from RTL
+on the outline, pins, pin order and keep-out of release 1.3 for the second
+speed grade, and the earlier releases are described in section 13.
 
 2 Clocks, modes and corners
 ===========================
@@ -104,8 +107,11 @@ the cells' -40 C corner.
 Paths between clock domains are bounded with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups.
 A Gray pointer bit is bounded by one period of the faster clock of its pair,
-which is ``lnk_clk`` (8.6957 ns at 2.3 Gb/s and 7.1428 ns at 2.8 Gb/s). Handshake levels, and data that a handshake holds stable, are
-bounded by one period of the destination clock. The asynchronous inputs are
+which is ``lnk_clk`` (8.6957 ns at 2.3 Gb/s and 7.1428 ns at 2.8 Gb/s). The
+write pointer is held to 3.5 ns at both grades, because the clock stop
+acknowledge counts on seeing it move (section 6.5). Handshake levels, and data
+that a handshake holds stable, are bounded by one period of the destination
+clock, and so is the write side's writing level. The asynchronous inputs are
 bounded to their synchronizers.
 
 3 Ports
@@ -434,7 +440,7 @@ section 6. The registers are summarized below.
 ========  =================  ======  ======================================================
 Address   Name               Access  Content
 ========  =================  ======  ======================================================
-0x00      ``ID``             RO      0x5EC0, version 0x04, ``LANES``
+0x00      ``ID``             RO      0x5EC0, version 0x05, ``LANES``
 0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``, ``lane_invert``
 0x08      ``PIX_STATUS``     RO      lines refused, lines committed
 0x0C      ``LNK_STATUS``     RO      packets sent, frames sent
@@ -450,10 +456,11 @@ working copy at each accepted ``pix_sof`` line and the ``lnk_clk`` domain its
 copy of ``raw10`` and ``lane_enable`` at the start of each packet with the
 frame-start flag.
 
-With 8 lanes ``ID`` reads 0x5EC00408 in releases 2.0 and 1.3, whose function
-is the same. Release 1.2 reads version 0x03, release
-1.1 0x02 and release 1.0 0x01, so software can tell the release from the
-version, and with it whether ``lane_invert`` exists.
+With 8 lanes ``ID`` reads 0x5EC00508 in release 2.1. Releases 2.0 and 1.3,
+whose function is the same, read version 0x04, release 1.2 0x03, release 1.1
+0x02 and release 1.0 0x01, so software can tell the release from the
+version, and with it whether ``lane_invert`` exists and whether the ring
+pushes ``CONFIG`` after its own reset.
 
 Each lane holds its own working copy of its ``lane_invert`` bit
 (``u_lnk_datapath.g_lane[n].u_lane.invert``), which is loaded from the shadow
@@ -513,6 +520,16 @@ value again, which rewrites the same polarity and changes no lane. In release
 idle pairs for up to about 0.2 us after every clear, and a receiver saw a
 running disparity error at each change.
 
+The ring also marks every ``CONFIG`` field for a push on its first
+``ring_clk`` edge after its own reset, while ``u_ring_ctrl.epoch_armed`` is
+still low, so both domains take ``CONFIG``'s reset value after every ring
+reset, whatever the other resets do. Each lane then equals ``CONFIG``'s
+``lane_invert`` within 8 ``ring_clk`` edges and then 8 ``lnk_clk`` edges of
+the ring's release (about 0.4 us), or from the fifth lane word after the last
+end code when a packet is in flight (slvsec_tx Interface Specification,
+section 7.2). Releases 1.3 and 2.0 pushed only after a clear epoch that
+followed the ring's release.
+
 The outcome of each event for ``lane_invert`` in the ``lnk_clk`` domain is
 given in the following table.
 
@@ -531,16 +548,18 @@ given in the following table.
        bits are cleared and take the value again when the ring pushes after
        the clear. The copies load from the shadow on ``invert_load``.
    * - ``ring_rst_n`` alone
-     - ``CONFIG`` returns to its reset value, with ``lane_invert`` 0, in the
-       ring only. The shadow and the copies keep their value until the next
-       push, as in release 1.2.
+     - ``CONFIG`` returns to its reset value, with ``lane_invert`` 0. The
+       shadow and the copies keep their value while the ring is in reset, and
+       the push on the ring's first edge after the release sets them to 0.
+       In releases 1.2 to 2.0 they kept their value until the next push.
    * - ``lnk_rst_n`` alone
      - Not touched, since both are in the retained class. The copies load
        from the shadow on ``invert_load`` as before.
 
 Because neither a reset nor a clear initializes these bits, they power up
-unknown and take a value only from a push. The power-up order of section 6.4
-makes sure that the ring pushes ``CONFIG`` once before the link runs.
+unknown and take a value only from a push. The push on the ring's release
+gives them ``CONFIG``'s reset value in any order of the resets' releases
+(section 6.4).
 
 The status counters live in their own domains and reach the ring through a
 continuous snapshot handshake for each source domain. A disabled lane sends idle
@@ -605,24 +624,24 @@ and warned that coupling could disturb the held feed to the release registers
 (run 020). The final 1.2 layout gives part of that margin to the buffers on
 the long nets.
 
-The recovery and removal of each domain of release 2.0 are given in the
-following table (run 024), recovery at the slow corner and removal at the fast
-corner, at 2.8 Gb/s. The ``lnk_clk`` recovery is held to a target of at least
-2.0 ns at 2.8 Gb/s, which it meets. At 2.3 Gb/s the ``lnk_clk`` recovery is
-4.899 ns, and the other domains do not depend on the grade.
+The reset trees of release 2.1 are those of the 2.0 layout, since the metal
+change touches no reset net. The recovery and removal of each domain of
+release 2.1 are given in the following table (run 025), recovery at the slow
+corner and removal at the fast corner, at 2.8 Gb/s. The ``lnk_clk`` recovery
+is held to a target of at least 2.0 ns at 2.8 Gb/s. At 2.3 Gb/s the
+``lnk_clk`` recovery is 4.891 ns, and the other domains do
+not depend on the grade.
 
-============  ==========  ==========
-Domain        Recovery    Removal
-============  ==========  ==========
-``lnk_clk``   3.392 ns    0.525 ns
-``pix_clk``   7.836 ns    0.363 ns
-``ring_clk``  37.243 ns   0.369 ns
-============  ==========  ==========
+============  ==========================  =========================
+Domain        Recovery (ns)               Removal (ns)
+============  ==========================  =========================
+``lnk_clk``   3.384    0.526
+``pix_clk``   7.836        0.363
+``ring_clk``  37.243       0.369
+============  ==========================  =========================
 
-The worst ``lnk_clk`` recovery endpoint is
-``u_lnk_datapath.g_lane[5].u_lane.step[1]``. The depth and buffers of each
-reset tree of the 2.0 layout were not recorded with run 024. Those of releases
-1.3 and 1.2 are given in section 13.1.
+The figures of release 2.0 are given in section 13.1, and the reset trees of
+releases 1.3 and 1.2 in section 13.2.
 
 6.2 Reset and stop events
 -------------------------
@@ -648,18 +667,21 @@ The effect of each reset and of the stop request is given in the table below.
      - As two single resets, unless the overlap clears the buffer
        (section 6.4).
    * - ``ring_rst_n`` alone
-     - ``CONFIG`` returns to its reset value in the ring domain only. The other
-       domains keep their copies.
+     - ``CONFIG`` returns to its reset value, and the ring pushes it to both
+       domains on its first edge after the release (section 5). The working
+       copies take it as they take any push.
    * - ``lnk_stop_req`` high
-     - Committed lines are still sent. ``lnk_stop_ack`` rises when the
-       synchronized pointers are equal, the lanes are idle and no packet is in
-       flight. While it is high no packet starts.
+     - Committed lines are still sent, and a line being written is sent once
+       it is committed. ``lnk_stop_ack`` rises when the synchronized pointers
+       are equal, no line is being written, the lanes are idle and no packet
+       is in flight (section 6.5). While it is high no packet starts.
    * - ``lnk_stop_req`` low
      - ``lnk_stop_ack`` falls within 3 ``lnk_clk`` edges and the read side runs
        again.
 
 ``lnk_stop_ack`` is a retained register, which a ``lnk_clk`` domain reset
-neither raises nor drops. It is set to 0 only by the buffer clear.
+neither raises nor drops. It is set to 0 only by a falling request or by a
+buffer clear that the write side has taken.
 
 6.3 Minimum reset lengths
 -------------------------
@@ -685,9 +707,10 @@ within the limit. Release 1.1 also ran from the third edge. In release 1.2 the
 release registers put the ``lnk_clk`` domain on the fourth edge, and a late
 release on the fifth, one over the limit.
 
-The testbench counts the late release on its own (section 11.1). On the 2.0
-RTL, as on that of 1.3, the ``lnk_clk`` domain runs 3 edges after a release clear of the setup
-window and 4 after one inside it, and on the 1.2 RTL 4 and 5.
+The testbench counts the late release on its own (section 11.1). On the 2.1
+RTL, as on those of 2.0 and 1.3, the ``lnk_clk`` domain runs 3 edges after a
+release clear of the setup window and 4 after one inside it, and on the 1.2 RTL
+4 and 5.
 
 The synchronizer and the two flops of the sampled reset sit on different
 clock leaves and see ``lnk_rst_n`` at slightly different times, so a release
@@ -781,41 +804,87 @@ and 100.0 ns at 2.8 Gb/s. An overlap shorter than 100 ns therefore never
 clears at either grade. An overlap between 100 ns and
 600 ns may clear or not, but always clears both pointers or neither.
 
-No reset or clear initializes ``lane_invert`` in the ``lnk_clk`` domain, so at
-power-up the lanes' polarity takes its first value from the ring's push after
-a clear, and the ring pushes only while it runs. The die must therefore keep
-the following power-up order (slvsec_tx Integration Notes, section 7.2):
+At power-up the retained class is unknown, so the die must hold ``pix_rst_n``
+and ``lnk_rst_n`` low together for at least 600 ns with both clocks running,
+once, before the buffer carries lines. No reset or clear initializes
+``lane_invert`` in the ``lnk_clk`` domain, so the lanes' polarity takes its
+first value from a push of the ring. The ring pushes every ``CONFIG`` field on
+its first edge after its own reset and again after each clear that ends while
+it runs (section 5). The three resets may therefore be released in any order,
+and every lane is plain, the reset value of ``CONFIG``, within 8 ``ring_clk``
+edges and then 8 ``lnk_clk`` edges of the last release (about 0.4 us), with
+``ring_clk`` and ``lnk_clk`` running. Where a buffer clear ends after the
+last release, the bound counts from the clear's end (slvsec_tx Interface
+Specification, section 7.2). Until the ring's first push has landed the
+polarity of each lane is undefined (slvsec_tx Integration Notes, section
+7.2).
 
-1. All three resets are held low with every functional clock running.
-2. ``ring_rst_n`` is released first, after its own minimum length.
-3. ``pix_rst_n`` and ``lnk_rst_n`` are held low together for at least 1 us
-   after ``ring_rst_n`` rises, and for at least 600 ns in all.
-
-The ring's push after a clear in that time sets the polarity of every lane to
-the reset value of ``CONFIG``, which is plain. In the four-state simulation of
-section 11.4, swept over one clear period with the clocks at fixed phases
-(``checks/xstate.py --ring-lead-ns`` and ``--reset-ns``), the lead needed was
-at most 390 ns, so 1 us leaves about 2.5 times that (design review, Q3).
-Released all at once, the lane words stay unknown
-until the first ``CONFIG`` write, which the check's self-test shows. In silicon
-the polarity of the lanes is then random until ``CONFIG`` is written or the
-push after the next clear lands.
+The four-state simulation of section 11.4 releases ``ring_rst_n`` 1 us before
+the other two resets, together with them and 1 us after them, and in each
+case every lane sends the idle pair from the polarity bound on. Releases 1.3
+and 2.0 pushed only after a clear that ended while the ring ran, so they
+needed ``ring_rst_n`` released at least 1 us before the other two (design
+review, Q3). Released all at once, their lane words stay unknown until the
+first ``CONFIG`` write, which the check's self-test shows on the RTL of
+release 2.0.
 
 6.5 Clock stops
 ---------------
 
 Before the PHY stops ``lnk_clk`` it raises ``lnk_stop_req`` and waits for
-``lnk_stop_ack``. The block sends every committed line first, so the buffer is
-empty when the clock stops. After the clock restarts the PHY drops the request,
-the acknowledge falls within 3 edges and the read side runs again.
+``lnk_stop_ack``. The block sends every committed line first, and every line
+that is being written once it is committed, so the buffer is empty when the
+clock stops. After the clock restarts the PHY drops the request, the
+acknowledge falls within 3 edges and the read side runs again.
 
-Note that a stop request within about one ``lnk_clk`` edge of a line's commit
-is an exception (design review, T1). It is acknowledged before the line is
-sent, so the line waits in its bank while the clock is stopped and is sent
-after the restart. In a review simulation the drain of such a line reached
-542 cycles, over the limit of 540. The fault lies in the handshake of
-releases 1.0 to 1.3 and is not fixed in release 2.0, whose function is that
-of 1.3.
+The write unit keeps a level, ``u_write_unit.line_writing``, high from the
+edge that takes beat 0 of an accepted line to the edge that takes its beat
+511, and its write pointer moves one ``pix_clk`` edge later, on the commit.
+The ``lnk_clk`` side takes the level through a two-flop synchronizer
+(``u_read_handoff.u_line_writing_sync``) and two delay registers
+(``u_read_handoff.line_writing_delay[1:0]``), and sets the acknowledge only
+while ``line_writing_delay[1]`` is low, the synchronized write pointer equals
+the read pointer, no clear runs and the lanes are idle. The four registers
+have no reset, like the pointer synchronizers, and follow the level, which
+``pix_rst_sampled`` clears.
+
+The delay registers hold the level's fall back by two ``lnk_clk`` periods.
+The pointer of the committed line must reach the output of its synchronizer
+before the delayed level falls, which holds while one ``pix_clk`` period, the
+pointer's crossing and the first stage's setup time of about 0.34 ns take at
+most two ``lnk_clk`` periods. The constraints hold the write pointer's
+crossing to 3.5 ns (section 2), which leaves the longest ``pix_clk`` period
+derived below.
+
+==========  ==================  ======================  ====================
+Grade       Two ``lnk_clk``     Longest ``pix_clk``     ``pix_clk`` period
+            periods             period allowed          required
+==========  ==================  ======================  ====================
+2.8 Gb/s    14.286 ns           10.446 ns               10.000 ns
+2.3 Gb/s    17.391 ns           13.551 ns               10.000 ns
+==========  ==================  ======================  ====================
+
+The project's check of the clock stop ordering (section 11.4) takes the
+same sum from the final layout's own delays and keeps 0.2 ns below two
+``lnk_clk`` periods. Its margin is 3.128 ns at 2.8 Gb/s
+and 6.234 ns at 2.3 Gb/s at the slow corner (run 025).
+
+With the buffer empty and the lanes idle the acknowledge rises on edge 3
+after the request, or on edge 4 after a request inside a setup window. With
+a line being written it rises at most 4 edges after the last end code once no
+line is being written and every committed line is sent, so with lines back to
+back it waits for the last line of the frame. The latency in each case is
+given in the slvsec_tx Interface Specification, section 5. A line is held
+over a stop only when it is accepted while the acknowledge is high or within
+5 edges of its rise, and it then waits in the buffer until the handshake
+ends.
+
+Releases 1.0 to 2.0 set the acknowledge from the pointers alone, so a request
+within about one ``lnk_clk`` edge of a line's commit was acknowledged before
+the synchronized write pointer showed the line (design review, T1). The line
+then waited in its bank over the stop, and its drain reached 542 to 543
+cycles, over the limit of 540. The test ``+test=stop_at_commit`` of section
+11.1 fails on the RTL of release 2.0 and passes on that of 2.1.
 
 ``pix_clk`` must run for at least 4 edges after the edge that takes the
 ``pix_eof`` beat. The line is committed by then, so the read side can send it
@@ -915,10 +984,11 @@ Keep-out inside the core                   210.2 x 211.7 um, 44,504 um2
 Core less keep-out                         2,657,863 um2
 =========================================  =============================================
 
-Releases 1.2, 1.3 and 2.0 keep this outline. The utilization of the 2.0
-layout at the floorplan check is 52.7% with the spare cells of section 7.3
-(run 024). That of the 1.2 layout was 52.6% (run 021), which the metal change
-of release 1.3 kept, and that of release 1.0 is given in section 13.4.
+Releases 1.2 to 2.1 keep this outline. The utilization of the 2.0 layout at
+the floorplan check is 52.7% with the spare cells of section 7.3 (run 024),
+and release 2.1 adds no cell to it. That of the 1.2 layout was 52.6% (run
+021), which the metal change of release 1.3 kept, and that of release 1.0 is
+given in section 13.5.
 
 7.2 Placement of the SRAMs and regions
 --------------------------------------
@@ -1053,27 +1123,96 @@ lone flops (run 021), and a second legalization then placed every spare. A
 fix of about 20 gates and 4 flops in a unit therefore finds them within the
 pitch of the unit's median, the flops on the unit's clock.
 
-The layout of release 2.0 is placed again by the flow and holds 528 spares at
-their mix of kinds and the 250 um pitch. The spare check passed all 28 of its
-items on it (run 024). The spares that the metal change of release 1.3 used
-are given in section 13.1.
+The layout of release 2.0 was placed again by the flow and holds 534 spares,
+464 gates and 70 flops (1.79% of its 29,869 placed standard cells), at their
+mix of kinds and the 250 um pitch. The spare check passed all 28 of its items
+on it (run 024). The spares that the metal change of release 1.3 used are
+given in section 13.2.
+
+The metal change of release 2.1 uses ten spares of the 2.0 layout, six gates
+and four flops, and leaves 524, 458 gates and 66 flops or 1.75% of the placed
+standard cells. The spares used are given in the following table.
+
+===================  =========  ============  =============================================================
+Spare                Kind       Region        Use in release 2.1
+===================  =========  ============  =============================================================
+``spare_27_buf_0``   ``buf``    SRAM column   repeater of ``line_writing`` over 534 um to the synchronizer
+``spare_42_flop_0``  ``flop``   SRAM column   ``u_read_handoff.u_line_writing_sync.stage1``
+``spare_17_flop_0``  ``flop``   SRAM column   ``u_read_handoff.u_line_writing_sync.stage2``
+``spare_62_flop_0``  ``flop``   east region   ``u_read_handoff.line_writing_delay[0]``
+``spare_57_flop_0``  ``flop``   east region   ``u_read_handoff.line_writing_delay[1]``
+``spare_61_mux2_0``  ``mux2``   east region   AND of the acknowledge's set term with the delayed level low
+``spare_40_mux2_0``  ``mux2``   south strip   push mark on the first ``ring_clk`` edge after a ring reset
+``spare_45_mux2_0``  ``mux2``   SRAM column   ``ID`` bit 8 set while ``ID`` is selected
+``spare_39_xor2_0``  ``xor2``   SRAM column   hold delay into ``A_DIN[13]`` of ``u_bank1_slice0``
+``spare_39_buf_0``   ``buf``    SRAM column   hold delay into ``A_DIN[14]`` of ``u_bank1_slice0``
+===================  =========  ============  =============================================================
+
+The four flops are ``lnk_clk`` spares, so their clock pins already sit on the
+``lnk_clk`` tree, and their ``RESET_B`` pins move from their ties to the
+nearest tie-high nets of the design. They are on no scan chain (section 7.4).
+The cells and pins that the change reconnects are given in the slvsec_tx
+Integration Notes, section 12.4.
+
+The change also takes the worst fast-corner holds of the 2.0 layout, by
+sign-off's extraction, on the SRAM write data. ``A_DIN[3]`` of
+``u_bank1_slice0``, at 0.018 ns (design review, T4), moves to the later copy
+of its signal, the output of the delay cell that feeds the same bit of
+``u_bank0_slice0``, about 0.16 ns later. ``A_DIN[13]`` and ``A_DIN[14]`` of
+that SRAM, at 0.044 ns, pass through the two spares of cluster 39. Six
+write-data pins of slice 2, from 0.033 to 0.044 ns, are left as they are,
+because no spare within reach of them can be taken without breaking the
+250 um pitch of its kind. The worst hold of release 2.1 at sign-off's fast
+corner is therefore 0.033 ns, on ``A_DIN[13]`` of both slice 2 SRAMs, short of
+the flow's margin of 0.05 ns, which is a listed miss.
+
+The distances after the change are given in the following table, from the
+project's spare check on the 2.1 layout, beside the worst distances of the
+2.0 layout.
+
+=========  ===================  ====================  ======  ==================
+Kind       Worst distance (um)  99th percentile (um)  Spares  Worst in 2.0 (um)
+=========  ===================  ====================  ======  ==================
+``nand2``  218.8                199.7                 58      218.8
+``nor2``   220.6                200.8                 58      220.6
+``inv``    218.6                199.8                 58      218.6
+``xor2``   234.3                202.3                 57      220.2
+``mux2``   224.9                202.2                 55      220.2
+``aoi21``  217.8                200.6                 58      217.8
+``oai21``  216.2                200.8                 58      216.2
+``buf``    249.7                199.7                 56      218.4
+``flop``   241.1                204.5                 66      228.6
+=========  ===================  ====================  ======  ==================
+
+The ``buf`` kind comes closest to the pitch, with 249.7 um to the clock buffer
+``clkbuf_6_6__f__00499_``, since the change used the buffers of clusters 27
+and 39. Every unit still has at least 20 gates and 4 flops on its clock
+within the pitch of its median, the ring the fewest gates with 23, and the
+spare check passes all 28 of its items on the 2.1 layout.
 
 7.4 Scan chains
 ---------------
 
-Every one of the 3,845 functional registers of release 2.0 is on one of the
-eight scan chains, which the layout flow stitches after placement, and chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``. The spare flops of section 7.3
-are on no chain. In shift every domain runs on ``scan_clk`` through its root
-clock mux, so a chain may run from one domain into the next, and the chains
-are cut to equal length across the domains. The domains follow one another,
-largest first. Each domain is ordered in bands by y of one chain's length,
-with a serpentine over 30 um strips in each band.
+Release 2.1 keeps the scan chains of the 2.0 layout, on which every one of the
+3,845 functional registers of release 2.0 lies. The layout flow stitched the
+eight chains after placement, and chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The spare flops of section 7.3 are on no chain, and so are
+the four that release 2.1 uses as the writing level's synchronizer and delay
+registers, which brings the functional registers to 3,849. Those four are
+listed with their reason in ``eco/off_chain.toml``, which the floorplan and
+scan capture checks hold the layout to.
+
+In shift every domain runs on ``scan_clk`` through its root clock mux, so a
+chain may run from one domain into the next, and the chains are cut to equal
+length across the domains. The domains follow one another, largest first. Each
+domain is ordered in bands by y of one chain's length, with a serpentine over
+30 um strips in each band.
 
 The first stage of a synchronizer always stays right before its second stage,
 so no cut falls between them. The stitching finds the first stages by their
 names as the database holds them, with escaped brackets and bus bits. The
-chains of the 2.0 layout (run 024) are listed in the following table.
+chains of the 2.0 layout (run 024), which release 2.1 keeps, are listed in the
+following table.
 
 ==========  =========
 Chains      Flops
@@ -1104,6 +1243,12 @@ pattern. In release 1.2 every functional register is scanned, so a capture
 with ``lane_invert`` set is deterministic, and a force-off would leave the
 polarity input of each lane's exclusive-OR untestable in capture. The
 force-off is therefore dropped.
+
+In release 2.1 the stop acknowledge reads ``line_writing_delay[1]``, which is
+on no chain. The four unscanned registers take ``line_writing``, which is
+scanned, one stage an edge of ``scan_clk`` in shift and in capture alike, so
+their values follow from the last four shift edges of a pattern. Pattern
+generation must model them as unscanned registers with no reset.
 
 8 Power grid
 ============
@@ -1227,11 +1372,14 @@ write clocks 0.7 ns ahead of the write registers behind the write clock gate
 (run 004). Each pin, with the net that it joined and its buffers, is listed in
 the clock tree stage's report of SRAM clocks.
 
-The skew and insertion delay of the 2.0 layout, SRAM pins included, are given
-in the following table, from the project's clock tree check on the flow's
-extraction (run 024). The ``lnk_clk`` tree has 3,316 sinks, 6 of them SRAM
-pins, and its skew of 0.593 ns at the slow corner is that of the read clocks'
-lead. Those of releases 1.2 and 1.0 are given in sections 13.2 and 13.4.
+The metal change of release 2.1 leaves the clock trees of the 2.0 layout as
+they are. Their skew and insertion delay, SRAM pins included, are given in
+the following table, from the project's clock tree check on the 2.1 layout
+with the change's extraction, and they equal those of the 2.0 layout on the
+flow's extraction (run 024). The ``lnk_clk`` tree has 3,316 sinks, 6 of them
+SRAM pins, and its skew of 0.593 ns at the slow corner is that of the read
+clocks' lead. Those of releases 1.2 and 1.0 are given in sections 13.3
+and 13.5.
 
 ============  ===========  ===========  ===========================  ============================
 Clock         Skew, slow   Skew, fast   Insertion, ``func``, slow    Insertion, ``shift``, slow
@@ -1245,7 +1393,10 @@ The clock pin of each spare flop (section 7.3) is on the ungated root clock of
 its cluster's domain, behind the root mux. A cluster of the cover takes the
 domain of the register nearest its site, and a cluster added for a unit takes
 the unit's clock. The tree is then built and balanced with the spare flops
-among its sinks, so a fix that uses one leaves the tree as it is.
+among its sinks, so a fix that uses one leaves the tree as it is. The four
+spare flops that release 2.1 uses are clocked from 1.739 to 1.820 ns at the
+slow corner in ``func``, inside the ``lnk_clk`` band of 1.310 to 1.903 ns, and
+the clock tree check names each of them.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` as the
 test enable. They gate each lane's encoders between packets, the write unit
@@ -1282,10 +1433,15 @@ most 540 cycles (4.70 us at 2.3 Gb/s, 3.86 us at 2.8 Gb/s) after its line
 became ready, while the other bank takes 512 ``pix_clk`` cycles (5.12 us) to
 fill.
 
-Note that the drain from the commit does not hold for a line whose commit
-meets a stop request within about one ``lnk_clk`` edge (section 6.5). That
-line waits in its bank over the clock stop, and its drain reached 542 cycles
-in a review simulation.
+From release 2.1 on a line committed before the stop acknowledge is sent
+before the clock stops (section 6.5), so with the stop request in frame
+blanking, as the handshake requires, the bound holds from every line's
+commit, counted in the edges that ``lnk_clk`` runs. A line that a stop holds
+counts from the first edge after the acknowledge falls (slvsec_tx Interface
+Specification, section 5). ``+test=stop_at_commit`` measured at most 534
+cycles at both grades over 12 seeds, with the request at every offset from 8
+edges before a line's commit to 8 after. On the RTL of release 2.0 the same
+test reached 543.
 
 10.2 Latency
 ------------
@@ -1306,10 +1462,12 @@ at 2.3 Gb/s, where the 2.7 ns insertion limit binds first. At 2.8 Gb/s,
 1.05 (L + 0.8 ns) <= 7.143 - 0.215 - 4.2 ns allows L up to about 1.8 ns, so
 the lane word registers must sit early in the ``lnk_clk`` band.
 
-The 2.0 layout has 0.204 ns of output setup at 2.8 Gb/s and 1.711 ns at
-2.3 Gb/s at the slow corner, and 0.656 ns of output hold at the fast corner
-(run 024). No lane branch had to be shortened. A branch shortened by D at the
-slow corner costs about 0.39 D of hold at the fast corner.
+The 2.1 layout has 0.204 ns of output setup at 2.8 Gb/s and
+1.711 ns at 2.3 Gb/s at the slow corner, and
+0.656 ns of output hold at the fast corner (run 025). The metal
+change touches no lane word path, and no lane branch of the 2.0 layout
+had to be shortened. A branch shortened by D at the slow corner costs about
+0.39 D of hold at the fast corner.
 
 10.4 Pixel inputs
 -----------------
@@ -1327,12 +1485,13 @@ The SRAM's clock-to-``B_DOUT`` is 6.58 ns at the slow corner, 6.91 ns with the
 5% derate, and the capture register is a scan flop with 0.32 ns of setup. At
 2.8 Gb/s, with 0.215 ns uncertainty, 7.143 - 0.215 - 6.91 - 0.32 ns leaves
 -0.30 ns at equal clock arrival, before the short wire. The read clock must
-therefore lead its capture registers by most of the 0.6 ns skew limit, which
-is why the read clocks lead the latest register and the capture registers sit
-at the late end of the band (section 9). The margin aimed at is 0.14 ns, 2% of
-the period. The 2.0 layout reaches 0.088 ns (run 024), limited by the SRAM's
-clock-to-output and the skew limit (design review, T2). At 2.3 Gb/s the same
-sum leaves 1.3 ns at equal arrival.
+therefore lead its capture registers by most of the 0.6 ns skew limit, which is
+why the read clocks lead the latest register and the capture registers sit at
+the late end of the band (section 9). The margin aimed at is 0.14 ns, 2% of the
+period. The 2.0 layout reached 0.088 ns (run 024), limited by the SRAM's
+clock-to-output and the skew limit (design review, T2). The metal change
+touches no read path, and release 2.1 reaches 0.088 ns
+(run 025). At 2.3 Gb/s the same sum leaves 1.3 ns at equal arrival.
 
 11 Verification
 ===============
@@ -1343,10 +1502,11 @@ sum leaves 1.3 ns at equal arrival.
 The self-checking testbench drives the block at its ports only. A pixel source
 models the column sequencer, a PHY model takes the lane words and controls the
 stop handshake and ``lnk_clk``, and a ring driver writes and reads registers and
-checks the forwarded bytes. Every run starts in the power-up order of
-section 6.4, with every reset low for 600 ns and all clocks running, then
-``ring_rst_n`` released, and ``pix_rst_n`` and ``lnk_rst_n`` 1 us later. The runs
-are selected by plusargs, as listed below.
+checks the forwarded bytes. Every run starts with every reset low for 600 ns
+and all clocks running, then ``ring_rst_n`` released, and ``pix_rst_n`` and
+``lnk_rst_n`` 1 us later, the order that releases 1.3 and 2.0 need.
+``+test=reset_order`` takes the other orders. The runs are selected by
+plusargs, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1422,6 +1582,25 @@ are selected by plusargs, as listed below.
        write is held back by a packet that the next packet follows at once.
        The run fails unless each case happened. Prints the inversion latency
        figure.
+   * - ``+test=stop_at_commit``
+     - Frames of two lines with a clock stop after the second, the request
+       placed at each ``lnk_clk`` offset from 8 edges before that line's
+       commit to 8 after, in random order, each followed by a stop with the
+       buffer empty. A missed offset is tried again. The run fails on a drain
+       over 540 cycles from the commit, an acknowledge with a line being
+       written or committed and not sent, an acknowledge more than 4 edges
+       after the last end code or before edge 3 after the request, an idle
+       acknowledge on other than edge 3 or 4, or an offset never reached.
+       Prints the stop drain and acknowledge figures.
+   * - ``+test=reset_order``
+     - Some lanes inverted, then all three resets asserted for 700 to 900 ns
+       and released in each of the six orders, 1.0 to 1.2 us apart, and
+       together, and each reset alone in traffic. A ring reset alone, or a
+       ring released last, comes inside a packet. After each case ``CONFIG``
+       is read over the ring, and every lane must show its ``lane_invert`` at
+       the bound of section 6.4 on an idle link and after the case. No
+       packet may start in the old polarity after the bound or in any third
+       polarity, and the lanes may change polarity at most once.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
 code and running disparity, finds the start code, header, payload, parity,
@@ -1440,33 +1619,37 @@ one, and never changes inside a packet, in the two words after an end code or
 in the two words before a start code. It shows a new value on an idle link
 within 2 ``ring_clk`` and then 7 ``lnk_clk`` edges when the push is free (9 and
 15 with a push in flight), a value held back by a packet from the fifth word
-after the last end code (``POLARITY_AFTER_END``), and through a buffer clear
-the value that it showed before or one written since. In ``+test=lane_invert``
-a push that ends in a reset that cut a packet must also show in the reset idle
-pairs and in the packet sent again, and a value held back by a packet that the
-next packet follows at once must show from the fifth word after that next
-packet's last end code.
+after the last end code (``POLARITY_AFTER_END``), through a buffer clear the
+value that it showed before or one written since, and after a ring release the
+ring's ``CONFIG`` within 8 ``ring_clk`` and then 8 ``lnk_clk`` edges. In
+``+test=lane_invert`` a push that ends in a reset that cut a packet must also
+show in the reset idle pairs and in the packet sent again, and a value held
+back by a packet that the next packet follows at once must show from the fifth
+word after that next packet's last end code.
 
 The runs print ``FIGURE drain_cycles``, ``FIGURE latency_cycles``, ``FIGURE
 restart_cycles`` and ``FIGURE invert_cycles``, the last being the ``lnk_clk``
 cycles from a write's last byte to the first word of the new polarity on an
-idle link. Release 1.3 prints the same inversion figure as releases 1.1 and
-1.2 (section 13). The restart figure is the most edges of its own clock that a
-domain needs after its clock restarts or its reset is released before it runs,
-and a run fails when a domain needs more than the 4 of section 6.3.
-``+test=resets`` also prints the ``lnk_clk`` restarts after a release clear of
-the setup window and after one inside it. Sign-off repeats the runs on the
-synthesized and final netlists.
+idle link. ``+test=stop_at_commit`` prints ``FIGURE stop_drain_cycles``, the
+most cycles from a commit to the last end code, ``FIGURE stop_ack_cycles``, the
+most edges from a request to the acknowledge, and ``FIGURE
+stop_ack_idle_cycles``, the same with the buffer empty. Release 1.3 prints the
+same inversion figure as releases 1.1 and 1.2 (section 13). The restart figure
+is the most edges of its own clock that a domain needs after its clock restarts
+or its reset is released before it runs, and a run fails when a domain needs
+more than the 4 of section 6.3. ``+test=resets`` also prints the ``lnk_clk``
+restarts after a release clear of the setup window and after one inside it.
+Sign-off repeats the runs on the synthesized and final netlists.
 
-``+test=clear`` holds all three resets low together for ten lengths spread
-over one and a half clear periods, with ``lane_invert`` at 0xFF and 0xA5, and
-accepts after each release either the polarity from before the reset or plain,
-on every lane alike, then writes ``CONFIG`` again and checks that the lanes
-follow it. Once more with ``ring_rst_n`` released 1 us first, the lanes must
-end plain (Integration Notes, section 7.3). ``+test=review`` holds a link reset
-in each of the six ``ring_clk`` cycles of the status snapshot's handshake and
-reads ``LNK_STATUS`` during it, which must keep the counts from before the
-reset.
+``+test=clear`` holds all three resets low together for ten lengths spread over
+one and a half clear periods, with ``lane_invert`` at 0xFF and 0xA5, and
+requires every lane to turn plain once after each release, then writes
+``CONFIG`` again and checks that the lanes follow it. Once more with
+``ring_rst_n`` released 1 us first, the lanes must end plain as well. On
+release 2.0 a release together left the lanes in their old polarity or plain,
+by where it fell among the clears. ``+test=review`` holds a link reset in each
+of the six ``ring_clk`` cycles of the status snapshot's handshake and reads
+``LNK_STATUS`` during it, which must keep the counts from before the reset.
 
 ``make bench-baseline`` runs ``+test=resets`` and ``+test=lane_invert`` on the
 1.3 RTL and on the RTL of release 1.2 from its commit (3990117), to show that
@@ -1474,20 +1657,21 @@ the new cases see what release 1.3 changes. On the 1.3 RTL the ``lnk_clk``
 domain runs 3 edges after a release clear of the setup window and 4 after one
 inside it, and the polarity is kept through the clears, so both runs pass. On
 the 1.2 RTL it needs 4 and 5 edges, over the limit, and the inverted lanes
-turn plain in the clears, so both runs fail. The target passed its 12 items.
+turn plain in the clears, so both runs fail. The target passed its 12 items on
+release 1.3 (run 022).
 
 With ``RTL_CHECKS`` defined, the testbench binds two checks into the RTL. Each
 lane's polarity copy may change only on a load, to the value offered, and only
-on an edge before which the lane was quiet. On every edge with the buffer
-clear high, the ``lane_invert`` bits of the ``lnk_clk`` shadow must keep their
-value or take a push that loads on that edge, and each polarity copy must keep
-its value or take the shadow on its own load. The second check also counts the
-clears that met a push in flight. The checks read internal names that a
-netlist does not have, so they run on the RTL only, as an own check of
-section 11.4. All 10 runs passed them, and in ``+test=lane_invert`` they saw
-117 changes of a polarity copy and 16 buffer clears, 5 of them with a push in
-flight after power-up, and in ``+test=clear`` 120 changes, 86 clears and 11
-with a push in flight.
+on an edge before which the lane was quiet. On every edge with the buffer clear
+high, the ``lane_invert`` bits of the ``lnk_clk`` shadow must keep their value
+or take a push that loads on that edge, and each polarity copy must keep its
+value or take the shadow on its own load. The second check also counts the
+clears that met a push in flight. The checks read internal names that a netlist
+does not have, so they run on the RTL only, as an own check of section 11.4. On
+release 1.3 all 10 runs of its bench passed them, and in ``+test=lane_invert``
+they saw 117 changes of a polarity copy and 16 buffer clears, 5 of them with a
+push in flight after power-up, and in ``+test=clear`` 120 changes, 86 clears
+and 11 with a push in flight.
 
 11.2 Reference model
 --------------------
@@ -1532,8 +1716,10 @@ before each edge, in either order, and a reset may fall between them. A
 ``lnk_rst_n`` in any cycle must give neither a lost nor a repeated line, and
 the acknowledge must rise only under a request with nothing left to send. The
 model leaves out the buffer clear and the ``pix_clk`` side (ready lines appear
-through the synchronized write pointer), byte content, 8b/10b and Reed-Solomon,
-and lane credit below eight lanes.
+through the synchronized write pointer), the write side's writing level and
+with it the acknowledge's wait for a line being written, byte content, 8b/10b
+and Reed-Solomon, and lane credit below eight lanes. The wait rests on
+``+test=stop_at_commit``.
 
 11.4 Sign-off
 -------------
@@ -1545,20 +1731,40 @@ electrical limits, placement, routing, antennas, the power grid, static IR
 drop, DRC and LVS. It is configured for this block with the specification's
 limits.
 
-Release 2.0 is judged on one layout at both grades, by
-``signoff/slvsec_tx.toml`` at 2.3 Gb/s and ``signoff/slvsec_tx-140.toml`` at
-2.8 Gb/s, with the same limits. Release 1.3 was judged by a configuration of its own,
-``signoff/slvsec_tx-metal.toml``, with the same limits. Its frozen start is the
-routed layout of release 1.2, rebuilt from commit 3990117. The build of the
-change refuses a start whose DEF does not have the sha256 of the layout that
-1.2's sign-off judged. Sign-off holds the base layers, the ports, the pins,
-their order and the outline of that start, and keeps TopVia1, TopMetal1,
-TopVia2 and TopMetal2 as 1.2 drew them, so the change may differ from 1.2 in
-Metal1 to Metal5 and Via1 to Via4 only. Its goals allow no cell to be added,
-removed, resized or moved, and at most 60 nets to be rerouted. The change is
-compared for equivalence with the synthesized 1.3 RTL.
+Release 2.1 is judged on its layout at both grades, by
+``signoff/slvsec_tx-metal.toml`` at 2.3 Gb/s and
+``signoff/slvsec_tx-metal-140.toml`` at 2.8 Gb/s, with the limits of each
+grade. Their frozen start is the routed layout of release 2.0, rebuilt from
+commit 68f7bf7. The build of the change refuses a start whose DEF does not
+have the sha256 of the layout that 2.0's sign-off judged. Sign-off holds the
+base layers, the ports, the pins, their order and the outline of that start,
+and keeps TopVia1, TopMetal1, TopVia2 and TopMetal2 as 2.0 drew them, so the
+change may differ from 2.0 in Metal1 to Metal5 and Via1 to Via4 only. Its
+goals allow no cell to be added, removed, resized or moved, and at most 60
+nets to be rerouted. The change is compared for equivalence with the
+synthesized 2.1 RTL.
 
-The project's own checks follow sign-off in ``make signoff``, on the 2.0
+The change derives 35 pin moves from the 2.0 netlist (``eco/metal_patch.py``)
+and routes only the 35 nets that they touch, 10 of them new, on the 2.0
+database (``eco/metal.tcl``). The masks that it changes are given in the
+following table.
+
+===========================================  ==========  =======================================================
+Layers                                       Change      Use
+===========================================  ==========  =======================================================
+Metal1                                       changed     new wires where they enter cell pins
+Metal2 to Metal4, Via1 to Via4               changed     the rerouted nets, guided on these layers
+Metal5                                       changed     8 long nets, since the router keeps the base's top layer
+TopVia1, TopMetal1, TopVia2, TopMetal2       unchanged   held by sign-off's frozen start
+Activ, GatPoly, Cont and every base layer    unchanged   every cell, SRAM, tap and fill cell in its 2.0 place
+===========================================  ==========  =======================================================
+
+Release 2.0 was judged on one layout at both grades by
+``signoff/slvsec_tx.toml`` and ``signoff/slvsec_tx-140.toml``, and release
+1.3 by ``signoff/slvsec_tx-metal.toml`` of its own commit, on the routed
+layout of release 1.2 with the same kind of frozen start.
+
+The project's own checks follow sign-off in ``make signoff``, on the 2.1
 layout, and cover what it does not measure. They are listed in the following
 table.
 
@@ -1571,14 +1777,17 @@ table.
      - Requirement
    * - Clock trees, resets, TopMetal2
      - ``make check-layout``
-     - Skew and insertion delay of section 9 in every scene, recovery and
-       removal of every domain with the depth, buffers and delay of each
-       reset tree (section 6.1), and no shape on TopMetal2.
+     - Skew and insertion delay of section 9 in every scene, with each used
+       spare flop named by its arrival in the band, recovery and removal of
+       every domain with the depth, buffers and delay of each reset tree
+       (section 6.1), and no shape on TopMetal2.
    * - Floorplan
      - part of ``make own-checks``
      - The floorplan targets of section 7, chains that differ in length by
-       at most 40 flops, and no chain that ends on a synchronizer's first
-       stage.
+       at most 40 flops, no chain that ends on a synchronizer's first stage,
+       and every functional register on a chain except the spare flops that
+       ``eco/off_chain.toml`` lists with their reason. A used spare flop off
+       the chains that the list lacks, or a listed name not found, fails.
    * - Pin compare
      - ``make pin-compare``
      - The die area, the keep-out (its placement and routing blockages) and
@@ -1601,24 +1810,54 @@ table.
        copy with no lane inverted. The sets separate every pair of lanes.
        Exactly the inverted lanes' 20 lane word bits must be complemented,
        every other register must be equal, and each polarity copy must hold,
-       load from the shadow or clear consistently. A register fed from an
-       SRAM output is left out where the SRAM model leaves it unknown.
+       load from the shadow or clear consistently. ``ID`` must read
+       0x5EC00508, and the listed off-chain flops are left out as unscanned
+       registers. A register fed from an SRAM output is left out where the
+       SRAM model leaves it unknown.
    * - Fold equivalence
      - ``make fold-equivalence``
-     - The RTL of release 2.0 against that of release 1.3 at its commit
-       (dc48d33), register by register in ``func``. Every point must be equal
+     - The RTL of release 2.1 against that of release 2.0 at its commit
+       (68f7bf7), register by register in ``func``. Every point must be equal
        or a listed difference with its reason
        (``checks/fold_differences.toml``), and every register of one release
-       alone must be listed. An unlisted, undecided or stale point fails.
+       alone must be listed. An unlisted, undecided or stale point fails, and
+       so does a point that is missing from either of the two lists that the
+       comparison writes.
    * - Bench RTL checks
      - ``make bench-rtl-checks``
      - Every testbench run on the RTL with ``RTL_CHECKS`` (section 11.1)
        passes, with the bound checks seen active.
+   * - Stop at commit
+     - ``make stop-at-commit``
+     - ``+test=stop_at_commit`` passes on the RTL for seeds 1 to 12 at each
+       grade.
+   * - Reset order
+     - ``make reset-order``
+     - ``+test=reset_order`` passes on the RTL for seeds 1 to 4 at each
+       grade, in every one of its ten cases.
+   * - Bench on the netlists
+     - ``make bench-netlists``
+     - Both new runs pass on the synthesized netlist and on the final
+       netlist of the metal change.
+   * - Mutants of the new tests
+     - ``make mutant-catch``
+     - Each of two RTL mutants, the acknowledge without the writing level and
+       no push after a ring reset, fails the test written for it in every
+       run at both grades, while the unchanged RTL passes.
+   * - Clock stop ordering
+     - ``make stop-ordering``
+     - On the final layout at each grade, in ``func`` at the slow and fast
+       corners, the write pointer settled at its synchronizer's first stage
+       within two ``lnk_clk`` periods, less 0.2 ns, of the edge that takes
+       the writing level's fall. The pointer's latest and the level's
+       earliest arrival, the first stages' clock arrivals and their setup
+       are taken from the layout (section 6.5).
    * - Four-state simulation
      - ``make xstate``
-     - A short simulation in the power-up order of section 6.4 in which no
-       control output is unknown after reset and every lane sends the idle
-       pair.
+     - A short simulation with ``ring_rst_n`` released 1 us before, together
+       with and 1 us after the other two resets, in which no control output
+       is unknown after reset and every lane sends the idle pair from the
+       polarity bound of section 6.4 on.
    * - Drop at the strap ends
      - ``make ir-feed``
      - The static drop with every supply strap fed at its two ends only
@@ -1628,22 +1867,31 @@ table.
      - No marker of the kit's strict antenna deck.
 
 The pin compare, spare, scan capture, fold, bench RTL and four-state checks
-each have a self-test that must fail on a damaged input. The scan capture's
+each have a self-test that must fail on a damaged input, and so does the
+clock stop ordering, which must fail with the ``pix_clk`` period stretched to
+14 ns. The scan capture's
 self-test includes a lane word wired to another lane's polarity copy, and
 takes the 1.2 netlist as a bad input, on which the captures with the clear
 active during a push load and with ``ID`` selected must fail. The
 fold's self-test must fail on an unlisted difference, a stale entry and an
-unpaired register. The four-state self-test releases every reset at once,
-against the power-up order, and must fail on the lane words.
+unpaired register. The four-state self-test takes the RTL of release 2.0
+from its commit, releases every reset at once and must fail on the lane
+words. The two new runs are seen to fail on the RTL of release 2.0 as well.
+There ``+test=stop_at_commit`` drained lines in up to 543 cycles and
+acknowledged with lines being written or committed and not sent, and
+``+test=reset_order`` failed in every run, with the ring reset alone and
+with the ring released last or in the middle, and in most runs with all three
+released together.
 
-On the 2.0 layout (run 024) the spare check passed all 28 of its items. The
-item counts of the other own checks on that layout were not recorded with
-run 024. Those of the 1.3 layout are given in section 13.1.
+On the 2.1 layout the spare check passes all 28 of its items. The item counts
+of the own checks in run 025 are given in section 12, and those of the 1.3
+layout in section 13.2.
 
-The fold equivalence proves that release 2.0 differs from release 1.3 only by
-the copies of the bank select. Its outcome on the 2.0 RTL (run 024) is given in
-the following table. The three copies are the only registers of release 2.0
-alone, and the fold cuts them into free inputs wherever they are read.
+The fold equivalence proves that release 2.1 differs from release 2.0 only by
+the intended changes. Its outcome on the 2.1 RTL is given in the following
+table. The synchronizer and delay registers of the writing level are the
+only registers of release 2.1 alone, and the fold cuts them into free inputs
+wherever they are read.
 
 .. list-table::
    :header-rows: 1
@@ -1652,19 +1900,248 @@ alone, and the fold cuts them into free inputs wherever they are read.
    * - Points
      - Count
    * - Compare points
-     - 13,607
+     - 13,616
    * - Equal
-     - 13,511
-   * - Listed differences, data pins of the pack register, which read the
-       copies
-     - 96
+     - 13,612
+   * - Listed differences, in all
+     - 4
+   * - Data of ``lnk_stop_ack``, set only while ``line_writing_delay[1]`` is
+       low (``stop_held_writing``)
+     - 1
+   * - Pending data of the two push requesters, marked while
+       ``epoch_armed`` is low (``push_after_reset``)
+     - 2
+   * - ``ID`` bit 8 into the ring node's shift register (``id_version``)
+     - 1
    * - Undecided
      - 0
-   * - Registers of release 2.0 alone (``slice_bank[2:0]``)
-     - 3
+   * - Registers of release 2.1 alone (``u_line_writing_sync.stage1``,
+       ``stage2`` and ``line_writing_delay[1:0]``)
+     - 4
+
+A point takes a listed difference only when the names that its entry gives
+appear in its counterexample, and with the listed points cut every other
+point is proved equal. The outcome of release 2.0 against release 1.3 is
+given in section 13.1.
 
 12 Results
 ==========
+
+The results of release 2.1 are collected below, all of run 025 unless another
+source is named. Timing is sign-off's, with extracted parasitics and 5% OCV,
+on the one layout at both grades. The worst slack of each scene is given in
+the following table in ns, with the output ports apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Scene
+     - Setup, 2.8 Gb/s
+     - Setup, 2.3 Gb/s
+     - Hold
+     - Output setup, 2.8 Gb/s
+     - Output setup, 2.3 Gb/s
+     - Output hold
+   * - func slow
+     - 0.088
+     - 1.595
+     - 0.190
+     - 0.204
+     - 1.711
+     - 1.560
+   * - func typ
+     - 2.589
+     - 2.589
+     - 0.084
+     - 1.133
+     - 2.640
+     - 0.957
+   * - func fast
+     - 2.938
+     - 2.938
+     - 0.033
+     - 1.656
+     - 3.163
+     - 0.623
+   * - shift slow
+     - 20.372
+     - 20.372
+     - 0.190
+     - 18.835
+     - 18.835
+     - 2.256
+   * - shift fast
+     - 21.891
+     - 21.891
+     - 0.033
+     - 21.117
+     - 21.117
+     - 0.930
+
+Hold does not depend on the grade. The change takes the worst hold path of
+release 2.0, into ``A_DIN[3]`` of ``u_bank1_slice0``, and leaves six
+write-data pins of slice 2 between 0.033 and 0.044 ns on 2.0's sign-off wires
+(section 7.3). The worst fast-corner hold therefore stays under the flow's
+margin of 0.05 ns, which is a listed miss. The worst setup path at 2.8 Gb/s is
+the SRAM read path of section 10.5, which the change does not touch.
+
+The other figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 17 32 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - 0 added, 0 removed, 0 resized, 0 moved
+     - run 025, sign-off
+   * - Nets rerouted
+     - <= 60
+     - 38, of which the change routes 35
+     - run 025, sign-off
+   * - Functional registers
+     - none
+     - 3,849, of which 3,845 on eight chains of 479 to 481 flops and the
+       four used spare flops on none
+     - fold equivalence, scan shift
+   * - Recovery, slow corner, 2.8 Gb/s
+     - ``lnk_clk`` >= 2.0 ns
+     - ``lnk_clk`` 3.384 ns, ``pix_clk``
+       7.836 ns, ``ring_clk`` 37.243 ns
+     - run 025, sign-off
+   * - Recovery, ``lnk_clk``, slow corner, 2.3 Gb/s
+     - >= 0 ns
+     - 4.891 ns
+     - run 025, sign-off
+   * - Removal, fast corner
+     - >= 0 ns
+     - ``lnk_clk`` 0.526 ns, ``pix_clk`` 0.363
+       ns, ``ring_clk`` 0.369 ns
+     - run 025, sign-off
+   * - Clock skew, slow corner
+     - <= 0.6 ns
+     - ``lnk_clk`` 0.593 ns, ``pix_clk`` 0.364 ns, ``ring_clk`` 0.040 ns, as
+       in release 2.0
+     - clock tree check, 36 of 36 items
+   * - Insertion delay
+     - <= 2.7 ns
+     - 2.161 ns at most (``lnk_clk`` in ``shift``, slow corner)
+     - clock tree check
+   * - Power, workload, typical corner
+     - none
+     - 42.5 mW at 2.8 Gb/s, 40.7 mW at 2.3 Gb/s
+     - run 025, sign-off, ``+test=workload``
+   * - Static IR drop, fed along the straps
+     - <= 3%
+     - 0.080% at 2.8 Gb/s and 0.075% at 2.3 Gb/s
+     - run 025, sign-off
+   * - Static drop, straps fed at their ends only
+     - <= 3%
+     - ``VDD`` 0.731%, ``VSS`` 0.833%
+     - run 025, ``make ir-feed``
+   * - Drain, stop request at a commit (``lnk_clk`` cycles)
+     - <= 540
+     - 534 at both grades, worst of 12 seeds, every offset from -8 to 8
+       reached
+     - ``make stop-at-commit``
+   * - Stop acknowledge (``lnk_clk`` edges after the request)
+     - none
+     - 3 with the buffer empty, up to 542 at 2.3 Gb/s and 543 at 2.8 Gb/s
+       with a line being written (request 8 edges before its commit)
+     - ``make stop-at-commit``
+   * - Clock stop ordering, slow corner
+     - >= 0 ns
+     - 3.128 ns at 2.8 Gb/s, 6.234
+       ns at 2.3 Gb/s
+     - run 025, ``make stop-ordering``
+   * - Lane polarity after the resets
+     - ``CONFIG``'s value from the bound
+     - all ten cases pass in 4 of 4 seeds at each grade
+     - ``make reset-order``
+   * - Mutants of the new tests
+     - each caught
+     - writing level mutant caught by ``+test=stop_at_commit``, ring push
+       mutant by ``+test=reset_order``, in every run at both grades
+     - ``make mutant-catch``
+   * - Testbench on the RTL
+     - every run passes
+     - 12 runs at each grade, 18 of 18 items
+     - run 025, sign-off
+   * - Read to lane word latency, drain, restart, inversion
+     - <= 10, <= 540, <= 4, none
+     - 9, 534, 3 (4 with a late release), 18
+     - run 025, bench
+   * - Fold equivalence against release 2.0
+     - every point equal or listed
+     - 13,612 equal, 4 listed, 0 undecided, 4 registers of release 2.1
+       alone
+     - fold equivalence
+   * - Four-state simulation
+     - no unknown output
+     - 6 of 6 items with the ring released 1 us before, with and 1 us after
+       the others, lane words unknown on release 2.0 released at once
+       (self-test)
+     - ``make xstate``, ``make xstate-selftest``
+   * - Spares
+     - 1.0% to 2.0%, pitch 250 um
+     - 524 left (1.75%), 10 used, worst distance 249.7 um (``buf``), 28 of
+       28 items
+     - spare check
+   * - Sign-off verdict, coverage, mutants, equivalence, DRC and LVS
+     - pass
+     - SIGNOFF PASS at both grades with 30 checks passed each, coverage 99.6% of lines and 98.8% of branches, mutants 29 of 30 (18 of 20 control), equivalence 6 of 6, no DRC marker and LVS clean
+     - run 025, sign-off
+   * - Own checks of ``make signoff``
+     - every item
+     - FIGURE(own_check_items)
+     - run 025
+
+The clock tree, spare, fold, four-state and bench figures without a run were
+measured on this checkout's RTL and on the 2.1 layout by the project's own
+checks, which run 025 repeats. The figures of release 2.0 are given in
+section 13.1.
+
+13 Earlier releases
+===================
+
+Releases 1.0 to 2.0 are each built from their own commit, 1.0 from a9383dd,
+1.1 from 14a4742, 1.2 from 3990117, 1.3 from dc48d33 and 2.0 from 68f7bf7.
+``make release-1.0`` to ``make release-2.0`` check the commit out as a clean
+worktree and run that commit's own make in it, and the hand-off views are
+built the same way (slvsec_tx Integration Notes, section 11). Each rebuilt
+layout is the one that its sign-off judged, which the sha256 of its final DEF
+in the following table shows.
+
+=======  ========  ==========================================  ================================
+Release  Commit    Final DEF, sha256 (first 16 digits)         Layout
+=======  ========  ==========================================  ================================
+1.0      a9383dd   ``bbb0d8897885eca4``                        built from RTL
+1.1      14a4742   ``b29fe6511767de7a``                        ECO on the 1.0 layout
+1.2      3990117   ``a3f16d0331f83e82``                        built from RTL, base of 1.3
+1.3      dc48d33   ``e8ed7990c1063463``                        metal change of the 1.2 layout
+2.0      68f7bf7   ``ec5d29d56d24513c``                        built from RTL, base of 2.1
+=======  ========  ==========================================  ================================
+
+13.1 Release 2.0
+----------------
+
+Release 2.0 was built again from RTL on the outline, pins, pin order and
+keep-out of release 1.3 for a second speed grade, and one layout was signed
+off at 2.3 Gb/s and at 2.8 Gb/s. Its function was that of release 1.3, and
+``ID`` read version 0x04. The RTL differed from 1.3 only by three copies of
+the read side's bank select, one beside each buffer slice (section 4.4), and
+the flow clocked the SRAM read path as section 9 describes. Release 2.0
+acknowledged a stop request within about one ``lnk_clk`` edge of a line's
+commit before the line was sent (design review, T1), and its ring pushed
+``CONFIG`` only after a clear that ended while the ring ran, so it needs
+``ring_rst_n`` released at least 1 us before ``pix_rst_n`` and ``lnk_rst_n``
+at power-up (slvsec_tx Integration Notes of release 2.0, commit 68f7bf7,
+section 7.2). Its routed layout is the frozen start of release 2.1.
 
 The results of release 2.0 are collected below, all of run 024. Timing is
 sign-off's, with extracted parasitics and 5% OCV, on the one layout at both
@@ -1763,35 +2240,44 @@ The other figures are given in the following table.
      - run 024, fold equivalence
    * - Spares
      - 1.0% to 2.0%, pitch 250 um
-     - 528, 28 of 28 items
+     - 534 (1.79%), 28 of 28 items
      - run 024, spare check
 
-The power and drop entries are placeholders until the power and drop figures
-of run 024 are entered. The sign-off verdict, DRC, LVS, coverage, mutants and
-the netlist equivalence of run 024 are not given in this section. The figures
-of release 1.3 are given in section 13.1.
+The sign-off verdict, DRC, LVS, coverage, mutants and the netlist equivalence
+of run 024 are not given here. The lane word registers of the 2.0 layout had
+0.204 ns of output setup at 2.8 Gb/s, 1.711 ns at 2.3 Gb/s and 0.656 ns of
+output hold at the PHY at the fast corner by the port budgets, and no lane
+branch had to be shortened. The worst ``lnk_clk`` recovery endpoint was
+``u_lnk_datapath.g_lane[5].u_lane.step[1]``, and the depth and buffers of each
+reset tree of the 2.0 layout were not recorded with run 024.
 
-13 Earlier releases
-===================
+The fold equivalence of release 2.0 proved that it differs from release 1.3
+only by the copies of the bank select. Its outcome (run 024) is given in the
+following table. The three copies were the only registers of release 2.0
+alone, and the fold cut them into free inputs wherever they are read.
 
-Releases 1.0 to 1.3 are each built from their own commit, 1.0 from a9383dd,
-1.1 from 14a4742, 1.2 from 3990117 and 1.3 from dc48d33. ``make release-1.0``
-to ``make release-1.3`` check the commit out as a clean worktree
-and run that commit's own make in it, and the hand-off views are built the same
-way (slvsec_tx Integration Notes, section 11). Each rebuilt layout is the one
-that its sign-off judged, which the sha256 of its final DEF in the following
-table shows.
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
 
-=======  ========  ==========================================  ================================
-Release  Commit    Final DEF, sha256 (first 16 digits)         Layout
-=======  ========  ==========================================  ================================
-1.0      a9383dd   ``bbb0d8897885eca4``                        built from RTL
-1.1      14a4742   ``b29fe6511767de7a``                        ECO on the 1.0 layout
-1.2      3990117   ``a3f16d0331f83e82``                        built from RTL, base of 1.3
-1.3      dc48d33   ``e8ed7990c1063463``                        metal change of the 1.2 layout
-=======  ========  ==========================================  ================================
+   * - Points
+     - Count
+   * - Compare points
+     - 13,607
+   * - Equal
+     - 13,511
+   * - Listed differences, data pins of the pack register, which read the
+       copies
+     - 96
+   * - Undecided
+     - 0
+   * - Registers of release 2.0 alone (``slice_bank[2:0]``)
+     - 3
 
-13.1 Release 1.3
+The figures of release 1.3 are given in section 13.2.
+
+
+13.2 Release 1.3
 ----------------
 
 Release 1.3 was the layout of release 1.2 changed in metal and vias only. Its
@@ -1974,7 +2460,7 @@ inside the SRAM, which is the kit's. Equivalence is proved with ``scan_en`` and
 recovery path, like the reset check's, ends at the unloaded release register
 of lane 3. The fast-corner hold of 0.089 ns, on an SRAM write
 data input, is the thinnest margin of the 1.3 layout.
-The figures of the 1.2 layout are given in section 13.2.
+The figures of the 1.2 layout are given in section 13.3.
 
 The metal change keeps every cell of the 1.2 layout in its place. The ten
 release registers and their ORs with ``scan_mode`` therefore remain in the
@@ -2131,9 +2617,9 @@ The fold cuts the 10 registers of release 1.2 alone into free inputs wherever
 they are read. A point takes a listed difference only when the names that the
 entry gives appear in its counterexample, so that it differs for the stated
 cause. The outcome above is that of the 1.3 RTL (run 022). The outcome of
-release 1.2 against release 1.1 is given in section 13.2.
+release 1.2 against release 1.1 is given in section 13.3.
 
-13.2 Release 1.2
+13.3 Release 1.2
 ----------------
 
 Release 1.2 was built again from RTL for a full-mask respin of the readout
@@ -2230,7 +2716,7 @@ not compare their own logic. That logic rests on the testbench and its RTL
 assertions (``make bench-rtl-checks``), which catch a load term without
 ``!in_flight``.
 
-13.3 Release 1.1 lane inversion ECO
+13.4 Release 1.1 lane inversion ECO
 -----------------------------------
 
 Release 1.1 added ``lane_invert`` to the signed-off 1.0 layout as an ECO. A
@@ -2270,7 +2756,7 @@ Power, workload                     39.7 mW               39.9 mW
 Inversion latency, idle link        \-                    16 ``lnk_clk`` cycles
 ==================================  ====================  ====================
 
-13.4 Release 1.0
+13.5 Release 1.0
 ----------------
 
 The results of release 1.0 are collected in the table below. Run 015 is the

@@ -45,10 +45,17 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 022    release 1.3 metal change      sign-off      1.28    0      0.30   0         0      495,712
 023    release 1.3 at 140 MHz        timing        -0.23   -18.5  0.30   \-        \-     495,712
 024    release 2.0 at 140 MHz        sign-off      0.09    0      0.12   0         0      497,499
+025    release 2.1 metal change      sign-off      0.09    0      0.19   0         0      497,499
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 023 and 024 give ``lnk_clk`` at 140 MHz; run 024's layout gives
 1.60 ns of setup slack at 115 MHz.
+
+Run 025 is release 2.1, the metal change on the 2.0 layout of run 024,
+judged by its own configurations, ``signoff/slvsec_tx-metal-140.toml`` and
+``signoff/slvsec_tx-metal.toml``, whose figures stand in ``signoff.csv``
+under their own names. Its overflow is that of its incremental global
+route, and its area is 2.0's, since no cell changed.
 
 Runs 004 and 006 are the same run, on a build-only copy of the
 functional constraints that bounds the new ``clear_taken`` crossing.
