@@ -13,7 +13,7 @@ Its documents are the following:
   the block's edge,
 * the Integration Notes, with what the die needs from and gives to the block,
 * the Design Review, with the findings on the plan and their fixes,
-* the Release 2.0, 1.3, 1.2, 1.1 and 1.0 Notes, with the views, figures and
+* the Release 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 Notes, with the views, figures and
   open items of each release.
 
 .. toctree::
@@ -23,6 +23,7 @@ Its documents are the following:
    interface
    integration
    design_review
+   release_2_1
    release_2_0
    release_1_3
    release_1_2
