@@ -137,7 +137,10 @@ clock. The three domains then share one clock, and each two-flop synchronizer
 takes exactly two edges. A line that finds the read side idle is therefore
 committed on edge 2 after the edge that takes beat 511, and the lane word
 register takes its start code on edge 8. Every functional register is on a
-scan chain (the spare flops are not), and the lane inversion is not forced
+scan chain except the four that release 2.1 took from the spare flops (the
+``line_writing`` synchronizer and its two delay registers, named in
+``eco/off_chain.toml``), whose state a test pattern cannot set, and the
+unused spare flops are on none. The lane inversion is not forced
 off, so the lane words keep the polarity of their lanes' ``lane_invert``
 copies in capture, and a ``CONFIG`` push in capture changes it as in
 ``func``. The root muxes are plain muxes, so
