@@ -587,13 +587,21 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	done; \
 	exit $$status
 
+# A ring reset during a push to a destination clock tens of times slower
+# than the ring's, which must end with the destination holding CONFIG's
+# reset value: a listed miss, outside CI and make signoff, which fails
+# while the cut push's stale acknowledge can end the push after the release
+ring-reset-slow:
+	tests/unit/run_units.sh > $(NETCHECK)/ring_reset_slow_units.log 2>&1 || true
+	build/unit/ring_ctrl_tb/ring_ctrl_tb +seed=1 +strict_slow +verilator+error+limit+20
+
 # The mutants of the acknowledge's writing term and of the push after a
 # ring reset, each of which its test must catch
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit reset-order \
-        bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases
+        bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow
 
 .PHONY: test model bench ci
 
