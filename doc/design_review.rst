@@ -33,7 +33,8 @@ reports of run 024. U1 to U8 come from the review of the release 2.1 metal
 change by a reviewer who had no part in it, with cases worked through the
 RTL and the changed layout in a copy of the bench with cases of its own,
 the layout's timing and the clock tree check, and from the expectations of
-the bench that the change of function moved. Each finding is listed with its failing
+the bench that the change of function moved, and U9 from the ring's unit
+bench. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -705,3 +706,22 @@ The findings and their fixes are given in the table below.
      - The bench expects plain lanes after such a reset, where the
        expectation of ``+test=clear`` accepted either outcome.
      - ``+test=reset_order`` case together, ``+test=clear``, run 025
+   * - U9
+     - A ring reset that cuts a push can be followed by a stale
+       acknowledge: when the destination takes the cut request only as the
+       ring's push after the release starts, the destination loads the cut
+       value and its acknowledge ends the new push, so the shadow keeps the
+       cut value while ``CONFIG`` reads its reset value. The ring's unit
+       bench saw it in 6 of 120 resets with a destination clock of 260 or
+       300 ns, and never at the destinations' own rates. A stopped
+       destination clock that restarts within two ``ring_clk`` edges before
+       that push can meet it too.
+     - moderate
+     - Open. The push after the release would have to wait until the
+       destination has dropped a cut request, which the spares in reach do
+       not give. Listed in the README and the Release 2.1 Notes, with the
+       rule that ``CONFIG`` is written again after a ring reset that may
+       have cut a push while a destination clock was stopped.
+     - ``make ring-reset-slow`` (fails, a listed miss outside CI);
+       ``tests/unit/ring_ctrl_tb.sv`` at the destinations' rates in CI
+

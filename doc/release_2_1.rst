@@ -84,6 +84,13 @@ Mutants caught, all / control                 85% / 70%          29 of 30 / 18 o
   patterns must treat them as uncontrolled (design review U4). Scan patterns
   must be generated for 2.1.
 * The delay cell ``hold8086`` is left with no load (design review U6).
+* A ring reset that cuts a push can leave a destination's shadow with the
+  cut value when the destination takes the cut request only as the push
+  after the release starts, which needs a destination clock far slower than
+  its own rate or one that restarts just before that push (design review
+  U9, ``make ring-reset-slow``, a listed miss). Software writes ``CONFIG``
+  again after a ring reset that may have met a push while a destination
+  clock was stopped.
 * The setup aim of 0.14 ns at 140 MHz stays missed at 0.088 ns (design review
   T2); the change does not touch the SRAM read path.
 
