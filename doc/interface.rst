@@ -714,7 +714,11 @@ the table below.
      - The request is dropped. The destination's shadow holds its old value or
        the pushed one, both of which were written. ``CONFIG`` returns to its
        reset value, and the push after the release carries it to both
-       domains.
+       domains. A destination that takes the cut request only as that push
+       starts (its clock stopped through the reset and restarted just
+       before, or far slower than its own rate) can keep the cut value,
+       since its acknowledge then ends the new push, and ``CONFIG`` must
+       then be written again.
    * - ``ring_rst_n`` and ``lane_invert``
      - ``CONFIG`` returns to 0. While the ring is in reset the ``lnk_clk``
        domain's shadow and the lanes' copies keep their value. The push on
