@@ -38,6 +38,8 @@ include tools/tools.mk
 
 DESIGN  := slvsec_tx
 BUILD   := build/flow
+# Netlist checks' work folders, which targets of several sections name
+NETCHECK := build/netcheck
 SDC     := constraints/func.sdc
 SHIFT   := constraints/shift.sdc
 RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -609,7 +611,6 @@ mutant-catch:
 # Netlist checks
 # ----------------------------------------------------------------------
 
-NETCHECK := build/netcheck
 
 .PHONY: equivalence fold-equivalence fold-equivalence-selftest scan-capture scan-capture-selftest scan-shift xstate xstate-selftest own-checks
 
