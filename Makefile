@@ -581,7 +581,7 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	status=0; \
 	for run in $(NETLIST_RUNS); do \
 	    netlist=$${run%%:*}; name=$${run##*:}; \
-	    for test in stop_at_commit reset_order; do \
+	    for test in stop_at_commit reset_order stop_cases; do \
 	        echo "== $$test on $$netlist"; \
 	        THREADS=$(THREADS) python3 tests/$$test.py --netlist $$netlist --netlist-options "$(SIMULATE_POWER_UP)" \
 	            --work $(NETCHECK)/$${test}_$$name || status=1; \
