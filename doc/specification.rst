@@ -2098,7 +2098,7 @@ The other figures are given in the following table.
      - run 025, sign-off
    * - Own checks of ``make signoff``
      - every item
-     - FIGURE(own_check_items)
+     - every item of each check passes in ``make signoff`` from a clean clone of 08dc3b1, exit 0
      - run 025
 
 The clock tree, spare, fold, four-state and bench figures without a run were

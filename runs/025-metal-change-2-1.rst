@@ -160,6 +160,23 @@ The stop cases from the review (a late PHY, a stop while lines are written,
 a request inside a frame, link resets around a commit) pass 64 of 64 runs
 on 2.1.
 
+Release bars and a clean checkout
+---------------------------------
+
+``--release`` passed at both grades on the same layout (SIGNOFF PASS, 31
+passed each, record 22 of 22). ``make signoff`` from a clean clone placed
+beside the project built 2.0 from its commit to its DEF, applied the change
+to the same 2.1 DEF (``2626c5340d92842a``) and passed both configurations
+and every own check, exit 0 in 62 minutes. A first clean run, of commit
+``14d0750``, passed both configurations and stopped in ``bench-netlists``,
+whose prerequisites named the netlist check folder before the Makefile had
+set it; the variable now comes first. CI from a fresh clone with an empty
+HOME passed 30 of 30 steps. Its first run failed two steps, the ring's unit
+bench and the model comparison, which still expected ``ID`` 0x04 and no
+push after a ring reset; their expectations now follow 2.1, and the unit
+bench's ring reset during a push at slow destination clocks is the listed
+miss ``make ring-reset-slow`` (design review U9).
+
 What failed or went unchecked
 -----------------------------
 
@@ -169,5 +186,6 @@ that a reset aborted (up to 560 edges from the commit, at most 536 from the
 release). The Interface Specification now counts from that release too.
 
 Hold at the fast corner stays under the flow's 0.05 ns margin on six pins
-of slice 2 (0.033 ns). The four spare flops are off the scan chains. Scan
+of slice 2 (0.033 ns). A ring reset that cuts a push to a slow or stopped
+destination can leave the cut value (design review U9). The four spare flops are off the scan chains. Scan
 patterns were not generated. The drop was not read with a die's own bumps.
