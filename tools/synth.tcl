@@ -2,14 +2,14 @@
 # synth.tcl    Synthesis of slvsec_tx to SG13G2 cells
 # ----------------------------------------------------------------------
 #
-# gatesyn tools/synth.tcl -files LIST -sdc FILE -out DIR [-threads N]
+# gatesyn tools/synth.tcl -files LIST -sdc FILE -out DIR [-threads N] [-macro NAME]
 
-array set arg {-threads 4 -top slvsec_tx}
+array set arg {-threads 4 -top slvsec_tx -macro RM_IHPSG13_2P_512x32_c2_bm_bist}
 array set arg $argv
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macro    RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro    $arg(-macro)
 
 set_thread_count $arg(-threads)
 
