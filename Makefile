@@ -37,12 +37,35 @@ else
 include tools/tools.mk
 
 DESIGN  := slvsec_tx
-BUILD   := build/flow
-# Netlist checks' work folders, which targets of several sections name
-NETCHECK := build/netcheck
 SDC     := constraints/func.sdc
 SHIFT   := constraints/shift.sdc
-RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The layout flow builds release 2.1's RTL, or with VARIANT=1k derivative
+# 1K's, each from its design file into a build folder of its own, with the
+# netlist checks' work folders beside it
+VARIANT ?=
+ifeq ($(VARIANT),1k)
+BUILD       := build/flow-1k
+DESIGN_FILE := design-1k.json
+FLOORPLAN   := flow/floorplan_1k.tcl
+FLOORPLAN_INPUTS := checks/pins_1_0.csv
+NETCHECK    := build/netcheck-1k
+# the 2.3 Gb/s grade alone, which the constraints take from these
+export LNK_PERIOD      := 8.6957
+export LNK_UNCERTAINTY := 0.261
+else ifeq ($(VARIANT),)
+BUILD       := build/flow
+DESIGN_FILE := design.json
+FLOORPLAN   := flow/floorplan.tcl
+FLOORPLAN_INPUTS :=
+NETCHECK    := build/netcheck
+else
+$(error VARIANT is empty or 1k, not $(VARIANT))
+endif
+export FLOW_VARIANT := $(VARIANT)
+
+RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+MACRO   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["macros"][0])' $(DESIGN_FILE))
 SHOW    := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
 
 export FLOW_BUILD := $(BUILD)
@@ -74,12 +97,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS := flow/settings.tcl tools/tools.mk
+SETTINGS := flow/settings.tcl tools/tools.mk $(if $(VARIANT),flow/settings_$(VARIANT).tcl) $(BUILD)/grade.txt
 
-$(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL) $(SDC) design.json tools/synth.tcl tools/tools.mk)
+# The link clock's period and uncertainty that every stage's constraints
+# read from the environment, empty for the defaults of the constraints
+$(BUILD)/grade.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "LNK_PERIOD=$(LNK_PERIOD) LNK_UNCERTAINTY=$(LNK_UNCERTAINTY)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/inputs.sha: $(BUILD)/grade.txt FORCE
+	$(call stamp,$(RTL) $(SDC) $(DESIGN_FILE) tools/synth.tcl tools/tools.mk $(BUILD)/grade.txt)
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$< $(SDC) flow/floorplan.tcl $(SETTINGS))
+	$(call stamp,$< $(SDC) $(FLOORPLAN) flow/regions.tcl $(FLOORPLAN_INPUTS) $(SETTINGS))
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(SETTINGS))
 $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
@@ -103,12 +133,12 @@ $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	printf '%s\n' $(RTL) > $(BUILD)/synth/rtl.f
-	$(SYNTHESIZE) -files $(BUILD)/synth/rtl.f -sdc $(SDC) -out $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	$(SYNTHESIZE) -files $(BUILD)/synth/rtl.f -sdc $(SDC) -macro $(MACRO) -out $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	python3 flow/netlist_cells.py $@ | tee $(BUILD)/synth/figures.rpt
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
-	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
+	$(LAYOUT) $(FLOORPLAN) > $(BUILD)/floorplan/floorplan.log 2>&1 \
 	    || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
 
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
@@ -170,6 +200,10 @@ gds:           $(BUILD)/final/$(DESIGN).gds
 picture:       $(BUILD)/$(DESIGN).place.png
 route-picture: $(BUILD)/$(DESIGN).route.png
 spare-picture: $(BUILD)/$(DESIGN).spares.png
+
+# The stages of derivative 1K, as make 1k-place or make 1k-gds
+1k-%:
+	$(MAKE) --no-print-directory VARIANT=1k $*
 
 # The pictures of doc/, generated from the placed and routed layouts and committed
 doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/$(DESIGN).spares.png

@@ -103,7 +103,13 @@ foreach line [split [read [open $reports/sram_clocks.rpt]] \n] {
         lappend clock_trims [list $inst_name $pin_name [expr {$steps}]]
     }
 }
-if {[llength $clock_trims] != [llength $sram_clocks_after_tree] * 6} {
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr sram_count
+    }
+}
+if {[llength $clock_trims] != [llength $sram_clocks_after_tree] * $sram_count} {
     error "SRAM clock trim: [llength $clock_trims] pins read from $reports/sram_clocks.rpt"
 }
 set trim_count 0

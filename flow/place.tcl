@@ -705,13 +705,17 @@ proc site_region {x y} {
 }
 
 # Cells of the given kinds at one site, inputs tied low in groups of at
-# most the tie's fanout; a flop's clock pin on the domain's root net
+# most the tie's fanout, the pins named for it tied high by a cell of the
+# same cluster; a flop's clock pin on the domain's root net
 proc add_cluster {x y domain kinds} {
     global block db spare_kinds spare_tie spare_tie_fanout clock_roots cluster spare_report dbu
+    global spare_tie_high spare_tie_high_pins
     set home [site_region $x $y]
     set tie_net ""
     set tie_loads $spare_tie_fanout
     set ties 0
+    set high_net ""
+    set high_loads $spare_tie_fanout
     foreach kind $kinds {
         set master_name [dict get $spare_kinds $kind]
         set inst [odb::dbInst_create $block [$db findMaster $master_name] "spare_${cluster}_${kind}_0"]
@@ -727,6 +731,24 @@ proc add_cluster {x y domain kinds} {
             set iterm [$inst findITerm [$mterm getName]]
             if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
                 $iterm connect [dict get $clock_roots $domain]
+                continue
+            }
+            if {[$mterm getName] in $spare_tie_high_pins} {
+                if {$high_loads == $spare_tie_fanout} {
+                    set high [odb::dbInst_create $block [$db findMaster $spare_tie_high] "spare_${cluster}_tie_$ties"]
+                    $high setLocation $x $y
+                    $high setPlacementStatus PLACED
+                    if {$home ne ""} {
+                        $home addInst $high
+                    }
+                    set high_net [odb::dbNet_create $block "spare_${cluster}_tie_${ties}_high"]
+                    [$high findITerm L_HI] connect $high_net
+                    set_dont_touch [get_cells [$high getName]]
+                    incr ties
+                    set high_loads 0
+                }
+                $iterm connect $high_net
+                incr high_loads
                 continue
             }
             if {$tie_loads == $spare_tie_fanout} {

@@ -118,6 +118,10 @@ set spare_units {
 set spare_tie        sg13g2_tielo
 set spare_tie_fanout 8
 
+# Input pins of the spares that a tie-high cell of the cluster holds
+set spare_tie_high      sg13g2_tiehi
+set spare_tie_high_pins {}
+
 # Release trees of the reset nets, built by location before repair
 set reset_buffer     sg13g2_buf_8
 set reset_root_buffer sg13g2_buf_8
@@ -173,6 +177,7 @@ set sram_clock_max_buffers 10
 # Capture registers of the SRAM read path, clocked at the late end of the
 # lnk_clk band
 set capture_pattern      {^u_buffer\.capture_bank}
+set sram_key_pattern     {bank\d_slice\d}
 set capture_trail_margin 0.08
 set capture_clock_buffer sg13g2_buf_2
 
@@ -231,6 +236,15 @@ set eco_rounds       3
 
 # Decap cells break Metal1 spacing next to some cells, so fill only
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------
+
+# A derivative's own settings replace those above
+if {[info exists env(FLOW_VARIANT)] && $env(FLOW_VARIANT) ne ""} {
+    source flow/settings_$env(FLOW_VARIANT).tcl
+}
 
 # ----------------------------------------------------------------------
 # Stage databases

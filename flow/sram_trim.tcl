@@ -83,8 +83,8 @@ foreach inst [$block getInsts] {
             set steps [expr {-min($available, int(floor(($arrival - $target) / $sram_clock_step)))}]
         }
         lappend clock_trims [list [$inst getName] $pin_name $arrival $target $steps]
-        regexp {bank(\d)_slice(\d)} [$inst getName] -> bank slice
-        dict set read_clock $bank$slice [expr {$arrival + $steps * $sram_clock_step}]
+        set key [regexp -inline $sram_key_pattern [$inst getName]]
+        dict set read_clock $key [expr {$arrival + $steps * $sram_clock_step}]
     }
 }
 set trim_file [open $reports/sram_clocks.rpt w]
@@ -103,11 +103,12 @@ set ceiling [expr {[tcl::mathfunc::min {*}[dict values $read_clock]] + $sram_rea
 set groups {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
-    if {![regexp "${capture_pattern}(\\d)_slice(\\d)" $name -> bank slice]} {
+    if {![regexp $capture_pattern $name]} {
         continue
     }
+    set key [regexp -inline $sram_key_pattern $name]
     set arrival [get_property $pin arrival_max_rise]
-    set needed [expr {[dict get $read_clock $bank$slice] + $capture_lead - $arrival}]
+    set needed [expr {[dict get $read_clock $key] + $capture_lead - $arrival}]
     set steps [expr {$needed > 0.0 ? int(ceil($needed / $capture_clock_step)) : 0}]
     set inst [$block findInst $name]
     set net [[$inst findITerm CLK] getNet]
