@@ -15,6 +15,13 @@ def   = "$flow/final/slvsec_tx.def"
 gds   = "$flow/final/slvsec_tx.gds"
 
 # ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

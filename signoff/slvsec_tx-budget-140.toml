@@ -16,6 +16,13 @@ def   = "$eco/final/slvsec_tx.def"
 gds   = "$eco/final/slvsec_tx.gds"
 
 # ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

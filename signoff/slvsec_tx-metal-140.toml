@@ -59,6 +59,13 @@ figure = "nets_rerouted"
 max    = 60
 
 # ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

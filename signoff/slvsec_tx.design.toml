@@ -1,13 +1,6 @@
 # ----------------------------------------------------------------------
-# slvsec_tx.design.toml    Checks common to every grade and release
+# slvsec_tx.design.toml    Checks common to every grade, release and derivative
 # ----------------------------------------------------------------------
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------
 # Scan
