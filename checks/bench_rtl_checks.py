@@ -14,7 +14,7 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-from simulation import MODELS, ROOT, missing
+from simulation import ROOT, design_models, missing
 
 DEFINE = "+define+RTL_CHECKS"
 SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
@@ -71,7 +71,7 @@ def bench_run(design, rtl_root, entry, work, timeout, threads, checks=True):
         result["notes"].append(str(error))
         return result
 
-    sources = MODELS + ([DEFINE] if checks else [])
+    sources = design_models(design) + ([DEFINE] if checks else [])
     sources += [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
     sources += [os.path.join(rtl_root, path) for path in design["files"]]
     sources += [os.path.join(ROOT, path) for path in bench["files"]]

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import random
 import re
@@ -11,7 +12,7 @@ import sys
 import time
 import tomllib
 
-from simulation import MODELS, ROOT, run
+from simulation import MODELS, ROOT, design_models, run
 
 CHAINS = 8
 LANES = 8
@@ -975,6 +976,7 @@ def self_test(path, base, lane_sets, seed, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="design file that names the SRAMs")
     parser.add_argument("--netlist", default="build/netcheck/final/slvsec_tx.v")
     parser.add_argument("--work", default="build/netcheck/scan_capture")
     parser.add_argument("--lanes", action="append",
@@ -986,6 +988,9 @@ def main():
     parser.add_argument("--base", help="final netlist of the base release, which the self-test must fail")
     parser.add_argument("--off-chain", help="functional spare flops that a metal change leaves off the chains")
     args = parser.parse_args()
+    global MODELS
+    with open(os.path.join(ROOT, args.design)) as handle:
+        MODELS = design_models(json.load(handle))
 
     lane_sets = []
     for text in args.lanes or DEFAULT_LANE_SETS:

@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
 
-from simulation import MODELS, ROOT, run
+from simulation import ROOT, design_models, run
 
 CHAINS = 8
 SPARE_PREFIX = "spare_"
@@ -28,6 +29,7 @@ def chain_lengths(report):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="design file that names the SRAMs")
     parser.add_argument("--netlist", default="build/netcheck/placed/slvsec_tx.v")
     parser.add_argument("--chains", default="build/flow/place/scan_chains.rpt")
     parser.add_argument("--work", default="build/netcheck/scan")
@@ -50,7 +52,9 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    sources = MODELS + [os.path.abspath(args.netlist),
+    with open(os.path.join(ROOT, args.design)) as handle:
+        models = design_models(json.load(handle))
+    sources = models + [os.path.abspath(args.netlist),
                         os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")]
     plusargs = [f"+length{c}={lengths[c]}" for c in range(CHAINS)]
     return run("scan_shift", "scan_shift_tb", sources, plusargs, args.work, args.timeout, ["chain "])

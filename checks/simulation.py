@@ -9,14 +9,47 @@ import subprocess
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 
-# Kit models of the cells and the SRAM, without timing
-MODELS = [
+# ----------------------------------------------------------------------
+# Kit models, without timing
+# ----------------------------------------------------------------------
+
+CELLS = [
     "-DFUNCTIONAL",
     os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
     os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
-    os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
-    os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
 ]
+SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
+SRAM = re.compile(r"RM_IHPSG13_(1P|2P)_\w+")
+
+# behavioural core of each SRAM family, by ports and BIST
+CORES = {
+    ("1P", False): "RM_IHPSG13_1P_core_behavioral.v",
+    ("1P", True):  "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    ("2P", False): "RM_IHPSG13_2P_core_behavioral_ideal.v",
+    ("2P", True):  "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+}
+
+
+def models(macros):
+    """Models of the cells and of the SRAM macros named by a design file"""
+    cores, views = [], []
+    for macro in macros:
+        match = SRAM.fullmatch(macro)
+        if not match:
+            raise ValueError(f"the kit has no simulation model of macro {macro}")
+        core = os.path.join(SRAM_MODELS, CORES[(match.group(1), macro.endswith("_bm_bist"))])
+        if core not in cores:
+            cores.append(core)
+        views.append(os.path.join(SRAM_MODELS, f"{macro}.v"))
+    return CELLS + cores + views
+
+
+def design_models(design):
+    return models(design["macros"])
+
+
+# release 2.1's six 512x32 SRAMs, for the checks that read no design file
+MODELS = models(["RM_IHPSG13_2P_512x32_c2_bm_bist"])
 
 
 def missing(paths):

@@ -12,7 +12,7 @@ import subprocess
 import sys
 import time
 
-from simulation import MODELS, ROOT, missing
+from simulation import MODELS, ROOT, design_models, missing
 
 TEST = "test=stop_restart"
 SHOWN = ("stop and restart:", "check ", "pix restart probe:", "link aborts seen", "lines by format:",
@@ -47,7 +47,7 @@ def grade_plusargs(words, period):
     return words + [f"+period_ns={period}"]
 
 
-def bench_run(name, bench, period, design_files, options, work, timeout):
+def bench_run(name, bench, period, design_files, options, work, timeout, models=MODELS):
     """Run the bench's stop and restart test; return its outcome and lines."""
     plusargs = [entry.split() for entry in bench["plusargs"] if TEST in entry.split()[0]]
     if len(plusargs) != 1:
@@ -57,7 +57,7 @@ def bench_run(name, bench, period, design_files, options, work, timeout):
     except ValueError as error:
         return False, [f"{name}: {error}"]
 
-    sources = MODELS + [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
+    sources = models + [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
     sources += design_files + [os.path.join(ROOT, path) for path in bench["files"]]
     absent = missing([path for path in sources if not path.startswith("+")])
     if absent:
@@ -124,6 +124,7 @@ def main():
         design = json.load(handle)
     try:
         period = link_period(design)
+        models = design_models(design)
     except (KeyError, ValueError) as error:
         print(f"stop_restart: {args.design}: {error}  FAIL")
         return 1
@@ -136,7 +137,7 @@ def main():
     text = []
     for name, files, options in runs:
         passed, lines = bench_run(name, design["bench"], period, files, options, os.path.abspath(args.work),
-                                  args.timeout)
+                                  args.timeout, models)
         failed += not passed
         text += [f"{name}: {'pass' if passed else 'FAIL'}"] + [f"    {line}" for line in lines] + [""]
     text.insert(0, f"design file {args.design}, bench {', '.join(design['bench']['files'])}, "

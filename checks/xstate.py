@@ -8,11 +8,12 @@ import json
 import os
 import sys
 
-from simulation import MODELS, ROOT, run
+from simulation import ROOT, design_models, run
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="design file of the RTL and its SRAMs")
     parser.add_argument("--rtl-root", default=ROOT)
     parser.add_argument("--reset-ns", type=float, default=600.0)
     parser.add_argument("--ring-lead-ns", type=float, default=0.0,
@@ -23,11 +24,11 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as design:
-        files = json.load(design)["files"]
+    with open(os.path.join(ROOT, args.design)) as handle:
+        design = json.load(handle)
     rtl_root = os.path.abspath(args.rtl_root)
 
-    sources = MODELS + [os.path.join(rtl_root, path) for path in files]
+    sources = design_models(design) + [os.path.join(rtl_root, path) for path in design["files"]]
     sources.append(os.path.join(ROOT, "tests", "xstate", "xstate_tb.sv"))
     plusargs = [f"+reset_ns={args.reset_ns}", f"+ring_lead_ns={args.ring_lead_ns}",
                 f"+polarity_ns={args.polarity_ns}"]

@@ -15,7 +15,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "checks"))
-from simulation import MODELS, ROOT, missing
+from simulation import ROOT, design_models, missing
 from stop_restart import grade_plusargs, link_period
 
 SIMULATE = os.path.join(ROOT, "tools", "simulate.sh")
@@ -66,7 +66,7 @@ def grade_name(design):
 def bench_sources(design, rtl_root, netlist):
     """Sources of the bench on the design's RTL under rtl_root, or on a netlist"""
     bench = design["bench"]
-    sources = MODELS + [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
+    sources = design_models(design) + [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench["inc"]]
     if netlist:
         sources.append(os.path.abspath(netlist))
     else:

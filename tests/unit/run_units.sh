@@ -30,30 +30,46 @@ runs=(
     "write_unit_tb write_unit +test=reset_at_commit"
     "write_unit_tb write_unit +test=clear"
     "write_unit_tb write_unit +test=power_up"
+    "line_buffer_1k_tb line_buffer_1k +lnk_period_ns=8.6957"
+    "line_buffer_1k_tb line_buffer_1k +lnk_period_ns=20"
+    "line_buffer_1k_tb line_buffer_1k +lnk_period_ns=400"
+    "line_buffer_1k_tb line_buffer_1k +lnk_period_ns=1"
+    "write_unit_tb write_unit_1k +test=back_to_back"
+    "write_unit_tb write_unit_1k +test=refused"
+    "write_unit_tb write_unit_1k +test=abandoned"
+    "write_unit_tb write_unit_1k +test=markers"
+    "write_unit_tb write_unit_1k +test=stop"
+    "write_unit_tb write_unit_1k +test=first_edges"
+    "write_unit_tb write_unit_1k +test=reset_at_commit"
+    "write_unit_tb write_unit_1k +test=clear"
+    "write_unit_tb write_unit_1k +test=power_up"
 )
 
+# A bench is built once for each file list, so the same bench can run on
+# two versions of a unit.
 declare -A built
 for run in "${runs[@]}"; do
     read -r bench list plusarg <<< "$run"
-    if [[ -z "${built[$bench]:-}" ]]; then
+    build="${list}_tb"
+    if [[ -z "${built[$build]:-}" ]]; then
         if verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j "$threads" \
-                --top-module "$bench" -Mdir "$out/$bench" -o "$bench" \
-                -f "tests/unit/$list.f" > "$out/$bench.build.log" 2>&1; then
-            built[$bench]=ok
+                --top-module "$bench" -Mdir "$out/$build" -o "$bench" \
+                -f "tests/unit/$list.f" > "$out/$build.build.log" 2>&1; then
+            built[$build]=ok
         else
-            built[$bench]=failed
+            built[$build]=failed
         fi
     fi
-    name="$bench${plusarg/#-/}"
-    if [[ "${built[$bench]}" != ok ]]; then
-        echo "FAIL  $name (build, see $out/$bench.build.log)"
+    name="$build${plusarg/#-/}"
+    if [[ "${built[$build]}" != ok ]]; then
+        echo "FAIL  $name (build, see $out/$build.build.log)"
         failed=$((failed + 1))
         continue
     fi
     args=()
     [[ "$plusarg" != "-" ]] && args+=("$plusarg")
-    if "$out/$bench/$bench" "${args[@]}" +verilator+error+limit+20 > "$out/$name.log" 2>&1; then
+    if "$out/$build/$bench" "${args[@]}" +verilator+error+limit+20 > "$out/$name.log" 2>&1; then
         echo "pass  $name"
         passed=$((passed + 1))
     else
