@@ -131,6 +131,12 @@ result [expr {$lost == 0}] "every clock sink lies behind a root mux ($lost do no
 
 # Skew is the spread of the rising arrivals at the sinks, all read on the
 # late side, so that the derates do not count as skew.
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr sram_count
+    }
+}
 foreach root {pix lnk ring} {
     if {![dict exists $arrivals $root]} {
         result 0 "$root tree has no sinks"
@@ -140,7 +146,7 @@ foreach root {pix lnk ring} {
     set first  [lindex $sinks 0]
     set last   [lindex $sinks end]
     set skew   [expr {[lindex $last 0] - [lindex $first 0]}]
-    set srams  [llength [lsearch -all -glob [dict get $arrivals $root] {* u_buffer.u_bank*}]]
+    set srams  [llength [lsearch -all -glob [dict get $arrivals $root] {* u_buffer.u_*.u_sram/*}]]
     puts [format "%-5s %5d sinks (%d SRAM pins)  %.3f to %.3f ns  skew %.3f ns" $root \
         [llength $sinks] $srams [lindex $first 0] [lindex $last 0] $skew]
     puts "      earliest [lindex $first 1], latest [lindex $last 1]"
@@ -148,7 +154,7 @@ foreach root {pix lnk ring} {
     result [expr {[lindex $last 0] <= $clock_latency_limit}] \
         [format "%s insertion delay %.3f ns, limit %.1f" $root [lindex $last 0] $clock_latency_limit]
     if {$root in {pix lnk}} {
-        result [expr {$srams == 6}] "$root tree reaches all six SRAM clock pins ($srams)"
+        result [expr {$srams == $sram_count}] "$root tree reaches the clock pin of each of the $sram_count SRAMs ($srams)"
     }
 
     # Spare flops are sinks like any other. Those that a metal change took
