@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------
 set -euo pipefail
 
-usage="usage: tools/equivalence.sh --netlist FILE --hints DIR --work DIR [--rtl-root DIR] [--budget S]"
+usage="usage: tools/equivalence.sh --netlist FILE --hints DIR --work DIR [--design FILE] [--rtl-root DIR] [--budget S]"
 root=$(cd "$(dirname "$0")/.." && pwd)
+design=$root/design.json
 rtl_root=$root
 budget=1800
 threads=${THREADS:-4}
@@ -17,6 +18,7 @@ while [[ $# -gt 0 ]]; do
         --netlist)  netlist=$(realpath "$2"); shift 2 ;;
         --hints)    hints=$(realpath "$2"); shift 2 ;;
         --work)     work=$2; shift 2 ;;
+        --design)   design=$(realpath "$2"); shift 2 ;;
         --rtl-root) rtl_root=$(realpath "$2"); shift 2 ;;
         --budget)   budget=$2; shift 2 ;;
         *)          echo "$usage" >&2; exit 2 ;;
@@ -26,7 +28,7 @@ if [[ -z $netlist || -z $hints || -z $work ]]; then
     echo "$usage" >&2
     exit 2
 fi
-for input in "$netlist" "$hints"; do
+for input in "$netlist" "$hints" "$design"; do
     if [[ ! -e $input ]]; then
         echo "equivalence: missing $input" >&2
         exit 2
@@ -37,13 +39,24 @@ done
 # Design and libraries
 # ----------------------------------------------------------------------
 
-design=$root/design.json
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 clocks=$(python3 -c 'import json, sys; print(", ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' "$design" "$rtl_root")
 
 cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design")
+sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+libraries=(--lib "$cells")
+liberty="'$cells'"
+for macro in $macros; do
+    sram=$sram_lib/${macro}_slow_1p08V_125C.lib
+    if [[ ! -f $sram ]]; then
+        echo "equivalence: no Liberty for $macro" >&2
+        exit 2
+    fi
+    libraries+=(--lib "$sram")
+    liberty+=", '$sram'"
+done
 
 # ----------------------------------------------------------------------
 # Inputs
@@ -56,7 +69,7 @@ rm -rf "$work/in" "$work/job.yaml" "$work/eqcheck.out" "$work/eqcheck.log" "$wor
 mkdir -p "$work/in"
 work=$(cd "$work" && pwd -P)
 
-gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out \
+gatesyn ref --top "$top" "${libraries[@]}" --remove-port scan_out \
     --threads "$threads" --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" "${rtl[@]}" > "$work/reference.log" 2>&1 \
     || { tail -20 "$work/reference.log"; exit 2; }
@@ -65,7 +78,7 @@ python3 "$root/checks/drop_ports.py" "$netlist" "$work/in/netlist.v" --top "$top
 cp -r "$hints" "$work/in/stages"
 
 sed -e "s|@TOP@|$top|" \
-    -e "s|@LIBERTY@|'$cells', '$sram'|" \
+    -e "s|@LIBERTY@|$liberty|" \
     -e "s|@CLOCKS@|$clocks|" \
     -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" \

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# fold_equivalence.sh    Release 2.1 RTL against release 2.0's
+# fold_equivalence.sh    RTL against a release's RTL, by register
 # ----------------------------------------------------------------------
 set -euo pipefail
 
-usage="usage: tools/fold_equivalence.sh --work DIR [--rtl-root DIR] [--budget S] [--self-test]"
+usage="usage: tools/fold_equivalence.sh --work DIR [--table FILE] [--design FILE] [--rtl-root DIR] [--budget S] [--self-test]"
 root=$(cd "$(dirname "$0")/.." && pwd)
+table=$root/checks/fold_differences.toml
+design=$root/design.json
 rtl_root=$root
 budget=1800
 threads=${THREADS:-4}
@@ -14,6 +16,8 @@ self_test=0
 while [[ $# -gt 0 ]]; do
     case $1 in
         --work)      work=$2; shift 2 ;;
+        --table)     table=$(realpath "$2"); shift 2 ;;
+        --design)    design=$(realpath "$2"); shift 2 ;;
         --rtl-root)  rtl_root=$(realpath "$2"); shift 2 ;;
         --budget)    budget=$2; shift 2 ;;
         --self-test) self_test=1; shift ;;
@@ -25,7 +29,6 @@ if [[ -z $work ]]; then
     exit 2
 fi
 
-table=$root/checks/fold_differences.toml
 points=$root/checks/fold_points.py
 
 # eqcheck refuses a path through a symbolic link, so the work folder is
@@ -38,18 +41,40 @@ fail() {
     exit 1
 }
 
+for input in "$table" "$design"; do
+    [[ -f $input ]] || fail "missing $input"
+done
+releases=$(python3 "$points" baseline --table "$table") || fail "$releases"
+read -r commit baseline_design old new <<< "$releases"
+
 # ----------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------
 
-# Each case is the working tree's RTL with one edit, on which the check
-# has to fail for the expected reason.
+# Each case is one edit of the candidate's RTL or of the table, on which
+# the check has to fail for the expected reason.
 if [[ $self_test -eq 1 ]]; then
-    cases=(
-        "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
-        "stale|rtl/ring_regs.sv|s/16'h5EC0, 8'h05,/16'h5EC0, 8'h04,/|stale entry id_version: no point of"
-        "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.0 alone: u_lnk_datapath.raw10"
-    )
+    case $new in
+        2.1)
+            cases=(
+                "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
+                "stale|rtl/ring_regs.sv|s/16'h5EC0, 8'h05,/16'h5EC0, 8'h04,/|stale entry id_version: no point of"
+                "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.0 alone: u_lnk_datapath.raw10"
+            )
+            ;;
+        1K)
+            cases=(
+                "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
+                "stale|table|\$ a [[differs]]\nname   = \"pack_final\"\npoint  = 'u_lnk_datapath\\\\.u_pack\\\\.pack_final\\\\[[01]\\\\]:data'\nreason = \"The end marks beside pack_bytes.\"|stale entry pack_final: no point of"
+                "bank_bit|rtl/1k/line_buffer.sv|s/write_word = {write_enable\[1\]/write_word = {write_enable[0]/|unlisted difference u_buffer.u_bank1_slice0.u_sram.A_MEN"
+                "capture_bits|rtl/1k/line_buffer.sv|s/capture_slice0 <= dout_slice0;/capture_slice0 <= {dout_slice0[30:0], dout_slice0[31]};/|u_buffer.capture_slice0[0] takes its data from"
+                "slice_order|rtl/1k/line_buffer.sv|s/= {capture_slice2, capture_slice1, capture_slice0};/= {capture_slice2, capture_slice0, capture_slice1};/|unlisted difference u_lnk_datapath.u_pack.pack_bytes["
+            )
+            ;;
+        *)
+            fail "no self-test cases for release $new"
+            ;;
+    esac
     verdict=0
     for entry in "${cases[@]}"; do
         IFS='|' read -r name file edit expected <<< "$entry"
@@ -57,14 +82,22 @@ if [[ $self_test -eq 1 ]]; then
         rm -rf "$copy"
         mkdir -p "$copy"
         cp -r "$rtl_root/rtl" "$copy/rtl"
+        cp "$table" "$copy/table.toml"
+        if [[ $file == table ]]; then
+            original=$table
+            file=table.toml
+        else
+            original=$rtl_root/$file
+        fi
         sed -i "$edit" "$copy/$file"
-        if cmp -s "$rtl_root/$file" "$copy/$file"; then
+        if cmp -s "$original" "$copy/$file"; then
             echo "self-test $name: the edit changed nothing in $file"
             verdict=1
             continue
         fi
         status=0
-        THREADS=$threads "$0" --work "$copy/run" --rtl-root "$copy" --budget "$budget" > "$copy/check.out" 2>&1 || status=$?
+        THREADS=$threads "$0" --work "$copy/run" --table "$copy/table.toml" --design "$design" \
+            --rtl-root "$copy" --budget "$budget" > "$copy/check.out" 2>&1 || status=$?
         if [[ $status -eq 1 ]] && grep -qF "FAIL $expected" "$copy/check.out"; then
             echo "self-test $name: check failed as expected ($expected)"
         else
@@ -82,16 +115,8 @@ if [[ $self_test -eq 1 ]]; then
 fi
 
 # ----------------------------------------------------------------------
-# Design and libraries
+# Tools and baseline sources
 # ----------------------------------------------------------------------
-
-design=$root/design.json
-top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
-clocks=$(python3 -c 'import json, sys; print(", ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
-
-cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-liberty="'$cells', '$sram'"
 
 for tool in gatesyn eqcheck git; do
     command -v "$tool" > /dev/null || fail "no $tool on PATH"
@@ -100,19 +125,37 @@ done
 rm -rf "$work/src" "$work/synth" "$work/link" "$work/fold"
 mkdir -p "$work/src" "$work/synth" "$work/link" "$work/fold"
 
-# ----------------------------------------------------------------------
-# Baseline sources
-# ----------------------------------------------------------------------
-
-releases=$(python3 "$points" baseline --table "$table") || fail "$releases"
-read -r commit old new <<< "$releases"
 baseline=$work/src/$old
 mkdir -p "$baseline"
-git -C "$root" archive "$commit" rtl design.json | tar -x -C "$baseline" \
+git -C "$root" archive "$commit" rtl "$baseline_design" | tar -x -C "$baseline" \
     || fail "cannot extract commit $commit"
 
 declare -A source_root=([$old]=$baseline [$new]=$rtl_root)
-declare -A file_list=([$old]=$baseline/design.json [$new]=$design)
+declare -A design_file=([$old]=$baseline/$baseline_design [$new]=$design)
+
+# ----------------------------------------------------------------------
+# Designs and libraries
+# ----------------------------------------------------------------------
+
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+clocks=$(python3 -c 'import json, sys; print(", ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
+cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# The synthesis script takes one SRAM macro, so each design file has to
+# name exactly one.
+declare -A macro
+for release in "$old" "$new"; do
+    macro[$release]=$(python3 -c 'import json, sys; macros = json.load(open(sys.argv[1]))["macros"]; print(macros[0] if len(macros) == 1 else "")' \
+        "${design_file[$release]}") || fail "no macros in ${design_file[$release]}"
+    [[ -n ${macro[$release]} ]] || fail "${design_file[$release]} does not name one macro"
+    [[ -f $sram_lib/${macro[$release]}_slow_1p08V_125C.lib ]] || fail "no Liberty for ${macro[$release]}"
+done
+
+liberty="'$cells', '$sram_lib/${macro[$old]}_slow_1p08V_125C.lib'"
+if [[ ${macro[$new]} != "${macro[$old]}" ]]; then
+    liberty+=", '$sram_lib/${macro[$new]}_slow_1p08V_125C.lib'"
+fi
 
 run_job() {
     local folder=$1
@@ -130,12 +173,14 @@ run_job() {
 for release in "$old" "$new"; do
     out=$work/synth/$release
     link=$work/link/$release
+    sram=$sram_lib/${macro[$release]}_slow_1p08V_125C.lib
     mkdir -p "$out" "$link/in"
     python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-        "${file_list[$release]}" "${source_root[$release]}" > "$out/rtl.f"
+        "${design_file[$release]}" "${source_root[$release]}" > "$out/rtl.f"
     mapfile -t rtl < "$out/rtl.f"
 
-    (cd "$root" && gatesyn tools/synth.tcl -files "$out/rtl.f" -sdc constraints/func.sdc -out "$out" -threads "$threads") \
+    (cd "$root" && gatesyn tools/synth.tcl -files "$out/rtl.f" -sdc constraints/func.sdc -out "$out" \
+        -threads "$threads" -macro "${macro[$release]}") \
         > "$out/synth.log" 2>&1 || { tail -20 "$out/synth.log"; fail "synthesis of $release"; }
 
     gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out \
@@ -146,7 +191,7 @@ for release in "$old" "$new"; do
     python3 "$root/checks/drop_ports.py" "$out/$top.v" "$link/in/netlist.v" --top "$top" --port scan_out
     cp -r "$out/stages" "$link/in/stages"
     sed -e "s|@TOP@|$top|" \
-        -e "s|@LIBERTY@|$liberty|" \
+        -e "s|@LIBERTY@|'$cells', '$sram'|" \
         -e "s|@CLOCKS@|$clocks|" \
         -e "s|@THREADS@|$threads|" \
         -e "s|@BUDGET@|$budget|" \
@@ -193,7 +238,7 @@ if [[ $status -gt 2 ]] || { [[ $status -eq 2 ]] && ! grep -q "INCONCLUSIVE (exit
     fail "sweep: eqcheck exit $status, log $fold/sweep/eqcheck.out"
 fi
 
-python3 "$points" judge --table "$table" --top "$top" --design "$design" \
+python3 "$points" judge --table "$table" --top "$top" --design "$design" --units "$root/tests/unit/run_units.sh" \
     --report "$fold/sweep/report.json" --netlists "$fold/sweep/in" \
     --points "$fold/points.rpt" --out "$fold/proof/in" \
     || fail "points of the sweep, see $fold/points.rpt"

@@ -37,5 +37,5 @@ SIMULATE_POWER_UP = -initreg random:1
 
 CHECK_EQUIVALENCE = THREADS=$(THREADS) tools/equivalence.sh
 
-# The RTL against release 2.0's, register by register
+# The RTL against a release's RTL, register by register
 CHECK_FOLD = THREADS=$(THREADS) tools/fold_equivalence.sh
