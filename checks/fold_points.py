@@ -19,7 +19,14 @@ class CheckError(Exception):
     pass
 
 
-KINDS = ("added", "removed", "renamed", "differs")
+KINDS = ("added", "removed", "renamed", "split", "differs")
+KEYS = {
+    "added":   {"register", "source", "count", "reason", "tests", "units"},
+    "removed": {"register", "source", "count", "reason", "tests", "units"},
+    "renamed": {"golden", "candidate", "count", "reason", "tests", "units"},
+    "split":   {"box", "count", "cell", "banks", "reason", "tests", "units"},
+    "differs": {"name", "point", "count", "through", "where", "correspond", "reason", "tests", "units"},
+}
 
 
 def load_table(path):
@@ -35,6 +42,9 @@ def load_table(path):
         raise CheckError(f"{path}: unknown sections {sorted(unknown)}")
     for kind in KINDS:
         table.setdefault(kind, [])
+        for entry in table[kind]:
+            if set(entry) - KEYS[kind] or "reason" not in entry:
+                raise CheckError(f"{path}: [[{kind}]] entry with keys {sorted(entry)}")
     return table
 
 
@@ -64,6 +74,7 @@ class Netlist:
             self.text = source.read()
         self.top = top
         self.ports = []
+        self.wires = []
         if not re.search(r"^module %s\(" % re.escape(top), self.text, re.M):
             raise CheckError(f"{path}: no module {top}")
 
@@ -73,6 +84,9 @@ class Netlist:
     def add_input(self, net):
         self.ports.append(net)
 
+    def add_wire(self, net):
+        self.wires.append(net)
+
     def edit(self, change):
         def replace(match):
             result = change(match.group(2).strip().lstrip("\\"), match)
@@ -81,6 +95,10 @@ class Netlist:
 
     def write(self, path):
         text = self.text
+        if self.wires:
+            head = re.search(r"^module %s\(" % re.escape(self.top), text, re.M)
+            body = text.find(");\n", head.end()) + 3
+            text = text[:body] + "".join(f"  wire {net};\n" for net in self.wires) + text[body:]
         if self.ports:
             head = re.search(r"^module %s\(" % re.escape(self.top), text, re.M)
             text = text[:head.end()] + "".join(f"{net}, " for net in self.ports) + text[head.end():]
@@ -194,6 +212,127 @@ def cut_registers(design, other, instances):
     return nets
 
 
+# ----------------------------------------------------------------------
+# Macro pins
+# ----------------------------------------------------------------------
+
+PIN = re.compile(r"\.(\w+)\(((?:[^()]|\([^()]*\))*)\)")
+ADDRESS = re.compile(r"([AB]_(?:BIST_)?)ADDR")
+ENABLE = re.compile(r"([AB]_(?:BIST_)?)(MEN|WEN|REN)")
+OUTPUT = re.compile(r"[AB]_DOUT")
+
+
+def bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [bit.strip() + (" " if bit.strip().startswith("\\") else "")
+                for bit in expression.strip("{} ").split(",")]
+    return [expression.strip() + (" " if expression.startswith("\\") else "")]
+
+
+def bus(nets):
+    return nets[0] if len(nets) == 1 else "{ " + ", ".join(nets) + " }"
+
+
+# A register of one release alone can name the macro output bit that has
+# to drive its data pin, since the sweep sees nothing ahead of a cut.
+def check_sources(entries, names, records, design):
+    pins = {match.group(2).strip().lstrip("\\"): dict(PIN.findall(match.group(3)))
+            for match in INSTANCE.finditer(design.text)}
+    problems = []
+    for entry in entries:
+        if "source" not in entry:
+            continue
+        for name in names:
+            match = re.fullmatch(entry["register"], name)
+            if not match:
+                continue
+            source = match.expand(entry["source"])
+            found = re.fullmatch(r"(.+)\.(\w+)\[(\d+)\]", source)
+            if not found:
+                raise CheckError(f"source {source} of {name} is no macro pin bit")
+            box, pin, bit = found.group(1), found.group(2), int(found.group(3))
+            data = bits(pins.get(records[name], {}).get("D", ""))
+            outputs = bits(pins.get(box, {}).get(pin, ""))
+            if len(data) != 1 or bit >= len(outputs) or data[0] != outputs[len(outputs) - 1 - bit]:
+                problems.append(f"{name} takes its data from {data[0].strip() or 'nothing'}, not from {source}")
+    return problems
+
+
+# ----------------------------------------------------------------------
+# Macros split into banks
+# ----------------------------------------------------------------------
+
+# The top address bit of each port selects the bank, so a bank takes the
+# port's memory, write and read enables gated by its select. The other
+# inputs go to both banks, and each bank drives outputs of its own.
+def split_boxes(table, design):
+    number = [0]
+    lines = []
+    problems = []
+    split_count = 0
+
+    def net():
+        name = f"fold_split_{number[0]}"
+        number[0] += 1
+        design.add_wire(name)
+        return name
+
+    def gate(cell, output_pin, inputs):
+        output = net()
+        connections = [f"    .{output_pin}({output})"] + [f"    .{pin}({value})" for pin, value in inputs]
+        return output, f"  {cell} {output}_gate (\n" + ",\n".join(connections) + "\n  );\n"
+
+    for entry in table["split"]:
+        if len(entry["banks"]) != 2:
+            raise CheckError(f"split '{entry['box']}' names {len(entry['banks'])} banks, not two")
+        found = []
+
+        def split(name, match, entry=entry, found=found):
+            box = re.fullmatch(entry["box"], name)
+            if not box:
+                return None
+            pins = {pin: bits(value) for pin, value in PIN.findall(match.group(3))}
+            selects = {}
+            for pin, nets in pins.items():
+                address = ADDRESS.fullmatch(pin)
+                if address:
+                    selects[address.group(1)] = nets[0]
+            text = ""
+            for bank, target in enumerate(entry["banks"]):
+                instance = box.expand(target)
+                if design.holds("\\" + instance + " "):
+                    raise CheckError(f"the netlist already holds {instance}")
+                connections = []
+                for pin, nets in pins.items():
+                    enable = ENABLE.fullmatch(pin)
+                    if ADDRESS.fullmatch(pin):
+                        nets = nets[1:]
+                    elif enable:
+                        if len(nets) != 1 or enable.group(1) not in selects:
+                            raise CheckError(f"{name}: no bank select for {pin}")
+                        select = selects[enable.group(1)]
+                        if bank:
+                            output, cell = gate("sg13g2_and2_1", "X", [("A", nets[0]), ("B", select)])
+                        else:
+                            output, cell = gate("sg13g2_nor2b_1", "Y", [("A", select), ("B_N", nets[0])])
+                        text += cell
+                        nets = [output]
+                    elif OUTPUT.fullmatch(pin):
+                        nets = [net() for _ in nets]
+                    connections.append(f"    .{pin}({bus(nets)})")
+                text += f"  {entry['cell']} \\{instance}  (\n" + ",\n".join(connections) + "\n  );\n"
+                lines.append(f"split     {name} -> {instance}")
+            found.append(name)
+            return text
+
+        design.edit(split)
+        split_count += len(found)
+        if len(found) != entry["count"]:
+            problems.append(f"split '{entry['box']}': {len(found)} macros, {entry['count']} listed")
+    return split_count, lines, problems
+
+
 def prepare(args):
     table = load_table(args.table)
     old, new = releases(table)
@@ -203,6 +342,8 @@ def prepare(args):
 
     golden = Netlist(args.golden, args.top)
     candidate = Netlist(args.candidate, args.top)
+    problems += check_sources(table["added"], cuts, candidate_records, candidate)
+    problems += check_sources(table["removed"], dropped, golden_records, golden)
 
     # renamed registers take their new instance name
     instance_names = {golden_records[name]: candidate_records[target] for name, target in renames.items()}
@@ -228,16 +369,21 @@ def prepare(args):
         golden.add_input(net)
         candidate.add_input(net)
 
+    split_count, split_lines, split_problems = split_boxes(table, candidate)
+    lines += split_lines
+    problems += split_problems
+
     os.makedirs(args.out, exist_ok=True)
     golden.write(os.path.join(args.out, "golden.v"))
     candidate.write(os.path.join(args.out, "candidate.v"))
-    legend = [f"# {entry.get('register', entry.get('golden'))}: {entry['reason']}"
-              for entry in table["added"] + table["removed"] + table["renamed"]]
+    legend = [f"# {entry.get('register', entry.get('golden', entry.get('box')))}: {entry['reason']}"
+              for entry in table["added"] + table["removed"] + table["renamed"] + table["split"]]
     with open(args.report, "w") as report:
         report.write("\n".join(legend + lines + [f"PROBLEM   {line}" for line in problems]) + "\n")
 
+    split = f", {split_count} macros of {new} split in two" if table["split"] else ""
     print(f"registers: {len(golden_records)} in {old}, {len(candidate_records)} in {new}, "
-          f"{len(renames)} renamed, {len(cuts)} of {new} alone, {len(dropped)} of {old} alone")
+          f"{len(renames)} renamed, {len(cuts)} of {new} alone, {len(dropped)} of {old} alone{split}")
     for line in problems:
         print(f"FAIL {line}")
     return 1 if problems else 0
@@ -267,6 +413,19 @@ def bench_tests(design_path):
     return names
 
 
+UNIT_RUN = re.compile(r'^\s*"(\w+) (\w+) [^"]+"\s*$', re.M)
+
+
+# A unit run is named by its bench and by its file list, as in list_tb.
+def unit_benches(path):
+    with open(path) as source:
+        runs = UNIT_RUN.findall(source.read())
+    names = {bench for bench, _ in runs} | {f"{files}_tb" for _, files in runs}
+    if not names:
+        raise CheckError(f"{path}: no unit bench runs found")
+    return names
+
+
 def named_points(report):
     reasons = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
     if len(reasons) != 1:
@@ -291,7 +450,15 @@ def match_point(table, point, leaves):
 
     for entry in table["differs"]:
         match = re.fullmatch(entry["point"], point)
-        if match and all(found(match, names) for names in entry.get("through", [])):
+        if not match or not all(found(match, names) for names in entry.get("through", [])):
+            continue
+        if "correspond" in entry:
+            sides = [{tuple(sorted(hit.groupdict().items()))
+                      for hit in (re.fullmatch(pattern, leaf) for leaf in leaves) if hit}
+                     for pattern in entry["correspond"]]
+            if not sides[0] & sides[1]:
+                continue
+        if all(leaves.get(match.expand(name)) == value for name, value in entry.get("where", {}).items()):
             return entry
     return None
 
@@ -303,11 +470,15 @@ def judge(args):
     problems = []
 
     known = bench_tests(args.design)
+    units = unit_benches(args.units)
     for kind in KINDS:
         for entry in table[kind]:
             for test in entry.get("tests", []):
                 if test not in known:
                     problems.append(f"{kind} entry names bench test {test}, which the bench does not run")
+            for bench in entry.get("units", []):
+                if bench not in units:
+                    problems.append(f"{kind} entry names unit bench {bench}, which {args.units} does not run")
 
     if report["verdict"] == "EQUIVALENT":
         failing, undecided, unmatched, open_points = [], 0, [], []
@@ -340,13 +511,16 @@ def judge(args):
         counts = design["compare_points"]
         if counts["one_sided"] or counts["open"] or counts["broken"] or counts["common"] != compared:
             problems.append(f"{design['role']} has points that the other lacks: {counts}")
+        skipped = {kind: number for kind, number in counts.get("skipped", {}).items() if number}
+        if skipped:
+            problems.append(f"{design['role']} has points left out: {skipped}")
     found = {entry["name"]: [] for entry in table["differs"]}
     lines = []
     cuts = []
     for point in failing:
         golden = plain_name(point["golden"])
         candidate = plain_name(point["candidate"])
-        leaves = {leaf_name(name) for name in point.get("leaves", {})}
+        leaves = {leaf_name(name): value for name, value in point.get("leaves", {}).items()}
         entry = match_point(table, golden, leaves) if golden == candidate else None
         if entry is None:
             problems.append(f"unlisted difference {golden} ({new} {candidate}), values {point.get('values')}, "
@@ -366,6 +540,8 @@ def judge(args):
     for entry in table["differs"]:
         if not found[entry["name"]] and not any(re.fullmatch(entry["point"], name) for name in uncaused):
             problems.append(f"stale entry {entry['name']}: no point of '{entry['point']}' differs")
+        elif "count" in entry and len(found[entry["name"]]) != entry["count"]:
+            problems.append(f"entry {entry['name']}: {len(found[entry['name']])} points differ, {entry['count']} listed")
 
     legend = [f"# {entry['name']}: {entry['reason']}" for entry in table["differs"]]
     with open(args.points, "w") as target:
@@ -395,10 +571,14 @@ def write_cut_netlists(args, cuts):
     for design, side in ((golden, 0), (candidate, 1)):
         pins = {}
         for number, pair in enumerate(cuts):
-            instance, kind = pair[side].rsplit(":", 1)
-            if kind not in CUT_PINS:
+            if ":" in pair[side]:
+                instance, kind = pair[side].rsplit(":", 1)
+                pin = CUT_PINS.get(kind)
+            else:
+                instance, pin = pair[side].rsplit(".", 1)
+            if not pin or not re.fullmatch(r"\w+", pin):
                 raise CheckError(f"no pin to cut for point {pair[side]}")
-            pins.setdefault(instance, []).append((CUT_PINS[kind], f"fold_cut_{number}"))
+            pins.setdefault(instance, []).append((pin, f"fold_cut_{number}"))
         done = set()
 
         def cut_pins(name, match, pins=pins, done=done):
@@ -452,7 +632,7 @@ def confirm(args):
 
 def baseline(args):
     table = load_table(args.table)
-    print(table["baseline"]["commit"], *releases(table))
+    print(table["baseline"]["commit"], table["baseline"].get("design", "design.json"), *releases(table))
     return 0
 
 
@@ -479,6 +659,7 @@ def main():
     command.add_argument("--table", required=True)
     command.add_argument("--top", required=True)
     command.add_argument("--design", required=True)
+    command.add_argument("--units", required=True)
     command.add_argument("--report", required=True)
     command.add_argument("--netlists", required=True)
     command.add_argument("--points", required=True)
