@@ -81,6 +81,9 @@ def read_lef(paths):
                     macro.pins[pin]["direction"] = words[1]
                 elif words[0] == "USE" and pin is not None:
                     macro.pins[pin]["use"] = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    corners = [float(word) for word in words[1:] if word != ";"][-4:]
+                    macro.pins[pin].setdefault("rects", []).append(tuple(corners))
                 elif words[0] == "END" and len(words) > 1:
                     if pin is not None and words[1] == pin:
                         pin = None

@@ -70,8 +70,11 @@ def check_outline(design, macros, targets, report):
     report.check(abs(aspect - outline["aspect"]) <= outline["aspect_tolerance"],
                  "core aspect ratio (height / width)", f"{aspect:.3f} against {outline['aspect']}")
 
+    # A cell that abuts the keep-out must not count as inside it, so the
+    # corner is taken to the DEF grid and the test allows half a grid step.
     keepout_side = (die[2] - die[0]) * outline["keepout_fraction"]
-    keepout = (die[2] - keepout_side, die[3] - keepout_side, die[2], die[3])
+    keepout = tuple(round(v * units) / units for v in (die[2] - keepout_side, die[3] - keepout_side, die[2], die[3]))
+    inner = (keepout[0] + 0.5 / units, keepout[1] + 0.5 / units, keepout[2], keepout[3])
     print(f"      die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core {core_width:.1f} x {core_height:.1f} um, "
           f"keep-out {keepout_side:.1f} um square")
 
@@ -92,7 +95,7 @@ def check_outline(design, macros, targets, report):
         if macro is None:
             raise ParseError(f"no LEF for cell {component.cell}")
         box = cell_box(component, macro, units)
-        if overlap(box, keepout):
+        if overlap(box, inner):
             intruders.append(component.name)
         if macro.cls.startswith("BLOCK"):
             macro_area += macro.width * macro.height
@@ -172,14 +175,95 @@ def check_pins(design, targets, outline, report):
 # SRAM column
 # ----------------------------------------------------------------------------
 
+# Edge of the die that a placed macro's signal pins face, from the pin
+# shapes of its LEF. Only the orientations of a column of facing SRAMs
+# are read.
+def pin_edge(component, macro):
+    shapes = [rect for info in macro.pins.values() if info.get("use", "SIGNAL") not in ("POWER", "GROUND")
+              for rect in info.get("rects", [])]
+    if not shapes:
+        return None
+    reach = 1.0
+    edges = set()
+    for x0, y0, x1, y1 in shapes:
+        if min(y0, y1) <= reach:
+            edges.add("south")
+        elif max(y0, y1) >= macro.height - reach:
+            edges.add("north")
+        else:
+            edges.add("inside")
+    if len(edges) != 1 or "inside" in edges:
+        return None
+    edge = edges.pop()
+    flips = {"N": False, "FN": False, "S": True, "FS": True}
+    if component.orient not in flips:
+        return None
+    if flips[component.orient]:
+        edge = "north" if edge == "south" else "south"
+    return edge
+
+
+def sram_boxes(design, macros):
+    return {c.name: (c, cell_box(c, macros[c.cell], design.units)) for c in design.components.values()
+            if macros[c.cell].cls.startswith("BLOCK")}
+
+
+# A channel lies between a facing pair, the SRAM below with its pins up
+# and the one above with its pins down, or on the pins of one SRAM alone
+# with its height given. The nearest SRAM or placement blockage across the
+# column bounds a lone channel's clear height.
+def channel_boxes(design, macros, targets):
+    srams = sram_boxes(design, macros)
+    if not srams:
+        return {}, []
+    west = min(box[0] for _, box in srams.values())
+    east = max(box[2] for _, box in srams.values())
+    blockages = [(min(r[0][0], r[1][0]) / design.units, min(r[0][1], r[1][1]) / design.units,
+                  max(r[0][0], r[1][0]) / design.units, max(r[0][1], r[1][1]) / design.units)
+                 for r in design.placement_blockages + design.soft_blockages if len(r) >= 2]
+    obstacles = [box for _, box in srams.values()] + blockages
+    die_low, die_high = design.die[1] / design.units, design.die[3] / design.units
+
+    def one(pattern):
+        found = [name for name in srams if re.search(pattern, name)]
+        return found[0] if len(found) == 1 else None
+
+    channels = []
+    for item in targets["macros"]["channels"]:
+        lower = one(item["below"]) if "below" in item else None
+        upper = one(item["above"]) if "above" in item else None
+        entry = dict(item, lower=lower, upper=upper, box=None, clear=None)
+        if "below" in item and "above" in item:
+            entry["what"] = f"channel between {item['below']} and {item['above']}"
+            if lower and upper:
+                entry["height"] = srams[upper][1][1] - srams[lower][1][3]
+                entry["box"] = (west, srams[lower][1][3], east, srams[upper][1][1])
+        elif "below" in item or "above" in item:
+            side = "below" if "below" in item else "above"
+            entry["what"] = f"channel on the pins of {item[side]}"
+            sram = lower or upper
+            if sram:
+                box = srams[sram][1]
+                across = [o for o in obstacles if o != box and o[0] < east and o[2] > west]
+                if lower:
+                    limit = min([o[1] for o in across if o[1] >= box[3] - 0.01] + [die_high])
+                    entry["clear"] = limit - box[3]
+                    entry["box"] = (west, box[3], east, box[3] + item["height_um"])
+                else:
+                    limit = max([o[3] for o in across if o[3] <= box[1] + 0.01] + [die_low])
+                    entry["clear"] = box[1] - limit
+                    entry["box"] = (west, box[1] - item["height_um"], east, box[1])
+        else:
+            raise ValueError("a channel names no SRAM below or above it")
+        channels.append(entry)
+    return srams, channels
+
+
 def check_macros(design, macros, targets, report):
     units = design.units
     wanted = targets["macros"]
-    found = {}
-    for component in design.components.values():
-        macro = macros[component.cell]
-        if macro.cls.startswith("BLOCK"):
-            found[component.name] = component
+    srams, channels = channel_boxes(design, macros, targets)
+    found = {name: component for name, (component, _) in srams.items()}
     report.check(len(found) == wanted["count"], "SRAM count", f"{len(found)}")
     for pattern, orient in wanted["orientation"].items():
         matched = [c for n, c in found.items() if re.search(pattern, n)]
@@ -191,19 +275,34 @@ def check_macros(design, macros, targets, report):
     xs = {round(c.x / units, 2) for c in found.values()}
     report.check(len(xs) == 1, "SRAMs in one column", f"x = {sorted(xs)}")
 
-    # facing pairs around a channel
-    pairs = wanted["pairs"]
-    for lower, upper in pairs:
-        low = [c for n, c in found.items() if re.search(lower, n)]
-        high = [c for n, c in found.items() if re.search(upper, n)]
-        if len(low) != 1 or len(high) != 1:
-            report.check(False, f"pair {lower} / {upper}", "not found once each")
-            continue
-        low_box = cell_box(low[0], macros[low[0].cell], units)
-        high_box = cell_box(high[0], macros[high[0].cell], units)
-        channel = high_box[1] - low_box[3]
-        report.check(wanted["channel_min_um"] <= channel <= wanted["channel_max_um"],
-                     f"channel between {lower} and {upper}", f"{channel:.1f} um")
+    low, high = wanted["channel_min_um"], wanted["channel_max_um"]
+    for channel in channels:
+        if ("below" in channel and not channel["lower"]) or ("above" in channel and not channel["upper"]):
+            report.check(False, channel["what"], "SRAMs not found once each")
+        elif "height" in channel:
+            report.check(low <= channel["height"] <= high, channel["what"], f"{channel['height']:.1f} um")
+        else:
+            given = channel["height_um"]
+            report.check(low <= given <= high and channel["clear"] >= given, channel["what"],
+                         f"{channel['clear']:.1f} um clear, {given:.1f} um given, in [{low}, {high}]")
+
+    # every SRAM's pins onto a channel it bounds
+    facing = {}
+    for channel in channels:
+        if channel["lower"]:
+            facing.setdefault(channel["lower"], []).append("north")
+        if channel["upper"]:
+            facing.setdefault(channel["upper"], []).append("south")
+    astray = []
+    for name, (component, _) in sorted(srams.items()):
+        edge = pin_edge(component, macros[component.cell])
+        if edge is None:
+            astray.append(f"{name} pins on no single north or south edge")
+        elif edge not in facing.get(name, []):
+            astray.append(f"{name} pins {edge}, onto no channel")
+    report.check(bool(srams) and not astray, "SRAM pins face a channel",
+                 f"{len(srams) - len(astray)} of {len(srams)} " + ", ".join(astray[:3]))
+    return channels
 
 
 # ----------------------------------------------------------------------------
@@ -244,22 +343,19 @@ def check_pin_order(design, targets, outline, report):
         report.check(not wrong and not others, item["what"], detail)
 
 
-def check_regions(design, macros, targets, report):
+def check_regions(design, macros, targets, channels, report):
     units = design.units
-    srams = {c.name: cell_box(c, macros[c.cell], units) for c in design.components.values()
-             if macros[c.cell].cls.startswith("BLOCK")}
+    srams = sram_boxes(design, macros)
     if not srams:
         report.check(False, "regions", "no SRAM column to measure them from")
         return
-    column_west = min(box[0] for box in srams.values())
-    column_east = max(box[2] for box in srams.values())
-
-    def channel(slice_index):
-        low = [b for n, b in srams.items() if re.search(f"bank0_slice{slice_index}", n)]
-        high = [b for n, b in srams.items() if re.search(f"bank1_slice{slice_index}", n)]
-        if len(low) != 1 or len(high) != 1:
-            return None
-        return (column_west, low[0][3], column_east, high[0][1])
+    column_west = min(box[0] for _, box in srams.values())
+    column_east = max(box[2] for _, box in srams.values())
+    rooms = {}
+    for channel in channels:
+        if channel["box"]:
+            for slice_name in channel["slices"]:
+                rooms.setdefault(str(slice_name), []).append(channel["box"])
 
     for item in targets.get("regions", []):
         pattern = re.compile(item["cells"])
@@ -276,10 +372,13 @@ def check_regions(design, macros, targets, report):
             elif item["place"] == "east":
                 inside = box[0] >= column_east
             elif item["place"] == "channel":
-                area = channel(match.group(1))
                 reach = item.get("mouth_um", 0.0)
-                inside = area is not None and box[0] >= area[0] - reach and box[2] <= area[2] + reach \
-                    and box[1] >= area[1] and box[3] <= area[3]
+                # a bus bit's slice is its bit number over the slice width
+                slice_name = match.group(1)
+                if "bits_per_slice" in item:
+                    slice_name = str(int(slice_name) // item["bits_per_slice"])
+                inside = any(box[0] >= area[0] - reach and box[2] <= area[2] + reach
+                             and box[1] >= area[1] and box[3] <= area[3] for area in rooms.get(slice_name, []))
             else:
                 raise ValueError(f"unknown place {item['place']}")
             if not inside:
@@ -473,8 +572,8 @@ def main():
         if outline:
             check_pins(design, targets, outline, report)
             check_pin_order(design, targets, outline, report)
-        check_macros(design, macros, targets, report)
-        check_regions(design, macros, targets, report)
+        channels = check_macros(design, macros, targets, report)
+        check_regions(design, macros, targets, channels, report)
         if args.no_chains:
             report.check(False, "scan chains", "not checked (--no-chains)")
         else:

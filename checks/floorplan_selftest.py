@@ -11,20 +11,45 @@ import tempfile
 from pathlib import Path
 
 # Each damage must make the floorplan check fail with the named item,
-# which the undamaged layout passes.
-DAMAGES = [
-    ("SRAM turned", r"(- \S*bank0_slice1\S* RM_IHPSG13\S* \+ FIXED \( \d+ \d+ \) )FS", r"\1N",
-     "orientation FS"),
-    ("lane pin moved west", r"(- lane_word\[5\] .*?\+ FIXED \( )\d+", r"\g<1>0", "pins on their sides"),
-    ("chain cut", r"\( (\S+) SCD \)", r"", "from scan_in["),
-    ("chain 0 short-circuited", r"(- scan_in\[0\] \( PIN scan_in\[0\] \))(.*?- scan_out\[0\] )\( PIN scan_out\[0\] \) ",
-     r"\1 ( PIN scan_out[0] )\2", "scan chain length spread"),
-    ("scan flop clock cut", r"\( (u_\S+\$_\w*DFF\w*) CLK \) ", r"", "clocked from clock ports"),
-    ("pixel register moved east", r"(- u_write_unit\.in_data\\\[5\\\]\S* \S+ \+ PLACED \( )\d+", r"\g<1>1000000",
-     "pixel input registers in the west strip"),
-    ("pixel pin moved south", r"(- pix_data\[3\] .*?\+ FIXED \( \d+ )\d+", r"\g<1>160000",
-     "pixel bus in bit order"),
-]
+# which the undamaged layout passes. A damage applies to the first match,
+# or to every match where marked. The 1K set needs a routed layout, whose
+# fill the utilization damage counts.
+DAMAGES = {
+    "2.1": [
+        ("SRAM turned", r"(- \S*bank0_slice1\S* RM_IHPSG13\S* \+ FIXED \( \d+ \d+ \) )FS", r"\1N", False,
+         "orientation FS"),
+        ("lane pin moved west", r"(- lane_word\[5\] .*?\+ FIXED \( )\d+", r"\g<1>0", False, "pins on their sides"),
+        ("chain cut", r"\( (\S+) SCD \)", r"", False, "from scan_in["),
+        ("chain 0 short-circuited",
+         r"(- scan_in\[0\] \( PIN scan_in\[0\] \))(.*?- scan_out\[0\] )\( PIN scan_out\[0\] \) ",
+         r"\1 ( PIN scan_out[0] )\2", False, "scan chain length spread"),
+        ("scan flop clock cut", r"\( (u_\S+\$_\w*DFF\w*) CLK \) ", r"", False, "clocked from clock ports"),
+        ("pixel register moved east", r"(- u_write_unit\.in_data\\\[5\\\]\S* \S+ \+ PLACED \( )\d+", r"\g<1>1000000",
+         False, "pixel input registers in the west strip"),
+        ("pixel pin moved south", r"(- pix_data\[3\] .*?\+ FIXED \( \d+ )\d+", r"\g<1>160000", False,
+         "pixel bus in bit order"),
+    ],
+    "1k": [
+        ("slice 2 flipped, pins up", r"(- u_buffer\.u_slice2\.u_sram RM_IHPSG13\S* \+ FIXED \( \d+ \d+ \) )N",
+         r"\1FS", False, "SRAM pins face a channel"),
+        ("slice 2 moved 20 um south into its channel",
+         r"(- u_buffer\.u_slice2\.u_sram RM_IHPSG13\S* \+ FIXED \( \d+ )(\d+)",
+         lambda m: m.group(1) + str(int(m.group(2)) - 20000), False, "channel on the pins of u_slice2"),
+        ("slice 1 moved 30 um north", r"(- u_buffer\.u_slice1\.u_sram RM_IHPSG13\S* \+ FIXED \( \d+ )(\d+)",
+         lambda m: m.group(1) + str(int(m.group(2)) + 30000), False, "channel between u_slice0 and u_slice1"),
+        ("slice 0 capture register moved into channel 2",
+         r"(- u_buffer\.capture_slice0\\\[5\\\]\S* \S+ (?:\+ SOURCE \S+ )?\+ PLACED \( \d+ )\d+", r"\g<1>1300000",
+         False, "capture registers in their slice's channel"),
+        ("slice 2 capture register moved into channel 0",
+         r"(- u_buffer\.capture_slice2\\\[5\\\]\S* \S+ (?:\+ SOURCE \S+ )?\+ PLACED \( \d+ )\d+", r"\g<1>720000",
+         False, "capture registers in their slice's channel"),
+        ("slice 2 capture register moved east of the column",
+         r"(- u_buffer\.capture_slice2\\\[9\\\]\S* \S+ (?:\+ SOURCE \S+ )?\+ PLACED \( )\d+", r"\g<1>900000",
+         False, "capture registers in their slice's channel"),
+        ("every fill_2 cell swapped for a tie cell", r"( - \S+ )sg13g2_fill_2( )", r"\1sg13g2_tielo\2", True,
+         "utilization"),
+    ],
+}
 
 
 def main():
@@ -32,6 +57,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--targets", required=True)
+    parser.add_argument("--damages", choices=sorted(DAMAGES), default="2.1", help="set of damages for the layout")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -48,13 +74,13 @@ def main():
     _, undamaged = failures(args.def_file)
 
     passed = failed = 0
-    for name, pattern, replacement, item in DAMAGES:
+    for name, pattern, replacement, every, item in DAMAGES[args.damages]:
         if any(item in line for line in undamaged):
             print(f"FAIL  {name}: '{item}' fails on the undamaged layout too")
             failed += 1
             continue
-        damaged, count = re.subn(pattern, replacement, text, count=1, flags=re.DOTALL)
-        if count != 1:
+        damaged, count = re.subn(pattern, replacement, text, count=0 if every else 1, flags=re.DOTALL)
+        if count == 0:
             print(f"FAIL  {name}: the damage did not apply")
             failed += 1
             continue

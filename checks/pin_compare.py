@@ -21,6 +21,17 @@ OUTLINE_COLUMNS = ["shape", "layer", "x0", "y0", "x1", "y1"]
 SUPPLY_USES = ("POWER", "GROUND")
 EDGES = ("west", "east", "south", "north")
 
+# A scaled place is snapped to the pin layer's track grid, which moves it
+# by half a pitch at most (0.21 um up the side edges, 0.24 um along the
+# south edge). A micrometre leaves one more track (0.48 um) for the pin
+# placer's own snap and stays far under the table's closest pin spacing of
+# 7.68 um, so a pin that takes a neighbour's place still fails.
+SCALED_TOLERANCE_UM = 1.0
+
+# The flow grows the keep-out's corner to whole sites and rows, so a shape
+# may reach up to one row beyond the exact square to the west and south.
+KEEPOUT_GROWTH_UM = 3.78
+
 
 @dataclass
 class PinPort:
@@ -301,6 +312,108 @@ def edge_sequences(pins, die, names):
     return {edge: [name for _, name in sorted(entries)] for edge, entries in sequences.items()}
 
 
+# ----------------------------------------------------------------------------
+# Comparison with the table scaled to the layout's die
+# ----------------------------------------------------------------------------
+
+def scaled_place(x, y, reference_die, die):
+    """Place of a reference pin on the layout's die: scaled along its edge,
+    at the same depth from that edge"""
+    scale_x = (die[2] - die[0]) / (reference_die[2] - reference_die[0])
+    scale_y = (die[3] - die[1]) / (reference_die[3] - reference_die[1])
+    edge = edge_of(x, y, reference_die)
+    if edge in ("west", "east"):
+        along = die[1] + (y - reference_die[1]) * scale_y
+        across = die[0] + (x - reference_die[0]) if edge == "west" else die[2] - (reference_die[2] - x)
+        return across, along
+    along = die[0] + (x - reference_die[0]) * scale_x
+    across = die[1] + (y - reference_die[1]) if edge == "south" else die[3] - (reference_die[3] - y)
+    return along, across
+
+
+def compare_scaled(layout, reference, die, reference_die, tolerance):
+    here = {pin.name: pin for pin in layout}
+    there = {pin.name: pin for pin in reference}
+    common = [name for name in there if name in here]
+    signals = [name for name in common if there[name].use not in SUPPLY_USES]
+    results = []
+
+    def item(what, offenders):
+        results.append((not offenders, what, offenders))
+
+    item("no pin of 1.0 missing", [name for name in there if name not in here])
+    item("no pin added", [name for name in here if name not in there])
+    item("same net, direction and use",
+         [name for name in common
+          if (here[name].net, here[name].direction, here[name].use)
+          != (there[name].net, there[name].direction, there[name].use)])
+
+    moved = []
+    worst = (0.0, "")
+    for name in signals:
+        ours, theirs = here[name].ports, there[name].ports
+        if len(ours) != len(theirs):
+            moved.append(f"{name} has {len(ours)} ports, {len(theirs)} in 1.0")
+            continue
+        for port, reference_port in zip(ours, theirs):
+            x, y = scaled_place(reference_port.x, reference_port.y, reference_die, die)
+            off = max(abs(port.x - x), abs(port.y - y))
+            worst = max(worst, (off, name))
+            if off > tolerance:
+                moved.append(f"{name} {off:.2f} um from ({x:.2f}, {y:.2f})")
+    item(f"signal pins at their scaled places, within {tolerance:g} um (worst {worst[0]:.2f} um, {worst[1]})",
+         moved)
+    item("signal pins on their edges in 1.0",
+         [name for name in signals
+          if edge_of(here[name].ports[0].x, here[name].ports[0].y, die)
+          != edge_of(there[name].ports[0].x, there[name].ports[0].y, reference_die)])
+    item("same layers",
+         [name for name in signals
+          if [[s[0] for s in p.shapes] for p in here[name].ports]
+          != [[s[0] for s in p.shapes] for p in there[name].ports]])
+    item("same shapes and orientation",
+         [name for name in signals
+          if [(p.orient, sorted(shape[1:] for shape in p.shapes)) for p in here[name].ports]
+          != [(p.orient, sorted(shape[1:] for shape in p.shapes)) for p in there[name].ports]])
+
+    names = set(signals)
+    ours = edge_sequences(layout, die, names)
+    theirs = edge_sequences(reference, reference_die, names)
+    changed = []
+    for edge in EDGES:
+        first = next((a for a, b in zip(ours[edge], theirs[edge]) if a != b), None)
+        if first is not None or len(ours[edge]) != len(theirs[edge]):
+            changed.append(f"{edge} edge from {first}")
+    counts = ", ".join(f"{edge} {len(theirs[edge])}" for edge in EDGES if theirs[edge])
+    results.append((not changed, f"same order along each edge ({counts})", changed))
+    return results
+
+
+def compare_keepout_scaled(die, keepout, reference_keepout):
+    side = (die[2] - die[0]) / 6.0
+    square = (die[2] - side, die[3] - side, die[2], die[3])
+    wanted = sorted({(shape[0], shape[1]) for shape in reference_keepout})
+    offenders = []
+    for kind, layer in wanted:
+        shapes = [shape for shape in keepout if (shape[0], shape[1]) == (kind, layer)]
+        name = f"{kind} {layer}".strip()
+        if len(shapes) != 1:
+            offenders.append(f"{name}: {len(shapes)} shapes")
+            continue
+        x0, y0, x1, y1 = shapes[0][2:]
+        grid = 0.0005
+        covers = x0 <= square[0] + grid and y0 <= square[1] + grid and x1 >= square[2] - grid and y1 >= square[3] - grid
+        tight = x0 >= square[0] - KEEPOUT_GROWTH_UM and y0 >= square[1] - KEEPOUT_GROWTH_UM \
+            and x1 <= die[2] + grid and y1 <= die[3] + grid
+        if not covers or not tight:
+            offenders.append(describe(shapes[0]))
+    extra = [describe(shape) for shape in keepout if (shape[0], shape[1]) not in wanted]
+    return [
+        (not offenders, f"keep-out a sixth of the die wide ({side:.1f} um) in the north-east corner", offenders),
+        (not extra, "no hard blockage beside the keep-out", extra),
+    ]
+
+
 def compare_outline(die, keepout, reference_die, reference_keepout):
     results = []
 
@@ -360,15 +473,24 @@ def compare(layout, reference, die):
     return results
 
 
-def run_compare(def_path, table_path, quiet=False):
+def run_compare(def_path, table_path, quiet=False, tolerance=None):
     _, die, layout, keepout = read_def(def_path)
     header, reference, reference_die, reference_keepout = read_table(table_path)
-    results = compare(layout, reference, die) + compare_outline(die, keepout, reference_die, reference_keepout)
+    if tolerance is None:
+        results = compare(layout, reference, die) + compare_outline(die, keepout, reference_die, reference_keepout)
+    else:
+        results = compare_scaled(layout, reference, die, reference_die, tolerance) \
+            + compare_keepout_scaled(die, keepout, reference_keepout)
     failed = 0
     if not quiet:
         print(f"reference  {table_path}, release {header.get('release', 'not given')}, "
               f"DEF sha256 {header['source DEF sha256'][:12]}")
         print(f"layout     {def_path}, sha256 {digest(def_path)[:12]}")
+        if tolerance is not None:
+            print(f"scaled     die {die[2] - die[0]:g} x {die[3] - die[1]:g} um against "
+                  f"{reference_die[2] - reference_die[0]:g} x {reference_die[3] - reference_die[1]:g} um, "
+                  f"x by {(die[2] - die[0]) / (reference_die[2] - reference_die[0]):.4f}, "
+                  f"y by {(die[3] - die[1]) / (reference_die[3] - reference_die[1]):.4f}")
         print(f"pins       {len(layout)} in the layout, {len(reference)} in the reference")
         print(f"keep-out   {len(keepout)} shapes in the layout, {len(reference_keepout)} in the reference")
     for ok, what, offenders in results:
@@ -414,10 +536,36 @@ DAMAGES = [
      lambda m: m.group(1) + str(int(m.group(2)) + 480), False, None, 0),
 ]
 
+# Damages for the scaled mode, against the reference table itself, to a
+# layout that passes it
+SCALED_DAMAGES = [
+    ("lane_word[5] moved one track (0.42 um) north", "pins", r"(- lane_word\[5\] .*?\+ FIXED \( \d+ )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) + 420), False, None, 0),
+    ("lane_word[5] moved 2.1 um north", "pins", r"(- lane_word\[5\] .*?\+ FIXED \( \d+ )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) + 2100), False, "signal pins at their scaled places", 0),
+    ("scan_in[2] and scan_in[3] swapped", "pins",
+     r"(- scan_in\[2\] .*?\+ FIXED )(\( \d+ \d+ \))(.*?- scan_in\[3\] .*?\+ FIXED )(\( \d+ \d+ \))",
+     lambda m: m.group(1) + m.group(4) + m.group(3) + m.group(2), False, "same order along each edge", 0),
+    ("pix_data[3] moved to the south edge", "pins", r"(- pix_data\[3\] .*?\+ FIXED \( )\d+ \d+",
+     lambda m: m.group(1) + "300000 360", False, "signal pins on their edges in 1.0", 0),
+    ("scan_en on another layer", "pins", r"(- scan_en .*?\+ LAYER )Metal(\d)",
+     lambda m: m.group(1) + ("Metal5" if m.group(2) == "4" else "Metal4"), False, "same layers", 0),
+    ("VDD straps moved 10 um west", "pins", r"(- VDD .*?\+ (?:FIXED|PLACED) \( )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) - 10000), False, None, 0),
+    ("keep-out 4.8 um short of its west edge", "blockages", r"(- (?:LAYER \S+|PLACEMENT) RECT \( )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) + 4800), True, "keep-out a sixth of the die wide", 0),
+    ("keep-out grown 10 um west", "blockages", r"(- (?:LAYER \S+|PLACEMENT) RECT \( )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) - 10000), True, "keep-out a sixth of the die wide", 0),
+    ("keep-out gone from Metal3", "blockages", r"\n\s*- LAYER Metal3 RECT [^;]*;", lambda m: "", False,
+     "keep-out a sixth of the die wide", -1),
+    ("soft placement blockage moved", "blockages", r"(- PLACEMENT \+ SOFT RECT \( )(\d+)",
+     lambda m: m.group(1) + str(int(m.group(2)) + 480), False, None, 0),
+]
+
 COUNT_LINES = {"pins": r"^PINS (\d+)", "blockages": r"^BLOCKAGES (\d+)"}
 
 
-def self_test(def_path, work):
+def self_test(def_path, work, reference=None, tolerance=None):
     text = Path(def_path).read_text()
     parts = {"header": text[:text.index("\nCOMPONENTS") + 1] if "\nCOMPONENTS" in text else ""}
     for part, keyword in (("pins", "PINS"), ("blockages", "BLOCKAGES")):
@@ -437,15 +585,21 @@ def self_test(def_path, work):
         copy = Path(folder) / "copy.def"
         table = Path(folder) / "pins.csv"
         write_copy(copy, parts)
-        _, die, pins, keepout = read_def(copy)
-        write_table(table, pins, die, keepout, copy, "under test", "pin_compare.py --self-test")
-        _, base_failed = run_compare(copy, table, quiet=True)
-        print(f"{'pass' if not base_failed else 'FAIL'}  undamaged copy against its own table: "
+        if tolerance is None:
+            _, die, pins, keepout = read_def(copy)
+            write_table(table, pins, die, keepout, copy, "under test", "pin_compare.py --self-test")
+            against = "its own table"
+        else:
+            table.write_text(Path(reference).read_text())
+            against = f"{reference} scaled"
+        _, base_failed = run_compare(copy, table, quiet=True, tolerance=tolerance)
+        print(f"{'pass' if not base_failed else 'FAIL'}  undamaged copy against {against}: "
               f"{base_failed} items failed")
         passed += not base_failed
         failed += bool(base_failed)
 
-        for name, part, pattern, replacement, every, wanted, added in DAMAGES:
+        for name, part, pattern, replacement, every, wanted, added in (DAMAGES if tolerance is None
+                                                                        else SCALED_DAMAGES):
             damaged, count = re.subn(pattern, replacement, parts[part], count=0 if every else 1, flags=re.DOTALL)
             if count == 0:
                 print(f"FAIL  {name}: the damage did not apply")
@@ -455,7 +609,7 @@ def self_test(def_path, work):
                 damaged = re.sub(COUNT_LINES[part], lambda m: f"{m.group(0).split()[0]} {int(m.group(1)) + added}",
                                  damaged, count=1)
             write_copy(copy, dict(parts, **{part: damaged}))
-            results, _ = run_compare(copy, table, quiet=True)
+            results, _ = run_compare(copy, table, quiet=True, tolerance=tolerance)
             failing = [what for ok, what, _ in results if not ok]
             if wanted is None:
                 ok = not failing
@@ -472,7 +626,7 @@ def self_test(def_path, work):
         rows = table.read_text()
         table.write_text(rows[:rows.index(",".join(OUTLINE_COLUMNS))])
         try:
-            run_compare(copy, table, quiet=True)
+            run_compare(copy, table, quiet=True, tolerance=tolerance)
             ok = False
         except ParseError:
             ok = True
@@ -493,11 +647,20 @@ def main():
     mode.add_argument("--self-test", action="store_true")
     parser.add_argument("--release", default="1.0", help="release named in a written table")
     parser.add_argument("--work", help="folder for the self-test's copies")
+    parser.add_argument("--scaled", action="store_true",
+                        help="signal pins at the reference's places scaled to the layout's die")
+    parser.add_argument("--scaled-reference", help="table for the self-test of the scaled mode")
+    parser.add_argument("--tolerance", type=float, default=SCALED_TOLERANCE_UM, help="scaled mode, um")
     args = parser.parse_args()
+    tolerance = args.tolerance if args.scaled else None
+    if args.scaled and args.write:
+        parser.error("--scaled compares, it writes no table")
+    if args.self_test and args.scaled and not args.scaled_reference:
+        parser.error("the scaled self-test needs --scaled-reference")
 
     try:
         if args.self_test:
-            return self_test(args.def_file, args.work)
+            return self_test(args.def_file, args.work, args.scaled_reference, tolerance)
         if args.write:
             command = "python3 checks/pin_compare.py " + shlex.join(sys.argv[1:])
             _, die, pins, keepout = read_def(args.def_file)
@@ -505,7 +668,7 @@ def main():
             print(f"wrote {args.write}: {len(pins)} pins, the die area and {len(keepout)} keep-out shapes "
                   f"from {args.def_file}")
             return 0
-        results, failed = run_compare(args.def_file, args.reference)
+        results, failed = run_compare(args.def_file, args.reference, tolerance=tolerance)
     except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  reading the layout or table: {type(error).__name__}: {error}")
         print("pin compare: 0 passed, 1 failed")

@@ -288,11 +288,71 @@ def check_connections(design, macros, found, targets, nets, report):
                  f"{len(found['used'])} used" if found["used"] else "no spare used")
 
 
+# ----------------------------------------------------------------------------
+# Ties of each cluster
+# ----------------------------------------------------------------------------
+
+# A used spare's inputs from logic belong to the change, but one held by a
+# tie must still be held by its own cluster's, since a tie net of another
+# cluster or of an SRAM ties the two together for any later change.
+def check_own_ties(design, macros, found, targets, nets, report):
+    spares = targets["spares"]
+    scan = targets["scan"]
+    tie_re = re.compile(spares["tie_cells"])
+    high_re = re.compile(spares["tie_high_cells"]) if "tie_high_cells" in spares else None
+    high_pins = set(spares.get("tie_high_pins", []))
+    flop_kinds = set(spares["flop_kinds"])
+    cluster_of = {tie.name: tie.cluster for tie in found["ties"]}
+    members = {s.name: s.cluster for s in found["spares"] + found["used"] + found["ties"]}
+
+    astray = []
+    polarity = []
+    inputs = 0
+    for spare, used in [(s, False) for s in found["spares"]] + [(s, True) for s in found["used"]]:
+        for pin, info in macros[spare.cell].pins.items():
+            if info.get("use") in ("POWER", "GROUND") or info.get("direction") != "INPUT":
+                continue
+            if spare.kind in flop_kinds and pin == scan["clock_pin"]:
+                continue
+            net = nets.net_of.get((spare.name, pin))
+            source = nets.driver.get(net)
+            tie = source is not None and source[0] != "PIN" and tie_re.search(design.components[source[0]].cell)
+            if used and not tie:
+                continue
+            inputs += 1
+            if not tie or cluster_of.get(source[0]) != spare.cluster:
+                held = "nothing" if source is None else f"{unescaped(source[0])}/{source[1]}"
+                astray.append(f"{spare.name}/{pin} from {held}")
+            elif not used and high_re is not None:
+                high = high_re.search(design.components[source[0]].cell) is not None
+                if high != (pin in high_pins):
+                    polarity.append(f"{spare.name}/{pin} on {design.components[source[0]].cell}")
+    report.check(not astray, "spare inputs held by their own cluster's ties",
+                 f"{inputs} inputs" + (f", {len(astray)} not: " + ", ".join(astray[:3]) if astray else ""))
+    if high_re is not None:
+        pins = ", ".join(sorted(high_pins)) or "no pin"
+        report.check(not polarity, f"unused spares tied high on {pins}, low elsewhere",
+                     f"{len(polarity)} not: " + ", ".join(polarity[:3]) if polarity else "")
+
+    reached = []
+    for tie in found["ties"]:
+        for pin, info in macros[tie.cell].pins.items():
+            net = nets.net_of.get((tie.name, pin))
+            if info.get("direction") != "OUTPUT" or net is None:
+                continue
+            for inst, load in design.nets[net]:
+                if inst != tie.name and members.get(inst) != tie.cluster:
+                    reached.append(f"{tie.name} to {unescaped(inst)}/{load}")
+    beyond = f", {len(reached)} beyond: " + ", ".join(reached[:3]) if reached else ""
+    report.check(not reached, "spare tie nets reach their own cluster only", f"{len(found['ties'])} ties{beyond}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--targets", required=True)
+    parser.add_argument("--own-ties", action="store_true", help="hold every spare to its own cluster's ties")
     args = parser.parse_args()
 
     report = Report()
@@ -307,6 +367,8 @@ def main():
         nets = Nets(design, macros, targets)
         check_units(found, targets["spares"], targets["scan"]["clock_pin"], nets, report)
         check_connections(design, macros, found, targets, nets, report)
+        if args.own_ties or targets["spares"].get("own_ties", False):
+            check_own_ties(design, macros, found, targets, nets, report)
     except (OSError, ParseError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         report.check(False, "reading the layout", f"{type(error).__name__}: {error}")
     print(f"spares: {report.passed} passed, {report.failed} failed")

@@ -177,7 +177,7 @@ def render(text, planted, macros, units, existing_nets):
 # Damages
 # ----------------------------------------------------------------------------
 
-def damages(planted, targets, design, found, macros, signal_nets, unit_nets, domain):
+def damages(planted, targets, design, found, macros, signal_nets, unit_nets, domain, foreign_tie_net):
     spares = targets["spares"]
     clock_pin = targets["scan"]["clock_pin"]
     flop_kinds = set(spares["flop_kinds"])
@@ -250,6 +250,36 @@ def damages(planted, targets, design, found, macros, signal_nets, unit_nets, dom
         spare.name = spare.name.replace("_xor2_", "_xnor3_")
         return result
 
+    def input_on_other_cluster():
+        result = copy()
+        spare = first(result, "nand2")
+        other = next(p for p in result if p.kind == "nand2" and p.pins["A"] != spare.pins["A"])
+        spare.pins["A"] = other.pins["A"]
+        return result
+
+    # A used flop whose reset a change hung on a tie net of the layout, as
+    # release 2.1's change did with the SRAMs' tie-highs
+    def used_flop_on_foreign_tie():
+        result = copy()
+        flop = next(p for p in result if p.kind in flop_kinds)
+        output = next(pin for pin, info in macros[flop.cell].pins.items() if info.get("direction") == "OUTPUT")
+        flop.pins[output] = f"eco_{flop.name}"
+        flop.pins["RESET_B"] = foreign_tie_net
+        return result
+
+    def tie_reaches_functional_cell():
+        result = copy()
+        tie = first(result, "tie")
+        net = next(iter(tie.pins.values()))
+        result.append(Planted("eco_tie_load", "sg13g2_buf_1", "buf", tie.x, tie.y, {"A": net}))
+        return result
+
+    def flop_reset_held_low():
+        result = copy()
+        flop = next(p for p in result if p.kind in flop_kinds)
+        flop.pins["RESET_B"] = flop.pins[next(pin for pin in flop.pins if pin not in ("RESET_B", clock_pin))]
+        return result
+
     return [
         ("nand2 spares removed in the south-west quarter", quarter_without_nand2,
          "distance to the nearest nand2 spare"),
@@ -263,7 +293,12 @@ def damages(planted, targets, design, found, macros, signal_nets, unit_nets, dom
         ("every spare doubled", doubled, "spare fraction"),
         ("nor2 spare built from a nand2 cell", wrong_cell, "spare cells match their kind"),
         ("spare of an unknown kind", unknown_kind, "spare names"),
-    ]
+        ("spare input on another cluster's tie", input_on_other_cluster, "held by their own cluster's ties"),
+        ("used spare flop's reset on a tie net of the layout", used_flop_on_foreign_tie,
+         "held by their own cluster's ties"),
+        ("spare tie net on a functional cell", tie_reaches_functional_cell, "tie nets reach their own cluster only"),
+    ] + ([("spare flop's reset held by a tie-low", flop_reset_held_low, "unused spares tied high")]
+         if "tie_high_cells" in spares else [])
 
 
 def main():
@@ -300,14 +335,17 @@ def main():
             if len(signal_nets) == 2:
                 break
         nets = Nets(design, macros, targets)
+        foreign_tie_net = next(net for net, (inst, _) in nets.driver.items()
+                               if inst != "PIN" and tie_re.search(design.components[inst].cell))
         unit_nets = unit_clock_nets(found, targets, nets)
         planted = plant(found, spares, macros, targets["scan"]["clock_pin"], clock_net, unit_nets, nets.clock_port)
         existing = set(design.nets)
         check = Path(__file__).with_name("spare_distance.py")
 
+        # the own-tie rule runs on every copy, whether the targets ask for it or not
         def run(spare_set):
             copy.write_text(render(text, spare_set, macros, design.units, existing))
-            command = [sys.executable, str(check), "--def", str(copy), "--targets", args.targets]
+            command = [sys.executable, str(check), "--def", str(copy), "--targets", args.targets, "--own-ties"]
             for lef in args.lef:
                 command += ["--lef", lef]
             result = subprocess.run(command, capture_output=True, text=True)
@@ -326,7 +364,7 @@ def main():
               f"{len(undamaged)} items failed" + (": " + "; ".join(undamaged) if undamaged else ""))
 
         for name, damage, item in damages(planted, targets, design, found, macros, signal_nets, unit_nets,
-                                          nets.clock_port):
+                                          nets.clock_port, foreign_tie_net):
             if any(item in line for line in undamaged):
                 print(f"FAIL  {name}: '{item}' fails on the undamaged copy too")
                 failed += 1
