@@ -172,19 +172,28 @@ foreach row [$block getRows] {
 
 source flow/regions.tcl
 
-# The west strip holds the write unit and each channel its slice's
-# capture registers, so that the read pipeline, which is free like the
-# lanes, stays east of the column. The regions last until the end of
-# placement.
-make_region west [list [list $core_lx $core_ly [expr {$column_x - $sram_halo}] $core_uy]] {
-    u_write_unit.*
+# Each channel holds its slices' write-data and capture registers at the
+# SRAM pins, the west strip the rest of the write unit, so that write data
+# enters the channels from the west and the read pipeline, which is free
+# like the lanes, stays east of the column. The regions last until the end
+# of placement. A channel's room ends one halo short of the SRAMs and of
+# the gap.
+proc slice_patterns {slice} {
+    set patterns [list "u_buffer.capture_slice$slice*"]
+    for {set bit [expr {32 * $slice}]} {$bit < 32 * $slice + 32} {incr bit} {
+        lappend patterns [string cat {u_write_unit.sram_data\\\[} $bit {\\\]*}]
+    }
+    return $patterns
 }
 
-# A channel's room ends one halo short of the SRAMs and of the gap
 dict for {first span} $channels {
     lassign $span low high slices
     set channel [list $column_x [expr {$low + $sram_halo}] $column_ux [expr {$high - $sram_halo}]]
-    make_region channel$first [list $channel] [lmap slice $slices {string cat "u_buffer.capture_slice$slice*"}]
+    make_region channel$first [list $channel] [concat {*}[lmap slice $slices {slice_patterns $slice}]]
+}
+
+make_region west [list [list $core_lx $core_ly [expr {$column_x - $sram_halo}] $core_uy]] {
+    u_write_unit.*
 }
 
 # The gap belongs to no unit. A soft blockage keeps the placer's units out
@@ -195,6 +204,14 @@ foreach span $gaps {
         [expr {round($column_ux * $dbu)}] [expr {round($high * $dbu)}]]
     $gap setSoft
 }
+
+# The rows of the gap and the channels run on past the SRAMs' east edge,
+# where the legalizer put read addresses half a site inside the column. A
+# placement blockage of one halo along that edge keeps the east region's
+# cells east of it.
+set column_top [expr {$column_y + $column_h}]
+odb::dbBlockage_create $block [expr {round(($column_ux - $sram_halo) * $dbu)}] [expr {round($column_y * $dbu)}] \
+    [expr {round($column_ux * $dbu)}] [expr {round($column_top * $dbu)}]
 
 # ----------------------------------------------------------------------
 # Pins

@@ -5,11 +5,12 @@
 # A unit is its named cells plus the logic that feeds only them. The
 # netlist is flat, so the logic is found by walking back from the named
 # cells: a gate joins once every load of every output is in the unit.
+# A cell that an earlier region took stays there.
 proc unit_cells {patterns} {
     global block
     set members {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
             continue
         }
         foreach pattern $patterns {
@@ -37,7 +38,8 @@ proc unit_cells {patterns} {
                     }
                     set driver [$source getInst]
                     set master [$driver getMaster]
-                    if {[dict exists $members $driver] || [$master isSequential] || [$master isBlock]} {
+                    if {[dict exists $members $driver] || [$master isSequential] || [$master isBlock]
+                            || [$driver getRegion] ne "NULL"} {
                         continue
                     }
                     set owned 1

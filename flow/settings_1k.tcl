@@ -56,3 +56,22 @@ set spare_tie_high_pins {RESET_B}
 # One capture register set a slice, named by slice alone
 set capture_pattern  {^u_buffer\.capture_slice}
 set sram_key_pattern {slice\d}
+
+# The 1024x32 read path has about half a nanosecond to spare at 115 MHz,
+# so the read clocks lead by 0.15 ns less than release 2.1's. That leaves
+# a tenth of the skew limit to sign-off's extraction, which reads the long
+# clock wires up to 0.05 ns slower than the flow's.
+set sram_clock_lead {
+    lnk_clk  {latest   0.38 0.45}
+    pix_clk  {earliest -0.40 0.20}
+}
+set sram_read_lead 0.45
+set capture_lead   0.35
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# The SRAM read address and write data hold by 0.056 and 0.064 ns at the
+# fast corner on sign-off's wires with 0.05 ns kept on the flow's
+set eco_hold_margin 0.08
