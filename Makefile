@@ -220,11 +220,22 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/
 # Views of release 2.1's final layout for the die, each file listed in the
 # summary with its size and the command that made it. Timing reports and
 # constraints come for both speed grades.
+# Derivative 1K's views come from its own layout at its one grade.
+ifeq ($(VARIANT),1k)
+RELEASE         := 1K-1.0
+HANDOFF_BUILD   := build/flow-1k
+HANDOFF_DESIGN  := design-1k.json
+HANDOFF_CONFIG  := $(DESIGN)-1k
+HANDOFF_COMMAND := make handoff-1k
+HANDOFF_GRADES  := 115
+else
 RELEASE         := 2.1
 HANDOFF_BUILD   := build/metal
 HANDOFF_DESIGN  := design.json
 HANDOFF_CONFIG  := $(DESIGN)-metal-140
 HANDOFF_COMMAND := make handoff
+HANDOFF_GRADES  := 140 115
+endif
 
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 FINAL   := $(HANDOFF_BUILD)/final/$(DESIGN)
@@ -238,7 +249,6 @@ HANDOFF_SOURCES := $(call design_list,$(HANDOFF_DESIGN),design["files"] + design
 HANDOFF_INCLUDE := $(call design_list,$(HANDOFF_DESIGN),design["bench"]["inc"])
 
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_GRADES  := 140 115
 HANDOFF_SCENES  := $(foreach grade,$(HANDOFF_GRADES),$(addsuffix _$(grade),func_slow func_fast shift_slow shift_fast))
 
 # Link clock period and setup uncertainty of each speed grade
@@ -254,7 +264,7 @@ SDC_VIEWS    := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/func_$(grade).sdc $
 COPY_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(SDC_VIEWS)
 # The design file of each grade's bench
 GRADE_DESIGN_140 := design-140.json
-GRADE_DESIGN_115 := design.json
+GRADE_DESIGN_115 := $(if $(VARIANT),$(DESIGN_FILE),design.json)
 BENCH_VIEWS  := $(HANDOFF_GRADES:%=$(HANDOFF)/stop_restart_%.rpt)
 
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) FLOW_BUILD=$(HANDOFF_BUILD) $(LAYOUT) flow/handoff.tcl
@@ -350,14 +360,17 @@ $(HANDOFF)/summary.txt: $(HANDOFF_VIEWS)
 handoff: $(HANDOFF)/summary.txt
 	@cat $<
 
+handoff-1k:
+	$(MAKE) --no-print-directory VARIANT=1k handoff
+
 # The pin table of doc/, generated from the hand-off's final layout and committed
 doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 	python3 flow/pin_order.py --def $(FINAL).def --rst doc/pin_order.rst
 
-.PHONY: handoff doc-pins
+.PHONY: handoff handoff-1k doc-pins
 
 # ----------------------------------------------------------------------
-# Releases 1.0 to 2.0
+# Releases 1.0 to 2.1
 # ----------------------------------------------------------------------
 
 # Each release is built from its own commit, in a worktree under
@@ -368,12 +381,16 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # Release 1.3 is the metal change of the 1.2 layout, whose commit builds
 # 1.2 again in a worktree inside its own, and its hand-off takes sign-off's
 # extraction of the changed layout. Release 2.0 is the flow's layout of its
-# commit, and its hand-off takes sign-off's extraction at 140 MHz.
+# commit, and its hand-off takes sign-off's extraction at 140 MHz. Release
+# 2.1 is the metal change of the 2.0 layout, whose commit builds 2.0 again
+# in a worktree inside its own, and its hand-off takes sign-off's
+# extraction of the changed layout at 140 MHz.
 RELEASE_1_0   := a9383dd
 RELEASE_1_1   := 14a4742
 RELEASE_1_2   := 3990117
 RELEASE_1_3   := dc48d33
 RELEASE_2_0   := 68f7bf7
+RELEASE_2_1   := 08dc3b1
 RELEASE_BUILD  = THREADS=$(THREADS) flow/release_build.sh
 
 # Final DEF of each release and the sha256 that its sign-off judged
@@ -382,11 +399,13 @@ RELEASE_1_1_DEF    := build/releases/1.1/build/lane_invert/final/$(DESIGN).def
 RELEASE_1_2_DEF    := build/releases/1.2/build/flow/final/$(DESIGN).def
 RELEASE_1_3_DEF    := build/releases/1.3/build/metal/final/$(DESIGN).def
 RELEASE_2_0_DEF    := build/releases/2.0/build/flow/final/$(DESIGN).def
+RELEASE_2_1_DEF    := build/releases/2.1/build/metal/final/$(DESIGN).def
 RELEASE_1_0_SHA256 := bbb0d8897885eca41cfb9af7a8b047bec73774b6c0eaeed86c7779bf49e1e991
 RELEASE_1_1_SHA256 := b29fe6511767de7a955125004daa737ac2e8541c4640c71ca6602e2b0a7955c0
 RELEASE_1_2_SHA256 := a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658
 RELEASE_1_3_SHA256 := e8ed7990c1063463fd830b33848a74571f35be75c6180100991fbdb1aa979b05
 RELEASE_2_0_SHA256 := ec5d29d56d24513ca0cb4342541d5a8591021c520a9db316bc8fcd8f3540b5e0
+RELEASE_2_1_SHA256 := 2626c5340d92842ae23ec5215701a5400517eb1c19c37aba9ff74f02fe08627e
 
 release_check = @test "$$(sha256sum < $(RELEASE_$(1)_DEF) | cut -d' ' -f1)" = $(RELEASE_$(1)_SHA256) \
     || { echo "$(RELEASE_$(1)_DEF) is not the layout that the sign-off of release $(subst _,.,$(1)) judged"; exit 1; }
@@ -426,6 +445,13 @@ release-2.0:
 handoff-2.0: release-2.0
 	$(RELEASE_BUILD) 2.0 $(RELEASE_2_0) parasitics-140 handoff
 
+release-2.1:
+	$(RELEASE_BUILD) 2.1 $(RELEASE_2_1) metal
+	$(call release_check,2_1)
+
+handoff-2.1: release-2.1
+	$(RELEASE_BUILD) 2.1 $(RELEASE_2_1) metal-parasitics-140 handoff
+
 # The pin table of release 1.0 in checks/, generated from its final layout and committed
 PIN_REFERENCE := checks/pins_1_0.csv
 
@@ -433,8 +459,8 @@ pin-reference: release-1.0
 	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 \
-        handoff-2.0 pin-reference
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 handoff-1.0 handoff-1.1 handoff-1.2 \
+        handoff-1.3 handoff-2.0 handoff-2.1 pin-reference
 
 # ----------------------------------------------------------------------
 # Release 2.1, the metal change on the 2.0 layout
@@ -454,38 +480,58 @@ ci-flow: place picture
 # The own checks judge the released layout, that of release 2.1, with the
 # drop from the cell powers of the 140 MHz grade. Its scan chains are those
 # that the 2.0 base stitched.
-CHECK_BUILD  := $(METAL_BUILD)
+# With VARIANT=1k they judge derivative 1K's own layout, whose chains its
+# placement stitched, at its one grade.
+ifeq ($(VARIANT),1k)
+CHECK_BUILD     := $(BUILD)
+CHECK_CHAINS    := $(BUILD)/place/scan_chains.rpt
+CHECK_CONFIG    := signoff/$(DESIGN)-1k.toml
+CHECK_TARGETS   := checks/floorplan-1k.toml
+CHECK_OFF_CHAIN :=
+DESIGN_OPTIONS  := --design $(DESIGN_FILE)
+else
+CHECK_BUILD     := $(METAL_BUILD)
+CHECK_CHAINS    := $(BASE_BUILD)/place/scan_chains.rpt
+CHECK_CONFIG    := signoff/$(DESIGN)-metal-140.toml
+CHECK_TARGETS   := checks/floorplan.toml
+CHECK_OFF_CHAIN := --off-chain eco/off_chain.toml
+DESIGN_OPTIONS  :=
+endif
 CHECK_FINAL  := $(CHECK_BUILD)/final/$(DESIGN)
-CHECK_CHAINS := $(BASE_BUILD)/place/scan_chains.rpt
-CHECK_CONFIG := signoff/$(DESIGN)-metal-140.toml
 CHECK_POWER  := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/power/instances.tsv
+CHECK_PARASITICS := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/parasitics
 
-# Clock trees and reset timing in every scene, and no TopMetal2
+# Clock trees on sign-off's extraction of each corner, which its run of
+# the same layout must have left, and reset timing in every scene, and no
+# TopMetal2
 check-layout: $(CHECK_FINAL).gds
-	FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/clock_tree.tcl
+	FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) $(LAYOUT) checks/clock_tree.tcl
 	FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/reset_timing.tcl
 	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_FINAL).gds
 
-# The sign-off command on release 2.1 at both grades, one run after the
-# other, then the project's own checks of what it does not measure. Every
-# part runs, and any failure fails the target.
-SIGNOFF_CONFIGS := signoff/$(DESIGN)-metal-140.toml signoff/$(DESIGN)-metal.toml
+# The sign-off command on release 2.1 at both grades and on derivative 1K,
+# one run after the other, then the project's own checks of what it does
+# not measure, on each. Every part runs, and any failure fails the target.
+SIGNOFF_CONFIGS := signoff/$(DESIGN)-metal-140.toml signoff/$(DESIGN)-metal.toml signoff/$(DESIGN)-1k.toml
 
-signoff: metal synth
+signoff: metal synth 1k-gds 1k-synth
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j 8 || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-1k || status=1; \
 	exit $$status
 
 LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
         --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-        --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+        --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(MACRO).lef
 
+# Release 2.1's checks take the mutants of its changed terms too, which
+# derivative 1K shares with it
 own-checks: $(CHECK_FINAL).gds
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets checks/floorplan.toml \
-	    --off-chain eco/off_chain.toml || status=1; \
+	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS) \
+	    $(CHECK_OFF_CHAIN) || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory spare-distance || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHECK_FINAL).odb || status=1; \
@@ -496,7 +542,7 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory reset-order || status=1; \
 	$(MAKE) --no-print-directory stop-cases || status=1; \
 	$(MAKE) --no-print-directory bench-netlists || status=1; \
-	$(MAKE) --no-print-directory mutant-catch || status=1; \
+	$(if $(VARIANT),,$(MAKE) --no-print-directory mutant-catch || status=1;) \
 	$(MAKE) --no-print-directory stop-ordering || status=1; \
 	$(MAKE) --no-print-directory stop-ordering-selftest || status=1; \
 	$(MAKE) --no-print-directory xstate || status=1; \
@@ -504,9 +550,14 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
 
+own-checks-1k:
+	$(MAKE) --no-print-directory VARIANT=1k own-checks
+
+.PHONY: own-checks-1k
+
 # The write pointer settled at its first stage before the clock stop
 # acknowledge reads it, by the final layout's delays at both grades, and
-# the same check failing with the pix_clk period stretched to 14 ns
+# the same check failing with the pix_clk period stretched
 stop-ordering: $(CHECK_FINAL).gds
 	status=0; \
 	for period in $(foreach grade,$(HANDOFF_GRADES),$(word 1,$(GRADE_$(grade)))); do \
@@ -515,11 +566,17 @@ stop-ordering: $(CHECK_FINAL).gds
 	done; \
 	exit $$status
 
+# pix_clk period at which the ordering must fail: at 140 MHz 14 ns, at
+# derivative 1K's 115 MHz alone 20 ns
+BAD_PIX_PERIOD := $(if $(VARIANT),20.0,14.0)
+
 stop-ordering-selftest: $(CHECK_FINAL).gds
-	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PIX_PERIOD=14.0 $(LAYOUT) checks/stop_ordering.tcl > $(CHECK_BUILD)/checks/stop_ordering_selftest.log 2>&1; \
+	@mkdir -p $(CHECK_BUILD)/checks
+	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PIX_PERIOD=$(BAD_PIX_PERIOD) $(LAYOUT) checks/stop_ordering.tcl \
+	    > $(CHECK_BUILD)/checks/stop_ordering_selftest.log 2>&1; \
 	status=$$?; grep -E '^(pass|FAIL)' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL func_.*pointer settled' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; then \
-	    echo "stop ordering self-test: PASS, the check fails with a 14 ns pix_clk period"; \
+	    echo "stop ordering self-test: PASS, the check fails with a $(BAD_PIX_PERIOD) ns pix_clk period"; \
 	else \
 	    echo "stop ordering self-test: FAIL, the check did not fail on the ordering"; exit 1; \
 	fi
@@ -533,13 +590,14 @@ ir-feed: $(CHECK_FINAL).gds
 antenna-strict: $(CHECK_FINAL).gds
 	CHECK_REPORTS=$(CHECK_BUILD)/checks/antenna_strict python3 checks/antenna_strict.py $(CHECK_FINAL).gds
 
-# Every pin of the final layout against the pin table of release 1.0
+# Every pin of the final layout against the pin table of release 1.0, at
+# its places scaled to derivative 1K's edges there
 pin-compare: $(CHECK_FINAL).gds
-	python3 checks/pin_compare.py --def $(CHECK_FINAL).def --reference $(PIN_REFERENCE)
+	python3 checks/pin_compare.py --def $(CHECK_FINAL).def --reference $(PIN_REFERENCE) $(if $(VARIANT),--scaled)
 
 # Spare cells against their pitch, their share and each unit's count
 spare-distance: $(CHECK_FINAL).gds
-	python3 checks/spare_distance.py --def $(CHECK_FINAL).def $(LEFS) --targets checks/floorplan.toml
+	python3 checks/spare_distance.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS)
 
 # Both checks against damaged copies of the placed layout
 pin-compare-selftest: place
@@ -577,7 +635,7 @@ bench:
 # The top-level bench on the RTL with the checks bound into its lanes and
 # read pipeline, which the sign-off bench may not reach
 bench-rtl-checks:
-	THREADS=$(THREADS) python3 checks/bench_rtl_checks.py --work $(NETCHECK)/bench_rtl_checks
+	THREADS=$(THREADS) python3 checks/bench_rtl_checks.py $(DESIGN_OPTIONS) --work $(NETCHECK)/bench_rtl_checks
 
 bench-rtl-checks-selftest:
 	THREADS=$(THREADS) python3 checks/bench_rtl_checks.py --self-test --work $(NETCHECK)/bench_rtl_checks_selftest
@@ -598,16 +656,16 @@ mutant-proof:
 # inverted, each at both grades on the RTL; the same on the synthesized
 # netlist and on the metal change's final netlist
 stop-at-commit:
-	THREADS=$(THREADS) python3 tests/stop_at_commit.py --work $(NETCHECK)/stop_at_commit
+	THREADS=$(THREADS) python3 tests/stop_at_commit.py $(DESIGN_OPTIONS) --work $(NETCHECK)/stop_at_commit
 
 reset-order:
-	THREADS=$(THREADS) python3 tests/reset_order.py --work $(NETCHECK)/reset_order
+	THREADS=$(THREADS) python3 tests/reset_order.py $(DESIGN_OPTIONS) --work $(NETCHECK)/reset_order
 
 # The clock stop cases: a PHY that stops lnk_clk late or keeps it stopped
 # while lines are written, a request inside a frame, and lnk_rst_n pulses
 # around a commit, each at both grades on the RTL
 stop-cases:
-	THREADS=$(THREADS) python3 tests/stop_cases.py --work $(NETCHECK)/stop_cases
+	THREADS=$(THREADS) python3 tests/stop_cases.py $(DESIGN_OPTIONS) --work $(NETCHECK)/stop_cases
 
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
@@ -617,7 +675,8 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	    netlist=$${run%%:*}; name=$${run##*:}; \
 	    for test in stop_at_commit reset_order stop_cases; do \
 	        echo "== $$test on $$netlist"; \
-	        THREADS=$(THREADS) python3 tests/$$test.py --netlist $$netlist --netlist-options "$(SIMULATE_POWER_UP)" \
+	        THREADS=$(THREADS) python3 tests/$$test.py $(DESIGN_OPTIONS) --netlist $$netlist \
+	            --netlist-options "$(SIMULATE_POWER_UP)" \
 	            --work $(NETCHECK)/$${test}_$$name || status=1; \
 	    done; \
 	done; \
@@ -660,21 +719,33 @@ $(NETCHECK)/final/$(DESIGN).v: $(CHECK_FINAL).odb checks/placed_netlist.tcl
 
 # the last netlist of the CI flow against the RTL
 equivalence: $(NETCHECK)/placed/$(DESIGN).v
-	$(CHECK_EQUIVALENCE) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
+	$(CHECK_EQUIVALENCE) $(DESIGN_OPTIONS) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
 
-# The 2.1 RTL against release 2.0's RTL, register by register in
-# functional mode. The command comes from tools/tools.mk, and the target
-# fails while it is not set there.
+# The RTL against the release that it follows, register by register in
+# functional mode: release 2.1's against 2.0's, and with VARIANT=1k
+# derivative 1K's against 2.1's. The command comes from tools/tools.mk,
+# and the target fails while it is not set there.
+FOLD_OPTIONS := $(if $(VARIANT),--table checks/fold_differences_1k.toml --design $(DESIGN_FILE))
+FOLD_WORK    := $(if $(VARIANT),build/fold-1k,build/fold)
+
 fold-equivalence:
-	$(or $(CHECK_FOLD),$(error CHECK_FOLD is not set in tools/tools.mk)) --work build/fold
+	$(or $(CHECK_FOLD),$(error CHECK_FOLD is not set in tools/tools.mk)) $(FOLD_OPTIONS) --work $(FOLD_WORK)
 
 fold-equivalence-selftest:
-	$(or $(CHECK_FOLD),$(error CHECK_FOLD is not set in tools/tools.mk)) --work build/fold --self-test
+	$(or $(CHECK_FOLD),$(error CHECK_FOLD is not set in tools/tools.mk)) $(FOLD_OPTIONS) --work $(FOLD_WORK) --self-test
+
+fold-equivalence-1k:
+	$(MAKE) --no-print-directory VARIANT=1k fold-equivalence
+
+fold-equivalence-1k-selftest:
+	$(MAKE) --no-print-directory VARIANT=1k fold-equivalence-selftest
+
+.PHONY: fold-equivalence-1k fold-equivalence-1k-selftest
 
 # scan capture with lane polarity set, on the final netlist
 scan-capture: $(NETCHECK)/final/$(DESIGN).v
-	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --work $(NETCHECK)/scan_capture \
-	    --off-chain eco/off_chain.toml
+	THREADS=$(THREADS) python3 checks/scan_capture.py $(DESIGN_OPTIONS) --netlist $< --work $(NETCHECK)/scan_capture \
+	    $(CHECK_OFF_CHAIN)
 
 # The bad input is release 1.2's final netlist, built from its commit,
 # whose clear and ID differ from 1.3's and so from 2.0's
@@ -692,7 +763,7 @@ SCAN_NETLIST = $(NETCHECK)/$(if $(findstring /final/,$(SCAN_DB)),final,placed)/$
 SCAN_CHAINS = $(if $(findstring /final/,$(SCAN_DB)),$(CHECK_CHAINS),$(BUILD)/place/scan_chains.rpt)
 
 scan-shift: $(SCAN_NETLIST)
-	THREADS=$(THREADS) python3 checks/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
+	THREADS=$(THREADS) python3 checks/scan_shift.py $(DESIGN_OPTIONS) --netlist $< --chains $(SCAN_CHAINS) \
 	    --work $(NETCHECK)/scan
 
 # The four-state simulation with the ring released 1 us before the other
@@ -703,7 +774,8 @@ xstate:
 	status=0; \
 	for lead in $(XSTATE_LEADS); do \
 	    echo "== ring_rst_n released $$lead ns ahead of pix_rst_n and lnk_rst_n"; \
-	    THREADS=$(THREADS) python3 checks/xstate.py --ring-lead-ns $$lead --work $(NETCHECK)/xstate_$$lead || status=1; \
+	    THREADS=$(THREADS) python3 checks/xstate.py $(DESIGN_OPTIONS) --ring-lead-ns $$lead --work $(NETCHECK)/xstate_$$lead \
+	        || status=1; \
 	done; \
 	exit $$status
 

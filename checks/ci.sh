@@ -104,6 +104,36 @@ placed=build/flow/place/slvsec_tx.def
 lanes[$!]=units-and-flow
 
 # ----------------------------------------------------------------------------
+# Derivative 1K
+# ----------------------------------------------------------------------------
+
+# The bench on the derivative's RTL, its RTL against release 2.1's, and its
+# flow through global placement with the same checks as release 2.1's
+step signoff-bench-1k signoff run signoff/slvsec_tx-1k.toml --only lock,design,bench -j 2 --out build/signoff_ci/bench_1k &
+lanes[$!]=signoff-bench-1k
+
+step fold-equivalence-1k make fold-equivalence-1k THREADS=2 &
+lanes[$!]=fold-equivalence-1k
+
+lefs_1k=(--lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
+         --lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+         --lef "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef")
+placed_1k=build/flow-1k/place/slvsec_tx.def
+
+{
+    step flow-1k make 1k-ci-flow THREADS="$THREADS"
+    step size-1k python3 checks/size_check.py build/flow-1k/synth/slvsec_tx.v
+    step equivalence-1k make 1k-equivalence THREADS="$THREADS"
+    step early-1k signoff run signoff/slvsec_tx-1k.toml --early "$placed_1k" -j "$THREADS" --out build/signoff_early_1k
+    step floorplan-1k python3 checks/floorplan_check.py --def "$placed_1k" "${lefs_1k[@]}" --targets checks/floorplan-1k.toml
+    step floorplan-1k-bad-input python3 checks/floorplan_selftest.py --def "$placed_1k" "${lefs_1k[@]}" \
+        --targets checks/floorplan-1k.toml
+    step pin-compare-1k python3 checks/pin_compare.py --def "$placed_1k" --reference checks/pins_1_0.csv --scaled
+    step scan-shift-1k make 1k-scan-shift THREADS="$THREADS"
+} &
+lanes[$!]=flow-1k
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 

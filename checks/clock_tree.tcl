@@ -7,6 +7,10 @@ source flow/settings.tcl
 set layout [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$build/final/$design.def"}]
 set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/eco/$design.spef"}]
 
+# Sign-off's own extraction of each corner, where a folder of it is given,
+# reads long clock wires up to 0.05 ns slower than the flow's
+set parasitics [expr {[info exists env(CHECK_PARASITICS)] ? $env(CHECK_PARASITICS) : ""}]
+
 # ----------------------------------------------------------------------
 # Every scene, each in a session of its own
 # ----------------------------------------------------------------------
@@ -63,6 +67,25 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $sdc : $shift_sdc}]
 source $platform/setRC.tcl
+if {$parasitics ne ""} {
+    set spef $parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+
+    # The extraction must be of this layout: its run lists the DEF's sha256
+    set report [file dirname $parasitics]/report.json
+    set digest [lindex [exec sha256sum $layout] 0]
+    set judged 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set judged [expr {[string first $digest [read $handle]] >= 0}]
+        close $handle
+    }
+    if {!$judged} {
+        result 0 "sign-off run $report judged $layout (sha256 [string range $digest 0 11])"
+        puts "$passed passed, $failed failed"
+        exit 1
+    }
+}
+puts "wires from $spef"
 if {![file exists $spef]} {
     result 0 "extracted wires in $spef"
     puts "$passed passed, $failed failed"

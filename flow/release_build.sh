@@ -22,6 +22,8 @@
 #   metal-parasitics
 #                the sign-off command's extraction of the metal change's
 #                layout alone, which the 1.3 hand-off takes
+#   metal-parasitics-140
+#                the same at 140 MHz, which the 2.1 hand-off takes
 #   handoff      make handoff at that commit
 #   handoff-1.0  make handoff-1.0 at that commit
 #
@@ -69,6 +71,9 @@ for step in "$@"; do
         metal-parasitics)
             (cd "$dir" && signoff run signoff/slvsec_tx-metal.toml --only parasitics \
                 --out build/signoff/slvsec_tx-metal -j "$threads") ;;
+        metal-parasitics-140)
+            (cd "$dir" && signoff run signoff/slvsec_tx-metal-140.toml --only parasitics \
+                --out build/signoff/slvsec_tx-metal-140 -j "$threads") ;;
         *)
             echo "unknown step: $step" >&2
             exit 2 ;;
