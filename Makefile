@@ -514,7 +514,7 @@ check-layout: $(CHECK_FINAL).gds
 # not measure, on each. Every part runs, and any failure fails the target.
 SIGNOFF_CONFIGS := signoff/$(DESIGN)-metal-140.toml signoff/$(DESIGN)-metal.toml signoff/$(DESIGN)-1k.toml
 
-signoff: metal synth 1k-gds 1k-synth
+signoff: metal synth 1k-gds
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j 8 || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -525,8 +525,7 @@ LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
         --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
         --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(MACRO).lef
 
-# Release 2.1's checks take the mutants of its changed terms too, which
-# derivative 1K shares with it
+# Release 2.1's checks take the mutant cases of both designs
 own-checks: $(CHECK_FINAL).gds
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
@@ -691,7 +690,9 @@ ring-reset-slow:
 	build/unit/ring_ctrl_tb/ring_ctrl_tb +seed=1 +strict_slow +verilator+error+limit+20
 
 # The mutants of the acknowledge's writing term and of the push after a
-# ring reset, each of which its test must catch
+# ring reset, and derivative 1K's slice 1 written on pix_clk's falling
+# edge (sign-off's surviving mutant 22 of the 1K draw), each of which its
+# test must catch
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 

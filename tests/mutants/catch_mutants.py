@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# catch_mutants.py    Stop and reset order tests on two RTL mutants
+# catch_mutants.py    RTL mutants against the tests written for them
 # ----------------------------------------------------------------------
 
 import argparse
 import json
 import os
+import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -14,23 +16,123 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 from reset_order import order_run
-from stop_at_commit import DESIGNS, ROOT, bench_sources, grade_name, run_jobs, seed_list, stop_run
+from stop_at_commit import DESIGNS, ROOT, SIMULATE, bench_sources, grade_name, run_jobs, seed_list, stop_run
+from stop_restart import link_period
 
 # name, patch, the test that must catch it
 MUTANTS = [
     ("acknowledge without the writing level", "stop_ack_writing.patch", "stop_at_commit"),
     ("no push after a ring reset", "ring_release_push.patch", "reset_order"),
+    ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
 ]
-TESTS = {"stop_at_commit": stop_run, "reset_order": order_run}
-SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2]}
+SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1]}
+
+# ----------------------------------------------------------------------
+# The 1K buffer bench
+# ----------------------------------------------------------------------
+
+BUFFER_DESIGN = "design-1k.json"
+BUFFER_LIST = os.path.join(ROOT, "tests", "unit", "line_buffer_1k.f")
+BUFFER_CHECKS = ("fill", "boundary", "same_offset", "ping_pong", "clear", "write_edge", "captures")
+BUFFER_COUNT = re.compile(r"check (\w+)\s+(\d+)\s+compared, (\d+) faults")
+BUFFER_VERDICT = re.compile(r"line_buffer_1k_tb (PASS|FAIL)\b")
+ERROR = re.compile(r"^\s*(ERROR|Error|FATAL|Fatal)")
 
 
-def rtl_copy(design, folder, patch):
-    """The design's sources under folder, with the patch applied; the
-    patch's output if it does not apply"""
+def top_sources(design, src):
+    return bench_sources(design, src, None)
+
+
+def buffer_sources(design, src):
+    """The buffer bench's file list with its RTL taken from src"""
+    sources = []
+    with open(BUFFER_LIST) as listing:
+        for line in listing:
+            word = os.path.expandvars(line.strip())
+            if not word or word.startswith("-"):
+                continue
+            sources.append(os.path.join(src, word) if word.startswith("rtl/") else os.path.join(ROOT, word))
+    return sources
+
+
+def edge_run(design, sources, seed, folder, timeout):
+    """The buffer bench at the design's lnk_clk period. It draws nothing at
+    random, so it runs once. The run counts when every check gave a
+    non-zero count and the bench gave one verdict."""
+    result = {"seed": seed, "notes": [], "ran": False}
+    notes = result["notes"]
+    absent = [path for path in sources + [SIMULATE] if not os.path.isfile(path)]
+    if absent:
+        notes.append(f"missing {', '.join(absent[:3])}{' and more' if len(absent) > 3 else ''}")
+        return result
+
+    os.makedirs(folder, exist_ok=True)
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(["-DFUNCTIONAL"] + sources) + "\n")
+    log = os.path.join(folder, "bench.log")
+    if os.path.exists(log):
+        os.remove(log)
+    command = [SIMULATE, "line_buffer_1k_tb", log, "-f", file_list, f"+lnk_period_ns={link_period(design)}"]
+    process = subprocess.Popen(command, cwd=folder, env=dict(os.environ, THREADS="1"),
+                               stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, start_new_session=True)
+    try:
+        status = process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+        process.wait()
+        notes.append(f"ran past {timeout} s, log {log}")
+        return result
+    if not os.path.isfile(log):
+        notes.append(f"no log from the simulator (exit {status})")
+        return result
+    with open(log, errors="replace") as text:
+        lines = [line.strip() for line in text.read().splitlines()]
+
+    counts = {}
+    for match in filter(None, map(BUFFER_COUNT.fullmatch, lines)):
+        counts[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    verdicts = [match.group(1) for match in filter(None, map(BUFFER_VERDICT.search, lines))]
+    for check in BUFFER_CHECKS:
+        if counts.get(check, (0, 0))[0] == 0:
+            notes.append(f"check {check} compared nothing or gave no count, log {log}")
+    if verdicts not in (["PASS"], ["FAIL"]):
+        notes.append(f"bench verdict {' / '.join(verdicts) or 'missing'}, log {log}")
+    elif verdicts == ["PASS"]:
+        if status != 0:
+            notes.append(f"simulator exit {status} after PASS, log {log}")
+        notes += [line for line in lines if ERROR.match(line)][:10]
+
+    # It ran when the bench reached its verdict in one piece.
+    result["ran"] = not notes
+    faulted = [check for check in BUFFER_CHECKS if counts.get(check, (0, 0))[1]]
+    for check in faulted:
+        notes.append(f"check {check}: {counts[check][1]} faults in {counts[check][0]}")
+    if verdicts == ["FAIL"] and not faulted:
+        notes.append(f"bench FAIL with no check's faults, log {log}")
+    return result
+
+
+# test: its runner, its sources, the designs that it runs on
+TESTS = {
+    "stop_at_commit": (stop_run, top_sources, DESIGNS),
+    "reset_order": (order_run, top_sources, DESIGNS),
+    "write_edge": (edge_run, buffer_sources, [BUFFER_DESIGN]),
+}
+
+# ----------------------------------------------------------------------
+# Variants
+# ----------------------------------------------------------------------
+
+def rtl_copy(files, folder, patch):
+    """The files under folder, with the patch applied; the patch's output
+    if it does not apply"""
     if os.path.isdir(folder):
         shutil.rmtree(folder)
-    for path in design["files"]:
+    for path in files:
         os.makedirs(os.path.dirname(os.path.join(folder, path)), exist_ok=True)
         shutil.copyfile(os.path.join(ROOT, path), os.path.join(folder, path))
     if patch is None:
@@ -48,17 +150,18 @@ def main():
     parser.add_argument("--order-seeds", type=seed_list, default=SEEDS["reset_order"])
     parser.add_argument("--timeout", type=int, default=900, help="seconds a run")
     parser.add_argument("--mutant", action="append", metavar="PATCH:TEST",
-                        help="run this patch, which TEST must catch, instead of the two mutants")
+                        help="run this patch, which TEST must catch, instead of the listed mutants")
     args = parser.parse_args()
 
     threads = int(os.environ.get("THREADS", "4"))
     work = os.path.abspath(args.work)
-    seeds = {"stop_at_commit": args.stop_seeds, "reset_order": args.order_seeds}
+    seeds = dict(SEEDS, stop_at_commit=args.stop_seeds, reset_order=args.order_seeds)
     started = time.monotonic()
-    designs = []
-    for path in DESIGNS:
+    designs = {}
+    for path in sorted({path for _, _, paths in TESTS.values() for path in paths}):
         with open(os.path.join(ROOT, path)) as handle:
-            designs.append((os.path.splitext(path)[0], json.load(handle)))
+            designs[path] = json.load(handle)
+    files = sorted({name for design in designs.values() for name in design["files"]})
 
     mutants = MUTANTS
     if args.mutant:
@@ -76,48 +179,54 @@ def main():
     keys = []
     for index, (name, patch, _) in enumerate(variants):
         src = os.path.join(work, f"variant_{index}", "src")
-        failure = rtl_copy(designs[0][1], src, patch)
+        failure = rtl_copy(files, src, patch)
         if failure is not None:
             print(f"{name}: {patch} does not apply to rtl/\n{failure}\ncatch_mutants: FAIL")
             return 1
-        for grade, design in designs:
-            sources = bench_sources(design, src, None)
-            for test, function in TESTS.items():
+        for test, (function, sources_of, paths) in TESTS.items():
+            for path in paths:
+                design = designs[path]
+                grade = os.path.splitext(path)[0]
+                label = grade_name(design) + (" 1K" if path == BUFFER_DESIGN else "")
+                sources = sources_of(design, src)
                 for seed in seeds[test]:
                     folder = os.path.join(work, f"variant_{index}", grade, test, f"seed_{seed}")
                     jobs.append((function, (design, sources, seed, folder, args.timeout)))
-                    keys.append((index, grade_name(design), test))
+                    keys.append((index, label, test))
     results = run_jobs(jobs, threads)
 
     # A run that failed without the bench's verdict could not run, which
     # no variant may have.
-    print(f"{'variant':38s} {'grade':7s} {'test':15s} {'runs':>4s} {'failed':>6s}  {'outcome'}")
+    print(f"{'variant':38s} {'grade':10s} {'test':15s} {'runs':>4s} {'failed':>6s}  {'outcome'}")
     problems = 0
+    pairs = sorted({key[1:] for key in keys}, key=lambda pair: (pair[0], list(TESTS).index(pair[1])))
     for index, (name, patch, catcher) in enumerate(variants):
         caught = {}
-        for grade in sorted({key[1] for key in keys}):
-            for test in TESTS:
-                runs = [result for key, result in zip(keys, results) if key == (index, grade, test)]
-                broken = [result for result in runs if not result["ran"]]
-                failed = [result for result in runs if result["notes"]]
-                caught[(grade, test)] = bool(failed) and not broken
-                if broken:
-                    outcome = "could not run"
-                elif patch is None:
-                    outcome = "pass" if not failed else "FAIL"
-                elif test == catcher:
-                    outcome = "caught" if failed else "SURVIVED"
-                else:
-                    outcome = "caught too" if failed else "not caught, not its test"
-                print(f"{name:38s} {grade:7s} {test:15s} {len(runs):4d} {len(failed):6d}  {outcome}")
-                for result in broken[:2] + (failed[:1] if patch is None else []):
-                    for note in result["notes"][:6]:
-                        print(f"    seed {result['seed']}: {note}")
-                problems += bool(broken) or (patch is None and bool(failed))
+        for grade, test in pairs:
+            runs = [result for key, result in zip(keys, results) if key == (index, grade, test)]
+            broken = [result for result in runs if not result["ran"]]
+            failed = [result for result in runs if result["notes"]]
+            caught[(grade, test)] = bool(failed) and not broken
+            if broken:
+                outcome = "could not run"
+            elif patch is None:
+                outcome = "pass" if not failed else "FAIL"
+            elif test == catcher:
+                outcome = "caught" if failed else "SURVIVED"
+            else:
+                outcome = "caught too" if failed else "not caught, not its test"
+            print(f"{name:38s} {grade:10s} {test:15s} {len(runs):4d} {len(failed):6d}  {outcome}")
+            for result in broken[:2] + (failed[:1] if patch is None else []):
+                for note in result["notes"][:6]:
+                    print(f"    seed {result['seed']}: {note}")
+            if patch is not None and test == catcher and failed and not broken:
+                for note in failed[0]["notes"][:2]:
+                    print(f"    seed {failed[0]['seed']}: {note}")
+            problems += bool(broken) or (patch is None and bool(failed))
         if patch is not None:
-            for grade in sorted({key[1] for key in keys}):
-                if not caught[(grade, catcher)]:
-                    print(f"{name}: survives +test={catcher} at {grade}  FAIL")
+            for grade, test in pairs:
+                if test == catcher and not caught[(grade, test)]:
+                    print(f"{name}: survives {catcher} at {grade}  FAIL")
                     problems += 1
 
     print(f"catch_mutants: {time.monotonic() - started:.1f} s, {len(results)} runs, {threads} threads")

@@ -77,7 +77,7 @@ module line_buffer_1k_tb;
     // Checks
     // ------------------------------------------------------------------------
 
-    string checks [6] = '{"fill", "boundary", "same_offset", "ping_pong", "clear", "captures"};
+    string checks [7] = '{"fill", "boundary", "same_offset", "ping_pong", "clear", "write_edge", "captures"};
     string check = "fill";
     int    faults [string];
     int    compared [string];
@@ -124,7 +124,9 @@ module line_buffer_1k_tb;
     // ------------------------------------------------------------------------
 
     // Inputs change on the falling edge and hold while no word is written,
-    // as the write unit's registers on the gated clock do.
+    // as the write unit's registers on the gated clock do. With drive_on_rise
+    // they change a tenth of a period after the rising edge instead, the way
+    // those registers launch them.
     typedef struct {
         bit          bank;
         logic [8:0]  address;
@@ -133,8 +135,9 @@ module line_buffer_1k_tb;
 
     write_t writes [$];
     int     writes_taken = 0;
+    bit     drive_on_rise = 1'b0;
 
-    always @(negedge pix_clk) begin
+    task automatic present_write();
         if (writes.size() != 0) begin
             write_t next;
             next          = writes.pop_front();
@@ -145,6 +148,19 @@ module line_buffer_1k_tb;
         end else begin
             write_enable = 2'b00;
         end
+    endtask
+
+    always @(negedge pix_clk) begin
+        if (!drive_on_rise) begin
+            present_write();
+        end
+    end
+
+    always @(posedge pix_clk) begin
+        if (drive_on_rise) begin
+            #(pix_period / 10.0);
+            present_write();
+        end
     end
 
     always @(posedge pix_clk) begin
@@ -153,6 +169,32 @@ module line_buffer_1k_tb;
         end
         if (write_enable[1]) begin
             model[1][write_address] = write_data;
+        end
+    end
+
+    // Write edge. A word presented after rising edge k must reach its macro
+    // row in all three slices at edge k+1, so the row is compared with the
+    // model a quarter period after the falling edge between (still the old
+    // word) and a quarter period after edge k+1 (the new one).
+    always @(negedge pix_clk) begin
+        if (drive_on_rise && write_enable != 2'b00) begin
+            bit         bank;
+            logic [8:0] address;
+            bank    = write_enable[1];
+            address = write_address;
+            #(pix_period / 4.0);
+            check_row(bank, address);
+        end
+    end
+
+    always @(posedge pix_clk) begin
+        if (drive_on_rise && write_enable != 2'b00) begin
+            bit         bank;
+            logic [8:0] address;
+            bank    = write_enable[1];
+            address = write_address;
+            #(pix_period / 4.0);
+            check_row(bank, address);
         end
     end
 
@@ -404,6 +446,23 @@ module line_buffer_1k_tb;
         check_all_rows();
     endtask
 
+    // Both banks written with the inputs launched from the rising edge, one
+    // read from the other bank meanwhile. Every word is checked in its macro
+    // row on either side of the edge that writes it.
+    task automatic test_write_edge();
+        check = "write_edge";
+        drive_on_rise = 1'b1;
+        push_line(1'b0, 1'b0);
+        settle();
+        push_line(1'b1, 1'b1);
+        push_reads(1'b0);
+        settle();
+        push_reads(1'b1);
+        settle();
+        check_all_rows();
+        drive_on_rise = 1'b0;
+    endtask
+
     // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
@@ -423,6 +482,7 @@ module line_buffer_1k_tb;
         test_clear(1'b1, 511);
         test_clear(1'b0, 257);
         test_clear(1'b1, 1);
+        test_write_edge();
 
         failed = 0;
         foreach (checks[i]) begin
