@@ -392,25 +392,33 @@ def compare_scaled(layout, reference, die, reference_die, tolerance):
 def compare_keepout_scaled(die, keepout, reference_keepout):
     side = (die[2] - die[0]) / 6.0
     square = (die[2] - side, die[3] - side, die[2], die[3])
+    grid = 0.0005
     wanted = sorted({(shape[0], shape[1]) for shape in reference_keepout})
+
+    # The keep-out's shapes reach the die's north-east corner. Any other
+    # hard blockage is the floorplan's own, and must keep clear of them.
+    corner = [shape for shape in keepout if shape[4] >= die[2] - grid and shape[5] >= die[3] - grid]
+    others = [shape for shape in keepout if shape not in corner]
     offenders = []
     for kind, layer in wanted:
-        shapes = [shape for shape in keepout if (shape[0], shape[1]) == (kind, layer)]
+        shapes = [shape for shape in corner if (shape[0], shape[1]) == (kind, layer)]
         name = f"{kind} {layer}".strip()
         if len(shapes) != 1:
-            offenders.append(f"{name}: {len(shapes)} shapes")
+            offenders.append(f"{name}: {len(shapes)} shapes at the corner")
             continue
         x0, y0, x1, y1 = shapes[0][2:]
-        grid = 0.0005
         covers = x0 <= square[0] + grid and y0 <= square[1] + grid and x1 >= square[2] - grid and y1 >= square[3] - grid
         tight = x0 >= square[0] - KEEPOUT_GROWTH_UM and y0 >= square[1] - KEEPOUT_GROWTH_UM \
             and x1 <= die[2] + grid and y1 <= die[3] + grid
         if not covers or not tight:
             offenders.append(describe(shapes[0]))
-    extra = [describe(shape) for shape in keepout if (shape[0], shape[1]) not in wanted]
+    extra = [describe(shape) for shape in corner if (shape[0], shape[1]) not in wanted]
+    reach = KEEPOUT_GROWTH_UM
+    beside = [describe(shape) for shape in others
+              if shape[4] >= square[0] - reach and shape[5] >= square[1] - reach]
     return [
         (not offenders, f"keep-out a sixth of the die wide ({side:.1f} um) in the north-east corner", offenders),
-        (not extra, "no hard blockage beside the keep-out", extra),
+        (not extra and not beside, f"no hard blockage beside the keep-out ({len(others)} elsewhere)", extra + beside),
     ]
 
 

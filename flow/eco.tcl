@@ -302,7 +302,20 @@ set text "[dict size $changed] cells new, resized or moved, $unrouted nets to ro
 puts $text
 puts $summary "  $text"
 
+# The router writes a congestion report only where there is overflow, so
+# an old report goes first
+file delete -force $reports/congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+    foreach line [split [read [set handle [open $reports/congestion.rpt]]] \n] {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+    close $handle
+}
+puts $summary "  global route overflow $overflow tracks"
 
 # ----------------------------------------------------------------------
 # Detailed routing

@@ -22,8 +22,10 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 #   routed cells, no fill or diodes             480,065 um2
 #   three SRAMs, 685.49 x 385.37 um             792,502 um2
 #   free core at 52 %                         2,447,244 um2
-#   keep-out in the core (201.5 x 200.2)         40,340 um2
-#   1.6 W^2 = 2,447,244 + 40,340             W = 1,247.2 um
+#   keep-out in the core (201.1 x 200.3)         40,292 um2
+#   1.6 W^2 = 2,447,244 + 40,292             W = 1,246.9 um
+#
+# The width set is 1,247.2 um, built as 1,247.04 um in whole sites.
 set core_width    1247.2
 
 # SRAM column from south to north: a facing pair of slices 0 and 1 on
@@ -40,6 +42,15 @@ set sram_column {
 
 # Reference table whose pin places are scaled to the derivative's edges
 set pin_reference checks/pins_1_0.csv
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The framer's CRC logic east of channel 0 overflowed six vertical gcell
+# edges by one track in global routing at release 2.1's target density
+# of 0.55, so placement spreads the cells a little more
+set place_density 0.50
 
 # ----------------------------------------------------------------------
 # Spare cells
