@@ -243,12 +243,16 @@ def main():
                      f"USE {pin['use']}, {len(pin['shapes'])} shapes on {', '.join(sorted(layers))}, "
                      f"layout {len(drawn)}, {len(unmatched)} unmatched")
 
-    # Keep-out
-    if len(design.placement_blockages) != 1:
-        report.check(False, "one keep-out in the layout", f"{len(design.placement_blockages)} placement blockages")
+    # Keep-out, the placement blockage at the die's north-east corner;
+    # others lie inside the block
+    at_corner = [rect for rect in design.placement_blockages
+                 if rect[1][0] / units >= die[2] - 0.001 and rect[1][1] / units >= die[3] - 0.001]
+    if len(at_corner) != 1:
+        report.check(False, "one keep-out in the layout's north-east corner",
+                     f"{len(at_corner)} of {len(design.placement_blockages)} placement blockages there")
         print(f"{report.passed} passed, {report.failed} failed")
         return 1
-    corners = design.placement_blockages[0]
+    corners = at_corner[0]
     keepout = (corners[0][0] / units, corners[0][1] / units, corners[1][0] / units, corners[1][1] / units)
     blocked = sorted({layer for layer, _ in design.routing_blockages})
 

@@ -52,21 +52,24 @@ if {$step eq "layout"} {
 
     # The abstract blocks every used layer over the whole die, the
     # keep-out too, where the die places its own monitor. The keep-out is
-    # therefore cut out of every obstruction of the written file.
+    # therefore cut out of every obstruction of the written file. It is the
+    # hard placement blockage at the die's north-east corner; others lie
+    # inside the block.
     set keepout {}
     set hard 0
+    set die [$block getDieArea]
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
             continue
         }
         incr hard
-        set box [$blockage getBBox]
         set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
             expr {$value / double($dbu)}
         }]
     }
     if {$hard != 1} {
-        error "$hard hard placement blockages, not one keep-out, in $build/final/$design.odb"
+        error "$hard hard placement blockages at the die's north-east corner, not one keep-out, in $build/final/$design.odb"
     }
 
     write_abstract_lef -bloat_occupied_layers $work/$design.abstract.lef
