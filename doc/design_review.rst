@@ -34,7 +34,14 @@ change by a reviewer who had no part in it, with cases worked through the
 RTL and the changed layout in a copy of the bench with cases of its own,
 the layout's timing and the clock tree check, and from the expectations of
 the bench that the change of function moved, and U9 from the ring's unit
-bench. Each finding is listed with its failing
+bench. D1 to D4 come from the review of the plan of derivative 1K, in which the
+SRAM's pins, the outline and its limits, the fold against release 2.1 and the
+read budget were worked against the 1024x32's LEF and Liberty and release 2.1's
+RTL. That review found sound the read path at 115 MHz (about +0.38 ns with no
+lead and +0.69 ns with release 2.1's lead), the write port at 100 MHz, the
+pulse widths, one bank read a cycle, no write to the bank being read, and the
+locked bench on the derivative. The findings of the independent review of the
+derivative stand apart in section 3. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -724,4 +731,138 @@ The findings and their fixes are given in the table below.
        have cut a push while a destination clock was stopped.
      - ``make ring-reset-slow`` (fails, a listed miss outside CI);
        ``tests/unit/ring_ctrl_tb.sv`` at the destinations' rates in CI
+   * - D1
+     - The 1024x32 cannot have its ports face two sides. Every signal pin
+       lies on Metal2 along one long edge, with ``A_DIN`` from 11.9 to
+       673.4 um and ``B_DOUT`` from 2.2 to 683.0 um interleaved bit by bit,
+       and three SRAMs standing on their short edges would need 2,056 um of
+       a core about 2,000 um high (1,995.84 um as built).
+     - serious
+     - The SRAMs lie with their pin edges east to west, each on a channel
+       that holds its slice's write-data and capture registers. Slices 0
+       and 1 face one channel as a pair, and slice 2 has a channel of its
+       own. Write data enters the channels from the west and captured data
+       leaves to the east. The floorplan check takes the three SRAMs and
+       their channels from a targets file of its own.
+     - Floorplan check (``checks/floorplan-1k.toml``), placed timing of the
+       read and write paths, run 026
+   * - D2
+     - The derivative's limits bound no outline. Without ``die_area_um2``
+       an outline at 48% utilization would pass sign-off.
+     - serious
+     - The floorplan check fails outside 51.5% to 52.5% and off an aspect
+       ratio of 1.6, and from the RTL freeze the sign-off configuration
+       holds ``die_area_um2`` to a band of 250 um2 around the frozen die.
+     - Floorplan check in CI, the sign-off goal, run 026
+   * - D3
+     - A register-by-register fold against release 2.1 cannot find every
+       register outside the SRAMs equal. Release 2.1 has 192 capture
+       registers and its packer selects one bank a slice, while the
+       derivative's 96 cannot pair with them, and ``pack_bytes`` differs by
+       construction.
+     - serious
+     - The capture sets, the bank select copies, ``pack_bytes`` and the
+       bank 0 enables with both bank enables high are listed as intended
+       differences, each with its reason and tests, and every other
+       register must be equal.
+     - Fold against release 2.1 (``make fold-equivalence-1k``), the unit
+       testbench of the buffer and the locked bench
+   * - D4
+     - The read budget took one row of the Liberty and offered a pipeline
+       stage that cannot act. Clock to ``B_DOUT`` is 7.41 to 7.71 ns over
+       the table's slew and load, and the SRAM is read on every cycle of a
+       packet, so no stage fits between it and its capture registers.
+     - minor
+     - The budget takes the ``B_CLK`` slew that the tree gives, and names
+       the levers that remain: the read clock's lead, the capture
+       register's load and place, and the slew.
+     - Budget list, ``runs/026-1k-budget.txt`` (run 026)
 
+3 Independent review of derivative 1K
+=====================================
+
+The findings of the independent review of derivative 1K, read against the
+requirements, the specifications and the change, with cases worked through
+its RTL, layout and sign-off reports, are given in the following table in
+the form of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Banks' boundary addresses. Bank 0 words 0 and 511 land in macro rows
+       0 and 511, bank 1's in rows 512 and 1023, and with mirror set beat 0
+       goes to the row of word 511. The bank bit is a row bit of the kit's
+       column multiplexing, so a read of bank r and a write of bank w never
+       share a word line. Sound.
+     - none
+     - none
+     - Buffer unit testbench checks ``boundary`` and ``same_offset``
+   * - V2
+     - Clock stop request at a line's commit, every offset from 8 edges
+       before to 8 after, 12 seeds. The derivative's logs are identical to
+       release 2.1's at 115 MHz (drain 534, acknowledge 542, 3 when idle).
+       Sound.
+     - none
+     - none
+     - ``make own-checks-1k`` (stop at commit on RTL and netlists)
+   * - V3
+     - Buffer clear while bank 1 is being written (``pix_rst_n`` at beat
+       200, then the combined reset). Bank 1 keeps 200 rows of the cut line
+       and 311 old rows, but no row is sent before a commit, which needs all
+       512 words written. The next committed lines carry no stale row. Sound.
+     - none
+     - none
+     - ``write_unit_1k +test=clear``, the buffer bench's ``clear`` check
+   * - V4
+     - SRAM read path of slice 0 at the slow corner, recomputed from the
+       Liberty: clock to ``B_DOUT`` 7.449 ns at 0.050 ns ``B_CLK`` slew and
+       7.1 fF, 7.821 ns derated, setup 0.320 ns, uncertainty 0.261 ns, lead
+       0.124 ns with 0.061 ns of common path credit, slack 0.478 ns, equal to
+       sign-off's. The read clock trim of the ECO stage moved slices 0 and 2
+       one 0.1 ns step later for leads of 0.002 and 0.028 ns over the
+       0.45 ns target, which cost slice 0 about 0.1 ns of slack and gained
+       no skew. ``lnk_clk`` skew on sign-off's extraction is 0.487 ns.
+     - none
+     - No change: the slack is 0.31 ns above the 0.17 ns aim.
+     - Sign-off slack and clocks, the clock tree check (run 026)
+   * - V5
+     - Scan capture through the buffer. Every SRAM input is driven by a
+       chain flop or a tie (``A_ADDR[9]`` and ``B_ADDR[9]`` by the bank
+       enables), all 3,750 registers are on the eight chains with no
+       inversion, and the capture registers take ``B_DOUT``, unknown unless
+       the pattern loads the SRAM, as in release 2.1. Sound.
+     - none
+     - none
+     - ``make scan-shift`` and ``make scan-capture`` on the final netlist
+   * - V6
+     - Floorplan against the data flow. Write data, capture and lane
+       registers sit as the data flow puts them, but the gap between slice 1
+       and channel 2 holds 35 cells of the write unit's pointer and line
+       logic, where the Transmitter Specification said it held only clock
+       and repair buffers. The soft blockage keeps global placement out of
+       it, not the legalizer.
+     - minor
+     - The Transmitter Specification, section 14.4, now states what the gap
+       holds. No floorplan rule holds the gap.
+     - Placement of run 026 (not checked by a rule)
+   * - V7
+     - Pin table against release 1.0's. All 305 signal pins keep edge,
+       layer, shape and order (west 101, east 161, south 43) at the scaled
+       places, the worst 0.21 um off, half a track. Sound.
+     - none
+     - none
+     - ``make pin-compare VARIANT=1k`` (``--scaled``), CI
+   * - V8
+     - The documents of the derivative gave the figures of a layout before
+       the final one (setup 0.571 ns, overflow 6 tracks, spares 490).
+     - minor
+     - Every figure taken again from the final layout's sign-off, DEF
+       sha256 ``89f82ca7``.
+     - Run 026 record

@@ -4,8 +4,8 @@ slvsec_tx
 
 slvsec_tx is the SLVS-EC transmitter of the sensor's readout die, a flat block
 in IHP SG13G2 that takes eight 12-bit pixels per ``pix_clk`` cycle, buffers each
-line in six two-port SRAMs and sends it as one packet over eight 8b/10b lanes.
-Its documents are the following:
+line in six two-port SRAMs (three in derivative 1K) and sends it as one packet
+over eight 8b/10b lanes. Its documents are the following:
 
 * the Transmitter Specification, with the data path, reset and clock control,
   floorplan, power grid, budgets, verification plan and results,
@@ -13,8 +13,9 @@ Its documents are the following:
   the block's edge,
 * the Integration Notes, with what the die needs from and gives to the block,
 * the Design Review, with the findings on the plan and their fixes,
-* the Release 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 Notes, with the views, figures and
-  open items of each release.
+* the Release 1K-1.0 Notes of derivative 1K, and the Release 2.1, 2.0, 1.3,
+  1.2, 1.1 and 1.0 Notes, with the views, figures and open items of each
+  release.
 
 .. toctree::
    :maxdepth: 2
@@ -23,6 +24,7 @@ Its documents are the following:
    interface
    integration
    design_review
+   release_1k_1_0
    release_2_1
    release_2_0
    release_1_3

@@ -39,6 +39,11 @@ released in any order and the power-up order of release 1.3 is withdrawn
 (section 12.4), and the die sees a new GDS, netlist and timing views
 (section 11).
 
+Derivative 1K, release 1K-1.0, has release 2.1's function and ports with the
+line buffer in three 1024x32 SRAMs, on a smaller outline with its own
+keep-out and pin places, at 2.3 Gb/s only. What the die needs from it is
+given in section 13.
+
 The masks of release 2.1 against those of release 2.0 are given in the
 following table (Transmitter Specification, section 11.4).
 
@@ -1033,3 +1038,180 @@ spare of each kind, and the ``buf`` kind comes closest, at 249.7 um.
 The metal change of release 1.3 reconnected 52 cells of the 1.2 layout and
 used six of its spares. Its tables stay with release 1.3 and are given in the
 Integration Notes of release 1.3 (commit dc48d33), section 12.4.
+
+13 Derivative 1K
+================
+
+13.1 Block
+----------
+
+Derivative 1K (release 1K-1.0) is release 2.1's function with the line buffer
+in three 1024x32 SRAMs, at 2.3 Gb/s only (Transmitter Specification, section
+14). The die sees release 2.1's ports, registers, protocols, resets, clock
+stop handshake and port budgets, and what sections 5 to 10 say of release 2.1
+holds for it, except where this section says otherwise. The derivative has
+its own outline, keep-out and pin places, derived in the Transmitter
+Specification, section 14.3. Its figures are given in the following table,
+with the origin at the block's south-west corner.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Die                         1,267.20 x 2,018.52 um
+Core                        (10.08, 11.34) to (1,257.12, 2,007.18) um
+Keep-out                    (1,056.00, 1,806.84) to (1,267.20, 2,018.52) um
+Signal routing              Metal2 to Metal5
+Supply pins                 TopMetal1 straps
+TopMetal2                   not used by the block
+SRAMs                       three ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+Standard cells              28,808 placed, spares included, without fill
+                            (run 026)
+``lnk_clk``                 115 MHz (8.6957 ns) only
+==========================  ====================================================
+
+The keep-out is a square of a sixth of the die's width, 211.2 um by 211.7 um
+after snapping to whole sites and rows, and it serves the process monitor and
+temperature diode as in section 4.1. The block places no cell, wire, via or
+grid shape in it on any layer up to TopMetal1. Section 4.2 holds for
+TopMetal2 unchanged.
+
+13.2 Pins
+---------
+
+Every signal pin lies on release 1.0's edge and layer and in release 1.0's
+order (section 2), at its 1.0 place scaled to the derivative's edges. The x
+of each south pin is scaled by 1,267.20 / 1,320.00 = 0.9600 and snapped to
+the 0.48 um site grid, and the y of each west and east pin by
+2,018.52 / 2,101.68 = 0.9604 and snapped to the track grid. No pin lies more
+than 0.21 um from its scaled place. The first and last pin of each edge of
+the final layout are given in the following table, read from
+``build/flow-1k/final/slvsec_tx.def`` (DEF sha256 89f82ca7feda347c, run 026).
+
+=====  =====  ====================  ======  ==========  ==========
+Edge   Order  Pin                   Layer   x (um)      y (um)
+=====  =====  ====================  ======  ==========  ==========
+west   1      ``pix_data[0]``       Metal3  0.360       145.320
+west   101    ``pix_data[95]``      Metal3  0.360       1,873.200
+east   1      ``lane_word[0]``      Metal3  1,266.840   145.320
+east   161    ``lane_word[159]``    Metal3  1,266.840   1,785.000
+south  1      ``pix_rst_n``         Metal2  76.800      0.360
+south  43     ``scan_out[7]``       Metal2  1,170.720   0.360
+=====  =====  ====================  ======  ==========  ==========
+
+``pix_clk`` lies at y = 1,009.26 um between ``pix_data[47]`` and
+``pix_data[48]``, and ``lnk_clk`` at y = 965.16 um between ``lane_word[79]``
+and ``lane_word[80]``. The highest lane pin is 21.8 um below the keep-out.
+On the south edge ``pix_rst_n`` lies under the west strip, and the link stop
+and reset group starts with ``lnk_rst_n`` at x = 825.12 um. The place of every
+signal pin is in the pin order view of the derivative's hand-off (section
+13.7).
+
+13.3 Supplies
+-------------
+
+The supply pins are the TopMetal1 straps, 2.2 um wide and 75.6 um apart for
+each net, 16 of ``VDD`` from x = 66.78 um and 17 of ``VSS`` from
+x = 28.98 um. The five straps in the keep-out's column (``VDD`` at x =
+1,125.18 and 1,200.78 um, ``VSS`` at x = 1,087.38, 1,162.98 and 1,238.58 um)
+end at y = 1,805.2 um, below the keep-out. The die must feed every strap at
+both of its ends at least, as in section 3.1. The block drew 51.1 mW in
+the workload at the typical corner, and its static drop with the straps fed
+along their length is 0.070% (run 026).
+
+13.4 Port budgets and timing
+----------------------------
+
+The derivative is constrained at the 2.3 Gb/s grade alone, ``lnk_clk`` at
+8.6957 ns with 0.261 ns of setup uncertainty. The port budgets are those of
+section 6 at that grade, and every bound written as one ``lnk_clk`` period is
+8.6957 ns. The worst slacks at the ports, at sign-off's own extraction with
+5% OCV in ``func``, are given in the following table, from sign-off's timing
+tables of run 026. Setup is taken at the slow corner and hold at the fast
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Derivative 1K
+     - Release 2.1, 2.3 Gb/s
+     - Run
+   * - Lane words, setup
+     - 1.429 ns
+     - 1.711 ns
+     - run 026
+   * - Lane words, hold
+     - 0.666 ns
+     - 0.656 ns
+     - run 026
+   * - ``lnk_clk`` recovery and removal
+     - 5.024 ns, 0.438 ns
+     - 4.891 ns, 0.526 ns
+     - run 026
+   * - ``pix_clk`` recovery and removal
+     - 8.588 ns, 0.317 ns
+     - 7.836 ns, 0.363 ns
+     - run 026
+   * - ``ring_clk`` recovery and removal
+     - 36.765 ns, 0.491 ns
+     - 37.243 ns, 0.369 ns
+     - run 026
+   * - Pixel bus, setup and hold
+     - 1.937 ns, 1.036 ns
+     - 2.414 ns, 0.780 ns
+     - run 026
+   * - Ring inputs, setup and hold
+     - 19.513 ns, 0.922 ns
+     - 19.918 ns, 0.631 ns
+     - run 026
+   * - Ring outputs, setup and hold
+     - 20.663 ns, 0.712 ns
+     - 20.886 ns, 0.623 ns
+     - run 026
+
+The release 2.1 column is that of section 6 (run 025). Inside the block the
+worst setup is 0.478 ns, on the SRAM read path, and the worst hold 0.110 ns,
+on SRAM write data at the fast corner (run 026).
+
+13.5 Spare cells
+----------------
+
+The derivative holds 479 spares in 63 clusters, 52 whole clusters of the
+kinds of section 12 and 11 lone flops, so 416 gates and 63 flops, 1.66% of its
+placed standard cells. Every standard cell lies within 250 um of a spare of
+each kind, the worst at 226.0 um to a spare ``mux2``, and every unit has at least
+20 gates and 4 flops on its own clock within 250 um of its median. A spare
+is found as in section 12.1, by its name ``spare_<cluster>_<kind>_0``, and the
+placement stage's report of spare cells lists each cluster's site and
+domain.
+
+Each spare is tied by cells of its own cluster. Its data and select inputs
+are on the cluster's tie-low cells, and a spare flop's ``RESET_B`` is on the
+cluster's tie-high cell, so a whole cluster has four ties and a lone flop
+two, 230 in all. A change that takes a spare flop reconnects ``RESET_B`` to
+its unit's reset or leaves it on the tie-high of its own cluster, and needs
+no tie net from elsewhere. The spare check fails on a spare input held from
+outside its cluster.
+
+13.6 Scan
+---------
+
+All 3,750 functional registers lie on the eight chains, seven of 469 flops
+and one of 467, and the 63 spare flops on none. The longest chain takes 469
+shift cycles, 18.8 us at 25 MHz. There is no unscanned functional register,
+so a capture of the derivative depends on no register outside the chains.
+Patterns must be generated from the derivative's netlist, since its chains
+are its own. ``ID`` reads 0x5EC00508, as in release 2.1.
+
+13.7 Hand-off views
+-------------------
+
+``make handoff-1k`` builds the derivative's views from its final layout in
+``build/flow-1k/final/`` into ``build/flow-1k/handoff/``, with the summary of
+section 11. The views are those of section 11 at the one grade: the SPEF
+views are sign-off's extraction in ``build/signoff/slvsec_tx-1k/``, so that
+sign-off run must come first, the Liberty views are made at 115 MHz, the
+constraints are ``func_115.sdc`` and ``shift_115.sdc``, the timing reports
+are ``timing/func_slow_115.rpt`` and so on, and the stop and restart run is
+``stop_restart_115.rpt`` on the final netlist.

@@ -73,9 +73,27 @@ Coverage, lines / branches                    90%                99.6% / 98.8%  
 Mutants caught, all / control                 85% / 70%          29 of 30 / 18 of 20  29 of 30 / 18 of 20
 ============================================  =================  ===================  ===================
 
+Skew in the table is the clock tree check's on the flow's extraction, as
+run 025 read it. On sign-off's own extraction, which the check reads from
+run 026 on, the ``lnk_clk`` skew of the same layout is 0.636 ns at the slow
+corner, over the limit (section 4).
+
 4 Open items
 ============
 
+* The ``lnk_clk`` skew is 0.636 ns at the slow corner on sign-off's own
+  extraction, from ``B_CLK`` of ``u_bank0_slice2`` at 1.395 ns to
+  ``capture_bank1_slice2[11]`` at 2.031 ns, over the limit of 0.6 ns. The
+  0.593 ns of run 025 was read on the flow's extraction, which reads the
+  long clock wires faster. The layout is frozen, and the miss is listed in
+  ``signoff/pending`` as ``clock-tree-2.1``.
+* The four spare flops that the change takes get their ``RESET_B``, and
+  the spare multiplexers their tied inputs, from SRAM tie-high nets 250 to
+  530 um away, which also hold ``A_BM`` and ``A_DLY``. No noise check has
+  read these nets. A low glitch on the reset of a synchronizer flop of
+  ``line_writing`` shows a line as not being written, and the clock stop
+  acknowledge can then rise with the line still in its bank, the failure
+  of design review T1.
 * Hold at the fast corner is 0.033 ns on six SRAM write-data pins of slice 2,
   under the flow's margin of 0.05 ns, since no spare in reach could be taken
   without breaking the spare pitch (design review T4). The worst pin of 2.0,
@@ -103,4 +121,7 @@ in ``build/metal/`` and runs the sign-off command with
 ``signoff/slvsec_tx-metal-140.toml`` and ``signoff/slvsec_tx-metal.toml``,
 then the project's own checks. ``make handoff`` builds 2.1's views, with the
 constraints, timing reports and stop and restart run of each grade, and
-``make handoff-2.0`` builds 2.0's at its commit.
+``make handoff-2.0`` builds 2.0's at its commit. ``make release-2.1`` and
+``make handoff-2.1`` build release 2.1 and its views again from commit
+08dc3b1 in a worktree, to the DEF that its sign-off judged (sha256
+2626c534, run 026).

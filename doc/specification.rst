@@ -51,6 +51,8 @@ reads version 0x05. The change uses ten spare cells and moves the worst SRAM
 write-data holds of 2.0 (section 7.3). Release 2.0 was built again from RTL
 on the outline, pins, pin order and keep-out of release 1.3 for the second
 speed grade, and the earlier releases are described in section 13.
+Derivative 1K, release 1K-1.0, holds the buffer in three 1024x32 SRAMs on an
+outline of its own at 2.3 Gb/s only, and is described in section 14.
 
 2 Clocks, modes and corners
 ===========================
@@ -1388,6 +1390,12 @@ Clock         Skew, slow   Skew, fast   Insertion, ``func``, slow    Insertion, 
 ``pix_clk``   0.364 ns     0.152 ns     1.540 ns                     1.930 ns
 ``ring_clk``  0.040 ns     0.020 ns     1.207 ns                     1.928 ns
 ============  ===========  ===========  ===========================  ============================
+
+The project's clock tree check reads sign-off's own extraction from run 026
+on, and on it the same layout has 0.636 ns of ``lnk_clk`` skew at the slow
+corner, from ``B_CLK`` of ``u_bank0_slice2`` at 1.395 ns to
+``capture_bank1_slice2[11]`` at 2.031 ns, over the limit. The layout is
+frozen, and the miss is listed (slvsec_tx Release 2.1 Notes, section 4).
 
 The clock pin of each spare flop (section 7.3) is on the ungated root clock of
 its cluster's domain, behind the root mux. A cluster of the cover takes the
@@ -2873,3 +2881,483 @@ looks inside the SRAM, which is the kit's. Equivalence is proved with
 ``scan_en`` and ``scan_mode`` at 0, and the scan outputs are not compared. The
 fast-corner hold of 0.079 ns, on an SRAM read address input, is the thinnest
 margin of the 1.0 layout.
+
+14 Derivative 1K
+================
+
+Derivative 1K, released as 1K-1.0, is release 2.1's function with the line
+buffer in three ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` two-port SRAMs in place
+of six ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Its ports, registers, ``ID``
+(0x5EC00508), packets and port budgets are those of release 2.1, and it runs
+at the 2.3 Gb/s grade only (section 14.2). It has an outline of its own at the
+utilization and aspect ratio of section 7.1, with the pins of release 1.0
+scaled to its edges. Sections 1 to 13 hold for the derivative wherever this
+section does not say otherwise.
+
+The design file ``design-1k.json`` chooses the derivative. Its file list takes
+``rtl/1k/sram_2p_1024x32.sv`` and ``rtl/1k/line_buffer.sv`` in place of
+release 2.1's SRAM wrapper and buffer, and every other RTL file of release
+2.1 as it is, while release 2.1's build reads ``design.json`` unchanged. The
+RTL froze at commit 2702cc1. ``make 1k-gds`` builds the layout into
+``build/flow-1k/`` with ``flow/floorplan_1k.tcl`` and the settings of
+``flow/settings_1k.tcl``, and ``signoff/slvsec_tx-1k.toml`` judges it. The
+differences from release 2.1 are given in the following table.
+
+==============================  ==============================  ==================================
+Item                            Release 2.1                     Derivative 1K
+==============================  ==============================  ==================================
+SRAMs                           6 x 512x32, 150,650 um2 each    3 x 1024x32, 264,167 um2 each
+SRAM area                       903,901 um2                     792,502 um2
+Capture registers               192, one set a bank             96, one set for both banks
+Speed grades                    2.3 Gb/s and 2.8 Gb/s           2.3 Gb/s
+Die                             1,320.00 x 2,101.68 um          1,267.20 x 2,018.52 um
+Signal pins                     release 1.0's places            release 1.0's, scaled to the die
+Functional registers            3,849, 3,845 on the chains      3,750, all on the chains
+==============================  ==============================  ==================================
+
+14.1 Memory map
+---------------
+
+Slice k of the buffer (``u_buffer.u_slice<k>.u_sram``, k = 0 to 2) holds bits
+[32k+31:32k] of the 96-bit word of both banks. Word a of bank b is row
+512b + a, so the bank is the top address bit and the word address a of
+section 4.3 (the column group g, or 511 - g when mirrored) the nine bits
+below it. The bank bit is taken from the one-hot bank enables of the write
+unit and of the read controller, which never enable both banks. The map is
+given in the following table.
+
+===================  =============================================  ======================================
+Item                 Release 2.1                                    Derivative 1K
+===================  =============================================  ======================================
+SRAMs of slice k     ``u_bank0_slice<k>``, ``u_bank1_slice<k>``     ``u_slice<k>``
+Bank b, word a       row a of ``u_bank<b>_slice<k>``                row 512b + a of ``u_slice<k>``
+``A_ADDR``           a                                              {b, a}, b from the write enables
+``B_ADDR``           a                                              {b, a}, b from the read enables
+Capture registers    ``capture_bank<b>_slice<k>``, 192              ``capture_slice<k>``, 96
+===================  =============================================  ======================================
+
+Port A writes bank w on ``pix_clk`` and port B reads bank r on ``lnk_clk``.
+Both ports of one SRAM can work in the same cycle, and then always on rows of
+different banks, because the write side never writes a bank that holds a
+committed line not yet sent (section 4.3). The kit's SRAM model has no
+collision behaviour for a read and a write of one row in the same cycle, and
+the map never makes one, since the two banks never share a row. The wrapper
+ties ``A_DLY`` and ``B_DLY`` to 1, holds ``A_BM`` at all ones and parks the
+BIST pins, as release 2.1's does.
+
+One set of capture registers takes ``B_DOUT`` of each SRAM, with no logic in
+between, and both capture outputs of the buffer carry its word. The bank
+select of the pack stage (section 4.4) therefore picks the same word from
+either output, and its three copies ``u_lnk_datapath.u_read.slice_bank[2:0]``
+are left unread and are not in the netlist.
+
+The fold equivalence (``make fold-equivalence-1k``) compares the derivative's
+RTL with release 2.1's at its commit (08dc3b1) register by register, each
+1024x32 taken as two 512x32 banks split by its top address bit. Equality
+register by register cannot hold for the capture registers and the pack
+stage (design review D3), so these are listed as intended differences with
+their reasons in ``checks/fold_differences_1k.toml``. Its outcome is given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Points
+     - Count
+   * - Compare points
+     - 13,043
+   * - Equal
+     - 12,935
+   * - Listed differences, in all
+     - 108
+   * - Pack register data, whose bank select picks from one capture set
+       (``bank_select``)
+     - 96
+   * - Bank 0 enables of ports A and B with both write or both read
+       enables high, which neither controller drives (``one_write_bank``,
+       ``one_read_bank``)
+     - 12
+   * - Undecided
+     - 0
+   * - Registers of the derivative alone (``capture_slice<k>``)
+     - 96
+   * - Registers of release 2.1 alone (``capture_bank<b>_slice<k>``, 192,
+       and ``slice_bank[2:0]``, 3)
+     - 195
+
+The fold's self-test fails on each of five planted edits. The unit testbench
+of the buffer (``tests/unit/line_buffer_1k_tb.sv``) writes and reads both
+banks' boundary rows, reads one bank over a write of the other at the same
+offset, and cuts writes with a clear, with ``lnk_clk`` at 8.6957, 20, 400 and
+1 ns against ``pix_clk`` at 10 ns. Its ``write_edge`` check drives the writes
+as the write unit's registers launch them and reads every row a quarter
+period after each edge, so that a slice written on the wrong edge of
+``pix_clk`` fails it. The write unit's testbench runs on the
+derivative's buffer too.
+
+14.2 Speed grade
+----------------
+
+The 1024x32's clock to ``B_DOUT`` at the slow corner is 7.41 to 7.71 ns over
+its Liberty's range of load and ``B_CLK`` slew, more than the 7.143 ns period
+of 2.8 Gb/s before any derate, setup or uncertainty. The derivative is
+therefore built and signed off at 2.3 Gb/s alone, with ``lnk_clk`` at
+8.6957 ns and 0.261 ns of setup uncertainty, which its design file and
+sign-off configuration fix. The budget of its read path is derived below from
+the Liberty delay at the ``B_CLK`` slew of about 0.05 ns that the tree gives
+and the output loads of the layout, under 12 fF.
+
+=======================================================  ==========
+Item                                                     ns
+=======================================================  ==========
+``lnk_clk`` period                                       8.696
+Setup uncertainty                                        -0.261
+Clock to ``B_DOUT``, 7.44 to 7.46 ns, with 5% derate     -7.82
+Capture register setup (``sg13g2_sdfrbpq_1``)            -0.32
+Left at equal clock arrival                              +0.29
+=======================================================  ==========
+
+The SRAM is read on every cycle of a packet, so no pipeline stage fits
+between it and its capture registers (design review D4). The margin is set
+by the read clock's lead over the capture registers, by the capture
+register's load and place, and by the ``B_CLK`` slew. At the trial
+floorplan's clock trees slice 1's ``B_CLK`` had a slew of 0.224 ns behind a
+642 um wire, which raised its Liberty delay to 7.53 ns. The read clocks lead
+by 0.45 ns (section 14.6), and sign-off gives the read path 0.478 ns of setup
+at the slow corner (run 026), against an aim of 0.17 ns, 2% of the period.
+
+A derivative at 2.8 Gb/s would need a faster read path. Release 2.0's
+512x32 read path, with 6.58 ns of clock to ``B_DOUT`` and 0.595 ns of lead,
+has 0.088 ns at 140 MHz (run 024), and the 1024x32's fastest 7.41 ns would
+take about 0.87 ns more with the derate, leaving about -0.8 ns. To keep the
+0.14 ns aim of section 10.5 with a setup of up to 0.35 ns and the 0.45 ns of
+lead that sign-off's extraction leaves within the skew limit, the clock to
+``B_DOUT`` must be about 6.4 ns at most, which no 1024-word SRAM of the kit
+gives. A buffer of three SRAMs at 2.8 Gb/s would have to read each SRAM only
+every second cycle with two words an access, a 512x64 organization that the
+kit does not offer as one macro. That is a change of the read pipeline, not
+of the floorplan, and the 2.8 Gb/s grade stays with the six 512x32 of
+release 2.1.
+
+14.3 Outline
+------------
+
+The outline was fixed at the derivative's RTL freeze by the rule of section
+7.1, from the routed cells of a trial outline. The trial core was 1,242.72 um
+wide, sized from release 2.1's routed cells less the capture registers that
+the derivative drops (an estimate of 472,000 um2), and it routed with
+480,065 um2 of cells, 52.3%. The core width is derived in the following
+table.
+
+=========================================  ==================
+Item                                       Value
+=========================================  ==================
+Routed standard cells, trial outline       480,065 um2
+SRAM, 3 x 685.49 x 385.37 um               792,502 um2
+Core outside the keep-out, at 52%          2,447,244 um2
+Keep-out inside the core, 201.12 x 200.34  40,292 um2
+Core, 1.6 W^2                              2,487,536 um2
+Core width W                               1,246.9 um
+=========================================  ==================
+
+The keep-out's side is a sixth of the die's width, 211.2 um, less the margin
+on each axis. The width is set to 1,247.2 um in ``flow/settings_1k.tcl``
+(commit 494d1c6), and the layout snaps the core to whole sites and rows and
+the margins to 10.08 um and 11.34 um, as in section 7.1. The outline as built
+is given in the following table.
+
+=========================================  =============================================
+Item                                       Value
+=========================================  =============================================
+Core                                       1,247.04 x 1,995.84 um, 2,598 sites by 528 rows
+Core origin                                (10.08, 11.34) um
+Die                                        1,267.20 x 2,018.52 um, 2,557,868.5 um2
+Keep-out                                   (1,056.00, 1,806.84) um to the die's corner,
+                                           211.2 x 211.7 um
+Keep-out inside the core                   201.12 x 200.34 um, 40,292 um2
+Core less keep-out                         2,448,600 um2
+=========================================  =============================================
+
+The die is 7.8% smaller than release 2.1's 2,774,217.6 um2. The final layout
+holds 483,189 um2 of cells by the count of section 7.1, so its utilization is
+52.1% with the SRAMs. The floorplan check fails outside 51.5% to 52.5% and
+off an aspect ratio of 1.6, and from the freeze ``signoff/slvsec_tx-1k.toml``
+holds the die area to 2,557,750 to 2,558,000 um2 as a goal of sign-off
+(design review D2). Sign-off's own utilization, over the whole core, is
+51.3% (run 026). Placement spreads the cells at a target density of 0.50,
+where release 2.1 places at 0.55, because at 0.55 the framer's CRC logic
+east of channel 0 overflowed six vertical gcell edges of the global route
+by one track each (``place_density`` in ``flow/settings_1k.tcl``).
+
+14.4 Placement of the SRAMs and regions
+---------------------------------------
+
+Every signal pin of the 1024x32 lies on Metal2 along one long edge, ``A_DIN``
+from 11.9 to 673.4 um and ``B_DOUT`` from 2.2 to 683.0 um, interleaved bit by
+bit. Three SRAMs standing on their short edges would need 2,056 um against a
+core 1,996 um high (design review D1). The SRAMs therefore lie with their long
+edges east to west, in one column 140 um from the west edge of the core, and
+the pin edge of each faces a channel. Slices 0 and 1 form a facing pair on
+channel 0, and slice 2 faces a channel of its own below it. The column is
+given in the following table from south to north, with the heights in um.
+
+===========  ======================  ==========================  ======  =========================================
+Item         Orientation             y (um)                      Height  Contents
+===========  ======================  ==========================  ======  =========================================
+Slice 0      MX (FS), pins up        279.72 to 665.09            385.4   bits [31:0] of both banks
+Channel 0                            665.09 to 786.43            121.3   ``u_write_unit.sram_data[63:0]``,
+                                                                         ``capture_slice0``, ``capture_slice1``
+Slice 1      R0 (N), pins down       786.43 to 1,171.80          385.4   bits [63:32]
+Gap                                  1,171.80 to 1,232.28        60.5    no region; trees, repairs and 35 cells
+                                                                         of the write unit's pointer logic
+Channel 2                            1,232.28 to 1,353.43        121.2   ``sram_data[95:64]``, ``capture_slice2``
+Slice 2      R0 (N), pins down       1,353.43 to 1,738.80        385.4   bits [95:64]
+===========  ======================  ==========================  ======  =========================================
+
+The column spans x = 150.24 to 835.73 um and is centred in the core. The
+regions follow the data flow as in section 7.2, and are given in the
+following table.
+
+=====================  ==========================================  =========================================
+Region                 Contents                                    How it is held
+=====================  ==========================================  =========================================
+West strip, 140 um     pixel input registers, write unit without   placement region of the write unit
+                       its write-data registers
+Channel 0, channel 2   each slice's write-data registers and       one placement region a channel, with
+                       capture registers                           the logic that feeds only them
+Gap                    left to clock and repair buffers            soft placement blockage, which the
+                                                                   legalizer may still fill
+East region            read controller, packer, framer, lanes      free, and a placement blockage one halo
+                       along the east edge                         (5 um) wide along the column's east edge
+South strip            ring node, clock and reset control,         free
+                       test control
+=====================  ==========================================  =========================================
+
+Unlike release 2.1, each channel holds its slices' write-data registers
+beside their capture registers at the SRAM pins. Write data enters the
+channels from the write unit in the west strip, and captured data leaves them
+to the east, into the read pipeline. The rows of the channels and the gap run
+on past the column's east edge, and on the first frozen layout the legalizer
+left three read address registers partly inside the column's span. The
+placement blockage along that edge keeps the east region's cells out of it.
+
+The keep-out sits in the north-east corner and blocks cells, wiring and the
+grid on every layer up to TopMetal1. Every signal pin keeps release 1.0's edge,
+layer and order, at its place in release 1.0 scaled by 1,267.20 / 1,320.00 =
+0.9600 in x and 2,018.52 / 2,101.68 = 0.9604 in y and snapped to the track
+grid, at most 0.21 um from the scaled place. The pin compare check holds the
+layout to the 1.0 table at the scaled places (``make pin-compare`` with
+``VARIANT=1k``), and takes the keep-out as the blockages at the die's
+north-east corner, so that the placement blockage along the column's east
+edge counts as no keep-out shape. It passes all of its 10 items on the final
+layout. The scaled places keep each pin's order and its share of its edge,
+but not its place against the column, so the south groups start at
+x = 825.1 um, below the column's east end.
+
+14.5 Spare cells and scan chains
+--------------------------------
+
+The spares follow the kinds, names, pitch and unit counts of section 7.3. The
+final layout holds 479 spares in 63 clusters (52 whole clusters and 11 lone
+flops), 416 gates and 63 flops, 1.66% of its 28,808 placed standard cells
+without the 230 tie cells. The worst distances from the project's spare check
+on the final layout are given in the following table.
+
+=========  ===================  ====================  ======
+Kind       Worst distance (um)  99th percentile (um)  Spares
+=========  ===================  ====================  ======
+``nand2``  218.4                202.6                 52
+``nor2``   216.5                201.8                 52
+``inv``    218.5                202.6                 52
+``xor2``   221.6                204.5                 52
+``mux2``   226.0                205.0                 52
+``aoi21``  215.9                201.1                 52
+``oai21``  218.5                202.6                 52
+``buf``    224.0                204.2                 52
+``flop``   223.9                204.4                 63
+=========  ===================  ====================  ======
+
+Every unit has at least 20 gates and 4 flops on its own clock within the
+pitch of its median, the SRAM channels, lane 2 and the ring the fewest with
+24 gates and 4 flops each. Each
+spare flop is clocked from its unit's root clock inside the tree's skew band
+(section 9).
+
+Each spare's inputs are held by the tie cells of its own cluster. Data and
+select inputs are tied low, and a spare flop's ``RESET_B`` is tied high by a
+tie-high cell of its cluster (``spare_tie_high_pins`` in the settings), so a
+whole cluster has three tie-low cells and one tie-high cell and a lone flop one
+of each. A change that takes a spare flop then finds an inactive reset beside
+it, where release 2.1 took its flops' resets from SRAM tie-high nets 250 to
+530 um away (slvsec_tx Release 2.1 Notes, section 4). The spare check's
+own-tie rule (``--own-ties``, which ``checks/floorplan-1k.toml`` asks for)
+fails on a spare input that a tie of another cluster or a net of the design
+holds, and on a spare tie net that reaches any other cell. It passes on the
+derivative and fails on the layout of release 2.1, whose four used spare
+flops sit on SRAM tie nets.
+
+Every one of the 3,750 functional registers lies on one of eight chains,
+seven of 469 flops and one of 467, the ``line_writing`` synchronizer and delay
+registers included, which release 2.1 carries on four spare flops off the
+chains (section 7.4). The 63 spare flops are on no chain, and no off-chain
+list is needed. Scan shift and scan capture run on the final netlist.
+
+14.6 Power grid and clock trees
+-------------------------------
+
+The grid is that of section 8 on the derivative's outline: Metal1 rails,
+TopMetal1 straps as the supply pins (16 of ``VDD`` and 17 of ``VSS``, 75.6 um
+apart for each net), Metal5 straps over the SRAMs only and nothing on
+TopMetal2. The five straps in the keep-out's column end at y = 1,805.2 um,
+below it.
+
+The trees are built as in section 9. The read clocks lead the latest
+``lnk_clk`` register by 0.45 ns and the capture registers are set 0.35 ns
+behind them (``sram_read_lead`` and ``capture_lead`` in
+``flow/settings_1k.tcl``), 0.15 ns less lead than release 2.1's 0.595 ns. On
+the first frozen layout (DEF sha256 bd8149f5) the project's clock tree check
+read 0.645 ns of ``lnk_clk`` skew on sign-off's extraction, against 0.585 ns
+on the flow's, since sign-off's extraction reads the long clock wires slower.
+With the smaller lead the final layout has 0.487 ns of ``lnk_clk`` skew at
+the slow corner on sign-off's extraction. The ECO stage keeps 0.08 ns of hold
+margin, where release 2.1 kept 0.05 ns, because the read address and write
+data held by only 0.056 ns and 0.064 ns at the fast corner on sign-off's
+wires of the first frozen layout. On the final layout they hold by 0.127 ns
+(``B_ADDR``) and 0.110 ns (``A_DIN``) (run 026).
+
+14.7 Results
+------------
+
+The results of the derivative are collected below, all of run 026 unless
+another source is named. Timing is sign-off's, with extracted parasitics and
+5% OCV, on the final layout (DEF sha256 89f82ca7feda347c) at 2.3 Gb/s. The
+worst slack of each scene is given in the following table in ns, with the
+output ports apart.
+
+============  ======  ======  ============  ===========
+Scene         Setup   Hold    Output setup  Output hold
+============  ======  ======  ============  ===========
+func slow     0.478   0.283   1.429         1.814
+func typ      2.418   0.186   2.509         1.112
+func fast     2.843   0.110   3.108         0.666
+shift slow    20.157  0.283   18.771        2.462
+shift fast    21.785  0.111   21.168        0.997
+============  ======  ======  ============  ===========
+
+The worst setup path runs from ``B_DOUT[31]`` of ``u_slice0`` into
+``capture_slice0[31]``, and the worst hold path from
+``u_write_unit.sram_data[86]`` into ``A_DIN[22]`` of ``u_slice2`` at the fast
+corner. The other figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 17 32 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Die area
+     - 2,557,750 to 2,558,000 um2
+     - 2,557,869 um2
+     - run 026, sign-off goal
+   * - Utilization (section 7.1)
+     - 51.5% to 52.5%
+     - 52.1%, cells 483,189 um2 and SRAMs 792,502 um2
+     - floorplan check
+   * - Global route overflow
+     - none
+     - 0 tracks in the global route and in the ECO stage's incremental
+       route
+     - flow's global route and ECO stage
+   * - Placed standard cells
+     - none
+     - 28,808 without fill, 483,189 um2
+     - run 026, sign-off
+   * - Functional registers
+     - none
+     - 3,750, on eight chains of 467 to 469 flops
+     - run 026, floorplan check
+   * - Recovery, slow corner
+     - >= 0 ns
+     - ``lnk_clk`` 5.024 ns, ``pix_clk`` 8.588 ns, ``ring_clk`` 36.765 ns
+     - run 026, sign-off
+   * - Removal, fast corner
+     - >= 0 ns
+     - ``lnk_clk`` 0.438 ns, ``pix_clk`` 0.317 ns, ``ring_clk`` 0.491 ns
+     - run 026, sign-off
+   * - Clock skew, ``lnk_clk``, slow corner
+     - <= 0.6 ns
+     - 0.487 ns on sign-off's extraction
+     - clock tree check
+   * - Insertion delay
+     - <= 2.7 ns
+     - 2.188 ns at most (``scan_clk`` in ``shift``, slow corner)
+     - run 026, sign-off
+   * - Power, workload, typical corner
+     - none
+     - 51.1 mW, of which the SRAMs 19.5 mW (release 2.1: 40.7 and
+       7.7 mW)
+     - run 026, sign-off, ``+test=workload``
+   * - Static IR drop, fed along the straps
+     - <= 3%
+     - 0.070%
+     - run 026, sign-off
+   * - Testbench on the RTL
+     - every run passes
+     - 12 runs, latency 9, drain 534, restart 3 (4 with a late release),
+       stop drain 534, stop acknowledge 542, idle acknowledge 3
+     - run 026, sign-off
+   * - Gate simulation
+     - every run passes
+     - 12 runs on the synthesized and on the final netlist, each from
+       three random states and from all ones
+     - run 026, sign-off
+   * - Coverage of lines and branches
+     - 90%
+     - 99.6% and 98.8%
+     - run 026, sign-off
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 28 of 30 and 18 of 20
+     - run 026, sign-off
+   * - Unit testbenches
+     - every run passes
+     - 30 of 30 runs, among them the buffer at 4 clock ratios and the write
+       unit on the derivative's buffer. Each of nine planted RTL edits fails
+       the buffer's testbench
+     - ``make test``
+   * - Stop at a commit, reset orders, stop cases
+     - as release 2.1
+     - 12 of 12 (drain 534, acknowledge 542 with a line in flight, 3
+       idle), 4 of 4 with 10 cases each, 32 of 32
+     - ``make own-checks-1k``
+   * - Stop, restart and reset events
+     - >= 40 in 50,000 cycles
+     - 48 in 23,294 ``lnk_clk`` cycles, no fault, restart 3
+     - ``+test=stop_restart``
+   * - Fold equivalence against release 2.1
+     - every point equal or listed
+     - 12,935 equal, 108 listed, 0 undecided (section 14.1)
+     - ``make fold-equivalence-1k``
+   * - Spares
+     - 1.0% to 2.0%, pitch 250 um
+     - 479 (1.66%), worst distance 226.0 um (``mux2``), own ties
+     - spare check
+   * - Sign-off verdict, equivalence, DRC and LVS
+     - pass
+     - SIGNOFF PASS with 29 checks passed. Final netlist proved equal to
+       the synthesized one, and that to the RTL except 32 of 12,368
+       compare points of the CRC-32 register, which rest on random runs.
+       No DRC marker, LVS clean
+     - run 026, sign-off
+
+The mutants that survive sign-off's draw are 8, 95 and 104, which survive
+release 2.1's draw as well (``make mutant-proof`` and design review M3 and
+M4), and 22, which inverts slice 1's write clock at ``A_CLK``. Mutant 22 is
+new with the derivative's wrapper. It writes slice 1 on the falling edge of
+``pix_clk``, a change of timing alone at the SRAM's ports that the locked
+testbench cannot see. The ``write_edge`` check of the buffer's unit
+testbench finds 1,024 faults in 4,096 compares on it and none on the RTL,
+and ``make mutant-catch`` runs that check on the mutant.

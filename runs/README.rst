@@ -46,6 +46,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 023    release 1.3 at 140 MHz        timing        -0.23   -18.5  0.30   \-        \-     495,712
 024    release 2.0 at 140 MHz        sign-off      0.09    0      0.12   0         0      497,499
 025    release 2.1 metal change      sign-off      0.09    0      0.19   0         0      497,499
+026    derivative 1K at 115 MHz      sign-off      0.48    0      0.28   0         0      483,189
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 023 and 024 give ``lnk_clk`` at 140 MHz; run 024's layout gives

@@ -33,6 +33,26 @@ slvsec_tx-140,setup_slack_ns,0.088049
 slvsec_tx-140,synth_cells,23267
 slvsec_tx-140,timed_endpoints,17005
 slvsec_tx-140,wire_length_um,1.77626e+06
+slvsec_tx-1k,bench_drain_cycles,534
+slvsec_tx-1k,bench_invert_cycles,16
+slvsec_tx-1k,bench_latency_cycles,9
+slvsec_tx-1k,bench_restart_cycles,3
+slvsec_tx-1k,bench_stop_ack_cycles,542
+slvsec_tx-1k,bench_stop_ack_idle_cycles,3
+slvsec_tx-1k,bench_stop_drain_cycles,534
+slvsec_tx-1k,cell_area_um2,483189
+slvsec_tx-1k,core_area_um2,2.48889e+06
+slvsec_tx-1k,die_area_um2,2.55787e+06
+slvsec_tx-1k,excepted_endpoints,437
+slvsec_tx-1k,exceptions,60
+slvsec_tx-1k,hold_slack_ns,0.110484
+slvsec_tx-1k,max_delays_ns,78.1957
+slvsec_tx-1k,period_ns,8.6957
+slvsec_tx-1k,power_mw,51.0825
+slvsec_tx-1k,setup_slack_ns,0.478282
+slvsec_tx-1k,synth_cells,23008
+slvsec_tx-1k,timed_endpoints,16310
+slvsec_tx-1k,wire_length_um,1.64848e+06
 slvsec_tx-lane_invert,bench_drain_cycles,534
 slvsec_tx-lane_invert,bench_invert_cycles,16
 slvsec_tx-lane_invert,bench_latency_cycles,9
