@@ -125,9 +125,10 @@ placed_1k=build/flow-1k/place/slvsec_tx.def
     step size-1k python3 checks/size_check.py build/flow-1k/synth/slvsec_tx.v
     step equivalence-1k make 1k-equivalence THREADS="$THREADS"
     step early-1k signoff run signoff/slvsec_tx-1k.toml --early "$placed_1k" -j "$THREADS" --out build/signoff_early_1k
-    step floorplan-1k python3 checks/floorplan_check.py --def "$placed_1k" "${lefs_1k[@]}" --targets checks/floorplan-1k.toml
+    step floorplan-1k python3 checks/floorplan_check.py --def "$placed_1k" "${lefs_1k[@]}" --targets checks/floorplan-1k.toml \
+        --placed
     step floorplan-1k-bad-input python3 checks/floorplan_selftest.py --def "$placed_1k" "${lefs_1k[@]}" \
-        --targets checks/floorplan-1k.toml
+        --targets checks/floorplan-1k.toml --placed --damages 1k
     step pin-compare-1k python3 checks/pin_compare.py --def "$placed_1k" --reference checks/pins_1_0.csv --scaled
     step scan-shift-1k make 1k-scan-shift THREADS="$THREADS"
 } &

@@ -108,10 +108,15 @@ def check_outline(design, macros, targets, report):
         max(0.0, min(core[3], keepout[3]) - max(core[1], keepout[1]))
     free = core_width * core_height - keepout_in_core
     utilization = 100.0 * (cell_area + macro_area) / free
+    # A placed layout lacks the clock trees and the later repairs, and is
+    # held to the band that the targets give for placement, where they do
     limits = targets["utilization"]
-    report.check(limits["min_pct"] <= utilization <= limits["max_pct"],
-                 "utilization (cells and SRAMs over core less keep-out)",
-                 f"{utilization:.1f}% in [{limits['min_pct']}, {limits['max_pct']}] "
+    low, high, stage = limits["min_pct"], limits["max_pct"], ""
+    if targets.get("placed_stage") and "placed_min_pct" in limits:
+        low, high, stage = limits["placed_min_pct"], limits["placed_max_pct"], " at placement"
+    report.check(low <= utilization <= high,
+                 f"utilization{stage} (cells and SRAMs over core less keep-out)",
+                 f"{utilization:.1f}% in [{low}, {high}] "
                  f"(cells {cell_area:.0f} um2, SRAM {macro_area:.0f} um2)")
     return die, core, keepout
 
@@ -556,10 +561,12 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--no-chains", action="store_true")
     parser.add_argument("--off-chain", help="functional spare flops that a metal change leaves off the chains")
+    parser.add_argument("--placed", action="store_true", help="the layout is placed, before its clock trees")
     args = parser.parse_args()
 
     with open(args.targets, "rb") as handle:
         targets = tomllib.load(handle)
+    targets["placed_stage"] = args.placed
     off_chain = []
     if args.off_chain:
         with open(args.off_chain, "rb") as handle:

@@ -46,7 +46,7 @@ DAMAGES = {
         ("slice 2 capture register moved east of the column",
          r"(- u_buffer\.capture_slice2\\\[9\\\]\S* \S+ (?:\+ SOURCE \S+ )?\+ PLACED \( )\d+", r"\g<1>900000",
          False, "capture registers in their slice's channel"),
-        ("every fill_2 cell swapped for a tie cell", r"( - \S+ )sg13g2_fill_2( )", r"\1sg13g2_tielo\2", True,
+        ("every inv_1 swapped for an inv_16", r"( - \S+ )sg13g2_inv_1( )", r"\1sg13g2_inv_16\2", True,
          "utilization"),
     ],
 }
@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--targets", required=True)
     parser.add_argument("--damages", choices=sorted(DAMAGES), default="2.1", help="set of damages for the layout")
+    parser.add_argument("--placed", action="store_true", help="the layout is placed, before its clock trees")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -65,6 +66,8 @@ def main():
 
     def failures(def_file):
         command = [sys.executable, str(check), "--def", def_file, "--targets", args.targets]
+        if args.placed:
+            command.append("--placed")
         for lef in args.lef:
             command += ["--lef", lef]
         result = subprocess.run(command, capture_output=True, text=True)
