@@ -5,7 +5,8 @@ slvsec_tx Release 1K-1.0 Notes
 1 Release
 =========
 
-Release 1K-1.0 is derivative 1K of slvsec_tx: release 2.1's function with the
+Release 1K-1.0 is derivative 1K of slvsec_tx at commit ``cc57063``: release
+2.1's function with the
 line buffer in three ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` two-port SRAMs in
 place of six ``RM_IHPSG13_2P_512x32_c2_bm_bist``, on an outline of its own, at
 the 2.3 Gb/s grade only. Its ports, registers, ``ID`` (0x5EC00508), packets,
