@@ -13,7 +13,9 @@ against the clock that it supplies. An edge numbered n after a reset is the n-th
 rising edge of that domain's clock after the reset input rises. A reset that
 rises within the setup time of edge 1 can be taken one edge later, which moves
 every edge number of section 7 by one. The parameter ``LANES`` is 8 unless
-stated.
+stated. Derivative 1K, whose line buffer is held in three 1024x32 SRAMs,
+shows the same ports, registers, ``ID`` and behaviour at the 2.3 Gb/s grade,
+and everything here holds for it at that grade.
 
 2 Ports
 =======
