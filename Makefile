@@ -72,11 +72,11 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC   := $(SDC)
 export FLOW_SHIFT_SDC := $(SHIFT)
 
-# Sign-off's extraction folder for the ECO stage, empty for the flow's own
-ECO_PARASITICS ?=
-export FLOW_ECO_PARASITICS := $(ECO_PARASITICS)
+# The ECO and trim stages read sign-off's own extraction of the stage
+# before them, which its configuration of the variant makes
+EXTRACTION_CONFIG := signoff/$(DESIGN)$(if $(VARIANT),-$(VARIANT),-140).toml
 
-.PHONY: all synth floorplan place cts grt route eco gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route eco trim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # The released layout: release 2.1, the metal change of eco/metal.mk on
@@ -122,9 +122,13 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/grt.tcl $(SETTINGS))
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/route.tcl $(SETTINGS))
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(wildcard $(ECO_PARASITICS)/*.spef))
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/extraction/%/inputs.sha: $(BUILD)/%/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/$*/$(DESIGN).def $(EXTRACTION_CONFIG) signoff/$(DESIGN).design.toml)
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(BUILD)/extraction/route/extraction.done FORCE
+	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(call parasitics,route))
+$(BUILD)/trim/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/extraction/eco/extraction.done FORCE
+	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(call parasitics,eco))
+$(BUILD)/final/inputs.sha: $(BUILD)/trim/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py $(SETTINGS))
 
 # ----------------------------------------------------------------------
@@ -166,10 +170,31 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
 	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
 
+# Sign-off reads a stage's DEF as its final layout from a folder of links
+$(BUILD)/extraction/%/extraction.done: $(BUILD)/extraction/%/inputs.sha
+	rm -rf $(@D)/layout $@
+	mkdir -p $(@D)/layout/final $(@D)/layout/synth
+	ln -s $(abspath $(BUILD)/$*/$(DESIGN).def) $(@D)/layout/final/$(DESIGN).def
+	ln -s $(abspath $(BUILD)/synth/$(DESIGN).v) $(@D)/layout/synth/$(DESIGN).v
+	signoff run $(EXTRACTION_CONFIG) --only parasitics -D flow=$(@D)/layout --out $(@D)/signoff \
+	    -j $(FLOW_THREADS) > $(@D)/extraction.log 2>&1 || { tail -5 $(@D)/extraction.log; exit 1; }
+	touch $@
+
+# kept, since a deleted stamp would run the extraction again
+.PRECIOUS: $(BUILD)/extraction/%/inputs.sha $(BUILD)/extraction/%/extraction.done
+
+parasitics = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/extraction/$(1)/signoff/parasitics/$(corner).spef)
+
+ECO_RUN = FLOW_ECO_FROM=$(1) FLOW_ECO_STAGE=$(2) FLOW_ECO_PARASITICS=$(abspath $(BUILD)/extraction/$(1)/signoff/parasitics) \
+          $(LAYOUT) flow/eco.tcl > $(BUILD)/$(2)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(2)/$(2).log; exit 1; }
+
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	$(LAYOUT) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
-	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	$(call ECO_RUN,route,eco)
 	cat $(BUILD)/eco/summary.rpt
+
+$(BUILD)/trim/$(DESIGN).odb: $(BUILD)/trim/inputs.sha
+	$(call ECO_RUN,eco,trim)
+	cat $(BUILD)/trim/summary.rpt
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
@@ -196,6 +221,7 @@ cts:           $(BUILD)/cts/$(DESIGN).odb
 grt:           $(BUILD)/grt/$(DESIGN).odb
 route:         $(BUILD)/route/$(DESIGN).odb
 eco:           $(BUILD)/eco/$(DESIGN).odb
+trim:          $(BUILD)/trim/$(DESIGN).odb
 gds:           $(BUILD)/final/$(DESIGN).gds
 picture:       $(BUILD)/$(DESIGN).place.png
 route-picture: $(BUILD)/$(DESIGN).route.png

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set layout [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$build/final/$design.def"}]
-set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/eco/$design.spef"}]
+set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/trim/$design.spef"}]
 
 # The pix_clk period between the writing level's fall and the pointer's
 # move; a longer one is the check's own bad input

@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-read_stage route
+read_stage $eco_from
 set ::clock_tree_built 1
 read_scenes
 
-set reports $build/eco
+set reports $build/$eco_stage
 file mkdir $reports
 
 set_routing_layers -signal $signal_layers
@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # stage's own, one file for each corner
 set parasitics [expr {[info exists env(FLOW_ECO_PARASITICS)] ? $env(FLOW_ECO_PARASITICS) : ""}]
 if {$parasitics eq ""} {
-    read_spef $build/route/$design.spef
+    read_spef $build/$eco_from/$design.spef
 } else {
     foreach scene $scenes {
         set corner [lindex [split $scene _] 1]
@@ -82,7 +82,7 @@ proc find_violations {route_report} {
     return $found
 }
 
-set violations [find_violations $build/route/drc.rpt]
+set violations [find_violations $build/$eco_from/drc.rpt]
 
 # ----------------------------------------------------------------------
 # SRAM read clocks
@@ -154,6 +154,20 @@ proc pin_delay_buffers {iterm} {
 if {$trim_count > 0} {
     dict set violations sram_clocks "$trim_count read clock pins outside their window"
 }
+
+# Read clock delay buffers that the trim round sizes for the last few
+# picoseconds of setup
+set resizes {}
+if {[file exists $reports/resize.rpt]} {
+    foreach line [split [string trim [read [open $reports/resize.rpt]]] \n] {
+        if {$line ne ""} {
+            lappend resizes [lrange $line 0 1]
+        }
+    }
+}
+if {[llength $resizes] > 0} {
+    dict set violations sizes "[llength $resizes] read clock buffers to size"
+}
 set summary [open $reports/summary.rpt w]
 puts $summary "before"
 dict for {kind text} $violations {
@@ -166,8 +180,8 @@ puts [read [open $reports/summary.rpt]]
 if {[dict size $violations] == 0} {
     puts $summary "  nothing to repair"
     close $summary
-    write_stage eco
-    file copy -force $build/route/$design.spef $build/eco/$design.spef
+    write_stage $eco_stage
+    file copy -force $build/$eco_from/$design.spef $build/$eco_stage/$design.spef
     report_scenes $reports
     exit 0
 }
@@ -194,6 +208,28 @@ global_route -start_incremental
 foreach group $capture_groups {
     set steps [lindex $group 0]
     set names [lrange $group 1 end]
+    if {$steps < 0} {
+        set first [[$block findInst [lindex $names 0]] findITerm CLK]
+        for {set n 0} {$n < -$steps} {incr n} {
+            set output [$first getNet]
+            set driver ""
+            foreach iterm [$output getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set input [[$driver findITerm A] getNet]
+            foreach name $names {
+                set iterm [[$block findInst $name] findITerm CLK]
+                $iterm disconnect
+                $iterm connect $input
+            }
+            $driver setDoNotTouch 0
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $output
+        }
+        continue
+    }
     set x 0.0
     set y 0.0
     foreach name $names {
@@ -227,6 +263,14 @@ foreach trim $clock_trims {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $output
     }
+}
+
+foreach resize $resizes {
+    lassign $resize name master
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+    $inst setDoNotTouch 1
 }
 
 # Buffering for the limits can cost setup, so slack is read again after it
@@ -343,11 +387,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # ----------------------------------------------------------------------
 
 # As in the route stage, the database goes out ahead of extraction
-write_stage eco
+write_stage $eco_stage
+restore_cut_resistances
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco/$design.spef
-read_spef $build/eco/$design.spef
+write_spef $build/$eco_stage/$design.spef
+read_spef $build/$eco_stage/$design.spef
 
 set remaining [find_violations $reports/drc.rpt]
 puts $summary "after"

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-read_stage eco
+read_stage trim
 
 set reports $build/final
 file mkdir $reports

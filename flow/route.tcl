@@ -42,6 +42,7 @@ check_antennas -report_file $reports/antenna.rpt
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches
 write_stage route
+restore_cut_resistances
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/route/$design.spef

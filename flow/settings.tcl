@@ -120,7 +120,7 @@ set spare_tie_fanout 8
 
 # Input pins of the spares that a tie-high cell of the cluster holds
 set spare_tie_high      sg13g2_tiehi
-set spare_tie_high_pins {}
+set spare_tie_high_pins {RESET_B}
 
 # Release trees of the reset nets, built by location before repair
 set reset_buffer     sg13g2_buf_8
@@ -191,6 +191,15 @@ set sram_clock_step    0.10
 set capture_lead       0.47
 set capture_clock_step 0.10
 
+# Delay of one step as measured on the routed wires, least and most: the
+# trim round judges each move at the worse end
+set capture_step_range {0.10 0.13}
+set read_step_range    {0.10 0.155}
+
+# Sizes a read clock's delay buffer may take in the trim round, a few
+# tens of picoseconds apart at an SRAM clock pin
+set sram_clock_fine_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
 # Limits of every domain at every corner
 set clock_skew_limit     0.6
 set clock_latency_limit  2.7
@@ -222,6 +231,12 @@ set route_iterations 64
 # ----------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------
+
+# Two rounds, each on sign-off's extraction of the stage before it: the
+# ECO stage on the routed layout, the trim stage on the ECO's, which sets
+# the read and capture clocks again after the ECO's own wires moved them
+set eco_from  [expr {[info exists env(FLOW_ECO_FROM)] ? $env(FLOW_ECO_FROM) : "route"}]
+set eco_stage [expr {[info exists env(FLOW_ECO_STAGE)] ? $env(FLOW_ECO_STAGE) : "eco"}]
 
 # The route stage extracts one set of wires for both corners, and sign-off
 # reads hold at the fast corner on minimum wires, 0.03 to 0.05 ns worse.
@@ -312,6 +327,25 @@ proc report_scenes {dir} {
     }
     close $file
     puts [read [open $dir/scenes.rpt]]
+}
+
+# The stage databases and the platform's RC script hold cut resistances
+# far below those of the technology LEF (Via1 at 2 and 0.002 ohm for 20),
+# so the LEF's own figures are set again before every extraction
+proc restore_cut_resistances {} {
+    global tech_lef
+    set tech [ord::get_db_tech]
+    set layer ""
+    set type ""
+    foreach line [split [read [set handle [open $tech_lef]]] \n] {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set type ""
+        } elseif {[regexp {^\s+TYPE\s+(\S+)\s*;} $line -> type]} {
+        } elseif {$type eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+        }
+    }
+    close $handle
 }
 
 proc write_stage {stage} {

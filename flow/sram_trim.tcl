@@ -3,26 +3,38 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-read_stage route
+read_stage $eco_from
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
-read_spef $build/route/$design.spef
 
-set reports $build/eco
+# Sign-off's extraction of the routed layout where the ECO stage has one
+set parasitics [expr {[info exists env(FLOW_ECO_PARASITICS)] ? $env(FLOW_ECO_PARASITICS) : ""}]
+if {$parasitics eq ""} {
+    read_spef $build/$eco_from/$design.spef
+} else {
+    set files [glob -nocomplain $parasitics/slow_*.spef]
+    if {[llength $files] != 1} {
+        error "expected one slow_*.spef in $parasitics, found [llength $files]"
+    }
+    read_spef [lindex $files 0]
+}
+
+set reports $build/$eco_stage
 file mkdir $reports
 set block [ord::get_db_block]
 
 # Registers of a clock, SRAMs aside, at their earliest or latest
-proc register_bound {clock reference} {
+proc register_bound {clock reference {excluded ""}} {
     set bound ""
     foreach pin [all_registers -clock_pins] {
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} {
             continue
         }
-        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {[[$inst getMaster] isBlock]} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [[ord::get_db_block] findInst $name]
+        if {[[$inst getMaster] isBlock] || ($excluded ne "" && [regexp $excluded $name])} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
@@ -54,6 +66,30 @@ proc pin_delay_buffers {iterm} {
         set net [[$driver findITerm A] getNet]
     }
 }
+
+# Delay buffers that an earlier round put ahead of a group, nearest first
+proc capture_delay_buffers {net} {
+    global capture_clock_buffer
+    set buffers {}
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match capture_clock_delay* [$driver getName]]
+                || [[$driver getMaster] getName] ne $capture_clock_buffer} {
+            return $buffers
+        }
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+file delete -force $reports/resize.rpt
+
+if {$eco_from eq "route"} {
 
 # Each read clock goes as early as the skew limit allows, the read lead
 # before the latest register, without stepping over it. Capture registers
@@ -119,9 +155,11 @@ foreach pin [all_registers -clock_pins] {
     }
     dict set groups $net [list [expr {max($most, $steps)}] [expr {max($latest, $arrival)}] [concat $names [list [$inst getName]]]]
 }
+# A group over the ceiling gives back the delay buffers of an earlier round
 foreach net [dict keys $groups] {
     lassign [dict get $groups $net] steps latest names
-    while {$steps > 0 && $latest + $steps * $capture_clock_step > $ceiling} {
+    set available [llength [capture_delay_buffers $net]]
+    while {$steps > -$available && $latest + $steps * [lindex $capture_step_range 1] > $ceiling} {
         incr steps -1
     }
     if {$steps == 0} {
@@ -130,6 +168,283 @@ foreach net [dict keys $groups] {
         dict set groups $net [list $steps $names]
     }
 }
+
+} else {
+
+# The trim round moves nothing that meets its limits. A capture group
+# later than the ceiling gives back a delay buffer where its setup allows,
+# and the earliest read clock steps later where its own captures allow,
+# so that skew holds; a capture group that misses setup then steps later
+# where the ceiling lets it. Steps are judged at the largest buffer delay.
+proc capture_groups {} {
+    global capture_pattern sram_key_pattern
+    set groups {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![regexp $capture_pattern $name]} {
+            continue
+        }
+        set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+        set arrival [get_property $pin arrival_max_rise]
+        set slack [get_property [get_pins $name/D] slack_max]
+        if {[dict exists $groups $net]} {
+            lassign [dict get $groups $net] key latest worst names
+            dict set groups $net [list $key [expr {max($latest, $arrival)}] [expr {min($worst, $slack)}] \
+                [concat $names [list $name]]]
+        } else {
+            dict set groups $net [list [regexp -inline $sram_key_pattern $name] $arrival $slack [list $name]]
+        }
+    }
+    return $groups
+}
+
+set read_clock {}
+set read_pin {}
+set read_steps {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/B_CLK]
+    if {[get_name [get_property $pin clocks]] ni $sram_clocks_after_tree} {
+        continue
+    }
+    set key [regexp -inline $sram_key_pattern [$inst getName]]
+    dict set read_clock $key [get_property $pin arrival_max_rise]
+    dict set read_pin $key [$inst getName]
+    dict set read_steps $key 0
+}
+set groups [capture_groups]
+set band_end [register_bound lnk_clk latest]
+set others [register_bound lnk_clk latest $capture_pattern]
+set steps {}
+dict for {net entry} $groups {
+    dict set steps $net 0
+}
+set read_arrival $read_clock
+
+# Worst cases of a group and a read clock after their steps: a group as
+# late and its slack as small as the measured buffer delays allow
+proc group_late {net} {
+    global groups steps capture_step_range
+    lassign $capture_step_range low high
+    set n [dict get $steps $net]
+    return [expr {[lindex [dict get $groups $net] 1] + $n * ($n >= 0 ? $high : $low)}]
+}
+
+proc group_slack {net} {
+    global groups steps read_steps capture_step_range read_step_range
+    lassign $capture_step_range low high
+    set n [dict get $steps $net]
+    set key [lindex [dict get $groups $net] 0]
+    return [expr {[lindex [dict get $groups $net] 2] + $n * ($n >= 0 ? $low : $high)
+                  - [dict get $read_steps $key] * [lindex $read_step_range 1]}]
+}
+
+proc read_ceiling {} {
+    global read_arrival read_steps read_step_range sram_read_lead
+    set earliest ""
+    dict for {key arrival} $read_arrival {
+        set moved [expr {$arrival + [dict get $read_steps $key] * [lindex $read_step_range 0]}]
+        if {$earliest eq "" || $moved < [lindex $earliest 1]} {
+            set earliest [list $key $moved]
+        }
+    }
+    return [list [lindex $earliest 0] [expr {[lindex $earliest 1] + $sram_read_lead}]]
+}
+
+# Skew: latest sinks against the earliest read clock
+for {set round 0} {$round < 4} {incr round} {
+    set unresolved {}
+    lassign [read_ceiling] earliest ceiling
+    set over 0
+    dict for {net entry} $groups {
+        if {[group_late $net] <= $ceiling} {
+            continue
+        }
+        set available [llength [capture_delay_buffers $net]]
+        if {[dict get $steps $net] > -$available} {
+            dict incr steps $net -1
+            if {[group_late $net] <= $ceiling && [group_slack $net] >= $eco_setup_margin} {
+                continue
+            }
+            dict incr steps $net
+        }
+        incr over
+        dict set unresolved $net [format "%.3f ns, slack %.3f ns" [group_late $net] [group_slack $net]]
+    }
+    if {$over == 0 && $others <= $ceiling} {
+        break
+    }
+    dict incr read_steps $earliest
+    set fits 1
+    dict for {net entry} $groups {
+        if {[lindex $entry 0] eq $earliest && [group_slack $net] < $eco_setup_margin} {
+            set fits 0
+        }
+    }
+    if {!$fits} {
+        dict incr read_steps $earliest -1
+        break
+    }
+}
+
+# Setup of capture groups under the ceiling. Where the worst-case step
+# would pass the ceiling, a delay buffer is tried in place and judged by
+# the arrival and slack that it gives, with a few picoseconds in hand.
+proc trial_step {net} {
+    global groups capture_clock_buffer
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set names [lindex [dict get $groups $net] 3]
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+        set box [[[$block findInst $name] findITerm CLK] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $names]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $names]}]
+    }
+    set buffer [insert_buffer -buffer_cell $capture_clock_buffer -load_pins [lmap name $names {sta::find_pin $name/CLK}] \
+        -location [list $x $y] -buffer_name capture_clock_trial -net_name capture_clock_trial]
+    set late ""
+    set slack ""
+    foreach name $names {
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        set pin_slack [get_property [get_pins $name/D] slack_max]
+        set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+        set slack [expr {$slack eq "" ? $pin_slack : min($slack, $pin_slack)}]
+    }
+    set output [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    foreach name $names {
+        set iterm [[$block findInst $name] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    return [list $late $slack]
+}
+
+set trial_margin 0.005
+lassign [read_ceiling] earliest ceiling
+dict for {net entry} $groups {
+    if {[group_slack $net] >= $eco_setup_margin} {
+        continue
+    }
+    dict incr steps $net
+    if {[group_late $net] <= $ceiling} {
+        continue
+    }
+    dict incr steps $net -1
+    if {[dict get $steps $net] == 0 && [dict get $read_steps [lindex $entry 0]] == 0} {
+        lassign [trial_step $net] late slack
+        if {$late <= $ceiling - $trial_margin && $slack >= $eco_setup_margin + $trial_margin} {
+            dict incr steps $net
+            continue
+        }
+    }
+    dict set unresolved $net [format "%.3f ns, slack %.3f ns, setup" [group_late $net] [group_slack $net]]
+}
+
+# Fine trim: where a slice still misses setup with no step planned, its
+# read clock's own delay buffer takes the size that leaves its captures
+# the most setup within the ceiling, judged on the routed wires
+set resizes {}
+dict for {key inst_name} $read_pin {
+    set planned [dict get $read_steps $key]
+    set worst ""
+    dict for {net entry} $groups {
+        if {[lindex $entry 0] ne $key} {
+            continue
+        }
+        if {[dict get $steps $net] != 0} {
+            set planned 1
+        }
+        set slack [lindex $entry 2]
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    }
+    if {$planned || $worst eq "" || $worst >= $eco_setup_margin} {
+        continue
+    }
+    set buffers [pin_delay_buffers [[$block findInst $inst_name] findITerm B_CLK]]
+    if {[llength $buffers] == 0} {
+        continue
+    }
+    set buffer [lindex $buffers 0]
+    set original [[$buffer getMaster] getName]
+    set best [list $original $worst]
+    $buffer setDoNotTouch 0
+    foreach master $sram_clock_fine_cells {
+        replace_cell [$buffer getName] $master
+        set arrival [get_property [get_pins $inst_name/B_CLK] arrival_max_rise]
+        set earliest $arrival
+        dict for {other arrival_other} $read_arrival {
+            if {$other ne $key} {
+                set earliest [expr {min($earliest, $arrival_other)}]
+            }
+        }
+        set fits [expr {$others <= $earliest + $sram_read_lead}]
+        set slack ""
+        dict for {net entry} $groups {
+            if {[group_late $net] > $earliest + $sram_read_lead} {
+                set fits 0
+            }
+            if {[lindex $entry 0] eq $key} {
+                foreach name [lindex $entry 3] {
+                    set pin_slack [get_property [get_pins $name/D] slack_max]
+                    set slack [expr {$slack eq "" ? $pin_slack : min($slack, $pin_slack)}]
+                }
+            }
+        }
+        if {$fits && $slack > [lindex $best 1]} {
+            set best [list $master $slack]
+        }
+    }
+    replace_cell [$buffer getName] $original
+    $buffer setDoNotTouch 1
+    if {[lindex $best 0] ne $original} {
+        lappend resizes [list [$buffer getName] [lindex $best 0] [lindex $best 1]]
+    }
+}
+set resize_file [open $reports/resize.rpt w]
+foreach resize $resizes {
+    puts $resize_file [format "%s %s %.3f" {*}$resize]
+}
+close $resize_file
+
+set clock_trims {}
+set trim_file [open $reports/sram_clocks.rpt w]
+puts $trim_file [format "band end %.3f ns, others %.3f ns, read lead %.3f ns, trim round" $band_end $others $sram_read_lead]
+puts $trim_file [format "%-40s %6s %6s  %s" pin routed target steps]
+dict for {key inst_name} $read_pin {
+    set routed [dict get $read_arrival $key]
+    set moved [expr {$routed + [dict get $read_steps $key] * [lindex $read_step_range 0]}]
+    lappend clock_trims [list $inst_name B_CLK [dict get $read_steps $key]]
+    puts $trim_file [format "%-40s %6.3f %6.3f  %+d" $inst_name/B_CLK $routed $moved [dict get $read_steps $key]]
+}
+dict for {net text} $unresolved {
+    puts $trim_file "over the ceiling: [$net getName] at $text"
+}
+close $trim_file
+puts [read [open $reports/sram_clocks.rpt]]
+
+set kept {}
+dict for {net entry} $groups {
+    lassign $entry key latest worst names
+    if {[dict get $steps $net] != 0} {
+        dict set kept $net [list [dict get $steps $net] $names]
+    }
+}
+set groups $kept
+
+}
+
 set capture_file [open $reports/capture_clocks.rpt w]
 puts $capture_file [format "capture lead %.2f ns, step %.2f ns, ceiling %.3f ns" $capture_lead $capture_clock_step $ceiling]
 dict for {net entry} $groups {
