@@ -370,7 +370,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 .PHONY: handoff handoff-1k doc-pins
 
 # ----------------------------------------------------------------------
-# Releases 1.0 to 2.1
+# Releases 1.0 to 2.1 and 1K-1.0
 # ----------------------------------------------------------------------
 
 # Each release is built from its own commit, in a worktree under
@@ -384,39 +384,47 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # commit, and its hand-off takes sign-off's extraction at 140 MHz. Release
 # 2.1 is the metal change of the 2.0 layout, whose commit builds 2.0 again
 # in a worktree inside its own, and its hand-off takes sign-off's
-# extraction of the changed layout at 140 MHz.
-RELEASE_1_0   := a9383dd
-RELEASE_1_1   := 14a4742
-RELEASE_1_2   := 3990117
-RELEASE_1_3   := dc48d33
-RELEASE_2_0   := 68f7bf7
-RELEASE_2_1   := 08dc3b1
-RELEASE_BUILD  = THREADS=$(THREADS) flow/release_build.sh
+# extraction of the changed layout at 140 MHz. Release 1K-1.0 is derivative
+# 1K's layout of its commit in build/flow-1k, and its hand-off takes
+# sign-off's extraction of that layout at 115 MHz.
+RELEASE_1_0    := a9383dd
+RELEASE_1_1    := 14a4742
+RELEASE_1_2    := 3990117
+RELEASE_1_3    := dc48d33
+RELEASE_2_0    := 68f7bf7
+RELEASE_2_1    := 08dc3b1
+RELEASE_1K_1_0 := cc57063
+RELEASE_BUILD   = THREADS=$(THREADS) flow/release_build.sh
 
 # Final DEF of each release and the sha256 that its sign-off judged
-RELEASE_1_0_DEF    := build/releases/1.0/build/flow/final/$(DESIGN).def
-RELEASE_1_1_DEF    := build/releases/1.1/build/lane_invert/final/$(DESIGN).def
-RELEASE_1_2_DEF    := build/releases/1.2/build/flow/final/$(DESIGN).def
-RELEASE_1_3_DEF    := build/releases/1.3/build/metal/final/$(DESIGN).def
-RELEASE_2_0_DEF    := build/releases/2.0/build/flow/final/$(DESIGN).def
-RELEASE_2_1_DEF    := build/releases/2.1/build/metal/final/$(DESIGN).def
-RELEASE_1_0_SHA256 := bbb0d8897885eca41cfb9af7a8b047bec73774b6c0eaeed86c7779bf49e1e991
-RELEASE_1_1_SHA256 := b29fe6511767de7a955125004daa737ac2e8541c4640c71ca6602e2b0a7955c0
-RELEASE_1_2_SHA256 := a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658
-RELEASE_1_3_SHA256 := e8ed7990c1063463fd830b33848a74571f35be75c6180100991fbdb1aa979b05
-RELEASE_2_0_SHA256 := ec5d29d56d24513ca0cb4342541d5a8591021c520a9db316bc8fcd8f3540b5e0
-RELEASE_2_1_SHA256 := 2626c5340d92842ae23ec5215701a5400517eb1c19c37aba9ff74f02fe08627e
+RELEASE_1_0_DEF       := build/releases/1.0/build/flow/final/$(DESIGN).def
+RELEASE_1_1_DEF       := build/releases/1.1/build/lane_invert/final/$(DESIGN).def
+RELEASE_1_2_DEF       := build/releases/1.2/build/flow/final/$(DESIGN).def
+RELEASE_1_3_DEF       := build/releases/1.3/build/metal/final/$(DESIGN).def
+RELEASE_2_0_DEF       := build/releases/2.0/build/flow/final/$(DESIGN).def
+RELEASE_2_1_DEF       := build/releases/2.1/build/metal/final/$(DESIGN).def
+RELEASE_1K_1_0_DEF    := build/releases/1K-1.0/build/flow-1k/final/$(DESIGN).def
+RELEASE_1_0_SHA256    := bbb0d8897885eca41cfb9af7a8b047bec73774b6c0eaeed86c7779bf49e1e991
+RELEASE_1_1_SHA256    := b29fe6511767de7a955125004daa737ac2e8541c4640c71ca6602e2b0a7955c0
+RELEASE_1_2_SHA256    := a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658
+RELEASE_1_3_SHA256    := e8ed7990c1063463fd830b33848a74571f35be75c6180100991fbdb1aa979b05
+RELEASE_2_0_SHA256    := ec5d29d56d24513ca0cb4342541d5a8591021c520a9db316bc8fcd8f3540b5e0
+RELEASE_2_1_SHA256    := 2626c5340d92842ae23ec5215701a5400517eb1c19c37aba9ff74f02fe08627e
+RELEASE_1K_1_0_SHA256 := 89f82ca7feda347c66643dec3baf18b816ca119fdfeee2299f51529e740e7c6a
 
-release_check = @test "$$(sha256sum < $(RELEASE_$(1)_DEF) | cut -d' ' -f1)" = $(RELEASE_$(1)_SHA256) \
-    || { echo "$(RELEASE_$(1)_DEF) is not the layout that the sign-off of release $(subst _,.,$(1)) judged"; exit 1; }
+# Variable stem of a release name, 1_0 for 1.0 and 1K_1_0 for 1K-1.0
+release_stem  = $(subst .,_,$(subst -,_,$(1)))
+release_def   = $(RELEASE_$(call release_stem,$(1))_DEF)
+release_check = @test "$$(sha256sum < $(call release_def,$(1)) | cut -d' ' -f1)" = $(RELEASE_$(call release_stem,$(1))_SHA256) \
+    || { echo "$(call release_def,$(1)) is not the layout that the sign-off of release $(1) judged"; exit 1; }
 
 release-1.0:
 	$(RELEASE_BUILD) 1.0 $(RELEASE_1_0) gds
-	$(call release_check,1_0)
+	$(call release_check,1.0)
 
 release-1.1:
 	$(RELEASE_BUILD) 1.1 $(RELEASE_1_1) gds parasitics eco
-	$(call release_check,1_1)
+	$(call release_check,1.1)
 
 handoff-1.0: release-1.0
 	$(RELEASE_BUILD) 1.0 $(RELEASE_1_0) handoff
@@ -426,31 +434,38 @@ handoff-1.1: release-1.1
 
 release-1.2:
 	$(RELEASE_BUILD) 1.2 $(RELEASE_1_2) gds
-	$(call release_check,1_2)
+	$(call release_check,1.2)
 
 handoff-1.2: release-1.2
 	$(RELEASE_BUILD) 1.2 $(RELEASE_1_2) parasitics handoff
 
 release-1.3:
 	$(RELEASE_BUILD) 1.3 $(RELEASE_1_3) metal
-	$(call release_check,1_3)
+	$(call release_check,1.3)
 
 handoff-1.3: release-1.3
 	$(RELEASE_BUILD) 1.3 $(RELEASE_1_3) metal-parasitics handoff
 
 release-2.0:
 	$(RELEASE_BUILD) 2.0 $(RELEASE_2_0) gds
-	$(call release_check,2_0)
+	$(call release_check,2.0)
 
 handoff-2.0: release-2.0
 	$(RELEASE_BUILD) 2.0 $(RELEASE_2_0) parasitics-140 handoff
 
 release-2.1:
 	$(RELEASE_BUILD) 2.1 $(RELEASE_2_1) metal
-	$(call release_check,2_1)
+	$(call release_check,2.1)
 
 handoff-2.1: release-2.1
 	$(RELEASE_BUILD) 2.1 $(RELEASE_2_1) metal-parasitics-140 handoff
+
+release-1k-1.0:
+	$(RELEASE_BUILD) 1K-1.0 $(RELEASE_1K_1_0) 1k-gds
+	$(call release_check,1K-1.0)
+
+handoff-1k-1.0: release-1k-1.0
+	$(RELEASE_BUILD) 1K-1.0 $(RELEASE_1K_1_0) 1k-parasitics 1k-handoff
 
 # The pin table of release 1.0 in checks/, generated from its final layout and committed
 PIN_REFERENCE := checks/pins_1_0.csv
@@ -459,8 +474,8 @@ pin-reference: release-1.0
 	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 handoff-1.0 handoff-1.1 handoff-1.2 \
-        handoff-1.3 handoff-2.0 handoff-2.1 pin-reference
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 release-1k-1.0 handoff-1.0 \
+        handoff-1.1 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-1k-1.0 pin-reference
 
 # ----------------------------------------------------------------------
 # Release 2.1, the metal change on the 2.0 layout

@@ -26,6 +26,11 @@
 #                the same at 140 MHz, which the 2.1 hand-off takes
 #   handoff      make handoff at that commit
 #   handoff-1.0  make handoff-1.0 at that commit
+#   1k-gds       make 1k-gds, derivative 1K's layout in build/flow-1k
+#   1k-parasitics
+#                the sign-off command's extraction of the 1K layout alone,
+#                which its hand-off takes
+#   1k-handoff   make handoff-1k at that commit
 #
 # and closes with the sha256 of each final DEF that the worktree holds.
 # It stops on the first failure, or when the worktree is not at COMMIT or
@@ -60,8 +65,10 @@ fi
 for step in "$@"; do
     echo "== $name at $commit: $step"
     case $step in
-        gds|eco|metal|handoff|handoff-1.0)
+        gds|eco|metal|handoff|handoff-1.0|1k-gds)
             make -C "$dir" --no-print-directory THREADS="$threads" "$step" ;;
+        1k-handoff)
+            make -C "$dir" --no-print-directory THREADS="$threads" handoff-1k ;;
         parasitics)
             (cd "$dir" && signoff run signoff/slvsec_tx.toml --only parasitics -j "$threads") ;;
         parasitics-140)
@@ -74,6 +81,8 @@ for step in "$@"; do
         metal-parasitics-140)
             (cd "$dir" && signoff run signoff/slvsec_tx-metal-140.toml --only parasitics \
                 --out build/signoff/slvsec_tx-metal-140 -j "$threads") ;;
+        1k-parasitics)
+            (cd "$dir" && signoff run signoff/slvsec_tx-1k.toml --only parasitics -j "$threads") ;;
         *)
             echo "unknown step: $step" >&2
             exit 2 ;;
@@ -81,7 +90,7 @@ for step in "$@"; do
 done
 
 for def in "$dir"/build/flow/final/slvsec_tx.def "$dir"/build/lane_invert/final/slvsec_tx.def \
-           "$dir"/build/metal/final/slvsec_tx.def; do
+           "$dir"/build/metal/final/slvsec_tx.def "$dir"/build/flow-1k/final/slvsec_tx.def; do
     if [ -f "$def" ]; then
         printf '%s  %s\n' "$(sha256sum < "$def" | cut -d' ' -f1)" "${def#"$dir"/}"
     fi
