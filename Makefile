@@ -387,6 +387,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # extraction of the changed layout at 140 MHz. Release 1K-1.0 is derivative
 # 1K's layout of its commit in build/flow-1k, and its hand-off takes
 # sign-off's extraction of that layout at 115 MHz.
+RELEASES       := 1.0 1.1 1.2 1.3 2.0 2.1 1K-1.0
 RELEASE_1_0    := a9383dd
 RELEASE_1_1    := 14a4742
 RELEASE_1_2    := 3990117
@@ -467,6 +468,15 @@ release-1k-1.0:
 handoff-1k-1.0: release-1k-1.0
 	$(RELEASE_BUILD) 1K-1.0 $(RELEASE_1K_1_0) 1k-parasitics 1k-handoff
 
+# Every release built once more, one after the other, into the run table,
+# generated and committed
+RELEASE_TABLE := runs/027-release-builds.txt
+
+release-table:
+	THREADS=$(THREADS) flow/release_table.sh $(RELEASE_TABLE) \
+	    $(foreach release,$(RELEASES),$(release) $(RELEASE_$(call release_stem,$(release))) \
+	        $(call release_def,$(release)) $(RELEASE_$(call release_stem,$(release))_SHA256))
+
 # The pin table of release 1.0 in checks/, generated from its final layout and committed
 PIN_REFERENCE := checks/pins_1_0.csv
 
@@ -475,7 +485,7 @@ pin-reference: release-1.0
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
 .PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 release-1k-1.0 handoff-1.0 \
-        handoff-1.1 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-1k-1.0 pin-reference
+        handoff-1.1 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-1k-1.0 release-table pin-reference
 
 # ----------------------------------------------------------------------
 # Release 2.1, the metal change on the 2.0 layout
