@@ -136,3 +136,7 @@ of both (``make own-checks-1k`` for the derivative). ``make handoff-1k``
 builds its views into ``build/flow-1k/handoff/``, with the constraints,
 timing reports and stop and restart run of the 2.3 Gb/s grade (slvsec_tx
 Integration Notes, section 13.7).
+``make release-1k-1.0`` builds the release again from commit ``cc57063`` in
+a worktree under ``build/releases/``, and fails unless its final DEF has
+the sha256 that its sign-off judged (``89f82ca7``). ``make handoff-1k-1.0``
+then builds its views there from sign-off's extraction of that layout.
