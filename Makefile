@@ -501,12 +501,12 @@ CHECK_FINAL  := $(CHECK_BUILD)/final/$(DESIGN)
 CHECK_POWER  := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/power/instances.tsv
 CHECK_PARASITICS := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/parasitics
 
-# Clock trees on sign-off's extraction of each corner, which its run of
-# the same layout must have left, and reset timing in every scene, and no
+# Clock trees and reset timing in every scene on sign-off's extraction of
+# each corner, which its run of the same layout must have left, and no
 # TopMetal2
 check-layout: $(CHECK_FINAL).gds
 	FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) $(LAYOUT) checks/clock_tree.tcl
-	FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/reset_timing.tcl
+	FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) $(LAYOUT) checks/reset_timing.tcl
 	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_FINAL).gds
 
 # The sign-off command on release 2.1 at both grades and on derivative 1K,
