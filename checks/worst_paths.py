@@ -8,20 +8,11 @@ import os
 import re
 import sys
 
-from defread import read_def
+from defread import ParseError, read_def
+from layout_regions import Floorplan, LayoutError
 
 MODES = ("func", "shift")
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
-
-
-def region(x, y):
-    if x < 150.0:
-        return "west strip"
-    if y < 160.0:
-        return "south strip"
-    if x < 830.0:
-        return "SRAM column"
-    return "east region"
 
 
 def read_paths(path):
@@ -41,23 +32,34 @@ def read_paths(path):
 
 
 def place(design, name):
+    """Place of a cell or port in um, and whether it is a port"""
     component = design.components.get(name) or design.components.get(name.replace("[", "\\[").replace("]", "\\]"))
     if component is None:
         pin = design.pins.get(name)
         if pin is None:
             return None
-        return (pin.x / design.units, pin.y / design.units)
-    return (component.x / design.units, component.y / design.units)
+        return (pin.x / design.units, pin.y / design.units, True)
+    return (component.x / design.units, component.y / design.units, False)
 
 
-def describe(design, pin_path):
+def describe(design, floorplan, pin_path):
     """Cell of a path's start or end, its place and region"""
     name = pin_path.rsplit("/", 1)[0] if "/" in pin_path else pin_path
     point = place(design, name)
     short = re.sub(r"\$_[A-Z0-9_]+_$", "", name)
     if point is None:
         return short, "-"
-    return short, f"{point[0]:.0f}, {point[1]:.0f} ({region(*point)})"
+    x, y, port = point
+    return short, f"{x:.0f}, {y:.0f} ({floorplan.name(x, y, port)})"
+
+
+def read_layout(def_file, lefs):
+    """The DEF and its floorplan, or the reason that they cannot be read"""
+    try:
+        design = read_def(def_file)
+        return design, Floorplan(design, lefs), None
+    except (OSError, ParseError, LayoutError) as error:
+        return None, None, f"{def_file}: {error}"
 
 
 def main():
@@ -65,9 +67,13 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off output folder")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--lef", action="append", help="LEF of the macros, by default the kit's SRAM views")
     args = parser.parse_args()
 
-    design = read_def(args.def_file)
+    design, floorplan, problem = read_layout(args.def_file, args.lef)
+    if problem:
+        print(f"worst paths: FAIL ({problem})")
+        return 1
     rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -81,8 +87,12 @@ def main():
                     print(f"worst paths: FAIL (no path read from {report})")
                     return 1
                 worst = min(paths, key=lambda item: item["slack"])
-                start, start_at = describe(design, worst["start"])
-                end, end_at = describe(design, worst["end"])
+                try:
+                    start, start_at = describe(design, floorplan, worst["start"])
+                    end, end_at = describe(design, floorplan, worst["end"])
+                except LayoutError as error:
+                    print(f"worst paths: FAIL ({report}: {error})")
+                    return 1
                 rows.append((mode, corner.split("_")[0], check, f"{worst['slack']:.3f}", worst["group"],
                              start, start_at, end, end_at))
 
