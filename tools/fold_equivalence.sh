@@ -55,11 +55,17 @@ read -r commit baseline_design old new <<< "$releases"
 # the check has to fail for the expected reason.
 if [[ $self_test -eq 1 ]]; then
     case $new in
-        2.1)
+        2.2)
+            # The gate case puts a clock gate of its own on frame_bytes,
+            # enabled by the registered pack_valid, and drops the hold mux
+            # where one is left, so that it applies with or without a gate
+            # of 2.2 there. Its test pin is tied low, the value that the
+            # fold holds scan_en at.
             cases=(
                 "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
-                "stale|rtl/ring_regs.sv|s/16'h5EC0, 8'h05,/16'h5EC0, 8'h04,/|stale entry id_version: no point of"
-                "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.0 alone: u_lnk_datapath.raw10"
+                "stale|table|\$ a [[differs]]\nname   = \"id_version\"\npoint  = 'u_ring_ctrl\\\\.u_node\\\\.shift\\\\[8\\\\]:data'\nreason = \"The version field of ID.\"|stale entry id_version: no point of"
+                "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.1 alone: u_lnk_datapath.raw10"
+                "gate_enable|rtl/framer.sv|:a;N;\$!ba;s/\(always_ff @(posedge \)[A-Za-z_]*\() begin\n *\(if ([^\n]*) begin\n *\)\?frame_bytes <= pack_bytes;\)/\1planted_clk\2/;s/if (pack_valid) begin\(\n *frame_bytes <= pack_bytes;\)/begin\1/;s/\(\n\( *\)logic \[95:0\] *frame_bytes;[^\n]*\)/\1\n\2logic planted_clk;\n\2clock_gate u_planted_gate (.clk (clk), .enable (frame_valid), .test_enable (1'b0), .gated_clk (planted_clk));/|unlisted difference u_lnk_datapath.u_frame.frame_bytes["
             )
             ;;
         1K)
@@ -125,10 +131,17 @@ done
 rm -rf "$work/src" "$work/synth" "$work/link" "$work/fold"
 mkdir -p "$work/src" "$work/synth" "$work/link" "$work/fold"
 
+# A baseline named worktree is this checkout's own files as they stand.
 baseline=$work/src/$old
 mkdir -p "$baseline"
-git -C "$root" archive "$commit" rtl "$baseline_design" | tar -x -C "$baseline" \
-    || fail "cannot extract commit $commit"
+if [[ $commit == worktree ]]; then
+    [[ -f $root/$baseline_design ]] || fail "missing $root/$baseline_design"
+    cp -r "$root/rtl" "$baseline/rtl"
+    cp "$root/$baseline_design" "$baseline/$baseline_design"
+else
+    git -C "$root" archive "$commit" rtl "$baseline_design" | tar -x -C "$baseline" \
+        || fail "cannot extract commit $commit"
+fi
 
 declare -A source_root=([$old]=$baseline [$new]=$rtl_root)
 declare -A design_file=([$old]=$baseline/$baseline_design [$new]=$design)
@@ -207,6 +220,11 @@ done
 # Register pairing
 # ----------------------------------------------------------------------
 
+# Each gated register is compared on its gate's clock with its data held
+# while the enable is low, which the prepare step writes into both
+# netlists. eqcheck's own clock_gates: as_enables is not taken, because it
+# refuses that key beside search: points, on which the sweep lists the
+# points that differ.
 fold=$work/fold
 python3 "$points" prepare --table "$table" --top "$top" \
     --golden "$work/link/$old/in/netlist.v" --candidate "$work/link/$new/in/netlist.v" \
