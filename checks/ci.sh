@@ -48,7 +48,7 @@ lanes[$!]=signoff-coverage
 step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
 lanes[$!]=signoff-mutants
 
-# The RTL against release 2.0's RTL, register by register
+# The RTL against release 2.1's RTL, register by register
 step fold-equivalence make fold-equivalence THREADS=2 &
 lanes[$!]=fold-equivalence
 
@@ -107,8 +107,8 @@ lanes[$!]=units-and-flow
 # Derivative 1K
 # ----------------------------------------------------------------------------
 
-# The bench on the derivative's RTL, its RTL against release 2.1's, and its
-# flow through global placement with the same checks as release 2.1's
+# The bench on the derivative's RTL, its RTL against the main line's, and
+# its flow through global placement with the same checks as release 2.1's
 step signoff-bench-1k signoff run signoff/slvsec_tx-1k.toml --only lock,design,bench -j 2 --out build/signoff_ci/bench_1k &
 lanes[$!]=signoff-bench-1k
 

@@ -19,6 +19,9 @@ class CheckError(Exception):
     pass
 
 
+# a baseline of this checkout's own files rather than of a commit
+WORKTREE = "worktree"
+
 KINDS = ("added", "removed", "renamed", "split", "differs")
 KEYS = {
     "added":   {"register", "source", "count", "reason", "tests", "units"},
@@ -35,8 +38,11 @@ def load_table(path):
     for key in ("baseline", "candidate"):
         if "release" not in table.get(key, {}):
             raise CheckError(f"{path} has no release in [{key}]")
-    if "commit" not in table["baseline"]:
-        raise CheckError(f"{path} has no commit in [baseline]")
+    commit = table["baseline"].get("commit", "")
+    if not re.fullmatch(rf"[0-9a-f]{{7,40}}|{WORKTREE}", commit):
+        raise CheckError(f"{path}: [baseline] needs a commit or \"{WORKTREE}\", not '{commit}'")
+    if set(table["baseline"]) - {"release", "commit", "design"}:
+        raise CheckError(f"{path}: [baseline] with keys {sorted(table['baseline'])}")
     unknown = set(table) - {"baseline", "candidate", *KINDS}
     if unknown:
         raise CheckError(f"{path}: unknown sections {sorted(unknown)}")
@@ -333,6 +339,142 @@ def split_boxes(table, design):
     return split_count, lines, problems
 
 
+# ----------------------------------------------------------------------
+# Clock gates as enables
+# ----------------------------------------------------------------------
+
+# enable pins of the kit's clock gates, ORed into the latched enable
+GATE_ENABLES = {"sg13g2_slgcp_1": ("GATE", "SCE"), "sg13g2_lgcp_1": ("GATE",)}
+
+
+def net_pattern(net):
+    net = net.strip()
+    if net.startswith("\\"):
+        return re.compile(re.escape(net) + r"(?=\s)")
+    return re.compile(r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$\[])")
+
+
+# A register clocked by a gate's GCLK loads D exactly on the edges of the
+# gate's clock at which the latched enable is 1, so it is rewired to that
+# clock with D replaced by enable ? D : Q, and the gate is removed. A gate
+# behind a gate takes the AND of both enables. Any other load of a gated
+# clock fails, since it has no data pin to hold.
+def open_clock_gates(design, label):
+    gates = {}
+    for match in INSTANCE.finditer(design.text):
+        if match.group(1) not in GATE_ENABLES:
+            continue
+        name = match.group(2).strip().lstrip("\\")
+        pins = dict(PIN.findall(match.group(3)))
+        enables = [pins[pin] for pin in GATE_ENABLES[match.group(1)] if pins.get(pin, "").strip()]
+        if not pins.get("CLK", "").strip() or not pins.get("GCLK", "").strip() or not enables:
+            raise CheckError(f"{label}: clock gate {name} lacks CLK, GCLK or an enable")
+        gates[name] = {"clock": pins["CLK"], "output": pins["GCLK"], "enables": enables}
+    by_output = {gate["output"].strip(): name for name, gate in gates.items()}
+    if len(by_output) != len(gates):
+        raise CheckError(f"{label}: two clock gates drive one net")
+
+    if design.holds("fold_enable_") or design.holds("fold_hold_"):
+        raise CheckError(f"{label}: netlist already holds fold_enable_ or fold_hold_ names")
+    number = [0]
+    cells = []
+
+    def gate_cell(cell, output, inputs):
+        connections = [f"    .X({output})"] + [f"    .{pin}({value})" for pin, value in inputs]
+        cells.append(f"  {cell} {output}_cell (\n" + ",\n".join(connections) + "\n  );\n")
+
+    def new_net(prefix):
+        net = f"{prefix}_{number[0]}"
+        number[0] += 1
+        design.add_wire(net)
+        return net
+
+    # source clock and enable of each gate, through its chain
+    resolved = {}
+
+    def resolve(name, chain=()):
+        if name in chain:
+            raise CheckError(f"{label}: clock gates in a loop: {' -> '.join(chain + (name,))}")
+        if name in resolved:
+            return resolved[name]
+        gate = gates[name]
+        enable = gate["enables"][0]
+        for extra in gate["enables"][1:]:
+            net = new_net("fold_enable")
+            gate_cell("sg13g2_or2_1", net, [("A", enable), ("B", extra)])
+            enable = net
+        clock = gate["clock"]
+        parent = by_output.get(clock.strip())
+        depth = 1
+        if parent is not None:
+            clock, parent_enable, parent_depth = resolve(parent, chain + (name,))
+            net = new_net("fold_enable")
+            gate_cell("sg13g2_and2_1", net, [("A", parent_enable), ("B", enable)])
+            enable = net
+            depth = parent_depth + 1
+        resolved[name] = (clock, enable, depth)
+        return resolved[name]
+
+    for name in gates:
+        resolve(name)
+
+    opened = {name: 0 for name in gates}
+
+    def rewire(name, match):
+        if match.group(1) in GATE_ENABLES:
+            gates[name]["removed"] = True
+            return ""
+        body = match.group(3)
+        pins = dict(PIN.findall(body))
+        gated = {pin: by_output[value.strip()] for pin, value in pins.items() if value.strip() in by_output}
+        if not gated:
+            return None
+        if set(gated) != {"CLK"} or not pins.get("D", "").strip() or not pins.get("Q", "").strip():
+            pin, gate = next(iter(gated.items()))
+            raise CheckError(f"{label}: {name}.{pin} takes the gated clock of {gate}, "
+                             f"and only a register's clock can stand behind a gate")
+        clock, enable, _ = resolved[gated["CLK"]]
+        held = new_net("fold_hold")
+        cells.append(f"  sg13g2_mux2_1 {held}_cell (\n    .X({held}),\n    .A0({pins['Q']}),\n"
+                     f"    .A1({pins['D']}),\n    .S({enable})\n  );\n")
+        body = re.sub(r"\.CLK\([^()]*\)", lambda _: f".CLK({clock})", body, count=1)
+        body = re.sub(r"\.D\((?:[^()]|\([^()]*\))*\)", lambda _: f".D({held})", body, count=1)
+        opened[gated["CLK"]] += 1
+        return match.group(0).replace(match.group(3), body, 1)
+
+    design.edit(rewire)
+    if not all(gate.get("removed") for gate in gates.values()):
+        raise CheckError(f"{label}: clock gates not removed")
+
+    if cells:
+        head = re.search(r"^module %s\(" % re.escape(design.top), design.text, re.M)
+        end = design.text.index("\nendmodule", head.end()) + 1
+        design.text = design.text[:end] + "".join(cells) + design.text[end:]
+
+    # nothing but its declaration may still name a gated clock
+    for name, gate in gates.items():
+        net = gate["output"].strip()
+        declaration = re.compile(r"^\s*wire\s+" + re.escape(net) + r"\s*;\n", re.M)
+        if net_pattern(net).search(declaration.sub("", design.text, count=1)):
+            raise CheckError(f"{label}: the gated clock {net} of {name} is read outside a register's clock pin")
+
+    # source clocks by the cell that drives them, for the report
+    roots = {clock.strip() for clock, _, _ in resolved.values()}
+    drivers = {}
+    for match in INSTANCE.finditer(design.text):
+        for pin, value in PIN.findall(match.group(3)):
+            if pin in ("X", "Y") and value.strip() in roots:
+                drivers[value.strip()] = match.group(2).strip().lstrip("\\")
+
+    lines = []
+    for name in sorted(gates):
+        clock, _, depth = resolved[name]
+        source = drivers.get(clock.strip(), clock.strip())
+        chain = f", behind {depth - 1} more" if depth > 1 else ""
+        lines.append(f"opened    {label} {name}: {opened[name]} registers on {source}{chain}")
+    return len(gates), sum(opened.values()), lines
+
+
 def prepare(args):
     table = load_table(args.table)
     old, new = releases(table)
@@ -342,11 +484,24 @@ def prepare(args):
 
     golden = Netlist(args.golden, args.top)
     candidate = Netlist(args.candidate, args.top)
+    gate_counts = {}
+    for release, design in ((old, golden), (new, candidate)):
+        count, registers, gate_lines = open_clock_gates(design, release)
+        gate_counts[release] = (count, registers)
+        lines += gate_lines
     problems += check_sources(table["added"], cuts, candidate_records, candidate)
     problems += check_sources(table["removed"], dropped, golden_records, golden)
 
     # renamed registers take their new instance name
     instance_names = {golden_records[name]: candidate_records[target] for name, target in renames.items()}
+
+    # A register that moves behind a clock gate loses its enable and the
+    # enable's mark in the cell suffix, so it takes the candidate's name.
+    resuffixed = {golden_records[name]: candidate_records[name]
+                  for name in sorted(set(golden_records) & set(candidate_records))
+                  if golden_records[name] != candidate_records[name]
+                  and plain_name(golden_records[name]) == plain_name(candidate_records[name])}
+    instance_names.update(resuffixed)
     for instance in instance_names.values():
         if golden.holds("\\" + instance + " "):
             raise CheckError(f"golden netlist already holds {instance}")
@@ -383,7 +538,10 @@ def prepare(args):
 
     split = f", {split_count} macros of {new} split in two" if table["split"] else ""
     print(f"registers: {len(golden_records)} in {old}, {len(candidate_records)} in {new}, "
-          f"{len(renames)} renamed, {len(cuts)} of {new} alone, {len(dropped)} of {old} alone{split}")
+          f"{len(renames)} renamed, {len(resuffixed)} with another cell suffix, {len(cuts)} of {new} alone, "
+          f"{len(dropped)} of {old} alone{split}")
+    print("clock gates taken as enables: " + ", ".join(
+        f"{count} in {release} ({registers} registers)" for release, (count, registers) in gate_counts.items()))
     for line in problems:
         print(f"FAIL {line}")
     return 1 if problems else 0
