@@ -608,6 +608,51 @@ spare-distance-selftest: place
 
 .PHONY: ir-feed antenna-strict pin-compare spare-distance pin-compare-selftest spare-distance-selftest
 
+# Power split of one sign-off run's workload, with that run's budget list
+# beside it, and the budget list of release 2.1 from its runs at both grades
+POWER_RUN  ?= build/so21_115
+POWER_RUNS ?= build/so21_115 build/so21_140
+
+power_out   = build/power/$(notdir $(1))
+power_split = POWER_LAYOUT=$(1)/layout/final.def POWER_SPEF=$(1)/parasitics/typ_1p20V_25C.spef \
+              POWER_ACTIVITY=$(2) POWER_OUT=$(3) $(LAYOUT) checks/power_split.tcl
+
+power-split:
+	@mkdir -p $(call power_out,$(POWER_RUN))
+	$(call power_split,$(POWER_RUN),$(POWER_RUN)/activity/activity.tcl,$(call power_out,$(POWER_RUN))) \
+	    > $(call power_out,$(POWER_RUN))/split.log 2>&1 || { grep -h '^FAIL' $(call power_out,$(POWER_RUN))/split.log; exit 1; }
+	python3 checks/power_budget.py --grade $(POWER_RUN) $(call power_out,$(POWER_RUN)) \
+	    --out $(call power_out,$(POWER_RUN))/budget.txt
+
+power-budget:
+	for run in $(POWER_RUNS); do $(MAKE) --no-print-directory power-split POWER_RUN=$$run || exit 1; done
+	python3 checks/power_budget.py $(foreach run,$(POWER_RUNS),--grade $(run) $(call power_out,$(run))) \
+	    --out runs/027-power-budget.txt
+
+# The split refuses a run without its activity file, and the budget fails
+# the total at once when the default groups may not explain it
+POWER_SELFTEST := build/power/selftest
+
+power-split-selftest: power-split
+	@mkdir -p $(POWER_SELFTEST)
+	@$(call power_split,$(POWER_RUN),$(POWER_SELFTEST)/missing.tcl,$(POWER_SELFTEST)) \
+	    > $(POWER_SELFTEST)/split.log 2>&1; status=$$?; grep -h '^FAIL' $(POWER_SELFTEST)/split.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: cannot read .*missing.tcl' $(POWER_SELFTEST)/split.log; then \
+	    echo "power split self-test: PASS, the split fails without an activity file"; \
+	else \
+	    echo "power split self-test: FAIL, the split ran without an activity file"; exit 1; \
+	fi
+	@python3 checks/power_budget.py --grade $(POWER_RUN) $(call power_out,$(POWER_RUN)) --no-explain \
+	    --out $(POWER_SELFTEST)/budget.txt > $(POWER_SELFTEST)/budget.log 2>&1; status=$$?; \
+	grep -h '^FAIL' $(POWER_SELFTEST)/budget.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: .* over 2%, with no explanation taken' $(POWER_SELFTEST)/budget.log; then \
+	    echo "power budget self-test: PASS, the total check fails on the split alone"; \
+	else \
+	    echo "power budget self-test: FAIL, the total check passed the split alone"; exit 1; \
+	fi
+
+.PHONY: power-split power-budget power-split-selftest
+
 # ----------------------------------------------------------------------
 # Integration targets
 # ----------------------------------------------------------------------
