@@ -42,3 +42,15 @@ vars = { LNK_PERIOD = "8.6957", LNK_UNCERTAINTY = "0.261" }
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------
+# Power goal
+# ----------------------------------------------------------------------
+
+# Release 2.1's 40.67 mW on the workload less the four lane gates that the
+# power budget of run 027 takes (parity A, parity B, the FIFO store by
+# pair of entries, the RS remainders), 4.03 mW in sign-off's reading. Set
+# before release 2.2's changes and not moved after their outcome.
+[[goal]]
+figure = "power_mw"
+max    = 36.64
