@@ -3361,3 +3361,136 @@ new with the derivative's wrapper. It writes slice 1 on the falling edge of
 testbench cannot see. The ``write_edge`` check of the buffer's unit
 testbench finds 1,024 faults in 4,096 compares on it and none on the RTL,
 and ``make mutant-catch`` runs that check on the mutant.
+
+15 Release 2.2
+==============
+
+Release 2.2 is release 2.1's function with clock gates on the lanes' code
+stage registers, built again from RTL on the outline, pins and keep-out of
+section 7 and signed off at both grades on one layout. Its ports, registers,
+``ID`` (0x5EC00508), packets and port budgets are those of release 2.1.
+Sections 1 to 13 hold wherever this section does not say otherwise.
+
+15.1 Power budget
+-----------------
+
+Release 2.1 takes 42.53 mW at 2.8 Gb/s and 40.67 mW at 2.3 Gb/s on the
+workload at the typical corner, by sign-off's figure. The power budget of
+run 027 splits it by group with the layout tool's power analysis on the
+same activity and parasitics. The groups are given in the following table in
+sign-off's reading, which adds the scan flops' unconditional internal power
+groups on top of their conditional ones (5.75 mW at 2.3 Gb/s, mostly on
+clock pins).
+
+=============================================  ============  ============
+Group                                          2.3 Gb/s      2.8 Gb/s
+=============================================  ============  ============
+clock network (trees, gates, clock pins)       21.10 mW      23.21 mW
+register internal power and outputs            5.19 mW       5.28 mW
+combinational logic                            6.55 mW       6.61 mW
+SRAMs                                          7.58 mW       7.18 mW
+leakage                                        0.01 mW       0.01 mW
+total                                          40.42 mW      42.28 mW
+=============================================  ============  ============
+
+The register clock pins of ``lnk_clk`` alone draw 11.2 mW at 2.3 Gb/s, and
+74.5 uW/MHz of the total follows ``lnk_clk``. The lanes' parity, FIFO store
+and Reed-Solomon remainder registers (1,664 flops) sit behind each lane's
+``busy`` gate, which is open for 72% of ``lnk_clk`` edges, while they load
+in 12% to 53% of them. The SRAM figure is an estimate of the SRAM model. The
+workload writes and reads each of its 12 lines once, and at the Liberty's
+energy per access (42.3 pJ a write, 36.0 pJ a read) that is 19.0 mW over the
+76 us run, because the power engines take the macro's enables as
+independent signals.
+
+The levers that the budget takes, and their expected savings in sign-off's
+reading, are given in the following table. Power goals of 38.42 mW at
+2.8 Gb/s and 36.64 mW at 2.3 Gb/s are 2.1's figures less these savings.
+
+==========================================  =======  =======  ============  ============
+Lever                                       Gates    Flops    2.3 Gb/s      2.8 Gb/s
+==========================================  =======  =======  ============  ============
+parity A, a gate per lane                   8        384      1.10 mW       1.12 mW
+FIFO store, a gate per pair of entries      32       512      1.10 mW       1.12 mW
+parity B, a gate per lane                   8        384      1.02 mW       1.05 mW
+RS remainders, a gate per code              16       768      0.82 mW       0.83 mW
+total                                       64       2,048    4.03 mW       4.11 mW
+==========================================  =======  =======  ============  ============
+
+A gate on the capture registers (0.83 mW) is not taken, since their clock
+leaves set the SRAM read setup and the skew at 2.8 Gb/s (section 15.3). The
+configuration shadows and status holds (0.55 mW), the read pipeline's
+registers (0.49 mW), the write unit's input registers (0.10 mW), a clock
+tree of fewer levels and the downsizing of cells are not needed for the
+aim of 5% at 2.3 Gb/s (38.63 mW) and are left for a later release.
+
+15.2 Clock gates
+----------------
+
+Each lane has eight new gates, all behind the lane's ``busy`` gate and its
+wrapper, with ``scan_en`` as the test enable. Each takes the load condition
+of its registers' hold multiplexer in release 2.1, so that the registers
+load on the same edges and the multiplexer goes. The gates are given in the
+following table.
+
+=========================  ====================  ==========================================
+Gate                       Registers             Enable
+=========================  ====================  ==========================================
+``u_parity_a_gate``        ``parity_a`` (48)     ``block_end``, the ``TAIL`` phase, or a
+                                                 word of parity run A (``emit``)
+``u_parity_b_gate``        ``parity_b`` (48)     ``block_end``, the ``TAIL`` phase, or a
+                                                 word of parity run B (``emit``)
+``u_code_a.u_load_gate``   remainder A (48)      ``a_load``
+``u_code_b.u_load_gate``   remainder B (48)      ``b_load``
+``u_fifo.g_pair[k]``       store bytes 2k and    ``write`` with the write pointer at pair
+(k = 0 to 3)               2k+1, ``last_pair[k]`` k
+=========================  ====================  ==========================================
+
+The enables are formed in the cycle before the edge that they gate, from
+``lnk_clk`` registers of the same lane, and the gate's latch holds them
+while ``lnk_clk`` is high, so an enable needs only setup to the gate's
+rising clock at the slow corner and hold at the fast. In ``shift`` every
+gate is open, and the chains run as in release 2.1. In scan capture
+(``scan_en`` low) the gates follow their enables as in functional mode.
+
+None of the gated registers has a reset, as in release 2.1. An asynchronous
+``lnk_rst_n`` sets the lane's phase to ``IDLE``, so ``busy`` and every enable
+fall at the next edge and the gated registers keep their values, which no
+output reads until the next packet's ``start`` loads them again. When
+``lnk_clk`` stops, each gate's latch holds the enable of the last low phase;
+on restart the first edge passes only where the enable is high, exactly as
+the hold multiplexer would have loaded, so no gate needs a cycle of its own
+after a restart or a reset release.
+
+15.3 Clock trees and the read path
+----------------------------------
+
+The new gates are sinks of the ``lnk_clk`` tree, and the tree builder builds
+a branch below each one, balanced with the rest. Every gate output and the
+registers behind it count in the skew. The ``lnk_clk`` skew runs from the
+earliest read clock to the latest register, which at 2.8 Gb/s is a capture
+register. With the read clock set within one delay step (0.10 to 0.155 ns at
+an SRAM clock pin) of its target and 0.37 to 0.40 ns of read setup needed
+behind it, the capture registers of all six slices must arrive within about
+0.1 ns of each other, so no gate is put in their leaves.
+
+The ECO stage sets the read clocks and capture registers on sign-off's own
+extraction of the routed layout, and a trim stage repeats the round on
+sign-off's extraction of the ECO's layout, moving only what misses the skew
+ceiling (the earliest read clock plus 0.595 ns) or the read setup. The flow's
+own extraction takes the technology LEF's cut resistances, which the
+platform's RC script had overwritten, so it reads the clock wires as
+sign-off does. The 0.14 ns setup aim of section 10.5 needs each capture
+register 0.534 ns behind its read clock plus the capture arrivals' spread,
+more than the skew limit, and stays out of reach (design review T2).
+
+15.4 Function held
+------------------
+
+The fold equivalence compares release 2.2's RTL with release 2.1's (commit
+08dc3b1) register by register in functional mode, with clock gates taken as
+enables, so a register whose load condition moved from a multiplexer into a
+gate is equal. Every register of 2.1 is then equal, with no listed
+difference. The ``line_writing`` synchronizer and delay registers, which
+release 2.1 took from spare flops, are RTL registers in every release from
+2.1 on and lie on the scan chains of 2.2 like every other register.
