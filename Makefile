@@ -123,7 +123,7 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/route.tcl $(SETTINGS))
 $(BUILD)/extraction/%/inputs.sha: $(BUILD)/%/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/$*/$(DESIGN).def $(EXTRACTION_CONFIG) signoff/$(DESIGN).design.toml)
+	$(call stamp,$(BUILD)/$*/$(DESIGN).def $(EXTRACTION_CONFIG) signoff/$(DESIGN).design.toml flow/open_nets.py)
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(BUILD)/extraction/route/extraction.done FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(call parasitics,route))
 $(BUILD)/trim/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/extraction/eco/extraction.done FORCE
@@ -170,14 +170,19 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
 	    || { tail -20 $(BUILD)/route/route.log; exit 1; }
 
-# Sign-off reads a stage's DEF as its final layout from a folder of links
+# Sign-off reads a stage's DEF as its final layout from a folder of links.
+# On the routed DEF alone, nets that it reads as open are listed for the
+# ECO stage to route again, and any other failure stops the flow; the
+# ECO's DEF must extract clean.
 $(BUILD)/extraction/%/extraction.done: $(BUILD)/extraction/%/inputs.sha
-	rm -rf $(@D)/layout $@
+	rm -rf $(@D)/layout $(@D)/open_nets.txt $@
 	mkdir -p $(@D)/layout/final $(@D)/layout/synth
 	ln -s $(abspath $(BUILD)/$*/$(DESIGN).def) $(@D)/layout/final/$(DESIGN).def
 	ln -s $(abspath $(BUILD)/synth/$(DESIGN).v) $(@D)/layout/synth/$(DESIGN).v
 	signoff run $(EXTRACTION_CONFIG) --only parasitics -D flow=$(@D)/layout --out $(@D)/signoff \
-	    -j $(FLOW_THREADS) > $(@D)/extraction.log 2>&1 || { tail -5 $(@D)/extraction.log; exit 1; }
+	    -j $(FLOW_THREADS) > $(@D)/extraction.log 2>&1 \
+	    || { test $* = route && python3 flow/open_nets.py $(@D)/extraction.log > $(@D)/open_nets.txt; } \
+	    || { tail -5 $(@D)/extraction.log; exit 1; }
 	touch $@
 
 # kept, since a deleted stamp would run the extraction again

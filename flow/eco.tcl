@@ -168,6 +168,25 @@ if {[file exists $reports/resize.rpt]} {
 if {[llength $resizes] > 0} {
     dict set violations sizes "[llength $resizes] read clock buffers to size"
 }
+
+# Nets that sign-off's extraction of the stage before read as open
+set open_nets {}
+set open_file $build/extraction/$eco_from/open_nets.txt
+if {[file exists $open_file]} {
+    foreach name [split [string trim [read [open $open_file]]] \n] {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "open net $name of $open_file is not in the layout"
+        }
+        lappend open_nets $net
+    }
+}
+if {[llength $open_nets] > 0} {
+    dict set violations opens "[llength $open_nets] nets open at sign-off's extraction"
+}
 set summary [open $reports/summary.rpt w]
 puts $summary "before"
 dict for {kind text} $violations {
@@ -204,6 +223,25 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Its wires go, and a tie cell that drives it moves to the next row down,
+# since the router draws the same wires again from the same place
+foreach net $open_nets {
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            $inst setLocation $x [expr {$y - round($row_height * $dbu)}]
+        }
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    [$iterm getInst] setDoNotTouch $held
+}
 
 foreach group $capture_groups {
     set steps [lindex $group 0]

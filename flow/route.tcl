@@ -33,6 +33,45 @@ detailed_route \
     -droute_end_iter $route_iterations \
     -verbose 1
 
+# A net whose cells the antenna repair moved off their guides can come
+# out of the router with no wire and no marker, so such nets are routed
+# again in an incremental round and none may be left
+proc unwired_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set unwired [unwired_nets]
+puts "[llength $unwired] nets without wires after detailed routing"
+if {[llength $unwired] > 0} {
+    global_route -start_incremental
+    foreach net $unwired {
+        set iterm [lindex [$net getITerms] 0]
+        set held [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        [$iterm getInst] setDoNotTouch $held
+    }
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -output_drc $reports/drc.rpt \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+    set unwired [unwired_nets]
+    if {[llength $unwired] > 0} {
+        error "[llength $unwired] nets without wires: [lmap net $unwired {$net getName}]"
+    }
+}
+
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------

@@ -331,24 +331,46 @@ proc trial_step {net} {
     return [list $late $slack]
 }
 
+# A group that the ceiling stops raises it, where it can, by stepping the
+# earliest read clock later within that slice's own captures' setup
 set trial_margin 0.005
-lassign [read_ceiling] earliest ceiling
-dict for {net entry} $groups {
-    if {[group_slack $net] >= $eco_setup_margin} {
-        continue
-    }
-    dict incr steps $net
-    if {[group_late $net] <= $ceiling} {
-        continue
-    }
-    dict incr steps $net -1
-    if {[dict get $steps $net] == 0 && [dict get $read_steps [lindex $entry 0]] == 0} {
-        lassign [trial_step $net] late slack
-        if {$late <= $ceiling - $trial_margin && $slack >= $eco_setup_margin + $trial_margin} {
-            dict incr steps $net
+for {set round 0} {$round < 4} {incr round} {
+    lassign [read_ceiling] earliest ceiling
+    set stopped {}
+    dict for {net entry} $groups {
+        if {[group_slack $net] >= $eco_setup_margin} {
             continue
         }
+        dict incr steps $net
+        if {[group_late $net] <= $ceiling} {
+            continue
+        }
+        dict incr steps $net -1
+        if {[dict get $steps $net] == 0 && [dict get $read_steps [lindex $entry 0]] == 0} {
+            lassign [trial_step $net] late slack
+            if {$late <= $ceiling - $trial_margin && $slack >= $eco_setup_margin + $trial_margin} {
+                dict incr steps $net
+                continue
+            }
+        }
+        lappend stopped $net
     }
+    if {[llength $stopped] == 0} {
+        break
+    }
+    dict incr read_steps $earliest
+    set fits 1
+    dict for {net entry} $groups {
+        if {[lindex $entry 0] eq $earliest && [group_slack $net] < $eco_setup_margin} {
+            set fits 0
+        }
+    }
+    if {!$fits} {
+        dict incr read_steps $earliest -1
+        break
+    }
+}
+foreach net $stopped {
     dict set unresolved $net [format "%.3f ns, slack %.3f ns, setup" [group_late $net] [group_slack $net]]
 }
 
