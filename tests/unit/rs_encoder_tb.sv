@@ -17,6 +17,7 @@ module rs_encoder_tb;
 
     rs_encoder dut (
         .clk       (clk),
+        .scan_en   (1'b0),
         .load      (load),
         .restart   (restart),
         .data      (data),
