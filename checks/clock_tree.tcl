@@ -70,14 +70,16 @@ source $platform/setRC.tcl
 if {$parasitics ne ""} {
     set spef $parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
 
-    # The extraction must be of this layout: its run lists the DEF's sha256
+    # The extraction must be of this layout: its run lists the DEF under
+    # this path with this sha256, not only as some other input, such as
+    # the frozen start of a metal change
     set report [file dirname $parasitics]/report.json
     set digest [lindex [exec sha256sum $layout] 0]
     set judged 0
     if {[file exists $report]} {
-        set handle [open $report]
-        set judged [expr {[string first $digest [read $handle]] >= 0}]
-        close $handle
+        set listed [exec python3 -c {import json, sys; print(json.load(open(sys.argv[1])).get("inputs", {}).get(sys.argv[2], ""))} \
+            $report $layout]
+        set judged [expr {$listed eq $digest}]
     }
     if {!$judged} {
         result 0 "sign-off run $report judged $layout (sha256 [string range $digest 0 11])"
