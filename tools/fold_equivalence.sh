@@ -60,12 +60,16 @@ if [[ $self_test -eq 1 ]]; then
             # enabled by the registered pack_valid, and drops the hold mux
             # where one is left, so that it applies with or without a gate
             # of 2.2 there. Its test pin is tied low, the value that the
-            # fold holds scan_en at.
+            # fold holds scan_en at. The chain case clocks the FIFO's pair
+            # gates from a new gate on busy that stays closed for a last
+            # pair, so the AND of the two enables misses the loads of 2.1
+            # that carry write_last.
             cases=(
                 "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
                 "stale|table|\$ a [[differs]]\nname   = \"id_version\"\npoint  = 'u_ring_ctrl\\\\.u_node\\\\.shift\\\\[8\\\\]:data'\nreason = \"The version field of ID.\"|stale entry id_version: no point of"
                 "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.1 alone: u_lnk_datapath.raw10"
                 "gate_enable|rtl/framer.sv|:a;N;\$!ba;s/\(always_ff @(posedge \)[A-Za-z_]*\() begin\n *\(if ([^\n]*) begin\n *\)\?frame_bytes <= pack_bytes;\)/\1planted_clk\2/;s/if (pack_valid) begin\(\n *frame_bytes <= pack_bytes;\)/begin\1/;s/\(\n\( *\)logic \[95:0\] *frame_bytes;[^\n]*\)/\1\n\2logic planted_clk;\n\2clock_gate u_planted_gate (.clk (clk), .enable (frame_valid), .test_enable (1'b0), .gated_clk (planted_clk));/|unlisted difference u_lnk_datapath.u_frame.frame_bytes["
+                "gate_chain|rtl/lane_fifo.sv|:a;N;\$!ba;s/\n\( *\)\(for (genvar pair [^\n]*begin : g_pair\n\([^\n]*\n\)* *clock_gate u_gate (\n *\.clk *\)(clk)/\n\1logic busy_clk;\n\n\1clock_gate u_busy_gate (.clk (clk), .enable (busy \&\& !write_last), .test_enable (scan_en), .gated_clk (busy_clk));\n\n\1\2(busy_clk)/|unlisted difference u_lnk_datapath.g_lane[0].u_lane.u_fifo.store["
             )
             ;;
         1K)
