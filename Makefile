@@ -40,7 +40,7 @@ DESIGN  := slvsec_tx
 SDC     := constraints/func.sdc
 SHIFT   := constraints/shift.sdc
 
-# The layout flow builds release 2.1's RTL, or with VARIANT=1k derivative
+# The layout flow builds release 2.2's RTL, or with VARIANT=1k derivative
 # 1K's, each from its design file into a build folder of its own, with the
 # netlist checks' work folders beside it
 VARIANT ?=
@@ -79,10 +79,8 @@ EXTRACTION_CONFIG := signoff/$(DESIGN)$(if $(VARIANT),-$(VARIANT),-140).toml
 .PHONY: all synth floorplan place cts grt route eco trim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-# The released layout: release 2.1, the metal change of eco/metal.mk on
-# the 2.0 layout, signed off at both speed grades. The flow's own layout of
-# this checkout's RTL (make gds) is built only as far as CI takes it.
-all: metal
+# Release 2.2, the flow's layout of this checkout's RTL, with its pictures
+all: gds picture route-picture spare-picture
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -201,7 +199,7 @@ $(BUILD)/trim/$(DESIGN).odb: $(BUILD)/trim/inputs.sha
 	$(call ECO_RUN,eco,trim)
 	cat $(BUILD)/trim/summary.rpt
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
+$(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def &: $(BUILD)/final/inputs.sha
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/finish.log; exit 1; }
 
@@ -248,7 +246,7 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of release 2.1's final layout for the die, each file listed in the
+# Views of release 2.2's final layout for the die, each file listed in the
 # summary with its size and the command that made it. Timing reports and
 # constraints come for both speed grades.
 # Derivative 1K's views come from its own layout at its one grade.
@@ -260,10 +258,10 @@ HANDOFF_CONFIG  := $(DESIGN)-1k
 HANDOFF_COMMAND := make handoff-1k
 HANDOFF_GRADES  := 115
 else
-RELEASE         := 2.1
-HANDOFF_BUILD   := build/metal
+RELEASE         := 2.2
+HANDOFF_BUILD   := build/flow
 HANDOFF_DESIGN  := design.json
-HANDOFF_CONFIG  := $(DESIGN)-metal-140
+HANDOFF_CONFIG  := $(DESIGN)-140
 HANDOFF_COMMAND := make handoff
 HANDOFF_GRADES  := 140 115
 endif
@@ -519,12 +517,6 @@ pin-reference: release-1.0
         handoff-1.1 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-1k-1.0 release-table pin-reference
 
 # ----------------------------------------------------------------------
-# Release 2.1, the metal change on the 2.0 layout
-# ----------------------------------------------------------------------
-
-include eco/metal.mk
-
-# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -533,25 +525,19 @@ include eco/metal.mk
 # open supply pin.
 ci-flow: place picture
 
-# The own checks judge the released layout, that of release 2.1, with the
-# drop from the cell powers of the 140 MHz grade. Its scan chains are those
-# that the 2.0 base stitched.
-# With VARIANT=1k they judge derivative 1K's own layout, whose chains its
-# placement stitched, at its one grade.
+# The own checks judge the variant's final layout, whose chains its
+# placement stitched, with sign-off's extraction and cell powers of the
+# configuration that the ECO stages take: release 2.2 at 140 MHz, or
+# derivative 1K at its one grade
+CHECK_BUILD    := $(BUILD)
+CHECK_CHAINS   := $(BUILD)/place/scan_chains.rpt
+CHECK_CONFIG   := $(EXTRACTION_CONFIG)
 ifeq ($(VARIANT),1k)
-CHECK_BUILD     := $(BUILD)
-CHECK_CHAINS    := $(BUILD)/place/scan_chains.rpt
-CHECK_CONFIG    := signoff/$(DESIGN)-1k.toml
-CHECK_TARGETS   := checks/floorplan-1k.toml
-CHECK_OFF_CHAIN :=
-DESIGN_OPTIONS  := --design $(DESIGN_FILE)
+CHECK_TARGETS  := checks/floorplan-1k.toml
+DESIGN_OPTIONS := --design $(DESIGN_FILE)
 else
-CHECK_BUILD     := $(METAL_BUILD)
-CHECK_CHAINS    := $(BASE_BUILD)/place/scan_chains.rpt
-CHECK_CONFIG    := signoff/$(DESIGN)-metal-140.toml
-CHECK_TARGETS   := checks/floorplan.toml
-CHECK_OFF_CHAIN := --off-chain eco/off_chain.toml
-DESIGN_OPTIONS  :=
+CHECK_TARGETS  := checks/floorplan.toml
+DESIGN_OPTIONS :=
 endif
 CHECK_FINAL  := $(CHECK_BUILD)/final/$(DESIGN)
 CHECK_POWER  := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/power/instances.tsv
@@ -565,28 +551,28 @@ check-layout: $(CHECK_FINAL).gds
 	FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) $(LAYOUT) checks/reset_timing.tcl
 	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_FINAL).gds
 
-# The sign-off command on release 2.1 at both grades and on derivative 1K,
-# one run after the other, then the project's own checks of what it does
-# not measure, on each. Every part runs, and any failure fails the target.
-SIGNOFF_CONFIGS := signoff/$(DESIGN)-metal-140.toml signoff/$(DESIGN)-metal.toml signoff/$(DESIGN)-1k.toml
+# The sign-off command on release 2.2 at both grades, one run after the
+# other, then the project's own checks of what it does not measure. Every
+# part runs, and any failure fails the target.
+SIGNOFF_RUNS := $(DESIGN)-140 $(DESIGN)
 
-signoff: metal synth 1k-gds
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j 8 || status=1; done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-1k || status=1; \
-	exit $$status
+signoff: gds synth
+	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_RUNS:%=signoff-run-%) own-checks
+
+$(SIGNOFF_RUNS:%=signoff-run-%): signoff-run-%:
+	signoff run signoff/$*.toml -j 8
+
+.PHONY: $(SIGNOFF_RUNS:%=signoff-run-%)
 
 LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
         --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
         --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(MACRO).lef
 
-# Release 2.1's checks take the mutant cases of both designs
+# The main line's checks take the mutant cases of both designs
 own-checks: $(CHECK_FINAL).gds
 	status=0; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
-	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS) \
-	    $(CHECK_OFF_CHAIN) || status=1; \
+	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS) || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory spare-distance || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHECK_FINAL).odb || status=1; \
@@ -754,7 +740,7 @@ mutant-proof:
 # each lnk_clk offset from 8 edges before a line's commit to 8 after, and
 # the bench through every order of the three reset releases with lanes
 # inverted, each at both grades on the RTL; the same on the synthesized
-# netlist and on the metal change's final netlist
+# and the final netlist
 stop-at-commit:
 	THREADS=$(THREADS) python3 tests/stop_at_commit.py $(DESIGN_OPTIONS) --work $(NETCHECK)/stop_at_commit
 
@@ -846,11 +832,10 @@ fold-equivalence-1k-selftest:
 
 # scan capture with lane polarity set, on the final netlist
 scan-capture: $(NETCHECK)/final/$(DESIGN).v
-	THREADS=$(THREADS) python3 checks/scan_capture.py $(DESIGN_OPTIONS) --netlist $< --work $(NETCHECK)/scan_capture \
-	    $(CHECK_OFF_CHAIN)
+	THREADS=$(THREADS) python3 checks/scan_capture.py $(DESIGN_OPTIONS) --netlist $< --work $(NETCHECK)/scan_capture
 
 # The bad input is release 1.2's final netlist, built from its commit,
-# whose clear and ID differ from 1.3's and so from 2.0's
+# whose clear and ID differ from those of every later release
 SCAN_CAPTURE_BASE := build/releases/1.2/build/flow/final/$(DESIGN).v
 
 scan-capture-selftest: $(NETCHECK)/placed/$(DESIGN).v

@@ -108,7 +108,7 @@ lanes[$!]=units-and-flow
 # ----------------------------------------------------------------------------
 
 # The bench on the derivative's RTL, its RTL against the main line's, and
-# its flow through global placement with the same checks as release 2.1's
+# its flow through global placement with the main line's checks
 step signoff-bench-1k signoff run signoff/slvsec_tx-1k.toml --only lock,design,bench -j 2 --out build/signoff_ci/bench_1k &
 lanes[$!]=signoff-bench-1k
 

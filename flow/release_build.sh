@@ -17,8 +17,8 @@
 #   eco-parasitics
 #                the sign-off command's extraction of the ECO's layout
 #                alone, which the 1.1 hand-off takes
-#   metal        make metal, the 1.3 metal change, which builds its 1.2
-#                base in a worktree of its own inside this one
+#   metal        make metal, the metal change of 1.3 or 2.1, which builds
+#                its 1.2 or 2.0 base in a worktree of its own inside this one
 #   metal-parasitics
 #                the sign-off command's extraction of the metal change's
 #                layout alone, which the 1.3 hand-off takes
