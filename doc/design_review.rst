@@ -41,7 +41,9 @@ RTL. That review found sound the read path at 115 MHz (about +0.38 ns with no
 lead and +0.69 ns with release 2.1's lead), the write port at 100 MHz, the
 pulse widths, one bank read a cycle, no write to the bank being read, and the
 locked bench on the derivative. The findings of the independent review of the
-derivative stand apart in section 3. Each finding is listed with its failing
+derivative stand apart in section 3. W1 to W5 come from the review of the plan
+of release 2.2 and stand in section 4, and G1 to G16 from the independent
+review of that plan in section 5. Each finding is listed with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
@@ -866,3 +868,349 @@ the form of section 2.
      - Every figure taken again from the final layout's sign-off, DEF
        sha256 ``89f82ca7``.
      - Run 026 record
+
+4 Review of the release 2.2 plan
+================================
+
+The plan of release 2.2 (Transmitter Specification, section 15) was read
+against the requirements and the project at commit ``1ec28cf``, with cases
+worked through the fold's settings, the read path at 2.8 Gb/s, the measured
+power of both grades, the derivative's build and the write side's hold. That
+review found sound the 5% and 10% arithmetic against the sign-off records, the
+skew, hold and ``ID`` figures, the derivative's locked die area, the clock tree
+check's count of the registers behind a gate, the restart bound with
+combinational gate enables, the drain, an asynchronous reset with a gate
+closed, scan shift and capture through the gates, the bank switch, hold on the
+gate enables and the release list. Its findings are given in the following
+table in the form of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The fold paired registers whose every pin was equal and compared clock
+       gates as cells. A register moved behind a gate with its own load
+       condition, such as ``frame_bytes`` on ``pack_valid``, differs at its
+       clock and its data wherever the enable is low, so no clock gate of
+       release 2.2 could pass, and its function could not be shown equal to
+       2.1's.
+     - serious
+     - The fold takes clock gates as enables. In both netlists a register
+       behind a gate is moved to the gate's source clock with its data held
+       while the enable is low, the enables of a chain of gates ANDed, so a
+       load condition moved from a hold multiplexer into a gate is equal and
+       any other enable fails on the register's data.
+     - ``make fold-equivalence`` (13,589 points compared, 13,589 equal, 0
+       differ, 0 undecided). ``make fold-equivalence-selftest`` fails on a
+       planted gate on ``frame_bytes`` with a wrong enable
+   * - W2
+     - The setup aim of 0.14 ns at 2.8 Gb/s needs every capture register
+       0.534 ns behind its read clock. The skew runs from the earliest read
+       clock to the latest capture register, so the aim needs 0.534 ns plus
+       the spread of the capture arrivals (0.114 ns in run 024), over the
+       0.6 ns limit with any trim step. A setup slack of zero already needs
+       that spread within about 0.10 to 0.16 ns.
+     - serious
+     - T2 stays listed with this reason (Transmitter Specification, section
+       15.3). The capture leaves get no gate and no tree change, and a trim
+       stage makes the last round of the read and capture clocks on
+       sign-off's extraction of the ECO stage's layout.
+     - The trim stage on sign-off's extraction. ``lnk_clk`` skew and the SRAM
+       read setup at 140 MHz on sign-off's extraction (clock tree check and
+       sign-off timing, run 027)
+   * - W3
+     - The power goals were written before any budget, and the levers named
+       with them fall short. The SRAM enables already rise only on an access,
+       and the gates on the capture registers, the packer, the framer and the
+       shadows give at most about 1.1 mW at 2.3 Gb/s against the 2.03 mW of
+       the 5% aim. Sign-off's SRAM figure of 7.7 mW also reads below the
+       9 mW or more that the access counts give at the Liberty's energy per
+       access.
+     - serious
+     - The power budget splits sign-off's figure by group at both grades and
+       lists each lever with its measured and estimated parts. Each grade's
+       goal is set from it before any change of release 2.2, aiming at 5% at
+       2.3 Gb/s, and the SRAM group is checked against the access counts.
+     - The budget list (``runs/027-power-budget.txt``, ``make
+       power-budget``). The split is within 0.61% of sign-off's figure at
+       both grades once the unconditional groups are counted. The SRAM
+       accesses take 19.0 mW at the Liberty's energy per access, against
+       7.58 mW in the power engines' model. The goals were set before any
+       change
+   * - W4
+     - ``make signoff``, the derivative's own checks and CI build the
+       derivative from a design file that lists the shared RTL files in which
+       the levers lie, so on the same commit its layout would no longer be
+       DEF ``89f82ca7``, and its record and its fold would fail or be
+       rewritten.
+     - moderate
+     - On this commit the derivative follows the main line's RTL, with its
+       CI steps run against it, and ``make signoff`` judges release 2.2
+       alone. ``make release-1k-1.0`` builds release 1K-1.0 from its own
+       commit to the DEF that its sign-off judged.
+     - ``make release-1k-1.0`` built DEF ``89f82ca7`` again (run 027's
+       release table, ``runs/027-release-builds.txt``). The derivative's CI
+       steps on this commit
+   * - W5
+     - Moving the write-data registers to the SRAM pins was offered as a
+       lever, but it costs hold. The macro's ``A_DIN`` hold at the fast corner
+       is 0.37 to 0.40 ns, the write clocks may trail the earliest
+       ``pix_clk`` register by 0.4 ns, and the wire from the west strip
+       covers part of that hold today. The derivative, with its write-data
+       registers in the channels, needed 138 to 149 hold buffers for 0.08 ns
+       of margin, and the floorplan check holds the write unit in the west
+       strip.
+     - moderate
+     - Not a lever in release 2.2.
+     - ``A_DIN`` hold at the fast corner by sign-off's figure (run 027)
+
+5 Independent review of release 2.2
+===================================
+
+The independent review of release 2.2 worked concrete cases through section 15
+of the Transmitter Specification at commit ``1e7f1b1``, against release 2.1's
+RTL and the committed flow. The three changed modules were built as that plan
+described them, with every new gate behind the lane's ``busy`` gate, and run
+beside release 2.1's lane on random packets, asynchronous resets at any phase
+(some in the time step of a rising edge) and clock stops at both levels, with
+outputs and gated registers compared at every edge. The top-level testbench at
+both grades and the four-state check gave the same results on both RTLs. The
+RTL as committed takes each new gate from the lane clock itself (Transmitter
+Specification, section 15.2). The findings are given in the following table in
+the form of section 2, G1 to G9 first and then the cases worked with no fault
+(G10 to G16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The goals were 2.1's sign-off figures less the levers' whole savings,
+       36.64 mW at 2.3 Gb/s and 38.42 mW at 2.8 Gb/s, and sign-off fails on
+       any excess. The gate duties measured in the workload match the budget
+       (``busy`` 0.723, parity 0.116, ``a_load`` and ``b_load`` 0.528, pair
+       0.132), but the budget's estimated parts are much larger than the room
+       under a goal, which was none. They are the hold multiplexers that
+       synthesis would drop (0.399 mW at 2.3 Gb/s, 0.305 mW of it on the RS
+       remainders) and the gates' own cost (0.221 mW). If synthesis kept half
+       the remainders' hold cells, 2.2 would read about 36.79 mW and fail
+       its goal while 1.84 mW under the 5% aim.
+     - moderate
+     - The goals take only the levers' measured parts and leave out the
+       0.40 mW of hold multiplexers that synthesis would drop, which gives
+       38.82 mW at 140 MHz and 37.04 mW at 115 MHz
+       (``signoff/slvsec_tx-140.toml``, ``signoff/slvsec_tx.toml``). They
+       were set before any power figure of release 2.2 was read.
+     - Sign-off's power goal at both grades (run 027)
+   * - G2
+     - Section 15.1 put 1,664 flops behind the ``busy`` gates, where release
+       2.1 has 2,080 (``parity_a`` 384, ``parity_b`` 384, the remainders 768,
+       the FIFO store 512 and ``last_pair`` 32). The lever table counted the
+       FIFO store as 512 flops while its pair gates also take ``last_pair``,
+       which makes 544 and a total of 2,080, not 2,048. Its rows, rounded to
+       two decimals, summed to 4.04 and 4.12 mW against totals of 4.03 and
+       4.11 mW.
+     - minor
+     - Section 15.1 gives 2,080 flops, 544 for the FIFO lever and the
+       savings to three decimals (4.030 and 4.112 mW). The FIFO saving
+       counts the store alone, and ``last_pair`` would add about 0.07 mW.
+     - Reading of section 15.1 against the RTL and the lever table of
+       ``runs/027-power-budget.txt``
+   * - G3
+     - Section 15.2 said that every enable is formed from ``lnk_clk``
+       registers of the same lane. That holds for the parity and remainder
+       gates, but the FIFO gates' enables come from the framer's
+       ``frame_valid`` and ``frame_base`` through ``pair_valid``, on another
+       branch of the tree. In release 2.1 that cone reached the store's D
+       pins with 1.495 ns of slack (lane 5, ``store[0]`` bit 2 from
+       ``frame_base[2]``, 2.8 Gb/s, slow corner), and in 2.2 it ends at a
+       gate's latch, which is clocked ahead of the store by the gate and its
+       branch. No failure was shown. The section also asked for hold at the
+       fast corner only, where sign-off checks hold at both.
+     - minor
+     - Section 15.2 names the framer's path to the FIFO gates and says that
+       hold is checked at both corners.
+     - Setup of the ``u_fifo.g_pair[k]`` gate enables in sign-off's timing
+       at 2.8 Gb/s and their hold at both corners (run 027)
+   * - G4
+     - Section 15.2 described the reset and the stop otherwise than the RTL
+       behaves. The lane's ``phase``, ``offset``, ``step`` and FIFO pointers,
+       and ``frame_valid`` and ``lane_start`` upstream, reset asynchronously,
+       so ``busy`` and every enable fall when the reset asserts, not at the
+       next edge. An assertion close to a rising edge can give a runt clock
+       to registers without a reset, which is harmless only because each is
+       written before it is read, as in 2.1 through the ``busy`` gate. With
+       ``lnk_clk`` stopped low a gate's latch is transparent and follows the
+       frozen enable, and it holds only with the clock stopped high. Both
+       give the same first edge. The next packet's ``start`` loads none of
+       the gated registers.
+     - minor
+     - Section 15.2 describes the RTL. The enables fall when the reset
+       asserts, the latch is transparent while ``lnk_clk`` is stopped low
+       and holds while it is stopped high, and the gated registers are
+       loaded by ``block_end``, the tail, the run words, ``a_load`` and
+       ``b_load`` and FIFO writes.
+     - ``+test=stop_restart`` and ``+test=resets`` on the 2.2 RTL in
+       sign-off's testbench (run 027)
+   * - G5
+     - A lane payload of one 2-byte word has its final word at block offset
+       0, where ``a_restart`` and ``b_restart`` are both true, so
+       ``block_end`` loads both parities from remainders that still hold the
+       previous packet's, and the tail sends them. This holds in release 2.1
+       and 2.2 alike. Seven or eight lanes never give such a payload, since
+       every lane's last block holds at least 26 bytes (Transmitter
+       Specification, section 4.8), but the lane's unit testbench draws
+       lengths down to 2 bytes and fails on any seed that draws 2.
+     - minor
+     - Listed, not fixed. The unit run passes on the simulator's default
+       seed. A fix would keep the testbench to payloads that the block can
+       make, or take the updated remainder at ``block_end`` unless the
+       restart belongs to the next block.
+     - ``tests/unit/lane_tb.sv`` fails with ``+verilator+seed+2``, 6 and 8
+       on both RTLs (``tail word 0`` of a packet of length 2) and passes
+       with the default seed (``make test``)
+   * - G6
+     - Section 15.3 said that the captures of all six slices must arrive
+       within about 0.1 ns of each other. With the ceiling at the earliest
+       read clock E plus 0.595 ns, a read clock R between E and E + 0.155 ns
+       and a read setup s of 0.37 to 0.40 ns, the captures of a slice have a
+       window of 0.595 - (R - E) - s, which is 0.225 ns for the earliest
+       slice and 0.04 to 0.125 ns for a slice one step late. The narrowest
+       window is below one capture step (0.10 to 0.13 ns), which is the real
+       limit of the trim.
+     - minor
+     - Section 15.3 gives the window of each slice, 0.04 to 0.225 ns. The
+       decision to gate no capture leaf holds, and is stronger, since a
+       gate's clock to output is 0.21 to 0.27 ns at the slow corner and a
+       gate per bank spans three slices.
+     - The trim stage's capture clock report (run 027)
+   * - G7
+     - The plan gave eight new gates a lane and pair gates k = 0 to 3, which
+       holds at eight lanes only. At ``LANES`` = 7, which section 1 of the
+       specification allows, ``FIFO_ADDRESS_BITS`` is 4, so a lane has 8
+       pairs and 8 pair gates, 12 new gates a lane and 84 in all.
+     - minor
+     - The gate count follows ``LANES``, 8 gates a lane at eight lanes and
+       12 at seven. Section 15.2 gives the pair gates as k = 0 to
+       ``PAIRS`` - 1.
+     - Elaboration of ``lnk_datapath`` at ``LANES`` = 8 and 7, which gives 4
+       and 8 pair gates a lane
+   * - G8
+     - The fold ANDs the enables along a chain of gates, but its self-test
+       had one gate alone (``frame_bytes``), so the chain was never seen to
+       fail. Each inner enable of the plan implied ``busy``, so a fold that
+       took only the innermost enable would still have found release 2.2
+       equal.
+     - minor
+     - A must-fail self-test case puts two gates in series: a copy of the
+       FIFO clocks its pair gates from a gate on ``busy`` that stays closed
+       while ``write_last`` is set, and the fold must fail on the store
+       registers.
+     - ``make fold-equivalence-selftest``, case ``gate_chain``
+   * - G9
+     - Mutant 94 of release 2.1's draw, lane 7's FIFO write held at 1, survives
+       sign-off's testbench. In release 2.2 that condition is part of the
+       pair gates' enables, and the mutant writes only the pair at the write
+       pointer.
+     - minor
+     - No change, an equivalent mutant for the reason of M3. The pair at the
+       write pointer holds no unread byte while the FIFO holds 6 bytes or
+       fewer, and with 8 lanes every packet fills the FIFOs on one schedule,
+       which peaks at 6 of 8 bytes.
+     - Sign-off's mutant run on the 2.2 RTL (run 027). Reasoning, with the
+       level measured over every bench run as for M3; not proved
+   * - G10
+     - Clock stop at a commit and restart. At the acknowledge the lanes are
+       idle, so every enable is 0 and the latches take or hold 0, and after
+       the restart no gate passes an edge until ``start``. Stops at both
+       levels, idle and in a packet, gave 2.1's outputs, and the restart
+       edges are 2.1's (3 ``lnk_clk`` edges, 4 with a release in the setup
+       window). Sound.
+     - none
+     - none
+     - ``+test=stop_restart``, ``+test=stop_at_commit`` and
+       ``+test=resets`` on the 2.2 RTL (run 027)
+   * - G11
+     - Scan shift and capture through two gates in series. Two of the kit's
+       ``sg13g2_slgcp_1`` in series, with ``scan_en`` changed in both clock
+       phases, pass the clock unchanged in shift, pulse exactly on the AND of
+       their enables in capture, and are never high in the low phase. In 2.2
+       the four ``line_writing`` registers join the chains (3,849 flops), so
+       the chain table of the specification's section 7.4 changes. Sound.
+     - none
+     - none
+     - ``+test=scan_capture``, ``make xstate``, ``make scan-shift`` and
+       ``make scan-capture`` on the 2.2 netlists (run 027)
+   * - G12
+     - Asynchronous ``lnk_rst_n`` with a gate open or closed, and its
+       release. Resets at random phases, some in the time step of a rising
+       edge, gave the same outputs and gated registers on both RTLs. After
+       the release every enable stays 0 until ``start``, and no gated
+       register is read before it is written for any payload of 26 bytes or
+       more. Sound (see G4 and G5).
+     - none
+     - none
+     - ``+test=resets``, ``make reset-order`` on the 2.2 RTL (run 027)
+   * - G13
+     - Hold and setup of the new gates' enables. With the fast-corner
+       arrivals of the 2.1 layout on sign-off's extraction, a gate clocked
+       at most one buffer after the ``busy`` gate's output (0.61 to
+       0.68 ns), where the plan placed it, launch registers from 0.719 ns,
+       0.138 ns from clock to Q, a latch hold of up to 0.09 ns and 0.05 ns
+       of uncertainty leave at least +0.04 ns before any enable logic, and
+       every enable passes at least two cells. At the slow corner an enable
+       settles before the gate's clock falls or in the low phase, while the
+       gated clock is low. The parity and remainder enables have shorter
+       cones than the lane's worst data path (0.83 ns). Sound, the FIFO
+       gates apart (G3).
+     - none
+     - none
+     - Sign-off's hold at both corners and setup at 2.8 Gb/s (run 027)
+   * - G14
+     - The line end, the next packet and the FIFO pair being read:
+       ``block_end`` in the word of ``final_word``, ``final_word`` at step
+       19 (last blocks of exactly 26 bytes), the next packet's first pair at
+       any pair k, and packets back to back. A restart of code A at offset
+       63 in a word that ends a block cannot occur, because every full block
+       has 12 one-byte parity words and ends at offset 62, and it would be
+       equal anyway, since the enable is ``a_load`` itself. A write at a
+       level of 6 or less never touches the head bytes that a word takes.
+       Sound.
+     - none
+     - none
+     - ``make test`` (lane's unit testbench), ``+test=workload`` and
+       ``+test=modes``, ``make fold-equivalence``
+   * - G15
+     - The parity B enable against the order of the branches in the lane.
+       Release 2.1 loads parity B on ``block_end``, in ``TAIL`` or on
+       ``emit`` in run B outside run A. Run A (steps 1 to 6) and run B
+       (step 14 on) are disjoint and ``TAIL`` excludes ``emit``, so the
+       plan's enable is exact. A planted enable without ``TAIL`` was caught.
+       Sound.
+     - none
+     - none
+     - ``make fold-equivalence``, which compares each gate's enable with
+       2.1's load condition
+   * - G16
+     - The budget's arithmetic. Each lever saves its closed share of pins
+       and tree plus the hold cells less its cost (parity A: 0.834 x 1.335 +
+       0.015 - 0.028 = 1.100 mW), the levers sum to 4.030 and 4.112 mW, the
+       aim of 0.95 x 40.668 mW is 38.63 mW, and the group table of section
+       15.1 matches sign-off's reading. 18,432 writes of 42.3 pJ and 18,433
+       reads of 36.0 pJ over 75.9 us give 19.0 mW. Sound, apart from G1 and
+       G2.
+     - none
+     - none
+     - The budget list (``runs/027-power-budget.txt``, ``make
+       power-budget``)

@@ -2952,12 +2952,14 @@ either output, and its three copies ``u_lnk_datapath.u_read.slice_bank[2:0]``
 are left unread and are not in the netlist.
 
 The fold equivalence (``make fold-equivalence-1k``) compares the derivative's
-RTL with release 2.1's at its commit (08dc3b1) register by register, each
-1024x32 taken as two 512x32 banks split by its top address bit. Equality
-register by register cannot hold for the capture registers and the pack
-stage (design review D3), so these are listed as intended differences with
-their reasons in ``checks/fold_differences_1k.toml``. Its outcome is given in
-the following table.
+RTL with the main line's RTL of the same checkout (``rtl/`` and
+``design.json`` as they stand), since the two share every file but the
+buffer's. It compares them register by register with clock gates taken as
+enables, each 1024x32 taken as two 512x32 banks split by its top address
+bit. Equality register by register cannot hold for the capture registers
+and the pack stage (design review D3), so these are listed as intended
+differences with their reasons in ``checks/fold_differences_1k.toml``. Its
+outcome is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2966,9 +2968,9 @@ the following table.
    * - Points
      - Count
    * - Compare points
-     - 13,043
+     - 13,004
    * - Equal
-     - 12,935
+     - 12,896
    * - Listed differences, in all
      - 108
    * - Pack register data, whose bank select picks from one capture set
@@ -2982,7 +2984,7 @@ the following table.
      - 0
    * - Registers of the derivative alone (``capture_slice<k>``)
      - 96
-   * - Registers of release 2.1 alone (``capture_bank<b>_slice<k>``, 192,
+   * - Registers of the main line alone (``capture_bank<b>_slice<k>``, 192,
        and ``slice_bank[2:0]``, 3)
      - 195
 
@@ -3337,9 +3339,9 @@ corner. The other figures are given in the following table.
      - >= 40 in 50,000 cycles
      - 48 in 23,294 ``lnk_clk`` cycles, no fault, restart 3
      - ``+test=stop_restart``
-   * - Fold equivalence against release 2.1
+   * - Fold equivalence against the main line's RTL
      - every point equal or listed
-     - 12,935 equal, 108 listed, 0 undecided (section 14.1)
+     - 12,896 of 13,004 equal, 108 listed, 0 undecided (section 14.1)
      - ``make fold-equivalence-1k``
    * - Spares
      - 1.0% to 2.0%, pitch 250 um
@@ -3394,28 +3396,35 @@ total                                          40.42 mW      42.28 mW
 =============================================  ============  ============
 
 The register clock pins of ``lnk_clk`` alone draw 11.2 mW at 2.3 Gb/s, and
-74.5 uW/MHz of the total follows ``lnk_clk``. The lanes' parity, FIFO store
-and Reed-Solomon remainder registers (1,664 flops) sit behind each lane's
-``busy`` gate, which is open for 72% of ``lnk_clk`` edges, while they load
-in 12% to 53% of them. The SRAM figure is an estimate of the SRAM model. The
-workload writes and reads each of its 12 lines once, and at the Liberty's
-energy per access (42.3 pJ a write, 36.0 pJ a read) that is 19.0 mW over the
-76 us run, because the power engines take the macro's enables as
-independent signals.
+74.5 uW/MHz of the total follows ``lnk_clk``. In release 2.1 the lanes'
+parity, Reed-Solomon remainder and FIFO registers, 2,080 flops in all, sit
+behind each lane's ``busy`` gate, which is open for 72% of ``lnk_clk``
+edges, while they load in 12% to 53% of them. The SRAM figure is an
+estimate of the SRAM model. The workload writes and reads each of its 12
+lines once, and at the Liberty's energy per access (42.3 pJ a write,
+36.0 pJ a read) that is 19.0 mW over the 76 us run, because the power
+engines take the macro's enables as independent signals.
 
-The levers that the budget takes, and their expected savings in sign-off's
-reading, are given in the following table. Power goals of 38.42 mW at
-2.8 Gb/s and 36.64 mW at 2.3 Gb/s are 2.1's figures less these savings.
+The levers that the budget takes at eight lanes, and their expected savings
+in sign-off's reading, are given in the following table.
 
 ==========================================  =======  =======  ============  ============
 Lever                                       Gates    Flops    2.3 Gb/s      2.8 Gb/s
 ==========================================  =======  =======  ============  ============
-parity A, a gate per lane                   8        384      1.10 mW       1.12 mW
-FIFO store, a gate per pair of entries      32       512      1.10 mW       1.12 mW
-parity B, a gate per lane                   8        384      1.02 mW       1.05 mW
-RS remainders, a gate per code              16       768      0.82 mW       0.83 mW
-total                                       64       2,048    4.03 mW       4.11 mW
+parity A, a gate per lane                   8        384      1.100 mW      1.119 mW
+FIFO store, a gate per pair of entries      32       544      1.095 mW      1.117 mW
+parity B, a gate per lane                   8        384      1.020 mW      1.051 mW
+RS remainders, a gate per code              16       768      0.815 mW      0.825 mW
+total                                       64       2,080    4.030 mW      4.112 mW
 ==========================================  =======  =======  ============  ============
+
+The FIFO row's flops are the store's 512 and the 32 of ``last_pair``, which
+share the pair gates. Its saving counts the store alone, and ``last_pair``
+would add about 0.07 mW. The savings include 0.40 mW of hold multiplexers
+that synthesis would drop, which rests on an estimate. The power goals of
+38.82 mW at 2.8 Gb/s and 37.04 mW at 2.3 Gb/s are 2.1's figures less the
+savings without that part (design review G1), set before any power figure
+of release 2.2 was read.
 
 A gate on the capture registers (0.83 mW) is not taken, since their clock
 leaves set the SRAM read setup and the skew at 2.8 Gb/s (section 15.3). The
@@ -3427,39 +3436,65 @@ aim of 5% at 2.3 Gb/s (38.63 mW) and are left for a later release.
 15.2 Clock gates
 ----------------
 
-Each lane has eight new gates, all behind the lane's ``busy`` gate and its
-wrapper, with ``scan_en`` as the test enable. Each takes the load condition
-of its registers' hold multiplexer in release 2.1, so that the registers
-load on the same edges and the multiplexer goes. The gates are given in the
-following table.
+Each new gate is the clock gate wrapper with ``scan_en`` as the test enable,
+and each takes the load condition of its registers' hold multiplexer in
+release 2.1, so that the registers load on the same edges and the
+multiplexer goes. Every new gate takes the lane clock itself, and the
+lane's ``busy`` gate of release 2.1 is removed, because each enable already
+implies ``busy`` (the FIFO gates take ``busy`` into their enable). One gate
+therefore lies between the root and any register. The gates of a lane are
+given in the following table.
 
-=========================  ====================  ==========================================
-Gate                       Registers             Enable
-=========================  ====================  ==========================================
-``u_parity_a_gate``        ``parity_a`` (48)     ``block_end``, the ``TAIL`` phase, or a
-                                                 word of parity run A (``emit``)
-``u_parity_b_gate``        ``parity_b`` (48)     ``block_end``, the ``TAIL`` phase, or a
-                                                 word of parity run B (``emit``)
-``u_code_a.u_load_gate``   remainder A (48)      ``a_load``
-``u_code_b.u_load_gate``   remainder B (48)      ``b_load``
-``u_fifo.g_pair[k]``       store bytes 2k and    ``write`` with the write pointer at pair
-(k = 0 to 3)               2k+1, ``last_pair[k]`` k
-=========================  ====================  ==========================================
+=========================  ========================  ==========================================
+Gate                       Registers                 Enable
+=========================  ========================  ==========================================
+``u_parity_a_gate``        ``parity_a`` (48)         ``block_end``, the ``TAIL`` phase, or a
+                                                     word of parity run A (``emit``)
+``u_parity_b_gate``        ``parity_b`` (48)         ``block_end``, the ``TAIL`` phase, or a
+                                                     word of parity run B (``emit``)
+``u_code_a.u_load_gate``   remainder A (48)          ``a_load``
+``u_code_b.u_load_gate``   remainder B (48)          ``b_load``
+``u_fifo.g_pair[k]``       store bytes 2k and        ``busy`` and ``write`` with the write
+(k = 0 to ``PAIRS`` - 1)   2k+1, ``last_pair[k]``    pointer at pair k
+=========================  ========================  ==========================================
 
-The enables are formed in the cycle before the edge that they gate, from
-``lnk_clk`` registers of the same lane, and the gate's latch holds them
-while ``lnk_clk`` is high, so an enable needs only setup to the gate's
-rising clock at the slow corner and hold at the fast. In ``shift`` every
-gate is open, and the chains run as in release 2.1. In scan capture
-(``scan_en`` low) the gates follow their enables as in functional mode.
+``PAIRS`` is half the FIFO's depth, 4 at eight lanes and 8 at seven, where
+the FIFO holds 16 bytes. A lane therefore has 8 new gates at eight lanes,
+64 in all, and 12 at seven lanes, 84 in all. With the write unit's gate and
+the ring's four, the block has 69 clock gates at eight lanes.
 
-None of the gated registers has a reset, as in release 2.1. An asynchronous
-``lnk_rst_n`` sets the lane's phase to ``IDLE``, so ``busy`` and every enable
-fall at the next edge and the gated registers keep their values, which no
-output reads until the next packet's ``start`` loads them again. When
-``lnk_clk`` stops, each gate's latch holds the enable of the last low phase;
-on restart the first edge passes only where the enable is high, exactly as
-the hold multiplexer would have loaded, so no gate needs a cycle of its own
+The enables are formed in the cycle before the edge that they gate, and the
+gate's latch holds them while ``lnk_clk`` is high, so an enable needs setup
+to the gate's rising clock at the slow corner and hold, which sign-off
+checks at the slow and fast corners. The parity and remainder enables come
+from ``lnk_clk`` registers of the same lane. The FIFO gates' enables come
+from the framer's ``frame_valid`` and ``frame_base`` through ``pair_valid``,
+on another branch of the tree. In release 2.1 that path reached the store's
+D pins with 1.495 ns of setup slack at 2.8 Gb/s (lane 5, from
+``frame_base[2]``), and in 2.2 it ends at the gate's latch, which is clocked
+ahead of the store by the gate and its branch. In ``shift`` every gate is
+open, and the chains run as in release 2.1. In scan capture (``scan_en``
+low) the gates follow their enables as in functional mode.
+
+None of the gated registers has a reset, as in release 2.1. The lane's
+``phase``, ``offset``, ``step`` and FIFO pointers, and upstream
+``frame_valid`` and ``lane_start``, take ``lnk_rst_n`` asynchronously, so
+``busy`` and every enable fall when the reset asserts, at any phase of the
+clock. A reset asserted close to a rising edge can cut a gate's pulse short
+and give a runt clock to its registers. This is harmless because every
+gated register is written before it is read, and release 2.1 had the same
+exposure through the ``busy`` gate. Each parity is loaded at
+``block_end``, in the ``TAIL`` phase and in the words of its parity run,
+each remainder by ``a_load`` or ``b_load``, and the FIFO store by its
+writes, ahead of the reads. The next packet's ``start`` loads none of them,
+and no stale value reaches an output because every lane's last block holds
+at least 26 bytes (section 4.8).
+
+While ``lnk_clk`` is stopped low, each gate's latch is transparent and
+follows its enable, which the stopped registers hold. While it is stopped
+high, the latch holds the enable of the last low phase. In both cases the
+first edge after the restart passes only where the enable is high, as the
+hold multiplexer would have loaded, so no gate needs a cycle of its own
 after a restart or a reset release.
 
 15.3 Clock trees and the read path
@@ -3469,10 +3504,17 @@ The new gates are sinks of the ``lnk_clk`` tree, and the tree builder builds
 a branch below each one, balanced with the rest. Every gate output and the
 registers behind it count in the skew. The ``lnk_clk`` skew runs from the
 earliest read clock to the latest register, which at 2.8 Gb/s is a capture
-register. With the read clock set within one delay step (0.10 to 0.155 ns at
-an SRAM clock pin) of its target and 0.37 to 0.40 ns of read setup needed
-behind it, the capture registers of all six slices must arrive within about
-0.1 ns of each other, so no gate is put in their leaves.
+register, and the trim holds every register under a ceiling of the earliest
+read clock E plus 0.595 ns. A read clock R is set within one delay step
+(0.10 to 0.155 ns at an SRAM clock pin) of its target, so it lies between E
+and E + 0.155 ns, and its captures need a read setup s of 0.37 to 0.40 ns
+behind it. The captures of each slice therefore have a window of
+0.595 - (R - E) - s, which is 0.225 ns for the earliest slice and 0.04 to
+0.125 ns for a slice one step late. The narrowest window is below one
+capture delay step (0.10 to 0.13 ns), which limits the trim. A gate, with
+0.21 to 0.27 ns from its clock to its output at the slow corner, cannot sit
+in such a window, and a gate for each bank would span three slices in three
+channels, so no gate is put in the capture leaves.
 
 The ECO stage sets the read clocks and capture registers on sign-off's own
 extraction of the routed layout, and a trim stage repeats the round on
@@ -3491,6 +3533,7 @@ The fold equivalence compares release 2.2's RTL with release 2.1's (commit
 08dc3b1) register by register in functional mode, with clock gates taken as
 enables, so a register whose load condition moved from a multiplexer into a
 gate is equal. Every register of 2.1 is then equal, with no listed
-difference. The ``line_writing`` synchronizer and delay registers, which
-release 2.1 took from spare flops, are RTL registers in every release from
-2.1 on and lie on the scan chains of 2.2 like every other register.
+difference, and all 13,589 compare points are equal with none undecided.
+The ``line_writing`` synchronizer and delay registers, which release 2.1
+took from spare flops, are RTL registers in every release from 2.1 on and
+lie on the scan chains of 2.2 like every other register.
