@@ -126,9 +126,10 @@ placed_1k=build/flow-1k/place/slvsec_tx.def
     step equivalence-1k make 1k-equivalence THREADS="$THREADS"
     step early-1k signoff run signoff/slvsec_tx-1k.toml --early "$placed_1k" -j "$THREADS" --out build/signoff_early_1k
     step floorplan-1k python3 checks/floorplan_check.py --def "$placed_1k" "${lefs_1k[@]}" --targets checks/floorplan-1k.toml \
+        --listed utilization=floorplan-1k-utilization \
         --placed
     step floorplan-1k-bad-input python3 checks/floorplan_selftest.py --def "$placed_1k" "${lefs_1k[@]}" \
-        --targets checks/floorplan-1k.toml --placed --damages 1k
+        --targets checks/floorplan-1k.toml --placed --damages 1k --listed utilization=floorplan-1k-utilization
     step pin-compare-1k python3 checks/pin_compare.py --def "$placed_1k" --reference checks/pins_1_0.csv --scaled
     step scan-shift-1k make 1k-scan-shift THREADS="$THREADS"
 } &

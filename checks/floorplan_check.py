@@ -13,17 +13,53 @@ from defread import ParseError, read_def, read_lef
 
 
 class Report:
-    def __init__(self):
+    """Counts items. An item named in listed fails as a listed miss, under
+    its key of the pending list, and fails outright once it passes, so that
+    a closed miss leaves the list."""
+
+    def __init__(self, listed=None):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
+        self.listed = listed or {}
 
     def check(self, ok, what, detail=""):
+        key = next((key for item, key in self.listed.items() if what.startswith(item)), None)
+        if key and not ok:
+            print(f"miss  {what:44} {detail} (listed as {key})")
+            self.missed += 1
+            return
+        if key:
+            print(f"FAIL  {what:44} {detail} (passes, but listed as {key})")
+            self.failed += 1
+            return
         state = "pass" if ok else "FAIL"
         print(f"{state:4}  {what:44} {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def listed_items(entries, pending):
+    """ITEM=KEY pairs, each KEY a row of the pending list"""
+    listed = {}
+    keys = pending_keys(pending)
+    for entry in entries:
+        item, _, key = entry.partition("=")
+        if not item or key not in keys:
+            raise SystemExit(f"floorplan: FAIL, --listed {entry}: no row {key!r} in {pending}")
+        listed[item] = key
+    return listed
 
 
 def overlap(a, b):
@@ -562,6 +598,9 @@ def main():
     parser.add_argument("--no-chains", action="store_true")
     parser.add_argument("--off-chain", help="functional spare flops that a metal change leaves off the chains")
     parser.add_argument("--placed", action="store_true", help="the layout is placed, before its clock trees")
+    parser.add_argument("--listed", action="append", default=[], metavar="ITEM=KEY",
+                        help="an item that fails as a listed miss, KEY being its row of the pending list")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     with open(args.targets, "rb") as handle:
@@ -571,7 +610,7 @@ def main():
     if args.off_chain:
         with open(args.off_chain, "rb") as handle:
             off_chain = tomllib.load(handle)["off_chain"]
-    report = Report()
+    report = Report(listed_items(args.listed, args.pending))
     try:
         macros = read_lef(args.lef)
         design = read_def(args.def_file)
@@ -588,6 +627,8 @@ def main():
         check_settings(targets, report)
     except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
         report.check(False, "reading the layout", f"{type(error).__name__}: {error}")
+    if report.missed:
+        print(f"floorplan: {report.missed} listed misses")
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

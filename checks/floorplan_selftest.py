@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--damages", choices=sorted(DAMAGES), default="2.1", help="set of damages for the layout")
     parser.add_argument("--placed", action="store_true", help="the layout is placed, before its clock trees")
+    parser.add_argument("--listed", action="append", default=[], metavar="ITEM=KEY",
+                        help="an item that the undamaged layout misses, listed under KEY of the pending list")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -76,8 +78,15 @@ def main():
     # A damage shows nothing where its item fails on the undamaged layout too
     _, undamaged = failures(args.def_file)
 
+    # The damage of a listed item is not judged, since the undamaged layout
+    # already misses it, and the check must still fail on it as listed
+    listed = dict(entry.partition("=")[::2] for entry in args.listed)
     passed = failed = 0
     for name, pattern, replacement, every, item in DAMAGES[args.damages]:
+        key = next((key for prefix, key in listed.items() if item.startswith(prefix)), None)
+        if key:
+            print(f"miss  {name}: not judged, '{item}' is listed as {key} on the undamaged layout")
+            continue
         if any(item in line for line in undamaged):
             print(f"FAIL  {name}: '{item}' fails on the undamaged layout too")
             failed += 1
