@@ -644,9 +644,12 @@ foreach inst [$block getInsts] {
         lappend logic_cells [list $x $y $inst]
     }
 }
+close $cell_file
 
 # The gaps between the SRAM pairs are left to the trees and repairs, whose
-# buffers come later, so points along each gap's middle join the cover
+# buffers come later, so points along each gap's middle join the cover,
+# though no spare can stand there
+set point_file [open $reports/spare_points.txt w]
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         continue
@@ -655,11 +658,42 @@ foreach blockage [$block getBlockages] {
     set gap_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     for {set gap_x [expr {[$box xMin] / double($dbu)}]} {$gap_x <= [$box xMax] / double($dbu)} \
             {set gap_x [expr {$gap_x + 20.0}]} {
-        puts $cell_file [format "%.2f %.2f" $gap_x $gap_y]
+        puts $point_file [format "%.2f %.2f" $gap_x $gap_y]
     }
 }
-close $cell_file
-puts [exec python3 flow/spare_sites.py --cells $reports/spare_cells.txt --radius $spare_radius \
+
+# The tree stage's repair moves port buffers along the path to their
+# register (one by 117 um in a trial of release 2.2), so points along
+# each such path join the cover too
+foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    lassign [location $inst] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set far [$other getInst]
+            if {$far eq $inst} {
+                continue
+            }
+            lassign [location $far] far_x far_y
+            set length [expr {hypot($far_x - $x, $far_y - $y) / $dbu}]
+            set count [expr {int($length / 20.0)}]
+            for {set n 1} {$n <= $count} {incr n} {
+                set share [expr {$n / double($count + 1)}]
+                puts $point_file [format "%.2f %.2f" [expr {($x + ($far_x - $x) * $share) / double($dbu)}] \
+                    [expr {($y + ($far_y - $y) * $share) / double($dbu)}]]
+            }
+        }
+    }
+}
+close $point_file
+puts [exec python3 flow/spare_sites.py --cells $reports/spare_cells.txt --points $reports/spare_points.txt \
+    --radius $spare_radius \
     --out $reports/spare_sites.txt]
 
 # Root clock net of each domain, after its clock mux

@@ -80,8 +80,10 @@ set routing_adjustment 0.3
 
 # Spare cells for metal-only changes, one of each kind a cluster. Every
 # standard cell must lie within the pitch of each kind (Manhattan), and the
-# sites are chosen to a smaller radius, which leaves 40 um to the legalizer
-# and to the buffers that later stages add where no logic was.
+# sites are chosen to a smaller radius, which leaves 30 um to the legalizer
+# and to the buffers that later stages add where no logic was. The cover
+# takes the paths of the port buffers as well as the cells, since the tree
+# stage's repair moves those buffers along them.
 set spare_kinds {
     nand2 sg13g2_nand2_1
     nor2  sg13g2_nor2_1
@@ -94,7 +96,7 @@ set spare_kinds {
     flop  sg13g2_sdfrbpq_1
 }
 set spare_pitch      250.0
-set spare_radius     210.0
+set spare_radius     220.0
 
 # A fix of about 20 gates and 4 flops in a unit finds them within the
 # pitch of the unit's median cell, the flops on the unit's clock. Patterns
