@@ -732,9 +732,14 @@ bench-baseline:
 	THREADS=$(THREADS) python3 checks/bench_baseline.py --commit $(RELEASE_1_2) --work $(NETCHECK)/bench_baseline
 
 # Sign-off's surviving mutant 8 (access_valid never reset) proved to change
-# no output in functional mode
+# no output in functional mode, and mutants 26 and 95 of the 2.2 draw
+# (work_test_pattern's accept term held at 1, reading dropped on an edge
+# without a read) proved to change no register's next value in any state
 mutant-proof:
-	tests/mutants/access_valid_proof.sh $(NETCHECK)/access_valid_proof
+	status=0; \
+	tests/mutants/access_valid_proof.sh $(NETCHECK)/access_valid_proof || status=1; \
+	tests/mutants/next_state_proof.sh $(NETCHECK)/next_state_proof || status=1; \
+	exit $$status
 
 # The bench with a clock stop in every frame blanking and the request at
 # each lnk_clk offset from 8 edges before a line's commit to 8 after, and
