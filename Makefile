@@ -782,8 +782,9 @@ ring-reset-slow:
 	build/unit/ring_ctrl_tb/ring_ctrl_tb +seed=1 +strict_slow +verilator+error+limit+20
 
 # The mutants of the acknowledge's writing term and of the push after a
-# ring reset, and derivative 1K's slice 1 written on pix_clk's falling
-# edge (sign-off's surviving mutant 22 of the 1K draw), each of which its
+# ring reset, derivative 1K's slice 1 written on pix_clk's falling edge
+# (sign-off's surviving mutant 22 of the 1K draw) and the header flags
+# loaded on every edge (mutant 102 of the 2.2 draw), each of which its
 # test must catch
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants

@@ -24,8 +24,9 @@ MUTANTS = [
     ("acknowledge without the writing level", "stop_ack_writing.patch", "stop_at_commit"),
     ("no push after a ring reset", "ring_release_push.patch", "reset_order"),
     ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
+    ("header flags loaded on every edge", "header_flags_every_edge.patch", "moved_metadata"),
 ]
-SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1]}
+SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -43,16 +44,34 @@ def top_sources(design, src):
     return bench_sources(design, src, None)
 
 
-def buffer_sources(design, src):
-    """The buffer bench's file list with its RTL taken from src"""
+def list_sources(path, src):
+    """A unit bench's file list with its RTL taken from src"""
     sources = []
-    with open(BUFFER_LIST) as listing:
+    with open(path) as listing:
         for line in listing:
             word = os.path.expandvars(line.strip())
             if not word or word.startswith("-"):
                 continue
             sources.append(os.path.join(src, word) if word.startswith("rtl/") else os.path.join(ROOT, word))
     return sources
+
+
+def buffer_sources(design, src):
+    return list_sources(BUFFER_LIST, src)
+
+
+def finished(process, timeout, notes, log):
+    """The exit status, or None after a time-out, which ends the process group"""
+    try:
+        return process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+        process.wait()
+        notes.append(f"ran past {timeout} s, log {log}")
+        return None
 
 
 def edge_run(design, sources, seed, folder, timeout):
@@ -76,15 +95,8 @@ def edge_run(design, sources, seed, folder, timeout):
     command = [SIMULATE, "line_buffer_1k_tb", log, "-f", file_list, f"+lnk_period_ns={link_period(design)}"]
     process = subprocess.Popen(command, cwd=folder, env=dict(os.environ, THREADS="1"),
                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, start_new_session=True)
-    try:
-        status = process.wait(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        try:
-            os.killpg(process.pid, signal.SIGKILL)
-        except ProcessLookupError:
-            pass
-        process.wait()
-        notes.append(f"ran past {timeout} s, log {log}")
+    status = finished(process, timeout, notes, log)
+    if status is None:
         return result
     if not os.path.isfile(log):
         notes.append(f"no log from the simulator (exit {status})")
@@ -116,12 +128,95 @@ def edge_run(design, sources, seed, folder, timeout):
     return result
 
 
+# ----------------------------------------------------------------------
+# The link datapath bench
+# ----------------------------------------------------------------------
+
+DATAPATH_LIST = os.path.join(ROOT, "tests", "unit", "lnk_datapath.f")
+DATAPATH_LINES = 4
+MOVED = re.compile(r"moved metadata: (\d+) lines, (\d+) header faults")
+DATAPATH_VERDICT = re.compile(r"lnk_datapath_tb (PASS|FAIL)\b")
+
+
+def datapath_sources(design, src):
+    return list_sources(DATAPATH_LIST, src)
+
+
+def metadata_run(design, sources, seed, folder, timeout):
+    """The datapath bench, built with the unit benches' options. Its
+    random pixels come from a fixed seed, so it runs once. The run counts
+    when the moved metadata case checked its lines and the bench gave one
+    verdict."""
+    result = {"seed": seed, "notes": [], "ran": False}
+    notes = result["notes"]
+    absent = [path for path in sources if not os.path.isfile(path)]
+    if absent or shutil.which("verilator") is None:
+        notes.append(f"missing {', '.join((absent or ['verilator'])[:3])}")
+        return result
+
+    os.makedirs(folder, exist_ok=True)
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(["-DFUNCTIONAL"] + sources) + "\n")
+    build_log = os.path.join(folder, "build.log")
+    log = os.path.join(folder, "bench.log")
+    for path in (build_log, log):
+        if os.path.exists(path):
+            os.remove(path)
+    build = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-j", "1",
+             "--top-module", "lnk_datapath_tb", "-Mdir", os.path.join(folder, "obj"), "-o", "lnk_datapath_tb",
+             "-f", file_list]
+    with open(build_log, "w") as output:
+        process = subprocess.Popen(build, cwd=folder, stdout=output, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        status = finished(process, timeout, notes, build_log)
+    if status is None:
+        return result
+    if status != 0:
+        notes.append(f"build failed (exit {status}), log {build_log}")
+        return result
+
+    # The error limit lets a failing bench reach its own verdict.
+    binary = os.path.join(folder, "obj", "lnk_datapath_tb")
+    with open(log, "w") as output:
+        process = subprocess.Popen([binary, "+verilator+error+limit+1000"], cwd=folder, stdout=output,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        status = finished(process, timeout, notes, log)
+    if status is None:
+        return result
+    with open(log, errors="replace") as text:
+        lines = [line.strip() for line in text.read().splitlines()]
+
+    moved = [match for match in map(MOVED.search, lines) if match]
+    verdicts = [match.group(1) for match in map(DATAPATH_VERDICT.search, lines) if match]
+    if len(moved) != 1 or int(moved[0].group(1)) != DATAPATH_LINES:
+        notes.append(f"the moved metadata case did not check {DATAPATH_LINES} lines, log {log}")
+    if verdicts not in (["PASS"], ["FAIL"]):
+        notes.append(f"bench verdict {' / '.join(verdicts) or 'missing'}, log {log}")
+    elif verdicts == ["PASS"] and status != 0:
+        notes.append(f"bench exit {status} after PASS, log {log}")
+    elif verdicts == ["FAIL"] and status == 0:
+        notes.append(f"bench exit 0 after FAIL, log {log}")
+
+    result["ran"] = not notes
+    if moved and int(moved[0].group(2)):
+        notes.append(f"moved metadata: {moved[0].group(2)} header faults in {moved[0].group(1)} lines")
+    if verdicts == ["FAIL"] and not (moved and int(moved[0].group(2))):
+        notes.append(f"bench FAIL outside the moved metadata case, log {log}")
+    return result
+
+
 # test: its runner, its sources, the designs that it runs on
 TESTS = {
     "stop_at_commit": (stop_run, top_sources, DESIGNS),
     "reset_order": (order_run, top_sources, DESIGNS),
     "write_edge": (edge_run, buffer_sources, [BUFFER_DESIGN]),
+    "moved_metadata": (metadata_run, datapath_sources, [DESIGNS[0]]),
 }
+
+# tests of a unit bench, whose clock is not the grade's
+UNIT_TESTS = {"moved_metadata"}
 
 # ----------------------------------------------------------------------
 # Variants
@@ -187,7 +282,7 @@ def main():
             for path in paths:
                 design = designs[path]
                 grade = os.path.splitext(path)[0]
-                label = grade_name(design) + (" 1K" if path == BUFFER_DESIGN else "")
+                label = "unit" if test in UNIT_TESTS else grade_name(design) + (" 1K" if path == BUFFER_DESIGN else "")
                 sources = sources_of(design, src)
                 for seed in seeds[test]:
                     folder = os.path.join(work, f"variant_{index}", grade, test, f"seed_{seed}")

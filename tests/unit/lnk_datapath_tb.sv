@@ -360,6 +360,7 @@ module lnk_datapath_tb;
     logic [95:0] memory [2][512];
     logic [95:0] sram_out [2];
     bit          commit_enable = 1'b1;
+    bit          meta_moved = 1'b0;
 
     always @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
@@ -396,6 +397,11 @@ module lnk_datapath_tb;
         meta_line  <= (committed.size() > 0) ? 16'(committed[0].number) : '0;
         meta_sof   <= (committed.size() > 0) ? committed[0].sof : 1'b0;
         meta_eof   <= (committed.size() > 0) ? committed[0].eof : 1'b0;
+        if (meta_moved && committed.size() > 0) begin
+            meta_line <= ~16'(committed[0].number);
+            meta_sof  <= ~committed[0].sof;
+            meta_eof  <= ~committed[0].eof;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -413,6 +419,7 @@ module lnk_datapath_tb;
     int           resent = 0;
     int           worst_latency = 0;
     int           worst_drain = 0;
+    int           header_faults = 0;
     logic [LANES-1:0] raw10_of_packet;
 
     always @(posedge clk) begin
@@ -443,6 +450,7 @@ module lnk_datapath_tb;
             end
             if (lanes[n].header != header_expected) begin
                 fail($sformatf("lane %0d: header %p, expected %p", n, lanes[n].header, header_expected));
+                header_faults++;
             end
             if (lanes[n].footer != footer_expected) begin
                 fail($sformatf("lane %0d: footer %p, expected %08h", n, lanes[n].footer, footer_crc));
@@ -608,6 +616,28 @@ module lnk_datapath_tb;
         end
     endtask
 
+    // The handoff holds a bank's metadata from the line's ready to its
+    // pkt_done. Here it moves from the second edge after the start, which
+    // the header must not follow.
+    task automatic moved_metadata(int number, bit sof, bit eof);
+        line_c line = new(number, sof, eof, 1'b0, '1);
+        int    cycles = 0;
+        drain(20000);
+        pending.push_back(line);
+        @(negedge clk);
+        while (idle) begin
+            @(negedge clk);
+            if (++cycles > 20) begin
+                fail("moved metadata: the packet did not start");
+                return;
+            end
+        end
+        meta_moved = 1'b1;
+        repeat (16) @(negedge clk);
+        meta_moved = 1'b0;
+        drain(20000);
+    endtask
+
     initial begin
         int expected_packets;
         build_field();
@@ -691,6 +721,21 @@ module lnk_datapath_tb;
         drain(20000);
         expected_packets += 2;
         idle_polarity('0);
+
+        // metadata moved after the start, every flag both ways
+        begin
+            int lines_before;
+            int faults_before;
+            lines_before  = lines_checked;
+            faults_before = header_faults;
+            moved_metadata(0, 1'b1, 1'b0);
+            moved_metadata(1, 1'b0, 1'b0);
+            moved_metadata(2, 1'b0, 1'b1);
+            moved_metadata(0, 1'b1, 1'b1);
+            expected_packets += 4;
+            $display("moved metadata: %0d lines, %0d header faults", lines_checked - lines_before,
+                     header_faults - faults_before);
+        end
 
         if (packets_sent != 16'(expected_packets) || frames_sent != 16'(frames_checked)) begin
             fail($sformatf("counters %0d packets, %0d frames", packets_sent, frames_sent));
