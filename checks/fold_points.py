@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import ast
 import json
+import operator
 import os
 import re
 import sys
@@ -51,6 +53,10 @@ def load_table(path):
         for entry in table[kind]:
             if set(entry) - KEYS[kind] or "reason" not in entry:
                 raise CheckError(f"{path}: [[{kind}]] entry with keys {sorted(entry)}")
+    for entry in table["renamed"]:
+        if {"golden", "candidate", "count"} - set(entry):
+            raise CheckError(f"{path}: [[renamed]] entry with keys {sorted(entry)}")
+        rename_fields(entry)
     return table
 
 
@@ -123,6 +129,73 @@ def connection(body, pin):
 
 
 # ----------------------------------------------------------------------
+# Renamed registers
+# ----------------------------------------------------------------------
+
+# Braces in a candidate name hold integer arithmetic on the golden
+# pattern's groups, as in store[{8*\2 + \3}]. The field is parsed and
+# walked here, never run as code, so it takes integers, groups, + - * // %
+# and parentheses alone.
+FIELD = re.compile(r"\{([^{}]*)\}")
+GROUP = re.compile(r"\\(\d+)")
+ARITHMETIC = {ast.Add: operator.add, ast.Sub: operator.sub, ast.Mult: operator.mul,
+              ast.FloorDiv: operator.floordiv, ast.Mod: operator.mod}
+
+
+def rename_fields(entry):
+    try:
+        groups = re.compile(entry["golden"]).groups
+    except re.error as error:
+        raise CheckError(f"renamed '{entry['golden']}': {error}")
+    fields = []
+    for text in FIELD.findall(entry["candidate"]):
+        problem = f"renamed '{entry['golden']}': {{{text}}} is no integer arithmetic on its {groups} groups"
+        if not re.fullmatch(r"(\s|\d|\\\d+|[-+*/%()])+", text):
+            raise CheckError(problem)
+        try:
+            tree = ast.parse(GROUP.sub(r"group_\1", text).strip(), mode="eval").body
+        except SyntaxError:
+            raise CheckError(problem)
+        for node in ast.walk(tree):
+            if isinstance(node, ast.Name):
+                if not 1 <= int(node.id.removeprefix("group_")) <= groups:
+                    raise CheckError(problem)
+            elif not isinstance(node, (ast.BinOp, ast.Constant, ast.Load, *ARITHMETIC)):
+                raise CheckError(problem)
+        fields.append(tree)
+    return fields
+
+
+def evaluate(node, match):
+    if isinstance(node, ast.BinOp):
+        left, right = evaluate(node.left, match), evaluate(node.right, match)
+        try:
+            return ARITHMETIC[type(node.op)](left, right)
+        except ZeroDivisionError:
+            raise CheckError(f"renamed register {match.group(0)}: division by zero")
+    if isinstance(node, ast.Name):
+        number = int(node.id.removeprefix("group_"))
+        value = match.group(number)
+        if value is None or not re.fullmatch(r"\d+", value):
+            raise CheckError(f"renamed register {match.group(0)}: group {number} is no number")
+        return int(value)
+    return node.value
+
+
+# Plain text between the fields is expanded on its own, so that a number
+# computed next to a group reference cannot extend it.
+def renamed_name(entry, fields, match):
+    parts = FIELD.split(entry["candidate"])
+    name = ""
+    for number, part in enumerate(parts):
+        if number % 2:
+            name += str(evaluate(fields[number // 2], match))
+        else:
+            name += match.expand(part)
+    return name
+
+
+# ----------------------------------------------------------------------
 # Register records
 # ----------------------------------------------------------------------
 
@@ -153,12 +226,15 @@ def pair_registers(table, golden, candidate):
     lines = []
 
     for entry in table["renamed"]:
+        fields = rename_fields(entry)
+        matched = 0
         found = 0
         for name in golden_only:
             match = re.fullmatch(entry["golden"], name)
             if not match or name in renames:
                 continue
-            target = match.expand(entry["candidate"])
+            matched += 1
+            target = renamed_name(entry, fields, match)
             if target not in candidate_only:
                 problems.append(f"renamed register {name} has no {target} in {new}")
                 continue
@@ -166,8 +242,10 @@ def pair_registers(table, golden, candidate):
             candidate_only.discard(target)
             lines.append(f"renamed   {name} -> {target}")
             found += 1
-        if found != entry["count"]:
-            problems.append(f"renamed '{entry['golden']}': {found} registers, {entry['count']} listed")
+        if not matched:
+            problems.append(f"stale renamed entry '{entry['golden']}': no register of {old} alone matches")
+        elif found != entry["count"]:
+            problems.append(f"renamed entry '{entry['golden']}': {found} registers, {entry['count']} listed")
 
     for entry in table["added"]:
         found = [name for name in sorted(candidate_only) if re.fullmatch(entry["register"], name)]
