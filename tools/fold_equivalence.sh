@@ -63,13 +63,18 @@ if [[ $self_test -eq 1 ]]; then
             # fold holds scan_en at. The chain case clocks the FIFO's pair
             # gates from a new gate on busy that stays closed for a last
             # pair, so the AND of the two enables misses the loads of 2.1
-            # that carry write_last.
+            # that carry write_last. The rename order case swaps entry and
+            # bit in the store's new index. Each register of 2.1 still finds
+            # one of 2.2, so only the compared points can catch it. The
+            # rename count case lists one register fewer than are renamed.
             cases=(
                 "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
                 "stale|table|\$ a [[differs]]\nname   = \"id_version\"\npoint  = 'u_ring_ctrl\\\\.u_node\\\\.shift\\\\[8\\\\]:data'\nreason = \"The version field of ID.\"|stale entry id_version: no point of"
                 "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.1 alone: u_lnk_datapath.raw10"
                 "gate_enable|rtl/framer.sv|:a;N;\$!ba;s/\(always_ff @(posedge \)[A-Za-z_]*\() begin\n *\(if ([^\n]*) begin\n *\)\?frame_bytes <= pack_bytes;\)/\1planted_clk\2/;s/if (pack_valid) begin\(\n *frame_bytes <= pack_bytes;\)/begin\1/;s/\(\n\( *\)logic \[95:0\] *frame_bytes;[^\n]*\)/\1\n\2logic planted_clk;\n\2clock_gate u_planted_gate (.clk (clk), .enable (frame_valid), .test_enable (1'b0), .gated_clk (planted_clk));/|unlisted difference u_lnk_datapath.u_frame.frame_bytes["
                 "gate_chain|rtl/lane_fifo.sv|:a;N;\$!ba;s/\n\( *\)\(for (genvar pair [^\n]*begin : g_pair\n\([^\n]*\n\)* *clock_gate u_gate (\n *\.clk *\)(clk)/\n\1logic busy_clk;\n\n\1clock_gate u_busy_gate (.clk (clk), .enable (busy \&\& !write_last), .test_enable (scan_en), .gated_clk (busy_clk));\n\n\1\2(busy_clk)/|unlisted difference u_lnk_datapath.g_lane[0].u_lane.u_fifo.store["
+                "rename_order|table|s/{8\\*\\\\2 + \\\\3}/{8*\\\\3 + \\\\2}/|u_lnk_datapath.g_lane[0].u_lane.u_fifo.store[1]:data differs under the pairs of names"
+                "rename_count|table|s/^count     = 512\$/count     = 511/|renamed entry 'u_lnk_datapath\\.g_lane\\[([0-7])\\]\\.u_lane\\.u_fifo\\.store\\[([0-7])\\]\\[([0-7])\\]': 512 registers, 511 listed"
             )
             ;;
         1K)
