@@ -654,6 +654,7 @@ spare-distance-selftest: place
 # beside it, and the budget list of release 2.1 from its runs at both grades
 POWER_RUN  ?= build/so21_115
 POWER_RUNS ?= build/so21_115 build/so21_140
+POWER_LIST ?= runs/027-power-budget.txt
 
 power_out   = build/power/$(notdir $(1))
 power_split = POWER_LAYOUT=$(1)/layout/final.def POWER_SPEF=$(1)/parasitics/typ_1p20V_25C.spef \
@@ -669,7 +670,7 @@ power-split:
 power-budget:
 	for run in $(POWER_RUNS); do $(MAKE) --no-print-directory power-split POWER_RUN=$$run || exit 1; done
 	python3 checks/power_budget.py $(foreach run,$(POWER_RUNS),--grade $(run) $(call power_out,$(run))) \
-	    --out runs/027-power-budget.txt
+	    --out $(POWER_LIST)
 
 # The split refuses a run without its activity file, and the budget fails
 # the total at once when the default groups may not explain it
