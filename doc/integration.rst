@@ -22,11 +22,21 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              29,869 placed in 2.0 and 2.1 (run 024), spares
-                            included, against 29,757 in 1.2 and 1.3 (runs 021
-                            and 022), 28,616 in 1.0 (run 015) and 28,989 in
-                            1.1 (run 018), without fill
+Standard cells              26,433 placed in 2.2 (run 027), spares included,
+                            against 29,869 in 2.0 and 2.1 (run 024), 29,757 in
+                            1.2 and 1.3 (runs 021 and 022), 28,616 in 1.0 (run
+                            015) and 28,989 in 1.1 (run 018), without fill
 ==========================  ====================================================
+
+Release 2.2 has release 2.1's function, ports, registers, ``ID`` and port
+budgets, with clock gates on the lanes' code stage registers (section 5). It is
+built again from RTL on the outline, pins, pin order and keep-out of release
+1.0, and one layout is signed off at 2.3 Gb/s and at 2.8 Gb/s. It draws 36.9 mW
+at 2.8 Gb/s and 35.2 mW at 2.3 Gb/s on the workload, 13% less than release 2.1
+(section 3.1). Every register is on a scan chain (section 10), and the spares
+are placed anew and tied within their own clusters (section 12). The die sees a
+new GDS, abstract, netlist and timing views (section 11) and needs new scan
+patterns. ``ID`` reads 0x5EC00508 as in release 2.1.
 
 Release 2.1 is the layout of release 2.0 changed in metal and vias only, and
 it is signed off at 2.3 Gb/s and at 2.8 Gb/s. The outline, pins, supply grid,
@@ -44,7 +54,8 @@ line buffer in three 1024x32 SRAMs, on a smaller outline with its own
 keep-out and pin places, at 2.3 Gb/s only. What the die needs from it is
 given in section 13.
 
-The masks of release 2.1 against those of release 2.0 are given in the
+Release 2.2 changes every mask layer, since its cells are placed and routed
+anew. The masks of release 2.1 against those of release 2.0 are given in the
 following table (Transmitter Specification, section 11.4).
 
 =============================================  ==================================================
@@ -65,9 +76,11 @@ the ``lnk_clk`` units take their reset straight from the domain's
 synchronizer, so the domain runs one edge earlier (section 7.1), and keeps
 ``lane_invert`` through a buffer clear. It also brought a power-up order of
 the resets, which release 2.1 withdraws. The ``ID`` register reads version
-0x05 in 2.1, 0x04 in 2.0 and 1.3, 0x03 in 1.2, 0x02 in 1.1 and 0x01 in 1.0,
-and software reads the version to know which release it drives. The metal
-change of release 1.3 and its spare cells are given in section 12.5.
+0x05 in 2.2 and 2.1, 0x04 in 2.0 and 1.3, 0x03 in 1.2, 0x02 in 1.1 and 0x01 in
+1.0, and software reads the version to know which release it drives. Releases
+2.1 and 2.2 behave alike at every port, so software needs no way to tell them
+apart. The metal change of release 1.3 and its spare cells are given in
+section 12.5.
 
 The field ``lane_invert`` (``CONFIG`` bits [23:16]) inverts all 20 bits of a
 lane's word for a package that swaps that lane's P and N wires. Release 1.1
@@ -136,8 +149,9 @@ VDD     17      x = 66.78 um           75.6 um     x = 1,125.18, 1,200.78 and 1,
 The die must feed every strap at both of its ends at least, and that includes
 the north ends of the five short straps, below the keep-out. It normally joins
 its TopMetal2 grid to the straps along their length with TopVia2. The block
-of release 1.0 drew 39.7 mW in the workload at the typical corner (run 015),
-about 33 mA.
+of release 2.2 draws 36.9 mW at 2.8 Gb/s and 35.2 mW at 2.3 Gb/s in the
+workload at the typical corner (run 027), about 31 mA, against 42.5 and
+40.7 mW in release 2.1 (run 025) and 39.7 mW in release 1.0 (run 015).
 
 3.2 Drop budget
 ---------------
@@ -148,15 +162,18 @@ the die's grid up to the straps adds to the block's own drop from the straps
 inward. The die's grid may therefore drop 36 mV less the block's figure for the
 feed that the die provides.
 
-The block's own drop in release 1.0 is given in the following table for two
-feeds. Each figure is the static drop at the typical corner with the workload
-activity, from ideal supplies at the fed parts of the straps.
+The block's own drop in releases 2.2 and 1.0 is given in the following table
+for two feeds. Each figure is the static drop at the typical corner with the
+workload activity at 2.8 Gb/s for release 2.2, from ideal supplies at the fed
+parts of the straps.
 
 =========================================  ====================  ====================  ==============
 Feed of the TopMetal1 straps               ``VDD``               ``VSS``               Run
 =========================================  ====================  ====================  ==============
-every strap along its whole length         1.13 mV (0.094%)      0.85 mV (0.071%)      run 015
-every strap at both ends only              8.06 mV (0.672%)      8.84 mV (0.737%)      run 015
+every strap along its whole length, 2.2    1.22 mV (0.102%)      1.06 mV (0.088%)      run 027
+every strap at both ends only, 2.2         8.18 mV (0.682%)      9.63 mV (0.803%)      run 027
+every strap along its whole length, 1.0    1.13 mV (0.094%)      0.85 mV (0.071%)      run 015
+every strap at both ends only, 1.0         8.06 mV (0.672%)      8.84 mV (0.737%)      run 015
 =========================================  ====================  ====================  ==============
 
 The drop with a feed at both ends only is estimated at 18.1 mV on the worst
@@ -220,7 +237,37 @@ While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
 2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop
 acknowledge of release 2.1 counts on the write pointer moving one ``pix_clk``
 period after the writing level falls (Transmitter Specification, section
-6.5).
+6.5). In release 2.2 the ordering holds with 2.904 ns of margin at 2.8 Gb/s and
+6.010 ns at 2.3 Gb/s at the slow corner, with ``pix_clk`` at 10 ns (run 027).
+
+Release 2.2 gates the clock of the lanes' code stage registers inside the
+block. Each lane holds eight clock gates (``sg13g2_slgcp_1``) on its two
+parity registers, its two Reed-Solomon remainders and the four pairs of its
+FIFO store, 64 in all, beside the write unit's gate and the ring's four
+(Transmitter Specification, section 15.2). A gate passes an edge only when its
+registers load, so in the workload at 2.3 Gb/s the parity registers see 11.6%
+of the ``lnk_clk`` edges, the FIFO pairs 13.2% and the remainders 52.8%
+(run 027). The gates need nothing from the die. They are open in ``shift``,
+with ``scan_en`` as their test enable, and no gate needs a clock edge of its
+own after a clock stop, a restart or a reset release, so the stop handshake,
+the reset lengths and the restart bounds of sections 7 and 8 are those of
+release 2.1. Each clock pin of the block is still one input pin. The insertion
+delay and skew of each tree in ``func``, on sign-off's extraction of release
+2.2, are given in the following table (run 027).
+
+============  ====================  ===============  ====================  ===============
+Clock         Insertion, slow       Skew, slow       Insertion, fast       Skew, fast
+============  ====================  ===============  ====================  ===============
+``lnk_clk``   1.223 to 1.797 ns     0.574 ns         0.506 to 0.756 ns     0.250 ns
+``pix_clk``   1.461 to 1.845 ns     0.384 ns         0.631 to 0.797 ns     0.166 ns
+``ring_clk``  1.106 to 1.143 ns     0.037 ns         0.466 to 0.491 ns     0.024 ns
+============  ====================  ===============  ====================  ===============
+
+The earliest ``lnk_clk`` sink is an SRAM read clock, which the tree leads on
+purpose, and the earliest ``pix_clk`` sink an SRAM write clock (Transmitter
+Specification, section 9). In ``shift``, where every tree runs from
+``scan_clk`` through its root multiplexer, the latest sink is reached at
+2.072 ns at the slow corner, on the ``lnk_clk`` tree.
 
 6 Port budgets
 ==============
@@ -304,8 +351,8 @@ Grade       Clock     One period   Bounds at the ports
 2.3 Gb/s    115 MHz   8.6957 ns    as above
 ==========  ========  ===========  =============================================
 
-The worst slacks of release 2.1 at the ports, at sign-off's own extraction
-with 5% OCV (run 025), are given in the following table. Setup is taken at the
+The worst slacks of release 2.2 at the ports, at sign-off's own extraction
+with 5% OCV (run 027), are given in the following table. Setup is taken at the
 slow corner and hold at the fast corner, and hold does not depend on the
 grade.
 
@@ -318,47 +365,53 @@ grade.
      - 2.3 Gb/s
      - Run
    * - Lane words, setup
-     - 0.204 ns
-     - 1.711 ns
-     - run 025
+     - 0.314 ns
+     - 1.821 ns
+     - run 027
    * - Lane words, hold
-     - 0.656 ns
-     - 0.656 ns
-     - run 025
+     - 0.565 ns
+     - 0.565 ns
+     - run 027
    * - ``lnk_clk`` recovery, slow corner
-     - 3.384 ns
-     - 4.891 ns
-     - run 025
+     - 2.354 ns
+     - 3.861 ns
+     - run 027
    * - ``lnk_clk`` removal, fast corner
-     - 0.526 ns
-     - 0.526 ns
-     - run 025
+     - 0.406 ns
+     - 0.406 ns
+     - run 027
    * - ``pix_clk`` recovery and removal
-     - 7.836 ns, 0.363 ns
-     - 7.836 ns, 0.363 ns
-     - run 025
+     - 7.850 ns, 0.478 ns
+     - 7.850 ns, 0.478 ns
+     - run 027
    * - ``ring_clk`` recovery and removal
-     - 37.243 ns, 0.369 ns
-     - 37.243 ns, 0.369 ns
-     - run 025
+     - 37.245 ns, 0.444 ns
+     - 37.245 ns, 0.444 ns
+     - run 027
    * - Pixel bus, setup and hold
-     - 2.414 ns, 0.780 ns
-     - 2.414 ns, 0.780 ns
-     - run 025
+     - 2.718 ns, 0.753 ns
+     - 2.718 ns, 0.753 ns
+     - run 027
    * - Ring inputs, setup and hold
-     - 19.918 ns, 0.631 ns
-     - 19.918 ns, 0.631 ns
-     - run 025
+     - 20.112 ns, 0.766 ns
+     - 20.112 ns, 0.766 ns
+     - run 027
    * - Ring outputs, setup and hold
-     - 20.886 ns, 0.623 ns
-     - 20.886 ns, 0.623 ns
-     - run 025
+     - 21.113 ns, 0.569 ns
+     - 21.113 ns, 0.569 ns
+     - run 027
+   * - ``lnk_stop_ack``, setup
+     - 4.147 ns
+     - 5.699 ns
+     - run 027
 
-Only the lane words' setup and the ``lnk_clk`` recovery change with the
-grade. The metal change reroutes no net of a port. The figures of release 2.0
-(run 024) are given in the Integration Notes of release 2.0 (commit
-68f7bf7), section 6, and those of release 1.0 (run 015) in the Integration
-Notes of release 1.0 (commit a9383dd), section 6.
+Only the lane words' setup, the acknowledge's bound and the ``lnk_clk``
+recovery change with the grade. The ``lnk_clk`` recovery at 2.8 Gb/s, 2.354 ns,
+keeps the 2.0 ns that the specification asks for. The figures of release 2.1
+(run 025) are given in the Integration Notes of release 2.1 (commit 08dc3b1),
+section 6, those of release 2.0 (run 024) in the Integration Notes of release
+2.0 (commit 68f7bf7), section 6, and those of release 1.0 (run 015) in the
+Integration Notes of release 1.0 (commit a9383dd), section 6.
 
 7 Resets
 ========
@@ -555,10 +608,9 @@ Two link resets in consecutive packets can cost a line at 7.5 us too.
 =======
 
 The block holds eight scan chains, which the layout flow stitches by location
-after placement. Every functional register of release 2.0 is on one of them,
-and the spare flops are not (section 12), including the four that release
-2.1 uses as functional registers. Chain i starts at ``scan_in[i]`` and ends at
-``scan_out[i]``. The modes are given below.
+after placement. Every functional register of release 2.2 is on one of them,
+and the spare flops are not (section 12). Chain i starts at ``scan_in[i]`` and
+ends at ``scan_out[i]``. The modes are given below.
 
 ==========  =============  ===========  ====================================================
 Mode        ``scan_mode``  ``scan_en``  Behaviour
@@ -584,17 +636,16 @@ In shift every domain runs on ``scan_clk``, so the chains are cut to equal
 lengths across the domains, and a chain can pass from one domain into the next.
 At each such seam the link passes an AND with ``scan_mode`` (``sg13g2_and2_1``,
 instances ``scan_seam_0`` and ``scan_seam_1``), which holds it low in ``func``.
-The chains of release 2.0 (run 024), which release 2.1 keeps, are listed in the
-following table. The longest chain takes 481 shift cycles, 19.2 us at 25 MHz.
-The chain order of the hand-off is in its netlist.
+The chains of release 2.2 (run 027) are listed in the following table. The
+longest chain takes 482 shift cycles, 19.3 us at 25 MHz. The chain order of
+the hand-off is in its netlist.
 
 ==========  =========
 Chains      Flops
 ==========  =========
-6           481 each
-1           480
-1           479
-Total       3,845
+7           482 each
+1           475
+Total       3,849
 ==========  =========
 
 The scan shift and the four captures with lanes inverted run on the final
@@ -603,19 +654,24 @@ Specification, section 11.4). The lanes' ``lane_invert`` copies are on the
 chains, and the inversion is not forced off in capture, so a lane word
 captures in the polarity of its lane's copy.
 
-Patterns of release 2.0 must be generated again from the 2.1 netlist,
-though the chains are the same. The differences that pattern generation
-meets are the following:
+Patterns of release 2.1 do not fit release 2.2 and must be generated again
+from its netlist. The differences that pattern generation meets are the
+following:
 
-* four unscanned registers with no reset,
-  ``u_read_handoff.u_line_writing_sync.stage1`` and ``stage2`` and
-  ``u_read_handoff.line_writing_delay[0]`` and ``[1]``, which take the
-  scanned ``u_write_unit.line_writing`` one stage an edge of ``scan_clk`` in
-  shift and capture alike, and feed the stop acknowledge (they are the spare
-  flops listed in ``eco/off_chain.toml``),
-* ``ID`` reads 0x5EC00508 with 8 lanes,
-* the push requesters of the ring are marked in the first cycle after a ring
-  reset, while ``u_ring_ctrl.epoch_armed`` is low.
+* the chains are stitched anew, with a new order and length on every chain,
+* the four ``line_writing`` registers (``u_read_handoff.u_line_writing_sync``
+  and ``u_read_handoff.line_writing_delay``), unscanned spare flops in
+  release 2.1, are on the chains, so no register is left uncontrolled,
+* the 64 lane clock gates are open in shift and follow their enables in
+  capture, so a gated register captures only where its load condition holds,
+  as its hold multiplexer did in release 2.1,
+* the 2,080 gated registers have no hold multiplexer, and ``ID`` reads
+  0x5EC00508 as in release 2.1.
+
+Patterns of release 2.0 had to be generated again for release 2.1, though the
+chains were the same, because of the four unscanned ``line_writing``
+registers, ``ID`` at 0x5EC00508 and the ring's push requesters marked in the
+first cycle after a ring reset, while ``u_ring_ctrl.epoch_armed`` is low.
 
 Release 2.0 was stitched anew, so patterns of releases 1.2 and 1.3 do not fit
 it. It has no reset release registers, and it adds the three bank select
@@ -645,10 +701,10 @@ following:
 
 The hand-off views of a release are built from its final layout into a folder
 of their own, which also holds a summary that lists every file with its size
-and the command that made it. Release 2.1 is built at this checkout from the
-final layout of the metal change. Releases 1.0 to 2.0 are built from their own
+and the command that made it. Release 2.2 is built at this checkout from the
+flow's final layout. Releases 1.0 to 2.1 and 1K-1.0 are built from their own
 commits, each checked out as a clean worktree under ``build/releases/`` and
-built there by that commit's own make. The six releases are given in the
+built there by that commit's own make. The eight releases are given in the
 following table.
 
 .. list-table::
@@ -659,10 +715,20 @@ following table.
      - Final layout
      - Views
      - Command
-   * - 2.1
-     - ``build/metal/final/``, the metal change of the 2.0 layout
-     - ``build/metal/handoff/``
+   * - 2.2
+     - ``build/flow/final/``, built from this checkout's RTL
+     - ``build/flow/handoff/``
      - ``make handoff``
+   * - 2.1
+     - ``build/releases/2.1/build/metal/final/``, the metal change of the 2.0
+       layout at commit 08dc3b1
+     - ``build/releases/2.1/build/metal/handoff/``
+     - ``make handoff-2.1``
+   * - 1K-1.0
+     - ``build/releases/1K-1.0/build/flow-1k/final/``, derivative 1K at
+       commit cc57063
+     - ``build/releases/1K-1.0/build/flow-1k/handoff/``
+     - ``make handoff-1k-1.0``
    * - 2.0
      - ``build/releases/2.0/build/flow/final/``, commit 68f7bf7
      - ``build/releases/2.0/build/flow/handoff/``
@@ -687,13 +753,14 @@ following table.
      - ``make handoff-1.1``
 
 Each command first rebuilds the layout of its release wherever its inputs have
-changed. The SPEF views of release 2.1 are copied from the 2.8 Gb/s sign-off
-run of the same layout, in ``build/signoff/slvsec_tx-metal-140/``, so ``make
+changed. The SPEF views of release 2.2 are copied from the 2.8 Gb/s sign-off
+run of the same layout, in ``build/signoff/slvsec_tx-140/``, so ``make
 signoff`` must come first. The build stops when one of its files is missing, or
 when its report is of another configuration or names a DEF other than the
-hand-off's own. The views of release 2.0 take the 2.8 Gb/s extraction of its
-own sign-off configuration in its worktree, those of releases 1.3, 1.2 and 1.1
-take sign-off's extraction of their layouts in their worktrees, and those of
+hand-off's own. The views of releases 2.1 and 2.0 take the 2.8 Gb/s extraction
+of their own layouts in their worktrees, those of release 1K-1.0 the 2.3 Gb/s
+extraction of its layout in its worktree, those of releases 1.3, 1.2 and 1.1
+sign-off's extraction of their layouts in their worktrees, and those of
 release 1.0 are extracted by the hand-off step of the 1.0 commit itself. The
 views are listed in the following table, and every one of them is built by the
 command of its release.
@@ -714,7 +781,7 @@ command of its release.
    * - Liberty
      - One timing model a corner (slow, typical, fast), each written in a
        session of its own from the ``func`` constraints without their driving
-       cell, on the SPEF view of its corner. Releases 2.0 and 2.1 make them
+       cell, on the SPEF view of its corner. Releases 2.0 to 2.2 make them
        at the 2.8 Gb/s grade.
    * - Verilog
      - The routed netlist with the scan chains and, from release 1.2, the
@@ -762,33 +829,77 @@ fast       ``fast_1p32V_m40C``  0.88 pF
 
 A timer that reads the unit line applies the scaling by itself. The Liberty
 views and the timing reports of the hand-off are made from these files, so
-their slacks are those of sign-off. Release 2.1's sign-off gave
-0.088 ns of setup at the slow corner at 2.8 Gb/s,
-1.595 ns at 2.3 Gb/s, and 0.033 ns of
-hold at the fast corner in ``func`` (run 025), against 0.088 ns, 1.595 ns and
-0.018 ns for release 2.0 (run 024).
+their slacks are those of sign-off. Release 2.2's sign-off gave 0.040 ns of
+setup at the slow corner at 2.8 Gb/s, 1.546 ns at 2.3 Gb/s, and 0.098 ns of
+hold at the fast corner in ``func`` (run 027), against 0.088 ns, 1.595 ns and
+0.033 ns for release 2.1 (run 025).
 
 The Liberty views carry timing arcs against the functional clocks for the
 three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
 so the die should apply the bounds of section 6 to them and not time them on
 those arcs. ``make signoff`` writes sign-off's reports on the judged layout
-of release 2.1 into ``build/signoff/slvsec_tx-metal/`` and
-``build/signoff/slvsec_tx-metal-140/``.
+of release 2.2 into ``build/signoff/slvsec_tx/`` and
+``build/signoff/slvsec_tx-140/``.
 
 12 Spare cells
 ==============
 
 The layout holds spare cells for metal-only changes (Transmitter
-Specification, section 7.3). In release 2.0 the flow placed them again, 534
-cells at their mix of kinds and the 250 um pitch, and the spare check passed
-all 28 of its items (run 024). Release 2.1 uses ten of them and leaves 524
-(section 12.4). The sites and counts of sections 12.2 and 12.3 are those of
-the 1.2 layout, in which release 1.3 used six spares. The sites of the 2.0
-layout are in the placement stage's report of spare cells, and the spares
-that release 2.1 leaves in each region and near each unit are given in
-section 12.4. A whole cluster holds one cell of each kind in the following
-table and three ``sg13g2_tielo`` cells that tie its inputs low, and a lone flop
-has one tie of its own. Nothing is connected to the output of an unused spare.
+Specification, section 7.3). In release 2.2 the flow placed them anew, 479
+spares in 63 clusters, 52 whole clusters and 11 lone flops, which are 416
+gates and 63 flops and 1.81% of the placed standard cells (run 027). The
+sites are taken from the cells' own bins, and the gaps between the SRAM pairs
+and the paths of the port buffers to their registers are covered from them
+within 220 um. The spare check passed all 31 of its items, with every standard
+cell within 250 um of a spare of each kind (the worst at 234.7 um, to a spare
+``oai21``), and no spare is used. A whole cluster holds one cell of each kind
+in the following table, three ``sg13g2_tielo`` cells that tie its inputs low
+and one ``sg13g2_tiehi`` that ties its flop's ``RESET_B`` high, and a lone flop
+has a tie of each kind, 230 ties in all. Every spare input is held by a tie of
+its own cluster. Nothing is connected to the output of an unused spare.
+
+The spares of release 2.2 lie in the regions of the floorplan as given in the
+following table, from the final layout (run 027).
+
+==================================  ========  ==========
+Region                              Spares    Clusters
+==================================  ========  ==========
+West strip (write unit)             91        11
+SRAM channels                       82        10
+Gaps between the SRAM pairs         18        2
+South strip (ring)                  18        2
+North strip, above the column       9         1
+East region (read pipeline, lanes)  261       37
+==================================  ========  ==========
+
+The spares of release 2.2 within 250 um of each unit's median are given in the
+following table, from the project's spare check on the final layout (run 027).
+Every unit has at least 20 gates and 4 flops on its own clock in reach.
+
+=================  ===================  ===========  ===============
+Unit               Median (um)          Gates        Flops (clock)
+=================  ===================  ===========  ===============
+Write unit         (84.5, 984.7)        24           4 ``pix_clk``
+SRAM channels      (560.9, 1,086.8)     24           4 ``lnk_clk``
+Read pipeline      (939.1, 1,067.8)     24           4 ``lnk_clk``
+Lane 0             (1,176.2, 425.2)     32           5 ``lnk_clk``
+Lane 1             (979.9, 670.9)       32           5 ``lnk_clk``
+Lane 2             (1,021.0, 500.8)     24           4 ``lnk_clk``
+Lane 3             (1,129.7, 1,268.2)   24           4 ``lnk_clk``
+Lane 4             (1,199.8, 894.0)     24           4 ``lnk_clk``
+Lane 5             (1,058.2, 1,638.6)   41           5 ``lnk_clk``
+Lane 6             (939.1, 1,563.0)     32           5 ``lnk_clk``
+Lane 7             (1,200.2, 1,657.5)   32           6 ``lnk_clk``
+Ring               (855.6, 100.2)       38           5 ``ring_clk``
+=================  ===================  ===========  ===============
+
+In release 2.0 the flow placed 534 spares at the 250 um pitch, and the spare
+check passed all 28 of its items (run 024). Release 2.1 uses ten of them and
+leaves 524 (section 12.4). The sites and counts of sections 12.2 and 12.3 are
+those of the 1.2 layout, in which release 1.3 used six spares. The sites of
+each layout are in its placement stage's report of spare cells. Up to release
+2.1 a cluster held only the three ``sg13g2_tielo`` cells and a lone flop one,
+and a spare flop's ``RESET_B`` was tied low.
 
 =========  ====================  ================================================
 Kind       Cell                  State as placed
@@ -801,8 +912,9 @@ Kind       Cell                  State as placed
 ``aoi21``  ``sg13g2_a21oi_1``    inputs tied low, ``dont_touch``
 ``oai21``  ``sg13g2_o21ai_1``    inputs tied low, ``dont_touch``
 ``buf``    ``sg13g2_buf_1``      input tied low, ``dont_touch``
-``flop``   ``sg13g2_sdfrbpq_1``  ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low,
-                                 clock on its domain's root clock, on no chain
+``flop``   ``sg13g2_sdfrbpq_1``  ``D``, ``SCD`` and ``SCE`` tied low, ``RESET_B``
+                                 tied high, clock on its domain's root clock, on
+                                 no chain
 =========  ====================  ================================================
 
 Before release 1.3 the final layout held 464 spare gates and 70 spare flops,
@@ -831,9 +943,10 @@ domain. The fix makes the following connections:
 
 * ``D`` from the new logic, off its tie,
 * ``RESET_B`` from the reset net of the unit whose registers the flop joins,
-  or high, either from a tie-high net of the design nearby with room for one
-  more pin, as release 2.1 does, or through a spare inverter fed from a tie,
-  because the clusters hold only low ties,
+  or left on the tie-high of its own cluster. In release 2.1 and earlier,
+  whose clusters hold only low ties, it came from a tie-high net of the design
+  nearby with room for one more pin, as release 2.1 does, or through a spare
+  inverter fed from a tie,
 * ``Q`` to the loads of the new register,
 * ``SCE`` and ``SCD`` left on their tie, so that the flop takes ``D`` in every
   mode.
@@ -1085,7 +1198,8 @@ the 0.48 um site grid, and the y of each west and east pin by
 2,018.52 / 2,101.68 = 0.9604 and snapped to the track grid. No pin lies more
 than 0.21 um from its scaled place. The first and last pin of each edge of
 the final layout are given in the following table, read from
-``build/flow-1k/final/slvsec_tx.def`` (DEF sha256 89f82ca7feda347c, run 026).
+``build/releases/1K-1.0/build/flow-1k/final/slvsec_tx.def`` (DEF sha256
+89f82ca7feda347c, run 026).
 
 =====  =====  ====================  ======  ==========  ==========
 Edge   Order  Pin                   Layer   x (um)      y (um)
@@ -1170,7 +1284,7 @@ corner.
      - 20.886 ns, 0.623 ns
      - run 026
 
-The release 2.1 column is that of section 6 (run 025). Inside the block the
+The release 2.1 column is that of run 025. Inside the block the
 worst setup is 0.478 ns, on the SRAM read path, and the worst hold 0.110 ns,
 on SRAM write data at the fast corner (run 026).
 
@@ -1207,11 +1321,16 @@ are its own. ``ID`` reads 0x5EC00508, as in release 2.1.
 13.7 Hand-off views
 -------------------
 
-``make handoff-1k`` builds the derivative's views from its final layout in
-``build/flow-1k/final/`` into ``build/flow-1k/handoff/``, with the summary of
-section 11. The views are those of section 11 at the one grade: the SPEF
-views are sign-off's extraction in ``build/signoff/slvsec_tx-1k/``, so that
-sign-off run must come first, the Liberty views are made at 115 MHz, the
-constraints are ``func_115.sdc`` and ``shift_115.sdc``, the timing reports
-are ``timing/func_slow_115.rpt`` and so on, and the stop and restart run is
-``stop_restart_115.rpt`` on the final netlist.
+``make handoff-1k-1.0`` builds the views of release 1K-1.0 from its commit
+(cc57063) in a worktree, from its final layout in
+``build/releases/1K-1.0/build/flow-1k/final/`` into
+``build/releases/1K-1.0/build/flow-1k/handoff/``, with the summary of section
+11, after ``make release-1k-1.0`` has built that layout to the DEF that its
+sign-off judged. The views are those of section 11 at the one grade: the SPEF
+views are sign-off's extraction of that layout at 115 MHz, the Liberty views
+are made at 115 MHz, the constraints are ``func_115.sdc`` and
+``shift_115.sdc``, the timing reports are ``timing/func_slow_115.rpt`` and so
+on, and the stop and restart run is ``stop_restart_115.rpt`` on the final
+netlist. ``make handoff-1k`` at this checkout builds the same views of the
+derivative built from this checkout's RTL in ``build/flow-1k/``, which is not
+a release.
