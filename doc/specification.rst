@@ -3532,8 +3532,233 @@ more than the skew limit, and stays out of reach (design review T2).
 The fold equivalence compares release 2.2's RTL with release 2.1's (commit
 08dc3b1) register by register in functional mode, with clock gates taken as
 enables, so a register whose load condition moved from a multiplexer into a
-gate is equal. Every register of 2.1 is then equal, with no listed
-difference, and all 13,589 compare points are equal with none undecided.
-The ``line_writing`` synchronizer and delay registers, which release 2.1
-took from spare flops, are RTL registers in every release from 2.1 on and
-lie on the scan chains of 2.2 like every other register.
+gate is equal. The lane FIFO's store is a packed array in 2.2, so
+synthesis names bit b of entry k ``store[8k+b]`` where 2.1 named it
+``store[k][b]``, and the fold pairs these 512 registers by a rename table.
+Every register of 2.1 is then equal, with no listed difference, and all
+13,589 compare points are equal with none undecided. The ``line_writing``
+synchronizer and delay registers, which release 2.1 took from spare flops,
+are RTL registers in every release from 2.1 on and lie on the scan chains of
+2.2 like every other register.
+
+15.5 Results
+------------
+
+The results of release 2.2 are collected below, all of run 027 unless another
+source is named. Timing is sign-off's, with extracted parasitics and 5% OCV, on
+the one layout (DEF sha256 22103ed37892cbc3) at both grades. The worst slack of
+each scene is given in the following table in ns, with the output ports apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Scene
+     - Setup, 2.8 Gb/s
+     - Setup, 2.3 Gb/s
+     - Hold
+     - Output setup, 2.8 Gb/s
+     - Output setup, 2.3 Gb/s
+     - Output hold
+   * - func slow
+     - 0.040
+     - 1.546
+     - 0.297
+     - 0.314
+     - 1.821
+     - 1.436
+   * - func typ
+     - 2.646
+     - 2.646
+     - 0.182
+     - 1.233
+     - 2.740
+     - 0.878
+   * - func fast
+     - 2.965
+     - 2.965
+     - 0.098
+     - 1.750
+     - 3.257
+     - 0.565
+   * - shift slow
+     - 20.314
+     - 20.314
+     - 0.297
+     - 18.278
+     - 18.278
+     - 2.118
+   * - shift fast
+     - 21.848
+     - 21.848
+     - 0.098
+     - 21.083
+     - 21.083
+     - 0.855
+
+The worst setup at 2.8 Gb/s is the SRAM read path from ``B_DOUT[1]`` of
+``u_bank0_slice1`` into ``capture_bank0_slice1[1]``. The worst hold at the fast
+corner runs from lane 1's ``invert`` into the scan data pin of lane 0's
+``parity_b[8]``, and the worst SRAM write-data hold is 0.107 ns at ``A_DIN[0]``
+of ``u_bank1_slice1``, above the flow's margin of 0.05 ns. The other figures are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 17 32 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Die area
+     - 2,774,000 to 2,774,500 um2
+     - 2,774,218 um2
+     - run 027, sign-off goal
+   * - Utilization (section 7.1)
+     - 52%, band 50% to 54%
+     - 51.7%, cells 471,693 um2 and SRAMs 903,901 um2
+     - floorplan check
+   * - Global route overflow
+     - none
+     - 0 tracks in the global route and in the ECO stage's incremental
+       route
+     - flow's global route and ECO stage
+   * - Placed standard cells
+     - none
+     - 26,433 with 479 spares, without fill, against 29,869 in release 2.1
+     - run 027, sign-off
+   * - Synthesized cells
+     - none
+     - 19,672, against 23,293 in release 2.1
+     - run 027, sign-off
+   * - Clock gates
+     - 69 at eight lanes (section 15.2)
+     - 69, of which 64 in the lanes
+     - fold equivalence
+   * - Functional registers
+     - none
+     - 3,849, all on eight chains, seven of 482 flops and one of 475
+     - floorplan check, scan shift
+   * - Gate enables
+     - >= 0 ns
+     - setup 1.394 ns at least at 2.8 Gb/s (``frame_base[2]`` to a FIFO
+       pair gate of lane 2), hold 0.353 ns at least at the fast corner
+     - run 027, sign-off's endpoint tables
+   * - SRAM read path, 2.8 Gb/s
+     - aim 0.14 ns (section 10.5)
+     - 0.039 to 0.093 ns by slice, read clocks at 1.223 to 1.263 ns and
+       their capture registers 0.43 to 0.57 ns behind them
+     - run 027, ``checks/stage_slacks.tcl`` on sign-off's extraction
+   * - Recovery, slow corner, 2.8 Gb/s
+     - ``lnk_clk`` >= 2.0 ns
+     - ``lnk_clk`` 2.354 ns, ``pix_clk`` 7.850 ns, ``ring_clk`` 37.245 ns
+     - run 027, sign-off
+   * - Recovery, ``lnk_clk``, slow corner, 2.3 Gb/s
+     - >= 0 ns
+     - 3.861 ns
+     - run 027, sign-off
+   * - Removal, fast corner
+     - >= 0 ns
+     - ``lnk_clk`` 0.406 ns, ``pix_clk`` 0.478 ns, ``ring_clk`` 0.444 ns
+     - run 027, sign-off
+   * - Clock skew, slow corner
+     - <= 0.6 ns
+     - ``lnk_clk`` 0.574 ns, ``pix_clk`` 0.384 ns, ``ring_clk`` 0.037 ns on
+       sign-off's extraction
+     - clock tree check, 36 of 36 items
+   * - Insertion delay
+     - <= 2.7 ns
+     - 2.072 ns at most (``lnk_clk`` in ``shift``, slow corner), 1.797 ns
+       for ``lnk_clk`` in ``func``
+     - clock tree check
+   * - Power, workload, typical corner
+     - goals 38.82 mW at 2.8 Gb/s and 37.04 mW at 2.3 Gb/s
+     - 36.92 mW at 2.8 Gb/s and 35.19 mW at 2.3 Gb/s, 13.2% and 13.5% below
+       release 2.1
+     - run 027, sign-off, ``+test=workload``
+   * - Power by group, 2.3 Gb/s
+     - none
+     - clock network 15.73 mW, registers 5.83 mW, logic 5.78 mW, SRAMs
+       7.59 mW, leakage 0.01 mW, against 21.10, 5.19, 6.55, 7.58 and 0.01 mW
+       in release 2.1
+     - run 027, power split in sign-off's reading
+   * - Static IR drop, fed along the straps
+     - <= 3%
+     - 0.102% at 2.8 Gb/s and 0.101% at 2.3 Gb/s
+     - run 027, sign-off
+   * - Static drop, straps fed at their ends only
+     - <= 3%
+     - ``VDD`` 0.682%, ``VSS`` 0.803%
+     - run 027, ``make ir-feed``
+   * - Drain, stop request at a commit (``lnk_clk`` cycles)
+     - <= 540
+     - 534 at both grades, worst of 12 seeds, every offset from -8 to 8
+       reached
+     - run 027, ``make stop-at-commit``
+   * - Stop acknowledge (``lnk_clk`` edges after the request)
+     - none
+     - 3 with the buffer empty, up to 542 at 2.3 Gb/s and 543 at 2.8 Gb/s
+       with a line being written
+     - run 027, ``make stop-at-commit``
+   * - Clock stop ordering, slow corner
+     - >= 0 ns
+     - 2.904 ns at 2.8 Gb/s, 6.010 ns at 2.3 Gb/s
+     - run 027, ``make stop-ordering``
+   * - Lane polarity after the resets
+     - ``CONFIG``'s value from the bound
+     - all ten cases pass in every seed at both grades, on the RTL and on
+       the synthesized and final netlists
+     - run 027, ``make reset-order``
+   * - Mutants of the project's own tests
+     - each caught
+     - the writing level, the ring push, derivative 1K's slice 1 write edge
+       and the header flags mutants caught by their tests, none of the tests
+       failing on the RTL
+     - run 027, ``make mutant-catch``
+   * - Testbench on the RTL
+     - every run passes
+     - 12 runs at each grade, 18 of 18 items
+     - run 027, sign-off
+   * - Read to lane word latency, drain, restart, inversion
+     - <= 10, <= 540, <= 4, none
+     - 9, 534, 3 (4 with a late release), 18 at 2.8 Gb/s and 16 at 2.3 Gb/s
+     - run 027, bench
+   * - Fold equivalence against release 2.1
+     - every point equal or listed
+     - 13,589 equal, 0 differ, 0 undecided, 512 registers paired by the
+       rename table, 13 clock gates of 2.1 and 69 of 2.2 taken as enables
+     - run 027, fold equivalence
+   * - Four-state simulation
+     - no unknown output
+     - 6 of 6 items with the ring released 1 us before, with and 1 us after
+       the others
+     - run 027, ``make xstate``
+   * - Spares
+     - 1.0% to 2.0%, pitch 250 um
+     - 479 (1.81%), worst distance 234.7 um (``oai21``), every input tied
+       within its own cluster, 31 of 31 items
+     - run 027, spare check
+   * - Sign-off verdict, coverage, mutants, equivalence, DRC and LVS
+     - pass
+     - SIGNOFF PASS at both grades with 29 checks passed each, coverage
+       99.6% of lines and 98.8% of branches, mutants 29 of 30 (19 of 20
+       control) with two proved equivalent, final netlist proved equal to
+       the synthesized one and that to the RTL except 31 of 13,589 compare
+       points of the CRC-32 register, which rest on random runs, no DRC
+       marker and LVS clean
+     - run 027, sign-off
+   * - Own checks of ``make own-checks``
+     - every item
+     - every part passes on the final layout
+     - run 027
+
+The power falls by 5.48 mW at 2.3 Gb/s. The gated registers' clock pins give
+3.92 mW of it, the ``lnk_clk`` tree with its wire and sink pins 1.28 mW, and the
+dropped hold multiplexers 0.75 mW of logic, while the new gates cost 0.17 mW and
+the FIFO store's registers draw 0.61 mW more, because their D pins now follow
+the write pair. The budget expected 4.03 mW. The mutants that survive
+sign-off's draw are 8, proved unseen in functional mode by ``make
+mutant-proof``, and 102, which loads ``header_flags`` on every edge and is
+caught by the link datapath's unit testbench in ``make mutant-catch``. Mutants
+26 and 95 are proved equivalent by sign-off and by ``make mutant-proof``.
