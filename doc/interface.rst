@@ -138,11 +138,12 @@ and each interface keeps its protocol with ``scan_clk`` in place of its own
 clock. The three domains then share one clock, and each two-flop synchronizer
 takes exactly two edges. A line that finds the read side idle is therefore
 committed on edge 2 after the edge that takes beat 511, and the lane word
-register takes its start code on edge 8. Every functional register is on a
-scan chain except the four that release 2.1 took from the spare flops (the
-``line_writing`` synchronizer and its two delay registers, named in
-``eco/off_chain.toml``), whose state a test pattern cannot set, and the
-unused spare flops are on none. The lane inversion is not forced
+register takes its start code on edge 8. In release 2.2 every functional
+register is on a scan chain, and the unused spare flops are on none. In
+release 2.1 the four registers that it took from the spare flops (the
+``line_writing`` synchronizer and its two delay registers, named in that
+release's own list of off-chain flops) are on none, and a test pattern
+cannot set their state. The lane inversion is not forced
 off, so the lane words keep the polarity of their lanes' ``lane_invert``
 copies in capture, and a ``CONFIG`` push in capture changes it as in
 ``func``. The root muxes are plain muxes, so

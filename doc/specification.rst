@@ -1201,8 +1201,9 @@ eight chains after placement, and chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The spare flops of section 7.3 are on no chain, and so are
 the four that release 2.1 uses as the writing level's synchronizer and delay
 registers, which brings the functional registers to 3,849. Those four are
-listed with their reason in ``eco/off_chain.toml``, which the floorplan and
-scan capture checks hold the layout to.
+listed with their reason in release 2.1's own list of off-chain flops, which
+the floorplan and scan capture checks of its commit hold its layout to.
+Release 2.2 puts all 3,849 on the chains (section 15.5).
 
 In shift every domain runs on ``scan_clk`` through its root clock mux, so a
 chain may run from one domain into the next, and the chains are cut to equal
