@@ -505,3 +505,21 @@ at 49.6% on its fixed outline against the floorplan check's placed band of
 is listed in ``signoff/pending`` as ``floorplan-1k-utilization``, and release
 1K-1.0 itself is built from its own commit to its signed-off DEF
 (``027-release-builds.txt``).
+
+Clean checkout and CI
+---------------------
+
+``make signoff`` from a clean clone of commit ``ea39ee0``, placed beside the
+project so that the lock check binds, built the layout to the same DEF
+(sha256 ``22103ed3``) and ended with exit 0 after 82 minutes::
+
+    SIGNOFF PASS slvsec_tx-140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS slvsec_tx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed there as on the working layout. CI (``.ci/run``) from a
+fresh clone of the same commit with an empty HOME closed on
+``ci: 40 passed, 0 failed`` in 729 s, while the clean ``make signoff`` ran
+beside it. ``make handoff`` built release 2.2's views (the stop and restart
+run of 48 events passed on the final netlist at both grades), and
+``make handoff-2.1`` built release 2.1 again to DEF ``2626c534`` with its
+views.
