@@ -18,6 +18,21 @@ set parasitics [expr {[info exists env(CHECK_PARASITICS)] ? $env(CHECK_PARASITIC
 # Pin properties hold the worst over all scenes of a session, so one
 # scene is loaded at a time and this script runs itself once per scene.
 if {![info exists env(CHECK_SCENE)]} {
+    # The run that left the extraction must have extracted this layout.
+    # Its layout step names the DEF that it read, and the report's sha256
+    # of that DEF must be the checked one's. A run that lists this DEF in
+    # another role, such as the frozen start of a metal change, is refused.
+    if {$parasitics ne ""} {
+        set run [file dirname $parasitics]
+        if {[catch {exec python3 checks/extracted_layout.py --run $run --def $layout 2>@1} judged]} {
+            regsub {\nchild process exited abnormally$} $judged {} judged
+            puts "FAIL layout: $judged"
+            puts "0 passed, 1 failed"
+            exit 1
+        }
+        puts "layout: $judged"
+    }
+
     set passed 0
     set failed 0
     foreach scene $scenes {
@@ -69,23 +84,6 @@ read_sdc [expr {$mode eq "func" ? $sdc : $shift_sdc}]
 source $platform/setRC.tcl
 if {$parasitics ne ""} {
     set spef $parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
-
-    # The extraction must be of this layout: its run lists the DEF under
-    # this path with this sha256, not only as some other input, such as
-    # the frozen start of a metal change
-    set report [file dirname $parasitics]/report.json
-    set digest [lindex [exec sha256sum $layout] 0]
-    set judged 0
-    if {[file exists $report]} {
-        set listed [exec python3 -c {import json, sys; print(json.load(open(sys.argv[1])).get("inputs", {}).get(sys.argv[2], ""))} \
-            $report $layout]
-        set judged [expr {$listed eq $digest}]
-    }
-    if {!$judged} {
-        result 0 "sign-off run $report judged $layout (sha256 [string range $digest 0 11])"
-        puts "$passed passed, $failed failed"
-        exit 1
-    }
 }
 puts "wires from $spef"
 if {![file exists $spef]} {
