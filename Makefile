@@ -540,8 +540,9 @@ CHECK_TARGETS  := checks/floorplan.toml
 DESIGN_OPTIONS :=
 endif
 CHECK_FINAL  := $(CHECK_BUILD)/final/$(DESIGN)
-CHECK_POWER  := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/power/instances.tsv
-CHECK_PARASITICS := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))/parasitics
+CHECK_SIGNOFF := build/signoff/$(notdir $(basename $(CHECK_CONFIG)))
+CHECK_POWER  := $(CHECK_SIGNOFF)/power/instances.tsv
+CHECK_PARASITICS := $(CHECK_SIGNOFF)/parasitics
 
 # Clock trees and reset timing in every scene on sign-off's extraction of
 # each corner, which its run of the same layout must have left, and no
@@ -550,6 +551,14 @@ check-layout: $(CHECK_FINAL).gds
 	FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) $(LAYOUT) checks/clock_tree.tcl
 	FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) $(LAYOUT) checks/reset_timing.tcl
 	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_FINAL).gds
+
+# The clock tree check on copies of that sign-off run, refused where the
+# extraction is of another layout and passed on the undamaged copy
+clock-tree-selftest: $(CHECK_FINAL).gds
+	FLOW_BUILD=$(CHECK_BUILD) python3 checks/clock_tree_selftest.py --run $(CHECK_SIGNOFF) --def $(CHECK_FINAL).def \
+	    --work $(NETCHECK)/clock_tree_selftest --layout "$(LAYOUT)"
+
+.PHONY: clock-tree-selftest
 
 # The sign-off command on release 2.2 at both grades, one run after the
 # other, then the project's own checks of what it does not measure. Every
