@@ -753,6 +753,7 @@ def judge(args):
     found = {entry["name"]: [] for entry in table["differs"]}
     lines = []
     cuts = []
+    unlisted = 0
     for point in failing:
         golden = plain_name(point["golden"])
         candidate = plain_name(point["candidate"])
@@ -762,6 +763,7 @@ def judge(args):
             problems.append(f"unlisted difference {golden} ({new} {candidate}), values {point.get('values')}, "
                             f"leaves {sorted(leaves)}")
             lines.append(f"UNLISTED  {golden}")
+            unlisted += 1
             continue
         found[entry["name"]].append(golden)
         lines.append(f"differs   {golden:60s} {entry['name']}")
@@ -783,9 +785,14 @@ def judge(args):
     with open(args.points, "w") as target:
         target.write("\n".join(legend + lines + [f"PROBLEM   {line}" for line in problems]) + "\n")
 
-    differing = len(failing)
-    print(f"points: {compared} compared, {compared - differing - undecided} equal, "
-          f"{differing} differ, {undecided} undecided")
+    # A point that differs under the pairs of names alone, with no
+    # counterexample in the diagnosis, differs but is neither listed nor
+    # unlisted.
+    differing = len(named | diagnosed)
+    listed = sum(len(points) for points in found.values())
+    print(f"points: {compared} compared, {compared - differing - undecided} equal, {differing} differ, "
+          f"{undecided} undecided, {listed} listed, {unlisted} unlisted, "
+          f"{len(uncaused)} with no counterexample, {len(open_points)} open")
     for entry in table["differs"]:
         print(f"  {len(found[entry['name']]):5d}  {entry['name']:18s} {entry['reason']}")
     for line in problems:
