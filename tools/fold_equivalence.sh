@@ -36,8 +36,12 @@ points=$root/checks/fold_points.py
 mkdir -p "$work"
 work=$(cd "$work" && pwd -P)
 
+# A failure names those that the run went on past as well
+failures=()
 fail() {
-    echo "fold equivalence: FAIL ($*)"
+    local reasons
+    reasons=$(printf '%s; ' "${failures[@]}" "$@")
+    echo "fold equivalence: FAIL (${reasons%; })"
     exit 1
 }
 
@@ -90,6 +94,8 @@ if [[ $self_test -eq 1 ]]; then
             fail "no self-test cases for release $new"
             ;;
     esac
+    # A failing case must still count every point
+    summary_line='^points: [0-9]+ compared, [0-9]+ equal, [0-9]+ differ, [0-9]+ undecided, [0-9]+ listed, [0-9]+ unlisted, [0-9]+ with no counterexample, [0-9]+ open$'
     verdict=0
     for entry in "${cases[@]}"; do
         IFS='|' read -r name file edit expected <<< "$entry"
@@ -113,8 +119,15 @@ if [[ $self_test -eq 1 ]]; then
         status=0
         THREADS=$threads "$0" --work "$copy/run" --table "$copy/table.toml" --design "$design" \
             --rtl-root "$copy" --budget "$budget" > "$copy/check.out" 2>&1 || status=$?
+        summary=$(grep -E "$summary_line" "$copy/check.out" || true)
         if [[ $status -eq 1 ]] && grep -qF "FAIL $expected" "$copy/check.out"; then
-            echo "self-test $name: check failed as expected ($expected)"
+            if [[ -n $summary ]]; then
+                echo "self-test $name: check failed as expected ($expected)"
+                echo "    $summary"
+            else
+                echo "self-test $name: check failed as expected but counted no points (log $copy/check.out)"
+                verdict=1
+            fi
         else
             echo "self-test $name: check did not fail as expected (exit $status, log $copy/check.out)"
             tail -5 "$copy/check.out"
@@ -235,11 +248,19 @@ done
 # refuses that key beside search: points, on which the sweep lists the
 # points that differ.
 fold=$work/fold
+
+# A pairing problem fails the run only after the sweep, so that its points
+# are counted too. Netlists that could not be written stop it at once.
+status=0
 python3 "$points" prepare --table "$table" --top "$top" \
     --golden "$work/link/$old/in/netlist.v" --candidate "$work/link/$new/in/netlist.v" \
     --golden-registers "$work/synth/$old/registers.tsv" --candidate-registers "$work/synth/$new/registers.tsv" \
-    --out "$fold/sweep/in" --report "$fold/registers.rpt" \
-    || fail "registers of one release only, see $fold/registers.rpt"
+    --out "$fold/sweep/in" --report "$fold/registers.rpt" || status=$?
+case $status in
+    0) ;;
+    1) failures+=("registers of one release only, see $fold/registers.rpt") ;;
+    *) fail "registers of one release only, see $fold/registers.rpt" ;;
+esac
 
 fold_job() {
     sed -e "s|@TOP@|$top|" \
@@ -283,5 +304,6 @@ grep -h "Verdict:" "$fold/proof/eqcheck.out" || tail -5 "$fold/proof/eqcheck.out
 python3 "$points" confirm --report "$fold/proof/report.json" \
     || fail "proof of the other points: eqcheck exit $status, log $fold/proof/eqcheck.out"
 [[ $status -eq 0 ]] || fail "proof of the other points: eqcheck exit $status"
+[[ ${#failures[@]} -eq 0 ]] || fail
 
 echo "fold equivalence: PASS"
