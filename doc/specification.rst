@@ -1789,7 +1789,10 @@ table.
      - Skew and insertion delay of section 9 in every scene, with each used
        spare flop named by its arrival in the band, recovery and removal of
        every domain with the depth, buffers and delay of each reset tree
-       (section 6.1), and no shape on TopMetal2.
+       (section 6.1), and no shape on TopMetal2. The clock trees are timed
+       on sign-off's extraction only where the layout step of that run read
+       a DEF with the checked DEF's sha256. A run that lists the checked DEF
+       in another role, such as a frozen start, is refused.
    * - Floorplan
      - part of ``make own-checks``
      - The floorplan targets of section 7, chains that differ in length by
@@ -1831,7 +1834,8 @@ table.
        (``checks/fold_differences.toml``), and every register of one release
        alone must be listed. An unlisted, undecided or stale point fails, and
        so does a point that is missing from either of the two lists that the
-       comparison writes.
+       comparison writes. A failing run counts its points as a passing one
+       does (compared, equal, differing, undecided, listed and unlisted).
    * - Bench RTL checks
      - ``make bench-rtl-checks``
      - Every testbench run on the RTL with ``RTL_CHECKS`` (section 11.1)
@@ -1878,12 +1882,14 @@ table.
 The pin compare, spare, scan capture, fold, bench RTL and four-state checks
 each have a self-test that must fail on a damaged input, and so does the
 clock stop ordering, which must fail with the ``pix_clk`` period stretched to
-14 ns. The scan capture's
+14 ns. The clock tree check's self-test (``make clock-tree-selftest``) must
+refuse copies of the sign-off run whose extraction is of another layout, and
+pass on the undamaged copy. The scan capture's
 self-test includes a lane word wired to another lane's polarity copy, and
 takes the 1.2 netlist as a bad input, on which the captures with the clear
 active during a push load and with ``ID`` selected must fail. The
 fold's self-test must fail on an unlisted difference, a stale entry and an
-unpaired register. The four-state self-test takes the RTL of release 2.0
+unpaired register, and each failing case must count its points. The four-state self-test takes the RTL of release 2.0
 from its commit, releases every reset at once and must fail on the lane
 words. The two new runs are seen to fail on the RTL of release 2.0 as well.
 There ``+test=stop_at_commit`` drained lines in up to 543 cycles and
