@@ -79,38 +79,16 @@ if {![file exists $layout]} {
     give_up "layout $layout"
 }
 
-# The run that left the extraction must list this DEF among its inputs
-set report [file dirname $parasitics]/report.json
-if {![file exists $report]} {
-    give_up "sign-off report $report"
+# The run that left the extraction must have extracted this layout: its
+# layout step names the DEF that it read, and the report's sha256 of that
+# DEF must be the checked one's. A run that lists this DEF in another
+# role, such as the frozen start of a metal change, is refused.
+set run [file dirname $parasitics]
+if {[catch {exec python3 checks/extracted_layout.py --run $run --def $layout 2>@1} judged]} {
+    regsub {\nchild process exited abnormally$} $judged {} judged
+    give_up "sign-off run $run: $judged"
 }
-set digest [lindex [exec sha256sum $layout] 0]
-set listing {
-import json, sys
-try:
-    inputs = json.load(open(sys.argv[1])).get("inputs")
-except (OSError, ValueError) as error:
-    sys.exit(str(error))
-if not isinstance(inputs, dict):
-    sys.exit("no inputs section")
-for path, digest in sorted(inputs.items()):
-    if path.endswith(".def"):
-        print(path, digest)
-}
-if {[catch {exec python3 -c $listing $report} judged_defs]} {
-    give_up "sign-off report $report unread: $judged_defs"
-}
-set judged ""
-foreach {path judged_digest} $judged_defs {
-    if {$judged_digest eq $digest} {
-        set judged $path
-    }
-}
-if {$judged eq ""} {
-    give_up "sign-off run $report judged $layout (sha256 [string range $digest 0 7]), it lists\
-        [join [lmap {path value} $judged_defs {string cat $path " " [string range $value 0 7]}] {, }]"
-}
-result 1 "sign-off run $report lists $layout as $judged (sha256 [string range $digest 0 7])"
+result 1 "sign-off run $run: $judged"
 
 # ----------------------------------------------------------------------
 # Layout and timing
