@@ -67,6 +67,13 @@ from   = ["u_ring_ctrl.u_pix_push.req*", "u_ring_ctrl.u_lnk_push.req*", "u_pix_c
 reason = "request and acknowledge levels of the configuration push"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_ring_reset_sync.release_stage*"]
+to     = ["u_pix_config.ack*", "u_pix_config.u_req_sync.stage*", "u_lnk_config.ack*", "u_lnk_config.u_req_sync.stage*"]
+modes  = ["func"]
+reason = "the ring's synchronized reset also clears the push's request synchronizer and acknowledge in each destination, asserted at once; its release comes a ring_clk period or more before the request that the same reset held low can rise, and the constraints bound it to one destination period, so no stage samples a change at the release"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring_ctrl.u_pix_push.data*", "u_ring_ctrl.u_lnk_push.data*"]
 reason = "push register, held from before the request until the acknowledge is seen, and loaded into the shadow by the synchronized request"
