@@ -672,6 +672,7 @@ def named_points(report):
     names, unparsed = set(), []
     for item in objects:
         kind, _, point = item.partition(" ")
+        point = re.sub(r":clear or preset$", ":clear", point)
         if kind == "differs" and point:
             names.add(plain_name(point))
         else:
