@@ -81,6 +81,22 @@ if [[ $self_test -eq 1 ]]; then
                 "rename_count|table|s/^count     = 512\$/count     = 511/|renamed entry 'u_lnk_datapath\\.g_lane\\[([0-7])\\]\\.u_lane\\.u_fifo\\.store\\[([0-7])\\]\\[([0-7])\\]': 512 registers, 511 listed"
             )
             ;;
+        2.3)
+            # The partial fix leaves the request synchronizer without its
+            # reset, so only the two acknowledges differ. The version case
+            # gives ID 0x07, which differs from 0x05 in bit 9 alone. The
+            # through case names a register that is no leaf of shift[8].
+            cases=(
+                "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
+                "stale|table|\$ a [[differs]]\nname   = \"id_lanes\"\npoint  = 'u_ring_ctrl\\\\.u_node\\\\.shift\\\\[0\\\\]:data'\nreason = \"The lanes field of ID.\"|stale entry id_lanes: no point of"
+                "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.2 alone: u_lnk_datapath.raw10"
+                "gate_enable|rtl/framer.sv|:a;N;\$!ba;s/\(always_ff @(posedge \)[A-Za-z_]*\() begin\n *\(if ([^\n]*) begin\n *\)\?frame_bytes <= pack_bytes;\)/\1planted_clk\2/;s/if (pack_valid) begin\(\n *frame_bytes <= pack_bytes;\)/begin\1/;s/\(\n\( *\)logic \[95:0\] *frame_bytes;[^\n]*\)/\1\n\2logic planted_clk;\n\2clock_gate u_planted_gate (.clk (clk), .enable (frame_valid), .test_enable (1'b0), .gated_clk (planted_clk));/|unlisted difference u_lnk_datapath.u_frame.frame_bytes["
+                "gate_chain|rtl/lane_fifo.sv|:a;N;\$!ba;s/\n\( *\)\(for (genvar pair [^\n]*begin : g_pair\n\([^\n]*\n\)* *clock_gate u_gate (\n *\.clk *\)(clk)/\n\1logic busy_clk;\n\n\1clock_gate u_busy_gate (.clk (clk), .enable (busy \&\& !write_last), .test_enable (scan_en), .gated_clk (busy_clk));\n\n\1\2(busy_clk)/|unlisted difference u_lnk_datapath.g_lane[0].u_lane.u_fifo.store["
+                "partial_fix|rtl/cfg_push_rx.sv|s/\.HAS_RESET (1'b1)/.HAS_RESET (1'b0)/|entry push_ring_reset: 2 points differ, 6 listed"
+                "version|rtl/ring_regs.sv|s/8'h06, 8'(LANES)/8'h07, 8'(LANES)/|entry id_version: 1 points differ, 2 listed"
+                "through|table|s/u_node\.in_data_q\[7\]/u_node.shift[10]/|unlisted difference u_ring_ctrl.u_node.shift[8]:data"
+            )
+            ;;
         1K)
             cases=(
                 "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
