@@ -79,8 +79,15 @@ EXTRACTION_CONFIG := signoff/$(DESIGN)$(if $(VARIANT),-$(VARIANT),-140).toml
 .PHONY: all synth floorplan place cts grt route eco trim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-# Release 2.2, the flow's layout of this checkout's RTL, with its pictures
+# The released layout: release 2.3, the metal change of eco/metal.mk on
+# the 2.2 layout, signed off at both speed grades. The flow's own layout of
+# this checkout's RTL (make gds) is built for derivative 1K and as far as
+# CI takes it; with VARIANT=1k, all is derivative 1K's layout.
+ifeq ($(VARIANT),1k)
 all: gds picture route-picture spare-picture
+else
+all: metal
+endif
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -258,10 +265,10 @@ HANDOFF_CONFIG  := $(DESIGN)-1k
 HANDOFF_COMMAND := make handoff-1k
 HANDOFF_GRADES  := 115
 else
-RELEASE         := 2.2
-HANDOFF_BUILD   := build/flow
+RELEASE         := 2.3
+HANDOFF_BUILD   := build/metal
 HANDOFF_DESIGN  := design.json
-HANDOFF_CONFIG  := $(DESIGN)-140
+HANDOFF_CONFIG  := $(DESIGN)-metal-140
 HANDOFF_COMMAND := make handoff
 HANDOFF_GRADES  := 140 115
 endif
@@ -533,6 +540,12 @@ pin-reference: release-1.0
         handoff-1.1 handoff-2.2 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-1k-1.0 release-table pin-reference
 
 # ----------------------------------------------------------------------
+# Release 2.3, the metal change on the 2.2 layout
+# ----------------------------------------------------------------------
+
+include eco/metal.mk
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -541,17 +554,21 @@ pin-reference: release-1.0
 # open supply pin.
 ci-flow: place picture
 
-# The own checks judge the variant's final layout, whose chains its
-# placement stitched, with sign-off's extraction and cell powers of the
-# configuration that the ECO stages take: release 2.2 at 140 MHz, or
-# derivative 1K at its one grade
+# The own checks judge the released layout, that of release 2.3, with
+# sign-off's extraction and cell powers of its 140 MHz configuration. Its
+# scan chains are those that the 2.2 base stitched. With VARIANT=1k they
+# judge derivative 1K's own layout, whose chains its placement stitched, at
+# its one grade.
+ifeq ($(VARIANT),1k)
 CHECK_BUILD    := $(BUILD)
 CHECK_CHAINS   := $(BUILD)/place/scan_chains.rpt
 CHECK_CONFIG   := $(EXTRACTION_CONFIG)
-ifeq ($(VARIANT),1k)
 CHECK_TARGETS  := checks/floorplan-1k.toml
 DESIGN_OPTIONS := --design $(DESIGN_FILE)
 else
+CHECK_BUILD    := $(METAL_BUILD)
+CHECK_CHAINS   := $(BASE_BUILD)/place/scan_chains.rpt
+CHECK_CONFIG   := signoff/$(DESIGN)-metal-140.toml
 CHECK_TARGETS  := checks/floorplan.toml
 DESIGN_OPTIONS :=
 endif
@@ -576,12 +593,12 @@ clock-tree-selftest: $(CHECK_FINAL).gds
 
 .PHONY: clock-tree-selftest
 
-# The sign-off command on release 2.2 at both grades, one run after the
+# The sign-off command on release 2.3 at both grades, one run after the
 # other, then the project's own checks of what it does not measure. Every
 # part runs, and any failure fails the target.
-SIGNOFF_RUNS := $(DESIGN)-140 $(DESIGN)
+SIGNOFF_RUNS := $(DESIGN)-metal-140 $(DESIGN)-metal
 
-signoff: gds synth
+signoff: metal synth
 	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_RUNS:%=signoff-run-%) own-checks
 
 $(SIGNOFF_RUNS:%=signoff-run-%): signoff-run-%:

@@ -3,7 +3,10 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-read_stage trim
+
+# The metal change of a routed release finishes its own eco stage
+set finish_from [expr {[info exists env(FLOW_FINISH_FROM)] ? $env(FLOW_FINISH_FROM) : "trim"}]
+read_stage $finish_from
 
 set reports $build/final
 file mkdir $reports
