@@ -757,6 +757,16 @@ bench-rtl-checks-selftest:
 bench-baseline:
 	THREADS=$(THREADS) python3 checks/bench_baseline.py --commit $(RELEASE_1_2) --work $(NETCHECK)/bench_baseline
 
+# Release 2.2's bench from its commit on this RTL at both grades, which
+# passes but for the faults that checks/bench_2_2_expected.toml lists with
+# their reasons. The self-test also runs it on edited copies of the RTL.
+bench-2.2:
+	THREADS=$(THREADS) python3 checks/bench_2_2.py --commit $(RELEASE_2_2) --work $(NETCHECK)/bench_2_2
+
+bench-2.2-selftest:
+	THREADS=$(THREADS) python3 checks/bench_2_2.py --commit $(RELEASE_2_2) --self-test \
+	    --work $(NETCHECK)/bench_2_2_selftest
+
 # Sign-off's surviving mutant 8 (access_valid never reset) proved to change
 # no output in functional mode, and mutants 26 and 95 of the 2.2 draw
 # (work_test_pattern's accept term held at 1, reading dropped on an edge
@@ -815,8 +825,8 @@ ring-reset-slow:
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
-.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit reset-order \
-        bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
+        stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow
 
 .PHONY: test model bench ci
 
