@@ -198,11 +198,10 @@ set_false_path -hold                            -from [get_cells u_pix_config.ac
 
 # The ring's reset also clears the pixel side's push synchronizer and
 # acknowledge. Its release meets a request that the same reset holds low
-# for another ring_clk edge, so it is bounded to one pix_clk period like
-# the request, with no removal check.
+# for another ring_clk edge, so recovery is bounded to one pix_clk period
+# like the request. Removal stays timed on the clocks' aligned edges.
 set pix_handshake [get_cells {u_pix_config.ack* u_pix_config.u_req_sync.stage*}]
 set_max_delay $pix_period -ignore_clock_latency -from [get_cells u_ring_reset_sync.release_stage*] -to $pix_handshake
-set_false_path -hold                           -from [get_cells u_ring_reset_sync.release_stage*] -to $pix_handshake
 
 # Status snapshot. The hold register is loaded before the acknowledge
 # toggles and stays until the next request, so the ring copies it by the
@@ -229,10 +228,10 @@ set_false_path -hold                           -from [get_cells u_ring_ctrl.u_ln
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_config.ack*] -to [get_cells u_ring_ctrl.u_lnk_push.u_ack_sync.stage1*]
 set_false_path -hold                            -from [get_cells u_lnk_config.ack*] -to [get_cells u_ring_ctrl.u_lnk_push.u_ack_sync.stage1*]
 
-# The ring's reset clears the link side's push handshake, as for the pixel side.
+# The ring's reset clears the link side's push handshake, as for the pixel
+# side, with recovery bounded to one lnk_clk period.
 set lnk_handshake [get_cells {u_lnk_config.ack* u_lnk_config.u_req_sync.stage*}]
 set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_ring_reset_sync.release_stage*] -to $lnk_handshake
-set_false_path -hold                           -from [get_cells u_ring_reset_sync.release_stage*] -to $lnk_handshake
 
 # Status snapshot, as for the pixel side.
 set_max_delay $lnk_period  -ignore_clock_latency -from [get_cells u_ring_ctrl.u_lnk_snapshot.req*] -to [get_cells u_lnk_status.u_req_sync.stage1*]
