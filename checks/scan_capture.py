@@ -56,7 +56,7 @@ SHADOW_FIELDS = (["raw10"] + [f"lane_enable lane {lane}" for lane in range(LANES
 
 ADDRESS_BYTE = 1
 ID_ADDRESS = 0x00
-ID_VALUE = 0x5EC00508
+ID_VALUE = 0x5EC00608
 
 # Captures with the buffer clear active and a push loading the shadow, the
 # push data and the shadow's lane_invert bits apart in every lane. The first
