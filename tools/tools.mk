@@ -31,6 +31,11 @@ EQUIVALENCE = eqcheck
 # buffer clear has no reset and stays unknown from an all-X start
 SIMULATE_POWER_UP = -initreg random:1
 
+# The RTL from random register values, drawn by the run's seed in place of
+# {seed}. The RTL's own assertions are left out there: those with $past
+# fail on the first edge from such a start, before any reset has acted.
+SIMULATE_RANDOM_START = --two-state=random:{seed} --two-state-module slvsec_tx --two-state-no-assert
+
 # ----------------------------------------------------------------------
 # Netlist checks
 # ----------------------------------------------------------------------
