@@ -582,6 +582,7 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory stop-at-commit || status=1; \
 	$(MAKE) --no-print-directory reset-order || status=1; \
 	$(MAKE) --no-print-directory stop-cases || status=1; \
+	$(MAKE) --no-print-directory reset-overlap || status=1; \
 	$(MAKE) --no-print-directory bench-netlists || status=1; \
 	$(if $(VARIANT),,$(MAKE) --no-print-directory mutant-catch || status=1;) \
 	$(MAKE) --no-print-directory stop-ordering || status=1; \
@@ -759,16 +760,40 @@ reset-order:
 stop-cases:
 	THREADS=$(THREADS) python3 tests/stop_cases.py $(DESIGN_OPTIONS) --work $(NETCHECK)/stop_cases
 
+# pix_rst_n and lnk_rst_n held together for 60 to 700 ns, from six start
+# states and from each cycle of a line's handoff and drain, at both grades
+# on the RTL from its unknown start and from random register values. A
+# waiting packet that starts past the Integration Notes' bound after the
+# release is a listed miss, and the full run fails once it sees none. The
+# short run takes one seed and an eighth of the sweep for CI, and the
+# self-test runs edited copies of the clear logic that must fail.
+OVERLAP_LISTED := --listed late-start=reset-overlap-start
+
+reset-overlap:
+	THREADS=$(THREADS) python3 tests/reset_overlap.py $(DESIGN_OPTIONS) --random-start "$(SIMULATE_RANDOM_START)" \
+	    $(OVERLAP_LISTED) --require-listed --work $(NETCHECK)/reset_overlap
+
+reset-overlap-short:
+	THREADS=$(THREADS) python3 tests/reset_overlap.py $(DESIGN_OPTIONS) --seeds 1 --cases 24 --sweep-seeds 1 \
+	    --sweep-parts 8 --sweep-only 0 $(OVERLAP_LISTED) --work $(NETCHECK)/reset_overlap_short
+
+reset-overlap-selftest:
+	THREADS=$(THREADS) python3 tests/reset_overlap.py --self-test --cases 24 $(OVERLAP_LISTED) \
+	    --work $(NETCHECK)/reset_overlap_selftest
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
+# The reset overlaps take one sweep on a netlist, which runs about eight
+# times slower than the RTL.
 bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	status=0; \
 	for run in $(NETLIST_RUNS); do \
 	    netlist=$${run%%:*}; name=$${run##*:}; \
-	    for test in stop_at_commit reset_order stop_cases; do \
+	    for test in stop_at_commit reset_order stop_cases reset_overlap; do \
+	        extra=; [ $$test = reset_overlap ] && extra="$(OVERLAP_LISTED) --sweep-seeds 1"; \
 	        echo "== $$test on $$netlist"; \
 	        THREADS=$(THREADS) python3 tests/$$test.py $(DESIGN_OPTIONS) --netlist $$netlist \
-	            --netlist-options "$(SIMULATE_POWER_UP)" \
+	            --netlist-options "$(SIMULATE_POWER_UP)" $$extra \
 	            --work $(NETCHECK)/$${test}_$$name || status=1; \
 	    done; \
 	done; \
@@ -791,7 +816,8 @@ mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline mutant-proof stop-at-commit reset-order \
-        bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow
+        bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
+        reset-overlap reset-overlap-short reset-overlap-selftest
 
 .PHONY: test model bench ci
 

@@ -82,6 +82,8 @@ placed=build/flow/place/slvsec_tx.def
     step stop-at-commit make stop-at-commit THREADS="$THREADS"
     step reset-order make reset-order THREADS="$THREADS"
     step stop-cases make stop-cases THREADS="$THREADS"
+    step reset-overlap make reset-overlap-short THREADS="$THREADS"
+    step reset-overlap-bad-input make reset-overlap-selftest THREADS="$THREADS"
     step mutant-catch make mutant-catch THREADS="$THREADS"
 
     # flow through global placement, with its own checks of constraints, macros and supplies
