@@ -1610,6 +1610,35 @@ plusargs, as listed below.
        the bound of section 6.4 on an idle link and after the case. No
        packet may start in the old polarity after the bound or in any third
        polarity, and the lanes may change polarity at most once.
+   * - ``+test=reset_overlap``
+     - ``pix_rst_n`` and ``lnk_rst_n`` held together for 60 to 700 ns at
+       random phases, 60 cases by default (``+cases``), from six start
+       states: an empty buffer, one or two lines waiting behind a link
+       reset, a packet in flight, a line being written, and a second
+       overlap up to 400 ns after one in the band. A third of the overlaps
+       lie from 100 to 200 ns, where a release can still beat the clear's
+       request to the write side. A frame of two lines follows, its frame
+       start on ``pix_clk`` edge 4 to 20 after the release.
+   * - ``+test=reset_overlap_sweep``
+     - The same case with the overlap starting in each ``pix_clk`` cycle
+       from 8 before a line's commit edge to 8 after it, and in each
+       ``lnk_clk`` cycle from 4 edges before it to 544 after it, which
+       spans the write pointer's crossing, the packet and the read
+       pointer's return. The other reset falls up to three cycles earlier.
+       ``+sweep_part`` and ``+sweep_parts`` share the offsets among runs.
+
+Each reset overlap case checks the outcomes of section 6.4 and of the
+slvsec_tx Integration Notes, section 7.3. The lines waiting when the
+overlap ends must all be sent or all be cleared, none cleared under 100 ns
+and all cleared from 600 ns. A line after the release may be refused only
+with no free bank, on the third edge after the release, or, when an
+overlap reached 100 ns, as a frame start within 90 ns of ``pix_rst_n``
+rising. A line kept through the overlap must start within 4 edges of the
+restart under 100 ns and within 150 ns of ``lnk_rst_n`` rising otherwise
+(140 ns at 2.8 Gb/s), and ``PIX_STATUS`` and ``LNK_STATUS`` must count the
+case's lines. With ``RTL_CHECKS`` each clear handshake must clear the write
+side and the read side equally, both pointers must read zero after a read
+side clear, and no handshake may start under 100 ns.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
 code and running disparity, finds the start code, header, payload, parity,
@@ -1844,6 +1873,16 @@ table.
      - ``make reset-order``
      - ``+test=reset_order`` passes on the RTL for seeds 1 to 4 at each
        grade, in every one of its ten cases.
+   * - Reset overlap
+     - ``make reset-overlap``
+     - ``+test=reset_overlap`` for seeds 1 to 4 from the unknown start and
+       5 to 8 from random register values, and ``+test=reset_overlap_sweep``
+       over every offset for seeds 1 and 2, on the RTL with ``RTL_CHECKS``
+       at each grade. Every case passes, but for a waiting packet that
+       starts past the bound after an overlap of 100 ns or more, the listed
+       miss ``reset-overlap-start``, which must be seen. The driver reads
+       each case again, and ``make reset-overlap-selftest`` runs it on four
+       edited copies of the clear logic, each of which must fail.
    * - Bench on the netlists
      - ``make bench-netlists``
      - Both new runs pass on the synthesized netlist and on the final
