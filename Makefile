@@ -625,6 +625,7 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory reset-order || status=1; \
 	$(MAKE) --no-print-directory stop-cases || status=1; \
 	$(MAKE) --no-print-directory reset-overlap || status=1; \
+	$(MAKE) --no-print-directory ring-reset-push || status=1; \
 	$(MAKE) --no-print-directory bench-netlists || status=1; \
 	$(if $(VARIANT),,$(MAKE) --no-print-directory mutant-catch || status=1;) \
 	$(MAKE) --no-print-directory stop-ordering || status=1; \
@@ -833,6 +834,19 @@ reset-overlap-selftest:
 	THREADS=$(THREADS) python3 tests/reset_overlap.py --self-test --cases 24 $(OVERLAP_LISTED) \
 	    --work $(NETCHECK)/reset_overlap_selftest
 
+# Ring resets on each ring_clk edge of a configuration push to each
+# domain, with the destination clock running, stopped through the reset, or
+# stopped and restarted just before the push that follows the release, and
+# a CONFIG write behind that push, at both grades on the RTL; the self-test
+# runs the running and stopped cases on the RTL without the push after a
+# ring reset, where they must fail
+ring-reset-push:
+	THREADS=$(THREADS) python3 tests/ring_reset_push.py $(DESIGN_OPTIONS) --work $(NETCHECK)/ring_reset_push
+
+ring-reset-push-selftest:
+	THREADS=$(THREADS) python3 tests/ring_reset_push.py $(DESIGN_OPTIONS) --self-test --seeds 1 \
+	    --work $(NETCHECK)/ring_reset_push_selftest
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 # The reset overlaps take one sweep on a netlist, which runs about eight
@@ -841,7 +855,7 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	status=0; \
 	for run in $(NETLIST_RUNS); do \
 	    netlist=$${run%%:*}; name=$${run##*:}; \
-	    for test in stop_at_commit reset_order stop_cases reset_overlap; do \
+	    for test in stop_at_commit reset_order stop_cases reset_overlap ring_reset_push; do \
 	        extra=; [ $$test = reset_overlap ] && extra="$(OVERLAP_LISTED) --sweep-seeds 1"; \
 	        echo "== $$test on $$netlist"; \
 	        THREADS=$(THREADS) python3 tests/$$test.py $(DESIGN_OPTIONS) --netlist $$netlist \
@@ -869,7 +883,7 @@ mutant-catch:
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
-        reset-overlap reset-overlap-short reset-overlap-selftest
+        reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest
 
 .PHONY: test model bench ci
 
