@@ -22,22 +22,36 @@
 -- pix_clk edge that follows the rise. Each level of clear_epoch lasts until
 -- the ring's first synchronizer stage has taken it, because the pulse is at
 -- least 41.4 ns long at the fastest clocks against the 40 ns ring_clk period.
+-- A new clear may start as soon as the last has ended, so clears meet every
+-- state of both handshakes.
+
+-- The inputs (CONFIG writes, ring_rst_n falls and clears) stop only with no
+-- clear in flight, and from there both handshakes must end with each shadow
+-- equal to CONFIG within FAIR_ROUNDS rounds, a round being a stretch in which
+-- every clock ticks. A clear in flight ends its own sequence within a few
+-- edges of each clock with no input, and the state it then reaches is one
+-- where the inputs may stop, so the bound still covers the push that follows
+-- every clear. Letting the inputs stop inside a clear lengthens the bound by
+-- the clear's own edges, beyond 30 rounds, and takes about ten times the
+-- states.
+
+-- In release 2.3 no push starts while the destination's request
+-- synchronizer still holds the last request, so that case has no cover.
 
 -- ============================================================================
 -- Options
 -- ============================================================================
 
 const
-  FAIR_ROUNDS          : 25;    -- rounds in which every clock ticks, after the inputs stop
+  FAIR_ROUNDS          : 21;    -- rounds in which every clock ticks, after the inputs stop
   CLEARS               : 1;     -- 0 leaves the buffer clear out
-
-  -- 1 selects release 2.3's fix
-  FIX_RING_RESET_CLEAR : 1;     -- ring_reset_n clears u_req_sync and ack in both cfg_push_rx
+  SETTLED_START        : 0;     -- 1 powers the handshakes up settled, every clock run in the reset
 
   -- 1 selects the faulty variants
-  BUG_NO_RESET_CLEAR   : 0;     -- release 2.2, no clear by the ring reset
+  BUG_NO_RESET_CLEAR   : 0;     -- release 2.2, no clear by the ring reset, a clear drops ack
   BUG_SECOND_HANDSHAKE : 0;     -- release 2.2 with two handshakes after each release
   BUG_ACK_CLEAR_ONLY   : 0;     -- the ring reset clears ack but not u_req_sync
+  BUG_CLEAR_DROPS_ACK  : 0;     -- release 2.3's ring reset clear, and a clear drops ack
 
 -- ============================================================================
 -- Types and state
@@ -94,15 +108,20 @@ var
 -- Derived terms
 -- ============================================================================
 
-function clears_on_reset() : boolean;
+function reset_clears_ack() : boolean;
 begin
-  return FIX_RING_RESET_CLEAR = 1 & BUG_NO_RESET_CLEAR = 0 &
-         BUG_SECOND_HANDSHAKE = 0;
+  return BUG_NO_RESET_CLEAR = 0 & BUG_SECOND_HANDSHAKE = 0;
 end;
 
-function clears_req_sync() : boolean;
+function reset_clears_req_sync() : boolean;
 begin
-  return clears_on_reset() & BUG_ACK_CLEAR_ONLY = 0;
+  return reset_clears_ack() & BUG_ACK_CLEAR_ONLY = 0;
+end;
+
+function clear_drops_ack() : boolean;
+begin
+  return BUG_NO_RESET_CLEAR = 1 | BUG_SECOND_HANDSHAKE = 1 |
+         BUG_CLEAR_DROPS_ACK = 1;
 end;
 
 function ghost() : boolean;
@@ -186,9 +205,9 @@ begin
     pending[d] := false;
     req[d]     := false;
     again[d]   := true;
-    if clears_on_reset() then
+    if reset_clears_ack() then
       ack[d] := false;
-      if clears_req_sync() then
+      if reset_clears_req_sync() then
         req_s1[d]    := false;
         req_s2[d]    := false;
         req_moved[d] := false;
@@ -207,7 +226,7 @@ begin
 end;
 
 rule "inputs stop"
-  !quiet & !ring_rst
+  !quiet & !ring_rst & !ghost()
 ==>
 begin
   quiet := true;
@@ -254,7 +273,6 @@ begin
         pending[d] := BUG_SECOND_HANDSHAKE = 1 & again[d];
       endif;
       if start then
-        cover req_s2[d] & !ack[d] "start with a stale request at the destination";
         again[d] := false;
         req[d]   := true;
         if isundefined(data[d]) | data[d] != config then
@@ -337,8 +355,8 @@ var
   incoming : value_t;
 begin
   clearing := step & (clear_phase = CLEAR_IDLE | clear_phase = CLEAR_PIX_DONE);
-  held_ack := clears_on_reset() & !release_s2;
-  held_req := clears_req_sync() & !release_s2;
+  held_ack := reset_clears_ack() & !release_s2;
+  held_req := reset_clears_req_sync() & !release_s2;
   load    := req_s2[d] & !ack[d];
   sampled := req[d];
   if old then
@@ -367,7 +385,7 @@ begin
   endif;
 
   -- acknowledge and request synchronizer
-  if clearing then
+  if clearing & clear_drops_ack() then
     ack[d] := false;
   elsif !held_ack then
     ack[d] := req_s2[d];
@@ -454,12 +472,16 @@ begin
   req_s2[LNK] := lr2;
   ack[LNK]    := lack;
   for d : dest_t do
-    if clears_on_reset() then
+    if reset_clears_ack() | SETTLED_START = 1 then
       ack[d] := false;
     endif;
-    if clears_req_sync() then
+    if reset_clears_req_sync() | SETTLED_START = 1 then
       req_s1[d] := false;
       req_s2[d] := false;
+    endif;
+    if SETTLED_START = 1 then
+      ack_s1[d] := false;
+      ack_s2[d] := false;
     endif;
   endfor;
 
