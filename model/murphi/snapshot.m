@@ -1,0 +1,329 @@
+-- ----------------------------------------------------------------------------
+-- snapshot.m    Status snapshot from a source domain to the ring
+-- ----------------------------------------------------------------------------
+
+-- Not modelled: the counters' values, the copy's clock gate and scan. One
+-- source domain stands for both, since u_pix_status and u_lnk_status are the
+-- same module on their own clocks and resets and share only ring_clk and the
+-- ring's reset. Time is not modelled, so clock stops and every ratio of clock
+-- rates are covered. A reset asserts at any point and releases between two
+-- edges of its own clock, which covers a release on the edge. Its own edges
+-- inside the reset change nothing, so its minimum length is not modelled.
+-- HELD_EDGES sets how many edges of the other domain's clock each reset must
+-- span. At 0 that clock may also stop through it.
+
+-- The hold register is not a value. A capture makes it fresh. A copy takes it
+-- as stale when no capture has come since the last copy, since it then
+-- repeats that copy. It takes it as mixed when a capture meets the copy's
+-- ring_clk edge or comes in the ring_clk period before it, or when a source
+-- reset met the capture that loaded hold, which then holds old and cleared
+-- counters. Any other copy is exact. The hold to copy path is bounded only to
+-- one ring_clk period, so a capture just before an edge may still be on its
+-- way then. A capture that meets one ring_clk edge is taken as clear of the
+-- next.
+
+-- Two exact copies with no reset between settle the loop, and until then each
+-- reset may let one mixed copy through (Interface Specification, section 8).
+-- The toggle loop (req, u_req_sync, ack, u_ack_sync and back to req, which
+-- takes the inverse of the second acknowledge stage) holds one level change
+-- in normal running. A reset that clears one side over fewer than three edges
+-- of the other side's clock can leave three, and the ring then copies at
+-- points that no longer follow the captures.
+
+-- ============================================================================
+-- Options
+-- ============================================================================
+
+const
+  FAIR_ROUNDS       : 18;    -- rounds in which both clocks tick, after the resets stop
+  HELD_EDGES        : 0;     -- edges of the other domain's clock that each reset spans
+
+  -- 1 selects the faulty variants
+  BUG_REQ_RESET_LOW : 0;     -- the ring reset sets req low
+  BUG_SYNC_KEPT     : 0;     -- the source reset leaves u_req_sync
+
+-- ============================================================================
+-- Types and state
+-- ============================================================================
+
+type
+  copy_t  : enum { COPY_RESET, COPY_EXACT, COPY_STALE, COPY_MIXED };
+  round_t : 0..FAIR_ROUNDS;
+
+var
+  -- ring domain
+  ring_rst      : boolean;               -- ring_reset_n low
+  req           : boolean;
+  ack_s1        : boolean;
+  ack_s2        : boolean;
+  copy          : copy_t;
+
+  -- source domain
+  source_rst    : boolean;               -- pix_reset_n or lnk_reset_n low
+  req_s1        : boolean;
+  req_s2        : boolean;
+  ack           : boolean;
+
+  -- observer
+  fresh         : boolean;               -- a capture since the last copy
+  torn          : boolean;               -- hold mixes old and cleared counters
+  captured      : boolean;               -- the last source edge captured
+  hold_moved    : boolean;               -- a capture since the last ring_clk edge
+  copy_open     : boolean;               -- a copy on the last edge of either clock
+  req_moved     : boolean;
+  ring_edges    : 0..3;                  -- ring_clk edges in the source reset
+  source_edges  : 0..3;                  -- source edges in the ring reset
+  mixed         : 0..3;                  -- mixed copies since the loop settled
+  resets        : 0..3;                  -- resets since the loop settled
+  exact_run     : 0..2;                  -- exact copies since the last reset
+  quiet         : boolean;
+  rounds        : round_t;
+  exact_copies  : 0..2;                  -- exact copies since the resets stopped
+  ticked        : array [0..1] of boolean;
+
+-- ============================================================================
+-- Observer
+-- ============================================================================
+
+-- A copy counts once no later edge can meet it.
+procedure close_copy();
+begin
+  if copy_open then
+    if copy = COPY_MIXED then
+      if mixed < 3 then
+        mixed := mixed + 1;
+      endif;
+    elsif copy = COPY_EXACT then
+      if exact_run < 2 then
+        exact_run := exact_run + 1;
+      endif;
+      if exact_run = 2 then
+        mixed  := 0;
+        resets := 0;
+      endif;
+      if quiet & exact_copies < 2 then
+        exact_copies := exact_copies + 1;
+      endif;
+    endif;
+  endif;
+  copy_open := false;
+end;
+
+procedure count_reset();
+begin
+  if resets < 3 then
+    resets := resets + 1;
+  endif;
+  exact_run := 0;
+end;
+
+procedure hold_changes(meets : boolean);
+begin
+  fresh := true;
+  torn  := false;
+  if meets then
+    copy := COPY_MIXED;
+  else
+    hold_moved := true;
+  endif;
+end;
+
+-- A round ends once both clocks have ticked since the last one.
+procedure tick(clock : 0..1);
+begin
+  if quiet then
+    ticked[clock] := true;
+    if ticked[0] & ticked[1] then
+      if rounds < FAIR_ROUNDS then
+        rounds := rounds + 1;
+      endif;
+      ticked[0] := false;
+      ticked[1] := false;
+    endif;
+  endif;
+end;
+
+-- ============================================================================
+-- Resets
+-- ============================================================================
+
+rule "ring reset asserts"
+  !ring_rst & !quiet
+==>
+begin
+  cover req != ack "ring reset in a snapshot";
+  close_copy();
+  ring_rst     := true;
+  req          := BUG_REQ_RESET_LOW = 0;
+  ack_s1       := false;
+  ack_s2       := false;
+  copy         := COPY_RESET;
+  req_moved    := false;
+  source_edges := 0;
+  count_reset();
+end;
+
+rule "ring reset releases"
+  ring_rst & source_edges >= HELD_EDGES
+==>
+begin
+  ring_rst := false;
+end;
+
+rule "source reset asserts"
+  !source_rst & !quiet
+==>
+begin
+  cover req_s2 != ack "source reset in a capture";
+  cover ack != ack_s2 & !ring_rst "source reset with the acknowledge on its way";
+  source_rst := true;
+  if captured then
+    torn := true;
+  endif;
+  if BUG_SYNC_KEPT = 0 then
+    req_s1 := false;
+    req_s2 := false;
+  endif;
+  ack := false;
+  close_copy();
+  ring_edges := 0;
+  count_reset();
+end;
+
+rule "source reset releases"
+  source_rst & ring_edges >= HELD_EDGES
+==>
+begin
+  source_rst := false;
+end;
+
+rule "resets stop"
+  !quiet & !ring_rst & !source_rst
+==>
+begin
+  quiet := true;
+end;
+
+-- ============================================================================
+-- ring_clk edge
+-- ============================================================================
+
+rule "ring_clk edge"
+  true
+==>
+begin
+  close_copy();
+  req_moved := false;
+  if !ring_rst then
+    if ack_s2 = req then
+      if !fresh then
+        copy := COPY_STALE;
+      elsif hold_moved | torn then
+        copy := COPY_MIXED;
+      else
+        copy := COPY_EXACT;
+      endif;
+      fresh     := false;
+      copy_open := true;
+      req       := !req;
+      req_moved := true;
+    endif;
+    ack_s2 := ack_s1;
+    ack_s1 := ack;
+  endif;
+  hold_moved := false;
+  if source_rst & ring_edges < 3 then
+    ring_edges := ring_edges + 1;
+  endif;
+  tick(0);
+end;
+
+-- ============================================================================
+-- Source clock edge
+-- ============================================================================
+
+-- A source edge that meets the ring_clk edge before it may sample req either
+-- way, and its capture may reach that edge's copy.
+ruleset meets : boolean; old : boolean do
+rule "source clock edge"
+  (meets -> copy_open) & (old -> meets & req_moved)
+==>
+var
+  sampled : boolean;
+begin
+  captured := false;
+  if !source_rst then
+    if req_s2 != ack then
+      hold_changes(meets);
+      captured := true;
+    endif;
+    sampled := req;
+    if old then
+      sampled := !req;
+    endif;
+    ack    := req_s2;
+    req_s2 := req_s1;
+    req_s1 := sampled;
+  endif;
+  close_copy();
+  req_moved := false;
+  if ring_rst & source_edges < 3 then
+    source_edges := source_edges + 1;
+  endif;
+  tick(1);
+end;
+endruleset;
+
+-- ============================================================================
+-- Power-up
+-- ============================================================================
+
+-- Both resets are low at power-up, and hold is unknown, so a copy before the
+-- first capture is mixed.
+startstate "power-up"
+begin
+  ring_rst     := true;
+  req          := BUG_REQ_RESET_LOW = 0;
+  ack_s1       := false;
+  ack_s2       := false;
+  copy         := COPY_RESET;
+  source_rst   := true;
+  req_s1       := false;
+  req_s2       := false;
+  ack          := false;
+  fresh        := true;
+  torn         := true;
+  captured     := false;
+  hold_moved   := false;
+  copy_open    := false;
+  req_moved    := false;
+  ring_edges   := 0;
+  source_edges := 0;
+  mixed        := 0;
+  resets       := 0;
+  exact_run    := 2;
+  quiet        := false;
+  rounds       := 0;
+  exact_copies := 0;
+  ticked[0]    := false;
+  ticked[1]    := false;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "each reset lets at most one mixed snapshot through"
+  mixed <= resets;
+
+invariant "two exact copies within the fair rounds once the resets stop"
+  (quiet & rounds = FAIR_ROUNDS) -> exact_copies = 2;
+
+liveness "copies continue"
+  copy_open;
+
+cover "stale copy"
+  copy = COPY_STALE & copy_open;
+
+cover "mixed copy"
+  copy = COPY_MIXED & copy_open;
