@@ -25,14 +25,14 @@ done
 mkdir -p "$build_dir"
 
 # ---------------------------------------------------------------------------
-# Build and run one model; the verifier exits 0 only with no error
+# Build and run one model; a pass needs exit 0, no error and a state explored
 # ---------------------------------------------------------------------------
 
 check() {
     local name=$1 source=$2
     local log=$build_dir/$name.log
 
-    if ! rumur --threads "$threads" --output "$build_dir/$name.c" "$source" \
+    if ! rumur --threads "$threads" --output "$build_dir/$name.c" "$source" < /dev/null \
             > "$build_dir/$name.rumur.log" 2>&1; then
         echo "FAIL  $name (model did not translate, see $build_dir/$name.rumur.log)"
         return 1
@@ -43,31 +43,104 @@ check() {
         return 1
     fi
 
-    local start=$SECONDS status
-    timeout "$time_limit" "$build_dir/$name" > "$log" 2>&1
+    local start=${EPOCHREALTIME/,/.} status
+    timeout "$time_limit" "$build_dir/$name" < /dev/null > "$log" 2>&1
     status=$?
-    local states
-    states=$(grep -Eo '[0-9]+ states' "$log" | tail -1)
+    local end=${EPOCHREALTIME/,/.} seconds states
+    seconds=$(awk -v a="$start" -v b="$end" 'BEGIN { printf "%.1f", b - a }')
+    states=$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' "$log" | tail -1)
     if [ "$status" -eq 0 ] && grep -q 'No error found' "$log"; then
-        echo "PASS  $name  ${states:-? states}  $((SECONDS - start)) s"
-        return 0
+        if [ "${states:-0}" -gt 0 ]; then
+            echo "PASS  $name  $states states  $seconds s"
+            return 0
+        fi
+        echo "FAIL  $name (no state explored)"
+        return 1
     fi
     if [ "$status" -eq 124 ]; then
         echo "FAIL  $name (time limit of $time_limit s)"
     else
-        echo "FAIL  $name  $(grep -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')"
+        echo "FAIL  $name  $(grep -A2 'error trace for' "$log" | tail -1 | sed 's/^[[:space:]]*//')  ${states:-?} states  $seconds s"
     fi
     return 1
 }
 
-# ---------------------------------------------------------------------------
-# Models as written
-# ---------------------------------------------------------------------------
+# Write model:OPTION[=VALUE]+... as its own file with each option set, 1
+# where no value is given, and print the variant's name
+variant() {
+    local entry=$1
+    local model=${entry%%:*} settings=${entry#*:}
+    local name=${model}_${settings//[+=]/_}
+    local file=$build_dir/$name.m options setting option value
+
+    cp "$source_dir/$model.m" "$file"
+    IFS=+ read -ra options <<< "$settings"
+    for setting in "${options[@]}"; do
+        option=${setting%%=*}
+        value=1
+        if [[ $setting == *=* ]]; then
+            value=${setting#*=}
+        fi
+        sed -i "s/^\(  $option *: *\)[0-9][0-9]*;/\1$value;/" "$file"
+        if ! grep -q "^  $option *: *$value;" "$file"; then
+            echo "option $option not found in $model.m" >&2
+            return 1
+        fi
+    done
+    echo "$name"
+}
 
 passed=0
 failed=0
-for model in handoff readout; do
-    if check "$model" "$source_dir/$model.m"; then
+
+# ---------------------------------------------------------------------------
+# Self-test: a model that explores no state must fail
+# ---------------------------------------------------------------------------
+
+cat > "$build_dir/no_states.m" << 'EOF'
+var
+  x : boolean;
+
+startstate "power-up"
+begin
+  x := false;
+end;
+
+rule "toggle"
+  true
+==>
+begin
+  x := !x;
+end;
+
+assume "no state is kept"
+  false;
+EOF
+if result=$(check no_states "$build_dir/no_states.m") ||
+        ! grep -q 'no state explored' <<< "$result"; then
+    echo "FAIL  self-test, a model with no state was not refused: $result"
+    failed=$((failed + 1))
+else
+    echo "PASS  self-test, a model with no state is refused"
+    passed=$((passed + 1))
+fi
+
+# ---------------------------------------------------------------------------
+# Models as written, and under the options that must also pass
+# ---------------------------------------------------------------------------
+
+for entry in handoff readout push snapshot snapshot:HELD_EDGES=3; do
+    if [[ $entry != *:* ]]; then
+        name=$entry
+        source=$source_dir/$entry.m
+    elif name=$(variant "$entry"); then
+        source=$build_dir/$name.m
+    else
+        echo "FAIL  $entry (option not found)"
+        failed=$((failed + 1))
+        continue
+    fi
+    if check "$name" "$source"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
@@ -75,39 +148,69 @@ for model in handoff readout; do
 done
 
 # ---------------------------------------------------------------------------
-# Planted faults, each of which must be found
+# Planted faults, each of which must be found, and fairness bounds one round
+# short, each of which must fail its bound
 # ---------------------------------------------------------------------------
 
+# The verifier's threads do not search in a fixed order, so a fault with two
+# ways to fail may show either. The runs that give the replay traces name the
+# check they must fail, and the two-handshake candidate, whose second
+# handshake outlasts the bound, runs with a bound that it cannot reach first.
+
+found() {
+    local entry=$1 expected=$2 name
+    if ! name=$(variant "$entry"); then
+        echo "FAIL  $entry (option not found)"
+        return 1
+    fi
+    # the check must report an error, not run out of time
+    if check "$name" "$build_dir/$name.m" > "$build_dir/$name.result"; then
+        echo "FAIL  $entry (fault not found)"
+        return 1
+    elif grep -q 'time limit' "$build_dir/$name.result"; then
+        echo "FAIL  $entry (time limit)"
+        return 1
+    elif ! grep -q 'error trace for' "$build_dir/$name.log"; then
+        echo "FAIL  $entry (no counterexample)"
+        return 1
+    elif [ -n "$expected" ] && ! grep -q -- "$expected" "$build_dir/$name.log"; then
+        echo "FAIL  $entry (failed on another check than \"$expected\")"
+        return 1
+    fi
+    echo "PASS  $entry found: $(sed 's/^FAIL  [^ ]*  //' "$build_dir/$name.result")"
+}
+
 if [ "${1:-}" = "--planted" ]; then
-    for entry in handoff:BUG_TOGGLE_BANK handoff:BUG_READ_IN_CLEAR \
-                 handoff:BUG_READ_CLEARS_FIRST handoff:BUG_IGNORE_TAKEN \
-                 handoff:BUG_LATE_WRITE_CLEAR handoff:BUG_DONE_HOLD \
-                 readout:BUG_ASYNC_LANE_CLEAR readout:BUG_ACK_IN_RESET \
-                 readout:BUG_KEEP_ENDED; do
-        model=${entry%%:*}
-        option=${entry#*:}
-        variant=$build_dir/${model}_$option.m
-        sed "s/^\(  $option *: *\)0;/\11;/" "$source_dir/$model.m" > "$variant"
-        if ! grep -q "^  $option *: *1;" "$variant"; then
-            echo "FAIL  $model with $option (option not found)"
-            failed=$((failed + 1))
-            continue
-        fi
-        # the check must report an error, not run out of time
-        if check "${model}_$option" "$variant" > "$build_dir/${model}_$option.result"; then
-            echo "FAIL  $model with $option (fault not found)"
-            failed=$((failed + 1))
-        elif grep -q 'time limit' "$build_dir/${model}_$option.result"; then
-            echo "FAIL  $model with $option (time limit)"
-            failed=$((failed + 1))
-        elif ! grep -q 'error trace for' "$build_dir/${model}_$option.log"; then
-            echo "FAIL  $model with $option (no counterexample)"
-            failed=$((failed + 1))
-        else
-            echo "PASS  $model with $option found: $(sed 's/^FAIL  [^ ]*  //' "$build_dir/${model}_$option.result")"
+    idle_shadow='shadow equals CONFIG" failed'
+    bound='within the fair rounds'
+    while read -r entry expected; do
+        if found "$entry" "$expected"; then
             passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
         fi
-    done
+    done << EOF
+handoff:BUG_TOGGLE_BANK
+handoff:BUG_READ_IN_CLEAR
+handoff:BUG_READ_CLEARS_FIRST
+handoff:BUG_IGNORE_TAKEN
+handoff:BUG_LATE_WRITE_CLEAR
+handoff:BUG_DONE_HOLD
+readout:BUG_ASYNC_LANE_CLEAR
+readout:BUG_ACK_IN_RESET
+readout:BUG_KEEP_ENDED
+push:BUG_NO_RESET_CLEAR
+push:BUG_NO_RESET_CLEAR+SETTLED_START                    $idle_shadow
+push:BUG_SECOND_HANDSHAKE+FAIR_ROUNDS=60
+push:BUG_SECOND_HANDSHAKE+SETTLED_START+FAIR_ROUNDS=60   $idle_shadow
+push:BUG_ACK_CLEAR_ONLY
+push:BUG_ACK_CLEAR_ONLY+SETTLED_START                    $idle_shadow
+push:BUG_CLEAR_DROPS_ACK                                 $idle_shadow
+snapshot:BUG_REQ_RESET_LOW+HELD_EDGES=3
+snapshot:BUG_SYNC_KEPT+HELD_EDGES=3
+push:FAIR_ROUNDS=20                                      $bound
+snapshot:FAIR_ROUNDS=17+HELD_EDGES=3                     $bound
+EOF
 fi
 
 echo "$passed passed, $failed failed"
