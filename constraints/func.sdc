@@ -241,7 +241,8 @@ set_false_path -hold                            -from [get_cells u_lnk_status.ac
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
 set_false_path -hold                            -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
 
-# The clear epoch toggles once per buffer clear and marks every field
-# for a push in the ring.
+# The clear epoch is a pulse of at least six lnk_clk periods in each
+# buffer clear, and the ring marks every field for a push at each of its
+# edges. It is bounded to one ring_clk period like a level.
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_read_handoff.clear_epoch*] -to [get_cells u_ring_ctrl.u_epoch_sync.stage1*]
 set_false_path -hold                            -from [get_cells u_read_handoff.clear_epoch*] -to [get_cells u_ring_ctrl.u_epoch_sync.stage1*]

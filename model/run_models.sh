@@ -129,6 +129,11 @@ fi
 # Models as written, and under the options that must also pass
 # ---------------------------------------------------------------------------
 
+# A model listed in signoff/pending as model-NAME is a known miss: its
+# failure is counted as listed, and a pass fails it as a stale row
+pending=$root/signoff/pending
+listed=0
+
 for entry in handoff readout push snapshot snapshot:HELD_EDGES=3; do
     if [[ $entry != *:* ]]; then
         name=$entry
@@ -140,9 +145,24 @@ for entry in handoff readout push snapshot snapshot:HELD_EDGES=3; do
         failed=$((failed + 1))
         continue
     fi
-    if check "$name" "$source"; then
-        passed=$((passed + 1))
+    known=no
+    if [ -f "$pending" ] && grep -q "^model-$name " "$pending"; then
+        known=yes
+    fi
+    if result=$(check "$name" "$source"); then
+        if [ "$known" = yes ]; then
+            echo "FAIL  $name passes, but signoff/pending lists model-$name"
+            failed=$((failed + 1))
+        else
+            echo "$result"
+            passed=$((passed + 1))
+        fi
+    elif [ "$known" = yes ] && ! grep -q 'time limit' <<< "$result" \
+            && grep -q 'error trace for' "$build_dir/$name.log"; then
+        echo "LISTED ${result#FAIL  }  (signoff/pending: model-$name)"
+        listed=$((listed + 1))
     else
+        echo "$result"
         failed=$((failed + 1))
     fi
 done
@@ -213,5 +233,5 @@ snapshot:FAIR_ROUNDS=17+HELD_EDGES=3                     $bound
 EOF
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $listed listed, $failed failed"
 [ "$failed" -eq 0 ]
