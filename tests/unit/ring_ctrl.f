@@ -1,4 +1,5 @@
 rtl/sync_2ff.sv
+rtl/reset_sync.sv
 rtl/clock_gate.sv
 rtl/cfg_push_tx.sv
 rtl/cfg_push_rx.sv

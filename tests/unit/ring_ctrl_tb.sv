@@ -13,16 +13,28 @@ module ring_ctrl_tb #(
     localparam real        PIX_PERIOD      = 10.0;
     localparam real        LNK_PERIOD      = 8.6957;
 
-    localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h05, 8'(LANES)};
+    // release 2.3
+    localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h06, 8'(LANES)};
+
+    // Release 2.2's destination drops its acknowledge on a buffer clear
+`ifdef CFG_PUSH_RX_2_2
+    localparam bit               CLEAR_KEEPS_ACK = 1'b0;
+`else
+    localparam bit               CLEAR_KEEPS_ACK = 1'b1;
+`endif
     localparam logic [31:0]      CONFIG_INIT = {16'h0000, 8'(LANES'('1)), 8'h00};
     localparam logic [1:0]       PIX_INIT    = 2'b00;
     localparam logic [2*LANES:0] LNK_INIT    = {{LANES{1'b0}}, {LANES{1'b1}}, 1'b0};
 
-    int errors = 0;
+    int errors        = 0;
+    bit stop_on_fault = 1'b0;
+
+    initial stop_on_fault = $test$plusargs("stop_on_fault");
 
     task automatic fail(input string message);
         errors++;
         $display("%0t ERROR %s", $realtime, message);
+        if (stop_on_fault) $fatal(1, "FAIL ring_ctrl_tb: stopped at the first error");
     endtask
 
     // ========================================================================
@@ -36,23 +48,62 @@ module ring_ctrl_tb #(
     real  lnk_half  = LNK_PERIOD / 2.0;
     bit   pix_run   = 1'b1;
     bit   lnk_run   = 1'b1;
+    bit   pix_park   = 1'b0;
+    bit   lnk_park   = 1'b0;
+    bit   pix_parked = 1'b0;
+    bit   lnk_parked = 1'b0;
+    bit   pix_kick   = 1'b0;
+    bit   lnk_kick   = 1'b0;
 
     always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
 
+    // A stopped clock ends its high phase and stays low. A parked one then
+    // waits for a kick, which gives its first rising edge at once, so that a
+    // case can restart it at an exact time or drive it by hand meanwhile.
     initial forever begin
         #(pix_half);
-        if (pix_run) pix_clk = ~pix_clk;
+        if (pix_run || pix_clk) begin
+            pix_clk = ~pix_clk;
+        end else if (pix_park) begin
+            pix_parked = 1'b1;
+            wait (pix_kick);
+            pix_kick   = 1'b0;
+            pix_parked = 1'b0;
+            pix_clk    = 1'b1;
+        end
     end
 
     initial forever begin
         #(lnk_half);
-        if (lnk_run) lnk_clk = ~lnk_clk;
+        if (lnk_run || lnk_clk) begin
+            lnk_clk = ~lnk_clk;
+        end else if (lnk_park) begin
+            lnk_parked = 1'b1;
+            wait (lnk_kick);
+            lnk_kick   = 1'b0;
+            lnk_parked = 1'b0;
+            lnk_clk    = 1'b1;
+        end
     end
 
     // low from time 0, with no falling edge
     logic ring_rst_n = 1'b0;
     logic pix_rst_n  = 1'b0;
     logic lnk_rst_n  = 1'b0;
+
+    // The ring and both destinations take the ring reset from one
+    // synchronizer, as in the top level
+    logic ring_reset_n;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    reset_sync u_ring_reset_sync (
+        .clk         (ring_clk),
+        .rst_in_n    (ring_rst_n),
+        .scan_mode   (1'b0),
+        .rst_n       (ring_reset_n),
+        .rst_sampled ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ========================================================================
     // Design and the far-side modules
@@ -88,7 +139,7 @@ module ring_ctrl_tb #(
         .RING_NODE (NODE)
     ) dut (
         .clk           (ring_clk),
-        .rst_n         (ring_rst_n),
+        .rst_n         (ring_reset_n),
         .scan_en       (1'b0),
         .in_data       (in_data),
         .in_valid      (in_valid),
@@ -113,24 +164,30 @@ module ring_ctrl_tb #(
         .WIDTH       (2),
         .RESET_VALUE (PIX_INIT)
     ) u_pix_rx (
-        .clk    (pix_clk),
-        .clear  (pix_clear),
-        .req    (pix_push_req),
-        .data   (pix_push_data),
-        .ack    (pix_push_ack),
-        .shadow (pix_shadow)
+        .clk        (pix_clk),
+`ifndef CFG_PUSH_RX_2_2
+        .ring_rst_n (ring_reset_n),
+`endif
+        .clear      (pix_clear),
+        .req        (pix_push_req),
+        .data       (pix_push_data),
+        .ack        (pix_push_ack),
+        .shadow     (pix_shadow)
     );
 
     cfg_push_rx #(
         .WIDTH       (2 * LANES + 1),
         .RESET_VALUE (LNK_INIT)
     ) u_lnk_rx (
-        .clk    (lnk_clk),
-        .clear  (lnk_clear),
-        .req    (lnk_push_req),
-        .data   (lnk_push_data),
-        .ack    (lnk_push_ack),
-        .shadow (lnk_shadow)
+        .clk        (lnk_clk),
+`ifndef CFG_PUSH_RX_2_2
+        .ring_rst_n (ring_reset_n),
+`endif
+        .clear      (lnk_clear),
+        .req        (lnk_push_req),
+        .data       (lnk_push_data),
+        .ack        (lnk_push_ack),
+        .shadow     (lnk_shadow)
     );
 
     // Counter fields are tied together so that a torn snapshot shows up
@@ -353,10 +410,10 @@ module ring_ctrl_tb #(
 
     task automatic expect_shadows(input logic [31:0] config_value);
         if (pix_shadow !== pix_fields(config_value)) begin
-            fail($sformatf("pix shadow %b, expected %b", pix_shadow, pix_fields(config_value)));
+            fail($sformatf("stale shadow: pix %b, expected %b", pix_shadow, pix_fields(config_value)));
         end
         if (lnk_shadow !== lnk_fields(config_value)) begin
-            fail($sformatf("lnk shadow %h, expected %h", lnk_shadow, lnk_fields(config_value)));
+            fail($sformatf("stale shadow: lnk %h, expected %h", lnk_shadow, lnk_fields(config_value)));
         end
     endtask
 
@@ -394,7 +451,6 @@ module ring_ctrl_tb #(
     end
 
     int push_starts = 0;
-    int slow_kept   = 0;
     bit strict_slow = 1'b0;
 
     initial strict_slow = $test$plusargs("strict_slow");
@@ -478,6 +534,609 @@ module ring_ctrl_tb #(
     endtask
 
     // ========================================================================
+    // Ring reset cases
+    // ========================================================================
+
+    typedef enum int {PIX, LNK} destination_t;
+
+    localparam real PIX_SLOW = 600.0;
+    localparam real LNK_SLOW = 700.0;
+
+    localparam logic [31:0] OLD_CONFIG     = 32'h005A_3C03;
+    localparam logic [31:0] NEW_CONFIG     = 32'h00A5_C304;
+    localparam logic [31:0] WRITTEN_CONFIG = 32'h0069_9606;
+
+    int case_runs   = 0;
+    int case_faults = 0;
+
+    function automatic string destination_name(input destination_t destination);
+        return destination == PIX ? "pix" : "lnk";
+    endfunction
+
+    function automatic real own_period(input destination_t destination);
+        return destination == PIX ? PIX_PERIOD : LNK_PERIOD;
+    endfunction
+
+    function automatic real slow_period(input destination_t destination);
+        return destination == PIX ? PIX_SLOW : LNK_SLOW;
+    endfunction
+
+    // CONFIG as a write of value leaves it
+    function automatic logic [31:0] stored_config(input logic [31:0] value);
+        return {8'h00, 8'(value[16 +: LANES]), 8'(value[8 +: LANES]), 5'b00000, value[2:0]};
+    endfunction
+
+    // the CONFIG value that a shadow holds, by name
+    function automatic string value_name(input bit is_lnk, input logic [2*LANES:0] shadow);
+        logic [31:0] values[4] = '{CONFIG_INIT, OLD_CONFIG, NEW_CONFIG, WRITTEN_CONFIG};
+        string       names[4]  = '{"reset value", "old value", "cut value", "written value"};
+        foreach (values[i]) begin
+            if (is_lnk ? shadow == lnk_fields(values[i]) : shadow[1:0] == pix_fields(values[i])) return names[i];
+        end
+        return "unknown value";
+    endfunction
+
+    task automatic set_period(input destination_t destination, input real period);
+        if (destination == PIX) pix_half = period / 2.0;
+        else lnk_half = period / 2.0;
+    endtask
+
+    task automatic stop_clock(input destination_t destination);
+        if (destination == PIX) begin
+            pix_run  = 1'b0;
+            pix_park = 1'b1;
+        end else begin
+            lnk_run  = 1'b0;
+            lnk_park = 1'b1;
+        end
+    endtask
+
+    task automatic restart_clock(input destination_t destination, input real period);
+        if (!(destination == PIX ? pix_parked : lnk_parked)) begin
+            fail($sformatf("%s clock restarted before it had stopped", destination_name(destination)));
+        end
+        set_period(destination, period);
+        if (destination == PIX) begin
+            pix_run  = 1'b1;
+            pix_park = 1'b0;
+            pix_kick = 1'b1;
+            wait (!pix_kick);
+        end else begin
+            lnk_run  = 1'b1;
+            lnk_park = 1'b0;
+            lnk_kick = 1'b1;
+            wait (!lnk_kick);
+        end
+    endtask
+
+    // A running clock waits out its current half period before it takes a
+    // new one, which at a slow rate spans a whole push. It is stopped and
+    // started again at the new rate instead.
+    task automatic set_rate(input destination_t destination, input real period);
+        if ((destination == PIX ? pix_half : lnk_half) == period / 2.0) return;
+        stop_clock(destination);
+        wait (destination == PIX ? pix_parked : lnk_parked);
+        restart_clock(destination, period);
+    endtask
+
+    // Both handshakes have ended, the first cycle after a release has passed
+    // and neither destination holds a sample of a request. Nothing moves
+    // from there until the next mark.
+    function automatic bit pushes_quiet();
+        return ring_reset_n && dut.epoch_armed
+               && !(pix_push_req || pix_push_ack || lnk_push_req || lnk_push_ack
+                    || dut.u_pix_push.pending || dut.u_lnk_push.pending
+                    || dut.u_pix_push.ack_sync || dut.u_lnk_push.ack_sync
+                    || u_pix_rx.u_req_sync.stage1 || u_pix_rx.u_req_sync.stage2
+                    || u_lnk_rx.u_req_sync.stage1 || u_lnk_rx.u_req_sync.stage2);
+    endfunction
+
+    task automatic settle(input string where, input real limit);
+        real start;
+        start = $realtime;
+        while (!pushes_quiet() && $realtime - start < limit) @(posedge ring_clk);
+        if (!pushes_quiet()) fail($sformatf("%s: pushes still busy after %.0f ns", where, limit));
+    endtask
+
+    // The verdict of one run: CONFIG as written and both shadows equal to it
+    task automatic check_case(input string where);
+        logic [31:0] value;
+        int          errors_before;
+        errors_before = errors;
+        value         = dut.u_regs.config_value;
+        case_runs++;
+        if (value !== config_model) begin
+            fail($sformatf("%s: CONFIG reads %08h, expected %08h", where, value, config_model));
+        end
+        if (pix_shadow !== pix_fields(value)) begin
+            fail($sformatf("%s: stale shadow, pix holds the %s %b while CONFIG is %08h",
+                           where, value_name(1'b0, (2 * LANES + 1)'(pix_shadow)), pix_shadow, value));
+        end
+        if (lnk_shadow !== lnk_fields(value)) begin
+            fail($sformatf("%s: stale shadow, lnk holds the %s %h while CONFIG is %08h",
+                           where, value_name(1'b1, lnk_shadow), lnk_shadow, value));
+        end
+        if (errors != errors_before) case_faults++;
+    endtask
+
+    // A ring frame cannot write CONFIG before the seventh edge after a
+    // release, so a case puts the value into the node's data register and
+    // forces the write strobe for one edge. The register is set by a force
+    // that is released at once, because the simulator does not restore a
+    // released port net, which write_data is, until its driver changes.
+    task automatic arm_config_write(input logic [31:0] value);
+        force dut.u_node.shift = {value[23:0], 8'h00};
+        #0.1;
+        release dut.u_node.shift;
+        force dut.u_regs.config_written = 1'b1;
+        config_model = stored_config(value);
+    endtask
+
+    // lands on the next ring_clk edge
+    task automatic force_config_write(input logic [31:0] value);
+        arm_config_write(value);
+        @(posedge ring_clk);
+        #1;
+        release dut.u_regs.config_written;
+    endtask
+
+    // Writes NEW_CONFIG through the ring and returns on the edge that loads it
+    task automatic start_push(input real limit);
+        settle("before the push", limit);
+        void'(queue_frame(1'b1, NODE, 8'h04, NEW_CONFIG, 6, 1));
+        @(posedge dut.config_written);
+        @(posedge ring_clk);
+    endtask
+
+    // ring_clk edges from the write edge to the end of the push
+    task automatic push_length(input destination_t destination, input real period, output int edges);
+        set_rate(destination, period);
+        start_push(40000.0);
+        #1;
+        edges = 0;
+        while (!pushes_quiet() && edges < 10000) begin
+            @(posedge ring_clk);
+            #1;
+            edges++;
+        end
+        if (edges == 0 || edges == 10000) begin
+            fail($sformatf("push to %s lasted %0d edges", destination_name(destination), edges));
+        end
+    endtask
+
+    // A ring reset that falls fall ns after the edge cut edges past the
+    // write edge of a push and lasts eight edges. The destination's clock
+    // runs at period through the push and, when restart is not negative,
+    // stops at the fall and starts again restart ns after the synchronizer's
+    // release at restart_period. A write lands written edges after the first
+    // edge of the release when written is not negative. The run gives the
+    // edges from that first edge to the end of the push after the release,
+    // and what the reset left behind it: whether the ring's data register
+    // and the shadow hold the cut value, and the destination's two
+    // synchronizer stages and acknowledge.
+    task automatic reset_run(input string where, input destination_t destination, input real period,
+                             input int cut, input real fall, input real restart, input real restart_period,
+                             input int written, output int release_edges, output string left);
+        set_rate(destination, period);
+        start_push(40000.0);
+        repeat (cut) @(posedge ring_clk);
+        #(fall);
+        if (destination == PIX) begin
+            left = $sformatf("%b%b%b%b%b", pix_push_data == pix_fields(NEW_CONFIG), u_pix_rx.u_req_sync.stage1,
+                             u_pix_rx.u_req_sync.stage2, pix_push_ack, pix_shadow == pix_fields(NEW_CONFIG));
+        end else begin
+            left = $sformatf("%b%b%b%b%b", lnk_push_data == lnk_fields(NEW_CONFIG), u_lnk_rx.u_req_sync.stage1,
+                             u_lnk_rx.u_req_sync.stage2, lnk_push_ack, lnk_shadow == lnk_fields(NEW_CONFIG));
+        end
+        ring_rst_n = 1'b0;
+        if (restart >= 0.0) stop_clock(destination);
+        checking = 1'b0;
+        beats.delete();
+        config_model = CONFIG_INIT;
+        repeat (8) @(posedge ring_clk);
+        #7 ring_rst_n = 1'b1;
+        last_queued_valid = 1'b0;
+        repeat (2) @(posedge ring_clk);
+        release_edges = 0;
+        fork
+            if (restart >= 0.0) begin
+                #(restart);
+                restart_clock(destination, restart_period);
+            end
+            if (written >= 0) begin
+                repeat (written) @(posedge ring_clk);
+                #1;
+                force_config_write(WRITTEN_CONFIG);
+            end
+            begin
+                @(posedge ring_clk);
+                #1;
+                while (!pushes_quiet() && release_edges < 10000) begin
+                    @(posedge ring_clk);
+                    #1;
+                    release_edges++;
+                end
+            end
+        join
+        settle(where, 100000.0);
+        checking = 1'b1;
+        check_case(where);
+    endtask
+
+    function automatic void report_case(input string name, input int runs_before, input int faults_before);
+        $display("%0t %s: %0d runs, %0d with a fault", $realtime, name,
+                 case_runs - runs_before, case_faults - faults_before);
+    endfunction
+
+    // ---- Replay of an event sequence
+    // The events are words, as in the protocol model's traces: R a ring_clk
+    // edge, P and L a pix and lnk edge, p and l the same with the buffer
+    // clear high, F and U ring_rst_n falling and rising, C0, C1 and C2 a
+    // write of CONFIG's reset value, WRITTEN_CONFIG and NEW_CONFIG that lands
+    // on the next ring edge, and E0 and E1 a new level of clear_epoch. Both
+    // destination clocks are driven by hand, and the events between two ring
+    // edges are 3 ns apart in their order. P' and L' are a destination edge
+    // that meets the ring edge before it and takes the level that req had
+    // before that edge, which the bench puts into the first synchronizer
+    // stage after the edge. One that meets a reset fall is placed just
+    // before the fall, which gives the same.
+    logic pix_req_before;
+    logic lnk_req_before;
+
+    task automatic replay(input string name, input string events);
+        real since_edge;
+        bit  writing;
+        int  next;
+        stop_clock(PIX);
+        stop_clock(LNK);
+        wait (pix_parked && lnk_parked);
+        @(posedge ring_clk);
+        since_edge = 0.0;
+        writing    = 1'b0;
+        next       = 0;
+        while (next < events.len()) begin
+            int    first;
+            string word;
+            while (next < events.len() && events[next] == " ") next++;
+            if (next == events.len()) break;
+            first = next;
+            while (next < events.len() && events[next] != " ") next++;
+            word = events.substr(first, next - 1);
+            if (word == "R") begin
+                pix_req_before = pix_push_req;
+                lnk_req_before = lnk_push_req;
+                @(posedge ring_clk);
+                since_edge = 0.0;
+                if (writing) begin
+                    #1;
+                    since_edge = 1.0;
+                    release dut.u_regs.config_written;
+                    writing = 1'b0;
+                end
+                continue;
+            end
+            #2;
+            since_edge += 3.0;
+            if (since_edge > RING_PERIOD - 3.0) fail($sformatf("%s: too many events between ring edges", name));
+            case (word)
+                "P":        begin pix_clk = 1'b1; #1 pix_clk = 1'b0; end
+                "L":        begin lnk_clk = 1'b1; #1 lnk_clk = 1'b0; end
+                "p":        begin pix_clear = 1'b1; pix_clk = 1'b1; #1 pix_clk = 1'b0; pix_clear = 1'b0; end
+                "l":        begin lnk_clear = 1'b1; lnk_clk = 1'b1; #1 lnk_clk = 1'b0; lnk_clear = 1'b0; end
+                "E0", "E1": begin clear_epoch = word == "E1"; #1; end
+                "P'": begin
+                    if (!ring_reset_n) fail($sformatf("%s: P' in the ring reset", name));
+                    pix_clk = 1'b1;
+                    #0.5;
+                    force u_pix_rx.u_req_sync.stage1 = pix_req_before;
+                    #0.1;
+                    release u_pix_rx.u_req_sync.stage1;
+                    #0.4 pix_clk = 1'b0;
+                end
+                "L'": begin
+                    if (!ring_reset_n) fail($sformatf("%s: L' in the ring reset", name));
+                    lnk_clk = 1'b1;
+                    #0.5;
+                    force u_lnk_rx.u_req_sync.stage1 = lnk_req_before;
+                    #0.1;
+                    release u_lnk_rx.u_req_sync.stage1;
+                    #0.4 lnk_clk = 1'b0;
+                end
+                "F": begin
+                    ring_rst_n   = 1'b0;
+                    checking     = 1'b0;
+                    config_model = CONFIG_INIT;
+                    beats.delete();
+                    #1;
+                end
+                "U": begin
+                    ring_rst_n        = 1'b1;
+                    last_queued_valid = 1'b0;
+                    #1;
+                end
+                "C0", "C1", "C2": begin
+                    arm_config_write(word == "C0" ? CONFIG_INIT : word == "C1" ? WRITTEN_CONFIG : NEW_CONFIG);
+                    writing = 1'b1;
+                    #0.9;
+                end
+                default: fail($sformatf("%s: no event named %s", name, word));
+            endcase
+        end
+        if (writing) fail($sformatf("%s: a write with no ring edge after it", name));
+        if (!ring_rst_n) fail($sformatf("%s: the sequence ends in the ring reset", name));
+        #2;
+        restart_clock(PIX, PIX_PERIOD);
+        restart_clock(LNK, LNK_PERIOD);
+        settle(name, 20000.0);
+        checking = 1'b1;
+        check_case(name);
+    endtask
+
+    // ---- U9 as the design review tells it
+    // The destination takes the cut request once before the reset and next
+    // sees it, from its second stage, between the first edge of the release
+    // and the start of the push. It loads the cut value with the ring's data
+    // register still holding it, and the ring takes its acknowledge as the
+    // end of the push that carries the reset value.
+    function automatic string review_u9(input string edge_word);
+        return {"C2 R",                 // write edge, marked
+                " R ", edge_word,       // start with the new value, first stage takes it
+                " F R R R U R",
+                " R",                   // release
+                " R",                   // first cycle, marked
+                " ", edge_word,         // second stage takes the old sample
+                " ", edge_word,         // loads the cut value, acknowledges
+                " R",                   // start with the reset value
+                " R R",                 // acknowledge seen, request drops
+                " R R"};
+    endfunction
+
+    // ---- U9 as the protocol model's counterexample on release 2.2
+    // The numbers are the rows of the model's trace. The model starts in the
+    // ring reset with every synchronizer low, which three edges in the reset
+    // give the bench. The pix takes the request of the push after a release
+    // into its first stage as the reset cuts that push, and after the next
+    // release it loads the cut request and acknowledges. A write then starts
+    // a push that ends on that acknowledge before the pix has seen it.
+    function automatic string model_u9(input string edge_word);
+        return {"F R R R",
+                " U",                   // 1
+                " R R",                 // 2, 3 release
+                " R",                   // 4 first cycle, marked
+                " R",                   // 5 start with the reset value
+                " ", edge_word,         // 8 takes req as 1
+                " F U",                 // 6, 7
+                " R R",                 // 9, 10 release
+                " ", edge_word,         // 11
+                " ", edge_word,         // 12 loads the cut request, acknowledges
+                " C1 R",                // 13 write and first-cycle mark
+                " R",                   // 14 start with the written value
+                " R"};                  // 15 ends on the stale acknowledge
+    endfunction
+
+    task automatic u9_model();
+        string words[2] = '{"P", "L"};
+        $display("%0t test: u9_model", $realtime);
+        for (int d = 0; d < 2; d++) begin
+            string name;
+            int    runs;
+            int    faults;
+            runs   = case_runs;
+            faults = case_faults;
+            name   = $sformatf("u9_model, the model's trace on %s", destination_name(destination_t'(d)));
+            replay(name, model_u9(words[d]));
+            report_case(name, runs, faults);
+            runs   = case_runs;
+            faults = case_faults;
+            name   = $sformatf("u9_model, the review's sequence on %s", destination_name(destination_t'(d)));
+            replay(name, review_u9(words[d]));
+            report_case(name, runs, faults);
+        end
+    endtask
+
+    // ---- E1 as the protocol model's counterexample on the two-handshake candidate
+    // The model starts with clear_epoch high, its synchronizer low in the
+    // first stage and high in the second, and lowers it on the lnk edge of
+    // row 15. The pix takes the cut request, loads it in the first handshake
+    // after the release and acknowledges again from its second stage, and a
+    // write between the handshakes starts a push that this acknowledge ends.
+    function automatic string model_e1();
+        return {"F R R R E1 R E0 R E1",
+                " U",                   // 1
+                " R R",                 // 2, 3 release
+                " R",                   // 4 first cycle, marked
+                " R",                   // 5 start with the reset value
+                " P",                   // 8 takes req as 1
+                " F U",                 // 6, 7
+                " R R",                 // 9, 10 release
+                " R",                   // 11 first cycle, marked
+                " R",                   // 12 start with the reset value
+                " P'",                  // 13 takes req as 0
+                " P",                   // 14 loads the cut request, acknowledges
+                " L E0",                // 15
+                " R P R P",             // 16 to 19
+                " C1 R",                // 20 write
+                " R",                   // 21 start with the written value
+                " R"};                  // 22 ends on the first handshake's acknowledge
+    endfunction
+
+    // ---- A buffer clear that splits an acknowledge, as the protocol model's trace
+    // The lnk loads the push after a release and acknowledges, and its
+    // buffer clear drops that acknowledge while its second stage still holds
+    // the request. The ring takes the first acknowledge and sees the dip, the
+    // lnk takes the request again, and from then on the ring ends each push
+    // on the acknowledge of the one before. Release 2.2 leaves the lnk
+    // shadow stale, and since release 2.3 a clear leaves the acknowledge.
+    function automatic string model_clear_slip();
+        return {"F R R R E1",
+                " U",                   // 1
+                " R R",                 // 2, 3 release
+                " R",                   // 4 first cycle, marked
+                " R",                   // 5 start with the reset value
+                " P P P",               // 6 to 8
+                " R",                   // 9
+                " L E0",                // 10
+                " p",                   // 11 pix clear
+                " L L",                 // 12, 13 loads, acknowledges
+                " R",                   // 14
+                " C0 R",                // 15 write of the reset value
+                " l E1",                // 16 lnk clear with the second stage high
+                " R",                   // 17 request drops on the first acknowledge
+                " P'",                  // 18
+                " P P",                 // 19, 20
+                " L",                   // 21 takes the request again
+                " C1 R",                // 22 write
+                " R",                   // 23 start with the written value
+                " L",                   // 24
+                " R",                   // 25 ends on the second acknowledge
+                " P",                   // 26
+                " L'",                  // 27
+                " R R",                 // 28, 29
+                " L",                   // 30
+                " R",                   // 31
+                " L E0",                // 32
+                " C0 R",                // 33 write of the reset value
+                " L R L R",             // 34 to 37
+                " R",                   // 38 start with the reset value
+                " R"};                  // 39 ends on a stale acknowledge
+    endfunction
+
+    task automatic clear_slip();
+        $display("%0t test: clear_slip", $realtime);
+        replay("clear_slip, the model's trace on lnk", model_clear_slip());
+        report_case("clear_slip, the model's trace on lnk", 0, 0);
+    endtask
+
+    // A destination at its own rate takes four edges in one ring_clk period,
+    // so a reset that stops it falls at eight points of the period to leave
+    // it in every state of its handshake
+    real falls[8] = '{1.0, 6.0, 11.0, 16.0, 21.0, 26.0, 31.0, 36.0};
+
+    // ---- U9 with a stopped or slow destination clock
+    // The reset falls after each edge from the write edge to the end of the
+    // push. A stopped destination starts again at its own rate or 15 to
+    // 17.5 times slower than the ring, from 1 to 81 ns after the release,
+    // where the push that follows it starts 80 ns after the release.
+    task automatic u9_stopped();
+        string names[3] = '{"restart", "slow restart", "slow"};
+        $display("%0t test: u9_stopped", $realtime);
+        for (int d = 0; d < 2; d++) begin
+            destination_t destination;
+            destination = destination_t'(d);
+            for (int variant = 0; variant < 3; variant++) begin
+                int    edges;
+                int    runs;
+                int    faults;
+                int    ignored;
+                string left;
+                real   period;
+                runs   = case_runs;
+                faults = case_faults;
+                period = variant == 2 ? slow_period(destination) : own_period(destination);
+                push_length(destination, period, edges);
+                for (int cut = 0; cut <= edges; cut++) begin
+                    for (int f = 0; f < (variant == 2 ? 1 : 8); f++) begin
+                        for (int step = 0; step < (variant == 2 ? 1 : 17); step++) begin
+                            real restart;
+                            restart = variant == 2 ? -1.0 : 1.0 + 5.0 * step;
+                            reset_run($sformatf("u9_stopped %s %s, cut %.0f ns after edge %0d, restart %.0f ns",
+                                                destination_name(destination), names[variant], falls[f], cut,
+                                                restart),
+                                      destination, period, cut, falls[f], restart,
+                                      variant == 0 ? own_period(destination) : slow_period(destination), -1,
+                                      ignored, left);
+                        end
+                    end
+                end
+                set_rate(destination, own_period(destination));
+                report_case($sformatf("u9_stopped %s %s (push of %0d edges)", destination_name(destination),
+                                      names[variant], edges), runs, faults);
+            end
+        end
+    endtask
+
+    // ---- CONFIG written between the pushes after a release
+    // For each cut and restart the push after the release is timed alone,
+    // then the write lands on every edge from the first edge of the release
+    // to four edges past twice that push. A destination that runs slow
+    // throughout is cut at four points of its push. A stopped destination is
+    // cut at eight points of each edge, and the writes follow only the first
+    // cut of each restart that leaves the ring and the destination as they
+    // are, since nothing else of the push outlasts the reset. The protocol
+    // model's E1 trace comes last.
+    task automatic write_between_pushes();
+        string names[4]         = '{"running", "slow", "stopped", "stopped, slow after restart"};
+        real   slow_restarts[4] = '{13.0, 50.0, 53.0, 109.0};
+        $display("%0t test: write_between_pushes", $realtime);
+        for (int d = 0; d < 2; d++) begin
+            destination_t destination;
+            destination = destination_t'(d);
+            for (int mode = 0; mode < 4; mode++) begin
+                int  edges;
+                int  runs;
+                int  faults;
+                int  swept;
+                real period;
+                real restart_period;
+                real restarts[$];
+                bit  done[string];
+                runs           = case_runs;
+                faults         = case_faults;
+                swept          = 0;
+                period         = mode == 1 ? slow_period(destination) : own_period(destination);
+                restart_period = mode == 3 ? slow_period(destination) : period;
+                push_length(destination, period, edges);
+                restarts.delete();
+                case (mode)
+                    2: begin
+                        for (int i = 0; i < 13; i++) restarts.push_back(3.0 + 10.0 * i);
+                        restarts.push_back(50.0);
+                        restarts.push_back(109.0);
+                    end
+                    3:       foreach (slow_restarts[i]) restarts.push_back(slow_restarts[i]);
+                    default: restarts.push_back(-1.0);
+                endcase
+                for (int cut = 0; cut <= edges; cut++) begin
+                    if (mode == 1 && !(cut % (edges / 4) == edges / 8)) continue;
+                    for (int f = 0; f < (mode >= 2 ? 8 : 1); f++) begin
+                        foreach (restarts[r]) begin
+                            int    first;
+                            int    ignored;
+                            string left;
+                            string where;
+                            where = $sformatf("write_between_pushes %s %s, cut %.0f ns after edge %0d",
+                                              destination_name(destination), names[mode], falls[f], cut);
+                            where = $sformatf("%s, restart %.0f ns", where, restarts[r]);
+                            reset_run({where, ", no write"}, destination, period, cut, falls[f], restarts[r],
+                                      restart_period, -1, first, left);
+                            if (mode >= 2) begin
+                                if (done.exists($sformatf("%s %.0f", left, restarts[r]))) continue;
+                                done[$sformatf("%s %.0f", left, restarts[r])] = 1'b1;
+                            end
+                            swept++;
+                            for (int written = 0; written <= 2 * first + 4; written++) begin
+                                reset_run($sformatf("%s, write on edge %0d", where, written), destination, period,
+                                          cut, falls[f], restarts[r], restart_period, written, ignored, left);
+                            end
+                        end
+                    end
+                end
+                set_rate(destination, own_period(destination));
+                report_case($sformatf("write_between_pushes %s %s (push of %0d edges, %0d write sweeps)",
+                                      destination_name(destination), names[mode], edges, swept), runs, faults);
+            end
+        end
+        begin
+            int runs;
+            int faults;
+            runs   = case_runs;
+            faults = case_faults;
+            replay("write_between_pushes, the model's E1 trace on pix", model_e1());
+            report_case("write_between_pushes, the model's E1 trace on pix", runs, faults);
+        end
+    endtask
+
+    // ========================================================================
     // Tests
     // ========================================================================
 
@@ -487,27 +1146,9 @@ module ring_ctrl_tb #(
     logic [15:0] lnk_after;
     int          seed;
     int          previous_length = 0;
+    string       test_name       = "regression";
 
-    localparam logic [31:0] OLD_CONFIG = 32'h005A_3C03;
-    localparam logic [31:0] NEW_CONFIG = 32'h00A5_C304;
-
-    initial begin
-        if (!$value$plusargs("seed=%d", seed)) seed = 1;
-        void'($urandom(seed));
-        allow(CONFIG_INIT);
-
-        // power-up: every far side reset and cleared, then all released
-        repeat (10) @(posedge ring_clk);
-        pulse_clear();
-        #13 pix_rst_n = 1'b1;
-        #17 lnk_rst_n = 1'b1;
-        @(posedge ring_clk);
-        #7 ring_rst_n = 1'b1;
-        idle(3);
-        drain();
-        checking = 1'b1;
-        watching = 1'b1;
-
+    task automatic regression();
         // ---- register map and forwarding
         $display("%0t test: register map", $realtime);
         freeze_status();
@@ -680,16 +1321,17 @@ module ring_ctrl_tb #(
         allow(OLD_CONFIG);
         allow(NEW_CONFIG);
         allow(CONFIG_INIT);
-        for (int speed = 0; speed < 3; speed++) begin
-            pix_half = speed == 1 ? 150.0 : PIX_PERIOD / 2.0;
-            lnk_half = speed == 2 ? 130.0 : LNK_PERIOD / 2.0;
+        // +strict_slow adds destinations 15 and 17.5 times slower than the ring
+        for (int speed = 0; speed < (strict_slow ? 5 : 3); speed++) begin
+            pix_half = speed == 1 ? 150.0 : speed == 3 ? PIX_SLOW / 2.0 : PIX_PERIOD / 2.0;
+            lnk_half = speed == 2 ? 130.0 : speed == 4 ? LNK_SLOW / 2.0 : LNK_PERIOD / 2.0;
             for (int delay = 0; delay < 60; delay++) begin
                 write_config(OLD_CONFIG);
                 wait_pushes_idle(20000.0);
                 expect_shadows(OLD_CONFIG);
                 void'(queue_frame(1'b1, NODE, 8'h04, NEW_CONFIG, 6, 1));
                 @(posedge dut.config_written);
-                #(1.0 + delay * (speed == 0 ? 3.7 : 23.3));
+                #(1.0 + delay * (speed == 0 ? 3.7 : speed < 3 ? 23.3 : 97.3));
                 ring_rst_n = 1'b0;
                 checking = 1'b0;
                 beats.delete();
@@ -700,28 +1342,12 @@ module ring_ctrl_tb #(
                 idle(3);
                 drain();
                 checking = 1'b1;
-                wait_pushes_idle(20000.0);
-                // With the destination clock at its own rate the push after
-                // the release always lands. A destination clock tens of
-                // times slower than the ring's can still be taking the cut
-                // request when that push starts, and its stale acknowledge
-                // then ends the push, so its shadow keeps the cut value. That
-                // case is a listed miss, checked only with +strict_slow.
-                if (speed == 0 || strict_slow) begin
-                    expect_shadows(CONFIG_INIT);
-                end else if (pix_shadow !== pix_fields(CONFIG_INIT) || lnk_shadow !== lnk_fields(CONFIG_INIT)) begin
-                    slow_kept++;
-                    if (pix_shadow !== pix_fields(OLD_CONFIG) && pix_shadow !== pix_fields(NEW_CONFIG)
-                        && pix_shadow !== pix_fields(CONFIG_INIT)) fail("pix shadow lost");
-                    if (lnk_shadow !== lnk_fields(OLD_CONFIG) && lnk_shadow !== lnk_fields(NEW_CONFIG)
-                        && lnk_shadow !== lnk_fields(CONFIG_INIT)) fail("lnk shadow lost");
-                end
+                wait_pushes_idle(40000.0);
+                expect_shadows(CONFIG_INIT);
             end
         end
         pix_half = PIX_PERIOD / 2.0;
         lnk_half = LNK_PERIOD / 2.0;
-        $display("%0t note: %0d of 120 ring resets during a push to a slow destination kept the cut value",
-                 $realtime, slow_kept);
 
         // ---- buffer clear pushes every field again
         $display("%0t test: clear epoch", $realtime);
@@ -746,7 +1372,9 @@ module ring_ctrl_tb #(
             expect_shadows(32'h0033_7707);
         end
 
-        // a clear that lands while the request is still high is taken again
+        // A clear that lands while the request is still high resets the
+        // shadow and leaves the acknowledge, and the epoch change after it
+        // pushes every field again
         allow(32'h00C0_3305);
         for (int n = 0; n < 4; n++) begin
             void'(queue_frame(1'b1, NODE, 8'h04, (n % 2 == 1) ? 32'h00C0_3305 : 32'h0033_7707, 6, 1));
@@ -755,8 +1383,10 @@ module ring_ctrl_tb #(
             #1 pix_clear = 1'b1;
             @(posedge pix_clk);
             #1 pix_clear = 1'b0;
-            if (pix_push_ack !== 1'b0 || pix_shadow !== PIX_INIT) fail("clear left the acknowledge or shadow");
+            if (pix_shadow !== PIX_INIT) fail("clear left the shadow");
+            if (pix_push_ack !== CLEAR_KEEPS_ACK) fail($sformatf("acknowledge %b after a clear", pix_push_ack));
             if (!pix_push_req) fail("request already gone, clear came too late to test");
+            #3 clear_epoch = ~clear_epoch;
             drain();
             wait_pushes_idle(4000.0);
             expect_shadows((n % 2 == 1) ? 32'h00C0_3305 : 32'h0033_7707);
@@ -767,19 +1397,28 @@ module ring_ctrl_tb #(
         // A run that starts on the first edge after release is a frame. One
         // that started inside the reset is neither parsed nor forwarded.
         allow(32'h0090_0400);
+        // The synchronizer releases the ring on the second edge after
+        // ring_rst_n rises, so the run is queued two edges later.
         for (int offset = 0; offset < 5; offset++) begin
             int out_count;
             checking = 1'b0;
             @(posedge ring_clk);
             #7 ring_rst_n = 1'b0;
             repeat (8) @(posedge ring_clk);
-            beats.delete();
-            for (int i = 0; i < 16; i++) begin
-                beats.push_back('{valid: 1'b1, data: (i % 2 == 1) ? 8'h04 : {1'b1, NODE},
-                                  check: FORWARD, replaced: 8'h0, frame: -2, index: i});
-            end
-            repeat (offset) @(posedge ring_clk);
-            #7 ring_rst_n = 1'b1;
+            fork
+                begin
+                    repeat (offset) @(posedge ring_clk);
+                    #7 ring_rst_n = 1'b1;
+                end
+                begin
+                    repeat (2) @(posedge ring_clk);
+                    beats.delete();
+                    for (int i = 0; i < 16; i++) begin
+                        beats.push_back('{valid: 1'b1, data: (i % 2 == 1) ? 8'h04 : {1'b1, NODE},
+                                          check: FORWARD, replaced: 8'h0, frame: -2, index: i});
+                    end
+                end
+            join
             out_count = 0;
             repeat (30) begin
                 @(posedge ring_clk);
@@ -793,6 +1432,40 @@ module ring_ctrl_tb #(
             checking = 1'b1;
             expect_register(8'h04, config_model);
         end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        void'($value$plusargs("test=%s", test_name));
+        void'($urandom(seed));
+        allow(CONFIG_INIT);
+        if (test_name != "regression") begin
+            allow(OLD_CONFIG);
+            allow(NEW_CONFIG);
+            allow(WRITTEN_CONFIG);
+        end
+
+        // power-up: every far side reset and cleared, then all released
+        repeat (10) @(posedge ring_clk);
+        pulse_clear();
+        #13 pix_rst_n = 1'b1;
+        #17 lnk_rst_n = 1'b1;
+        @(posedge ring_clk);
+        #7 ring_rst_n = 1'b1;
+        idle(3);
+        drain();
+        checking = 1'b1;
+        watching = 1'b1;
+
+        case (test_name)
+            "regression":           regression();
+            "u9_stopped":           u9_stopped();
+            "u9_model":             u9_model();
+            "write_between_pushes": write_between_pushes();
+            "clear_slip":           clear_slip();
+            default:                fail($sformatf("no test named %s", test_name));
+        endcase
+        if (test_name != "regression" && case_runs == 0) fail($sformatf("%s ran no case", test_name));
 
         wait_pushes_idle(4000.0);
         $display("%0t checked %0d forwarded bytes, %0d frames", $realtime, forwarded, frame_count);
@@ -802,7 +1475,7 @@ module ring_ctrl_tb #(
     end
 
     initial begin
-        #50ms;
+        #400ms;
         $fatal(1, "FAIL ring_ctrl_tb: time-out");
     end
 
