@@ -5,6 +5,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# Names given on the command line (ring_ctrl_tb+seed=1+strict_slow) select
+# those runs alone.
+selected=("$@")
+
 out=${UNIT_BUILD:-build/unit}
 threads=${THREADS:-4}
 mkdir -p "$out"
@@ -21,6 +25,11 @@ runs=(
     "lnk_datapath_tb lnk_datapath -"
     "ring_ctrl_tb ring_ctrl +seed=1"
     "ring_ctrl_tb ring_ctrl +seed=2"
+    "ring_ctrl_tb ring_ctrl +seed=1 +strict_slow"
+    "ring_ctrl_tb ring_ctrl +test=u9_stopped"
+    "ring_ctrl_tb ring_ctrl +test=u9_model"
+    "ring_ctrl_tb ring_ctrl +test=write_between_pushes"
+    "ring_ctrl_tb ring_ctrl +test=clear_slip"
     "write_unit_tb write_unit +test=back_to_back"
     "write_unit_tb write_unit +test=refused"
     "write_unit_tb write_unit +test=abandoned"
@@ -48,9 +57,17 @@ runs=(
 # A bench is built once for each file list, so the same bench can run on
 # two versions of a unit.
 declare -A built
+declare -A found
 for run in "${runs[@]}"; do
-    read -r bench list plusarg <<< "$run"
+    read -r bench list plusargs <<< "$run"
     build="${list}_tb"
+    args=()
+    [[ "$plusargs" != "-" ]] && read -r -a args <<< "$plusargs"
+    name="$build$(printf '%s' "${args[@]}")"
+    if [[ ${#selected[@]} -gt 0 ]]; then
+        [[ " ${selected[*]} " == *" $name "* ]] || continue
+        found[$name]=1
+    fi
     if [[ -z "${built[$build]:-}" ]]; then
         if verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j "$threads" \
@@ -61,19 +78,23 @@ for run in "${runs[@]}"; do
             built[$build]=failed
         fi
     fi
-    name="$build${plusarg/#-/}"
     if [[ "${built[$build]}" != ok ]]; then
         echo "FAIL  $name (build, see $out/$build.build.log)"
         failed=$((failed + 1))
         continue
     fi
-    args=()
-    [[ "$plusarg" != "-" ]] && args+=("$plusarg")
     if "$out/$build/$bench" "${args[@]}" +verilator+error+limit+20 > "$out/$name.log" 2>&1; then
         echo "pass  $name"
         passed=$((passed + 1))
     else
         echo "FAIL  $name (see $out/$name.log)"
+        failed=$((failed + 1))
+    fi
+done
+
+for name in "${selected[@]}"; do
+    if [[ -z "${found[$name]:-}" ]]; then
+        echo "FAIL  $name (no such run)"
         failed=$((failed + 1))
     fi
 done
