@@ -867,11 +867,15 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 
 # A ring reset during a push to a destination clock tens of times slower
 # than the ring's, which must end with the destination holding CONFIG's
-# reset value: a listed miss, outside CI and make signoff, which fails
-# while the cut push's stale acknowledge can end the push after the release
+# reset value (design review U9)
 ring-reset-slow:
-	tests/unit/run_units.sh > $(NETCHECK)/ring_reset_slow_units.log 2>&1 || true
-	build/unit/ring_ctrl_tb/ring_ctrl_tb +seed=1 +strict_slow +verilator+error+limit+20
+	THREADS=$(THREADS) UNIT_BUILD=build/unit_ring_reset_slow tests/unit/run_units.sh ring_ctrl_tb+seed=1+strict_slow
+
+# The ring bench's reset and clear cases on release 2.2's destination, which
+# the ring reset does not clear and whose buffer clear drops the
+# acknowledge: each must fail on a stale shadow
+ring-unit-2.2:
+	THREADS=$(THREADS) tests/unit/ring_unit_2_2.sh $(RELEASE_2_2) build/unit_2_2
 
 # The mutants of the acknowledge's writing term and of the push after a
 # ring reset, derivative 1K's slice 1 written on pix_clk's falling edge
@@ -883,7 +887,7 @@ mutant-catch:
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
-        reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest
+        reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2
 
 .PHONY: test model bench ci
 
