@@ -62,6 +62,18 @@ step release-1.2 make release-1.2 THREADS=2 &
 lanes[$!]=release-1.2
 
 # ----------------------------------------------------------------------------
+# Ring reset
+# ----------------------------------------------------------------------------
+
+# The ring bench's slow destinations on this RTL, then its reset cases on
+# release 2.2's destination, each of which must fail there
+{
+    step ring-reset-slow make ring-reset-slow THREADS=2
+    step ring-unit-2.2 make ring-unit-2.2 THREADS=2
+} &
+lanes[$!]=ring-reset
+
+# ----------------------------------------------------------------------------
 # Unit benches, model and flow
 # ----------------------------------------------------------------------------
 
