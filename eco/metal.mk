@@ -19,7 +19,7 @@ ID_2_3 := 0x5EC00608
 
 TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-.PHONY: metal metal-base metal-picture metal-doc-picture metal-doc-tables
+.PHONY: metal metal-base metal-picture metal-doc-picture metal-doc-tables metal-paths
 
 # ----------------------------------------------------------------------
 # Base
@@ -99,3 +99,17 @@ metal-doc-picture: $(METAL_BUILD)/$(DESIGN).metal.png $(METAL_BUILD)/$(DESIGN).r
 metal-doc-tables: $(METAL_FINAL).gds $(METAL_BUILD)/patch/patch.tcl eco/spare_table.py checks/spare_distance.py checks/defread.py
 	python3 eco/spare_table.py --patch $(METAL_BUILD)/patch/patch.json --def $(METAL_FINAL).def $(LEFS) \
 	    --targets checks/floorplan.toml --sites $(BASE_BUILD)/place/spare_cells.rpt --rst doc/metal_change_tables.rst
+
+# Worst setup and hold paths through the change's nets in each scene, on
+# sign-off's extraction of the changed layout at each grade, which its
+# run must have left
+METAL_PATHS = LNK_PERIOD=$(word 1,$(GRADE_$(1))) LNK_UNCERTAINTY=$(word 2,$(GRADE_$(1))) \
+    CHECK_PARASITICS=build/signoff/$(2)/parasitics PATCH_JSON=$(METAL_BUILD)/patch/patch.json \
+    CHANGED_PATHS=$(METAL_BUILD)/changed_paths_$(1).txt FLOW_BUILD=$(METAL_BUILD) \
+    $(LAYOUT) eco/changed_paths.tcl > $(METAL_BUILD)/changed_paths_$(1).log 2>&1 \
+    || { tail -20 $(METAL_BUILD)/changed_paths_$(1).log; exit 1; }
+
+metal-paths: $(METAL_FINAL).gds eco/changed_paths.tcl $(METAL_BUILD)/patch/patch.tcl
+	$(call METAL_PATHS,140,$(DESIGN)-metal-140)
+	$(call METAL_PATHS,115,$(DESIGN)-metal)
+	cat $(METAL_BUILD)/changed_paths_140.txt $(METAL_BUILD)/changed_paths_115.txt
