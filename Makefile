@@ -879,9 +879,11 @@ ring-unit-2.2:
 
 # The mutants of the acknowledge's writing term and of the push after a
 # ring reset, derivative 1K's slice 1 written on pix_clk's falling edge
-# (sign-off's surviving mutant 22 of the 1K draw) and the header flags
-# loaded on every edge (mutant 102 of the 2.2 draw), each of which its
-# test must catch
+# (sign-off's surviving mutant 22 of the 1K draw), the header flags
+# loaded on every edge (mutant 102 of the 2.2 draw) and the push handshake
+# kept through a ring reset (the fix of release 2.3 taken out, so that the
+# ring takes a stale acknowledge as the end of its push), each of which
+# its test must catch
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 

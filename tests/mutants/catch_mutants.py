@@ -25,8 +25,10 @@ MUTANTS = [
     ("no push after a ring reset", "ring_release_push.patch", "reset_order"),
     ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
     ("header flags loaded on every edge", "header_flags_every_edge.patch", "moved_metadata"),
+    ("push handshake kept through a ring reset", "push_stale_ack.patch", "ring_reset_unit"),
 ]
-SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1]}
+SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
+         "ring_reset_unit": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -207,16 +209,92 @@ def metadata_run(design, sources, seed, folder, timeout):
     return result
 
 
+# ----------------------------------------------------------------------
+# The ring bench
+# ----------------------------------------------------------------------
+
+RING_LIST = os.path.join(ROOT, "tests", "unit", "ring_ctrl.f")
+RING_CASE = "u9_stopped"
+RING_RUNS = re.compile(r"u9_stopped .*: (\d+) runs")
+RING_VERDICT = re.compile(r"\b(PASS|FAIL) ring_ctrl_tb\b")
+RING_ERROR = re.compile(r" ERROR (.*)")
+
+
+def ring_sources(design, src):
+    return list_sources(RING_LIST, src)
+
+
+def ring_run(design, sources, seed, folder, timeout):
+    """The ring bench's case of a ring reset that cuts a push to a stopped
+    or slow destination, which stops at its first error. The run counts
+    when the bench gave one verdict."""
+    result = {"seed": seed, "notes": [], "ran": False}
+    notes = result["notes"]
+    absent = [path for path in sources if not os.path.isfile(path)]
+    if absent or shutil.which("verilator") is None:
+        notes.append(f"missing {', '.join((absent or ['verilator'])[:3])}")
+        return result
+
+    os.makedirs(folder, exist_ok=True)
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(["-DFUNCTIONAL"] + sources) + "\n")
+    build_log = os.path.join(folder, "build.log")
+    log = os.path.join(folder, "bench.log")
+    for path in (build_log, log):
+        if os.path.exists(path):
+            os.remove(path)
+    build = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-j", "1",
+             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+             "--top-module", "ring_ctrl_tb", "-Mdir", os.path.join(folder, "obj"), "-o", "ring_ctrl_tb",
+             "-f", file_list]
+    with open(build_log, "w") as output:
+        process = subprocess.Popen(build, cwd=folder, stdout=output, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        status = finished(process, timeout, notes, build_log)
+    if status is None:
+        return result
+    if status != 0:
+        notes.append(f"build failed (exit {status}), log {build_log}")
+        return result
+
+    binary = os.path.join(folder, "obj", "ring_ctrl_tb")
+    with open(log, "w") as output:
+        process = subprocess.Popen([binary, f"+test={RING_CASE}", "+stop_on_fault"], cwd=folder, stdout=output,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        status = finished(process, timeout, notes, log)
+    if status is None:
+        return result
+    with open(log, errors="replace") as text:
+        lines = [line.strip() for line in text.read().splitlines()]
+
+    verdicts = [match.group(1) for match in map(RING_VERDICT.search, lines) if match]
+    errors = [match.group(1) for match in map(RING_ERROR.search, lines) if match]
+    if verdicts not in (["PASS"], ["FAIL"]):
+        notes.append(f"bench verdict {' / '.join(verdicts) or 'missing'}, log {log}")
+    elif verdicts == ["PASS"] and (status != 0 or not any(map(RING_RUNS.search, lines))):
+        notes.append(f"bench exit {status} after PASS, or no count of {RING_CASE} runs, log {log}")
+    elif verdicts == ["FAIL"] and status == 0:
+        notes.append(f"bench exit 0 after FAIL, log {log}")
+
+    result["ran"] = not notes
+    if verdicts == ["FAIL"]:
+        notes.append(errors[0] if errors else f"bench FAIL with no error line, log {log}")
+    return result
+
+
 # test: its runner, its sources, the designs that it runs on
 TESTS = {
     "stop_at_commit": (stop_run, top_sources, DESIGNS),
     "reset_order": (order_run, top_sources, DESIGNS),
     "write_edge": (edge_run, buffer_sources, [BUFFER_DESIGN]),
     "moved_metadata": (metadata_run, datapath_sources, [DESIGNS[0]]),
+    "ring_reset_unit": (ring_run, ring_sources, [DESIGNS[0]]),
 }
 
 # tests of a unit bench, whose clock is not the grade's
-UNIT_TESTS = {"moved_metadata"}
+UNIT_TESTS = {"moved_metadata", "ring_reset_unit"}
 
 # ----------------------------------------------------------------------
 # Variants
