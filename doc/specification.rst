@@ -54,6 +54,13 @@ speed grade, and the earlier releases are described in section 13.
 Derivative 1K, release 1K-1.0, holds the buffer in three 1024x32 SRAMs on an
 outline of its own at 2.3 Gb/s only, and is described in section 14.
 
+Release 2.2 has release 2.1's function with clock gates on the lanes' code
+stage registers, built again from RTL on the same outline (section 15).
+Release 2.3 is the layout of release 2.2 changed in metal and vias only. The
+ring's reset now also clears each destination's push handshake, a buffer
+clear no longer drops the push's acknowledge, and ``ID`` reads version 0x06
+(section 16).
+
 2 Clocks, modes and corners
 ===========================
 
@@ -442,7 +449,7 @@ section 6. The registers are summarized below.
 ========  =================  ======  ======================================================
 Address   Name               Access  Content
 ========  =================  ======  ======================================================
-0x00      ``ID``             RO      0x5EC0, version 0x05, ``LANES``
+0x00      ``ID``             RO      0x5EC0, version 0x06, ``LANES``
 0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``, ``lane_invert``
 0x08      ``PIX_STATUS``     RO      lines refused, lines committed
 0x0C      ``LNK_STATUS``     RO      packets sent, frames sent
@@ -458,11 +465,23 @@ working copy at each accepted ``pix_sof`` line and the ``lnk_clk`` domain its
 copy of ``raw10`` and ``lane_enable`` at the start of each packet with the
 frame-start flag.
 
-With 8 lanes ``ID`` reads 0x5EC00508 in release 2.1. Releases 2.0 and 1.3,
-whose function is the same, read version 0x04, release 1.2 0x03, release 1.1
-0x02 and release 1.0 0x01, so software can tell the release from the
-version, and with it whether ``lane_invert`` exists and whether the ring
-pushes ``CONFIG`` after its own reset.
+Each destination (``cfg_push_rx``) synchronizes the request in two flops,
+loads its shadow while the synchronized request is high and its acknowledge
+low, and sets the acknowledge to the synchronized request on every edge. From
+release 2.3 the ring's synchronized reset clears both synchronizer stages and
+the acknowledge asynchronously, so the push after a ring reset starts from a
+cleared handshake and no sample of a push that the reset cut can end it. A
+buffer clear sets the shadow's fields to their reset values, except the
+``KEEP`` bits, and leaves the handshake as it is. In releases 2.2 and earlier
+the clear also dropped the acknowledge, and the ring reset left the
+destination's handshake alone (section 16.1).
+
+With 8 lanes ``ID`` reads 0x5EC00608 in release 2.3. Releases 2.2 and 2.1
+read version 0x05, releases 2.0 and 1.3, whose function is the same, 0x04,
+release 1.2 0x03, release 1.1 0x02 and release 1.0 0x01, so software can tell
+the release from the version, and with it whether ``lane_invert`` exists,
+whether the ring pushes ``CONFIG`` after its own reset and whether a ring
+reset clears the push handshakes.
 
 Each lane holds its own working copy of its ``lane_invert`` bit
 (``u_lnk_datapath.g_lane[n].u_lane.invert``), which is loaded from the shadow
@@ -548,7 +567,9 @@ given in the following table.
      - The shadow's ``lane_invert`` bits take the pushed value when the
        synchronized request loads, during the clear too. The other shadow
        bits are cleared and take the value again when the ring pushes after
-       the clear. The copies load from the shadow on ``invert_load``.
+       the clear. The acknowledge follows the synchronized request through
+       the clear, so the push ends once. The copies load from the shadow on
+       ``invert_load``.
    * - ``ring_rst_n`` alone
      - ``CONFIG`` returns to its reset value, with ``lane_invert`` 0. The
        shadow and the copies keep their value while the ring is in reset, and
@@ -670,8 +691,10 @@ The effect of each reset and of the stop request is given in the table below.
        (section 6.4).
    * - ``ring_rst_n`` alone
      - ``CONFIG`` returns to its reset value, and the ring pushes it to both
-       domains on its first edge after the release (section 5). The working
-       copies take it as they take any push.
+       domains on its first edge after the release (section 5). The ring's
+       reset also clears each destination's push handshake, so that push
+       lands whatever the reset cut (section 16.1). The working copies take
+       it as they take any push.
    * - ``lnk_stop_req`` high
      - Committed lines are still sent, and a line being written is sent once
        it is committed. ``lnk_stop_ack`` rises when the synchronized pointers
@@ -753,6 +776,10 @@ clear proceeds as follows:
 4. The ``pix_clk`` side sees the request low and drops ``clear_ack``. The
    handshake ends when the ``lnk_clk`` side sees the acknowledge low, and the
    shift register then samples again from empty.
+
+From release 2.3 the clear of a configuration shadow in steps 2 and 3 leaves
+its push handshake as it is, and a push that meets the clear ends once on its
+own acknowledge (section 16.1).
 
 A request that reaches the write side after ``pix_rst_n`` has risen is declined,
 so a running write side is never held or cut. The read side clears only when
@@ -1724,10 +1751,12 @@ driver compares it with the RTL's lane words.
 11.3 Protocol models
 --------------------
 
-Two Murphi models check the protocols that no run can cover at every phase,
-and ``model/run_models.sh`` checks both. Each model is also run with planted
+Murphi models check the protocols that no run can cover at every phase, and
+``model/run_models.sh`` checks them. Each model is also run with planted
 faults, six in the handoff model and three in the read-out model, and every
-planted fault must give an error trace.
+planted fault must give an error trace. The models of the configuration push
+and of the status snapshot, added for release 2.3, are described in section
+16.2.
 
 ``model/murphi/handoff.m`` models the line handoff and the buffer clear at two
 banks, the smallest size at which a write and a read can meet on a bank. It
@@ -1852,7 +1881,7 @@ table.
        Exactly the inverted lanes' 20 lane word bits must be complemented,
        every other register must be equal, and each polarity copy must hold,
        load from the shadow or clear consistently. ``ID`` must read
-       0x5EC00508, and the listed off-chain flops are left out as unscanned
+       0x5EC00608, and the listed off-chain flops are left out as unscanned
        registers. A register fed from an SRAM output is left out where the
        SRAM model leaves it unknown.
    * - Fold equivalence
@@ -3808,3 +3837,333 @@ sign-off's draw are 8, proved unseen in functional mode by ``make
 mutant-proof``, and 102, which loads ``header_flags`` on every edge and is
 caught by the link datapath's unit testbench in ``make mutant-catch``. Mutants
 26 and 95 are proved equivalent by sign-off and by ``make mutant-proof``.
+
+16 Release 2.3
+==============
+
+Release 2.3 is release 2.2 changed in metal and vias only, judged at both
+grades on one layout. It closes two faults of the configuration push of
+section 5, the stale acknowledge after a ring reset (design review U9) and the
+clear slip that the push model found, and sets the ``ID`` version to 0x06
+(0x5EC00608 with 8 lanes). Its ports, other registers, packets and port
+budgets are those of release 2.2. Sections 1 to 15 hold wherever this section
+does not say otherwise.
+
+16.1 Plan
+---------
+
+The change is made on the routed layout of release 2.2, rebuilt from commit
+``ea39ee0`` to the DEF that its sign-off judged (sha256 ``22103ed3``), so the
+die needs new metal masks alone. Before any fix was chosen the push was
+written as a protocol model (section 16.2), and each candidate was run in it
+against the U9 trace and the design review's cases. Three candidates fail
+there. Two handshakes after every ring release fail when ``CONFIG`` is written
+between them, since the first handshake's stale acknowledge then ends the
+second (design review E1). A ring reset that clears the acknowledge alone
+leaves the cut request in the destination's synchronizer, which loads it
+after the release. The third is the first form of the chosen fix, with the
+acknowledge still dropped by a buffer clear, which fails on the clear slip
+below.
+
+The fix has two parts, both in ``cfg_push_rx``:
+
+1. The ring's synchronized reset ``ring_reset_n`` (asserted when ``ring_rst_n``
+   falls, released on the second ``ring_clk`` edge after it rises, held
+   inactive in scan mode) clears both stages of the destination's request
+   synchronizer and its acknowledge asynchronously, in ``u_pix_config`` and
+   ``u_lnk_config``. No sample of a push that the reset cut can then reach the
+   push after the release, which starts from a cleared handshake.
+2. A buffer clear no longer drops the acknowledge, which takes the
+   synchronized request on every edge. In release 2.2, and with part 1 alone,
+   a clear that met a push while the second synchronizer stage still held the
+   request dropped the acknowledge. The ring sampled the dip, the destination
+   raised the acknowledge again, and from then on each push ended on the
+   previous push's acknowledge, so a shadow could stay stale with no clear in
+   flight. That needs a destination slower than the ring during the slip, or
+   a clock that stops just after it. The clear still sets the shadow's fields
+   to their reset values, ``lane_invert`` apart, and the ring pushes every
+   field again on each edge of ``clear_epoch``.
+
+The shadows keep no reset, and the requester (``cfg_push_tx``) is unchanged.
+Its acknowledge synchronizer has no reset and sees the acknowledge low on the
+two ``ring_clk`` edges of the reset's release.
+
+After ``ring_rst_n`` rises, ``ring_reset_n`` rises on the second ``ring_clk``
+edge, the ring marks every field on the third and raises the push's request
+on the fourth. The destination synchronizes the request in two of its edges
+and loads the shadow on the third, so both shadows hold ``CONFIG``'s reset
+value within 4 ``ring_clk`` edges and then 3 destination edges once that
+clock runs, about 190 ns for ``pix_clk`` and 185 ns for ``lnk_clk`` at
+their own rates. The ring's release comes a ``ring_clk`` period before the
+request that it held low can rise, so the constraints bound the reset's new
+paths into each destination's handshake to one destination period for
+recovery with ``set_max_delay`` and keep their removal check, timed on the
+clocks' aligned edges. The crossing is listed in the design file as scheme
+``other`` with that reason.
+
+The budget of the plan was one ``ring_clk`` spare flop and 18 gates in the
+ring's reach. The fix itself takes no spare (design review E2). It moves the
+six handshake registers' ``RESET_B`` pins from tie-high nets onto the ring's
+reset tree and both acknowledges' ``D`` pins onto their synchronized request.
+``ID`` needs two spare ``mux2`` cells in the south strip, one for each
+version bit that changes. The metal branch therefore holds, and no respin is
+needed.
+
+16.2 Protocol models
+--------------------
+
+``model/murphi/push.m`` models the configuration push of release 2.3 with
+both destinations, ``pix`` and ``lnk`` with its ``KEEP`` bits, three
+``CONFIG`` values (the reset value R and two written values), ``ring_rst_n``
+falling and rising at any step, writes at any ring edge, the buffer clear at
+its fastest edges with the ``clear_epoch`` pulse, and every clock free to
+stop. It checks three properties:
+
+* an idle requester's shadow, and the ``lnk`` ``KEEP`` bits, equal
+  ``CONFIG`` while no clear is in flight, where idle means ``ring_reset_n``
+  high, ``epoch_armed`` set and ``pending`` and ``req`` low,
+* after the inputs stop, both requesters are idle, no clear is in flight and
+  every shadow equals ``CONFIG`` within 21 rounds in which every clock ticks
+  (20 rounds fail),
+* from every state a state can be reached where the handshakes have ended,
+  and one where the shadows agree with ``CONFIG``.
+
+The model has one cut. Writes, ring resets and clears stop only with no clear
+in flight. A clear in flight ends its own sequence within a few edges of each
+clock, so the bound still covers the push after every clear, and before the
+inputs stop the clears follow each other with no gap and meet every handshake
+state. Letting the inputs stop inside a clear needs more than 30 rounds and
+about ten times the states. The outcome of each run is given in the following
+table (run 028, ``make model``).
+
+==================================================  ==============================================  ===========
+Model or variant                                    Outcome                                         States
+==================================================  ==============================================  ===========
+``push``, release 2.3                               every property holds, 30 to 35 s                3,016,871
+``BUG_NO_RESET_CLEAR``, release 2.2                 U9: B written and cut, the ``lnk`` shadow       88,849
+                                                    keeps B while ``CONFIG`` reads R
+``BUG_SECOND_HANDSHAKE``, two handshakes            E1: A written between the handshakes, the       5,437,550
+                                                    ``pix`` shadow stays R
+``BUG_ACK_CLEAR_ONLY``, the reset clears ``ack``    the cut request kept in the synchronizer        139,996
+alone                                               ends the next push
+``BUG_CLEAR_DROPS_ACK``, part 1 alone               the clear slip, the ``lnk`` shadow keeps R      4,328,929
+                                                    while ``CONFIG`` reads A
+==================================================  ==============================================  ===========
+
+The first three variants are run from settled handshakes
+(``SETTLED_START``), so that their traces begin with a cut push. From an
+unknown power-up state they fail sooner, on a power-up value. The counts of
+failing runs vary from run to run, since the verifier's threads do not search
+in a fixed order. The model's timing is abstract: a destination edge
+that meets a ring edge takes the request's old level, and a load that a reset
+meets is torn.
+
+``model/murphi/snapshot.m`` models the status snapshot of one source domain
+with its own reset and the ring's, the toggle handshake of both sides, and an
+observer that marks each copy stale, mixed or exact. A copy is mixed when a
+capture meets it or lands in the ``ring_clk`` period before it, since the path
+from the hold register to the copy is bounded to one ring period, or when a
+source reset tore the capture. The claim of the Interface Specification,
+section 8, one mixed snapshot after a source reset and then exact ones, holds
+only when every source reset spans at least three edges of the other clock
+(16,308 states, a bound of 18 rounds). A ``pix_rst_n`` or ``lnk_rst_n`` over
+fewer ``ring_clk`` edges, which the minimum lengths of section 6.3 allow
+(80 ns, and 57 to 70 ns), can leave three level changes in the toggle loop,
+after which the ring copies at points that no longer follow the captures. One
+reset then gives a second mixed copy. A calculation of the
+same loop at the domains' own rates, not a model run, kept that state for
+100 us in five of eight phase cases. Release 2.3 leaves the snapshot as
+release 2.2 had it, since the fix needs the RTL. The run is listed as
+``model-snapshot``, and ``make model`` counts it as a listed miss and fails if
+it ever passes.
+
+16.3 Metal change
+-----------------
+
+``eco/metal_patch.py`` derives the change from the 2.2 netlist and DEF and
+checks each move before any pin moves, and ``eco/metal.tcl`` applies it on the
+routed 2.2 database, which it accepts only with the DEF that 2.2's sign-off
+judged. The change moves 17 pins, frees one output and adds two nets, 20 nets
+in all, and reconnects 11 cells (Integration Notes, section 12.4):
+
+* East region. The ``RESET_B`` pins of ``ack`` and of both synchronizer
+  stages of ``u_pix_config`` and ``u_lnk_config`` move from tie-high nets to
+  the nearest leaves of the ring's reset tree with room and no Metal5 wire,
+  77 to 274 um away, with at most 8 loads a leaf. The ``D`` pin of each
+  ``ack`` moves from the clear's AND term onto the net of its synchronizer's
+  second stage. The pixel side's AND gate (``_32037_``) is left without load,
+  and the link side's still feeds another gate.
+* South strip. ``spare_59_mux2_0`` passes the old data of
+  ``u_ring_ctrl.u_node.shift[8]`` or, with the ``ID`` select high, its
+  tied-low input, and ``spare_15_mux2_0`` passes that of ``shift[9]`` or a
+  one, so the version reads 0x06. The used spares' other inputs stay on their
+  own cluster's tie-low.
+
+No clock pin moves and no spare flop is used, so the clock trees are release
+2.2's. The router follows guides on Metal2 to Metal4, and it climbs to Metal5
+at five places over the ring, where Metal4 is full. The masks that the change
+draws are given in the following table.
+
+===========================================  ==========  =======================================================
+Layers                                       Change      Use
+===========================================  ==========  =======================================================
+Metal1                                       changed     landings of the moved pins, no wire
+Via1 to Via3, Metal2 to Metal4               changed     the new wires, guided on Metal2 to Metal4
+Via4, Metal5                                 changed     five places over the ring where Metal4 is full
+TopVia1, TopMetal1, TopVia2, TopMetal2       unchanged   held by sign-off's frozen start
+Activ, GatPoly, Cont and every base layer    unchanged   every cell, SRAM, tap and fill cell in its 2.2 place
+===========================================  ==========  =======================================================
+
+Held to Metal4, the router reroutes every net that has Metal5 wire, and
+guides on Metal2 and Metal3 alone, or the changed nets routed first, gave as
+much Metal5 or more, so the five Via4 places stay (design review E5).
+
+16.4 Function held
+------------------
+
+The fold equivalence of section 11.4 compares the RTL of release 2.3 with that
+of release 2.2 (commit ``ea39ee0``). Of 13,589 compare points 13,579 are equal
+and 10 differ, each listed, with none undecided. The listed points are the
+clear pins of the six handshake registers, the data of both acknowledges,
+which no longer take the clear's term, and ``ID`` bits 8 and 9. Sign-off's
+equivalence compares the changed netlist with this checkout's RTL synthesized
+again (19,635 cells), since the 2.2 layout was built from the RTL of commit
+``ea39ee0``. Derivative 1K built from this RTL follows the change, and its fold
+against the main line's RTL passes.
+
+16.5 Results
+------------
+
+The results of release 2.3 are collected below, all of run 028 unless another
+source is named. Timing is sign-off's, with extracted parasitics and 5% OCV, on
+the one layout (DEF sha256 ``d41150ba899fe3dc``) at both grades. The worst
+slack of each scene is that of release 2.2 (section 15.5) within 1 fs, with
+0.040 ns of setup at 2.8 Gb/s and 1.546 ns at 2.3 Gb/s at the slow corner and
+0.098 ns of hold at the fast corner. The other figures are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 17 32 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Layout against 2.2
+     - no cell added, removed, resized or moved
+     - 0 cells changed, 20 nets rerouted, base layers, ports, pins, pin
+       order, outline and TopVia1 to TopMetal2 kept
+     - run 028, sign-off's frozen check
+   * - Global route overflow, router violations
+     - none
+     - 0 tracks in the incremental global route, 0 violations
+     - run 028, the change's route
+   * - Synthesized cells
+     - none
+     - 19,635 (this checkout's RTL), against 19,672 in release 2.2
+     - run 028, sign-off
+   * - Cell area, die area, utilization
+     - those of release 2.2
+     - 471,693 um2, 2,774,218 um2, 50.9% in sign-off's reading
+     - run 028, sign-off
+   * - Wire length
+     - none
+     - 1,677,159 um and 194,852 vias, against 1,675,737 um in release 2.2
+     - run 028, sign-off
+   * - Changed nets, 2.8 Gb/s
+     - >= 0 ns
+     - recovery 5.603 ns at the slow corner and removal 0.108 ns at the fast
+       corner, at ``u_lnk_config.u_req_sync.stage2`` and
+       ``u_pix_config.u_req_sync.stage2``; ``shift`` setup 34.887 ns into
+       ``shift[9]``, hold 0.186 ns at the fast corner
+     - run 028, ``make metal-paths`` on sign-off's extraction
+   * - Recovery, slow corner
+     - ``lnk_clk`` >= 2.0 ns at 2.8 Gb/s
+     - ``lnk_clk`` 2.352 ns at 2.8 Gb/s and 3.859 ns at 2.3 Gb/s,
+       ``pix_clk`` 7.851 ns, ``ring_clk`` 37.194 ns
+     - run 028, sign-off and the reset timing check
+   * - Removal, fast corner
+     - >= 0 ns
+     - 0.108 ns at the pixel side's new pins, 0.175 ns at the link side's,
+       ``ring_clk`` 0.444 ns
+     - run 028, reset timing check
+   * - Clock skew, slow / fast corner
+     - <= 0.6 ns
+     - ``lnk_clk`` 0.574 / 0.250 ns, ``pix_clk`` 0.384 / 0.166 ns,
+       ``ring_clk`` 0.036 / 0.024 ns
+     - clock tree check, 36 of 36 items
+   * - Insertion delay
+     - <= 2.7 ns
+     - 2.072 ns at most (``lnk_clk`` in ``shift``, slow corner)
+     - clock tree check
+   * - Power, workload, typical corner
+     - goals 38.82 mW at 2.8 Gb/s and 37.04 mW at 2.3 Gb/s
+     - 36.922 mW and 35.193 mW, against 36.921 and 35.192 mW in 2.2
+     - run 028, sign-off
+   * - Static IR drop, fed along the straps
+     - <= 3%
+     - 0.1015% (1.218 mV) at 2.8 Gb/s and 0.1008% at 2.3 Gb/s
+     - run 028, sign-off
+   * - Push model
+     - every property
+     - 3,016,871 states, every planted fault found, each bound one round
+       short failing
+     - run 028, ``make model``
+   * - Ring reset during a push, unit testbench
+     - no stale shadow
+     - ``u9_stopped`` 3,991 runs, ``u9_model`` 4 replays,
+       ``write_between_pushes`` 20,572 runs, ``clear_slip`` and
+       ``+strict_slow`` pass; each of the five fails on release 2.2's
+       destination
+     - run 028, ``make test``, ``make ring-reset-slow``, ``make
+       ring-unit-2.2``
+   * - Ring reset during a push, testbench
+     - every case
+     - 2196 of 2196 cases at both grades on the RTL and the synthesized
+       netlist; 78 fail on release 2.2's RTL
+     - run 028, ``make ring-reset-push``
+   * - Combined reset overlaps
+     - outcomes of section 6.4
+     - 1,612 cases a grade, both pointers cleared or neither in every
+       handshake, refused lines only within 45 ns of ``pix_rst_n`` rising,
+       566 of 566 offsets; a waiting packet starts up to 164.2 ns (2.3 Gb/s)
+       and 146.6 ns (2.8 Gb/s) after ``lnk_rst_n``, the listed miss
+       ``reset-overlap-start``
+     - run 028, ``make reset-overlap``
+   * - Release 2.2's testbench
+     - fails only as listed
+     - 24 runs, each failing on the ``ID`` alone; all 24 pass with the ``ID``
+       set back to 0x05
+     - run 028, ``make bench-2.2``
+   * - Mutant of the fix
+     - caught
+     - the handshake kept through a ring reset, caught by ``u9_stopped``
+     - run 028, ``make mutant-catch``
+   * - Fold against release 2.2
+     - every point equal or listed
+     - 13,589 points, 13,579 equal, 10 differ and listed, 0 undecided
+     - run 028, fold equivalence
+   * - Spares
+     - 1.0% to 2.0%, pitch 250 um, 20 gates and 4 flops a unit
+     - 477 (1.80%), worst distance 234.7 um (``oai21``), the ring 37 gates
+       and 5 flops in reach, 31 of 31 items
+     - run 028, spare check
+   * - Scan
+     - 8 chains, every capture
+     - 8 chains of 3,849 flops as in 2.2, 39 of 39 captures with ``ID``
+       0x5EC00608
+     - run 028, scan shift and capture
+   * - Coverage and mutants
+     - 90%, 85% / 70%
+     - 99.6% of lines and 98.8% of branches, 29 of 30 and 19 of 20 control,
+       survivors 8 and 102 as in release 2.2
+     - run 028, sign-off
+
+The changed nets' paths are the release of ``u_ring_reset_sync`` into the
+moved ``RESET_B`` pins and the ``ID`` select into ``shift[8]`` and
+``shift[9]``. Their removal is timed on the aligned edges of ``ring_clk`` and
+the destination clock, which is harder than the release needs, since it comes
+a ``ring_clk`` period before a request can rise. The ring's own recovery is
+read at the ring tree's pins. The sign-off runs of the release and its clean
+build are given in the run's record.
