@@ -422,7 +422,7 @@ keeps them, not by ``ring_rst_n``.
      - [15:8]
      - version
      - RO
-     - 0x05
+     - 0x06
    * -
      -
      - [31:16]
@@ -490,10 +490,12 @@ keeps them, not by ``ring_rst_n``.
      - RO
      - 0, by ``pix_rst_n``
 
-``ID`` reads 0x5EC00508 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
-Releases 1.3 and 2.0 read version 0x04 and push no ``CONFIG`` after a ring
-reset (section 7.2). Releases 1.2 and 1.1 read versions 0x03 and 0x02 and
-have ``lane_invert`` as here, except that a buffer clear sets it to 0 in their ``lnk_clk`` domain
+``ID`` reads 0x5EC00608 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
+Releases 2.2 and 2.1 read version 0x05 and keep a destination's push
+handshake through a ring reset and drop its acknowledge in a buffer clear
+(section 8). Releases 1.3 and 2.0 read version 0x04 and push no ``CONFIG``
+after a ring reset (section 7.2). Releases 1.2 and 1.1 read versions 0x03 and
+0x02 and have ``lane_invert`` as here, except that a buffer clear sets it to 0 in their ``lnk_clk`` domain
 until the ring's push after the clear has ended, up to about 0.2 us. Release
 1.0 reads version 0x01 and has no ``lane_invert``, whose bits read 0 there and
 ignore writes. A packet is counted in ``packets sent`` when the PHY has taken its end code on
@@ -533,13 +535,17 @@ polarity from the edge after the load.
 A buffer clear leaves ``lane_invert`` as it is in the ``lnk_clk`` domain. The
 shadow's ``lane_invert`` bits load on every push load, also while the clear is
 high, and hold otherwise, and the lanes' copies have no clear at all. The clear
-sets the shadow's ``raw10`` and ``lane_enable`` to their reset values, and the
-ring's push after the clear loads them again. No reset initializes
-``lane_invert`` in the ``lnk_clk`` domain, so its first value after power-up
-comes from a push. The ring marks every ``CONFIG`` field for a push on the
-first ``ring_clk`` edge after its reset ends, so each domain takes
-``CONFIG``'s reset value after every ring reset, whatever the other domains
-do (section 7.2).
+sets the shadow's ``raw10`` and ``lane_enable``, and ``mirror`` and
+``test_pattern`` in the ``pix_clk`` domain, to their reset values. It leaves
+the push's handshake as it is, so a push in progress ends once, and the ring
+pushes every field again after each clear, which loads them again. No reset
+initializes ``lane_invert`` in the ``lnk_clk`` domain, so its first value
+after power-up comes from a push. The ring marks every ``CONFIG`` field for a
+push on the first ``ring_clk`` edge after its reset ends, and its reset clears
+each destination's request synchronizer and acknowledge, so that push starts
+from a cleared handshake. Each domain therefore takes ``CONFIG``'s reset value
+after every ring reset, whatever the other domains do and whatever the reset
+cut (sections 7.2 and 8).
 
 On an idle link a write therefore shows at the lanes at most 2 ``lnk_clk``
 edges after its push has ended. Counted from the ``ring_clk`` edge that takes
@@ -570,7 +576,10 @@ from one edge of their source. While the source domain runs (its clock
 running and its reset released), a value read is at most 12 ``ring_clk``
 cycles old. A stopped source clock, or a source held in reset, leaves the last
 snapshot, so the counters read over the ring show their values from before
-the reset until the domain runs again.
+the reset until the domain runs again. A source reset held over at least three
+``ring_clk`` edges (more than 120 ns) costs at most one mixed snapshot. A
+shorter one can leave the handshake off step, and reads can then be mixed for
+long (section 8).
 
 7 Resets
 ========
@@ -611,7 +620,14 @@ behaves as follows:
   waits for ``pix_clk`` (section 8).
 
 A clear sets ``lnk_stop_ack`` to 0, and the ring pushes every ``CONFIG`` field
-again once the clear has ended.
+again once the clear has ended. The ``lnk_clk`` side marks the end with a
+pulse of ``clear_epoch`` at least six ``lnk_clk`` periods long, which the ring
+takes through a synchronizer, so the ``ring_clk`` period must stay below six
+``lnk_clk`` periods, 42.86 ns at 2.8 Gb/s and 52.17 ns at 2.3 Gb/s. The 40 ns
+of ``ring_clk`` leave 2.86 ns at 2.8 Gb/s. A ring that misses the pulse pushes
+nothing after that clear, and ``raw10``, ``lane_enable``, ``mirror`` and
+``test_pattern`` then keep their reset values in their domains until the next
+write or ring reset.
 
 At power-up the retained registers are unknown, and no reset or clear sets
 ``lane_invert`` in the ``lnk_clk`` domain. The ring pushes every ``CONFIG``
@@ -665,9 +681,12 @@ The first access that each domain takes after its reset rises is given below.
        runs at the very end of the reset, a ``pix_sof`` line in the first
        90 ns after ``pix_rst_n`` rises can still be refused for want of a free
        bank, because the write side compares its cleared pointer with the old
-       read pointer until the cleared one has crossed. The read side starts no
-       packet until the clear handshake ends, up to about 150 ns after
-       ``lnk_rst_n`` rises at 2.3 Gb/s and 140 ns at 2.8 Gb/s.
+       read pointer until the cleared one has crossed. A frame whose first
+       ``pix_sof`` line comes before the ring's push after the clear has
+       landed is sent without ``mirror`` and ``test_pattern`` (section 8).
+       The read side starts no packet until the clear handshake ends, up to
+       about 150 ns after ``lnk_rst_n`` rises at 2.3 Gb/s and 140 ns at
+       2.8 Gb/s.
 
 8 Meeting requests
 ==================
@@ -714,14 +733,23 @@ the table below.
    * - ``CONFIG`` write while the ring is in reset
      - Not seen, and the frame is not forwarded.
    * - ``ring_rst_n`` during a push
-     - The request is dropped. The destination's shadow holds its old value or
-       the pushed one, both of which were written. ``CONFIG`` returns to its
-       reset value, and the push after the release carries it to both
-       domains. A destination that takes the cut request only as that push
-       starts (its clock stopped through the reset and restarted just
-       before, or far slower than its own rate) can keep the cut value,
-       since its acknowledge then ends the new push, and ``CONFIG`` must
-       then be written again.
+     - The request is dropped, and the ring's reset clears the destination's
+       request synchronizer and acknowledge. ``CONFIG`` returns to its reset
+       value, and the push after the release carries it to both domains,
+       whatever the destination's clock did through the reset. After
+       ``ring_rst_n`` rises the ring leaves reset on the second ``ring_clk``
+       edge, marks the push on the next and raises its request on the next,
+       and the destination takes two edges to synchronize it and one to
+       load, so both shadows hold ``CONFIG``'s reset value within 4
+       ``ring_clk`` edges and then 3 edges of the destination clock once it
+       runs, about 190 ns for ``pix_clk`` and 185 ns for ``lnk_clk`` at
+       their own rates. A destination whose clock is stopped counts its 3
+       edges from its restart. A ring reset that falls in the load cycle of a
+       push reaches the shadow's load asynchronously, so that shadow can hold
+       a mix of its old bits and the cut push's, or a metastable bit, until
+       the push after the release lands (design review X1). In releases 2.2
+       and 2.1 a destination that took the cut request only as that push
+       started could keep the cut value, and ``CONFIG`` was written again.
    * - ``ring_rst_n`` and ``lane_invert``
      - ``CONFIG`` returns to 0. While the ring is in reset the ``lnk_clk``
        domain's shadow and the lanes' copies keep their value. The push on
@@ -754,7 +782,14 @@ the table below.
      - The pointers and their synchronizers are retained, so the transfer
        completes unchanged.
    * - Source domain reset during a snapshot
-     - One snapshot can mix old and cleared bits. The next snapshot is exact.
+     - For a source reset that spans at least three ``ring_clk`` edges (more
+       than 120 ns), one snapshot can mix old and cleared bits and the next
+       is exact. A shorter reset, which the minimum lengths of section 7.1
+       allow, can leave the toggle loop with more than one handshake in
+       flight, and the ring then copies the hold register at points that no
+       longer follow the captures, so reads can be mixed for long. This is
+       listed as ``model-snapshot`` and needs a change of the RTL (design
+       review N2).
    * - ``ring_rst_n`` during a snapshot
      - The ring's status copies read 0 until the first snapshot after the
        ring runs, within 12 ``ring_clk`` cycles.
@@ -788,13 +823,28 @@ the table below.
        ``ring_rst_n`` above). A clear that ends while the ring is in reset is
        followed by no push of its own. The push on the ring's release then
        sets every field.
+   * - First frame after a combined reset that clears the buffer
+     - The clear sets ``mirror`` and ``test_pattern`` to 0 in the ``pix_clk``
+       shadow and working copy, and the ring's push after the clear sets
+       them again. A frame whose first ``pix_sof`` line comes soon after
+       ``pix_rst_n`` rises, before that push has landed, is sent whole with
+       both at 0 while ``CONFIG`` holds them set. A frame never mixes the two
+       and never takes another value. Every frame whose first ``pix_sof``
+       line comes later after ``pix_rst_n`` rises than the bound measured by
+       ``+test=clear_first_frame`` (run 028) follows ``CONFIG`` in every
+       field. ``raw10``, ``lane_enable`` and ``lane_invert`` hold
+       ``CONFIG``'s values before the frame's first packet can start, since
+       its first line takes 5.12 us to write (design review Y2).
    * - Push in progress across a buffer clear
      - The shadow's ``lane_invert`` bits take the pushed value when the
        synchronized request loads, also while the clear is high. The other
        shadow bits are cleared and take the value again with the ring's push
-       after the clear. The clear drops the acknowledge, so a request that is
-       still high is taken again. The lanes' copies load from the shadow on
-       the load term as on any idle link.
+       after the clear. The clear leaves the handshake as it is, so the push
+       ends once, on its own acknowledge. The lanes' copies load from the
+       shadow on the load term as on any idle link. In releases 2.2 and
+       earlier the clear dropped the acknowledge and a request still high was
+       taken again, which could leave every later push ending on the
+       previous push's acknowledge (the clear slip, design review N1).
    * - ``lane_invert`` at power-up
      - The push on the ring's release sets every lane's copy to ``CONFIG``'s
        reset value, so every lane is plain within the bound of section 7.2
