@@ -22,11 +22,22 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              26,433 placed in 2.2 (run 027), spares included,
-                            against 29,869 in 2.0 and 2.1 (run 024), 29,757 in
-                            1.2 and 1.3 (runs 021 and 022), 28,616 in 1.0 (run
-                            015) and 28,989 in 1.1 (run 018), without fill
+Standard cells              26,433 placed in 2.2 and 2.3 (runs 027 and 028),
+                            spares included, against 29,869 in 2.0 and 2.1
+                            (run 024), 29,757 in 1.2 and 1.3 (runs 021 and
+                            022), 28,616 in 1.0 (run 015) and 28,989 in 1.1
+                            (run 018), without fill
 ==========================  ====================================================
+
+Release 2.3 is the layout of release 2.2 changed in metal and vias only, and
+it is judged at 2.3 Gb/s and at 2.8 Gb/s. The outline, pins, supply grid,
+clock trees, reset trees and scan chains are those of release 2.2. The ring's
+reset now also clears each destination's push handshake, and a buffer clear
+no longer drops the push's acknowledge, so no reset or clear that meets a
+configuration push can leave a stale shadow (section 7.3). ``ID`` reads
+0x5EC00608. The change uses two spare cells (section 12.4), and the die sees
+a new GDS, netlist and timing views (section 11) and needs new scan patterns
+(section 10).
 
 Release 2.2 has release 2.1's function, ports, registers, ``ID`` and port
 budgets, with clock gates on the lanes' code stage registers (section 5). It is
@@ -46,7 +57,7 @@ before it is never held over a stop (section 8). The ring pushes every
 ``CONFIG`` field on its first edge after its own reset, so the resets may be
 released in any order and the power-up order of release 1.3 is withdrawn
 (section 7.2). ``ID`` reads version 0x05. The change uses ten spare cells
-(section 12.4), and the die sees a new GDS, netlist and timing views
+(section 12.5), and the die sees a new GDS, netlist and timing views
 (section 11).
 
 Derivative 1K, release 1K-1.0, has release 2.1's function and ports with the
@@ -54,17 +65,20 @@ line buffer in three 1024x32 SRAMs, on a smaller outline with its own
 keep-out and pin places, at 2.3 Gb/s only. What the die needs from it is
 given in section 13.
 
-Release 2.2 changes every mask layer, since its cells are placed and routed
-anew. The masks of release 2.1 against those of release 2.0 are given in the
-following table (Transmitter Specification, section 11.4).
+The masks of release 2.3 against those of release 2.2, and of release 2.1
+against those of release 2.0, are given in the following table (Transmitter
+Specification, sections 16.3 and 11.4). Release 2.2 changes every mask layer,
+since its cells are placed and routed anew.
 
-=============================================  ==================================================
-Layers                                         Release 2.1
-=============================================  ==================================================
-Metal1 to Metal5, Via1 to Via4                 changed
-TopVia1, TopMetal1, TopVia2, TopMetal2         unchanged
-Activ, GatPoly, Cont and every base layer      unchanged, every cell in its 2.0 place
-=============================================  ==================================================
+=========================================  ======================================  ======================================
+Layers                                     Release 2.3                             Release 2.1
+=========================================  ======================================  ======================================
+Metal1                                     changed, pin landings only              changed
+Via1 to Via3, Metal2 to Metal4             changed                                 changed
+Via4, Metal5                               changed, at five places over the ring   changed
+TopVia1, TopMetal1, TopVia2, TopMetal2     unchanged                               unchanged
+Activ, GatPoly, Cont and every base layer  unchanged, every cell in its 2.2 place  unchanged, every cell in its 2.0 place
+=========================================  ======================================  ======================================
 
 Release 2.0 was built again from RTL on the outline, pins, pin order and
 keep-out of release 1.3, for a second speed grade, and one layout was signed
@@ -76,11 +90,13 @@ the ``lnk_clk`` units take their reset straight from the domain's
 synchronizer, so the domain runs one edge earlier (section 7.1), and keeps
 ``lane_invert`` through a buffer clear. It also brought a power-up order of
 the resets, which release 2.1 withdraws. The ``ID`` register reads version
-0x05 in 2.2 and 2.1, 0x04 in 2.0 and 1.3, 0x03 in 1.2, 0x02 in 1.1 and 0x01 in
-1.0, and software reads the version to know which release it drives. Releases
-2.1 and 2.2 behave alike at every port, so software needs no way to tell them
-apart. The metal change of release 1.3 and its spare cells are given in
-section 12.5.
+0x06 in 2.3, 0x05 in 2.2 and 2.1, 0x04 in 2.0 and 1.3, 0x03 in 1.2, 0x02 in
+1.1 and 0x01 in 1.0, and software reads the version to know which release it
+drives. Releases 2.1 and 2.2 behave alike at every port, so software needs no
+way to tell them apart. Release 2.3 differs from them only where a ring reset
+or a buffer clear meets a configuration push, and it needs no software rule
+of its own (section 7.3). The metal change of release 1.3 and its spare cells
+are given in section 12.6.
 
 The field ``lane_invert`` (``CONFIG`` bits [23:16]) inverts all 20 bits of a
 lane's word for a package that swaps that lane's P and N wires. Release 1.1
@@ -148,10 +164,30 @@ VDD     17      x = 66.78 um           75.6 um     x = 1,125.18, 1,200.78 and 1,
 
 The die must feed every strap at both of its ends at least, and that includes
 the north ends of the five short straps, below the keep-out. It normally joins
-its TopMetal2 grid to the straps along their length with TopVia2. The block
-of release 2.2 draws 36.9 mW at 2.8 Gb/s and 35.2 mW at 2.3 Gb/s in the
-workload at the typical corner (run 027), about 31 mA, against 42.5 and
-40.7 mW in release 2.1 (run 025) and 39.7 mW in release 1.0 (run 015).
+its TopMetal2 grid to the straps along their length with TopVia2.
+
+The block of release 2.3 draws 36.92 mW at 2.8 Gb/s and 35.19 mW at 2.3 Gb/s
+in the workload at the typical corner by sign-off's figure (run 028), as
+release 2.2 did (run 027), against 42.5 and 40.7 mW in release 2.1 (run 025)
+and 39.7 mW in release 1.0 (run 015). Sign-off's SRAM power is an estimate of
+the SRAM model, because the power engines take the SRAMs' enables as
+independent. At the Liberty's energy per access, 42.32 pJ a write and
+36.01 pJ a read, the workload's accesses take 19.23 mW at 2.8 Gb/s and
+19.03 mW at 2.3 Gb/s, where the engines give 6.56 and 6.98 mW (power budget
+of run 027). The die should budget the block's supply with the sum given in
+the following table, at 1.2 V.
+
+==========  ===================  =============================  ===========  ===============
+Grade       Sign-off (run 028)   SRAM accesses above sign-off   Budget       Supply current
+==========  ===================  =============================  ===========  ===============
+2.8 Gb/s    36.92 mW             12.66 mW                       49.59 mW     41.3 mA
+2.3 Gb/s    35.19 mW             12.05 mW                       47.24 mW     39.4 mA
+==========  ===================  =============================  ===========  ===============
+
+The SRAM column is an estimate from the access counts of the workload, which
+writes and reads each of its lines once. Sign-off reads the SRAMs of release
+2.3 at 7.31 and 7.71 mW, as in releases 2.1 and 2.2, and its figure alone
+gives 30.8 mA and 29.3 mA.
 
 3.2 Drop budget
 ---------------
@@ -177,7 +213,10 @@ every strap at both ends only, 1.0         8.06 mV (0.672%)      8.84 mV (0.737%
 =========================================  ====================  ====================  ==============
 
 The drop with a feed at both ends only is estimated at 18.1 mV on the worst
-path, at 80 mW, in the Transmitter Specification, section 8.
+path, at 80 mW, in the Transmitter Specification, section 8. The supply
+budget of section 3.1, under 50 mW, stays within that estimate. Release 2.3
+keeps the grid and the cells of release 2.2, and sign-off reads 1.218 mV
+(0.1015%) on ``VDD`` along the straps at 2.8 Gb/s (run 028).
 
 4 Keep-out and TopMetal2
 ========================
@@ -232,6 +271,11 @@ Clock         Frequency  Period (ns)  Source              Edge    Stopping
 A stopped clock holds the state of its domain. A ``CONFIG`` write over the ring
 while ``pix_clk`` or ``lnk_clk`` is stopped reaches that domain within 6 edges
 after its clock restarts (Interface Specification, section 8).
+
+The ``ring_clk`` period must stay below six ``lnk_clk`` periods, 42.86 ns at
+2.8 Gb/s and 52.17 ns at 2.3 Gb/s, because the ring takes the end of each
+buffer clear from a ``clear_epoch`` pulse of that length (Interface
+Specification, section 7.2). Its 40 ns leave 2.86 ns at 2.8 Gb/s.
 
 While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
 2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop
@@ -500,14 +544,46 @@ clear keeps ``lane_invert`` in the ``lnk_clk`` domain, and the push after it
 rewrites the same value, so an inverted lane stays inverted through the clear
 and a receiver sees no disparity error. In the band from 100 ns to 600 ns, a
 ``pix_sof`` line in the first 90 ns after ``pix_rst_n`` rises can be refused,
-and a waiting packet can start up to 150 ns after ``lnk_rst_n`` rises.
+and a waiting packet can start up to 150 ns after ``lnk_rst_n`` rises at
+2.3 Gb/s and 140 ns at 2.8 Gb/s.
+
+The project's reset overlap runs measure these outcomes on release 2.3 at both
+grades, with 1,612 cases a grade over overlaps under 100 ns, from 100 to
+600 ns and over 600 ns, from random start states and from every cycle of a
+line's handoff and drain (run 028). Every clear handshake cleared both line
+pointers or neither, every line was sent whole and once or refused and
+counted, and a frame start after a clear was refused only within 45 ns of
+``pix_rst_n`` rising, where 90 ns are allowed. A line kept through an overlap of 116 to 146 ns, with
+both resets released within 10 ns of each other, started later than the bound
+above in 7 cases at 2.3 Gb/s, up to 164.2 ns after ``lnk_rst_n`` rose, and in
+3 cases at 2.8 Gb/s, up to 146.6 ns. There the clear's request is raised 12
+to 26 ns after ``lnk_rst_n`` rises, the write side declines it, and the
+handshake holds the start for its whole length. The miss is listed as
+``reset-overlap-start``, and the bound stays as stated until it is fixed.
+
+A combined reset that clears the buffer sets ``mirror`` and ``test_pattern``
+to 0 in the ``pix_clk`` domain until the ring's push after the clear has
+landed. A frame whose first ``pix_sof`` line comes in that time is sent
+whole without mirroring or test pattern, although ``CONFIG`` holds them set.
+Every frame whose first ``pix_sof`` line comes later after ``pix_rst_n``
+rises than the bound measured by ``+test=clear_first_frame`` (run 028)
+follows ``CONFIG`` in every field (Interface Specification, section 8). A die
+that sets these fields should hold its first frame start back by that bound
+after such a reset.
 
 A ``ring_rst_n`` returns ``CONFIG`` to its reset value, and the ring pushes
 it to both domains on its first edge after the release, so every inverted
 lane turns plain within the bound of section 7.2. A packet in flight is sent
 whole in its polarity, and the idle pairs after it turn plain from the fifth
-lane word after its last end code. Software writes ``CONFIG`` again after
-every ring reset to invert lanes again.
+lane word after its last end code. From release 2.3 the ring's reset also
+clears each destination's push handshake, so the push after the release
+lands whatever the reset cut, and both shadows hold ``CONFIG``'s reset value
+within 4 ``ring_clk`` edges and then 3 edges of the destination clock after
+``ring_rst_n`` rises (Interface Specification, section 8). Software then
+writes only the settings that it needs, such as the ``lane_invert`` of the
+package. Releases 2.2 and 2.1 also needed ``CONFIG`` written again after a
+ring reset that might have met a push while a destination clock was stopped
+(design review U9), and release 2.3 does not.
 
 A reset of all three domains outside power-up may be released in any order,
 as at power-up. ``CONFIG`` then reads its reset value and every lane is plain
@@ -608,9 +684,9 @@ Two link resets in consecutive packets can cost a line at 7.5 us too.
 =======
 
 The block holds eight scan chains, which the layout flow stitches by location
-after placement. Every functional register of release 2.2 is on one of them,
-and the spare flops are not (section 12). Chain i starts at ``scan_in[i]`` and
-ends at ``scan_out[i]``. The modes are given below.
+after placement. Every functional register of releases 2.2 and 2.3 is on one
+of them, and the spare flops are not (section 12). Chain i starts at
+``scan_in[i]`` and ends at ``scan_out[i]``. The modes are given below.
 
 ==========  =============  ===========  ====================================================
 Mode        ``scan_mode``  ``scan_en``  Behaviour
@@ -653,6 +729,19 @@ netlist in the project's own checks of ``make signoff`` (Transmitter
 Specification, section 11.4). The lanes' ``lane_invert`` copies are on the
 chains, and the inversion is not forced off in capture, so a lane word
 captures in the polarity of its lane's copy.
+
+Patterns of release 2.2 must be generated again for release 2.3, although its
+chains are those of 2.2. The differences that pattern generation meets are the
+following:
+
+* the acknowledges ``u_pix_config.ack`` and ``u_lnk_config.ack`` capture their
+  synchronized request, so under an active buffer clear each acknowledge now
+  follows the request where release 2.2 captured 0,
+* ``ID`` reads 0x5EC00608, so bits 8 and 9 of the ring node's shift register
+  (``u_ring_ctrl.u_node.shift``) load 0 and 1 where 2.2 loaded 1 and 0,
+* the six registers of the push handshakes take ``RESET_B`` from the ring's
+  reset tree, which is held inactive in shift and capture, as the tie-high
+  nets of 2.2 were.
 
 Patterns of release 2.1 do not fit release 2.2 and must be generated again
 from its netlist. The differences that pattern generation meets are the
@@ -701,11 +790,11 @@ following:
 
 The hand-off views of a release are built from its final layout into a folder
 of their own, which also holds a summary that lists every file with its size
-and the command that made it. Release 2.2 is built at this checkout from the
-flow's final layout. Releases 1.0 to 2.1 and 1K-1.0 are built from their own
-commits, each checked out as a clean worktree under ``build/releases/`` and
-built there by that commit's own make. The eight releases are given in the
-following table.
+and the command that made it. Release 2.3 is built at this checkout from the
+metal change's final layout. Releases 1.0 to 2.2 and 1K-1.0 are built from
+their own commits, each checked out as a clean worktree under
+``build/releases/`` and built there by that commit's own make. The nine
+releases are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -715,10 +804,15 @@ following table.
      - Final layout
      - Views
      - Command
-   * - 2.2
-     - ``build/flow/final/``, built from this checkout's RTL
-     - ``build/flow/handoff/``
+   * - 2.3
+     - ``build/metal/final/``, the metal change of the 2.2 layout at this
+       checkout
+     - ``build/metal/handoff/``
      - ``make handoff``
+   * - 2.2
+     - ``build/releases/2.2/build/flow/final/``, commit ea39ee0
+     - ``build/releases/2.2/build/flow/handoff/``
+     - ``make handoff-2.2``
    * - 2.1
      - ``build/releases/2.1/build/metal/final/``, the metal change of the 2.0
        layout at commit 08dc3b1
@@ -753,12 +847,12 @@ following table.
      - ``make handoff-1.1``
 
 Each command first rebuilds the layout of its release wherever its inputs have
-changed. The SPEF views of release 2.2 are copied from the 2.8 Gb/s sign-off
-run of the same layout, in ``build/signoff/slvsec_tx-140/``, so ``make
+changed. The SPEF views of release 2.3 are copied from the 2.8 Gb/s sign-off
+run of the same layout, in ``build/signoff/slvsec_tx-metal-140/``, so ``make
 signoff`` must come first. The build stops when one of its files is missing, or
 when its report is of another configuration or names a DEF other than the
-hand-off's own. The views of releases 2.1 and 2.0 take the 2.8 Gb/s extraction
-of their own layouts in their worktrees, those of release 1K-1.0 the 2.3 Gb/s
+hand-off's own. The views of releases 2.2, 2.1 and 2.0 take the 2.8 Gb/s
+extraction of their own layouts in their worktrees, those of release 1K-1.0 the 2.3 Gb/s
 extraction of its layout in its worktree, those of releases 1.3, 1.2 and 1.1
 sign-off's extraction of their layouts in their worktrees, and those of
 release 1.0 are extracted by the hand-off step of the 1.0 commit itself. The
@@ -781,7 +875,7 @@ command of its release.
    * - Liberty
      - One timing model a corner (slow, typical, fast), each written in a
        session of its own from the ``func`` constraints without their driving
-       cell, on the SPEF view of its corner. Releases 2.0 to 2.2 make them
+       cell, on the SPEF view of its corner. Releases 2.0 to 2.3 make them
        at the 2.8 Gb/s grade.
    * - Verilog
      - The routed netlist with the scan chains and, from release 1.2, the
@@ -829,17 +923,17 @@ fast       ``fast_1p32V_m40C``  0.88 pF
 
 A timer that reads the unit line applies the scaling by itself. The Liberty
 views and the timing reports of the hand-off are made from these files, so
-their slacks are those of sign-off. Release 2.2's sign-off gave 0.040 ns of
-setup at the slow corner at 2.8 Gb/s, 1.546 ns at 2.3 Gb/s, and 0.098 ns of
-hold at the fast corner in ``func`` (run 027), against 0.088 ns, 1.595 ns and
-0.033 ns for release 2.1 (run 025).
+their slacks are those of sign-off. Release 2.3's sign-off runs gave 0.040 ns
+of setup at the slow corner at 2.8 Gb/s, 1.546 ns at 2.3 Gb/s, and 0.098 ns
+of hold at the fast corner in ``func`` (run 028), the figures of release 2.2
+(run 027), against 0.088 ns, 1.595 ns and 0.033 ns for release 2.1 (run 025).
 
 The Liberty views carry timing arcs against the functional clocks for the
 three resets, ``lnk_stop_req`` and ``scan_in``. These inputs are asynchronous,
 so the die should apply the bounds of section 6 to them and not time them on
 those arcs. ``make signoff`` writes sign-off's reports on the judged layout
-of release 2.2 into ``build/signoff/slvsec_tx/`` and
-``build/signoff/slvsec_tx-140/``.
+of release 2.3 into ``build/signoff/slvsec_tx-metal/`` and
+``build/signoff/slvsec_tx-metal-140/``.
 
 12 Spare cells
 ==============
@@ -852,7 +946,8 @@ sites are taken from the cells' own bins, and the gaps between the SRAM pairs
 and the paths of the port buffers to their registers are covered from them
 within 220 um. The spare check passed all 31 of its items, with every standard
 cell within 250 um of a spare of each kind (the worst at 234.7 um, to a spare
-``oai21``), and no spare is used. A whole cluster holds one cell of each kind
+``oai21``), and no spare is used. Release 2.3 uses two ``mux2`` spares of
+the south strip and leaves 477 (section 12.4). A whole cluster holds one cell of each kind
 in the following table, three ``sg13g2_tielo`` cells that tie its inputs low
 and one ``sg13g2_tiehi`` that ties its flop's ``RESET_B`` high, and a lone flop
 has a tie of each kind, 230 ties in all. Every spare input is held by a tie of
@@ -895,7 +990,7 @@ Ring               (855.6, 100.2)       38           5 ``ring_clk``
 
 In release 2.0 the flow placed 534 spares at the 250 um pitch, and the spare
 check passed all 28 of its items (run 024). Release 2.1 uses ten of them and
-leaves 524 (section 12.4). The sites and counts of sections 12.2 and 12.3 are
+leaves 524 (section 12.5). The sites and counts of sections 12.2 and 12.3 are
 those of the 1.2 layout, in which release 1.3 used six spares. The sites of
 each layout are in its placement stage's report of spare cells. Up to release
 2.1 a cluster held only the three ``sg13g2_tielo`` cells and a lone flop one,
@@ -1002,7 +1097,7 @@ and to the east region from there on.
 Before release 1.3 each region therefore held as many spare gates of each kind
 as it holds whole clusters. Release 1.3 took five gates in the south strip and
 one in the east region, and the spares left in each region are given in
-section 12.5. The lanes' cells overlap across the east region, so its clusters
+section 12.6. The lanes' cells overlap across the east region, so its clusters
 are given with their sites in the following table, from south to north, with
 the unit that each was placed for or the cover. A fix in a lane takes the
 clusters nearest the cells that it changes.
@@ -1082,7 +1177,43 @@ The site of every cluster, with its domain, is listed in the placement stage's
 report of spare cells, and the hand-off netlist holds every spare under its
 name.
 
-12.4 Release 2.1
+12.4 Release 2.3
+----------------
+
+The metal change of release 2.3 reconnects 11 cells of the 2.2 layout and
+adds no cell. Two of them are spares, and the other nine are cells of the 2.2
+netlist whose pins move to other nets. The change falls in two regions:
+
+* East region. The ``RESET_B`` pins of ``ack`` and of both stages of
+  ``u_req_sync`` in ``u_pix_config`` and in ``u_lnk_config`` move from the
+  tie-high nets ``net643``, ``net567`` and ``net591`` to the leaves
+  ``reset_tree_4_164118``, ``reset_tree_4_134115``, ``reset_tree_4_194121``
+  and ``reset_tree_4_114113`` of the ring's reset tree, the nearest with room
+  for a pin and no Metal5 wire, 77 to 274 um from their drivers, with at most
+  8 loads a leaf. The ``D`` pin of each ``ack`` moves from the AND of the
+  clear's term onto its synchronizer's second stage. The pixel side's AND
+  gate ``_32037_`` is left without load, and the link side's ``_22688_``
+  still feeds ``_22689_``.
+* South strip. ``spare_59_mux2_0`` passes the old data of
+  ``u_ring_ctrl.u_node.shift[8]`` or, with the ``ID`` select ``net2781``
+  high, its tied-low input, so ``ID`` bit 8 reads 0, and ``spare_15_mux2_0``
+  passes that of ``shift[9]`` or a one, so bit 9 reads 1. Their other inputs
+  stay on their own cluster's tie-low.
+
+No spare flop is used and no clock pin moves, so the clock trees are those
+of release 2.2. The moved reset pins are held inactive in shift and capture
+with the ring's reset tree (section 10). The tables below are generated from
+the final layout of release 2.3 and the change.
+
+.. include:: metal_change_tables.rst
+
+The change takes one gate from the reach of the ring, which keeps 37 gates
+and 5 ``ring_clk`` flops within 250 um of its median, and every other unit
+keeps the counts of section 12 (spare check, 31 of 31 items, run 028). Every
+standard cell still lies within 250 um of a spare of each kind, and the
+``mux2`` kind reaches every cell within 228.3 um.
+
+12.5 Release 2.1
 ----------------
 
 The metal change of release 2.1 reconnects 15 cells of the 2.0 layout and
@@ -1112,10 +1243,10 @@ band (Transmitter Specification, section 9), and their ``RESET_B`` pins are on
 tie-high nets of the design, so they have no reset. They stay off the scan
 chains (section 10). Six write-data pins of the slice 2 SRAMs keep their
 0.033 to 0.044 ns of hold, because no spare within reach of them can be taken
-without breaking the 250 um pitch of its kind. The tables below are
-generated from the final layout of release 2.1 and the change.
-
-.. include:: metal_change_tables.rst
+without breaking the 250 um pitch of its kind. The tables of the cells that
+the change reconnects and of the spares left by region, generated from the
+final layout of release 2.1, are given in the Integration Notes of release
+2.1 (commit 08dc3b1), section 12.4.
 
 The spares left within 250 um of each unit's median are given in the
 following table, from the project's spare check on the 2.0 and 2.1 layouts.
@@ -1145,7 +1276,7 @@ the target allows, since the change took the flops of the clusters placed
 for them (57 and 62). Every standard cell still lies within 250 um of a
 spare of each kind, and the ``buf`` kind comes closest, at 249.7 um.
 
-12.5 Release 1.3
+12.6 Release 1.3
 ----------------
 
 The metal change of release 1.3 reconnected 52 cells of the 1.2 layout and

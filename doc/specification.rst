@@ -1181,7 +1181,8 @@ The four flops are ``lnk_clk`` spares, so their clock pins already sit on the
 ``lnk_clk`` tree, and their ``RESET_B`` pins move from their ties to the
 nearest tie-high nets of the design. They are on no scan chain (section 7.4).
 The cells and pins that the change reconnects are given in the slvsec_tx
-Integration Notes, section 12.4.
+Integration Notes, section 12.5, and in the Integration Notes of release 2.1
+(commit 08dc3b1), section 12.4.
 
 The change also takes the worst fast-corner holds of the 2.0 layout, by
 sign-off's extraction, on the SRAM write data. ``A_DIN[3]`` of
