@@ -43,9 +43,14 @@ pulse widths, one bank read a cycle, no write to the bank being read, and the
 locked bench on the derivative. The findings of the independent review of the
 derivative stand apart in section 3. W1 to W5 come from the review of the plan
 of release 2.2 and stand in section 4, and G1 to G16 from the independent
-review of that plan in section 5. Each finding is listed with its failing
-case, its severity, the fix or the reason for none, and the test or run that
-covers it. Testbench runs are named by their plusargs, and the protocol models
+review of that plan in section 5. The findings of release 2.3 stand in
+section 6: E1 to E6 from the review of its plan, H1 to H5 from the review of
+release 2.2 that the plan took in, N1 and N2 from the protocol models of the
+push and the status snapshot, X1 to X5 from the independent review of the
+first part of the fix, Y1 to Y6 from the independent review of the second
+part, and Z1 to Z5 from the tests whose expectations or outcomes the change
+moved. Each finding is listed with its failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
 
 2 Findings
@@ -730,9 +735,16 @@ The findings and their fixes are given in the table below.
        destination has dropped a cut request, which the spares in reach do
        not give. Listed in the README and the Release 2.1 Notes, with the
        rule that ``CONFIG`` is written again after a ring reset that may
-       have cut a push while a destination clock was stopped.
+       have cut a push while a destination clock was stopped. Closed in
+       release 2.3, where the ring's reset clears the destination's request
+       synchronizer and acknowledge and the rule is withdrawn (section 6,
+       H4).
      - ``make ring-reset-slow`` (fails, a listed miss outside CI);
-       ``tests/unit/ring_ctrl_tb.sv`` at the destinations' rates in CI
+       ``tests/unit/ring_ctrl_tb.sv`` at the destinations' rates in CI.
+       From release 2.3 ``make ring-reset-slow`` in CI and the ring unit
+       bench's ``u9_stopped``, ``u9_model``, ``write_between_pushes`` and
+       ``clear_slip``, which pass on 2.3 and fail on 2.2's destination
+       (``make ring-unit-2.2``), and ``make ring-reset-push``, run 028
    * - D1
      - The 1024x32 cannot have its ports face two sides. Every signal pin
        lies on Metal2 along one long edge, with ``A_DIN`` from 11.9 to
@@ -1214,3 +1226,403 @@ the form of section 2, G1 to G9 first and then the cases worked with no fault
      - none
      - The budget list (``runs/027-power-budget.txt``, ``make
        power-budget``)
+
+6 Release 2.3
+=============
+
+Release 2.3 is the metal change on release 2.2 of the Transmitter
+Specification, section 16. Its plan was reviewed before any fix was chosen,
+the push and the status snapshot were written as protocol models, and two
+independent reviews worked concrete cases through the change, the first after
+its first part and the second after its second part. The findings are given
+in the tables below in the form of section 2.
+
+6.1 Review of the plan
+----------------------
+
+The review of the plan worked the candidate fixes through the push's
+handshake, U9's case and the metal budget, and took in the findings of the
+review of release 2.2 that were still open (H1 to H5). Its findings are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan's fix, two handshakes after every ring release with no new
+       pair for a ``CONFIG`` write that meets them, fails when ``CONFIG`` is
+       written between the two. The first handshake's run leaves the ring's
+       acknowledge synchronizer high, the second handshake ends on that
+       stale acknowledge before the destination has sampled its request, and
+       the shadow stays at the reset value while ``CONFIG`` holds the
+       written value.
+     - serious
+     - Another fix, chosen from the push model's results: the ring's
+       synchronized reset clears each destination's request synchronizer
+       and acknowledge (Transmitter Specification, section 16.1).
+     - ``model/murphi/push.m`` with ``BUG_SECOND_HANDSHAKE`` (E1 found);
+       ``write_between_pushes`` of the ring's unit bench, which ends with
+       the model's E1 trace and fails on the candidate (run 028)
+   * - E2
+     - The plan's budget, one ``ring_clk`` spare flop and 18 gates in the
+       ring's reach, was not derived from a chosen fix, so it could not show
+       that the metal branch holds.
+     - serious
+     - The chosen fix takes no spare flop or gate. It moves six ``RESET_B``
+       pins onto the ring's reset tree and two ``D`` pins onto the
+       synchronized requests. ``ID`` takes two spare ``mux2`` in the south
+       strip, and the ring keeps 37 gates and 5 flops in reach.
+     - ``build/metal/patch/patch.rpt`` (17 pins moved, 2 spares used), the
+       spare check on the final layout, 31 of 31 items (run 028)
+   * - E3
+     - U9 needs a destination clock far slower than its own rate, or a stop
+       that ends just before the push after the release. The plan counted
+       the top-level ring reset cases as its test, but at the legal rates
+       they cannot show a stale shadow.
+     - moderate
+     - The top-level cases are regressions. U9 is shown in the ring's unit
+       bench, with slow, stopped and restarting destinations and the
+       model's trace.
+     - ``make ring-reset-push``: 2196 of 2196 cases on 2.3, 78 failing on
+       2.2's RTL on a late polarity and none on a stale shadow (Z5);
+       ``u9_stopped`` and ``u9_model`` (run 028)
+   * - E4
+     - The planned model property, every shadow equal to ``CONFIG`` while
+       the requester is idle, is broken by any buffer clear in flight, which
+       sets the shadow to its reset value by design.
+     - moderate
+     - The model checks agreement while no clear is in flight, and eventual
+       agreement within a fairness bound after the inputs stop, with two
+       liveness properties (Transmitter Specification, section 16.2).
+     - ``make model``: push 3,016,871 states, bound of 21 rounds, 20 rounds
+       failing (run 028)
+   * - E5
+     - The plan's mask list ended at Metal4, while the change draws Metal5
+       and Via4 at five places over the ring where Metal4 is full, and the
+       sign-off configuration's frozen layers had to name every layer that
+       the change leaves unchanged.
+     - moderate
+     - ``[frozen]`` lists TopVia1, TopMetal1, TopVia2 and TopMetal2 beside
+       the base layers, and the mask list names Metal5 and Via4. The router
+       held to Metal4 rerouted every net with Metal5 wire, and guides on
+       Metal2 and Metal3 alone or the changed nets routed first gave as much
+       Metal5 or more.
+     - Sign-off's frozen check (run 028). With every layer listed it fails
+       on Metal1 to Metal5 and Via1 to Via4 alone, with 5 to 17 changes
+       each
+   * - E6
+     - Beyond the fold, nothing showed that release 2.3 keeps the function
+       of release 2.2 at the top level.
+     - moderate
+     - Release 2.2's testbench runs on the 2.3 RTL in CI and passes only
+       where each run fails with the listed ``ID`` messages (Z3).
+     - ``make bench-2.2`` (24 runs, each failing on the ``ID`` alone, all
+       passing with the ``ID`` set back to 0x05) and its self-test of 8
+       cases (run 028)
+   * - H1
+     - The clock tree check accepted sign-off's extraction from a run that
+       listed the checked DEF's path, so a run that held that path in
+       another role, such as a metal change's frozen start, or with other
+       content, could pass on another layout's extraction.
+     - moderate
+     - The check takes the extraction only from a run whose layout step
+       read a DEF with the checked DEF's sha256 and whose extraction reads
+       that step's database. The reset timing check takes the same test.
+     - ``make clock-tree-selftest`` (5 cases); the reset timing check seen
+       to fail with release 2.2's route DEF as the checked layout (run 028)
+   * - H2
+     - The fold's summary counted only the points with a counterexample on
+       a failing run, so its counts could not be read against a passing run.
+     - minor
+     - A failing run gives every count as a passing one does: points
+       compared, equal, differing, undecided, listed and unlisted.
+     - ``make fold-equivalence-selftest``, 8 cases, each failing case
+       counting its points (run 028)
+   * - H3
+     - The Integration Notes gave the supply from sign-off's power alone,
+       about 12 mW under the SRAMs' accesses at the Liberty's energy.
+     - moderate
+     - The Integration Notes, section 3.1, give the supply budget with the
+       SRAM estimate beside sign-off's figure, 49.6 and 47.2 mW (41.3 and
+       39.4 mA at 1.2 V), marked as an estimate of the SRAM model.
+     - The power budget of run 027; sign-off's power of run 028
+   * - H4
+     - U9 stood open in release 2.2, with a software rule after ring resets.
+     - moderate
+     - Closed by the first part of the fix (Transmitter Specification,
+       section 16.1). The software rule is withdrawn.
+     - ``u9_stopped`` (3,991 runs), ``u9_model``, ``write_between_pushes``
+       (20,572 runs) and ``+strict_slow`` on 2.3, each failing on 2.2's
+       destination (``make ring-unit-2.2``); ``make ring-reset-slow`` in
+       CI; ``make ring-reset-push`` (run 028)
+   * - H5
+     - The outcomes of a combined reset in the band from 100 to 600 ns were
+       stated from release 1.0 on, and no test measured them.
+     - minor
+     - ``+test=reset_overlap`` and ``+test=reset_overlap_sweep`` check them
+       at both grades on the RTL and the netlists, from random start states
+       and at every cycle of a line's handoff and drain. The start bound is
+       missed in ten cases and listed (Z4).
+     - ``make reset-overlap``, 1,612 cases a grade, and its self-test of 5
+       cases; the short form in CI (run 028)
+
+6.2 Models and independent reviews
+----------------------------------
+
+The push model was run on each candidate before the fix was chosen, and again
+on both parts of the fix. The first independent review took the RTL with the
+first part, the derived patch and the constraints, with 3,840 ring resets of
+its own bench, 336 clear and write cases, 400 source resets, the scan modes,
+the skew and hold. The second took the released RTL with both parts, in a
+bench of the whole RTL with 2,010 trials and 10,853 clears on each side,
+which found no push that ended on a stale acknowledge. Their findings are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The clear slip, in release 2.2 and in the first part of the fix
+       alone. A buffer clear that meets a push while the destination's
+       second synchronizer stage still holds the request drops the
+       acknowledge. The ring samples the dip, the destination raises the
+       acknowledge again, and from then on each push ends on the previous
+       push's acknowledge, so a shadow stays stale with no clear in flight.
+       It needs a destination slower than the ring during the slip, or a
+       clock that stops just after it.
+     - moderate
+     - The second part of the fix: the clear no longer drops the
+       acknowledge, which takes the synchronized request on every edge. The
+       clear still resets the shadow, and the ring pushes every field again
+       on ``clear_epoch``.
+     - ``BUG_CLEAR_DROPS_ACK`` of the push model (found); ``clear_slip`` of
+       the ring's unit bench, the model's trace, which passes on 2.3 and
+       fails on 2.2 and on the first part alone (run 028)
+   * - N2
+     - The status snapshot gives one mixed snapshot after a source reset
+       and then exact ones only when the reset spans at least three
+       ``ring_clk`` edges. A ``pix_rst_n`` or ``lnk_rst_n`` of the minimum
+       length (80 ns, 57 to 70 ns) can leave three level changes in the
+       toggle loop, after which the ring copies at points that no longer
+       follow the captures and a second mixed copy comes. A calculation at
+       the domains' own rates, not a model run, kept that state for 100 us
+       in five of eight cases.
+     - moderate
+     - Open, since the fix needs the RTL. Listed as ``model-snapshot``. The
+       Interface Specification, sections 6.4 and 8, states the condition
+       (a source reset over 120 ns).
+     - ``make model``, which counts the snapshot model as a listed miss and
+       fails if it passes; the model with every source reset over three
+       edges passes in 16,308 states (run 028)
+   * - X1
+     - The ring's reset now clears the shadow's load enable
+       (``req_sync & ~ack``) asynchronously, so a ``ring_rst_n`` falling in
+       the load cycle of a push with a new value reaches the shadow's ``D``
+       pins with an arrival spread of 0.704 ns over the 17 link bits and
+       0.245 ns over the 2 pixel bits. The shadow can hold a mix of old and
+       cut bits or a metastable bit until the push after the release lands,
+       the reset's length and about 0.2 us. Nothing times these paths, and
+       RTL simulation cannot show it.
+     - minor
+     - No metal fix is in reach. A respin would reset the shadow with the
+       ring's reset to ``CONFIG``'s reset value, which needs set flops for
+       ``lane_enable``. The Interface Specification, section 8, states the
+       outcome.
+     - None in metal. A gate-level simulation with delays that sweeps the
+       reset across a loading edge would show it
+   * - X2
+     - The constraints cut the removal check of the six moved pins, so the
+       project's reset timing check, which requires recovery and removal on
+       every reset pin that a tree releases, would fail on 2.3.
+     - moderate
+     - Removal stays timed, on the clocks' aligned edges, and only recovery
+       is bounded to one destination period.
+     - The reset timing check: removal 0.108 ns (``pix_clk``) and 0.175 ns
+       (``lnk_clk``) at the new pins, fast corner (run 028)
+   * - X3
+     - The benches and checks still expected release 2.2. The ring's unit
+       bench left the new ``ring_rst_n`` port unconnected, which tied it low
+       and held the shadows, and the top bench, the scan capture check and
+       the model comparison expected ``ID`` 0x5EC00508.
+     - moderate
+     - Every expectation follows release 2.3 (Z1, Z2), and the unit bench
+       takes ``ring_rst_n`` through a reset synchronizer as the top does.
+     - ``make test``, the testbench runs of sign-off, ``make
+       scan-capture`` with 39 of 39 captures (run 028)
+   * - X4
+     - The constraints of the change were not committed with it, and with
+       release 2.2's the new release path was timed as a synchronous
+       ``ring_clk`` to ``lnk_clk`` recovery of 0.372 ns, failing by
+       0.017 ns.
+     - minor
+     - The constraints are committed with the change, and the crossing is
+       listed in the design file as scheme ``other``.
+     - Sign-off's slack and crossing checks (run 028)
+   * - X5
+     - Ring resets at every step of a push, with the destination running,
+       slow, stopped and restarting, pulses down to 5 ns and falls again
+       during the release; clears and writes in every handshake after a
+       release; the domains' own resets during a push; snapshots cut by a
+       source reset; scan shift and capture through the moved pins; the
+       clock pins; hold and the release against the request. No fault
+       beyond X1 to X4, and the same bench found U9 on release 2.2.
+     - none
+     - none
+     - The review's bench (3,840 ring resets, 336 clear and write cases,
+       100 clears with a ring reset); the unit and top-level cases of
+       section 6.3
+   * - Y1
+     - The clear's ``clear_epoch`` pulse lasts at least six ``lnk_clk``
+       periods, 42.86 ns at 2.8 Gb/s and 52.17 ns at 2.3 Gb/s, against the
+       40 ns ``ring_clk`` period, 2.86 ns of margin that no document gave.
+       A ring that misses it pushes nothing after the clear, and with the
+       second part of the fix the shadow then keeps its reset values until
+       the next write or ring reset. With ``ring_clk`` at 50 ns the review's
+       bench saw 1,691 of 1,739 pulses and a stale ``lnk_clk`` shadow.
+     - minor
+     - The Interface Specification, section 7.2, and the Integration Notes,
+       section 5, give the bound on the ``ring_clk`` period. A later RTL
+       can make ``clear_epoch`` a toggle, which the ring's edge detector
+       already takes.
+     - The review's bench at ``ring_clk`` periods of 40, 42, 43.5 and 50 ns
+   * - Y2
+     - The first frame after a combined reset. The clear sets ``mirror``
+       and ``test_pattern`` to 0 in the ``pix_clk`` domain, and a
+       ``pix_sof`` line accepted about 75 ns after ``pix_rst_n`` rises,
+       before the ring's push after the clear lands, is sent without them
+       although ``CONFIG`` holds them set. The review's sweep failed 45 of
+       61 release points on 2.3 and 23 on 2.2. The 22 more come from a
+       second clear that lands just after the first push's load, which 2.2
+       took back by dropping the acknowledge.
+     - moderate
+     - The Interface Specification, section 8, and the Integration Notes,
+       section 7.3, state the outcome with its measured bound. A respin
+       could make ``mirror`` and ``test_pattern`` ``KEEP`` bits, as
+       ``lane_invert`` is.
+     - ``+test=clear_first_frame``, which measures the bound and checks
+       that every later frame follows ``CONFIG`` (run 028)
+   * - Y3
+     - The scan capture check did not look at the push acknowledges. A
+       netlist with ``u_lnk_config.ack``'s ``D`` back on the clear's term,
+       2.2's function, passed 39 of 39.
+     - minor
+     - Capture cases of the acknowledges and the request synchronizers are
+       added, and the Integration Notes, section 10, list the pattern
+       differences of release 2.3.
+     - ``make scan-capture`` on the final netlist and on that planted copy,
+       which must fail
+   * - Y4
+     - The push model still dropped the acknowledge on a clear and was not
+       run by ``make model``, so the second part had no model run.
+     - moderate
+     - The model describes the released RTL, with 2.2's clear as the
+       variant ``BUG_CLEAR_DROPS_ACK`` that must fail, and ``make model``
+       runs it with every planted variant.
+     - ``make model`` (run 028)
+   * - Y5
+     - The documents still described release 2.2: the clear dropping the
+       acknowledge, the ring reset row with U9's hole, ``ID`` version 0x05,
+       and the constraints calling ``clear_epoch`` a toggle.
+     - minor
+     - The documents describe release 2.3, and the constraints call the
+       pulse what it is.
+     - Reading of the documents against the RTL of release 2.3
+   * - Y6
+     - A clear at every step of a push on both destinations, at their own
+       rates, slow and with ``pix_clk`` stopped after the clear; writes at
+       every step; clears inside a ring reset; ``raw10``, ``lane_enable``
+       and ``lane_invert`` at the lanes and the packer after a clear. No
+       push ended on a stale acknowledge, and every shadow came back to
+       ``CONFIG``.
+     - none
+     - none
+     - The review's bench, 2,010 trials with 10,853 clears on each side;
+       the push model with both parts, 3,016,871 states (run 028)
+
+6.3 Tests and listed misses
+---------------------------
+
+The change moved the expectations of several tests, and some runs fail as
+listed. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - ``ID`` reads 0x5EC00608, where the top bench (power-on, the register
+       ring check, the read after a write, the long read frame, capture and
+       the inversion test), the ring's unit bench, the model comparison and
+       the scan capture check expected 0x5EC00508.
+     - minor
+     - Each expects 0x5EC00608, the model comparison 0x5EC00600 with the
+       lane count. This is a change of function, and the old expectation is
+       replaced, not dropped. The configuration case's write soon after a
+       ring release stays as it was.
+     - The testbench runs of sign-off, ``make test`` (the model comparison,
+       5 cases), ``make scan-capture`` (run 028)
+   * - Z2
+     - The ring's unit bench expected a clear that meets a high request to
+       drop the acknowledge.
+     - minor
+     - It expects the acknowledge kept and the field pushed again on
+       ``clear_epoch``. A define builds the bench on release 2.2's
+       destination, where the old behaviour shows.
+     - ``tests/unit/ring_ctrl_tb.sv`` in ``make test``; ``make
+       ring-unit-2.2`` (5 of 5 cases failing there, run 028)
+   * - Z3
+     - Release 2.2's testbench on the 2.3 RTL fails every one of its 24
+       runs on the ``ID``: "ID reads 0x5ec00608, expected 0x5ec00508" in
+       every run, "ID after a write reads ..." and "long read frame did not
+       return ID" in ``+test=modes``, "ID in capture reads ..." in
+       ``+test=scan_capture``. That bench cannot see the handshake change
+       itself, and four planted faults of the destination passed it.
+     - minor
+     - Listed in ``checks/bench_2_2_expected.toml`` with the reason of each
+       entry, every entry required to be seen. The self-test plants a held
+       request synchronizer and a cleared ``lane_invert`` shadow, which it
+       does see.
+     - ``make bench-2.2`` in CI, 24 runs failing as listed; ``make
+       bench-2.2-selftest``, 8 cases (run 028)
+   * - Z4
+     - A line kept through an overlap of 116 to 146 ns, with both resets
+       released within 10 ns of each other, starts up to 164.2 ns after
+       ``lnk_rst_n`` rises at 2.3 Gb/s (7 cases) and 146.6 ns at 2.8 Gb/s
+       (3 cases), over the Integration Notes' 150 and 140 ns. The clear's
+       request is raised 12 to 26 ns after the release, the write side
+       declines it, and the handshake holds the start for its whole length,
+       which is the specification's 150 ns.
+     - minor
+     - Listed as ``reset-overlap-start``. The documents keep their bound
+       until the miss is fixed, and the Integration Notes, section 7.3, give
+       the measured figures.
+     - ``make reset-overlap`` with the listed miss required (run 028); the
+       synthesized netlist case for case
+   * - Z5
+     - On release 2.2's RTL 78 of the 2196 top-level ring reset cases fail,
+       every one with ``lnk_clk`` stopped through the reset after the link
+       acknowledged the cut push. The ring waits for the stale acknowledge
+       to drop, and the lanes keep the cut polarity 344 to 1,154 ns after
+       the release, past the polarity bound. None shows a stale shadow.
+     - moderate
+     - Closed by the first part of the fix. The cases stay as regressions
+       (E3).
+     - ``make ring-reset-push`` on 2.3 (2196 of 2196) and on 2.2's RTL (78
+       failing), run 028
