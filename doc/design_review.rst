@@ -1471,13 +1471,14 @@ given in the following table.
        listed in the design file as scheme ``other``.
      - Sign-off's slack and crossing checks (run 028)
    * - X5
-     - Ring resets at every step of a push, with the destination running,
-       slow, stopped and restarting, pulses down to 5 ns and falls again
-       during the release; clears and writes in every handshake after a
-       release; the domains' own resets during a push; snapshots cut by a
-       source reset; scan shift and capture through the moved pins; the
-       clock pins; hold and the release against the request. No fault
-       beyond X1 to X4, and the same bench found U9 on release 2.2.
+     - Ring resets at every step of a push were worked with the
+       destination running, slow, stopped and restarting, with pulses down
+       to 5 ns and falls again during the release. So were clears and
+       writes in every handshake after a release, the domains' own resets
+       during a push, snapshots cut by a source reset, scan shift and
+       capture through the moved pins, the clock pins, and hold and the
+       release against the request. No fault was found beyond X1 to X4, and
+       the same bench found U9 on release 2.2.
      - none
      - none
      - The review's bench (3,840 ring resets, 336 clear and write cases,
@@ -1540,12 +1541,12 @@ given in the following table.
        pulse what it is.
      - Reading of the documents against the RTL of release 2.3
    * - Y6
-     - A clear at every step of a push on both destinations, at their own
-       rates, slow and with ``pix_clk`` stopped after the clear; writes at
-       every step; clears inside a ring reset; ``raw10``, ``lane_enable``
-       and ``lane_invert`` at the lanes and the packer after a clear. No
-       push ended on a stale acknowledge, and every shadow came back to
-       ``CONFIG``.
+     - A clear was placed at every step of a push on both destinations, at
+       their own rates, slow and with ``pix_clk`` stopped after the clear,
+       with writes at every step and clears inside a ring reset, and
+       ``raw10``, ``lane_enable`` and ``lane_invert`` were followed to the
+       lanes and the packer after each clear. No push ended on a stale
+       acknowledge, and every shadow came back to ``CONFIG``.
      - none
      - none
      - The review's bench, 2,010 trials with 10,853 clears on each side;

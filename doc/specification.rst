@@ -4076,8 +4076,8 @@ following table.
      - >= 0 ns
      - recovery 5.603 ns at the slow corner and removal 0.108 ns at the fast
        corner, at ``u_lnk_config.u_req_sync.stage2`` and
-       ``u_pix_config.u_req_sync.stage2``; ``shift`` setup 34.887 ns into
-       ``shift[9]``, hold 0.186 ns at the fast corner
+       ``u_pix_config.u_req_sync.stage2``, and in ``shift`` 34.887 ns of
+       setup into ``shift[9]`` and 0.186 ns of hold at the fast corner
      - run 028, ``make metal-paths`` on sign-off's extraction
    * - Recovery, slow corner
      - ``lnk_clk`` >= 2.0 ns at 2.8 Gb/s
@@ -4115,27 +4115,27 @@ following table.
      - no stale shadow
      - ``u9_stopped`` 3,991 runs, ``u9_model`` 4 replays,
        ``write_between_pushes`` 20,572 runs, ``clear_slip`` and
-       ``+strict_slow`` pass; each of the five fails on release 2.2's
+       ``+strict_slow`` pass, and each of the five fails on release 2.2's
        destination
      - run 028, ``make test``, ``make ring-reset-slow``, ``make
        ring-unit-2.2``
    * - Ring reset during a push, testbench
      - every case
      - 2196 of 2196 cases at both grades on the RTL and the synthesized
-       netlist; 78 fail on release 2.2's RTL
+       netlist, and 78 failing on release 2.2's RTL
      - run 028, ``make ring-reset-push``
    * - Combined reset overlaps
      - outcomes of section 6.4
      - 1,612 cases a grade, both pointers cleared or neither in every
        handshake, refused lines only within 45 ns of ``pix_rst_n`` rising,
-       566 of 566 offsets; a waiting packet starts up to 164.2 ns (2.3 Gb/s)
+       566 of 566 offsets. A waiting packet starts up to 164.2 ns (2.3 Gb/s)
        and 146.6 ns (2.8 Gb/s) after ``lnk_rst_n``, the listed miss
        ``reset-overlap-start``
      - run 028, ``make reset-overlap``
    * - Release 2.2's testbench
      - fails only as listed
-     - 24 runs, each failing on the ``ID`` alone; all 24 pass with the ``ID``
-       set back to 0x05
+     - 24 runs, each failing on the ``ID`` alone, and all 24 passing with the
+       ``ID`` set back to 0x05
      - run 028, ``make bench-2.2``
    * - Mutant of the fix
      - caught
