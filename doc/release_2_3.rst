@@ -114,8 +114,8 @@ Mutants caught, all / control                 85% / 70%          29 of 30 / 19 o
 ============================================  =================  ===================  ===================
 
 The worst removal is the ring reset's new path into
-``u_pix_config.u_req_sync.stage2``. Every other figure is within a
-femtosecond or a microwatt of release 2.2's.
+``u_pix_config.u_req_sync.stage2``. The other figures of the table are
+release 2.2's within 2 ps and 1 uW.
 
 5 Open items
 ============
