@@ -4038,10 +4038,10 @@ against the main line's RTL passes.
 The results of release 2.3 are collected below, all of run 028 unless another
 source is named. Timing is sign-off's, with extracted parasitics and 5% OCV, on
 the one layout (DEF sha256 ``d41150ba899fe3dc``) at both grades. The worst
-slack of each scene is that of release 2.2 (section 15.5) within 1 fs, with
-0.040 ns of setup at 2.8 Gb/s and 1.546 ns at 2.3 Gb/s at the slow corner and
-0.098 ns of hold at the fast corner. The other figures are given in the
-following table.
+slack of each scene is that of release 2.2 (section 15.5) to the picosecond,
+with 0.040 ns of setup at 2.8 Gb/s and 1.546 ns at 2.3 Gb/s at the slow
+corner and 0.098 ns of hold at the fast corner. The other figures are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
