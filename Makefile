@@ -568,6 +568,8 @@ DESIGN_OPTIONS := --design $(DESIGN_FILE)
 else
 CHECK_BUILD    := $(METAL_BUILD)
 CHECK_CHAINS   := $(BASE_BUILD)/place/scan_chains.rpt
+# the metal change's own extraction of its layout, in place of the trim stage's
+CHECK_SPEF     := $(METAL_BUILD)/eco/$(DESIGN).spef
 CHECK_CONFIG   := signoff/$(DESIGN)-metal-140.toml
 CHECK_TARGETS  := checks/floorplan.toml
 DESIGN_OPTIONS :=
@@ -647,7 +649,8 @@ stop-ordering: $(CHECK_FINAL).gds
 	status=0; \
 	for period in $(foreach grade,$(HANDOFF_GRADES),$(word 1,$(GRADE_$(grade)))); do \
 	    echo "== lnk_clk period $$period ns"; \
-	    LNK_PERIOD=$$period FLOW_BUILD=$(CHECK_BUILD) $(LAYOUT) checks/stop_ordering.tcl || status=1; \
+	    LNK_PERIOD=$$period FLOW_BUILD=$(CHECK_BUILD) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) \
+	        $(LAYOUT) checks/stop_ordering.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -657,7 +660,8 @@ BAD_PIX_PERIOD := $(if $(VARIANT),20.0,14.0)
 
 stop-ordering-selftest: $(CHECK_FINAL).gds
 	@mkdir -p $(CHECK_BUILD)/checks
-	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PIX_PERIOD=$(BAD_PIX_PERIOD) $(LAYOUT) checks/stop_ordering.tcl \
+	@FLOW_BUILD=$(CHECK_BUILD) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_PIX_PERIOD=$(BAD_PIX_PERIOD) \
+	    $(LAYOUT) checks/stop_ordering.tcl \
 	    > $(CHECK_BUILD)/checks/stop_ordering_selftest.log 2>&1; \
 	status=$$?; grep -E '^(pass|FAIL)' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL func_.*pointer settled' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; then \
