@@ -83,19 +83,19 @@ slvsec_tx-metal,bench_restart_cycles,3
 slvsec_tx-metal,bench_stop_ack_cycles,542
 slvsec_tx-metal,bench_stop_ack_idle_cycles,3
 slvsec_tx-metal,bench_stop_drain_cycles,534
-slvsec_tx-metal,cell_area_um2,497499
+slvsec_tx-metal,cell_area_um2,471693
 slvsec_tx-metal,core_area_um2,2.70237e+06
 slvsec_tx-metal,die_area_um2,2.77422e+06
-slvsec_tx-metal,excepted_endpoints,437
-slvsec_tx-metal,exceptions,60
-slvsec_tx-metal,hold_slack_ns,0.032846
+slvsec_tx-metal,excepted_endpoints,441
+slvsec_tx-metal,exceptions,62
+slvsec_tx-metal,hold_slack_ns,0.097541
 slvsec_tx-metal,max_delays_ns,78.1957
 slvsec_tx-metal,period_ns,8.6957
-slvsec_tx-metal,power_mw,40.6683
-slvsec_tx-metal,setup_slack_ns,1.59498
-slvsec_tx-metal,synth_cells,23293
-slvsec_tx-metal,timed_endpoints,17013
-slvsec_tx-metal,wire_length_um,1.78237e+06
+slvsec_tx-metal,power_mw,35.1927
+slvsec_tx-metal,setup_slack_ns,1.54641
+slvsec_tx-metal,synth_cells,19635
+slvsec_tx-metal,timed_endpoints,17139
+slvsec_tx-metal,wire_length_um,1.67716e+06
 slvsec_tx-metal-140,bench_drain_cycles,534
 slvsec_tx-metal-140,bench_invert_cycles,18
 slvsec_tx-metal-140,bench_latency_cycles,9
@@ -103,16 +103,16 @@ slvsec_tx-metal-140,bench_restart_cycles,3
 slvsec_tx-metal-140,bench_stop_ack_cycles,543
 slvsec_tx-metal-140,bench_stop_ack_idle_cycles,3
 slvsec_tx-metal-140,bench_stop_drain_cycles,534
-slvsec_tx-metal-140,cell_area_um2,497499
+slvsec_tx-metal-140,cell_area_um2,471693
 slvsec_tx-metal-140,core_area_um2,2.70237e+06
 slvsec_tx-metal-140,die_area_um2,2.77422e+06
-slvsec_tx-metal-140,excepted_endpoints,437
-slvsec_tx-metal-140,exceptions,60
-slvsec_tx-metal-140,hold_slack_ns,0.032846
+slvsec_tx-metal-140,excepted_endpoints,441
+slvsec_tx-metal-140,exceptions,62
+slvsec_tx-metal-140,hold_slack_ns,0.097541
 slvsec_tx-metal-140,max_delays_ns,76.6428
 slvsec_tx-metal-140,period_ns,7.1428
-slvsec_tx-metal-140,power_mw,42.5325
-slvsec_tx-metal-140,setup_slack_ns,0.088084
-slvsec_tx-metal-140,synth_cells,23293
-slvsec_tx-metal-140,timed_endpoints,17013
-slvsec_tx-metal-140,wire_length_um,1.78237e+06
+slvsec_tx-metal-140,power_mw,36.9218
+slvsec_tx-metal-140,setup_slack_ns,0.039512
+slvsec_tx-metal-140,synth_cells,19635
+slvsec_tx-metal-140,timed_endpoints,17139
+slvsec_tx-metal-140,wire_length_um,1.67716e+06
