@@ -501,10 +501,13 @@ def id_change(netlist, patch, spares, report, old, new):
         register = shift[bit]
         change = f"ID bit {bit} from {before} to {after}"
         room = 2 if after else 1
-        active = [net for net in select if level[net] == 1 and patch.fanout(net) + room <= MAX_FANOUT]
+        active = [net for net in sorted(select) if level[net] == 1 and patch.fanout(net) + room <= MAX_FANOUT]
         if not active:
             raise PatchError(f"ID bit {bit}: no active-high select net with room")
-        net = min(active, key=patch.fanout)
+        # A select net that the change already reads comes first, so that it
+        # touches as few nets as it can; then the least loaded, then by name
+        used = {move["to"] for move in patch.moves}
+        net = min(active, key=lambda name: (name not in used, patch.fanout(name), name))
         data = netlist.pins(register)["D"]
         mux, _, _ = spares.take([("mux2", "S")], patch.places[register])
         tie = netlist.pins(mux)["A1"]
