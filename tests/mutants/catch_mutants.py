@@ -346,7 +346,8 @@ def main():
                 return 1
             mutants.append((os.path.basename(patch), os.path.abspath(patch), test))
 
-    # the RTL as it is, then each mutant
+    # the RTL as it is against every test, then each mutant against the
+    # test that must catch it
     variants = [("RTL as it is", None, None)] + mutants
     jobs = []
     keys = []
@@ -357,6 +358,8 @@ def main():
             print(f"{name}: {patch} does not apply to rtl/\n{failure}\ncatch_mutants: FAIL")
             return 1
         for test, (function, sources_of, paths) in TESTS.items():
+            if patch is not None and test != variants[index][2]:
+                continue
             for path in paths:
                 design = designs[path]
                 grade = os.path.splitext(path)[0]
@@ -377,6 +380,8 @@ def main():
         caught = {}
         for grade, test in pairs:
             runs = [result for key, result in zip(keys, results) if key == (index, grade, test)]
+            if not runs:
+                continue
             broken = [result for result in runs if not result["ran"]]
             failed = [result for result in runs if result["notes"]]
             caught[(grade, test)] = bool(failed) and not broken
