@@ -74,7 +74,7 @@ lanes[$!]=release-1.2
 lanes[$!]=ring-reset
 
 # ----------------------------------------------------------------------------
-# Unit benches, model and flow
+# Unit benches and model, and the flow
 # ----------------------------------------------------------------------------
 
 lefs=(--lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
@@ -101,7 +101,12 @@ placed=build/flow/place/slvsec_tx.def
     step ring-reset-push python3 tests/ring_reset_push.py --offsets 2:4 --seeds 1 --work build/netcheck/ring_reset_push_ci
     step ring-reset-push-bad-input make ring-reset-push-selftest THREADS="$THREADS"
     step mutant-catch make mutant-catch THREADS="$THREADS"
+} &
+lanes[$!]=units
 
+# The flow has a lane of its own, since the unit lane alone takes most of
+# CI's time
+{
     # flow through global placement, with its own checks of constraints, macros and supplies
     step flow make ci-flow THREADS="$THREADS"
     step size python3 checks/size_check.py build/flow/synth/slvsec_tx.v
@@ -119,7 +124,7 @@ placed=build/flow/place/slvsec_tx.def
     step xstate make xstate THREADS="$THREADS"
     step xstate-bad-input make xstate-selftest THREADS="$THREADS"
 } &
-lanes[$!]=units-and-flow
+lanes[$!]=flow
 
 # ----------------------------------------------------------------------------
 # Derivative 1K
