@@ -626,6 +626,7 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory stop-cases || status=1; \
 	$(MAKE) --no-print-directory reset-overlap || status=1; \
 	$(MAKE) --no-print-directory ring-reset-push || status=1; \
+	$(MAKE) --no-print-directory clear-first-frame || status=1; \
 	$(MAKE) --no-print-directory bench-netlists || status=1; \
 	$(if $(VARIANT),,$(MAKE) --no-print-directory mutant-catch || status=1;) \
 	$(MAKE) --no-print-directory stop-ordering || status=1; \
@@ -847,6 +848,25 @@ ring-reset-push-selftest:
 	THREADS=$(THREADS) python3 tests/ring_reset_push.py $(DESIGN_OPTIONS) --self-test --seeds 1 \
 	    --work $(NETCHECK)/ring_reset_push_selftest
 
+# The first frame after a combined reset that clears the buffer, its frame
+# start on each pix_clk edge from 1 to 50 after pix_rst_n rises, at both
+# grades on the RTL with the pixel shadow read by name. The bound run times
+# the shadow's return to CONFIG after many more releases, which gives the
+# bench's bound, and the self-test runs the RTL without the ring's push
+# after a clear, where the check must fail.
+clear-first-frame:
+	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) --work $(NETCHECK)/clear_first_frame
+
+BOUND_SEEDS := 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20
+
+clear-first-frame-bound:
+	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) --seeds $(BOUND_SEEDS) \
+	    --windows 2000 --work $(NETCHECK)/clear_first_frame_bound
+
+clear-first-frame-selftest:
+	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) --self-test --seeds 1 \
+	    --work $(NETCHECK)/clear_first_frame_selftest
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 # The reset overlaps take one sweep on a netlist, which runs about eight
@@ -855,7 +875,7 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	status=0; \
 	for run in $(NETLIST_RUNS); do \
 	    netlist=$${run%%:*}; name=$${run##*:}; \
-	    for test in stop_at_commit reset_order stop_cases reset_overlap ring_reset_push; do \
+	    for test in stop_at_commit reset_order stop_cases reset_overlap ring_reset_push clear_first_frame; do \
 	        extra=; [ $$test = reset_overlap ] && extra="$(OVERLAP_LISTED) --sweep-seeds 1"; \
 	        echo "== $$test on $$netlist"; \
 	        THREADS=$(THREADS) python3 tests/$$test.py $(DESIGN_OPTIONS) --netlist $$netlist \
@@ -883,7 +903,8 @@ mutant-catch:
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
-        reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest
+        reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest \
+        clear-first-frame clear-first-frame-bound clear-first-frame-selftest
 
 .PHONY: test model bench ci
 

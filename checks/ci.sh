@@ -88,6 +88,8 @@ placed=build/flow/place/slvsec_tx.def
     step reset-overlap-bad-input make reset-overlap-selftest THREADS="$THREADS"
     step ring-reset-push python3 tests/ring_reset_push.py --offsets 2:4 --seeds 1 --work build/netcheck/ring_reset_push_ci
     step ring-reset-push-bad-input make ring-reset-push-selftest THREADS="$THREADS"
+    step clear-first-frame make clear-first-frame THREADS="$THREADS"
+    step clear-first-frame-bad-input make clear-first-frame-selftest THREADS="$THREADS"
     step mutant-catch make mutant-catch THREADS="$THREADS"
 
     # flow through global placement, with its own checks of constraints, macros and supplies
