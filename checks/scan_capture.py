@@ -44,8 +44,19 @@ NODE_READ = "u_ring_ctrl.u_node.read_frame"
 NODE_WRITE = "u_ring_ctrl.u_node.write_frame"
 NODE_BYTE = [f"u_ring_ctrl.u_node.in_data_q[{bit}]" for bit in range(8)]
 NODE_SHIFT = [f"u_ring_ctrl.u_node.shift[{bit}]" for bit in range(32)]
-NAMED = (OVERLAP + [CLEAR_REQ, CLEAR_ACK_SYNC, CLEAR_TAKEN, PUSH_REQ_SYNC, PUSH_ACK] + PUSH_DATA
-         + SHADOW_NAMES + NODE_POSITION + [NODE_READ, NODE_WRITE] + NODE_BYTE + NODE_SHIFT)
+
+# Each destination's push handshake from the ring's request to the
+# acknowledge, one stage a capture edge. From release 2.3 the acknowledge
+# takes the synchronized request whatever the clear.
+HANDSHAKES = {
+    "pix": ["u_ring_ctrl.u_pix_push.req", "u_pix_config.u_req_sync.stage1", "u_pix_config.u_req_sync.stage2",
+            "u_pix_config.ack"],
+    "lnk": ["u_ring_ctrl.u_lnk_push.req", "u_lnk_config.u_req_sync.stage1", PUSH_REQ_SYNC, PUSH_ACK],
+}
+HANDSHAKE_NAMES = [name for names in HANDSHAKES.values() for name in names]
+
+NAMED = (OVERLAP + [CLEAR_REQ, CLEAR_ACK_SYNC, CLEAR_TAKEN] + PUSH_DATA + SHADOW_NAMES + HANDSHAKE_NAMES
+         + NODE_POSITION + [NODE_READ, NODE_WRITE] + NODE_BYTE + NODE_SHIFT)
 
 # A clear sets lane_enable to ones and raw10 to zero and leaves lane_invert
 # to the push.
@@ -58,13 +69,23 @@ ADDRESS_BYTE = 1
 ID_ADDRESS = 0x00
 ID_VALUE = 0x5EC00608
 
-# Captures with the buffer clear active and a push loading the shadow, the
-# push data and the shadow's lane_invert bits apart in every lane. The first
-# holds the polarity copies and reads ID at the ring node's address byte,
-# the second loads the copies from the shadow.
+# Captures with the push data and the shadow's lane_invert bits apart in
+# every lane. In the first two the buffer clear is active and a push loads
+# the shadow. The first holds the polarity copies and reads ID at the ring
+# node's address byte, and the second loads the copies from the shadow. The
+# third has the clear active with the link acknowledge still high, and the
+# fourth a load with no clear. Each handshake gives the request, both
+# synchronizer stages and the acknowledge as shifted in, so that every
+# stage takes both values across the four.
 DIRECTED = [
-    {"label": "clear held", "push": 0x55, "invert_load": 0, "read_id": True},
-    {"label": "clear loaded", "push": 0xAA, "invert_load": 1, "read_id": False},
+    {"label": "clear held", "push": 0x55, "invert_load": 0, "read_id": True, "clear": 1,
+     "handshakes": {"pix": (1, 0, 1, 0), "lnk": (0, 0, 1, 0)}},
+    {"label": "clear loaded", "push": 0xAA, "invert_load": 1, "read_id": False, "clear": 1,
+     "handshakes": {"pix": (0, 1, 1, 0), "lnk": (1, 1, 1, 0)}},
+    {"label": "clear acknowledged", "push": 0x0F, "invert_load": 0, "read_id": False, "clear": 1,
+     "handshakes": {"pix": (0, 1, 0, 1), "lnk": (1, 0, 0, 1)}},
+    {"label": "load without clear", "push": 0xF0, "invert_load": 1, "read_id": False, "clear": 0,
+     "handshakes": {"pix": (1, 0, 1, 0), "lnk": (0, 1, 1, 0)}},
 ]
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -671,6 +692,25 @@ def capture(design, lanes, seed, work, timeout, path, preset=None, label=None):
           f"{'pass' if as_expected == SHADOW_BITS else 'FAIL'}")
     results.append(as_expected == SHADOW_BITS)
 
+    # Push handshakes: each stage takes the one before it. The pixel
+    # domain's clear needs its sampled reset, which scan_mode holds off, so
+    # only the link acknowledge meets an active clear in capture.
+    as_expected = 0
+    for domain, names in HANDSHAKES.items():
+        for source, target in zip(names, names[1:]):
+            one, zero = logical("inverted", target), logical("plain", target)
+            if one == zero == str(value[source]):
+                as_expected += 1
+            else:
+                misses.add(named[target])
+                print(f"    miss  {named[target]}  inverted copy {one}, plain copy {zero}, "
+                      f"{source} {value[source]} expected")
+    stages = sum(len(names) - 1 for names in HANDSHAKES.values())
+    print(f"{label}: handshake     {as_expected} of {stages} synchronizer and acknowledge registers take "
+          f"the stage before them (clear {'active' if clear else 'inactive'})  "
+          f"{'pass' if as_expected == stages else 'FAIL'}")
+    results.append(as_expected == stages)
+
     # Polarity copies: loaded from the shadow with invert_load, held otherwise,
     # and never cleared
     invert_load = state[design["invert_load"]]
@@ -805,7 +845,9 @@ def check(path, lane_sets, seed, work, timeout, listed=frozenset()):
 def directed_state(design, case):
     """Preset registers of one directed capture, as the flops hold them"""
     values = {name: 0 for name in OVERLAP}
-    values.update({CLEAR_REQ: 1, CLEAR_ACK_SYNC: 1, CLEAR_TAKEN: 1, PUSH_REQ_SYNC: 1, PUSH_ACK: 0})
+    values.update({CLEAR_REQ: case["clear"], CLEAR_ACK_SYNC: 1, CLEAR_TAKEN: 1})
+    for domain, names in HANDSHAKES.items():
+        values.update(zip(names, case["handshakes"][domain]))
 
     # The enable and raw10 bits stay apart from their clear values, which
     # shows that the clear was active.
@@ -887,6 +929,21 @@ def polarity_gate(netlist, design, lane, bit):
     raise TraceError(f"the XOR {gate} at D of {flop} has no input from its lane's polarity bit")
 
 
+def clear_acknowledge(netlist, design):
+    """The link acknowledge flop and the output of the AND gate that takes
+    its synchronized request with a term of the clear, which was the
+    acknowledge's D in release 2.2"""
+    flop = design["named"][PUSH_ACK]
+    request = netlist.net(flop, "D")
+    clear = {design["named"][name] for name in (CLEAR_REQ, CLEAR_ACK_SYNC, CLEAR_TAKEN)}
+    for gate, pin in netlist.loads.get(request, []):
+        if not netlist.instances[gate][0].startswith("sg13g2_and2_") or pin not in ("A", "B"):
+            continue
+        if clear <= cone_backward(netlist, [netlist.net(gate, "B" if pin == "A" else "A")]):
+            return flop, gate, netlist.net(gate, "X")
+    raise TraceError(f"no AND gate takes {request} with the clear's term")
+
+
 def edit(netlist, instance, pin, net, path, added=""):
     """Copy of the netlist with one pin of an instance moved to net and
     added text put in front of the instance"""
@@ -901,16 +958,41 @@ def edit(netlist, instance, pin, net, path, added=""):
         copy.write(netlist.text[:start] + "\n" + added + edited + netlist.text[end:])
 
 
-def self_test(path, base, lane_sets, seed, work, timeout):
+SELF_TESTS = ["base", "xor", "chain", "link", "cross", "acknowledge"]
+
+
+def self_test(path, base, lane_sets, seed, work, timeout, cases=SELF_TESTS):
     netlist, design = prepare(path)
     os.makedirs(work, exist_ok=True)
     results = []
 
-    # Release 1.2, whose clear sets lane_invert and the polarity copies to
-    # zero and whose ID carries version 0x03
+    if "base" in cases:
+        results.append(base_case(base, lane_sets, seed, work, timeout))
+    if "xor" in cases:
+        results.append(xor_case(netlist, design, lane_sets, seed, work, timeout))
+    if "chain" in cases:
+        results.append(chain_case(netlist, design, lane_sets, seed, work, timeout))
+    if "link" in cases:
+        results.append(link_case(netlist, design, lane_sets, seed, work, timeout))
+    if "cross" in cases:
+        results.append(cross_case(netlist, design, lane_sets, seed, work, timeout))
+    if "acknowledge" in cases:
+        results.append(acknowledge_case(netlist, design, lane_sets, seed, work, timeout))
+
+    for name, expected in results:
+        print(f"self-test: {name}  {'as expected' if expected else 'NOT as expected'}")
+    passed = sum(expected for _, expected in results)
+    print(f"scan_capture self-test: {passed} passed, {len(results) - passed} failed")
+    return 0 if passed == len(results) else 1
+
+
+def base_case(base, lane_sets, seed, work, timeout):
+    """Release 1.2, whose clear sets lane_invert and the polarity copies to
+    zero and drops the link acknowledge, and whose ID carries version 0x03"""
     _, base_design = prepare(base)
     groups = {"shadow lane_invert bits": set(base_design["shadows"].values()),
               "polarity copies": set(base_design["inverts"].values()),
+              "link acknowledge": {base_design["named"][PUSH_ACK]},
               "ID shift bits": {base_design["named"][name] for name in NODE_SHIFT}}
     print(f"self-test: base netlist {base}")
     _, failures, misses = check(base, lane_sets, seed, os.path.join(work, "base"), timeout)
@@ -920,27 +1002,33 @@ def self_test(path, base, lane_sets, seed, work, timeout):
           f"{len(others)} other registers")
     for name in sorted(others)[:20]:
         print(f"    other miss  {name}")
-    results.append(("release 1.2 base", failures > 0 and all(found.values()) and not others))
+    return ("release 1.2 base", failures > 0 and all(found.values()) and not others)
 
-    # XOR with the polarity bit bypassed at one lane word flop
+
+def xor_case(netlist, design, lane_sets, seed, work, timeout):
+    """The XOR with the polarity bit bypassed at one lane word flop"""
     flop, net = bypass_xor(netlist, design, lane_sets[0])
     copy = os.path.join(work, "xor_bypassed.v")
     edit(netlist, flop, "D", net, copy)
     print(f"self-test: {flop} D moved to {net}")
     _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "xor_bypassed"), timeout)
-    results.append(("XOR bypassed", failures > 0 and misses == {flop}))
+    return ("XOR bypassed", failures > 0 and misses == {flop})
 
-    # Chain cut by feeding one flop's scan input from its own output
+
+def chain_case(netlist, design, lane_sets, seed, work, timeout):
+    """A chain cut by feeding one flop's scan input from its own output"""
     flops, _ = design["chains"][CHAINS // 2]
     flop = flops[len(flops) // 2][0]
     copy = os.path.join(work, "chain_cut.v")
     edit(netlist, flop, "SCD", netlist.net(flop, "Q"), copy)
     print(f"self-test: {flop} SCD moved to its own Q")
     _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "chain_cut"), timeout)
-    results.append(("chain cut", failures > 0 and misses == {"trace"}))
+    return ("chain cut", failures > 0 and misses == {"trace"})
 
-    # An inverter in the link into a polarity flop, which the stream must
-    # follow, so this copy has to pass
+
+def link_case(netlist, design, lane_sets, seed, work, timeout):
+    """An inverter in the link into a polarity flop, which the stream must
+    follow, so this copy has to pass"""
     flop = design["inverts"][lane_sets[0][0]]
     source = netlist.net(flop, "SCD")
     added = (f" wire link_inverted;\n sg13g2_inv_1 link_inverter (.A({netlist.spelling(source)}),\n"
@@ -949,11 +1037,13 @@ def self_test(path, base, lane_sets, seed, work, timeout):
     edit(netlist, flop, "SCD", "link_inverted", copy, added)
     print(f"self-test: inverter put into the SCD link of {flop}")
     _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "inverted_link"), timeout)
-    results.append(("inverted link", failures == 0 and not misses))
+    return ("inverted link", failures == 0 and not misses)
 
-    # Lane 0's word bit 0 XORed with lane 3's polarity copy, with an inverter
-    # where the own copy came through one, so the copies differ only where
-    # the two lanes are apart
+
+def cross_case(netlist, design, lane_sets, seed, work, timeout):
+    """Lane 0's word bit 0 XORed with lane 3's polarity copy, with an
+    inverter where the own copy came through one, so the copies differ only
+    where the two lanes are apart"""
     flop, gate, pin, inversions = polarity_gate(netlist, design, 0, 0)
     other = netlist.net(design["inverts"][3], "Q")
     added = ""
@@ -965,13 +1055,18 @@ def self_test(path, base, lane_sets, seed, work, timeout):
     edit(netlist, gate, pin, other, copy, added)
     print(f"self-test: {gate} {pin} at D of {flop} moved to lane 3's polarity copy")
     _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "cross_lane"), timeout)
-    results.append(("cross-lane polarity", failures > 0 and misses == {flop}))
+    return ("cross-lane polarity", failures > 0 and misses == {flop})
 
-    for name, expected in results:
-        print(f"self-test: {name}  {'as expected' if expected else 'NOT as expected'}")
-    passed = sum(expected for _, expected in results)
-    print(f"scan_capture self-test: {passed} passed, {len(results) - passed} failed")
-    return 0 if passed == len(results) else 1
+
+def acknowledge_case(netlist, design, lane_sets, seed, work, timeout):
+    """Release 2.2's acknowledge, which the clear drops: its D moved from
+    the synchronized request to the AND gate with the clear's term"""
+    flop, gate, net = clear_acknowledge(netlist, design)
+    copy = os.path.join(work, "clear_acknowledge.v")
+    edit(netlist, flop, "D", net, copy)
+    print(f"self-test: {flop} D moved to {net}, the output of {gate}")
+    _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "clear_acknowledge"), timeout)
+    return ("2.2 acknowledge", failures > 0 and misses == {flop})
 
 
 def main():
@@ -986,6 +1081,8 @@ def main():
     parser.add_argument("--self-test", action="store_true",
                         help="run on edited copies of the netlist and on the base netlist instead")
     parser.add_argument("--base", help="final netlist of the base release, which the self-test must fail")
+    parser.add_argument("--case", action="append", choices=SELF_TESTS,
+                        help="one self-test case, every one unless given")
     parser.add_argument("--off-chain", help="functional spare flops that a metal change leaves off the chains")
     args = parser.parse_args()
     global MODELS
@@ -998,9 +1095,12 @@ def main():
         if not lanes or lanes[0] < 0 or lanes[-1] >= LANES:
             parser.error(f"lanes {text!r}: give lane numbers from 0 to {LANES - 1}")
         lane_sets.append(lanes)
-    if args.self_test and not args.base:
-        parser.error("the self-test needs the base release's netlist (--base)")
-    for netlist in [args.netlist] + ([args.base] if args.self_test else []):
+    cases = args.case or SELF_TESTS
+    if args.case and not args.self_test:
+        parser.error("--case names a self-test case (--self-test)")
+    if args.self_test and "base" in cases and not args.base:
+        parser.error("the self-test's base case needs the base release's netlist (--base)")
+    for netlist in [args.netlist] + ([args.base] if args.self_test and "base" in cases else []):
         if not os.path.isfile(netlist):
             print(f"scan_capture: missing {netlist}")
             return 1
@@ -1008,7 +1108,7 @@ def main():
     started = time.monotonic()
     if args.self_test:
         try:
-            status = self_test(args.netlist, args.base, lane_sets, args.seed, args.work, args.timeout)
+            status = self_test(args.netlist, args.base, lane_sets, args.seed, args.work, args.timeout, cases)
         except TraceError as error:
             print(f"scan_capture self-test: {error}  FAIL")
             status = 1

@@ -1851,10 +1851,15 @@ table.
        copy with no lane inverted. The sets separate every pair of lanes.
        Exactly the inverted lanes' 20 lane word bits must be complemented,
        every other register must be equal, and each polarity copy must hold,
-       load from the shadow or clear consistently. ``ID`` must read
-       0x5EC00508, and the listed off-chain flops are left out as unscanned
-       registers. A register fed from an SRAM output is left out where the
-       SRAM model leaves it unknown.
+       load from the shadow or clear consistently. Four more captures preset
+       the buffer clear, active in three of them, and both push handshakes.
+       In every capture each request synchronizer stage must take the stage
+       before it and each acknowledge its synchronized request, the link
+       acknowledge also with the clear active, and the link shadow must
+       load, clear or hold as the clear and the handshake give. ``ID`` must
+       read 0x5EC00608, and the listed off-chain flops are left out as
+       unscanned registers. A register fed from an SRAM output is left out
+       where the SRAM model leaves it unknown.
    * - Fold equivalence
      - ``make fold-equivalence``
      - The RTL of release 2.1 against that of release 2.0 at its commit
