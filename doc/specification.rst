@@ -1626,6 +1626,16 @@ plusargs, as listed below.
        spans the write pointer's crossing, the packet and the read
        pointer's return. The other reset falls up to three cycles earlier.
        ``+sweep_part`` and ``+sweep_parts`` share the offsets among runs.
+   * - ``+test=clear_first_frame``
+     - ``CONFIG`` with ``raw10``, ``mirror`` and ``test_pattern`` set, one
+       to three lanes inverted and one lane disabled, then combined resets
+       of 650 to 1250 ns, released up to 40 ns apart in either order. Each
+       is followed by a frame of two lines whose frame start is sampled on
+       one ``pix_clk`` edge from 1 to 50 after ``pix_rst_n`` rises
+       (``+edges``), each edge twice by default (``+repeats``), in random
+       order. ``ring_clk`` pauses for a random time before each case, so
+       that its edges meet ``pix_clk`` at any phase. ``+windows`` adds
+       releases with no frame.
 
 Each reset overlap case checks the outcomes of section 6.4 and of the
 slvsec_tx Integration Notes, section 7.3. The lines waiting when the
@@ -1639,6 +1649,16 @@ restart under 100 ns and within 150 ns of ``lnk_rst_n`` rising otherwise
 case's lines. With ``RTL_CHECKS`` each clear handshake must clear the write
 side and the read side equally, both pointers must read zero after a read
 side clear, and no handshake may start under 100 ns.
+
+Each first frame case must come in ``CONFIG``'s format, lanes and
+polarity, with ``mirror`` and ``test_pattern`` either both ``CONFIG``'s or
+both 0 in every line of the frame, and ``CONFIG``'s where the frame start
+comes more than the bound of the slvsec_tx Interface Specification, section
+7.3, and one ``ring_clk`` period after ``pix_rst_n`` rises. A frame may be
+refused only on the first three edges or within 90 ns of the release. With
+``RTL_CHECKS`` the case reads the pixel shadow at the frame start's load,
+which must match the packets, and times the last ``pix_clk`` edge after the
+release at which the shadow differs from ``CONFIG``.
 
 The receiver model decodes each lane as a receiver would. It checks the 8b/10b
 code and running disparity, finds the start code, header, payload, parity,
@@ -1892,6 +1912,16 @@ table.
        miss ``reset-overlap-start``, which must be seen. The driver reads
        each case again, and ``make reset-overlap-selftest`` runs it on four
        edited copies of the clear logic, each of which must fail.
+   * - First frame after a clear
+     - ``make clear-first-frame``
+     - ``+test=clear_first_frame`` for seeds 1 and 2 on the RTL with
+       ``RTL_CHECKS`` at each grade. Every case passes, some frames carry
+       the reset values at each grade, and the last edge at which the pixel
+       shadow differs from ``CONFIG``, less one ``pix_clk`` period, lies
+       within the bound. ``make clear-first-frame-bound`` takes seeds 1 to
+       20 with 2,000 releases without a frame in each run, which gave the
+       bound, and ``make clear-first-frame-selftest`` runs the RTL without
+       the ring's push after a clear, which must fail.
    * - Bench on the netlists
      - ``make bench-netlists``
      - Both new runs pass on the synthesized netlist and on the final
