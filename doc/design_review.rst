@@ -1512,8 +1512,10 @@ given in the following table.
        section 7.3, state the outcome with its measured bound. A respin
        could make ``mirror`` and ``test_pattern`` ``KEEP`` bits, as
        ``lane_invert`` is.
-     - ``+test=clear_first_frame``, which measures the bound and checks
-       that every later frame follows ``CONFIG`` (run 028)
+     - ``make clear-first-frame-bound`` (the shadow back at ``CONFIG`` by
+       210 ns at 2.3 Gb/s and 250 ns at 2.8 Gb/s, stated as 250 ns) and
+       ``make clear-first-frame``, which checks that every later frame
+       follows ``CONFIG`` (run 028)
    * - Y3
      - The scan capture check did not look at the push acknowledges. A
        netlist with ``u_lnk_config.ack``'s ``D`` back on the clear's term,

@@ -565,11 +565,13 @@ A combined reset that clears the buffer sets ``mirror`` and ``test_pattern``
 to 0 in the ``pix_clk`` domain until the ring's push after the clear has
 landed. A frame whose first ``pix_sof`` line comes in that time is sent
 whole without mirroring or test pattern, although ``CONFIG`` holds them set.
-Every frame whose first ``pix_sof`` line comes later after ``pix_rst_n``
-rises than the bound measured by ``+test=clear_first_frame`` (run 028)
-follows ``CONFIG`` in every field (Interface Specification, section 8). A die
-that sets these fields should hold its first frame start back by that bound
-after such a reset.
+Every frame whose first ``pix_sof`` line comes more than 250 ns after
+``pix_rst_n`` rises follows ``CONFIG`` in every field (Interface
+Specification, section 8). ``make clear-first-frame-bound`` timed the pixel
+shadow back at ``CONFIG`` by 210 ns at 2.3 Gb/s and 250 ns at 2.8 Gb/s
+(run 028), and ``make clear-first-frame`` checks every frame from the bound
+plus one ``ring_clk`` period on. A die that sets these fields should hold
+its first frame start back by 250 ns after such a reset.
 
 A ``ring_rst_n`` returns ``CONFIG`` to its reset value, and the ring pushes
 it to both domains on its first edge after the release, so every inverted

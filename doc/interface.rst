@@ -830,9 +830,9 @@ the table below.
        ``pix_rst_n`` rises, before that push has landed, is sent whole with
        both at 0 while ``CONFIG`` holds them set. A frame never mixes the two
        and never takes another value. Every frame whose first ``pix_sof``
-       line comes later after ``pix_rst_n`` rises than the bound measured by
-       ``+test=clear_first_frame`` (run 028) follows ``CONFIG`` in every
-       field. ``raw10``, ``lane_enable`` and ``lane_invert`` hold
+       line comes more than 250 ns after ``pix_rst_n`` rises follows
+       ``CONFIG`` in every field (the pixel shadow is back at ``CONFIG`` by
+       210 ns at 2.3 Gb/s and 250 ns at 2.8 Gb/s, run 028). ``raw10``, ``lane_enable`` and ``lane_invert`` hold
        ``CONFIG``'s values before the frame's first packet can start, since
        its first line takes 5.12 us to write (design review Y2).
    * - Push in progress across a buffer clear

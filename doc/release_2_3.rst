@@ -134,9 +134,10 @@ release 2.2's within 2 ps and 1 uW.
   combined reset in the band of 100 to 600 ns at 2.3 Gb/s, and 146.6 ns at
   2.8 Gb/s, over the Integration Notes' 150 and 140 ns (listed as
   ``reset-overlap-start``).
-* A ``pix_sof`` line accepted soon after a combined reset, before the ring's
-  push after the clear lands, is sent without ``mirror`` and
-  ``test_pattern`` (Interface Specification, section 8, design review Y2).
+* A ``pix_sof`` line accepted within 250 ns after a combined reset that
+  clears the buffer, before the ring's push after the clear lands, can be
+  sent without ``mirror`` and ``test_pattern`` (Interface Specification,
+  section 8, design review Y2, run 028).
 * The ring sees the clear's ``clear_epoch`` pulse only while the ``ring_clk``
   period stays below six ``lnk_clk`` periods, 42.86 ns at 2.8 Gb/s, against
   the 40 ns of the requirements (design review Y1).

@@ -360,7 +360,8 @@ A second independent review took the released RTL. It found the
 140 MHz (Y1, the bound is now documented), the first frame after a combined
 reset sent without ``mirror`` and ``test_pattern`` (Y2, 45 of 61 release
 points of its sweep on 2.3 against 23 on 2.2, now measured by
-``+test=clear_first_frame`` and documented), the scan capture check blind to
+``make clear-first-frame-bound``, the shadow back at ``CONFIG`` by 210 ns at
+2.3 Gb/s and 250 ns at 2.8 Gb/s, and documented as 250 ns), the scan capture check blind to
 the acknowledges (Y3), the model not yet describing the released RTL (Y4,
 fixed) and documents that still described 2.2 (Y5). It found no stale
 acknowledge in 2,010 trials with 10,853 clears on each side. The findings and
