@@ -511,7 +511,7 @@ release-2.2:
 	$(call release_check,2.2)
 
 handoff-2.2: release-2.2
-	$(RELEASE_BUILD) 2.2 $(RELEASE_2_2) handoff
+	$(RELEASE_BUILD) 2.2 $(RELEASE_2_2) parasitics-140 handoff
 
 release-1k-1.0:
 	$(RELEASE_BUILD) 1K-1.0 $(RELEASE_1K_1_0) 1k-gds
