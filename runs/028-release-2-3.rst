@@ -399,6 +399,21 @@ which the reset check would have failed. The first full sign-off runs failed
 the record check against release 2.1's rows. The first ``make model`` with the
 snapshot model failed on it, and the finding stands as ``model-snapshot``.
 
+A rebuild of the change by ``make`` gave another DEF (sha256 ``e12344bb``):
+the metal patch had picked ``ID``'s select net in the order of a Python set,
+so that bit 9 took a second select net (``_01696_``, 21 nets touched) in one
+run and ``net2781``, as bit 8 does, in another. The patch now prefers a
+select net that the change already reads, then the least loaded, then by
+name, and gives the patch of DEF ``d41150ba`` at every hash seed tried
+(three). The first own checks on the change found the stop ordering check
+reading the trim stage's extraction, which the metal build has none of; it
+now reads the change's own extraction (margin 2.904 ns at 140 MHz, 6.010 ns
+at 115 MHz), and its self-test fails with a 14 ns ``pix_clk`` period. A
+first CI run of the release took 1,374 s under the load of a clean
+``make signoff``, passing 48 of 48: the unit lane had grown to the whole
+wall time, so the flow now runs in a lane of its own and the mutant cases
+run each mutant against its own test alone (62 runs in 130 s).
+
 A ring reset in a push's load cycle can leave a mixed or metastable shadow
 (X1), and no gate-level simulation with delays swept the reset across a
 loading edge. The snapshot after short source resets needs the RTL. A waiting
