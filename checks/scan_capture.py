@@ -1060,13 +1060,26 @@ def cross_case(netlist, design, lane_sets, seed, work, timeout):
 
 def acknowledge_case(netlist, design, lane_sets, seed, work, timeout):
     """Release 2.2's acknowledge, which the clear drops: its D moved from
-    the synchronized request to the AND gate with the clear's term"""
-    flop, gate, net = clear_acknowledge(netlist, design)
+    the synchronized request to the AND gate with the clear's term. A
+    netlist synthesized from release 2.3's RTL has no such gate, and its
+    acknowledge takes the first synchronizer stage instead."""
+    try:
+        flop, gate, net = clear_acknowledge(netlist, design)
+        name = "2.2 acknowledge"
+        text = f"the output of {gate}"
+    except TraceError as error:
+        flop = design["named"][PUSH_ACK]
+        source = netlist.driver.get(netlist.net(flop, "D"))
+        if not source or source[0] == "port" or not netlist.instances[source[0]][0].startswith("sg13g2_sdf"):
+            raise TraceError(f"{error}, and no flop drives D of {flop}") from error
+        net = netlist.net(source[0], "D")
+        name = "acknowledge on the first stage"
+        text = f"D of {source[0]}, the first synchronizer stage ({error})"
     copy = os.path.join(work, "clear_acknowledge.v")
     edit(netlist, flop, "D", net, copy)
-    print(f"self-test: {flop} D moved to {net}, the output of {gate}")
+    print(f"self-test: {flop} D moved to {net}, {text}")
     _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "clear_acknowledge"), timeout)
-    return ("2.2 acknowledge", failures > 0 and misses == {flop})
+    return (name, failures > 0 and misses == {flop})
 
 
 def main():
