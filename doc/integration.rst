@@ -30,7 +30,7 @@ Standard cells              26,433 placed in 2.2 and 2.3 (runs 027 and 028),
 ==========================  ====================================================
 
 Release 2.3 is the layout of release 2.2 changed in metal and vias only, and
-it is judged at 2.3 Gb/s and at 2.8 Gb/s. The outline, pins, supply grid,
+it is signed off at 2.3 Gb/s and at 2.8 Gb/s (run 028). The outline, pins, supply grid,
 clock trees, reset trees and scan chains are those of release 2.2. The ring's
 reset now also clears each destination's push handshake, and a buffer clear
 no longer drops the push's acknowledge, so no reset or clear that meets a

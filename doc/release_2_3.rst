@@ -5,8 +5,8 @@ slvsec_tx Release 2.3 Notes
 1 Release
 =========
 
-Release 2.3 is release 2.2 changed in metal and vias only, judged by sign-off
-at both speed grades on one layout (DEF sha256 ``d41150ba``, run 028). No standard
+Release 2.3 is release 2.2 changed in metal and vias only, signed off at both
+speed grades on one layout (DEF sha256 ``d41150ba``, run 028). No standard
 cell, SRAM, tap or fill cell is added, removed, moved or resized. The change
 closes two faults of the configuration push, one known since release 2.1 and
 one found by the push's protocol model, and ``ID`` reads 0x5EC00608. The

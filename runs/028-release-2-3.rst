@@ -434,16 +434,28 @@ Scan patterns were not generated.
 Sign-off and clean build
 ------------------------
 
-The runs that follow this record must show:
+``signoff run --record`` of both configurations on DEF ``d41150ba`` ended in
+SIGNOFF PASS with 30 checks passed at each grade and wrote release 2.3's rows
+into ``runs/signoff.csv`` in place of release 2.1's under the same names.
+``--release`` then gave SIGNOFF PASS with 31 passed at each grade, the record
+check among them:
 
-* ``signoff run`` of ``signoff/slvsec_tx-metal-140.toml`` and
-  ``signoff/slvsec_tx-metal.toml`` with ``--record`` ending in SIGNOFF PASS at
-  both grades on DEF ``d41150ba``, with release 2.3's rows written in
-  ``runs/signoff.csv`` under those names in place of release 2.1's,
-* the same with ``--release``, SIGNOFF PASS with the record check passing,
-* ``make signoff`` from a clean clone placed beside the project, building
-  release 2.2 from its commit to DEF ``22103ed3``, the change to the same DEF
-  ``d41150ba``, both configurations passing and every own check passing, with
-  exit 0,
-* ``make handoff`` building release 2.3's views from that layout,
-* CI (``.ci/run``) from a fresh clone with an empty HOME passing every step.
+.. code-block:: text
+
+   SIGNOFF PASS slvsec_tx-metal-140: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS slvsec_tx-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+``make signoff`` from a clean clone of commit ``2ce484a`` placed beside the
+project, so that the lock check binds, built release 2.2 from its commit to
+DEF ``22103ed3``, derived the same patch (17 pins moved, 1 disconnected, 20
+nets touched) and built the change to the same DEF ``d41150ba``, and gave
+SIGNOFF PASS with 31 passed at each grade. CLEAN_OWN_CHECKS
+
+``make handoff`` built release 2.3's views from the change's layout, with
+sign-off's extraction of the ``--release`` run at 140 MHz (verdict PASS), and a
+stop and restart run of 48 events in 28,182 ``lnk_clk`` cycles at 140 MHz
+and 23,294 at 115 MHz, passing on the RTL and on the final netlist, and
+``make handoff-2.2`` built release 2.2's views again from its commit after
+sign-off's extraction of its layout. CI (``.ci/run``) from a fresh clone of
+commit ``ef72be5`` with an empty HOME passed 50 of 50 steps in 801 s, beside
+the clean ``make signoff``.

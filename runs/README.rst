@@ -118,7 +118,7 @@ Run 028 is release 2.3, the metal change on the 2.2 layout of run 027, which
 it rebuilds from commit ``ea39ee0`` to the same DEF. It is judged by its own
 configurations, ``signoff/slvsec_tx-metal-140.toml`` and
 ``signoff/slvsec_tx-metal.toml``, whose rows in ``signoff.csv`` held release
-2.1's figures until run 028's runs with ``--record`` write release 2.3's
+2.1's figures until run 028's runs with ``--record`` wrote release 2.3's
 under the same names. Its overflow and router violations are those of its
 incremental route, and its area is 2.2's, since no cell changed. Its first
 row is the rebuild of the eight earlier releases, 1.0 to 2.2 and 1K-1.0, from
