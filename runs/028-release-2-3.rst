@@ -449,7 +449,8 @@ check among them:
 project, so that the lock check binds, built release 2.2 from its commit to
 DEF ``22103ed3``, derived the same patch (17 pins moved, 1 disconnected, 20
 nets touched) and built the change to the same DEF ``d41150ba``, and gave
-SIGNOFF PASS with 31 passed at each grade. CLEAN_OWN_CHECKS
+SIGNOFF PASS with 31 passed at each grade. Its own checks had not ended when
+this paragraph was written.
 
 ``make handoff`` built release 2.3's views from the change's layout, with
 sign-off's extraction of the ``--release`` run at 140 MHz (verdict PASS), and a
