@@ -449,8 +449,12 @@ check among them:
 project, so that the lock check binds, built release 2.2 from its commit to
 DEF ``22103ed3``, derived the same patch (17 pins moved, 1 disconnected, 20
 nets touched) and built the change to the same DEF ``d41150ba``, and gave
-SIGNOFF PASS with 31 passed at each grade. Its own checks had not ended when
-this paragraph was written.
+SIGNOFF PASS with 31 passed at each grade, and every own check passed, the
+reset overlap band with its listed miss alone: exit 0 in 8,562 s (143
+minutes). The own checks of that commit had no first frame case and the
+scan capture check without the acknowledge captures; both were run on the
+same layout in the project (scan capture 59 passed, 0 failed; first frame
+6 passed, 0 failed).
 
 ``make handoff`` built release 2.3's views from the change's layout, with
 sign-off's extraction of the ``--release`` run at 140 MHz (verdict PASS), and a
