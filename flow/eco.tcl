@@ -127,6 +127,17 @@ foreach line [lrange [split [string trim [read [open $reports/capture_clocks.rpt
 if {[llength $capture_groups] > 0} {
     dict set violations capture_clocks "[llength $capture_groups] groups of capture registers early"
 }
+
+# Sizes that the trim round chose for a group's delay buffer, by the
+# group's first register
+set capture_masters {}
+if {[file exists $reports/capture_masters.rpt]} {
+    foreach line [split [string trim [read [open $reports/capture_masters.rpt]]] \n] {
+        if {$line ne ""} {
+            dict set capture_masters [lindex $line 0] [lindex $line 1]
+        }
+    }
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Delay buffers right at a pin, nearest the pin first
@@ -275,8 +286,12 @@ foreach group $capture_groups {
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $names]}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $names]}]
     }
+    set master $capture_clock_buffer
+    if {[dict exists $capture_masters [lindex $names 0]]} {
+        set master [dict get $capture_masters [lindex $names 0]]
+    }
     for {set n 0} {$n < $steps} {incr n} {
-        set buffer [insert_buffer -buffer_cell $capture_clock_buffer -load_pins [lmap name $names {sta::find_pin $name/CLK}] \
+        set buffer [insert_buffer -buffer_cell $master -load_pins [lmap name $names {sta::find_pin $name/CLK}] \
             -location [list $x $y] -buffer_name capture_clock_delay -net_name capture_clock_delay]
         set_dont_touch $buffer
     }

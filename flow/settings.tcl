@@ -202,6 +202,10 @@ set read_step_range    {0.10 0.155}
 # tens of picoseconds apart at an SRAM clock pin
 set sram_clock_fine_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
+# Sizes the buffer of a capture group's own leaf net may take in the trim
+# round, where a delay buffer would pass the ceiling
+set capture_clock_fine_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Limits of every domain at every corner
 set clock_skew_limit     0.6
 set clock_latency_limit  2.7
@@ -243,7 +247,9 @@ set eco_stage [expr {[info exists env(FLOW_ECO_STAGE)] ? $env(FLOW_ECO_STAGE) : 
 # The route stage extracts one set of wires for both corners, and sign-off
 # reads hold at the fast corner on minimum wires, 0.03 to 0.05 ns worse.
 # Hold under 0.05 ns therefore counts as missed on the flow's own wires.
-set eco_setup_margin 0.0
+# Setup keeps 0.045 ns in hand, so that the SRAM read path at 140 MHz
+# holds the 0.040 ns of release 2.3 on sign-off's extraction.
+set eco_setup_margin 0.045
 set eco_hold_margin  0.05
 set eco_rounds       3
 

@@ -87,12 +87,15 @@ proc capture_delay_buffers {net} {
     }
 }
 
-file delete -force $reports/resize.rpt
+file delete -force $reports/resize.rpt $reports/capture_masters.rpt
 
 if {$eco_from eq "route"} {
 
-# Each read clock goes as early as the skew limit allows, the read lead
-# before the latest register, without stepping over it. Capture registers
+# A read clock that leads the latest register by more than the read lead
+# steps later into its window. One that is later stays where it is: the
+# worst slice's read lead is the read lead less the spread of the read
+# clocks, and stepping a late clock to the window's early end only widens
+# that spread. The trim round gives back what it can. Capture registers
 # then follow their SRAM by the capture lead where the skew limit lets
 # them, with delay buffers of about one capture step each on their share
 # of a leaf net.
@@ -114,9 +117,6 @@ foreach inst [$block getInsts] {
         set steps 0
         if {$arrival < $target} {
             set steps [expr {int(ceil(($target - $arrival) / $sram_clock_step))}]
-        } elseif {$arrival > $target + $sram_clock_step} {
-            set available [llength [pin_delay_buffers [$inst findITerm $pin_name]]]
-            set steps [expr {-min($available, int(floor(($arrival - $target) / $sram_clock_step)))}]
         }
         lappend clock_trims [list [$inst getName] $pin_name $arrival $target $steps]
         set key [regexp -inline $sram_key_pattern [$inst getName]]
@@ -223,6 +223,35 @@ dict for {net entry} $groups {
 }
 set read_arrival $read_clock
 
+# A read clock that the route round's steps left later than it needs gives
+# one delay buffer back where it then still arrives after the earliest read
+# clock, so skew holds. The step count there takes the smallest buffer
+# delay, which can overshoot by a step. Its captures gain the buffer's own
+# delay on these wires.
+set trial_margin 0.005
+set given_back {}
+set earliest_read [tcl::mathfunc::min {*}[dict values $read_arrival]]
+dict for {key inst_name} $read_pin {
+    set buffers [pin_delay_buffers [[$block findInst $inst_name] findITerm B_CLK]]
+    if {[llength $buffers] == 0} {
+        continue
+    }
+    set name [[lindex $buffers 0] getName]
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise]
+                     - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set moved [expr {[dict get $read_arrival $key] - $delay}]
+    if {$moved < $earliest_read + $trial_margin} {
+        continue
+    }
+    dict set read_arrival $key $moved
+    dict set given_back $key $delay
+    dict for {net entry} $groups {
+        if {[lindex $entry 0] eq $key} {
+            dict set groups $net [lreplace $entry 2 2 [expr {[lindex $entry 2] + $delay}]]
+        }
+    }
+}
+
 # Worst cases of a group and a read clock after their steps: a group as
 # late and its slack as small as the measured buffer delays allow
 proc group_late {net} {
@@ -276,6 +305,9 @@ for {set round 0} {$round < 4} {incr round} {
     if {$over == 0 && $others <= $ceiling} {
         break
     }
+    if {[dict exists $given_back $earliest]} {
+        break
+    }
     dict incr read_steps $earliest
     set fits 1
     dict for {net entry} $groups {
@@ -290,10 +322,24 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Setup of capture groups under the ceiling. Where the worst-case step
-# would pass the ceiling, a delay buffer is tried in place and judged by
-# the arrival and slack that it gives, with a few picoseconds in hand.
-proc trial_step {net} {
-    global groups capture_clock_buffer
+# would pass the ceiling, a delay buffer of each size is tried in place and
+# judged by the arrival and slack that it gives, with a few picoseconds in
+# hand, and the size that fits with the most setup is kept.
+proc trial_step {net ceiling} {
+    global capture_clock_buffer capture_clock_fine_cells trial_margin
+    set best ""
+    foreach master [lsort -unique [concat [list $capture_clock_buffer] $capture_clock_fine_cells]] {
+        lassign [trial_buffer $net $master] late slack
+        if {$best eq "" || ($late <= $ceiling - $trial_margin
+                && ([lindex $best 1] > $ceiling - $trial_margin || $slack > [lindex $best 2]))} {
+            set best [list $master $late $slack]
+        }
+    }
+    return $best
+}
+
+proc trial_buffer {net master} {
+    global groups
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set names [lindex [dict get $groups $net] 3]
@@ -304,7 +350,7 @@ proc trial_step {net} {
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $names]}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $names]}]
     }
-    set buffer [insert_buffer -buffer_cell $capture_clock_buffer -load_pins [lmap name $names {sta::find_pin $name/CLK}] \
+    set buffer [insert_buffer -buffer_cell $master -load_pins [lmap name $names {sta::find_pin $name/CLK}] \
         -location [list $x $y] -buffer_name capture_clock_trial -net_name capture_clock_trial]
     set late ""
     set slack ""
@@ -333,7 +379,7 @@ proc trial_step {net} {
 
 # A group that the ceiling stops raises it, where it can, by stepping the
 # earliest read clock later within that slice's own captures' setup
-set trial_margin 0.005
+set step_masters {}
 for {set round 0} {$round < 4} {incr round} {
     lassign [read_ceiling] earliest ceiling
     set stopped {}
@@ -347,15 +393,21 @@ for {set round 0} {$round < 4} {incr round} {
         }
         dict incr steps $net -1
         if {[dict get $steps $net] == 0 && [dict get $read_steps [lindex $entry 0]] == 0} {
-            lassign [trial_step $net] late slack
+            lassign [trial_step $net $ceiling] master late slack
             if {$late <= $ceiling - $trial_margin && $slack >= $eco_setup_margin + $trial_margin} {
                 dict incr steps $net
+                if {$master ne $capture_clock_buffer} {
+                    dict set step_masters $net $master
+                }
                 continue
             }
         }
         lappend stopped $net
     }
     if {[llength $stopped] == 0} {
+        break
+    }
+    if {[dict exists $given_back $earliest]} {
         break
     }
     dict incr read_steps $earliest
@@ -370,16 +422,63 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
+# Fine trim of a group that the ceiling stops: the buffer that drives its
+# leaf net takes the size that leaves the group the most setup within the
+# ceiling, where that net clocks the group's registers alone. A step of
+# sizes is a few tens of picoseconds where a delay buffer is 0.10 ns.
+set resizes {}
+set sized {}
 foreach net $stopped {
-    dict set unresolved $net [format "%.3f ns, slack %.3f ns, setup" [group_late $net] [group_slack $net]]
+    lassign [dict get $groups $net] key latest worst names
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr sinks
+        }
+    }
+    if {$driver eq "" || $sinks != [llength $names] || [dict get $steps $net] != 0
+            || [[$driver getMaster] getName] ni $capture_clock_fine_cells} {
+        dict set unresolved $net [format "%.3f ns, slack %.3f ns, setup" [group_late $net] [group_slack $net]]
+        continue
+    }
+    set original [[$driver getMaster] getName]
+    set best [list $original $worst]
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    foreach master $capture_clock_fine_cells {
+        replace_cell [$driver getName] $master
+        set late ""
+        set slack ""
+        foreach name $names {
+            set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+            set pin_slack [get_property [get_pins $name/D] slack_max]
+            set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+            set slack [expr {$slack eq "" ? $pin_slack : min($slack, $pin_slack)}]
+        }
+        if {$late <= $ceiling - $trial_margin && $slack > [lindex $best 1]} {
+            set best [list $master $slack]
+        }
+    }
+    replace_cell [$driver getName] $original
+    $driver setDoNotTouch $held
+    if {[lindex $best 0] ne $original} {
+        lappend resizes [list [$driver getName] {*}$best]
+        dict set sized $net [lindex $best 1]
+    }
+    if {[lindex $best 1] < $eco_setup_margin} {
+        dict set unresolved $net [format "%.3f ns, slack %.3f ns, setup, sized %s" [group_late $net] \
+            [lindex $best 1] [lindex $best 0]]
+    }
 }
 
 # Fine trim: where a slice still misses setup with no step planned, its
 # read clock's own delay buffer takes the size that leaves its captures
 # the most setup within the ceiling, judged on the routed wires
-set resizes {}
 dict for {key inst_name} $read_pin {
-    set planned [dict get $read_steps $key]
+    set planned [expr {[dict get $read_steps $key] != 0 || [dict exists $given_back $key]}]
     set worst ""
     dict for {net entry} $groups {
         if {[lindex $entry 0] ne $key} {
@@ -445,10 +544,11 @@ set trim_file [open $reports/sram_clocks.rpt w]
 puts $trim_file [format "band end %.3f ns, others %.3f ns, read lead %.3f ns, trim round" $band_end $others $sram_read_lead]
 puts $trim_file [format "%-40s %6s %6s  %s" pin routed target steps]
 dict for {key inst_name} $read_pin {
-    set routed [dict get $read_arrival $key]
-    set moved [expr {$routed + [dict get $read_steps $key] * [lindex $read_step_range 0]}]
-    lappend clock_trims [list $inst_name B_CLK [dict get $read_steps $key]]
-    puts $trim_file [format "%-40s %6.3f %6.3f  %+d" $inst_name/B_CLK $routed $moved [dict get $read_steps $key]]
+    set routed [dict get $read_clock $key]
+    set moved [expr {[dict get $read_arrival $key] + [dict get $read_steps $key] * [lindex $read_step_range 0]}]
+    set count [expr {[dict get $read_steps $key] - [dict exists $given_back $key]}]
+    lappend clock_trims [list $inst_name B_CLK $count]
+    puts $trim_file [format "%-40s %6.3f %6.3f  %+d" $inst_name/B_CLK $routed $moved $count]
 }
 dict for {net text} $unresolved {
     puts $trim_file "over the ceiling: [$net getName] at $text"
@@ -466,6 +566,16 @@ dict for {net entry} $groups {
 set groups $kept
 
 }
+
+set master_file [open $reports/capture_masters.rpt w]
+if {[info exists step_masters]} {
+    dict for {net master} $step_masters {
+        if {[dict exists $groups $net]} {
+            puts $master_file "[lindex [dict get $groups $net] 1 0] $master"
+        }
+    }
+}
+close $master_file
 
 set capture_file [open $reports/capture_clocks.rpt w]
 puts $capture_file [format "capture lead %.2f ns, step %.2f ns, ceiling %.3f ns" $capture_lead $capture_clock_step $ceiling]
