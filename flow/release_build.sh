@@ -17,13 +17,14 @@
 #   eco-parasitics
 #                the sign-off command's extraction of the ECO's layout
 #                alone, which the 1.1 hand-off takes
-#   metal        make metal, the metal change of 1.3 or 2.1, which builds
-#                its 1.2 or 2.0 base in a worktree of its own inside this one
+#   metal        make metal, the metal change of 1.3, 2.1 or 2.3, which
+#                builds its 1.2, 2.0 or 2.2 base in a worktree of its own
+#                inside this one
 #   metal-parasitics
 #                the sign-off command's extraction of the metal change's
 #                layout alone, which the 1.3 hand-off takes
 #   metal-parasitics-140
-#                the same at 140 MHz, which the 2.1 hand-off takes
+#                the same at 140 MHz, which the 2.1 and 2.3 hand-offs take
 #   handoff      make handoff at that commit
 #   handoff-1.0  make handoff-1.0 at that commit
 #   1k-gds       make 1k-gds, derivative 1K's layout in build/flow-1k
