@@ -40,7 +40,7 @@ DESIGN  := slvsec_tx
 SDC     := constraints/func.sdc
 SHIFT   := constraints/shift.sdc
 
-# The layout flow builds release 2.2's RTL, or with VARIANT=1k derivative
+# The layout flow builds this checkout's RTL, or with VARIANT=1k derivative
 # 1K's, each from its design file into a build folder of its own, with the
 # netlist checks' work folders beside it
 VARIANT ?=
@@ -79,15 +79,9 @@ EXTRACTION_CONFIG := signoff/$(DESIGN)$(if $(VARIANT),-$(VARIANT),-140).toml
 .PHONY: all synth floorplan place cts grt route eco trim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-# The released layout: release 2.3, the metal change of eco/metal.mk on
-# the 2.2 layout, signed off at both speed grades. The flow's own layout of
-# this checkout's RTL (make gds) is built for derivative 1K and as far as
-# CI takes it; with VARIANT=1k, all is derivative 1K's layout.
-ifeq ($(VARIANT),1k)
+# The flow's layout of this checkout's RTL with its pictures: release 2.4
+# at both speed grades, or with VARIANT=1k derivative 1K's layout
 all: gds picture route-picture spare-picture
-else
-all: metal
-endif
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -253,7 +247,7 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of release 2.2's final layout for the die, each file listed in the
+# Views of the flow's final layout for the die, each file listed in the
 # summary with its size and the command that made it. Timing reports and
 # constraints come for both speed grades.
 # Derivative 1K's views come from its own layout at its one grade.
@@ -265,10 +259,10 @@ HANDOFF_CONFIG  := $(DESIGN)-1k
 HANDOFF_COMMAND := make handoff-1k
 HANDOFF_GRADES  := 115
 else
-RELEASE         := 2.3
-HANDOFF_BUILD   := build/metal
+RELEASE         := 2.4
+HANDOFF_BUILD   := build/flow
 HANDOFF_DESIGN  := design.json
-HANDOFF_CONFIG  := $(DESIGN)-metal-140
+HANDOFF_CONFIG  := $(DESIGN)-140
 HANDOFF_COMMAND := make handoff
 HANDOFF_GRADES  := 140 115
 endif
@@ -553,12 +547,6 @@ pin-reference: release-1.0
         release-table pin-reference
 
 # ----------------------------------------------------------------------
-# Release 2.3, the metal change on the 2.2 layout
-# ----------------------------------------------------------------------
-
-include eco/metal.mk
-
-# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -567,23 +555,17 @@ include eco/metal.mk
 # open supply pin.
 ci-flow: place picture
 
-# The own checks judge the released layout, that of release 2.3, with
-# sign-off's extraction and cell powers of its 140 MHz configuration. Its
-# scan chains are those that the 2.2 base stitched. With VARIANT=1k they
-# judge derivative 1K's own layout, whose chains its placement stitched, at
+# The own checks judge the flow's final layout, with sign-off's extraction
+# and cell powers of its 140 MHz configuration and the scan chains that its
+# placement stitched. With VARIANT=1k they judge derivative 1K's layout at
 # its one grade.
-ifeq ($(VARIANT),1k)
 CHECK_BUILD    := $(BUILD)
 CHECK_CHAINS   := $(BUILD)/place/scan_chains.rpt
 CHECK_CONFIG   := $(EXTRACTION_CONFIG)
+ifeq ($(VARIANT),1k)
 CHECK_TARGETS  := checks/floorplan-1k.toml
 DESIGN_OPTIONS := --design $(DESIGN_FILE)
 else
-CHECK_BUILD    := $(METAL_BUILD)
-CHECK_CHAINS   := $(BASE_BUILD)/place/scan_chains.rpt
-# the metal change's own extraction of its layout, in place of the trim stage's
-CHECK_SPEF     := $(METAL_BUILD)/eco/$(DESIGN).spef
-CHECK_CONFIG   := signoff/$(DESIGN)-metal-140.toml
 CHECK_TARGETS  := checks/floorplan.toml
 DESIGN_OPTIONS :=
 endif
@@ -608,12 +590,12 @@ clock-tree-selftest: $(CHECK_FINAL).gds
 
 .PHONY: clock-tree-selftest
 
-# The sign-off command on release 2.3 at both grades, one run after the
-# other, then the project's own checks of what it does not measure. Every
-# part runs, and any failure fails the target.
-SIGNOFF_RUNS := $(DESIGN)-metal-140 $(DESIGN)-metal
+# The sign-off command on the flow's layout at both grades, one run after
+# the other, then the project's own checks of what it does not measure.
+# Every part runs, and any failure fails the target.
+SIGNOFF_RUNS := $(DESIGN)-140 $(DESIGN)
 
-signoff: metal synth
+signoff: gds
 	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_RUNS:%=signoff-run-%) own-checks
 
 $(SIGNOFF_RUNS:%=signoff-run-%): signoff-run-%:
