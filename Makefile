@@ -639,13 +639,14 @@ own-checks-1k:
 .PHONY: own-checks-1k
 
 # The write pointer settled at its first stage before the clock stop
-# acknowledge reads it, by the final layout's delays at both grades, and
-# the same check failing with the pix_clk period stretched
+# acknowledge reads it, by the final layout's delays on sign-off's
+# extraction at both grades, and the same check failing with the pix_clk
+# period stretched or with an extraction of another layout
 stop-ordering: $(CHECK_FINAL).gds
 	status=0; \
 	for period in $(foreach grade,$(HANDOFF_GRADES),$(word 1,$(GRADE_$(grade)))); do \
 	    echo "== lnk_clk period $$period ns"; \
-	    LNK_PERIOD=$$period FLOW_BUILD=$(CHECK_BUILD) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) \
+	    LNK_PERIOD=$$period FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	        $(LAYOUT) checks/stop_ordering.tcl || status=1; \
 	done; \
 	exit $$status
@@ -654,16 +655,29 @@ stop-ordering: $(CHECK_FINAL).gds
 # derivative 1K's 115 MHz alone 20 ns
 BAD_PIX_PERIOD := $(if $(VARIANT),20.0,14.0)
 
+# The other layout is the checked DEF with one comment line more, whose
+# sha256 the sign-off run does not list as its layout
+STOP_SELFTEST := $(CHECK_BUILD)/checks/stop_ordering_selftest
+
 stop-ordering-selftest: $(CHECK_FINAL).gds
-	@mkdir -p $(CHECK_BUILD)/checks
-	@FLOW_BUILD=$(CHECK_BUILD) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_PIX_PERIOD=$(BAD_PIX_PERIOD) \
-	    $(LAYOUT) checks/stop_ordering.tcl \
-	    > $(CHECK_BUILD)/checks/stop_ordering_selftest.log 2>&1; \
-	status=$$?; grep -E '^(pass|FAIL)' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL func_.*pointer settled' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; then \
+	@mkdir -p $(STOP_SELFTEST)
+	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_PIX_PERIOD=$(BAD_PIX_PERIOD) \
+	    $(LAYOUT) checks/stop_ordering.tcl > $(STOP_SELFTEST)/period.log 2>&1; \
+	status=$$?; grep -E '^(layout|pass|FAIL)' $(STOP_SELFTEST)/period.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL func_.*pointer settled' $(STOP_SELFTEST)/period.log; then \
 	    echo "stop ordering self-test: PASS, the check fails with a $(BAD_PIX_PERIOD) ns pix_clk period"; \
 	else \
 	    echo "stop ordering self-test: FAIL, the check did not fail on the ordering"; exit 1; \
+	fi
+	@{ echo '# other layout'; cat $(CHECK_FINAL).def; } > $(STOP_SELFTEST)/$(DESIGN).def
+	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_DEF=$(STOP_SELFTEST)/$(DESIGN).def \
+	    $(LAYOUT) checks/stop_ordering.tcl > $(STOP_SELFTEST)/layout.log 2>&1; \
+	status=$$?; grep -E '^(layout|pass|FAIL)' $(STOP_SELFTEST)/layout.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL layout: .*not the checked DEF' $(STOP_SELFTEST)/layout.log \
+	        && ! grep -q '^pass' $(STOP_SELFTEST)/layout.log; then \
+	    echo "stop ordering self-test: PASS, the check refuses an extraction of another layout"; \
+	else \
+	    echo "stop ordering self-test: FAIL, the check took an extraction of another layout"; exit 1; \
 	fi
 
 # Static drop with every supply strap fed at its two ends only, from the

@@ -4,8 +4,8 @@
 
 source flow/settings.tcl
 
-set layout [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$build/final/$design.def"}]
-set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/trim/$design.spef"}]
+set layout     [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$build/final/$design.def"}]
+set parasitics [expr {[info exists env(CHECK_PARASITICS)] ? $env(CHECK_PARASITICS) : ""}]
 
 # The pix_clk period between the writing level's fall and the pointer's
 # move; a longer one is the check's own bad input
@@ -21,6 +21,23 @@ set margin 0.2
 # Pin properties hold the worst over all scenes of a session, so one
 # scene is loaded at a time and this script runs itself once per scene.
 if {![info exists env(CHECK_SCENE)]} {
+    # Sign-off's extraction alone is read, which times long clock wires up
+    # to 0.05 ns slower than the flow's. The run that left it must have
+    # extracted this layout, as the clock tree check requires.
+    if {$parasitics eq ""} {
+        puts "FAIL layout: no sign-off extraction given (CHECK_PARASITICS)"
+        puts "0 passed, 1 failed"
+        exit 1
+    }
+    set run [file dirname $parasitics]
+    if {[catch {exec python3 checks/extracted_layout.py --run $run --def $layout 2>@1} judged]} {
+        regsub {\nchild process exited abnormally$} $judged {} judged
+        puts "FAIL layout: $judged"
+        puts "0 passed, 1 failed"
+        exit 1
+    }
+    puts "layout: $judged"
+
     set passed 0
     set failed 0
     foreach scene {func_slow func_fast} {
@@ -70,6 +87,8 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
+set spef $parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+puts "wires from $spef"
 if {![file exists $spef]} {
     result 0 "extracted wires in $spef"
     puts "$passed passed, $failed failed"
