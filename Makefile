@@ -790,15 +790,27 @@ bench-rtl-checks-selftest:
 bench-baseline:
 	THREADS=$(THREADS) python3 checks/bench_baseline.py --commit $(RELEASE_1_2) --work $(NETCHECK)/bench_baseline
 
-# Release 2.2's bench from its commit on this RTL at both grades, which
-# passes but for the faults that checks/bench_2_2_expected.toml lists with
-# their reasons. The self-test also runs it on edited copies of the RTL.
+# Release 2.3's bench, as its run record's commit holds it, on this RTL at
+# both grades, which passes but for the faults that
+# checks/bench_2_3_expected.toml lists with their reasons, and release
+# 2.2's bench from its own commit against its table. Each self-test also
+# runs the bench on edited copies of the RTL, the release's own ID among
+# them.
+RELEASE_2_3_BENCH := 90ec8e4
+
+BENCH_RELEASE = THREADS=$(THREADS) python3 checks/bench_release.py --release $(1) --commit $(2)
+
+bench-2.3:
+	$(call BENCH_RELEASE,2.3,$(RELEASE_2_3_BENCH)) --work $(NETCHECK)/bench_2_3
+
+bench-2.3-selftest:
+	$(call BENCH_RELEASE,2.3,$(RELEASE_2_3_BENCH)) --self-test --work $(NETCHECK)/bench_2_3_selftest
+
 bench-2.2:
-	THREADS=$(THREADS) python3 checks/bench_2_2.py --commit $(RELEASE_2_2) --work $(NETCHECK)/bench_2_2
+	$(call BENCH_RELEASE,2.2,$(RELEASE_2_2)) --work $(NETCHECK)/bench_2_2
 
 bench-2.2-selftest:
-	THREADS=$(THREADS) python3 checks/bench_2_2.py --commit $(RELEASE_2_2) --self-test \
-	    --work $(NETCHECK)/bench_2_2_selftest
+	$(call BENCH_RELEASE,2.2,$(RELEASE_2_2)) --self-test --work $(NETCHECK)/bench_2_2_selftest
 
 # Sign-off's surviving mutant 8 (access_valid never reset) proved to change
 # no output in functional mode, and mutants 26 and 95 of the 2.2 draw
@@ -920,7 +932,8 @@ ring-unit-2.2:
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
-.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest bench-2.3 \
+        bench-2.3-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 \
         clear-first-frame clear-first-frame-bound clear-first-frame-selftest

@@ -90,8 +90,8 @@ placed=build/flow/place/slvsec_tx.def
     step bench-rtl-checks python3 checks/bench_rtl_checks.py --work build/netcheck/bench_rtl_checks
     step bench-rtl-checks-bad-input python3 checks/bench_rtl_checks.py --self-test --work build/netcheck/bench_rtl_checks_selftest
     step bench-baseline make bench-baseline THREADS="$THREADS"
-    step bench-2.2 make bench-2.2 THREADS="$THREADS"
-    step bench-2.2-bad-input make bench-2.2-selftest THREADS="$THREADS"
+    step bench-2.3 make bench-2.3 THREADS="$THREADS"
+    step bench-2.3-bad-input make bench-2.3-selftest THREADS="$THREADS"
     step mutant-proof make mutant-proof
     step stop-at-commit make stop-at-commit THREADS="$THREADS"
     step reset-order make reset-order THREADS="$THREADS"

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# bench_2_2.py    Release 2.2 bench on this checkout's RTL
+# bench_release.py    A release's bench on this checkout's RTL
 # ----------------------------------------------------------------------
 
 import argparse
@@ -30,7 +30,7 @@ class TableError(Exception):
 
 
 # ----------------------------------------------------------------------
-# Release 2.2's bench from its commit
+# The release's bench from its commit
 # ----------------------------------------------------------------------
 
 def git(*words):
@@ -254,17 +254,16 @@ def counts(rows):
 # Self-test
 # ----------------------------------------------------------------------
 
-ID_FIELD = "{16'h5EC0, 8'h06, 8'(LANES)}"
+ID_FILE = "rtl/ring_regs.sv"
+ID_LINE = re.compile(r"^\s*localparam logic \[31:0\] ID_VALUE\s*= (.*);", re.M)
 SHADOW_KEEP = ".KEEP        ({{LANES{1'b1}}, {LANES{1'b0}}, 1'b0})"
 REQUEST_RESET = ".rst_n (ring_rst_n),"
 
 # name, edits (file, old, new), the check's fault that must show, and
-# whether that is its only fault. With release 2.2's ID every run must be
-# clean and every entry stale, which shows that the ID alone explains the
+# whether that is its only fault. With the release's own ID every run must
+# be clean and every entry stale, which shows that the ID alone explains the
 # listed failures.
 PROBES = [
-    ("ID of release 2.2", [("rtl/ring_regs.sv", ID_FIELD, "{16'h5EC0, 8'h05, 8'(LANES)}")],
-     r"entry \d+ not seen: .*", True),
     ("clear resets the lane_invert shadow", [("rtl/slvsec_tx.sv", SHADOW_KEEP, ".KEEP        ('0)")],
      r"unexpected failure: polarity of lanes [01]+ not kept through a buffer clear .*", False),
     ("request synchronizer held in reset", [("rtl/cfg_push_rx.sv", REQUEST_RESET, ".rst_n (1'b0),")],
@@ -281,9 +280,27 @@ def show_case(name, tally, faults, ok):
         print(f"    and {len(faults) - 4} more")
 
 
-def self_test(design, bench_root, bench, runs, entries, work, timeout, threads):
+def id_value(text, where):
+    values = ID_LINE.findall(text)
+    if len(values) != 1:
+        raise EditError(f"{len(values)} ID_VALUE lines in {where}")
+    return values[0]
+
+
+def id_probe(release, commit):
+    """The RTL with the release's ID in place of its own"""
+    with open(os.path.join(ROOT, ID_FILE)) as source:
+        own = id_value(source.read(), ID_FILE)
+    theirs = id_value(git("show", f"{commit}:{ID_FILE}"), f"{ID_FILE} of {commit}")
+    if own == theirs:
+        raise EditError(f"this RTL's ID is release {release}'s, {own}")
+    return (f"ID of release {release}", [(ID_FILE, own, theirs)], r"entry \d+ not seen: .*", True)
+
+
+def self_test(release, commit, design, bench_root, bench, runs, entries, work, timeout, threads):
     """The table must pass on this RTL, and fail with any entry dropped and
     on each edited copy of the RTL"""
+    probes = [id_probe(release, commit)] + PROBES
     outcomes = []
     results = run_all(design, ROOT, bench_root, bench, runs, os.path.join(work, "rtl"), timeout, threads)
     rows, _, faults = judge(results, entries)
@@ -297,7 +314,7 @@ def self_test(design, bench_root, bench, runs, entries, work, timeout, threads):
         show_case(f"this RTL, entry {entry['number']} dropped", counts(rows), faults, outcomes[-1])
 
     # edited copies of the RTL
-    for index, (name, edits, fault, alone) in enumerate(PROBES):
+    for index, (name, edits, fault, alone) in enumerate(probes):
         folder = os.path.join(work, f"probe_{index}")
         rtl_copy(design, ROOT, os.path.join(folder, "src"), edits)
         results = run_all(design, os.path.join(folder, "src"), bench_root, bench, runs, folder, timeout, threads)
@@ -310,7 +327,7 @@ def self_test(design, bench_root, bench, runs, entries, work, timeout, threads):
         show_case(name, counts(rows), faults, ok)
 
     good = sum(outcomes)
-    print(f"bench_2_2 self-test: {good} passed, {len(outcomes) - good} failed")
+    print(f"bench_release self-test: {good} passed, {len(outcomes) - good} failed")
     return 0 if good == len(outcomes) else 1
 
 
@@ -320,38 +337,43 @@ def self_test(design, bench_root, bench, runs, entries, work, timeout, threads):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--release", required=True, help="release whose bench runs, such as 2.3")
+    parser.add_argument("--commit", required=True, help="commit that holds the release's bench")
     parser.add_argument("--design", default="design.json", help="design file of this checkout's RTL")
-    parser.add_argument("--commit", required=True, help="commit of release 2.2")
-    parser.add_argument("--expected", default="checks/bench_2_2_expected.toml")
-    parser.add_argument("--work", default="build/netcheck/bench_2_2")
+    parser.add_argument("--expected", help="table of expected failures, checks/bench_2_3_expected.toml for 2.3")
+    parser.add_argument("--work", help="work folder, build/netcheck/bench_2_3 for 2.3")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--self-test", action="store_true", help="run on edited copies of the RTL too")
     args = parser.parse_args()
 
+    stem = args.release.replace(".", "_").replace("-", "_")
+    expected = args.expected or f"checks/bench_{stem}_expected.toml"
     threads = int(os.environ.get("THREADS", "4"))
-    work = os.path.abspath(args.work)
-    bench_root = os.path.join(work, "bench_2.2")
+    work = os.path.abspath(args.work or f"build/netcheck/bench_{stem}")
+    bench_root = os.path.join(work, f"bench_{args.release}")
+    label = f"bench_release {args.release}"
     started = time.monotonic()
     try:
         with open(os.path.join(ROOT, args.design)) as handle:
             design = json.load(handle)
         bench, runs = release_bench(args.commit, bench_root)
-        entries = load_table(os.path.join(ROOT, args.expected), runs)
+        entries = load_table(os.path.join(ROOT, expected), runs)
         if args.self_test:
-            status = self_test(design, bench_root, bench, runs, entries, work, args.timeout, threads)
-            print(f"bench_2_2 self-test: {time.monotonic() - started:.1f} s, {threads} threads")
+            status = self_test(args.release, args.commit, design, bench_root, bench, runs, entries, work,
+                               args.timeout, threads)
+            print(f"{label} self-test: {time.monotonic() - started:.1f} s, {threads} threads")
             return status
     except (OSError, ValueError, KeyError, TableError, EditError, subprocess.CalledProcessError) as error:
-        print(f"bench_2_2: {error}  FAIL")
+        print(f"{label}: {error}  FAIL")
         return 1
 
     results = run_all(design, ROOT, bench_root, bench, runs, work, args.timeout, threads)
     rows, seen, faults = judge(results, entries)
     report(rows, entries, seen, faults)
     tally = counts(rows)
-    print(f"bench_2_2: bench of {args.commit} on this RTL, {len(runs)} runs, {tally['pass']} pass, "
+    print(f"{label}: bench of {args.commit} on this RTL, {len(runs)} runs, {tally['pass']} pass, "
           f"{tally['expected']} expected failures, {tally['FAIL']} failed")
-    print(f"bench_2_2: {time.monotonic() - started:.1f} s, "
+    print(f"{label}: {time.monotonic() - started:.1f} s, "
           f"{sum(result['seconds'] for result in results):.1f} s in runs, {threads} threads")
     print(f"{len(runs) - tally['FAIL']} passed, {tally['FAIL']} failed")
     return 1 if faults else 0
