@@ -708,6 +708,31 @@ spare-distance-selftest: place
 
 .PHONY: ir-feed antenna-strict pin-compare spare-distance pin-compare-selftest spare-distance-selftest
 
+# Derivative 1K's budget list of run 026, generated from its steps and
+# committed. The check reads a list for the layout command, which no list
+# may name, and its self-test reads the list as first committed, which did.
+BUDGET_LIST       := runs/026-1k-budget.txt
+BUDGET_LIST_FIRST := 8b85253
+
+budget-1k:
+	python3 checks/budget_list.py --plan checks/budget_1k.toml --layout "$(LAYOUT)"
+
+budget-list-check:
+	python3 checks/budget_list.py --check $(BUDGET_LIST) --layout "$(LAYOUT)"
+
+budget-list-check-selftest:
+	@mkdir -p $(NETCHECK)
+	@git show $(BUDGET_LIST_FIRST):$(BUDGET_LIST) > $(NETCHECK)/budget_list_first.txt
+	@python3 checks/budget_list.py --check $(NETCHECK)/budget_list_first.txt --layout "$(LAYOUT)" \
+	    > $(NETCHECK)/budget_list_first.log 2>&1; status=$$?; cat $(NETCHECK)/budget_list_first.log; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL (the layout command ' $(NETCHECK)/budget_list_first.log; then \
+	    echo "budget list self-test: PASS, the check fails on the list of commit $(BUDGET_LIST_FIRST)"; \
+	else \
+	    echo "budget list self-test: FAIL, the check passed the list of commit $(BUDGET_LIST_FIRST)"; exit 1; \
+	fi
+
+.PHONY: budget-1k budget-list-check budget-list-check-selftest
+
 # Power split of one sign-off run's workload, with that run's budget list
 # beside it, and the budget list of release 2.1 from its runs at both grades
 POWER_RUN  ?= build/so21_115

@@ -103,6 +103,8 @@ placed=build/flow/place/slvsec_tx.def
     step clear-first-frame make clear-first-frame THREADS="$THREADS"
     step clear-first-frame-bad-input make clear-first-frame-selftest THREADS="$THREADS"
     step mutant-catch make mutant-catch THREADS="$THREADS"
+    step budget-list make budget-list-check
+    step budget-list-bad-input make budget-list-check-selftest
 } &
 lanes[$!]=units
 
