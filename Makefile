@@ -40,7 +40,7 @@ DESIGN  := slvsec_tx
 SDC     := constraints/func.sdc
 SHIFT   := constraints/shift.sdc
 
-# The layout flow builds release 2.2's RTL, or with VARIANT=1k derivative
+# The layout flow builds this checkout's RTL, or with VARIANT=1k derivative
 # 1K's, each from its design file into a build folder of its own, with the
 # netlist checks' work folders beside it
 VARIANT ?=
@@ -79,15 +79,9 @@ EXTRACTION_CONFIG := signoff/$(DESIGN)$(if $(VARIANT),-$(VARIANT),-140).toml
 .PHONY: all synth floorplan place cts grt route eco trim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-# The released layout: release 2.3, the metal change of eco/metal.mk on
-# the 2.2 layout, signed off at both speed grades. The flow's own layout of
-# this checkout's RTL (make gds) is built for derivative 1K and as far as
-# CI takes it; with VARIANT=1k, all is derivative 1K's layout.
-ifeq ($(VARIANT),1k)
+# The flow's layout of this checkout's RTL with its pictures: release 2.4
+# at both speed grades, or with VARIANT=1k derivative 1K's layout
 all: gds picture route-picture spare-picture
-else
-all: metal
-endif
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -253,7 +247,7 @@ doc-picture: $(BUILD)/$(DESIGN).route.png $(BUILD)/$(DESIGN).place.png $(BUILD)/
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# Views of release 2.2's final layout for the die, each file listed in the
+# Views of the flow's final layout for the die, each file listed in the
 # summary with its size and the command that made it. Timing reports and
 # constraints come for both speed grades.
 # Derivative 1K's views come from its own layout at its one grade.
@@ -265,10 +259,10 @@ HANDOFF_CONFIG  := $(DESIGN)-1k
 HANDOFF_COMMAND := make handoff-1k
 HANDOFF_GRADES  := 115
 else
-RELEASE         := 2.3
-HANDOFF_BUILD   := build/metal
+RELEASE         := 2.4
+HANDOFF_BUILD   := build/flow
 HANDOFF_DESIGN  := design.json
-HANDOFF_CONFIG  := $(DESIGN)-metal-140
+HANDOFF_CONFIG  := $(DESIGN)-140
 HANDOFF_COMMAND := make handoff
 HANDOFF_GRADES  := 140 115
 endif
@@ -406,7 +400,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 .PHONY: handoff handoff-1k doc-pins
 
 # ----------------------------------------------------------------------
-# Releases 1.0 to 2.2 and 1K-1.0
+# Releases 1.0 to 2.3 and 1K-1.0
 # ----------------------------------------------------------------------
 
 # Each release is built from its own commit, in a worktree under
@@ -424,8 +418,10 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # 1K's layout of its commit in build/flow-1k, and its hand-off takes
 # sign-off's extraction of that layout at 115 MHz. Release 2.2 is the
 # flow's layout of its commit, and its hand-off takes sign-off's extraction
-# at 140 MHz.
-RELEASES       := 1.0 1.1 1.2 1.3 2.0 2.1 1K-1.0 2.2
+# at 140 MHz. Release 2.3 is the metal change of the 2.2 layout, whose
+# commit builds 2.2 again in a worktree inside its own, and its hand-off
+# takes sign-off's extraction of the changed layout at 140 MHz.
+RELEASES       := 1.0 1.1 1.2 1.3 2.0 2.1 1K-1.0 2.2 2.3
 RELEASE_1_0    := a9383dd
 RELEASE_1_1    := 14a4742
 RELEASE_1_2    := 3990117
@@ -434,6 +430,7 @@ RELEASE_2_0    := 68f7bf7
 RELEASE_2_1    := 08dc3b1
 RELEASE_1K_1_0 := cc57063
 RELEASE_2_2    := ea39ee0
+RELEASE_2_3    := 2ce484a
 
 # Every release builds at one pinned thread count, so that its layout
 # repeats exactly whatever THREADS this make was given
@@ -449,6 +446,7 @@ RELEASE_2_0_DEF       := build/releases/2.0/build/flow/final/$(DESIGN).def
 RELEASE_2_1_DEF       := build/releases/2.1/build/metal/final/$(DESIGN).def
 RELEASE_1K_1_0_DEF    := build/releases/1K-1.0/build/flow-1k/final/$(DESIGN).def
 RELEASE_2_2_DEF       := build/releases/2.2/build/flow/final/$(DESIGN).def
+RELEASE_2_3_DEF       := build/releases/2.3/build/metal/final/$(DESIGN).def
 RELEASE_1_0_SHA256    := bbb0d8897885eca41cfb9af7a8b047bec73774b6c0eaeed86c7779bf49e1e991
 RELEASE_1_1_SHA256    := b29fe6511767de7a955125004daa737ac2e8541c4640c71ca6602e2b0a7955c0
 RELEASE_1_2_SHA256    := a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658
@@ -457,6 +455,7 @@ RELEASE_2_0_SHA256    := ec5d29d56d24513ca0cb4342541d5a8591021c520a9db316bc8fcd8
 RELEASE_2_1_SHA256    := 2626c5340d92842ae23ec5215701a5400517eb1c19c37aba9ff74f02fe08627e
 RELEASE_1K_1_0_SHA256 := 89f82ca7feda347c66643dec3baf18b816ca119fdfeee2299f51529e740e7c6a
 RELEASE_2_2_SHA256    := 22103ed37892cbc351aad1038080a934b9ffb4c14d43548a66003ee8a6e46783
+RELEASE_2_3_SHA256    := d41150ba899fe3dcfc0b02e45e59b5dabca1ded52d57b131ab3e975f5a787024
 
 # Variable stem of a release name, 1_0 for 1.0 and 1K_1_0 for 1K-1.0
 release_stem  = $(subst .,_,$(subst -,_,$(1)))
@@ -513,6 +512,13 @@ release-2.2:
 handoff-2.2: release-2.2
 	$(RELEASE_BUILD) 2.2 $(RELEASE_2_2) parasitics-140 handoff
 
+release-2.3:
+	$(RELEASE_BUILD) 2.3 $(RELEASE_2_3) metal
+	$(call release_check,2.3)
+
+handoff-2.3: release-2.3
+	$(RELEASE_BUILD) 2.3 $(RELEASE_2_3) metal-parasitics-140 handoff
+
 release-1k-1.0:
 	$(RELEASE_BUILD) 1K-1.0 $(RELEASE_1K_1_0) 1k-gds
 	$(call release_check,1K-1.0)
@@ -522,10 +528,10 @@ handoff-1k-1.0: release-1k-1.0
 
 # Every release built once more, one after the other, into the run table,
 # generated and committed
-RELEASE_TABLE := runs/027-release-builds.txt
+RELEASE_TABLE := runs/029-release-builds.txt
 
 release-table:
-	THREADS=$(THREADS) flow/release_table.sh $(RELEASE_TABLE) \
+	THREADS=$(RELEASE_THREADS) flow/release_table.sh $(RELEASE_TABLE) \
 	    $(foreach release,$(RELEASES),$(release) $(RELEASE_$(call release_stem,$(release))) \
 	        $(call release_def,$(release)) $(RELEASE_$(call release_stem,$(release))_SHA256))
 
@@ -536,14 +542,9 @@ pin-reference: release-1.0
 	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 release-2.2 release-1k-1.0 handoff-1.0 \
-        handoff-1.1 handoff-2.2 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-1k-1.0 release-table pin-reference
-
-# ----------------------------------------------------------------------
-# Release 2.3, the metal change on the 2.2 layout
-# ----------------------------------------------------------------------
-
-include eco/metal.mk
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 release-2.2 release-2.3 release-1k-1.0 \
+        handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-2.2 handoff-2.3 handoff-1k-1.0 \
+        release-table pin-reference
 
 # ----------------------------------------------------------------------
 # Checks
@@ -554,23 +555,17 @@ include eco/metal.mk
 # open supply pin.
 ci-flow: place picture
 
-# The own checks judge the released layout, that of release 2.3, with
-# sign-off's extraction and cell powers of its 140 MHz configuration. Its
-# scan chains are those that the 2.2 base stitched. With VARIANT=1k they
-# judge derivative 1K's own layout, whose chains its placement stitched, at
+# The own checks judge the flow's final layout, with sign-off's extraction
+# and cell powers of its 140 MHz configuration and the scan chains that its
+# placement stitched. With VARIANT=1k they judge derivative 1K's layout at
 # its one grade.
-ifeq ($(VARIANT),1k)
 CHECK_BUILD    := $(BUILD)
 CHECK_CHAINS   := $(BUILD)/place/scan_chains.rpt
 CHECK_CONFIG   := $(EXTRACTION_CONFIG)
+ifeq ($(VARIANT),1k)
 CHECK_TARGETS  := checks/floorplan-1k.toml
 DESIGN_OPTIONS := --design $(DESIGN_FILE)
 else
-CHECK_BUILD    := $(METAL_BUILD)
-CHECK_CHAINS   := $(BASE_BUILD)/place/scan_chains.rpt
-# the metal change's own extraction of its layout, in place of the trim stage's
-CHECK_SPEF     := $(METAL_BUILD)/eco/$(DESIGN).spef
-CHECK_CONFIG   := signoff/$(DESIGN)-metal-140.toml
 CHECK_TARGETS  := checks/floorplan.toml
 DESIGN_OPTIONS :=
 endif
@@ -595,12 +590,12 @@ clock-tree-selftest: $(CHECK_FINAL).gds
 
 .PHONY: clock-tree-selftest
 
-# The sign-off command on release 2.3 at both grades, one run after the
-# other, then the project's own checks of what it does not measure. Every
-# part runs, and any failure fails the target.
-SIGNOFF_RUNS := $(DESIGN)-metal-140 $(DESIGN)-metal
+# The sign-off command on the flow's layout at both grades, one run after
+# the other, then the project's own checks of what it does not measure.
+# Every part runs, and any failure fails the target.
+SIGNOFF_RUNS := $(DESIGN)-140 $(DESIGN)
 
-signoff: metal synth
+signoff: gds
 	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_RUNS:%=signoff-run-%) own-checks
 
 $(SIGNOFF_RUNS:%=signoff-run-%): signoff-run-%:
@@ -644,13 +639,14 @@ own-checks-1k:
 .PHONY: own-checks-1k
 
 # The write pointer settled at its first stage before the clock stop
-# acknowledge reads it, by the final layout's delays at both grades, and
-# the same check failing with the pix_clk period stretched
+# acknowledge reads it, by the final layout's delays on sign-off's
+# extraction at both grades, and the same check failing with the pix_clk
+# period stretched or with an extraction of another layout
 stop-ordering: $(CHECK_FINAL).gds
 	status=0; \
 	for period in $(foreach grade,$(HANDOFF_GRADES),$(word 1,$(GRADE_$(grade)))); do \
 	    echo "== lnk_clk period $$period ns"; \
-	    LNK_PERIOD=$$period FLOW_BUILD=$(CHECK_BUILD) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) \
+	    LNK_PERIOD=$$period FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) \
 	        $(LAYOUT) checks/stop_ordering.tcl || status=1; \
 	done; \
 	exit $$status
@@ -659,16 +655,29 @@ stop-ordering: $(CHECK_FINAL).gds
 # derivative 1K's 115 MHz alone 20 ns
 BAD_PIX_PERIOD := $(if $(VARIANT),20.0,14.0)
 
+# The other layout is the checked DEF with one comment line more, whose
+# sha256 the sign-off run does not list as its layout
+STOP_SELFTEST := $(CHECK_BUILD)/checks/stop_ordering_selftest
+
 stop-ordering-selftest: $(CHECK_FINAL).gds
-	@mkdir -p $(CHECK_BUILD)/checks
-	@FLOW_BUILD=$(CHECK_BUILD) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_PIX_PERIOD=$(BAD_PIX_PERIOD) \
-	    $(LAYOUT) checks/stop_ordering.tcl \
-	    > $(CHECK_BUILD)/checks/stop_ordering_selftest.log 2>&1; \
-	status=$$?; grep -E '^(pass|FAIL)' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL func_.*pointer settled' $(CHECK_BUILD)/checks/stop_ordering_selftest.log; then \
+	@mkdir -p $(STOP_SELFTEST)
+	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_PIX_PERIOD=$(BAD_PIX_PERIOD) \
+	    $(LAYOUT) checks/stop_ordering.tcl > $(STOP_SELFTEST)/period.log 2>&1; \
+	status=$$?; grep -E '^(layout|pass|FAIL)' $(STOP_SELFTEST)/period.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL func_.*pointer settled' $(STOP_SELFTEST)/period.log; then \
 	    echo "stop ordering self-test: PASS, the check fails with a $(BAD_PIX_PERIOD) ns pix_clk period"; \
 	else \
 	    echo "stop ordering self-test: FAIL, the check did not fail on the ordering"; exit 1; \
+	fi
+	@{ echo '# other layout'; cat $(CHECK_FINAL).def; } > $(STOP_SELFTEST)/$(DESIGN).def
+	@FLOW_BUILD=$(CHECK_BUILD) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_DEF=$(STOP_SELFTEST)/$(DESIGN).def \
+	    $(LAYOUT) checks/stop_ordering.tcl > $(STOP_SELFTEST)/layout.log 2>&1; \
+	status=$$?; grep -E '^(layout|pass|FAIL)' $(STOP_SELFTEST)/layout.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL layout: .*not the checked DEF' $(STOP_SELFTEST)/layout.log \
+	        && ! grep -q '^pass' $(STOP_SELFTEST)/layout.log; then \
+	    echo "stop ordering self-test: PASS, the check refuses an extraction of another layout"; \
+	else \
+	    echo "stop ordering self-test: FAIL, the check took an extraction of another layout"; exit 1; \
 	fi
 
 # Static drop with every supply strap fed at its two ends only, from the
@@ -698,6 +707,31 @@ spare-distance-selftest: place
 	    --work $(NETCHECK)/spare_selftest
 
 .PHONY: ir-feed antenna-strict pin-compare spare-distance pin-compare-selftest spare-distance-selftest
+
+# Derivative 1K's budget list of run 026, generated from its steps and
+# committed. The check reads a list for the layout command, which no list
+# may name, and its self-test reads the list as first committed, which did.
+BUDGET_LIST       := runs/026-1k-budget.txt
+BUDGET_LIST_FIRST := 8b85253
+
+budget-1k:
+	python3 checks/budget_list.py --plan checks/budget_1k.toml --layout "$(LAYOUT)"
+
+budget-list-check:
+	python3 checks/budget_list.py --check $(BUDGET_LIST) --layout "$(LAYOUT)"
+
+budget-list-check-selftest:
+	@mkdir -p $(NETCHECK)
+	@git show $(BUDGET_LIST_FIRST):$(BUDGET_LIST) > $(NETCHECK)/budget_list_first.txt
+	@python3 checks/budget_list.py --check $(NETCHECK)/budget_list_first.txt --layout "$(LAYOUT)" \
+	    > $(NETCHECK)/budget_list_first.log 2>&1; status=$$?; cat $(NETCHECK)/budget_list_first.log; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL (the layout command ' $(NETCHECK)/budget_list_first.log; then \
+	    echo "budget list self-test: PASS, the check fails on the list of commit $(BUDGET_LIST_FIRST)"; \
+	else \
+	    echo "budget list self-test: FAIL, the check passed the list of commit $(BUDGET_LIST_FIRST)"; exit 1; \
+	fi
+
+.PHONY: budget-1k budget-list-check budget-list-check-selftest
 
 # Power split of one sign-off run's workload, with that run's budget list
 # beside it, and the budget list of release 2.1 from its runs at both grades
@@ -781,15 +815,27 @@ bench-rtl-checks-selftest:
 bench-baseline:
 	THREADS=$(THREADS) python3 checks/bench_baseline.py --commit $(RELEASE_1_2) --work $(NETCHECK)/bench_baseline
 
-# Release 2.2's bench from its commit on this RTL at both grades, which
-# passes but for the faults that checks/bench_2_2_expected.toml lists with
-# their reasons. The self-test also runs it on edited copies of the RTL.
+# Release 2.3's bench, as its run record's commit holds it, on this RTL at
+# both grades, which passes but for the faults that
+# checks/bench_2_3_expected.toml lists with their reasons, and release
+# 2.2's bench from its own commit against its table. Each self-test also
+# runs the bench on edited copies of the RTL, the release's own ID among
+# them.
+RELEASE_2_3_BENCH := 90ec8e4
+
+BENCH_RELEASE = THREADS=$(THREADS) python3 checks/bench_release.py --release $(1) --commit $(2)
+
+bench-2.3:
+	$(call BENCH_RELEASE,2.3,$(RELEASE_2_3_BENCH)) --work $(NETCHECK)/bench_2_3
+
+bench-2.3-selftest:
+	$(call BENCH_RELEASE,2.3,$(RELEASE_2_3_BENCH)) --self-test --work $(NETCHECK)/bench_2_3_selftest
+
 bench-2.2:
-	THREADS=$(THREADS) python3 checks/bench_2_2.py --commit $(RELEASE_2_2) --work $(NETCHECK)/bench_2_2
+	$(call BENCH_RELEASE,2.2,$(RELEASE_2_2)) --work $(NETCHECK)/bench_2_2
 
 bench-2.2-selftest:
-	THREADS=$(THREADS) python3 checks/bench_2_2.py --commit $(RELEASE_2_2) --self-test \
-	    --work $(NETCHECK)/bench_2_2_selftest
+	$(call BENCH_RELEASE,2.2,$(RELEASE_2_2)) --self-test --work $(NETCHECK)/bench_2_2_selftest
 
 # Sign-off's surviving mutant 8 (access_valid never reset) proved to change
 # no output in functional mode, and mutants 26 and 95 of the 2.2 draw
@@ -911,7 +957,8 @@ ring-unit-2.2:
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
-.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
+.PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest bench-2.3 \
+        bench-2.3-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 \
         clear-first-frame clear-first-frame-bound clear-first-frame-selftest
