@@ -282,11 +282,18 @@ module lane_tb;
     // Stimulus
     // ------------------------------------------------------------------------
 
+    // Payloads that the lane takes: one block at most, or a last block of
+    // at least 26 bytes
+    function automatic bit takes_length(int length);
+        return length >= 2 && length % 2 == 0 && (length <= 64 || length % 64 == 0 || length % 64 >= 26);
+    endfunction
+
+    // one draw in four within a single block
     function automatic int pick_length();
         int length;
         do begin
-            length = 2 * $urandom_range(1, 500);
-        end while (length > 64 && length % 64 != 0 && length % 64 < 26);
+            length = 2 * (($urandom_range(0, 3) == 0) ? $urandom_range(1, 32) : $urandom_range(1, 500));
+        end while (!takes_length(length));
         return length;
     endfunction
 
@@ -355,8 +362,46 @@ module lane_tb;
         repeat ($urandom_range(2, 5)) @(negedge clk);
     endtask
 
+    task automatic verdict(int due, string summary);
+        if (decoder.code_errors != 0 || decoder.disparity_errors != 0) begin
+            fail($sformatf("%0d code and %0d disparity errors", decoder.code_errors, decoder.disparity_errors));
+        end
+        if (packets != due) begin
+            fail($sformatf("%0d packets received, expected %0d", packets, due));
+        end
+        if (errors == 0) begin
+            $display("lane_tb PASS, %0d packets, %s", packets, summary);
+        end else begin
+            $fatal(1, "lane_tb FAIL, %0d errors", errors);
+        end
+        $finish;
+    endtask
+
+    // A named length after other packets and after itself, in both
+    // polarities, so that the remainders always hold another payload's bytes
+    task automatic named_length(int length);
+        if (!takes_length(length)) begin
+            $fatal(1, "lane_tb FAIL, the lane takes no payload of %0d bytes", length);
+        end
+        send_packet(768, -1);
+        wait_end();
+        repeat (2) begin
+            send_packet(length, -1);
+            wait_end();
+        end
+        load_polarity(1'b1);
+        send_packet(640, -1);
+        wait_end();
+        repeat (2) begin
+            send_packet(length, -1);
+            wait_end();
+        end
+        verdict(6, $sformatf("length %0d", length));
+    endtask
+
     initial begin
         int lengths [6] = '{768, 640, 878, 876, 732, 730};
+        int named;
         build_field();
         decoder   = new();
         idle_word = {encode(1'b1, 8'hBC, 1'b1)[9:0], encode(1'b1, 8'hBC, 1'b0)[9:0]};
@@ -366,6 +411,10 @@ module lane_tb;
         repeat (4) @(negedge clk);
         if (lane_word !== idle_word) begin
             fail($sformatf("reset word %h", lane_word));
+        end
+
+        if ($value$plusargs("length=%d", named)) begin
+            named_length(named);
         end
 
         // line lengths of the supported configurations, then random ones
@@ -433,19 +482,7 @@ module lane_tb;
             wait_end();
         end
 
-        if (decoder.code_errors != 0 || decoder.disparity_errors != 0) begin
-            fail($sformatf("%0d code and %0d disparity errors", decoder.code_errors, decoder.disparity_errors));
-        end
-        if (packets != 55) begin
-            fail($sformatf("%0d packets received, expected 55", packets));
-        end
-        if (errors == 0) begin
-            $display("lane_tb PASS, %0d packets, %0d inverted, %0d aborted, %0d disabled",
-                     packets, inverted, aborted, disabled);
-        end else begin
-            $fatal(1, "lane_tb FAIL, %0d errors", errors);
-        end
-        $finish;
+        verdict(55, $sformatf("%0d inverted, %0d aborted, %0d disabled", inverted, aborted, disabled));
     end
 
 endmodule

@@ -22,6 +22,13 @@ runs=(
     "crc16_parallel_tb crc16_parallel -"
     "crc32_parallel_tb crc32_parallel -"
     "lane_tb lane -"
+    "lane_tb lane +length=2"
+    "lane_tb lane +length=4"
+    "lane_tb lane +length=26"
+    "lane_tb lane +length=64"
+    "lane_tb lane +length=90"
+    "lane_tb lane +length=128"
+    "lane_tb lane +length=154"
     "lnk_datapath_tb lnk_datapath -"
     "ring_ctrl_tb ring_ctrl +seed=1"
     "ring_ctrl_tb ring_ctrl +seed=2"
@@ -53,6 +60,11 @@ runs=(
     "write_unit_tb write_unit_1k +test=clear"
     "write_unit_tb write_unit_1k +test=power_up"
 )
+
+# The lane bench draws its payloads from the simulator's seed
+for seed in {1..20}; do
+    runs+=("lane_tb lane +verilator+seed+$seed")
+done
 
 # A bench is built once for each file list, so the same bench can run on
 # two versions of a unit.
