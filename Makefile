@@ -901,20 +901,28 @@ ring-reset-slow:
 ring-unit-2.2:
 	THREADS=$(THREADS) tests/unit/ring_unit_2_2.sh $(RELEASE_2_2) build/unit_2_2
 
+# The lane bench's one-word payload on release 2.3's lane, whose tail
+# parity carries the previous packet's remainders there and must fail
+RELEASE_2_3_RTL := 2ce484a
+
+lane-unit-2.3:
+	THREADS=$(THREADS) tests/unit/lane_unit_2_3.sh $(RELEASE_2_3_RTL) build/unit_lane_2_3
+
 # The mutants of the acknowledge's writing term and of the push after a
 # ring reset, derivative 1K's slice 1 written on pix_clk's falling edge
 # (sign-off's surviving mutant 22 of the 1K draw), the header flags
 # loaded on every edge (mutant 102 of the 2.2 draw) and the push handshake
 # kept through a ring reset (the fix of release 2.3 taken out, so that the
-# ring takes a stale acknowledge as the end of its push), each of which
-# its test must catch
+# ring takes a stale acknowledge as the end of its push), and a lane's
+# parity at a block end taken from the register on a restart of either
+# code or always from code A's update, each of which its test must catch
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 \
-        clear-first-frame clear-first-frame-bound clear-first-frame-selftest
+        clear-first-frame clear-first-frame-bound clear-first-frame-selftest lane-unit-2.3
 
 .PHONY: test model bench ci
 

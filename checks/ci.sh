@@ -66,10 +66,12 @@ lanes[$!]=release-1.2
 # ----------------------------------------------------------------------------
 
 # The ring bench's slow destinations on this RTL, then its reset cases on
-# release 2.2's destination, each of which must fail there
+# release 2.2's destination, each of which must fail there, and the lane
+# bench's one-word payload on release 2.3's lane, which must fail too
 {
     step ring-reset-slow make ring-reset-slow THREADS=2
     step ring-unit-2.2 make ring-unit-2.2 THREADS=2
+    step lane-unit-2.3 make lane-unit-2.3 THREADS=2
 } &
 lanes[$!]=ring-reset
 
