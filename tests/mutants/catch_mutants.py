@@ -26,9 +26,12 @@ MUTANTS = [
     ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
     ("header flags loaded on every edge", "header_flags_every_edge.patch", "moved_metadata"),
     ("push handshake kept through a ring reset", "push_stale_ack.patch", "ring_reset_unit"),
+    ("code A parity from the register on a restart", "lane_restart_a.patch", "lane_lengths"),
+    ("code B parity from the register on a restart", "lane_restart_b.patch", "lane_lengths"),
+    ("code A parity always from the update", "lane_parity_a_update.patch", "lane_lengths"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
-         "ring_reset_unit": [1]}
+         "ring_reset_unit": [1], "lane_lengths": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -284,6 +287,80 @@ def ring_run(design, sources, seed, folder, timeout):
     return result
 
 
+# ----------------------------------------------------------------------
+# The lane bench
+# ----------------------------------------------------------------------
+
+LANE_LIST = os.path.join(ROOT, "tests", "unit", "lane.f")
+LANE_LENGTHS = (2, 4, 26, 64, 90, 128, 154)
+LANE_VERDICT = re.compile(r"lane_tb (PASS|FAIL)\b")
+LANE_ERROR = re.compile(r"Assertion failed in lane_tb\.fail: \d+: (.*)")
+
+
+def lane_sources(design, src):
+    return list_sources(LANE_LIST, src)
+
+
+def lane_run(design, sources, seed, folder, timeout):
+    """The lane bench's named payload lengths, from one build. The run
+    counts when every length gave one verdict, and a length that fails
+    adds its first error."""
+    result = {"seed": seed, "notes": [], "ran": False}
+    notes = result["notes"]
+    absent = [path for path in sources if not os.path.isfile(path)]
+    if absent or shutil.which("verilator") is None:
+        notes.append(f"missing {', '.join((absent or ['verilator'])[:3])}")
+        return result
+
+    os.makedirs(folder, exist_ok=True)
+    file_list = os.path.join(folder, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(["-DFUNCTIONAL"] + sources) + "\n")
+    build_log = os.path.join(folder, "build.log")
+    if os.path.exists(build_log):
+        os.remove(build_log)
+    build = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-j", "1",
+             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+             "--top-module", "lane_tb", "-Mdir", os.path.join(folder, "obj"), "-o", "lane_tb",
+             "-f", file_list]
+    with open(build_log, "w") as output:
+        process = subprocess.Popen(build, cwd=folder, stdout=output, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        status = finished(process, timeout, notes, build_log)
+    if status is None:
+        return result
+    if status != 0:
+        notes.append(f"build failed (exit {status}), log {build_log}")
+        return result
+
+    # The error limit lets a failing bench reach its own verdict.
+    binary = os.path.join(folder, "obj", "lane_tb")
+    failures = []
+    for length in LANE_LENGTHS:
+        log = os.path.join(folder, f"length_{length}.log")
+        with open(log, "w") as output:
+            process = subprocess.Popen([binary, f"+length={length}", "+verilator+error+limit+1000"], cwd=folder,
+                                       stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
+            status = finished(process, timeout, notes, log)
+        if status is None:
+            return result
+        with open(log, errors="replace") as text:
+            lines = [line.strip() for line in text.read().splitlines()]
+        verdicts = [match.group(1) for match in map(LANE_VERDICT.search, lines) if match]
+        errors = [match.group(1) for match in map(LANE_ERROR.search, lines) if match]
+        if verdicts not in (["PASS"], ["FAIL"]):
+            notes.append(f"length {length}: bench verdict {' / '.join(verdicts) or 'missing'}, log {log}")
+        elif (verdicts == ["PASS"]) != (status == 0):
+            notes.append(f"length {length}: bench exit {status} after {verdicts[0]}, log {log}")
+        elif verdicts == ["FAIL"]:
+            failures.append(f"length {length}: {errors[0] if errors else f'FAIL with no error line, log {log}'}")
+
+    result["ran"] = not notes
+    notes += failures
+    return result
+
+
 # test: its runner, its sources, the designs that it runs on
 TESTS = {
     "stop_at_commit": (stop_run, top_sources, DESIGNS),
@@ -291,10 +368,11 @@ TESTS = {
     "write_edge": (edge_run, buffer_sources, [BUFFER_DESIGN]),
     "moved_metadata": (metadata_run, datapath_sources, [DESIGNS[0]]),
     "ring_reset_unit": (ring_run, ring_sources, [DESIGNS[0]]),
+    "lane_lengths": (lane_run, lane_sources, [DESIGNS[0]]),
 }
 
 # tests of a unit bench, whose clock is not the grade's
-UNIT_TESTS = {"moved_metadata", "ring_reset_unit"}
+UNIT_TESTS = {"moved_metadata", "ring_reset_unit", "lane_lengths"}
 
 # ----------------------------------------------------------------------
 # Variants
