@@ -621,6 +621,7 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory spare-distance || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHECK_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory scan-capture || status=1; \
+	$(MAKE) --no-print-directory reset-crossings || status=1; \
 	$(MAKE) --no-print-directory fold-equivalence || status=1; \
 	$(MAKE) --no-print-directory bench-rtl-checks || status=1; \
 	$(MAKE) --no-print-directory stop-at-commit || status=1; \
@@ -972,6 +973,27 @@ scan-capture-selftest: $(NETCHECK)/placed/$(DESIGN).v
 	@test -f $(SCAN_CAPTURE_BASE) || { echo "scan capture self-test: $(SCAN_CAPTURE_BASE) is missing, run make release-1.2"; exit 1; }
 	THREADS=$(THREADS) python3 checks/scan_capture.py --netlist $< --base $(SCAN_CAPTURE_BASE) \
 	    --work $(NETCHECK)/scan_capture_selftest --self-test
+
+# Reset-domain crossings of the synthesized and the final netlist against
+# the table of the Transmitter Specification, section 6.8
+reset-crossings: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
+	python3 checks/reset_crossings.py --netlist $(BUILD)/synth/$(DESIGN).v --netlist $(NETCHECK)/final/$(DESIGN).v \
+	    --report $(NETCHECK)/reset_crossings.txt
+
+# The bad input is release 2.3's final netlist, on which the check must
+# fail on the ring reset's path into both push shadows' load enable. Give
+# another netlist as RESET_CROSSINGS_BASE=PATH.
+RESET_CROSSINGS_BASE ?= build/releases/2.3/build/metal/final/$(DESIGN).v
+RESET_CROSSINGS_MISSING := ring_rst_n:u_pix_config.u_req_sync:u_pix_config ring_rst_n:u_pix_config:u_pix_config \
+                           ring_rst_n:u_lnk_config.u_req_sync:u_lnk_config ring_rst_n:u_lnk_config:u_lnk_config
+
+reset-crossings-selftest:
+	@test -f $(RESET_CROSSINGS_BASE) || { echo "reset crossings self-test: $(RESET_CROSSINGS_BASE) is missing"; exit 1; }
+	python3 checks/reset_crossings.py --netlist $(RESET_CROSSINGS_BASE) \
+	    $(foreach group,$(RESET_CROSSINGS_MISSING),--expect-missing $(group)) \
+	    --report $(NETCHECK)/reset_crossings_selftest.txt
+
+.PHONY: reset-crossings reset-crossings-selftest
 
 # scan shift on the placed netlist in CI, on the final one at sign-off
 SCAN_DB ?= $(BUILD)/place/$(DESIGN).odb

@@ -29,7 +29,7 @@ MODES = {
 
 SECTION = "Reset-domain crossings"
 COLUMNS = ["Reset", "From", "To", "Clocks", "Pins", "Kind", "Reason"]
-KINDS = {"synchronizer", "timed", "held", "reset", "outcome", "static"}
+KINDS = {"synchronizer", "timed", "held", "unused", "reset", "outcome", "static"}
 RTL_ONLY = "RTL-only"
 PIN_CLASSES = ["data", "enable", "reset", "clock"]
 GROUP_DEPTH = 2
@@ -865,7 +865,8 @@ class Row:
 
 
 def plain(text):
-    return re.sub(r"``([^`]*)``", r"\1", " ".join(text.split()))
+    text = re.sub(r"``([^`]*)``", r"\1", " ".join(text.split()))
+    return text.replace("\\*", "*")
 
 
 def read_table(path):
@@ -1037,12 +1038,13 @@ def judge(label, design, reset_registers, found, rows, log):
             for line in row_text(key, {endpoint.clocks for endpoint in endpoints},
                                  {endpoint.pin_class for endpoint in endpoints}):
                 log("   " + line)
-    return failures
+    return failures, set(missing)
 
 
 def analyse(path, cells, rows, log):
     netlist = Netlist(path, cells)
     failures = 0
+    missed = set()
     label = os.path.join(os.path.basename(os.path.dirname(path)), os.path.basename(path))
     for mode in MODES:
         design = Design(netlist, mode)
@@ -1051,8 +1053,10 @@ def analyse(path, cells, rows, log):
         if mode == "functional" and not reset_registers:
             log(f"FAIL {label}: no reset found")
             failures += 1
-        failures += judge(label, design, reset_registers, found, rows, log)
-    return failures
+        failed, missing = judge(label, design, reset_registers, found, rows, log)
+        failures += failed
+        missed |= missing
+    return failures, missed
 
 
 def main():
@@ -1061,6 +1065,8 @@ def main():
     parser.add_argument("--spec", default=os.path.join(ROOT, "doc", "specification.rst"))
     parser.add_argument("--liberty", action="append", help="Liberty file, once each (default: the kit's)")
     parser.add_argument("--report", help="copy of the report")
+    parser.add_argument("--expect-missing", action="append", default=[], metavar="RESET:FROM:TO",
+                        help="self-test: the check must fail with this group missing on every netlist")
     args = parser.parse_args()
 
     lines = []
@@ -1069,7 +1075,15 @@ def main():
         print(text)
         lines.append(text)
 
+    expected = []
+    for text in args.expect_missing:
+        parts = text.split(":")
+        if len(parts) != 3:
+            parser.error(f"--expect-missing {text!r} is not RESET:FROM:TO")
+        expected.append(tuple(parts))
+
     failures = 0
+    unseen = []
     try:
         rows, problems = read_table(args.spec)
         for problem in problems:
@@ -1080,7 +1094,9 @@ def main():
         for path in args.netlist:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise CheckError(f"{path} is missing or empty")
-            failures += analyse(path, cells, rows, log)
+            failed, missed = analyse(path, cells, rows, log)
+            failures += failed
+            unseen += [(path, key) for key in expected if key not in missed]
             for row in rows:
                 if not row.used:
                     if row.rtl_only:
@@ -1093,14 +1109,28 @@ def main():
     except CheckError as error:
         log(f"FAIL {error}")
         failures += 1
+        unseen = [(None, key) for key in expected]
 
     verdict = "PASS" if failures == 0 else f"FAIL ({failures})"
     log(f"reset crossings: {verdict}")
+    status = 0 if failures == 0 else 1
+
+    # A self-test passes only on the failure that it names
+    if expected:
+        for path, key in unseen:
+            log(f"self-test: {' | '.join(key)} was not reported missing" + (f" on {path}" if path else ""))
+        if failures and not unseen:
+            log(f"self-test: PASS, the check fails with {len(expected)} named groups missing on every netlist")
+            status = 0
+        else:
+            log("self-test: FAIL")
+            status = 1
+
     if args.report:
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         with open(args.report, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    return 0 if failures == 0 else 1
+    return status
 
 
 if __name__ == "__main__":

@@ -970,6 +970,401 @@ bytes a lane puts the end code at p+543, so a line needs about 546 cycles
 at 7 lanes drains in about 532 cycles. The loss-free line period of section 6.6
 becomes 7.39 us, so 7.5 us still holds.
 
+6.8 Reset-domain crossings
+--------------------------
+
+Every asynchronous reset of the block is released through the synchronizer
+of its own domain, but its assertion reaches each register that it clears at
+any instant. A register that the reset does not clear, or that runs on
+another clock, can then take a ``D``, an enable or a clock gate's enable that
+changes inside its setup and hold window, and sign-off's timing does not
+judge these paths. The resets are ``pix_rst_n``, ``lnk_rst_n`` and
+``ring_rst_n``, each with the trees below its synchronizer, and ``scan_mode``,
+which holds every tree inactive in scan. The buffer clear is synchronous in
+every domain (section 6.4) and is no reset here.
+
+The project's check ``checks/reset_crossings.py`` (``make reset-crossings``)
+reads the synthesized netlist and the final layout's netlist with the kit's
+Liberty views. It traces each asynchronous pin back to its reset and each
+clock pin back through the clock tree, the clock gates and the root muxes to
+its clock port, in functional mode (``scan_mode`` and ``scan_en`` low) and in
+shift mode (both high). From every register that a reset clears, and from the
+raw reset ports, it follows the logic forward to register pins and reports
+two classes of endpoint: a pin of another domain, and a pin of the same
+domain on a register that the same reset does not clear. The scan data pins
+count only in shift mode, and a clock gate's enable counts as an enable. The
+endpoints are grouped by reset, source group and target group, each group
+being the first two levels of the register's hierarchical name with generate
+indices written ``[*]``. Every endpoint must be covered by a row of the table
+below with the same clocks and a listed pin class. A row covers a name that
+equals its pattern or lies below it, and ``*`` is the only wildcard. The
+first row that covers an endpoint decides. An endpoint that no row covers
+fails, and the report then prints the row to add with its clocks and pins,
+for the kind and the reason to be written. A row that covers nothing fails
+unless its kind names ``RTL-only``. A row of kind ``synchronizer`` also
+requires each target register to feed exactly one register of its own domain.
+An unreadable table line, a netlist without registers or resets, or a reset
+port that clears no register fails as well.
+
+The kinds of the table are the following.
+
+================  ==============================================================
+Kind              Reason that the crossing is safe
+================  ==============================================================
+synchronizer      The target is the first stage of a two-flop synchronizer.
+timed             The constraints bound the path, and recovery and removal are
+                  timed at the target.
+held              The target's ``D`` equals its own value whenever the reset
+                  can fall, or a torn load is made again on the next edge.
+unused            Nothing reads the value that the reset can tear before the
+                  target is loaded again.
+reset             The target is in reset itself, on a clock edge or behind a
+                  gate that the reset opens, when the torn value arrives.
+outcome           The torn value gives an outcome that the documents allow.
+static            The control changes only between tests, with every tree held.
+================  ==============================================================
+
+The crossings of the RTL of release 2.3 are given in the following table.
+Both netlists give the same groups. In shift mode no asynchronous pin is
+live, since ``scan_mode`` holds every tree, so the table has no row of that
+mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 17 11 7 8 34
+
+   * - Reset
+     - From
+     - To
+     - Clocks
+     - Pins
+     - Kind
+     - Reason
+   * - ``pix_rst_n``
+     - ``pix_rst_n``
+     - ``u_pix_reset_sync``
+     - asynchronous to pix_clk
+     - data, reset
+     - synchronizer
+     - The domain's reset synchronizer. The raw reset clears both release
+       stages at once and is released through them, and the sampled reset's
+       first flop takes it as data. The constraints bound the raw reset to
+       one ``pix_clk`` period into these flops, with no hold check.
+   * - ``lnk_rst_n``
+     - ``lnk_rst_n``
+     - ``u_lnk_reset_sync``
+     - asynchronous to lnk_clk
+     - data, reset
+     - synchronizer
+     - As for ``pix_rst_n``, bound to one ``lnk_clk`` period.
+   * - ``ring_rst_n``
+     - ``ring_rst_n``
+     - ``u_ring_reset_sync``
+     - asynchronous to ring_clk
+     - reset
+     - synchronizer
+     - As for ``pix_rst_n``, bound to one ``ring_clk`` period. The ring has
+       no sampled reset.
+   * - ``*_rst_n``
+     - ``*_rst_n``
+     - ``u_read_handoff.u_both_in_reset_sync``
+     - asynchronous to lnk_clk
+     - data
+     - synchronizer
+     - The overlap detector of the buffer clear takes both raw resets
+       through its own synchronizer, bounded to one ``lnk_clk`` period.
+   * - ``ring_rst_n``
+     - ``u_ring_reset_sync``
+     - ``u_pix_config``
+     - ring_clk to pix_clk
+     - reset
+     - timed
+     - The ring's reset clears the request synchronizer and the acknowledge
+       of the pixel push (section 16.1). Its assertion can only end a
+       handshake that the same reset cuts at the ring. Its release is bound
+       to one ``pix_clk`` period for recovery, removal is timed on the
+       clocks' aligned edges, and it meets a request that the ring holds
+       low for another ``ring_clk`` edge.
+   * - ``ring_rst_n``
+     - ``u_ring_reset_sync``
+     - ``u_lnk_config``
+     - ring_clk to lnk_clk
+     - reset
+     - timed
+     - As for the pixel push, bound to one ``lnk_clk`` period.
+   * - ``ring_rst_n``
+     - ``u_ring_ctrl.u_pix_push``
+     - ``u_pix_config.u_req_sync``
+     - ring_clk to pix_clk
+     - data
+     - synchronizer
+     - The push request into the destination's synchronizer, which the same
+       reset clears.
+   * - ``ring_rst_n``
+     - ``u_ring_ctrl.u_lnk_push``
+     - ``u_lnk_config.u_req_sync``
+     - ring_clk to lnk_clk
+     - data
+     - synchronizer
+     - As for the pixel push.
+   * - ``ring_rst_n``
+     - ``u_pix_config``
+     - ``u_ring_ctrl.u_pix_push``
+     - pix_clk to ring_clk
+     - data
+     - synchronizer
+     - The acknowledge, which the ring's reset clears, into the ring's
+       acknowledge synchronizer. That synchronizer has no reset and sees the
+       acknowledge low on the two ``ring_clk`` edges of the release.
+   * - ``ring_rst_n``
+     - ``u_lnk_config``
+     - ``u_ring_ctrl.u_lnk_push``
+     - lnk_clk to ring_clk
+     - data
+     - synchronizer
+     - As for the pixel push.
+   * - ``ring_rst_n``
+     - ``u_ring_ctrl.u_pix_snapshot``
+     - ``u_pix_status.u_req_sync``
+     - ring_clk to pix_clk
+     - data
+     - synchronizer
+     - The snapshot request, which the ring's reset sets high, into the
+       source's request synchronizer. A change that the reset makes is one
+       more toggle of the loop, whose outcome after a reset the slvsec_tx
+       Interface Specification, section 8, states.
+   * - ``ring_rst_n``
+     - ``u_ring_ctrl.u_lnk_snapshot``
+     - ``u_lnk_status.u_req_sync``
+     - ring_clk to lnk_clk
+     - data
+     - synchronizer
+     - As for the pixel snapshot.
+   * - ``pix_rst_n``
+     - ``u_pix_status``
+     - ``u_ring_ctrl.u_pix_snapshot``
+     - pix_clk to ring_clk
+     - data
+     - synchronizer
+     - The snapshot acknowledge, which the source's reset clears, into the
+       ring's acknowledge synchronizer. A change that the reset makes is one
+       more toggle of the loop (slvsec_tx Interface Specification,
+       section 8).
+   * - ``lnk_rst_n``
+     - ``u_lnk_status``
+     - ``u_ring_ctrl.u_lnk_snapshot``
+     - lnk_clk to ring_clk
+     - data
+     - synchronizer
+     - As for the pixel snapshot.
+   * - ``pix_rst_n``
+     - ``u_write_unit``
+     - ``u_pix_status``
+     - pix_clk
+     - data
+     - outcome
+     - The status counters, which the reset clears, into the hold register,
+       which has no reset. The hold register takes its own value outside a
+       capture cycle. A reset in a capture cycle tears that capture, which is
+       the mixed snapshot after a source reset that the slvsec_tx Interface
+       Specification, section 8, allows.
+   * - ``pix_rst_n``
+     - ``u_pix_status``
+     - ``u_pix_status``
+     - pix_clk
+     - data
+     - outcome
+     - The capture term of the hold register, from the request synchronizer
+       and the acknowledge, which the reset clears. A reset can start or end
+       a capture inside the hold register's window, with the outcome of the
+       previous row.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath``
+     - ``u_lnk_status``
+     - lnk_clk
+     - data
+     - outcome
+     - As for the pixel counters, with ``packets_sent`` and ``frames_sent``.
+   * - ``lnk_rst_n``
+     - ``u_lnk_status``
+     - ``u_lnk_status``
+     - lnk_clk
+     - data
+     - outcome
+     - As for the pixel capture term.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.g_lane[*]``
+     - ``u_lnk_datapath.g_lane[*].u_lane.disparity``
+     - lnk_clk
+     - data
+     - reset
+     - The running disparity takes its reset from the sampled reset on the
+       second or third edge after ``lnk_rst_n`` falls. Until then a lane
+       sends the cut packet's next words or idle pairs, and the receiver
+       takes its disparity again from the reset idle pairs (slvsec_tx
+       Interface Specification, section 4.3).
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.g_lane[*]``
+     - ``u_lnk_datapath.g_lane[*].u_lane.quiet_held``
+     - lnk_clk
+     - data
+     - outcome
+     - The registered quiet flags of the polarity load term. A flag torn by
+       the reset moves the polarity load by one edge inside the reset,
+       where the lanes send idle pairs and take a pending polarity at once
+       (section 5).
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.g_lane[*]``
+     - ``u_lnk_datapath.g_lane[*].u_lane.u_code_*``
+     - lnk_clk
+     - data, enable
+     - unused
+     - The Reed-Solomon remainders and their clock gates have no reset. They
+       are read only inside a packet, and the packet after the reset loads
+       them again from its first block on.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.g_lane[*]``
+     - ``u_lnk_datapath.g_lane[*].u_lane.*parity_*``
+     - lnk_clk
+     - data, enable
+     - unused
+     - The parity registers and their clock gates, as for the remainders.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath``
+     - ``u_lnk_datapath.g_lane[*].u_lane.u_fifo``
+     - lnk_clk
+     - data, enable
+     - unused
+     - The lane FIFO's pair store, its end flags and its pair clock gates
+       have no reset. The reset clears both FIFO pointers, so no pair that it
+       tears is read before the next packet writes it again.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath``
+     - ``u_lnk_datapath.u_frame``
+     - lnk_clk
+     - data
+     - unused
+     - The framer's byte, header and CRC registers have no reset. The reset
+       clears the valid flags and the read controller, and the packet after
+       the reset loads them again from its header on.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath``
+     - ``u_lnk_datapath.u_pack``
+     - lnk_clk
+     - data
+     - unused
+     - The packer's byte registers have no reset, and the reset clears their
+       valid flags, as for the framer.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.u_read``
+     - ``u_buffer``
+     - lnk_clk
+     - data
+     - unused
+     - The SRAM read port's address and enable. A read that the reset tears
+       changes no memory content, and its data is dropped, since the capture
+       flags clear with the reset.
+   * - ``lnk_rst_n``
+     - ``u_lnk_*``
+     - ``u_lnk_datapath.invert_load``
+     - lnk_clk
+     - data
+     - outcome
+     - The polarity load term takes ``in_flight`` and the read pipeline's
+       reset. A term torn by the reset moves the lanes' polarity load by one
+       edge inside the reset, as for the quiet flags.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.u_read``
+     - ``u_lnk_datapath.lane_enable``
+     - lnk_clk
+     - data
+     - held
+     - The working copies of ``lane_enable`` and ``raw10`` load on ``start``
+       with the frame-start flag. A waiting line holds ``start`` high through
+       the reset, so a load that the reset tears is made again on every edge
+       of the reset while that line is a frame's first, and otherwise the
+       copies take their own value.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.u_read``
+     - ``u_lnk_datapath.raw10``
+     - lnk_clk
+     - data
+     - held
+     - As for ``lane_enable``.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath``
+     - ``u_read_handoff.stop_ack``
+     - lnk_clk
+     - data
+     - outcome
+     - The idle term of the clock stop acknowledge. The acknowledge is set
+       only under a request with no line waiting, so a reset in the cycles
+       after the last end code can set it one or two edges before the lanes
+       would have gone quiet on their own, or leave it metastable for one
+       edge. It never rises where it would not have risen without the
+       reset, and its receiver synchronizes it.
+   * - ``ring_rst_n``
+     - ``u_ring_ctrl``
+     - ``u_ring_ctrl.u_*_push``
+     - ring_clk
+     - data
+     - unused
+     - The push register loads ``CONFIG`` on the push's start alone. A reset
+       in a start cycle can tear it, and the push after the release loads it
+       again on the edge that raises its request, before a destination can
+       load it.
+   * - ``ring_rst_n``
+     - ``u_ring_ctrl``
+     - ``u_ring_ctrl.u_node``
+     - ring_clk
+     - data, enable
+     - unused
+     - The node's shift register and its clock gate have no reset. The reset
+       clears the frame flags and the output register, so what the shift
+       register holds is neither returned nor written until a frame that
+       starts after the release has loaded it.
+   * - ``ring_rst_n``
+     - ``*``
+     - ``u_ring_ctrl.u_regs.u_config_gate``
+     - ring_clk
+     - enable
+     - reset
+     - The gate of ``CONFIG`` opens in reset, so that the registers behind
+       it, which the same reset clears asynchronously, see clock edges. A
+       gate that the reset opens or closes inside its window passes or drops
+       one edge to registers in reset.
+   * - ``ring_rst_n``
+     - ``*``
+     - ``u_ring_ctrl.u_*_snapshot.u_copy_gate``
+     - ring_clk
+     - enable
+     - reset
+     - As for the gate of ``CONFIG``, with the snapshot copies.
+   * - ``scan_mode``
+     - ``scan_mode``
+     - ``*``
+     - \*
+     - reset
+     - static
+     - ``scan_mode`` is set before a test and held through it, with the
+       clocks stopped when it changes, and in scan every reset tree is held
+       inactive. The check's shift mode confirms that no asynchronous pin is
+       live there.
+
+Two groups are not in the table, and the check fails on them on the
+netlists of release 2.3 and of this RTL. The ring's reset clears the
+pixel and link push's request synchronizers and acknowledges, whose outputs
+form the shadows' load enable in the ``pix_clk`` and ``lnk_clk`` domains,
+which the ring's reset does not clear (design review X1). The
+``lnk_clk`` reset tree clears the lanes' code registers and the read
+controller asynchronously, and they feed the lane word, its end flag and
+the packet end's ``end_seen`` register, which take their reset only from the
+sampled reset two or three edges later. A reset inside the window of the
+edge at which the last end code is taken can therefore give the PHY a torn
+word while the read pointer takes the other decision, which the slvsec_tx
+Interface Specification, section 8, rules out for a ``lnk_rst_n`` around
+the end code.
+
 7 Floorplan
 ===========
 
