@@ -583,7 +583,7 @@ class Design:
 
     # Back through logic to registers and ports
 
-    def sources(self, net, through_gates=False, structural=False, depth=0):
+    def sources(self, net, through_gates=False, structural=False):
         """Ports and register outputs (instance, pin) that can move net"""
         found = set()
         stack = [net]
@@ -677,7 +677,7 @@ class Design:
     # Forward from a register to the pins that it reaches
 
     def endpoints(self, nets):
-        """(instance, pin) of every register pin reached from nets through logic"""
+        """(instance, pin, net) of every register pin reached from nets through logic"""
         found = set()
         stack = list(nets)
         seen = set()
@@ -689,7 +689,7 @@ class Design:
             for name, pin in self.netlist.loads.get(net, []):
                 cell = self.cell(name)
                 if cell is not None and cell.sequential:
-                    found.add((name, pin))
+                    found.add((name, pin, net))
                     continue
                 outputs = ["X"] if cell is None else cell.outputs
                 for output in outputs:
@@ -697,11 +697,11 @@ class Design:
                         stack += self.netlist.instances[name][1].get(output, [])
         return found
 
-    def pin_class(self, instance, pin):
-        """data, enable, reset or clock, or None for a pin held by the mode"""
+    def pin_class(self, instance, pin, net):
+        """data, enable, reset or clock, or None for a pin that the mode holds,
+        with the clock pin that takes it"""
         cell = self.cell(instance)
-        pins = self.netlist.instances[instance][1]
-        if any(self.net_constant(net) is not None for net in pins.get(pin, [])):
+        if self.net_constant(net) is not None:
             return None, None
         if pin in cell.async_pins:
             clock = next(iter(sorted(cell.clock_pins)), None)
@@ -724,7 +724,7 @@ def endpoint_domain(design, instance, clock_pin):
 
 
 def domain_of(design, instance):
-    return "+".join(sorted(domain for domain in design.domains[instance].values() if domain))
+    return "+".join(sorted({domain for domain in design.domains[instance].values() if domain}))
 
 
 # ----------------------------------------------------------------------
@@ -773,10 +773,10 @@ def crossings(design):
             reset_registers.setdefault(reset, set()).add(name)
 
     def targets(nets):
-        for target, pin in design.endpoints(nets):
+        for target, pin, net in design.endpoints(nets):
             if target in design.spares:
                 continue
-            pin_class, clock_pin = design.pin_class(target, pin)
+            pin_class, clock_pin = design.pin_class(target, pin, net)
             if pin_class is None:
                 continue
             yield target, pin, pin_class, endpoint_domain(design, target, clock_pin)
@@ -793,8 +793,11 @@ def crossings(design):
     # tests, so its crossings are the reset pins that it reaches
     for target, names in design.resets.items():
         if SCAN_CONTROL in names:
+            pins = netlist.instances[target][1]
             for pin in sorted(design.cell(target).async_pins):
-                pin_class, clock_pin = design.pin_class(target, pin)
+                if len(pins.get(pin, [])) != 1:
+                    continue
+                pin_class, clock_pin = design.pin_class(target, pin, pins[pin][0])
                 if pin_class == "reset":
                     add(SCAN_CONTROL, SCAN_CONTROL, "static", target, endpoint_domain(design, target, clock_pin),
                         pin_class, pin)
@@ -819,8 +822,8 @@ def first_stage_problem(design, target):
     """A synchronizer's first stage feeds exactly one register, of its own domain"""
     pins = design.netlist.instances[target][1]
     nets = [net for pin in design.cell(target).outputs for net in pins.get(pin, [])]
-    registers = {load for load, pin in design.endpoints(nets)
-                 if load not in design.spares and design.pin_class(load, pin)[0] == "data"}
+    registers = {load for load, pin, net in design.endpoints(nets)
+                 if load not in design.spares and design.pin_class(load, pin, net)[0] == "data"}
     others = [load for load in registers if domain_of(design, load) != domain_of(design, target)]
     if len(registers) != 1 or others:
         return (f"{register_name(target)} feeds {len(registers)} registers"
@@ -947,8 +950,6 @@ def list_table(lines, start):
             current[1].append(cell.group(2))
         elif current is not None and len(line) - len(line.lstrip()) >= indent + 4:
             current[1][-1] += " " + line.strip()
-        elif indent is not None and len(line) - len(line.lstrip()) < indent:
-            break
         else:
             errors.append(f"line {index + 1}: unparsed table line {line.strip()!r}")
         index += 1
@@ -1014,7 +1015,7 @@ def judge(label, design, reset_registers, found, rows, log):
                 examples.append(text)
         return f"{clocks} | {pins} | {len(endpoints)} pins, e.g. {'; '.join(examples[:2])}"
 
-    for (line, kind, key), endpoints in sorted(matched.items(), key=lambda item: item[0][2]):
+    for (line, kind, key), endpoints in sorted(matched.items(), key=lambda item: (item[0][2], item[0][0])):
         log(f"   ok line {line} ({kind}): {' | '.join(key)} | {summary(endpoints)}")
 
     for target, line in sorted(first_stages.items()):

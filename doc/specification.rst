@@ -1351,19 +1351,33 @@ mode.
        inactive. The check's shift mode confirms that no asynchronous pin is
        live there.
 
-Two groups are not in the table, and the check fails on them on the
-netlists of release 2.3 and of this RTL. The ring's reset clears the
-pixel and link push's request synchronizers and acknowledges, whose outputs
-form the shadows' load enable in the ``pix_clk`` and ``lnk_clk`` domains,
-which the ring's reset does not clear (design review X1). The
+Two kinds of crossing are left out of the table, because neither is safe,
+and the check fails on them. The ring's reset clears the request
+synchronizer and the acknowledge of each push destination, whose outputs
+form the shadow's load enable in the ``pix_clk`` or ``lnk_clk`` domain, and
+the ring's reset does not clear the shadow (design review X1). The
 ``lnk_clk`` reset tree clears the lanes' code registers and the read
-controller asynchronously, and they feed the lane word, its end flag and
-the packet end's ``end_seen`` register, which take their reset only from the
+controller at once, and these feed the lane word, its end flag and the
+packet end's ``end_seen`` register, which take their reset only from the
 sampled reset two or three edges later. A reset inside the window of the
-edge at which the last end code is taken can therefore give the PHY a torn
-word while the read pointer takes the other decision, which the slvsec_tx
+edge that takes the last end code can then give the PHY a torn word while
+the read pointer takes the other decision, an outcome that the slvsec_tx
 Interface Specification, section 8, rules out for a ``lnk_rst_n`` around
-the end code.
+the end code. On the final netlist of release 2.3 and on the synthesized
+netlist of this RTL the check fails on the six groups of the following
+table and passes every other endpoint (run 029).
+
+========================  ======================================  ====================================
+Reset                     From                                    To
+========================  ======================================  ====================================
+``ring_rst_n``            ``u_pix_config.u_req_sync``             ``u_pix_config`` (shadow)
+``ring_rst_n``            ``u_pix_config`` (acknowledge)          ``u_pix_config`` (shadow)
+``ring_rst_n``            ``u_lnk_config.u_req_sync``             ``u_lnk_config`` (shadow)
+``ring_rst_n``            ``u_lnk_config`` (acknowledge)          ``u_lnk_config`` (shadow)
+``lnk_rst_n``             ``u_lnk_datapath.g_lane[*]``            ``u_lnk_datapath.g_lane[*]``
+                                                                  (lane word, end flag)
+``lnk_rst_n``             ``u_lnk_datapath.u_read``               ``u_lnk_datapath`` (``end_seen``)
+========================  ======================================  ====================================
 
 7 Floorplan
 ===========
