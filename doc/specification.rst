@@ -995,7 +995,11 @@ domain on a register that the same reset does not clear. The scan data pins
 count only in shift mode, and a clock gate's enable counts as an enable. The
 endpoints are grouped by reset, source group and target group, each group
 being the first two levels of the register's hierarchical name with generate
-indices written ``[*]``. Every endpoint must be covered by a row of the table
+indices written ``[*]``. The clocks of a row are the source's and the
+target's (``ring_clk to lnk_clk``), one clock within a domain,
+``asynchronous to`` a clock for a raw reset port and ``static to`` a clock for
+``scan_mode``, and its pins are the classes data, enable, reset and clock.
+Every endpoint must be covered by a row of the table
 below with the same clocks and a listed pin class. A row covers a name that
 equals its pattern or lies below it, and ``*`` is the only wildcard. The
 first row that covers an endpoint decides. An endpoint that no row covers
@@ -1209,9 +1213,10 @@ mode.
      - lnk_clk
      - data
      - outcome
-     - The registered quiet flags of the polarity load term. A flag torn by
-       the reset moves the polarity load by one edge inside the reset,
-       where the lanes send idle pairs and take a pending polarity at once
+     - The registered quiet flags of the polarity load term. The term is
+       registered behind them, so a polarity load that a torn flag moves
+       comes no earlier than the third edge after ``lnk_rst_n`` falls, with
+       the reset idle pairs, which take a pending polarity at once
        (section 5).
    * - ``lnk_rst_n``
      - ``u_lnk_datapath.g_lane[*]``
@@ -1271,8 +1276,9 @@ mode.
      - data
      - outcome
      - The polarity load term takes ``in_flight`` and the read pipeline's
-       reset. A term torn by the reset moves the lanes' polarity load by one
-       edge inside the reset, as for the quiet flags.
+       reset. Its value can change with them only while every lane's quiet
+       flag is set, so a load that the reset tears falls between packets,
+       on idle pairs.
    * - ``lnk_rst_n``
      - ``u_lnk_datapath.u_read``
      - ``u_lnk_datapath.lane_enable``
