@@ -117,7 +117,6 @@ def liberty_groups(path):
 class Cell:
     def __init__(self, name):
         self.name = name
-        self.inputs = set()
         self.outputs = set()
         self.functions = {}
         self.sequential = False
@@ -127,7 +126,6 @@ class Cell:
         self.next_state = None
         self.gate_out = None
         self.gate_clock = None
-        self.gate_enables = set()
 
 
 def pin_timing(pin):
@@ -148,13 +146,11 @@ def read_liberty(paths):
                 for pin in pins:
                     name = pin.args[0]
                     direction = pin.attributes.get("direction", "")
-                    if direction == "input":
-                        cell.inputs.add(name)
-                    elif direction == "output":
+                    if direction == "output":
                         cell.outputs.add(name)
                         if "function" in pin.attributes:
                             cell.functions[name] = pin.attributes["function"]
-                    else:
+                    elif direction != "input":
                         continue
                     if pin.attributes.get("clock") == "true" or pin.attributes.get("clock_gate_clock_pin") == "true":
                         cell.clock_pins.add(name)
@@ -162,8 +158,6 @@ def read_liberty(paths):
                         cell.gate_clock = name
                     if pin.attributes.get("clock_gate_out_pin") == "true":
                         cell.gate_out = name
-                    if pin.attributes.get("clock_gate_enable_pin") == "true":
-                        cell.gate_enables.add(name)
                     for related, kind in pin_timing(pin):
                         if direction == "input" and re.match(r"(setup|hold)_", kind):
                             cell.sampled[name] = related
@@ -641,6 +635,10 @@ class Design:
             self.domains[name] = {pin: self.clock_domain(name, pin) for pin in cell.clock_pins}
             if not any(self.domains[name].values()):
                 raise CheckError(f"{name} ({netlist.instances[name][0]}) reaches no clock port in {self.mode} mode")
+            for pin, domain in self.domains[name].items():
+                if domain and domain not in CLOCKS:
+                    raise CheckError(f"{name} pin {pin} is clocked from {domain} in {self.mode} mode, "
+                                     f"not from one of {', '.join(CLOCKS)}")
         for name in self.registers - self.spares:
             self.resets[name] = self.reset_names(name, set())
 
