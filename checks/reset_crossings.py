@@ -730,7 +730,7 @@ def domain_of(design, instance):
 # ----------------------------------------------------------------------
 
 class Endpoint:
-    def __init__(self, reset, source, source_name, target, target_name, clocks, pin_class, pin):
+    def __init__(self, reset, source, source_name, target, target_name, clocks, pin_class, pin, net):
         self.reset = reset
         self.source = source
         self.source_name = source_name
@@ -741,6 +741,7 @@ class Endpoint:
         self.clocks = clocks
         self.pin_class = pin_class
         self.pin = pin
+        self.net = net
 
     def key(self):
         return (self.reset, self.source_group, self.target_group)
@@ -756,14 +757,14 @@ def crossings(design):
     netlist = design.netlist
     found = []
 
-    def add(reset, source, source_domain, target, target_domain, pin_class, pin):
+    def add(reset, source, source_domain, target, target_domain, pin_class, pin, net):
         source_name = source if source in netlist.ports else fold(register_name(source))
         if source_domain == target_domain:
             clocks = target_domain
         else:
             clocks = f"{source_domain} to {target_domain}"
         found.append(Endpoint(reset, source, source_name, target, fold(register_name(target)), clocks,
-                              pin_class, pin))
+                              pin_class, pin, net))
 
     reset_registers = {}
     for name, names in design.resets.items():
@@ -777,15 +778,15 @@ def crossings(design):
             pin_class, clock_pin = design.pin_class(target, pin, net)
             if pin_class is None:
                 continue
-            yield target, pin, pin_class, endpoint_domain(design, target, clock_pin)
+            yield target, pin, net, pin_class, endpoint_domain(design, target, clock_pin)
 
     # Reset ports into logic, which have no clock of their own. In shift
     # and capture the tester holds them.
     for port in RESET_PORTS:
         if design.mode != "functional" or port not in netlist.ports:
             continue
-        for target, pin, pin_class, domain in targets([port]):
-            add(port, port, "asynchronous", target, domain, pin_class, pin)
+        for target, pin, net, pin_class, domain in targets([port]):
+            add(port, port, "asynchronous", target, domain, pin_class, pin, net)
 
     # scan_mode holds every tree inactive in scan and moves only between
     # tests, so its crossings are the reset pins that it reaches
@@ -798,7 +799,7 @@ def crossings(design):
                 pin_class, clock_pin = design.pin_class(target, pin, pins[pin][0])
                 if pin_class == "reset":
                     add(SCAN_CONTROL, SCAN_CONTROL, "static", target, endpoint_domain(design, target, clock_pin),
-                        pin_class, pin)
+                        pin_class, pin, pins[pin][0])
 
     for reset, registers in sorted(reset_registers.items()):
         if reset == SCAN_CONTROL:
@@ -808,11 +809,11 @@ def crossings(design):
             pins = netlist.instances[source][1]
             nets = [net for pin in cell.outputs for net in pins.get(pin, [])]
             source_domain = domain_of(design, source)
-            for target, pin, pin_class, domain in targets(nets):
+            for target, pin, net, pin_class, domain in targets(nets):
                 if domain != source_domain:
-                    add(reset, source, source_domain, target, domain, pin_class, pin)
+                    add(reset, source, source_domain, target, domain, pin_class, pin, net)
                 elif reset not in design.resets.get(target, {}) and pin_class != "reset":
-                    add(reset, source, source_domain, target, domain, pin_class, pin)
+                    add(reset, source, source_domain, target, domain, pin_class, pin, net)
     return reset_registers, found
 
 
@@ -1011,7 +1012,12 @@ def judge(label, design, reset_registers, found, rows, log):
             text = f"{endpoint.source_name} > {endpoint.target_name}.{endpoint.pin}"
             if text not in examples:
                 examples.append(text)
-        return f"{clocks} | {pins} | {len(endpoints)} pins, e.g. {'; '.join(examples[:2])}"
+        registers = sorted({re.sub(r"\[\d+\]$", "", endpoint.target_name) for endpoint in endpoints})
+        shown = ", ".join(registers[:6]) + (f" and {len(registers) - 6} more" if len(registers) > 6 else "")
+        targets = len({(endpoint.target, endpoint.pin, endpoint.net) for endpoint in endpoints})
+        sources = len({endpoint.source for endpoint in endpoints})
+        return (f"{clocks} | {pins} | {targets} pins of {shown} from {sources} sources, "
+                f"e.g. {'; '.join(examples[:2])}")
 
     for (line, kind, key), endpoints in sorted(matched.items(), key=lambda item: (item[0][2], item[0][0])):
         log(f"   ok line {line} ({kind}): {' | '.join(key)} | {summary(endpoints)}")
@@ -1032,11 +1038,11 @@ def judge(label, design, reset_registers, found, rows, log):
         log(f"FAIL {label}: not in the table: {' | '.join(key)} | {summary(endpoints)}")
         failures += 1
     if missing:
-        log(f"   rows to add for {label}, kind and reason to be written:")
+        log(f"rows to add at the end of the table for {label}, each with its kind and reason:")
         for key, endpoints in sorted(missing.items()):
             for line in row_text(key, {endpoint.clocks for endpoint in endpoints},
                                  {endpoint.pin_class for endpoint in endpoints}):
-                log("   " + line)
+                log(line)
     return failures, set(missing)
 
 
