@@ -126,6 +126,7 @@ class Cell:
         self.next_state = None
         self.gate_out = None
         self.gate_clock = None
+        self.gate_test = None
 
 
 def pin_timing(pin):
@@ -158,6 +159,8 @@ def read_liberty(paths):
                         cell.gate_clock = name
                     if pin.attributes.get("clock_gate_out_pin") == "true":
                         cell.gate_out = name
+                    if pin.attributes.get("clock_gate_test_pin") == "true":
+                        cell.gate_test = name
                     for related, kind in pin_timing(pin):
                         if direction == "input" and re.match(r"(setup|hold)_", kind):
                             cell.sampled[name] = related
@@ -708,6 +711,10 @@ class Design:
             return "clock", pin
         if pin in cell.sampled:
             if cell.gate_out:
+                # a test enable held high opens the gate whatever its enable
+                test_nets = self.netlist.instances[instance][1].get(cell.gate_test, [])
+                if pin != cell.gate_test and any(self.net_constant(test) == 1 for test in test_nets):
+                    return None, None
                 return "enable", cell.sampled[pin] or cell.gate_clock
             if cell.next_state:
                 values = self.pin_values(instance, self.constants)

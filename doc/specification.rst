@@ -981,7 +981,9 @@ changes inside its setup and hold window, and sign-off's timing does not
 judge these paths. The resets are ``pix_rst_n``, ``lnk_rst_n`` and
 ``ring_rst_n``, each with the trees below its synchronizer, and ``scan_mode``,
 which holds every tree inactive in scan. The buffer clear is synchronous in
-every domain (section 6.4) and is no reset here.
+every domain (section 6.4) and is no reset here. A register without a reset
+of its own that reached an asynchronous pin would count as a reset, named
+after the register, so a clear that acted as one would show.
 
 The project's check ``checks/reset_crossings.py`` (``make reset-crossings``)
 reads the synthesized netlist and the final layout's netlist with the kit's
