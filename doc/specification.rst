@@ -1226,16 +1226,19 @@ mode.
      - lnk_clk
      - data, enable
      - unused
-     - The Reed-Solomon remainders and their clock gates have no reset. They
-       are read only inside a packet, and the packet after the reset loads
-       them again from its first block on.
+     - The Reed-Solomon remainders and their clock gates have no reset. Each
+       block starts its remainder from zero on its first byte, so a value
+       that the reset tears is not sent. The exception is a lane payload of
+       one 2-byte word, which sends the previous packet's remainders as its
+       tail parity in any case (design review G5).
    * - ``lnk_rst_n``
      - ``u_lnk_datapath.g_lane[*]``
      - ``u_lnk_datapath.g_lane[*].u_lane.*parity_*``
      - lnk_clk
      - data, enable
      - unused
-     - The parity registers and their clock gates, as for the remainders.
+     - The parity registers and their clock gates load from the remainders
+       at each block's end, as for the remainders.
    * - ``lnk_rst_n``
      - ``u_lnk_datapath``
      - ``u_lnk_datapath.g_lane[*].u_lane.u_fifo``
