@@ -1081,7 +1081,7 @@ mode.
        through its own synchronizer, bounded to one ``lnk_clk`` period.
    * - ``ring_rst_n``
      - ``u_ring_reset_sync``
-     - ``u_pix_config``
+     - ``u_pix_config.u_req_sync``
      - ring_clk to pix_clk
      - reset
      - timed
@@ -1093,11 +1093,25 @@ mode.
        low for another ``ring_clk`` edge.
    * - ``ring_rst_n``
      - ``u_ring_reset_sync``
-     - ``u_lnk_config``
+     - ``u_pix_config.ack``
+     - ring_clk to pix_clk
+     - reset
+     - timed
+     - As for the request synchronizer.
+   * - ``ring_rst_n``
+     - ``u_ring_reset_sync``
+     - ``u_lnk_config.u_req_sync``
      - ring_clk to lnk_clk
      - reset
      - timed
      - As for the pixel push, bound to one ``lnk_clk`` period.
+   * - ``ring_rst_n``
+     - ``u_ring_reset_sync``
+     - ``u_lnk_config.ack``
+     - ring_clk to lnk_clk
+     - reset
+     - timed
+     - As for the request synchronizer.
    * - ``ring_rst_n``
      - ``u_ring_ctrl.u_pix_push``
      - ``u_pix_config.u_req_sync``
@@ -1115,7 +1129,7 @@ mode.
      - As for the pixel push.
    * - ``ring_rst_n``
      - ``u_pix_config``
-     - ``u_ring_ctrl.u_pix_push``
+     - ``u_ring_ctrl.u_pix_push.u_ack_sync``
      - pix_clk to ring_clk
      - data
      - synchronizer
@@ -1124,7 +1138,7 @@ mode.
        acknowledge low on the two ``ring_clk`` edges of the release.
    * - ``ring_rst_n``
      - ``u_lnk_config``
-     - ``u_ring_ctrl.u_lnk_push``
+     - ``u_ring_ctrl.u_lnk_push.u_ack_sync``
      - lnk_clk to ring_clk
      - data
      - synchronizer
@@ -1148,7 +1162,7 @@ mode.
      - As for the pixel snapshot.
    * - ``pix_rst_n``
      - ``u_pix_status``
-     - ``u_ring_ctrl.u_pix_snapshot``
+     - ``u_ring_ctrl.u_pix_snapshot.u_ack_sync``
      - pix_clk to ring_clk
      - data
      - synchronizer
@@ -1158,14 +1172,14 @@ mode.
        section 8).
    * - ``lnk_rst_n``
      - ``u_lnk_status``
-     - ``u_ring_ctrl.u_lnk_snapshot``
+     - ``u_ring_ctrl.u_lnk_snapshot.u_ack_sync``
      - lnk_clk to ring_clk
      - data
      - synchronizer
      - As for the pixel snapshot.
    * - ``pix_rst_n``
      - ``u_write_unit``
-     - ``u_pix_status``
+     - ``u_pix_status.hold``
      - pix_clk
      - data
      - outcome
@@ -1176,7 +1190,7 @@ mode.
        Specification, section 8, allows.
    * - ``pix_rst_n``
      - ``u_pix_status``
-     - ``u_pix_status``
+     - ``u_pix_status.hold``
      - pix_clk
      - data
      - outcome
@@ -1186,14 +1200,14 @@ mode.
        previous row.
    * - ``lnk_rst_n``
      - ``u_lnk_datapath``
-     - ``u_lnk_status``
+     - ``u_lnk_status.hold``
      - lnk_clk
      - data
      - outcome
      - As for the pixel counters, with ``packets_sent`` and ``frames_sent``.
    * - ``lnk_rst_n``
      - ``u_lnk_status``
-     - ``u_lnk_status``
+     - ``u_lnk_status.hold``
      - lnk_clk
      - data
      - outcome
@@ -1316,7 +1330,7 @@ mode.
        reset, and its receiver synchronizes it.
    * - ``ring_rst_n``
      - ``u_ring_ctrl``
-     - ``u_ring_ctrl.u_*_push``
+     - ``u_ring_ctrl.u_*_push.data``
      - ring_clk
      - data
      - unused
