@@ -200,7 +200,7 @@ set read_step_range    {0.10 0.155}
 
 # Sizes a read clock's delay buffer may take in the trim round, a few
 # tens of picoseconds apart at an SRAM clock pin
-set sram_clock_fine_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set sram_clock_fine_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Sizes the buffer of a capture group's own leaf net may take in the trim
 # round, where a delay buffer would pass the ceiling

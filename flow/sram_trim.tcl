@@ -103,6 +103,45 @@ set band_end [register_bound lnk_clk latest]
 set target [expr {$band_end - $sram_read_lead}]
 set clock_trims {}
 set read_clock {}
+
+# A read clock short of its window by less than a step takes the size of
+# its own buffer that reaches the window soonest, since a delay buffer of
+# 0.10 ns or more would widen the read clocks' spread by as much
+proc read_clock_size {inst_name pin_name target} {
+    global sram_clock_fine_cells
+    set block [ord::get_db_block]
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+        return {}
+    }
+    set original [[$driver getMaster] getName]
+    if {$original ni $sram_clock_fine_cells} {
+        return {}
+    }
+    set best {}
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    foreach master $sram_clock_fine_cells {
+        replace_cell [$driver getName] $master
+        set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+        if {$arrival >= $target && ($best eq "" || $arrival < [lindex $best 2])} {
+            set best [list [$driver getName] $master $arrival]
+        }
+    }
+    replace_cell [$driver getName] $original
+    $driver setDoNotTouch $held
+    if {$best ne "" && [lindex $best 1] eq $original} {
+        return {}
+    }
+    return $best
+}
+set resizes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -116,7 +155,13 @@ foreach inst [$block getInsts] {
         set arrival [get_property $pin arrival_max_rise]
         set steps 0
         if {$arrival < $target} {
-            set steps [expr {int(ceil(($target - $arrival) / $sram_clock_step))}]
+            set sized [read_clock_size [$inst getName] $pin_name $target]
+            if {[llength $sized] == 3} {
+                lappend resizes $sized
+                set arrival [lindex $sized 2]
+            } else {
+                set steps [expr {int(ceil(($target - $arrival) / $sram_clock_step))}]
+            }
         }
         lappend clock_trims [list [$inst getName] $pin_name $arrival $target $steps]
         set key [regexp -inline $sram_key_pattern [$inst getName]]
@@ -132,6 +177,11 @@ foreach trim $clock_trims {
 }
 close $trim_file
 puts [read [open $reports/sram_clocks.rpt]]
+set resize_file [open $reports/resize.rpt w]
+foreach resize $resizes {
+    puts $resize_file [format "%s %s %.3f" {*}$resize]
+}
+close $resize_file
 
 # No capture register may come later than the earliest read clock by more
 # than the read lead, which is the skew limit less a little
