@@ -203,6 +203,7 @@ found() {
 if [ "${1:-}" = "--planted" ]; then
     idle_shadow='shadow equals CONFIG" failed'
     bound='within the fair rounds'
+    declined_hold='declined clear holds no waiting line'
     while read -r entry expected; do
         if found "$entry" "$expected"; then
             passed=$((passed + 1))
@@ -216,6 +217,8 @@ handoff:BUG_READ_CLEARS_FIRST
 handoff:BUG_IGNORE_TAKEN
 handoff:BUG_LATE_WRITE_CLEAR
 handoff:BUG_DONE_HOLD
+handoff:BUG_HOLD_DECLINED                                $declined_hold
+handoff:BUG_NO_LATE_REQUEST                              $declined_hold
 readout:BUG_ASYNC_LANE_CLEAR
 readout:BUG_ACK_IN_RESET
 readout:BUG_KEEP_ENDED

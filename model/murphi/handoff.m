@@ -18,6 +18,12 @@
 -- handshake has cleared both sides, which stands for the 600 ns minimum.
 -- After that either reset may fall and rise at any point.
 
+-- The start bound after a combined reset is a time, which this model cannot
+-- give. It checks instead that a handshake which the write side declined no
+-- longer holds a waiting line once the link side runs, so the hold ends
+-- with the request's round trip. The edges of that round trip are counted
+-- in the Transmitter Specification.
+
 -- ============================================================================
 -- Options
 -- ============================================================================
@@ -32,6 +38,8 @@ const
   BUG_IGNORE_TAKEN      : 0;     -- read side clears on any acknowledge
   BUG_LATE_WRITE_CLEAR  : 0;     -- write side clears after its reset is released
   BUG_DONE_HOLD         : 0;     -- clear_done holds while both resets are held
+  BUG_HOLD_DECLINED     : 0;     -- release 2.3, start held to the end of a declined clear
+  BUG_NO_LATE_REQUEST   : 0;     -- as 2.3, and no request once the sampled lnk reset is low
 
 -- ============================================================================
 -- Types and state
@@ -84,6 +92,7 @@ var
   clear_req      : boolean;
   clear_drop     : boolean;
   clear_done     : boolean;
+  clear_seen     : boolean;
 
   -- observer
   known          : boolean;
@@ -253,6 +262,30 @@ begin
   for b : bank_t do
     drop_bank(b);
   endfor;
+end;
+
+-- ============================================================================
+-- Read start
+-- ============================================================================
+
+function clear_trusted() : boolean;
+begin
+  return (clear_req | clear_drop | clear_done) & overlap_empty();
+end;
+
+-- The start is held from the request until the acknowledge is seen, and on
+-- to the end of the handshake only when the read side cleared.
+function read_blocked() : boolean;
+var blocked : boolean;
+begin
+  blocked := clear_req | (clear_drop & clear_seen);
+  if BUG_HOLD_DECLINED = 1 | BUG_NO_LATE_REQUEST = 1 then
+    blocked := clear_req | clear_drop;
+  endif;
+  if BUG_READ_IN_CLEAR = 0 then
+    blocked := blocked | (!clear_trusted() & overlap_full());
+  endif;
+  return blocked;
 end;
 
 -- ============================================================================
@@ -454,7 +487,7 @@ begin
   wr_seen  := wr_s2;
   both     := both_s2;
   detect   := overlap_full();
-  trusted  := (clear_req | clear_drop | clear_done) & overlap_empty();
+  trusted  := clear_trusted();
   start    := !trusted & detect;
   busy     := start | clear_req | clear_drop;
   quiet    := !clear_ack & !ack_s1 & !ack_s2 & !req_s1 & !req_s2;
@@ -489,6 +522,9 @@ begin
     req_next  := detect;
     drop_next := false;
     done_next := false;
+    if BUG_NO_LATE_REQUEST = 1 then
+      req_next := detect & in_reset;
+    endif;
   endif;
 
   if start then
@@ -501,6 +537,12 @@ begin
     settled_start := quiet & !known;
     wr_cleared    := false;
     rd_cleared    := false;
+  endif;
+
+  if start then
+    clear_seen := false;
+  elsif rd_clear then
+    clear_seen := true;
   endif;
 
   if rd_clear then
@@ -524,10 +566,7 @@ begin
   endif;
 
   -- read controller
-  blocked := clear_req | clear_drop;
-  if BUG_READ_IN_CLEAR = 0 then
-    blocked := blocked | start;
-  endif;
+  blocked := read_blocked();
   if in_reset then
     cover known & reader = R_READ "packet cut by a lnk reset";
     reader := R_IDLE;
@@ -537,6 +576,7 @@ begin
       if known then
         assert queue_count > 0 "read of a line that was never committed";
       endif;
+      cover known & clear_drop & !clear_seen "packet starts as a declined clear ends";
       reader      := R_READ;
       reader_bank := parity(rd_ptr);
     endif;
@@ -604,7 +644,7 @@ ruleset wr0 : gray_t; rd0 : gray_t; bank0 : bank_t;
         ack0 : boolean; taken0 : boolean; req1 : boolean; req2 : boolean;
         ack1 : boolean; ack2 : boolean; both1 : boolean; both2 : boolean;
         over0 : 0..(1 << SHIFT_LENGTH) - 1; req0 : boolean; drop0 : boolean;
-        done0 : boolean do
+        done0 : boolean; seen0 : boolean do
 startstate "power-up"
 var bits : 0..(1 << SHIFT_LENGTH) - 1;
 begin
@@ -644,6 +684,7 @@ begin
   clear_req   := req0;
   clear_drop  := drop0;
   clear_done  := done0;
+  clear_seen  := seen0;
 
   known         := false;
   settled_start := false;
@@ -664,8 +705,18 @@ invariant "pointer difference matches the committed lines"
 invariant "reader reads a committed line"
   (known & reader = R_READ) -> (queue_count > 0 & reader_bank = queue_bank[0]);
 
+-- The handshake was declined when the acknowledge came back and the read
+-- side did not clear.
+invariant "a declined clear holds no waiting line after the lnk release"
+  (known & clear_trusted() & clear_drop & !clear_req & !rd_cleared &
+   !lnk_rst_s2 & reader = R_IDLE & rd_ptr != wr_s2) -> !read_blocked();
+
 cover "both banks full"
   known & queue_count = 2;
+
+cover "line waits through a declined clear after the lnk release"
+  known & clear_trusted() & clear_drop & !rd_cleared & !lnk_rst &
+  !lnk_rst_s2 & queue_count > 0;
 
 liveness "power-up clear completes"
   known;
