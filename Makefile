@@ -819,24 +819,24 @@ stop-cases:
 	THREADS=$(THREADS) python3 tests/stop_cases.py $(DESIGN_OPTIONS) --work $(NETCHECK)/stop_cases
 
 # pix_rst_n and lnk_rst_n held together for 60 to 700 ns, from six start
-# states and from each cycle of a line's handoff and drain, at both grades
-# on the RTL from its unknown start and from random register values. A
-# waiting packet that starts past the Integration Notes' bound after the
-# release is a listed miss, and the full run fails once it sees none. The
-# short run takes one seed and an eighth of the sweep for CI, and the
-# self-test runs edited copies of the clear logic that must fail.
-OVERLAP_LISTED := --listed late-start=reset-overlap-start
-
+# states and from each cycle of a line's handoff and drain, and for 116 to
+# 146 ns released within 10 ns with pix_clk running or stopped just after
+# its release, at both grades on the RTL from its unknown start and from
+# random register values. A waiting packet must start within the
+# Integration Notes' bound after lnk_rst_n rises, or after a stop within
+# the Interface Specification's bound from the restart. The short run takes
+# one seed and an eighth of the sweep for CI, and the self-test runs edited
+# copies of the clear logic that must fail.
 reset-overlap:
 	THREADS=$(THREADS) python3 tests/reset_overlap.py $(DESIGN_OPTIONS) --random-start "$(SIMULATE_RANDOM_START)" \
-	    $(OVERLAP_LISTED) --require-listed --work $(NETCHECK)/reset_overlap
+	    --work $(NETCHECK)/reset_overlap
 
 reset-overlap-short:
 	THREADS=$(THREADS) python3 tests/reset_overlap.py $(DESIGN_OPTIONS) --seeds 1 --cases 24 --sweep-seeds 1 \
-	    --sweep-parts 8 --sweep-only 0 $(OVERLAP_LISTED) --work $(NETCHECK)/reset_overlap_short
+	    --sweep-parts 8 --sweep-only 0 --release-seeds 1 --work $(NETCHECK)/reset_overlap_short
 
 reset-overlap-selftest:
-	THREADS=$(THREADS) python3 tests/reset_overlap.py --self-test --cases 24 $(OVERLAP_LISTED) \
+	THREADS=$(THREADS) python3 tests/reset_overlap.py --self-test --cases 24 \
 	    --work $(NETCHECK)/reset_overlap_selftest
 
 # Ring resets on each ring_clk edge of a configuration push to each
@@ -880,7 +880,7 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	for run in $(NETLIST_RUNS); do \
 	    netlist=$${run%%:*}; name=$${run##*:}; \
 	    for test in stop_at_commit reset_order stop_cases reset_overlap ring_reset_push clear_first_frame; do \
-	        extra=; [ $$test = reset_overlap ] && extra="$(OVERLAP_LISTED) --sweep-seeds 1"; \
+	        extra=; [ $$test = reset_overlap ] && extra="--sweep-seeds 1 --release-seeds 1"; \
 	        echo "== $$test on $$netlist"; \
 	        THREADS=$(THREADS) python3 tests/$$test.py $(DESIGN_OPTIONS) --netlist $$netlist \
 	            --netlist-options "$(SIMULATE_POWER_UP)" $$extra \
@@ -906,8 +906,9 @@ ring-unit-2.2:
 # (sign-off's surviving mutant 22 of the 1K draw), the header flags
 # loaded on every edge (mutant 102 of the 2.2 draw) and the push handshake
 # kept through a ring reset (the fix of release 2.3 taken out, so that the
-# ring takes a stale acknowledge as the end of its push), each of which
-# its test must catch
+# ring takes a stale acknowledge as the end of its push) and the read start
+# held to the end of a declined buffer clear (caught by the overlaps with
+# pix_clk stopped after its release), each of which its test must catch
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 

@@ -25,6 +25,12 @@
         return lnk_period > 8.0 ? 150.0 : 140.0;
     endfunction
 
+    // slvsec_tx Interface Specification, section 7.3, counted from the first
+    // pix_clk edge after a stop that follows the release
+    function automatic real overlap_restart_bound();
+        return lnk_period > 8.0 ? 100.0 : 90.0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Case state
     // ------------------------------------------------------------------------
@@ -50,6 +56,7 @@
     longint    overlap_lnk_rise_edge;
     real       overlap_start_ns;
     int        overlap_start_edges;
+    realtime   overlap_pix_restart;
 
     // run totals
     int        overlap_cases        = 0;
@@ -160,6 +167,7 @@
         overlap_start_ns    = -1.0;
         overlap_start_edges = -1;
         overlap_lnk_rise    = -1.0;
+        overlap_pix_restart = -1.0;
         overlap_writer_done = 1'b1;
         overlap_probe_done  = 1'b1;
         case_handshakes     = 0;
@@ -401,6 +409,8 @@
         string  why;
         string  probe_text     = "";
         string  start_text     = "-";
+        string  restart_text   = "-";
+        real    from_restart;
 
         wait (overlap_probe_done);
         quiesce();
@@ -459,7 +469,16 @@
                     fail($sformatf("waiting packet started %0d edges after the restart, limit %0d", overlap_start_edges,
                                    RESTART_LIMIT));
                 end
-                if (possible && overlap_start_ns > overlap_start_bound()) begin
+                from_restart = overlap_lnk_rise + overlap_start_ns - overlap_pix_restart;
+                if (overlap_pix_restart >= 0.0) begin
+                    restart_text = $sformatf("%0.1f", overlap_pix_restart - overlap_lnk_rise);
+                end
+                if (possible && overlap_start_ns > overlap_start_bound() && overlap_pix_restart >= 0.0) begin
+                    if (from_restart > overlap_restart_bound()) begin
+                        fail($sformatf("waiting packet started %0.1f ns after pix_clk restarted, bound %0.0f ns",
+                                       from_restart, overlap_restart_bound()));
+                    end
+                end else if (possible && overlap_start_ns > overlap_start_bound()) begin
                     fail($sformatf("waiting packet started %0.1f ns after lnk_rst_n rose, bound %0.0f ns",
                                    overlap_start_ns, overlap_start_bound()));
 `ifdef RTL_CHECKS
@@ -483,6 +502,7 @@
             overlap_refused += !overlap_after[i].received;
             probe_text = {probe_text, i ? ", " : "", overlap_after[i].received ? "sent" : "refused"};
         end
+        if (overlap_after.size() == 0) probe_text = "none";
 
         // line counters
         compared = pix_status_expected(committed, refused, markers) && lnk_counts_exact;
@@ -497,7 +517,7 @@
         overlap_handshakes += case_handshakes;
         overlap_taken      += case_read_clears;
         overlap_failed     += group_faults != 0;
-        $display("overlap case %0d: %s, overlap %s ns, %s first by %0.1f ns, %s released first by %0.1f ns, waiting %0d and %0d in doubt, %s, handshakes %s, probe on edge %0d at %0.1f ns %s, start %s ns, counters %s, faults %0d",
+        $display("overlap case %0d: %s, overlap %s ns, %s first by %0.1f ns, %s released first by %0.1f ns, waiting %0d and %0d in doubt, %s, handshakes %s, probe on edge %0d at %0.1f ns %s, start %s ns, counters %s, faults %0d, restart %s ns",
                  overlap_cases, overlap_label, overlap_lengths_text(), overlap_first_fall, overlap_lead,
                  overlap_first_rise, overlap_gap, overlap_waiting.size(), overlap_doubtful.size(), outcome,
 `ifdef RTL_CHECKS
@@ -508,7 +528,7 @@
 `endif
                  overlap_after.size() ? overlap_after[0].running_edge : -1,
                  overlap_after.size() ? overlap_after[0].start_time - pix_release_time : -1.0,
-                 probe_text, start_text, compared ? "compared" : "open", group_faults);
+                 probe_text, start_text, compared ? "compared" : "open", group_faults, restart_text);
     endtask
 
     // Random format, mirroring and polarity between cases. The test pattern
@@ -711,6 +731,95 @@
         overlap_summary();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Overlaps released together, pix_clk running or stopped
+    // ------------------------------------------------------------------------
+
+    // Overlaps of 116 to 146 ns with both resets released within 10 ns,
+    // where the clear's request can be raised after lnk_rst_n rises. With
+    // stop_edge at 0 or more pix_clk stops that many edges after its release
+    // and restarts 0.2 to 2 us later, so the request can wait at the
+    // stopped write side.
+    task automatic overlap_pix_stop(int stop_edge);
+        longint stop_at = pix_edges + stop_edge;
+
+        while (pix_edges < stop_at) @(posedge pix_clk);
+        #(1ns);
+        pix_run = 1'b0;
+        wait (pix_stopped);
+        #((200.0 + real'($urandom_range(1800))) * 1ns);
+        random_delay(0.0, pix_period);
+        pix_run = 1'b1;
+        @(posedge pix_clk);
+        overlap_pix_restart = now_ns();
+        overlap_probe_done  = 1'b1;
+    endtask
+
+    task automatic overlap_release_case(int stop_edge);
+        real     length    = 116.0 + real'($urandom_range(3000)) / 100.0;
+        bit      pix_rises = 1'($urandom);
+        real     gap       = real'($urandom_range(1000)) / 100.0;
+        realtime first_at;
+
+        overlap_settle();
+        open_overlap_case(stop_edge < 0 ? "release running" : $sformatf("release stopped %0d", stop_edge));
+        overlap_probe_edge = -1;
+        overlap_watch_lines();
+        random_delay(1.0, 7.0);
+        assert_lnk_reset();
+        first_at = now_ns();
+        send_frame($urandom_range(1, 2));
+        pix_idle($urandom_range(5, 40));
+        random_delay(0.5, pix_period - 0.5);
+        assert_pix_reset();
+        overlap_first_fall = "lnk";
+        overlap_lead       = now_ns() - first_at;
+        overlap_since      = now_ns();
+
+        overlap_wait_until(overlap_since + length);
+        overlap_snapshot();
+        overlap_lengths.push_back(now_ns() - overlap_since);
+        overlap_first_rise = pix_rises ? "pix" : "lnk";
+        overlap_gap        = gap;
+        if (pix_rises) begin
+            release_pix();
+            if (stop_edge >= 0) begin
+                overlap_probe_done = 1'b0;
+                fork
+                    overlap_pix_stop(stop_edge);
+                join_none
+            end
+            overlap_wait_until(now_ns() + gap);
+            overlap_release_lnk();
+        end else begin
+            overlap_release_lnk();
+            overlap_wait_until(now_ns() + gap);
+            release_pix();
+            if (stop_edge >= 0) begin
+                overlap_probe_done = 1'b0;
+                fork
+                    overlap_pix_stop(stop_edge);
+                join_none
+            end
+        end
+        close_overlap_case();
+    endtask
+
+    // One case in four with pix_clk running, the others stopped 0 to 8 edges
+    // after the release.
+    task automatic test_reset_overlap_release();
+        int count = 60;
+
+        void'($value$plusargs("cases=%d", count));
+        watchdog_ns = 1.0e6 + real'(count) * 50000.0;
+        for (int n = 0; n < count; n++) begin
+            if (n % 8 == 0) overlap_config();
+            overlap_release_case(n % 4 == 0 ? -1 : $urandom_range(8));
+        end
+        close_group();
+        overlap_summary();
+    endtask
+
     function automatic void overlap_summary();
         $display("reset overlap: %0d cases, %0d in the band, %0d cleared, %0d kept, %0d unseen, %0d lines refused, counters compared in %0d, %0d failed",
                  overlap_cases, overlap_band_cases, overlap_cleared, overlap_kept, overlap_unseen, overlap_refused,
@@ -731,6 +840,15 @@
         if (test_name == "reset_overlap") begin
             start_run();
             test_reset_overlap();
+            finish_run();
+        end
+    end
+
+    initial begin : run_reset_overlap_release
+        wait (main_ready);
+        if (test_name == "reset_overlap_release") begin
+            start_run();
+            test_reset_overlap_release();
             finish_run();
         end
     end

@@ -19,6 +19,7 @@ from stop_restart import link_period
 SEEDS = [1, 2, 3, 4]
 RANDOM_SEEDS = [5, 6, 7, 8]
 SWEEP_SEEDS = [1, 2]
+RELEASE_SEEDS = [1, 2]
 CASES = 60
 SWEEP_PARTS = 4
 RTL_CHECKS = "+define+RTL_CHECKS"
@@ -36,16 +37,17 @@ LNK_OFFSETS = list(range(-4, 545))
 SWEEP = [("pix", offset) for offset in PIX_OFFSETS] + [("lnk", offset) for offset in LNK_OFFSETS]
 
 CASE = re.compile(
-    r"overlap case (\d+): (state ([a-z ]+)|sweep (pix|lnk) (-?\d+)), overlap ([\d.]+(?: after [\d.]+)*) ns, "
+    r"overlap case (\d+): (state ([a-z ]+)|sweep (pix|lnk) (-?\d+)|release (running|stopped) ?(\d*)), overlap ([\d.]+(?: after [\d.]+)*) ns, "
     r"(pix|lnk) first by ([\d.]+) ns, (pix|lnk) released first by ([\d.]+) ns, waiting (\d+) and (\d+) in doubt, "
     r"(kept|cleared|unseen|partly sent), handshakes (?:-|(\d+) with (\d+) write and (\d+) read clears), "
-    r"probe on edge (-?\d+) at (-?[\d.]+) ns ((?:sent|refused)(?:, (?:sent|refused))*), start (-|[\d.]+) ns, "
-    r"counters (compared|open), faults (\d+)")
+    r"probe on edge (-?\d+) at (-?[\d.]+) ns (none|(?:sent|refused)(?:, (?:sent|refused))*), start (-|[\d.]+) ns, "
+    r"counters (compared|open), faults (\d+), restart (-|-?[\d.]+) ns")
 SUMMARY = re.compile(r"reset overlap: (\d+) cases, (\d+) in the band, (\d+) cleared, (\d+) kept, (\d+) unseen, "
                      r"(\d+) lines refused, counters compared in (\d+), (\d+) failed")
 CLEARS = re.compile(r"reset overlap clears: (\d+) handshakes, (\d+) with both pointers cleared")
 TOTALS = re.compile(r"lines checked \d+, faults (\d+)")
-STATES = ["empty", "one waiting", "two waiting", "in flight", "being written", "after an overlap"]
+STATES = ["empty", "one waiting", "two waiting", "in flight", "being written", "after an overlap", "running",
+          "stopped"]
 BUCKETS = ["under 100 ns", "100 to 200 ns", "200 to 600 ns", "601 ns and over", "after an overlap"]
 
 # Faults by the check that found them, each with the tag that --listed takes
@@ -76,6 +78,12 @@ def start_bound(period):
     return 150.0 if period > 8.0 else 140.0
 
 
+def restart_bound(period):
+    """latest start after pix_clk restarts, when it stopped just after its
+    release (slvsec_tx Interface Specification, section 7.3)"""
+    return 100.0 if period > 8.0 else 90.0
+
+
 def bucket(case):
     if case["state"] == "after an overlap":
         return "after an overlap"
@@ -98,19 +106,28 @@ def sweep_part(part, parts):
 # ----------------------------------------------------------------------
 
 def parse_case(match):
+    group = match.group
     handshakes = None
-    if match.group(14) is not None:
-        handshakes = tuple(int(match.group(n)) for n in (14, 15, 16))
-    return {"number": int(match.group(1)), "label": match.group(2),
-            "state": match.group(3) or "sweep", "sweep": (match.group(4), int(match.group(5))) if match.group(4) else None,
-            "lengths": [float(word) for word in match.group(6).split(" after ")],
-            "first_fall": match.group(7), "lead": float(match.group(8)),
-            "first_rise": match.group(9), "gap": float(match.group(10)),
-            "waiting": int(match.group(11)), "doubtful": int(match.group(12)), "outcome": match.group(13),
-            "handshakes": handshakes, "probe_edge": int(match.group(17)), "probe_ns": float(match.group(18)),
-            "after": match.group(19).split(", "),
-            "start": None if match.group(20) == "-" else float(match.group(20)),
-            "compared": match.group(21) == "compared", "faults": int(match.group(22))}
+    if group(16) is not None:
+        handshakes = tuple(int(group(n)) for n in (16, 17, 18))
+    if group(3):
+        state = group(3)
+    elif group(4):
+        state = "sweep"
+    else:
+        state = group(6)
+    return {"number": int(group(1)), "label": group(2), "state": state,
+            "sweep": (group(4), int(group(5))) if group(4) else None,
+            "stop_edge": int(group(7)) if group(7) else None,
+            "lengths": [float(word) for word in group(8).split(" after ")],
+            "first_fall": group(9), "lead": float(group(10)),
+            "first_rise": group(11), "gap": float(group(12)),
+            "waiting": int(group(13)), "doubtful": int(group(14)), "outcome": group(15),
+            "handshakes": handshakes, "probe_edge": int(group(19)), "probe_ns": float(group(20)),
+            "after": group(21).split(", "),
+            "start": None if group(22) == "-" else float(group(22)),
+            "compared": group(23) == "compared", "faults": int(group(24)),
+            "restart": None if group(25) == "-" else float(group(25))}
 
 
 def check_case(case, period, rtl):
@@ -141,6 +158,11 @@ def check_case(case, period, rtl):
         limit = start_bound(period) if possible else (RESTART_LIMIT + START_LATENCY) * period
         if case["start"] is None:
             notes.append(("late-start", f"{label}: kept with no packet start"))
+        elif case["start"] > limit + 1e-3 and possible and case["restart"] is not None:
+            late = case["start"] - case["restart"]
+            if late > restart_bound(period) + 1e-3:
+                notes.append(("late-start", f"{label}: waiting packet started {late:.1f} ns after pix_clk "
+                                                     f"restarted, bound {restart_bound(period):.1f} ns"))
         elif case["start"] > limit + 1e-3:
             notes.append(("late-start", f"{label}: waiting packet started {case['start']} ns after "
                                                  f"lnk_rst_n rose, bound {limit:.1f} ns"))
@@ -153,7 +175,7 @@ def kind_of(fault):
 
 def overlap_run(design, sources, test, seed, part, parts, cases, folder, timeout, options, start, listed):
     plusargs = [f"+test={test}", f"+seed={seed}"]
-    if test == "reset_overlap":
+    if test in ("reset_overlap", "reset_overlap_release"):
         plusargs.append(f"+cases={cases}")
     else:
         plusargs += [f"+sweep_part={part}", f"+sweep_parts={parts}"]
@@ -203,7 +225,7 @@ def overlap_run(design, sources, test, seed, part, parts, cases, folder, timeout
         notes.append(f"the bench counts {totals[0].group(1)} faults and shows {shown}")
     if "BENCH FAIL" in notes and shown and all(kind_of(fault) in listed for fault in result["faults"]):
         notes.remove("BENCH FAIL")
-    if test == "reset_overlap" and len(result["cases"]) != cases:
+    if test in ("reset_overlap", "reset_overlap_release") and len(result["cases"]) != cases:
         notes.append(f"{len(result['cases'])} cases, {cases} asked for")
     if test == "reset_overlap_sweep":
         reached = sorted(case["sweep"] for case in result["cases"] if case["sweep"])
@@ -232,6 +254,8 @@ def overlap_run(design, sources, test, seed, part, parts, cases, folder, timeout
 def run_name(result):
     if result["test"] == "reset_overlap":
         return "states"
+    if result["test"] == "reset_overlap_release":
+        return "release"
     return f"sweep {result['part'] + 1}/{result['parts']}"
 
 
@@ -246,7 +270,7 @@ def show_runs(grade, results):
           f"{'clear':>5s} {'kept':>4s} {'unseen':>6s} {'refused':>7s} {'counted':>7s} {'start ns':>8s} {'seconds':>7s}")
     for result in results:
         summary = result["summary"] or [0] * 8
-        starts = [case["start"] for case in result["cases"] if case["start"] is not None]
+        starts = [case["start"] for case in result["cases"] if case["start"] is not None and case["restart"] is None]
         print(f"{grade:7s} {run_name(result):11s} {result['seed']:5d} {result['start']:8s} {verdict(result):6s} "
               f"{summary[0]:5d} {summary[1]:4d} {summary[2]:5d} {summary[3]:4d} {summary[4]:6d} {summary[5]:7d} "
               f"{summary[6]:7d} {max(starts) if starts else '-':>8} {result['seconds']:7.1f}")
@@ -272,9 +296,8 @@ def show_buckets(grade, results, period):
     for name in BUCKETS:
         rows = [case for case in cases if bucket(case) == name]
         window = [case for case in rows if 0.0 <= case["probe_ns"] < SOF_WINDOW]
-        starts = [case["start"] for case in rows if case["start"] is not None]
-        possible = name not in ("under 100 ns",)
-        over = [start for start in starts if possible and start > start_bound(period) + 1e-3]
+        starts = [case["start"] for case in rows if case["start"] is not None and case["restart"] is None]
+        over = [case for case in rows if any(kind == "late-start" for kind, _ in check_case(case, period, False))]
         handshakes = sum(case["handshakes"][0] for case in rows) if rtl else "-"
         taken = sum(case["handshakes"][2] for case in rows) if rtl else "-"
         print(f"{name:17s} {len(rows):5d} {sum(c['outcome'] == 'cleared' for c in rows):5d} "
@@ -283,6 +306,15 @@ def show_buckets(grade, results, period):
               f"{sum(c['after'][0] == 'refused' for c in rows):6d} {len(window):5d} "
               f"{sum(c['after'][0] == 'refused' for c in window):7d} {max(starts) if starts else '-':>8} "
               f"{len(over):4d} {sum(bool(c['faults']) for c in rows):6d}")
+    stopped = [case for case in cases if case["state"] == "stopped"]
+    held = [case["start"] - case["restart"] for case in stopped
+            if case["start"] is not None and case["restart"] is not None and case["start"] > case["restart"]]
+    if stopped:
+        print(f"pix_clk stopped after its release: {len(stopped)} cases, "
+              f"{sum(case['outcome'] == 'kept' for case in stopped)} kept, "
+              f"{sum(case['outcome'] == 'cleared' for case in stopped)} cleared, {len(held)} started after the "
+              f"restart, latest {max(held) if held else '-':.1f} ns after it, bound {restart_bound(period):.0f} ns"
+              if held else f"pix_clk stopped after its release: {len(stopped)} cases, none started after the restart")
     sweep = {case["sweep"] for case in cases if case["sweep"]}
     failed = sorted({f"{case['sweep'][0]} {case['sweep'][1]}" for case in cases if case["sweep"] and case["faults"]})
     states = {state: sum(case["state"] == state for case in cases) for state in STATES}
@@ -412,6 +444,9 @@ def main():
                         help="seeds of the state runs from the random start, 5 to 8 unless given")
     parser.add_argument("--sweep-seeds", type=seed_list, default=SWEEP_SEEDS,
                         help="seeds of the sweep, 1 and 2 unless given; each covers every offset")
+    parser.add_argument("--release-seeds", type=seed_list, default=RELEASE_SEEDS,
+                        help="seeds of the runs released together with pix_clk running or stopped, 1 and 2 unless "
+                             "given")
     parser.add_argument("--sweep-parts", type=int, default=SWEEP_PARTS, help="runs that share one sweep")
     parser.add_argument("--sweep-only", type=int, help="run only this part of each sweep, for a short run")
     parser.add_argument("--cases", type=int, default=CASES, help="cases of a state run")
@@ -484,6 +519,10 @@ def main():
                 folder = os.path.join(base, f"states_{start}_seed_{seed}")
                 jobs.append((path, (design, sources, "reset_overlap", seed, 0, 1, args.cases, folder, args.timeout,
                                     options, start, listed)))
+        for seed in args.release_seeds:
+            folder = os.path.join(base, f"release_seed_{seed}")
+            jobs.append((path, (design, sources, "reset_overlap_release", seed, 0, 1, args.cases, folder, args.timeout,
+                                starts[0][1], starts[0][0], listed)))
         for seed in args.sweep_seeds:
             for part in parts:
                 folder = os.path.join(base, f"sweep_seed_{seed}_part_{part}")
@@ -492,9 +531,10 @@ def main():
                                     listed)))
     results = run_jobs([(overlap_run, arguments) for _, arguments in jobs], threads)
 
-    print(f"combined resets on {args.netlist or rtl_root}: overlaps of 60 to 700 ns from six start states, and "
+    print(f"combined resets on {args.netlist or rtl_root}: overlaps of 60 to 700 ns from six start states, "
           f"from each pix_clk cycle {PIX_OFFSETS[0]} to {PIX_OFFSETS[-1]} and lnk_clk edge {LNK_OFFSETS[0]} to "
-          f"{LNK_OFFSETS[-1]} of a line's commit\n")
+          f"{LNK_OFFSETS[-1]} of a line's commit, and of 116 to 146 ns released together with pix_clk running or "
+          f"stopped after its release\n")
     failed = 0
     for path, design, grade, period in grades:
         runs = [result for (owner, _), result in zip(jobs, results) if owner == path]

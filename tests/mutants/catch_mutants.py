@@ -16,6 +16,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 from reset_order import order_run
+from reset_overlap import RTL_CHECKS, overlap_run
 from stop_at_commit import DESIGNS, ROOT, SIMULATE, bench_sources, grade_name, run_jobs, seed_list, stop_run
 from stop_restart import link_period
 
@@ -26,9 +27,10 @@ MUTANTS = [
     ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
     ("header flags loaded on every edge", "header_flags_every_edge.patch", "moved_metadata"),
     ("push handshake kept through a ring reset", "push_stale_ack.patch", "ring_reset_unit"),
+    ("start held through a declined clear", "declined_clear_hold.patch", "overlap_release"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
-         "ring_reset_unit": [1]}
+         "ring_reset_unit": [1], "overlap_release": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -284,6 +286,24 @@ def ring_run(design, sources, seed, folder, timeout):
     return result
 
 
+# ----------------------------------------------------------------------
+# Combined resets released together
+# ----------------------------------------------------------------------
+
+RELEASE_CASES = 24
+
+
+def release_run(design, sources, seed, folder, timeout):
+    """The top bench's overlaps released together, with pix_clk running or
+    stopped after its release, on the RTL with its checks. The run counts
+    when every case and the summary were read."""
+    result = overlap_run(design, [RTL_CHECKS] + sources, "reset_overlap_release", seed, 0, 1, RELEASE_CASES,
+                         folder, timeout, [], "unknown", {})
+    result["ran"] = (result.get("summary") is not None and len(result.get("cases", [])) == RELEASE_CASES
+                     and not any(note.startswith("unparsed") for note in result["notes"]))
+    return result
+
+
 # test: its runner, its sources, the designs that it runs on
 TESTS = {
     "stop_at_commit": (stop_run, top_sources, DESIGNS),
@@ -291,6 +311,7 @@ TESTS = {
     "write_edge": (edge_run, buffer_sources, [BUFFER_DESIGN]),
     "moved_metadata": (metadata_run, datapath_sources, [DESIGNS[0]]),
     "ring_reset_unit": (ring_run, ring_sources, [DESIGNS[0]]),
+    "overlap_release": (release_run, top_sources, DESIGNS),
 }
 
 # tests of a unit bench, whose clock is not the grade's
