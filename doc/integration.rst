@@ -545,21 +545,42 @@ rewrites the same value, so an inverted lane stays inverted through the clear
 and a receiver sees no disparity error. In the band from 100 ns to 600 ns, a
 ``pix_sof`` line in the first 90 ns after ``pix_rst_n`` rises can be refused,
 and a waiting packet can start up to 150 ns after ``lnk_rst_n`` rises at
-2.3 Gb/s and 140 ns at 2.8 Gb/s.
+2.3 Gb/s and 140 ns at 2.8 Gb/s. That bound holds with ``pix_clk`` running
+through the clear's handshake. A ``pix_clk`` that stops just after its
+release holds a clear request on its way, and the waiting packet then starts
+within 100 ns at 2.3 Gb/s and 90 ns at 2.8 Gb/s of the first ``pix_clk``
+edge after the restart (Interface Specification, section 7.3).
 
-The project's reset overlap runs measure these outcomes on release 2.3 at both
-grades, with 1,612 cases a grade over overlaps under 100 ns, from 100 to
-600 ns and over 600 ns, from random start states and from every cycle of a
-line's handoff and drain (run 028). Every clear handshake cleared both line
-pointers or neither, every line was sent whole and once or refused and
-counted, and a frame start after a clear was refused only within 45 ns of
-``pix_rst_n`` rising, where 90 ns are allowed. A line kept through an overlap of 116 to 146 ns, with
-both resets released within 10 ns of each other, started later than the bound
-above in 7 cases at 2.3 Gb/s, up to 164.2 ns after ``lnk_rst_n`` rose, and in
-3 cases at 2.8 Gb/s, up to 146.6 ns. There the clear's request is raised 12
-to 26 ns after ``lnk_rst_n`` rises, the write side declines it, and the
-handshake holds the start for its whole length. The miss is listed as
-``reset-overlap-start``, and the bound stays as stated until it is fixed.
+The project's reset overlap runs measure these outcomes on release 2.4 at
+both grades, with 1,732 cases a grade (run 029). They take overlaps under
+100 ns, from 100 to 600 ns and over 600 ns, from random start states and
+from every cycle of a line's handoff and drain, and 120 overlaps of 116 to
+146 ns with both resets released within 10 ns of each other, 90 of them with
+``pix_clk`` stopped 0 to 8 edges after its release for 0.2 to 2 us. Every
+clear handshake cleared both line pointers or neither, every line was sent
+whole and once or refused and counted, and a frame start after a clear was
+refused only within 45 ns of ``pix_rst_n`` rising, where 90 ns are allowed.
+The start of a waiting packet is given in the following table.
+
+==========================================  ==============  ==============
+Start of a waiting packet                   2.3 Gb/s        2.8 Gb/s
+==========================================  ==============  ==============
+Latest after ``lnk_rst_n``, run 029         112.6 ns        96.6 ns
+Bound after ``lnk_rst_n``                   150 ns          140 ns
+Latest after the ``pix_clk`` restart        78.8 ns         69.9 ns
+Bound after the restart                     100 ns          90 ns
+Release 2.3, latest after ``lnk_rst_n``     164.2 ns        146.6 ns
+(run 028)
+==========================================  ==============  ==============
+
+In the runs with ``pix_clk`` stopped, 14 waiting packets at 2.3 Gb/s and 21
+at 2.8 Gb/s waited for the restart, and 29 of the cases at 2.8 Gb/s cleared
+the buffer, because the request had reached the write side while it was
+still in reset. In release 2.3 a request raised 12 to 26 ns after
+``lnk_rst_n`` rose was declined by the write side and still held the start
+for the whole handshake. From release 2.4 the start is held only until the
+acknowledge is seen when the write side declined (Transmitter
+Specification, section 6.4).
 
 A combined reset that clears the buffer sets ``mirror`` and ``test_pattern``
 to 0 in the ``pix_clk`` domain until the ring's push after the clear has

@@ -684,9 +684,16 @@ The first access that each domain takes after its reset rises is given below.
        read pointer until the cleared one has crossed. A frame whose first
        ``pix_sof`` line comes before the ring's push after the clear has
        landed is sent without ``mirror`` and ``test_pattern`` (section 8).
-       The read side starts no packet until the clear handshake ends, up to
-       about 150 ns after ``lnk_rst_n`` rises at 2.3 Gb/s and 140 ns at
-       2.8 Gb/s.
+       The read side starts no packet while the clear's request is out, and
+       on to the end of the handshake only when the write side took the
+       clear. With ``pix_clk`` running through the handshake, a line kept in
+       the buffer starts within 150 ns after ``lnk_rst_n`` rises at 2.3 Gb/s
+       and 140 ns at 2.8 Gb/s. When ``pix_clk`` stops just after its release
+       while the request is on its way, the line waits for ``pix_clk`` and
+       starts within 100 ns at 2.3 Gb/s and 90 ns at 2.8 Gb/s of the first
+       ``pix_clk`` edge after the restart, where that comes later. The line
+       is sent once and whole, or cleared with the buffer when the write
+       side was still in reset as the request reached it.
 
 8 Meeting requests
 ==================
@@ -796,7 +803,9 @@ the table below.
    * - ``pix_rst_n`` rising before the clear request reaches the write side
      - The write side declines the clear and acknowledges with
        ``clear_taken`` low. Neither pointer is cleared, and the lines in the
-       buffer are sent once the handshake has ended.
+       buffer are sent from the ``lnk_clk`` edge after the acknowledge is
+       seen, before the handshake has ended (section 7.3). Release 2.3 held
+       them until the end.
    * - Either reset ending during a clear handshake
      - The handshake, once started, completes. Both pointers are cleared or
        neither.
@@ -809,7 +818,10 @@ the table below.
    * - Combined reset with ``pix_clk`` stopped
      - The ``lnk_clk`` side starts the clear and waits, sending nothing, until
        ``pix_clk`` runs. The write side then clears if ``pix_rst_n`` is still
-       low, and the handshake completes.
+       low, and the handshake completes. A ``pix_clk`` that stops just after
+       ``pix_rst_n`` rises holds a request on its way in the same manner, and
+       a waiting line then starts within the bound of section 7.3 after the
+       restart.
    * - Combined reset with ``lnk_clk`` stopped
      - No clear. Each domain takes a single reset.
    * - Buffer clear and ``lane_invert``
