@@ -560,7 +560,9 @@ from every cycle of a line's handoff and drain, and 120 overlaps of 116 to
 clear handshake cleared both line pointers or neither, every line was sent
 whole and once or refused and counted, and a frame start after a clear was
 refused only within 45 ns of ``pix_rst_n`` rising, where 90 ns are allowed.
-The start of a waiting packet is given in the following table.
+The synthesized netlist, run on one sweep, four state runs and one release
+run a grade, gave the same outcome and start in each of its 866 cases a
+grade. The start of a waiting packet is given in the following table.
 
 ==========================================  ==============  ==============
 Start of a waiting packet                   2.3 Gb/s        2.8 Gb/s
