@@ -213,6 +213,17 @@ set_false_path -hold                            -from [get_cells u_pix_status.ac
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_pix_status.hold*] -to [get_cells u_ring_ctrl.u_pix_snapshot.copy*]
 set_false_path -hold                            -from [get_cells u_pix_status.hold*] -to [get_cells u_ring_ctrl.u_pix_snapshot.copy*]
 
+# The snapshot loop is cleared only while the ring and pix_clk are in reset
+# together, so the reset that rises first releases the other domain's half.
+# Each register released that way holds its own value then, ack and req by
+# their own domain's reset and a second stage behind a cleared first stage,
+# and a first stage may take either level. Recovery is bounded to one
+# pix_clk period like the request, and removal stays timed.
+set pix_status_loop [get_cells {u_pix_status.ack* u_pix_status.u_req_sync.stage*}]
+set pix_ring_loop   [get_cells {u_ring_ctrl.u_pix_snapshot.req* u_ring_ctrl.u_pix_snapshot.u_ack_sync.stage*}]
+set_max_delay $pix_period -ignore_clock_latency -from [get_cells u_ring_reset_sync.release_stage*] -to $pix_status_loop
+set_max_delay $pix_period -ignore_clock_latency -from [get_cells u_pix_reset_sync.release_stage*]  -to $pix_ring_loop
+
 # ----------------------------------------------------------------------
 # Crossings: ring_clk and lnk_clk
 # ----------------------------------------------------------------------
@@ -240,6 +251,13 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_status.a
 set_false_path -hold                            -from [get_cells u_lnk_status.ack*]  -to [get_cells u_ring_ctrl.u_lnk_snapshot.u_ack_sync.stage1*]
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
 set_false_path -hold                            -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
+
+# The snapshot loop's clear, as for the pixel side, bounded to one lnk_clk
+# period.
+set lnk_status_loop [get_cells {u_lnk_status.ack* u_lnk_status.u_req_sync.stage*}]
+set lnk_ring_loop   [get_cells {u_ring_ctrl.u_lnk_snapshot.req* u_ring_ctrl.u_lnk_snapshot.u_ack_sync.stage*}]
+set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_ring_reset_sync.release_stage*] -to $lnk_status_loop
+set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_lnk_reset_sync.release_stage*]  -to $lnk_ring_loop
 
 # The clear epoch is a pulse of at least six lnk_clk periods in each
 # buffer clear, and the ring marks every field for a push at each of its

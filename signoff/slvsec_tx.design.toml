@@ -84,6 +84,20 @@ from   = ["u_ring_ctrl.u_pix_snapshot.req*", "u_ring_ctrl.u_lnk_snapshot.req*", 
 reason = "request and acknowledge toggles of the status snapshot"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_ring_reset_sync.release_stage*"]
+to     = ["u_pix_status.ack*", "u_pix_status.u_req_sync.stage*", "u_lnk_status.ack*", "u_lnk_status.u_req_sync.stage*"]
+modes  = ["func"]
+reason = "the snapshot loop is cleared only while the ring and the source are in reset together; a ring release then meets an acknowledge held by the source's own reset and a cleared first stage, so only the first stage can sample a change, and the constraints bound it to one source period"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_pix_reset_sync.release_stage*", "u_lnk_reset_sync.release_stage*"]
+to     = ["u_ring_ctrl.u_pix_snapshot.req*", "u_ring_ctrl.u_pix_snapshot.u_ack_sync.stage*", "u_ring_ctrl.u_lnk_snapshot.req*", "u_ring_ctrl.u_lnk_snapshot.u_ack_sync.stage*"]
+modes  = ["func"]
+reason = "the snapshot loop is cleared only while the ring and the source are in reset together; a source release then meets a request held by the ring's own reset and an acknowledge that stays low for two source edges, so no stage samples a change, and the constraints bound it to one source period"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_pix_status.hold*", "u_lnk_status.hold*"]
 reason = "snapshot hold register, loaded before the acknowledge toggles and copied into the ring by the synchronized acknowledge"

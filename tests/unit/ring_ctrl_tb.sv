@@ -105,6 +105,13 @@ module ring_ctrl_tb #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // snapshot loops, cleared with the ring and the source in reset together
+    logic pix_snap_rst_n;
+    logic lnk_snap_rst_n;
+
+    assign pix_snap_rst_n = pix_rst_n | ring_reset_n;
+    assign lnk_snap_rst_n = lnk_rst_n | ring_reset_n;
+
     // ========================================================================
     // Design and the far-side modules
     // ========================================================================
@@ -138,26 +145,28 @@ module ring_ctrl_tb #(
         .LANES     (LANES),
         .RING_NODE (NODE)
     ) dut (
-        .clk           (ring_clk),
-        .rst_n         (ring_reset_n),
-        .scan_en       (1'b0),
-        .in_data       (in_data),
-        .in_valid      (in_valid),
-        .out_data      (out_data),
-        .out_valid     (out_valid),
-        .pix_push_req  (pix_push_req),
-        .pix_push_data (pix_push_data),
-        .pix_push_ack  (pix_push_ack),
-        .lnk_push_req  (lnk_push_req),
-        .lnk_push_data (lnk_push_data),
-        .lnk_push_ack  (lnk_push_ack),
-        .clear_epoch   (clear_epoch),
-        .pix_snap_req  (pix_snap_req),
-        .pix_snap_ack  (pix_snap_ack),
-        .pix_snap_data (pix_snap_data),
-        .lnk_snap_req  (lnk_snap_req),
-        .lnk_snap_ack  (lnk_snap_ack),
-        .lnk_snap_data (lnk_snap_data)
+        .clk            (ring_clk),
+        .rst_n          (ring_reset_n),
+        .scan_en        (1'b0),
+        .in_data        (in_data),
+        .in_valid       (in_valid),
+        .out_data       (out_data),
+        .out_valid      (out_valid),
+        .pix_push_req   (pix_push_req),
+        .pix_push_data  (pix_push_data),
+        .pix_push_ack   (pix_push_ack),
+        .lnk_push_req   (lnk_push_req),
+        .lnk_push_data  (lnk_push_data),
+        .lnk_push_ack   (lnk_push_ack),
+        .clear_epoch    (clear_epoch),
+        .pix_snap_rst_n (pix_snap_rst_n),
+        .pix_snap_req   (pix_snap_req),
+        .pix_snap_ack   (pix_snap_ack),
+        .pix_snap_data  (pix_snap_data),
+        .lnk_snap_rst_n (lnk_snap_rst_n),
+        .lnk_snap_req   (lnk_snap_req),
+        .lnk_snap_ack   (lnk_snap_ack),
+        .lnk_snap_data  (lnk_snap_data)
     );
 
     cfg_push_rx #(
@@ -204,23 +213,25 @@ module ring_ctrl_tb #(
     status_snapshot_tx #(
         .WIDTH (48)
     ) u_pix_snap (
-        .clk      (pix_clk),
-        .rst_n    (pix_rst_n),
-        .req      (pix_snap_req),
-        .counters ({pix_count + 16'd5, ~pix_count, pix_count}),
-        .ack      (pix_snap_ack),
-        .hold     (pix_snap_data)
+        .clk        (pix_clk),
+        .rst_n      (pix_rst_n),
+        .loop_rst_n (pix_snap_rst_n),
+        .req        (pix_snap_req),
+        .counters   ({pix_count + 16'd5, ~pix_count, pix_count}),
+        .ack        (pix_snap_ack),
+        .hold       (pix_snap_data)
     );
 
     status_snapshot_tx #(
         .WIDTH (32)
     ) u_lnk_snap (
-        .clk      (lnk_clk),
-        .rst_n    (lnk_rst_n),
-        .req      (lnk_snap_req),
-        .counters ({~lnk_count, lnk_count}),
-        .ack      (lnk_snap_ack),
-        .hold     (lnk_snap_data)
+        .clk        (lnk_clk),
+        .rst_n      (lnk_rst_n),
+        .loop_rst_n (lnk_snap_rst_n),
+        .req        (lnk_snap_req),
+        .counters   ({~lnk_count, lnk_count}),
+        .ack        (lnk_snap_ack),
+        .hold       (lnk_snap_data)
     );
 
     // ========================================================================
