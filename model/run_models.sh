@@ -134,7 +134,7 @@ fi
 pending=$root/signoff/pending
 listed=0
 
-for entry in handoff readout push snapshot snapshot:HELD_EDGES=3; do
+for entry in handoff readout push snapshot snapshot:RELEASE_2_3+HELD_EDGES=3; do
     if [[ $entry != *:* ]]; then
         name=$entry
         source=$source_dir/$entry.m
@@ -203,6 +203,7 @@ found() {
 if [ "${1:-}" = "--planted" ]; then
     idle_shadow='shadow equals CONFIG" failed'
     bound='within the fair rounds'
+    loop='the loop holds one level change'
     while read -r entry expected; do
         if found "$entry" "$expected"; then
             passed=$((passed + 1))
@@ -226,10 +227,15 @@ push:BUG_SECOND_HANDSHAKE+SETTLED_START+FAIR_ROUNDS=60   $idle_shadow
 push:BUG_ACK_CLEAR_ONLY
 push:BUG_ACK_CLEAR_ONLY+SETTLED_START                    $idle_shadow
 push:BUG_CLEAR_DROPS_ACK                                 $idle_shadow
-snapshot:BUG_REQ_RESET_LOW+HELD_EDGES=3
-snapshot:BUG_SYNC_KEPT+HELD_EDGES=3
+snapshot:RELEASE_2_3                                     $loop
+snapshot:RELEASE_2_3+BUG_REQ_RESET_LOW+HELD_EDGES=3
+snapshot:RELEASE_2_3+BUG_SYNC_KEPT+HELD_EDGES=3
+snapshot:BUG_ACK_CLEARED                                 $loop
+snapshot:BUG_RING_CLEARS                                 $loop
+snapshot:BUG_NO_LOOP_SET                                 $loop
 push:FAIR_ROUNDS=20                                      $bound
-snapshot:FAIR_ROUNDS=17+HELD_EDGES=3                     $bound
+snapshot:FAIR_ROUNDS=17                                  $bound
+snapshot:RELEASE_2_3+FAIR_ROUNDS=17+HELD_EDGES=3         $bound
 EOF
 fi
 

@@ -7,10 +7,24 @@
 -- same module on their own clocks and resets and share only ring_clk and the
 -- ring's reset. Time is not modelled, so clock stops and every ratio of clock
 -- rates are covered. A reset asserts at any point and releases between two
--- edges of its own clock, which covers a release on the edge. Its own edges
--- inside the reset change nothing, so its minimum length is not modelled.
--- HELD_EDGES sets how many edges of the other domain's clock each reset must
--- span. At 0 that clock may also stop through it.
+-- edges of its own clock, which covers a release on the edge. HELD_EDGES sets
+-- how many edges of the other domain's clock each reset must span, and
+-- OWN_EDGES how many of its own. At 0 that clock may also stop through it.
+
+-- The toggle loop runs req, u_req_sync, ack, u_ack_sync and back to req,
+-- which takes the inverse of the second acknowledge stage. It holds one level
+-- change in normal running, counting a req equal to the second acknowledge
+-- stage as one, and every register only ever takes its own value or that of
+-- the register before it, so no clock edge adds a change.
+
+-- Release 2.4 keeps the loop through each domain's own reset. A ring reset
+-- holds req and lets u_ack_sync run, and a source reset holds ack and lets
+-- u_req_sync run, so neither can add a change. Only the ring's reset and the
+-- source's reset low together set the whole loop, to req high and the rest
+-- low, which is how power-up leaves it. Release 2.3 (RELEASE_2_3) cleared each
+-- side with its own reset: a reset over fewer than three edges of the other
+-- clock can then leave three changes, and the ring copies at points that no
+-- longer follow the captures.
 
 -- The hold register is not a value. A capture makes it fresh. A copy takes it
 -- as stale when no capture has come since the last copy, since it then
@@ -20,15 +34,10 @@
 -- counters. Any other copy is exact. The hold to copy path is bounded only to
 -- one ring_clk period, so a capture just before an edge may still be on its
 -- way then. A capture that meets one ring_clk edge is taken as clear of the
--- next.
+-- next. In release 2.4 a source in reset captures nothing.
 
 -- Two exact copies with no reset between settle the loop, and until then each
 -- reset may let one mixed copy through (Interface Specification, section 8).
--- The toggle loop (req, u_req_sync, ack, u_ack_sync and back to req, which
--- takes the inverse of the second acknowledge stage) holds one level change
--- in normal running. A reset that clears one side over fewer than three edges
--- of the other side's clock can leave three, and the ring then copies at
--- points that no longer follow the captures.
 
 -- ============================================================================
 -- Options
@@ -37,10 +46,17 @@
 const
   FAIR_ROUNDS       : 18;    -- rounds in which both clocks tick, after the resets stop
   HELD_EDGES        : 0;     -- edges of the other domain's clock that each reset spans
+  OWN_EDGES         : 0;     -- edges of its own clock that each reset spans
+  RELEASE_2_3       : 0;     -- 1 models release 2.3's snapshot
 
-  -- 1 selects the faulty variants
+  -- 1 selects the faulty variants of release 2.3
   BUG_REQ_RESET_LOW : 0;     -- the ring reset sets req low
   BUG_SYNC_KEPT     : 0;     -- the source reset leaves u_req_sync
+
+  -- 1 selects the faulty variants of release 2.4
+  BUG_ACK_CLEARED   : 0;     -- the source reset clears ack
+  BUG_RING_CLEARS   : 0;     -- the ring reset sets req and clears u_ack_sync
+  BUG_NO_LOOP_SET   : 0;     -- no reset sets the loop, which powers up at random
 
 -- ============================================================================
 -- Types and state
@@ -71,8 +87,11 @@ var
   hold_moved    : boolean;               -- a capture since the last ring_clk edge
   copy_open     : boolean;               -- a copy on the last edge of either clock
   req_moved     : boolean;
+  near_capture  : boolean;               -- a copy met a capture or followed it too closely
+  started       : boolean;               -- both resets released since power-up
   ring_edges    : 0..3;                  -- ring_clk edges in the source reset
   source_edges  : 0..3;                  -- source edges in the ring reset
+  own_edges     : array [0..1] of 0..3;  -- own edges in the ring and the source reset
   mixed         : 0..3;                  -- mixed copies since the loop settled
   resets        : 0..3;                  -- resets since the loop settled
   exact_run     : 0..2;                  -- exact copies since the last reset
@@ -80,6 +99,46 @@ var
   rounds        : round_t;
   exact_copies  : 0..2;                  -- exact copies since the resets stopped
   ticked        : array [0..1] of boolean;
+
+-- ============================================================================
+-- Design
+-- ============================================================================
+
+function keeps_loop() : boolean;
+begin
+  return RELEASE_2_3 = 0;
+end;
+
+-- both resets low hold the loop at its set value
+function loop_held() : boolean;
+begin
+  return keeps_loop() & BUG_NO_LOOP_SET = 0 & ring_rst & source_rst;
+end;
+
+procedure set_loop();
+begin
+  req    := true;
+  req_s1 := false;
+  req_s2 := false;
+  ack    := false;
+  ack_s1 := false;
+  ack_s2 := false;
+end;
+
+-- level changes around the loop
+function loop_changes() : 0..6;
+var
+  changes : 0..6;
+begin
+  changes := 0;
+  if req != req_s1 then changes := changes + 1; endif;
+  if req_s1 != req_s2 then changes := changes + 1; endif;
+  if req_s2 != ack then changes := changes + 1; endif;
+  if ack != ack_s1 then changes := changes + 1; endif;
+  if ack_s1 != ack_s2 then changes := changes + 1; endif;
+  if ack_s2 = req then changes := changes + 1; endif;
+  return changes;
+end;
 
 -- ============================================================================
 -- Observer
@@ -122,7 +181,8 @@ begin
   fresh := true;
   torn  := false;
   if meets then
-    copy := COPY_MIXED;
+    copy         := COPY_MIXED;
+    near_capture := true;
   else
     hold_moved := true;
   endif;
@@ -152,22 +212,32 @@ rule "ring reset asserts"
 ==>
 begin
   cover req != ack "ring reset in a snapshot";
+  cover req_s2 != ack "ring reset with a capture due";
   close_copy();
   ring_rst     := true;
-  req          := BUG_REQ_RESET_LOW = 0;
-  ack_s1       := false;
-  ack_s2       := false;
+  if !keeps_loop() | BUG_RING_CLEARS = 1 then
+    req    := BUG_REQ_RESET_LOW = 0;
+    ack_s1 := false;
+    ack_s2 := false;
+  endif;
+  if loop_held() then
+    set_loop();
+  endif;
   copy         := COPY_RESET;
   req_moved    := false;
   source_edges := 0;
+  own_edges[0] := 0;
   count_reset();
 end;
 
 rule "ring reset releases"
-  ring_rst & source_edges >= HELD_EDGES
+  ring_rst & source_edges >= HELD_EDGES & own_edges[0] >= OWN_EDGES
 ==>
 begin
   ring_rst := false;
+  if !source_rst then
+    started := true;
+  endif;
 end;
 
 rule "source reset asserts"
@@ -180,21 +250,32 @@ begin
   if captured then
     torn := true;
   endif;
-  if BUG_SYNC_KEPT = 0 then
-    req_s1 := false;
-    req_s2 := false;
+  if !keeps_loop() then
+    if BUG_SYNC_KEPT = 0 then
+      req_s1 := false;
+      req_s2 := false;
+    endif;
+    ack := false;
+  elsif BUG_ACK_CLEARED = 1 then
+    ack := false;
   endif;
-  ack := false;
+  if loop_held() then
+    set_loop();
+  endif;
   close_copy();
   ring_edges := 0;
+  own_edges[1] := 0;
   count_reset();
 end;
 
 rule "source reset releases"
-  source_rst & ring_edges >= HELD_EDGES
+  source_rst & ring_edges >= HELD_EDGES & own_edges[1] >= OWN_EDGES
 ==>
 begin
   source_rst := false;
+  if !ring_rst then
+    started := true;
+  endif;
 end;
 
 rule "resets stop"
@@ -220,6 +301,9 @@ begin
         copy := COPY_STALE;
       elsif hold_moved | torn then
         copy := COPY_MIXED;
+        if hold_moved then
+          near_capture := true;
+        endif;
       else
         copy := COPY_EXACT;
       endif;
@@ -228,12 +312,17 @@ begin
       req       := !req;
       req_moved := true;
     endif;
+  endif;
+  if !ring_rst | (keeps_loop() & BUG_RING_CLEARS = 0 & !loop_held()) then
     ack_s2 := ack_s1;
     ack_s1 := ack;
   endif;
   hold_moved := false;
   if source_rst & ring_edges < 3 then
     ring_edges := ring_edges + 1;
+  endif;
+  if OWN_EDGES > 0 & ring_rst & own_edges[0] < 3 then
+    own_edges[0] := own_edges[0] + 1;
   endif;
   tick(0);
 end;
@@ -252,16 +341,19 @@ var
   sampled : boolean;
 begin
   captured := false;
+  sampled  := req;
+  if old then
+    sampled := !req;
+  endif;
   if !source_rst then
     if req_s2 != ack then
       hold_changes(meets);
       captured := true;
     endif;
-    sampled := req;
-    if old then
-      sampled := !req;
-    endif;
     ack    := req_s2;
+    req_s2 := req_s1;
+    req_s1 := sampled;
+  elsif keeps_loop() & !loop_held() then
     req_s2 := req_s1;
     req_s1 := sampled;
   endif;
@@ -269,6 +361,9 @@ begin
   req_moved := false;
   if ring_rst & source_edges < 3 then
     source_edges := source_edges + 1;
+  endif;
+  if OWN_EDGES > 0 & source_rst & own_edges[1] < 3 then
+    own_edges[1] := own_edges[1] + 1;
   endif;
   tick(1);
 end;
@@ -278,27 +373,46 @@ endruleset;
 -- Power-up
 -- ============================================================================
 
--- Both resets are low at power-up, and hold is unknown, so a copy before the
--- first capture is mixed.
+-- Both resets are low at power-up, and every register of the loop and hold
+-- come up at any value, so a copy before the first capture is mixed.
+ruleset up_req : boolean; up_req_s1 : boolean; up_req_s2 : boolean;
+        up_ack : boolean; up_ack_s1 : boolean; up_ack_s2 : boolean do
 startstate "power-up"
 begin
   ring_rst     := true;
-  req          := BUG_REQ_RESET_LOW = 0;
-  ack_s1       := false;
-  ack_s2       := false;
-  copy         := COPY_RESET;
   source_rst   := true;
-  req_s1       := false;
-  req_s2       := false;
-  ack          := false;
+  req          := up_req;
+  req_s1       := up_req_s1;
+  req_s2       := up_req_s2;
+  ack          := up_ack;
+  ack_s1       := up_ack_s1;
+  ack_s2       := up_ack_s2;
+  if !keeps_loop() | BUG_RING_CLEARS = 1 then
+    req    := BUG_REQ_RESET_LOW = 0;
+    ack_s1 := false;
+    ack_s2 := false;
+  endif;
+  if !keeps_loop() then
+    req_s1 := false;
+    req_s2 := false;
+    ack    := false;
+  endif;
+  if loop_held() then
+    set_loop();
+  endif;
+  copy         := COPY_RESET;
   fresh        := true;
   torn         := true;
   captured     := false;
   hold_moved   := false;
   copy_open    := false;
   req_moved    := false;
+  near_capture := false;
+  started      := false;
   ring_edges   := 0;
   source_edges := 0;
+  own_edges[0] := 0;
+  own_edges[1] := 0;
   mixed        := 0;
   resets       := 0;
   exact_run    := 2;
@@ -308,10 +422,22 @@ begin
   ticked[0]    := false;
   ticked[1]    := false;
 end;
+endruleset;
 
 -- ============================================================================
 -- Properties
 -- ============================================================================
+
+-- Release 2.3 clears one side of the loop in a reset, so its loop is judged
+-- only with both resets high.
+invariant "the loop holds one level change once both resets have released"
+  (started & (keeps_loop() | !ring_rst & !source_rst)) -> loop_changes() <= 1;
+
+invariant "every copy follows a capture"
+  !keeps_loop() | !(copy = COPY_STALE & copy_open);
+
+invariant "no copy meets a capture or follows it within one ring_clk period"
+  !near_capture;
 
 invariant "each reset lets at most one mixed snapshot through"
   mixed <= resets;
@@ -321,9 +447,6 @@ invariant "two exact copies within the fair rounds once the resets stop"
 
 liveness "copies continue"
   copy_open;
-
-cover "stale copy"
-  copy = COPY_STALE & copy_open;
 
 cover "mixed copy"
   copy = COPY_MIXED & copy_open;
