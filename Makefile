@@ -434,6 +434,7 @@ RELEASE_2_0    := 68f7bf7
 RELEASE_2_1    := 08dc3b1
 RELEASE_1K_1_0 := cc57063
 RELEASE_2_2    := ea39ee0
+RELEASE_2_3    := 2ce484a
 
 # Every release builds at one pinned thread count, so that its layout
 # repeats exactly whatever THREADS this make was given
@@ -901,20 +902,39 @@ ring-reset-slow:
 ring-unit-2.2:
 	THREADS=$(THREADS) tests/unit/ring_unit_2_2.sh $(RELEASE_2_2) build/unit_2_2
 
+# A pix_rst_n or lnk_rst_n of minimum length at each source edge of each
+# ring_clk period of a status snapshot, with ring_clk at 40, 50 and 80 ns,
+# running or stopped across the reset, at both grades on the RTL with the
+# snapshot loop's monitor. The self-test runs release 2.3's snapshot, where
+# the monitor must fail with ring_clk stopped and at 50 ns.
+snapshot-reset:
+	THREADS=$(THREADS) python3 tests/snapshot_reset.py $(DESIGN_OPTIONS) --work $(NETCHECK)/snapshot_reset
+
+snapshot-reset-selftest:
+	THREADS=$(THREADS) python3 tests/snapshot_reset.py $(DESIGN_OPTIONS) --self-test \
+	    --work $(NETCHECK)/snapshot_reset_selftest
+
+# The snapshot unit bench's cases on release 2.3's snapshot, each of which
+# must fail on the loop
+snapshot-unit-2.3:
+	THREADS=$(THREADS) tests/unit/snapshot_unit_2_3.sh $(RELEASE_2_3) build/unit_snapshot_2_3
+
 # The mutants of the acknowledge's writing term and of the push after a
 # ring reset, derivative 1K's slice 1 written on pix_clk's falling edge
 # (sign-off's surviving mutant 22 of the 1K draw), the header flags
-# loaded on every edge (mutant 102 of the 2.2 draw) and the push handshake
+# loaded on every edge (mutant 102 of the 2.2 draw), the push handshake
 # kept through a ring reset (the fix of release 2.3 taken out, so that the
-# ring takes a stale acknowledge as the end of its push), each of which
-# its test must catch
+# ring takes a stale acknowledge as the end of its push) and the snapshot
+# acknowledge cleared by its source's reset (release 2.4's fix taken out
+# in part), each of which its test must catch
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 \
-        clear-first-frame clear-first-frame-bound clear-first-frame-selftest
+        clear-first-frame clear-first-frame-bound clear-first-frame-selftest snapshot-reset snapshot-reset-selftest \
+        snapshot-unit-2.3
 
 .PHONY: test model bench ci
 

@@ -66,10 +66,14 @@ lanes[$!]=release-1.2
 # ----------------------------------------------------------------------------
 
 # The ring bench's slow destinations on this RTL, then its reset cases on
-# release 2.2's destination, each of which must fail there
+# release 2.2's destination, each of which must fail there, then the
+# snapshot's source resets on this RTL and its unit cases on release 2.3's
+# snapshot, each of which must fail there
 {
     step ring-reset-slow make ring-reset-slow THREADS=2
     step ring-unit-2.2 make ring-unit-2.2 THREADS=2
+    step snapshot-reset make snapshot-reset THREADS=2
+    step snapshot-unit-2.3 make snapshot-unit-2.3 THREADS=2
 } &
 lanes[$!]=ring-reset
 

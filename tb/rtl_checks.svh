@@ -132,3 +132,87 @@ bind lnk_datapath clear_keep_check u_clear_check (
     .clear     (cfg_clear),
     .copy_load (invert_load)
 );
+
+// ----------------------------------------------------------------------------
+// Status snapshot loop
+// ----------------------------------------------------------------------------
+
+// The toggle loop runs req, the source's request synchronizer, ack, the
+// ring's acknowledge synchronizer and back to req, which takes the inverse of
+// the second acknowledge stage. With the ring and the source out of reset it
+// holds one level change, a req equal to that stage counting as one, and a
+// copy never follows a capture by less than one ring_clk period, counted back
+// to the ring_clk edge before the copy. The loop spans two instances, so the
+// bench instantiates this check with their names.
+module snapshot_loop_check #(
+    parameter string NAME = "pix"
+) (
+    input logic ring_clk,
+    input logic source_clk,
+    input logic ring_rst_n,
+    input logic source_rst_n,
+    input logic req,
+    input logic req_stage1,
+    input logic req_stage2,
+    input logic ack,
+    input logic ack_stage1,
+    input logic ack_stage2,
+    input logic capture,
+    input logic load
+);
+
+    int      copies         = 0;
+    int      near_copies    = 0;
+    int      loop_faults    = 0;
+    int      most_changes   = 0;
+    realtime last_capture   = -1.0;
+    realtime last_copy      = -1.0;
+    realtime last_ring_edge = -1.0;
+
+    function automatic int changes();
+        return int'(req != req_stage1) + int'(req_stage1 != req_stage2) + int'(req_stage2 != ack) +
+               int'(ack != ack_stage1) + int'(ack_stage1 != ack_stage2) + int'(ack_stage2 == req);
+    endfunction
+
+    // judged a little after each edge, once the edge's registers have moved
+    task automatic judge(string clock);
+        int count;
+
+        #(10ps);
+        if (ring_rst_n !== 1'b1 || source_rst_n !== 1'b1) return;
+        if ($isunknown({req, req_stage1, req_stage2, ack, ack_stage1, ack_stage2})) return;
+        count = changes();
+        if (count > most_changes) most_changes = count;
+        if (count > 1) begin
+            loop_faults++;
+            slvsec_tx_tb.fail($sformatf("%s snapshot loop holds %0d level changes after a %s edge", NAME, count,
+                                        clock));
+        end
+    endtask
+
+    always @(posedge source_clk) begin
+        if (capture === 1'b1) begin
+            last_capture = $realtime;
+            if (last_copy == $realtime) begin
+                near_copies++;
+                slvsec_tx_tb.fail($sformatf("%s snapshot capture on the ring_clk edge of a copy", NAME));
+            end
+        end
+        judge("source");
+    end
+
+    always @(posedge ring_clk) begin
+        if (load === 1'b1 && ring_rst_n === 1'b1) begin
+            copies++;
+            last_copy = $realtime;
+            if (last_capture > last_ring_edge) begin
+                near_copies++;
+                slvsec_tx_tb.fail($sformatf("%s snapshot copy %0.2f ns after a capture, within one ring_clk period",
+                                            NAME, ($realtime - last_capture) / 1ns));
+            end
+        end
+        last_ring_edge = $realtime;
+        judge("ring_clk");
+    end
+
+endmodule

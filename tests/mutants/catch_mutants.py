@@ -16,6 +16,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 from reset_order import order_run
+from snapshot_reset import snapshot_run
 from stop_at_commit import DESIGNS, ROOT, SIMULATE, bench_sources, grade_name, run_jobs, seed_list, stop_run
 from stop_restart import link_period
 
@@ -26,9 +27,10 @@ MUTANTS = [
     ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
     ("header flags loaded on every edge", "header_flags_every_edge.patch", "moved_metadata"),
     ("push handshake kept through a ring reset", "push_stale_ack.patch", "ring_reset_unit"),
+    ("snapshot acknowledge cleared by the source", "snapshot_ack_cleared.patch", "snapshot_reset"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
-         "ring_reset_unit": [1]}
+         "ring_reset_unit": [1], "snapshot_reset": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -44,6 +46,11 @@ ERROR = re.compile(r"^\s*(ERROR|Error|FATAL|Fatal)")
 
 def top_sources(design, src):
     return bench_sources(design, src, None)
+
+
+def checked_top_sources(design, src):
+    """The top-level bench with the checks that read the RTL's names"""
+    return ["+define+RTL_CHECKS"] + bench_sources(design, src, None)
 
 
 def list_sources(path, src):
@@ -284,6 +291,25 @@ def ring_run(design, sources, seed, folder, timeout):
     return result
 
 
+# ----------------------------------------------------------------------
+# The snapshot reset case
+# ----------------------------------------------------------------------
+
+SNAPSHOT_DOMAINS = ("pix", "lnk")
+
+
+def snapshot_catch_run(design, sources, seed, folder, timeout):
+    """Source resets across a snapshot in each domain with ring_clk at
+    40 ns and stopped across the reset. The run counts when both bench
+    runs reached their verdict."""
+    result = {"seed": seed, "notes": [], "ran": True}
+    for domain in SNAPSHOT_DOMAINS:
+        run = snapshot_run(design, sources, domain, 40.0, "stopped", seed, os.path.join(folder, domain), timeout)
+        result["ran"] = result["ran"] and run["ran"]
+        result["notes"] += [f"{domain}: {note}" for note in run["notes"]]
+    return result
+
+
 # test: its runner, its sources, the designs that it runs on
 TESTS = {
     "stop_at_commit": (stop_run, top_sources, DESIGNS),
@@ -291,6 +317,7 @@ TESTS = {
     "write_edge": (edge_run, buffer_sources, [BUFFER_DESIGN]),
     "moved_metadata": (metadata_run, datapath_sources, [DESIGNS[0]]),
     "ring_reset_unit": (ring_run, ring_sources, [DESIGNS[0]]),
+    "snapshot_reset": (snapshot_catch_run, checked_top_sources, DESIGNS),
 }
 
 # tests of a unit bench, whose clock is not the grade's
