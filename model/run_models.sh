@@ -204,6 +204,7 @@ if [ "${1:-}" = "--planted" ]; then
     idle_shadow='shadow equals CONFIG" failed'
     bound='within the fair rounds'
     loop='the loop holds one level change'
+    mixed='at most one mixed snapshot'
     while read -r entry expected; do
         if found "$entry" "$expected"; then
             passed=$((passed + 1))
@@ -233,6 +234,7 @@ snapshot:RELEASE_2_3+BUG_SYNC_KEPT+HELD_EDGES=3
 snapshot:BUG_ACK_CLEARED                                 $loop
 snapshot:BUG_RING_CLEARS                                 $loop
 snapshot:BUG_NO_LOOP_SET                                 $loop
+snapshot:BUG_NO_LOOP_SET+OWN_EDGES=3                     $mixed
 push:FAIR_ROUNDS=20                                      $bound
 snapshot:FAIR_ROUNDS=17                                  $bound
 snapshot:RELEASE_2_3+FAIR_ROUNDS=17+HELD_EDGES=3         $bound

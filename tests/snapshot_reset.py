@@ -54,6 +54,19 @@ def clock_period(design, port):
     return float(periods[0])
 
 
+def run_list(text):
+    runs = []
+    for word in text.split(","):
+        period, _, ring = word.strip().partition(":")
+        try:
+            runs.append((float(period), ring))
+        except ValueError:
+            ring = None
+        if ring not in RINGS:
+            raise argparse.ArgumentTypeError(f"runs are PERIOD:RING with RING one of {', '.join(RINGS)}")
+    return runs
+
+
 def offsets(design, domain, ring_period):
     """Source edges in a ring_clk period, as the bench counts them"""
     return math.ceil(round(ring_period / clock_period(design, f"{domain}_clk"), 6))
@@ -179,8 +192,10 @@ def main():
     parser.add_argument("--seeds", type=seed_list, default=SEEDS, help="comma-separated seeds, 1 unless given")
     parser.add_argument("--work", default="build/netcheck/snapshot_reset")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
+    parser.add_argument("--runs", type=run_list,
+                        help="comma-separated ring_clk periods and clocks, 40:stopped say, in place of the usual")
     parser.add_argument("--self-test", action="store_true",
-                        help=f"run on release 2.3's snapshot from {BAD_COMMIT}, which must fail")
+                        help=f"run on release 2.3's snapshot from {BAD_COMMIT}, which must fail in each run")
     args = parser.parse_args()
 
     threads = int(os.environ.get("THREADS", "4"))
@@ -198,6 +213,8 @@ def main():
             return 1
 
     runs = BAD_RUNS if args.self_test else [(period, ring) for period in RING_PERIODS for ring in RINGS]
+    if args.runs:
+        runs = args.runs
     started = time.monotonic()
     jobs = []
     for path, design, grade in grades:
@@ -234,7 +251,7 @@ def main():
         problems = [f"{result['domain']} {result['ring_period']:.0f} ns {result['ring']}: "
                     f"{'; '.join(result['notes'][:3])}"
                     for result in results if any(note.startswith(broken) for note in result["notes"])]
-        for period, ring in BAD_RUNS:
+        for period, ring in runs:
             kinds = {}
             for result in results:
                 if (result["ring_period"], result["ring"]) == (period, ring):
