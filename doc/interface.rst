@@ -576,10 +576,17 @@ from one edge of their source. While the source domain runs (its clock
 running and its reset released), a value read is at most 12 ``ring_clk``
 cycles old. A stopped source clock, or a source held in reset, leaves the last
 snapshot, so the counters read over the ring show their values from before
-the reset until the domain runs again. A source reset held over at least three
-``ring_clk`` edges (more than 120 ns) costs at most one mixed snapshot. A
-shorter one can leave the handshake off step, and reads can then be mixed for
-long (section 8).
+the reset until the domain runs again. The first snapshot after the release
+reads the counters from 0. A ``pix_rst_n`` or ``lnk_rst_n`` of its minimum
+length or longer costs at most one mixed snapshot, at any phase of a
+snapshot and with ``ring_clk`` at any period or stopped across the reset, and
+every snapshot after it is exact (section 8).
+
+Each domain's own reset leaves the handshake's request and acknowledge
+where they are, so no single reset can put the handshake off step. The
+handshake is initialized only while ``ring_rst_n`` and the source's reset are
+low together, which the power-up order of the Integration Notes, section 7.2,
+gives, since every reset is low at power-up.
 
 7 Resets
 ========
@@ -782,17 +789,16 @@ the table below.
      - The pointers and their synchronizers are retained, so the transfer
        completes unchanged.
    * - Source domain reset during a snapshot
-     - For a source reset that spans at least three ``ring_clk`` edges (more
-       than 120 ns), one snapshot can mix old and cleared bits and the next
-       is exact. A shorter reset, which the minimum lengths of section 7.1
-       allow, can leave the toggle loop with more than one handshake in
-       flight, and the ring then copies the hold register at points that no
-       longer follow the captures, so reads can be mixed for long. This is
-       listed as ``model-snapshot`` and needs a change of the RTL (design
-       review N2).
+     - One snapshot can mix old and cleared bits, when the reset meets the
+       capture, and every later one is exact. This holds for a reset of any
+       length from the minimum of section 7.1 on, at any phase of the
+       snapshot and with ``ring_clk`` at any period or stopped across the
+       reset. In release 2.3 and earlier it held only for a reset over at
+       least three ``ring_clk`` edges (design review N2).
    * - ``ring_rst_n`` during a snapshot
      - The ring's status copies read 0 until the first snapshot after the
-       ring runs, within 12 ``ring_clk`` cycles.
+       ring runs, within 12 ``ring_clk`` cycles once the source runs,
+       whatever the source clock did through the reset.
    * - ``pix_rst_n`` rising before the clear request reaches the write side
      - The write side declines the clear and acknowledges with
        ``clear_taken`` low. Neither pointer is cleared, and the lines in the
