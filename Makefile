@@ -950,10 +950,8 @@ ring-unit-2.2:
 
 # The lane bench's one-word payload on release 2.3's lane, whose tail
 # parity carries the previous packet's remainders there and must fail
-RELEASE_2_3_RTL := 2ce484a
-
 lane-unit-2.3:
-	THREADS=$(THREADS) tests/unit/lane_unit_2_3.sh $(RELEASE_2_3_RTL) build/unit_lane_2_3
+	THREADS=$(THREADS) tests/unit/lane_unit_2_3.sh $(RELEASE_2_3) build/unit_lane_2_3
 
 # A pix_rst_n or lnk_rst_n of minimum length at each source edge of each
 # ring_clk period of a status snapshot, with ring_clk at 40, 50 and 80 ns,
