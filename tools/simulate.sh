@@ -14,8 +14,13 @@ shift 2
 threads=${THREADS:-4}
 mkdir -p "$(dirname "$log")"
 
-# Specify blocks are left out, so the kit cells act as zero-delay models.
+# Specify blocks are left out, so the kit cells act as zero-delay models,
+# unless SIMULATE_TIMED is set for a run with SDF.
+timing=(-nospecify)
+if [[ -n ${SIMULATE_TIMED:-} ]]; then
+    timing=()
+fi
 status=0
 poppy sim --top "$top" --threads "$threads" --build-threads "$threads" \
-    -nospecify --timescale 1ns/1ps "$@" > "$log" 2>&1 || status=$?
+    "${timing[@]}" --timescale 1ns/1ps "$@" > "$log" 2>&1 || status=$?
 exit $status

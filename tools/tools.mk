@@ -31,6 +31,13 @@ EQUIVALENCE = eqcheck
 # buffer clear has no reset and stays unknown from an all-X start
 SIMULATE_POWER_UP = -initreg random:1
 
+# A netlist with the layout's delays: one corner's SDF on the design
+# instance, with {side} min or max, and the cells' own timing checks with
+# their negative limits. A violation turns the flop's output unknown, and
+# every violation is listed in {report}. Runs with these options set
+# SIMULATE_TIMED, which keeps the specify blocks.
+SIMULATE_SDF = -sdf {side}:{scope}={sdf} +neg_tchk -tchk_xgen -tchk_report {report}
+
 # The RTL from random register values, drawn by the run's seed in place of
 # {seed}. The RTL's own assertions are left out there: those with $past
 # fail on the first edge from such a start, before any reset has acted.
