@@ -889,6 +889,35 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	done; \
 	exit $$status
 
+# A ring reset placed across each shadow's load edge on the final netlist,
+# with the layout's delays from sign-off's extraction and the cells' timing
+# checks, at the slow and the fast corner, in steps of 0.05 ns over the
+# reset's arrival spread at the D pins and 0.6 ns before and 0.3 ns after
+# it. Each shadow must hold CONFIG's value before or after the push as a
+# whole, and each packet a value that CONFIG held.
+GATE_NETLIST   ?= $(NETCHECK)/final/$(DESIGN).v
+GATE_SPEF_SLOW ?= $(CHECK_PARASITICS)/slow_1p08V_125C.spef
+GATE_SPEF_FAST ?= $(CHECK_PARASITICS)/fast_1p32V_m40C.spef
+GATE_OPTIONS    = --layout "$(LAYOUT)" --sdf-options "$(SIMULATE_SDF)" --netlist-options "$(SIMULATE_POWER_UP)"
+
+ring-reset-gate: $(GATE_NETLIST)
+	THREADS=$(THREADS) python3 tests/ring_reset_gate.py --netlist $(GATE_NETLIST) --spef-slow $(GATE_SPEF_SLOW) \
+	    --spef-fast $(GATE_SPEF_FAST) $(GATE_OPTIONS) --work $(NETCHECK)/ring_reset_gate
+
+# The same sweep on release 2.3's final netlist (DEF d41150ba) and run 028's
+# sign-off extraction of it, copied into GATE_2_3, where the ring reset
+# clears the load enable inside the load cycle: it passes only if each
+# corner shows an unknown or mixed shadow bit
+GATE_2_3        ?= build/gate_2.3
+GATE_2_3_SHA256 := 8b4c9a7d805cb3fb30a3b22c648bb202fae4735961cde1165ac59932e14cdd80
+
+ring-reset-gate-2.3:
+	@echo "$(GATE_2_3_SHA256)  $(GATE_2_3)/$(DESIGN).v" | sha256sum --check --quiet \
+	    || { echo "ring-reset-gate-2.3: $(GATE_2_3)/$(DESIGN).v is not release 2.3's final netlist"; exit 1; }
+	THREADS=$(THREADS) python3 tests/ring_reset_gate.py --netlist $(GATE_2_3)/$(DESIGN).v \
+	    --spef-slow $(GATE_2_3)/slow_1p08V_125C.spef --spef-fast $(GATE_2_3)/fast_1p32V_m40C.spef $(GATE_OPTIONS) \
+	    --must-fail --work $(NETCHECK)/ring_reset_gate_2.3
+
 # A ring reset during a push to a destination clock tens of times slower
 # than the ring's, which must end with the destination holding CONFIG's
 # reset value (design review U9)
@@ -914,7 +943,7 @@ mutant-catch:
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 \
-        clear-first-frame clear-first-frame-bound clear-first-frame-selftest
+        clear-first-frame clear-first-frame-bound clear-first-frame-selftest ring-reset-gate ring-reset-gate-2.3
 
 .PHONY: test model bench ci
 
