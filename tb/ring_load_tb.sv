@@ -45,10 +45,14 @@ module ring_load_tb;
     int    parts      = 1;
     int    scan_shifts = 0;
     int    faults     = 0;
+    int    case_faults = 0;
 
+    // An unknown bit in the link domain can fail every lane word, so each
+    // case prints its first faults only.
     function automatic void fail(string text);
         faults++;
-        if (faults <= 60) $display("%12.3f ns  FAULT  %s", $realtime / 1ns, text);
+        case_faults++;
+        if (case_faults <= 6) $display("%12.3f ns  FAULT  %s", $realtime / 1ns, text);
     endfunction
 
     // ========================================================================
@@ -355,8 +359,10 @@ module ring_load_tb;
         bit [LANES-1:0] polarity;
         realtime        limit;
 
+        // The polarity is read on the idle words after the packet, since a
+        // lane_invert that the push has just loaded shows only some lnk_clk
+        // edges later.
         records.delete();
-        polarity = receiver.polarity();
         send_line(line_id);
         limit = $realtime / 1ns + 20000.0;
         while (records.size() == 0 && $realtime / 1ns < limit) @(posedge lnk_clk);
@@ -364,8 +370,9 @@ module ring_load_tb;
             result = $sformatf("%0d packets", records.size());
             return;
         end
-        result = packet_config(records[0], line_id, polarity);
         repeat (20) @(posedge lnk_clk);
+        polarity = receiver.polarity();
+        result = packet_config(records[0], line_id, polarity);
         if (records.size() != 1) result = $sformatf("%0d packets", records.size());
     endtask
 
@@ -428,6 +435,7 @@ module ring_load_tb;
         bit          word_good = 1'b1;
 
         if (!fresh) power_up();
+        case_faults = 0;
         load_seen = -1.0;
         watch_d   = 1'b1;
         fork
@@ -574,7 +582,8 @@ module ring_load_tb;
             if (faults != failed_before) failed++;
         end
         $display("ring reset load: domain %s, %0d cases, %0d failed", domain, cases, failed);
-        $display(faults ? "BENCH FAIL" : "BENCH PASS");
+        if (faults) $display("BENCH FAIL");
+        else $display("BENCH PASS");
         $finish;
     end
 
