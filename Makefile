@@ -891,9 +891,10 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 
 # A ring reset placed across each shadow's load edge on the final netlist,
 # with the layout's delays from sign-off's extraction and the cells' timing
-# checks, at the slow and the fast corner, in steps of 0.05 ns over the
-# reset's arrival spread at the D pins and 0.6 ns before and 0.3 ns after
-# it. Each shadow must hold CONFIG's value before or after the push as a
+# checks, at the slow and the fast corner, over the reset's arrival spread
+# at the D pins and 0.6 ns before and 0.3 ns after it, in steps of 0.05 ns
+# or of 0.8 of the shadow flops' setup to hold window where that is
+# narrower (0.02 ns at the fast corner). Each shadow must hold CONFIG's value before or after the push as a
 # whole, and each packet a value that CONFIG held.
 GATE_NETLIST   ?= $(NETCHECK)/final/$(DESIGN).v
 GATE_SPEF_SLOW ?= $(CHECK_PARASITICS)/slow_1p08V_125C.spef

@@ -46,8 +46,13 @@ offset.
 
 The first case resets the ring 1.5 ns after the load enable rises and
 gives the delay from the ``ring_rst_n`` pin to each ``D`` pin. From it the
-sweep takes offsets in steps of 0.05 ns, from the latest bit arriving
-0.6 ns ahead of its load edge to the earliest arriving 0.3 ns after it.
+sweep takes offsets from the latest bit arriving 0.6 ns ahead of its load
+edge to the earliest arriving 0.3 ns after it. The step is 0.05 ns, or 0.8
+of the narrowest time between a shadow flop's setup and hold limit in the
+SDF where that is less, in whole 10 ps: 0.0767 ns gives 0.05 ns at the
+slow corner and 0.0268 ns gives 0.02 ns at the fast corner. A wider step
+can pass a bit's window between two cases, and did: at 0.09 ns the fast pix
+sweep passed all 12 cases.
 Each case then checks that every shadow bit is known and that the shadow,
 as a whole word, holds ``CONFIG``'s reset value or the pushed value, half
 a period after the load edge and on every later edge while a packet is
@@ -66,50 +71,57 @@ The table gives the sweep on release 2.3's final netlist (sha256
 arrival over the bits whose value the push changes (``lane_enable[0]``
 keeps its value).
 
-=======  ======  ==========  ==================  =====  ======  ==============
-Corner   Shadow  Spread, ns  Offsets, ns         Cases  Failed  Unknown/mixed
-=======  ======  ==========  ==================  =====  ======  ==============
-slow     lnk     0.880 (16)  -3.683 to -1.903    37     21      21
-slow     pix     0.120 (2)   -2.840 to -1.820    22     6       6
-fast     lnk     0.330 (16)  -1.833 to -0.603    26     8       8
-fast     pix     0.040 (2)   -1.490 to -0.550    20     2       1
-=======  ======  ==========  ==================  =====  ======  ==============
+=======  ======  ==========  ==================  =====  =====  ======  ==============
+Corner   Shadow  Spread, ns  Offsets, ns         Step   Cases  Failed  Unknown/mixed
+=======  ======  ==========  ==================  =====  =====  ======  ==============
+slow     lnk     0.880 (16)  -3.683 to -1.903    0.05   37     21      21
+slow     pix     0.120 (2)   -2.840 to -1.820    0.05   22     6       6
+fast     lnk     0.330 (16)  -1.833 to -0.603    0.02   63     19      19
+fast     pix     0.040 (2)   -1.490 to -0.550    0.02   49     9       4
+=======  ======  ==========  ==================  =====  =====  ======  ==============
 
-The target passed (exit 0) in 5 min 10 s at four threads, 1071 s of
+Of the 171 cases, 116 passed, those at either end of each sweep among
+them, with the shadow at the reset value where every bit arrives early, at
+the pushed value where every bit arrives late, and the packets following
+it. The target passed (exit 0) in 7 min 6 s at four threads, 1660 s of
 simulation, since every corner showed an unknown or mixed shadow. Some of
 its lines:
 
 .. code-block:: text
 
-   slow lnk: FAIL, 37 cases, 21 failed, 21 with an unknown or mixed shadow, 218.1 s
+   slow shadow flops' narrowest setup to hold window 0.0767 ns, steps of 0.050 ns
+   fast shadow flops' narrowest setup to hold window 0.0268 ns, steps of 0.020 ns
+   slow lnk: FAIL, 37 cases, 21 failed, 21 with an unknown or mixed shadow, 204.8 s
        arrival spread 0.880 ns over 16 bits, offsets -3.683 to -1.903 ns
        offset  -3.383 ns, arrivals -1.180 to -0.300 ns: shadow unknown bits 2, ...
        offset  -3.283 ns, arrivals -1.080 to -0.200 ns: shadow mixed, bits 0 3 4 5 6 7 8 9 10 11 12 13 14 15 16 at their reset value, ...
        offset  -2.883 ns, arrivals -0.680 to  0.200 ns: shadow mixed, bits 0 9 10 11 12 13 at their reset value, ...
        offset  -2.683 ns, arrivals -0.480 to  0.400 ns: shadow unknown bits 9 10 11 12 13, ...
-   slow pix: FAIL, 22 cases, 6 failed, 6 with an unknown or mixed shadow, 121.7 s
+   slow pix: FAIL, 22 cases, 6 failed, 6 with an unknown or mixed shadow, 103.7 s
        offset  -2.440 ns, arrivals -0.320 to -0.200 ns: shadow unknown bits 0, ...
-   fast lnk: FAIL, 26 cases, 8 failed, 8 with an unknown or mixed shadow, 121.8 s
+   fast lnk: FAIL, 63 cases, 19 failed, 19 with an unknown or mixed shadow, 312.1 s
        offset  -1.333 ns, arrivals -0.430 to -0.100 ns: shadow mixed, bits 0 3 4 5 6 7 8 9 10 11 12 13 14 15 16 at their reset value, ...
-   fast pix: FAIL, 20 cases, 2 failed, 1 with an unknown or mixed shadow, 88.1 s
-       offset  -0.990 ns, arrivals -0.140 to -0.100 ns: shadow unknown bits 1, ...
-       259188.100 ns  FAULT  offset -0.590 ns: packet under the reset link fields of no CONFIG value (RAW12, lanes 00000001, polarity 11111111)
+       offset  -1.173 ns, arrivals -0.270 to  0.060 ns: shadow unknown bits 3 4 5 6 7 8, ...
+       offset  -1.073 ns, arrivals -0.170 to  0.160 ns: shadow mixed, bits 0 at their reset value, ...
+   fast pix: FAIL, 49 cases, 9 failed, 4 with an unknown or mixed shadow, 217.4 s
+       offset  -1.010 ns, arrivals -0.160 to -0.120 ns: shadow unknown bits 1, ...
+       offset  -0.970 ns, arrivals -0.120 to -0.080 ns: shadow unknown bits 0, ...
    ring_reset_gate must fail: pass, an unknown or mixed shadow bit at every corner
 
 The lnk shadow's bits are ``raw10`` (0), ``lane_enable`` (1 to 8) and
 ``lane_invert`` (9 to 16), the pix shadow's ``mirror`` (0) and
 ``test_pattern`` (1). A mixed link shadow is also seen in its packets, in
-14 cases, for example at the fast corner:
+24 cases, for example at the fast corner:
 
 .. code-block:: text
 
-   156386.900 ns  FAULT  offset -1.333 ns: packet under the reset link fields of no CONFIG value (RAW12, lanes 11111101, polarity 00000000)
-   202310.860 ns  FAULT  offset -1.233 ns: packet under the reset link fields of no CONFIG value (RAW12, lanes 11111101, polarity 11100000)
+   343711.420 ns  FAULT  offset -1.313 ns: packet under the reset link fields of no CONFIG value (RAW12, lanes 11111101, polarity 00000000)
+   389642.520 ns  FAULT  offset -1.273 ns: packet under the reset link fields of no CONFIG value (RAW12, lanes 11111101, polarity 11100000)
 
-The last fast pix line is a link shadow mixed by the same reset,
-whose own load edge fell close to the pixel one, and which only the packet
-shows. An unknown ``raw10`` or lane bit turns the lane words unknown until
-the next power-up.
+The five fast pix cases that failed with the pix shadow whole fail on the
+link shadow, which the same reset cut where its own load edge fell close to
+the pixel one, and which only the packets show. An unknown ``raw10`` or
+lane bit turns the lane words unknown until the next power-up.
 
 3. What was not checked
 -----------------------
@@ -124,8 +136,6 @@ the next power-up.
   0.9 ns, pix bit 1 at 0.08 to 0.2 ns), with a setup violation in the
   simulator's report, so a ``D`` pin can move earlier than that figure.
   The spreads therefore differ from the review's 0.704 and 0.245 ns.
-- Every pair of neighbouring offsets gave the same result, which the
-  0.09 ns between a flop's setup and hold limits allows.
 - The layout tool reported 671 drivers without extracted wires, and these
   were not looked at.
 - One grade (140 MHz) and one seed were run. The release of ``ring_rst_n``

@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import shlex
@@ -22,7 +23,8 @@ SDF_SCRIPT = os.path.join(ROOT, "checks", "gate_sdf.tcl")
 BENCH = os.path.join(ROOT, "tb", "ring_load_tb.sv")
 TOP = "ring_load_tb"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
-DOMAINS = {"lnk": ("u_lnk_config.shadow", 17), "pix": ("u_pix_config.shadow", 2)}
+DOMAINS = {"lnk": 17, "pix": 2}
+SHADOWS = {"lnk": "u_lnk_config.shadow", "pix": "u_pix_config.shadow"}
 
 # The delays that a corner's SDF gives to the simulator: the late ones at
 # the slow corner, the early ones at the fast corner
@@ -33,8 +35,13 @@ DELAY_SIDE = {"slow": "max", "fast": "min"}
 # of the SDF. Every other flop keeps them.
 FIRST_STAGES = re.compile(r"(^|/|\\\.)u_\w*sync\\\.(stage1|release_stage\\\[0\\\]|sample_stage\\\[0\\\])")
 
-# Largest step of the sweep
+# Largest step of the sweep. A step must also stay under the time between a
+# shadow flop's setup and hold limits, which is 0.03 ns at the fast corner,
+# or a bit's arrival can pass that window between two cases unseen. Steps
+# are whole multiples of the cells' 10 ps precision, which the bench's
+# delays take.
 STEP_LIMIT = 0.1
+WINDOW_SHARE = 0.8
 
 CASE = re.compile(r"ring reset load case: domain (lnk|pix), offset (-?[\d.]+) ns, arrivals (-?[\d.]+) to (-?[\d.]+) ns, "
                   r"shadow (.+?), later (.+?), released (.+?), (\d+) faults")
@@ -49,7 +56,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\]]+)\s*\)")
 # Probes and SDF
 # ----------------------------------------------------------------------
 
-def shadow_flops(netlist):
+def shadow_flops(netlist, names):
     """Each destination's shadow bits: the net of Q and the flop that drives it"""
     with open(netlist) as text:
         source = text.read()
@@ -59,7 +66,8 @@ def shadow_flops(netlist):
         if "Q" in pins and "D" in pins and "CLK" in pins:
             drivers[pins["Q"].strip()] = match.group(2).strip()
     flops = {}
-    for domain, (base, width) in DOMAINS.items():
+    for domain, width in DOMAINS.items():
+        base = names[domain]
         flops[domain] = []
         for bit in range(width):
             net = f"\\{base}[{bit}]"
@@ -160,6 +168,31 @@ def drop_first_stage_checks(sdf):
     return len(dropped)
 
 
+def check_windows(sdf, flops, side):
+    """The narrowest time between the setup and the hold limit of a
+    shadow flop's D pin, in ns, at the delay side that the run takes"""
+    wanted = {flop.lstrip("\\") for bits in flops.values() for _, flop in bits}
+    setup, hold = {}, {}
+    instance = ""
+    with open(sdf) as text:
+        for line in text:
+            stripped = line.strip()
+            if stripped.startswith("(INSTANCE"):
+                instance = stripped[len("(INSTANCE"):].rstrip(")").strip().replace("\\", "")
+                continue
+            if instance not in wanted:
+                continue
+            match = re.match(r"\((SETUP|HOLD) \((?:posedge|negedge) D\) \(posedge CLK\) \((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)\)",
+                             stripped)
+            if match:
+                value = float(match.group(2) if side == "min" else match.group(4))
+                table = setup if match.group(1) == "SETUP" else hold
+                table[instance] = min(table.get(instance, value), value)
+    if set(setup) != wanted or set(hold) != wanted:
+        raise RuntimeError(f"{sdf} lacks the D pin checks of {len(wanted - (set(setup) & set(hold)))} shadow flops")
+    return min(setup[name] + hold[name] for name in wanted)
+
+
 # ----------------------------------------------------------------------
 # One run
 # ----------------------------------------------------------------------
@@ -223,7 +256,7 @@ def sweep_run(sources, options, plusargs, folder, timeout):
     return result
 
 
-def check_run(result, domain, margins):
+def check_run(result, limit, margins):
     """The runner's own reading: the sweep spans the arrival spread in
     steps under the limit, every case line is there and the SDF took"""
     notes = result["notes"]
@@ -239,8 +272,8 @@ def check_run(result, domain, margins):
         notes.append(f"{len(sweep)} sweep cases")
         return
     steps = [b["offset"] - a["offset"] for a, b in zip(sweep, sweep[1:])]
-    if max(steps) >= STEP_LIMIT or min(steps) <= 0.0:
-        notes.append(f"steps of {min(steps):.3f} to {max(steps):.3f} ns, each under {STEP_LIMIT} ns required")
+    if max(steps) >= limit or min(steps) <= 0.0:
+        notes.append(f"steps of {min(steps):.3f} to {max(steps):.3f} ns, each under {limit:.3f} ns required")
     early, late = margins
     if sweep[0]["last"] > -early + 0.002:
         notes.append(f"the first case's latest arrival is {sweep[0]['last']:.3f} ns, not {-early} ns ahead of the edge")
@@ -265,6 +298,8 @@ def main():
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--domains", default="lnk,pix")
     parser.add_argument("--layout", required=True, help="the layout tool's command")
+    parser.add_argument("--lnk-shadow", default=SHADOWS["lnk"], help="net of the lnk_clk shadow's bits in the netlist")
+    parser.add_argument("--pix-shadow", default=SHADOWS["pix"], help="net of the pix_clk shadow's bits in the netlist")
     parser.add_argument("--sdf-options", required=True,
                         help="simulator options of an SDF run, with {side}, {scope}, {sdf} and {report}")
     parser.add_argument("--netlist-options", default="", help="simulator options of a netlist run")
@@ -294,7 +329,7 @@ def main():
         if absent:
             raise ValueError(f"missing {', '.join(absent)}")
         os.makedirs(work, exist_ok=True)
-        flops = shadow_flops(args.netlist)
+        flops = shadow_flops(args.netlist, {"lnk": args.lnk_shadow, "pix": args.pix_shadow})
         chain, heads = longest_chain(args.netlist)
         write_probes(flops, os.path.join(work, "ring_load_probes.svh"))
     except (OSError, ValueError, KeyError, IndexError) as error:
@@ -302,13 +337,13 @@ def main():
         return 1
 
     print(f"ring reset across a shadow's load edge on {args.netlist}, grade lnk_clk {period} ns, "
-          f"steps of {args.step} ns")
+          f"steps of at most {args.step} ns")
     print(f"  scan chains: {heads} heads, the longest {chain} flops")
     for domain in domains:
         print(f"  {domain} shadow flops: {', '.join(flop for _, flop in flops[domain][:3])} ...")
 
     # SDF, one corner a session
-    sdfs = {}
+    sdfs, windows, steps = {}, {}, {}
     for corner in corners:
         sdf = os.path.join(work, "sdf", f"{corner}.sdf")
         try:
@@ -317,7 +352,15 @@ def main():
             print(f"ring_reset_gate: {error}  FAIL")
             return 1
         sdfs[corner] = sdf
+        try:
+            windows[corner] = check_windows(sdf, flops, DELAY_SIDE[corner])
+        except RuntimeError as error:
+            print(f"ring_reset_gate: {error}  FAIL")
+            return 1
+        steps[corner] = min(args.step, math.floor(WINDOW_SHARE * windows[corner] * 100.0) / 100.0)
         print(f"  {corner} SDF from {spefs[corner]}: {note}")
+        print(f"  {corner} shadow flops' narrowest setup to hold window {windows[corner]:.4f} ns, "
+              f"steps of {steps[corner]:.3f} ns")
     print(f"  SDF written in {time.monotonic() - started:.1f} s\n")
 
     sources = design_models(design) + [f"+incdir+{os.path.join(ROOT, 'tb')}", f"+incdir+{work}",
@@ -331,7 +374,7 @@ def main():
                 timing = shlex.split(args.sdf_options.format(side=DELAY_SIDE[corner], scope=f"{TOP}.dut",
                                                              sdf=sdfs[corner], report=report))
                 options = shlex.split(args.netlist_options) + timing
-                plusargs = [f"+domain={domain}", f"+period_ns={period}", f"+step_ns={args.step}",
+                plusargs = [f"+domain={domain}", f"+period_ns={period}", f"+step_ns={steps[corner]}",
                             f"+scan_shifts={chain + 16}", f"+part={part}", f"+parts={args.parts}"]
                 jobs.append((corner, domain, folder, options, plusargs))
     with ThreadPoolExecutor(max_workers=min(threads, len(jobs))) as pool:
@@ -369,7 +412,7 @@ def main():
 
     failing = {}
     for (corner, domain), result in zip(runs, results):
-        check_run(result, domain, (0.6, 0.3))
+        check_run(result, min(STEP_LIMIT, windows[corner]), (0.6, 0.3))
         cases = result["cases"]
         bad = [case for case in cases if case["faults"]]
         shadow_bad = [case for case in cases if bad_shadow(case)]
