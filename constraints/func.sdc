@@ -196,12 +196,12 @@ set_false_path -hold                           -from [get_cells u_ring_ctrl.u_pi
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_pix_config.ack*] -to [get_cells u_ring_ctrl.u_pix_push.u_ack_sync.stage1*]
 set_false_path -hold                            -from [get_cells u_pix_config.ack*] -to [get_cells u_ring_ctrl.u_pix_push.u_ack_sync.stage1*]
 
-# The ring's reset also clears the pixel side's push synchronizer and
-# acknowledge. Its release meets a request that the same reset holds low
-# for another ring_clk edge, so recovery is bounded to one pix_clk period
-# like the request. Removal stays timed on the clocks' aligned edges.
-set pix_handshake [get_cells {u_pix_config.ack* u_pix_config.u_req_sync.stage*}]
-set_max_delay $pix_period -ignore_clock_latency -from [get_cells u_ring_reset_sync.release_stage*] -to $pix_handshake
+# The flush after a ring reset is a level held until its answer is seen,
+# in each direction, bounded like the request and the acknowledge.
+set_max_delay $pix_period  -ignore_clock_latency -from [get_cells u_ring_ctrl.u_pix_push.flush*] -to [get_cells u_pix_config.u_flush_sync.stage1*]
+set_false_path -hold                            -from [get_cells u_ring_ctrl.u_pix_push.flush*] -to [get_cells u_pix_config.u_flush_sync.stage1*]
+set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_pix_config.u_flush_sync.stage2*] -to [get_cells u_ring_ctrl.u_pix_push.u_flushed_sync.stage1*]
+set_false_path -hold                            -from [get_cells u_pix_config.u_flush_sync.stage2*] -to [get_cells u_ring_ctrl.u_pix_push.u_flushed_sync.stage1*]
 
 # Status snapshot. The hold register is loaded before the acknowledge
 # toggles and stays until the next request, so the ring copies it by the
@@ -228,10 +228,11 @@ set_false_path -hold                           -from [get_cells u_ring_ctrl.u_ln
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_config.ack*] -to [get_cells u_ring_ctrl.u_lnk_push.u_ack_sync.stage1*]
 set_false_path -hold                            -from [get_cells u_lnk_config.ack*] -to [get_cells u_ring_ctrl.u_lnk_push.u_ack_sync.stage1*]
 
-# The ring's reset clears the link side's push handshake, as for the pixel
-# side, with recovery bounded to one lnk_clk period.
-set lnk_handshake [get_cells {u_lnk_config.ack* u_lnk_config.u_req_sync.stage*}]
-set_max_delay $lnk_period -ignore_clock_latency -from [get_cells u_ring_reset_sync.release_stage*] -to $lnk_handshake
+# The flush after a ring reset, as for the pixel side.
+set_max_delay $lnk_period  -ignore_clock_latency -from [get_cells u_ring_ctrl.u_lnk_push.flush*] -to [get_cells u_lnk_config.u_flush_sync.stage1*]
+set_false_path -hold                            -from [get_cells u_ring_ctrl.u_lnk_push.flush*] -to [get_cells u_lnk_config.u_flush_sync.stage1*]
+set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_config.u_flush_sync.stage2*] -to [get_cells u_ring_ctrl.u_lnk_push.u_flushed_sync.stage1*]
+set_false_path -hold                            -from [get_cells u_lnk_config.u_flush_sync.stage2*] -to [get_cells u_ring_ctrl.u_lnk_push.u_flushed_sync.stage1*]
 
 # Status snapshot, as for the pixel side.
 set_max_delay $lnk_period  -ignore_clock_latency -from [get_cells u_ring_ctrl.u_lnk_snapshot.req*] -to [get_cells u_lnk_status.u_req_sync.stage1*]
@@ -241,8 +242,10 @@ set_false_path -hold                            -from [get_cells u_lnk_status.ac
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
 set_false_path -hold                            -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
 
-# The clear epoch is a pulse of at least six lnk_clk periods in each
-# buffer clear, and the ring marks every field for a push at each of its
-# edges. It is bounded to one ring_clk period like a level.
+# The clear epoch changes once for each buffer clear and holds until the
+# ring returns it on epoch_taken, so both are levels bounded to one period
+# of the clock that takes them.
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_read_handoff.clear_epoch*] -to [get_cells u_ring_ctrl.u_epoch_sync.stage1*]
 set_false_path -hold                            -from [get_cells u_read_handoff.clear_epoch*] -to [get_cells u_ring_ctrl.u_epoch_sync.stage1*]
+set_max_delay $lnk_period  -ignore_clock_latency -from [get_cells u_ring_ctrl.epoch_seen*] -to [get_cells u_read_handoff.u_epoch_taken_sync.stage1*]
+set_false_path -hold                            -from [get_cells u_ring_ctrl.epoch_seen*] -to [get_cells u_read_handoff.u_epoch_taken_sync.stage1*]
