@@ -134,7 +134,7 @@ fi
 pending=$root/signoff/pending
 listed=0
 
-for entry in handoff readout push snapshot snapshot:HELD_EDGES=3; do
+for entry in handoff readout push push:PUSHES=1 epoch snapshot snapshot:HELD_EDGES=3; do
     if [[ $entry != *:* ]]; then
         name=$entry
         source=$source_dir/$entry.m
@@ -203,6 +203,8 @@ found() {
 if [ "${1:-}" = "--planted" ]; then
     idle_shadow='shadow equals CONFIG" failed'
     bound='within the fair rounds'
+    mix='a shadow takes a mix'
+    pushed='every clear is pushed within the fair rounds'
     while read -r entry expected; do
         if found "$entry" "$expected"; then
             passed=$((passed + 1))
@@ -219,6 +221,8 @@ handoff:BUG_DONE_HOLD
 readout:BUG_ASYNC_LANE_CLEAR
 readout:BUG_ACK_IN_RESET
 readout:BUG_KEEP_ENDED
+push:BUG_RELEASE_2_3                                     $mix
+push:BUG_RELEASE_2_3+PUSHES=1                            $mix
 push:BUG_NO_RESET_CLEAR
 push:BUG_NO_RESET_CLEAR+SETTLED_START                    $idle_shadow
 push:BUG_SECOND_HANDSHAKE+FAIR_ROUNDS=60
@@ -226,9 +230,13 @@ push:BUG_SECOND_HANDSHAKE+SETTLED_START+FAIR_ROUNDS=60   $idle_shadow
 push:BUG_ACK_CLEAR_ONLY
 push:BUG_ACK_CLEAR_ONLY+SETTLED_START                    $idle_shadow
 push:BUG_CLEAR_DROPS_ACK                                 $idle_shadow
+epoch:BUG_EPOCH_PULSE                                    $pushed
+epoch:BUG_EPOCH_TOGGLE                                   $pushed
 snapshot:BUG_REQ_RESET_LOW+HELD_EDGES=3
 snapshot:BUG_SYNC_KEPT+HELD_EDGES=3
-push:FAIR_ROUNDS=20                                      $bound
+push:FAIR_ROUNDS=22                                      $bound
+push:PUSHES=1+FAIR_ROUNDS=22                             $bound
+epoch:FAIR_ROUNDS=10                                     $pushed
 snapshot:FAIR_ROUNDS=17+HELD_EDGES=3                     $bound
 EOF
 fi
