@@ -236,7 +236,7 @@ snapshot:BUG_REQ_RESET_LOW+HELD_EDGES=3
 snapshot:BUG_SYNC_KEPT+HELD_EDGES=3
 push:FAIR_ROUNDS=22                                      $bound
 push:PUSHES=1+FAIR_ROUNDS=22                             $bound
-epoch:FAIR_ROUNDS=10                                     $pushed
+epoch:FAIR_ROUNDS=22                                     $pushed
 snapshot:FAIR_ROUNDS=17+HELD_EDGES=3                     $bound
 EOF
 fi

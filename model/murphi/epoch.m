@@ -9,13 +9,18 @@
 -- as the last has ended. Time is not modelled, so ring_clk may run at any
 -- period or stop across any number of clears.
 
--- The link side changes clear_epoch on the edge of each clear's link step if
--- the ring has returned the last change on epoch_taken, and keeps the clear
--- pending otherwise, to change it once the return has come. The ring takes
--- the level into epoch_taken on every edge, in the ring reset too, and marks
--- every field for a push on a running edge on which the two differ, and on
--- its first edge after a ring reset. epoch_taken has no reset, so the reset
--- can never return a change that the ring has not taken. Release 2.3's pulse is marked on either edge too.
+-- clear_epoch stands here for read_handoff's level clear_hold. Release 2.3's
+-- pulse, which read_handoff still sends and the ring still marks on either
+-- edge, only adds marks and is left out. The link side raises the level on
+-- the edge of each clear's link step if the last handshake has ended, and
+-- keeps the clear pending otherwise. It drops the level once epoch_taken is
+-- seen high and raises it again for a pending clear once epoch_taken is seen
+-- low. The ring takes the level into epoch_taken on every edge, in the ring
+-- reset too, and marks every field for a push on a running edge on which the
+-- level has risen, and on its first edge after a ring reset. epoch_taken has
+-- no reset, so no reset can return a level that the ring has not marked.
+-- The faulty variants send release 2.3's pulse or a plain toggle alone, and
+-- the ring marks either edge.
 
 -- A clear is owed until a change sent after it has been taken by a marking
 -- ring edge. A pending flag of the power-up state owes nothing. Once the inputs (clears and ring resets) stop, no clear may be
@@ -27,7 +32,7 @@
 -- ============================================================================
 
 const
-  FAIR_ROUNDS          : 11;    -- rounds in which every clock ticks, after the inputs stop
+  FAIR_ROUNDS          : 23;    -- rounds in which every clock ticks, after the inputs stop
 
   -- 1 selects the faulty variants
   BUG_EPOCH_PULSE      : 0;     -- release 2.3's pulse, high from the link step to the clear's end
@@ -81,7 +86,7 @@ function rested() : boolean;
 begin
   return !owed & !in_flight & clear_phase = CLEAR_IDLE & !ring_rst & epoch_armed &
          clear_epoch = epoch_s1 & epoch_s1 = epoch_s2 & epoch_s2 = epoch_seen &
-         (!handshake() | (!epoch_pending & taken_s1 = epoch_seen & taken_s2 = epoch_seen));
+         (!handshake() | (!epoch_pending & !clear_epoch & !taken_s1 & !taken_s2));
 end;
 
 procedure restart_rounds();
@@ -150,7 +155,9 @@ begin
     if !epoch_armed then
       owed      := false;
       in_flight := false;
-    elsif epoch_s2 != epoch_seen & epoch_s2 = clear_epoch then
+    elsif handshake() & epoch_s2 & !epoch_seen then
+      in_flight := false;
+    elsif !handshake() & epoch_s2 != epoch_seen & epoch_s2 = clear_epoch then
       in_flight := false;
     endif;
     epoch_armed := true;
@@ -208,7 +215,7 @@ begin
 
   -- link side of the epoch
   if clock = 2 then
-    free := clear_epoch = taken_s2;
+    free := !clear_epoch & !taken_s2;
     if link_step then
       owed := true;
     endif;
@@ -227,16 +234,19 @@ begin
         in_flight   := true;
       endif;
     elsif link_step then
-      cover !free "clear with the last change still out";
-      clear_epoch   := !taken_s2;
-      epoch_pending := !free;
+      cover !free "clear with the last handshake still running";
       if free then
-        owed      := false;
-        in_flight := true;
+        clear_epoch := true;
+        owed        := false;
+        in_flight   := true;
+      else
+        epoch_pending := true;
       endif;
+    elsif clear_epoch & taken_s2 then
+      clear_epoch := false;
     elsif epoch_pending & free then
-      cover true "pending clear sent";
-      clear_epoch   := !taken_s2;
+      cover true "pending clear raised";
+      clear_epoch   := true;
       epoch_pending := false;
       in_flight     := owed | in_flight;
       owed          := false;

@@ -359,8 +359,9 @@ var
   running : boolean;
   mark    : boolean;
   now     : boolean;
-  start   : boolean;
-  req_was : boolean;
+  start    : boolean;
+  req_was  : boolean;
+  incoming : value_t;
 begin
   running := release_s2;
 
@@ -402,12 +403,18 @@ begin
         endif;
       endif;
     else
-      start := start_due(d);
+      start := start_due(d) | (written & release_s2 & ready(d) & !req[d] & !ack_s2[d] &
+                               flush_done[d] & !flushed_s2[d]);
       if start then
-        if isundefined(data[d]) | data[d] != config then
+        if written then
+          incoming := value;
+        else
+          incoming := config;
+        endif;
+        if isundefined(data[d]) | data[d] != incoming then
           data_moved[d] := true;
         endif;
-        data[d] := config;
+        data[d] := incoming;
       endif;
       if running then
         if launch[d] then
@@ -415,7 +422,7 @@ begin
         elsif ack_s2[d] then
           req[d] := false;
         endif;
-        pending[d] := written | ((pending[d] | now) & !start);
+        pending[d] := (pending[d] | now | written) & !start;
         launch[d]  := start;
         if flush[d] then
           if flushed_s2[d] then
