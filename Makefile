@@ -901,6 +901,11 @@ ring-reset-slow:
 ring-unit-2.2:
 	THREADS=$(THREADS) tests/unit/ring_unit_2_2.sh $(RELEASE_2_2) build/unit_2_2
 
+# The ring bench's runs of buffer clears with release 2.3's epoch pulse alone
+# and with a plain toggle alone: each must leave a stale shadow
+ring-unit-2.3:
+	THREADS=$(THREADS) tests/unit/ring_unit_2_3.sh build/unit_2_3
+
 # The mutants of the acknowledge's writing term and of the push after a
 # ring reset, derivative 1K's slice 1 written on pix_clk's falling edge
 # (sign-off's surviving mutant 22 of the 1K draw), the header flags
@@ -913,7 +918,7 @@ mutant-catch:
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
-        reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 \
+        reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 ring-unit-2.3 \
         clear-first-frame clear-first-frame-bound clear-first-frame-selftest
 
 .PHONY: test model bench ci

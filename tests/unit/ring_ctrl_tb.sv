@@ -12,6 +12,7 @@ module ring_ctrl_tb #(
     localparam real        RING_PERIOD     = 40.0;
     localparam real        PIX_PERIOD      = 10.0;
     localparam real        LNK_PERIOD      = 8.6957;
+    localparam real        J3_BOUND        = 11.0 * RING_PERIOD + 4.0 * PIX_PERIOD;
 
     // release 2.3
     localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h07, 8'(LANES)};
@@ -55,7 +56,18 @@ module ring_ctrl_tb #(
     bit   pix_kick   = 1'b0;
     bit   lnk_kick   = 1'b0;
 
-    always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    real  ring_half = RING_PERIOD / 2.0;
+    bit   ring_run  = 1'b1;
+
+    // A stopped ring clock ends its high phase and waits
+    initial forever begin
+        #(ring_half);
+        if (ring_run || ring_clk) begin
+            ring_clk = ~ring_clk;
+        end else begin
+            wait (ring_run);
+        end
+    end
 
     // A stopped clock ends its high phase and stays low. A parked one then
     // waits for a kick, which gives its first rising edge at once, so that a
@@ -119,7 +131,13 @@ module ring_ctrl_tb #(
     logic             lnk_push_req;
     logic [2*LANES:0] lnk_push_data;
     logic             lnk_push_ack;
+    logic             pix_push_flush;
+    logic             pix_push_flushed;
+    logic             lnk_push_flush;
+    logic             lnk_push_flushed;
     logic             clear_epoch = 1'b0;
+    logic             clear_hold  = 1'b0;
+    logic             epoch_taken;
     logic             pix_snap_req;
     logic             pix_snap_ack;
     logic [47:0]      pix_snap_data;
@@ -138,26 +156,34 @@ module ring_ctrl_tb #(
         .LANES     (LANES),
         .RING_NODE (NODE)
     ) dut (
-        .clk           (ring_clk),
-        .rst_n         (ring_reset_n),
-        .scan_en       (1'b0),
-        .in_data       (in_data),
-        .in_valid      (in_valid),
-        .out_data      (out_data),
-        .out_valid     (out_valid),
-        .pix_push_req  (pix_push_req),
-        .pix_push_data (pix_push_data),
-        .pix_push_ack  (pix_push_ack),
-        .lnk_push_req  (lnk_push_req),
-        .lnk_push_data (lnk_push_data),
-        .lnk_push_ack  (lnk_push_ack),
-        .clear_epoch   (clear_epoch),
-        .pix_snap_req  (pix_snap_req),
-        .pix_snap_ack  (pix_snap_ack),
-        .pix_snap_data (pix_snap_data),
-        .lnk_snap_req  (lnk_snap_req),
-        .lnk_snap_ack  (lnk_snap_ack),
-        .lnk_snap_data (lnk_snap_data)
+        .clk              (ring_clk),
+        .rst_n            (ring_reset_n),
+        .scan_en          (1'b0),
+        .in_data          (in_data),
+        .in_valid         (in_valid),
+        .out_data         (out_data),
+        .out_valid        (out_valid),
+        .pix_push_req     (pix_push_req),
+        .pix_push_data    (pix_push_data),
+        .pix_push_ack     (pix_push_ack),
+`ifndef RING_2_3
+        .pix_push_flush   (pix_push_flush),
+        .pix_push_flushed (pix_push_flushed),
+        .lnk_push_flush   (lnk_push_flush),
+        .lnk_push_flushed (lnk_push_flushed),
+        .clear_hold       (clear_hold),
+        .epoch_taken      (epoch_taken),
+`endif
+        .lnk_push_req     (lnk_push_req),
+        .lnk_push_data    (lnk_push_data),
+        .lnk_push_ack     (lnk_push_ack),
+        .clear_epoch      (clear_epoch),
+        .pix_snap_req     (pix_snap_req),
+        .pix_snap_ack     (pix_snap_ack),
+        .pix_snap_data    (pix_snap_data),
+        .lnk_snap_req     (lnk_snap_req),
+        .lnk_snap_ack     (lnk_snap_ack),
+        .lnk_snap_data    (lnk_snap_data)
     );
 
     cfg_push_rx #(
@@ -165,8 +191,12 @@ module ring_ctrl_tb #(
         .RESET_VALUE (PIX_INIT)
     ) u_pix_rx (
         .clk        (pix_clk),
-`ifndef CFG_PUSH_RX_2_2
+`ifdef RING_2_3
         .ring_rst_n (ring_reset_n),
+`elsif CFG_PUSH_RX_2_2
+`else
+        .flush      (pix_push_flush),
+        .flushed    (pix_push_flushed),
 `endif
         .clear      (pix_clear),
         .req        (pix_push_req),
@@ -180,8 +210,12 @@ module ring_ctrl_tb #(
         .RESET_VALUE (LNK_INIT)
     ) u_lnk_rx (
         .clk        (lnk_clk),
-`ifndef CFG_PUSH_RX_2_2
+`ifdef RING_2_3
         .ring_rst_n (ring_reset_n),
+`elsif CFG_PUSH_RX_2_2
+`else
+        .flush      (lnk_push_flush),
+        .flushed    (lnk_push_flushed),
 `endif
         .clear      (lnk_clear),
         .req        (lnk_push_req),
@@ -189,6 +223,12 @@ module ring_ctrl_tb #(
         .ack        (lnk_push_ack),
         .shadow     (lnk_shadow)
     );
+
+    // Release 2.2's destination has no flush, so its answer is the request
+`ifdef CFG_PUSH_RX_2_2
+    assign pix_push_flushed = pix_push_flush;
+    assign lnk_push_flushed = lnk_push_flush;
+`endif
 
     // Counter fields are tied together so that a torn snapshot shows up
     always_ff @(posedge pix_clk or negedge pix_rst_n) begin
@@ -401,8 +441,13 @@ module ring_ctrl_tb #(
         real start;
         start = $realtime;
         while ((pix_push_req || pix_push_ack || lnk_push_req || lnk_push_ack
-                || dut.u_pix_push.pending || dut.u_lnk_push.pending)
-               && $realtime - start < limit) begin
+                || dut.u_pix_push.pending || dut.u_lnk_push.pending
+`ifndef RING_2_3
+                || dut.u_pix_push.launch || dut.u_lnk_push.launch
+                || !dut.u_pix_push.flush_done || !dut.u_lnk_push.flush_done
+                || pix_push_flushed || lnk_push_flushed
+`endif
+                ) && $realtime - start < limit) begin
             @(posedge ring_clk);
         end
         repeat (4) @(posedge ring_clk);
@@ -494,6 +539,10 @@ module ring_ctrl_tb #(
         idle(3);
         drain();
         checking = 1'b1;
+    endtask
+
+    task automatic epoch_change();
+        clear_epoch = ~clear_epoch;
     endtask
 
     task automatic pulse_clear();
@@ -628,7 +677,13 @@ module ring_ctrl_tb #(
                     || dut.u_pix_push.pending || dut.u_lnk_push.pending
                     || dut.u_pix_push.ack_sync || dut.u_lnk_push.ack_sync
                     || u_pix_rx.u_req_sync.stage1 || u_pix_rx.u_req_sync.stage2
-                    || u_lnk_rx.u_req_sync.stage1 || u_lnk_rx.u_req_sync.stage2);
+                    || u_lnk_rx.u_req_sync.stage1 || u_lnk_rx.u_req_sync.stage2
+`ifndef RING_2_3
+                    || dut.u_pix_push.launch || dut.u_lnk_push.launch
+                    || !dut.u_pix_push.flush_done || !dut.u_lnk_push.flush_done
+                    || pix_push_flushed || lnk_push_flushed
+`endif
+                    );
     endfunction
 
     task automatic settle(input string where, input real limit);
@@ -1302,7 +1357,7 @@ module ring_ctrl_tb #(
         allow(CONFIG_INIT);
         for (int n = 0; n < 2; n++) begin
             write_config(32'h0000_2206);
-            #3 clear_epoch = ~clear_epoch;
+            #3 epoch_change();
             repeat (6) @(posedge ring_clk);
             wait_pushes_idle(2000.0);
             expect_shadows(32'h0000_2206);
@@ -1357,7 +1412,7 @@ module ring_ctrl_tb #(
         wait_pushes_idle(2000.0);
         pulse_clear();
         if (pix_shadow !== PIX_INIT || lnk_shadow !== LNK_INIT) fail("clear did not reset the shadows");
-        #3 clear_epoch = ~clear_epoch;
+        #3 epoch_change();
         repeat (6) @(posedge ring_clk);
         wait_pushes_idle(2000.0);
         expect_shadows(32'h0033_7707);
@@ -1366,7 +1421,7 @@ module ring_ctrl_tb #(
             @(posedge dut.config_written);
             #(1.0 + delay * 4.1);
             pulse_clear();
-            #3 clear_epoch = ~clear_epoch;
+            #3 epoch_change();
             drain();
             wait_pushes_idle(4000.0);
             expect_shadows(32'h0033_7707);
@@ -1386,7 +1441,7 @@ module ring_ctrl_tb #(
             if (pix_shadow !== PIX_INIT) fail("clear left the shadow");
             if (pix_push_ack !== CLEAR_KEEPS_ACK) fail($sformatf("acknowledge %b after a clear", pix_push_ack));
             if (!pix_push_req) fail("request already gone, clear came too late to test");
-            #3 clear_epoch = ~clear_epoch;
+            #3 epoch_change();
             drain();
             wait_pushes_idle(4000.0);
             expect_shadows((n % 2 == 1) ? 32'h00C0_3305 : 32'h0033_7707);
@@ -1463,6 +1518,8 @@ module ring_ctrl_tb #(
             "u9_model":             u9_model();
             "write_between_pushes": write_between_pushes();
             "clear_slip":           clear_slip();
+            "clear_runs":           clear_runs();
+            "j3_bound":             j3_bound();
             default:                fail($sformatf("no test named %s", test_name));
         endcase
         if (test_name != "regression" && case_runs == 0) fail($sformatf("%s ran no case", test_name));
@@ -1473,6 +1530,166 @@ module ring_ctrl_tb #(
         $display("PASS ring_ctrl_tb");
         $finish;
     end
+
+    // ========================================================================
+    // Runs of buffer clears
+    // ========================================================================
+
+    // The link side's clear hold as read_handoff has it, or release 2.3's
+    // epoch pulse of six lnk_clk periods alone, or a plain toggle alone
+    // (+epoch=pulse, +epoch=toggle). Off while other tests drive clear_epoch
+    // by hand.
+    typedef enum { EPOCH_RETURNED, EPOCH_PULSE, EPOCH_TOGGLE } epoch_mode_t;
+
+    epoch_mode_t epoch_mode    = EPOCH_RETURNED;
+    bit          epoch_sending = 1'b0;
+    bit          epoch_pending = 1'b0;
+    logic [1:0]  taken_stage   = 2'b00;
+    int          pulse_left    = 0;
+    int          clear_runs_failed = 0;
+
+    always @(posedge lnk_clk) begin
+        if (epoch_sending) begin
+            case (epoch_mode)
+                EPOCH_RETURNED: begin
+                    if (lnk_clear) begin
+                        if (taken_stage[1] || clear_hold) epoch_pending = 1'b1;
+                        else clear_hold = 1'b1;
+                    end else if (clear_hold && taken_stage[1]) begin
+                        clear_hold = 1'b0;
+                    end else if (!clear_hold && !taken_stage[1] && epoch_pending) begin
+                        clear_hold    = 1'b1;
+                        epoch_pending = 1'b0;
+                    end
+                end
+                EPOCH_PULSE: begin
+                    if (lnk_clear) begin
+                        clear_epoch = 1'b1;
+                        pulse_left  = 6;
+                    end else if (pulse_left > 0) begin
+                        pulse_left = pulse_left - 1;
+                        if (pulse_left == 0) clear_epoch = 1'b0;
+                    end
+                end
+                EPOCH_TOGGLE: if (lnk_clear) clear_epoch = ~clear_epoch;
+            endcase
+        end
+        taken_stage = {taken_stage[0], epoch_taken};
+    end
+
+    // One clear as the two sides see it: the pixel shadow first, the link
+    // shadow three lnk_clk edges later, where the epoch changes.
+    task automatic one_clear();
+        @(posedge pix_clk);
+        #1 pix_clear = 1'b1;
+        @(posedge pix_clk);
+        #1 pix_clear = 1'b0;
+        repeat (2) @(posedge lnk_clk);
+        #1 lnk_clear = 1'b1;
+        @(posedge lnk_clk);
+        #1 lnk_clear = 1'b0;
+    endtask
+
+    // A run of clears 270 ns apart, as with both resets held at 2.8 Gb/s,
+    // with ring_clk at the given period or stopped across the whole run.
+    task automatic clear_run(input string where, input real period, input int clears,
+                             input bit stopped, input real phase);
+        logic [31:0] value;
+        value = {8'h00, 8'hA5, 8'h5A, 5'b00000, 3'b111};
+        allow(value);
+        write_config(value);
+        wait_pushes_idle(20000.0);
+        expect_shadows(value);
+        #(phase);
+        ring_half = period / 2.0;
+        if (stopped) begin
+            @(negedge ring_clk);
+            ring_run = 1'b0;
+        end
+        for (int i = 0; i < clears; i++) begin
+            one_clear();
+            #(270.0 - 6.0 * lnk_half);
+        end
+        ring_run = 1'b1;
+        wait_pushes_idle(100000.0);
+        repeat (4) @(posedge lnk_clk);
+        case_runs++;
+        if (pix_shadow !== pix_fields(value) || lnk_shadow !== lnk_fields(value)) begin
+            clear_runs_failed++;
+            fail($sformatf("%s: stale shadow after the run, pix %b lnk %h, CONFIG %08h",
+                           where, pix_shadow, lnk_shadow, value));
+        end
+        ring_half = RING_PERIOD / 2.0;
+    endtask
+
+    task automatic clear_runs();
+        string mode;
+        real   periods[5] = '{40.0, 50.0, 100.0, 400.0, 1000.0};
+        $display("%0t test: runs of buffer clears", $realtime);
+        if ($value$plusargs("epoch=%s", mode)) begin
+            epoch_mode = mode == "pulse" ? EPOCH_PULSE : mode == "toggle" ? EPOCH_TOGGLE : EPOCH_RETURNED;
+        end
+        if ($test$plusargs("fast_link")) lnk_half = 7.1429 / 2.0;
+        allow(CONFIG_INIT);
+        epoch_sending = 1'b1;
+        foreach (periods[p]) begin
+            for (int clears = 1; clears <= 4; clears++) begin
+                for (int phase = 0; phase < 8; phase++) begin
+                    clear_run($sformatf("ring_clk %.0f ns, %0d clears, phase %0d", periods[p], clears, phase),
+                              periods[p], clears, 1'b0, phase * periods[p] / 8.0);
+                end
+            end
+        end
+        for (int clears = 1; clears <= 2; clears++) begin
+            for (int phase = 0; phase < 8; phase++) begin
+                clear_run($sformatf("ring_clk stopped across %0d clears, phase %0d", clears, phase),
+                          RING_PERIOD, clears, 1'b1, phase * 5.0);
+            end
+        end
+        epoch_sending = 1'b0;
+        $display("%0t clear runs: %0d cases, %0d with a stale shadow", $realtime, case_runs, clear_runs_failed);
+    endtask
+
+    // ========================================================================
+    // Bound from ring_rst_n rising to both shadows at CONFIG
+    // ========================================================================
+
+    task automatic j3_bound();
+        real worst = 0.0;
+        real rise;
+        real landed;
+        $display("%0t test: ring reset to both shadows at CONFIG's reset value", $realtime);
+        allow(CONFIG_INIT);
+        allow(NEW_CONFIG);
+        for (int phase = 0; phase < 40; phase++) begin
+            write_config(NEW_CONFIG);
+            wait_pushes_idle(20000.0);
+            expect_shadows(NEW_CONFIG);
+            #(phase * 1.37);
+            ring_rst_n = 1'b0;
+            checking = 1'b0;
+            beats.delete();
+            repeat (8) @(posedge ring_clk);
+            #(1.0 + phase * 0.97);
+            ring_rst_n = 1'b1;
+            rise = $realtime;
+            config_model      = CONFIG_INIT;
+            last_queued_valid = 1'b0;
+            while (pix_shadow !== pix_fields(CONFIG_INIT) || lnk_shadow !== lnk_fields(CONFIG_INIT)) begin
+                #0.1;
+                if ($realtime - rise > 2000.0) break;
+            end
+            landed = $realtime - rise;
+            if (landed > worst) worst = landed;
+            case_runs++;
+            if (landed > J3_BOUND) fail($sformatf("phase %0d: shadows at CONFIG %.1f ns after ring_rst_n rose", phase, landed));
+            idle(3);
+            drain();
+            checking = 1'b1;
+        end
+        $display("%0t j3 bound: both shadows at CONFIG's reset value within %.1f ns of ring_rst_n rising (bound %.1f ns, %.2f ring_clk periods)",
+                 $realtime, worst, J3_BOUND, worst / RING_PERIOD);
+    endtask
 
     initial begin
         #400ms;

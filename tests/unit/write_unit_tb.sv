@@ -135,6 +135,7 @@ module write_unit_tb;
         .meta_bank1  (meta_bank1),
         .clear_ack   (clear_ack),
         .clear_taken (clear_taken),
+        .epoch_taken (clear_epoch),
         .stop_req    (stop_req),
         .pkt_done    (pkt_done),
         .idle        (reader_idle),
