@@ -242,10 +242,13 @@ set_false_path -hold                            -from [get_cells u_lnk_status.ac
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
 set_false_path -hold                            -from [get_cells u_lnk_status.hold*] -to [get_cells u_ring_ctrl.u_lnk_snapshot.copy*]
 
-# The clear epoch changes once for each buffer clear and holds until the
-# ring returns it on epoch_taken, so both are levels bounded to one period
-# of the clock that takes them.
+# The clear epoch is a pulse of at least six lnk_clk periods in each
+# buffer clear, and the ring marks every field for a push at each of its
+# edges. It is bounded to one ring_clk period like a level, as is the clear
+# hold, which stays high until the ring returns it on epoch_taken.
 set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_read_handoff.clear_epoch*] -to [get_cells u_ring_ctrl.u_epoch_sync.stage1*]
 set_false_path -hold                            -from [get_cells u_read_handoff.clear_epoch*] -to [get_cells u_ring_ctrl.u_epoch_sync.stage1*]
-set_max_delay $lnk_period  -ignore_clock_latency -from [get_cells u_ring_ctrl.epoch_seen*] -to [get_cells u_read_handoff.u_epoch_taken_sync.stage1*]
-set_false_path -hold                            -from [get_cells u_ring_ctrl.epoch_seen*] -to [get_cells u_read_handoff.u_epoch_taken_sync.stage1*]
+set_max_delay $ring_period -ignore_clock_latency -from [get_cells u_read_handoff.clear_hold*] -to [get_cells u_ring_ctrl.u_hold_sync.stage1*]
+set_false_path -hold                            -from [get_cells u_read_handoff.clear_hold*] -to [get_cells u_ring_ctrl.u_hold_sync.stage1*]
+set_max_delay $lnk_period  -ignore_clock_latency -from [get_cells u_ring_ctrl.hold_seen*] -to [get_cells u_read_handoff.u_epoch_taken_sync.stage1*]
+set_false_path -hold                            -from [get_cells u_ring_ctrl.hold_seen*] -to [get_cells u_read_handoff.u_epoch_taken_sync.stage1*]

@@ -67,11 +67,9 @@ from   = ["u_ring_ctrl.u_pix_push.req*", "u_ring_ctrl.u_lnk_push.req*", "u_pix_c
 reason = "request and acknowledge levels of the configuration push"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_ring_reset_sync.release_stage*"]
-to     = ["u_pix_config.ack*", "u_pix_config.u_req_sync.stage*", "u_lnk_config.ack*", "u_lnk_config.u_req_sync.stage*"]
-modes  = ["func"]
-reason = "the ring's synchronized reset also clears the push's request synchronizer and acknowledge in each destination, asserted at once; its release comes a ring_clk period or more before the request that the same reset held low can rise, and the constraints bound it to one destination period, so no stage samples a change at the release"
+scheme = "synchroniser"
+from   = ["u_ring_ctrl.u_pix_push.flush*", "u_ring_ctrl.u_lnk_push.flush*", "u_pix_config.u_flush_sync.stage2*", "u_lnk_config.u_flush_sync.stage2*"]
+reason = "flush level after a ring reset and its answer, each held until the other side has seen it"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,3 +90,8 @@ reason = "snapshot hold register, loaded before the acknowledge toggles and copi
 scheme = "synchroniser"
 from   = ["u_read_handoff.clear_epoch*"]
 reason = "level that is high while a buffer clear runs in the link domain, and the ring marks every field for a push at each of its edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_read_handoff.clear_hold*", "u_ring_ctrl.hold_seen*"]
+reason = "clear hold level, raised for each buffer clear and held until the ring returns it on epoch_taken, and that return"
