@@ -191,9 +191,9 @@ module ring_ctrl_tb #(
         .RESET_VALUE (PIX_INIT)
     ) u_pix_rx (
         .clk        (pix_clk),
-`ifdef RING_2_3
+`ifdef CFG_PUSH_RX_2_2
+`elsif RING_2_3
         .ring_rst_n (ring_reset_n),
-`elsif CFG_PUSH_RX_2_2
 `else
         .flush      (pix_push_flush),
         .flushed    (pix_push_flushed),
@@ -210,9 +210,9 @@ module ring_ctrl_tb #(
         .RESET_VALUE (LNK_INIT)
     ) u_lnk_rx (
         .clk        (lnk_clk),
-`ifdef RING_2_3
+`ifdef CFG_PUSH_RX_2_2
+`elsif RING_2_3
         .ring_rst_n (ring_reset_n),
-`elsif CFG_PUSH_RX_2_2
 `else
         .flush      (lnk_push_flush),
         .flushed    (lnk_push_flushed),
