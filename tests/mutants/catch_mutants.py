@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import functools
 import json
 import os
 import re
@@ -25,10 +26,11 @@ MUTANTS = [
     ("no push after a ring reset", "ring_release_push.patch", "reset_order"),
     ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
     ("header flags loaded on every edge", "header_flags_every_edge.patch", "moved_metadata"),
-    ("push handshake kept through a ring reset", "push_stale_ack.patch", "ring_reset_unit"),
+    ("destination ignores the flush", "push_stale_ack.patch", "ring_reset_unit"),
+    ("no push on the clear hold", "clear_hold_push.patch", "clear_runs_unit"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
-         "ring_reset_unit": [1]}
+         "ring_reset_unit": [1], "clear_runs_unit": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -214,8 +216,8 @@ def metadata_run(design, sources, seed, folder, timeout):
 # ----------------------------------------------------------------------
 
 RING_LIST = os.path.join(ROOT, "tests", "unit", "ring_ctrl.f")
-RING_CASE = "u9_stopped"
-RING_RUNS = re.compile(r"u9_stopped .*: (\d+) runs")
+RING_RUNS = {"u9_stopped": re.compile(r"u9_stopped .*: (\d+) runs"),
+             "clear_runs": re.compile(r"clear runs: (\d+) cases")}
 RING_VERDICT = re.compile(r"\b(PASS|FAIL) ring_ctrl_tb\b")
 RING_ERROR = re.compile(r" ERROR (.*)")
 
@@ -224,10 +226,10 @@ def ring_sources(design, src):
     return list_sources(RING_LIST, src)
 
 
-def ring_run(design, sources, seed, folder, timeout):
-    """The ring bench's case of a ring reset that cuts a push to a stopped
-    or slow destination, which stops at its first error. The run counts
-    when the bench gave one verdict."""
+def ring_run(design, sources, seed, folder, timeout, case="u9_stopped"):
+    """A case of the ring bench, which stops at its first error: by default
+    a ring reset that cuts a push to a stopped or slow destination. The run
+    counts when the bench gave one verdict."""
     result = {"seed": seed, "notes": [], "ran": False}
     notes = result["notes"]
     absent = [path for path in sources if not os.path.isfile(path)]
@@ -261,7 +263,7 @@ def ring_run(design, sources, seed, folder, timeout):
 
     binary = os.path.join(folder, "obj", "ring_ctrl_tb")
     with open(log, "w") as output:
-        process = subprocess.Popen([binary, f"+test={RING_CASE}", "+stop_on_fault"], cwd=folder, stdout=output,
+        process = subprocess.Popen([binary, f"+test={case}", "+stop_on_fault"], cwd=folder, stdout=output,
                                    stderr=subprocess.STDOUT, start_new_session=True)
         status = finished(process, timeout, notes, log)
     if status is None:
@@ -273,8 +275,8 @@ def ring_run(design, sources, seed, folder, timeout):
     errors = [match.group(1) for match in map(RING_ERROR.search, lines) if match]
     if verdicts not in (["PASS"], ["FAIL"]):
         notes.append(f"bench verdict {' / '.join(verdicts) or 'missing'}, log {log}")
-    elif verdicts == ["PASS"] and (status != 0 or not any(map(RING_RUNS.search, lines))):
-        notes.append(f"bench exit {status} after PASS, or no count of {RING_CASE} runs, log {log}")
+    elif verdicts == ["PASS"] and (status != 0 or not any(map(RING_RUNS[case].search, lines))):
+        notes.append(f"bench exit {status} after PASS, or no count of {case} runs, log {log}")
     elif verdicts == ["FAIL"] and status == 0:
         notes.append(f"bench exit 0 after FAIL, log {log}")
 
@@ -291,10 +293,11 @@ TESTS = {
     "write_edge": (edge_run, buffer_sources, [BUFFER_DESIGN]),
     "moved_metadata": (metadata_run, datapath_sources, [DESIGNS[0]]),
     "ring_reset_unit": (ring_run, ring_sources, [DESIGNS[0]]),
+    "clear_runs_unit": (functools.partial(ring_run, case="clear_runs"), ring_sources, [DESIGNS[0]]),
 }
 
 # tests of a unit bench, whose clock is not the grade's
-UNIT_TESTS = {"moved_metadata", "ring_reset_unit"}
+UNIT_TESTS = {"moved_metadata", "ring_reset_unit", "clear_runs_unit"}
 
 # ----------------------------------------------------------------------
 # Variants
