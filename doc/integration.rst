@@ -272,10 +272,10 @@ A stopped clock holds the state of its domain. A ``CONFIG`` write over the ring
 while ``pix_clk`` or ``lnk_clk`` is stopped reaches that domain within 6 edges
 after its clock restarts (Interface Specification, section 8).
 
-The ``ring_clk`` period must stay below six ``lnk_clk`` periods, 42.86 ns at
-2.8 Gb/s and 52.17 ns at 2.3 Gb/s, because the ring takes the end of each
-buffer clear from a ``clear_epoch`` pulse of that length (Interface
-Specification, section 7.2). Its 40 ns leave 2.86 ns at 2.8 Gb/s.
+The ring takes the end of each buffer clear from a level that the link side
+holds until the ring has taken it, so no ``ring_clk`` period is bounded by the
+buffer clear, and ``ring_clk`` may stop across clears (Interface
+Specification, section 7.2).
 
 While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
 2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop

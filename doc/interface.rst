@@ -540,12 +540,13 @@ sets the shadow's ``raw10`` and ``lane_enable``, and ``mirror`` and
 the push's handshake as it is, so a push in progress ends once, and the ring
 pushes every field again after each clear, which loads them again. No reset
 initializes ``lane_invert`` in the ``lnk_clk`` domain, so its first value
-after power-up comes from a push. The ring marks every ``CONFIG`` field for a
-push on the first ``ring_clk`` edge after its reset ends, and its reset clears
-each destination's request synchronizer and acknowledge, so that push starts
-from a cleared handshake. Each domain therefore takes ``CONFIG``'s reset value
-after every ring reset, whatever the other domains do and whatever the reset
-cut (sections 7.2 and 8).
+after power-up comes from a push. No reset of the ring reaches either
+destination. After each ring reset the ring runs a flush handshake with each
+destination, during which the destination holds its acknowledge low and loads
+nothing, and then marks every ``CONFIG`` field for a push. Each domain
+therefore takes ``CONFIG``'s reset value after every ring reset, whatever the
+other domains do and whatever the reset cut, and a shadow only ever holds a
+value that ``CONFIG`` held, never a mix of two (sections 7.2 and 8).
 
 On an idle link a write therefore shows at the lanes at most 2 ``lnk_clk``
 edges after its push has ended. Counted from the ``ring_clk`` edge that takes
@@ -620,14 +621,13 @@ behaves as follows:
   waits for ``pix_clk`` (section 8).
 
 A clear sets ``lnk_stop_ack`` to 0, and the ring pushes every ``CONFIG`` field
-again once the clear has ended. The ``lnk_clk`` side marks the end with a
-pulse of ``clear_epoch`` at least six ``lnk_clk`` periods long, which the ring
-takes through a synchronizer, so the ``ring_clk`` period must stay below six
-``lnk_clk`` periods, 42.86 ns at 2.8 Gb/s and 52.17 ns at 2.3 Gb/s. The 40 ns
-of ``ring_clk`` leave 2.86 ns at 2.8 Gb/s. A ring that misses the pulse pushes
-nothing after that clear, and ``raw10``, ``lane_enable``, ``mirror`` and
-``test_pattern`` then keep their reset values in their domains until the next
-write or ring reset.
+again once the clear has ended. The ``lnk_clk`` side marks each clear with a
+pulse of ``clear_epoch`` and with a level ``clear_hold`` that it holds until
+the ring has taken it. A clear that comes before the ring has taken the last
+level is kept and raises the level again afterwards. The ring therefore
+pushes every field after the last clear of any run of clears, at any
+``ring_clk`` period and with ``ring_clk`` stopped across one or more clears,
+once ``ring_clk`` runs again.
 
 At power-up the retained registers are unknown, and no reset or clear sets
 ``lane_invert`` in the ``lnk_clk`` domain. The ring pushes every ``CONFIG``
@@ -636,9 +636,10 @@ runs, so the three resets may be released in any order. Each lane's polarity
 equals ``CONFIG``'s ``lane_invert`` from the bound below on, counted from the
 last release of a reset that touches it:
 
-* after a ``ring_rst_n`` release, within 8 ``ring_clk`` edges and then 8
-  ``lnk_clk`` edges with both clocks running (about 0.4 us), or, if a packet
-  is in flight, from the fifth lane word after its last end code,
+* after a ``ring_rst_n`` release, within 11 ``ring_clk`` periods and then 8
+  ``lnk_clk`` edges with both clocks running (about 0.5 us), which takes in
+  the flush handshake of section 8, or, if a packet is in flight, from the
+  fifth lane word after its last end code,
 * after a buffer clear, within the same bound counted from the clear's end,
 * a ``pix_rst_n`` or ``lnk_rst_n`` alone changes no polarity.
 
@@ -733,23 +734,24 @@ the table below.
    * - ``CONFIG`` write while the ring is in reset
      - Not seen, and the frame is not forwarded.
    * - ``ring_rst_n`` during a push
-     - The request is dropped, and the ring's reset clears the destination's
-       request synchronizer and acknowledge. ``CONFIG`` returns to its reset
-       value, and the push after the release carries it to both domains,
-       whatever the destination's clock did through the reset. After
-       ``ring_rst_n`` rises the ring leaves reset on the second ``ring_clk``
-       edge, marks the push on the next and raises its request on the next,
-       and the destination takes two edges to synchronize it and one to
-       load, so both shadows hold ``CONFIG``'s reset value within 4
-       ``ring_clk`` edges and then 3 edges of the destination clock once it
-       runs, about 190 ns for ``pix_clk`` and 185 ns for ``lnk_clk`` at
-       their own rates. A destination whose clock is stopped counts its 3
-       edges from its restart. A ring reset that falls in the load cycle of a
-       push reaches the shadow's load asynchronously, so that shadow can hold
-       a mix of its old bits and the cut push's, or a metastable bit, until
-       the push after the release lands (design review X1). In releases 2.2
-       and 2.1 a destination that took the cut request only as that push
-       started could keep the cut value, and ``CONFIG`` was written again.
+     - The request is dropped, and ``CONFIG`` returns to its reset value. No
+       ring reset reaches the destination. The push register takes
+       ``CONFIG`` one ``ring_clk`` edge before the request rises, so a
+       capture that the reset cuts is never requested, and a destination
+       that took the cut request loads only the push register's unchanged
+       value, which ``CONFIG`` held before the reset. After the release the
+       ring runs a flush handshake with each destination, which holds the
+       destination's acknowledge low and its load off, and then pushes the
+       reset value to both domains. Every shadow therefore holds a value that
+       ``CONFIG`` held before or after the reset, never a mix. Both shadows
+       hold ``CONFIG``'s reset value within 11 ``ring_clk`` periods and 4
+       ``pix_clk`` periods of ``ring_rst_n`` rising (480 ns at the nominal
+       clocks), with both destination clocks running; the ring unit
+       testbench measured 424.1 ns (run 029). A destination whose clock is
+       stopped completes the flush and the push after its restart. In release
+       2.3 the reset cleared the destination's handshake asynchronously, and
+       a reset in a push's load cycle could leave a mixed shadow (design
+       review X1).
    * - ``ring_rst_n`` and ``lane_invert``
      - ``CONFIG`` returns to 0. While the ring is in reset the ``lnk_clk``
        domain's shadow and the lanes' copies keep their value. The push on
