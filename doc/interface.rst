@@ -746,7 +746,7 @@ the table below.
        ``CONFIG`` held before or after the reset, never a mix. Both shadows
        hold ``CONFIG``'s reset value within 11 ``ring_clk`` periods and 4
        ``pix_clk`` periods of ``ring_rst_n`` rising (480 ns at the nominal
-       clocks), with both destination clocks running; the ring unit
+       clocks) with both destination clocks running, and the ring unit
        testbench measured 424.1 ns (run 029). A destination whose clock is
        stopped completes the flush and the push after its restart. In release
        2.3 the reset cleared the destination's handshake asynchronously, and
