@@ -26,7 +26,7 @@ MUTANTS = [
     ("no push after a ring reset", "ring_release_push.patch", "reset_order"),
     ("1K slice 1 written on the falling edge", "slice1_write_falling.patch", "write_edge"),
     ("header flags loaded on every edge", "header_flags_every_edge.patch", "moved_metadata"),
-    ("destination ignores the flush", "push_stale_ack.patch", "ring_reset_unit"),
+    ("ring skips the flush after a reset", "push_no_flush.patch", "ring_reset_unit"),
     ("no push on the clear hold", "clear_hold_push.patch", "clear_runs_unit"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
