@@ -134,7 +134,7 @@ fi
 pending=$root/signoff/pending
 listed=0
 
-for entry in handoff readout push snapshot snapshot:RELEASE_2_3+HELD_EDGES=3; do
+for entry in handoff readout push push:PUSHES=1 epoch snapshot snapshot:RELEASE_2_3+HELD_EDGES=3; do
     if [[ $entry != *:* ]]; then
         name=$entry
         source=$source_dir/$entry.m
@@ -206,6 +206,8 @@ if [ "${1:-}" = "--planted" ]; then
     declined_hold='declined clear holds no waiting line'
     loop='the loop holds one level change'
     mixed='at most one mixed snapshot'
+    mix='a shadow takes a mix'
+    pushed='every clear is pushed within the fair rounds'
     while read -r entry expected; do
         if found "$entry" "$expected"; then
             passed=$((passed + 1))
@@ -224,6 +226,8 @@ handoff:BUG_NO_LATE_REQUEST                              $declined_hold
 readout:BUG_ASYNC_LANE_CLEAR
 readout:BUG_ACK_IN_RESET
 readout:BUG_KEEP_ENDED
+push:BUG_RELEASE_2_3                                     $mix
+push:BUG_RELEASE_2_3+PUSHES=1                            $mix
 push:BUG_NO_RESET_CLEAR
 push:BUG_NO_RESET_CLEAR+SETTLED_START                    $idle_shadow
 push:BUG_SECOND_HANDSHAKE+FAIR_ROUNDS=60
@@ -241,6 +245,14 @@ snapshot:BUG_NO_LOOP_SET+OWN_EDGES=3                     $mixed
 push:FAIR_ROUNDS=20                                      $bound
 snapshot:FAIR_ROUNDS=17                                  $bound
 snapshot:RELEASE_2_3+FAIR_ROUNDS=17+HELD_EDGES=3         $bound
+epoch:BUG_EPOCH_PULSE                                    $pushed
+epoch:BUG_EPOCH_TOGGLE                                   $pushed
+snapshot:BUG_REQ_RESET_LOW+HELD_EDGES=3
+snapshot:BUG_SYNC_KEPT+HELD_EDGES=3
+push:FAIR_ROUNDS=22                                      $bound
+push:PUSHES=1+FAIR_ROUNDS=22                             $bound
+epoch:FAIR_ROUNDS=22                                     $pushed
+snapshot:FAIR_ROUNDS=17+HELD_EDGES=3                     $bound
 EOF
 fi
 
