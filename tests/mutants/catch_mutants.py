@@ -233,6 +233,7 @@ RING_RUNS = {"u9_stopped": re.compile(r"u9_stopped .*: (\d+) runs"),
              "clear_runs": re.compile(r"clear runs: (\d+) cases")}
 RING_VERDICT = re.compile(r"\b(PASS|FAIL) ring_ctrl_tb\b")
 RING_ERROR = re.compile(r" ERROR (.*)")
+RTL_ASSERTION = re.compile(r"%Error: \S+\.sv:\d+: Assertion failed in \S+")
 
 
 def ring_sources(design, src):
@@ -286,6 +287,13 @@ def ring_run(design, sources, seed, folder, timeout, case="u9_stopped"):
 
     verdicts = [match.group(1) for match in map(RING_VERDICT.search, lines) if match]
     errors = [match.group(1) for match in map(RING_ERROR.search, lines) if match]
+
+    # An assertion of the RTL that stops the bench before its verdict is a
+    # failing run, as in the top-level bench
+    asserted = [match.group(0) for match in map(RTL_ASSERTION.search, lines) if match]
+    if not verdicts and asserted and status != 0:
+        verdicts = ["FAIL"]
+        errors = asserted
     if verdicts not in (["PASS"], ["FAIL"]):
         notes.append(f"bench verdict {' / '.join(verdicts) or 'missing'}, log {log}")
     elif verdicts == ["PASS"] and (status != 0 or not any(map(RING_RUNS[case].search, lines))):
@@ -420,15 +428,11 @@ TESTS = {
     "lane_lengths": (lane_run, lane_sources, [DESIGNS[0]]),
     "overlap_release": (release_run, top_sources, DESIGNS),
     "snapshot_reset": (snapshot_catch_run, checked_top_sources, DESIGNS),
-}
-
-# tests of a unit bench, whose clock is not the grade's
-UNIT_TESTS = {"moved_metadata", "ring_reset_unit", "lane_lengths"}
     "clear_runs_unit": (functools.partial(ring_run, case="clear_runs"), ring_sources, [DESIGNS[0]]),
 }
 
 # tests of a unit bench, whose clock is not the grade's
-UNIT_TESTS = {"moved_metadata", "ring_reset_unit", "clear_runs_unit"}
+UNIT_TESTS = {"moved_metadata", "ring_reset_unit", "lane_lengths", "clear_runs_unit"}
 
 # ----------------------------------------------------------------------
 # Variants
