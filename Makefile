@@ -76,7 +76,7 @@ export FLOW_SHIFT_SDC := $(SHIFT)
 # before them, which its configuration of the variant makes
 EXTRACTION_CONFIG := signoff/$(DESIGN)$(if $(VARIANT),-$(VARIANT),-140).toml
 
-.PHONY: all synth floorplan place cts grt route eco trim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route eco trim retrim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
 # The flow's layout of this checkout's RTL with its pictures: release 2.4
@@ -127,7 +127,9 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(BUILD)/extraction/route/
 	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(call parasitics,route))
 $(BUILD)/trim/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/extraction/eco/extraction.done FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(call parasitics,eco))
-$(BUILD)/final/inputs.sha: $(BUILD)/trim/$(DESIGN).odb FORCE
+$(BUILD)/retrim/inputs.sha: $(BUILD)/trim/$(DESIGN).odb $(BUILD)/extraction/trim/extraction.done FORCE
+	$(call stamp,$< $(SDC) $(SHIFT) flow/eco.tcl flow/sram_trim.tcl $(SETTINGS) $(call parasitics,trim))
+$(BUILD)/final/inputs.sha: $(BUILD)/retrim/$(DESIGN).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py $(SETTINGS))
 
 # ----------------------------------------------------------------------
@@ -200,6 +202,12 @@ $(BUILD)/trim/$(DESIGN).odb: $(BUILD)/trim/inputs.sha
 	$(call ECO_RUN,eco,trim)
 	cat $(BUILD)/trim/summary.rpt
 
+# A second trim round on sign-off's extraction of the first one's DEF, for
+# the capture groups that the first round's own wires left short
+$(BUILD)/retrim/$(DESIGN).odb: $(BUILD)/retrim/inputs.sha
+	$(call ECO_RUN,trim,retrim)
+	cat $(BUILD)/retrim/summary.rpt
+
 $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def &: $(BUILD)/final/inputs.sha
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/finish.log; exit 1; }
@@ -226,6 +234,7 @@ grt:           $(BUILD)/grt/$(DESIGN).odb
 route:         $(BUILD)/route/$(DESIGN).odb
 eco:           $(BUILD)/eco/$(DESIGN).odb
 trim:          $(BUILD)/trim/$(DESIGN).odb
+retrim:        $(BUILD)/retrim/$(DESIGN).odb
 gds:           $(BUILD)/final/$(DESIGN).gds
 picture:       $(BUILD)/$(DESIGN).place.png
 route-picture: $(BUILD)/$(DESIGN).route.png

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set layout [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$build/final/$design.def"}]
-set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/trim/$design.spef"}]
+set spef   [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$build/retrim/$design.spef"}]
 
 # Sign-off's own extraction of each corner, where a folder of it is given,
 # reads long clock wires up to 0.05 ns slower than the flow's

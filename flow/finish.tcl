@@ -4,8 +4,8 @@
 
 source flow/settings.tcl
 
-# The metal change of a routed release finishes its own eco stage
-set finish_from [expr {[info exists env(FLOW_FINISH_FROM)] ? $env(FLOW_FINISH_FROM) : "trim"}]
+# The last trim round, or the stage that FLOW_FINISH_FROM names
+set finish_from [expr {[info exists env(FLOW_FINISH_FROM)] ? $env(FLOW_FINISH_FROM) : "retrim"}]
 read_stage $finish_from
 
 set reports $build/final

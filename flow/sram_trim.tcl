@@ -89,6 +89,99 @@ proc capture_delay_buffers {net} {
 
 file delete -force $reports/resize.rpt $reports/capture_masters.rpt
 
+proc own_read_driver {inst_name} {
+    global sram_clock_fine_cells
+    set net [[[[ord::get_db_block] findInst $inst_name] findITerm B_CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2
+            || [[$driver getMaster] getName] ni $sram_clock_fine_cells} {
+        return ""
+    }
+    return $driver
+}
+
+# Sizes of a read clock's own buffer as {master arrival}, its own first
+proc read_clock_sizes {inst_name} {
+    global sram_clock_fine_cells
+    set driver [own_read_driver $inst_name]
+    if {$driver eq ""} {
+        return {}
+    }
+    set original [[$driver getMaster] getName]
+    set pin [get_pins $inst_name/B_CLK]
+    set sizes [list [list $original [get_property $pin arrival_max_rise]]]
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    foreach master $sram_clock_fine_cells {
+        if {$master ne $original} {
+            replace_cell [$driver getName] $master
+            lappend sizes [list $master [get_property $pin arrival_max_rise]]
+        }
+    }
+    replace_cell [$driver getName] $original
+    $driver setDoNotTouch $held
+    return $sizes
+}
+
+# Read clocks drawn together. The worst slice's lead is the read lead less
+# the spread of the read clocks, so each read clock takes the size of its
+# own buffer that comes latest without passing the latest read clock, and
+# the latest the size that comes earliest without passing below the others,
+# none below the floor that the skew limit sets against the other registers.
+# The sizes stay in place in this session.
+proc draw_read_clocks {} {
+    global read_clock read_pin floor resizes equalized
+    for {set round 0} {$round < 3} {incr round} {
+        set order [lsort -real -stride 2 -index 1 $read_clock]
+        lassign [lrange $order end-1 end] late late_arrival
+        set moved 0
+        dict for {key inst_name} $read_pin {
+            set sizes [read_clock_sizes $inst_name]
+            if {[llength $sizes] < 2} {
+                continue
+            }
+            lassign [lindex $sizes 0] original arrival
+            set best [list $original $arrival]
+            set others_early [tcl::mathfunc::min {*}[dict values [dict remove $read_clock $key]]]
+            foreach size [lrange $sizes 1 end] {
+                lassign $size master candidate
+                if {$candidate < $floor} {
+                    continue
+                }
+                if {$key ne $late} {
+                    set better [expr {$candidate > [lindex $best 1] + 0.001 && $candidate <= $late_arrival}]
+                } else {
+                    set better [expr {$candidate < [lindex $best 1] - 0.001 && $candidate >= $others_early}]
+                }
+                if {$better} {
+                    set best [list $master $candidate]
+                }
+            }
+            if {[lindex $best 0] ne $original} {
+                set driver [own_read_driver $inst_name]
+                $driver setDoNotTouch 0
+                replace_cell [$driver getName] [lindex $best 0]
+                $driver setDoNotTouch 1
+                set resizes [lsearch -all -inline -not -index 0 $resizes [$driver getName]]
+                lappend resizes [list [$driver getName] {*}$best]
+                dict set equalized $key 1
+                set moved 1
+            }
+        }
+        dict for {key inst_name} $read_pin {
+            dict set read_clock $key [get_property [get_pins $inst_name/B_CLK] arrival_max_rise]
+        }
+        if {!$moved} {
+            break
+        }
+    }
+}
+
 if {$eco_from eq "route"} {
 
 # A read clock that leads the latest register by more than the read lead
@@ -168,6 +261,7 @@ foreach inst [$block getInsts] {
         dict set read_clock $key [expr {$arrival + $steps * $sram_clock_step}]
     }
 }
+
 set trim_file [open $reports/sram_clocks.rpt w]
 puts $trim_file [format "band end %.3f ns, read lead %.3f ns" $band_end $sram_read_lead]
 puts $trim_file [format "%-40s %6s %6s  %s" pin routed target steps]
@@ -264,9 +358,16 @@ foreach inst [$block getInsts] {
     dict set read_pin $key [$inst getName]
     dict set read_steps $key 0
 }
+
+set others [register_bound lnk_clk latest $capture_pattern]
+set floor [expr {$others - $sram_read_lead}]
+set resizes {}
+set equalized {}
+
+draw_read_clocks
+
 set groups [capture_groups]
 set band_end [register_bound lnk_clk latest]
-set others [register_bound lnk_clk latest $capture_pattern]
 set steps {}
 dict for {net entry} $groups {
     dict set steps $net 0
@@ -278,12 +379,12 @@ set read_arrival $read_clock
 # clock, so skew holds. The step count there takes the smallest buffer
 # delay, which can overshoot by a step. Its captures gain the buffer's own
 # delay on these wires.
-set trial_margin 0.005
+set trial_margin 0.003
 set given_back {}
 set earliest_read [tcl::mathfunc::min {*}[dict values $read_arrival]]
 dict for {key inst_name} $read_pin {
     set buffers [pin_delay_buffers [[$block findInst $inst_name] findITerm B_CLK]]
-    if {[llength $buffers] == 0} {
+    if {[llength $buffers] == 0 || [dict exists $equalized $key]} {
         continue
     }
     set name [[lindex $buffers 0] getName]
@@ -379,7 +480,8 @@ proc trial_step {net ceiling} {
     global capture_clock_buffer capture_clock_fine_cells trial_margin
     set best ""
     foreach master [lsort -unique [concat [list $capture_clock_buffer] $capture_clock_fine_cells]] {
-        lassign [trial_buffer $net $master] late slack
+        lassign [trial_buffer $net $master] late slack band
+        set late [expr {max($late, $band)}]
         if {$best eq "" || ($late <= $ceiling - $trial_margin
                 && ([lindex $best 1] > $ceiling - $trial_margin || $slack > [lindex $best 2]))} {
             set best [list $master $late $slack]
@@ -410,6 +512,7 @@ proc trial_buffer {net master} {
         set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
         set slack [expr {$slack eq "" ? $pin_slack : min($slack, $pin_slack)}]
     }
+    set band [register_bound lnk_clk latest]
     set output [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]
     set driver ""
     foreach iterm [$output getITerms] {
@@ -424,7 +527,7 @@ proc trial_buffer {net master} {
     }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $output
-    return [list $late $slack]
+    return [list $late $slack $band]
 }
 
 # A group that the ceiling stops raises it, where it can, by stepping the
@@ -476,7 +579,6 @@ for {set round 0} {$round < 4} {incr round} {
 # leaf net takes the size that leaves the group the most setup within the
 # ceiling, where that net clocks the group's registers alone. A step of
 # sizes is a few tens of picoseconds where a delay buffer is 0.10 ns.
-set resizes {}
 set sized {}
 foreach net $stopped {
     lassign [dict get $groups $net] key latest worst names
@@ -498,7 +600,12 @@ foreach net $stopped {
     set best [list $original $worst]
     set held [$driver isDoNotTouch]
     $driver setDoNotTouch 0
+    set width [[$driver getMaster] getWidth]
     foreach master $capture_clock_fine_cells {
+        # no wider than the cell in place, which legalization would move
+        if {[[[ord::get_db] findMaster $master] getWidth] > $width} {
+            continue
+        }
         replace_cell [$driver getName] $master
         set late ""
         set slack ""
@@ -508,11 +615,13 @@ foreach net $stopped {
             set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
             set slack [expr {$slack eq "" ? $pin_slack : min($slack, $pin_slack)}]
         }
-        if {$late <= $ceiling - $trial_margin && $slack > [lindex $best 1]} {
+        if {$late <= $ceiling - $trial_margin && $slack > [lindex $best 1]
+                && [register_bound lnk_clk latest] <= $ceiling - $trial_margin} {
             set best [list $master $slack]
         }
     }
-    replace_cell [$driver getName] $original
+    # kept in place, so that the next group's trial sees its load
+    replace_cell [$driver getName] [lindex $best 0]
     $driver setDoNotTouch $held
     if {[lindex $best 0] ne $original} {
         lappend resizes [list [$driver getName] {*}$best]
@@ -528,7 +637,8 @@ foreach net $stopped {
 # read clock's own delay buffer takes the size that leaves its captures
 # the most setup within the ceiling, judged on the routed wires
 dict for {key inst_name} $read_pin {
-    set planned [expr {[dict get $read_steps $key] != 0 || [dict exists $given_back $key]}]
+    set planned [expr {[dict get $read_steps $key] != 0 || [dict exists $given_back $key]
+                       || [dict exists $equalized $key]}]
     set worst ""
     dict for {net entry} $groups {
         if {[lindex $entry 0] ne $key} {
