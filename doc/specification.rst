@@ -410,10 +410,42 @@ A code word is sent only when the lane FIFO holds every payload byte that it
 needs. Otherwise the lane sends an idle pair and waits, so the position of every
 symbol follows from the byte count alone.
 
-The parity runs of the second-last block must end before the payload does,
-which needs a last block of at least 26 bytes. At 7 and 8 lanes the last block
-of every lane holds at least 26 bytes in both RAW10 and RAW12, and the RTL
-asserts it. At 6 lanes a RAW10 lane ends with a block of 20 bytes.
+The parity runs of a block take words E_k+1 to E_k+19, which carry the first
+26 bytes of the next block. The lane therefore takes a payload of N bytes, N
+even, in the cases of the following table.
+
+=====================  ===============================================
+Payload                Condition
+=====================  ===============================================
+one block              2 <= N <= 64
+several blocks         N > 64 and a last block of at least 26 bytes
+=====================  ===============================================
+
+The last block holds N mod 64 bytes, or 64 where N is a multiple of 64. A
+payload of 66 to 88 bytes, or of any length whose last block holds 2 to 24
+bytes, is not taken, since its last byte comes before the second-last block's
+code B parity has been sent. The RTL asserts that this parity is sent in full
+when the last word leaves. At 7 and 8 lanes the last block of every lane holds
+at least 26 bytes in both RAW10 and RAW12. At 6 lanes a RAW10 lane ends with a
+block of 20 bytes.
+
+The shortest payload is one word, whose block holds one byte of each code, b0
+for code A and b1 for code B. Its parity is sent in the tail like that of any
+last block. As a check, the payload 0x01 0x02 gives the tail words (3F, 7E),
+(01, 02), (DA, A9), (20, 40), (E3, DB) and (26, 4C).
+
+Each code divides one byte a cycle into its remainder register, and the first
+byte of a block enters the division from a remainder of zero. At the word that
+ends a block, the lane loads each code's parity from the division's result of
+that word when the word carries a byte of the code, and from the remainder
+register when it does not. A block of one word is the case in which both codes
+start and finish in the same word. No word that ends a block carries a byte of
+the next block, since every data word starts at an even block offset and the
+parity words carry bytes at offsets 0 to 5 and 20 to 25. Every restart seen at
+a block end therefore belongs to the block that ends, and the RTL asserts that
+no word at offset 63 ends a block. Release 2.3 took the remainder register on
+a restart and sent the previous packet's remainders as the tail of a one-word
+payload (section 17.5).
 
 4.9 Line coding
 ---------------
@@ -449,7 +481,7 @@ section 6. The registers are summarized below.
 ========  =================  ======  ======================================================
 Address   Name               Access  Content
 ========  =================  ======  ======================================================
-0x00      ``ID``             RO      0x5EC0, version 0x06, ``LANES``
+0x00      ``ID``             RO      0x5EC0, version 0x07, ``LANES``
 0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``, ``lane_invert``
 0x08      ``PIX_STATUS``     RO      lines refused, lines committed
 0x0C      ``LNK_STATUS``     RO      packets sent, frames sent
@@ -467,16 +499,24 @@ frame-start flag.
 
 Each destination (``cfg_push_rx``) synchronizes the request in two flops,
 loads its shadow while the synchronized request is high and its acknowledge
-low, and sets the acknowledge to the synchronized request on every edge. From
-release 2.3 the ring's synchronized reset clears both synchronizer stages and
-the acknowledge asynchronously, so the push after a ring reset starts from a
-cleared handshake and no sample of a push that the reset cut can end it. A
-buffer clear sets the shadow's fields to their reset values, except the
-``KEEP`` bits, and leaves the handshake as it is. In releases 2.2 and earlier
-the clear also dropped the acknowledge, and the ring reset left the
-destination's handshake alone (section 16.1).
+low, and sets the acknowledge to the synchronized request on every edge. The
+ring's push register (``cfg_push_tx``) takes ``CONFIG`` on a start edge and
+raises the request one ``ring_clk`` edge later from a launch register, which
+the ring's reset clears with ``CONFIG``, so a capture that the reset tears is
+never requested. No reset of the ring reaches a destination. After each ring
+reset the ring runs a four-phase flush handshake with each destination before
+it starts any push, and while the destination's synchronized copy of
+``flush`` is high its acknowledge is held low and its shadow loads nothing,
+so no acknowledge of a push that the reset cut can end the next push. Every
+shadow therefore holds a value that ``CONFIG`` held before or after a ring
+reset (section 17.1). A buffer clear sets the shadow's fields to their reset
+values, except the ``KEEP`` bits, and leaves the handshake as it is. In
+release 2.3 the ring's reset cleared the destination's request synchronizer
+and acknowledge asynchronously (section 16.1), and in releases 2.2 and
+earlier the clear also dropped the acknowledge.
 
-With 8 lanes ``ID`` reads 0x5EC00608 in release 2.3. Releases 2.2 and 2.1
+With 8 lanes ``ID`` reads 0x5EC00708 in release 2.4. Release 2.3 reads
+version 0x06, releases 2.2 and 2.1
 read version 0x05, releases 2.0 and 1.3, whose function is the same, 0x04,
 release 1.2 0x03, release 1.1 0x02 and release 1.0 0x01, so software can tell
 the release from the version, and with it whether ``lane_invert`` exists,
@@ -535,7 +575,9 @@ clear as well. The shadow's bits ignore the clear (parameter ``KEEP`` of
 otherwise. A working copy has no clear and loads the shadow only on
 ``invert_load``. The other ``lnk_clk`` fields, ``raw10`` and
 ``lane_enable``, are still cleared. The ring marks every ``CONFIG`` field for a
-push at each edge of ``clear_epoch``, so after a clear it pushes its ``CONFIG``
+push at each edge of ``clear_epoch`` and at each rise of ``clear_hold``, a
+level that the link side holds for each clear until the ring returns it on
+``epoch_taken`` (section 17.2), so after a clear it pushes its ``CONFIG``
 value again, which rewrites the same polarity and changes no lane. In release
 1.2 a clear set the shadow and the copies to 0, so an inverted lane sent plain
 idle pairs for up to about 0.2 us after every clear, and a receiver saw a
@@ -545,8 +587,8 @@ The ring also marks every ``CONFIG`` field for a push on its first
 ``ring_clk`` edge after its own reset, while ``u_ring_ctrl.epoch_armed`` is
 still low, so both domains take ``CONFIG``'s reset value after every ring
 reset, whatever the other resets do. Each lane then equals ``CONFIG``'s
-``lane_invert`` within 8 ``ring_clk`` edges and then 8 ``lnk_clk`` edges of
-the ring's release (about 0.4 us), or from the fifth lane word after the last
+``lane_invert`` within 11 ``ring_clk`` periods and then 8 ``lnk_clk`` edges of
+the ring's release (about 0.5 us), which take in the flush handshake, or from the fifth lane word after the last
 end code when a packet is in flight (slvsec_tx Interface Specification,
 section 7.2). Releases 1.3 and 2.0 pushed only after a clear epoch that
 followed the ring's release.
@@ -585,7 +627,49 @@ gives them ``CONFIG``'s reset value in any order of the resets' releases
 (section 6.4).
 
 The status counters live in their own domains and reach the ring through a
-continuous snapshot handshake for each source domain. A disabled lane sends idle
+continuous snapshot handshake for each source domain, a toggle loop of six
+registers. The ring toggles ``req``, the source takes it through
+``u_req_sync``, captures its counters into ``hold`` and toggles ``ack``, and
+the ring takes ``ack`` through ``u_ack_sync`` and copies ``hold`` on the edge
+at which the second acknowledge stage equals ``req``. In normal running the
+loop holds exactly one level change, counting a ``req`` equal to the second
+acknowledge stage as one, and the copy then never comes within one
+``ring_clk`` period of a capture. Every register of the loop only ever takes
+its own value or that of the register before it (``req`` takes the inverse),
+so no clock edge adds a level change, whatever the two clock rates.
+
+From release 2.4 the loop is kept through each domain's own reset. The
+registers of the loop and the resets that act on them are given in the
+following table.
+
+=========================================  ==========  ===========================  ==============================
+Register                                   Domain      Held by                      Set or cleared by
+=========================================  ==========  ===========================  ==============================
+``u_ring_ctrl.u_*_snapshot.req``           ring        ``ring_rst_n`` (no toggle)   set, ``loop_rst_n``
+``u_ring_ctrl.u_*_snapshot.u_ack_sync``    ring        runs through every reset     cleared, ``loop_rst_n``
+``u_*_status.u_req_sync``                  source      runs through every reset     cleared, ``loop_rst_n``
+``u_*_status.ack``                         source      the source's own reset       cleared, ``loop_rst_n``
+``u_*_status.hold``                        source      no capture in reset          none
+``u_ring_ctrl.u_*_snapshot.copy``          ring        none                         cleared, ``ring_rst_n``
+=========================================  ==========  ===========================  ==============================
+
+``loop_rst_n`` is the OR of the ring's synchronized reset and the source's
+(``pix_snap_rst_n`` and ``lnk_snap_rst_n`` in ``slvsec_tx``), so it is low
+only while both domains are in reset. It sets ``req`` high and the other five
+registers low, one level change, and the first copy then waits for a
+capture. Every reset is low at power-up (slvsec_tx Integration Notes, section
+7.2), so power-up sets the loop from any register values. A single reset can
+only hold registers of the loop, which adds no level change, so after a
+source reset of any length, at any phase of a snapshot and with ``ring_clk``
+running at any period or stopped, the loop holds one level change and the
+copies follow the captures. The capture term is ``(req_sync ^ ack) & rst_n``,
+so no capture runs while the source is in reset and the ring keeps the last
+snapshot until the source runs again. A capture at the instant of a source
+reset can tear ``hold`` between old and cleared counters, which costs the one
+mixed snapshot of the slvsec_tx Interface Specification, section 8. Release
+2.3 cleared each half of the loop with its own domain's reset (section 17.3).
+
+A disabled lane sends idle
 pairs only, while its encoders still run, so the packet on the other lanes is
 unchanged. ``lane_enable`` is meant for bring-up.
 
@@ -796,11 +880,65 @@ samples again after every handshake, the real clear follows while the resets
 are held.
 
 The write side is busy only in its clearing cycle, which lies inside its own
-reset. The read side starts no packet from the request to the end of the
-handshake, about 150 ns at most at 2.3 Gb/s and 140 ns at 2.8 Gb/s, so a packet can start that much later when
-``lnk_rst_n`` rises during a handshake. At the end of every handshake the
-``lnk_clk`` side pulses ``clear_epoch``, which is synchronized into
-``ring_clk``, and the ring then pushes every configuration field again.
+reset. The read side starts no packet from the request until it sees the
+acknowledge, and on to the end of the handshake only when it has cleared its
+own pointer (``u_read_handoff.clear_seen``). A clear that the write side
+declined changes neither pointer, so a waiting line can start on the edge
+after the request drops. At the end of every handshake the ``lnk_clk`` side
+pulses ``clear_epoch`` and raises ``clear_hold``, which it holds until the
+ring returns it, and the ring then pushes every configuration field again
+(section 5).
+
+In the overlap band a release can come just as the 16th sample of the
+combined reset enters the shift register, so the request can still rise up to
+three ``lnk_clk`` periods after ``lnk_rst_n`` (12 to 26 ns in the runs of
+release 2.3). The write side has then left reset and declines. The latest
+start of a waiting packet after ``lnk_rst_n`` rises, with ``pix_clk`` running,
+is derived in the following table for the 2.3 Gb/s grade.
+
+=================================================  ==================  ===========
+Step                                               Edges               Time (ns)
+=================================================  ==================  ===========
+Last sample of the combined reset, request raised  3 ``lnk_clk``       26.1
+Request synchronized, declined, acknowledge high   3 + 1 ``pix_clk``   40.0
+Acknowledge synchronized, request dropped          3 + 1 ``lnk_clk``   34.8
+Start on the next edge, start code 3 edges later   4 ``lnk_clk``       34.8
+Total                                                                  135.7
+=================================================  ==================  ===========
+
+At 2.8 Gb/s the 11 ``lnk_clk`` edges take 78.6 ns and the total is 118.6 ns.
+Both lie within the bound that the Integration Notes, section 7.3, give, 150
+and 140 ns. Release 2.3 also held the start while the request's fall and the
+acknowledge's fall crossed back (3 + 1 edges of each clock, 74.8 ns more at
+2.3 Gb/s), so a waiting packet started up to 164.2 ns after ``lnk_rst_n`` at
+2.3 Gb/s and 146.6 ns at 2.8 Gb/s (run 028).
+
+The bound needs ``pix_clk`` to run through the handshake. A ``pix_clk`` that
+stops just after its release leaves a raised request at its synchronizer, and
+the start waits for the acknowledge. The read side cannot tell a write side
+that has left reset and stopped from one still in reset, and a start before
+the answer could meet a clear of its own pointer inside a packet, so the
+start stays held until ``pix_clk`` runs again. The bound from the restart is
+derived below for the 2.3 Gb/s grade. The first ``pix_clk`` edge after the
+restart is edge 1, and a request that rises just before it is taken on edge 2.
+
+=================================================  ==================  ===========
+Step                                               Edges               Time (ns)
+=================================================  ==================  ===========
+Request synchronized, acknowledge high             3 ``pix_clk``       30.0
+                                                   after edge 1
+Acknowledge synchronized, request dropped          3 + 1 ``lnk_clk``   34.8
+Start on the next edge, start code 3 edges later   4 ``lnk_clk``       34.8
+Total                                                                  99.6
+=================================================  ==================  ===========
+
+At 2.8 Gb/s the total is 87.1 ns. A waiting packet therefore starts within
+100 ns at 2.3 Gb/s and 90 ns at 2.8 Gb/s of the first ``pix_clk`` edge after
+the restart, or within the bound after ``lnk_rst_n`` when that comes later
+(slvsec_tx Interface Specification, section 7.3). When ``pix_clk`` stops
+before the write side's sampled reset has seen the release, the write side
+can still take the clear after the restart, and both pointers are then
+cleared. The line is sent once and whole, or cleared with the buffer.
 
 The time to a clear of both sides is derived below for the worst power-up state
 and the worst phases of the synchronizers. The power-up state holds a request
@@ -840,8 +978,8 @@ once, before the buffer carries lines. No reset or clear initializes
 first value from a push of the ring. The ring pushes every ``CONFIG`` field on
 its first edge after its own reset and again after each clear that ends while
 it runs (section 5). The three resets may therefore be released in any order,
-and every lane is plain, the reset value of ``CONFIG``, within 8 ``ring_clk``
-edges and then 8 ``lnk_clk`` edges of the last release (about 0.4 us), with
+and every lane is plain, the reset value of ``CONFIG``, within 11 ``ring_clk``
+periods and then 8 ``lnk_clk`` edges of the last release (about 0.5 us), with
 ``ring_clk`` and ``lnk_clk`` running. Where a buffer clear ends after the
 last release, the bound counts from the clear's end (slvsec_tx Interface
 Specification, section 7.2). Until the ring's first push has landed the
@@ -1377,10 +1515,12 @@ mode.
        live there.
 
 Two kinds of crossing are left out of the table, because neither is safe,
-and the check fails on them. The ring's reset clears the request
-synchronizer and the acknowledge of each push destination, whose outputs
-form the shadow's load enable in the ``pix_clk`` or ``lnk_clk`` domain, and
-the ring's reset does not clear the shadow (design review X1). The
+and the check fails on them. In release 2.3 the ring's reset clears the
+request synchronizer and the acknowledge of each push destination, whose
+outputs form the shadow's load enable in the ``pix_clk`` or ``lnk_clk``
+domain, and the ring's reset does not clear the shadow (design review X1).
+Release 2.4 takes the ring's reset out of both destinations (section 17.1).
+The
 ``lnk_clk`` reset tree clears the lanes' code registers and the read
 controller at once, and these feed the lane word, its end flag and the
 packet end's ``end_seen`` register, which take their reset only from the
@@ -1389,8 +1529,12 @@ edge that takes the last end code can then give the PHY a torn word while
 the read pointer takes the other decision, an outcome that the slvsec_tx
 Interface Specification, section 8, rules out for a ``lnk_rst_n`` around
 the end code. On the final netlist of release 2.3 and on the synthesized
-netlist of this RTL the check fails on the six groups of the following
-table and passes every other endpoint (run 029).
+netlist of the RTL before release 2.4's fixes the check fails on the six
+groups of the following table and passes every other endpoint (run 029).
+Release 2.4 states the outcome of the ``lnk_rst_n`` case in the slvsec_tx
+Interface Specification, section 4.3, the lane word of the cycle in which
+the reset falls being undefined, and leaves the change to a later RTL
+(section 17.8).
 
 ========================  ======================================  ====================================
 Reset                     From                                    To
@@ -2088,6 +2232,19 @@ plusargs, as listed below.
        spans the write pointer's crossing, the packet and the read
        pointer's return. The other reset falls up to three cycles earlier.
        ``+sweep_part`` and ``+sweep_parts`` share the offsets among runs.
+   * - ``+test=reset_overlap_release``
+     - One or two lines waiting behind a link reset, then ``pix_rst_n`` and
+       ``lnk_rst_n`` held together for 116 to 146 ns and released within
+       10 ns of each other in either order, 60 cases by default
+       (``+cases``). One case in four keeps ``pix_clk`` running. In the
+       others ``pix_clk`` stops 0 to 8 of its edges after its release and
+       restarts 0.2 to 2 us later, at a random phase. No frame follows.
+   * - ``+test=snapshot_reset``
+     - A line, a read of the domain's ``STATUS``, then a ``pix_rst_n`` or
+       ``lnk_rst_n`` of 8 of its own edges at each source edge of each of
+       the six ``ring_clk`` periods after a copy, with ``ring_clk`` at 40,
+       50 or 80 ns (``+ring_period_ns``), running or stopped across the
+       reset, and ``STATUS`` read against the bench's count after it.
    * - ``+test=clear_first_frame``
      - ``CONFIG`` with ``raw10``, ``mirror`` and ``test_pattern`` set, one
        to three lanes inverted and one lane disabled, then combined resets
@@ -2107,7 +2264,10 @@ with no free bank, on the third edge after the release, or, when an
 overlap reached 100 ns, as a frame start within 90 ns of ``pix_rst_n``
 rising. A line kept through the overlap must start within 4 edges of the
 restart under 100 ns and within 150 ns of ``lnk_rst_n`` rising otherwise
-(140 ns at 2.8 Gb/s), and ``PIX_STATUS`` and ``LNK_STATUS`` must count the
+(140 ns at 2.8 Gb/s), or, where ``pix_clk`` stopped after its release and
+the line started later, within 100 ns of ``pix_clk``'s first edge after the
+restart (90 ns at 2.8 Gb/s). Each release case prints the time of that edge,
+counted from ``lnk_rst_n`` rising. ``PIX_STATUS`` and ``LNK_STATUS`` must count the
 case's lines. With ``RTL_CHECKS`` each clear handshake must clear the write
 side and the read side equally, both pointers must read zero after a read
 side clear, and no handshake may start under 100 ns.
@@ -2141,7 +2301,7 @@ within 2 ``ring_clk`` and then 7 ``lnk_clk`` edges when the push is free (9 and
 15 with a push in flight), a value held back by a packet from the fifth word
 after the last end code (``POLARITY_AFTER_END``), through a buffer clear the
 value that it showed before or one written since, and after a ring release the
-ring's ``CONFIG`` within 8 ``ring_clk`` and then 8 ``lnk_clk`` edges. In
+ring's ``CONFIG`` within 11 ``ring_clk`` and then 8 ``lnk_clk`` edges. In
 ``+test=lane_invert`` a push that ends in a reset that cut a packet must also
 show in the reset idle pairs and in the packet sent again, and a value held
 back by a packet that the next packet follows at once must show from the fifth
@@ -2211,7 +2371,8 @@ Murphi models check the protocols that no run can cover at every phase, and
 faults, six in the handoff model and three in the read-out model, and every
 planted fault must give an error trace. The models of the configuration push
 and of the status snapshot, added for release 2.3, are described in section
-16.2.
+16.2, and release 2.4's push, clear hold (``epoch.m``), snapshot loop and
+read start in section 17.
 
 ``model/murphi/handoff.m`` models the line handoff and the buffer clear at two
 banks, the smallest size at which a write and a read can meet on a bank. It
@@ -2369,13 +2530,15 @@ table.
    * - Reset overlap
      - ``make reset-overlap``
      - ``+test=reset_overlap`` for seeds 1 to 4 from the unknown start and
-       5 to 8 from random register values, and ``+test=reset_overlap_sweep``
-       over every offset for seeds 1 and 2, on the RTL with ``RTL_CHECKS``
-       at each grade. Every case passes, but for a waiting packet that
-       starts past the bound after an overlap of 100 ns or more, the listed
-       miss ``reset-overlap-start``, which must be seen. The driver reads
-       each case again, and ``make reset-overlap-selftest`` runs it on four
-       edited copies of the clear logic, each of which must fail.
+       5 to 8 from random register values, ``+test=reset_overlap_sweep``
+       over every offset for seeds 1 and 2, and
+       ``+test=reset_overlap_release`` for seeds 1 and 2, on the RTL with
+       ``RTL_CHECKS`` at each grade. Every case passes. A waiting packet
+       must start within the bound of section 6.4 after ``lnk_rst_n``
+       rises, or, after a stop, within the bound from the restart. The
+       driver reads each case again, and ``make reset-overlap-selftest``
+       runs it on four edited copies of the clear logic, each of which must
+       fail.
    * - First frame after a clear
      - ``make clear-first-frame``
      - ``+test=clear_first_frame`` for seeds 1 and 2 on the RTL with
@@ -2385,7 +2548,31 @@ table.
        within the bound. ``make clear-first-frame-bound`` takes seeds 1 to
        20 with 2,000 releases without a frame in each run, which gave the
        bound, and ``make clear-first-frame-selftest`` runs the RTL without
-       the ring's push after a clear, which must fail.
+       the ring's push after a clear, which must fail. Both targets judge
+       release 2.3's bound, which release 2.4 misses (section 17.7).
+   * - Snapshot reset
+     - ``make snapshot-reset``
+     - ``+test=snapshot_reset`` with ``pix_rst_n`` and with ``lnk_rst_n``
+       at ``ring_clk`` periods of 40, 50 and 80 ns, running and stopped, at
+       each grade, 24 runs. The loop monitor of ``tb/rtl_checks.svh`` holds
+       one level change with both resets high and no copy within one
+       ``ring_clk`` period after a capture. ``make
+       snapshot-reset-selftest`` runs release 2.3's snapshot, which must
+       fail.
+   * - Ring reset at the gate level
+     - ``make ring-reset-gate``
+     - A ring reset swept across each shadow's load edge on the final
+       netlist with the layout's delays and the cells' timing checks, at
+       the slow and fast corners, in steps under 0.1 ns and under each
+       corner's setup to hold window. Every shadow and packet follows a
+       value that ``CONFIG`` held. ``make ring-reset-gate-2.3`` must fail on
+       release 2.3's final netlist.
+   * - Reset-domain crossings
+     - ``make reset-crossings``
+     - Every crossing on the synthesized and final netlists is covered by a
+       row of section 6.8, and every row covers a crossing. ``make
+       reset-crossings-selftest`` must fail on release 2.3's final netlist
+       with X1's groups.
    * - Bench on the netlists
      - ``make bench-netlists``
      - Both new runs pass on the synthesized netlist and on the final
@@ -4443,9 +4630,9 @@ after which the ring copies at points that no longer follow the captures. One
 reset then gives a second mixed copy. A calculation of the
 same loop at the domains' own rates, not a model run, kept that state for
 100 us in five of eight phase cases. Release 2.3 leaves the snapshot as
-release 2.2 had it, since the fix needs the RTL. The run is listed as
-``model-snapshot``, and ``make model`` counts it as a listed miss and fails if
-it ever passes.
+release 2.2 had it, since the fix needs the RTL, and its run was listed as
+``model-snapshot``. Release 2.4 changes the loop, and the model passes on it
+(section 17.3).
 
 16.3 Metal change
 -----------------
@@ -4637,3 +4824,499 @@ the destination clock, which is harder than the release needs, since it comes
 a ``ring_clk`` period before a request can rise. The ring's own recovery is
 read at the ring tree's pins. The sign-off runs of the release and its clean
 build are given in the run's record.
+
+17 Release 2.4
+==============
+
+Release 2.4 is release 2.3's function with five faults fixed in the RTL: the
+mixed shadow after a ring reset in a push's load cycle (design review X1), the
+status snapshot loop put off step by a short source reset (N2), the late read
+start after a combined reset (Z4), the clear epoch pulse that a slow or stopped
+``ring_clk`` misses (Y1) and the tail parity of a one-word lane payload (G5).
+``ID`` reads version 0x07 (0x5EC00708 with 8 lanes). The block is built again
+from RTL on the outline, pins and keep-out of section 7. Its ports, other
+registers, packets and port budgets are those of release 2.3. Sections 1 to 16
+hold wherever this section does not say otherwise. Each fix was chosen from a
+protocol model run before the RTL, and the model runs and tests below are
+those of run 029.
+
+17.1 Configuration push
+-----------------------
+
+No reset of the ring reaches the ``pix_clk`` or ``lnk_clk`` domain. The push
+register takes ``CONFIG`` on a start edge, and the request rises on the next
+``ring_clk`` edge from a launch register. The ring reset clears the launch
+register together with ``CONFIG``, so a capture that the reset tears on the
+start edge is never requested. A ``CONFIG`` write starts its push from the
+written bytes on the edge that writes ``CONFIG``, so its request rises as
+early as in release 2.3. A push marked by a clear or by the ring reset takes
+``CONFIG`` on the marking edge and raises its request one edge later than in
+release 2.3 (section 17.7).
+
+The ring reset still clears the request. A destination that sampled the cut
+request, or a request that rose and fell inside its sampling window, can load
+only the push register's value, which does not change while the ring is in
+reset or in the flush that follows, and which ``CONFIG`` held before the
+reset. After each ring reset the ring runs a four-phase flush handshake with
+each destination before it starts any push. It raises ``flush`` once it sees
+the answer low, drops it once it sees the answer high and starts no push
+until it sees the answer low again. While the destination's synchronized copy
+of ``flush`` is high, its acknowledge is held low and its shadow loads
+nothing. The copy stays high for at least two destination edges after the
+ring has seen it, which clears the request synchronizer, so no acknowledge of
+a cut request can meet the next push. Raising ``flush`` only on a low answer
+keeps a late answer to an earlier flush, or a power-up answer, from counting.
+
+The registers that release 2.4 adds to the push are given in the following
+table.
+
+==================  ================  ================  =====================================================
+Register            Module            Reset             Function
+==================  ================  ================  =====================================================
+``ready``           ``cfg_push_tx``   ``ring_reset_n``  no start on the edge after a start
+``launch``          ``cfg_push_tx``   ``ring_reset_n``  raises the request one edge after the capture
+``flush``           ``cfg_push_tx``   ``ring_reset_n``  flush level to the destination
+``flush_done``      ``cfg_push_tx``   ``ring_reset_n``  flush handshake ended, pushes may start
+``u_flushed_sync``  ``cfg_push_tx``   none              synchronizer of the destination's answer
+``u_flush_sync``    ``cfg_push_rx``   none              synchronizer of ``flush``, whose output is the answer
+==================  ================  ================  =====================================================
+
+The destination's acknowledge and request synchronizer lose the ring reset
+that release 2.3 gave them. No register of the ``pix_clk`` or ``lnk_clk``
+domain has a ``D`` or an enable that the ring reset changes, except the first
+stages of ``u_req_sync`` and ``u_flush_sync``, which take the cut request and
+the flush level. The constraints bound the flush level and its answer to one
+period of the taking clock and list them as synchronizer crossings, in place
+of the ring reset's paths into the push handshakes.
+
+In release 2.3 a reset in the load cycle of a push could change the shadow's
+load term inside the setup and hold window of its flops, and a reset on a
+start edge could capture a mixed ``CONFIG`` into the push register whose
+request rose on the same edge. A ring that keeps its request through its
+reset and leaves the destination alone was tried first in the push model,
+which found two cases that it cannot close. A request that rises and falls
+inside the destination's sampling window when the reset meets its edge
+leaves an acknowledge that the ring takes for its next push, and a
+destination whose clock stopped over a cut request does the same when it
+restarts. A filter on two samples of the request fails in turn on two such
+requests, one per reset. The flush handshake closes both, since no push
+starts before the destination's handshake has been held clear.
+
+The push model (``push.m``) takes release 2.4's requester, flush and
+destination, with the ring reset meeting the start edge, the launch edge or
+a request in flight and buffer clears meeting every state. It checks that no
+shadow ever loads a mix, that an idle requester's shadow equals ``CONFIG``,
+and that both handshakes end with the shadow at ``CONFIG`` within 23 rounds
+of every clock after the inputs stop. The pixel push passes in 199,091
+states (4.5 s) and the link push in 249,936 states (5.8 s), and both fail
+the bound at 22 rounds as required. Release 2.3's handshake
+(``BUG_RELEASE_2_3``) fails with a shadow that takes a mix, in 1,488 and
+1,313 states, and the earlier variants fail as in release 2.3. The model
+also passes with the destination's hold of its acknowledge and load left
+out (206,962 and 254,882 states), since the ring's flush, which runs for at
+least two destination edges with the request low, clears the destination's
+synchronizer by itself. The destination's hold is kept as a second guard.
+
+The model leaves out time, so each synchronizer resolves within one period
+of its clock and a destination edge that meets a ring edge samples either
+value. It checks one push at a time with the other tied off, since both
+together exceed the five-minute limit with over 40 million states. It takes
+a ring reset near a start edge as tearing the capture and clearing
+``launch``, and one near the launch edge as giving a clean capture. A
+netlist in which the reset reaches ``launch`` later than ``CONFIG`` reaches
+the push register by more than a flop's setup and hold could therefore
+request a torn capture, which only the gate-level sweep of section 17.6 can
+show. A ring reset over fewer than two ``ring_clk`` edges, which the minimum
+length excludes, is left out as well.
+
+After ``ring_rst_n`` rises, the ring leaves reset on the second ``ring_clk``
+edge, raises ``flush`` and marks every field on the third, sees the answer
+high on the fifth and drops ``flush`` on the sixth, sees the answer low on
+the eighth, captures ``CONFIG`` on the ninth and raises the request on the
+tenth. The destination takes two edges to synchronize the request and one
+to load it. Both shadows therefore hold ``CONFIG``'s reset value within 10
+``ring_clk`` edges and then 3 edges of the destination clock, when each
+destination answers within one ``ring_clk`` period, about 430 ns for
+``pix_clk`` and 426 ns for ``lnk_clk`` at their own rates, against 4 and 3
+edges (190 and 185 ns) in release 2.3 (design review J3). The ring's unit
+testbench (``+test=j3_bound``, 40 phases of the release) measured 424.1 ns,
+10.60 ``ring_clk`` periods, against its check of 11 ``ring_clk`` and 4
+``pix_clk`` periods (480 ns). Each lane's polarity follows within 11
+``ring_clk`` periods and then 8 ``lnk_clk`` edges, about 0.5 us, which the
+top-level testbench checks in place of 8 and 8. Its ``+test=reset_order``
+failed two orders at 359 and 369 ns after the release on the old bound. A
+destination whose clock is stopped completes the flush and then the push
+from its restart.
+
+The unit testbench's sweep of a ring reset over 60 delays after a write with
+a new value in every field, at three destination rates, passes with every
+shadow only ever at a value that ``CONFIG`` held. These RTL cases cannot
+tear a capture, and no top-level sweep of a ring reset across a push's load
+edge was added. The mutant ``push_no_flush.patch``, in which the ring skips
+the flush after a reset, stops ``u9_stopped`` at 149.22 us on the assertion
+that a request rises only after the acknowledge is seen low, and ``make
+mutant-catch`` counts that run as one with no verdict, not as a catch, so
+the target fails on it. No mutant covers the launch edge, since an RTL run
+cannot tear a capture.
+
+17.2 Clear epoch hold
+---------------------
+
+The link side sends ``clear_epoch`` as in release 2.3, a pulse of at least
+six ``lnk_clk`` periods from the edge of each clear, which the ring marks on
+either edge. It also raises ``clear_hold`` on that edge, holds it until the
+ring returns it on ``epoch_taken`` and then drops it. A clear that comes
+while this handshake runs is kept pending and raises the level once the
+handshake has ended. The ring marks every field for a push on the edge on
+which its synchronized ``clear_hold`` rises. ``epoch_taken`` has no reset
+and follows the level through a ring reset too, because a reset that
+cleared it would end the link side's handshake early, and the next clear's
+level could then meet the old one in the ring's synchronizer and never be
+seen to rise. A level that the ring takes during its reset is covered by
+the push that the ring marks on its first edge after the reset. The
+registers that the change adds are given in the following table.
+
+======================  ================  ======  ================================================
+Register                Module            Reset   Function
+======================  ================  ======  ================================================
+``clear_hold``          ``read_handoff``  none    level raised for each clear, held until returned
+``hold_pending``        ``read_handoff``  none    clear that came while the handshake ran
+``u_epoch_taken_sync``  ``read_handoff``  none    synchronizer of ``epoch_taken``
+``u_hold_sync``         ``ring_ctrl``     none    synchronizer of ``clear_hold``
+``hold_seen``           ``ring_ctrl``     none    ``epoch_taken``, the level as the ring took it
+======================  ================  ======  ================================================
+
+The pulse of release 2.3 is 2.86 ns longer than the 40 ns ``ring_clk``
+period at 2.8 Gb/s, and a slower or stopped ``ring_clk`` misses it. A toggle
+in its place is not enough, since two clears between two samples of the ring
+cancel. A two-phase return fails in the epoch model in two ways. A ring
+reset that clears the ring's copy returns a change that the ring never
+marked, and without that reset the loop holds an unknown value in a
+four-state simulation for ever. The four-phase level with an unreset return
+passes, and its branches give the level a known value on the power-up
+clear. The pulse is kept beside it because the level's handshake takes about
+six ``ring_clk`` periods, and a clear in a run of clears can then wait for
+the last one's handshake to end.
+
+The epoch model (``epoch.m``) takes runs of clears against the
+``clear_hold`` handshake, with ring resets at any point and ``ring_clk`` at
+any period or stopped across clears, and checks that every clear is
+followed by a marking ring edge within 23 rounds. It passes in 11,093
+states and fails the bound at 22 rounds (11,025 states). Release 2.3's pulse
+alone (``BUG_EPOCH_PULSE``, 3,870 states) and a plain toggle alone
+(``BUG_EPOCH_TOGGLE``, 7,398 states) each leave a clear unpushed. The model
+starts the link side of the hold at rest at power-up. From a power-up state
+with a level on its way round, a clear that meets it while ``ring_clk``
+stands still can be returned early and the push after it lost, and only the
+ring's push on its first edge after its power-up reset covers that case. The
+model also leaves out the pulse, which only adds marks.
+
+The ring's unit testbench takes runs of one to four buffer clears 270 ns
+apart at ``ring_clk`` periods of 40, 50, 100 and 400 ns and 1 us, and with
+``ring_clk`` stopped across one and across two clears, at eight phases each
+(``+test=clear_runs``, 176 cases). Both shadows equal ``CONFIG`` after every
+run. ``make ring-unit-2.3`` runs the same cases with release 2.3's pulse
+alone, at 2.8 Gb/s, where 81 of the 176 runs leave a stale shadow, 50 ns
+among them, and with a plain toggle alone, where 27 do, ``ring_clk``
+stopped across two clears among them. The mutant ``clear_hold_push.patch``,
+in which the ring marks no push on the hold, is caught by the clear runs. No
+top-level case holds both resets across several clears.
+
+17.3 Status snapshot loop
+-------------------------
+
+Release 2.3 cleared the source's half of the snapshot loop with
+``pix_rst_n`` or ``lnk_rst_n`` and the ring's half with ``ring_rst_n``. A
+source reset over fewer than three ``ring_clk`` edges, which the minimum
+lengths of section 6.3 allow with ``ring_clk`` stopped across the reset or
+slower than 40 ns, could then leave three level changes in the loop, and a
+ring reset with the source clock stopped could do the same. The ring then
+copied ``hold`` at points that no longer followed the captures. Release 2.4
+keeps the loop through each domain's own reset and sets it only while the
+ring and the source are in reset together (section 5). The change adds two
+OR gates and no register. The constraints bound the four new release paths,
+from ``u_ring_reset_sync.release_stage`` to the source's half and from
+``u_pix_reset_sync`` or ``u_lnk_reset_sync`` to the ring's half, to one source
+period for recovery with ``set_max_delay`` and keep their removal check. The
+reset-domain crossings that the change adds are given in the following
+table.
+
+============================  ======================================  ======================================================
+Reset                         Reaches                                 Reason it is safe
+============================  ======================================  ======================================================
+``ring_rst_n``                ``ack`` and ``u_req_sync`` of           It falls only with the source in reset, which holds
+(in ``loop_rst_n``)           ``u_pix_status`` and ``u_lnk_status``,  ``ack`` and turns the capture off. At its release
+                              and through them the capture term       ``ack`` and the second stage keep their value, and
+                                                                      only the first stage can take a change.
+``pix_rst_n``, ``lnk_rst_n``  ``req`` and ``u_ack_sync`` of the       It falls only with the ring in reset, which holds
+(in ``loop_rst_n``)           ring's snapshot, and through them       ``req`` and stops the copy. At its release ``ack``
+                              the copy's load and clock gate          stays low for two source edges, so no stage takes a
+                                                                      change.
+============================  ======================================  ======================================================
+
+The snapshot model (``snapshot.m``) takes release 2.4's loop of one source
+domain with both resets asserting at any point and releasing between two
+edges of their own clock, over any number of edges of either clock, none
+included, from any power-up value of the six registers and ``hold``. Once
+both resets have been released, it checks that the loop holds one level
+change at every step, that no copy meets a capture or follows it within one
+``ring_clk`` period, that every copy follows a capture, that each reset lets
+at most one mixed snapshot through, and that two exact copies come within 18
+rounds once the resets stop. The outcome of each run is given in the
+following table (``make model``).
+
+=================================================  ==============================================  ==========
+Model or variant                                   Outcome                                         States
+=================================================  ==============================================  ==========
+``snapshot``, release 2.4                          every property holds, 0.7 s                     222,607
+``RELEASE_2_3``, every reset over 3 edges of the   every property holds                            16,508
+other clock (``HELD_EDGES=3``)
+``RELEASE_2_3``                                    N2: a capture, ``ack`` in the ring's first      452
+                                                   stage, then a source reset with ``ring_clk``
+                                                   stopped leaves three level changes
+``RELEASE_2_3``, ``BUG_REQ_RESET_LOW``             a second mixed snapshot after one reset         28
+``RELEASE_2_3``, ``BUG_SYNC_KEPT``                 a copy meets a capture                          1,023
+``BUG_ACK_CLEARED``, the source reset clears       three level changes                             534
+``ack``
+``BUG_RING_CLEARS``, release 2.3's ring side       three level changes after a ring reset with     3,374
+                                                   the source clock stopped
+``BUG_NO_LOOP_SET``, no reset sets the loop        three level changes from a power-up state       162
+``BUG_NO_LOOP_SET``, resets over 3 of their own    the ring copies the power-up ``hold`` before    510
+edges (``OWN_EDGES=3``)                            any capture, a mixed snapshot with no reset
+``FAIR_ROUNDS=17``                                 two exact copies not reached                    174,267
+=================================================  ==============================================  ==========
+
+The counts of failing runs vary from run to run, since the verifier's
+threads do not search in a fixed order. The model leaves out time, the
+counters' values, the copy's clock gate and scan, and a ``hold`` bit left
+metastable by a torn capture, which has one ``ring_clk`` period and more
+before the copy takes it. It also leaves out the length of the reset pulse.
+An overlap of the two resets shorter than the flops' minimum reset pulse,
+which comes only when one reset falls within that pulse of the other's
+release, can set part of the loop, and the loop can then hold three or five
+level changes until both resets are low together again. Neither the model
+nor a test covers that case.
+
+The snapshot's unit testbench (``tests/unit/status_snapshot_tb.sv``) replays
+the model's N2 trace (``+test=n2_trace``) and puts a source reset, and a ring
+reset, over 0 to 3 edges of the other clock at each source edge of a
+snapshot, with ``ring_clk`` at 4, 5 and 8 source periods (``+test=sweep``,
+480 cases). Both pass, with 3,552 copies and 70,396 edges checked in the
+sweep and one level change at most, and ``make snapshot-unit-2.3`` runs both
+on release 2.3's snapshot, where each stops on three level changes. ``make
+snapshot-reset`` runs the top-level testbench's ``+test=snapshot_reset``
+(section 11.1) with the loop monitor. The results are given in the following
+table.
+
+=================================  ==========  ==============  ============  ============
+Run                                Cases run   Runs failed     Loop faults   Near copies
+=================================  ==========  ==============  ============  ============
+2.4, all six clocks, both grades   972 of 972  0 of 24         0             0
+2.3's snapshot, 40 ns stopped      50 of 114   4 of 4          137           23
+2.3's snapshot, 50 ns running      128 of 144  4 of 4          45            5
+2.3's snapshot, 40 ns running      114 of 114  1 of 4          7             1
+2.3's snapshot, 80 ns running      101 of 228  4 of 4          147           13
+=================================  ==========  ==============  ============  ============
+
+A run prints 40 fault lines before it stops, so the runs on release 2.3 run
+fewer cases. At 40 ns with ``ring_clk`` running only ``lnk_rst_n`` at
+2.8 Gb/s went off step (3 of 36 cases), whose 8 edges of 7.14 ns span a
+single ``ring_clk`` edge. ``make snapshot-reset-selftest`` runs release 2.3's
+snapshot at 40 ns stopped and 50 ns running and requires the monitor to fail
+each. The mutant ``snapshot_ack_cleared.patch`` clears ``ack`` with the
+source's reset again and is caught at each grade.
+
+17.4 Read start after a combined reset
+--------------------------------------
+
+The change is one term of ``read_handoff``. The read side's busy level, which
+masks ``line_ready`` and the stop acknowledge's set term, was
+``clear_start | clear_req | clear_drop`` in release 2.3 and is now
+``clear_start | clear_req | (clear_drop & clear_seen)``. ``clear_seen`` is an
+existing ``lnk_clk`` register without reset, which ``clear_start`` clears and
+the read side's clear sets, so the change adds no register, no crossing and
+no path from the ``pix_clk`` domain. The handshake's own registers and
+``clear_epoch`` are unchanged, and the handshake ends on the same edges as in
+release 2.3. A declined clear now holds a waiting line only for the
+request's round trip, at most 135.7 ns at 2.3 Gb/s and 118.6 ns at
+2.8 Gb/s (section 6.4).
+
+Two candidates were run in the handoff model. Raising no request once the
+link side has left reset fails, because the read side sees its release only
+through ``lnk_rst_sampled``, two flops late, so a request can still rise on
+the edge after ``lnk_rst_n`` rises and its handshake holds the start to its
+end as before. Ending the hold once the acknowledge shows that the write side
+declined passes, and it is the change. The start could be released one
+``lnk_clk`` edge earlier by reading ``clear_taken`` on the edge that sees
+the acknowledge, but that would add a combinational path from a ``pix_clk``
+register into the read start, so the registered ``clear_seen`` is used.
+
+The handoff model takes the read side's hold with ``clear_seen``, which
+powers up with any value like the other flops of the clear. Beside its
+earlier checks it holds the invariant that a clear which the write side
+declined holds no waiting line once the link side runs. The model shows that
+the hold ends with the request's round trip and leaves the time of that
+round trip to the tables of section 6.4. The outcome of each run is given in
+the following table (``make model``, 4 threads).
+
+==================================================  ==============================================  ===========  =======
+Model or variant                                    Outcome                                         States       Time
+==================================================  ==============================================  ===========  =======
+``handoff``, release 2.4                            every property holds                            1,812,292    91 s
+``BUG_HOLD_DECLINED``, release 2.3's hold           a committed line waits through the drop phase   616,041      5 s
+                                                    of a clear declined after both releases
+``BUG_NO_LATE_REQUEST``, no request once the        the request rises on the edge that samples      614,268      6 s
+sampled lnk reset is low, 2.3's hold                the release, the write side declines and a
+                                                    line written after it is held in the drop
+                                                    phase
+==================================================  ==============================================  ===========  =======
+
+Release 2.3's model held 1,309,888 states in 58 s, and the added flop
+doubles the power-up states. The model still leaves out ``clear_epoch``, the
+stop acknowledge, whose set term takes the same busy level, and the read
+controller's pipeline between the start and the start code.
+
+``make reset-overlap`` passes at both grades with no listed miss, and the
+``reset-overlap-start`` row has left the pending list. Its figures are given
+in the following table.
+
+=========================================  ==============  ==============
+Figure                                     2.3 Gb/s        2.8 Gb/s
+=========================================  ==============  ==============
+Cases                                      1,732           1,732
+Kept through an overlap of 100 ns or more  386             211
+Latest start after ``lnk_rst_n``           112.6 ns        96.6 ns
+Bound after ``lnk_rst_n``                  150 ns          140 ns
+Stopped ``pix_clk`` cases                  90              90
+Cleared among them                         0               29
+Started after the restart                  14              21
+Latest start after the restart             78.8 ns         69.9 ns
+Bound after the restart                    100 ns          90 ns
+Release 2.3, latest start (run 028)        164.2 ns        146.6 ns
+=========================================  ==============  ==============
+
+The synthesized netlist ran one sweep, the state runs of seeds 1 to 4 from
+random register values and the release run of seed 1 at each grade, 866
+cases a grade, and gave the RTL's outcome, refused lines and start in every
+case, with 76.6 and 69.9 ns after the restart in its 45 stopped cases a
+grade. The mutant ``declined_clear_hold.patch`` restores release 2.3's term
+and is caught at both grades, 96.3 to 157.1 ns late.
+
+17.5 Lane tail parity
+---------------------
+
+Release 2.3 loaded a code's parity from the remainder register whenever the
+word that ends a block also restarted the code, on the assumption that such a
+restart belongs to the next block. No word at block offset 63 can end a
+block (section 4.8), so that case never arises, while a one-word payload
+restarts both codes in its only word and therefore sent the previous
+packet's remainders as its tail. Release 2.4 takes the division's result of
+that word for each code that the word carries and drops the restart from the
+choice. The choice (``a_takes``, ``b_takes``) is formed from the ``offset``
+and ``step`` registers alone, since ``block_end`` already holds ``emit``, so
+the select no longer waits for the FIFO level. The Reed-Solomon feedback
+stays the one-cycle division of release 2.3, the D path of each parity
+register is unchanged, and the parity and remainder clock gates keep their
+enables. No register is added or removed. ``block_end``'s term for offset 63,
+and the offset-63 arm of the restart, can no longer be true.
+
+The lane's unit testbench (``tests/unit/lane_tb.sv``) draws only the
+lengths that section 4.8 allows, one draw in four within a single block, and
+a named length outside them fails the testbench. Seeds 1 to 20 and the named
+cases of 2, 4, 26, 64, 90, 128 and 154 bytes pass in ``make test``. The 90
+and 154-byte cases end on a word of code B's parity run, where code A takes
+no byte in the last word. ``make lane-unit-2.3`` runs the 2-byte case on
+release 2.3's lane, where it fails on its first tail word while 4 and
+90 bytes pass. The mutants ``lane_restart_a`` and ``lane_restart_b`` are
+caught by the 2-byte case and ``lane_parity_a_update`` by the 90 and
+154-byte cases.
+
+17.6 Gate-level ring reset sweep
+--------------------------------
+
+The RTL cases of section 17.1 cannot fail on release 2.3, so ``make
+ring-reset-gate`` sweeps a ring reset across each shadow's load edge on the
+final netlist with the layout's delays, written per corner from sign-off's
+extraction, and with the cells' timing checks. It steps under each corner's
+narrowest setup to hold window of the shadow flops over the reset's arrival
+spread at their ``D`` pins, and checks each shadow and each packet after it
+against ``CONFIG``. ``make ring-reset-gate-2.3`` runs it on release 2.3's
+final netlist with run 028's extraction and requires an unknown or mixed
+shadow at each corner. The results on release 2.3 are given in the following
+table (run 029).
+
+======  ======  ==================  ===============  ========  =====  ======  ==============
+Corner  Shadow  Spread (bits)       Offsets          Step      Cases  Failed  Unknown, mixed
+======  ======  ==================  ===============  ========  =====  ======  ==============
+slow    lnk     0.880 ns (16)       -3.683..-1.903   0.05 ns   37     21      21
+slow    pix     0.120 ns (2)        -2.840..-1.820   0.05 ns   22     6       6
+fast    lnk     0.330 ns (16)       -1.833..-0.603   0.02 ns   63     19      19
+fast    pix     0.040 ns (2)        -1.490..-0.550   0.02 ns   49     9       4
+======  ======  ==================  ===============  ========  =====  ======  ==============
+
+The spreads are estimates, taken as the first change of each ``D`` pin to
+its hold value in the first case, and some cases failed with a setup
+violation while every bit's figure lay after the edge, so they differ from
+the design review's 0.704 and 0.245 ns. The timing checks of the 23
+synchronizer first stages are taken out of the SDF, and random start values
+are loaded by scan shift. The sweep runs at one grade and one seed, and the
+release of ``ring_rst_n`` is not swept. The sweep has not yet run on release
+2.4's final netlist.
+
+17.7 First frame after a clear
+------------------------------
+
+The launch edge of section 17.1 delays the push after the last clear of a
+run, since every push takes ``CONFIG`` one ``ring_clk`` edge before its
+request rises and the pushes after a run of clears follow one another. ``make
+clear-first-frame-bound`` (seeds 1 to 20, 2,000 releases without a frame
+each) found the pixel shadow back at ``CONFIG`` up to 299.9 ns after
+``pix_rst_n`` rose at 2.3 Gb/s and 287.9 ns at 2.8 Gb/s in 42,000 releases,
+against release 2.3's 210 and 250 ns (run 028). Frame starts up to 289.9
+and 277.9 ns can therefore take the reset values. The run fails 9 of its 42
+checks against release 2.3's bound, and ``make clear-first-frame`` (seeds 1
+and 2, 296.2 and 259.4 ns) fails at 2.3 Gb/s. A trial with the request
+raised on the start edge, as in release 2.3, gave 147.8 and 254.8 ns in
+``make clear-first-frame``, so most of the delay comes from the launch edge.
+The bound of the Interface Specification, section 8, is stated from the
+measured 299.9 ns as 300 ns for release 2.4. The miss of the plan's bound
+stays open (design review K4) until a change keeps a torn capture from being
+requested without the extra edge. It is not in sign-off's pending list.
+
+17.8 Reset-domain crossing check
+--------------------------------
+
+The check of section 6.8 was run on release 2.3's final netlist and on the
+synthesized netlist of the RTL before the fixes (run 029). Every one of the
+table's 37 rows was used on both netlists, and both failed on the same six
+groups, the four of X1 and two under ``lnk_rst_n``. The self-test passes,
+since the check fails with the four X1 groups missing on every netlist. On
+release 2.2's synthesized netlist the X1 groups are absent, the six rows of
+release 2.3's handshake match nothing and the two groups under ``lnk_rst_n``
+are missing, so the rows follow the netlist.
+
+The ``lnk_rst_n`` tree clears the lanes' code registers and the read
+controller's ``in_flight`` at once, and these feed ``lane_word``,
+``word_end`` and ``end_seen``, which the sampled reset clears two or three
+edges later. The lane word of the ``lnk_clk`` cycle in which ``lnk_rst_n``
+falls can therefore be torn, and the read pointer can take the other
+decision from the word that the PHY sees. Release 2.4 states the outcome in
+the Interface Specification, section 4.3, and leaves the change to a later
+RTL. The readout model takes the lane word's reset as a clock-edge reset and
+does not see the case.
+
+The table of section 6.8 holds the crossings of the RTL before the fixes.
+The crossings that the flush, the clear hold and the snapshot loop add, and
+the rows of the ring reset's paths into the destinations that release 2.4
+removes, are not yet in it, and the check has not been run on release 2.4's
+netlists.
+
+17.9 Function held
+------------------
+
+The fold against release 2.3 (commit ``2ce484a``) has not been run with a
+table of release 2.4's differences. Its table of release 2.3 against 2.2,
+run on the RTL with the lane change, fails with 777 differing points, 768 of
+which are the lanes' ``parity_a`` and ``parity_b`` bits of section 17.5, and
+the others ``ID`` and entries of release 2.2. Derivative 1K takes the main
+line's changed files, since ``rtl/1k`` holds no copy of them.
