@@ -277,6 +277,11 @@ holds until the ring has taken it, so no ``ring_clk`` period is bounded by the
 buffer clear, and ``ring_clk`` may stop across clears (Interface
 Specification, section 7.2).
 
+A ``pix_clk`` that stops just after a combined reset is released can hold a
+buffer clear's request on its way. A line kept in the buffer then waits for
+the restart and starts within 100 ns at 2.3 Gb/s and 90 ns at 2.8 Gb/s of the
+first ``pix_clk`` edge after it (section 7.3).
+
 While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
 2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop
 acknowledge of release 2.1 counts on the write pointer moving one ``pix_clk``
@@ -500,12 +505,22 @@ Reset                              Requirement                                  
                                    and the retained registers
 ``ring_rst_n``                     low for at least its minimum length              ``ring_clk``
                                    (section 7.1)
+``ring_rst_n`` with ``pix_rst_n``  low together at least once, and the same with     those of the rows above
+                                   ``lnk_rst_n``, which sets the status snapshot
+                                   loops
 All three                          released in any order, each after its own        every functional clock
                                    minimum length
 =================================  ===============================================  ==========================
 
-Every lane is plain, the reset value of ``CONFIG``, within 8 ``ring_clk``
-edges and then 8 ``lnk_clk`` edges of the last release (about 0.4 us), with
+Every reset is low at power-up, so power-up gives the overlap of
+``ring_rst_n`` with each source reset. Release 2.4 keeps each status snapshot
+loop through each domain's own reset and sets it only while the ring and the
+source are in reset together. Without that overlap a loop can come up off
+step, and ``STATUS`` reads can then be mixed for long (Interface
+Specification, section 6.4).
+
+Every lane is plain, the reset value of ``CONFIG``, within 11 ``ring_clk``
+periods and then 8 ``lnk_clk`` edges of the last release (about 0.5 us), with
 both clocks running, or of the end of a buffer clear that ends later. Until the ring has left reset and its first push has
 landed the polarity of each lane is undefined, and a packet that starts
 within the bound is sent whole in the polarity that its lanes had at its
@@ -588,27 +603,34 @@ A combined reset that clears the buffer sets ``mirror`` and ``test_pattern``
 to 0 in the ``pix_clk`` domain until the ring's push after the clear has
 landed. A frame whose first ``pix_sof`` line comes in that time is sent
 whole without mirroring or test pattern, although ``CONFIG`` holds them set.
-Every frame whose first ``pix_sof`` line comes more than 250 ns after
+Every frame whose first ``pix_sof`` line comes more than 300 ns after
 ``pix_rst_n`` rises follows ``CONFIG`` in every field (Interface
 Specification, section 8). ``make clear-first-frame-bound`` timed the pixel
-shadow back at ``CONFIG`` by 210 ns at 2.3 Gb/s and 250 ns at 2.8 Gb/s
-(run 028), and ``make clear-first-frame`` checks every frame from the bound
-plus one ``ring_clk`` period on. A die that sets these fields should hold
-its first frame start back by 250 ns after such a reset.
+shadow back at ``CONFIG`` by 299.9 ns at 2.3 Gb/s and 287.9 ns at 2.8 Gb/s
+(run 029), against 210 and 250 ns in release 2.3 (run 028), because every
+push after a clear now raises its request one ``ring_clk`` edge after it
+takes ``CONFIG`` and the pushes after a run of clears follow one another.
+Release 2.4 therefore misses release 2.3's bound of 250 ns (Transmitter
+Specification, section 17.7). A die that sets these fields should hold its
+first frame start back by 300 ns after such a reset.
 
 A ``ring_rst_n`` returns ``CONFIG`` to its reset value, and the ring pushes
 it to both domains on its first edge after the release, so every inverted
 lane turns plain within the bound of section 7.2. A packet in flight is sent
 whole in its polarity, and the idle pairs after it turn plain from the fifth
-lane word after its last end code. From release 2.3 the ring's reset also
-clears each destination's push handshake, so the push after the release
-lands whatever the reset cut, and both shadows hold ``CONFIG``'s reset value
-within 4 ``ring_clk`` edges and then 3 edges of the destination clock after
-``ring_rst_n`` rises (Interface Specification, section 8). Software then
+lane word after its last end code. From release 2.4 no ring reset reaches
+a destination. The ring runs a flush handshake with each destination after
+its release and then pushes, so every shadow holds a value that ``CONFIG``
+held before or after the reset, and both shadows hold ``CONFIG``'s reset
+value within 10 ``ring_clk`` edges and then 3 edges of the destination clock
+after ``ring_rst_n`` rises, about 430 ns (Interface Specification, section
+8). The ring's unit testbench measured 424.1 ns (run 029). Release 2.3
+cleared each destination's handshake with the ring's reset and bounded the
+shadows at 4 ``ring_clk`` edges and then 3 destination edges. Software then
 writes only the settings that it needs, such as the ``lane_invert`` of the
 package. Releases 2.2 and 2.1 also needed ``CONFIG`` written again after a
 ring reset that might have met a push while a destination clock was stopped
-(design review U9), and release 2.3 does not.
+(design review U9), and releases 2.3 and 2.4 do not.
 
 A reset of all three domains outside power-up may be released in any order,
 as at power-up. ``CONFIG`` then reads its reset value and every lane is plain

@@ -263,6 +263,15 @@ again from the idle pairs. If the PHY took the last lane's end code before the
 reset took effect, the packet is complete and is not sent again. Otherwise the
 same line is sent again from its start, with the same configuration.
 
+The lane word of the ``lnk_clk`` cycle in which ``lnk_rst_n`` falls is
+undefined. The reset clears the lanes' code registers and the read
+controller's packet state at once, while the lane word, its end flag and the
+packet end flag take the reset two or three edges later, so that word can
+hold a mix of bits, and when it carries the last end code the read pointer
+can take the other decision from the word that the PHY sees. From the next
+edge on every lane follows the rules above. A later RTL is to remove the
+case (slvsec_tx Transmitter Specification, section 17.8).
+
 5 Clock stop handshake
 ======================
 
@@ -508,11 +517,15 @@ of section 3.2.
 
 Each ``CONFIG`` write marks its ``pix_clk`` fields (``mirror``,
 ``test_pattern``) and its ``lnk_clk`` fields (``raw10``, ``lane_enable``,
-``lane_invert``) for a push. A push loads a ring-domain push register and raises a request. The
-destination synchronizes the request, loads its shadow from the push register
-and raises an acknowledge, then the ring drops the request and the destination
-drops the acknowledge. A push takes at most 6 edges of the destination clock and
-6 of ``ring_clk``, and the two destinations are pushed independently.
+``lane_invert``) for a push. A push loads a ring-domain push register and
+raises a request on the next ``ring_clk`` edge. The destination synchronizes
+the request, loads its shadow from the push register and raises an
+acknowledge, then the ring drops the request and the destination drops the
+acknowledge. A write's push starts from the written bytes on the edge that
+writes ``CONFIG`` and takes at most 6 edges of the destination clock and 6 of
+``ring_clk``. A push marked by a buffer clear or a ring reset takes
+``CONFIG`` on the marking edge and raises its request one edge later. The two
+destinations are pushed independently.
 
 The ``pix_clk`` domain loads its working copy from its shadow at each accepted
 ``pix_sof`` line. The ``lnk_clk`` domain loads its copy of ``raw10`` and
@@ -757,11 +770,13 @@ the table below.
        ring runs a flush handshake with each destination, which holds the
        destination's acknowledge low and its load off, and then pushes the
        reset value to both domains. Every shadow therefore holds a value that
-       ``CONFIG`` held before or after the reset, never a mix. Both shadows
-       hold ``CONFIG``'s reset value within 11 ``ring_clk`` periods and 4
-       ``pix_clk`` periods of ``ring_rst_n`` rising (480 ns at the nominal
-       clocks) with both destination clocks running, and the ring unit
-       testbench measured 424.1 ns (run 029). A destination whose clock is
+       ``CONFIG`` held before or after the reset, never a mix. With both
+       destination clocks running, both shadows hold ``CONFIG``'s reset
+       value within 10 ``ring_clk`` edges and then 3 edges of the
+       destination clock after ``ring_rst_n`` rises, about 430 ns for
+       ``pix_clk`` and 426 ns for ``lnk_clk`` at the nominal clocks. The ring
+       unit testbench measured 424.1 ns (run 029) and checks 11 ``ring_clk``
+       and 4 ``pix_clk`` periods (480 ns). A destination whose clock is
        stopped completes the flush and the push after its restart. In release
        2.3 the reset cleared the destination's handshake asynchronously, and
        a reset in a push's load cycle could leave a mixed shadow (design
@@ -793,7 +808,10 @@ the table below.
        refused. A damaged line is never committed.
    * - ``lnk_rst_n`` around the end code
      - Either the PHY takes the last end code and the read pointer advances on
-       that edge, or neither happens and the line is sent again.
+       that edge, or neither happens and the line is sent again. The lane
+       word of the cycle in which ``lnk_rst_n`` falls is undefined, and when
+       that cycle carries the last end code the PHY can see a torn word
+       while the read pointer takes either decision (section 4.3).
    * - Pointer value in a synchronizer when either domain is reset
      - The pointers and their synchronizers are retained, so the transfer
        completes unchanged.
@@ -850,9 +868,12 @@ the table below.
        ``pix_rst_n`` rises, before that push has landed, is sent whole with
        both at 0 while ``CONFIG`` holds them set. A frame never mixes the two
        and never takes another value. Every frame whose first ``pix_sof``
-       line comes more than 250 ns after ``pix_rst_n`` rises follows
-       ``CONFIG`` in every field (the pixel shadow is back at ``CONFIG`` by
-       210 ns at 2.3 Gb/s and 250 ns at 2.8 Gb/s, run 028). ``raw10``, ``lane_enable`` and ``lane_invert`` hold
+       line comes more than 300 ns after ``pix_rst_n`` rises follows
+       ``CONFIG`` in every field. The pixel shadow was back at ``CONFIG`` by
+       299.9 ns at 2.3 Gb/s and 287.9 ns at 2.8 Gb/s (run 029), since every
+       push after a clear raises its request one ``ring_clk`` edge after it
+       takes ``CONFIG`` (section 6.3). Release 2.3 stated 250 ns, with the
+       shadow back by 210 and 250 ns (run 028). ``raw10``, ``lane_enable`` and ``lane_invert`` hold
        ``CONFIG``'s values before the frame's first packet can start, since
        its first line takes 5.12 us to write (design review Y2).
    * - Push in progress across a buffer clear
