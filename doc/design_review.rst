@@ -49,7 +49,9 @@ release 2.2 that the plan took in, N1 and N2 from the protocol models of the
 push and the status snapshot, X1 to X5 from the independent review of the
 first part of the fix, Y1 to Y6 from the independent review of the second
 part, and Z1 to Z5 from the tests whose expectations or outcomes the change
-moved. Each finding is listed with its failing case, its severity, the fix or
+moved. The findings of release 2.4 stand in section 7: J1 to J4 from the
+review of release 2.3, K1 to K6 from the review of the plan of release 2.4,
+and B1 onwards from its models, tests and checks. Each finding is listed with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
 
@@ -1088,7 +1090,10 @@ the form of section 2, G1 to G9 first and then the cases worked with no fault
      - Listed, not fixed. The unit run passes on the simulator's default
        seed. A fix would keep the testbench to payloads that the block can
        make, or take the updated remainder at ``block_end`` unless the
-       restart belongs to the next block.
+       restart belongs to the next block. Fixed in release 2.4, where each
+       code's parity loads from the update of the word that ends the block
+       whenever the word carries a byte of the code (K6, Transmitter
+       Specification, section 17.5).
      - ``tests/unit/lane_tb.sv`` fails with ``+verilator+seed+2``, 6 and 8
        on both RTLs (``tail word 0`` of a packet of length 2) and passes
        with the default seed (``make test``)
@@ -1368,7 +1373,9 @@ in the following table.
      - ``+test=reset_overlap`` and ``+test=reset_overlap_sweep`` check them
        at both grades on the RTL and the netlists, from random start states
        and at every cycle of a line's handoff and drain. The start bound is
-       missed in ten cases and listed (Z4).
+       missed in ten cases and listed (Z4). The start bound holds from
+       release 2.4, and the cases with ``pix_clk`` stopped after its release
+       take the bound from the restart (K3).
      - ``make reset-overlap``, 1,612 cases a grade, and its self-test of 5
        cases; the short form in CI (run 028)
 
@@ -1420,9 +1427,11 @@ given in the following table.
        the domains' own rates, not a model run, kept that state for 100 us
        in five of eight cases.
      - moderate
-     - Open, since the fix needs the RTL. Listed as ``model-snapshot``. The
-       Interface Specification, sections 6.4 and 8, states the condition
-       (a source reset over 120 ns).
+     - Open in release 2.3, since the fix needs the RTL, and listed as
+       ``model-snapshot``. Closed in release 2.4, which keeps the loop
+       through each domain's own reset and sets it only with the ring and
+       the source in reset together (K1, Transmitter Specification, section
+       17.3).
      - ``make model``, which counts the snapshot model as a listed miss and
        fails if it passes; the model with every source reset over three
        edges passes in 16,308 states (run 028)
@@ -1436,10 +1445,10 @@ given in the following table.
        the reset's length and about 0.2 us. Nothing times these paths, and
        RTL simulation cannot show it.
      - minor
-     - No metal fix is in reach. A respin would reset the shadow with the
-       ring's reset to ``CONFIG``'s reset value, which needs set flops for
-       ``lane_enable``. The Interface Specification, section 8, states the
-       outcome.
+     - No metal fix is in reach. Release 2.4 takes the ring's reset out of
+       both destinations, with a launch edge and a flush handshake after
+       each ring reset (Transmitter Specification, section 17.1). The
+       gate-level sweep on its final netlist has not run (K5, B10).
      - None in metal. A gate-level simulation with delays that sweeps the
        reset across a loading edge would show it
    * - X2
@@ -1494,9 +1503,10 @@ given in the following table.
        bench saw 1,691 of 1,739 pulses and a stale ``lnk_clk`` shadow.
      - minor
      - The Interface Specification, section 7.2, and the Integration Notes,
-       section 5, give the bound on the ``ring_clk`` period. A later RTL
-       can make ``clear_epoch`` a toggle, which the ring's edge detector
-       already takes.
+       section 5, gave the bound on the ``ring_clk`` period in release 2.3.
+       Release 2.4 adds the level ``clear_hold``, held until the ring
+       returns it, and drops the bound. A toggle alone would lose clears
+       (K2).
      - The review's bench at ``ring_clk`` periods of 40, 42, 43.5 and 50 ns
    * - Y2
      - The first frame after a combined reset. The clear sets ``mirror``
@@ -1511,7 +1521,8 @@ given in the following table.
      - The Interface Specification, section 8, and the Integration Notes,
        section 7.3, state the outcome with its measured bound. A respin
        could make ``mirror`` and ``test_pattern`` ``KEEP`` bits, as
-       ``lane_invert`` is.
+       ``lane_invert`` is. Release 2.4 states 300 ns, since its push after a
+       clear is later (K4).
      - ``make clear-first-frame-bound`` (the shadow back at ``CONFIG`` by
        210 ns at 2.3 Gb/s and 250 ns at 2.8 Gb/s, stated as 250 ns) and
        ``make clear-first-frame``, which checks that every later frame
@@ -1613,9 +1624,12 @@ listed. They are given in the following table.
        declines it, and the handshake holds the start for its whole length,
        which is the specification's 150 ns.
      - minor
-     - Listed as ``reset-overlap-start``. The documents keep their bound
-       until the miss is fixed, and the Integration Notes, section 7.3, give
-       the measured figures.
+     - Listed as ``reset-overlap-start`` in release 2.3. Closed in release
+       2.4, where a declined clear holds the start only for the request's
+       round trip (``clear_busy`` takes ``clear_drop & clear_seen``), at
+       most 135.7 and 118.6 ns, and the bound is kept. ``make
+       reset-overlap`` gives 112.6 and 96.6 ns with no listed miss (run
+       029, Transmitter Specification, section 17.4).
      - ``make reset-overlap`` with the listed miss required (run 028); the
        synthesized netlist case for case
    * - Z5
@@ -1629,3 +1643,327 @@ listed. They are given in the following table.
        (E3).
      - ``make ring-reset-push`` on 2.3 (2196 of 2196) and on 2.2's RTL (78
        failing), run 028
+
+7 Release 2.4
+=============
+
+Release 2.4 is the RTL respin of the Transmitter Specification, section 17,
+which fixes X1, N2, Z4, Y1 and G5. Its plan took in the findings of the review
+of release 2.3 (J1 to J4) and those of the review of the plan itself (K1 to
+K6), and each fix was chosen from a protocol model run before the RTL. B1
+onwards come from the models, tests and checks of the fixes. Release 2.4's
+layout and its sign-off have not run, and the review of concrete cases
+through the RTL that the plan asks for after the models is not part of this
+table. The findings are given in the following table in the form of section
+2, with the runs of run 029.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The stop ordering check read the metal change's own extraction of the
+       2.3 layout, not sign-off's, so its 2.904 ns margin rested on the
+       flow's resistances, which run 027 found too low for the clock tree.
+     - moderate
+     - The check and its self-test read sign-off's extraction of the layout
+       that they judge and refuse a run that did not extract the checked
+       DEF. On release 2.3's layout with sign-off's extraction the margin is
+       2.844 ns at 2.8 Gb/s and 5.950 ns at 2.3 Gb/s at the slow corner,
+       0.060 ns below the metal change's own extraction.
+     - ``make stop-ordering`` on release 2.3's layout; its self-test, in
+       which the 14 ns ``pix_clk`` case fails (-1.156 ns) and a copy of the
+       DEF is refused. Not run on release 2.4's layout
+   * - J2
+     - The budget list of derivative 1K named the layout tool in its
+       generated header.
+     - minor
+     - A generator (``checks/budget_list.py``, ``make budget-1k``) writes
+       the header with the step's name and refuses a list that names the
+       layout command. The committed list's header was rewritten in that
+       form and its tables kept, since run 026's folders no longer exist,
+       and ``make budget-1k`` fails without them.
+     - ``make budget-list-check`` and its self-test, which fails on the
+       list as first committed, both in CI
+   * - J3
+     - The bound from ``ring_rst_n`` rising to both shadows, 4 ``ring_clk``
+       and 3 destination edges, was derived and measured by no test.
+     - minor
+     - Derived again for the flush handshake as 10 ``ring_clk`` edges and
+       then 3 destination edges, about 430 ns, and measured. The top-level
+       polarity bound after a ring reset moves from 8 ``ring_clk`` and 8
+       ``lnk_clk`` edges to 11 and 8, since ``+test=reset_order`` failed two
+       orders at 359 and 369 ns after the release on the old bound.
+     - ``+test=j3_bound`` of the ring's unit testbench, 40 phases, 424.1 ns;
+       sign-off's bench, 18 of 18 runs with the new bound
+   * - J4
+     - Release 2.3's closure rests on the 0.040 ns of the SRAM read path's
+       setup at 2.8 Gb/s, as 2.2's did, and the respin must not give it away.
+     - moderate
+     - Open. Release 2.4's layout has not been built.
+     - Not run
+   * - K1
+     - The N2 test at the top level could not fail on release 2.3. With
+       ``ring_clk`` at 40 ns and source resets at their minimum lengths the
+       review's cycle model saw the loop keep one level change, and an RTL
+       read is never mixed, since the copy takes the whole hold register on
+       one edge.
+     - serious
+     - The cases take ``ring_clk`` at 40, 50 and 80 ns, running and stopped
+       across the reset, and a monitor in every RTL run of the top-level
+       testbench checks the loop by the model's definition, one level
+       change with both resets high and no copy within one ``ring_clk``
+       period after a capture.
+     - ``make snapshot-reset``, 972 of 972 cases at both grades with no
+       loop fault; ``make snapshot-reset-selftest``, 8 of 8 runs failing on
+       release 2.3's snapshot
+   * - K2
+     - A ``clear_epoch`` toggle loses clears, since two toggles between two
+       samples of the ring cancel, and the ring then pushes nothing after
+       the last clear of a run.
+     - moderate
+     - The level ``clear_hold``, held until the ring returns it on an
+       unreset ``epoch_taken``, with clears pending behind a running
+       handshake (Y1). The top-level case that holds both resets across
+       several clears was not added.
+     - ``+test=clear_runs`` of the ring's unit testbench, 176 of 176 cases;
+       ``make ring-unit-2.3``, where release 2.3's pulse leaves 81 stale
+       cases and a toggle 27; ``epoch.m``. Top-level case not run
+   * - K3
+     - Z4's bound cannot hold with ``pix_clk`` stopped just after its
+       release, since the request then waits at a stopped synchronizer and
+       the link side cannot tell a released and stopped write side from
+       one in reset.
+     - moderate
+     - The bound holds with ``pix_clk`` running through the handshake. With
+       ``pix_clk`` stopped a waiting line starts within 100 ns at 2.3 Gb/s
+       and 90 ns at 2.8 Gb/s of the first ``pix_clk`` edge after the
+       restart (derived 99.6 and 87.1 ns), and is sent once and whole or
+       cleared with the buffer (Interface Specification, section 7.3).
+     - ``+test=reset_overlap_release`` in ``make reset-overlap``, 90
+       stopped cases a grade, latest 78.8 and 69.9 ns after the restart,
+       the netlist 76.6 and 69.9 ns; release 2.3's hold fails them at 96.3
+       to 129.0 ns
+   * - K4
+     - The first frame's bound after a clear had 0.1 and 1.6 ns of margin,
+       so an extra synchronizer edge in the push would move it past the
+       bound that the die is told. Release 2.4 misses it. Every push now
+       takes ``CONFIG`` one ``ring_clk`` edge before its request rises, and
+       the pushes after a run of clears follow one another, so the pixel
+       shadow is back at ``CONFIG`` by 299.9 ns at 2.3 Gb/s and 287.9 ns at
+       2.8 Gb/s, against 210 and 250 ns in release 2.3 (run 028).
+     - moderate
+     - Open. The Interface Specification, section 8, and the Integration
+       Notes, section 7.3, state 300 ns from the measured 299.9 ns. A trial
+       with the request on the start edge gave 147.8 and 254.8 ns, but it
+       would request a capture that a ring reset tears. A change that keeps
+       a torn capture from being requested without the extra edge is left
+       for a later RTL.
+     - ``make clear-first-frame-bound``, 42,000 releases, 9 of 42 checks
+       failing against release 2.3's bound; ``make clear-first-frame``,
+       296.2 and 259.4 ns, failing at 2.3 Gb/s
+   * - K5
+     - X1's RTL sweep cannot fail on release 2.3, and the gate-level sweep
+       had an escape clause.
+     - minor
+     - The gate-level sweep with the layout's delays and the cells' timing
+       checks, in steps under each corner's setup to hold window, is a make
+       target and is shown failing on release 2.3's final netlist. No
+       top-level RTL sweep across a push's load edge was added.
+     - ``make ring-reset-gate-2.3``, unknown or mixed link and pixel
+       shadows in 21 and 6 cases at the slow corner and 19 and 4 at the
+       fast corner. Not run on release 2.4's final netlist
+   * - K6
+     - "Every payload length" took lengths that the packet format cannot
+       carry. A 66-byte payload ends on a run-A parity word before block 0's
+       code B parity is sent.
+     - minor
+     - The lane takes the lengths of the Transmitter Specification, section
+       4.8, and its unit testbench draws only these, with named cases at
+       the boundaries. A named length outside the rule fails the
+       testbench. The one-cycle Reed-Solomon feedback is unchanged.
+     - ``tests/unit/lane_tb.sv``, seeds 1 to 20 and 2, 4, 26, 64, 90, 128
+       and 154 bytes in ``make test``; ``make lane-unit-2.3``, failing at
+       2 bytes
+   * - B1
+     - The first push design kept the request through the ring's reset and
+       left the destination alone. A request that rises and falls inside
+       the destination's sampling window leaves an acknowledge that the
+       ring takes for its next push, and so does a cut request to a
+       stopped destination when it restarts. A filter on two samples of the
+       request fails on two such requests.
+     - serious
+     - Not taken. The flush handshake after each ring reset holds the
+       destination's acknowledge low and its load off until its request
+       synchronizer is clear (Transmitter Specification, section 17.1).
+     - ``push.m``, 199,091 and 249,936 states; ``BUG_RELEASE_2_3`` failing
+       on a mixed shadow
+   * - B2
+     - A two-phase return of the clear epoch fails in the epoch model. A
+       ring reset that clears the ring's copy returns a change that the ring
+       never marked, and without that reset the loop stays unknown in a
+       four-state simulation.
+     - moderate
+     - Not taken. A four-phase level with an unreset return.
+     - ``epoch.m``, 11,093 states; ``make xstate``, 18 passed
+   * - B3
+     - The ``lnk_rst_n`` tree clears the lanes' code registers and
+       ``in_flight`` at once, and they feed ``lane_word``, ``word_end`` and
+       ``end_seen``, which the sampled reset clears two or three edges
+       later. The lane word of the ``lnk_clk`` cycle in which ``lnk_rst_n``
+       falls can be torn, and the read pointer can then take the other
+       decision from the word that the PHY sees. The readout model takes the
+       lane word's reset as a clock-edge reset and does not see it.
+     - moderate
+     - Open. The Interface Specification, section 4.3, states that the word
+       in that cycle is undefined, and the change is left for a later RTL.
+     - Found by ``make reset-crossings``, which fails on the two
+       ``lnk_rst_n`` groups of the Transmitter Specification, section 6.8
+   * - B4
+     - An overlap of the ring's reset and a source reset shorter than the
+       flops' minimum reset pulse, when one reset falls within that pulse of
+       the other's release, can set part of the snapshot loop, which then
+       holds three or five level changes until both resets are low together
+       again.
+     - minor
+     - Open. Power-up holds every reset low together for far longer.
+     - Not run, since neither the snapshot model nor a test covers it
+   * - B5
+     - The mutant of the destination that ignores the flush survives, and
+       the push model passes with it, since the ring's flush alone clears
+       the destination's synchronizer. Its replacement
+       ``push_no_flush.patch``, in which the ring skips the flush, stops
+       ``u9_stopped`` at 149.22 us on the assertion that a request rises
+       only after the acknowledge is seen low, and ``make mutant-catch``
+       counts that run as one with no verdict.
+     - moderate
+     - Open. ``make mutant-catch`` fails on it until the bench turns the
+       assertion into a stale-shadow verdict or the harness counts the
+       assertion. No mutant covers the launch edge, which an RTL run cannot
+       tear.
+     - ``catch_mutants.py`` with ``push_no_flush.patch`` alone, 33 runs
+   * - B6
+     - The review's figure for K1 at 40 ns with ``ring_clk`` running, no
+       case off step in 18,000, disagrees with the RTL. On release 2.3 a
+       ``lnk_rst_n`` at 2.8 Gb/s, whose 8 edges of 7.14 ns span one
+       ``ring_clk`` edge, went off step in 3 of 36 cases.
+     - minor
+     - None needed. ``pix_rst_n`` at both grades and ``lnk_rst_n`` at
+       2.3 Gb/s stayed on step at 40 ns, and the fix covers every case.
+     - ``tests/snapshot_reset.py --self-test --runs 40:running,80:running``
+   * - B7
+     - ``block_end``'s term for offset 63 and the offset-63 arm of
+       ``a_restart`` can never be true, since no word at offset 63 ends a
+       block, so a mutant of either would survive as an equivalent mutant.
+     - minor
+     - The RTL keeps the terms and asserts that no word at offset 63 ends a
+       block. A copy with ``RUN_A_LAST`` set to 5 stopped on the assertion.
+     - The lane's unit testbench with ``+length=768`` on that copy
+   * - B8
+     - The arrival spreads of the gate-level sweep are estimates, taken as
+       the first change of each ``D`` pin in the first case. Some cases
+       failed with a setup violation while every bit's figure lay after the
+       edge, and the spreads (0.880 and 0.120 ns at the slow corner) differ
+       from the review's 0.704 and 0.245 ns.
+     - minor
+     - The sweep spans from 0.6 ns before to 0.3 ns after the edge, wider
+       than either estimate.
+     - ``make ring-reset-gate-2.3``
+   * - B9
+     - The gate-level sweep runs at one grade and one seed, takes the timing
+       checks of the 23 synchronizer first stages out of the SDF, loads its
+       start values by scan shift, and leaves the release of ``ring_rst_n``
+       unswept. 671 drivers have no extracted wires and were not examined.
+       With both corners in one session of the layout tool the fast SDF
+       gave the shadow flops a clock to output delay of 0.1685 ns against
+       0.1805 ns alone.
+     - minor
+     - Open. Each corner's SDF is written in a session of its own.
+     - Not run beyond ``make ring-reset-gate-2.3``
+   * - B10
+     - The push model takes a torn capture as ordered, with ``launch``
+       cleared together with ``CONFIG``, and checks one push at a time. A
+       netlist in which the reset reaches ``launch`` later than ``CONFIG``
+       reaches the push register by more than a flop's setup and hold could
+       request a torn capture.
+     - moderate
+     - Open until the gate-level sweep passes on release 2.4's final
+       netlist.
+     - Not run
+   * - B11
+     - The epoch model starts the link side of the clear hold at rest. From
+       a power-up state with a level on its way round, a clear that meets
+       it while ``ring_clk`` stands still can be returned early and its push
+       lost.
+     - minor
+     - The ring's push on its first edge after its power-up reset covers a
+       power-up order that releases the ring last. No model or test covers
+       the power-up state itself.
+     - Not run
+   * - B12
+     - The Integration Notes' power-up table did not say that ``ring_rst_n``
+       must be low together with each source reset, on which the snapshot
+       loop's set relies. Without that overlap the loop can come up in any
+       state.
+     - minor
+     - The Integration Notes, section 7.2, state it, and power-up gives it.
+     - ``BUG_NO_LOOP_SET`` of ``snapshot.m``, failing from a power-up state
+   * - B13
+     - The fold against release 2.3 has no table of release 2.4's
+       differences. Its table of 2.3 against 2.2 fails with 777 points on
+       the RTL with the lane change, 768 of them the lanes' parity bits.
+     - moderate
+     - Open. The table is to list the registers of section 17 of the
+       Transmitter Specification with their cases.
+     - Not run with a 2.4 table
+   * - B14
+     - The reset-domain crossing table of the Transmitter Specification,
+       section 6.8, holds the crossings of the RTL before the fixes. The
+       flush, the clear hold and the snapshot loop add crossings, and the
+       push no longer has the ring reset's paths into the destinations.
+     - moderate
+     - Open. The rows follow once the check has run on release 2.4's
+       netlists.
+     - Not run on release 2.4
+   * - B15
+     - Release 2.3's testbench self-test plants a held request synchronizer
+       by editing ``.rst_n (ring_rst_n),`` in ``cfg_push_rx.sv``, a line
+       that release 2.4 removes.
+     - minor
+     - Open. The self-test stops with "'.rst_n (ring_rst_n),' found 0 times
+       in rtl/cfg_push_rx.sv" and needs another anchor for the planted
+       fault.
+     - ``make bench-2.3-selftest`` on this RTL, failing
+   * - B16
+     - Release 2.3's testbench on release 2.4's RTL fails two of its 24
+       runs in ``+test=reset_order`` on the polarity bound after a ring
+       reset, which it holds at 8 ``ring_clk`` and 8 ``lnk_clk`` edges:
+       "lane polarity is 00000010, 00000000 written 374.1 ns ago", "lane
+       polarity is 00101000, 00000000 written 379.8 ns ago" and "lanes show
+       polarity 00000000, which is neither ... nor written since". The
+       table of expected failures lists only the four ``ID`` entries.
+     - minor
+     - Open. The bound moved to 11 and 8 edges for the flush handshake
+       (J3), and these messages are to join the table with that reason,
+       each required to be seen.
+     - The case of this RTL in ``make bench-2.3-selftest``, 22 runs failing
+       as listed and 2 not
+   * - B17
+     - The fold of derivative 1K left 12,896 points undecided on a loaded
+       machine and passed at lower load (12,896 equal, 108 listed, 71 s).
+     - minor
+     - An undecided point fails, as it must. The run is sensitive to load.
+     - ``make fold-equivalence-1k THREADS=2``
+   * - B18
+     - The sign-off record rows of both grades hold release 2.2's run 027
+       figures, and sign-off's record check compares a run's main figures
+       within 2% of them, so a plain run on release 2.4 is judged against
+       2.2 until ``--record`` rewrites them.
+     - minor
+     - Open until release 2.4's sign-off writes its rows.
+     - Not run
