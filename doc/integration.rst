@@ -29,6 +29,16 @@ Standard cells              26,433 placed in 2.2 and 2.3 (runs 027 and 028),
                             (run 018), without fill
 ==========================  ====================================================
 
+Release 2.4 has release 2.3's ports, registers and port budgets, with five
+faults fixed in the RTL, and is built again from RTL on the outline, pins and
+keep-out of release 2.3. No ring reset reaches the pixel or link domain, each
+status snapshot loop is kept through its domains' own resets, a declined
+buffer clear no longer holds the read start, the ring takes the end of every
+clear at any ``ring_clk`` period and a one-word lane payload sends its own
+tail parity. ``ID`` reads 0x5EC00708. The first frame after a combined reset
+that clears the buffer follows ``CONFIG`` from 300 ns after ``pix_rst_n``
+rises, where release 2.3 gave 250 ns (section 7.3).
+
 Release 2.3 is the layout of release 2.2 changed in metal and vias only, and
 it is signed off at 2.3 Gb/s and at 2.8 Gb/s (run 028). The outline, pins, supply grid,
 clock trees, reset trees and scan chains are those of release 2.2. The ring's

@@ -431,7 +431,7 @@ keeps them, not by ``ring_rst_n``.
      - [15:8]
      - version
      - RO
-     - 0x06
+     - 0x07
    * -
      -
      - [31:16]
@@ -499,8 +499,11 @@ keeps them, not by ``ring_rst_n``.
      - RO
      - 0, by ``pix_rst_n``
 
-``ID`` reads 0x5EC00608 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
-Releases 2.2 and 2.1 read version 0x05 and keep a destination's push
+``ID`` reads 0x5EC00708 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
+Release 2.3 reads version 0x06, clears a destination's push handshake with
+the ring's reset, can leave a mixed shadow after a ring reset in a push's
+load cycle and needs a ``ring_clk`` period under six ``lnk_clk`` periods to
+push after a clear (section 8). Releases 2.2 and 2.1 read version 0x05 and keep a destination's push
 handshake through a ring reset and drop its acknowledge in a buffer clear
 (section 8). Releases 1.3 and 2.0 read version 0x04 and push no ``CONFIG``
 after a ring reset (section 7.2). Releases 1.2 and 1.1 read versions 0x03 and

@@ -59,7 +59,9 @@ stage registers, built again from RTL on the same outline (section 15).
 Release 2.3 is the layout of release 2.2 changed in metal and vias only. The
 ring's reset now also clears each destination's push handshake, a buffer
 clear no longer drops the push's acknowledge, and ``ID`` reads version 0x06
-(section 16).
+(section 16). Release 2.4 is release 2.3's function with five faults fixed in
+the RTL and ``ID`` at version 0x07, built again from RTL on the same outline
+(section 17).
 
 2 Clocks, modes and corners
 ===========================
@@ -1380,9 +1382,10 @@ mode.
      - unused
      - The Reed-Solomon remainders and their clock gates have no reset. Each
        block starts its remainder from zero on its first byte, so a value
-       that the reset tears is not sent. The exception is a lane payload of
-       one 2-byte word, which sends the previous packet's remainders as its
-       tail parity in any case (design review G5).
+       that the reset tears is not sent. In release 2.3 a lane payload of
+       one 2-byte word sent the previous packet's remainders as its tail
+       parity in any case (design review G5), which release 2.4 corrects
+       (section 4.8).
    * - ``lnk_rst_n``
      - ``u_lnk_datapath.g_lane[*]``
      - ``u_lnk_datapath.g_lane[*].u_lane.*parity_*``
@@ -2502,7 +2505,7 @@ table.
        before it and each acknowledge its synchronized request, the link
        acknowledge also with the clear active, and the link shadow must
        load, clear or hold as the clear and the handshake give. ``ID`` must
-       read 0x5EC00608, and the listed off-chain flops are left out as
+       read 0x5EC00708, and the listed off-chain flops are left out as
        unscanned registers. A register fed from an SRAM output is left out
        where the SRAM model leaves it unknown.
    * - Fold equivalence
