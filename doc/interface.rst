@@ -526,9 +526,9 @@ the request, loads its shadow from the push register and raises an
 acknowledge, then the ring drops the request and the destination drops the
 acknowledge. A write's push starts from the written bytes on the edge that
 writes ``CONFIG`` and takes at most 6 edges of the destination clock and 6 of
-``ring_clk``. A push marked by a buffer clear or a ring reset takes
-``CONFIG`` on the marking edge and raises its request one edge later. The two
-destinations are pushed independently.
+``ring_clk``. A push marked by a buffer clear or a ring reset raises its
+request one ``ring_clk`` edge after it takes ``CONFIG``. The two destinations
+are pushed independently.
 
 The ``pix_clk`` domain loads its working copy from its shadow at each accepted
 ``pix_sof`` line. The ``lnk_clk`` domain loads its copy of ``raw10`` and

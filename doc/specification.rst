@@ -4852,9 +4852,9 @@ register takes ``CONFIG`` on a start edge, and the request rises on the next
 register together with ``CONFIG``, so a capture that the reset tears on the
 start edge is never requested. A ``CONFIG`` write starts its push from the
 written bytes on the edge that writes ``CONFIG``, so its request rises as
-early as in release 2.3. A push marked by a clear or by the ring reset takes
-``CONFIG`` on the marking edge and raises its request one edge later than in
-release 2.3 (section 17.7).
+early as in release 2.3. A push marked by a clear or by the ring reset raises
+its request one edge after it takes ``CONFIG``, an edge later than in release
+2.3 (section 17.7).
 
 The ring reset still clears the request. A destination that sampled the cut
 request, or a request that rose and fell inside its sampling window, can load
