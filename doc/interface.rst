@@ -256,7 +256,8 @@ budgets of the slvsec_tx Transmitter Specification, sections 10.1 and 10.2.
 
 After ``lnk_rst_n`` falls, every lane sends the reset idle pair from the edge at
 which the sampled reset takes effect, at most 3 ``lnk_clk`` edges later. Before
-that edge a lane sends either the next words of its packet or idle pairs. The
+that edge a lane sends either the next words of its packet or idle pairs, but
+for the word of the cycle in which the reset falls, given below. The
 aborted packet has no end code. A receiver must treat a start code or an idle
 pair where a code word is due as an abort, and must take its running disparity
 again from the idle pairs. If the PHY took the last lane's end code before the
@@ -268,8 +269,8 @@ undefined. The reset clears the lanes' code registers and the read
 controller's packet state at once, while the lane word, its end flag and the
 packet end flag take the reset two or three edges later, so that word can
 hold a mix of bits, and when it carries the last end code the read pointer
-can take the other decision from the word that the PHY sees. From the next
-edge on every lane follows the rules above. A later RTL is to remove the
+can take the other decision from the word that the PHY sees. The words
+after it follow the rules above. A later RTL is to remove the
 case (slvsec_tx Transmitter Specification, section 17.8).
 
 5 Clock stop handshake

@@ -5321,5 +5321,5 @@ The fold against release 2.3 (commit ``2ce484a``) has not been run with a
 table of release 2.4's differences. Its table of release 2.3 against 2.2,
 run on the RTL with the lane change, fails with 777 differing points, 768 of
 which are the lanes' ``parity_a`` and ``parity_b`` bits of section 17.5, and
-the others ``ID`` and entries of release 2.2. Derivative 1K takes the main
+the others ``ID`` and stale entries of release 2.2. Derivative 1K takes the main
 line's changed files, since ``rtl/1k`` holds no copy of them.
