@@ -961,19 +961,21 @@ ring-reset-gate: $(GATE_NETLIST)
 	THREADS=$(THREADS) python3 tests/ring_reset_gate.py --netlist $(GATE_NETLIST) --spef-slow $(GATE_SPEF_SLOW) \
 	    --spef-fast $(GATE_SPEF_FAST) $(GATE_OPTIONS) --work $(NETCHECK)/ring_reset_gate
 
-# The same sweep on release 2.3's final netlist (DEF d41150ba) and run 028's
-# sign-off extraction of it, copied into GATE_2_3, where the ring reset
-# clears the load enable inside the load cycle: it passes only if each
+# The same sweep on release 2.3's final netlist (DEF d41150ba) and sign-off's
+# extraction of it at 140 MHz, both built from its commit, where the ring
+# reset clears the load enable inside the load cycle: it passes only if each
 # corner shows an unknown or mixed shadow bit
-GATE_2_3        ?= build/gate_2.3
+GATE_2_3        := build/releases/2.3/build
+GATE_2_3_SPEF   := $(GATE_2_3)/signoff/$(DESIGN)-metal-140/parasitics
 GATE_2_3_SHA256 := 8b4c9a7d805cb3fb30a3b22c648bb202fae4735961cde1165ac59932e14cdd80
 
-ring-reset-gate-2.3:
-	@echo "$(GATE_2_3_SHA256)  $(GATE_2_3)/$(DESIGN).v" | sha256sum --check --quiet \
-	    || { echo "ring-reset-gate-2.3: $(GATE_2_3)/$(DESIGN).v is not release 2.3's final netlist"; exit 1; }
-	THREADS=$(THREADS) python3 tests/ring_reset_gate.py --netlist $(GATE_2_3)/$(DESIGN).v \
-	    --spef-slow $(GATE_2_3)/slow_1p08V_125C.spef --spef-fast $(GATE_2_3)/fast_1p32V_m40C.spef $(GATE_OPTIONS) \
-	    --must-fail --work $(NETCHECK)/ring_reset_gate_2.3
+ring-reset-gate-2.3: release-2.3
+	$(RELEASE_BUILD) 2.3 $(RELEASE_2_3) metal-parasitics-140 final-netlist
+	@echo "$(GATE_2_3_SHA256)  $(GATE_2_3)/netcheck/final/$(DESIGN).v" | sha256sum --check --quiet \
+	    || { echo "ring-reset-gate-2.3: $(GATE_2_3)/netcheck/final/$(DESIGN).v is not release 2.3's final netlist"; exit 1; }
+	THREADS=$(THREADS) python3 tests/ring_reset_gate.py --netlist $(GATE_2_3)/netcheck/final/$(DESIGN).v \
+	    --spef-slow $(GATE_2_3_SPEF)/slow_1p08V_125C.spef --spef-fast $(GATE_2_3_SPEF)/fast_1p32V_m40C.spef \
+	    $(GATE_OPTIONS) --must-fail --work $(NETCHECK)/ring_reset_gate_2.3
 
 # A ring reset during a push to a destination clock tens of times slower
 # than the ring's, which must end with the destination holding CONFIG's

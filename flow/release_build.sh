@@ -82,6 +82,8 @@ for step in "$@"; do
         metal-parasitics-140)
             (cd "$dir" && signoff run signoff/slvsec_tx-metal-140.toml --only parasitics \
                 --out build/signoff/slvsec_tx-metal-140 -j "$threads") ;;
+        final-netlist)
+            make -C "$dir" --no-print-directory THREADS="$threads" build/netcheck/final/slvsec_tx.v ;;
         1k-parasitics)
             (cd "$dir" && signoff run signoff/slvsec_tx-1k.toml --only parasitics -j "$threads") ;;
         *)
