@@ -257,16 +257,19 @@ def counts(rows):
 ID_FILE = "rtl/ring_regs.sv"
 ID_LINE = re.compile(r"^\s*localparam logic \[31:0\] ID_VALUE\s*= (.*);", re.M)
 SHADOW_KEEP = ".KEEP        ({{LANES{1'b1}}, {LANES{1'b0}}, 1'b0})"
-REQUEST_RESET = ".rst_n (ring_rst_n),"
+# No reset reaches 2.4's request synchronizer, so the probe gives it one
+# and holds it there.
+REQUEST_SYNC = ".HAS_RESET (1'b0)\n    ) u_req_sync (\n        .clk   (clk),\n        .rst_n (1'b1),"
+REQUEST_HELD = ".HAS_RESET (1'b1)\n    ) u_req_sync (\n        .clk   (clk),\n        .rst_n (1'b0),"
 
 # name, edits (file, old, new), the check's fault that must show, and
-# whether that is its only fault. With the release's own ID every run must
-# be clean and every entry stale, which shows that the ID alone explains the
-# listed failures.
+# whether that is its only fault. With the release's own ID every entry that
+# names ID must be stale and every other entry still seen, with no other
+# fault, which shows that the ID alone explains the failures listed for it.
 PROBES = [
     ("clear resets the lane_invert shadow", [("rtl/slvsec_tx.sv", SHADOW_KEEP, ".KEEP        ('0)")],
      r"unexpected failure: polarity of lanes [01]+ not kept through a buffer clear .*", False),
-    ("request synchronizer held in reset", [("rtl/cfg_push_rx.sv", REQUEST_RESET, ".rst_n (1'b0),")],
+    ("request synchronizer held in reset", [("rtl/cfg_push_rx.sv", REQUEST_SYNC, REQUEST_HELD)],
      r"unexpected failure: .*", False),
 ]
 
@@ -321,8 +324,10 @@ def self_test(release, commit, design, bench_root, bench, runs, entries, work, t
         rows, _, faults = judge(results, entries)
         ok = any(re.search(fault, text) for text in faults)
         if alone:
-            ok = ok and all(re.search(fault, text) for text in faults) and \
-                not any(result["messages"] or result["problems"] for result in results)
+            stale = {int(number) for number in re.findall(r"entry (\d+) not seen", "\n".join(faults))}
+            named = {entry["number"] for entry in entries if "ID" in entry["message"]}
+            ok = ok and all(re.search(fault, text) for text in faults) and stale == named and \
+                not any(result["problems"] for result in results)
         outcomes.append(ok)
         show_case(name, counts(rows), faults, ok)
 
