@@ -58,6 +58,39 @@ HANDSHAKE_NAMES = [name for names in HANDSHAKES.values() for name in names]
 NAMED = (OVERLAP + [CLEAR_REQ, CLEAR_ACK_SYNC, CLEAR_TAKEN] + PUSH_DATA + SHADOW_NAMES + HANDSHAKE_NAMES
          + NODE_POSITION + [NODE_READ, NODE_WRITE] + NODE_BYTE + NODE_SHIFT)
 
+# Registers of release 2.4: the flush after a ring reset and the launch
+# edge of each push, the clear hold level and its return, and the status
+# snapshot loops, whose ends now follow their own domain's reset alone
+PUSH_SIDES = {domain: f"u_ring_ctrl.u_{domain}_push" for domain in HANDSHAKES}
+FLUSH_SYNC = {domain: f"u_{domain}_config.u_flush_sync.stage2" for domain in HANDSHAKES}
+FLUSH_LOOPS = {domain: [f"{side}.flush", f"u_{domain}_config.u_flush_sync.stage1", FLUSH_SYNC[domain],
+                        f"{side}.u_flushed_sync.stage1", f"{side}.u_flushed_sync.stage2"]
+               for domain, side in PUSH_SIDES.items()}
+PUSH_STATE = {domain: {part: f"{side}.{part}" for part in ("flush", "flush_done", "ready", "launch", "req")}
+              | {"ack_sync": f"{side}.u_ack_sync.stage2", "flushed_sync": f"{side}.u_flushed_sync.stage2"}
+              for domain, side in PUSH_SIDES.items()}
+CLEAR_HOLD = "u_read_handoff.clear_hold"
+HOLD_PENDING = "u_read_handoff.hold_pending"
+CLEAR_SEEN = "u_read_handoff.clear_seen"
+EPOCH_TAKEN_SYNC = "u_read_handoff.u_epoch_taken_sync.stage2"
+HOLD_LOOP = [CLEAR_HOLD, "u_ring_ctrl.u_hold_sync.stage1", "u_ring_ctrl.u_hold_sync.stage2", "u_ring_ctrl.hold_seen",
+             "u_read_handoff.u_epoch_taken_sync.stage1", EPOCH_TAKEN_SYNC]
+SNAPSHOT_WIDTHS = {"pix": 48, "lnk": 32}
+SNAPSHOT_LOOPS = {domain: [f"u_ring_ctrl.u_{domain}_snapshot.req", f"u_{domain}_status.u_req_sync.stage1",
+                           f"u_{domain}_status.u_req_sync.stage2", f"u_{domain}_status.ack",
+                           f"u_ring_ctrl.u_{domain}_snapshot.u_ack_sync.stage1",
+                           f"u_ring_ctrl.u_{domain}_snapshot.u_ack_sync.stage2"]
+                  for domain in SNAPSHOT_WIDTHS}
+SNAPSHOT_HOLDS = {domain: [f"u_{domain}_status.hold[{bit}]" for bit in range(width)]
+                  for domain, width in SNAPSHOT_WIDTHS.items()}
+
+NEW_NAMED = list(dict.fromkeys(
+    [name for names in FLUSH_LOOPS.values() for name in names]
+    + [name for parts in PUSH_STATE.values() for name in parts.values()]
+    + HOLD_LOOP + [HOLD_PENDING, CLEAR_SEEN]
+    + [name for names in SNAPSHOT_LOOPS.values() for name in names]
+    + [name for names in SNAPSHOT_HOLDS.values() for name in names]))
+
 # A clear sets lane_enable to ones and raw10 to zero and leaves lane_invert
 # to the push.
 SHADOW_CLEARED = {bit: int(SHADOW_ENABLE_BASE <= bit < SHADOW_INVERT_BASE)
@@ -74,7 +107,10 @@ ID_VALUE = 0x5EC00708
 # the shadow. The first holds the polarity copies and reads ID at the ring
 # node's address byte, and the second loads the copies from the shadow. The
 # third has the clear active with the link acknowledge still high, and the
-# fourth a load with no clear. Each handshake gives the request, both
+# fourth a load with no clear. The fifth meets a request with the flush
+# seen in both destinations, so nothing loads and neither acknowledge
+# rises, and its clear hold synchronizer stages stand apart. Each
+# handshake gives the request, both
 # synchronizer stages and the acknowledge as shifted in, so that every
 # stage takes both values across the four.
 DIRECTED = [
@@ -86,6 +122,8 @@ DIRECTED = [
      "handshakes": {"pix": (0, 1, 0, 1), "lnk": (1, 0, 0, 1)}},
     {"label": "load without clear", "push": 0xF0, "invert_load": 1, "read_id": False, "clear": 0,
      "handshakes": {"pix": (1, 0, 1, 0), "lnk": (0, 1, 1, 0)}},
+    {"label": "flush held", "push": 0x3C, "invert_load": 0, "read_id": False, "clear": 0, "flush": 1,
+     "hold_sync": (1, 0), "handshakes": {"pix": (1, 1, 1, 0), "lnk": (0, 1, 1, 0)}},
 ]
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -458,10 +496,10 @@ def find_registers(chains):
             found[("invert_load",)])
 
 
-def named_registers(netlist, chains):
+def named_registers(netlist, chains, names=NAMED):
     """Chain registers of the clear, the push and the ring node by RTL name,
     and the names of those whose flop holds the complement"""
-    wanted = set(NAMED)
+    wanted = set(names)
     found = {}
     for flops, _ in chains:
         for name, _ in flops:
@@ -470,7 +508,7 @@ def named_registers(netlist, chains):
                 if base in found:
                     raise TraceError(f"{found[base]} and {name} are both {base}")
                 found[base] = name
-    missing = [base for base in NAMED if base not in found]
+    missing = [base for base in names if base not in found]
     if missing:
         raise TraceError(f"no chain register for {', '.join(missing[:8])}"
                          + (f" and {len(missing) - 8} more" if len(missing) > 8 else ""))
@@ -670,7 +708,8 @@ def capture(design, lanes, seed, work, timeout, path, preset=None, label=None):
 
     clear = (not any(value[name] for name in OVERLAP) and value[CLEAR_REQ] and value[CLEAR_ACK_SYNC]
              and value[CLEAR_TAKEN])
-    load = value[PUSH_REQ_SYNC] and not value[PUSH_ACK]
+    release_2_4 = design["release_2_4"]
+    load = value[PUSH_REQ_SYNC] and not value[PUSH_ACK] and not (release_2_4 and value[FLUSH_SYNC["lnk"]])
     as_expected = 0
     for bit in range(SHADOW_BITS):
         name = named[SHADOW_NAMES[bit]]
@@ -699,12 +738,15 @@ def capture(design, lanes, seed, work, timeout, path, preset=None, label=None):
     for domain, names in HANDSHAKES.items():
         for source, target in zip(names, names[1:]):
             one, zero = logical("inverted", target), logical("plain", target)
-            if one == zero == str(value[source]):
+            expected = value[source]
+            if release_2_4 and target == names[-1]:
+                expected &= 1 - value[FLUSH_SYNC[domain]]
+            if one == zero == str(expected):
                 as_expected += 1
             else:
                 misses.add(named[target])
                 print(f"    miss  {named[target]}  inverted copy {one}, plain copy {zero}, "
-                      f"{source} {value[source]} expected")
+                      f"{expected} expected from {source}")
     stages = sum(len(names) - 1 for names in HANDSHAKES.values())
     print(f"{label}: handshake     {as_expected} of {stages} synchronizer and acknowledge registers take "
           f"the stage before them (clear {'active' if clear else 'inactive'})  "
@@ -739,6 +781,9 @@ def capture(design, lanes, seed, work, timeout, path, preset=None, label=None):
           f"{'pass' if right else 'FAIL'}")
     results.append(right)
 
+    if release_2_4:
+        results.append(new_registers(label, value, logical, named, clear, misses))
+
     # ID taken into the ring node's shift register at the address byte
     position = sum(value[name] << bit for bit, name in enumerate(NODE_POSITION))
     address = sum(value[name] << bit for bit, name in enumerate(NODE_BYTE))
@@ -757,23 +802,96 @@ def capture(design, lanes, seed, work, timeout, path, preset=None, label=None):
     return results.count(True), results.count(False), misses
 
 
-def prepare(path):
-    """Chains, register kinds and the SRAM cones of a netlist"""
+def new_registers(label, value, logical, named, clear, misses):
+    """Next states of release 2.4's registers against the state shifted in"""
+    wanted = {}
+
+    # Synchronizer stages of the flush, the clear hold and the snapshot loops
+    loops = list(FLUSH_LOOPS.values()) + [HOLD_LOOP] + list(SNAPSHOT_LOOPS.values())
+    for names in loops:
+        for source, target in zip(names, names[1:]):
+            wanted[target] = (value[source], source)
+
+    # Flush handshake and launch edge of each push side
+    for domain, parts in PUSH_STATE.items():
+        state = {part: value[name] for part, name in parts.items()}
+        if state["flush"]:
+            flush, done = 1 - state["flushed_sync"], state["flush_done"] | state["flushed_sync"]
+        else:
+            flush, done = int(not state["flush_done"] and not state["flushed_sync"]), state["flush_done"]
+        wanted[parts["flush"]] = (flush, "flush and its answer")
+        wanted[parts["flush_done"]] = (done, "flush and its answer")
+        wanted[parts["req"]] = (state["launch"] | (state["req"] & (1 - state["ack_sync"])),
+                                "launch, req and the acknowledge")
+
+        # The start also takes the mark, which the ring's logic gives, so a
+        # start is checked only where the rest of its terms allow one.
+        blocked = (not state["ready"] or state["req"] or state["ack_sync"] or not state["flush_done"]
+                   or state["flushed_sync"])
+        if blocked:
+            wanted[parts["launch"]] = (0, "a start that its terms block")
+            wanted[parts["ready"]] = (1, "a start that its terms block")
+        else:
+            one, zero = logical("inverted", parts["launch"]), logical("plain", parts["launch"])
+            if one == zero and one in "01":
+                wanted[parts["ready"]] = (1 - int(one), "the launch captured beside it")
+
+    # The clear hold level and a clear pending behind it
+    hold, pending, taken = value[CLEAR_HOLD], value[HOLD_PENDING], value[EPOCH_TAKEN_SYNC]
+    if clear:
+        hold, pending = (hold, 1) if taken or hold else (1, pending)
+    elif hold and taken:
+        hold = 0
+    elif not hold and not taken and pending:
+        hold, pending = 1, 0
+    wanted[CLEAR_HOLD] = (hold, f"the clear hold with clear {'active' if clear else 'inactive'}")
+    wanted[HOLD_PENDING] = (pending, f"the clear hold with clear {'active' if clear else 'inactive'}")
+
+    # Whether the read side cleared its pointer, reset by a clear's start
+    if all(value[name] for name in OVERLAP):
+        wanted[CLEAR_SEEN] = (0, "a clear's start")
+    else:
+        wanted[CLEAR_SEEN] = (1 if clear else value[CLEAR_SEEN], f"clear {'active' if clear else 'inactive'}")
+
+    # The ring's request follows its synchronized acknowledge, and the
+    # source's hold register keeps its value where no capture is due.
+    for domain, names in SNAPSHOT_LOOPS.items():
+        wanted[names[0]] = (1 - value[names[-1]], names[-1])
+        if value[names[2]] == value[names[3]]:
+            for name in SNAPSHOT_HOLDS[domain]:
+                wanted[name] = (value[name], "a hold with no capture")
+
+    as_expected = 0
+    for target, (expected, source) in wanted.items():
+        one, zero = logical("inverted", target), logical("plain", target)
+        if one == zero == str(expected):
+            as_expected += 1
+        else:
+            misses.add(named[target])
+            print(f"    miss  {named[target]}  inverted copy {one}, plain copy {zero}, {expected} expected from {source}")
+    print(f"{label}: release 2.4   {as_expected} of {len(wanted)} flush, launch, clear hold, clear_seen and snapshot loop "
+          f"registers take their next state  {'pass' if as_expected == len(wanted) else 'FAIL'}")
+    return as_expected == len(wanted)
+
+
+def prepare(path, release_2_4=True):
+    """Chains, register kinds and the SRAM cones of a netlist. A netlist of
+    a release before 2.4 (the self-test's base) lacks 2.4's registers."""
     netlist = Netlist(path, cell_outputs([model for model in MODELS if model.endswith(".v")]))
     chains, spares, off_chain = trace_chains(netlist)
     lane_words, inverts, shadows, invert_load = find_registers(chains)
-    named, inverted = named_registers(netlist, chains)
+    named, inverted = named_registers(netlist, chains, NAMED + (NEW_NAMED if release_2_4 else []))
     sram_fed, sram_feeding = sram_registers(netlist)
     return netlist, {"chains": chains, "spares": spares, "off_chain": off_chain,
                      "lane_words": lane_words, "inverts": inverts, "shadows": shadows,
                      "invert_load": invert_load, "named": named, "inverted": inverted,
-                     "sram_fed": sram_fed, "sram_feeding": sram_feeding}
+                     "sram_fed": sram_fed, "sram_feeding": sram_feeding, "release_2_4": release_2_4}
 
 
-def check(path, lane_sets, seed, work, timeout, listed=frozenset()):
+def check(path, lane_sets, seed, work, timeout, listed=frozenset(), release_2_4=True):
     """Every capture on one netlist; returns (passed, failed, misses)"""
     try:
-        netlist, design = prepare(path)
+        netlist, design = prepare(path, release_2_4)
     except (TraceError, OSError, ValueError) as error:
         print(f"scan_capture: {error}  FAIL")
         return 0, 1, {"trace"}
@@ -848,6 +966,10 @@ def directed_state(design, case):
     values.update({CLEAR_REQ: case["clear"], CLEAR_ACK_SYNC: 1, CLEAR_TAKEN: 1})
     for domain, names in HANDSHAKES.items():
         values.update(zip(names, case["handshakes"][domain]))
+    if design["release_2_4"]:
+        values.update({FLUSH_SYNC[domain]: case.get("flush", 0) for domain in HANDSHAKES})
+        if "hold_sync" in case:
+            values.update(zip(HOLD_LOOP[1:3], case["hold_sync"]))
 
     # The enable and raw10 bits stay apart from their clear values, which
     # shows that the clear was active.
@@ -958,7 +1080,7 @@ def edit(netlist, instance, pin, net, path, added=""):
         copy.write(netlist.text[:start] + "\n" + added + edited + netlist.text[end:])
 
 
-SELF_TESTS = ["base", "xor", "chain", "link", "cross", "acknowledge"]
+SELF_TESTS = ["base", "xor", "chain", "link", "cross", "acknowledge", "flush", "hold"]
 
 
 def self_test(path, base, lane_sets, seed, work, timeout, cases=SELF_TESTS):
@@ -978,6 +1100,12 @@ def self_test(path, base, lane_sets, seed, work, timeout, cases=SELF_TESTS):
         results.append(cross_case(netlist, design, lane_sets, seed, work, timeout))
     if "acknowledge" in cases:
         results.append(acknowledge_case(netlist, design, lane_sets, seed, work, timeout))
+    if "flush" in cases:
+        results.append(skip_case(netlist, design, PUSH_ACK, PUSH_REQ_SYNC, "acknowledge deaf to the flush",
+                                 lane_sets, seed, work, timeout))
+    if "hold" in cases:
+        results.append(skip_case(netlist, design, HOLD_LOOP[3], HOLD_LOOP[1], "clear hold stage skipped",
+                                 lane_sets, seed, work, timeout))
 
     for name, expected in results:
         print(f"self-test: {name}  {'as expected' if expected else 'NOT as expected'}")
@@ -989,13 +1117,13 @@ def self_test(path, base, lane_sets, seed, work, timeout, cases=SELF_TESTS):
 def base_case(base, lane_sets, seed, work, timeout):
     """Release 1.2, whose clear sets lane_invert and the polarity copies to
     zero and drops the link acknowledge, and whose ID carries version 0x03"""
-    _, base_design = prepare(base)
+    _, base_design = prepare(base, release_2_4=False)
     groups = {"shadow lane_invert bits": set(base_design["shadows"].values()),
               "polarity copies": set(base_design["inverts"].values()),
               "link acknowledge": {base_design["named"][PUSH_ACK]},
               "ID shift bits": {base_design["named"][name] for name in NODE_SHIFT}}
     print(f"self-test: base netlist {base}")
-    _, failures, misses = check(base, lane_sets, seed, os.path.join(work, "base"), timeout)
+    _, failures, misses = check(base, lane_sets, seed, os.path.join(work, "base"), timeout, release_2_4=False)
     found = {group: len(misses & names) for group, names in groups.items()}
     others = misses - set().union(*groups.values())
     print(f"self-test: base netlist missed {', '.join(f'{count} {group}' for group, count in found.items())}, "
@@ -1069,16 +1197,25 @@ def acknowledge_case(netlist, design, lane_sets, seed, work, timeout):
         text = f"the output of {gate}"
     except TraceError as error:
         flop = design["named"][PUSH_ACK]
-        source = netlist.driver.get(netlist.net(flop, "D"))
-        if not source or source[0] == "port" or not netlist.instances[source[0]][0].startswith("sg13g2_sdf"):
-            raise TraceError(f"{error}, and no flop drives D of {flop}") from error
-        net = netlist.net(source[0], "D")
+        stage = design["named"]["u_lnk_config.u_req_sync.stage1"]
+        net = netlist.net(stage, "Q")
         name = "acknowledge on the first stage"
-        text = f"D of {source[0]}, the first synchronizer stage ({error})"
+        text = f"Q of {stage}, the first synchronizer stage ({error})"
     copy = os.path.join(work, "clear_acknowledge.v")
     edit(netlist, flop, "D", net, copy)
     print(f"self-test: {flop} D moved to {net}, {text}")
     _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, "clear_acknowledge"), timeout)
+    return (name, failures > 0 and misses == {flop})
+
+
+def skip_case(netlist, design, target, source, name, lane_sets, seed, work, timeout):
+    """One register's D moved to another register's output, which only the
+    check of that register can catch"""
+    flop, other = design["named"][target], design["named"][source]
+    copy = os.path.join(work, name.replace(" ", "_") + ".v")
+    edit(netlist, flop, "D", netlist.net(other, "Q"), copy)
+    print(f"self-test: {flop} D moved to Q of {other}")
+    _, failures, misses = check(copy, lane_sets, seed, os.path.join(work, name.replace(" ", "_")), timeout)
     return (name, failures > 0 and misses == {flop})
 
 
