@@ -1050,7 +1050,7 @@ equivalence: $(NETCHECK)/placed/$(DESIGN).v
 	$(CHECK_EQUIVALENCE) $(DESIGN_OPTIONS) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
 
 # The RTL against the release that it follows, register by register in
-# functional mode: release 2.2's against 2.1's, and with VARIANT=1k
+# functional mode: release 2.4's against 2.3's, and with VARIANT=1k
 # derivative 1K's against the main line's RTL of this checkout. The command
 # comes from tools/tools.mk, and the target fails while it is not set there.
 FOLD_OPTIONS := $(if $(VARIANT),--table checks/fold_differences_1k.toml --design $(DESIGN_FILE))

@@ -700,10 +700,24 @@ def match_point(table, point, leaves):
     return None
 
 
+# The diagnosis gives counterexamples for only part of a long list of
+# points. Those that have one are judged, cut and carried into another
+# sweep, which gives the next part, until no point is left without one.
+def load_carried(path):
+    if not path:
+        return {"differing": None, "cuts": [], "lines": [], "problems": []}
+    with open(path) as source:
+        carried = json.load(source)
+    if set(carried) != {"differing", "cuts", "lines", "problems"}:
+        raise CheckError(f"{path}: carried points with keys {sorted(carried)}")
+    return carried
+
+
 def judge(args):
     table = load_table(args.table)
     report = read_report(args.report)
     new = releases(table)[1]
+    carried = load_carried(args.carried)
     problems = []
 
     known = bench_tests(args.design)
@@ -752,9 +766,21 @@ def judge(args):
         if skipped:
             problems.append(f"{design['role']} has points left out: {skipped}")
     found = {entry["name"]: [] for entry in table["differs"]}
-    lines = []
+    lines = list(carried["lines"])
+    carried_problems = list(carried["problems"])
     cuts = []
     unlisted = 0
+    for golden, candidate, name in carried["cuts"]:
+        if name is None:
+            unlisted += 1
+        elif name in found:
+            found[name].append(plain_name(golden))
+        else:
+            raise CheckError(f"carried point {golden} names entry {name}, which the table lacks")
+        cuts.append((golden, candidate))
+        if plain_name(golden) in named | diagnosed:
+            problems.append(f"carried point {plain_name(golden)} differs again after its cut")
+    new_cuts = []
     for point in failing:
         golden = plain_name(point["golden"])
         candidate = plain_name(point["candidate"])
@@ -765,10 +791,32 @@ def judge(args):
                             f"leaves {sorted(leaves)}")
             lines.append(f"UNLISTED  {golden}")
             unlisted += 1
+            if golden == candidate:
+                cuts.append((point["golden"], point["candidate"]))
+                new_cuts.append([point["golden"], point["candidate"], None])
             continue
         found[entry["name"]].append(golden)
         lines.append(f"differs   {golden:60s} {entry['name']}")
         cuts.append((point["golden"], point["candidate"]))
+        new_cuts.append([point["golden"], point["candidate"], entry["name"]])
+
+    # Another round while the diagnosis still gives counterexamples. An
+    # unlisted point is cut as well, so that the rounds go on to count
+    # every point, and its problem is kept for the last round.
+    later = ("with no counterexample in the diagnosis", "of them reported", "unlisted difference ")
+    others = [line for line in problems if not any(text in line for text in later)]
+    if uncaused and new_cuts and not others and not undecided and not open_points and not unmatched \
+            and not args.single:
+        differing = carried["differing"] if carried["differing"] is not None else len(named | diagnosed)
+        kept = carried_problems + [line for line in problems if line.startswith("unlisted difference ")]
+        with open(args.carry, "w") as target:
+            json.dump({"differing": differing, "cuts": carried["cuts"] + new_cuts, "lines": lines,
+                       "problems": kept}, target)
+        print(f"round: {len(new_cuts)} points with counterexamples cut, {len(uncaused)} left for another sweep")
+        args.out = args.next
+        write_cut_netlists(args, cuts)
+        return 3
+    problems = carried_problems + problems
 
     if undecided:
         problems.append(f"{undecided} points undecided")
@@ -789,7 +837,7 @@ def judge(args):
     # A point that differs under the pairs of names alone, with no
     # counterexample in the diagnosis, differs but is neither listed nor
     # unlisted.
-    differing = len(named | diagnosed)
+    differing = len(named | diagnosed) if carried["differing"] is None else carried["differing"]
     listed = sum(len(points) for points in found.values())
     print(f"points: {compared} compared, {compared - differing - undecided} equal, {differing} differ, "
           f"{undecided} undecided, {listed} listed, {unlisted} unlisted, "
@@ -908,6 +956,10 @@ def main():
     command.add_argument("--netlists", required=True)
     command.add_argument("--points", required=True)
     command.add_argument("--out", required=True)
+    command.add_argument("--next", required=True, help="netlists of the next sweep, where a round is left")
+    command.add_argument("--carried", help="points cut in the rounds before")
+    command.add_argument("--carry", required=True, help="points cut so far, for the next round")
+    command.add_argument("--single", action="store_true", help="judge this sweep alone, with no other round")
     command.set_defaults(run=judge)
 
     command = commands.add_parser("confirm")
