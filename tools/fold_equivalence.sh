@@ -97,6 +97,22 @@ if [[ $self_test -eq 1 ]]; then
                 "through|table|s/u_node\.in_data_q\[7\]/u_node.shift[10]/|unlisted difference u_ring_ctrl.u_node.shift[8]:data"
             )
             ;;
+        2.4)
+            # The partial fix leaves the destination's acknowledge deaf to
+            # the flush, so only the shadows of push_flush_hold differ. The
+            # version case gives back ID 0x06 of 2.3. The through case names
+            # a register that is no leaf of shift[8].
+            cases=(
+                "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
+                "stale|table|\$ a [[differs]]\nname   = \"id_lanes\"\npoint  = 'u_ring_ctrl\\\\.u_node\\\\.shift\\\\[0\\\\]:data'\nreason = \"The lanes field of ID.\"|stale entry id_lanes: no point of"
+                "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)raw10\([ );]\)/\1working_raw10\2/g|unlisted register of 2.3 alone: u_lnk_datapath.raw10"
+                "gate_enable|rtl/framer.sv|:a;N;\$!ba;s/\(always_ff @(posedge \)[A-Za-z_]*\() begin\n *\(if ([^\n]*) begin\n *\)\?frame_bytes <= pack_bytes;\)/\1planted_clk\2/;s/if (pack_valid) begin\(\n *frame_bytes <= pack_bytes;\)/begin\1/;s/\(\n\( *\)logic \[95:0\] *frame_bytes;[^\n]*\)/\1\n\2logic planted_clk;\n\2clock_gate u_planted_gate (.clk (clk), .enable (frame_valid), .test_enable (1'b0), .gated_clk (planted_clk));/|unlisted difference u_lnk_datapath.u_frame.frame_bytes["
+                "gate_chain|rtl/lane_fifo.sv|:a;N;\$!ba;s/\n\( *\)\(for (genvar pair [^\n]*begin : g_pair\n\([^\n]*\n\)* *clock_gate u_gate (\n *\.clk *\)(clk)/\n\1logic busy_clk;\n\n\1clock_gate u_busy_gate (.clk (clk), .enable (busy \&\& !write_last), .test_enable (scan_en), .gated_clk (busy_clk));\n\n\1\2(busy_clk)/|unlisted difference u_lnk_datapath.g_lane[0].u_lane.u_fifo.store["
+                "partial_fix|rtl/cfg_push_rx.sv|s/ack <= req_sync \& ~flush_sync;/ack <= req_sync;/|entry push_flush_hold: 19 points differ, 21 listed"
+                "version|rtl/ring_regs.sv|s/8'h07, 8'(LANES)/8'h06, 8'(LANES)/|stale entry id_version: no point of"
+                "through|table|s/u_node\.in_data_q\[7\]/u_node.shift[10]/|unlisted difference u_ring_ctrl.u_node.shift[8]:data"
+            )
+            ;;
         1K)
             cases=(
                 "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
@@ -294,18 +310,37 @@ fold_job() {
 
 # The sweep pairs registers by name alone and decides every point. It
 # ends with exit 2 while points differ, so its report is judged instead.
-fold_job "$fold/sweep" points
-status=0
-run_job "$fold/sweep" || status=$?
-grep -h "Verdict:" "$fold/sweep/eqcheck.out" || tail -5 "$fold/sweep/eqcheck.out"
-if [[ $status -gt 2 ]] || { [[ $status -eq 2 ]] && ! grep -q "INCONCLUSIVE (exit 2): points-left" "$fold/sweep/eqcheck.out"; }; then
-    fail "sweep: eqcheck exit $status, log $fold/sweep/eqcheck.out"
-fi
+# eqcheck's diagnosis gives counterexamples for only part of a long list,
+# so the points that have one are cut and the sweep runs again on the rest
+# (judge exit 3), until every point has one. After a pairing problem the
+# later sweeps would not hold, so the first is judged alone.
+sweep=$fold/sweep
+carried=()
+[[ ${#failures[@]} -eq 0 ]] || carried=(--single)
+for round in $(seq 1 20); do
+    next=$fold/sweep_$((round + 1))
+    fold_job "$sweep" points
+    status=0
+    run_job "$sweep" || status=$?
+    grep -h "Verdict:" "$sweep/eqcheck.out" || tail -5 "$sweep/eqcheck.out"
+    if [[ $status -gt 2 ]] || { [[ $status -eq 2 ]] && ! grep -q "INCONCLUSIVE (exit 2): points-left" "$sweep/eqcheck.out"; }; then
+        fail "sweep $round: eqcheck exit $status, log $sweep/eqcheck.out"
+    fi
 
-python3 "$points" judge --table "$table" --top "$top" --design "$design" --units "$root/tests/unit/run_units.sh" \
-    --report "$fold/sweep/report.json" --netlists "$fold/sweep/in" \
-    --points "$fold/points.rpt" --out "$fold/proof/in" \
-    || fail "points of the sweep, see $fold/points.rpt"
+    status=0
+    python3 "$points" judge --table "$table" --top "$top" --design "$design" --units "$root/tests/unit/run_units.sh" \
+        --report "$sweep/report.json" --netlists "$fold/sweep/in" \
+        --points "$fold/points.rpt" --out "$fold/proof/in" --next "$next/in" \
+        "${carried[@]}" --carry "$sweep/carried.json" || status=$?
+    [[ $status -eq 3 ]] || break
+    carried=(--carried "$sweep/carried.json")
+    sweep=$next
+done
+case $status in
+    0) ;;
+    3) fail "points still without a counterexample after $round sweeps, see $fold/points.rpt" ;;
+    *) fail "points of the sweep, see $fold/points.rpt" ;;
+esac
 
 # ----------------------------------------------------------------------
 # Proof of the other points
