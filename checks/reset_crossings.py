@@ -29,7 +29,10 @@ MODES = {
 
 SECTION = "Reset-domain crossings"
 COLUMNS = ["Reset", "From", "To", "Clocks", "Pins", "Kind", "Reason"]
-KINDS = {"synchronizer", "timed", "held", "unused", "reset", "outcome", "static"}
+KINDS = {"synchronizer", "timed", "held", "unused", "reset", "outcome", "static", "stated outcome", "open"}
+# Kinds that list a crossing that is not safe. Their endpoints are printed on
+# their own and never counted with the safe ones.
+UNSAFE = ["stated outcome", "open"]
 RTL_ONLY = "RTL-only"
 PIN_CLASSES = ["data", "enable", "reset", "clock"]
 GROUP_DEPTH = 2
@@ -1026,8 +1029,17 @@ def judge(label, design, reset_registers, found, rows, log):
         return (f"{clocks} | {pins} | {targets} pins of {shown} from {sources} sources, "
                 f"e.g. {'; '.join(examples[:2])}")
 
+    listed = {kind: 0 for kind in UNSAFE}
     for (line, kind, key), endpoints in sorted(matched.items(), key=lambda item: (item[0][2], item[0][0])):
-        log(f"   ok line {line} ({kind}): {' | '.join(key)} | {summary(endpoints)}")
+        if kind not in UNSAFE:
+            log(f"   ok line {line} ({kind}): {' | '.join(key)} | {summary(endpoints)}")
+    for (line, kind, key), endpoints in sorted(matched.items(), key=lambda item: (item[0][2], item[0][0])):
+        if kind in UNSAFE:
+            log(f"   NOT SAFE line {line} ({kind}): {' | '.join(key)} | {summary(endpoints)}")
+            listed[kind] += 1
+    safe = len(matched) - sum(listed.values())
+    log(f"   groups: {safe} safe, " + ", ".join(f"{count} {kind}" for kind, count in listed.items())
+        + f", {len(missing)} not in the table, {len(disagreeing)} against their row")
 
     for target, line in sorted(first_stages.items()):
         problem = first_stage_problem(design, target)
@@ -1050,13 +1062,14 @@ def judge(label, design, reset_registers, found, rows, log):
             for line in row_text(key, {endpoint.clocks for endpoint in endpoints},
                                  {endpoint.pin_class for endpoint in endpoints}):
                 log(line)
-    return failures, set(missing)
+    return failures, set(missing), listed
 
 
 def analyse(path, cells, rows, log):
     netlist = Netlist(path, cells)
     failures = 0
     missed = set()
+    listed = {kind: 0 for kind in UNSAFE}
     label = os.path.join(os.path.basename(os.path.dirname(path)), os.path.basename(path))
     for mode in MODES:
         design = Design(netlist, mode)
@@ -1065,10 +1078,12 @@ def analyse(path, cells, rows, log):
         if mode == "functional" and not reset_registers:
             log(f"FAIL {label}: no reset found")
             failures += 1
-        failed, missing = judge(label, design, reset_registers, found, rows, log)
+        failed, missing, unsafe = judge(label, design, reset_registers, found, rows, log)
         failures += failed
         missed |= missing
-    return failures, missed
+        for kind, count in unsafe.items():
+            listed[kind] += count
+    return failures, missed, listed
 
 
 def main():
@@ -1096,6 +1111,7 @@ def main():
 
     failures = 0
     unseen = []
+    listed = {kind: 0 for kind in UNSAFE}
     try:
         rows, problems = read_table(args.spec)
         for problem in problems:
@@ -1106,8 +1122,10 @@ def main():
         for path in args.netlist:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise CheckError(f"{path} is missing or empty")
-            failed, missed = analyse(path, cells, rows, log)
+            failed, missed, unsafe = analyse(path, cells, rows, log)
             failures += failed
+            for kind, count in unsafe.items():
+                listed[kind] += count
             unseen += [(path, key) for key in expected if key not in missed]
             for row in rows:
                 if not row.used:
@@ -1124,6 +1142,9 @@ def main():
         unseen = [(None, key) for key in expected]
 
     verdict = "PASS" if failures == 0 else f"FAIL ({failures})"
+    if any(listed.values()):
+        verdict += ", not safe but listed: " + ", ".join(f"{count} {kind}" for kind, count in listed.items()
+                                                        if count) + " groups over all netlists"
     log(f"reset crossings: {verdict}")
     status = 0 if failures == 0 else 1
 
