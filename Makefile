@@ -599,13 +599,17 @@ clock-tree-selftest: $(CHECK_FINAL).gds
 
 .PHONY: clock-tree-selftest
 
-# The sign-off command on the flow's layout at both grades, one run after
-# the other, then the project's own checks of what it does not measure.
-# Every part runs, and any failure fails the target.
+# The sign-off command on the flow's layout at both grades, the two runs
+# side by side, then the project's own checks of what it does not measure,
+# which read the 140 MHz run's extraction. Every part runs, and any failure
+# fails the target.
 SIGNOFF_RUNS := $(DESIGN)-140 $(DESIGN)
 
 signoff: gds
-	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_RUNS:%=signoff-run-%) own-checks
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_RUNS:%=signoff-run-%) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 $(SIGNOFF_RUNS:%=signoff-run-%): signoff-run-%:
 	signoff run signoff/$*.toml -j 8
@@ -617,31 +621,23 @@ LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
         --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(MACRO).lef
 
 # The main line's checks take the mutant cases of both designs
+# Three at a time, each at its own thread count, then the fold alone,
+# whose proof comes out undecided on a loaded machine
+OWN_CHECKS := check-layout floorplan-check pin-compare spare-distance scan-shift scan-capture reset-crossings \
+              bench-rtl-checks stop-at-commit reset-order stop-cases reset-overlap ring-reset-push clear-first-frame \
+              snapshot-reset bench-netlists $(if $(VARIANT),,mutant-catch ring-reset-gate) stop-ordering \
+              stop-ordering-selftest xstate ir-feed antenna-strict
+
 own-checks: $(CHECK_FINAL).gds
 	status=0; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
-	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS) || status=1; \
-	$(MAKE) --no-print-directory pin-compare || status=1; \
-	$(MAKE) --no-print-directory spare-distance || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(CHECK_FINAL).odb || status=1; \
-	$(MAKE) --no-print-directory scan-capture || status=1; \
-	$(MAKE) --no-print-directory reset-crossings || status=1; \
+	$(MAKE) --no-print-directory -k -j3 $(OWN_CHECKS) SCAN_DB=$(CHECK_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory fold-equivalence || status=1; \
-	$(MAKE) --no-print-directory bench-rtl-checks || status=1; \
-	$(MAKE) --no-print-directory stop-at-commit || status=1; \
-	$(MAKE) --no-print-directory reset-order || status=1; \
-	$(MAKE) --no-print-directory stop-cases || status=1; \
-	$(MAKE) --no-print-directory reset-overlap || status=1; \
-	$(MAKE) --no-print-directory ring-reset-push || status=1; \
-	$(MAKE) --no-print-directory clear-first-frame || status=1; \
-	$(MAKE) --no-print-directory bench-netlists || status=1; \
-	$(if $(VARIANT),,$(MAKE) --no-print-directory mutant-catch || status=1;) \
-	$(MAKE) --no-print-directory stop-ordering || status=1; \
-	$(MAKE) --no-print-directory stop-ordering-selftest || status=1; \
-	$(MAKE) --no-print-directory xstate || status=1; \
-	$(MAKE) --no-print-directory ir-feed || status=1; \
-	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
+
+floorplan-check: $(CHECK_FINAL).gds
+	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS)
+
+.PHONY: floorplan-check
 
 own-checks-1k:
 	$(MAKE) --no-print-directory VARIANT=1k own-checks
