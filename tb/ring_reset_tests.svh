@@ -301,6 +301,10 @@
         close_group();
         $display("ring reset push: domain %s, clock %s, %0d cases, %0d failed", push_domain_names[push_domain],
                  push_clock_names[push_clock], push_cases, push_failed);
+        if (restart_figure >= 0.0) begin
+            $display("polarity after the lnk_clk restart: %0.1f ns at most, %0.1f ns of the bound left at least",
+                     restart_figure, restart_slack);
+        end
     endfunction
 
     // ------------------------------------------------------------------------

@@ -39,6 +39,7 @@ WRITE_EDGES = range(9, 18)
 CASE = re.compile(r"ring reset push case: domain (pix|lnk), clock (running|stopped|restarted), offset (\d+), "
                   r"stop edge (-?\d+), slot (-?\d+), reset on edge (-?\d+), write on edge (-?\d+), "
                   r"CONFIG (0x[0-9a-f]{8}), shadows (equal|differ|not read), (\d+) lines, (\d+) faults")
+RESTART = re.compile(r"polarity after the lnk_clk restart: (\d+\.\d) ns at most, (\d+\.\d) ns of the bound left at least")
 SUMMARY = re.compile(r"ring reset push: domain (pix|lnk), clock (running|stopped|restarted), (\d+) cases, "
                      r"(\d+) failed")
 
@@ -94,7 +95,7 @@ def push_run(design, sources, test, domain, clock, seed, offsets, rtl, folder, t
     if test == "ring_reset_push":
         plusargs.append(f"+offsets={offsets[0]}:{offsets[-1]}")
     result = bench_run(design, sources, plusargs, folder, timeout, options)
-    result.update(test=test, domain=domain, clock=clock, seed=seed, cases=[], summary=None)
+    result.update(test=test, domain=domain, clock=clock, seed=seed, cases=[], summary=None, restart=None)
     for line in (text.strip() for text in result["lines"]):
         if line.startswith("ring reset push case:"):
             match = CASE.fullmatch(line)
@@ -107,6 +108,12 @@ def push_run(design, sources, test, domain, clock, seed, offsets, rtl, folder, t
                                     "write": int(match.group(7)), "config": match.group(8),
                                     "shadows": match.group(9), "lines": int(match.group(10)),
                                     "faults": int(match.group(11))})
+        elif line.startswith("polarity after the lnk_clk restart:"):
+            match = RESTART.fullmatch(line)
+            if not match:
+                result["notes"].append(f"unparsed line: {line}")
+            else:
+                result["restart"] = (float(match.group(1)), float(match.group(2)))
         elif line.startswith("ring reset push:"):
             match = SUMMARY.fullmatch(line)
             if not match:
@@ -160,6 +167,10 @@ def check_run(design, result, offsets, rtl):
         if len(seen) != len(set(seen)) or set(seen) != expected:
             notes.append(f"{len(set(seen) & expected)} of {len(expected)} cases run, {len(seen)} case lines")
 
+    # a lnk_clk stopped at the release is timed from its restart
+    if result["domain"] == "lnk" and result["clock"] != "running" and cases and result["restart"] is None:
+        notes.append("no polarity timed from the lnk_clk restart")
+
     summary = result["summary"]
     if summary is None:
         notes.append("no summary line")
@@ -204,6 +215,15 @@ def show_offsets(grade, results, offsets):
                      if case["domain"] == domain and case["clock"] == clock]
             cells.append(f"{sum(not case['faults'] for case in cases)}/{len(cases)}")
             print(f"{domain:6s} {clock:9s} " + " ".join(f"{cell:>7s}" for cell in cells))
+
+
+def show_restart(grade, results):
+    timed = [result for result in results if result["restart"] is not None]
+    for clock in ("stopped", "restarted"):
+        runs = [result for result in timed if result["clock"] == clock]
+        if runs:
+            print(f"{grade}: lnk_clk {clock}, polarity {max(run['restart'][0] for run in runs):.1f} ns after the "
+                  f"restart at most, {min(run['restart'][1] for run in runs):.1f} ns of the bound left at least")
 
 
 def write_cases(path, grades, results_by_grade):
@@ -335,6 +355,7 @@ def main():
         results_by_grade.append(runs)
         show_runs(grade, runs)
         show_offsets(grade, runs, offsets)
+        show_restart(grade, runs)
         print()
         failed += sum(bool(result["notes"]) for result in runs)
     os.makedirs(work, exist_ok=True)
