@@ -1967,3 +1967,21 @@ table. The findings are given in the following table in the form of section
      - minor
      - Open until release 2.4's sign-off writes its rows.
      - Not run
+   * - B19
+     - ``make ring-reset-push`` failed 8 of its 48 runs, every one with
+       ``lnk_clk`` stopped through the ring reset, on the polarity bound of
+       11 ``ring_clk`` and 8 ``lnk_clk`` edges ("lane polarity is
+       00000001, 00000000 written 493.9 ns ago"). The flush handshake after
+       the release waits for the ``lnk_clk`` restart, and that bound has no
+       room for its crossings after the restart. The shadows equal
+       ``CONFIG`` at the end of every case.
+     - moderate
+     - The bound with ``lnk_clk`` stopped at the release is derived step
+       by step from the flush handshake (Interface Specification, section
+       7.2), at most 473 ns after the restart at 2.3 Gb/s and 453 ns at
+       2.8 Gb/s, and the bench judges those cases by it. A case with
+       ``lnk_clk`` running keeps 11 and 8 edges. A write that lands during
+       the flush is due no earlier than the release's push.
+     - ``make ring-reset-push``, 48 of 48 runs and 2196 cases, at most
+       335.0 ns and 324.9 ns from the restart; its self-test fails with
+       123 polarity faults (run 029)

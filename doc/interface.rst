@@ -664,8 +664,62 @@ last release of a reset that touches it:
   ``lnk_clk`` edges with both clocks running (about 0.5 us), which takes in
   the flush handshake of section 8, or, if a packet is in flight, from the
   fifth lane word after its last end code,
+* after a ``ring_rst_n`` release with ``lnk_clk`` stopped, within the steps
+  given below, which wait for the ``lnk_clk`` restart,
 * after a buffer clear, within the same bound counted from the clear's end,
 * a ``pix_rst_n`` or ``lnk_rst_n`` alone changes no polarity.
+
+With ``lnk_clk`` stopped at the ring's release, the flush handshake waits for
+the restart, and the bound follows the handshake step by step. Each step is
+counted once the one before it has ended, and a stopped clock holds its
+count, so from step 2 on the steps count from the restart when it comes after
+``ring_clk`` edge 4. A crossing takes the two edges of its synchronizer and
+one edge more for a signal that changes at an edge. The steps are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Step
+     - Edges
+     - Covers
+   * - 1
+     - 4 ``ring_clk``
+     - The ring's reset synchronizer (2 edges), ``flush`` raised on the next
+       edge, and one edge for a release at an edge
+   * - 2
+     - 3 ``lnk_clk``
+     - ``flush`` through the destination's synchronizer, answer high
+   * - 3
+     - 4 ``ring_clk``
+     - The answer through the ring's synchronizer, ``flush`` dropped on the
+       next edge
+   * - 4
+     - 3 ``lnk_clk``
+     - ``flush`` low through the destination's synchronizer, answer low
+   * - 5
+     - 5 ``ring_clk``
+     - The answer low through the ring's synchronizer, the push register
+       loaded on the next edge and the request raised on the launch edge
+   * - 6
+     - 7 ``lnk_clk``
+     - The push to the lanes, as for a write that finds the push free
+       (section 6.3)
+
+Steps 2 to 6 take 9 ``ring_clk`` and 13 ``lnk_clk`` periods, at most 473 ns
+after the restart at 2.3 Gb/s and 453 ns at 2.8 Gb/s. A ``CONFIG`` write that
+lands during the flush is carried by the same push and shows no earlier. With
+``lnk_clk`` restarted at least 6 ``ring_clk`` edges after the release, the
+testbench runs ``+test=ring_reset_push`` and ``+test=ring_release_write``
+measured at most 335.0 ns from the restart to the lanes' change at 2.3 Gb/s
+and 324.9 ns at 2.8 Gb/s (run 029). With the restart between edges 2 and 4,
+where the steps count from edge 4, they measured 361.1 ns and 353.4 ns from
+the restart. The smallest part of the bound left at a change was 100.9 ns
+and 130.0 ns, taken at the nominal periods. A ``lnk_clk`` that stops during a flush, which takes a second
+ring reset within the flush, adds at most one crossing of each clock
+(3 ``lnk_clk`` and 4 ``ring_clk`` edges) ahead of step 2. That case is
+derived only and was not run.
 
 A packet that starts inside the bound is sent whole in the polarity that its
 lanes had at its start (the held-back case of section 6.3). While
@@ -781,7 +835,10 @@ the table below.
        ``pix_clk`` and 426 ns for ``lnk_clk`` at the nominal clocks. The ring
        unit testbench measured 424.1 ns (run 029) and checks 11 ``ring_clk``
        and 4 ``pix_clk`` periods (480 ns). A destination whose clock is
-       stopped completes the flush and the push after its restart. In release
+       stopped completes the flush and the push after its restart, and
+       ``lane_invert`` then shows within the steps of section 7.2, at most
+       473 ns after the ``lnk_clk`` restart at 2.3 Gb/s and 453 ns at
+       2.8 Gb/s. In release
        2.3 the reset cleared the destination's handshake asynchronously, and
        a reset in a push's load cycle could leave a mixed shadow (design
        review X1).
