@@ -1022,7 +1022,15 @@ ring-unit-2.3:
 # always from code A's update, the read start held to the end of a
 # declined buffer clear (caught by the overlaps with pix_clk stopped after
 # its release) and the snapshot acknowledge cleared by its source's reset
-# (release 2.4's fix taken out in part), each of which its test must catch
+# (release 2.4's fix taken out in part), and each snapshot loop's set term
+# with its source reset inverted (sign-off's mutant 19 of the 2.4 draw and
+# its pixel twin), each of which its test must catch. That set term, low
+# only while its source runs and the ring is in reset, never acts in the
+# power-up order, so the loop keeps its power-up state, which the
+# simulator's four states show as X in STATUS from the first read on.
+# From a defined start state the ring runs against the held acknowledge
+# for the 1 us lead, which leaves one level change, so a two-state run
+# does not catch these two mutants.
 mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 

@@ -33,6 +33,8 @@ MUTANTS = [
     ("code A parity always from the update", "lane_parity_a_update.patch", "lane_lengths"),
     ("start held through a declined clear", "declined_clear_hold.patch", "overlap_release"),
     ("snapshot acknowledge cleared by the source", "snapshot_ack_cleared.patch", "snapshot_reset"),
+    ("link snapshot loop set in the ring reset", "lnk_snapshot_set_inverted.patch", "snapshot_reset"),
+    ("pixel snapshot loop set in the ring reset", "pix_snapshot_set_inverted.patch", "snapshot_reset"),
     ("ring skips the flush after a reset", "push_no_flush.patch", "ring_reset_unit"),
     ("no push on the clear hold", "clear_hold_push.patch", "clear_runs_unit"),
 ]
