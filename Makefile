@@ -947,7 +947,10 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 # at the D pins and 0.6 ns before and 0.3 ns after it, in steps of 0.05 ns
 # or of 0.8 of the shadow flops' setup to hold window where that is
 # narrower (0.02 ns at the fast corner). Each shadow must hold CONFIG's value before or after the push as a
-# whole, and each packet a value that CONFIG held.
+# whole, and each packet a value that CONFIG held. Where the reset moves no
+# D pin, as in release 2.4, the window is centred on the load edge and spans
+# release 2.3's arrival spread of run 029 with the same margins, and each
+# case records that no D pin moved.
 GATE_NETLIST   ?= $(NETCHECK)/final/$(DESIGN).v
 GATE_SPEF_SLOW ?= $(CHECK_PARASITICS)/slow_1p08V_125C.spef
 GATE_SPEF_FAST ?= $(CHECK_PARASITICS)/fast_1p32V_m40C.spef

@@ -37,6 +37,11 @@ module ring_load_tb;
     localparam real EARLY_MARGIN = 0.6;
     localparam real LATE_MARGIN  = 0.3;
 
+    // A design whose ring reset moves no D pin has no arrival to place the
+    // sweep by, so its offsets are centred on the load edge and span the
+    // arrival spread that the runner gives (+window_ns) with both margins.
+    real   window_ns  = 0.0;
+
     string domain     = "lnk";
     real   lnk_period = 7.1428;
     real   step_ns    = 0.05;
@@ -78,6 +83,7 @@ module ring_load_tb;
         void'($value$plusargs("part=%d", part));
         void'($value$plusargs("parts=%d", parts));
         void'($value$plusargs("scan_shifts=%d", scan_shifts));
+        void'($value$plusargs("window_ns=%f", window_ns));
     end
 
     always begin : pix_clock
@@ -412,6 +418,9 @@ module ring_load_tb;
     real delay [LNK_BITS];
     bit  moved [LNK_BITS];
 
+    // Each bit's load edge after bit 0's, from the first case
+    real clock_after [LNK_BITS];
+
     function automatic bit packet_good(string text);
         return text == "link reset, pixels reset" || text == "link reset, pixels pushed" ||
                text == "link pushed, pixels reset" || text == "link pushed, pixels pushed";
@@ -431,6 +440,7 @@ module ring_load_tb;
         string       packet;
         string       released;
         int          faults_at = faults;
+        int          d_moved   = 0;
         bit          good;
         bit          word_good = 1'b1;
 
@@ -459,7 +469,7 @@ module ring_load_tb;
         ring_in_valid = 1'b0;
 
         // each bit's D arrival against its own load edge
-        #((load_edge - 0.05 - $realtime / 1ns) * 1ns);
+        if (load_edge - 0.05 > $realtime / 1ns) #((load_edge - 0.05 - $realtime / 1ns) * 1ns);
         if (measure) begin
             for (int i = 0; i < bits; i++) begin
                 moved[i] = d_first[i] >= fall;
@@ -467,6 +477,12 @@ module ring_load_tb;
             end
         end
         #((load_edge - $realtime / 1ns + period / 2.0) * 1ns);
+        // The load itself can move a D pin after the edge, so only a move
+        // between the reset and the load edge counts as the reset's.
+        for (int i = 0; i < bits; i++) begin
+            if (d_first[i] >= fall && d_first[i] < load_edge) d_moved++;
+            if (measure) clock_after[i] = rise_at[i] - rise_at[0];
+        end
         first_arrival = 1.0e9;
         last_arrival  = -1.0e9;
         for (int i = 0; i < bits; i++) begin
@@ -512,8 +528,8 @@ module ring_load_tb;
             fail($sformatf("offset %0.3f ns: packet after the release %s", offset, packet));
         end
         fresh = faults == faults_at;
-        $display("ring reset load case: domain %s, offset %0.3f ns, arrivals %0.3f to %0.3f ns, shadow %s, later %s, released %s, %0d faults",
-                 domain, offset, first_arrival, last_arrival, shadow, seen == "" ? "same" : seen, released,
+        $display("ring reset load case: domain %s, offset %0.3f ns, arrivals %0.3f to %0.3f ns, D pins moved %0d, shadow %s, later %s, released %s, %0d faults",
+                 domain, offset, first_arrival, last_arrival, d_moved, shadow, seen == "" ? "same" : seen, released,
                  faults - faults_at);
     endtask
 
@@ -558,17 +574,35 @@ module ring_load_tb;
         load_case(0, first, 1'b1, earliest, latest);
         cases++;
         if (faults != failed_before) failed++;
-        if (latest < earliest) begin
-            fail("no D pin moved after the reset");
-            $display("BENCH FAIL");
-            $finish;
-        end
-        from = first - latest - EARLY_MARGIN;
-        to   = first - earliest + LATE_MARGIN;
-        $display("ring reset load sweep: arrival spread %0.3f ns over %0d bits, offsets %0.3f to %0.3f ns",
-                 latest - earliest, moved.sum() with (int'(item)), from, to);
-        for (int i = 0; i < bits; i++) begin
-            if (moved[i]) $display("ring reset load pin: bit %0d, delay %0.3f ns", i, delay[i]);
+        if (latest >= earliest) begin
+            from = first - latest - EARLY_MARGIN;
+            to   = first - earliest + LATE_MARGIN;
+            $display("ring reset load sweep: arrival spread %0.3f ns over %0d bits, offsets %0.3f to %0.3f ns",
+                     latest - earliest, moved.sum() with (int'(item)), from, to);
+            for (int i = 0; i < bits; i++) begin
+                if (moved[i]) $display("ring reset load pin: bit %0d, delay %0.3f ns", i, delay[i]);
+            end
+        end else begin
+            real lead;
+            real lag;
+
+            // no arrival, so the window is centred on the load edges
+            if (window_ns <= 0.0) begin
+                fail("no D pin moved after the reset and no +window_ns given");
+                $display("BENCH FAIL");
+                $finish;
+            end
+            lead = 0.0;
+            lag  = 0.0;
+            for (int i = 0; i < bits; i++) begin
+                if (clock_after[i] < lead) lead = clock_after[i];
+                if (clock_after[i] > lag) lag = clock_after[i];
+            end
+            from = lead - window_ns / 2.0 - EARLY_MARGIN;
+            to   = lag + window_ns / 2.0 + LATE_MARGIN;
+            to   = from + step_ns * $ceil((to - from) / step_ns - 1.0e-6);
+            $display("ring reset load sweep: no D pin moved, window %0.3f ns, load edges %0.3f to %0.3f ns, offsets %0.3f to %0.3f ns",
+                     window_ns, lead, lag, from, to);
         end
 
         // this run's share of the offsets

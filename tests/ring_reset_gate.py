@@ -43,9 +43,17 @@ FIRST_STAGES = re.compile(r"(^|/|\\\.)u_\w*sync\\\.(stage1|release_stage\\\[0\\\
 STEP_LIMIT = 0.1
 WINDOW_SHARE = 0.8
 
+# Where the ring reset moves no D pin, the sweep is centred on the load edge
+# and spans at least the reset's arrival spread at the D pins that release
+# 2.3 showed in this sweep (run 029), beside both margins.
+ARRIVAL_SPREAD = {("slow", "lnk"): 0.880, ("slow", "pix"): 0.120, ("fast", "lnk"): 0.330, ("fast", "pix"): 0.040}
+MARGINS = (0.6, 0.3)
+
 CASE = re.compile(r"ring reset load case: domain (lnk|pix), offset (-?[\d.]+) ns, arrivals (-?[\d.]+) to (-?[\d.]+) ns, "
-                  r"shadow (.+?), later (.+?), released (.+?), (\d+) faults")
+                  r"D pins moved (\d+), shadow (.+?), later (.+?), released (.+?), (\d+) faults")
 SWEEP = re.compile(r"ring reset load sweep: arrival spread ([\d.]+) ns over (\d+) bits, offsets (-?[\d.]+) to (-?[\d.]+) ns")
+STILL = re.compile(r"ring reset load sweep: no D pin moved, window ([\d.]+) ns, load edges (-?[\d.]+) to (-?[\d.]+) ns, "
+                   r"offsets (-?[\d.]+) to (-?[\d.]+) ns")
 SUMMARY = re.compile(r"ring reset load: domain (lnk|pix), (\d+) cases, (\d+) failed")
 FAULT = re.compile(r"^\s*(-?[\d.]+) ns  FAULT  (.*)$")
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -235,14 +243,18 @@ def sweep_run(sources, options, plusargs, folder, timeout):
                 result["notes"].append(f"unparsed line: {line.strip()}")
                 continue
             result["cases"].append({"offset": float(match.group(2)), "first": float(match.group(3)),
-                                    "last": float(match.group(4)), "shadow": match.group(5),
-                                    "later": match.group(6), "released": match.group(7),
-                                    "faults": int(match.group(8))})
+                                    "last": float(match.group(4)), "moved": int(match.group(5)),
+                                    "shadow": match.group(6), "later": match.group(7), "released": match.group(8),
+                                    "faults": int(match.group(9))})
         elif line.startswith("ring reset load sweep:"):
             match = SWEEP.fullmatch(line.strip())
+            still = STILL.fullmatch(line.strip())
             if match:
                 result["sweep"] = {"spread": float(match.group(1)), "bits": int(match.group(2)),
-                                   "from": float(match.group(3)), "to": float(match.group(4))}
+                                   "from": float(match.group(3)), "to": float(match.group(4)), "still": False}
+            elif still:
+                result["sweep"] = {"spread": float(still.group(1)), "edges": (float(still.group(2)), float(still.group(3))),
+                                   "from": float(still.group(4)), "to": float(still.group(5)), "still": True}
             else:
                 result["notes"].append(f"unparsed line: {line.strip()}")
         elif line.startswith("ring reset load:"):
@@ -256,7 +268,7 @@ def sweep_run(sources, options, plusargs, folder, timeout):
     return result
 
 
-def check_run(result, limit, margins):
+def check_run(result, limit, margins, spread):
     """The runner's own reading: the sweep spans the arrival spread in
     steps under the limit, every case line is there and the SDF took"""
     notes = result["notes"]
@@ -275,6 +287,17 @@ def check_run(result, limit, margins):
     if max(steps) >= limit or min(steps) <= 0.0:
         notes.append(f"steps of {min(steps):.3f} to {max(steps):.3f} ns, each under {limit:.3f} ns required")
     early, late = margins
+    if result["sweep"]["still"]:
+        lead, lag = result["sweep"]["edges"]
+        if result["sweep"]["spread"] < spread:
+            notes.append(f"window {result['sweep']['spread']:.3f} ns, under the {spread:.3f} ns required")
+        if sweep[0]["offset"] > lead - spread / 2.0 - early + 0.002:
+            notes.append(f"the first offset is {sweep[0]['offset']:.3f} ns, not {spread / 2.0 + early:.3f} ns "
+                         f"ahead of the earliest load edge")
+        if sweep[-1]["offset"] < lag + spread / 2.0 + late - 0.002:
+            notes.append(f"the last offset is {sweep[-1]['offset']:.3f} ns, not {spread / 2.0 + late:.3f} ns "
+                         f"after the latest load edge")
+        return
     if sweep[0]["last"] > -early + 0.002:
         notes.append(f"the first case's latest arrival is {sweep[0]['last']:.3f} ns, not {-early} ns ahead of the edge")
     if sweep[-1]["first"] < late - 0.06:
@@ -375,7 +398,8 @@ def main():
                                                              sdf=sdfs[corner], report=report))
                 options = shlex.split(args.netlist_options) + timing
                 plusargs = [f"+domain={domain}", f"+period_ns={period}", f"+step_ns={steps[corner]}",
-                            f"+scan_shifts={chain + 16}", f"+part={part}", f"+parts={args.parts}"]
+                            f"+scan_shifts={chain + 16}", f"+part={part}", f"+parts={args.parts}",
+                            f"+window_ns={ARRIVAL_SPREAD[(corner, domain)]:.3f}"]
                 jobs.append((corner, domain, folder, options, plusargs))
     with ThreadPoolExecutor(max_workers=min(threads, len(jobs))) as pool:
         futures = [pool.submit(sweep_run, sources, options, plusargs, folder, args.timeout)
@@ -412,7 +436,7 @@ def main():
 
     failing = {}
     for (corner, domain), result in zip(runs, results):
-        check_run(result, min(STEP_LIMIT, windows[corner]), (0.6, 0.3))
+        check_run(result, min(STEP_LIMIT, windows[corner]), MARGINS, ARRIVAL_SPREAD[(corner, domain)])
         cases = result["cases"]
         bad = [case for case in cases if case["faults"]]
         shadow_bad = [case for case in cases if bad_shadow(case)]
@@ -422,9 +446,15 @@ def main():
         verdict = "pass" if not bad and not result["notes"] else "FAIL"
         print(f"{corner} {domain}: {verdict}, {len(cases)} cases, {len(bad)} failed, {len(shadow_bad)} with an unknown "
               f"or mixed shadow, {result['seconds']:.1f} s, log {result['log']}")
-        if sweep:
+        if sweep and sweep["still"]:
+            print(f"    no D pin moved after the reset in the first case, window {sweep['spread']:.3f} ns around the "
+                  f"load edges at {sweep['edges'][0]:.3f} to {sweep['edges'][1]:.3f} ns, offsets {sweep['from']:.3f} "
+                  f"to {sweep['to']:.3f} ns, steps of {steps[corner]:.3f} ns")
+        elif sweep:
             print(f"    arrival spread {sweep['spread']:.3f} ns over {sweep['bits']} bits, offsets "
-                  f"{sweep['from']:.3f} to {sweep['to']:.3f} ns")
+                  f"{sweep['from']:.3f} to {sweep['to']:.3f} ns, steps of {steps[corner]:.3f} ns")
+        still = [case for case in cases if case["moved"] == 0]
+        print(f"    finding: no D pin moved after the reset in {len(still)} of {len(cases)} cases")
         for case in cases:
             if case["faults"] or bad_shadow(case):
                 print(f"    offset {case['offset']:7.3f} ns, arrivals {case['first']:6.3f} to {case['last']:6.3f} ns: "
