@@ -1447,8 +1447,9 @@ given in the following table.
      - minor
      - No metal fix is in reach. Release 2.4 takes the ring's reset out of
        both destinations, with a launch edge and a flush handshake after
-       each ring reset (Transmitter Specification, section 17.1). The
-       gate-level sweep on its final netlist has not run (K5, B10).
+       each ring reset (Transmitter Specification, section 17.1). On its
+       final netlist the gate-level sweep passes at both corners, and the
+       reset moves no shadow ``D`` pin (K5).
      - None in metal. A gate-level simulation with delays that sweeps the
        reset across a loading edge would show it
    * - X2
@@ -1777,7 +1778,8 @@ table. The findings are given in the following table in the form of section
        top-level RTL sweep across a push's load edge was added.
      - ``make ring-reset-gate-2.3``, unknown or mixed link and pixel
        shadows in 21 and 6 cases at the slow corner and 19 and 4 at the
-       fast corner. Not run on release 2.4's final netlist
+       fast corner. ``make ring-reset-gate`` on release 2.4's final
+       netlist, 171 cases passed with no ``D`` pin moved (run 029)
    * - K6
      - "Every payload length" took lengths that the packet format cannot
        carry. A 66-byte payload ends on a run-A parity word before block 0's

@@ -5370,8 +5370,25 @@ violation while every bit's figure lay after the edge, so they differ from
 the design review's 0.704 and 0.245 ns. The timing checks of the 23
 synchronizer first stages are taken out of the SDF, and random start values
 are loaded by scan shift. The sweep runs at one grade and one seed, and the
-release of ``ring_rst_n`` is not swept. The sweep has not yet run on release
-2.4's final netlist.
+release of ``ring_rst_n`` is not swept.
+
+In release 2.4 the ring reset moves no ``D`` pin of either shadow, so there
+is no arrival to place the sweep by. The sweep is then centred on the load
+edges of the shadow's bits and spans release 2.3's arrival spread of the
+table above, with the same margins of 0.6 ns before and 0.3 ns after. Each
+case records the ``D`` pins that moved between the reset and the load edge
+as a finding, and every check of the shadow and the packets is kept. The
+results on release 2.4's final netlist with sign-off's extraction at
+140 MHz are given in the following table (run 029).
+
+======  ======  ==========  ================  ========  =====  ======  ==============
+Corner  Shadow  Window      Offsets           Step      Cases  Failed  No D pin moved
+======  ======  ==========  ================  ========  =====  ======  ==============
+slow    lnk     0.880 ns    -1.060..0.740     0.05 ns   37     0       37
+slow    pix     0.120 ns    -0.660..0.390     0.05 ns   22     0       22
+fast    lnk     0.330 ns    -0.775..0.485     0.02 ns   64     0       64
+fast    pix     0.040 ns    -0.620..0.320     0.02 ns   48     0       48
+======  ======  ==========  ================  ========  =====  ======  ==============
 
 17.7 First frame after a clear
 ------------------------------

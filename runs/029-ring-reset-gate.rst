@@ -14,8 +14,7 @@ near the load edge, at a different time on each bit (design review X1). RTL
 simulation cannot show this, so ``make ring-reset-gate`` runs the sweep on
 the final netlist with the layout's delays and the cells' timing checks.
 This record shows it failing on release 2.3's final netlist, as it must
-(review K5). Release 2.4's layout does not exist yet, so no passing run is
-recorded here.
+(review K5), and passing on release 2.4's.
 
 1. Method
 ---------
@@ -123,13 +122,65 @@ link shadow, which the same reset cut where its own load edge fell close to
 the pixel one, and which only the packets show. An unknown ``raw10`` or
 lane bit turns the lane words unknown until the next power-up.
 
-3. What was not checked
+3. Results on release 2.4
+-------------------------
+
+Release 2.4 takes the ring's reset out of both destinations, so the first
+case moved no shadow ``D`` pin and the sweep first stopped on it with
+"no D pin moved after the reset". Where no ``D`` pin moves, the sweep is
+now centred on the load edges of the shadow's bits and spans release 2.3's
+arrival spread from section 2 (0.880 and 0.120 ns at the slow corner, 0.330
+and 0.040 ns at the fast corner) with the same margins of 0.6 ns before and
+0.3 ns after. Every case records how many ``D`` pins moved between the
+reset and the load edge, as a finding rather than a fault, and every other
+check is kept. On release 2.3 the sweep is placed by the arrivals as
+before, and ``make ring-reset-gate-2.3 THREADS=4`` gave again the case
+counts of section 2 (exit 0, 255 s in the sweep).
+
+The table gives the sweep on release 2.4's final netlist (sha256
+``b957a1ff``) with sign-off's extraction at 140 MHz, ``make ring-reset-gate
+THREADS=4`` with ``GATE_NETLIST``, ``GATE_SPEF_SLOW`` and ``GATE_SPEF_FAST``
+pointing at copies of them. The load edges are those of the shadow's bits
+after bit 0's, and the cases are those of the sweep, without the first.
+
+=======  ======  ==========  ================  ================  =====  =====  ======  ==============
+Corner   Shadow  Window, ns  Load edges, ns    Offsets, ns       Step   Cases  Failed  No D pin moved
+=======  ======  ==========  ================  ================  =====  =====  ======  ==============
+slow     lnk     0.880       -0.020 to 0       -1.060 to 0.740   0.05   37     0       37
+slow     pix     0.120       0 to 0            -0.660 to 0.390   0.05   22     0       22
+fast     lnk     0.330       -0.010 to 0.020   -0.775 to 0.485   0.02   64     0       64
+fast     pix     0.040       0 to 0            -0.620 to 0.320   0.02   48     0       48
+=======  ======  ==========  ================  ================  =====  =====  ======  ==============
+
+Each of the 171 cases and the four first cases held the pushed value in
+the shadow on every edge under the reset, with the packets following
+``CONFIG``, and the reset value after the release. The target passed in
+177 s, 687 s of simulation. Some of its lines:
+
+.. code-block:: text
+
+   slow shadow flops' narrowest setup to hold window 0.0768 ns, steps of 0.050 ns
+   fast shadow flops' narrowest setup to hold window 0.0269 ns, steps of 0.020 ns
+   slow lnk: pass, 38 cases, 0 failed, 0 with an unknown or mixed shadow, 79.3 s
+       no D pin moved after the reset in the first case, window 0.880 ns around the load edges at -0.020 to 0.000 ns, offsets -1.060 to 0.740 ns, steps of 0.050 ns
+       finding: no D pin moved after the reset in 38 of 38 cases
+   fast pix: pass, 49 cases, 0 failed, 0 with an unknown or mixed shadow, 95.9 s
+       finding: no D pin moved after the reset in 49 of 49 cases
+   ring_reset_gate: pass
+
+The simulator's timing check report holds one violation in each fast
+corner run, a setup of ``u_lnk_snapshot.copy[21]`` short by one unit of
+the report at its time 24, at the start of power-up and before the scan
+load, which lies in no case's window.
+
+4. What was not checked
 -----------------------
 
-- No passing run is recorded, since release 2.4's final layout does not
-  exist yet. The target takes it with ``GATE_NETLIST``, ``GATE_SPEF_SLOW``
-  and ``GATE_SPEF_FAST``, which default to this checkout's final netlist and
-  sign-off's extraction of it.
+- Release 2.4's netlist has 29 synchronizer first stages without timing
+  checks and 700 drivers without extracted wires, which were not examined.
+- The checks that the runner adds for a sweep centred on the load edges
+  (the window and both ends against release 2.3's spread) have not been
+  seen to fail on a bad input.
 - The arrival figures are the first change of each ``D`` pin to its hold
   value after the reset, from the first case. Some cases failed with every
   bit arriving after the load edge by that figure (lnk bit 11 at 0.02 to
