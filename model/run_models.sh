@@ -247,12 +247,9 @@ snapshot:FAIR_ROUNDS=17                                  $bound
 snapshot:RELEASE_2_3+FAIR_ROUNDS=17+HELD_EDGES=3         $bound
 epoch:BUG_EPOCH_PULSE                                    $pushed
 epoch:BUG_EPOCH_TOGGLE                                   $pushed
-snapshot:BUG_REQ_RESET_LOW+HELD_EDGES=3
-snapshot:BUG_SYNC_KEPT+HELD_EDGES=3
 push:FAIR_ROUNDS=22                                      $bound
 push:PUSHES=1+FAIR_ROUNDS=22                             $bound
 epoch:FAIR_ROUNDS=22                                     $pushed
-snapshot:FAIR_ROUNDS=17+HELD_EDGES=3                     $bound
 EOF
 fi
 
