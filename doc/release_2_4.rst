@@ -108,42 +108,94 @@ Lane unit testbench                            seeds 1 to 20 and 7 named lengths
                                                release 2.3's lane
 ``make clear-first-frame-bound``               9 of 42 checks failing against release 2.3's bound
 Gate-level ring reset sweep on release 2.3     unknown or mixed shadows at both corners, as required
+Reset-domain crossings, both netlists          pass, every group in the table, 3 of stated outcome and
+                                               6 open; release 2.3's final netlist failing on X1
+Fold against release 2.3                       13,589 points, 950 differ as listed, 0 undecided
+Release 2.3's testbench                        24 runs failing only as listed (``ID``, the later
+                                               polarity after a ring reset)
 =============================================  ==========================================================
 
-4 Open items
+4 Layout and sign-off
+=====================
+
+The layout was built again from RTL on the outline, pins and keep-out of the
+2.x line and judged at both grades on one layout, DEF sha256
+``8ac94ad1014cc260``, by ``signoff/slvsec_tx-140.toml`` at 140 MHz and
+``signoff/slvsec_tx.toml`` at 115 MHz (run 029). The full runs passed every
+check but ``record``, which compared them with release 2.2's rows (76
+exceptions against 60, 465 excepted endpoints against 437), and the runs
+with ``--record`` were not finished when this note was written. DRC, LVS,
+the antenna deck, the grid, the electrical rules, the corners, the
+constraints and the crossings passed at both grades. The figures are given
+in the following table, sign-off's except where the row names another
+check, with release 2.3's from run 028.
+
+=======================================  ========================  ========================  ========================
+Figure                                   2.4, 140 MHz              2.4, 115 MHz              2.3, 140 / 115 MHz
+=======================================  ========================  ========================  ========================
+Setup, func, slow corner                 +0.0015 ns, SRAM read     +1.413 ns, ``wr_ptr[1]``  +0.040 / +1.546 ns
+                                         path (``B_DOUT[9]`` of    to
+                                         ``u_bank1_slice1``)       ``u_wr_ptr_sync``
+Setup, lane outputs, slow corner         0.016 ns                  \-                        \-
+                                         (``lane_word[97]``)
+Setup, shift, slow corner                +18.674 ns                +18.674 ns                +18.278 ns
+Hold, fast corner                        +0.106 ns, SRAM write     +0.106 ns                 +0.098 ns
+                                         data (``sram_data[48]``)
+Recovery, ``lnk_clk``, slow corner       2.869 ns (reset timing)   4.374 ns                  2.352 / 3.859 ns
+Removal, fast corner                     0.283 ns (``u_lnk_status  as at 140 MHz             0.108 ns
+                                         .ack``)
+Skew ``lnk`` / ``pix`` / ``ring``        0.595 / 0.371 / 0.048 ns  same layout               0.574 / 0.384 / 0.036 ns
+Insertion, worst                         2.299 ns (``lnk_clk``,    same layout               2.072 ns
+                                         shift)
+Power, workload, typical corner          37.407 mW (goal 38.82)    35.583 mW (goal 37.04)    36.922 / 35.193 mW
+Drop, ``VDD`` / ``VSS``                  0.109% / 0.093%           0.109% / 0.080%           0.1015% / \- at 140 MHz
+Synthesized cells, wire length           19,732, 1.6751e6 um       same layout               19,635, 1.6772e6 um
+Mutants caught, all / control            28 of 30 / 19 of 20       28 of 30 / 19 of 20       29 of 30 / 19 of 20
+=======================================  ========================  ========================  ========================
+
+The read path trim closed the layout at 140 MHz. The read clocks are drawn
+together by their own buffers' sizes, a capture group's leaf buffer is held
+to no wider than the cell in place, and a second trim round runs on
+sign-off's extraction of the first round's DEF. The SRAM read path keeps
+0.0015 ns, below release 2.3's 0.040 ns. Survivors 7 (``access_valid``
+never reset) and 104 (``header_load`` stuck at 1) of the mutant draw are
+covered by a proof and by the link datapath's unit testbench. Survivor 19,
+``lnk_reset_n`` inverted in the snapshot loop's set term, is new.
+
+5 Open items
 ============
 
 * The first frame after a combined reset that clears the buffer misses
   release 2.3's bound of 250 ns, because every push after a clear raises its
   request one ``ring_clk`` edge after it takes ``CONFIG`` (design review
-  K4). The documents state 300 ns from the measured 299.9 ns.
+  K4). The documents state 300 ns from the measured 299.9 ns. A capture on
+  every idle ``ring_clk`` edge could keep the bound and was not tried in
+  this release.
+* The SRAM read path's setup at 140 MHz is 0.0015 ns, against release 2.3's
+  0.040 ns and the aim of 0.14 ns (design review T2 and J4).
+* An overlap of the ring's reset and a source reset shorter than the flops'
+  minimum reset pulse can set part of the status snapshot loop, which the
+  reset-domain crossing table lists as open (design review L5).
 * The lane word of the cycle in which ``lnk_rst_n`` falls can be torn, and
   the read pointer can take the other decision from the word that the PHY
   sees. The outcome is stated and the change is left for a later RTL
-  (design review B3).
-* The gate-level ring reset sweep has not run on release 2.4's final
+  (design review B3 and L11).
+* Survivor 19 of sign-off's mutant draw has no test yet.
+* The gate-level ring reset sweep has not passed on release 2.4's final
   netlist, and the push model takes a torn capture as ordered (design review
   K5 and B10).
-* The reset-domain crossing table holds the crossings of the RTL before the
-  fixes, and the check has not run on release 2.4's netlists (B14).
-* The fold against release 2.3 has no table of release 2.4's differences
-  (B13).
-* ``make mutant-catch`` fails on the flush mutant, whose run stops on an
-  assertion that the harness counts as no verdict (B5).
-* Release 2.3's testbench fails two ``+test=reset_order`` runs on the
-  polarity bound after a ring reset that release 2.4 moves, which its table
-  does not list, and its self-test has lost the anchor of one planted fault
-  (B15, B16).
-* No top-level case holds both resets across several clears (K2), and an
-  overlap of resets shorter than the flops' minimum reset pulse can set part
-  of the snapshot loop (B4).
-* The standing items of release 2.3 hold: the setup aim of 0.14 ns at
-  2.8 Gb/s on the SRAM read path (design review T2), sign-off's SRAM power
-  estimate, mutant 102 caught by a unit testbench only, DRC without the
-  density rules and with the SRAMs as black boxes, and derivative 1K built
-  from this RTL under its placement band (``floorplan-1k-utilization``).
+* No top-level case holds both resets across several clears (K2).
+* ``make model`` fails on three of release 2.3's snapshot variants that are
+  listed a second time without ``RELEASE_2_3``.
+* The stop ordering check, scan shift, scan capture and the stop and
+  restart run were not run on the final layout, and the release table of
+  nine releases was not built again.
+* The standing items of release 2.3 hold: sign-off's SRAM power estimate,
+  DRC without the density rules and with the SRAMs as black boxes, and
+  derivative 1K built from this RTL under its placement band
+  (``floorplan-1k-utilization``).
 
-5 Build and views
+6 Build and views
 =================
 
 ``make`` builds release 2.4's layout from this checkout's RTL in
