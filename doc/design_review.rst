@@ -51,7 +51,8 @@ first part of the fix, Y1 to Y6 from the independent review of the second
 part, and Z1 to Z5 from the tests whose expectations or outcomes the change
 moved. The findings of release 2.4 stand in section 7: J1 to J4 from the
 review of release 2.3, K1 to K6 from the review of the plan of release 2.4,
-and B1 onwards from its models, tests and checks. Each finding is listed with its failing case, its severity, the fix or
+B1 onwards from its models, tests and checks, and L1 to L14 from the
+independent review of its RTL. Each finding is listed with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are named by their plusargs, and the protocol models
 by their files.
 
@@ -1652,11 +1653,12 @@ Release 2.4 is the RTL respin of the Transmitter Specification, section 17,
 which fixes X1, N2, Z4, Y1 and G5. Its plan took in the findings of the review
 of release 2.3 (J1 to J4) and those of the review of the plan itself (K1 to
 K6), and each fix was chosen from a protocol model run before the RTL. B1
-onwards come from the models, tests and checks of the fixes. Release 2.4's
-layout and its sign-off have not run, and the review of concrete cases
-through the RTL that the plan asks for after the models is not part of this
-table. The findings are given in the following table in the form of section
-2, with the runs of run 029.
+onwards come from the models, tests and checks of the fixes. L1 to L14 come
+from the independent review after the models, by a reviewer who had no part
+in the fixes, with concrete cases worked through the RTL in benches of its
+own (``tests/review/``), the synthesized netlist and a trial layout of the
+2.4 RTL. The findings are given in the following table in the form of
+section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
 
 .. list-table::
    :header-rows: 1
@@ -1679,7 +1681,7 @@ table. The findings are given in the following table in the form of section
        0.060 ns below the metal change's own extraction.
      - ``make stop-ordering`` on release 2.3's layout; its self-test, in
        which the 14 ns ``pix_clk`` case fails (-1.156 ns) and a copy of the
-       DEF is refused. Not run on release 2.4's layout
+       DEF is refused. Not run on release 2.4's layout (DEF ``8ac94ad1``)
    * - J2
      - The budget list of derivative 1K named the layout tool in its
        generated header.
@@ -1706,8 +1708,16 @@ table. The findings are given in the following table in the form of section
      - Release 2.3's closure rests on the 0.040 ns of the SRAM read path's
        setup at 2.8 Gb/s, as 2.2's did, and the respin must not give it away.
      - moderate
-     - Open. Release 2.4's layout has not been built.
-     - Not run
+     - Missed and listed with T2. The first layout of the full 2.4 RTL gave
+       -0.092 ns. The read path trim now draws the read clocks together by
+       their own buffers' sizes, holds a capture group's leaf buffer to no
+       wider than the cell in place and runs a second round on sign-off's
+       extraction, which gives +0.0015 ns. A route-round drawing of the read
+       clocks (-0.034 ns) and an exhaustive choice of sizes (-0.0875 ns)
+       were kept out.
+     - Sign-off at 140 MHz on DEF ``8ac94ad1``, setup 0.001536 ns on
+       ``u_bank1_slice1`` ``B_DOUT[9]`` to ``capture_bank1_slice1[9]``
+       (run 029)
    * - K1
      - The N2 test at the top level could not fail on release 2.3. With
        ``ring_clk`` at 40 ns and source resets at their minimum lengths the
@@ -1731,10 +1741,13 @@ table. The findings are given in the following table in the form of section
      - The level ``clear_hold``, held until the ring returns it on an
        unreset ``epoch_taken``, with clears pending behind a running
        handshake (Y1). The top-level case that holds both resets across
-       several clears was not added.
+       several clears was not added. The review's bench of the real
+       ``read_handoff`` and ``ring_ctrl`` holds both resets across up to six
+       clears (L7).
      - ``+test=clear_runs`` of the ring's unit testbench, 176 of 176 cases;
        ``make ring-unit-2.3``, where release 2.3's pulse leaves 81 stale
-       cases and a toggle 27; ``epoch.m``. Top-level case not run
+       cases and a toggle 27; ``epoch.m``; ``tests/review/clear_push_tb.sv``,
+       1,756 cases. Top-level case not run
    * - K3
      - Z4's bound cannot hold with ``pix_clk`` stopped just after its
        release, since the request then waits at a stopped synchronizer and
@@ -1759,12 +1772,12 @@ table. The findings are given in the following table in the form of section
        shadow is back at ``CONFIG`` by 299.9 ns at 2.3 Gb/s and 287.9 ns at
        2.8 Gb/s, against 210 and 250 ns in release 2.3 (run 028).
      - moderate
-     - Open. The Interface Specification, section 8, and the Integration
-       Notes, section 7.3, state 300 ns from the measured 299.9 ns. A trial
-       with the request on the start edge gave 147.8 and 254.8 ns, but it
-       would request a capture that a ring reset tears. A change that keeps
-       a torn capture from being requested without the extra edge is left
-       for a later RTL.
+     - Listed as missed in release 2.4. The Interface Specification, section
+       8, and the Integration Notes, section 7.3, state 300 ns from the
+       measured 299.9 ns. A trial with the request on the start edge gave
+       147.8 and 254.8 ns, but it would request a capture that a ring reset
+       tears. The review's fix, a capture on every idle ``ring_clk`` edge
+       (L3), was not attempted in this release for lack of time.
      - ``make clear-first-frame-bound``, 42,000 releases, 9 of 42 checks
        failing against release 2.3's bound; ``make clear-first-frame``,
        296.2 and 259.4 ns, failing at 2.3 Gb/s
@@ -1824,8 +1837,10 @@ table. The findings are given in the following table in the form of section
      - moderate
      - Open. The Interface Specification, section 4.3, states that the word
        in that cycle is undefined, and the change is left for a later RTL.
-     - Found by ``make reset-crossings``, which fails on the two
-       ``lnk_rst_n`` groups of the Transmitter Specification, section 6.8
+     - Found by ``make reset-crossings``. The table of the Transmitter
+       Specification, section 6.8, lists the three groups as of stated
+       outcome, and the check passes on both 2.4 netlists with them counted
+       apart from the safe ones (L11, run 029)
    * - B4
      - An overlap of the ring's reset and a source reset shorter than the
        flops' minimum reset pulse, when one reset falls within that pulse of
@@ -1833,8 +1848,12 @@ table. The findings are given in the following table in the form of section
        holds three or five level changes until both resets are low together
        again.
      - minor
-     - Open. Power-up holds every reset low together for far longer.
-     - Not run, since neither the snapshot model nor a test covers it
+     - Open and listed. Power-up holds every reset low together for far
+       longer. The crossing table lists the six groups of the loop's set
+       as open (L5).
+     - ``tests/review/snapshot_reset_tb.sv +mode=runt``, a partial set
+       modelled in the bench: 84 and 86 of 128 cases off step at 40 and
+       80 ns, 16 still off step after 100 ``ring_clk`` periods at 80 ns
    * - B5
      - The mutant of the destination that ignores the flush survives, and
        the push model passes with it, since the ring's flush alone clears
@@ -1844,11 +1863,11 @@ table. The findings are given in the following table in the form of section
        only after the acknowledge is seen low, and ``make mutant-catch``
        counts that run as one with no verdict.
      - moderate
-     - Open. ``make mutant-catch`` fails on it until the bench turns the
-       assertion into a stale-shadow verdict or the harness counts the
-       assertion. No mutant covers the launch edge, which an RTL run cannot
-       tear.
-     - ``catch_mutants.py`` with ``push_no_flush.patch`` alone, 33 runs
+     - Closed. A ring bench run that an RTL assertion stops before its
+       verdict now counts as failing, as in the top-level bench, so the
+       mutant is caught on ``a_req_rises_after_ack_low`` in ``u9_stopped``.
+       No mutant covers the launch edge, which an RTL run cannot tear.
+     - ``make mutant-catch`` with ``push_no_flush.patch``
    * - B6
      - The review's figure for K1 at 40 ns with ``ring_clk`` running, no
        case off step in 18,000, disagrees with the RTL. On release 2.3 a
@@ -1895,8 +1914,11 @@ table. The findings are given in the following table in the form of section
        request a torn capture.
      - moderate
      - Open until the gate-level sweep passes on release 2.4's final
-       netlist.
-     - Not run
+       netlist. The review found the protection resting as much on
+       ``reset_sync`` holding the ring's reset over the next edge as on
+       ``launch``'s clear (L1).
+     - ``make ring-reset-gate`` on release 2.4's final netlist, stopped at
+       its first case
    * - B11
      - The epoch model starts the link side of the clear hold at rest. From
        a power-up state with a level on its way round, a clear that meets
@@ -1920,27 +1942,35 @@ table. The findings are given in the following table in the form of section
        differences. Its table of 2.3 against 2.2 fails with 777 points on
        the RTL with the lane change, 768 of them the lanes' parity bits.
      - moderate
-     - Open. The table is to list the registers of section 17 of the
-       Transmitter Specification with their cases.
-     - Not run with a 2.4 table
+     - Closed. The table of release 2.4 against 2.3 lists the 24 registers
+       of 2.4 alone and 950 points in eight entries, each with its reason,
+       bench cases and the counterexample leaf that it must hold. The
+       equivalence tool's diagnosis gives counterexamples for only part of a
+       long list of points, so the sweep repeats on the rest.
+     - ``make fold-equivalence``, 13,589 points, 12,639 equal, 950 differ
+       and listed, 0 undecided, in nine sweeps; its self-test, 8 of 8
+       failing as expected (run 029)
    * - B14
      - The reset-domain crossing table of the Transmitter Specification,
        section 6.8, holds the crossings of the RTL before the fixes. The
        flush, the clear hold and the snapshot loop add crossings, and the
        push no longer has the ring reset's paths into the destinations.
      - moderate
-     - Open. The rows follow once the check has run on release 2.4's
-       netlists.
-     - Not run on release 2.4
+     - Closed. Six rows of release 2.3 are deleted and 15 added, with kinds
+       ``stated outcome`` and ``open`` for the crossings that are not safe,
+       which the check counts apart from the safe ones (L9 to L11).
+     - ``make reset-crossings`` on the synthesized and the final netlist of
+       DEF ``8ac94ad1``: 93 safe groups, 3 of stated outcome, 6 open, 0 not
+       in the table; ``make reset-crossings-selftest`` on release 2.3's
+       final netlist, failing with the four X1 groups missing (run 029)
    * - B15
      - Release 2.3's testbench self-test plants a held request synchronizer
        by editing ``.rst_n (ring_rst_n),`` in ``cfg_push_rx.sv``, a line
        that release 2.4 removes.
      - minor
-     - Open. The self-test stops with "'.rst_n (ring_rst_n),' found 0 times
-       in rtl/cfg_push_rx.sv" and needs another anchor for the planted
-       fault.
-     - ``make bench-2.3-selftest`` on this RTL, failing
+     - Closed. The planted fault now holds 2.4's request synchronizer in
+       reset through its ``HAS_RESET`` parameter, and every run fails.
+     - ``make bench-2.3-selftest``, 10 of 10 as expected (run 029)
    * - B16
      - Release 2.3's testbench on release 2.4's RTL fails two of its 24
        runs in ``+test=reset_order`` on the polarity bound after a ring
@@ -1950,11 +1980,11 @@ table. The findings are given in the following table in the form of section
        polarity 00000000, which is neither ... nor written since". The
        table of expected failures lists only the four ``ID`` entries.
      - minor
-     - Open. The bound moved to 11 and 8 edges for the flush handshake
-       (J3), and these messages are to join the table with that reason,
+     - Closed. The bound moved to 11 and 8 edges for the flush handshake
+       (J3), and both messages are entries of the table with that reason,
        each required to be seen.
-     - The case of this RTL in ``make bench-2.3-selftest``, 22 runs failing
-       as listed and 2 not
+     - ``make bench-2.3``, 24 runs failing only as listed, 0 unlisted
+       (run 029)
    * - B17
      - The fold of derivative 1K left 12,896 points undecided on a loaded
        machine and passed at lower load (12,896 equal, 108 listed, 71 s).
@@ -1967,8 +1997,10 @@ table. The findings are given in the following table in the form of section
        within 2% of them, so a plain run on release 2.4 is judged against
        2.2 until ``--record`` rewrites them.
      - minor
-     - Open until release 2.4's sign-off writes its rows.
-     - Not run
+     - Open until release 2.4's sign-off writes its rows. The full runs on
+       DEF ``8ac94ad1`` failed the record check alone, on 76 exceptions
+       against 60 and 465 excepted endpoints against 437.
+     - Sign-off at both grades without ``--record``, 29 passed (run 029)
    * - B19
      - ``make ring-reset-push`` failed 8 of its 48 runs, every one with
        ``lnk_clk`` stopped through the ring reset, on the polarity bound of
@@ -1987,3 +2019,153 @@ table. The findings are given in the following table in the form of section
      - ``make ring-reset-push``, 48 of 48 runs and 2196 cases, at most
        335.0 ns and 324.9 ns from the restart; its self-test fails with
        123 polarity faults (run 029)
+   * - L1
+     - A ring reset at every quarter ``ring_clk`` step of a push, at each
+       destination's load edge and 1 ps either side, with the destinations
+       running, ten times slower, stopped and restarted, and a torn capture
+       planted whenever the reset falls within 0.5 ns of a capture edge.
+       Every shadow ends at ``CONFIG`` and never holds a value that
+       ``CONFIG`` did not hold. Three mutants survive in RTL (``launch``
+       without its reset, ``start`` without ``~ack_sync``, the destination
+       without its flush gating), because ``reset_sync`` holds the ring's
+       reset over at least one ``ring_clk`` edge.
+     - none
+     - None needed. A runt on the ring's internal reset, which
+       ``reset_sync`` cannot give, is the case that ``launch``'s reset
+       covers (B10).
+     - ``tests/review/push_reset_tb.sv``, 1,380 cases, 2,973 with slow
+       destinations and 1,272 at ``ring_clk`` 100 ns; ``+tear_any`` fails
+       with 162 errors
+   * - L2
+     - ``make ring-reset-push`` failed 8 of 48 runs with ``lnk_clk`` stopped
+       through the ring reset, on the polarity bound, and CI's step of the
+       same script 49 of 405 cases. The shadows were right and late.
+     - moderate
+     - Closed by the bound with ``lnk_clk`` stopped at the release, derived
+       step by step from the flush handshake and counted from the restart
+       (B19, Interface Specification, section 7.2).
+     - ``make ring-reset-push``, 48 of 48 runs; the CI step, 405 cases with
+       none failing (run 029)
+   * - L3
+     - The first frame after a clear misses its bound at 2.3 Gb/s, and the
+       bound run fails 9 of 42 checks (K4).
+     - serious
+     - Listed with K4, not attempted in this release for lack of time. The
+       suggested fix lets the push register take ``CONFIG`` on every idle
+       ``ring_clk`` edge and raises the request on the mark edge when no
+       write falls in it, so the capture is one edge older than the request
+       without the extra edge, and 2.8 Gb/s must then be measured again.
+     - ``make clear-first-frame``, 5 of 6; ``make clear-first-frame-bound``,
+       33 of 42, 299.9 and 287.9 ns
+   * - L4
+     - A source reset of minimum length at every quarter source period of a
+       snapshot, with ``ring_clk`` at 40, 50 and 80 ns running and stopped,
+       keeps the loop at one level change with no copy near a capture.
+     - none
+     - None needed.
+     - ``tests/review/snapshot_reset_tb.sv +mode=min``, 1,864 cases and
+       15,435 copies; with ``ack`` cleared by the source's reset it fails
+       with 744 and 5,095 faults
+   * - L5
+     - ``loop_rst_n`` is the OR of two resets of different domains, so a
+       source reset that falls just before ``ring_rst_n`` rises, or the
+       reverse, pulses it low for the overlap only. A pulse under the flops'
+       minimum width can set part of the six loop flops, and at 80 ns 16 of
+       128 cases stay off step after 100 ``ring_clk`` periods, with copies
+       near a capture, which is N2's harm.
+     - moderate
+     - Listed (B4). The review suggests setting each half of the loop from
+       the other domain's reset through a two-flop synchronizer, or a
+       stated rule on the Integration Notes' reset timing. The crossing
+       table lists the groups as open.
+     - ``tests/review/snapshot_reset_tb.sv +mode=runt`` at 40 and 80 ns, in
+       which the partial set is the bench's model
+   * - L6
+     - The overlap band with each side released first, ``pix_clk`` running
+       and stopped after its release.
+     - none
+     - None needed. The latest starts are 112.6 ns at 2.3 Gb/s and 96.6 ns
+       at 2.8 Gb/s after ``lnk_rst_n`` against 150 and 140 ns, and 78.8 and
+       69.9 ns after a ``pix_clk`` restart against 100 and 90 ns.
+     - ``make reset-overlap``, 36 of 36 runs, 3,464 cases
+   * - L7
+     - Clears that meet a ring reset or ``lnk_rst_n`` around the edge on
+       which the epoch changes, and runs of up to six clears with
+       ``ring_clk`` at 40 ns to 1 us or stopped, with the real
+       ``read_handoff``, ``ring_ctrl`` and both destinations. Every shadow
+       equals ``CONFIG`` after each case. The ring's unit testbench drives a
+       copy of the link side's hold logic.
+     - none
+     - None needed. ``clear_runs`` could take ``read_handoff`` itself.
+     - ``tests/review/clear_push_tb.sv``, 1,756 cases and 7,954 clears;
+       release 2.3's pulse alone fails with 40 faults and a link side
+       without ``hold_pending`` with 2
+   * - L8
+     - Every payload length that the lane takes from 2 to 1,024 bytes,
+       each on the lane's unit testbench with its own seed.
+     - none
+     - None needed.
+     - The lane's unit testbench at 332 lengths, 0 failing
+   * - L9
+     - ``make reset-crossings`` failed with 56 groups on both 2.4 netlists,
+       since the table was still release 2.3's: 22 groups not in it and 6
+       rows of 2.3 matching nothing.
+     - moderate
+     - Closed (B14). Six rows deleted and 15 added with the kinds of L10
+       and L11.
+     - ``make reset-crossings`` on DEF ``8ac94ad1``'s netlists, pass with
+       93 safe groups, 3 of stated outcome and 6 open (run 029)
+   * - L10
+     - The 20 new crossings of the snapshot loop and the flush, judged from
+       the RTL: ``loop_rst_n`` changes only while the other side is in
+       reset, the capture term and the copy enable are gated by each
+       domain's own reset, the hold can be torn once on the edge where the
+       source reset asserts, which is the one mixed snapshot allowed, and
+       the rest are synchronizer first stages.
+     - none
+     - None needed, with L5's runt overlap named in the reasons. The rows
+       take kinds synchronizer, held and outcome.
+     - The table of the Transmitter Specification, section 6.8, checked by
+       ``make reset-crossings`` (run 029)
+   * - L11
+     - The lane end code under ``lnk_rst_n`` (B3) is neither listed nor
+       safe: the groups into ``lane_word``, ``word_end`` and ``end_seen``.
+     - moderate
+     - Stated as an outcome. The lane word of the cycle in which
+       ``lnk_rst_n`` falls is undefined (Interface Specification, sections
+       4.3 and 8), and the three groups are of kind ``stated outcome``.
+       The change is left for a later RTL.
+     - ``make reset-crossings``, 3 groups of stated outcome (run 029)
+   * - L12
+     - The scan capture check failed 7 of 59 on a 2.4 layout, since its
+       model of the handshake was release 2.3's, and it judged the new
+       registers only as captured known and equal.
+     - moderate
+     - Closed. The check takes the next state of every register that 2.4
+       adds or changes in the push, clear hold and snapshot loops, the
+       acknowledge and load follow the flush, and a fifth directed capture
+       meets a request under the flush. The lane parity select (G5) is
+       reached only by the random capture.
+     - ``make scan-capture`` on the placed netlist, 75 passed; its
+       self-test, 8 of 8 with the two new cases. Not run on the final
+       netlist of DEF ``8ac94ad1``
+   * - L13
+     - Scan shift through every chain of a trial layout of the 2.4 RTL.
+     - none
+     - None needed.
+     - ``make scan-shift``, 8 chains, 3,873 flops, 8 of 8 (DEF
+       ``67568bcc``). Not run on DEF ``8ac94ad1``
+   * - L14
+     - Hold and removal at the new reset pins at the fast corner were read
+       from a 140 MHz trial only, since no sign-off of the 2.4 layout
+       existed.
+     - none
+     - Taken again from sign-off on DEF ``8ac94ad1``: removal 0.283 ns at
+       ``u_lnk_status.ack`` from ``u_ring_reset_sync``, 0.308 ns in the
+       ``pix_clk`` domain and 0.506 ns in the ``ring_clk`` domain, hold at
+       least 0.134 ns on the new registers (``u_lnk_config.ack`` scan pin
+       from the flush synchronizer), the same at 115 MHz. The removal of a
+       source-domain pin from the ring's reset synchronizer is timed
+       between asynchronous clocks, so the loop's safety rests on L10.
+     - Sign-off at both grades and the reset timing check on sign-off's
+       extraction (run 029)
