@@ -22,8 +22,9 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              26,433 placed in 2.2 and 2.3 (runs 027 and 028),
-                            spares included, against 29,869 in 2.0 and 2.1
+Standard cells              27,009 placed in 2.4 (run 029) and 26,433 in 2.2
+                            and 2.3 (runs 027 and 028), spares included,
+                            against 29,869 in 2.0 and 2.1
                             (run 024), 29,757 in 1.2 and 1.3 (runs 021 and
                             022), 28,616 in 1.0 (run 015) and 28,989 in 1.1
                             (run 018), without fill
@@ -37,7 +38,11 @@ buffer clear no longer holds the read start, the ring takes the end of every
 clear at any ``ring_clk`` period and a one-word lane payload sends its own
 tail parity. ``ID`` reads 0x5EC00708. The first frame after a combined reset
 that clears the buffer follows ``CONFIG`` from 300 ns after ``pix_rst_n``
-rises, where release 2.3 gave 250 ns (section 7.3).
+rises, where release 2.3 gave 250 ns (section 7.3). One layout is signed off
+at 2.3 Gb/s and at 2.8 Gb/s (run 029). Its cells, clock trees, reset trees,
+scan chains and spares are placed anew, so the die sees a new GDS,
+abstract, netlist and timing views (section 11) and needs new scan
+patterns.
 
 Release 2.3 is the layout of release 2.2 changed in metal and vias only, and
 it is signed off at 2.3 Gb/s and at 2.8 Gb/s (run 028). The outline, pins, supply grid,
@@ -176,10 +181,10 @@ The die must feed every strap at both of its ends at least, and that includes
 the north ends of the five short straps, below the keep-out. It normally joins
 its TopMetal2 grid to the straps along their length with TopVia2.
 
-The block of release 2.3 draws 36.92 mW at 2.8 Gb/s and 35.19 mW at 2.3 Gb/s
-in the workload at the typical corner by sign-off's figure (run 028), as
-release 2.2 did (run 027), against 42.5 and 40.7 mW in release 2.1 (run 025)
-and 39.7 mW in release 1.0 (run 015). Sign-off's SRAM power is an estimate of
+The block of release 2.4 draws 37.41 mW at 2.8 Gb/s and 35.58 mW at 2.3 Gb/s
+in the workload at the typical corner by sign-off's figure (run 029), against
+36.92 and 35.19 mW in releases 2.3 and 2.2 (runs 028 and 027), 42.5 and
+40.7 mW in release 2.1 (run 025) and 39.7 mW in release 1.0 (run 015). Sign-off's SRAM power is an estimate of
 the SRAM model, because the power engines take the SRAMs' enables as
 independent. At the Liberty's energy per access, 42.32 pJ a write and
 36.01 pJ a read, the workload's accesses take 19.23 mW at 2.8 Gb/s and
@@ -188,16 +193,17 @@ of run 027). The die should budget the block's supply with the sum given in
 the following table, at 1.2 V.
 
 ==========  ===================  =============================  ===========  ===============
-Grade       Sign-off (run 028)   SRAM accesses above sign-off   Budget       Supply current
+Grade       Sign-off (run 029)   SRAM accesses above sign-off   Budget       Supply current
 ==========  ===================  =============================  ===========  ===============
-2.8 Gb/s    36.92 mW             12.66 mW                       49.59 mW     41.3 mA
-2.3 Gb/s    35.19 mW             12.05 mW                       47.24 mW     39.4 mA
+2.8 Gb/s    37.41 mW             12.66 mW                       50.07 mW     41.7 mA
+2.3 Gb/s    35.58 mW             12.05 mW                       47.63 mW     39.7 mA
 ==========  ===================  =============================  ===========  ===============
 
 The SRAM column is an estimate from the access counts of the workload, which
-writes and reads each of its lines once. Sign-off reads the SRAMs of release
-2.3 at 7.31 and 7.71 mW, as in releases 2.1 and 2.2, and its figure alone
-gives 30.8 mA and 29.3 mA.
+writes and reads each of its lines once, and is kept from the power budget
+of run 027. Sign-off reads the SRAMs of release 2.4 at 7.31 and 7.71 mW
+(run 029), as in releases 2.1 to 2.3, and its figure alone gives 31.2 mA and
+29.7 mA.
 
 3.2 Drop budget
 ---------------
@@ -224,9 +230,13 @@ every strap at both ends only, 1.0         8.06 mV (0.672%)      8.84 mV (0.737%
 
 The drop with a feed at both ends only is estimated at 18.1 mV on the worst
 path, at 80 mW, in the Transmitter Specification, section 8. The supply
-budget of section 3.1, under 50 mW, stays within that estimate. Release 2.3
-keeps the grid and the cells of release 2.2, and sign-off reads 1.218 mV
-(0.1015%) on ``VDD`` along the straps at 2.8 Gb/s (run 028).
+budget of section 3.1, about 50 mW, stays within that estimate. Release 2.3
+kept the grid and the cells of release 2.2, and sign-off read 1.218 mV
+(0.1015%) on ``VDD`` along the straps at 2.8 Gb/s (run 028). Release 2.4
+draws the grid by the same steps, and sign-off reads 1.312 mV (0.109%) on
+``VDD`` and 0.093% on ``VSS`` along the straps at 2.8 Gb/s, 0.109% and
+0.080% at 2.3 Gb/s (run 029). The drop with the straps fed at their ends
+has not been run on release 2.4's layout.
 
 4 Keep-out and TopMetal2
 ========================
@@ -296,8 +306,11 @@ While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
 2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop
 acknowledge of release 2.1 counts on the write pointer moving one ``pix_clk``
 period after the writing level falls (Transmitter Specification, section
-6.5). In release 2.2 the ordering holds with 2.904 ns of margin at 2.8 Gb/s and
-6.010 ns at 2.3 Gb/s at the slow corner, with ``pix_clk`` at 10 ns (run 027).
+6.5). On release 2.3's layout the ordering holds with 2.844 ns of margin at
+2.8 Gb/s and 5.950 ns at 2.3 Gb/s at the slow corner on sign-off's
+extraction, with ``pix_clk`` at 10 ns (run 029), where the metal change's own
+extraction gave 2.904 and 6.010 ns (run 028). The check has not been run on
+release 2.4's layout.
 
 Release 2.2 gates the clock of the lanes' code stage registers inside the
 block. Each lane holds eight clock gates (``sg13g2_slgcp_1``) on its two
@@ -312,21 +325,23 @@ own after a clock stop, a restart or a reset release, so the stop handshake,
 the reset lengths and the restart bounds of sections 7 and 8 are those of
 release 2.1. Each clock pin of the block is still one input pin. The insertion
 delay and skew of each tree in ``func``, on sign-off's extraction of release
-2.2, are given in the following table (run 027).
+2.4, are given in the following table (run 029). Release 2.2's trees, which
+release 2.3 kept, had skews of 0.574, 0.384 and 0.037 ns at the slow corner
+(run 027).
 
 ============  ====================  ===============  ====================  ===============
 Clock         Insertion, slow       Skew, slow       Insertion, fast       Skew, fast
 ============  ====================  ===============  ====================  ===============
-``lnk_clk``   1.223 to 1.797 ns     0.574 ns         0.506 to 0.756 ns     0.250 ns
-``pix_clk``   1.461 to 1.845 ns     0.384 ns         0.631 to 0.797 ns     0.166 ns
-``ring_clk``  1.106 to 1.143 ns     0.037 ns         0.466 to 0.491 ns     0.024 ns
+``lnk_clk``   1.594 to 2.189 ns     0.595 ns         0.678 to 0.961 ns     0.284 ns
+``pix_clk``   1.493 to 1.864 ns     0.371 ns         0.667 to 0.833 ns     0.165 ns
+``ring_clk``  1.253 to 1.301 ns     0.048 ns         0.529 to 0.557 ns     0.027 ns
 ============  ====================  ===============  ====================  ===============
 
 The earliest ``lnk_clk`` sink is an SRAM read clock, which the tree leads on
 purpose, and the earliest ``pix_clk`` sink an SRAM write clock (Transmitter
 Specification, section 9). In ``shift``, where every tree runs from
 ``scan_clk`` through its root multiplexer, the latest sink is reached at
-2.072 ns at the slow corner, on the ``lnk_clk`` tree.
+2.299 ns at the slow corner, on the ``lnk_clk`` tree (run 029).
 
 6 Port budgets
 ==============
