@@ -160,7 +160,10 @@ sign-off's extraction of the first round's DEF. The SRAM read path keeps
 0.0015 ns, below release 2.3's 0.040 ns. Survivors 7 (``access_valid``
 never reset) and 104 (``header_load`` stuck at 1) of the mutant draw are
 covered by a proof and by the link datapath's unit testbench. Survivor 19,
-``lnk_reset_n`` inverted in the snapshot loop's set term, is new.
+``lnk_reset_n`` inverted in the snapshot loop's set term, is new. ``make
+mutant-catch`` catches it and its pixel twin in ``make snapshot-reset`` at
+both grades, where ``STATUS`` reads unknown after power-on and no copy is
+loaded.
 
 5 Open items
 ============
@@ -180,7 +183,10 @@ covered by a proof and by the link datapath's unit testbench. Survivor 19,
   the read pointer can take the other decision from the word that the PHY
   sees. The outcome is stated and the change is left for a later RTL
   (design review B3 and L11).
-* Survivor 19 of sign-off's mutant draw has no test yet.
+* Survivor 19 of sign-off's mutant draw is caught only through the
+  four-state simulator's unknown power-up state. A two-state run from a
+  random start passes with it, since the ring's release 1 us ahead of the
+  sources cleans the loop, and no case reads ``STATUS`` inside that lead.
 * The gate-level ring reset sweep has not passed on release 2.4's final
   netlist, and the push model takes a torn capture as ordered (design review
   K5 and B10).

@@ -116,6 +116,15 @@ band, trials keep 3 ps in hand in place of 5 ps, and a second trim round
 (``make retrim``) runs on sign-off's extraction of the first round's DEF.
 That layout was signed off.
 
+The routed layout (``doc/layout.png``, written with the placement and the
+spares by ``make doc-picture``) keeps the floorplan of the 2.x line: the
+write unit in the west strip, the SRAM column of three facing pairs with the
+capture registers in its channels, and the read pipeline and the lanes in
+the east beside the keep-out.
+
+.. image:: ../doc/layout.png
+   :width: 300
+
 Two other routes were tried and kept out: drawing the read clocks together
 in the route round gave -0.034 ns, and an exhaustive choice of sizes
 -0.0875 ns (49 endpoints on the read path). The SRAM read path's setup of
@@ -146,7 +155,18 @@ The mutant draw caught 28 of 30 (19 of 20 control). Survivor 7
 unseen, and survivor 104 (``header_load`` stuck at 1) is caught by the link
 datapath's unit testbench in ``make mutant-catch``. Survivor 19 inverts
 ``lnk_reset_n`` in the snapshot loop's set term (``lnk_snap_rst_n``) and is
-new, and no test catches it yet.
+new. With it the loop is set only while the ring is in reset and the link
+runs, never at power-up, where the ring is released 1 us ahead of the
+sources. Its patch and the pixel twin's joined ``make mutant-catch``, where
+``make snapshot-reset`` catches both at both grades::
+
+    LNK_STATUS after power-on reads 0xxxxxxxxx, expected 0x00000000
+    no lnk snapshot copy in 40 ring_clk edges
+
+The catch rests on the four-state simulator's unknown power-up state. A
+two-state run from a random start passes with the mutant, because the
+ring's lead cleans the loop before the first ``STATUS`` read, and that is
+why sign-off's draw did not see it.
 
 The runs with ``--record`` on the same layout had not ended when this record
 was written, so the rows of ``runs/signoff.csv`` still hold release 2.2's
@@ -363,7 +383,9 @@ release 2.3's bound at both grades (K4), and the suggested fix, a capture
 on every idle ``ring_clk`` edge, was not tried. The runt overlap of a source
 and the ring reset can set part of the snapshot loop (L5). The lane word of
 the cycle in which ``lnk_rst_n`` falls is undefined (L11). Survivor 19 of
-the mutant draw has no test yet. No top-level case holds both resets across
+the mutant draw is caught only from an unknown power-up state, and the
+whole ``make mutant-catch`` with its 13 mutants was not run on the merged
+RTL. No top-level case holds both resets across
 several clears (K2). The gate-level sweep has not passed on release 2.4's
 final netlist, on which it stopped at its first case because no ``D`` pin
 of a shadow moves after the reset, so the ordering of ``launch`` against a
@@ -371,7 +393,6 @@ torn capture (B10) rests on the model. The stop ordering check, scan
 capture and scan shift were not run on DEF ``8ac94ad1``, the stop and
 restart run of the views was not recorded, and the release table of the
 nine releases was not built again in this run, only release 2.3 (DEF
-``d41150ba``, 2 min 33 s at four threads). The picture of the routed block
-in ``doc/`` is release 2.3's. Sign-off's SRAM power is the power engines'
+``d41150ba``, 2 min 33 s at four threads). Sign-off's SRAM power is the power engines'
 estimate, DRC ran without the density rules, the kit's SRAMs are black
 boxes to DRC and LVS, and scan patterns were not generated.
