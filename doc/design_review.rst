@@ -2019,6 +2019,23 @@ section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
      - ``make ring-reset-push``, 48 of 48 runs and 2196 cases, at most
        335.0 ns and 324.9 ns from the restart; its self-test fails with
        123 polarity faults (run 029)
+   * - B20
+     - Sign-off's mutant draw on release 2.4 left survivor 19, which inverts
+       ``lnk_reset_n`` in the snapshot loop's set term (``lnk_snap_rst_n``).
+       The loop is then set only while the ring is in reset and the link
+       runs, never at power-up, where the ring is released 1 us ahead of the
+       sources. A two-state run from any defined start cleans the loop in
+       that lead before the first ``STATUS`` read, so sign-off's bench
+       cannot see it.
+     - minor
+     - The mutant and its pixel twin join ``make mutant-catch`` against
+       ``make snapshot-reset``, which catches both at both grades from the
+       four-state simulator's unknown power-up state ("LNK_STATUS after
+       power-on reads 0xxxxxxxxx"). No case reads ``STATUS`` between the
+       ring's release and the sources' after a random start, the only case
+       that a two-state run could catch it in.
+     - ``catch_mutants.py`` with both patches against ``snapshot_reset``, 4
+       of 4 caught (run 029)
    * - L1
      - A ring reset at every quarter ``ring_clk`` step of a push, at each
        destination's load edge and 1 ps either side, with the destinations
