@@ -2036,6 +2036,19 @@ section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
        that a two-state run could catch it in.
      - ``catch_mutants.py`` with both patches against ``snapshot_reset``, 4
        of 4 caught (run 029)
+   * - B21
+     - ``make model`` on the merged RTL passes 43 runs and fails 3:
+       ``snapshot:BUG_REQ_RESET_LOW+HELD_EDGES=3``,
+       ``snapshot:BUG_SYNC_KEPT+HELD_EDGES=3`` and
+       ``snapshot:FAIR_ROUNDS=17+HELD_EDGES=3`` report "fault not found".
+       They are release 2.3's snapshot variants, listed a second time in
+       ``model/run_models.sh`` without ``RELEASE_2_3``, so they run on 2.4's
+       snapshot, which has no such fault. The same variants with
+       ``RELEASE_2_3`` fail as they must.
+     - minor
+     - Open. The three lines are to be deleted, since their
+       ``RELEASE_2_3`` forms stand in the list.
+     - ``make model`` (run 029)
    * - L1
      - A ring reset at every quarter ``ring_clk`` step of a push, at each
        destination's load edge and 1 ps either side, with the destinations
