@@ -395,4 +395,6 @@ restart run of the views was not recorded, and the release table of the
 nine releases was not built again in this run, only release 2.3 (DEF
 ``d41150ba``, 2 min 33 s at four threads). Sign-off's SRAM power is the power engines'
 estimate, DRC ran without the density rules, the kit's SRAMs are black
-boxes to DRC and LVS, and scan patterns were not generated.
+boxes to DRC and LVS, and scan patterns were not generated. No
+``make signoff`` from a clean checkout and no CI run of the release commit
+are recorded here.
