@@ -1997,10 +1997,12 @@ section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
        within 2% of them, so a plain run on release 2.4 is judged against
        2.2 until ``--record`` rewrites them.
      - minor
-     - Open until release 2.4's sign-off writes its rows. The full runs on
-       DEF ``8ac94ad1`` failed the record check alone, on 76 exceptions
-       against 60 and 465 excepted endpoints against 437.
-     - Sign-off at both grades without ``--record``, 29 passed (run 029)
+     - Closed. The full runs on DEF ``8ac94ad1`` failed the record check
+       alone, on 76 exceptions against 60 and 465 excepted endpoints
+       against 437, and the runs with ``--record`` wrote release 2.4's rows
+       in place of release 2.2's.
+     - ``signoff run --record`` at both grades, SIGNOFF PASS with 29 passed
+       (run 029). ``--release`` not run
    * - B19
      - ``make ring-reset-push`` failed 8 of its 48 runs, every one with
        ``lnk_clk`` stopped through the ring reset, on the polarity bound of

@@ -123,8 +123,9 @@ The layout was built again from RTL on the outline, pins and keep-out of the
 ``8ac94ad1014cc260``, by ``signoff/slvsec_tx-140.toml`` at 140 MHz and
 ``signoff/slvsec_tx.toml`` at 115 MHz (run 029). The full runs passed every
 check but ``record``, which compared them with release 2.2's rows (76
-exceptions against 60, 465 excepted endpoints against 437), and the runs
-with ``--record`` were not finished when this note was written. DRC, LVS,
+exceptions against 60, 465 excepted endpoints against 437). The runs with
+``--record`` then gave SIGNOFF PASS with 29 checks passed at each grade and
+wrote release 2.4's rows. DRC, LVS,
 the antenna deck, the grid, the electrical rules, the corners, the
 constraints and the crossings passed at both grades. The figures are given
 in the following table, sign-off's except where the row names another

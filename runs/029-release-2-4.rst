@@ -168,9 +168,20 @@ two-state run from a random start passes with the mutant, because the
 ring's lead cleans the loop before the first ``STATUS`` read, and that is
 why sign-off's draw did not see it.
 
-The runs with ``--record`` on the same layout had not ended when this record
-was written, so the rows of ``runs/signoff.csv`` still hold release 2.2's
-figures.
+``signoff run --record`` of both configurations on the same layout then
+gave SIGNOFF PASS with 29 checks passed at each grade, with the same
+figures, and wrote release 2.4's rows into ``runs/signoff.csv`` in place of
+release 2.2's under the same names (logs ``so_rec24_140.log`` and
+``so_rec24_115.log``):
+
+.. code-block:: text
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS slvsec_tx-140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS slvsec_tx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``--release``, which judges the record check against the new rows, was not
+run.
 
 Figures
 -------
