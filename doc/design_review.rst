@@ -1913,12 +1913,12 @@ section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
        reaches the push register by more than a flop's setup and hold could
        request a torn capture.
      - moderate
-     - Open until the gate-level sweep passes on release 2.4's final
-       netlist. The review found the protection resting as much on
-       ``reset_sync`` holding the ring's reset over the next edge as on
-       ``launch``'s clear (L1).
-     - ``make ring-reset-gate`` on release 2.4's final netlist, stopped at
-       its first case
+     - Open. The gate-level sweep passes on release 2.4's final netlist, but
+       it sweeps the reset across the destinations' load edges and does not
+       judge a torn capture at the push register. The review found the
+       protection resting as much on ``reset_sync`` holding the ring's reset
+       over the next edge as on ``launch``'s clear (L1).
+     - Not run
    * - B11
      - The epoch model starts the link side of the clear hold at rest. From
        a power-up state with a level on its way round, a clear that meets

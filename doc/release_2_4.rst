@@ -107,6 +107,7 @@ Ring unit testbench, runs of clears            176 of 176 cases, 81 and 27 faili
 Lane unit testbench                            seeds 1 to 20 and 7 named lengths, 2 bytes failing on
                                                release 2.3's lane
 ``make clear-first-frame-bound``               9 of 42 checks failing against release 2.3's bound
+Gate-level ring reset sweep on release 2.4     pass at both corners, 171 cases
 Gate-level ring reset sweep on release 2.3     unknown or mixed shadows at both corners, as required
 Reset-domain crossings, both netlists          pass, every group in the table, 3 of stated outcome and
                                                6 open; release 2.3's final netlist failing on X1
@@ -188,9 +189,9 @@ loaded.
   four-state simulator's unknown power-up state. A two-state run from a
   random start passes with it, since the ring's release 1 us ahead of the
   sources cleans the loop, and no case reads ``STATUS`` inside that lead.
-* The gate-level ring reset sweep has not passed on release 2.4's final
-  netlist, and the push model takes a torn capture as ordered (design review
-  K5 and B10).
+* The gate-level ring reset sweep passes on release 2.4's final netlist at
+  both corners, but no run judges a torn capture at the ring's push
+  register, and the push model takes it as ordered (design review B10).
 * No top-level case holds both resets across several clears (K2).
 * ``make model`` fails on three of release 2.3's snapshot variants that are
   listed a second time without ``RELEASE_2_3``.

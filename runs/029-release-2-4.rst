@@ -325,6 +325,8 @@ Release 2.3's bench (``make bench-2.3``)     24 runs failing only as listed, 0 u
                                              most 335.0 and 324.9 ns from the restart against 473
                                              and 453 ns; self-test failing as it must
 Ring unit testbench, ``j3_bound``            both shadows at ``CONFIG`` 424.1 ns after the release
+Gate-level sweep on release 2.4              pass at both corners, 171 cases, no shadow ``D`` pin
+                                             moved by the reset, in steps of 0.05 and 0.02 ns
 Gate-level sweep on release 2.3              unknown or mixed shadows: link 21 of 37 and pixel 6 of
                                              22 cases slow, 19 of 63 and 4 of 49 fast
 ``make snapshot-reset``                      24 of 24 runs, 972 cases at both grades, no loop fault
@@ -397,10 +399,11 @@ the cycle in which ``lnk_rst_n`` falls is undefined (L11). Survivor 19 of
 the mutant draw is caught only from an unknown power-up state, and the
 whole ``make mutant-catch`` with its 13 mutants was not run on the merged
 RTL. No top-level case holds both resets across
-several clears (K2). The gate-level sweep has not passed on release 2.4's
-final netlist, on which it stopped at its first case because no ``D`` pin
-of a shadow moves after the reset, so the ordering of ``launch`` against a
-torn capture (B10) rests on the model. The stop ordering check, scan
+several clears (K2). The gate-level sweep first stopped at its first case on
+release 2.4's final netlist, because no ``D`` pin of a shadow moves after
+the reset. It now centres its window on the load edges and passes, but it
+does not judge a torn capture at the push register, so the ordering of
+``launch`` against a torn capture (B10) rests on the model. The stop ordering check, scan
 capture and scan shift were not run on DEF ``8ac94ad1``, the stop and
 restart run of the views was not recorded, and the release table of the
 nine releases was not built again in this run, only release 2.3 (DEF
