@@ -2048,9 +2048,9 @@ section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
        snapshot, which has no such fault. The same variants with
        ``RELEASE_2_3`` fail as they must.
      - minor
-     - Open. The three lines are to be deleted, since their
-       ``RELEASE_2_3`` forms stand in the list.
-     - ``make model`` (run 029)
+     - Closed. The three lines left the list, since their ``RELEASE_2_3``
+       forms stand in it (commit ``23279c1``).
+     - ``make model``: 43 of 43 (run 029)
    * - L1
      - A ring reset at every quarter ``ring_clk`` step of a push, at each
        destination's load edge and 1 ps either side, with the destinations

@@ -193,8 +193,6 @@ loaded.
   both corners, but no run judges a torn capture at the ring's push
   register, and the push model takes it as ordered (design review B10).
 * No top-level case holds both resets across several clears (K2).
-* ``make model`` fails on three of release 2.3's snapshot variants that are
-  listed a second time without ``RELEASE_2_3``.
 * The stop ordering check, scan shift, scan capture and the stop and
   restart run were not run on the final layout, and the release table of
   nine releases was not built again.

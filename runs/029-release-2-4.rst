@@ -47,12 +47,13 @@ handoff ``BUG_HOLD_DECLINED`` (2.3's hold)      a declined clear holds a line af
 handoff ``BUG_NO_LATE_REQUEST``                 the same invariant                                614,268      5.5 s
 ==============================================  ================================================  ===========  =======
 
-``make model`` on the merged RTL passed 43 runs and failed 3. The three
-are release 2.3's snapshot variants ``BUG_REQ_RESET_LOW``, ``BUG_SYNC_KEPT``
-and ``FAIR_ROUNDS=17``, each with ``HELD_EDGES=3``, listed a second time in
-``model/run_models.sh`` without ``RELEASE_2_3``, so they run on 2.4's
-snapshot and find no fault. The same variants with ``RELEASE_2_3`` fail as
-they must.
+``make model`` on the merged RTL first passed 43 runs and failed 3. The
+three were release 2.3's snapshot variants ``BUG_REQ_RESET_LOW``,
+``BUG_SYNC_KEPT`` and ``FAIR_ROUNDS=17``, each with ``HELD_EDGES=3``, listed
+a second time in ``model/run_models.sh`` without ``RELEASE_2_3``, so they
+ran on 2.4's snapshot and found no fault. The same variants with
+``RELEASE_2_3`` fail as they must, and the three lines left the list (commit
+``23279c1``); ``make model`` then passed 43 of 43 in 4 min.
 
 In N2's trace the source captures, the ring's first acknowledge stage takes
 the change, and a source reset of minimum length with ``ring_clk`` stopped
@@ -379,8 +380,8 @@ those of the table.
 What failed or went unchecked
 -----------------------------
 
-``make model`` fails on three stale lines of release 2.3's snapshot
-variants. The first layout of the full RTL missed setup at 140 MHz by 0.092 ns, and
+``make model`` first failed on three stale lines of release 2.3's
+snapshot variants, since deleted. The first layout of the full RTL missed setup at 140 MHz by 0.092 ns, and
 the first trim that drew the read clocks together failed the ``lnk_clk``
 skew. The first full sign-off runs failed the record check against release
 2.2's rows. Release 2.3's bench first failed two ``reset_order`` runs on the
