@@ -923,6 +923,18 @@ clear-first-frame-selftest:
 	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) --self-test --seeds 1 \
 	    --work $(NETCHECK)/clear_first_frame_selftest
 
+# Both resets held for three to six buffer clears, with ring_clk at 40,
+# 400 and 1000 ns or stopped across two or three of the clears, and then
+# both shadows and the frames after the release against CONFIG, at both
+# grades on the RTL. The self-test runs release 2.3's RTL, whose ring sees
+# a clear only through the epoch pulse, and must fail in a slow or stopped
+# run.
+clear-runs:
+	THREADS=$(THREADS) python3 tests/clear_runs.py $(DESIGN_OPTIONS) --work $(NETCHECK)/clear_runs
+
+clear-runs-2.3:
+	THREADS=$(THREADS) python3 tests/clear_runs.py $(DESIGN_OPTIONS) --release-2-3 --work $(NETCHECK)/clear_runs_2_3
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 # The reset overlaps take one sweep on a netlist, which runs about eight
@@ -1041,7 +1053,7 @@ mutant-catch:
         bench-2.3-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 ring-unit-2.3 \
-        clear-first-frame clear-first-frame-bound clear-first-frame-selftest lane-unit-2.3 snapshot-reset \
+        clear-first-frame clear-first-frame-bound clear-first-frame-selftest clear-runs clear-runs-2.3 lane-unit-2.3 snapshot-reset \
         snapshot-reset-selftest snapshot-unit-2.3 ring-reset-gate ring-reset-gate-2.3
 
 .PHONY: test model bench ci
