@@ -1740,14 +1740,17 @@ section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
      - moderate
      - The level ``clear_hold``, held until the ring returns it on an
        unreset ``epoch_taken``, with clears pending behind a running
-       handshake (Y1). The top-level case that holds both resets across
-       several clears was not added. The review's bench of the real
-       ``read_handoff`` and ``ring_ctrl`` holds both resets across up to six
-       clears (L7).
+       handshake (Y1). A top-level case holds both resets across three to
+       six clears with ``ring_clk`` at 40, 400 and 1,000 ns and stopped across
+       two and three clears, and checks both shadows and two later frames
+       against ``CONFIG``. The review's bench of the real ``read_handoff``
+       and ``ring_ctrl`` holds both resets across up to six clears (L7).
      - ``+test=clear_runs`` of the ring's unit testbench, 176 of 176 cases;
        ``make ring-unit-2.3``, where release 2.3's pulse leaves 81 stale
        cases and a toggle 27; ``epoch.m``; ``tests/review/clear_push_tb.sv``,
-       1,756 cases. Top-level case not run
+       1,756 cases; ``make clear-runs``, 960 cases in 24 runs at both
+       grades, and ``make clear-runs-2.3``, where release 2.3's ring leaves
+       a stale shadow in every slow and stopped run (run 029)
    * - K3
      - Z4's bound cannot hold with ``pix_clk`` stopped just after its
        release, since the request then waits at a stopped synchronizer and

@@ -192,7 +192,6 @@ loaded.
 * The gate-level ring reset sweep passes on release 2.4's final netlist at
   both corners, but no run judges a torn capture at the ring's push
   register, and the push model takes it as ordered (design review B10).
-* No top-level case holds both resets across several clears (K2).
 * The stop ordering check, scan shift, scan capture and the stop and
   restart run were not run on the final layout, and the release table of
   nine releases was not built again.
