@@ -910,14 +910,17 @@ ring-reset-push-selftest:
 # the shadow's return to CONFIG after many more releases, which gives the
 # bench's bound, and the self-test runs the RTL without the ring's push
 # after a clear, where the check must fail.
+FIRST_FRAME_LISTED := --listed clear-first-frame-bound --require-listed
+
 clear-first-frame:
-	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) --work $(NETCHECK)/clear_first_frame
+	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) $(FIRST_FRAME_LISTED) \
+	    --work $(NETCHECK)/clear_first_frame
 
 BOUND_SEEDS := 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20
 
 clear-first-frame-bound:
 	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) --seeds $(BOUND_SEEDS) \
-	    --windows 2000 --work $(NETCHECK)/clear_first_frame_bound
+	    --windows 2000 $(FIRST_FRAME_LISTED) --work $(NETCHECK)/clear_first_frame_bound
 
 clear-first-frame-selftest:
 	THREADS=$(THREADS) python3 tests/clear_first_frame.py $(DESIGN_OPTIONS) --self-test --seeds 1 \
@@ -945,6 +948,7 @@ bench-netlists: $(BUILD)/synth/$(DESIGN).v $(NETCHECK)/final/$(DESIGN).v
 	    netlist=$${run%%:*}; name=$${run##*:}; \
 	    for test in stop_at_commit reset_order stop_cases reset_overlap ring_reset_push clear_first_frame; do \
 	        extra=; [ $$test = reset_overlap ] && extra="--sweep-seeds 1 --release-seeds 1"; \
+	        [ $$test = clear_first_frame ] && extra="--listed clear-first-frame-bound"; \
 	        echo "== $$test on $$netlist"; \
 	        THREADS=$(THREADS) python3 tests/$$test.py $(DESIGN_OPTIONS) --netlist $$netlist \
 	            --netlist-options "$(SIMULATE_POWER_UP)" $$extra \

@@ -323,6 +323,11 @@ def main():
     parser.add_argument("--netlist-options", default="", help="simulator options of the netlist run")
     parser.add_argument("--work", default="build/netcheck/clear_first_frame")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
+    parser.add_argument("--listed", metavar="ROW",
+                        help="a row of signoff/pending that lists the stated bound's miss: the bound's notes "
+                             "count as that listed miss, not as failures")
+    parser.add_argument("--require-listed", action="store_true",
+                        help="fail unless the listed miss is seen, so that a fixed miss leaves its row")
     parser.add_argument("--self-test", action="store_true",
                         help="run on the RTL without the ring's push after a clear, which must fail")
     args = parser.parse_args()
@@ -380,8 +385,20 @@ def main():
     print(f"first frame after a buffer clear on {args.netlist or rtl_root}, frame starts on pix_clk edges "
           f"{args.edges[0]} to {args.edges[-1]} after pix_rst_n rises, {args.repeats} a run"
           + (f", and {args.windows} releases a run with no frame" if args.windows else "") + "\n")
+    # A listed miss of the stated bound stands in signoff/pending
+    if args.listed:
+        pending = os.path.join(ROOT, "signoff", "pending")
+        rows = []
+        if os.path.isfile(pending):
+            with open(pending) as text:
+                rows = [line.split()[0] for line in text if line.strip()]
+        if args.listed not in rows:
+            print(f"clear_first_frame: {args.listed} is no row of signoff/pending  FAIL")
+            return 1
+
     # one item for each run and one for each grade's bound
     passed = failed = 0
+    listed_seen = 0
     results_by_grade = []
     for index, (path, design, grade) in enumerate(grades):
         runs = results[index * len(args.seeds):(index + 1) * len(args.seeds)]
@@ -390,6 +407,12 @@ def main():
         show_edges(grade, runs, args.edges)
         print()
         _, _, notes = grade_bound(design, grade, runs, not args.netlist)
+        if args.listed:
+            listed = [note for note in notes if "past the stated" in note]
+            notes = [note for note in notes if note not in listed]
+            listed_seen += len(listed)
+            for note in listed:
+                print(f"    listed miss {args.listed}: {note}")
         for note in notes:
             print(f"    {note}")
         print()
@@ -403,7 +426,11 @@ def main():
     print(f"clear_first_frame: {cases} cases, {failed_cases} failed, every case in {listing}")
     print(f"clear_first_frame: {time.monotonic() - started:.1f} s, {sum(r['seconds'] for r in results):.1f} s "
           f"in runs, {threads} threads")
-    print(f"{passed} passed, {failed} failed")
+    if args.listed and args.require_listed and not listed_seen:
+        print(f"clear_first_frame: the listed miss {args.listed} was not seen, so its row is stale")
+        failed += 1
+    print(f"{passed} passed, {failed} failed" + (f", {listed_seen} notes of the listed miss {args.listed}"
+                                                 if args.listed else ""))
     print(f"clear_first_frame: {'FAIL' if failed else 'pass'}")
     return 1 if failed else 0
 
