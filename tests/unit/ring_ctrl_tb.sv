@@ -255,7 +255,9 @@ module ring_ctrl_tb #(
     ) u_pix_snap (
         .clk        (pix_clk),
         .rst_n      (pix_rst_n),
+`ifndef SNAPSHOT_2_3
         .loop_rst_n (pix_snap_rst_n),
+`endif
         .req        (pix_snap_req),
         .counters   ({pix_count + 16'd5, ~pix_count, pix_count}),
         .ack        (pix_snap_ack),
@@ -267,7 +269,9 @@ module ring_ctrl_tb #(
     ) u_lnk_snap (
         .clk        (lnk_clk),
         .rst_n      (lnk_rst_n),
+`ifndef SNAPSHOT_2_3
         .loop_rst_n (lnk_snap_rst_n),
+`endif
         .req        (lnk_snap_req),
         .counters   ({~lnk_count, lnk_count}),
         .ack        (lnk_snap_ack),

@@ -23,7 +23,8 @@ if grep -q ring_rst_n "$out/rtl/cfg_push_rx.sv"; then
 fi
 # The ring's own side of the push and clear epoch is taken from the same
 # commit, since release 2.4 changed its ports
-for file in cfg_push_tx ring_ctrl; do
+# The status snapshots of that commit too, whose ports its ring takes
+for file in cfg_push_tx ring_ctrl status_snapshot_tx status_snapshot_rx; do
     if ! git show "$commit:rtl/$file.sv" > "$out/rtl/$file.sv" 2>> "$out/git.log"; then
         echo "FAIL  no rtl/$file.sv at $commit (see $out/git.log)"
         exit 1
@@ -31,8 +32,10 @@ for file in cfg_push_tx ring_ctrl; do
 done
 sed -e "s#^rtl/cfg_push_rx.sv\$#$out/rtl/cfg_push_rx.sv#" \
     -e "s#^rtl/cfg_push_tx.sv\$#$out/rtl/cfg_push_tx.sv#" \
-    -e "s#^rtl/ring_ctrl.sv\$#$out/rtl/ring_ctrl.sv#" tests/unit/ring_ctrl.f > "$out/ring_ctrl.f"
-for file in cfg_push_rx cfg_push_tx ring_ctrl; do
+    -e "s#^rtl/ring_ctrl.sv\$#$out/rtl/ring_ctrl.sv#" \
+    -e "s#^rtl/status_snapshot_tx.sv\$#$out/rtl/status_snapshot_tx.sv#" \
+    -e "s#^rtl/status_snapshot_rx.sv\$#$out/rtl/status_snapshot_rx.sv#" tests/unit/ring_ctrl.f > "$out/ring_ctrl.f"
+for file in cfg_push_rx cfg_push_tx ring_ctrl status_snapshot_tx status_snapshot_rx; do
     if ! grep -qx "$out/rtl/$file.sv" "$out/ring_ctrl.f"; then
         echo "FAIL  tests/unit/ring_ctrl.f names no rtl/$file.sv"
         exit 1
@@ -42,7 +45,7 @@ done
 # Each case stops at its first error, which must be a stale shadow. The
 # bench is compiled without optimization, which builds it in a fifth of the
 # time and leaves these short runs a few seconds each.
-if ! verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DCFG_PUSH_RX_2_2 -DRING_2_3 \
+if ! verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DCFG_PUSH_RX_2_2 -DRING_2_3 -DSNAPSHOT_2_3 \
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j "$threads" \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         --top-module ring_ctrl_tb -Mdir "$out/ring_ctrl_tb" -o ring_ctrl_tb \
