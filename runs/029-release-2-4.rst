@@ -288,6 +288,25 @@ at ``u_lnk_status.hold[1]`` and the same hold and removal.
 Own checks
 ----------
 
+On DEF ``8ac94ad1`` with sign-off's extraction of the ``--record`` run at
+140 MHz, the stop ordering check passed with 2.255 ns of margin at 140 MHz
+and 5.361 ns at 115 MHz, and its self-test failed the ordering at a 14 ns
+``pix_clk`` period and refused an extraction of another layout. The drop
+with the straps fed at their ends came to 0.693% on VDD and 0.784% on VSS
+(8.32 and 9.41 mV, 37.41 mW of instance powers). The strict antenna deck,
+the floorplan check, the pin table, the spares, scan shift (8 of 8 chains)
+and scan capture (75 of 75 checks on the final netlist) passed::
+
+    pass func_slow: pointer settled 11.830 ns after the level's capture edge, within 2 lnk_clk periods less 0.2 ns (14.086), margin 2.255 ns
+    stop ordering self-test: PASS, the check fails with a 14.0 ns pix_clk period
+    stop ordering self-test: PASS, the check refuses an extraction of another layout
+    pass: VDD worst drop 8.32 mV (0.693 %) at (1080.9, 967.8) um over 124768 pins, limit 3 %
+
+``make handoff`` built release 2.4's views from the same extraction, with a
+stop and restart run on the final netlist of 48 events in 28,182
+``lnk_clk`` cycles at 140 MHz and the same count at 115 MHz, each with no
+lost, repeated or corrupted line.
+
 The clock tree check on sign-off's extraction passed 36 items: ``lnk_clk``
 reaches its 3,321 sinks from 1.594 to 2.189 ns at the slow corner (skew
 0.595 ns, 0.284 ns fast), ``pix_clk`` 416 sinks with 0.371 ns and
@@ -377,6 +396,19 @@ L12, both since brought to 2.4) and the lane word under ``lnk_rst_n``
 (L11, stated as an outcome). The reasons of the new crossings (L10) are
 those of the table.
 
+Releases
+--------
+
+``make release-table`` built the nine releases one after the other at a
+pinned four threads into ``029-release-builds.txt``, and each final DEF
+was the one that its sign-off judged: 1.0 ``bbb0d889``, 1.1 ``b29fe651``,
+1.2 ``a3f16d03``, 1.3 ``e8ed7990``, 2.0 ``ec5d29d5``, 2.1 ``2626c534``,
+1K-1.0 ``89f82ca7``, 2.2 ``22103ed3`` and 2.3 ``d41150ba``. The builds took
+36 s to 4 min 2 s. Release 2.2's build folder under ``build/releases``
+was left from the build of 2.3 earlier in this run, so its stages were up
+to date and its build took 2 s; every other release was built from an
+empty folder.
+
 What failed or went unchecked
 -----------------------------
 
@@ -403,11 +435,7 @@ RTL. The gate-level sweep first stopped at its first case on
 release 2.4's final netlist, because no ``D`` pin of a shadow moves after
 the reset. It now centres its window on the load edges and passes, but it
 does not judge a torn capture at the push register, so the ordering of
-``launch`` against a torn capture (B10) rests on the model. The stop ordering check, scan
-capture and scan shift were not run on DEF ``8ac94ad1``, the stop and
-restart run of the views was not recorded, and the release table of the
-nine releases was not built again in this run, only release 2.3 (DEF
-``d41150ba``, 2 min 33 s at four threads). Sign-off's SRAM power is the power engines'
+``launch`` against a torn capture (B10) rests on the model. Sign-off's SRAM power is the power engines'
 estimate, DRC ran without the density rules, the kit's SRAMs are black
 boxes to DRC and LVS, and scan patterns were not generated. No
 ``make signoff`` from a clean checkout and no CI run of the release commit
