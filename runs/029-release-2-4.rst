@@ -405,9 +405,9 @@ was the one that its sign-off judged: 1.0 ``bbb0d889``, 1.1 ``b29fe651``,
 1.2 ``a3f16d03``, 1.3 ``e8ed7990``, 2.0 ``ec5d29d5``, 2.1 ``2626c534``,
 1K-1.0 ``89f82ca7``, 2.2 ``22103ed3`` and 2.3 ``d41150ba``. The builds took
 36 s to 4 min 2 s. Release 2.2's build folder under ``build/releases``
-was left from the build of 2.3 earlier in this run, so its stages were up
-to date and its build took 2 s; every other release was built from an
-empty folder.
+was kept from run 028, where release 2.3's change was built on it, so its
+stages were up to date and its build took 2 s; every other release was
+built from an empty folder.
 
 What failed or went unchecked
 -----------------------------
