@@ -437,6 +437,19 @@ the reset. It now centres its window on the load edges and passes, but it
 does not judge a torn capture at the push register, so the ordering of
 ``launch`` against a torn capture (B10) rests on the model. Sign-off's SRAM power is the power engines'
 estimate, DRC ran without the density rules, the kit's SRAMs are black
-boxes to DRC and LVS, and scan patterns were not generated. No
-``make signoff`` from a clean checkout and no CI run of the release commit
-are recorded here.
+boxes to DRC and LVS, and scan patterns were not generated.
+
+CI (``.ci/run``) from a fresh clone with an empty HOME ran three times. On
+``576206e`` it passed 53 of 55 steps in 743 s: ``ring-unit-2.2`` failed,
+since release 2.2's ring instantiated the status snapshots of this RTL,
+whose loop its ring left held in reset, so the slow strict case failed on a
+status read and not on its stale shadow (the script now takes that commit's
+snapshots too, commit ``7b76695``), and ``clear-first-frame`` failed on the
+bound that the listed miss now names (commit ``475d1a0``). On ``7b76695`` it
+passed 54 of 55 in 1,850 s beside the two sign-off runs of the clean
+checkout: the fold left 12,689 points undecided under that load and failed,
+as an undecided point must. On ``5cc9af4``, on a machine running only the
+clean checkout's own checks, it passed 55 of 55 in 568 s::
+
+    wall time 568 s
+    ci: 55 passed, 0 failed
