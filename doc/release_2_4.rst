@@ -126,7 +126,10 @@ The layout was built again from RTL on the outline, pins and keep-out of the
 check but ``record``, which compared them with release 2.2's rows (76
 exceptions against 60, 465 excepted endpoints against 437). The runs with
 ``--record`` then gave SIGNOFF PASS with 29 checks passed at each grade and
-wrote release 2.4's rows. DRC, LVS,
+wrote release 2.4's rows, and ``--release`` gave SIGNOFF PASS with 30
+checks passed at each grade, the record check against those rows among
+them. ``make signoff`` in a clean clone of ``475d1a0`` gave the same
+verdicts on the same DEF and passed every own check. DRC, LVS,
 the antenna deck, the grid, the electrical rules, the corners, the
 constraints and the crossings passed at both grades. The figures are given
 in the following table, sign-off's except where the row names another

@@ -439,6 +439,25 @@ does not judge a torn capture at the push register, so the ordering of
 estimate, DRC ran without the density rules, the kit's SRAMs are black
 boxes to DRC and LVS, and scan patterns were not generated.
 
+``make signoff`` from a clean clone beside the project, so that the lock
+check binds, ran three times. The first, on ``e3b99b4``, built the layout
+to DEF ``8ac94ad1`` and lost its 140 MHz sign-off to the out-of-memory
+killer while the two ``--release`` runs and CI ran beside it, and its
+115 MHz run failed the routing check, whose router had not finished a tile
+in 30 minutes on the loaded machine; it was stopped. The second, on a fresh
+clone of ``475d1a0``, built the same DEF and lost its 140 MHz sign-off to
+the out-of-memory killer again beside CI and a partial own-check run; it was
+stopped. The third, ``make signoff`` again in that checkout with nothing
+else running but CI for its first minutes, found every stage of the layout
+up to date (DEF ``8ac94ad1``), ran both sign-offs side by side and every
+own check, and exited 0 in 52 min 29 s::
+
+    SIGNOFF PASS slvsec_tx-140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS slvsec_tx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    reset crossings: PASS, not safe but listed: 6 stated outcome, 12 open groups over all netlists
+    ring_reset_gate: pass
+    fold equivalence: PASS
+
 CI (``.ci/run``) from a fresh clone with an empty HOME ran three times. On
 ``576206e`` it passed 53 of 55 steps in 743 s: ``ring-unit-2.2`` failed,
 since release 2.2's ring instantiated the status snapshots of this RTL,
