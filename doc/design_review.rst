@@ -2182,14 +2182,14 @@ section 2, with the runs of run 029, whose layout is DEF ``8ac94ad1``.
        meets a request under the flush. The lane parity select (G5) is
        reached only by the random capture.
      - ``make scan-capture`` on the placed netlist, 75 passed; its
-       self-test, 8 of 8 with the two new cases. Not run on the final
-       netlist of DEF ``8ac94ad1``
+       self-test, 8 of 8 with the two new cases; ``make scan-capture`` on
+       the final netlist of DEF ``8ac94ad1``, 75 of 75 (run 029)
    * - L13
      - Scan shift through every chain of a trial layout of the 2.4 RTL.
      - none
      - None needed.
      - ``make scan-shift``, 8 chains, 3,873 flops, 8 of 8 (DEF
-       ``67568bcc``). Not run on DEF ``8ac94ad1``
+       ``67568bcc``) and 8 of 8 on DEF ``8ac94ad1`` (run 029)
    * - L14
      - Hold and removal at the new reset pins at the fast corner were read
        from a 140 MHz trial only, since no sign-off of the 2.4 layout

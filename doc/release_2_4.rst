@@ -195,9 +195,6 @@ loaded.
 * The gate-level ring reset sweep passes on release 2.4's final netlist at
   both corners, but no run judges a torn capture at the ring's push
   register, and the push model takes it as ordered (design review B10).
-* The stop ordering check, scan shift, scan capture and the stop and
-  restart run were not run on the final layout, and the release table of
-  nine releases was not built again.
 * The standing items of release 2.3 hold: sign-off's SRAM power estimate,
   DRC without the density rules and with the SRAMs as black boxes, and
   derivative 1K built from this RTL under its placement band

@@ -429,9 +429,9 @@ release 2.3's bound at both grades (K4), and the suggested fix, a capture
 on every idle ``ring_clk`` edge, was not tried. The runt overlap of a source
 and the ring reset can set part of the snapshot loop (L5). The lane word of
 the cycle in which ``lnk_rst_n`` falls is undefined (L11). Survivor 19 of
-the mutant draw is caught only from an unknown power-up state, and the
-whole ``make mutant-catch`` with its 13 mutants was not run on the merged
-RTL. The gate-level sweep first stopped at its first case on
+the mutant draw is caught only from an unknown power-up state. The whole
+``make mutant-catch`` caught its 13 mutants in the clean checkout's own
+checks. The gate-level sweep first stopped at its first case on
 release 2.4's final netlist, because no ``D`` pin of a shadow moves after
 the reset. It now centres its window on the load edges and passes, but it
 does not judge a torn capture at the push register, so the ordering of
