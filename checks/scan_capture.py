@@ -100,7 +100,7 @@ SHADOW_FIELDS = (["raw10"] + [f"lane_enable lane {lane}" for lane in range(LANES
 
 ADDRESS_BYTE = 1
 ID_ADDRESS = 0x00
-ID_VALUE = 0x5EC00708
+ID_VALUE = 0x5EC00808
 
 # Captures with the push data and the shadow's lane_invert bits apart in
 # every lane. In the first two the buffer clear is active and a push loads

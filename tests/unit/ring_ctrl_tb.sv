@@ -15,7 +15,7 @@ module ring_ctrl_tb #(
     localparam real        J3_BOUND        = 11.0 * RING_PERIOD + 4.0 * PIX_PERIOD;
 
     // release 2.3
-    localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h07, 8'(LANES)};
+    localparam logic [31:0]      ID_VALUE    = {16'h5EC0, 8'h08, 8'(LANES)};
 
     // Release 2.2's destination drops its acknowledge on a buffer clear
 `ifdef CFG_PUSH_RX_2_2
