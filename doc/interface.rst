@@ -356,8 +356,8 @@ because a link reset aborts the packet in flight and its line is sent again
 from its start (section 4.3). A line whose commit comes before the acknowledge is sent before the
 clock stops. A line is held over a stop only if it is accepted while the
 acknowledge is high or about to rise (at most 5 ``lnk_clk`` edges before),
-and waits in the buffer until the handshake ends. Its start code leaves on
-the first edge after ``lnk_stop_ack`` falls, and a line committed behind it
+and waits in the buffer until the handshake ends. Its packet starts on the
+first edge after ``lnk_stop_ack`` falls, and a line committed behind it
 waits for its last end code. With the stop in frame blanking, as step 1
 requires, no line is held or waits behind another, so every line is sent
 within 540 edges of its commit. A PHY that stops the clock while lines are
