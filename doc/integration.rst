@@ -232,11 +232,12 @@ The drop with a feed at both ends only is estimated at 18.1 mV on the worst
 path, at 80 mW, in the Transmitter Specification, section 8. The supply
 budget of section 3.1, about 50 mW, stays within that estimate. Release 2.3
 kept the grid and the cells of release 2.2, and sign-off read 1.218 mV
-(0.1015%) on ``VDD`` along the straps at 2.8 Gb/s (run 028). Release 2.4
-draws the grid by the same steps, and sign-off reads 1.312 mV (0.109%) on
-``VDD`` and 0.093% on ``VSS`` along the straps at 2.8 Gb/s, 0.109% and
-0.080% at 2.3 Gb/s (run 029). The drop with the straps fed at their ends
-has not been run on release 2.4's layout.
+(0.1015%) on ``VDD`` along the straps at 2.8 Gb/s (run 028). On release
+2.4's layout, whose grid is drawn by the same steps, sign-off reads
+1.312 mV (0.109%) on ``VDD`` and 0.093% on ``VSS`` along the straps at
+2.8 Gb/s and 0.109% and 0.080% at 2.3 Gb/s, and the straps fed at their
+ends drop 8.32 mV (0.693%) on ``VDD`` and 9.41 mV (0.784%) on ``VSS`` at
+2.8 Gb/s (run 029).
 
 4 Keep-out and TopMetal2
 ========================
@@ -306,11 +307,9 @@ While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
 2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop
 acknowledge of release 2.1 counts on the write pointer moving one ``pix_clk``
 period after the writing level falls (Transmitter Specification, section
-6.5). On release 2.3's layout the ordering holds with 2.844 ns of margin at
-2.8 Gb/s and 5.950 ns at 2.3 Gb/s at the slow corner on sign-off's
-extraction, with ``pix_clk`` at 10 ns (run 029), where the metal change's own
-extraction gave 2.904 and 6.010 ns (run 028). The check has not been run on
-release 2.4's layout.
+6.5). On release 2.4's layout the ordering holds with 2.255 ns of margin at
+2.8 Gb/s and 5.361 ns at 2.3 Gb/s at the slow corner on sign-off's
+extraction, with ``pix_clk`` at 10 ns (run 029).
 
 Release 2.2 gates the clock of the lanes' code stage registers inside the
 block. Each lane holds eight clock gates (``sg13g2_slgcp_1``) on its two
