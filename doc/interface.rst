@@ -310,7 +310,10 @@ given in the table below.
 The PHY must hold ``lnk_stop_req`` high until ``lnk_stop_ack`` is high, and low
 until ``lnk_stop_ack`` is low. ``lnk_stop_ack`` is a retained register. A
 ``lnk_clk`` domain reset neither raises nor drops it. Only a falling request
-or a buffer clear that the write side has taken sets it to 0.
+or a buffer clear that the write side has taken sets it to 0. The fall bound
+of step 5 holds also while ``lnk_rst_n`` is low. A request raised while
+``lnk_rst_n`` is low is answered as in the table below once the domain runs,
+with its edges counted from the release (section 7.1).
 
 The write side keeps a writing level from the edge after it accepts a line
 to the edge at which its write stage takes beat 511, and its write pointer
@@ -353,7 +356,9 @@ latest of its commit, the first edge after ``lnk_stop_ack`` falls, the last
 end code of the packet before it and the first edge after ``lnk_rst_n``
 rises, counted in the edges that the clock runs. The last point is there
 because a link reset aborts the packet in flight and its line is sent again
-from its start (section 4.3). A line whose commit comes before the acknowledge is sent before the
+from its start (section 4.3). A line that a combined reset holds until
+``pix_clk`` restarts takes its last end code at most 540 edges after its
+start, which section 7.3 bounds. A line whose commit comes before the acknowledge is sent before the
 clock stops. A line is held over a stop only if it is accepted while the
 acknowledge is high or about to rise (at most 5 ``lnk_clk`` edges before),
 and waits in the buffer until the handshake ends. Its packet starts on the
@@ -388,9 +393,10 @@ b5     data[31:24]
 =====  ===================================================
 
 This node's address is 0x10 (parameter ``RING_NODE``). The node registers
-``ring_in`` and drives ``ring_out`` from registers, so ``ring_out`` at edge k+1
-carries what ``ring_in`` had at edge k. That holds for every cycle, for frames
-to other nodes and for idle cycles, with the exceptions below.
+``ring_in`` and drives ``ring_out`` from registers. ``ring_out`` changes on
+edge k+1 to what ``ring_in`` had at edge k, so the next node samples it on
+edge k+2. That holds for every cycle, for frames to other nodes and for idle
+cycles, with the exceptions below.
 
 * A read addressed to this node has b2 to b5 replaced by the register's value.
   The value is sampled once, at the edge that takes b1, so the four bytes belong
@@ -514,7 +520,7 @@ until the ring's push after the clear has ended, up to about 0.2 us. Release
 ignore writes. A packet is counted in ``packets sent`` when the PHY has taken its end code on
 every lane, and in ``frames sent`` as well when it carries the frame-end flag.
 Marker errors are the ignored beats and the ``pix_sof`` flags without ``pix_sol``
-of section 3.2.
+of section 3.2, and a beat counts at most one.
 
 6.3 Configuration push
 ----------------------
@@ -746,10 +752,12 @@ The first access that each domain takes after its reset rises is given below.
        marker errors. The wait for a frame start then goes on, so the later
        lines of that frame are refused and counted, and writing resumes at the
        next frame. Lines without ``pix_sof`` are refused and counted until the
-       first ``pix_sof`` line that is seen (section 3.2).
+       first ``pix_sof`` line that is seen (section 3.2). Beats before the
+       first ``pix_sol`` are ignored and are not marker errors, but a
+       ``pix_sof`` flag on one of them sampled on edge 3 or later is.
    * - ``lnk_rst_n``
-     - The read side can start a ready line at edge 3, so its start code comes
-       at edge 6 at the earliest. Until then every lane sends the idle pair.
+     - The read side starts a waiting line on edge 3, so its start code comes
+       on edge 6. Until then every lane sends the idle pair.
    * - ``ring_rst_n``
      - A frame is decoded and forwarded when its b0 comes at edge 3 or later
        after a cycle with ``ring_in_valid`` low. A frame whose b0 comes at edge
@@ -767,8 +775,10 @@ The first access that each domain takes after its reset rises is given below.
        on to the end of the handshake only when the write side took the
        clear. With ``pix_clk`` running through the handshake, a line kept in
        the buffer starts within 150 ns after ``lnk_rst_n`` rises at 2.3 Gb/s
-       and 140 ns at 2.8 Gb/s. When ``pix_clk`` stops just after its release
-       while the request is on its way, the line waits for ``pix_clk`` and
+       and 140 ns at 2.8 Gb/s, after every overlap that keeps the lines. An
+       overlap shorter than 100 ns acts as two single resets. When
+       ``pix_clk`` stops just after its release while the request is on its
+       way, the line waits for ``pix_clk`` and
        starts within 100 ns at 2.3 Gb/s and 90 ns at 2.8 Gb/s of the first
        ``pix_clk`` edge after the restart, where that comes later. The line
        is sent once and whole, or cleared with the buffer when the write
