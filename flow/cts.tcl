@@ -178,12 +178,14 @@ foreach inst [$block getInsts] {
 # bound. A pin hung on a tree net far away first gets a buffer beside that
 # net's driver, so that its wire loads the buffer and not the tree: a bare
 # wire of 700 um on an upper tree net spread the registers below it by
-# 0.3 ns. That buffer is a strong one, since the SRAM's clock-to-output
-# grows with the slew at its clock pin (7.07 ns at 0.58 ns behind a buf_2).
+# 0.3 ns. That buffer is a strong one and drives the long wire, and a second
+# one stands at the pin, since the SRAM's clock-to-output grows with the
+# slew at its clock pin (7.07 ns at 0.58 ns behind a buf_2), and the trim
+# stage sizes a read clock's last buffer.
 proc add_delay_buffers {pin x y early tap} {
     global sram_clock_buffer sram_clock_tap_buffer sram_clock_max_buffers
     set added {}
-    while {[llength $added] == 0 && $tap ne "" || [get_property $pin arrival_max_rise] < $early} {
+    while {[llength $added] < 2 && $tap ne "" || [get_property $pin arrival_max_rise] < $early} {
         if {[llength $added] == $sram_clock_max_buffers} {
             error "[get_full_name $pin] still leads its window after [llength $added] buffers"
         }

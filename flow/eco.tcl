@@ -162,6 +162,25 @@ proc pin_delay_buffers {iterm} {
     }
 }
 
+# Delay buffers of a read clock's chain, nearest the pin first, past its
+# own buffer where the trim round sized that
+proc chain_delay_buffers {iterm} {
+    global sram_clock_buffer sram_clock_fine_cells
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver ne "" && [string match sram_clock_* [$driver getName]] && [llength [$net getITerms]] == 2
+            && [[$driver getMaster] getName] ne $sram_clock_buffer
+            && [[$driver getMaster] getName] in $sram_clock_fine_cells} {
+        set iterm [$driver findITerm A]
+    }
+    return [pin_delay_buffers $iterm]
+}
+
 if {$trim_count > 0} {
     dict set violations sram_clocks "$trim_count read clock pins outside their window"
 }
@@ -297,6 +316,16 @@ foreach group $capture_groups {
     }
 }
 
+# Sizes first, so that a chain whose own buffer takes a new size gives back
+# the buffer behind it
+foreach resize $resizes {
+    lassign $resize name master
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    replace_cell $name $master
+    $inst setDoNotTouch 1
+}
+
 foreach trim $clock_trims {
     lassign $trim inst_name pin_name steps
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -307,23 +336,23 @@ foreach trim $clock_trims {
             -location $location -buffer_name sram_clock_trim -net_name sram_clock_trim]
         set_dont_touch $buffer
     }
-    foreach driver [lrange [pin_delay_buffers $iterm] 0 [expr {-$steps - 1}]] {
-        set output [$iterm getNet]
+    foreach driver [lrange [chain_delay_buffers $iterm] 0 [expr {-$steps - 1}]] {
+        set output [[$driver findITerm X] getNet]
         set input [[$driver findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $input
+        foreach sink [$output getITerms] {
+            set sink_inst [$sink getInst]
+            if {$sink_inst ne $driver} {
+                set held [$sink_inst isDoNotTouch]
+                $sink_inst setDoNotTouch 0
+                $sink disconnect
+                $sink connect $input
+                $sink_inst setDoNotTouch $held
+            }
+        }
         $driver setDoNotTouch 0
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $output
     }
-}
-
-foreach resize $resizes {
-    lassign $resize name master
-    set inst [$block findInst $name]
-    $inst setDoNotTouch 0
-    replace_cell $name $master
-    $inst setDoNotTouch 1
 }
 
 # Buffering for the limits can cost setup, so slack is read again after it

@@ -204,7 +204,7 @@ set sram_clock_fine_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Sizes the buffer of a capture group's own leaf net may take in the trim
 # round, where a delay buffer would pass the ceiling
-set capture_clock_fine_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set capture_clock_fine_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Limits of every domain at every corner
 set clock_skew_limit     0.6

@@ -67,6 +67,25 @@ proc pin_delay_buffers {iterm} {
     }
 }
 
+# Delay buffers of a read clock's chain, nearest the pin first, past its
+# own buffer where an earlier round sized that
+proc chain_delay_buffers {iterm} {
+    global sram_clock_buffer sram_clock_fine_cells
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver ne "" && [string match sram_clock_* [$driver getName]] && [llength [$net getITerms]] == 2
+            && [[$driver getMaster] getName] ne $sram_clock_buffer
+            && [[$driver getMaster] getName] in $sram_clock_fine_cells} {
+        set iterm [$driver findITerm A]
+    }
+    return [pin_delay_buffers $iterm]
+}
+
 # Delay buffers that an earlier round put ahead of a group, nearest first
 proc capture_delay_buffers {net} {
     global capture_clock_buffer
@@ -379,19 +398,50 @@ set read_arrival $read_clock
 # clock, so skew holds. The step count there takes the smallest buffer
 # delay, which can overshoot by a step. Its captures gain the buffer's own
 # delay on these wires.
+#
+# Where its own buffer was sized, the buffer behind it goes instead, and the
+# own buffer takes the size that then arrives earliest without passing the
+# earliest read clock: a chain of 0.10 ns buffers alone missed that bound by
+# a picosecond and left its slice 0.10 ns late.
 set trial_margin 0.003
 set given_back {}
 set earliest_read [tcl::mathfunc::min {*}[dict values $read_arrival]]
 dict for {key inst_name} $read_pin {
-    set buffers [pin_delay_buffers [[$block findInst $inst_name] findITerm B_CLK]]
-    if {[llength $buffers] == 0 || [dict exists $equalized $key]} {
+    set iterm [[$block findInst $inst_name] findITerm B_CLK]
+    set buffers [chain_delay_buffers $iterm]
+    set own [own_read_driver $inst_name]
+    set behind [expr {$own ne "" && [llength $buffers] > 0 && [lindex $buffers 0] ne $own}]
+    if {[llength $buffers] == 0 || ([dict exists $equalized $key] && !$behind)} {
         continue
     }
     set name [[lindex $buffers 0] getName]
     set delay [expr {[get_property [get_pins $name/X] arrival_max_rise]
                      - [get_property [get_pins $name/A] arrival_max_rise]}]
     set moved [expr {[dict get $read_arrival $key] - $delay}]
-    if {$moved < $earliest_read + $trial_margin} {
+    if {$behind} {
+        set arrival [dict get $read_arrival $key]
+        set original [[$own getMaster] getName]
+        set best ""
+        foreach size [read_clock_sizes $inst_name] {
+            lassign $size master sized
+            set candidate [expr {$sized - $delay}]
+            if {$candidate >= $earliest_read + $trial_margin && ($best eq "" || $candidate < [lindex $best 1])} {
+                set best [list $master $candidate]
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        lassign $best master moved
+        set delay [expr {$arrival - $moved}]
+        if {$master ne $original} {
+            $own setDoNotTouch 0
+            replace_cell [$own getName] $master
+            $own setDoNotTouch 1
+            set resizes [lsearch -all -inline -not -index 0 $resizes [$own getName]]
+            lappend resizes [list [$own getName] $master $moved]
+        }
+    } elseif {$moved < $earliest_read + $trial_margin} {
         continue
     }
     dict set read_arrival $key $moved
