@@ -938,6 +938,20 @@ clear-runs:
 clear-runs-2.3:
 	THREADS=$(THREADS) python3 tests/clear_runs.py $(DESIGN_OPTIONS) --release-2-3 --work $(NETCHECK)/clear_runs_2_3
 
+# lnk_rst_n cutting a frame's first line after a CONFIG push, meeting its
+# last end code and falling about the edge at which it becomes ready, with
+# the frame's setting checked at the PHY, at both grades on the RTL. A line
+# ready on the first edge of the reset, or ready and not started when it
+# falls, counts as the listed miss. The same test must fail on release
+# 2.4's RTL, taken from its commit, on a frame sent in another setting.
+RELOAD_LISTED := --listed config-reload-ready-in-reset --require-listed
+
+config-reload:
+	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) $(RELOAD_LISTED) --work $(NETCHECK)/config_reload
+
+config-reload-2.4:
+	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) --release-2-4 --work $(NETCHECK)/config_reload_2_4
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 # The reset overlaps take one sweep on a netlist, which runs about eight
@@ -1058,7 +1072,7 @@ mutant-catch:
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 ring-unit-2.3 \
         clear-first-frame clear-first-frame-bound clear-first-frame-selftest clear-runs clear-runs-2.3 lane-unit-2.3 snapshot-reset \
-        snapshot-reset-selftest snapshot-unit-2.3 ring-reset-gate ring-reset-gate-2.3
+        snapshot-reset-selftest snapshot-unit-2.3 ring-reset-gate ring-reset-gate-2.3 config-reload config-reload-2.4
 
 .PHONY: test model bench ci
 

@@ -108,6 +108,8 @@ placed=build/flow/place/slvsec_tx.def
     step ring-reset-push-bad-input make ring-reset-push-selftest THREADS="$THREADS"
     step clear-first-frame make clear-first-frame THREADS="$THREADS"
     step clear-first-frame-bad-input make clear-first-frame-selftest THREADS="$THREADS"
+    step config-reload make config-reload THREADS="$THREADS"
+    step config-reload-2.4 make config-reload-2.4 THREADS="$THREADS"
     step mutant-catch make mutant-catch THREADS="$THREADS"
     step budget-list make budget-list-check
     step budget-list-bad-input make budget-list-check-selftest
