@@ -533,10 +533,12 @@ are pushed independently.
 
 The ``pix_clk`` domain loads its working copy from its shadow at each accepted
 ``pix_sof`` line. The ``lnk_clk`` domain loads its copy of ``raw10`` and
-``lane_enable`` at the start of each packet with the frame-start flag. A write
-therefore takes effect from the first frame that starts after its push has
-ended, in each domain. To change fields of both domains for the same frame, the
-write must come at least 0.4 us before that frame's first ``pix_sol``.
+``lane_enable`` at the first start of each packet with the frame-start flag,
+and a line that ``lnk_rst_n`` sends again keeps the copy of that start. A
+start counts only outside the link reset. A write therefore takes effect from
+the first frame that starts after its push has ended, in each domain. To
+change fields of both domains for the same frame, the write must come at
+least 0.4 us before that frame's first ``pix_sol``.
 
 ``lane_invert`` takes effect without waiting for a frame, because it is set
 during bring-up, before the first frame or between trial lines. Each lane
@@ -872,7 +874,16 @@ the table below.
        that edge, or neither happens and the line is sent again. The lane
        word of the cycle in which ``lnk_rst_n`` falls is undefined, and when
        that cycle carries the last end code the PHY can see a torn word
-       while the read pointer takes either decision (section 4.3).
+       while the read pointer takes either decision (section 4.3). The
+       frame's later lines keep the frame's setting in either case.
+   * - ``CONFIG`` push ending in a ``lnk_rst_n`` with a frame's first line
+       waiting
+     - The frame takes the new ``raw10`` and ``lane_enable``, since its first
+       start comes after the release. In release 2.5 a line that becomes
+       ready on the first ``lnk_clk`` edge of the reset, or is ready and has
+       not started when the reset falls, is a listed miss. The copies load on
+       the reset's first or second edge, and the frame keeps the shadow of
+       that edge.
    * - Pointer value in a synchronizer when either domain is reset
      - The pointers and their synchronizers are retained, so the transfer
        completes unchanged.

@@ -496,8 +496,21 @@ never waited for. ``mirror`` and ``test_pattern`` go to the ``pix_clk`` domain,
 and ``raw10``, ``lane_enable`` and ``lane_invert`` to the ``lnk_clk`` domain, in
 one push register of 2 x ``LANES`` + 1 bits. The ``pix_clk`` domain loads its
 working copy at each accepted ``pix_sof`` line and the ``lnk_clk`` domain its
-copy of ``raw10`` and ``lane_enable`` at the start of each packet with the
+copy of ``raw10`` and ``lane_enable`` at the first start of each packet with the
 frame-start flag.
+
+The ``lnk_clk`` load marks its line's buffer bank (``sof_loaded`` and
+``sof_bank`` in ``u_lnk_datapath``), and no start loads again while the read
+pointer stays on that bank, so a line that ``lnk_rst_n`` cuts is sent again
+with the copy of its first start. The mark falls once the pointer has moved
+on, which follows the pointer's own decision when a reset meets the last end
+code. The load term also takes ``link_running = rst_n | ~rst_sampled``, since
+a line waiting in reset holds ``start`` high. The sampled reset keeps the term
+open until the reset's second edge, so that the reset's assertion cannot tear
+a load, and ``rst_n`` opens it again on the release edge. A frame-start line
+that has not started by those two edges therefore loads on them and keeps
+that copy, which the slvsec_tx Interface Specification, section 8, lists as
+a miss.
 
 Each destination (``cfg_push_rx``) synchronizes the request in two flops,
 loads its shadow while the synchronized request is high and its acknowledge
@@ -770,8 +783,9 @@ The effect of each reset and of the stop request is given in the table below.
        ``pix_sof`` line that the write unit sees (section 4.2).
    * - ``lnk_rst_n`` alone
      - The packet in flight stops with no end code and the lanes send idle
-       pairs. The same line is then sent again from its start, in the format
-       of the kept configuration copies.
+       pairs. The same line is then sent again from its start, with the
+       working copies of its first start. A start counts only outside the
+       reset.
    * - Both, overlapping
      - As two single resets, unless the overlap clears the buffer
        (section 6.4).
@@ -1177,7 +1191,7 @@ open              Not safe in a case that the reason names. No document allows
                   that case's outcome, and it is listed as open.
 ================  ==============================================================
 
-The crossings of the RTL of release 2.4 are given in the following table.
+The crossings of the RTL of release 2.5 are given in the following table.
 Both netlists give the same groups. In shift mode no asynchronous pin is
 live, since ``scan_mode`` holds every tree, so the table has no row of that
 mode.
@@ -1554,13 +1568,47 @@ mode.
      - data
      - held
      - The working copies of ``lane_enable`` and ``raw10`` load on ``start``
-       with the frame-start flag. A waiting line holds ``start`` high through
-       the reset, so a load that the reset tears is made again on every edge
-       of the reset while that line is a frame's first, and otherwise the
-       copies take their own value.
+       at a frame-start line's first start, which marks the line's bank. The
+       reset raises ``start`` at once only for a packet in flight, whose line
+       has no frame-start flag or carries the mark, so the load term stays
+       low and the copies take their own value.
    * - ``lnk_rst_n``
      - ``u_lnk_datapath.u_read``
      - ``u_lnk_datapath.raw10``
+     - lnk_clk
+     - data
+     - held
+     - As for ``lane_enable``.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.u_read``
+     - ``u_lnk_datapath.sof_*``
+     - lnk_clk
+     - data
+     - held
+     - The load's mark and its bank load with the copies, as for
+       ``lane_enable``, and otherwise follow the read pointer, which has no
+       reset.
+   * - ``lnk_rst_n``
+     - ``u_lnk_reset_sync``
+     - ``u_lnk_datapath.lane_enable``
+     - lnk_clk
+     - data
+     - held
+     - The read pipeline's reset reaches the load term only through
+       ``link_running``, which the sampled reset holds high until the
+       reset's second edge, so the reset's assertion leaves the term as it
+       was. ``rst_n`` moves the term only on the release edge, where the
+       synchronizer's register changes with the clock.
+   * - ``lnk_rst_n``
+     - ``u_lnk_reset_sync``
+     - ``u_lnk_datapath.raw10``
+     - lnk_clk
+     - data
+     - held
+     - As for ``lane_enable``.
+   * - ``lnk_rst_n``
+     - ``u_lnk_reset_sync``
+     - ``u_lnk_datapath.sof_*``
      - lnk_clk
      - data
      - held
@@ -2354,6 +2402,16 @@ plusargs, as listed below.
        the six ``ring_clk`` periods after a copy, with ``ring_clk`` at 40,
        50 or 80 ns (``+ring_period_ns``), running or stopped across the
        reset, and ``STATUS`` read against the bench's count after it.
+   * - ``+test=config_reload``
+     - ``lnk_rst_n`` against the link working copies, with each packet's h3
+       and lanes checked against its frame's setting. ``lnk_rst_n`` cuts
+       line 0 for 20 edges at 100 to 450 edges into its packet, after a
+       push of ``raw10`` or of ``lane_enable`` that ended in it (A), falls 4
+       or 8 ns before an edge from one after to three before the one that
+       takes line 0's last end code (B), or falls about the edge at which
+       line 0 becomes ready, with a push that ends in the reset (C).
+       ``+case`` selects A, B or C. It reads the link shadow and needs
+       ``RTL_CHECKS``.
    * - ``+test=clear_first_frame``
      - ``CONFIG`` with ``raw10``, ``mirror`` and ``test_pattern`` set, one
        to three lanes inverted and one lane disabled, then combined resets
