@@ -1054,10 +1054,11 @@ ring-unit-2.3:
 # at a block end taken from the register on a restart of either code or
 # always from code A's update, the read start held to the end of a
 # declined buffer clear (caught by the overlaps with pix_clk stopped after
-# its release) and the snapshot acknowledge cleared by its source's reset
-# (release 2.4's fix taken out in part), and each snapshot loop's set term
-# with its source reset inverted (sign-off's mutant 19 of the 2.4 draw and
-# its pixel twin), each of which its test must catch. That set term, low
+# its release), the snapshot acknowledge cleared by its source's reset
+# (release 2.4's fix taken out in part), the link working copies' load
+# never marked, and each snapshot loop's set term with its source reset
+# inverted (sign-off's mutant 19 of the 2.4 draw and its pixel twin), each
+# of which its test must catch. That set term, low
 # only while its source runs and the ring is in reset, never acts in the
 # power-up order, so the loop keeps its power-up state, which the
 # simulator's four states show as X in STATUS from the first read on.

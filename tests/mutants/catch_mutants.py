@@ -16,6 +16,7 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
+from config_reload import catch_run as reload_catch_run
 from reset_order import order_run
 from reset_overlap import RTL_CHECKS, overlap_run
 from snapshot_reset import snapshot_run
@@ -37,10 +38,11 @@ MUTANTS = [
     ("pixel snapshot loop set in the ring reset", "pix_snapshot_set_inverted.patch", "snapshot_reset"),
     ("ring skips the flush after a reset", "push_no_flush.patch", "ring_reset_unit"),
     ("no push on the clear hold", "clear_hold_push.patch", "clear_runs_unit"),
+    ("working copies' load never marked", "config_mark_never_set.patch", "config_reload"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
          "ring_reset_unit": [1], "lane_lengths": [1], "overlap_release": [1], "snapshot_reset": [1],
-         "clear_runs_unit": [1]}
+         "clear_runs_unit": [1], "config_reload": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -431,6 +433,7 @@ TESTS = {
     "overlap_release": (release_run, top_sources, DESIGNS),
     "snapshot_reset": (snapshot_catch_run, checked_top_sources, DESIGNS),
     "clear_runs_unit": (functools.partial(ring_run, case="clear_runs"), ring_sources, [DESIGNS[0]]),
+    "config_reload": (reload_catch_run, checked_top_sources, DESIGNS),
 }
 
 # tests of a unit bench, whose clock is not the grade's
