@@ -938,6 +938,20 @@ clear-runs:
 clear-runs-2.3:
 	THREADS=$(THREADS) python3 tests/clear_runs.py $(DESIGN_OPTIONS) --release-2-3 --work $(NETCHECK)/clear_runs_2_3
 
+# lnk_rst_n cutting a frame's first line after a CONFIG push, meeting its
+# last end code and falling about the edge at which it becomes ready, with
+# the frame's setting checked at the PHY, at both grades on the RTL. A line
+# ready on the first edge of the reset, or ready and not started when it
+# falls, counts as the listed miss. The same test must fail on release
+# 2.4's RTL, taken from its commit, on a frame sent in another setting.
+RELOAD_LISTED := --listed config-reload-ready-in-reset --require-listed
+
+config-reload:
+	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) $(RELOAD_LISTED) --work $(NETCHECK)/config_reload
+
+config-reload-2.4:
+	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) --release-2-4 --work $(NETCHECK)/config_reload_2_4
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 # The reset overlaps take one sweep on a netlist, which runs about eight
@@ -1040,10 +1054,11 @@ ring-unit-2.3:
 # at a block end taken from the register on a restart of either code or
 # always from code A's update, the read start held to the end of a
 # declined buffer clear (caught by the overlaps with pix_clk stopped after
-# its release) and the snapshot acknowledge cleared by its source's reset
-# (release 2.4's fix taken out in part), and each snapshot loop's set term
-# with its source reset inverted (sign-off's mutant 19 of the 2.4 draw and
-# its pixel twin), each of which its test must catch. That set term, low
+# its release), the snapshot acknowledge cleared by its source's reset
+# (release 2.4's fix taken out in part), the link working copies' load
+# never marked, and each snapshot loop's set term with its source reset
+# inverted (sign-off's mutant 19 of the 2.4 draw and its pixel twin), each
+# of which its test must catch. That set term, low
 # only while its source runs and the ring is in reset, never acts in the
 # power-up order, so the loop keeps its power-up state, which the
 # simulator's four states show as X in STATUS from the first read on.
@@ -1058,7 +1073,7 @@ mutant-catch:
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 ring-unit-2.3 \
         clear-first-frame clear-first-frame-bound clear-first-frame-selftest clear-runs clear-runs-2.3 lane-unit-2.3 snapshot-reset \
-        snapshot-reset-selftest snapshot-unit-2.3 ring-reset-gate ring-reset-gate-2.3
+        snapshot-reset-selftest snapshot-unit-2.3 ring-reset-gate ring-reset-gate-2.3 config-reload config-reload-2.4
 
 .PHONY: test model bench ci
 
