@@ -940,14 +940,11 @@ clear-runs-2.3:
 
 # lnk_rst_n cutting a frame's first line after a CONFIG push, meeting its
 # last end code and falling about the edge at which it becomes ready, with
-# the frame's setting checked at the PHY, at both grades on the RTL. A line
-# ready on the first edge of the reset, or ready and not started when it
-# falls, counts as the listed miss. The same test must fail on release
-# 2.4's RTL, taken from its commit, on a frame sent in another setting.
-RELOAD_LISTED := --listed config-reload-ready-in-reset --require-listed
-
+# the frame's setting checked at the PHY, at both grades on the RTL. The
+# same test must fail on release 2.4's RTL, taken from its commit, on a
+# frame sent in another setting.
 config-reload:
-	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) $(RELOAD_LISTED) --work $(NETCHECK)/config_reload
+	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) --work $(NETCHECK)/config_reload
 
 config-reload-2.4:
 	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) --release-2-4 --work $(NETCHECK)/config_reload_2_4

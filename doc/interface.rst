@@ -889,11 +889,9 @@ the table below.
    * - ``CONFIG`` push ending in a ``lnk_rst_n`` with a frame's first line
        waiting
      - The frame takes the new ``raw10`` and ``lane_enable``, since its first
-       start comes after the release. In release 2.5 a line that becomes
-       ready on the first ``lnk_clk`` edge of the reset, or is ready and has
-       not started when the reset falls, is a listed miss. The copies load on
-       the reset's first or second edge, and the frame keeps the shadow of
-       that edge.
+       start comes after the release. Where ``lnk_rst_n`` falls inside the
+       setup window of the edge at which the line starts, the frame takes
+       either the shadow of that edge or the new value.
    * - Pointer value in a synchronizer when either domain is reset
      - The pointers and their synchronizers are retained, so the transfer
        completes unchanged.

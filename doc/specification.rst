@@ -507,10 +507,13 @@ on, which follows the pointer's own decision when a reset meets the last end
 code. The load term also takes ``link_running = rst_n | ~rst_sampled``, since
 a line waiting in reset holds ``start`` high. The sampled reset keeps the term
 open until the reset's second edge, so that the reset's assertion cannot tear
-a load, and ``rst_n`` opens it again on the release edge. A frame-start line
-that has not started by those two edges therefore loads on them and keeps
-that copy, which the slvsec_tx Interface Specification, section 8, lists as
-a miss.
+a load, and ``rst_n`` opens it again on the release edge. A load on an edge at
+which ``rst_n`` was already low comes from a line waiting in reset, so two
+registers without reset (``load_running``, which samples ``rst_n``, and
+``load_last``) drop its mark on the next edge, and the line's start after the
+release loads again. Where the reset falls inside the setup window of a
+start edge, ``load_running`` can resolve either way, and the line keeps the
+copy of that edge or loads again after the release.
 
 Each destination (``cfg_push_rx``) synchronizes the request in two flops,
 loads its shadow while the synchronized request is high and its acknowledge
@@ -1609,6 +1612,32 @@ mode.
    * - ``lnk_rst_n``
      - ``u_lnk_reset_sync``
      - ``u_lnk_datapath.sof_*``
+     - lnk_clk
+     - data
+     - held
+     - As for ``lane_enable``.
+   * - ``lnk_rst_n``
+     - ``u_lnk_reset_sync``
+     - ``u_lnk_datapath.load_running``
+     - lnk_clk
+     - data
+     - outcome
+     - ``load_running`` samples ``rst_n`` to tell a load made in reset from a
+       start. Where the reset falls inside its setup window it can resolve
+       either way, and only drops the mark of a load on that edge one edge
+       later, so the line keeps the copy of that edge or loads again at its
+       start after the release.
+   * - ``lnk_rst_n``
+     - ``u_lnk_datapath.u_read``
+     - ``u_lnk_datapath.load_last``
+     - lnk_clk
+     - data
+     - held
+     - ``load_last`` is the load term of the edge before, which the reset
+       leaves as it was, as for ``lane_enable``.
+   * - ``lnk_rst_n``
+     - ``u_lnk_reset_sync``
+     - ``u_lnk_datapath.load_last``
      - lnk_clk
      - data
      - held
