@@ -409,7 +409,7 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 .PHONY: handoff handoff-1k doc-pins
 
 # ----------------------------------------------------------------------
-# Releases 1.0 to 2.3 and 1K-1.0
+# Releases 1.0 to 2.4 and 1K-1.0
 # ----------------------------------------------------------------------
 
 # Each release is built from its own commit, in a worktree under
@@ -429,8 +429,10 @@ doc-pins: $(FINAL).gds flow/pin_order.py checks/defread.py
 # flow's layout of its commit, and its hand-off takes sign-off's extraction
 # at 140 MHz. Release 2.3 is the metal change of the 2.2 layout, whose
 # commit builds 2.2 again in a worktree inside its own, and its hand-off
-# takes sign-off's extraction of the changed layout at 140 MHz.
-RELEASES       := 1.0 1.1 1.2 1.3 2.0 2.1 1K-1.0 2.2 2.3
+# takes sign-off's extraction of the changed layout at 140 MHz. Release 2.4
+# is the flow's layout of its commit, and its hand-off takes sign-off's
+# extraction at 140 MHz.
+RELEASES       := 1.0 1.1 1.2 1.3 2.0 2.1 1K-1.0 2.2 2.3 2.4
 RELEASE_1_0    := a9383dd
 RELEASE_1_1    := 14a4742
 RELEASE_1_2    := 3990117
@@ -440,6 +442,7 @@ RELEASE_2_1    := 08dc3b1
 RELEASE_1K_1_0 := cc57063
 RELEASE_2_2    := ea39ee0
 RELEASE_2_3    := 2ce484a
+RELEASE_2_4    := 475d1a0
 
 # Every release builds at one pinned thread count, so that its layout
 # repeats exactly whatever THREADS this make was given
@@ -456,6 +459,7 @@ RELEASE_2_1_DEF       := build/releases/2.1/build/metal/final/$(DESIGN).def
 RELEASE_1K_1_0_DEF    := build/releases/1K-1.0/build/flow-1k/final/$(DESIGN).def
 RELEASE_2_2_DEF       := build/releases/2.2/build/flow/final/$(DESIGN).def
 RELEASE_2_3_DEF       := build/releases/2.3/build/metal/final/$(DESIGN).def
+RELEASE_2_4_DEF       := build/releases/2.4/build/flow/final/$(DESIGN).def
 RELEASE_1_0_SHA256    := bbb0d8897885eca41cfb9af7a8b047bec73774b6c0eaeed86c7779bf49e1e991
 RELEASE_1_1_SHA256    := b29fe6511767de7a955125004daa737ac2e8541c4640c71ca6602e2b0a7955c0
 RELEASE_1_2_SHA256    := a3f16d0331f83e82959100557924c1b97ab27be9cf55a7330841b23bffefb658
@@ -465,6 +469,7 @@ RELEASE_2_1_SHA256    := 2626c5340d92842ae23ec5215701a5400517eb1c19c37aba9ff74f0
 RELEASE_1K_1_0_SHA256 := 89f82ca7feda347c66643dec3baf18b816ca119fdfeee2299f51529e740e7c6a
 RELEASE_2_2_SHA256    := 22103ed37892cbc351aad1038080a934b9ffb4c14d43548a66003ee8a6e46783
 RELEASE_2_3_SHA256    := d41150ba899fe3dcfc0b02e45e59b5dabca1ded52d57b131ab3e975f5a787024
+RELEASE_2_4_SHA256    := 8ac94ad1014cc260d96f1f3efb39ab06c7a788be1d5bc513e5954aafb5b6536e
 
 # Variable stem of a release name, 1_0 for 1.0 and 1K_1_0 for 1K-1.0
 release_stem  = $(subst .,_,$(subst -,_,$(1)))
@@ -528,6 +533,13 @@ release-2.3:
 handoff-2.3: release-2.3
 	$(RELEASE_BUILD) 2.3 $(RELEASE_2_3) metal-parasitics-140 handoff
 
+release-2.4:
+	$(RELEASE_BUILD) 2.4 $(RELEASE_2_4) gds
+	$(call release_check,2.4)
+
+handoff-2.4: release-2.4
+	$(RELEASE_BUILD) 2.4 $(RELEASE_2_4) parasitics-140 handoff
+
 release-1k-1.0:
 	$(RELEASE_BUILD) 1K-1.0 $(RELEASE_1K_1_0) 1k-gds
 	$(call release_check,1K-1.0)
@@ -551,8 +563,9 @@ pin-reference: release-1.0
 	python3 checks/pin_compare.py --write $(PIN_REFERENCE) --def build/releases/1.0/build/flow/final/$(DESIGN).def \
 	    --release "1.0 (commit $(RELEASE_1_0))"
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 release-2.2 release-2.3 release-1k-1.0 \
-        handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-2.2 handoff-2.3 handoff-1k-1.0 \
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1 release-2.2 release-2.3 release-2.4 \
+        release-1k-1.0 handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-2.0 handoff-2.1 handoff-2.2 handoff-2.3 \
+        handoff-2.4 handoff-1k-1.0 \
         release-table pin-reference
 
 # ----------------------------------------------------------------------
