@@ -1026,6 +1026,24 @@ snapshot-reset-selftest:
 snapshot-unit-2.3:
 	THREADS=$(THREADS) tests/unit/snapshot_unit_2_3.sh $(RELEASE_2_3) build/unit_snapshot_2_3
 
+# Status reads after a ring_rst_n of 19 edges and of the minimum length, at
+# offsets and line phases across a snapshot after the counters move, with
+# the read's b1 on each edge from 4 to 16 after the release, and with the
+# source clock stopped across the release, at ring_clk 40, 50 and 80 ns and
+# both grades on the RTL. On release 2.4's RTL every run must fail on a
+# stale read and the unit case on a copy from before the ring's release.
+STATUS_FRESH_2_4 := 475d1a0
+
+status-fresh:
+	THREADS=$(THREADS) python3 tests/status_fresh.py $(DESIGN_OPTIONS) --work $(NETCHECK)/status_fresh
+
+status-fresh-2.4:
+	THREADS=$(THREADS) python3 tests/status_fresh.py $(DESIGN_OPTIONS) --release-2-4 --commit $(STATUS_FRESH_2_4) \
+	    --work $(NETCHECK)/status_fresh_2_4
+	THREADS=$(THREADS) tests/unit/snapshot_unit_2_4.sh $(STATUS_FRESH_2_4) build/unit_snapshot_2_4
+
+.PHONY: status-fresh status-fresh-2.4
+
 # The ring bench's runs of buffer clears with release 2.3's epoch pulse alone
 # and with a plain toggle alone: each must leave a stale shadow
 ring-unit-2.3:

@@ -69,13 +69,16 @@ lanes[$!]=release-1.2
 # release 2.2's destination, each of which must fail there, the lane
 # bench's one-word payload on release 2.3's lane, which must fail too, then
 # the snapshot's source resets on this RTL and its unit cases on release
-# 2.3's snapshot, each of which must fail there
+# 2.3's snapshot, each of which must fail there, then the status reads
+# after a ring reset on this RTL and on release 2.4's, which must fail there
 {
     step ring-reset-slow make ring-reset-slow THREADS=2
     step ring-unit-2.2 make ring-unit-2.2 THREADS=2
     step lane-unit-2.3 make lane-unit-2.3 THREADS=2
     step snapshot-reset make snapshot-reset THREADS=2
     step snapshot-unit-2.3 make snapshot-unit-2.3 THREADS=2
+    step status-fresh make status-fresh THREADS=2
+    step status-fresh-2.4 make status-fresh-2.4 THREADS=2
 } &
 lanes[$!]=ring-reset
 

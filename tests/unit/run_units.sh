@@ -39,6 +39,7 @@ runs=(
     "ring_ctrl_tb ring_ctrl +test=clear_slip"
     "status_snapshot_tb status_snapshot +test=n2_trace"
     "status_snapshot_tb status_snapshot +test=sweep"
+    "status_snapshot_tb status_snapshot +test=ring_release"
     "ring_ctrl_tb ring_ctrl +test=clear_runs"
     "ring_ctrl_tb ring_ctrl +test=j3_bound"
     "write_unit_tb write_unit +test=back_to_back"

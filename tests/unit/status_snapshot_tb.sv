@@ -104,7 +104,10 @@ module status_snapshot_tb;
     endfunction
 
     // The loop is judged with both resets high, as the model judges release
-    // 2.3's.
+    // 2.3's. From release 2.5 no copy after the ring's release takes a
+    // capture made before it, which counts lower than the release did.
+    logic [15:0] released_count = '0;
+
     task automatic check_loop(input string step);
         int changes;
 
@@ -114,6 +117,12 @@ module status_snapshot_tb;
         if (changes > most_changes) most_changes = changes;
         if (changes > 1) fail($sformatf("%s: the loop holds %0d level changes", step, changes));
         if (!copy_whole()) fail($sformatf("%s: copy 0x%012h mixes two captures", step, copy));
+`ifndef SNAPSHOT_2_3
+        if (copy != '0 && copy[15:0] < released_count) begin
+            fail($sformatf("%s: copy of count %0d, captured before the ring's release at count %0d", step,
+                           copy[15:0], released_count));
+        end
+`endif
     endtask
 
     // A copy may not follow a capture within one ring_clk period, counted
@@ -166,6 +175,7 @@ module status_snapshot_tb;
     // source_edges source edges
     task automatic source_reset(input int ring_edges);
         #1 source_rst_n = 1'b0;
+        released_count = '0;
         for (int edge_index = 0; edge_index < 8; edge_index++) begin
             source_edge();
             if (edge_index < ring_edges) ring_edge();
@@ -180,6 +190,7 @@ module status_snapshot_tb;
             if (edge_index < source_edges) source_edge();
         end
         #1 ring_rst_n = 1'b1;
+        released_count = count;
     endtask
 
     task automatic power_up();
@@ -206,6 +217,20 @@ module status_snapshot_tb;
         ring_edge();
         source_reset(0);
         run(40, 4);
+    endtask
+
+    // A capture whose acknowledge is on its way when ring_rst_n falls, with
+    // the source running through the reset. Release 2.4 copied that capture
+    // on the first edge after the release.
+    task automatic ring_release();
+        power_up();
+        #1 ring_rst_n = 1'b1;
+        #1 source_rst_n = 1'b1;
+        run(6, 4);
+        wait_copy(4);
+        repeat (4) source_edge();
+        ring_reset(8);
+        run(12, 4);
     endtask
 
     // Source resets over 0 to 3 ring_clk edges and ring resets over 0 to 3
@@ -257,6 +282,7 @@ module status_snapshot_tb;
         void'($value$plusargs("test=%s", test));
         if (test == "n2_trace") n2_trace();
         else if (test == "sweep") sweep();
+        else if (test == "ring_release") ring_release();
         else fail($sformatf("unknown +test=%s", test));
 
         // copies go on and follow the counters
