@@ -1059,7 +1059,9 @@ ring-unit-2.3:
 # always from code A's update, the read start held to the end of a
 # declined buffer clear (caught by the overlaps with pix_clk stopped after
 # its release) and the snapshot acknowledge cleared by its source's reset
-# (release 2.4's fix taken out in part), and each snapshot loop's set term
+# (release 2.4's fix taken out in part), the status copy armed through the
+# ring's reset, so that it takes the first load after the release again
+# (release 2.5's fix taken out), and each snapshot loop's set term
 # with its source reset inverted (sign-off's mutant 19 of the 2.4 draw and
 # its pixel twin), each of which its test must catch. That set term, low
 # only while its source runs and the ring is in reset, never acts in the

@@ -94,8 +94,7 @@ def check_run(result):
         notes.append("no summary line")
     elif int(summary.group(3)) != len(cases) or int(summary.group(4)) != sum(bool(case["faults"]) for case in cases):
         notes.append("the bench's summary disagrees with its case lines")
-    for kind, count in result["kinds"].items():
-        notes.append(f"{count} x {kind}")
+    notes[0:0] = [f"{count} x {kind}" for kind, count in sorted(result["kinds"].items())]
 
 
 def check_bad_run(result):

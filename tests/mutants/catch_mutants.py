@@ -19,6 +19,8 @@ sys.path.insert(0, os.path.dirname(HERE))
 from reset_order import order_run
 from reset_overlap import RTL_CHECKS, overlap_run
 from snapshot_reset import snapshot_run
+from status_fresh import check_run as check_fresh_run
+from status_fresh import fresh_run
 from stop_at_commit import DESIGNS, ROOT, SIMULATE, bench_sources, grade_name, run_jobs, seed_list, stop_run
 from stop_restart import link_period
 
@@ -37,10 +39,11 @@ MUTANTS = [
     ("pixel snapshot loop set in the ring reset", "pix_snapshot_set_inverted.patch", "snapshot_reset"),
     ("ring skips the flush after a reset", "push_no_flush.patch", "ring_reset_unit"),
     ("no push on the clear hold", "clear_hold_push.patch", "clear_runs_unit"),
+    ("status copy armed in the ring reset", "snapshot_armed_high.patch", "status_fresh"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
          "ring_reset_unit": [1], "lane_lengths": [1], "overlap_release": [1], "snapshot_reset": [1],
-         "clear_runs_unit": [1]}
+         "clear_runs_unit": [1], "status_fresh": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -420,6 +423,22 @@ def snapshot_catch_run(design, sources, seed, folder, timeout):
     return result
 
 
+# ----------------------------------------------------------------------
+# Status reads after a ring reset
+# ----------------------------------------------------------------------
+
+def fresh_catch_run(design, sources, seed, folder, timeout):
+    """Status reads after ring resets in each domain with ring_clk at
+    40 ns. The run counts when both bench runs reached their verdict."""
+    result = {"seed": seed, "notes": [], "ran": True}
+    for domain in SNAPSHOT_DOMAINS:
+        run = fresh_run(design, sources, domain, 40.0, seed, os.path.join(folder, domain), timeout)
+        check_fresh_run(run)
+        result["ran"] = result["ran"] and run["ran"]
+        result["notes"] += [f"{domain}: {note}" for note in run["notes"]]
+    return result
+
+
 # test: its runner, its sources, the designs that it runs on
 TESTS = {
     "stop_at_commit": (stop_run, top_sources, DESIGNS),
@@ -431,6 +450,7 @@ TESTS = {
     "overlap_release": (release_run, top_sources, DESIGNS),
     "snapshot_reset": (snapshot_catch_run, checked_top_sources, DESIGNS),
     "clear_runs_unit": (functools.partial(ring_run, case="clear_runs"), ring_sources, [DESIGNS[0]]),
+    "status_fresh": (fresh_catch_run, checked_top_sources, DESIGNS),
 }
 
 # tests of a unit bench, whose clock is not the grade's
