@@ -5164,37 +5164,47 @@ Reset                         Reaches                                 Reason it 
                                                                       change.
 ============================  ======================================  ======================================================
 
-The snapshot model (``snapshot.m``) takes release 2.4's loop of one source
-domain with both resets asserting at any point and releasing between two
-edges of their own clock, over any number of edges of either clock, none
-included, from any power-up value of the six registers and ``hold``. Once
+The snapshot model (``snapshot.m``) takes the loop of one source domain
+with both resets asserting at any point and releasing between two edges of
+their own clock, over any number of edges of either clock, none included,
+from any power-up value of the six registers and ``hold``, and release 2.5's
+copy, which skips the first load after the ring's reset (section 5). Once
 both resets have been released, it checks that the loop holds one level
 change at every step, that no copy meets a capture or follows it within one
 ``ring_clk`` period, that every copy follows a capture, that each reset lets
-at most one mixed snapshot through, and that two exact copies come within 18
-rounds once the resets stop. The outcome of each run is given in the
-following table (``make model``).
+at most one mixed snapshot through, that no copy takes a capture made before
+the ring's last release, and that two exact copies come within 20 rounds
+once the resets stop. The skipped load costs two rounds against release
+2.4's bound of 18. ``RELEASE_2_4`` copies the first load as release 2.4 did,
+and the last property is not judged with ``RELEASE_2_3``. The outcome of
+each run is given in the following table (``make model``, run 030).
 
 =================================================  ==============================================  ==========
 Model or variant                                   Outcome                                         States
 =================================================  ==============================================  ==========
-``snapshot``, release 2.4                          every property holds, 0.7 s                     222,607
-``RELEASE_2_3``, every reset over 3 edges of the   every property holds                            16,508
+``snapshot``, release 2.5                          every property holds, 1.2 s                     334,404
+``RELEASE_2_4``                                    a copy takes a capture made before the ring's   1,250
+                                                   release
+``RELEASE_2_3``, every reset over 3 edges of the   every property holds                            32,069
 other clock (``HELD_EDGES=3``)
-``RELEASE_2_3``                                    N2: a capture, ``ack`` in the ring's first      452
+``RELEASE_2_3``                                    N2: a capture, ``ack`` in the ring's first      791
                                                    stage, then a source reset with ``ring_clk``
                                                    stopped leaves three level changes
-``RELEASE_2_3``, ``BUG_REQ_RESET_LOW``             a second mixed snapshot after one reset         28
-``RELEASE_2_3``, ``BUG_SYNC_KEPT``                 a copy meets a capture                          1,023
-``BUG_ACK_CLEARED``, the source reset clears       three level changes                             534
+``RELEASE_2_3``, ``BUG_REQ_RESET_LOW``             a second mixed snapshot after one reset         31
+``RELEASE_2_3``, ``BUG_SYNC_KEPT``                 a copy meets a capture                          821
+``BUG_ACK_CLEARED``, the source reset clears       three level changes                             412
 ``ack``
-``BUG_RING_CLEARS``, release 2.3's ring side       three level changes after a ring reset with     3,374
+``BUG_RING_CLEARS``, release 2.3's ring side       three level changes after a ring reset with     3,247
                                                    the source clock stopped
-``BUG_NO_LOOP_SET``, no reset sets the loop        three level changes from a power-up state       162
-``BUG_NO_LOOP_SET``, resets over 3 of their own    the ring copies the power-up ``hold`` before    510
-edges (``OWN_EDGES=3``)                            any capture, a mixed snapshot with no reset
-``FAIR_ROUNDS=17``                                 two exact copies not reached                    174,267
+``BUG_NO_LOOP_SET``, no reset sets the loop        three level changes from a power-up state       149
+``RELEASE_2_4``, ``BUG_NO_LOOP_SET``, resets over  the ring copies the power-up ``hold`` before    368
+3 of their own edges (``OWN_EDGES=3``)             any capture, a mixed snapshot with no reset
+``FAIR_ROUNDS=19``                                 two exact copies not reached                    195,541
 =================================================  ==============================================  ==========
+
+With release 2.5's copy, ``BUG_NO_LOOP_SET`` with ``OWN_EDGES=3`` passes,
+since the power-up ``hold`` would reach the copy only through the first load
+after the ring's release.
 
 The counts of failing runs vary from run to run, since the verifier's
 threads do not search in a fixed order. The model leaves out time, the

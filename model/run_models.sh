@@ -206,6 +206,7 @@ if [ "${1:-}" = "--planted" ]; then
     declined_hold='declined clear holds no waiting line'
     loop='the loop holds one level change'
     mixed='at most one mixed snapshot'
+    old_copy='no copy takes a capture made before'
     mix='a shadow takes a mix'
     pushed='every clear is pushed within the fair rounds'
     while read -r entry expected; do
@@ -241,9 +242,10 @@ snapshot:RELEASE_2_3+BUG_SYNC_KEPT+HELD_EDGES=3
 snapshot:BUG_ACK_CLEARED                                 $loop
 snapshot:BUG_RING_CLEARS                                 $loop
 snapshot:BUG_NO_LOOP_SET                                 $loop
-snapshot:BUG_NO_LOOP_SET+OWN_EDGES=3                     $mixed
+snapshot:RELEASE_2_4+BUG_NO_LOOP_SET+OWN_EDGES=3         $mixed
+snapshot:RELEASE_2_4                                     $old_copy
 push:FAIR_ROUNDS=20                                      $bound
-snapshot:FAIR_ROUNDS=17                                  $bound
+snapshot:FAIR_ROUNDS=19                                  $bound
 snapshot:RELEASE_2_3+FAIR_ROUNDS=17+HELD_EDGES=3         $bound
 epoch:BUG_EPOCH_PULSE                                    $pushed
 epoch:BUG_EPOCH_TOGGLE                                   $pushed

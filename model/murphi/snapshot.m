@@ -39,15 +39,22 @@
 -- Two exact copies with no reset between settle the loop, and until then each
 -- reset may let one mixed copy through (Interface Specification, section 8).
 
+-- The ring's reset holds req, so the first load after its release answers a
+-- request sent before or during the reset. Release 2.5 keeps that load from
+-- the copy with armed, which the ring's reset clears and the first load sets,
+-- so that no copy takes a capture made before the release. Release 2.4
+-- (RELEASE_2_4) copied it.
+
 -- ============================================================================
 -- Options
 -- ============================================================================
 
 const
-  FAIR_ROUNDS       : 18;    -- rounds in which both clocks tick, after the resets stop
+  FAIR_ROUNDS       : 20;    -- rounds in which both clocks tick, after the resets stop
   HELD_EDGES        : 0;     -- edges of the other domain's clock that each reset spans
   OWN_EDGES         : 0;     -- edges of its own clock that each reset spans
   RELEASE_2_3       : 0;     -- 1 models release 2.3's snapshot
+  RELEASE_2_4       : 0;     -- 1 models release 2.4's copy, which takes the first load
 
   -- 1 selects the faulty variants of release 2.3
   BUG_REQ_RESET_LOW : 0;     -- the ring reset sets req low
@@ -73,6 +80,7 @@ var
   ack_s1        : boolean;
   ack_s2        : boolean;
   copy          : copy_t;
+  armed         : boolean;               -- a load since the ring's reset
 
   -- source domain
   source_rst    : boolean;               -- pix_reset_n or lnk_reset_n low
@@ -82,6 +90,8 @@ var
 
   -- observer
   fresh         : boolean;               -- a capture since the last copy
+  old_hold      : boolean;               -- hold captured before the ring's release
+  old_copy      : boolean;               -- a copy took such a capture
   torn          : boolean;               -- hold mixes old and cleared counters
   captured      : boolean;               -- the last source edge captured
   hold_moved    : boolean;               -- a capture since the last ring_clk edge
@@ -107,6 +117,11 @@ var
 function keeps_loop() : boolean;
 begin
   return RELEASE_2_3 = 0;
+end;
+
+function skips_first_load() : boolean;
+begin
+  return RELEASE_2_3 = 0 & RELEASE_2_4 = 0;
 end;
 
 -- both resets low hold the loop at its set value
@@ -178,8 +193,9 @@ end;
 
 procedure hold_changes(meets : boolean);
 begin
-  fresh := true;
-  torn  := false;
+  fresh    := true;
+  torn     := false;
+  old_hold := ring_rst;
   if meets then
     copy         := COPY_MIXED;
     near_capture := true;
@@ -224,6 +240,8 @@ begin
     set_loop();
   endif;
   copy         := COPY_RESET;
+  armed        := false;
+  old_hold     := true;
   req_moved    := false;
   source_edges := 0;
   own_edges[0] := 0;
@@ -296,7 +314,15 @@ begin
   close_copy();
   req_moved := false;
   if !ring_rst then
-    if ack_s2 = req then
+    if ack_s2 = req & skips_first_load() & !armed then
+      fresh     := false;
+      armed     := true;
+      req       := !req;
+      req_moved := true;
+    elsif ack_s2 = req then
+      if old_hold then
+        old_copy := true;
+      endif;
       if !fresh then
         copy := COPY_STALE;
       elsif hold_moved | torn then
@@ -401,8 +427,11 @@ begin
     set_loop();
   endif;
   copy         := COPY_RESET;
+  armed        := false;
   fresh        := true;
   torn         := true;
+  old_hold     := false;
+  old_copy     := false;
   captured     := false;
   hold_moved   := false;
   copy_open    := false;
@@ -441,6 +470,10 @@ invariant "no copy meets a capture or follows it within one ring_clk period"
 
 invariant "each reset lets at most one mixed snapshot through"
   mixed <= resets;
+
+-- Release 2.3's copy is judged as it was, without this property.
+invariant "no copy takes a capture made before the ring's release"
+  !keeps_loop() | !old_copy;
 
 invariant "two exact copies within the fair rounds once the resets stop"
   (quiet & rounds = FAIR_ROUNDS) -> exact_copies = 2;
