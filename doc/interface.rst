@@ -606,6 +606,11 @@ handshake is initialized only while ``ring_rst_n`` and the source's reset are
 low together, which the power-up order of the Integration Notes, section 7.2,
 gives, since every reset is low at power-up.
 
+``ring_rst_n`` clears the ring's copies. The first capture that the ring
+takes after its release was requested before or during the reset and is not
+copied, so every value read after the release was captured after it (section
+8).
+
 7 Resets
 ========
 
@@ -886,7 +891,10 @@ the table below.
    * - ``ring_rst_n`` during a snapshot
      - The ring's status copies read 0 until the first snapshot after the
        ring runs, within 12 ``ring_clk`` cycles once the source runs,
-       whatever the source clock did through the reset.
+       whatever the source clock did through the reset. Release 2.4 copied
+       the capture that answers a request sent before or during the reset
+       on the first edge after the release, so the first read could return
+       a value about 23 cycles old.
    * - ``pix_rst_n`` rising before the clear request reaches the write side
      - The write side declines the clear and acknowledges with
        ``clear_taken`` low. Neither pointer is cleared, and the lines in the

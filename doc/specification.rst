@@ -671,6 +671,34 @@ reset can tear ``hold`` between old and cleared counters, which costs the one
 mixed snapshot of the slvsec_tx Interface Specification, section 8. Release
 2.3 cleared each half of the loop with its own domain's reset (section 17.3).
 
+The ring's reset clears the copy but holds ``req``, so the first load after
+the release answers a request sent before or during the reset, and its
+capture can be older than a read may return. A flop ``armed``
+(``u_ring_ctrl.u_*_snapshot.armed``), which the ring's reset clears and the
+first load sets, keeps that load from the copy, whose clock gate takes
+``(load & armed) | ~rst_n``. The load still toggles ``req``, so the next
+capture is made after the release and is the first one copied. Release 2.4
+copied the first load.
+
+The ages of the slvsec_tx Interface Specification, sections 6.4 and 8,
+follow from one round of the loop. From the ``ring_clk`` edge that toggles
+``req`` the capture comes within 4 source periods Ts (two synchronizer
+stages, the capture edge and one edge for a toggle that meets an edge), and
+the copy within 4 ``ring_clk`` periods Tr after the capture. A copy is
+therefore at most 4 Tr old when it loads and is replaced within 4 Ts + 4 Tr,
+so a value read is at most 8 Tr + 4 Ts old, 9.4 cycles with the 13.5 ns
+longest ``pix_clk`` period at 40 ns. The bound of 12 cycles holds for any
+``ring_clk`` period of at least the source period. After the ring's release
+the first load comes on edge 3, or 4 after a release at an edge, since any
+round in flight ends within the minimum reset of 8 edges, and the first copy
+one round later, within 8 Tr + 4 Ts of the release. With the source clock
+stopped across the release, the first load can wait for the capture after
+the restart, and the first copy then comes within 8 Ts + 8 Tr of the
+restart, 10.7 cycles at 40 ns, which stays within 12 cycles while Ts is at
+most half of Tr. ``make status-fresh`` measured the first copy at most 6.4
+cycles after the source runs, and every non-zero value that it read was the
+counters' current one (run 030).
+
 A disabled lane sends idle
 pairs only, while its encoders still run, so the packet on the other lanes is
 unchanged. ``lane_enable`` is meant for bring-up.
@@ -1358,6 +1386,24 @@ mode.
      - ``u_ring_ctrl.u_lnk_snapshot.u_copy_gate``
      - ring_clk
      - enable
+     - held
+     - As for the pixel snapshot.
+   * - ``pix_rst_n``
+     - ``u_ring_ctrl.u_pix_snapshot``
+     - ``u_ring_ctrl.u_pix_snapshot.armed``
+     - ring_clk
+     - data
+     - held
+     - The request and the acknowledge synchronizer, which the pixel reset
+       reaches through ``loop_rst_n``, into the load term of ``armed``
+       (section 5). The ring's reset holds ``armed`` cleared whenever
+       ``loop_rst_n`` can move, and at the release the loop's set value
+       keeps the load low, so ``armed`` does not change.
+   * - ``lnk_rst_n``
+     - ``u_ring_ctrl.u_lnk_snapshot``
+     - ``u_ring_ctrl.u_lnk_snapshot.armed``
+     - ring_clk
+     - data
      - held
      - As for the pixel snapshot.
    * - ``pix_rst_n``
@@ -2354,6 +2400,19 @@ plusargs, as listed below.
        the six ``ring_clk`` periods after a copy, with ``ring_clk`` at 40,
        50 or 80 ns (``+ring_period_ns``), running or stopped across the
        reset, and ``STATUS`` read against the bench's count after it.
+   * - ``+test=status_fresh``
+     - A line moves the domain's counters (``+domain``), ``ring_rst_n``
+       falls 43 ns or 13 ns and 0 to 2 ``ring_clk`` periods later for 19 or
+       8 edges, at six phases of the line against the snapshot, and
+       ``STATUS`` has its b1 on one edge from 4 to 16 after the release.
+       Then the source clock stops before the reset, a read in the stop
+       must return 0, and a read follows on one edge from 1 to 14 after the
+       restart. Each value must be 0 before the first snapshot or one that
+       the counters, read by name with ``RTL_CHECKS``, held in the last 12
+       ``ring_clk`` cycles, and the first copy must come within 12 cycles
+       once the source runs. ``make status-fresh`` runs it at 40, 50 and
+       80 ns at each grade, and ``make status-fresh-2.4`` on release 2.4's
+       RTL, which must fail.
    * - ``+test=clear_first_frame``
      - ``CONFIG`` with ``raw10``, ``mirror`` and ``test_pattern`` set, one
        to three lanes inverted and one lane disabled, then combined resets
@@ -5176,7 +5235,8 @@ at most one mixed snapshot through, that no copy takes a capture made before
 the ring's last release, and that two exact copies come within 20 rounds
 once the resets stop. The skipped load costs two rounds against release
 2.4's bound of 18. ``RELEASE_2_4`` copies the first load as release 2.4 did,
-and the last property is not judged with ``RELEASE_2_3``. The outcome of
+and the property of captures before the release is not judged with
+``RELEASE_2_3``. The outcome of
 each run is given in the following table (``make model``, run 030).
 
 =================================================  ==============================================  ==========
