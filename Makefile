@@ -1050,6 +1050,23 @@ snapshot-reset-selftest:
 snapshot-unit-2.3:
 	THREADS=$(THREADS) tests/unit/snapshot_unit_2_3.sh $(RELEASE_2_3) build/unit_snapshot_2_3
 
+# Status reads after a ring_rst_n of 19 edges and of the minimum length, at
+# offsets and line phases across a snapshot after the counters move, with
+# the read's b1 on each edge from 4 to 16 after the release, and with the
+# source clock stopped across the release, at ring_clk 40, 50 and 80 ns and
+# both grades on the RTL. On release 2.4's RTL every run must fail on a
+# stale read and the unit case on a copy from before the ring's release.
+
+status-fresh:
+	THREADS=$(THREADS) python3 tests/status_fresh.py $(DESIGN_OPTIONS) --work $(NETCHECK)/status_fresh
+
+status-fresh-2.4:
+	THREADS=$(THREADS) python3 tests/status_fresh.py $(DESIGN_OPTIONS) --release-2-4 --commit $(RELEASE_2_4) \
+	    --work $(NETCHECK)/status_fresh_2_4
+	THREADS=$(THREADS) tests/unit/snapshot_unit_2_4.sh $(RELEASE_2_4) build/unit_snapshot_2_4
+
+.PHONY: status-fresh status-fresh-2.4
+
 # The ring bench's runs of buffer clears with release 2.3's epoch pulse alone
 # and with a plain toggle alone: each must leave a stale shadow
 ring-unit-2.3:
@@ -1066,9 +1083,11 @@ ring-unit-2.3:
 # declined buffer clear (caught by the overlaps with pix_clk stopped after
 # its release), the snapshot acknowledge cleared by its source's reset
 # (release 2.4's fix taken out in part), the link working copies' load
-# never marked, and each snapshot loop's set term with its source reset
-# inverted (sign-off's mutant 19 of the 2.4 draw and its pixel twin), each
-# of which its test must catch. That set term, low
+# never marked, the status copy armed through the ring's reset, so that it
+# takes the first load after the release again (release 2.5's fix taken
+# out), and each snapshot loop's set term with its source reset inverted
+# (sign-off's mutant 19 of the 2.4 draw and its pixel twin), each of which
+# its test must catch. That set term, low
 # only while its source runs and the ring is in reset, never acts in the
 # power-up order, so the loop keeps its power-up state, which the
 # simulator's four states show as X in STATUS from the first read on.
