@@ -1056,7 +1056,6 @@ snapshot-unit-2.3:
 # source clock stopped across the release, at ring_clk 40, 50 and 80 ns and
 # both grades on the RTL. On release 2.4's RTL every run must fail on a
 # stale read and the unit case on a copy from before the ring's release.
-
 status-fresh:
 	THREADS=$(THREADS) python3 tests/status_fresh.py $(DESIGN_OPTIONS) --work $(NETCHECK)/status_fresh
 
