@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(root, "model"))
 
 import slvsec_ref as ref  # noqa: E402
 
-RING_NODE_ID = 0x5EC00700
+RING_NODE_ID = 0x5EC00800
 MAX_REPORTED = 8
 
 # lane words are defined from the third lnk_clk edge after reset assertion
