@@ -843,6 +843,16 @@ bench-2.2:
 bench-2.2-selftest:
 	$(call BENCH_RELEASE,2.2,$(RELEASE_2_2)) --self-test --work $(NETCHECK)/bench_2_2_selftest
 
+# Release 2.4's bench in the same way, from the last commit that changed it
+# before release 2.5, against checks/bench_2_4_expected.toml
+RELEASE_2_4_BENCH := c5388e8
+
+bench-2.4:
+	$(call BENCH_RELEASE,2.4,$(RELEASE_2_4_BENCH)) --work $(NETCHECK)/bench_2_4
+
+bench-2.4-selftest:
+	$(call BENCH_RELEASE,2.4,$(RELEASE_2_4_BENCH)) --self-test --work $(NETCHECK)/bench_2_4_selftest
+
 # Sign-off's surviving mutant 8 (access_valid never reset) proved to change
 # no output in functional mode, and mutants 26 and 95 of the 2.2 draw
 # (work_test_pattern's accept term held at 1, reading dropped on an edge
@@ -1054,7 +1064,7 @@ mutant-catch:
 	THREADS=$(THREADS) python3 tests/mutants/catch_mutants.py --work $(NETCHECK)/catch_mutants
 
 .PHONY: bench-rtl-checks bench-rtl-checks-selftest bench-baseline bench-2.2 bench-2.2-selftest bench-2.3 \
-        bench-2.3-selftest mutant-proof \
+        bench-2.3-selftest bench-2.4 bench-2.4-selftest mutant-proof \
         stop-at-commit reset-order bench-netlists mutant-catch stop-ordering stop-ordering-selftest stop-cases ring-reset-slow \
         reset-overlap reset-overlap-short reset-overlap-selftest ring-reset-push ring-reset-push-selftest ring-unit-2.2 ring-unit-2.3 \
         clear-first-frame clear-first-frame-bound clear-first-frame-selftest clear-runs clear-runs-2.3 lane-unit-2.3 snapshot-reset \
@@ -1084,7 +1094,7 @@ equivalence: $(NETCHECK)/placed/$(DESIGN).v
 	$(CHECK_EQUIVALENCE) $(DESIGN_OPTIONS) --netlist $< --hints $(BUILD)/synth/stages --work $(NETCHECK)/equivalence
 
 # The RTL against the release that it follows, register by register in
-# functional mode: release 2.4's against 2.3's, and with VARIANT=1k
+# functional mode: release 2.5's against 2.4's, and with VARIANT=1k
 # derivative 1K's against the main line's RTL of this checkout. The command
 # comes from tools/tools.mk, and the target fails while it is not set there.
 FOLD_OPTIONS := $(if $(VARIANT),--table checks/fold_differences_1k.toml --design $(DESIGN_FILE))

@@ -98,6 +98,8 @@ placed=build/flow/place/slvsec_tx.def
     step bench-baseline make bench-baseline THREADS="$THREADS"
     step bench-2.3 make bench-2.3 THREADS="$THREADS"
     step bench-2.3-bad-input make bench-2.3-selftest THREADS="$THREADS"
+    step bench-2.4 make bench-2.4 THREADS="$THREADS"
+    step bench-2.4-bad-input make bench-2.4-selftest THREADS="$THREADS"
     step mutant-proof make mutant-proof
     step stop-at-commit make stop-at-commit THREADS="$THREADS"
     step reset-order make reset-order THREADS="$THREADS"
