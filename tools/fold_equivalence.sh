@@ -113,6 +113,25 @@ if [[ $self_test -eq 1 ]]; then
                 "through|table|s/u_node\.in_data_q\[7\]/u_node.shift[10]/|unlisted difference u_ring_ctrl.u_node.shift[8]:data"
             )
             ;;
+        2.5)
+            # The unpaired case renames invert_load, whose load is the same
+            # in both releases. A renamed raw10, whose load differs, leaves
+            # the sweep without a partner for it, and the sweep then stops
+            # before it counts any point. The partial fix keeps release
+            # 2.4's load for lane_enable, so raw10 alone differs in
+            # config_load. The version case gives back ID 0x07 of 2.4. The
+            # through case names a register that is no leaf of shift[8].
+            cases=(
+                "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
+                "stale|table|\$ a [[differs]]\nname   = \"id_lanes\"\npoint  = 'u_ring_ctrl\\\\.u_node\\\\.shift\\\\[0\\\\]:data'\nreason = \"The lanes field of ID.\"|stale entry id_lanes: no point of"
+                "unpaired|rtl/lnk_datapath.sv|s/\([ (]\)invert_load\([ );]\)/\1polarity_load\2/g|unlisted register of 2.4 alone: u_lnk_datapath.invert_load"
+                "gate_enable|rtl/framer.sv|:a;N;\$!ba;s/\(always_ff @(posedge \)[A-Za-z_]*\() begin\n *\(if ([^\n]*) begin\n *\)\?frame_bytes <= pack_bytes;\)/\1planted_clk\2/;s/if (pack_valid) begin\(\n *frame_bytes <= pack_bytes;\)/begin\1/;s/\(\n\( *\)logic \[95:0\] *frame_bytes;[^\n]*\)/\1\n\2logic planted_clk;\n\2clock_gate u_planted_gate (.clk (clk), .enable (frame_valid), .test_enable (1'b0), .gated_clk (planted_clk));/|unlisted difference u_lnk_datapath.u_frame.frame_bytes["
+                "gate_chain|rtl/lane_fifo.sv|:a;N;\$!ba;s/\n\( *\)\(for (genvar pair [^\n]*begin : g_pair\n\([^\n]*\n\)* *clock_gate u_gate (\n *\.clk *\)(clk)/\n\1logic busy_clk;\n\n\1clock_gate u_busy_gate (.clk (clk), .enable (busy \&\& !write_last), .test_enable (scan_en), .gated_clk (busy_clk));\n\n\1\2(busy_clk)/|unlisted difference u_lnk_datapath.g_lane[0].u_lane.u_fifo.store["
+                "partial_fix|rtl/lnk_datapath.sv|/lane_enable <= '1;/d;/lane_enable <= cfg_lane_enable;/d;/^ *assign config_load/a\    always_ff @(posedge clk) if (cfg_clear) lane_enable <= '1; else if (start \&\& meta_sof) lane_enable <= cfg_lane_enable;|entry config_load: 1 points differ, 9 listed"
+                "version|rtl/ring_regs.sv|s/8'h08, 8'(LANES)/8'h07, 8'(LANES)/|stale entry id_version: no point of"
+                "through|table|s/u_node\.in_data_q\[7\]/u_node.shift[10]/|unlisted difference u_ring_ctrl.u_node.shift[8]:data"
+            )
+            ;;
         1K)
             cases=(
                 "unlisted|rtl/ring_regs.sv|s/raw10        <= 1'b0;/raw10        <= 1'b1;/|unlisted difference u_ring_ctrl.u_regs.raw10"
