@@ -48,7 +48,7 @@ lanes[$!]=signoff-coverage
 step signoff-mutants signoff run "$config" --only mutants -j 5 --out build/signoff_ci/mutants &
 lanes[$!]=signoff-mutants
 
-# The RTL against release 2.1's RTL, register by register
+# The RTL against release 2.4's RTL, register by register
 step fold-equivalence make fold-equivalence THREADS=2 &
 lanes[$!]=fold-equivalence
 

@@ -216,3 +216,46 @@ module snapshot_loop_check #(
     end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Status copy in the ring
+// ----------------------------------------------------------------------------
+
+// A status copy takes the hold register only on an edge before which the
+// handshake's load term was high, never between two loads, where the hold
+// register can change under it. Scan opens the copy's gate and is left out.
+module status_copy_check #(
+    parameter int WIDTH = 32
+) (
+    input logic             clk,
+    input logic             rst_n,
+    input logic             scan_en,
+    input logic             load,
+    input logic [WIDTH-1:0] copy
+);
+
+    logic [WIDTH-1:0] copy_before;
+    logic             load_before = 1'b0;
+    bit               running     = 1'b0;
+
+    always @(posedge clk) begin
+        if (running && rst_n === 1'b1 && copy !== copy_before && load_before !== 1'b1) begin
+            slvsec_tx_tb.fail($sformatf("%m: status copy changed to 0x%h with no load of it", copy));
+        end
+        copy_before = copy;
+        load_before = load;
+        running     = rst_n === 1'b1 && scan_en === 1'b0;
+    end
+
+endmodule
+
+bind status_snapshot_rx status_copy_check #(
+    .WIDTH (WIDTH)
+) u_copy_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load),
+    .copy    (copy)
+);
+

@@ -42,6 +42,7 @@ MUTANTS = [
     ("no push on the clear hold", "clear_hold_push.patch", "clear_runs_unit"),
     ("working copies' load never marked", "config_mark_never_set.patch", "config_reload"),
     ("status copy armed in the ring reset", "snapshot_armed_high.patch", "status_fresh"),
+    ("status copy gate open on every edge", "snapshot_copy_every_edge.patch", "status_fresh"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
          "ring_reset_unit": [1], "lane_lengths": [1], "overlap_release": [1], "snapshot_reset": [1],
