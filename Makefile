@@ -972,6 +972,20 @@ config-reload:
 config-reload-2.4:
 	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) --release-2-4 --work $(NETCHECK)/config_reload_2_4
 
+# A frame of RAW12 lines and one of RAW10 lines, each committed on an idle
+# link at 2.3 Gb/s, on the RTL at 7 and at 8 lanes. A run fails when a line
+# drains in more cycles than the Transmitter Specification gives for its
+# lane count or a word takes more than 10 cycles from its read to its lane
+# word. The 2.4 run takes release 2.4's RTL at 7 lanes, which must fail on
+# the RAW12 drain alone.
+seven-lanes:
+	THREADS=$(THREADS) python3 tests/line_drain.py --work $(NETCHECK)/seven_lanes
+
+seven-lanes-2.4:
+	THREADS=$(THREADS) python3 tests/line_drain.py --release-2-4 --work $(NETCHECK)/seven_lanes_2_4
+
+.PHONY: seven-lanes seven-lanes-2.4
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 # The reset overlaps take one sweep on a netlist, which runs about eight

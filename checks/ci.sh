@@ -115,6 +115,8 @@ placed=build/flow/place/slvsec_tx.def
     step clear-first-frame-bad-input make clear-first-frame-selftest THREADS="$THREADS"
     step config-reload make config-reload THREADS="$THREADS"
     step config-reload-2.4 make config-reload-2.4 THREADS="$THREADS"
+    step seven-lanes make seven-lanes THREADS="$THREADS"
+    step seven-lanes-2.4 make seven-lanes-2.4 THREADS="$THREADS"
     step mutant-catch make mutant-catch THREADS="$THREADS"
     step budget-list make budget-list-check
     step budget-list-bad-input make budget-list-check-selftest

@@ -259,3 +259,42 @@ bind status_snapshot_rx status_copy_check #(
     .copy    (copy)
 );
 
+// ----------------------------------------------------------------------------
+// Buffer read edges
+// ----------------------------------------------------------------------------
+
+// Each read of the line buffer is filed for the bench's latency under the
+// edge at which the PHY takes the packet's start code. The values sampled
+// between edges go into the SRAMs on the next edge, and the bench counts
+// edges as the PHY takes lane words, one past their register edge, so a
+// read is filed one edge past its own. Word 0 is read two edges before the
+// PHY takes the start code.
+module read_edge_record (
+    input logic       clk,
+    input logic       rst_n,
+    input logic [1:0] sram_read,
+    input logic [8:0] sram_addr
+);
+
+    longint start_edge = -1;
+
+    always @(negedge clk) begin
+        if (rst_n === 1'b1 && sram_read !== 2'b00 && !slvsec_tx_tb.capture) begin
+            if (sram_addr === 9'd0) begin
+                start_edge = slvsec_tx_tb.lnk_edges + 3;
+                slvsec_tx_tb.read_edges_of[start_edge] = new[512];
+            end
+            if (start_edge >= 0 && !$isunknown(sram_addr)) begin
+                slvsec_tx_tb.read_edges_of[start_edge][sram_addr] = slvsec_tx_tb.lnk_edges + 2;
+            end
+        end
+    end
+
+endmodule
+
+bind lnk_datapath read_edge_record u_read_edges (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sram_read (sram_read),
+    .sram_addr (sram_addr)
+);
