@@ -419,11 +419,20 @@ module lnk_datapath_tb;
     int           resent = 0;
     int           worst_latency = 0;
     int           worst_drain = 0;
+    int           worst_level = 0;
     int           header_faults = 0;
     logic [LANES-1:0] raw10_of_packet;
 
     always @(posedge clk) begin
         edge_number <= edge_number + 1;
+    end
+
+    for (genvar n = 0; n < LANES; n++) begin : g_level
+        always @(posedge clk) begin
+            if (rst_n && int'(dut.g_lane[n].u_lane.level) > worst_level) begin
+                worst_level = int'(dut.g_lane[n].u_lane.level);
+            end
+        end
     end
 
     function automatic void check_line();
@@ -771,10 +780,16 @@ module lnk_datapath_tb;
                                lanes[n].decoder.disparity_errors));
             end
         end
-        $display("lnk_datapath_tb LANES %0d: %0d lines, %0d resent, worst latency %0d, worst drain %0d",
-                 LANES, lines_checked, resent, worst_latency, worst_drain);
+        $display("lnk_datapath_tb LANES %0d: %0d lines, %0d resent, worst latency %0d, worst drain %0d, worst FIFO level %0d",
+                 LANES, lines_checked, resent, worst_latency, worst_drain, worst_level);
         if (LANES == 8 && (worst_latency > 9 || worst_drain > 540)) begin
             fail("latency or drain over budget");
+        end
+
+        // The drain here runs from the line's ready, after the commit's
+        // crossing, so the seven-lane figure from the commit bounds it.
+        if (LANES == 7 && (worst_latency > 10 || worst_drain > 548)) begin
+            fail("latency or drain over the seven-lane budget");
         end
         if (errors == 0) begin
             $display("lnk_datapath_tb PASS");

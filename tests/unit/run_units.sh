@@ -30,6 +30,7 @@ runs=(
     "lane_tb lane +length=128"
     "lane_tb lane +length=154"
     "lnk_datapath_tb lnk_datapath -"
+    "lnk_datapath_tb lnk_datapath_7 -"
     "ring_ctrl_tb ring_ctrl +seed=1"
     "ring_ctrl_tb ring_ctrl +seed=2"
     "ring_ctrl_tb ring_ctrl +seed=1 +strict_slow"

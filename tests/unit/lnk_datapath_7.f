@@ -1,0 +1,2 @@
+-GLANES=7
+-f tests/unit/lnk_datapath.f
