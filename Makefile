@@ -1109,10 +1109,10 @@ ring-unit-2.3:
 # never marked, the status copy armed through the ring's reset, so that it
 # takes the first load after the release again (release 2.5's fix taken
 # out), the status copy's gate open on every edge (sign-off's mutant 22 of
-# the 2.5 draw, caught by the bound copy check), and each snapshot loop's
-# set term with its source reset inverted
-# (sign-off's mutant 19 of the 2.4 draw and its pixel twin), each of which
-# its test must catch. That set term, low
+# the 2.5 draw, caught by the bound copy check), each snapshot loop's set
+# term with its source reset inverted (sign-off's mutant 19 of the 2.4
+# draw and its pixel twin), and the seven-lane credit taken from the lane
+# FIFO's level alone, each of which its test must catch. That set term, low
 # only while its source runs and the ring is in reset, never acts in the
 # power-up order, so the loop keeps its power-up state, which the
 # simulator's four states show as X in STATUS from the first read on.

@@ -23,6 +23,7 @@ from snapshot_reset import snapshot_run
 from status_fresh import check_run as check_fresh_run
 from status_fresh import fresh_run
 from stop_at_commit import DESIGNS, ROOT, SIMULATE, bench_sources, grade_name, run_jobs, seed_list, stop_run
+from line_drain import drain_run, line_drain_sources
 from stop_restart import link_period
 
 # name, patch, the test that must catch it
@@ -43,10 +44,12 @@ MUTANTS = [
     ("working copies' load never marked", "config_mark_never_set.patch", "config_reload"),
     ("status copy armed in the ring reset", "snapshot_armed_high.patch", "status_fresh"),
     ("status copy gate open on every edge", "snapshot_copy_every_edge.patch", "status_fresh"),
+    ("lane credit without the reads in flight", "credit_in_flight_dropped.patch", "seven_lanes"),
 ]
 SEEDS = {"stop_at_commit": list(range(1, 13)), "reset_order": [1, 2], "write_edge": [1], "moved_metadata": [1],
          "ring_reset_unit": [1], "lane_lengths": [1], "overlap_release": [1], "snapshot_reset": [1],
-         "clear_runs_unit": [1], "config_reload": [1], "status_fresh": [1]}
+         "clear_runs_unit": [1], "config_reload": [1], "status_fresh": [1],
+         "seven_lanes": [1]}
 
 # ----------------------------------------------------------------------
 # The 1K buffer bench
@@ -455,6 +458,7 @@ TESTS = {
     "clear_runs_unit": (functools.partial(ring_run, case="clear_runs"), ring_sources, [DESIGNS[0]]),
     "config_reload": (reload_catch_run, checked_top_sources, DESIGNS),
     "status_fresh": (fresh_catch_run, checked_top_sources, DESIGNS),
+    "seven_lanes": (drain_run, line_drain_sources, [DESIGNS[0]]),
 }
 
 # tests of a unit bench, whose clock is not the grade's
