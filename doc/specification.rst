@@ -288,7 +288,7 @@ read is at p+2 and, with 8 lanes, word a is read at p+2+a. The lane word
 register takes the start code at p+3, the header at p+4 to p+7 and the first
 payload word at p+8 or later, so the read of word a is at the start-code edge
 less 1 plus a. The RTL asserts this schedule for 8 lanes. Below 8 lanes the read
-waits for lane credit, which holds each lane's FIFO to about 14 bytes.
+waits for lane credit (section 6.7).
 
 The bank select of the pack stage is held in three copies
 (``u_lnk_datapath.u_read.slice_bank[2:0]``), one beside the multiplexers of
@@ -1148,12 +1148,22 @@ no back-pressure, not a fault.
 With fewer than 8 lanes the lanes, not the SRAM reads, limit a RAW12 line. At 7
 lanes a lane carries up to 878 bytes and 156 parity bytes in slot 0, which take
 517 payload-phase words, and the read side must wait for lane credit to keep the
-latency within 10 cycles. A cycle model of the schedule with a credit of 14
-bytes a lane puts the end code at p+543, so a line needs about 546 cycles
-(4.75 us). Seven lanes therefore keep the line period of 5.12 us but miss the
-540-cycle drain limit by about 6 cycles, which would be listed as a miss. RAW10
-at 7 lanes drains in about 532 cycles. The loss-free line period of section 6.6
-becomes 7.39 us, so 7.5 us still holds.
+latency within 10 cycles. Each read claims 2 bytes of credit on every lane that
+one of its pairs will reach, found as the framer deals them, and a read is
+issued only while no lane owes more than 16 bytes. A lane owes the bytes in its
+FIFO and those of the reads still in flight to it, so the reads run on through
+their own round trip of about five cycles. The credit is above the 14 bytes
+that would bound the 16-byte FIFO by itself, but the schedule of a packet is
+fixed by its format, and in both formats no FIFO holds more than 10 bytes
+(run 030).
+
+On an idle link at 2.3 Gb/s ``+test=line_drain`` measures at most 548 cycles
+(4.77 us) from the commit to the last end code for a RAW12 line and 535 cycles
+for a RAW10 line, with a buffer read to lane word latency of at most 10 cycles
+(run 030). Seven lanes therefore keep the line period of 5.12 us but miss the
+540-cycle drain limit by 8 cycles, which would be listed as a miss. With 548
+cycles for each packet the loss-free line period of section 6.6 becomes
+7.41 us, so 7.5 us still holds.
 
 6.8 Reset-domain crossings
 --------------------------
@@ -2294,9 +2304,9 @@ test reached 543.
 ------------
 
 The buffer read to lane word latency is 6 + w cycles, with the lane FIFO wait w
-at most 3, so at most 9 against the 10 allowed. The latency of word a is the
-edge of the last lane word that carries one of its bytes, less the edge of its
-read.
+at most 3 at 8 lanes, so at most 9 against the 10 allowed (10 at 7 lanes,
+section 6.7). The latency of word a is the edge of the last lane word that
+carries one of its bytes, less the edge of its read.
 
 10.3 Lane outputs
 -----------------
@@ -2510,6 +2520,14 @@ plusargs, as listed below.
        order. ``ring_clk`` pauses for a random time before each case, so
        that its edges meet ``pix_clk`` at any phase. ``+windows`` adds
        releases with no frame.
+   * - ``+test=line_drain``
+     - A frame of four RAW12 lines in the reset configuration, then
+       ``raw10`` written and a frame of four RAW10 lines, each line
+       committed on an idle link at the line period of 7.5 us. Prints the
+       drain and latency of each format, and fails on a drain over the
+       limit of the lane count (section 10.1, or section 6.7 at 7 lanes) or
+       a latency over 10 cycles. Below 8 lanes the latency is timed from
+       the read edges that ``RTL_CHECKS`` records.
 
 Each reset overlap case checks the outcomes of section 6.4 and of the
 slvsec_tx Integration Notes, section 7.3. The lines waiting when the
