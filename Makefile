@@ -972,6 +972,20 @@ config-reload:
 config-reload-2.4:
 	THREADS=$(THREADS) python3 tests/config_reload.py $(DESIGN_OPTIONS) --release-2-4 --work $(NETCHECK)/config_reload_2_4
 
+# A frame of RAW12 lines and one of RAW10 lines, each committed on an idle
+# link at 2.3 Gb/s, on the RTL at 7 and at 8 lanes. A run fails when a line
+# drains in more cycles than the Transmitter Specification gives for its
+# lane count or a word takes more than 10 cycles from its read to its lane
+# word. The 2.4 run takes release 2.4's RTL at 7 lanes, which must fail on
+# the RAW12 drain alone.
+seven-lanes:
+	THREADS=$(THREADS) python3 tests/line_drain.py --work $(NETCHECK)/seven_lanes
+
+seven-lanes-2.4:
+	THREADS=$(THREADS) python3 tests/line_drain.py --release-2-4 --work $(NETCHECK)/seven_lanes_2_4
+
+.PHONY: seven-lanes seven-lanes-2.4
+
 NETLIST_RUNS = $(BUILD)/synth/$(DESIGN).v:synth $(NETCHECK)/final/$(DESIGN).v:final
 
 # The reset overlaps take one sweep on a netlist, which runs about eight
@@ -1095,10 +1109,10 @@ ring-unit-2.3:
 # never marked, the status copy armed through the ring's reset, so that it
 # takes the first load after the release again (release 2.5's fix taken
 # out), the status copy's gate open on every edge (sign-off's mutant 22 of
-# the 2.5 draw, caught by the bound copy check), and each snapshot loop's
-# set term with its source reset inverted
-# (sign-off's mutant 19 of the 2.4 draw and its pixel twin), each of which
-# its test must catch. That set term, low
+# the 2.5 draw, caught by the bound copy check), each snapshot loop's set
+# term with its source reset inverted (sign-off's mutant 19 of the 2.4
+# draw and its pixel twin), and the seven-lane credit taken from the lane
+# FIFO's level alone, each of which its test must catch. That set term, low
 # only while its source runs and the ring is in reset, never acts in the
 # power-up order, so the loop keeps its power-up state, which the
 # simulator's four states show as X in STATUS from the first read on.
