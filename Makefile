@@ -638,8 +638,8 @@ LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # whose proof comes out undecided on a loaded machine
 OWN_CHECKS := check-layout floorplan-check pin-compare spare-distance scan-shift scan-capture reset-crossings \
               bench-rtl-checks stop-at-commit reset-order stop-cases reset-overlap ring-reset-push clear-first-frame \
-              snapshot-reset bench-netlists $(if $(VARIANT),,mutant-catch ring-reset-gate) stop-ordering \
-              stop-ordering-selftest xstate ir-feed antenna-strict
+              snapshot-reset bench-netlists $(if $(VARIANT),,mutant-catch ring-reset-gate config-reload status-fresh \
+              seven-lanes) stop-ordering stop-ordering-selftest xstate ir-feed antenna-strict
 
 own-checks: $(CHECK_FINAL).gds
 	status=0; \
