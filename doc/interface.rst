@@ -438,7 +438,7 @@ keeps them, not by ``ring_rst_n``.
      - [15:8]
      - version
      - RO
-     - 0x07
+     - 0x08
    * -
      -
      - [31:16]
@@ -506,8 +506,11 @@ keeps them, not by ``ring_rst_n``.
      - RO
      - 0, by ``pix_rst_n``
 
-``ID`` reads 0x5EC00708 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
-Release 2.3 reads version 0x06, clears a destination's push handshake with
+``ID`` reads 0x5EC00808 with 8 lanes, and ``CONFIG`` resets to 0x0000FF00.
+Release 2.4 reads version 0x07, can load a frame's ``raw10`` and
+``lane_enable`` again when ``lnk_rst_n`` sends its first line again (section
+6.3) and can return a status snapshot taken before a ring reset in the first
+read after it (section 6.4). Release 2.3 reads version 0x06, clears a destination's push handshake with
 the ring's reset, can leave a mixed shadow after a ring reset in a push's
 load cycle and needs a ``ring_clk`` period under six ``lnk_clk`` periods to
 push after a clear (section 8). Releases 2.2 and 2.1 read version 0x05 and keep a destination's push
@@ -994,8 +997,9 @@ the table below.
        last line. A PHY that raises the request in frame blanking sees no
        such wait.
    * - ``lnk_rst_n`` with ``lnk_stop_ack`` high
-     - The acknowledge stays high and no packet starts, also when
-       ``lnk_clk`` is stopped.
+     - The acknowledge stays high while ``lnk_stop_req`` is high, and no
+       packet starts, also when ``lnk_clk`` is stopped. A request that falls
+       in the reset drops it within the bound of section 5.
    * - Buffer clear with ``lnk_stop_req`` high
      - The clear sets ``lnk_stop_ack`` to 0. It rises again once the
        ``lnk_clk`` domain runs, since the buffer is then empty.

@@ -61,7 +61,9 @@ ring's reset now also clears each destination's push handshake, a buffer
 clear no longer drops the push's acknowledge, and ``ID`` reads version 0x06
 (section 16). Release 2.4 is release 2.3's function with five faults fixed in
 the RTL and ``ID`` at version 0x07, built again from RTL on the same outline
-(section 17).
+(section 17). Release 2.5 is release 2.4's function with three faults fixed
+in the RTL and ``ID`` at version 0x08, built again from RTL on the same
+outline (section 18).
 
 2 Clocks, modes and corners
 ===========================
@@ -483,7 +485,7 @@ section 6. The registers are summarized below.
 ========  =================  ======  ======================================================
 Address   Name               Access  Content
 ========  =================  ======  ======================================================
-0x00      ``ID``             RO      0x5EC0, version 0x07, ``LANES``
+0x00      ``ID``             RO      0x5EC0, version 0x08, ``LANES``
 0x04      ``CONFIG``         RW      ``raw10``, ``mirror``, ``test_pattern``, ``lane_enable``, ``lane_invert``
 0x08      ``PIX_STATUS``     RO      lines refused, lines committed
 0x0C      ``LNK_STATUS``     RO      packets sent, frames sent
@@ -533,8 +535,8 @@ release 2.3 the ring's reset cleared the destination's request synchronizer
 and acknowledge asynchronously (section 16.1), and in releases 2.2 and
 earlier the clear also dropped the acknowledge.
 
-With 8 lanes ``ID`` reads 0x5EC00708 in release 2.4. Release 2.3 reads
-version 0x06, releases 2.2 and 2.1
+With 8 lanes ``ID`` reads 0x5EC00808 in release 2.5. Release 2.4 reads
+version 0x07, release 2.3 0x06, releases 2.2 and 2.1
 read version 0x05, releases 2.0 and 1.3, whose function is the same, 0x04,
 release 1.2 0x03, release 1.1 0x02 and release 1.0 0x01, so software can tell
 the release from the version, and with it whether ``lane_invert`` exists,
@@ -2775,7 +2777,7 @@ table.
        before it and each acknowledge its synchronized request, the link
        acknowledge also with the clear active, and the link shadow must
        load, clear or hold as the clear and the handshake give. ``ID`` must
-       read 0x5EC00708, and the listed off-chain flops are left out as
+       read 0x5EC00808, and the listed off-chain flops are left out as
        unscanned registers. A register fed from an SRAM output is left out
        where the SRAM model leaves it unknown.
    * - Fold equivalence
@@ -5639,9 +5641,60 @@ matching nothing, and the self-test passes. The clear hold adds no crossing.
 17.9 Function held
 ------------------
 
-The fold against release 2.3 (commit ``2ce484a``) has not been run with a
-table of release 2.4's differences. Its table of release 2.3 against 2.2,
-run on the RTL with the lane change, fails with 777 differing points, 768 of
-which are the lanes' ``parity_a`` and ``parity_b`` bits of section 17.5, and
-the others ``ID`` and stale entries of release 2.2. Derivative 1K takes the main
+The fold against release 2.3 (commit ``2ce484a``) with the table of release
+2.4's differences compared 13,589 points, of which 12,639 were equal and 950
+differed in the 8 listed entries, with none undecided (run 029). Derivative 1K takes the main
 line's changed files, since ``rtl/1k`` holds no copy of them.
+
+18 Release 2.5
+==============
+
+Release 2.5 is release 2.4's function with three faults fixed in the RTL.
+``ID`` reads version 0x08 (0x5EC00808 with 8 lanes). The block is built again
+from RTL on the outline, pins and keep-out of section 7, and its ports, other
+registers, packets and port budgets are those of release 2.4. The fixes are
+given in the following table with the section that now states the function.
+
+==================================  ===========================================  ========
+Fault of release 2.4                Fix                                          Section
+==================================  ===========================================  ========
+A line that ``lnk_rst_n`` sends     the ``lnk_clk`` working copies load once     5, 6.2
+again, or a reset at its last end   for each frame-start packet, at its first
+code, takes a ``CONFIG`` pushed     start outside the reset, and the mark of
+after the frame's first start       that load follows the read pointer
+The first status read after         the first capture after the ring's reset     5
+``ring_rst_n`` can return a         toggles the request but is not copied
+snapshot taken before the reset
+Seven lanes drain a RAW12 line in   the credit of each lane counts the bytes     4.4, 6.7
+586 cycles                          of the reads in flight to it
+==================================  ===========================================  ========
+
+The tests of the following table each fail on release 2.4's RTL, taken from
+its commit, and pass on release 2.5's (run 030).
+
+===============================  ==================================  ================================
+Test                             Release 2.5                         Release 2.4
+===============================  ==================================  ================================
+``make config-reload``           50 cases in 6 runs, each run        6 of 6 runs fail on the frame's
+                                 passes at both grades               setting (case A 8 of 8, case B 8
+                                                                     and 9 of 10)
+``make status-fresh``            12 of 12 runs, 9,504 reads, first   12 of 12 runs fail on a stale
+                                 copy within 6.4 ``ring_clk``        read, 23.4 cycles old in the
+                                 cycles of the source running        reported case
+``make seven-lanes``             RAW12 drain 548 cycles, RAW10 535,  every run fails on the RAW12
+                                 latency at most 10                  drain (586 cycles)
+===============================  ==================================  ================================
+
+At 8 lanes the credit logic is not generated, and synthesis gives the same
+netlist as without it (19,779 cells, 3,879 flip-flops). The fold against
+release 2.4 (commit ``475d1a0``) compared 13,661 points, of which 13,568 were
+equal and 93 differed in the three listed entries, the working copies'
+load (9 points), the status copies (80) and the version bits of ``ID`` (4),
+with none undecided. The 6 registers of release 2.5 alone are the load's
+mark, its bank and its two samples, and one ``armed`` in each snapshot
+receiver. Release 2.4's bench, run on release 2.5's RTL at both grades, fails
+only on its ``ID`` checks (``make bench-2.4``). The reset-domain crossing
+check of section 6.8 passes on the synthesized and the final netlist with
+102 groups of safe rows, 3 of stated outcome and 6 open, and none outside
+the table.
+
