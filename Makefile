@@ -79,7 +79,7 @@ EXTRACTION_CONFIG := signoff/$(DESIGN)$(if $(VARIANT),-$(VARIANT),-140).toml
 .PHONY: all synth floorplan place cts grt route eco trim retrim gds picture route-picture spare-picture ci-flow check-layout signoff clean FORCE
 .DELETE_ON_ERROR:
 
-# The flow's layout of this checkout's RTL with its pictures: release 2.4
+# The flow's layout of this checkout's RTL with its pictures: release 2.5
 # at both speed grades, or with VARIANT=1k derivative 1K's layout
 all: gds picture route-picture spare-picture
 
