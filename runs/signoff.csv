@@ -6,19 +6,19 @@ slvsec_tx,bench_restart_cycles,3
 slvsec_tx,bench_stop_ack_cycles,542
 slvsec_tx,bench_stop_ack_idle_cycles,3
 slvsec_tx,bench_stop_drain_cycles,534
-slvsec_tx,cell_area_um2,478510
+slvsec_tx,cell_area_um2,475289
 slvsec_tx,core_area_um2,2.70237e+06
 slvsec_tx,die_area_um2,2.77422e+06
-slvsec_tx,excepted_endpoints,465
+slvsec_tx,excepted_endpoints,475
 slvsec_tx,exceptions,76
-slvsec_tx,hold_slack_ns,0.105963
+slvsec_tx,hold_slack_ns,0.105239
 slvsec_tx,max_delays_ns,78.1957
 slvsec_tx,period_ns,8.6957
-slvsec_tx,power_mw,35.5827
-slvsec_tx,setup_slack_ns,1.41332
-slvsec_tx,synth_cells,19732
-slvsec_tx,timed_endpoints,17237
-slvsec_tx,wire_length_um,1.67506e+06
+slvsec_tx,power_mw,35.4525
+slvsec_tx,setup_slack_ns,1.52761
+slvsec_tx,synth_cells,19779
+slvsec_tx,timed_endpoints,17262
+slvsec_tx,wire_length_um,1.67348e+06
 slvsec_tx-140,bench_drain_cycles,534
 slvsec_tx-140,bench_invert_cycles,18
 slvsec_tx-140,bench_latency_cycles,9
@@ -26,19 +26,19 @@ slvsec_tx-140,bench_restart_cycles,3
 slvsec_tx-140,bench_stop_ack_cycles,543
 slvsec_tx-140,bench_stop_ack_idle_cycles,3
 slvsec_tx-140,bench_stop_drain_cycles,534
-slvsec_tx-140,cell_area_um2,478510
+slvsec_tx-140,cell_area_um2,475289
 slvsec_tx-140,core_area_um2,2.70237e+06
 slvsec_tx-140,die_area_um2,2.77422e+06
-slvsec_tx-140,excepted_endpoints,465
+slvsec_tx-140,excepted_endpoints,475
 slvsec_tx-140,exceptions,76
-slvsec_tx-140,hold_slack_ns,0.105963
+slvsec_tx-140,hold_slack_ns,0.105239
 slvsec_tx-140,max_delays_ns,76.6428
 slvsec_tx-140,period_ns,7.1428
-slvsec_tx-140,power_mw,37.4074
-slvsec_tx-140,setup_slack_ns,0.001536
-slvsec_tx-140,synth_cells,19732
-slvsec_tx-140,timed_endpoints,17237
-slvsec_tx-140,wire_length_um,1.67506e+06
+slvsec_tx-140,power_mw,37.2539
+slvsec_tx-140,setup_slack_ns,0.020713
+slvsec_tx-140,synth_cells,19779
+slvsec_tx-140,timed_endpoints,17262
+slvsec_tx-140,wire_length_um,1.67348e+06
 slvsec_tx-1k,bench_drain_cycles,534
 slvsec_tx-1k,bench_invert_cycles,16
 slvsec_tx-1k,bench_latency_cycles,9
