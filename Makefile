@@ -268,7 +268,7 @@ HANDOFF_CONFIG  := $(DESIGN)-1k
 HANDOFF_COMMAND := make handoff-1k
 HANDOFF_GRADES  := 115
 else
-RELEASE         := 2.4
+RELEASE         := 2.5
 HANDOFF_BUILD   := build/flow
 HANDOFF_DESIGN  := design.json
 HANDOFF_CONFIG  := $(DESIGN)-140
