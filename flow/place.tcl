@@ -623,29 +623,6 @@ set_case_analysis 0 $test_ports
 join_regions
 detailed_placement
 
-# The read pipeline is free like the lanes, and legalization can leave one
-# of its registers across the SRAM column's east edge at a gap's mouth.
-# Such a register moves to the column's edge and is legalized again, since
-# the floorplan holds the read pipeline east of the column.
-set column_ux 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set column_ux [expr {max($column_ux, [[$inst getBBox] xMax])}]
-    }
-}
-set crossing 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[regexp {^u_lnk_datapath\.u_(read|pack|frame)\.} [$inst getName]] && [$box xMin] < $column_ux} {
-        $inst setLocation $column_ux [$box yMin]
-        incr crossing
-    }
-}
-if {$crossing > 0} {
-    detailed_placement
-}
-puts "read pipeline: $crossing registers moved east of the SRAM column"
-
 # ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------
@@ -736,16 +713,9 @@ foreach inst [$block getInsts] {
 
 # The cluster joins the region that holds its site, or else that of the
 # cell nearest it, or the legalizer moves it out of the region. Port
-# buffers at the edge belong to no region, so the test allows 10 um. A
-# site in a gap between the SRAM pairs joins none and stays in the gap.
+# buffers at the edge belong to no region, so the test allows 10 um.
 proc site_region {x y} {
     global block dbu logic_cells
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {[$blockage isSoft] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            return ""
-        }
-    }
     set reach [expr {round(10.0 * $dbu)}]
     foreach region [$block getRegions] {
         foreach area [$region getBoundaries] {

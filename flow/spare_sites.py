@@ -34,25 +34,18 @@ def main():
             targets = np.vstack([cells, extra])
     points = (np.unique(np.round(targets / args.bin).astype(np.int64), axis=0) * args.bin).astype(np.float32)
 
-    def cover_of(sites):
-        cover = np.zeros((len(sites), len(points)), dtype=bool)
-        for start in range(0, len(sites), 1024):
-            block = sites[start:start + 1024]
-            distance = np.abs(block[:, None, 0] - points[None, :, 0]) + np.abs(block[:, None, 1] - points[None, :, 1])
-            cover[start:start + 1024] = distance <= args.radius
-        return cover
-
-    # A point of a gap beyond the radius of every cell has no cell site in
-    # reach. The gaps hold only the trees and repairs once the units are
-    # placed, so such a point is a site itself, where a cluster can be
-    # legalized; every cell has its own bin
-    cover = cover_of(sites_grid)
-    unreached = points[~cover.any(axis=0)]
-    for x, y in unreached:
-        print(f"spare_sites: point {x:.1f} {y:.1f} lies beyond {args.radius:g} um of every cell, a site of its own")
-    if len(unreached):
-        sites_grid = np.vstack([sites_grid, unreached])
-        cover = cover_of(sites_grid)
+    cover = np.zeros((len(sites_grid), len(points)), dtype=bool)
+    for start in range(0, len(sites_grid), 1024):
+        block = sites_grid[start:start + 1024]
+        distance = np.abs(block[:, None, 0] - points[None, :, 0]) + np.abs(block[:, None, 1] - points[None, :, 1])
+        cover[start:start + 1024] = distance <= args.radius
+    # A point of a gap beyond the radius of every cell has no legal site
+    # in reach, and is named and left out; every cell has its own bin
+    reached = cover.any(axis=0)
+    for x, y in points[~reached]:
+        print(f"spare_sites: point {x:.1f} {y:.1f} lies beyond {args.radius:g} um of every cell, left out")
+    points = points[reached]
+    cover = cover[:, reached]
 
     # Greedy cover: the site that covers most of what is left, first in
     # grid order on a tie, so that the result repeats exactly
