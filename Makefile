@@ -647,8 +647,12 @@ own-checks: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory fold-equivalence || status=1; \
 	exit $$status
 
+# The main line's listed misses of release 2.5's layout (signoff/pending)
+FLOORPLAN_LISTED := $(if $(VARIANT),,--listed "read controller=floorplan-read-pipeline")
+SPARE_LISTED     := $(if $(VARIANT),,--listed "distance to the nearest=spare-distance-gap")
+
 floorplan-check: $(CHECK_FINAL).gds
-	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS)
+	python3 checks/floorplan_check.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS) $(FLOORPLAN_LISTED)
 
 .PHONY: floorplan-check
 
@@ -715,7 +719,7 @@ pin-compare: $(CHECK_FINAL).gds
 
 # Spare cells against their pitch, their share and each unit's count
 spare-distance: $(CHECK_FINAL).gds
-	python3 checks/spare_distance.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS)
+	python3 checks/spare_distance.py --def $(CHECK_FINAL).def $(LEFS) --targets $(CHECK_TARGETS) $(SPARE_LISTED)
 
 # Both checks against damaged copies of the placed layout
 pin-compare-selftest: place

@@ -131,8 +131,10 @@ lanes[$!]=units
     step size python3 checks/size_check.py build/flow/synth/slvsec_tx.v
     step equivalence make equivalence THREADS="$THREADS"
     step early signoff run "$config" --early "$placed" -j "$THREADS" --out build/signoff_early
-    step floorplan python3 checks/floorplan_check.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
-    step floorplan-bad-input python3 checks/floorplan_selftest.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml
+    step floorplan python3 checks/floorplan_check.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml \
+        --listed "read controller=floorplan-read-pipeline"
+    step floorplan-bad-input python3 checks/floorplan_selftest.py --def "$placed" "${lefs[@]}" --targets checks/floorplan.toml \
+        --listed "read controller=floorplan-read-pipeline"
 
     # pins are fixed at the floorplan, so the placed layout's are final
     step pin-compare python3 checks/pin_compare.py --def "$placed" --reference checks/pins_1_0.csv

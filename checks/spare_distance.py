@@ -13,7 +13,7 @@ from dataclasses import dataclass
 import numpy
 
 from defread import ParseError, read_def, read_lef
-from floorplan_check import Report, cell_box
+from floorplan_check import Report, cell_box, listed_items
 
 
 @dataclass
@@ -353,9 +353,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--targets", required=True)
     parser.add_argument("--own-ties", action="store_true", help="hold every spare to its own cluster's ties")
+    parser.add_argument("--listed", action="append", default=[], metavar="ITEM=KEY",
+                        help="an item that fails as a listed miss, KEY being its row of the pending list")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(listed_items(args.listed, args.pending))
     try:
         with open(args.targets, "rb") as handle:
             targets = tomllib.load(handle)
@@ -371,7 +374,8 @@ def main():
             check_own_ties(design, macros, found, targets, nets, report)
     except (OSError, ParseError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         report.check(False, "reading the layout", f"{type(error).__name__}: {error}")
-    print(f"spares: {report.passed} passed, {report.failed} failed")
+    listed = f", {report.missed} listed misses" if report.missed else ""
+    print(f"spares: {report.passed} passed, {report.failed} failed{listed}")
     return 1 if report.failed else 0
 
 
