@@ -22,13 +22,25 @@ Signal routing              Metal2 to Metal5
 Supply pins                 TopMetal1 straps
 TopMetal2                   not used by the block
 SRAMs                       six ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-Standard cells              27,009 placed in 2.4 (run 029) and 26,433 in 2.2
-                            and 2.3 (runs 027 and 028), spares included,
+Standard cells              26,847 placed in 2.5 (run 030), 27,009 in 2.4
+                            (run 029) and 26,433 in 2.2 and 2.3 (runs 027
+                            and 028), spares included,
                             against 29,869 in 2.0 and 2.1
                             (run 024), 29,757 in 1.2 and 1.3 (runs 021 and
                             022), 28,616 in 1.0 (run 015) and 28,989 in 1.1
                             (run 018), without fill
 ==========================  ====================================================
+
+Release 2.5 has release 2.4's ports, registers and port budgets, with three
+faults fixed in the RTL, and is built again from RTL on the outline, pins and
+keep-out of release 2.4. A line that ``lnk_rst_n`` sends again keeps the
+``raw10`` and ``lane_enable`` of its frame's first start, the first status
+read after ``ring_rst_n`` returns 0 or a fresh snapshot, and seven lanes take
+their credit from the reads in flight, which the block's 8 lanes do not
+generate. ``ID`` reads 0x5EC00808. One layout is signed off at 2.3 Gb/s and at
+2.8 Gb/s (run 030). Its cells, clock trees, reset trees, scan chains and
+spares are placed anew, so the die sees a new GDS, abstract, netlist and
+timing views (section 11) and needs new scan patterns.
 
 Release 2.4 has release 2.3's ports, registers and port budgets, with five
 faults fixed in the RTL, and is built again from RTL on the outline, pins and
@@ -39,10 +51,7 @@ clear at any ``ring_clk`` period and a one-word lane payload sends its own
 tail parity. ``ID`` reads 0x5EC00708. The first frame after a combined reset
 that clears the buffer follows ``CONFIG`` from 300 ns after ``pix_rst_n``
 rises, where release 2.3 gave 250 ns (section 7.3). One layout is signed off
-at 2.3 Gb/s and at 2.8 Gb/s (run 029). Its cells, clock trees, reset trees,
-scan chains and spares are placed anew, so the die sees a new GDS,
-abstract, netlist and timing views (section 11) and needs new scan
-patterns.
+at 2.3 Gb/s and at 2.8 Gb/s (run 029).
 
 Release 2.3 is the layout of release 2.2 changed in metal and vias only, and
 it is signed off at 2.3 Gb/s and at 2.8 Gb/s (run 028). The outline, pins, supply grid,
@@ -105,7 +114,7 @@ the ``lnk_clk`` units take their reset straight from the domain's
 synchronizer, so the domain runs one edge earlier (section 7.1), and keeps
 ``lane_invert`` through a buffer clear. It also brought a power-up order of
 the resets, which release 2.1 withdraws. The ``ID`` register reads version
-0x06 in 2.3, 0x05 in 2.2 and 2.1, 0x04 in 2.0 and 1.3, 0x03 in 1.2, 0x02 in
+0x08 in 2.5, 0x07 in 2.4, 0x06 in 2.3, 0x05 in 2.2 and 2.1, 0x04 in 2.0 and 1.3, 0x03 in 1.2, 0x02 in
 1.1 and 0x01 in 1.0, and software reads the version to know which release it
 drives. Releases 2.1 and 2.2 behave alike at every port, so software needs no
 way to tell them apart. Release 2.3 differs from them only where a ring reset
@@ -181,9 +190,10 @@ The die must feed every strap at both of its ends at least, and that includes
 the north ends of the five short straps, below the keep-out. It normally joins
 its TopMetal2 grid to the straps along their length with TopVia2.
 
-The block of release 2.4 draws 37.41 mW at 2.8 Gb/s and 35.58 mW at 2.3 Gb/s
-in the workload at the typical corner by sign-off's figure (run 029), against
-36.92 and 35.19 mW in releases 2.3 and 2.2 (runs 028 and 027), 42.5 and
+The block of release 2.5 draws 37.25 mW at 2.8 Gb/s and 35.45 mW at 2.3 Gb/s
+in the workload at the typical corner by sign-off's figure (run 030), against
+37.41 and 35.58 mW in release 2.4 (run 029), 36.92 and 35.19 mW in releases
+2.3 and 2.2 (runs 028 and 027), 42.5 and
 40.7 mW in release 2.1 (run 025) and 39.7 mW in release 1.0 (run 015). Sign-off's SRAM power is an estimate of
 the SRAM model, because the power engines take the SRAMs' enables as
 independent. At the Liberty's energy per access, 42.32 pJ a write and
@@ -193,17 +203,17 @@ of run 027). The die should budget the block's supply with the sum given in
 the following table, at 1.2 V.
 
 ==========  ===================  =============================  ===========  ===============
-Grade       Sign-off (run 029)   SRAM accesses above sign-off   Budget       Supply current
+Grade       Sign-off (run 030)   SRAM accesses above sign-off   Budget       Supply current
 ==========  ===================  =============================  ===========  ===============
-2.8 Gb/s    37.41 mW             12.66 mW                       50.07 mW     41.7 mA
-2.3 Gb/s    35.58 mW             12.05 mW                       47.63 mW     39.7 mA
+2.8 Gb/s    37.25 mW             12.66 mW                       49.91 mW     41.6 mA
+2.3 Gb/s    35.45 mW             12.05 mW                       47.50 mW     39.6 mA
 ==========  ===================  =============================  ===========  ===============
 
 The SRAM column is an estimate from the access counts of the workload, which
 writes and reads each of its lines once, and is kept from the power budget
-of run 027. Sign-off reads the SRAMs of release 2.4 at 7.31 and 7.71 mW
-(run 029), as in releases 2.1 to 2.3, and its figure alone gives 31.2 mA and
-29.7 mA.
+of run 027. Sign-off reads the SRAMs of release 2.5 at 7.31 and 7.71 mW
+(run 030), as in releases 2.1 to 2.4, and its figure alone gives 31.0 mA and
+29.5 mA.
 
 3.2 Drop budget
 ---------------
@@ -233,11 +243,11 @@ path, at 80 mW, in the Transmitter Specification, section 8. The supply
 budget of section 3.1, about 50 mW, stays within that estimate. Release 2.3
 kept the grid and the cells of release 2.2, and sign-off read 1.218 mV
 (0.1015%) on ``VDD`` along the straps at 2.8 Gb/s (run 028). On release
-2.4's layout, whose grid is drawn by the same steps, sign-off reads
-1.312 mV (0.109%) on ``VDD`` and 0.093% on ``VSS`` along the straps at
-2.8 Gb/s and 0.109% and 0.080% at 2.3 Gb/s, and the straps fed at their
-ends drop 8.32 mV (0.693%) on ``VDD`` and 9.41 mV (0.784%) on ``VSS`` at
-2.8 Gb/s (run 029).
+2.5's layout, whose grid is drawn by the same steps, sign-off reads
+1.52 mV (0.127%) on ``VDD`` and 0.081% on ``VSS`` along the straps at
+2.8 Gb/s and 0.126% and 0.072% at 2.3 Gb/s, and the straps fed at their
+ends drop 8.19 mV (0.682%) on ``VDD`` and 8.90 mV (0.742%) on ``VSS`` at
+2.8 Gb/s (run 030).
 
 4 Keep-out and TopMetal2
 ========================
@@ -307,9 +317,9 @@ While it runs, ``pix_clk`` must keep a period of at most about 10.4 ns at
 2.8 Gb/s and 13.5 ns at 2.3 Gb/s, against its 10 ns. The clock stop
 acknowledge of release 2.1 counts on the write pointer moving one ``pix_clk``
 period after the writing level falls (Transmitter Specification, section
-6.5). On release 2.4's layout the ordering holds with 2.255 ns of margin at
-2.8 Gb/s and 5.361 ns at 2.3 Gb/s at the slow corner on sign-off's
-extraction, with ``pix_clk`` at 10 ns (run 029).
+6.5). On release 2.5's layout the ordering holds with 2.892 ns of margin at
+2.8 Gb/s and 5.997 ns at 2.3 Gb/s at the slow corner on sign-off's
+extraction, with ``pix_clk`` at 10 ns (run 030).
 
 Release 2.2 gates the clock of the lanes' code stage registers inside the
 block. Each lane holds eight clock gates (``sg13g2_slgcp_1``) on its two
@@ -324,23 +334,23 @@ own after a clock stop, a restart or a reset release, so the stop handshake,
 the reset lengths and the restart bounds of sections 7 and 8 are those of
 release 2.1. Each clock pin of the block is still one input pin. The insertion
 delay and skew of each tree in ``func``, on sign-off's extraction of release
-2.4, are given in the following table (run 029). Release 2.2's trees, which
-release 2.3 kept, had skews of 0.574, 0.384 and 0.037 ns at the slow corner
-(run 027).
+2.5, are given in the following table (run 030). Release 2.4's trees had
+skews of 0.595, 0.371 and 0.048 ns at the slow corner (run 029), and release
+2.2's, which release 2.3 kept, 0.574, 0.384 and 0.037 ns (run 027).
 
 ============  ====================  ===============  ====================  ===============
 Clock         Insertion, slow       Skew, slow       Insertion, fast       Skew, fast
 ============  ====================  ===============  ====================  ===============
-``lnk_clk``   1.594 to 2.189 ns     0.595 ns         0.678 to 0.961 ns     0.284 ns
-``pix_clk``   1.493 to 1.864 ns     0.371 ns         0.667 to 0.833 ns     0.165 ns
-``ring_clk``  1.253 to 1.301 ns     0.048 ns         0.529 to 0.557 ns     0.027 ns
+``lnk_clk``   1.375 to 1.967 ns     0.592 ns         0.616 to 0.878 ns     0.262 ns
+``pix_clk``   1.588 to 1.959 ns     0.371 ns         0.701 to 0.867 ns     0.166 ns
+``ring_clk``  1.154 to 1.197 ns     0.043 ns         0.484 to 0.511 ns     0.027 ns
 ============  ====================  ===============  ====================  ===============
 
 The earliest ``lnk_clk`` sink is an SRAM read clock, which the tree leads on
 purpose, and the earliest ``pix_clk`` sink an SRAM write clock (Transmitter
 Specification, section 9). In ``shift``, where every tree runs from
 ``scan_clk`` through its root multiplexer, the latest sink is reached at
-2.299 ns at the slow corner, on the ``lnk_clk`` tree (run 029).
+2.103 ns at the slow corner, on the ``lnk_clk`` tree (run 030).
 
 6 Port budgets
 ==============
@@ -861,11 +871,11 @@ following:
 
 The hand-off views of a release are built from its final layout into a folder
 of their own, which also holds a summary that lists every file with its size
-and the command that made it. Release 2.3 is built at this checkout from the
-metal change's final layout. Releases 1.0 to 2.2 and 1K-1.0 are built from
-their own commits, each checked out as a clean worktree under
-``build/releases/`` and built there by that commit's own make. The nine
-releases are given in the following table.
+and the command that made it. Release 2.5 is built at this checkout from the
+flow's final layout. Releases 1.0 to 2.4 and 1K-1.0 are built from their own
+commits, each checked out as a clean worktree under ``build/releases/`` and
+built there by that commit's own make. The eleven releases are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -875,11 +885,19 @@ releases are given in the following table.
      - Final layout
      - Views
      - Command
-   * - 2.3
-     - ``build/metal/final/``, the metal change of the 2.2 layout at this
-       checkout
-     - ``build/metal/handoff/``
+   * - 2.5
+     - ``build/flow/final/``, the flow's layout at this checkout
+     - ``build/flow/handoff/``
      - ``make handoff``
+   * - 2.4
+     - ``build/releases/2.4/build/flow/final/``, commit 475d1a0
+     - ``build/releases/2.4/build/flow/handoff/``
+     - ``make handoff-2.4``
+   * - 2.3
+     - ``build/releases/2.3/build/metal/final/``, the metal change of the 2.2
+       layout at commit 2ce484a
+     - ``build/releases/2.3/build/metal/handoff/``
+     - ``make handoff-2.3``
    * - 2.2
      - ``build/releases/2.2/build/flow/final/``, commit ea39ee0
      - ``build/releases/2.2/build/flow/handoff/``
@@ -918,12 +936,12 @@ releases are given in the following table.
      - ``make handoff-1.1``
 
 Each command first rebuilds the layout of its release wherever its inputs have
-changed. The SPEF views of release 2.3 are copied from the 2.8 Gb/s sign-off
-run of the same layout, in ``build/signoff/slvsec_tx-metal-140/``, so ``make
+changed. The SPEF views of release 2.5 are copied from the 2.8 Gb/s sign-off
+run of the same layout, in ``build/signoff/slvsec_tx-140/``, so ``make
 signoff`` must come first. The build stops when one of its files is missing, or
 when its report is of another configuration or names a DEF other than the
-hand-off's own. The views of releases 2.2, 2.1 and 2.0 take the 2.8 Gb/s
-extraction of their own layouts in their worktrees, those of release 1K-1.0 the 2.3 Gb/s
+hand-off's own. The views of releases 2.4, 2.3, 2.2, 2.1 and 2.0 take the
+2.8 Gb/s extraction of their own layouts in their worktrees, those of release 1K-1.0 the 2.3 Gb/s
 extraction of its layout in its worktree, those of releases 1.3, 1.2 and 1.1
 sign-off's extraction of their layouts in their worktrees, and those of
 release 1.0 are extracted by the hand-off step of the 1.0 commit itself. The
@@ -946,7 +964,7 @@ command of its release.
    * - Liberty
      - One timing model a corner (slow, typical, fast), each written in a
        session of its own from the ``func`` constraints without their driving
-       cell, on the SPEF view of its corner. Releases 2.0 to 2.3 make them
+       cell, on the SPEF view of its corner. Releases 2.0 to 2.5 make them
        at the 2.8 Gb/s grade.
    * - Verilog
      - The routed netlist with the scan chains and, from release 1.2, the
