@@ -13,9 +13,9 @@ over eight 8b/10b lanes. Its documents are the following:
   the block's edge,
 * the Integration Notes, with what the die needs from and gives to the block,
 * the Design Review, with the findings on the plan and their fixes,
-* the Release 1K-1.0 Notes of derivative 1K, and the Release 2.4, 2.3, 2.2,
-  2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 Notes, with the views, figures and open items of
-  each release.
+* the Release 1K-1.0 Notes of derivative 1K, and the Release 2.5, 2.4, 2.3,
+  2.2, 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 Notes, with the views, figures and open
+  items of each release.
 
 .. toctree::
    :maxdepth: 2
@@ -24,6 +24,7 @@ over eight 8b/10b lanes. Its documents are the following:
    interface
    integration
    design_review
+   release_2_5
    release_2_4
    release_2_3
    release_2_2
