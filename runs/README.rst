@@ -55,6 +55,12 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 028    release 2.3 metal, 115 MHz    sign-off      1.55    0      0.30   0         0      471,693
 029    release 2.4 at 140 MHz        sign-off      0.00    0      0.31   0         0      478,510
 029    release 2.4 at 115 MHz        sign-off      1.41    0      0.31   0         0      478,510
+030    2.5 RTL, 2.4's read trim      GDS           -0.10   -2.48  \-     0         \-     \-
+030    buffer at far read clocks     GDS           -0.03   -0.10  \-     0         \-     \-
+030    give-back past a sized one    GDS           0.04    0      \-     0         \-     \-
+030    placement trial, reverted     GDS           0.03    0      \-     0         \-     \-
+030    release 2.5 at 140 MHz        sign-off      0.02    0      0.30   0         0      475,289
+030    release 2.5 at 115 MHz        sign-off      1.53    0      0.30   0         0      475,289
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 023 and 024 give ``lnk_clk`` at 140 MHz; run 024's layout gives
@@ -135,3 +141,13 @@ Transmitter Specification, section 17, and judged by
 read path, after a second trim round on sign-off's extraction. Its
 overflow is that of the global route. The gate-level ring reset sweep of
 the same run has a record of its own (``029-ring-reset-gate.rst``).
+
+Run 030 is release 2.5, built again from RTL with the three fixes of the
+Transmitter Specification, section 18, and judged by
+``signoff/slvsec_tx-140.toml`` and ``signoff/slvsec_tx.toml`` on one layout
+(DEF sha256 ``71bc8905``). Its first four rows are sign-off's slack check
+alone on trial layouts: the flow of release 2.4 on the new RTL, the flow
+with a buffer at each far SRAM read clock pin, the trim's give-back past a
+sized buffer on the RTL of the first mend, and a placement trial that was
+reverted. Its overflow is that of the global route.
+
