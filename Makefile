@@ -549,7 +549,7 @@ handoff-1k-1.0: release-1k-1.0
 
 # Every release built once more, one after the other, into the run table,
 # generated and committed
-RELEASE_TABLE := runs/029-release-builds.txt
+RELEASE_TABLE := runs/030-release-builds.txt
 
 release-table:
 	THREADS=$(RELEASE_THREADS) flow/release_table.sh $(RELEASE_TABLE) \
