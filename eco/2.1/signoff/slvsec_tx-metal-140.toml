@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# slvsec_tx-metal-140.toml    Sign-off of release 2.1 at 140 MHz, the metal change
+# ----------------------------------------------------------------------
+
+include = ["signoff/slvsec_tx-140.limits.toml", "signoff/slvsec_tx.design.toml"]
+design  = "design-140.json"
+name    = "slvsec_tx-metal-140"
+
+# The change's build folder, the 2.0 base that it starts from, and the
+# flow's synthesis of this checkout's RTL; -D eco=FOLDER judges another build
+[vars]
+eco  = "build/metal"
+base = "build/releases/2.0/build/flow/final"
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/slvsec_tx.v"
+def   = "$eco/final/slvsec_tx.def"
+gds   = "$eco/final/slvsec_tx.gds"
+
+# ----------------------------------------------------------------------
+# Frozen start
+# ----------------------------------------------------------------------
+
+# The routed 2.0 layout, rebuilt from its commit. The change reconnects
+# pins in metal alone: every cell, SRAM, tap and fill cell keeps its place.
+# The layers held here are those that the change leaves as 2.0 drew them.
+[frozen]
+start  = "$base/slvsec_tx.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 is release 2.0 changed in metal and vias only"
+
+# ----------------------------------------------------------------------
+# Change size
+# ----------------------------------------------------------------------
+
+# No cell is added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The change's own figure is 35 nets with a changed pin or a new net, and
+# the router may move a few neighbours to fit them
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { LNK_PERIOD = "7.1428", LNK_UNCERTAINTY = "0.215" }
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload,period_ns=7.1428"
+mode     = "func"
