@@ -270,3 +270,12 @@ passed at each grade on the RTL and on the final netlist::
 
 ``make doc-picture`` wrote the routed layout, the placement and the spares
 of the same DEF into ``doc/``.
+
+Releases
+--------
+
+``make release-2.4`` built release 2.4 again from commit ``475d1a0`` at four
+threads to DEF ``8ac94ad1014cc260``, the one that its sign-off judged, and
+``make release-table`` then built all ten releases, 1.0 to 2.4 and 1K-1.0,
+one after the other, each to the DEF that its sign-off judged, in 20 min 22 s
+with the clean checkout's sign-off beside it (``030-release-builds.txt``).
