@@ -247,6 +247,18 @@ seven-lane credit. ``make model`` passed 44 of 44 runs with the snapshot
 model's ``armed`` and its new invariant that no copy takes a capture made
 before the ring's release, and release 2.4's copy failing it.
 
+Clean build
+-----------
+
+``make signoff`` in a clean clone of ``6614c99`` with an empty HOME, in a
+cache folder, rebuilt the layout from RTL to DEF ``71bc8905e379c2cd``, gave
+SIGNOFF PASS with 29 checks passed at each grade, the lock check not
+applicable in that folder and the record check against the committed rows
+passed, and passed every own check,
+the floorplan check with 1 listed miss, the spare check with 9 and the first
+frame after a clear with 2 notes of its listed miss, exit 0 in 77 min 36 s
+beside the release table and the hand-off.
+
 CI
 --
 
