@@ -264,7 +264,8 @@ CI
 
 CI (``.ci/run``) from a fresh clone of ``6614c99`` with an empty HOME passed
 63 of 63 steps in 1,378 s, over the aim of 20 minutes, with the own checks'
-netlist runs beside it. The new steps are the configuration reload cases and
+netlist runs beside it, and from a fresh clone of ``57bef5d`` 63 of 63 in
+991 s on a machine that ran nothing else of weight. The new steps are the configuration reload cases and
 their failure on release 2.4, the status reads and theirs, the seven-lane
 drain and its, and release 2.4's bench with its self-test.
 
