@@ -29,12 +29,12 @@ Seven-lane credit                   below 8 lanes a lane's credit counts the    
 ==================================  ==============================================  ========
 
 The product keeps 8 lanes, where the credit logic is not generated and
-synthesis gives the same netlist as without it. At 7 lanes a RAW12 line now
-drains in 548 cycles, where release 2.4 took 586, with buffer read to lane
-word at most 10 cycles. The first status copy after a ring reset comes one
-round of the snapshot loop later than before, within 6.4 ``ring_clk`` cycles
-of the source running in the runs of ``make status-fresh``, against the
-bound of 12. The figures of this note are those of run 030 unless another
+synthesis gives the same netlist as without it. At 7 lanes a RAW12 line
+committed on an idle link now drains in 548 cycles, where release 2.4 took
+586, with buffer read to lane word at most 10 cycles. The first status copy
+after a ring reset comes one round of the snapshot loop later than before,
+within 6.4 ``ring_clk`` cycles of the source running in the runs of ``make
+status-fresh``, against the bound of 12. The figures of this note are those of run 030 unless another
 run is named.
 
 2 Compatibility
@@ -147,11 +147,18 @@ into the snapshot receiver, which fails when a copy changes with no load.
   it was not taken.
 * The SRAM read path's setup at 140 MHz is 0.021 ns, against release 2.3's
   0.040 ns and the aim of 0.14 ns (design review T2 and J4).
-* Seven lanes drain a RAW12 line in 548 cycles, over the 540 allowed, and
-  no layout has been run at 7 lanes. Synthesis at 7 lanes left the lane
-  word and parity paths 0.98 ns short at 140 MHz before repair. The credit
-  of 16 bytes does not bound a lane FIFO of 16 bytes by itself, and no FIFO
-  held more than 10 bytes in the unit and top-level benches.
+* At 7 lanes a RAW12 line takes up to 556 edges and a RAW10 line up to
+  543 from each point of the Interface Specification's drain rule, over
+  the 540 allowed (Transmitter Specification, section 6.7; at most 553 and
+  541 measured in run 031), and no layout has been run at 7 lanes.
+  Synthesis at 7 lanes left the lane word and parity paths 0.98 ns short
+  at 140 MHz before repair. The credit of 16 bytes does not bound a lane
+  FIFO of 16 bytes by itself, and no FIFO held more than 10 bytes in the
+  unit and top-level benches.
+* At 8 lanes and 2.8 Gb/s, a line that a combined reset keeps takes up to
+  541 edges from the first edge after ``lnk_rst_n`` rises by the steps of
+  the Transmitter Specification, section 6.4, one over the drain rule; the
+  runs measured at most 538 (run 031).
 * Where ``lnk_rst_n`` falls inside the setup window of the edge at which a
   frame's first line starts, the sample of the link reset can resolve either
   way, and the frame takes the shadow of that edge or the value of a push

@@ -1159,13 +1159,21 @@ that would bound the 16-byte FIFO by itself, but the schedule of a packet is
 fixed by its format, and in both formats no FIFO holds more than 10 bytes
 (run 030).
 
-On an idle link at 2.3 Gb/s ``+test=line_drain`` measures at most 548 cycles
-(4.77 us) from the commit to the last end code for a RAW12 line and 535 cycles
-for a RAW10 line, with a buffer read to lane word latency of at most 10 cycles
-(run 030). Seven lanes therefore keep the line period of 5.12 us but miss the
-540-cycle drain limit by 8 cycles, which would be listed as a miss. With 548
-cycles for each packet the loss-free line period of section 6.6 becomes
-7.41 us, so 7.5 us still holds.
+At 7 lanes a RAW12 line takes up to 556 edges instead of 540 from each point
+of the slvsec_tx Interface Specification, section 5, and in capture mode, and
+a RAW10 line up to 543. From its start code a packet runs 540 edges for RAW12
+and 527 for RAW10, against 525 at 8 lanes. The start code comes latest after
+a combined reset that keeps the line: by the steps of section 6.4 it leaves at
+most 10 edges and 40 ns after the first edge that follows ``lnk_rst_n``
+rising, and the PHY takes it on the next edge, 15 edges after that first edge
+at 2.3 Gb/s and 16 at 2.8 Gb/s. After the other points it comes at most 9
+edges later in the runs. Run 031 measured at most 553 edges for RAW12 and 541
+for RAW10 over both grades, and ``+test=line_drain`` at most 548 from the
+commit on an idle link at 2.3 Gb/s, with a buffer read to lane word latency of
+at most 10 cycles (run 030). Seven lanes keep the line period of 5.12 us but
+miss the drain limit, which would be listed as a miss. With 556 cycles for
+each packet the loss-free line period of section 6.6 becomes 7.48 us, so
+7.5 us still holds.
 
 6.8 Reset-domain crossings
 --------------------------
@@ -2287,10 +2295,14 @@ Total, against 540                               533
 ===============================================  ================
 
 Counted from the commit edge, as the testbench measures it, the write pointer's
-synchronizer adds up to 3 edges, which gives at most 536. A bank is released at
-most 540 cycles (4.70 us at 2.3 Gb/s, 3.86 us at 2.8 Gb/s) after its line
-became ready, while the other bank takes 512 ``pix_clk`` cycles (5.12 us) to
-fill.
+synchronizer adds up to 3 edges, which gives at most 536. For a line that a
+combined reset keeps, counted from the first edge after ``lnk_rst_n`` rises,
+the start code comes up to 15 edges later at 2.3 Gb/s and 16 at 2.8 Gb/s
+(section 6.7), and the 525 edges from the start code give 540 and 541. At
+2.8 Gb/s this sum is one edge over the limit, and the runs measured at most
+538 (run 031); the item is open. A bank is released at most 540 cycles
+(4.70 us at 2.3 Gb/s, 3.86 us at 2.8 Gb/s) after its line became ready, while
+the other bank takes 512 ``pix_clk`` cycles (5.12 us) to fill.
 
 From release 2.1 on a line committed before the stop acknowledge is sent
 before the clock stops (section 6.5), so with the stop request in frame

@@ -61,6 +61,7 @@ Run    Subject                       Stage         WNS     TNS    Hold   Overflo
 030    placement trial, reverted     GDS           0.03    0      \-     0         \-     \-
 030    release 2.5 at 140 MHz        sign-off      0.02    0      0.30   0         0      475,289
 030    release 2.5 at 115 MHz        sign-off      1.53    0      0.30   0         0      475,289
+031    drain points at 7 lanes       simulation    \-      \-     \-     \-        \-     \-
 =====  ============================  ============  ======  =====  =====  ========  =====  ==========
 
 Runs 023 and 024 give ``lnk_clk`` at 140 MHz; run 024's layout gives
