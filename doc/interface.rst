@@ -913,10 +913,7 @@ the table below.
    * - ``ring_rst_n`` during a snapshot
      - The ring's status copies read 0 until the first snapshot after the
        ring runs, within 12 ``ring_clk`` cycles once the source runs,
-       whatever the source clock did through the reset. Release 2.4 copied
-       the capture that answers a request sent before or during the reset
-       on the first edge after the release, so the first read could return
-       a value about 23 cycles old.
+       whatever the source clock did through the reset.
    * - ``pix_rst_n`` rising before the clear request reaches the write side
      - The write side declines the clear and acknowledges with
        ``clear_taken`` low. Neither pointer is cleared, and the lines in the
