@@ -26,9 +26,9 @@ received line, printing the line's commit edge, the bench's
 last end code of the packet before, ``ack_fall_edge`` and ``capture``. The
 copy was kept in the build cache only; no check of the bench was changed.
 Sources were those of ``tests/line_drain.py`` (``RTL_CHECKS``, and
-``BENCH_LANES=7`` for 7 lanes), run through ``tools/simulate.sh`` by its
-``bench_run`` at the period of ``design.json`` (2.3 Gb/s) and of
-``design-140.json`` (2.8 Gb/s):
+``BENCH_LANES=7`` for 7 lanes), run by ``bench_run`` of
+``tests/stop_at_commit.py`` at the period of ``design.json`` (2.3 Gb/s) and
+of ``design-140.json`` (2.8 Gb/s):
 
 * seed 1: ``line_drain``, ``stop_late_phy``, ``stop_mid_frame``,
   ``stop_reset_window``, ``stop_during_lines``, ``modes``, ``resets``,
